@@ -1,0 +1,523 @@
+Balmhorn-L1D specification
+==========================
+
+Balmhorn-L1D is the level-one data cache of one core in a quad-core
+industrial controller, with one instance per core. It holds 16 KB in two ways
+of 256 sets with 32-byte lines, and runs at 115 MHz (8.70 ns) in IHP SG13G2.
+Lookups use virtual tags, kept in two copies so that each load pipe has its
+own. A third tag array holds the physical tags and the MESI state and answers
+ACE snoops. Fills and write-backs go over a 64-bit AXI4 master.
+
+The block is hardened flat as one level, ``l1d``, whose top module has the
+same name. It holds about 30,000 standard cells and seven SRAM macros, so one
+flat placement takes minutes and a partition would only add budgets.
+
+What the block does at its ports is given in the Balmhorn-L1D interface
+document. This specification gives how it is built.
+
+========================================  ====================================
+figure                                    target
+========================================  ====================================
+load bandwidth, two pipes on split        16 bytes per cycle (1.84 GB/s)
+parities
+load hit latency without contention       4 cycles from acceptance
+snoop response without contention         6 cycles from the AC transfer
+standard cells as placed                  about 30,000
+utilization                               52% of a 1.6:1 core
+========================================  ====================================
+
+Address and array organisation
+------------------------------
+
+================  ============  ============================================
+field             bits          use
+================  ============  ============================================
+byte in dword     VA[2:0]       store byte enables and forwarding merge
+dword parity      VA[3]         selects the even or the odd data macro
+dword pair        VA[4]         low bit of the data macro word address
+set               VA[12:5]      256 sets; VA[12] is the page colour of a
+                                4 KB page
+virtual tag       VA[31:13]     19 bits, matched with the 8-bit ASID
+physical tag      PA[31:12]     20 bits in the physical-tag array
+================  ============  ============================================
+
+Because VA[12] lies above the page offset, a physical line can sit in either
+colour of its set. A snoop therefore searches both.
+
+=======================  =================================  =====  ==========================================
+array                    kit cell                           count  word layout
+=======================  =================================  =====  ==========================================
+virtual tags, one copy   RM_IHPSG13_1P_256x64_c2_bm_bist    2      per way 32 bits: valid, writable, ASID,
+per load pipe                                                      VA tag, 3 spare
+physical tags            RM_IHPSG13_1P_256x48_c2_bm_bist    1      per way 24 bits: MESI, PA tag, 2 spare
+data, one per way and    RM_IHPSG13_1P_512x64_c2_bm_bist    4      one dword, word address {set, VA[4]}
+parity
+=======================  =================================  =====  ==========================================
+
+The writable bit is set when the line is E or M and its page is writable, so a
+store that hits needs no permission check. All seven macros are single-port
+with a bit mask, so one way's half of a tag word is written without a read.
+Their BIST ports are tied inactive and A_DLY is tied to 1. Each sits behind a
+wrapper (``l1d_sram_512x64``, ``l1d_sram_256x64``, ``l1d_sram_256x48``).
+
+At the slow corner a read takes 6.42 to 6.73 ns from the clock for a data
+macro, 5.15 to 5.40 ns for a virtual-tag macro and 5.26 to 5.57 ns for the
+physical-tag macro, over the Liberty tables' load and slew range. Hold on the
+address, data and mask pins is about 1.05 ns at slow and 0.4 ns at fast. The
+first fact gives every macro read a cycle of its own, and the second sets the
+hold repair in Clocking.
+
+Units
+-----
+
+====================================  ===========================================================
+module                                function
+====================================  ===========================================================
+``l1d_load_pipe`` (two)               request skid, lookup, tag compare, way select, forwarding
+                                      merge, response
+``l1d_read_bank`` (two, one per       read-data registers beside each data macro pair, and the
+parity)                               way multiplexer
+``l1d_store_buffer``                  eight entries, in-order drain, forwarding compare for both
+                                      pipes
+``l1d_fill_buffer``                   ``NUM_FILL`` line-fill entries, MMU requests, AXI4 AR and R,
+                                      install
+``l1d_writeback_buffer``              two dirty lines, AXI4 AW, W and B
+``l1d_snoop``                         AC, CR and CD, search of both colours of the physical tags
+``l1d_race_tracker``                  orders snoops against fills and write-backs in flight
+``l1d_array_ctrl``                    macro port arbitration, tag writes, reset sweep, one LRU bit
+                                      per set
+``l1d_ring``, ``l1d_ring_sync``       ring registers, the ``clk``-side copies and the handshake
+wrappers                              ``l1d_sram_*``, ``l1d_clock_gate``, ``l1d_sync``,
+                                      ``l1d_reset_sync``
+====================================  ===========================================================
+
+Every port is registered at the block edge. Outputs come straight from
+flip-flops, and inputs go straight into flip-flops, apart from the enable that
+valid and ready make. Ready outputs are registers too.
+
+Load pipeline
+-------------
+
+=====  ===========================================================================
+cycle  work
+=====  ===========================================================================
+C0     valid and ready meet, and the request is registered at the edge
+C1     the arbiter grants the pipe's own tag copy and both data macros of parity
+       VA[3], and the addresses reach the macros; the store-buffer compare,
+       youngest-match select and byte select run over the load's older entries,
+       and the forwarded bytes and their mask are registered
+C2     the macros read; both ways' tags are compared in the tag channel and the
+       hit way is registered; both ways' data are registered in the read bank
+C3     way select in each read bank, the parity multiplexer at the base of the
+       spine and the forwarded-byte merge; the response is registered near the
+       pins
+C4     ``rsp_valid``, ``rsp_tag`` and ``rsp_data`` at the port
+=====  ===========================================================================
+
+A two-entry skid in front of C1 keeps ready a plain register. A pipe that loses
+its macros repeats C1. When both pipes take loads of one parity in one cycle,
+pipe 0 goes first and pipe 1 repeats C1 a cycle later.
+
+At acceptance each load records which store-buffer entries are older than
+itself, the store accepted in the same cycle included. A bit clears when its
+entry drains, so a reused entry never counts as older. In the other direction
+each store entry records which loads in flight are older than the store, and
+the store may not write the data array or merge into a fill until all of them
+have read the arrays or been answered. Together these keep a load from seeing
+a younger store, whatever its pipe was delayed by. With forwarding disabled by
+the ring, a load that matches a buffered store waits until that store has
+drained.
+
+A miss allocates a fill entry, or joins the one that already brings its line.
+The answer comes from the fill entry's data, merged with the load's older
+stores still in the buffer, through the pipe's response stage in a slot that
+the pipe leaves free. A fill that has waited four cycles for a slot takes one
+by force, which holds the pipe's ready low for one cycle. A fill installs its
+line only after all of its loads have been answered.
+
+Stores, fills, write-backs and snoops
+-------------------------------------
+
+The store buffer drains in order. The head looks up its own tags in a free C1
+slot of either pipe. It takes a slot by force after eight cycles of waiting,
+when six or more entries are full, and at once when a load waits for a
+buffered store. A hit on a writable line writes the data macro of its parity
+and hit way with the byte mask, and writes M into the physical tags, both in
+one cycle or not at all. A miss, or a hit on a line that is not writable, asks
+for a fill with unique intent. An upgrade (the line valid but not writable)
+first invalidates its own copy in all three tag arrays, so later loads miss
+and join the fill. When the fill's last beat arrives, the head's bytes are
+merged into the fill entry, the head retires and the line installs M. A tag
+write to the head's set between its lookup and its write cancels the write,
+and the head looks up again. The same rule makes a fill read its victim and
+alias state again.
+
+A fill first asks the MMU for the page and its write permission. It then
+compares its physical line with every other fill and write-back entry, and
+waits on a match until the older entry has installed, retired or been
+cancelled. Next it searches the physical tags of both colours for another copy
+of the line, which is written back if dirty and invalidated. Only then does it
+send one WRAP burst of four beats on AR, critical dword first, and a fill for a
+line still in the write-back buffer waits for that write's B response or
+cancellation. The install order is fixed. The victim's tags are invalidated,
+in the same cycle as a dirty victim is committed to a write-back entry, then
+the four dwords are written (two to each parity macro), and then the new tags
+are written in all three arrays in one cycle. The victim's data are read into
+the write-back entry before they are overwritten.
+
+The victim is the way that the set's LRU bit names, unless the way lock bars
+it. The lock bars only new allocations, so an upgrade stays in its own way.
+When no way may be allocated, a shared fill answers its loads without
+installing, and a unique fill merges the head store and goes to the
+write-back buffer in place of an install.
+
+A snoop runs through these stages, where S0 is the AC transfer:
+
+=====  ===========================================================================
+stage  work
+=====  ===========================================================================
+S1     physical tags of colour 0 read
+S2     colour 1 read, colour 0 per-way matches registered
+S3     colour 1 matches registered, race tracker consulted beside the mouth of the
+       physical-tag channel
+S4     all three tag arrays written, dirty line's first two dwords read
+S5     CR registered, last two dwords read
+S6     first CD beat
+=====  ===========================================================================
+
+From S1 to S4 the array controller holds every other tag or state write to the
+snoop's two sets, so a store or install can't change the line between the
+snoop's read and its write. Snoops have the highest priority on every macro
+port, then fills, then stores, then loads. A snoop that must wait for an
+install releases its sets and starts again at S1 once the fill has installed,
+moved to the write-back buffer or ended without installing.
+
+Race tracker
+------------
+
+The race tracker holds the physical line and phase of every fill and
+write-back entry, and in S3 it tells the snoop how to treat its line. These
+rules were checked in the protocol models before the RTL was written.
+
+======================================  ============================================
+case                                    order
+======================================  ============================================
+snoop before the first R beat of a      the snoop misses, and the fill goes on
+fill to the line
+snoop from the first R beat until       the snoop waits for the install, then acts on
+install                                 the installed line
+snoop to a write-back entry whose       data and PassDirty come from the entry, which
+AWVALID is still low                    is cancelled and releases any fill waiting on
+                                        it
+snoop to a write-back entry whose       data come from the entry without PassDirty,
+AWVALID is up, before its AW transfer   and the write completes
+snoop to a write-back entry after its   the snoop misses, and the interconnect orders
+AW transfer                             that write first
+======================================  ============================================
+
+The first row relies on the interconnect not sending a snoop that it ordered
+after a fill until the block has accepted that fill's first R beat. The second
+relies on it never holding the rest of a burst behind a snoop to this block,
+and the fourth on it completing a write whose AWVALID is up ahead of a later
+write to the line. The Balmhorn-L1D integration notes give these duties.
+
+Register ring and crossings
+---------------------------
+
+The ring is a 37-bit shift register on ``ring_clk`` between ``ring_in`` and
+``ring_out``. ``ring_update`` copies the shifted bits into the live settings,
+and ``ring_capture`` loads the live settings and the counter into the shift
+register. It holds the enables (allocate on miss, store forwarding, snoop
+counting), the two-bit way lock and a 32-bit saturating snoop-hit counter. The
+bit layout is in the interface document.
+
+One four-phase request and acknowledge handshake, started from the ``clk``
+side and synchronized by ``l1d_sync`` on both sides, carries the settings into
+the ``clk`` domain and the counter into the ring domain. Both payloads are held
+stable while the request is up. Each side stages the other's payload and keeps
+it only if the handshake is still up two edges later, and the registers that
+hold a payload for the other side are loaded synchronously and are not cleared
+by the other side's reset. A reset on either side therefore never leaves a mix
+of old and new bits, and it returns the handshake to idle so that the transfer
+is repeated. Every path between ``clk`` and ``ring_clk`` goes through these
+synchronizers and is bounded at 8.70 ns with ``set_max_delay``, so that a
+payload settles well before the far side samples it.
+
+Each reset is asserted asynchronously and released through a two-flop
+``l1d_reset_sync`` in its own domain. In ``scan_mode`` the synchronizer is
+bypassed so that the reset pin is controllable. After ``rst_n`` a sweep writes
+every set of the three tag arrays invalid in 256 cycles, and no ready rises
+until it ends. Both resets must be at least 160 ns long, and the interface
+document gives the reasons.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop in one of eight chains, balanced within
+5%. The ``ring_clk`` flip-flops end chain 7 behind a lockup latch. In scan
+shift both clocks run at 40 ns from the same tester edge, with ``scan_en`` and
+``scan_mode`` held at 1 by case analysis. In functional mode both are 0.
+``scan_en`` gets its own buffer tree.
+
+Clock gates (``l1d_clock_gate`` around sg13g2_slgcp_1, with the test enable on
+``scan_en``) gate every register of 32 bits or more that loads on an enable:
+fill data, write-back data, store data, the read banks and the pipe data.
+
+Floorplan
+---------
+
+Utilization is standard-cell area plus macro area over core area, measured by
+the project's own script on the routed layout. The target is 52%.
+
+=================================  ==================  =====  ============
+macro                              size (um)           count  area (um2)
+=================================  ==================  =====  ============
+RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 by 191.34    4      600,410
+RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 by 118.78    2      186,361
+RM_IHPSG13_1P_256x48_c2_bm_bist    596.48 by 118.78    1      70,850
+total                                                  7      857,621
+=================================  ==================  =====  ============
+
+About 620,000 um2 of cells are expected after scan, the clock tree and repair.
+At 52% the core needs (857,621 + 620,000) / 0.52 = 2.84 mm2, which at 1.6:1 is
+2,130 by 1,335 um (2,843,550 um2, 51.96%). The outline is fixed from the
+measured area at RTL freeze.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro has its pins along one long edge, so the macros stand in pairs
+that face a logic channel of 110 um. The lower macro of a pair is mirrored
+about the x axis, and the upper one is not. Two stacks stand in the north part
+of the core, with a spine of 460 um between them. The stacks and the spine take
+2 x 784.48 + 460 = 2,028.96 um of the width, which leaves 50.52 um at the west
+and east edges.
+
+Coordinates below are the lower-left corners in the core, in um.
+
+====================  ==========  ==========  ===========  ==========================
+macro                 x           y           orientation  pins face
+====================  ==========  ==========  ===========  ==========================
+even data, way 0      50.52       450.00      MX           north, even data channel
+even data, way 1      50.52       751.34      R0           south, even data channel
+tag copy, pipe 0      50.52       957.68      MX           north, tag channel
+tag copy, pipe 1      50.52       1,186.46    R0           south, tag channel
+odd data, way 0       1,295.00    450.00      MX           north, odd data channel
+odd data, way 1       1,295.00    751.34      R0           south, odd data channel
+physical tags         1,295.00    1,052.68    R0           south, physical-tag channel
+====================  ==========  ==========  ===========  ==========================
+
+The west stack is 2 x 191.34 + 110 + 15 + 2 x 118.78 + 110 = 855.24 um tall,
+which with the 450 um south band leaves 29.76 um at the north edge. The 15 um
+gap lies between the backs of the even data pair and the tag pair, where no
+pins are. The east stack is the odd data pair, a 110 um channel above it and
+the physical tags, 721.46 um in all. The physical tags sit at the spine end of
+that row, so the mouth of their channel, where the snoop's S3 logic sits, is
+next to the spine. The 163.54 um above them are left to standard cells and
+routing.
+
+The south band, 450 um deep, holds the port registers, the pipes, the store
+buffer, the fill and write-back buffers and the snoop unit, each near its
+pins. Metal1 to Metal4 are blocked over the macros, so every bus into a channel
+runs up the spine on Metal2 and Metal4 and along the channel on Metal3 and
+Metal5.
+
+Channel and spine widths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel of 110 um holds 2 x 110 / 0.42 = 524 horizontal tracks on Metal3 and
+Metal5. The busiest, the even data channel, carries the address, write data and
+mask (about 140 wires shared by the pair) in and the way-selected read data
+(64) out, about 40% of its tracks at the mouth. Its 86,300 um2 take the read
+bank (about 2,000 cells) and the hold delay cells of the two macros' inputs,
+under half of its area. The tag and physical-tag channels carry fewer wires.
+
+The spine holds 2 x 460 / 0.48 = 1,917 upright tracks on Metal2 and Metal4.
+The buses of the five far macros and the two read-data returns need about 700
+of them, which leaves room for the repeaters, hold cells and the parity
+multiplexer at its base.
+
+Pins
+~~~~
+
+The wide pins sit on the south edge on Metal2 and Metal4, about 1.5 um apart,
+from west to east in the order of the core's and the interconnect's ports.
+
+=======================================  =====  ================  ==========
+group                                    pins   x (um)            pitch (um)
+=======================================  =====  ================  ==========
+``ld0_``, ``ld1_``, ``st_``, ``mmu_``,   438    40 to 700         1.51
+``clk``, ``rst_n``
+``axi_`` (AR, R, AW, W, B)               271    730 to 1,140      1.51
+``ace_`` (AC, CR, CD)                    115    1,180 to 1,355    1.52
+free for the moved ACE pins              0      1,355 to 2,090
+=======================================  =====  ================  ==========
+
+The stretch east of the ACE pins stays free, because the ECO revision moves
+them 600 um east, to about 1,780 to 1,955 um, in the same order. The ACE port
+registers sit about midway between the base and the moved pin positions, so
+that neither revision has a long path. The ring pins (7) and the scan pins (18)
+sit on Metal3 on the west edge, near the south.
+
+Clocking
+--------
+
+==============  ===========  ==============================  =====================
+clock           port         functional (``func``)           scan shift (``shift``)
+==============  ===========  ==============================  =====================
+``clk``         clk          8.70 ns                         40.0 ns
+``ring_clk``    ring_clk     40.0 ns, asynchronous to clk    40.0 ns, same tester
+                                                             edge as clk
+==============  ===========  ==============================  =====================
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns for every clock in
+every mode. The ``clk`` pin feeds a trunk to the centre of the registers, with
+leaves of fanout 8 at most. Skew must stay within 0.6 ns and insertion delay
+within 2.7 ns, counted by the project's own script over every clock pin, the
+SRAM clock pins included. The registers are therefore held within 0.3 ns of
+their mean.
+
+The SRAM clock pins are scheduled at most 0.2 ns ahead of the registers'
+mean. That gives setup back on every macro read, and it stays inside the
+registers' own spread, so it adds nothing to the skew. A larger lead would
+itself become skew on every path from a register into a macro.
+
+Hold on the macros' address, data and mask pins is about 1.05 ns at slow.
+With 0.05 ns of uncertainty and about 0.4 ns of clock to output in the
+launching flip-flop, about 0.7 ns must be added on each of the 924 inputs
+(548 on the data macros, 272 on the tag copies and 104 on the physical tags).
+One sg13g2_dlygate4sd3_1 gives 0.54 to 0.71 ns at slow for light loads. The
+lead helps by up to 0.2 ns and the registers' spread can take 0.3 ns from it,
+so the repair sizes each input from the routed timing. The count is measured
+in runs/.
+
+Power
+-----
+
+Signals route on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power.
+The grid has Metal1 rails along the rows, TopMetal1 stripes upright and
+TopMetal2 stripes across, each 5 um wide at a 100 um pitch for each rail. The
+TopMetal2 stripes are the block's supply pins. Metal5 straps cross the SRAMs'
+upright Metal4 supply pins and join them to the grid. This is a first grid,
+and the power that sizes it comes from the workload run's activity. Static IR
+drop must stay within 3% on each rail (36 mV at 1.20 V), and it is measured in
+runs/.
+
+Timing budgets
+--------------
+
+The table gives the setup budget of the main paths at the slow corner, with
+5% on-chip variation on the macros. Every row uses 0.40 ns of setup, 0.25 ns of
+uncertainty and 0.10 ns for on-chip variation of the clock, 0.75 ns in all,
+against the 8.70 ns period. The macro rows count the full 0.2 ns lead of the
+SRAM clock.
+
+==================================  ========  ============  =====  ======  ======
+path                                launch    logic, wire   fixed  lead    slack
+==================================  ========  ============  =====  ======  ======
+data macro read to read-bank        6.83      0             0.75   -0.20   1.32
+register
+virtual-tag read, 27-bit compare,   5.56      0.80          0.75   -0.20   1.79
+hit register
+snoop S3: physical-tag read,        5.62      1.67          0.75   -0.20   0.86
+compare, wire, race-tracker merge
+C1 address to the far tag copy      0.45      3.20          0.75   0.20    4.10
+C1 forwarding compare and select    0.45      3.00          0.75   0       4.50
+C3 way select, parity multiplexer,  0.45      4.50          0.75   0       3.00
+merge, route to the south band
+==================================  ========  ============  =====  ======  ======
+
+The launch column is the derated clock to output of the macro (6.50, 5.30 and
+5.35 ns times 1.05, at the slew and load expected beside each macro) or of a
+flip-flop. In the S3 row the logic is a 0.74 ns compare, 0.40 ns of wire along
+the physical-tag channel and a 0.53 ns merge, and the merge sits beside the
+channel's mouth. S3 is the tightest path. A smaller lead takes the difference
+off the first three rows, and with no lead S3 keeps 0.66 ns. In the C1 address
+row the lead works against the path, and the logic includes about 1.7 mm of
+wire up the spine and along the tag channel and the 0.7 ns hold delay. The
+rows with a budget rather than a sum (C1 forwarding and C3) are limits that
+the placed timing must meet.
+
+Port delays count from the mean clock arrival at the block's registers, so the
+insertion delay does not come off them. A register's offset from the mean (up
+to 0.3 ns) does.
+
+=====================================  ==============  ==========  ==================
+ports                                  base            final       left at final
+=====================================  ==============  ==========  ==================
+core side (``ld``, ``st``, ``mmu``)    3.5 ns          4.35 ns     4.10 ns
+AXI4 and ACE                           3.5 ns          4.75 ns     3.70 ns
+ring (40% of 40 ns)                    16 ns           16 ns       23.75 ns
+scan in ``func`` (40% of 8.70 ns)      3.48 ns         3.48 ns     4.97 ns
+every port in ``shift`` (40% of 40)    16 ns           16 ns       23.75 ns
+=====================================  ==============  ==========  ==================
+
+The figures left are the period less the port delay and the setup
+uncertainty, on both inputs and outputs. On an input they pay for the wire and
+the accept enable into the first register, and on an output for the clock to
+output and the wire to the pin. The measured slack of every row is in runs/.
+
+Cell estimate
+-------------
+
+====================================  ===============
+part                                  estimated cells
+====================================  ===============
+``l1d_load_pipe`` (two)               5,000
+``l1d_read_bank`` (two)               2,000
+``l1d_store_buffer``                  5,000
+``l1d_fill_buffer``, four entries     6,000
+``l1d_writeback_buffer``              2,600
+``l1d_snoop``                         1,800
+``l1d_race_tracker``                  700
+``l1d_array_ctrl``                    4,000
+``l1d_ring``, ``l1d_ring_sync``       500
+wrappers                              100
+port registers and glue               2,300
+clock tree leaves (fanout 8 at most)  550
+hold delay cells on macro inputs      924
+ties for BIST and A_DLY pins          121
+port buffers                          810
+total as placed                       about 32,400
+====================================  ===============
+
+``NUM_FILL`` sets the number of fill entries (4 planned, 3 to 6 accepted), and
+each entry costs about 1,200 cells. The requirement counts cells as placed, so
+the cells are counted at the first synthesis and at the first placement.
+``NUM_FILL`` is then set once, to the value whose placed count, with the tree
+and hold cells estimated, comes nearest 30,000. With the estimate above that
+would be 3, and the placed count decides. The counts are in runs/.
+
+ECO revision
+------------
+
+After netlist freeze the base revision is signed off at the base budgets. The
+ECO is a script on the base routed database. It moves the ACE pins 600 um east
+in their order, applies the final budgets and repairs with sizing and buffers
+only. The clock tree is left untouched and the macros stay fixed, and at most
+4% of the instances are added, resized or moved. The result is proved equal to
+the frozen RTL, state-matched and cone by cone, with the macros as black boxes
+and cut points in large cones, as the PowerPC logic verification methodology
+describes in its section on formal verification using Boolean comparison. The
+ECO's sign-off configuration, ``signoff/l1d_eco.toml``, includes the same
+limits, lists the final budgets ahead of them and has a ``[frozen]`` table on
+the base database.
+
+Names fixed for sign-off
+------------------------
+
+========================  ====================================================
+item                      names
+========================  ====================================================
+level and top module      ``l1d``
+configurations            ``signoff/l1d.toml`` (base), ``signoff/l1d_eco.toml``
+                          (ECO)
+modes                     ``func``, ``shift``
+clocks                    ``clk``, ``ring_clk``
+port prefixes             ``ld0_``, ``ld1_``, ``st_``, ``mmu_`` (core side),
+                          ``axi_``, ``ace_``, ``ring_``, ``scan_``
+sizing parameter          ``NUM_FILL``
+workload figures          ``FIGURE load_bytes_per_cycle``,
+                          ``FIGURE load_hit_latency_cycles``,
+                          ``FIGURE snoop_cr_latency_cycles``
+========================  ====================================================
