@@ -1,0 +1,108 @@
+Balmhorn-L1D integration notes
+==============================
+
+Balmhorn-L1D (``l1d``) is the level-one data cache of one core, and the
+controller has one instance per core. Each instance is a hard block with seven
+SRAM macros. Its wide pins face the core and the interconnect on the south
+edge, and its ring and scan pins sit on the west edge near the south. The
+ports, their handshakes and every ordering rule are given in the Balmhorn-L1D
+interface document, and the floorplan, clocks and budgets in the Balmhorn-L1D
+specification. This note lists what you must do at the top level for the block
+to keep those rules.
+
+Interconnect ordering
+---------------------
+
+The block keeps its lines coherent only if the interconnect keeps three rules.
+The block's race tracker relies on each of them.
+
+- The interconnect must never hold any part of a fill's R burst behind a snoop
+  to this block. A snoop that meets a fill between its first R beat and its
+  install waits for the install, so a held burst would hang both.
+- A write whose AWVALID is up must complete ahead of any later write to the
+  same line. The block gives a snoop the data of such a write without
+  PassDirty and lets the write go on, because AXI does not allow AWVALID to
+  fall. The write must therefore reach memory first.
+- A snoop that the interconnect ordered after a fill to the same line must not
+  be sent to the block until the block has accepted that fill's first R beat.
+  Before that beat the block answers a snoop as a miss, which is correct only
+  for snoops ordered ahead of the fill.
+
+The block sends a new AR for a line only after any write of the same line that
+it holds has had its B response, so the interconnect needs no further ordering
+between one block's reads and writes.
+
+Resets
+------
+
+``rst_n`` clears all of the block's ``clk`` state, AXI4 and ACE state included.
+You must reset the interconnect's ports to this block, and the MMU's answer
+logic, with the same ``rst_n``, because the block forgets every read, write,
+snoop and translation in flight. The core's load and store ports must also
+drop what they had outstanding. ``ring_rst_n`` resets only the register ring,
+and the two resets may come in any order. The minimum length of each, and
+what each does, is given in the interface document.
+
+After ``rst_n`` is released the block sweeps its tag arrays and keeps every
+ready low until the sweep ends. Nothing needs to wait for it, since the
+readies hold the traffic back.
+
+Software
+--------
+
+The cache is virtually tagged, and store forwarding compares virtual
+addresses. Software that reaches the same bytes through two mappings must wait
+for ``st_idle`` to be seen high between a store through one mapping and an
+access through the other. A read-only mapping is reported through
+``mmu_rsp_writable``, and a store through it is dropped with an error report.
+
+The register ring's settings reach the cache some time after an update, within
+the bound that the interface document gives. Software that relies on a new way
+lock or enable must wait that long after the update.
+
+Port timing reference
+---------------------
+
+Input and output delays at every port of the block count from the mean
+arrival of ``clk`` at the block's own registers, not from the ``clk`` pin. The
+top level must align its own clock so that its registers on the far side of
+each port see the edge at that mean. The block's insertion delay then does
+not come off the budgets at either level. The budgets of the base and ECO
+revisions are in the specification's timing section.
+
+Power
+-----
+
+The block's supply pins are its TopMetal2 stripes. Its static IR drop limit
+of 3% per rail is the block's own share. The top-level grid's drop adds to it,
+so the chip's total budget must leave that share to the block.
+
+Pins and revisions
+------------------
+
+Two revisions are delivered. The base revision is signed off at the base port
+budgets. The ECO revision is signed off at the final budgets, with the ACE
+pins moved 600 um east along the south edge in the same order, and with the
+same clock tree cell for cell. The pin-order file of each revision lists every
+pin with its edge, layer and position.
+
+Hand-off views
+--------------
+
+Each view is built by ``make`` from the repository for both revisions. None is
+kept in the repository.
+
+=====================  ======================================================  ==================
+view                   contents                                                status
+=====================  ======================================================  ==================
+GDS                    the merged layout with the SRAM and cell layouts        will be delivered
+LEF                    the abstract, with pins and blockages                   will be delivered
+Liberty                timing model at the slow and fast corners                will be delivered
+netlist                the routed Verilog netlist, scan chains stitched        will be delivered
+SPEF                   extracted parasitics at each corner                     will be delivered
+SDC                    the block's constraints for ``func`` and ``shift``      will be delivered
+pin-order file         every pin in order along its edge, with its layer       will be delivered
+=====================  ======================================================  ==================
+
+The Liberty views are written from constraints without the driving cells of
+the ports, so that the top's own drivers are not counted twice.
