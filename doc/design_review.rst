@@ -1,0 +1,196 @@
+Balmhorn-L1D design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+recomputed its budgets, and they reported only faults that they could show.
+A second review of the corrected plan found six more cases (C1 to C6). Every
+fix below is in the specification and the interface document. No requirement
+was eased by a fix.
+
+Bench runs are named as in sign-off (``+test=NAME``), with the sub-test that
+drives the case after a colon. The protocol models run with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A snoop reads line X as E in S1, and the store head writes its bytes
+       and M to X in S3. The snoop then writes I in S4 and passes no data, so
+       the store is lost. A fill's tag write or victim decision can land in
+       the same window.
+     - From S1 to S4 every other tag or state write to the snoop's two sets
+       is held. A store writes data and M in one cycle or not at all. A tag
+       write to a set after a store's lookup or a fill's state read makes it
+       read again.
+     - pipeline model; ``+test=races``: snoop_store_head, snoop_fill_victim
+   * - R2
+     - serious
+     - Two loads of one parity arrive together, pipe 1 repeats C1 a cycle
+       later, and a store to the same dword accepted in between is forwarded
+       to the older load.
+     - Each load records its older store entries at acceptance, the
+       same-cycle store included, and a bit clears when its entry drains.
+     - pipeline model; ``+test=ordering``: delayed_c1_parity,
+       delayed_c1_snoop
+   * - R3
+     - serious
+     - VA 0x0000_0040 and VA 0x0000_1040 map to one physical line. Both miss
+       together, both physical-tag searches miss and both install E. A later
+       store through one leaves the other stale, and a snoop hits two ways.
+     - After the MMU answer a fill compares its physical line with every
+       other fill and write-back entry, and waits for the older one before
+       its search.
+     - message model; ``+test=aliases``: alias_miss_pair
+   * - R4
+     - serious
+     - Two cores store to one line. Each one's snoop reaches the other between
+       its first R beat and its install, the fill is dropped or installed S,
+       and the pattern repeats, so no store completes.
+     - A unique fill merges the head store and installs M. A snoop between
+       the first R beat and the install waits for the install. The
+       interconnect never holds a burst behind a snoop.
+     - message model (deadlock and progress); ``+test=races``: contend_fill
+   * - R5
+     - serious
+     - The interconnect holds AWREADY while it snoops a line whose write-back
+       has AWVALID up. Cancelling the write would drop AWVALID, which AXI
+       forbids, and a fill waiting for its B response waits for ever.
+     - A write-back is cancelled only while AWVALID is low. With AWVALID up
+       the snoop gets the data without PassDirty and the write completes. A
+       fill waits for B or the cancellation.
+     - message model; ``+test=races``: awready_hold, snoop_wb_before_aw
+   * - R6
+     - serious
+     - The ring locks both ways or disables allocation. A store miss retries a
+       unique fill that can never install, and the store port stalls for
+       good. With forwarding off, a load reads old bytes under a buffered
+       store.
+     - With no way to allocate, a shared fill answers without installing and
+       a unique fill merges the store and goes to the write-back buffer. The
+       way lock bars only new allocations. With forwarding off a matching
+       load waits for the store to drain.
+     - ``+test=ring``: alloc_off, way_lock_0, way_lock_1, way_lock_both,
+       fwd_off
+   * - R7
+     - serious
+     - A store to an unmapped page or a fill with an RRESP error has no way to
+       report, and a write-back with a BRESP error loses data silently. A line
+       filled E from a read-only page takes a store unchecked.
+     - ``st_err_valid``, ``st_err_code`` and ``st_err_addr`` report dropped
+       stores and write-back errors. The MMU answer carries write permission,
+       and a line is writable only when E or M on a writable page.
+     - ``+test=errors``: load_fault, store_fault, store_read_only,
+       rresp_load, rresp_store, bresp_writeback
+   * - R8
+     - moderate
+     - Both pipes hit every cycle on split parities, so a missed load never
+       gets a response slot. Its fill never installs, and after ``NUM_FILL``
+       such misses every entry is held.
+     - A fill that has waited four cycles for a slot takes one by force.
+     - ``+test=ordering``: dual_hit_over_misses
+   * - R9
+     - moderate
+     - ``ring_rst_n`` falls while the ``clk`` side captures the ring payload,
+       so the way lock and enables take a mix of old and reset bits. A ring
+       access just after the reset is lost silently.
+     - Payload registers are loaded synchronously and not cleared by the
+       other side's reset. The interface document gives the ring's access
+       delay after reset.
+     - ``+test=resets``: ring_reset_each_cycle, core_reset_each_cycle;
+       crossings check in sign-off
+   * - R10
+     - serious
+     - A 0.5 ns lead of the SRAM clocks is itself 0.5 ns of skew on every path
+       into a macro, so skew reaches 0.9 ns against 0.6. Hold on the macro
+       inputs still misses by 0.33 ns at slow.
+     - The lead is at most 0.2 ns, skew is counted over every clock pin, the
+       registers stay within 0.3 ns of their mean, and a delay cell is
+       budgeted for each of the 924 macro inputs.
+     - skew and insertion script on the routed layout; sign-off hold slack
+       at slow and fast
+   * - R11
+     - moderate
+     - The physical-tag macro is slower than the tag figure that the plan
+       used, and the snoop S3 path (read, compare, long wire, merge) keeps
+       only 0.5 to 0.7 ns. The data path slack came from the fastest table
+       entry.
+     - The matches are registered in S2 and S3, the merge sits beside the
+       physical-tag channel's mouth, S3 has its own budget row, and the data
+       path is budgeted at 6.83 ns.
+     - placed and routed timing at slow, with the snoop S3 path reported by
+       name
+   * - R12
+     - moderate
+     - ``NUM_FILL`` set from the synthesized count misses the placed size by
+       about 2,400 cells of tree leaves, hold cells, ties and port buffers.
+     - ``NUM_FILL`` is set from the placed count, with the tree and hold cells
+       estimated, and the cell estimate carries those rows.
+     - cell counts at the first synthesis and the first placement, in runs/
+   * - R13
+     - minor
+     - C3 from the west tag channel through the odd read bank to ld0's pins is
+       about 4.3 mm, beyond a 3.5 ns budget.
+     - C3 is budgeted at 4.5 ns, with the parity multiplexer at the base of
+       the spine.
+     - placed timing at slow, with the C3 path reported by name
+   * - C1
+     - serious
+     - An older load waits in the skid or repeats C1 while a younger store to
+       its bytes reaches the head and writes the array, so the older load
+       returns the younger store's data.
+     - A store entry records the loads in flight that are older than it, and
+       the store writes the array or merges into a fill only after all of
+       them have read the arrays or been answered.
+     - pipeline model; ``+test=ordering``: skid_younger_store
+   * - C2
+     - serious
+     - A store upgrades a shared line. Its bytes merge into the unique fill
+       and it leaves the buffer, and a younger load then hits the stale
+       shared copy before the install, so it misses the store's bytes.
+     - An upgrade invalidates its own copy in all three tag arrays when its
+       fill is allocated, so later loads miss and join the fill.
+     - ``+test=races``: upgrade_window
+   * - C3
+     - serious
+     - A snoop that meets a fill after its first R beat waits for the install
+       while it still holds its two sets. The install needs a tag write to one
+       of those sets, so both wait for ever.
+     - A waiting snoop releases its sets and starts again at S1 once the fill
+       has installed, moved to the write-back buffer or ended without
+       installing.
+     - message model; ``+test=races``: snoop_wait_install
+   * - C4
+     - serious
+     - The interconnect orders another master's ReadUnique after this block's
+       fill but delivers the snoop before the first R beat. The block answers
+       a miss and then installs the line, so two caches hold it and a store
+       is lost.
+     - The interconnect sends such a snoop only after the block has accepted
+       the fill's first R beat. The integration notes state the duty.
+     - interconnect model in every bench run keeps the rule; message model
+   * - C5
+     - moderate
+     - Port delays counted from the clock pin at one level and from the
+       registers at the other differ by the insertion delay (up to 2.7 ns),
+       so a path across the boundary fails at the top.
+     - Port delays count from the mean clock arrival at the block's
+       registers, and the top aligns its clock to that mean.
+     - sign-off port budgets and skew at the port registers on the routed
+       layout
+   * - C6
+     - serious
+     - Both pipes poll a flag every cycle while fewer than six stores are
+       buffered, so the head never gets a free slot and the flag's store
+       never drains. With forwarding off the polling loads wait for it, and
+       the core hangs.
+     - The head takes a slot by force after eight cycles of waiting, and at
+       once when a load waits for a buffered store.
+     - ``+test=ordering``: poll_store_fwd_on, poll_store_fwd_off
