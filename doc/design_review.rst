@@ -30,7 +30,7 @@ drives the case after a colon. The protocol models run with ``make model``.
        is held. A store writes data and M in one cycle or not at all. A tag
        write to a set after a store's lookup or a fill's state read makes it
        read again.
-     - pipeline model; ``+test=races``: snoop_store_head, snoop_fill_victim
+     - pipeline model, and ``+test=races``: snoop_store_head, snoop_fill_victim
    * - R2
      - serious
      - Two loads of one parity arrive together, pipe 1 repeats C1 a cycle
@@ -38,7 +38,7 @@ drives the case after a colon. The protocol models run with ``make model``.
        to the older load.
      - Each load records its older store entries at acceptance, the
        same-cycle store included, and a bit clears when its entry drains.
-     - pipeline model; ``+test=ordering``: delayed_c1_parity,
+     - pipeline model, and ``+test=ordering``: delayed_c1_parity,
        delayed_c1_snoop
    * - R3
      - serious
@@ -48,7 +48,7 @@ drives the case after a colon. The protocol models run with ``make model``.
      - After the MMU answer a fill compares its physical line with every
        other fill and write-back entry, and waits for the older one before
        its search.
-     - message model; ``+test=aliases``: alias_miss_pair
+     - message model, and ``+test=aliases``: alias_miss_pair
    * - R4
      - serious
      - Two cores store to one line. Each one's snoop reaches the other between
@@ -57,7 +57,7 @@ drives the case after a colon. The protocol models run with ``make model``.
      - A unique fill merges the head store and installs M. A snoop between
        the first R beat and the install waits for the install. The
        interconnect never holds a burst behind a snoop.
-     - message model (deadlock and progress); ``+test=races``: contend_fill
+     - message model (deadlock and progress), and ``+test=races``: contend_fill
    * - R5
      - serious
      - The interconnect holds AWREADY while it snoops a line whose write-back
@@ -66,7 +66,7 @@ drives the case after a colon. The protocol models run with ``make model``.
      - A write-back is cancelled only while AWVALID is low. With AWVALID up
        the snoop gets the data without PassDirty and the write completes. A
        fill waits for B or the cancellation.
-     - message model; ``+test=races``: awready_hold, snoop_wb_before_aw
+     - message model, and ``+test=races``: awready_hold, snoop_wb_before_aw
    * - R6
      - serious
      - The ring locks both ways or disables allocation. A store miss retries a
@@ -104,8 +104,8 @@ drives the case after a colon. The protocol models run with ``make model``.
      - Payload registers are loaded synchronously and not cleared by the
        other side's reset. The interface document gives the ring's access
        delay after reset.
-     - ``+test=resets``: ring_reset_each_cycle, core_reset_each_cycle;
-       crossings check in sign-off
+     - ``+test=resets``: ring_reset_each_cycle, core_reset_each_cycle,
+       and the crossings check in sign-off
    * - R10
      - serious
      - A 0.5 ns lead of the SRAM clocks is itself 0.5 ns of skew on every path
@@ -114,7 +114,7 @@ drives the case after a colon. The protocol models run with ``make model``.
      - The lead is at most 0.2 ns, skew is counted over every clock pin, the
        registers stay within 0.3 ns of their mean, and a delay cell is
        budgeted for each of the 924 macro inputs.
-     - skew and insertion script on the routed layout; sign-off hold slack
+     - skew and insertion script on the routed layout, and sign-off hold slack
        at slow and fast
    * - R11
      - moderate
@@ -149,7 +149,7 @@ drives the case after a colon. The protocol models run with ``make model``.
      - A store entry records the loads in flight that are older than it, and
        the store writes the array or merges into a fill only after all of
        them have read the arrays or been answered.
-     - pipeline model; ``+test=ordering``: skid_younger_store
+     - pipeline model, and ``+test=ordering``: skid_younger_store
    * - C2
      - serious
      - A store upgrades a shared line. Its bytes merge into the unique fill
@@ -166,7 +166,7 @@ drives the case after a colon. The protocol models run with ``make model``.
      - A waiting snoop releases its sets and starts again at S1 once the fill
        has installed, moved to the write-back buffer or ended without
        installing.
-     - message model; ``+test=races``: snoop_wait_install
+     - message model, and ``+test=races``: snoop_wait_install
    * - C4
      - serious
      - The interconnect orders another master's ReadUnique after this block's
@@ -175,7 +175,7 @@ drives the case after a colon. The protocol models run with ``make model``.
        is lost.
      - The interconnect sends such a snoop only after the block has accepted
        the fill's first R beat. The integration notes state the duty.
-     - interconnect model in every bench run keeps the rule; message model
+     - interconnect model in every bench run keeps the rule, and the message model
    * - C5
      - moderate
      - Port delays counted from the clock pin at one level and from the

@@ -35,8 +35,8 @@ field             bits          use
 byte in dword     VA[2:0]       store byte enables and forwarding merge
 dword parity      VA[3]         selects the even or the odd data macro
 dword pair        VA[4]         low bit of the data macro word address
-set               VA[12:5]      256 sets; VA[12] is the page colour of a
-                                4 KB page
+set               VA[12:5]      256 sets, with VA[12] the page colour of
+                                a 4 KB page
 virtual tag       VA[31:13]     19 bits, matched with the 8-bit ASID
 physical tag      PA[31:12]     20 bits in the physical-tag array
 ================  ============  ============================================
@@ -101,17 +101,17 @@ Load pipeline
 =====  ===========================================================================
 cycle  work
 =====  ===========================================================================
-C0     valid and ready meet, and the request is registered at the edge
-C1     the arbiter grants the pipe's own tag copy and both data macros of parity
-       VA[3], and the addresses reach the macros; the store-buffer compare,
+C0     Valid and ready meet, and the request is registered at the edge.
+C1     The arbiter grants the pipe's own tag copy and both data macros of parity
+       VA[3], and the addresses reach the macros. The store-buffer compare,
        youngest-match select and byte select run over the load's older entries,
-       and the forwarded bytes and their mask are registered
-C2     the macros read; both ways' tags are compared in the tag channel and the
-       hit way is registered; both ways' data are registered in the read bank
-C3     way select in each read bank, the parity multiplexer at the base of the
-       spine and the forwarded-byte merge; the response is registered near the
-       pins
-C4     ``rsp_valid``, ``rsp_tag`` and ``rsp_data`` at the port
+       and the forwarded bytes and their mask are registered.
+C2     The macros read. Both ways' tags are compared in the tag channel and the
+       hit way is registered. Both ways' data are registered in the read bank.
+C3     Way select in each read bank, the parity multiplexer at the base of the
+       spine and the forwarded-byte merge. The response is registered near the
+       pins.
+C4     ``rsp_valid``, ``rsp_tag`` and ``rsp_data`` are at the port.
 =====  ===========================================================================
 
 A two-entry skid in front of C1 keeps ready a plain register. A pipe that loses
