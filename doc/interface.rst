@@ -367,18 +367,18 @@ write-back, after AW transfer   any                5'b00000   none         write
 ==============================  =================  =========  ===========  ===============
 
 The data come from the line, or from the write-back entry when the line is
-there. The four CD beats carry the dwords ``acaddr[4:3]``,
-``acaddr[4:3]`` + 1, + 2 and + 3 (modulo 4), with ``ace_cdlast`` on the
-fourth. ``ace_cdvalid`` rises no earlier than the cycle after ``ace_crvalid``. The CD transfer of
-one snoop ends before that of the next begins. A cancelled write-back entry
+there. The four CD beats carry the dwords ``acaddr[4:3]``, ``acaddr[4:3]`` + 1,
++ 2 and + 3 (modulo 4), with ``ace_cdlast`` on the fourth. ``ace_cdvalid``
+rises no earlier than the cycle after ``ace_crvalid``. The CD transfer of one
+snoop ends before that of the next begins. A cancelled write-back entry
 releases any fill that was waiting for it.
 
 Without contention ``ace_crvalid`` is high at cycle 5 of the AC transfer.
 The specification's limit, which the testbench measures, is six cycles. A
-snoop meets contention when it must wait for a
-fill's install (see Requests that meet), when it needs data from a write-back
-entry that is still being filled, or when it has data to send while the
-previous snoop's CD transfer is still going.
+snoop meets contention when it must wait for a fill's install (see Requests
+that meet), when it needs data from a write-back entry that is still being
+filled, or when it has data to send while the previous snoop's CD transfer is
+still going.
 
 A snoop hits when it finds the line valid in the cache or in a write-back entry
 before the entry's AW transfer. Each hit adds one to the snoop-hit counter
@@ -530,7 +530,8 @@ The ordering rules above hold only if the interconnect keeps these rules:
   line.
 - A snoop ordered after a fill to the same line is not sent to the block until
   the block has accepted that fill's first R beat.
-- It answers ``rst_n`` as one reset with the block, and so does the MMU.
+- It is reset by ``rst_n`` together with the block, and so is the MMU's
+  answering logic.
 
 Requests that meet
 ------------------
