@@ -208,7 +208,7 @@ module l1d #(
   logic [1:0] miss_grant;
   logic [1:0] miss_refused;
   logic [1:0][2:0] miss_entry;
-  logic [NUM_FILL-1:0][3:0] fill_ready;
+  logic [NUM_FILL-1:0] fill_ready;
   logic [NUM_FILL-1:0] fill_error;
   logic [1:0][NUM_FILL-1:0] fill_waiting;
   logic [1:0][2:0] answer_entry;

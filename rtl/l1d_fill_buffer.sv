@@ -28,7 +28,7 @@ module l1d_fill_buffer #(
   output logic                        store_done,
   output logic [1:0]                  store_done_code,
 
-  output logic [NUM_FILL-1:0][3:0]    fill_ready,
+  output logic [NUM_FILL-1:0]         fill_ready,
   output logic [NUM_FILL-1:0]         fill_error,
   input  logic [1:0][NUM_FILL-1:0]    fill_waiting,
   input  logic [1:0][2:0]             answer_entry,

@@ -59,7 +59,7 @@ module l1d_load_pipe #(
   input  logic                      miss_grant,
   input  logic                      miss_refused,
   input  logic [2:0]                miss_entry,
-  input  logic [NUM_FILL-1:0][3:0]  fill_ready,
+  input  logic [NUM_FILL-1:0]       fill_ready,
   input  logic [NUM_FILL-1:0]       fill_error,
   output logic [NUM_FILL-1:0]       fill_waiting,
   output logic [2:0]                answer_entry,
