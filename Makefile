@@ -1,0 +1,101 @@
+# Balmhorn-L1D build
+
+TOP := l1d
+CONFIG := signoff/$(TOP).toml
+BUILD := build/$(TOP)
+STAMPS := $(BUILD)/stamps
+THREADS := 4
+
+export TOP THREADS
+
+# Kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+SLOW_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+FAST_LIBS := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+
+export PDK_ROOT SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEF SRAM_LEFS
+
+# Design
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_ports.sdc
+CLOCKS := clk ring_clk
+RESETS := rst_n ring_rst_n
+SCAN_OUTPUTS := scan_out
+
+export RTL_FILES FUNC_SDC SHIFT_SDC CLOCKS RESETS
+
+# Cells that synthesis must not choose: delay cells are left to hold repair, scan
+# flip-flops to the scan swap, clock gates to the RTL's own instances, and latches,
+# three-state drivers, probes, antenna diodes and fillers to no one.
+SYNTH_DONT_USE := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+  sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 \
+  sg13g2_lgcp_1 sg13g2_slgcp_1 \
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+  sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8 \
+  sg13g2_sighold sg13g2_antennanp \
+  sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+
+.PHONY: all synth place ci-flow flow-checks eqcheck early model bench signoff ci ci-signoff rtl-list clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# content_stamp NAME, FILES, SETTINGS
+# The stamp is rewritten only when the contents of the files or the settings change,
+# so a stage is redone for a new input and never for a newer date alone.
+define content_stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(subst ','"'"',$(3))'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FORCE:
+
+# Check that design.json names every RTL file
+rtl-list:
+	@missing="$(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))"; \
+	if [ -n "$$missing" ]; then echo "design.json lacks: $$missing"; exit 1; fi
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+
+synth: rtl-list $(SYNTH_NETLIST)
+
+include tools/tools.mk
+include $(wildcard mk/*.mk)
+
+# Layout through detailed placement, from mk/layout.mk
+place: $(DETAIL_PLACE_DEF)
+	@test -n "$(DETAIL_PLACE_DEF)" || { echo "place: no layout rules (mk/layout.mk)"; exit 1; }
+
+# Flow of a landing: global placement with scan stitched, then its checks
+ci-flow: $(STITCHED_DEF) flow-checks
+	@test -n "$(STITCHED_DEF)" || { echo "ci-flow: no layout rules (mk/layout.mk)"; exit 1; }
+
+# Sign-off checks before routing, on the placed layout
+EARLY_DIR := $(BUILD)/signoff-early
+early: $(STITCHED_DEF)
+	@test -n "$(STITCHED_DEF)" || { echo "early: no placed DEF (mk/layout.mk)"; exit 1; }
+	signoff run $(CONFIG) --early $(STITCHED_DEF) --out $(EARLY_DIR)
+
+# Complete sign-off from a clean checkout
+signoff: $(FINAL_DEF) $(FINAL_GDS) eqcheck
+	@test -n "$(FINAL_GDS)" || { echo "signoff: no routed layout (mk/layout.mk)"; exit 1; }
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,68 @@
+include = "signoff/l1d.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/l1d/synth/l1d.v"
+def = "build/l1d/6_final.def"
+gds = "build/l1d/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/l1d_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l1d_shift.sdc"]
+
+# SRAM macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops and stitched into eight chains during placement"
+
+# Register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_sync.sync_req", "u_ring.sync_ack"]
+reason = "four-phase request and acknowledge, each through a two-flop l1d_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_sync.counter_payload", "u_ring.field_payload"]
+reason = "payloads are held stable while the request or acknowledge is up, and loaded only after the synchronized handshake"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop l1d_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so that the tester drives every reset pin directly"
+
+# Constant AXI4 and ACE outputs
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot"]
+reason = "every read is a four-beat WRAP burst of dwords, cacheable, unprivileged and secure"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_wstrb"]
+reason = "every write-back is a four-beat INCR burst of whole dwords, cacheable, unprivileged and secure"
