@@ -227,6 +227,8 @@ the same VA[31:13] and ASID. A load that hits without contention has
 buffer does not add to that latency. Contention is any of the following:
 
 - The pipe still holds earlier requests in its skid.
+- The pipe's miss slots are taken by earlier misses (each pipe parks up to
+  four misses, and a load enters the lookup only with a slot free for it).
 - The other pipe takes a load of the same dword parity (VA[3]) in the same
   cycle. The pipe 1 load is then one cycle later.
 - A snoop, a fill, the store head or a forced answer of a miss takes the
@@ -237,8 +239,8 @@ buffer does not add to that latency. Contention is any of the following:
 A miss joins the fill entry that is already bringing its line (same VA[31:5]
 and ASID), or allocates a new one. Its response comes after the fill's data
 have arrived, and there is no bound on that latency. A miss that has waited
-four cycles for a response slot takes one by force, and the pipe's ready is
-then low for one cycle.
+four cycles for a response slot takes one by force, and the pipe's ready may
+then be low for a cycle.
 
 Load data
 ~~~~~~~~~
@@ -339,7 +341,8 @@ Snoops
 ------
 
 The block takes one snoop at a time. ``ace_acready`` is low from an AC
-transfer until that snoop's CR transfer. The block uses ``ace_acaddr[31:5]``
+transfer until that snoop's CR transfer and its CD transfer, if it has one,
+have both ended. The block uses ``ace_acaddr[31:5]``
 as the line and ``ace_acaddr[4:3]`` as the first dword of the snoop data.
 
 The snoop types 4'b0111 (ReadUnique), 4'b1001 (CleanInvalid) and 4'b1101
@@ -369,16 +372,13 @@ write-back, after AW transfer   any                5'b00000   none         write
 The data come from the line, or from the write-back entry when the line is
 there. The four CD beats carry the dwords ``acaddr[4:3]``, ``acaddr[4:3]`` + 1,
 + 2 and + 3 (modulo 4), with ``ace_cdlast`` on the fourth. ``ace_cdvalid``
-rises no earlier than the cycle after ``ace_crvalid``. The CD transfer of one
-snoop ends before that of the next begins. A cancelled write-back entry
+rises no earlier than the cycle after ``ace_crvalid``. A cancelled write-back entry
 releases any fill that was waiting for it.
 
 Without contention ``ace_crvalid`` is high at cycle 5 of the AC transfer.
 The specification's limit, which the testbench measures, is six cycles. A
-snoop meets contention when it must wait for a fill's install (see Requests
-that meet), when it needs data from a write-back entry that is still being
-filled, or when it has data to send while the previous snoop's CD transfer is
-still going.
+snoop meets contention only when it must wait for a fill's install (see Requests
+that meet).
 
 A snoop hits when it finds the line valid in the cache or in a write-back entry
 before the entry's AW transfer. Each hit adds one to the snoop-hit counter
