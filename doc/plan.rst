@@ -132,7 +132,7 @@ A miss allocates a fill entry, or joins the one that already brings its line.
 The answer comes from the fill entry's data, merged with the load's older
 stores still in the buffer, through the pipe's response stage in a slot that
 the pipe leaves free. A fill that has waited four cycles for a slot takes one
-by force, which holds the pipe's ready low for one cycle. A fill installs its
+by force, and the pipe's ready may then be low for a cycle. A fill installs its
 line only after all of its loads have been answered.
 
 Stores, fills, write-backs and snoops
@@ -197,7 +197,7 @@ Race tracker
 
 The race tracker holds the physical line and phase of every fill and
 write-back entry, and in S3 it tells the snoop how to treat its line. These
-rules were checked in the protocol models before the RTL was written.
+are the rules that the message model checks.
 
 ======================================  ============================================
 case                                    order
