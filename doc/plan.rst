@@ -260,8 +260,10 @@ shift both clocks run at 40 ns from the same tester edge, with ``scan_en`` and
 ``scan_en`` gets its own buffer tree.
 
 Clock gates (``l1d_clock_gate`` around sg13g2_slgcp_1, with the test enable on
-``scan_en``) gate every register of 32 bits or more that loads on an enable:
-fill data, write-back data, store data, the read banks and the pipe data.
+``scan_en``) gate the wide data registers that load on an enable: fill data,
+write-back data, store data, the read banks and the pipe data. The ring's
+registers on both sides of the crossing are not gated, so that the
+synchronizers and the payload registers run on an ungated clock.
 
 Floorplan
 ---------
