@@ -9,6 +9,7 @@ THREADS := 4
 export TOP THREADS
 
 # Kit views
+PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -46,7 +47,7 @@ SYNTH_DONT_USE := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
   sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 
-.PHONY: all synth place ci-flow flow-checks eqcheck early model bench signoff ci ci-signoff rtl-list clean FORCE
+.PHONY: all synth place ci-flow flow-checks eqcheck early signoff ci ci-signoff ci-early ci-floorplan rtl-list clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -86,6 +87,14 @@ place: $(DETAIL_PLACE_DEF)
 ci-flow: $(STITCHED_DEF) flow-checks
 	@test -n "$(STITCHED_DEF)" || { echo "ci-flow: no layout rules (mk/layout.mk)"; exit 1; }
 
+# Check the placed layout: constraints that match nothing, unconstrained endpoints,
+# macros out of place and open supplies
+flow-checks: $(STITCHED_DEF)
+	@test -n "$(STITCHED_DEF)" || { echo "flow-checks: no placed DEF (mk/layout.mk)"; exit 1; }
+	PLACED_DEF=$(STITCHED_DEF) $(PNR) flow/check_placed.tcl > $(BUILD)/check_placed.log 2>&1 \
+	  || { grep -E "FAULT|CHECK" $(BUILD)/check_placed.log; exit 1; }
+	@grep -E "^check:|CHECK" $(BUILD)/check_placed.log
+
 # Sign-off checks before routing, on the placed layout
 EARLY_DIR := $(BUILD)/signoff-early
 early: $(STITCHED_DEF)
@@ -96,6 +105,37 @@ early: $(STITCHED_DEF)
 signoff: $(FINAL_DEF) $(FINAL_GDS) eqcheck
 	@test -n "$(FINAL_GDS)" || { echo "signoff: no routed layout (mk/layout.mk)"; exit 1; }
 	signoff run $(CONFIG)
+
+# Continuous integration
+# Mutants join CI_SIGNOFF_CHECKS once the testbench passes.
+CI_SIGNOFF_CHECKS := lock,design,bench
+CI_STEPS := ci-signoff ci-flow eqcheck ci-early ci-floorplan
+
+ci-signoff:
+	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/ci/signoff
+
+ci-early: $(STITCHED_DEF)
+	@test -n "$(STITCHED_DEF)" || { echo "ci-early: no placed DEF (mk/layout.mk)"; exit 1; }
+	signoff run $(CONFIG) --early $(STITCHED_DEF) -j $(THREADS) --out build/ci/early
+
+ci-floorplan: $(STITCHED_DEF)
+	@test -n "$(STITCHED_DEF)" || { echo "ci-floorplan: no placed DEF (mk/layout.mk)"; exit 1; }
+	python3 scripts/check_floorplan.py $(STITCHED_DEF)
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "CI PASS"; else echo "CI FAIL:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)
