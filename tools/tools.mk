@@ -29,3 +29,6 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	env EQ_LIBS="$(SLOW_LIBS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CONSTANTS="scan_en: 0" \
 	  BUDGET_WALL_S=$(EQCHECK_BUDGET_S) \
 	  tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(SYNTH_STAGES) $(EQCHECK_DIR)
+
+# Simulation command lines of the testbench and the model
+-include tools/bench.mk
