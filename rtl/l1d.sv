@@ -167,7 +167,10 @@ module l1d #(
   logic [7:0] store_valid;
   logic [7:0] store_allocate;
   logic [7:0] store_drain;
-  logic [1:0][7:0] store_blocked;
+  logic [7:0] store_head;
+  logic [1:0] head_blocked;
+  logic [1:0] head_unparked;
+  logic [1:0][NUM_FILL-1:0] head_parked;
   logic [1:0] store_waited;
   logic [1:0][31:3] forward_vaddr;
   logic [1:0][7:0] forward_asid;
@@ -519,7 +522,10 @@ module l1d #(
     .store_valid(store_valid),
     .store_allocate(store_allocate),
     .store_drain(store_drain),
-    .store_blocked(store_blocked[0]),
+    .store_head(store_head),
+    .head_blocked(head_blocked[0]),
+    .head_unparked(head_unparked[0]),
+    .head_parked(head_parked[0]),
     .store_waited(store_waited[0]),
     .miss_request(miss_request[0]),
     .miss_vaddr(miss_vaddr[0]),
@@ -580,7 +586,10 @@ module l1d #(
     .store_valid(store_valid),
     .store_allocate(store_allocate),
     .store_drain(store_drain),
-    .store_blocked(store_blocked[1]),
+    .store_head(store_head),
+    .head_blocked(head_blocked[1]),
+    .head_unparked(head_unparked[1]),
+    .head_parked(head_parked[1]),
     .store_waited(store_waited[1]),
     .miss_request(miss_request[1]),
     .miss_vaddr(miss_vaddr[1]),
@@ -615,7 +624,9 @@ module l1d #(
     .store_valid(store_valid),
     .store_allocate(store_allocate),
     .store_drain(store_drain),
-    .store_blocked(store_blocked),
+    .store_head(store_head),
+    .head_blocked(head_blocked),
+    .head_unparked(head_unparked),
     .store_waited(store_waited),
     .forward_vaddr(forward_vaddr),
     .forward_asid(forward_asid),
@@ -676,6 +687,7 @@ module l1d #(
     .store_fill_grant(store_fill_grant),
     .store_fill_refused(store_fill_refused),
     .head_clear(head_clear),
+    .head_parked(head_parked),
     .head_dword(head_dword),
     .head_data(store_data),
     .head_mask(store_mask),

@@ -22,6 +22,7 @@ module l1d_fill_buffer #(
   output logic                        store_fill_grant,
   output logic                        store_fill_refused,
   input  logic                        head_clear,
+  input  logic [1:0][NUM_FILL-1:0]    head_parked,
   input  logic [4:3]                  head_dword,
   input  logic [63:0]                 head_data,
   input  logic [7:0]                  head_mask,

@@ -50,7 +50,10 @@ module l1d_load_pipe #(
   input  logic [7:0]                store_valid,
   input  logic [7:0]                store_allocate,
   input  logic [7:0]                store_drain,
-  output logic [7:0]                store_blocked,
+  input  logic [7:0]                store_head,
+  output logic                      head_blocked,
+  output logic                      head_unparked,
+  output logic [NUM_FILL-1:0]       head_parked,
   output logic                      store_waited,
 
   output logic                      miss_request,
@@ -67,34 +70,516 @@ module l1d_load_pipe #(
   input  logic [63:0]               answer_data
 );
 
-  assign req_ready = 1'b0;
-  assign rsp_valid = 1'b0;
-  assign rsp_tag = '0;
-  assign rsp_data = '0;
-  assign rsp_err = 1'b0;
-  assign load_request = 1'b0;
-  assign load_set = '0;
-  assign load_pair = 1'b0;
-  assign load_parity = 1'b0;
-  assign slot_claimed = 1'b0;
-  assign hit_way = 1'b0;
-  assign touch_valid = 1'b0;
-  assign touch_set = '0;
-  assign touch_way = 1'b0;
-  assign lookup_done = 1'b0;
-  assign lookup_hit = 1'b0;
-  assign lookup_way = 1'b0;
-  assign lookup_writable = 1'b0;
-  assign forward_vaddr = '0;
-  assign forward_asid = '0;
-  assign forward_older = '0;
-  assign store_blocked = '0;
-  assign store_waited = 1'b0;
-  assign miss_request = 1'b0;
-  assign miss_vaddr = '0;
-  assign miss_asid = '0;
-  assign fill_waiting = '0;
-  assign answer_entry = '0;
-  assign answer_dword = '0;
+
+  localparam int SLOTS = 4;
+
+  localparam logic [1:0] OP_NONE = 2'd0;
+  localparam logic [1:0] OP_LOAD = 2'd1;
+  localparam logic [1:0] OP_SLOT = 2'd2;
+  localparam logic [1:0] OP_LOOKUP = 2'd3;
+
+  localparam logic [2:0] SLOT_FREE = 3'd0;
+  localparam logic [2:0] SLOT_REQUEST = 3'd1;
+  localparam logic [2:0] SLOT_WAIT = 3'd2;
+  localparam logic [2:0] SLOT_READY = 3'd3;
+  localparam logic [2:0] SLOT_RELOOK = 3'd4;
+  localparam logic [2:0] SLOT_ANSWER = 3'd5;
+  localparam logic [2:0] SLOT_PIPE = 3'd6;
+
+  // Skid, two entries, head first
+  logic        head_valid;
+  logic [31:3] head_vaddr;
+  logic [7:0]  head_asid;
+  logic [3:0]  head_tag;
+  logic [7:0]  head_older;
+  logic        second_valid;
+  logic [31:3] second_vaddr;
+  logic [7:0]  second_asid;
+  logic [3:0]  second_tag;
+  logic [7:0]  second_older;
+  logic        push;
+  logic        pop;
+  logic [1:0]  skid_count;
+  logic [7:0]  accept_older;
+
+  // Miss slots
+  logic [SLOTS-1:0][2:0]  slot_state;
+  logic [SLOTS-1:0][2:0]  slot_entry;
+  logic [SLOTS-1:0][31:3] slot_vaddr;
+  logic [SLOTS-1:0][7:0]  slot_asid;
+  logic [SLOTS-1:0][3:0]  slot_tag;
+  logic [SLOTS-1:0][7:0]  slot_older;
+  logic [2:0]  free_count;
+  logic        reserve_ok;
+  logic        answer_found;
+  logic [1:0]  answer_index;
+  logic        relook_found;
+  logic [1:0]  relook_index;
+  logic        request_found;
+  logic [1:0]  request_index;
+  logic [1:0]  park_index;
+  logic [2:0]  answer_wait;
+  logic        answer_forced;
+
+  // C1 selection
+  logic        use_answer;
+  logic        use_relook;
+  logic        use_head;
+  logic        c1_valid;
+  logic [31:3] c1_vaddr;
+  logic [7:0]  c1_asid;
+  logic [3:0]  c1_tag;
+  logic [7:0]  c1_older;
+  logic [1:0]  c1_slot;
+  logic        wait_store;
+  logic        advance_slot;
+  logic        advance_load;
+
+  // C2 register
+  logic [1:0]  c2_op;
+  logic        c2_answer;
+  logic [1:0]  c2_slot;
+  logic [31:3] c2_vaddr;
+  logic [7:0]  c2_asid;
+  logic [3:0]  c2_tag;
+  logic [7:0]  c2_older;
+  logic [1:0]  way_match;
+  logic        c2_lookup;
+
+  // C3 register
+  logic [1:0]  c3_op;
+  logic        c3_answer;
+  logic [1:0]  c3_slot;
+  logic [31:3] c3_vaddr;
+  logic [7:0]  c3_asid;
+  logic [3:0]  c3_tag;
+  logic [7:0]  c3_older;
+  logic [2:0]  c3_entry;
+  logic        c3_hit;
+  logic        c3_way;
+  logic        c3_writable;
+  logic [63:0] c3_forward_data;
+  logic [7:0]  c3_forward_mask;
+  logic        c3_gated_clk;
+  logic        c3_capture;
+
+  // Response
+  logic        covered;
+  logic        respond;
+  logic        park;
+  logic [63:0] base_data;
+  logic [63:0] merged_data;
+  logic        answer_error;
+  logic        response_gated_clk;
+
+  // Head store age
+  logic [SLOTS-1:0] slot_parked;
+  logic [SLOTS-1:0] slot_live;
+
+  // Entry flags widened to the index range
+  logic [7:0]  entry_ready;
+  logic [7:0]  entry_error;
+  logic [7:0]  entry_waiting;
+  logic [7:0]  entry_parked;
+
+  assign entry_ready = 8'(fill_ready);
+  assign entry_error = 8'(fill_error);
+
+  // Take a store entry as older when it stays or arrives at this edge
+  assign accept_older = (store_valid & ~store_drain) | store_allocate;
+
+  // Count free miss slots and pick the slots that act next
+  always_comb begin
+    free_count = '0;
+    answer_found = 1'b0;
+    answer_index = '0;
+    relook_found = 1'b0;
+    relook_index = '0;
+    request_found = 1'b0;
+    request_index = '0;
+    park_index = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_state[s] == SLOT_FREE) begin
+        free_count = free_count + 3'd1;
+        park_index = 2'(s);
+      end
+      if (slot_state[s] == SLOT_READY) begin
+        answer_found = 1'b1;
+        answer_index = 2'(s);
+      end
+      if (slot_state[s] == SLOT_RELOOK) begin
+        relook_found = 1'b1;
+        relook_index = 2'(s);
+      end
+      if (slot_state[s] == SLOT_REQUEST) begin
+        request_found = 1'b1;
+        request_index = 2'(s);
+      end
+    end
+  end
+
+  // Keep a slot for every load that may still miss
+  assign reserve_ok = free_count > ({2'b00, c2_op == OP_LOAD} + {2'b00, c3_op == OP_LOAD});
+
+  // Choose the C1 operation
+  assign answer_forced = answer_wait >= 3'd4;
+  assign use_answer = answer_found & (!(head_valid | relook_found) | answer_forced);
+  assign use_relook = !use_answer & relook_found;
+  assign use_head = !use_answer & !use_relook & head_valid;
+  assign c1_valid = use_answer | use_relook | use_head;
+  assign c1_slot = use_answer ? answer_index : relook_index;
+
+  always_comb begin
+    c1_vaddr = head_vaddr;
+    c1_asid = head_asid;
+    c1_tag = head_tag;
+    c1_older = head_older;
+    if (!use_head) begin
+      c1_vaddr = slot_vaddr[c1_slot];
+      c1_asid = slot_asid[c1_slot];
+      c1_tag = slot_tag[c1_slot];
+      c1_older = slot_older[c1_slot];
+    end
+  end
+
+  assign forward_vaddr = c1_vaddr;
+  assign forward_asid = c1_asid;
+  assign forward_older = c1_older;
+
+  // Hold the operation while forwarding is off and an older store matches
+  assign wait_store = !fwd_en & forward_match & c1_valid;
+
+  assign slot_claimed = use_answer & !wait_store;
+  assign load_request = (use_relook | (use_head & reserve_ok)) & !wait_store;
+  assign load_set = c1_vaddr[12:5];
+  assign load_pair = c1_vaddr[4];
+  assign load_parity = c1_vaddr[3];
+
+  assign advance_slot = !lookup_slot & (slot_claimed | (use_relook & load_grant));
+  assign advance_load = !lookup_slot & !slot_claimed & use_head & load_grant;
+
+  // Count the cycles that a ready answer waits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_wait <= '0;
+      store_waited <= 1'b0;
+    end else begin
+      store_waited <= wait_store;
+      if (!answer_found | (use_answer & advance_slot)) begin
+        answer_wait <= '0;
+      end else if (!answer_forced) begin
+        answer_wait <= answer_wait + 3'd1;
+      end
+    end
+  end
+
+  // Skid
+  assign push = req_valid & req_ready;
+  assign pop = advance_load;
+  assign skid_count = {1'b0, head_valid} + {1'b0, second_valid} + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+      head_valid <= 1'b0;
+      head_vaddr <= '0;
+      head_asid <= '0;
+      head_tag <= '0;
+      head_older <= '0;
+      second_valid <= 1'b0;
+      second_vaddr <= '0;
+      second_asid <= '0;
+      second_tag <= '0;
+      second_older <= '0;
+    end else begin
+      req_ready <= !sweep_busy & (skid_count < 2'd2);
+      head_older <= head_older & ~store_drain;
+      second_older <= second_older & ~store_drain;
+      if (pop) begin
+        head_valid <= second_valid | push;
+        if (second_valid) begin
+          head_vaddr <= second_vaddr;
+          head_asid <= second_asid;
+          head_tag <= second_tag;
+          head_older <= second_older & ~store_drain;
+          second_valid <= push;
+          if (push) begin
+            second_vaddr <= req_vaddr[31:3];
+            second_asid <= req_asid;
+            second_tag <= req_tag;
+            second_older <= accept_older;
+          end
+        end else if (push) begin
+          head_vaddr <= req_vaddr[31:3];
+          head_asid <= req_asid;
+          head_tag <= req_tag;
+          head_older <= accept_older;
+        end
+      end else if (push) begin
+        if (!head_valid) begin
+          head_valid <= 1'b1;
+          head_vaddr <= req_vaddr[31:3];
+          head_asid <= req_asid;
+          head_tag <= req_tag;
+          head_older <= accept_older;
+        end else begin
+          second_valid <= 1'b1;
+          second_vaddr <= req_vaddr[31:3];
+          second_asid <= req_asid;
+          second_tag <= req_tag;
+          second_older <= accept_older;
+        end
+      end
+    end
+  end
+
+  // C1 to C2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c2_op <= OP_NONE;
+      c2_answer <= 1'b0;
+      c2_slot <= '0;
+      c2_vaddr <= '0;
+      c2_asid <= '0;
+      c2_tag <= '0;
+      c2_older <= '0;
+      answer_entry <= '0;
+      answer_dword <= '0;
+    end else begin
+      c2_answer <= use_answer;
+      c2_slot <= c1_slot;
+      c2_tag <= c1_tag;
+      c2_older <= c1_older & ~store_drain;
+      c2_vaddr <= c1_vaddr;
+      c2_asid <= c1_asid;
+      answer_entry <= slot_entry[c1_slot];
+      answer_dword <= c1_vaddr[4:3];
+      if (lookup_slot) begin
+        c2_op <= OP_LOOKUP;
+        c2_vaddr <= {lookup_vaddr, 2'b00};
+        c2_asid <= lookup_asid;
+      end else if (advance_slot) begin
+        c2_op <= OP_SLOT;
+      end else if (advance_load) begin
+        c2_op <= OP_LOAD;
+      end else begin
+        c2_op <= OP_NONE;
+      end
+    end
+  end
+
+  // Compare both ways of the tag copy
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      way_match[w] = vtag_data[32 * w + 31] & (vtag_data[32 * w + 22 +: 8] == c2_asid) & (vtag_data[32 * w + 3 +: 19] == c2_vaddr[31:13]);
+    end
+  end
+
+  assign c2_lookup = (c2_op == OP_LOAD) | ((c2_op == OP_SLOT) & !c2_answer) | (c2_op == OP_LOOKUP);
+  assign c3_capture = c2_op != OP_NONE;
+
+  l1d_clock_gate u_c3_gate (
+    .clk(clk),
+    .enable(c3_capture),
+    .scan_en(scan_en),
+    .gated_clk(c3_gated_clk)
+  );
+
+  // C2 to C3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c3_op <= OP_NONE;
+      c3_answer <= 1'b0;
+      c3_slot <= '0;
+      c3_entry <= '0;
+      c3_hit <= 1'b0;
+      c3_way <= 1'b0;
+      c3_writable <= 1'b0;
+    end else begin
+      c3_op <= c2_op;
+      c3_answer <= c2_answer;
+      c3_slot <= c2_slot;
+      c3_entry <= answer_entry;
+      c3_hit <= c2_lookup & (way_match[0] | way_match[1]);
+      c3_way <= way_match[1];
+      c3_writable <= way_match[1] ? vtag_data[62] : vtag_data[30];
+    end
+  end
+
+  always_ff @(posedge c3_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c3_vaddr <= '0;
+      c3_asid <= '0;
+      c3_tag <= '0;
+      c3_older <= '0;
+      c3_forward_data <= '0;
+      c3_forward_mask <= '0;
+    end else begin
+      c3_vaddr <= c2_vaddr;
+      c3_asid <= c2_asid;
+      c3_tag <= c2_tag;
+      c3_older <= c2_older & ~store_drain;
+      c3_forward_data <= forward_data;
+      c3_forward_mask <= forward_mask;
+    end
+  end
+
+  assign hit_way = c3_way;
+  assign touch_valid = (c3_op == OP_LOAD | (c3_op == OP_SLOT & !c3_answer)) & c3_hit;
+  assign touch_set = c3_vaddr[12:5];
+  assign touch_way = c3_way;
+
+  // Store head lookup result
+  assign lookup_done = c3_op == OP_LOOKUP;
+  assign lookup_hit = c3_hit;
+  assign lookup_way = c3_way;
+  assign lookup_writable = c3_writable;
+
+  // Merge the forwarded bytes over the cache or fill data
+  assign base_data = c3_answer ? answer_data : bank_data[c3_vaddr[3]];
+  assign answer_error = c3_answer & entry_error[c3_entry];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      merged_data[8 * b +: 8] = c3_forward_mask[b] ? c3_forward_data[8 * b +: 8] : base_data[8 * b +: 8];
+    end
+  end
+
+  assign covered = &c3_forward_mask;
+  assign respond = ((c3_op == OP_LOAD) & (c3_hit | covered)) | ((c3_op == OP_SLOT) & (c3_answer | c3_hit | covered));
+  assign park = ((c3_op == OP_LOAD) | ((c3_op == OP_SLOT) & !c3_answer)) & !c3_hit & !covered;
+
+  l1d_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(respond),
+    .scan_en(scan_en),
+    .gated_clk(response_gated_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= respond;
+    end
+  end
+
+  always_ff @(posedge response_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_tag <= '0;
+      rsp_data <= '0;
+      rsp_err <= 1'b0;
+    end else begin
+      rsp_tag <= c3_tag;
+      rsp_data <= answer_error ? 64'd0 : merged_data;
+      rsp_err <= answer_error;
+    end
+  end
+
+  // Ask the fill buffer for the oldest waiting request
+  assign miss_request = request_found;
+  assign miss_vaddr = slot_vaddr[request_index][31:5];
+  assign miss_asid = slot_asid[request_index];
+
+  // Miss slot states
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_state <= '0;
+      slot_entry <= '0;
+      slot_vaddr <= '0;
+      slot_asid <= '0;
+      slot_tag <= '0;
+      slot_older <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_older[s] <= slot_older[s] & ~store_drain;
+        case (slot_state[s])
+          SLOT_REQUEST: begin
+            if (request_index == 2'(s) & miss_grant) begin
+              slot_state[s] <= SLOT_WAIT;
+              slot_entry[s] <= miss_entry;
+            end else if (request_index == 2'(s) & miss_refused) begin
+              slot_state[s] <= SLOT_RELOOK;
+            end
+          end
+          SLOT_WAIT: begin
+            if (entry_ready[slot_entry[s]] | entry_error[slot_entry[s]]) begin
+              slot_state[s] <= SLOT_READY;
+            end
+          end
+          SLOT_READY: begin
+            if (use_answer & advance_slot & (answer_index == 2'(s))) begin
+              slot_state[s] <= SLOT_ANSWER;
+            end
+          end
+          SLOT_RELOOK: begin
+            if (use_relook & advance_slot & (relook_index == 2'(s))) begin
+              slot_state[s] <= SLOT_PIPE;
+            end
+          end
+          SLOT_ANSWER, SLOT_PIPE: begin
+            if ((c3_op == OP_SLOT) & (c3_slot == 2'(s))) begin
+              slot_state[s] <= park ? SLOT_REQUEST : SLOT_FREE;
+            end
+          end
+          default: begin
+            if ((c3_op == OP_LOAD) & park & (park_index == 2'(s))) begin
+              slot_state[s] <= SLOT_REQUEST;
+              slot_vaddr[s] <= c3_vaddr;
+              slot_asid[s] <= c3_asid;
+              slot_tag[s] <= c3_tag;
+              slot_older[s] <= c3_older & ~store_drain;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // Tell the fill buffer which entries still owe answers
+  always_comb begin
+    entry_waiting = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_parked[s] = (slot_state[s] == SLOT_WAIT) | (slot_state[s] == SLOT_READY) | (slot_state[s] == SLOT_ANSWER);
+      slot_live[s] = slot_state[s] != SLOT_FREE;
+      if (slot_parked[s]) begin
+        entry_waiting[slot_entry[s]] = 1'b1;
+      end
+    end
+  end
+
+  assign fill_waiting = entry_waiting[NUM_FILL-1:0];
+
+  // Find loads of this pipe that are older than the store head
+  always_comb begin
+    head_unparked = 1'b0;
+    entry_parked = '0;
+    if (|store_head) begin
+      if (head_valid & !(|(head_older & store_head))) begin
+        head_unparked = 1'b1;
+      end
+      if (second_valid & !(|(second_older & store_head))) begin
+        head_unparked = 1'b1;
+      end
+      if ((c2_op == OP_LOAD) & !(|(c2_older & store_head))) begin
+        head_unparked = 1'b1;
+      end
+      if ((c3_op == OP_LOAD) & !(|(c3_older & store_head))) begin
+        head_unparked = 1'b1;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_live[s] & !(|(slot_older[s] & store_head))) begin
+          if (slot_parked[s]) begin
+            entry_parked[slot_entry[s]] = 1'b1;
+          end else begin
+            head_unparked = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign head_parked = entry_parked[NUM_FILL-1:0];
+  assign head_blocked = head_unparked | (|entry_parked);
 
 endmodule
