@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+"""Clock skew and insertion delay check
+
+Measures the clock arrival at every clock pin, the SRAM clock pins
+included, in each mode and corner, and holds each clock to a skew of
+0.6 ns and an insertion delay of 2.7 ns. Skew is the latest late
+arrival less the earliest early arrival, as OpenSTA's clock latency
+report gives it, with no derate; insertion delay is the latest arrival
+after the clock's edge at its port. openroad runs
+scripts/clock_arrivals.tcl on the layout once for each mode and corner;
+this script judges what it prints.
+
+    scripts/check_clock_tree.py --def build/flow-layout/5_route.def \\
+        --spef slow=build/flow-layout/slow.spef --spef fast=build/flow-layout/fast.spef
+
+Without --spef the wire parasitics are estimated from placement, and the
+verdict says so. --clocks ideal reads the layout with ideal clocks, for a
+placed database that has no tree yet. --save keeps the arrivals and
+--report judges arrivals saved before, without openroad.
+
+Exit status: 0 pass, 1 fail, 2 when the check cannot run (no openroad,
+a missing file, a run that fails, a missing mode or corner, or a line
+that cannot be read).
+
+Failing cases are kept in tests/cases/clock_tree/, for example one
+register 0.7 ns late at the fast corner, which exits 1:
+
+    scripts/check_clock_tree.py --report tests/cases/clock_tree/bad_skew.txt
+
+tests/cases/clock_tree/run.sh runs every case with its expected result.
+"""
+
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+MAX_SKEW_NS = 0.6
+MAX_INSERTION_NS = 2.7
+MODES = {"func": "constraints/l1d_func.sdc", "shift": "constraints/l1d_shift.sdc"}
+CORNERS = {"slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "_slow_1p08V_125C.lib"),
+           "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "_fast_1p32V_m55C.lib")}
+SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
+         "RM_IHPSG13_1P_256x48_c2_bm_bist"]
+
+
+class CannotRun(Exception):
+    pass
+
+
+def default_lefs():
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+    lefs = [os.path.join(platform, "sg13g2_tech.lef"), os.path.join(platform, "sg13g2_stdcell.lef")]
+    lefs += [os.path.join(platform, f"{sram}.lef") for sram in SRAMS]
+    return lefs
+
+
+def corner_libs(corner):
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    cells, sram_suffix = CORNERS[corner]
+    libs = [os.path.join(kit, "sg13g2_stdcell", "lib", cells)]
+    libs += [os.path.join(kit, "sg13g2_sram", "lib", sram + sram_suffix) for sram in SRAMS]
+    return libs
+
+
+def run_openroad(args, modes, corners, spefs):
+    openroad = shutil.which("openroad")
+    if openroad is None:
+        raise CannotRun("openroad is not on PATH")
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_arrivals.tcl")
+    rc_script = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "setRC.tcl")
+    lefs = args.lef or default_lefs()
+    for path in lefs + [args.def_file, script] + list(modes.values()):
+        if not os.path.isfile(path):
+            raise CannotRun(f"{path} not found")
+    text = []
+    for mode, sdc in modes.items():
+        for corner in corners:
+            libs = corner_libs(corner)
+            for path in libs + ([spefs[corner]] if corner in spefs else []):
+                if not os.path.isfile(path):
+                    raise CannotRun(f"{path} not found")
+            environment = dict(os.environ)
+            environment.update({
+                "CT_LEFS": " ".join(lefs), "CT_LIBS": " ".join(libs), "CT_DEF": args.def_file,
+                "CT_SDC": sdc, "CT_SPEF": spefs.get(corner, ""),
+                "CT_RC_SCRIPT": rc_script if os.path.isfile(rc_script) else "",
+                "CT_CLOCKS": args.clocks, "CT_MODE": mode, "CT_CORNER": corner,
+            })
+            print(f"running openroad: mode {mode}, corner {corner}", flush=True)
+            try:
+                result = subprocess.run([openroad, "-exit", "-no_init", "-threads", "4", script],
+                                        env=environment, capture_output=True, text=True,
+                                        timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                raise CannotRun(f"openroad timed out after {args.timeout} s (mode {mode}, corner {corner})")
+            lines = [line for line in result.stdout.splitlines()
+                     if re.match(r"^(BEGIN|END|PIN|UNCLOCKED|NOARRIVAL) ", line)]
+            errors = [line for line in (result.stdout + result.stderr).splitlines()
+                      if re.match(r"^(Error|ERROR|\[ERROR)", line)]
+            if result.returncode != 0 or errors:
+                tail = "\n".join((errors or result.stdout.splitlines())[-5:])
+                raise CannotRun(f"openroad failed (mode {mode}, corner {corner}, exit {result.returncode}):\n{tail}")
+            text += lines
+    return text
+
+
+def parse(lines):
+    blocks = {}
+    current = None
+    for number, line in enumerate(lines, 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        words = line.split()
+        if words[0] == "BEGIN":
+            fields = dict(word.split("=", 1) for word in words[1:] if "=" in word)
+            key = (fields.get("mode"), fields.get("corner"))
+            current = {"fields": fields, "pins": [], "problems": [], "count": None}
+            blocks[key] = current
+        elif current is None:
+            raise CannotRun(f"line {number} comes before any BEGIN: {line}")
+        elif words[0] == "PIN" and len(words) == 6:
+            try:
+                current["pins"].append((words[1], words[2], float(words[3]), float(words[4]), words[5]))
+            except ValueError:
+                raise CannotRun(f"line {number}: cannot read '{line}'")
+        elif words[0] in ("UNCLOCKED", "NOARRIVAL") and len(words) == 3:
+            current["problems"].append(f"{words[2]} ({words[1]}) has {'no clock' if words[0] == 'UNCLOCKED' else 'no arrival'}")
+        elif words[0] == "END":
+            fields = dict(word.split("=", 1) for word in words[1:] if "=" in word)
+            current["count"] = int(fields.get("pins", -1))
+            current = None
+        else:
+            raise CannotRun(f"line {number}: cannot read '{line}'")
+    return blocks
+
+
+def judge(blocks, modes, corners):
+    failed = False
+    notes = set()
+    for mode in modes:
+        for corner in corners:
+            block = blocks.get((mode, corner))
+            if block is None:
+                raise CannotRun(f"no arrivals for mode {mode}, corner {corner}")
+            if block["count"] is None:
+                raise CannotRun(f"the arrivals for mode {mode}, corner {corner} end early")
+            if block["count"] != len(block["pins"]):
+                raise CannotRun(f"mode {mode}, corner {corner}: {len(block['pins'])} pins read, "
+                                f"{block['count']} printed")
+            fields = block["fields"]
+            notes.add((fields.get("clocks"), fields.get("parasitics")))
+            for problem in block["problems"]:
+                print(f"FAIL  {mode:<5} {corner:<4} {problem}")
+                failed = True
+
+            # Every macro needs its clock pin among the sinks
+            macros = int(fields.get("macros", 0))
+            macro_pins = {pin[4].rsplit("/", 1)[0] for pin in block["pins"] if pin[1] == "macro"}
+            if len(macro_pins) < macros:
+                print(f"FAIL  {mode:<5} {corner:<4} clock pins found on {len(macro_pins)} of {macros} macros")
+                failed = True
+
+            clocks = sorted({pin[0] for pin in block["pins"]})
+            if not clocks:
+                print(f"FAIL  {mode:<5} {corner:<4} no clock pin was found")
+                failed = True
+            for clock in clocks:
+                pins = [pin for pin in block["pins"] if pin[0] == clock]
+                latest = max(pins, key=lambda pin: pin[2])
+                earliest = min(pins, key=lambda pin: pin[3])
+                skew = latest[2] - earliest[3]
+                registers = [pin[2] for pin in pins if pin[1] == "register"]
+                macro_arrivals = [pin[2] for pin in pins if pin[1] == "macro"]
+                passed = skew <= MAX_SKEW_NS and latest[2] <= MAX_INSERTION_NS
+                failed = failed or not passed
+                lead = ""
+                if registers and macro_arrivals:
+                    lead = f", SRAM lead {sum(registers) / len(registers) - sum(macro_arrivals) / len(macro_arrivals):.3f} ns"
+                print(f"{'PASS' if passed else 'FAIL'}  {mode:<5} {corner:<4} {clock:<9} "
+                      f"{len(registers)} registers, {len(macro_arrivals)} macro pins: "
+                      f"insertion {latest[2]:.3f} ns (limit {MAX_INSERTION_NS}), "
+                      f"skew {skew:.3f} ns (limit {MAX_SKEW_NS}){lead}", flush=True)
+                if not passed:
+                    print(f"      latest {latest[4]} {latest[2]:.3f} ns, earliest {earliest[4]} {earliest[3]:.3f} ns")
+    return failed, notes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--def", dest="def_file", help="layout with its clock tree")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files (default: the platform's)")
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE", help="extracted parasitics")
+    parser.add_argument("--mode", action="append", default=[], metavar="MODE=SDC",
+                        help="modes and their SDC (default: func and shift from constraints/)")
+    parser.add_argument("--corner", action="append", default=[], choices=sorted(CORNERS),
+                        help="corners (default: slow and fast)")
+    parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each openroad run")
+    parser.add_argument("--save", help="write the arrivals to this file")
+    parser.add_argument("--report", help="judge arrivals saved before, without openroad")
+    args = parser.parse_args()
+
+    modes = dict(item.split("=", 1) for item in args.mode) if args.mode else dict(MODES)
+    corners = args.corner or list(CORNERS)
+    try:
+        spefs = dict(item.split("=", 1) for item in args.spef)
+        if args.report:
+            if not os.path.isfile(args.report):
+                raise CannotRun(f"{args.report} not found")
+            print(f"reading {args.report}", flush=True)
+            with open(args.report) as handle:
+                lines = handle.read().splitlines()
+        elif args.def_file:
+            lines = run_openroad(args, modes, corners, spefs)
+            if args.save:
+                with open(args.save, "w") as handle:
+                    handle.write("\n".join(lines) + "\n")
+        else:
+            raise CannotRun("give --def or --report")
+        blocks = parse(lines)
+        failed, notes = judge(blocks, modes, corners)
+    except (CannotRun, OSError, ValueError) as error:
+        print(f"CLOCK TREE CHECK CANNOT RUN: {error}")
+        return 2
+
+    how = "; ".join(f"{clocks} clocks, parasitics from {parasitics}" for clocks, parasitics in sorted(notes))
+    if any(clocks == "ideal" or parasitics == "placement" for clocks, parasitics in notes):
+        how += "; an estimate, not a sign-off figure"
+    if failed:
+        print(f"CLOCK TREE CHECK FAIL ({how})")
+        return 1
+    print(f"CLOCK TREE CHECK PASS ({how})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,85 @@
+# Clock arrivals at every clock pin
+
+# Take inputs from the CT_ variables that check_clock_tree.py sets
+proc env_list {name} {
+  if {![info exists ::env($name)]} {
+    puts "ERROR missing environment variable $name"
+    exit 2
+  }
+  return $::env($name)
+}
+
+# Read the layout and the libraries of this corner
+foreach lef [env_list CT_LEFS] {
+  read_lef $lef
+}
+foreach lib [env_list CT_LIBS] {
+  read_liberty $lib
+}
+read_def [env_list CT_DEF]
+read_sdc [env_list CT_SDC]
+
+# Take wire parasitics from extraction, else estimate them from placement
+set spef [env_list CT_SPEF]
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "spef"
+} else {
+  set rc_script [env_list CT_RC_SCRIPT]
+  if {$rc_script ne ""} {
+    source $rc_script
+  }
+  estimate_parasitics -placement
+  set parasitics "placement"
+}
+
+set clock_mode [env_list CT_CLOCKS]
+if {$clock_mode eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Collect register clock pins, then the clock pins of macros
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  lappend sinks [list register $pin]
+}
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macros
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      lappend sinks [list macro $pin]
+    }
+  }
+}
+
+set mode [env_list CT_MODE]
+set corner [env_list CT_CORNER]
+puts "BEGIN mode=$mode corner=$corner clocks=$clock_mode parasitics=$parasitics macros=$macros"
+
+# Print each pin's latest rising arrival after its clock's rising edge
+set count 0
+foreach sink $sinks {
+  lassign $sink kind pin
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    puts "UNCLOCKED $kind [get_full_name $pin]"
+    continue
+  }
+  foreach clock $clocks {
+    set edge [expr {[lindex [$clock waveform] 0] * 1e9}]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      puts "NOARRIVAL $kind [get_full_name $pin]"
+      continue
+    }
+    puts [format "PIN %s %s %.4f %.4f %s" [get_name $clock] $kind [expr {$late - $edge}] \
+      [expr {$early - $edge}] [get_full_name $pin]]
+    incr count
+  }
+}
+puts "END mode=$mode corner=$corner pins=$count"

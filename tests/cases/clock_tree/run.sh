@@ -1,0 +1,38 @@
+#!/bin/sh
+# Run the clock tree check on every case and compare with the expected result
+cd "$(dirname "$0")/../../.."
+cases=tests/cases/clock_tree
+failed=0
+
+# Each row: expected exit status, options
+while read -r status options; do
+    [ -z "$status" ] && continue
+    # shellcheck disable=SC2086
+    output=$(python3 scripts/check_clock_tree.py $options 2>&1)
+    result=$?
+    if [ "$result" -ne "$status" ]; then
+        echo "FAIL $options: exit $result, expected $status"
+        printf '%s\n' "$output" | tail -3
+        failed=1
+    else
+        echo "ok   $options: exit $result"
+    fi
+done <<CASES
+0 --report $cases/good.txt
+1 --report $cases/bad_skew.txt
+1 --report $cases/bad_insertion.txt
+1 --report $cases/bad_macro_clock.txt
+1 --report $cases/bad_unclocked.txt
+2 --report $cases/bad_missing_corner.txt
+2 --report $cases/bad_unparsed.txt
+2 --report $cases/bad_truncated.txt
+2 --report $cases/missing.txt
+0 --def $cases/ring_cts.def --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc
+2 --def $cases/ring_cts.def --mode func=$cases/missing.sdc
+CASES
+
+if [ "$failed" -ne 0 ]; then
+    echo "CLOCK TREE CASES FAIL"
+    exit 1
+fi
+echo "CLOCK TREE CASES PASS"
