@@ -347,6 +347,32 @@ def check_pins(design, report):
 
 # Scan chains
 
+def leads_to_scan(design, lef, pin_net, instance, index, depth=6):
+    """Tell whether a buffer's output reaches a scan input or scan_out[index] through buffers."""
+    if depth == 0:
+        return False
+    cell = design.components[instance].cell
+    for name, pin in lef.macros[cell].pins.items():
+        net = pin_net.get((instance, name)) if pin.direction == "OUTPUT" else None
+        if net is None:
+            continue
+        for other, other_pin in net.connections:
+            if other == "PIN":
+                if clean(other_pin) == f"scan_out[{index}]":
+                    return True
+                continue
+            component = design.components.get(other)
+            if component is None:
+                continue
+            if (FLOP_CELL.match(component.cell) and other_pin in SCAN_DATA_PINS) or \
+                    (LATCH_CELL.match(component.cell) and other_pin == "D"):
+                return True
+            if PASS_CELL.match(component.cell) and other != instance and \
+                    leads_to_scan(design, lef, pin_net, other, index, depth - 1):
+                return True
+    return False
+
+
 def trace_chains(design, lef):
     """Follow scan_in[i] through the scan data pins to scan_out[i] in the DEF's nets."""
     pin_net = {}
@@ -371,6 +397,7 @@ def trace_chains(design, lef):
                 net = None
                 break
             step = None
+            passes = []
             for instance, pin in net.connections:
                 if instance == "PIN":
                     continue
@@ -379,14 +406,23 @@ def trace_chains(design, lef):
                     continue
                 cell = component.cell
                 if (FLOP_CELL.match(cell) and pin in SCAN_DATA_PINS) or (LATCH_CELL.match(cell) and pin == "D"):
-                    if step is not None and step[2] != "pass":
-                        problem = f"net {net.name} feeds two scan inputs"
+                    if step is not None:
+                        problem = f"net {clean(net.name)} feeds two scan inputs"
                         break
                     step = (instance, cell, "latch" if LATCH_CELL.match(cell) else "flop")
-                elif PASS_CELL.match(cell) and step is None:
+                elif PASS_CELL.match(cell):
                     macro = lef.macros.get(cell)
                     if macro and macro.pins.get(pin) and macro.pins[pin].direction == "INPUT":
-                        step = (instance, cell, "pass")
+                        passes.append((instance, cell, "pass"))
+
+            # Go through the one buffer that leads on to a scan input
+            if step is None and not problem:
+                leading = [candidate for candidate in passes
+                           if leads_to_scan(design, lef, pin_net, candidate[0], index)]
+                if len(leading) == 1:
+                    step = leading[0]
+                elif len(leading) > 1:
+                    problem = f"net {clean(net.name)} leads to scan inputs through {len(leading)} buffers"
             if problem:
                 break
             if step is None:

@@ -50,7 +50,7 @@ def snap(value, step):
 
 def build(rows=115, sites=1449, lower_orient="FS", south_pins=SOUTH_PINS, west_pins=WEST_PINS,
           chain_lengths=None, lockup=True, intruder=False, routed_layer=None, extra_cells=0,
-          unknown_cell=False, scan_section=False):
+          unknown_cell=False, scan_section=False, buffered=False):
     core_width = sites * SITE_WIDTH
     core_height = rows * ROW_HEIGHT
     die = (0.0, 0.0, core_width + 2 * MARGIN, core_height + 2 * MARGIN)
@@ -85,15 +85,19 @@ def build(rows=115, sites=1449, lower_orient="FS", south_pins=SOUTH_PINS, west_p
         chains.append(names)
     cells = [name for chain in chains for name in chain]
     cells += [f"u_hold_{number}" for number in range(extra_cells)]
+    if buffered:
+        cells += ["u_scan_buffer", "u_core/decoy_buffer"]
     x = core[0] + 20 * SITE_WIDTH
     row = 0
     for name in cells:
         cell = LATCH if name == "u_lockup_latch" else FLOP
         if name.startswith("u_hold_"):
             cell = "sg13g2_dlygate4sd3_1"
+        if name in ("u_scan_buffer", "u_core/decoy_buffer"):
+            cell = "sg13g2_buf_1"
         if name == cells[-1] and unknown_cell:
             cell = "sg13g2_not_a_cell"
-        width = {FLOP: FLOP_WIDTH, LATCH: 7.68, "sg13g2_dlygate4sd3_1": 4.32}.get(cell, 4.0)
+        width = {FLOP: FLOP_WIDTH, LATCH: 7.68, "sg13g2_dlygate4sd3_1": 4.32, "sg13g2_buf_1": 1.92}.get(cell, 4.0)
         if x + width > core[2] - 20 * SITE_WIDTH:
             row += 1
             x = core[0] + 20 * SITE_WIDTH
@@ -138,6 +142,11 @@ def build(rows=115, sites=1449, lower_orient="FS", south_pins=SOUTH_PINS, west_p
         previous = ("PIN", f"scan_in[{index}]")
         for position, name in enumerate(names):
             pin = "D" if name == "u_lockup_latch" else "SCD"
+            if buffered and index == 3 and position == 5:
+                nets.append((f"scan_net_{index}_buffer", [previous, ("u_core/decoy_buffer", "A"),
+                                                           ("u_scan_buffer", "A")]))
+                nets.append(("u_core/decoy_net", [("u_core/decoy_buffer", "X")]))
+                previous = ("u_scan_buffer", "X")
             nets.append((f"scan_net_{index}_{position}", [previous, (name, pin)]))
             previous = (name, "Q")
         nets.append((f"scan_out[{index}]", [previous, ("PIN", f"scan_out[{index}]")]))
@@ -191,6 +200,7 @@ def main():
         "bad_chain_balance.def": build(chain_lengths=[27, 35, 31, 31, 31, 30, 30, 30]),
         "bad_ring_tail.def": build(lockup=False),
         "good_scanchains.def": build(scan_section=True),
+        "good_buffered.def": build(buffered=True),
         "bad_scanchains_count.def": build(scan_section=True, chain_lengths=[35, 35, 35, 35, 35, 35, 35]),
         "bad_routing_layer.def": build(routed_layer="TopMetal1"),
         "bad_unknown_cell.def": build(unknown_cell=True),

@@ -29,6 +29,7 @@ bad_orientation.def settings.mk 1 macro_orientation
 bad_chain_balance.def settings.mk 1 scan_chains
 bad_ring_tail.def settings.mk 1 scan_ring_tail
 good_scanchains.def settings.mk 0 -
+good_buffered.def settings.mk 0 -
 bad_scanchains_count.def settings.mk 1 scan_chains
 bad_routing_layer.def settings.mk 1 routing_layers
 good.def settings_layers.mk 1 routing_layers
