@@ -1,0 +1,122 @@
+# Layout procedures shared by the stages
+
+set_thread_count $::env(THREADS)
+
+proc stage_note {text} {
+  puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
+}
+
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+  }
+  foreach liberty $::env(SLOW_LIBS) {
+    read_liberty $liberty
+  }
+}
+
+# Read the SDC and stop on any name or exception that matches nothing. The timer only
+# warns about these, so its messages are caught and read here.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -inline -line {^.*(not found|does nothing|matches nothing).*$} $messages]
+  if {[llength $unmatched]} {
+    error "constraints: [llength $unmatched] lines of $::env(SDC_FILE) match nothing:\n[join $unmatched \n]"
+  }
+  source $::env(RC_SCRIPT)
+}
+
+proc open_stage {} {
+  foreach liberty $::env(SLOW_LIBS) {
+    read_liberty $liberty
+  }
+  read_db $::env(IN_DB)
+  read_constraints
+  set_dont_use $::env(PLACE_DONT_USE)
+}
+
+proc save_stage {} {
+  file mkdir [file dirname $::env(OUT_DB)]
+  write_db $::env(OUT_DB)
+  stage_note "wrote $::env(OUT_DB)"
+}
+
+proc report_file {name} {
+  file mkdir $::env(REPORTS_DIR)
+  return [file join $::env(REPORTS_DIR) $name]
+}
+
+# Every timing endpoint must have a clock and a required time
+proc check_endpoints {} {
+  with_output_to_variable report {check_setup -unconstrained_endpoints -no_clock}
+  if {[regexp {There (is|are) \d+} $report]} {
+    error "constraints: endpoints without a constraint\n$report"
+  }
+  stage_note "every endpoint is constrained"
+}
+
+# Every macro must be fixed inside the core, on the manufacturing grid, clear of the others
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  set boxes {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name at ($x, $y) is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+          && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![llength $boxes]} {
+    lappend faults "the design holds no macro"
+  }
+  if {[llength $faults]} {
+    error "macros: [join $faults {; }]"
+  }
+  stage_note "[expr {[llength $boxes] / 2}] macros fixed in the core, on grid, apart"
+}
+
+# Every supply pin must be on its net, and each supply net's grid must be whole
+proc check_supplies {args} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "supplies: [llength $open] supply pins are unconnected, such as [lrange $open 0 4]"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+  stage_note "every supply pin is connected, and VDD and VSS are whole"
+}

@@ -1,0 +1,43 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+stage_note "detail place: reading $::env(IN_DB)"
+open_stage
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Buffer the ports and repair slew, load and fanout
+# scan_en reaches every scan flip-flop and clock gate, so this also builds its tree.
+estimate_parasitics -placement
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+repair_design
+
+# Legalize
+stage_note "detail place: legalizing [llength [get_cells *]] instances"
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_macros
+check_endpoints
+
+# Report timing at the slow corner on estimated wires
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+  > [report_file detail_place_setup.rpt]
+report_checks -path_delay min -group_path_count 5 > [report_file detail_place_hold.rpt]
+report_worst_slack -max
+report_tns
+report_design_area
+report_cell_usage > [report_file detail_place_cells.rpt]
+
+save_stage
+write_def $::env(OUT_DEF)
+stage_note "detail place: wrote $::env(OUT_DEF)"
+
+# Route globally to read the congestion; the routes are not kept
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file [report_file detail_place_congestion.rpt]
+stage_note "detail place: congestion in [report_file detail_place_congestion.rpt]"

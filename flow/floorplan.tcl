@@ -1,0 +1,188 @@
+# Floorplan, macros and pins
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the netlist
+stage_note "floorplan: reading $::env(NETLIST)"
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_constraints
+
+# Give each tie load its own tie cell, so that placement never buffers a constant
+repair_tie_fanout
+
+# Make the die, rows and tracks
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $::env(CORE_AREA) core_west core_south core_east core_north
+
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros of $master match $pattern, not one"
+  }
+  return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc put_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  stage_note [format "  %-28s %-3s at %8.2f %8.2f" [$inst getName] $orientation $x $y]
+}
+
+# Find the macros
+set data_even0 [find_macro RM_IHPSG13_1P_512x64* *way0_even*]
+set data_even1 [find_macro RM_IHPSG13_1P_512x64* *way1_even*]
+set data_odd0 [find_macro RM_IHPSG13_1P_512x64* *way0_odd*]
+set data_odd1 [find_macro RM_IHPSG13_1P_512x64* *way1_odd*]
+set vtag0 [find_macro RM_IHPSG13_1P_256x64* *vtag0*]
+set vtag1 [find_macro RM_IHPSG13_1P_256x64* *vtag1*]
+set ptag [find_macro RM_IHPSG13_1P_256x48* *ptag*]
+lassign [macro_size $data_even0] data_width data_height
+lassign [macro_size $vtag0] tag_width tag_height
+
+# Stack the west side down from the north edge
+# Every macro has its pins on its south edge. The lower macro of a pair is mirrored so
+# that both face the channel between them. Backs stand one halo apart, which the row
+# cut leaves empty.
+set channel $::env(MACRO_CHANNEL)
+set gap [lindex $::env(MACRO_PLACE_HALO) 1]
+set west_x [expr {$core_west + $::env(MACRO_STACK_MARGIN)}]
+set vtag1_y [expr {$core_north - $tag_height}]
+set vtag0_y [expr {$vtag1_y - $channel - $tag_height}]
+set data1_y [expr {$vtag0_y - $gap - $data_height}]
+set data0_y [expr {$data1_y - $channel - $data_height}]
+stage_note "floorplan: placing macros"
+put_macro $data_even0 $west_x $data0_y MX
+put_macro $data_even1 $west_x $data1_y R0
+put_macro $vtag0 $west_x $vtag0_y MX
+put_macro $vtag1 $west_x $vtag1_y R0
+
+# Stack the east side level with the west data pair
+# The physical tags stand against the north edge at the spine side, so their channel
+# runs from the odd pair's back up to them and opens into the spine.
+set east_x [expr {$core_east - $::env(MACRO_STACK_MARGIN) - $data_width}]
+put_macro $data_odd0 $east_x $data0_y MX
+put_macro $data_odd1 $east_x $data1_y R0
+put_macro $ptag $east_x [expr {$core_north - $tag_height}] R0
+stage_note [format "floorplan: spine %.2f um, south band %.2f um, physical-tag channel %.2f um" \
+  [expr {$east_x - $west_x - $data_width}] [expr {$data0_y - $core_south}] \
+  [expr {$core_north - $tag_height - $data1_y - $data_height}]]
+
+# Cut the rows around the macros
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+check_macros
+
+# Read the pin order
+set ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+    dict lappend ports $base [list $bit $name]
+  } else {
+    dict lappend ports $name [list 0 $name]
+  }
+}
+set stretches {}
+set listed {}
+set order [open $::env(PIN_ORDER)]
+while {[gets $order line] >= 0} {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[lindex $line 0] eq "stretch"} {
+    lappend stretches [lrange $line 1 3] {}
+    continue
+  }
+  if {![dict exists $ports $line]} {
+    error "pins: $line in $::env(PIN_ORDER) is no port of $::env(TOP)"
+  }
+  if {$line in $listed} {
+    error "pins: $line is listed twice in $::env(PIN_ORDER)"
+  }
+  lappend listed $line
+  set bits [lmap entry [lsort -integer -index 0 [dict get $ports $line]] {lindex $entry 1}]
+  lset stretches end [concat [lindex $stretches end] $bits]
+}
+close $order
+set unlisted {}
+foreach name [dict keys $ports] {
+  if {$name ni $listed} {
+    lappend unlisted $name
+  }
+}
+if {[llength $unlisted]} {
+  error "pins: $::env(PIN_ORDER) leaves out [join $unlisted {, }]"
+}
+
+# Spread each stretch evenly, taking its edge's layers in turn
+# South pins sit on the vertical tracks and west pins on the horizontal ones.
+proc place_stretch {edge from to names} {
+  set layers $::env(PIN_LAYERS_[string toupper $edge])
+  set pitch [expr {$edge eq "south" ? $::env(TRACK_PITCH_X) : $::env(TRACK_PITCH_Y)}]
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1.0) : 0}]
+  foreach name $names index [lsearch -all $names *] {
+    set along [expr {round(($from + $index * $step) / $pitch) * $pitch}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set location [expr {$edge eq "south" ? [list $along 0] : [list 0 $along]}]
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  }
+  stage_note [format "  %-5s %7.1f to %7.1f um: %3d pins, %.2f um apart" $edge $from $to $count $step]
+}
+
+stage_note "floorplan: placing pins from $::env(PIN_ORDER)"
+foreach {stretch names} $stretches {
+  place_stretch {*}$stretch $names
+}
+
+# Fence the ACE port registers
+# The ACE pins move east by ACE_SHIFT in the ECO revision. Their port registers sit in
+# an inclusive region midway between both pin positions, so either revision reaches
+# them over the same length of wire and the ECO moves no register.
+set ace_stretch {}
+foreach {stretch names} $stretches {
+  if {[string match ace_* [lindex $names 0]]} {
+    set ace_stretch $stretch
+  }
+}
+lassign $ace_stretch edge ace_from ace_to
+set shift [expr {$::env(ACE_SHIFT) / 2.0}]
+set ace_inputs [get_ports -filter "direction == input" ace_*]
+set ace_outputs [get_ports -filter "direction == output" ace_*]
+set ace_registers [get_cells -filter "is_sequential == true" -of_objects [concat \
+  [get_fanout -from $ace_inputs -endpoints_only -levels 2] \
+  [get_fanin -to $ace_outputs -startpoints_only -levels 1]]]
+set region [odb::dbRegion_create $block ace_port_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($ace_from + $shift) * $dbu)}] [expr {round($core_south * $dbu)}] \
+  [expr {round(($ace_to + $shift) * $dbu)}] [expr {round(($core_south + $::env(ACE_REGISTER_DEPTH)) * $dbu)}]
+set group [odb::dbGroup_create $region ace_port_registers]
+foreach cell $ace_registers {
+  $group addInst [$block findInst [get_full_name $cell]]
+}
+stage_note [format "floorplan: %d ACE port registers fenced at x = %.0f to %.0f um" \
+  [llength $ace_registers] [expr {$ace_from + $shift}] [expr {$ace_to + $shift}]]
+
+save_stage

@@ -1,0 +1,55 @@
+# Layout settings by stage
+
+# Kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+export PLACE_SITE = CoreSite
+
+# Floorplan
+# The core is 4,437 sites by 353 rows. Its margins (21 sites, 3 rows) are whole numbers
+# of tracks too, so rows and tracks stay in step from the die's corner.
+export DIE_AREA = 0 0 2149.92 1357.02
+export CORE_AREA = 10.08 11.34 2139.84 1345.68
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+export MACRO_PLACE_HALO = 10 10
+export MACRO_STACK_MARGIN = 50.4
+export MACRO_CHANNEL = 110
+export PIN_ORDER = constraints/l1d_pins.txt
+export PIN_LAYERS_SOUTH = Metal2 Metal4
+export PIN_LAYERS_WEST = Metal3
+export ACE_SHIFT = 600
+export ACE_REGISTER_DEPTH = 80
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_FLOPS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_BAND = 50
+export SCAN_BALANCE_PCT = 5
+export SYNC_FIRST_STAGE = *.meta*
+export LOCKUP_LATCH = sg13g2_dllrq_1
+export TIE_HIGH = sg13g2_tiehi
+export TIE_LOW = sg13g2_tielo
+
+# Power grid
+export PDN_RAIL_WIDTH = 0.44
+export PDN_STRIPE_WIDTH = 5.0
+export PDN_STRIPE_PITCH = 100.0
+export PDN_STRIPE_OFFSET = 25.0
+export PDN_MACRO_STRAP_WIDTH = 2.0
+export PDN_MACRO_STRAP_PITCH = 40.0
+export PDN_MACRO_STRAP_OFFSET = 10.0
+
+# Placement
+# Delay cells are kept for hold repair after the clock tree.
+export PLACE_DONT_USE = sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
+  sg13g2_ebufn* sg13g2_einvn* sg13g2_dl* sg13g2_fill* sg13g2_decap* sg13g2_sdfbbp_1
+export PLACE_DENSITY = 0.60
+export PLACE_SEED = 1
+export PORT_BUFFER = sg13g2_buf_4
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

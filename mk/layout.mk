@@ -1,0 +1,62 @@
+# Layout stages through detailed placement
+
+include flow/settings.mk
+
+LAYOUT_LOGS := $(BUILD)/logs
+export REPORTS_DIR := $(BUILD)/reports
+
+FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
+SCAN_SWAP_DB := $(BUILD)/2_2_scan_swap.odb
+POWER_DB := $(BUILD)/2_3_power.odb
+GLOBAL_PLACE_DB := $(BUILD)/3_1_global_place.odb
+STITCHED_DB := $(BUILD)/3_2_scan_stitch.odb
+STITCHED_DEF := $(BUILD)/3_2_scan_stitch.def
+EQCHECK_NETLIST := $(BUILD)/3_2_scan_stitch.v
+SCAN_CHAIN_FILE := $(BUILD)/3_2_scan_chains.txt
+DETAIL_PLACE_DB := $(BUILD)/3_3_detail_place.odb
+DETAIL_PLACE_DEF := $(BUILD)/3_3_detail_place.def
+LAYOUT_PICTURE := $(BUILD)/reports/placement.png
+
+export SCAN_CHAIN_FILE
+
+LAYOUT_COMMON := flow/common.tcl flow/settings.mk $(FUNC_SDC) constraints/$(TOP)_ports.sdc
+
+.PHONY: floorplan layout-picture
+
+floorplan: $(POWER_DB)
+layout-picture: $(LAYOUT_PICTURE)
+
+# run_stage SCRIPT, DATABASE, ENVIRONMENT
+# The router's log goes to logs/SCRIPT.log, and the stage's own progress lines to the terminal.
+define run_stage
+	@mkdir -p $(BUILD) $(LAYOUT_LOGS)
+	@echo "layout: $(1)"
+	@{ env OUT_DB=$(2) SDC_FILE=$(FUNC_SDC) $(3) $(PNR) flow/$(1).tcl; echo $$? > $(LAYOUT_LOGS)/$(1).status; } \
+	  2>&1 | tee $(LAYOUT_LOGS)/$(1).log | grep --line-buffered '^\[[0-9:]*\]'; \
+	  status=$$(cat $(LAYOUT_LOGS)/$(1).status); \
+	  if [ "$$status" != 0 ]; then tail -20 $(LAYOUT_LOGS)/$(1).log; rm -f $(2); exit 1; fi
+endef
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_ORDER) $(LAYOUT_COMMON)
+	$(call run_stage,floorplan,$(FLOORPLAN_DB),NETLIST=$(SYNTH_NETLIST))
+
+$(SCAN_SWAP_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_COMMON)
+	$(call run_stage,scan_swap,$(SCAN_SWAP_DB),IN_DB=$<)
+
+$(POWER_DB): $(SCAN_SWAP_DB) flow/power.tcl $(LAYOUT_COMMON)
+	$(call run_stage,power,$(POWER_DB),IN_DB=$<)
+
+$(GLOBAL_PLACE_DB): $(POWER_DB) flow/global_place.tcl $(LAYOUT_COMMON)
+	$(call run_stage,global_place,$(GLOBAL_PLACE_DB),IN_DB=$<)
+
+$(STITCHED_DB) $(STITCHED_DEF) $(EQCHECK_NETLIST) $(SCAN_CHAIN_FILE) &: $(GLOBAL_PLACE_DB) flow/scan_stitch.tcl $(LAYOUT_COMMON)
+	$(call run_stage,scan_stitch,$(STITCHED_DB),IN_DB=$< OUT_DEF=$(STITCHED_DEF) OUT_NETLIST=$(EQCHECK_NETLIST))
+
+$(DETAIL_PLACE_DB) $(DETAIL_PLACE_DEF) &: $(STITCHED_DB) flow/detail_place.tcl $(LAYOUT_COMMON)
+	$(call run_stage,detail_place,$(DETAIL_PLACE_DB),IN_DB=$< OUT_DEF=$(DETAIL_PLACE_DEF))
+
+# Draw the placement from its DEF
+$(LAYOUT_PICTURE): $(DETAIL_PLACE_DEF) scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	env DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl \
+	  > $(LAYOUT_LOGS)/layout_picture.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/layout_picture.log; exit 1; }
