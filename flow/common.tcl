@@ -23,7 +23,7 @@ proc read_constraints {} {
   utl::teeStringBegin
   read_sdc $::env(SDC_FILE)
   set messages [utl::teeStringEnd]
-  set unmatched [regexp -all -inline -line {^.*(not found|does nothing|matches nothing).*$} $messages]
+  set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing).*$} $messages]
   if {[llength $unmatched]} {
     error "constraints: [llength $unmatched] lines of $::env(SDC_FILE) match nothing:\n[join $unmatched \n]"
   }
