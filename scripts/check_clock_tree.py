@@ -38,6 +38,9 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_db  # noqa: E402
+
 MAX_SKEW_NS = 0.6
 MAX_INSERTION_NS = 2.7
 MODES = {"func": "constraints/l1d_func.sdc", "shift": "constraints/l1d_shift.sdc"}
@@ -51,19 +54,37 @@ class CannotRun(Exception):
     pass
 
 
+def kit_path(*parts):
+    return os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", *parts)
+
+
 def default_lefs():
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
-    lefs = [os.path.join(platform, "sg13g2_tech.lef"), os.path.join(platform, "sg13g2_stdcell.lef")]
-    lefs += [os.path.join(platform, f"{sram}.lef") for sram in SRAMS]
-    return lefs
+    """The LEFs that the Makefile exports, else the kit's."""
+    if os.environ.get("TECH_LEF") and os.environ.get("CELL_LEF"):
+        return [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ.get("SRAM_LEFS", "").split()
+    lefs = [kit_path("sg13g2_stdcell", "lef", "sg13g2_tech.lef"), kit_path("sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    return lefs + [kit_path("sg13g2_sram", "lef", f"{sram}.lef") for sram in SRAMS]
 
 
 def corner_libs(corner):
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    """The Liberty files that the Makefile exports for a corner, else the kit's."""
+    exported = os.environ.get(f"{corner.upper()}_LIBS")
+    if exported:
+        return exported.split()
     cells, sram_suffix = CORNERS[corner]
-    libs = [os.path.join(kit, "sg13g2_stdcell", "lib", cells)]
-    libs += [os.path.join(kit, "sg13g2_sram", "lib", sram + sram_suffix) for sram in SRAMS]
-    return libs
+    libs = [kit_path("sg13g2_stdcell", "lib", cells)]
+    return libs + [kit_path("sg13g2_sram", "lib", sram + sram_suffix) for sram in SRAMS]
+
+
+def rc_script(settings_path):
+    """The flow's wire RC script, from the environment or the settings."""
+    if os.environ.get("RC_SCRIPT"):
+        return os.environ["RC_SCRIPT"]
+    if os.path.isfile(settings_path):
+        value = layout_db.read_settings(settings_path).get("RC_SCRIPT", "")
+        if value:
+            return value
+    return os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "setRC.tcl")
 
 
 def run_openroad(args, modes, corners, spefs):
@@ -71,9 +92,9 @@ def run_openroad(args, modes, corners, spefs):
     if openroad is None:
         raise CannotRun("openroad is not on PATH")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_arrivals.tcl")
-    rc_script = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "setRC.tcl")
+    rc = rc_script(args.settings)
     lefs = args.lef or default_lefs()
-    for path in lefs + [args.def_file, script] + list(modes.values()):
+    for path in lefs + [args.def_file, script, rc] + list(modes.values()):
         if not os.path.isfile(path):
             raise CannotRun(f"{path} not found")
     text = []
@@ -87,7 +108,7 @@ def run_openroad(args, modes, corners, spefs):
             environment.update({
                 "CT_LEFS": " ".join(lefs), "CT_LIBS": " ".join(libs), "CT_DEF": args.def_file,
                 "CT_SDC": sdc, "CT_SPEF": spefs.get(corner, ""),
-                "CT_RC_SCRIPT": rc_script if os.path.isfile(rc_script) else "",
+                "CT_RC_SCRIPT": rc,
                 "CT_CLOCKS": args.clocks, "CT_MODE": mode, "CT_CORNER": corner,
             })
             print(f"running openroad: mode {mode}, corner {corner}", flush=True)
@@ -98,7 +119,7 @@ def run_openroad(args, modes, corners, spefs):
             except subprocess.TimeoutExpired:
                 raise CannotRun(f"openroad timed out after {args.timeout} s (mode {mode}, corner {corner})")
             lines = [line for line in result.stdout.splitlines()
-                     if re.match(r"^(BEGIN|END|PIN|UNCLOCKED|NOARRIVAL) ", line)]
+                     if re.match(r"^(BEGIN|END|PIN|UNCLOCKED|NOARRIVAL|IDLE) ", line)]
             errors = [line for line in (result.stdout + result.stderr).splitlines()
                       if re.match(r"^(Error|ERROR|\[ERROR)", line)]
             if result.returncode != 0 or errors:
@@ -119,7 +140,7 @@ def parse(lines):
         if words[0] == "BEGIN":
             fields = dict(word.split("=", 1) for word in words[1:] if "=" in word)
             key = (fields.get("mode"), fields.get("corner"))
-            current = {"fields": fields, "pins": [], "problems": [], "count": None}
+            current = {"fields": fields, "pins": [], "problems": [], "idle": [], "count": None}
             blocks[key] = current
         elif current is None:
             raise CannotRun(f"line {number} comes before any BEGIN: {line}")
@@ -128,6 +149,8 @@ def parse(lines):
                 current["pins"].append((words[1], words[2], float(words[3]), float(words[4]), words[5]))
             except ValueError:
                 raise CannotRun(f"line {number}: cannot read '{line}'")
+        elif words[0] == "IDLE" and len(words) == 3 and words[1] == "macro":
+            current["idle"].append(words[2])
         elif words[0] in ("UNCLOCKED", "NOARRIVAL") and len(words) == 3:
             current["problems"].append(f"{words[2]} ({words[1]}) has {'no clock' if words[0] == 'UNCLOCKED' else 'no arrival'}")
         elif words[0] == "END":
@@ -157,6 +180,10 @@ def judge(blocks, modes, corners):
             for problem in block["problems"]:
                 print(f"FAIL  {mode:<5} {corner:<4} {problem}")
                 failed = True
+
+            if block["idle"]:
+                print(f"note  {mode:<5} {corner:<4} {len(block['idle'])} macro clock pins reach no clock "
+                      f"(tied), first {block['idle'][0]}")
 
             # Every macro needs its clock pin among the sinks
             macros = int(fields.get("macros", 0))
@@ -193,7 +220,9 @@ def judge(blocks, modes, corners):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", help="layout with its clock tree")
-    parser.add_argument("--lef", action="append", default=[], help="LEF files (default: the platform's)")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF files (default: TECH_LEF, CELL_LEF and SRAM_LEFS from the environment, else the kit's)")
+    parser.add_argument("--settings", default="flow/settings.mk", help="flow settings, for RC_SCRIPT")
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE", help="extracted parasitics")
     parser.add_argument("--mode", action="append", default=[], metavar="MODE=SDC",
                         help="modes and their SDC (default: func and shift from constraints/)")

@@ -4,6 +4,9 @@ cd "$(dirname "$0")/../../.."
 cases=tests/cases/clock_tree
 failed=0
 
+# The ring's small layout was made with the open flow's platform views
+lefs=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef
+
 # Each row: expected exit status, options
 while read -r status options; do
     [ -z "$status" ] && continue
@@ -27,8 +30,8 @@ done <<CASES
 2 --report $cases/bad_unparsed.txt
 2 --report $cases/bad_truncated.txt
 2 --report $cases/missing.txt
-0 --def $cases/ring_cts.def --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc
-2 --def $cases/ring_cts.def --mode func=$cases/missing.sdc
+0 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc
+2 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/missing.sdc
 CASES
 
 if [ "$failed" -ne 0 ]; then
