@@ -5,6 +5,7 @@ CONFIG := signoff/$(TOP).toml
 BUILD := build/$(TOP)
 STAMPS := $(BUILD)/stamps
 THREADS := 4
+CPUS ?= 8-11
 
 export TOP THREADS
 
@@ -47,7 +48,7 @@ SYNTH_DONT_USE := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
   sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 
-.PHONY: all synth place ci-flow flow-checks eqcheck early signoff ci ci-signoff ci-early ci-floorplan rtl-list clean FORCE
+.PHONY: all synth place ci-flow eqcheck early signoff ci ci-signoff ci-early ci-floorplan rtl-list clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -83,17 +84,11 @@ include $(wildcard mk/*.mk)
 place: $(DETAIL_PLACE_DEF)
 	@test -n "$(DETAIL_PLACE_DEF)" || { echo "place: no layout rules (mk/layout.mk)"; exit 1; }
 
-# Flow of a landing: global placement with scan stitched, then its checks
-ci-flow: $(STITCHED_DEF) flow-checks
+# Flow of a landing: global placement with scan stitched. Its stages stop on a
+# constraint that matches nothing, an unconstrained endpoint, a misplaced macro or
+# an open supply.
+ci-flow: $(STITCHED_DEF)
 	@test -n "$(STITCHED_DEF)" || { echo "ci-flow: no layout rules (mk/layout.mk)"; exit 1; }
-
-# Check the placed layout: constraints that match nothing, unconstrained endpoints,
-# macros out of place and open supplies
-flow-checks: $(STITCHED_DEF)
-	@test -n "$(STITCHED_DEF)" || { echo "flow-checks: no placed DEF (mk/layout.mk)"; exit 1; }
-	PLACED_DEF=$(STITCHED_DEF) $(PNR) flow/check_placed.tcl > $(BUILD)/check_placed.log 2>&1 \
-	  || { grep -E "FAULT|CHECK" $(BUILD)/check_placed.log; exit 1; }
-	@grep -E "^check:|CHECK" $(BUILD)/check_placed.log
 
 # Sign-off checks before routing, on the placed layout
 EARLY_DIR := $(BUILD)/signoff-early
@@ -120,7 +115,7 @@ ci-early: $(STITCHED_DEF)
 
 ci-floorplan: $(STITCHED_DEF)
 	@test -n "$(STITCHED_DEF)" || { echo "ci-floorplan: no placed DEF (mk/layout.mk)"; exit 1; }
-	python3 scripts/check_floorplan.py $(STITCHED_DEF)
+	python3 scripts/check_floorplan.py --def $(STITCHED_DEF) --settings flow/settings.mk
 
 ci:
 	@passed=0; failed=0; failures=""; \
