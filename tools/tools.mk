@@ -1,5 +1,8 @@
 # Tool commands of the Balmhorn-L1D build
 
+# Every tool run is held to the cores in CPUS
+PIN := taskset -c $(CPUS)
+
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_SETTINGS := $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(RESETS) $(THREADS)
@@ -12,13 +15,13 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@echo "synth: $(TOP) from $(words $(RTL_FILES)) RTL files"
 	env SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
-	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  $(PIN) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/counts.txt
 
 # Placement and routing: mk/layout.mk runs each stage's script as $(PNR) SCRIPT
-PNR := laypnr -threads $(THREADS) -exit
+PNR := $(PIN) laypnr -threads $(THREADS) -exit
 
 # Equivalence of the last CI netlist with the RTL
 EQCHECK_DIR := $(BUILD)/eqcheck
@@ -28,7 +31,7 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	@test -n "$(EQCHECK_NETLIST)" || { echo "eqcheck: no layout netlist (mk/layout.mk)"; exit 1; }
 	env EQ_LIBS="$(SLOW_LIBS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CONSTANTS="scan_en: 0" \
 	  BUDGET_WALL_S=$(EQCHECK_BUDGET_S) \
-	  tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(SYNTH_STAGES) $(EQCHECK_DIR)
+	  $(PIN) tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(SYNTH_STAGES) $(EQCHECK_DIR)
 
 # Simulation command lines of the testbench and the model
 -include tools/bench.mk
