@@ -10,6 +10,7 @@ SCAN_SWAP_DB := $(BUILD)/2_2_scan_swap.odb
 POWER_DB := $(BUILD)/2_3_power.odb
 GLOBAL_PLACE_DB := $(BUILD)/3_1_global_place.odb
 STITCHED_DB := $(BUILD)/3_2_scan_stitch.odb
+STITCHED_ODB := $(STITCHED_DB)
 STITCHED_DEF := $(BUILD)/3_2_scan_stitch.def
 EQCHECK_NETLIST := $(BUILD)/3_2_scan_stitch.v
 SCAN_CHAIN_FILE := $(BUILD)/3_2_scan_chains.txt
@@ -37,23 +38,31 @@ define run_stage
 	  if [ "$$status" != 0 ]; then tail -20 $(LAYOUT_LOGS)/$(1).log; rm -f $(2); exit 1; fi
 endef
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_ORDER) $(LAYOUT_COMMON)
-	$(call run_stage,floorplan,$(FLOORPLAN_DB),NETLIST=$(SYNTH_NETLIST))
+# Each stage is redone when the contents of its inputs change
+$(eval $(call content_stamp,layout_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_ORDER) $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_scan_swap,$(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_power,$(SCAN_SWAP_DB) flow/power.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_global_place,$(POWER_DB) flow/global_place.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_scan_stitch,$(GLOBAL_PLACE_DB) flow/scan_stitch.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_detail_place,$(STITCHED_DB) flow/detail_place.tcl $(LAYOUT_COMMON),$(THREADS)))
 
-$(SCAN_SWAP_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_COMMON)
-	$(call run_stage,scan_swap,$(SCAN_SWAP_DB),IN_DB=$<)
+$(FLOORPLAN_DB): $(STAMPS)/layout_floorplan.sha256
+	$(call run_stage,floorplan,$@,NETLIST=$(SYNTH_NETLIST))
 
-$(POWER_DB): $(SCAN_SWAP_DB) flow/power.tcl $(LAYOUT_COMMON)
-	$(call run_stage,power,$(POWER_DB),IN_DB=$<)
+$(SCAN_SWAP_DB): $(STAMPS)/layout_scan_swap.sha256
+	$(call run_stage,scan_swap,$@,IN_DB=$(FLOORPLAN_DB))
 
-$(GLOBAL_PLACE_DB): $(POWER_DB) flow/global_place.tcl $(LAYOUT_COMMON)
-	$(call run_stage,global_place,$(GLOBAL_PLACE_DB),IN_DB=$<)
+$(POWER_DB): $(STAMPS)/layout_power.sha256
+	$(call run_stage,power,$@,IN_DB=$(SCAN_SWAP_DB))
 
-$(STITCHED_DB) $(STITCHED_DEF) $(EQCHECK_NETLIST) $(SCAN_CHAIN_FILE) &: $(GLOBAL_PLACE_DB) flow/scan_stitch.tcl $(LAYOUT_COMMON)
-	$(call run_stage,scan_stitch,$(STITCHED_DB),IN_DB=$< OUT_DEF=$(STITCHED_DEF) OUT_NETLIST=$(EQCHECK_NETLIST))
+$(GLOBAL_PLACE_DB): $(STAMPS)/layout_global_place.sha256
+	$(call run_stage,global_place,$@,IN_DB=$(POWER_DB))
 
-$(DETAIL_PLACE_DB) $(DETAIL_PLACE_DEF) &: $(STITCHED_DB) flow/detail_place.tcl $(LAYOUT_COMMON)
-	$(call run_stage,detail_place,$(DETAIL_PLACE_DB),IN_DB=$< OUT_DEF=$(DETAIL_PLACE_DEF))
+$(STITCHED_DB) $(STITCHED_DEF) $(EQCHECK_NETLIST) $(SCAN_CHAIN_FILE) &: $(STAMPS)/layout_scan_stitch.sha256
+	$(call run_stage,scan_stitch,$(STITCHED_DB),IN_DB=$(GLOBAL_PLACE_DB) OUT_DEF=$(STITCHED_DEF) OUT_NETLIST=$(EQCHECK_NETLIST))
+
+$(DETAIL_PLACE_DB) $(DETAIL_PLACE_DEF) &: $(STAMPS)/layout_detail_place.sha256
+	$(call run_stage,detail_place,$(DETAIL_PLACE_DB),IN_DB=$(STITCHED_DB) OUT_DEF=$(DETAIL_PLACE_DEF))
 
 # Draw the placement from its DEF
 $(LAYOUT_PICTURE): $(DETAIL_PLACE_DEF) scripts/layout_picture.tcl
