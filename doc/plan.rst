@@ -282,47 +282,50 @@ total                                                  7      857,621
 
 About 620,000 um2 of cells are expected after scan, the clock tree and repair.
 At 52% the core needs (857,621 + 620,000) / 0.52 = 2.84 mm2, which at 1.6:1 is
-2,130 by 1,335 um (2,843,550 um2, 51.96%). The outline is fixed from the
-measured area at RTL freeze.
+about 2,130 by 1,335 um. Snapped to the placement grid it is 4,437 sites by 353
+rows, 2,129.76 by 1,334.34 um (2,841,832 um2, 52.0% with the expected cells).
+The die adds 21 sites and 3 rows on each side, which are whole numbers of
+routing tracks too, so the die is 2,149.92 by 1,357.02 um. The outline is fixed
+from the measured area at RTL freeze.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 Every macro has its pins along one long edge, so the macros stand in pairs
 that face a logic channel of 110 um. The lower macro of a pair is mirrored
-about the x axis, and the upper one is not. Two stacks stand in the north part
-of the core, with a spine of 460 um between them. The stacks and the spine take
-2 x 784.48 + 460 = 2,028.96 um of the width, which leaves 50.52 um at the west
-and east edges.
+about the x axis, and the upper one is not. Two stacks stand against the north
+edge of the core, 50.40 um in from its west and east edges. The stacks take
+2 x 784.48 um of the width, which leaves a spine of 2,129.76 - 2 x 50.40 -
+2 x 784.48 = 460.00 um between them. A halo of 10 um keeps cells off every
+macro edge.
 
-Coordinates below are the lower-left corners in the core, in um.
+The table gives the lower-left corners in the die's coordinates, in um.
 
 ====================  ==========  ==========  ===========  ==========================
 macro                 x           y           orientation  pins face
 ====================  ==========  ==========  ===========  ==========================
-even data, way 0      50.52       450.00      MX           north, even data channel
-even data, way 1      50.52       751.34      R0           south, even data channel
-tag copy, pipe 0      50.52       957.68      MX           north, tag channel
-tag copy, pipe 1      50.52       1,186.46    R0           south, tag channel
-odd data, way 0       1,295.00    450.00      MX           north, odd data channel
-odd data, way 1       1,295.00    751.34      R0           south, odd data channel
-physical tags         1,295.00    1,052.68    R0           south, physical-tag channel
+even data, way 0      60.48       495.44      MX           north, even data channel
+even data, way 1      60.48       796.78      R0           south, even data channel
+tag copy, pipe 0      60.48       998.12      MX           north, tag channel
+tag copy, pipe 1      60.48       1,226.90    R0           south, tag channel
+odd data, way 0       1,304.96    495.44      MX           north, odd data channel
+odd data, way 1       1,304.96    796.78      R0           south, odd data channel
+physical tags         1,304.96    1,226.90    R0           south, physical-tag channel
 ====================  ==========  ==========  ===========  ==========================
 
-The west stack is 2 x 191.34 + 110 + 15 + 2 x 118.78 + 110 = 855.24 um tall,
-which with the 450 um south band leaves 29.76 um at the north edge. The 15 um
-gap lies between the backs of the even data pair and the tag pair, where no
-pins are. The east stack is the odd data pair, a 110 um channel above it and
-the physical tags, 721.46 um in all. The physical tags sit at the spine end of
-that row, so the mouth of their channel, where the snoop's S3 logic sits, is
-next to the spine. The 163.54 um above them are left to standard cells and
-routing.
+The west stack is built down from the north edge: the tag pair with its
+channel (2 x 118.78 + 110 = 347.56 um), one halo of 10 um between the backs of
+the two pairs, where no pins are, and the even data pair with its channel
+(2 x 191.34 + 110 = 492.68 um). That is 850.24 um, so the south band below the
+stacks is 1,334.34 - 850.24 = 484.10 um deep. The odd data pair stands level
+with the even one. The physical tags stand against the north edge at the spine
+end of the east stack, so their channel runs 238.78 um from the odd pair's
+back up to them and opens into the spine next to the snoop's S3 logic.
 
-The south band, 450 um deep, holds the port registers, the pipes, the store
-buffer, the fill and write-back buffers and the snoop unit, each near its
-pins. Metal1 to Metal4 are blocked over the macros, so every bus into a channel
-runs up the spine on Metal2 and Metal4 and along the channel on Metal3 and
-Metal5.
+The south band holds the port registers, the pipes, the store buffer, the fill
+and write-back buffers and the snoop unit, each near its pins. Metal1 to Metal4
+are blocked over the macros, so every bus into a channel runs up the spine on
+Metal2 and Metal4 and along the channel on Metal3 and Metal5.
 
 Channel and spine widths
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,9 +333,11 @@ Channel and spine widths
 A channel of 110 um holds 2 x 110 / 0.42 = 524 horizontal tracks on Metal3 and
 Metal5. The busiest, the even data channel, carries the address, write data and
 mask (about 140 wires shared by the pair) in and the way-selected read data
-(64) out, about 40% of its tracks at the mouth. Its 86,300 um2 take the read
-bank (about 2,000 cells) and the hold delay cells of the two macros' inputs,
-under half of its area. The tag and physical-tag channels carry fewer wires.
+(64) out, about 40% of its tracks at the mouth. Between the halos it has
+784.48 x 90 = 70,600 um2 for cells. The read bank (about 2,000 cells, some
+38,000 um2) and one delay cell on each of the two macros' 274 inputs (16.3 um2
+each) fill about 60% of it. The tag channel carries fewer wires, and the
+physical-tag channel is more than twice as wide.
 
 The spine holds 2 x 460 / 0.48 = 1,917 upright tracks on Metal2 and Metal4.
 The buses of the five far macros and the two read-data returns need about 700
