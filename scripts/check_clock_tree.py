@@ -219,7 +219,8 @@ def judge(blocks, modes, corners):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--def", dest="def_file", help="layout with its clock tree")
+    parser.add_argument("layout", nargs="?", help="DEF with its clock tree (or give --def)")
+    parser.add_argument("--def", dest="def_file", help="DEF with its clock tree")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF files (default: TECH_LEF, CELL_LEF and SRAM_LEFS from the environment, else the kit's)")
     parser.add_argument("--settings", default="flow/settings.mk", help="flow settings, for RC_SCRIPT")
@@ -233,6 +234,7 @@ def main():
     parser.add_argument("--save", help="write the arrivals to this file")
     parser.add_argument("--report", help="judge arrivals saved before, without openroad")
     args = parser.parse_args()
+    args.def_file = args.def_file or args.layout
 
     modes = dict(item.split("=", 1) for item in args.mode) if args.mode else dict(MODES)
     corners = args.corner or list(CORNERS)

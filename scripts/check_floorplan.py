@@ -572,11 +572,15 @@ def check_layers(design, settings, flow_dir, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("placed", nargs="?", help="placed DEF (or give --def)")
+    parser.add_argument("--def", dest="def_file", help="placed DEF")
     parser.add_argument("--settings", default="flow/settings.mk", help="the flow's settings (make syntax)")
     parser.add_argument("--flow-dir", default="flow", help="folder of the flow's Tcl scripts")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files (the kit's are read anyway)")
     args = parser.parse_args()
+    args.def_file = args.def_file or args.placed
+    if not args.def_file:
+        parser.error("give the placed DEF")
 
     report = Report()
     try:

@@ -96,12 +96,16 @@ def report(passed, name, detail):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("placed", nargs="?", help="placed DEF (or give --def)")
+    parser.add_argument("--def", dest="def_file", help="placed DEF")
     parser.add_argument("--order", default="constraints/l1d_pins.txt", help="pin-order file")
     parser.add_argument("--settings", default="flow/settings.mk", help="flow settings with the pin layers")
     parser.add_argument("--shift", action="append", default=[], metavar="PREFIX=UM",
                         help="move the stretches of ports with this prefix by UM along the edge")
     args = parser.parse_args()
+    args.def_file = args.def_file or args.placed
+    if not args.def_file:
+        parser.error("give the placed DEF")
 
     try:
         print(f"reading {args.order}", flush=True)
