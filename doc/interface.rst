@@ -502,15 +502,21 @@ four ``ring_clk`` periods and more than 18 ``clk`` periods. It is enough for
 the following reasons:
 
 - The assertion clears every flip-flop of its domain at once, whatever the
-  clock is doing, so no pipeline or handshake needs a clock to be cleared.
-- The other domain's two-flop synchronizer needs at most three of its own
-  edges to see the handshake signal return to idle, and its answer one edge
-  more. At the slower clock that is four ``ring_clk`` periods, so the
-  handshake is idle on both sides before the reset ends.
-- The reset synchronizer of the domain itself needs two edges after the
-  release, which comes after the reset, and the other side needs none.
-- In scan shift both clocks run at 40 ns, and with ``scan_mode`` = 1 the
-  reset acts directly, so the same length holds.
+  clock is doing, so no pipeline, buffer or port handshake of that domain
+  needs a clock to be cleared. The readies fall with it, and the interconnect
+  and the MMU are reset together with ``rst_n``.
+- ``rst_n`` drops the request of the ring handshake. The ring side sees that
+  through its two-flop synchronizer and drops its acknowledge within three
+  ``ring_clk`` periods (120 ns). After 160 ns the handshake is idle on both
+  sides, and the first transfer after the release starts cleanly.
+- ``ring_rst_n`` drops the acknowledge. The ``clk`` side sees that within
+  three ``clk`` periods (26.1 ns) and throws away any half-received settings,
+  so 160 ns leaves a wide margin, and one figure serves both resets.
+- Each domain's reset synchronizer releases two or three edges after its pin
+  rises. That comes after the reset and does not add to the length you must
+  hold it.
+- In scan shift both clocks run at 40 ns, and with ``scan_mode`` = 1 the reset
+  pins act on the flip-flops directly, so the same length holds.
 
 Port timing
 -----------
