@@ -402,8 +402,9 @@ write-back: ``bresp[1]``              ``st_err_code`` 3 at the line's physical a
 
 An RRESP or BRESP with bit 1 set (SLVERR or DECERR) is an error. A fill that
 gets one still takes all four beats. A fill answers its loads only after its
-last beat, so an error on any beat fails every load on it. A dropped store leaves the buffer and is
-not retried, and the line that it addressed keeps its data. A unique fill whose
+last beat, so an error on any beat fails every load on it. A dropped store
+leaves the buffer and is not retried, and the line that it addressed keeps its
+data. A unique fill whose
 page is not writable drops its store and goes on as a shared read
 (``axi_aruser`` = 0) for its loads. When a unique fill faults or ends in error,
 the loads that joined it get ``rsp_err`` as well.
@@ -478,19 +479,20 @@ all three tag arrays invalid in 256 cycles. ``ldN_req_ready``, ``st_req_ready``,
 until the sweep ends, and they are high by the 262nd rising edge of ``clk``
 after ``rst_n`` rises. Every valid output is low over the same time, and
 ``st_idle`` is high. The first transfer of the ring handshake after the release
-brings the live settings across within 16 ``ring_clk`` periods (640 ns), well
-before the sweep ends (2,227 ns). A capture in the first
-16 ``ring_clk`` periods after the release may still show the old counter.
+brings the live settings across within the update bound of the ring
+(640 ns), well before the sweep ends (2,227 ns). A capture within the capture
+bound after the release may still show the old counter.
 
 ``ring_rst_n`` alone clears the shift register and the ring's copy of the
 counter to 0, and the live settings to their reset values. The ring ignores
 ``ring_shift``, ``ring_update`` and ``ring_capture`` while it is in reset. You
 must keep them low at the first three rising edges of ``ring_clk`` after
-``ring_rst_n`` rises, because the ring's reset synchronizer may release at any
-of them, and the ring acts on them from the fourth edge. The ``clk`` domain
+``ring_rst_n`` rises, because the ring's reset synchronizer releases after the
+second or the third of them. The ring acts on them from the fourth edge. The ``clk`` domain
 goes on with its last settings and its counter, and takes the reset settings
 at the first transfer after the release. A capture before that transfer shows
 a counter of 0.
+
 Neither reset changes a value in the other domain in the middle of a transfer,
 because the registers that hold a payload for the other side are loaded
 synchronously and are not cleared by the other side's reset. A transfer cut by
