@@ -1,0 +1,39 @@
+# Testbench runs outside sign-off
+
+BENCH_DIR := build/bench
+BENCH_TOP := l1d_tb
+BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD_NS := 8.70
+RANDOM_START_SEEDS := 1 2 3
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: random-start xcheck
+
+# List the sources once for every simulation outside sign-off
+$(BENCH_DIR)/files.f: design.json FORCE
+	mkdir -p $(BENCH_DIR)
+	{ echo "-D FUNCTIONAL"; \
+	  for file in $(SRAM_MODELS); do echo $$file; done; \
+	  for file in $(CELL_MODELS); do echo "-v $$file"; done; \
+	  for file in $(RTL_FILES) $(BENCH_SOURCES); do echo $$file; done; } > $@
+
+# A run passes on BENCH PASS with no failure line in its log
+bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+# Run the reset test from random start states of the block
+random-start: $(BENCH_DIR)/files.f
+	@for seed in $(RANDOM_START_SEEDS); do \
+	  echo "random-start: seed $$seed"; \
+	  $(call bench_random_start_command,$$seed) > $(BENCH_DIR)/random_start_$$seed.log 2>&1; \
+	  if $(call bench_passed,$(BENCH_DIR)/random_start_$$seed.log); then echo "random-start: seed $$seed passed"; \
+	  else tail -20 $(BENCH_DIR)/random_start_$$seed.log; echo "random-start: seed $$seed failed"; exit 1; fi; \
+	done
+
+# Run short traffic in four states and fail on an unknown control output
+xcheck: $(BENCH_DIR)/files.f
+	@echo "xcheck: four-state run of test=xcheck"
+	@$(bench_xcheck_command) > $(BENCH_DIR)/xcheck.log 2>&1; \
+	if $(call bench_passed,$(BENCH_DIR)/xcheck.log); then echo "xcheck: passed"; \
+	else tail -20 $(BENCH_DIR)/xcheck.log; echo "xcheck: failed"; exit 1; fi
