@@ -19,9 +19,13 @@ SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p
 SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 SLOW_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 FAST_LIBS := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+# The flow's platform holds the LEF views that the sign-off reads. Its technology LEF
+# names the via rules unlike the kit's, and a DEF written with the kit's is refused there.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_LEF)/$(sram).lef)
 
 export PDK_ROOT SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEF SRAM_LEFS
 
@@ -54,12 +58,14 @@ CLOCK_GATE_CELL := sg13g2_slgcp_1
 all: synth
 
 # content_stamp NAME, FILES, SETTINGS
-# The stamp is rewritten only when the contents of the files or the settings change,
-# so a stage is redone for a new input and never for a newer date alone.
+# The stamp is rewritten only when the contents of the files, the settings or the kit
+# views change, so a stage is redone for a new input and never for a newer date alone.
+KIT_VIEWS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+
 define content_stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(subst ','"'"',$(3))'; sha256sum $(2); } | sha256sum > $$@.new
+	@{ echo '$(subst ','"'"',$(3)) $(KIT_VIEWS)'; sha256sum $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
