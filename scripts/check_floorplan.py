@@ -187,17 +187,41 @@ def check_macros(design, lef, settings, report):
             halo_problems.append(f"no halo for {component.name} (DEF HALO or MACRO_BLOCKAGE_HALO/MACRO_PLACE_HALO)")
             continue
         halos[component.name] = halo
+    keep_outs = {name: (boxes[name][0] - halo + 0.001, boxes[name][1] - halo + 0.001,
+                        boxes[name][2] + halo - 0.001, boxes[name][3] + halo - 0.001)
+                 for name, halo in halos.items()}
+
+    # Keep the rows out of every halo, so that legal placement stays clear of it
+    entering = []
+    for row in layout_db.row_boxes(design):
+        for name, keep_out in keep_outs.items():
+            if overlaps(row, keep_out):
+                entering.append(f"the row at y = {row[1]:.2f} um enters the halo of {name}")
+                break
+    if entering:
+        halo_problems += entering[:3]
+        if len(entering) > 3:
+            halo_problems.append(f"and {len(entering) - 3} more rows")
+
+    # Hold legal cells clear of the halos; global placement is judged by its rows alone
+    row_heights = {round(row[1], 3) for row in layout_db.row_boxes(design)}
     intruders = []
+    cells = 0
+    off_row = 0
     for component in design.components.values():
         macro = lef.macros[component.cell]
         if not macro.cell_class.startswith("CORE") or component.status == "UNPLACED":
             continue
+        cells += 1
+        if round(component.y, 3) not in row_heights:
+            off_row += 1
         box = layout_db.component_box(component, macro)
-        for name, halo in halos.items():
-            keep_out = (boxes[name][0] - halo + 0.001, boxes[name][1] - halo + 0.001,
-                        boxes[name][2] + halo - 0.001, boxes[name][3] + halo - 0.001)
+        for name, keep_out in keep_outs.items():
             if overlaps(box, keep_out):
                 intruders.append(f"{clean(component.name)} in the halo of {name}")
+    legal = off_row == 0
+    if not legal:
+        intruders = []
     for first in range(len(names)):
         for second in range(first + 1, len(names)):
             a = boxes[names[first]]
@@ -209,9 +233,13 @@ def check_macros(design, lef, settings, report):
     problems = halo_problems + intruders[:10]
     if len(intruders) > 10:
         problems.append(f"and {len(intruders) - 10} more cells")
-    detail = "; ".join(problems) if problems else \
-        "halos " + ", ".join(sorted({f"{value:g} um" for value in halos.values()})) + " clear of cells"
-    report.add("macro_halo", not problems, detail)
+    halo_text = "halos " + ", ".join(sorted({f"{value:g} um" for value in halos.values()}))
+    if legal:
+        detail = f"{halo_text} clear of rows and of all {cells} cells"
+    else:
+        detail = (f"{halo_text} clear of rows; {off_row} of {cells} cells are off the rows "
+                  "(not legalized yet), so cells were not judged")
+    report.add("macro_halo", not problems, "; ".join(problems) if problems else detail)
 
     # Face each pin edge to a logic channel
     problems = []

@@ -402,8 +402,8 @@ def parse_scan_chain(design, statement):
     design.scan_chains.append(chain)
 
 
-def core_box(design):
-    """Bounding box of the placement rows, in microns."""
+def row_boxes(design):
+    """Boxes of the placement rows, in microns."""
     boxes = []
     lef_sites = getattr(design, "site_sizes", {})
     for row in design.rows:
@@ -422,6 +422,12 @@ def core_box(design):
                 step_y = design.um(row[step + 2])
         width, height = lef_sites.get(site, (0.0, 0.0))
         boxes.append((x, y, x + step_x * (count_x - 1) + width, y + step_y * (count_y - 1) + height))
+    return boxes
+
+
+def core_box(design):
+    """Bounding box of the placement rows, in microns."""
+    boxes = row_boxes(design)
     if not boxes:
         return None
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),

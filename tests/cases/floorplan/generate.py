@@ -50,7 +50,7 @@ def snap(value, step):
 
 def build(rows=115, sites=1449, lower_orient="FS", south_pins=SOUTH_PINS, west_pins=WEST_PINS,
           chain_lengths=None, lockup=True, intruder=False, routed_layer=None, extra_cells=0,
-          unknown_cell=False, scan_section=False, buffered=False):
+          unknown_cell=False, scan_section=False, buffered=False, cut_rows=True):
     core_width = sites * SITE_WIDTH
     core_height = rows * ROW_HEIGHT
     die = (0.0, 0.0, core_width + 2 * MARGIN, core_height + 2 * MARGIN)
@@ -58,17 +58,28 @@ def build(rows=115, sites=1449, lower_orient="FS", south_pins=SOUTH_PINS, west_p
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN l1d ;",
              f"UNITS DISTANCE MICRONS {DBU} ;", "",
              f"DIEAREA ( 0 0 ) ( {dbu(die[2])} {dbu(die[3])} ) ;"]
-    for row in range(rows):
-        orient = "N" if row % 2 == 0 else "FS"
-        lines.append(f"ROW ROW_{row} CoreSite {dbu(core[0])} {dbu(core[1] + row * ROW_HEIGHT)} {orient} "
-                     f"DO {sites} BY 1 STEP {dbu(SITE_WIDTH)} 0 ;")
-
     # Place the macro pair in the north of the core
     macro_x = snap(core[0] + (core_width - MACRO_WIDTH) / 2, SITE_WIDTH)
     upper_y = snap(core[3] - HALO - MACRO_HEIGHT, 0.01)
     lower_y = upper_y - CHANNEL - MACRO_HEIGHT
     components = [("u_sram_lower", MACRO, macro_x, lower_y, lower_orient, "FIXED"),
                   ("u_sram_upper", MACRO, macro_x, upper_y, "N", "FIXED")]
+
+    # Cut the rows around each macro and its halo
+    keep_outs = [(macro_x - HALO, y - HALO, macro_x + MACRO_WIDTH + HALO, y + MACRO_HEIGHT + HALO)
+                 for y in (lower_y, upper_y)]
+    for row in range(rows):
+        orient = "N" if row % 2 == 0 else "FS"
+        bottom = core[1] + row * ROW_HEIGHT
+        segments = [(0, sites)]
+        for left, south, right, north in keep_outs:
+            if cut_rows and bottom < north and bottom + ROW_HEIGHT > south:
+                first = math.floor((left - core[0]) / SITE_WIDTH)
+                last = math.ceil((right - core[0]) / SITE_WIDTH)
+                segments = [(0, first), (last, sites)]
+        for part, (start, end) in enumerate(segments):
+            lines.append(f"ROW ROW_{row}_{part} CoreSite {dbu(core[0] + start * SITE_WIDTH)} {dbu(bottom)} "
+                         f"{orient} DO {end - start} BY 1 STEP {dbu(SITE_WIDTH)} 0 ;")
 
     # Chain the flops in the south band
     if chain_lengths is None:
@@ -192,6 +203,7 @@ def main():
         "bad_utilization.def": build(extra_cells=500),
         "bad_aspect.def": build(rows=110, sites=1515),
         "bad_halo.def": build(intruder=True, chain_lengths=[30, 31, 31, 31, 31, 30, 30, 30]),
+        "bad_halo_rows.def": build(cut_rows=False),
         "bad_pin_side.def": build(south_pins=SOUTH_PINS + ["ring_in"],
                                   west_pins=[name for name in WEST_PINS if name != "ring_in"]),
         "bad_pin_order.def": build(south_pins=[name for name in SOUTH_PINS if not name.startswith("axi_")]

@@ -23,6 +23,7 @@ good.def settings.mk 0 -
 bad_utilization.def settings.mk 1 utilization
 bad_aspect.def settings_aspect.mk 1 aspect
 bad_halo.def settings.mk 1 macro_halo
+bad_halo_rows.def settings.mk 1 macro_halo
 bad_pin_side.def settings.mk 1 pin_sides
 bad_pin_order.def settings.mk 1 pin_order
 bad_orientation.def settings.mk 1 macro_orientation
