@@ -52,7 +52,7 @@ SYNTH_DONT_USE := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
   sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 
-.PHONY: all synth place ci-flow eqcheck early signoff ci ci-signoff ci-early ci-floorplan rtl-list clean FORCE
+.PHONY: all synth place ci-flow eqcheck early bench signoff ci ci-signoff ci-early ci-floorplan rtl-list clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -101,6 +101,10 @@ EARLY_DIR := $(BUILD)/signoff-early
 early: $(STITCHED_DEF)
 	@test -n "$(STITCHED_DEF)" || { echo "early: no placed DEF (mk/layout.mk)"; exit 1; }
 	signoff run $(CONFIG) --early $(STITCHED_DEF) --out $(EARLY_DIR)
+
+# Every testbench run on the RTL, as the sign-off runs them
+bench:
+	signoff run $(CONFIG) --only bench -j $(THREADS) --out $(BUILD)/signoff-bench
 
 # Complete sign-off from a clean checkout
 signoff: $(FINAL_DEF) $(FINAL_GDS) eqcheck
