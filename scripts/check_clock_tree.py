@@ -14,9 +14,10 @@ this script judges what it prints.
         --spef slow=build/flow-layout/slow.spef --spef fast=build/flow-layout/fast.spef
 
 Without --spef the wire parasitics are estimated from placement, and the
-verdict says so. --clocks ideal reads the layout with ideal clocks, for a
-placed database that has no tree yet. --save keeps the arrivals and
---report judges arrivals saved before, without openroad.
+verdict says so. Clocks are always propagated: on a placed layout
+without a tree the figures are those of the bare clock nets. --save
+keeps the arrivals and --report judges arrivals saved before, without
+openroad.
 
 Exit status: 0 pass, 1 fail, 2 when the check cannot run (no openroad,
 a missing file, a run that fails, a missing mode or corner, or a line
@@ -59,10 +60,13 @@ def kit_path(*parts):
 
 
 def default_lefs():
-    """The LEFs that the Makefile exports, else the kit's."""
-    if os.environ.get("TECH_LEF") and os.environ.get("CELL_LEF"):
-        return [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ.get("SRAM_LEFS", "").split()
-    lefs = [kit_path("sg13g2_stdcell", "lef", "sg13g2_tech.lef"), kit_path("sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    """The platform's technology LEF, which holds the via rules that the layout's power grid uses,
+    then the cell and SRAM LEFs that the Makefile exports, else the kit's."""
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+    lefs = [os.path.join(platform, "sg13g2_tech.lef")]
+    if os.environ.get("CELL_LEF"):
+        return lefs + [os.environ["CELL_LEF"]] + os.environ.get("SRAM_LEFS", "").split()
+    lefs.append(kit_path("sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"))
     return lefs + [kit_path("sg13g2_sram", "lef", f"{sram}.lef") for sram in SRAMS]
 
 
@@ -109,7 +113,7 @@ def run_openroad(args, modes, corners, spefs):
                 "CT_LEFS": " ".join(lefs), "CT_LIBS": " ".join(libs), "CT_DEF": args.def_file,
                 "CT_SDC": sdc, "CT_SPEF": spefs.get(corner, ""),
                 "CT_RC_SCRIPT": rc,
-                "CT_CLOCKS": args.clocks, "CT_MODE": mode, "CT_CORNER": corner,
+                "CT_MODE": mode, "CT_CORNER": corner,
             })
             print(f"running openroad: mode {mode}, corner {corner}", flush=True)
             try:
@@ -222,14 +226,14 @@ def main():
     parser.add_argument("layout", nargs="?", help="DEF with its clock tree (or give --def)")
     parser.add_argument("--def", dest="def_file", help="DEF with its clock tree")
     parser.add_argument("--lef", action="append", default=[],
-                        help="LEF files (default: TECH_LEF, CELL_LEF and SRAM_LEFS from the environment, else the kit's)")
+                        help="LEF files (default: the platform's technology LEF, then CELL_LEF and SRAM_LEFS "
+                             "from the environment, else the kit's)")
     parser.add_argument("--settings", default="flow/settings.mk", help="flow settings, for RC_SCRIPT")
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE", help="extracted parasitics")
     parser.add_argument("--mode", action="append", default=[], metavar="MODE=SDC",
                         help="modes and their SDC (default: func and shift from constraints/)")
     parser.add_argument("--corner", action="append", default=[], choices=sorted(CORNERS),
                         help="corners (default: slow and fast)")
-    parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each openroad run")
     parser.add_argument("--save", help="write the arrivals to this file")
     parser.add_argument("--report", help="judge arrivals saved before, without openroad")
@@ -260,7 +264,7 @@ def main():
         return 2
 
     how = "; ".join(f"{clocks} clocks, parasitics from {parasitics}" for clocks, parasitics in sorted(notes))
-    if any(clocks == "ideal" or parasitics == "placement" for clocks, parasitics in notes):
+    if any(clocks != "propagated" or parasitics != "spef" for clocks, parasitics in notes):
         how += "; an estimate, not a sign-off figure"
     if failed:
         print(f"CLOCK TREE CHECK FAIL ({how})")

@@ -33,10 +33,7 @@ if {$spef ne ""} {
   set parasitics "placement"
 }
 
-set clock_mode [env_list CT_CLOCKS]
-if {$clock_mode eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 
 # Collect register clock pins, then the clock pins of macros
 set sinks {}
@@ -58,7 +55,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set mode [env_list CT_MODE]
 set corner [env_list CT_CORNER]
-puts "BEGIN mode=$mode corner=$corner clocks=$clock_mode parasitics=$parasitics macros=$macros"
+puts "BEGIN mode=$mode corner=$corner clocks=propagated parasitics=$parasitics macros=$macros"
 
 # Print each pin's latest rising arrival after its clock's rising edge
 set count 0
