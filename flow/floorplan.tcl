@@ -93,22 +93,6 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 check_macros
 
-# Thin out the channels' mouths
-# Cells packed in the spine right in front of a channel take the horizontal tracks that
-# the channel's buses need, so placement fills these areas to MOUTH_DENSITY at most.
-set mouths [list \
-  [list [expr {$west_x + $data_width - $halo_x}] [expr {$data0_y + $data_height}] [expr {$data1_y}] 1] \
-  [list [expr {$west_x + $tag_width - $halo_x}] [expr {$vtag0_y + $tag_height}] [expr {$vtag1_y}] 1] \
-  [list [expr {$east_x + $halo_x}] [expr {$data0_y + $data_height}] [expr {$data1_y}] -1] \
-  [list [expr {$east_x + $halo_x}] [expr {$data1_y + $data_height}] [expr {$core_north - $tag_height}] -1]]
-foreach mouth $mouths {
-  lassign $mouth x south north direction
-  set far [expr {$x + $direction * $::env(MOUTH_DEPTH)}]
-  create_blockage -region [list [expr {min($x, $far)}] $south [expr {max($x, $far)}] $north] \
-    -max_density $::env(MOUTH_DENSITY)
-}
-stage_note "floorplan: [llength $mouths] channel mouths held to $::env(MOUTH_DENSITY)% density"
-
 # Read the pin order
 set ports {}
 foreach bterm [$block getBTerms] {
