@@ -25,6 +25,7 @@ check_endpoints
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
   > [report_file detail_place_setup.rpt]
+report_checks -path_delay max -group_path_count 200 -format end > [report_file detail_place_endpoints.rpt]
 report_checks -path_delay min -group_path_count 5 > [report_file detail_place_hold.rpt]
 report_worst_slack -max
 report_tns
