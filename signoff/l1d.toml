@@ -32,6 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops are swapped for scan flip-flops and stitched into eight chains during placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch that hands chain 7 from the last clk flip-flop to the ring_clk flip-flops"
+
 # Register ring handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -42,6 +47,13 @@ reason = "four-phase request and acknowledge, each through a two-flop l1d_sync"
 scheme = "qualified"
 from = ["u_ring_sync.counter_payload", "u_ring.field_payload"]
 reason = "payloads are held stable while the request or acknowledge is up, and loaded only after the synchronized handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last ring_clk flip-flop of chain 7 drives scan_out[7], which the tester reads only in scan shift"
 
 # Resets
 [[crossing]]
