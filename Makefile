@@ -106,10 +106,23 @@ early: $(STITCHED_DEF)
 bench:
 	signoff run $(CONFIG) --only bench -j $(THREADS) --out $(BUILD)/signoff-bench
 
-# Complete sign-off from a clean checkout
-signoff: $(FINAL_DEF) $(FINAL_GDS) eqcheck
-	@test -n "$(FINAL_GDS)" || { echo "signoff: no routed layout (mk/layout.mk)"; exit 1; }
-	signoff run $(CONFIG)
+# run_steps NAME, TARGETS
+# Runs every target, failed or not, and ends with the verdict and a count of the steps.
+define run_steps
+	@passed=0; failed=0; failures=""; \
+	for step in $(2); do \
+	  echo "$(1): $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "$(1): $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "$(1): $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "$(1) PASS"; else echo "$(1) FAIL:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
 
 # Continuous integration
 # Mutants join CI_SIGNOFF_CHECKS once the testbench passes.
@@ -128,19 +141,30 @@ ci-floorplan: $(STITCHED_DEF)
 	python3 scripts/check_floorplan.py --def $(STITCHED_DEF) --settings flow/settings.mk
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
-	  fi; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "CI PASS"; else echo "CI FAIL:$$failures"; fi; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,CI,$(CI_STEPS))
+
+# Complete sign-off from a clean checkout: the sign-off command on the routed layout,
+# then the project's own checks of what the command does not measure
+SIGNOFF_DIR := build/signoff/$(TOP)
+SIGNOFF_SPEF := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(firstword $(subst _, ,$(corner)))=$(SIGNOFF_DIR)/parasitics/$(corner).spef)
+SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree random-start xcheck
+
+.PHONY: signoff-run signoff-floorplan signoff-clock-tree
+
+signoff:
+	$(call run_steps,SIGNOFF,$(SIGNOFF_STEPS))
+
+signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	@test -n "$(FINAL_GDS)" || { echo "signoff: no routed layout (mk/layout.mk)"; exit 1; }
+	signoff run $(CONFIG) -j $(THREADS)
+
+signoff-floorplan: $(FINAL_DEF)
+	@test -n "$(FINAL_DEF)" || { echo "signoff-floorplan: no routed layout (mk/layout.mk)"; exit 1; }
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.mk
+
+signoff-clock-tree: $(FINAL_DEF)
+	@test -n "$(FINAL_DEF)" || { echo "signoff-clock-tree: no routed layout (mk/layout.mk)"; exit 1; }
+	python3 scripts/check_clock_tree.py --def $(FINAL_DEF) $(addprefix --spef ,$(SIGNOFF_SPEF))
 
 clean:
 	rm -rf $(BUILD)
