@@ -27,10 +27,31 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
   > [report_file detail_place_setup.rpt]
 report_checks -path_delay max -group_path_count 200 -format end > [report_file detail_place_endpoints.rpt]
 report_checks -path_delay min -group_path_count 5 > [report_file detail_place_hold.rpt]
-report_worst_slack -max
-report_tns
 report_design_area
 report_cell_usage > [report_file detail_place_cells.rpt]
+
+# Sum up cells, utilization and slack
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+stage_note [format "detail place: %d cells, %.0f um2 of cells and %.0f um2 of macros, utilization %.1f%%" \
+  $cells $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+stage_note [format "detail place: setup at slow, WNS %.2f ns, TNS %.1f ns" \
+  [worst_slack -max] [total_negative_slack -max]]
 
 save_stage
 write_def $::env(OUT_DEF)
