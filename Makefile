@@ -83,8 +83,8 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 
 synth: rtl-list $(SYNTH_NETLIST)
 
-include tools/tools.mk
 include $(wildcard mk/*.mk)
+include tools/tools.mk
 
 # Layout through detailed placement, from mk/layout.mk
 place: $(DETAIL_PLACE_DEF)
@@ -100,7 +100,7 @@ ci-flow: $(STITCHED_DEF)
 EARLY_DIR := $(BUILD)/signoff-early
 early: $(STITCHED_DEF)
 	@test -n "$(STITCHED_DEF)" || { echo "early: no placed DEF (mk/layout.mk)"; exit 1; }
-	signoff run $(CONFIG) --early $(STITCHED_DEF) --out $(EARLY_DIR)
+	signoff run $(CONFIG) --early $(STITCHED_DEF) -j $(THREADS) --out $(EARLY_DIR)
 
 # Every testbench run on the RTL, as the sign-off runs them
 bench:
@@ -146,7 +146,7 @@ ci:
 # Complete sign-off from a clean checkout: the sign-off command on the routed layout,
 # then the project's own checks of what the command does not measure
 SIGNOFF_DIR := build/signoff/$(TOP)
-SIGNOFF_SPEF := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(firstword $(subst _, ,$(corner)))=$(SIGNOFF_DIR)/parasitics/$(corner).spef)
+SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree random-start xcheck
 
 .PHONY: signoff-run signoff-floorplan signoff-clock-tree
