@@ -11,9 +11,12 @@ class ParseError(Exception):
 
 # Tokens and statements
 
+TOKEN = re.compile(r'"[^"]*"|\(|\)|;|[^\s();]+')
+
+
 def tokenize(text):
     text = re.sub(r"#[^\n]*", "", text)
-    return re.findall(r'"[^"]*"|\(|\)|;|[^\s();]+', text)
+    return TOKEN.findall(text)
 
 
 def statements(tokens):
@@ -246,55 +249,64 @@ DEF_SECTIONS = ("COMPONENTS", "PINS", "NETS", "SCANCHAINS", "BLOCKAGES", "SPECIA
 def read_def(path):
     if not os.path.isfile(path):
         raise ParseError(f"DEF {path} not found")
-    with open(path) as handle:
-        raw = tokenize(handle.read())
-
-    # End each section on its own, since END lines carry no semicolon
-    tokens = []
-    for index, token in enumerate(raw):
-        tokens.append(token)
-        if index > 0 and raw[index - 1] == "END" and token in DEF_SECTIONS + ("DESIGN",):
-            tokens.append(";")
     design = Def()
     section = None
-    for statement in statements(tokens):
-        if not statement:
-            continue
-        key = statement[0]
+    with open(path) as handle:
+        for statement in statements(def_tokens(handle)):
+            if not statement:
+                continue
+            key = statement[0]
 
-        # Track sections
-        if key == "END" and len(statement) > 1 and statement[1] == section:
-            section = None
-            continue
-        if section is None:
-            if key in DEF_SECTIONS:
-                section = key
-            elif key == "DESIGN" and len(statement) > 1:
-                design.design = statement[1]
-            elif key == "UNITS":
-                design.dbu = float(statement[-1])
-            elif key == "DIEAREA":
-                points = [[design.um(value) for value in point] for point in point_list(statement[1:])]
-                xs = [point[0] for point in points]
-                ys = [point[1] for point in points]
-                design.die = (min(xs), min(ys), max(xs), max(ys))
-            elif key == "ROW":
-                design.rows.append(statement)
-            continue
-
-        if key != "-":
-            continue
-        if section == "COMPONENTS":
-            parse_component(design, statement)
-        elif section == "PINS":
-            parse_pin(design, statement)
-        elif section == "NETS":
-            parse_net(design, statement)
-        elif section == "SCANCHAINS":
-            parse_scan_chain(design, statement)
-        elif section == "BLOCKAGES":
-            design.blockages.append(statement[1:])
+            # Track sections
+            if key == "END" and len(statement) > 1 and statement[1] == section:
+                section = None
+            elif section is None:
+                if key in DEF_SECTIONS:
+                    section = key
+                else:
+                    read_header(design, statement)
+            elif key == "-":
+                read_item(design, section, statement)
     return design
+
+
+def def_tokens(handle):
+    """Tokens of a DEF, line by line, with a semicolon after each END of a section."""
+    previous = None
+    for line in handle:
+        for token in TOKEN.findall(line.split("#", 1)[0]):
+            yield token
+            if previous == "END" and token in DEF_SECTIONS + ("DESIGN",):
+                yield ";"
+            previous = token
+
+
+def read_header(design, statement):
+    key = statement[0]
+    if key == "DESIGN" and len(statement) > 1:
+        design.design = statement[1]
+    elif key == "UNITS":
+        design.dbu = float(statement[-1])
+    elif key == "DIEAREA":
+        points = [[design.um(value) for value in point] for point in point_list(statement[1:])]
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        design.die = (min(xs), min(ys), max(xs), max(ys))
+    elif key == "ROW":
+        design.rows.append(statement)
+
+
+def read_item(design, section, statement):
+    if section == "COMPONENTS":
+        parse_component(design, statement)
+    elif section == "PINS":
+        parse_pin(design, statement)
+    elif section == "NETS":
+        parse_net(design, statement)
+    elif section == "SCANCHAINS":
+        parse_scan_chain(design, statement)
+    elif section == "BLOCKAGES":
+        design.blockages.append(statement[1:])
 
 
 def parse_component(design, statement):
