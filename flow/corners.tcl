@@ -1,0 +1,119 @@
+# Corners of the stages after placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read both corners, the database and the constraints
+# PNR_SETUP names the router's own settings, which are kept with the tools.
+proc open_corners {database} {
+  define_corners slow fast
+  foreach liberty $::env(SLOW_LIBS) {
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty $::env(FAST_LIBS) {
+    read_liberty -corner fast $liberty
+  }
+  read_db $database
+  if {[info exists ::env(PNR_SETUP)] && $::env(PNR_SETUP) ne ""} {
+    source $::env(PNR_SETUP)
+  }
+  read_constraints
+  set_dont_use $::env(ROUTE_DONT_USE)
+}
+
+# Print setup at slow and hold at both corners, by path group
+proc report_corners {stage} {
+  stage_note "$stage: setup at slow"
+  report_checks -corner slow -path_delay max -format slack_only
+  foreach corner {slow fast} {
+    stage_note "$stage: hold at $corner"
+    report_checks -corner $corner -path_delay min -format slack_only
+  }
+  report_tns
+  report_tns -min
+  report_design_area
+}
+
+# Write the worst paths of each corner into the stage's reports
+proc write_path_reports {stage} {
+  report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+    > [report_file ${stage}_setup.rpt]
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay min -group_path_count 20 -fields {slew capacitance fanout} \
+      > [report_file ${stage}_hold_$corner.rpt]
+  }
+}
+
+# Print the spread of clock arrivals at the registers, and how far each SRAM's
+# clock leads their mean. An arrival is the middle of its early and late times.
+proc report_clock_arrivals {} {
+  set block [ord::get_db_block]
+  set registers {}
+  set srams {}
+  foreach pin [all_registers -clock_pins] {
+    if {![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+      lappend registers $pin
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [get_pins [$inst getName]/A_CLK]
+    }
+  }
+  foreach corner {slow fast} {
+    foreach clock {clk ring_clk} {
+      set times {}
+      set earliest ""
+      set latest ""
+      foreach pin $registers {
+        set arrival [clock_arrival $pin $clock $corner]
+        if {$arrival eq ""} {
+          continue
+        }
+        lassign $arrival early late
+        lappend times [expr {($early + $late) / 2}]
+        if {$earliest eq "" || $early < $earliest} {
+          set earliest $early
+        }
+        if {$latest eq "" || $late > $latest} {
+          set latest $late
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      stage_note [format "clock %s at %s: %d registers, arrivals %.3f to %.3f ns, mean %.3f, skew %.3f" \
+        $clock $corner [llength $times] $earliest $latest $mean [expr {$latest - $earliest}]]
+      if {$clock ne "clk"} {
+        continue
+      }
+      foreach pin $srams {
+        lassign [clock_arrival $pin $clock $corner] early late
+        stage_note [format "  %-28s %.3f to %.3f ns, leads the registers by %.3f" \
+          [get_full_name $pin] $early $late [expr {$mean - ($early + $late) / 2}]]
+      }
+    }
+  }
+}
+
+# Return the early and late arrival of a clock's rising edge at a pin
+proc clock_arrival {pin clock corner} {
+  set text [with_output_to_variable report {report_arrival -scene $corner -digits 4 $pin}]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+    return [list $early $late]
+  }
+  return ""
+}
+
+# Repair hold at both corners, with more margin at the SRAM inputs
+# Their hold time is about 1.0 ns at slow and 0.4 ns at fast, and sign-off has been
+# seen to need more slack there than the repair leaves elsewhere. Extra hold
+# uncertainty on their clock pins asks HOLD_SRAM_MARGIN of them while it lasts.
+proc repair_hold {} {
+  set sram_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sram_clocks [get_pins [$inst getName]/A_CLK]
+    }
+  }
+  set_clock_uncertainty -hold [expr {0.05 + $::env(HOLD_SRAM_MARGIN) - $::env(HOLD_MARGIN)}] $sram_clocks
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  unset_clock_uncertainty -hold $sram_clocks
+}

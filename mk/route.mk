@@ -1,0 +1,156 @@
+# Layout stages after placement
+
+# Clock tree
+export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 250
+
+# Repair
+# Delay cells come back for hold repair. Latches, clock gates and the rest of the
+# placement's list stay out.
+export ROUTE_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
+  sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_fill* sg13g2_decap* sg13g2_sdfbbp_1
+export SETUP_MARGIN := 0.0
+export HOLD_MARGIN := 0.03
+export HOLD_SRAM_MARGIN := 0.1
+export HOLD_BUFFER_PERCENT := 10
+
+# Routing (layers and adjustments are in flow/settings.mk)
+export ANTENNA_CELL := sg13g2_antennanp
+export ANTENNA_MARGIN := 10
+export ANTENNA_ROUNDS := 3
+export DETAIL_ROUTE_ITERATIONS := 64
+export ROUTE_MAX_VIOLATIONS := 0
+ROUTE_TIME_LIMIT := 3h
+
+# Finish
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# Views
+export VIEW_CORNERS := slow typ fast
+TYP_LIBS := $(dir $(STDCELL_SLOW_LIB))sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(dir $(firstword $(SRAM_SLOW_LIBS)))$(sram)_typ_1p20V_25C.lib)
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+PYTHON_EXE ?= python3
+
+# Databases
+CTS_DB := $(BUILD)/4_1_cts.odb
+REPAIR_DB := $(BUILD)/4_2_repair.odb
+GLOBAL_ROUTE_DB := $(BUILD)/5_1_global_route.odb
+GLOBAL_ROUTE_DEF := $(BUILD)/5_1_global_route.def
+DETAIL_ROUTE_DB := $(BUILD)/5_2_detail_route.odb
+FINAL_DB := $(BUILD)/6_final.odb
+FINAL_DEF := $(BUILD)/6_final.def
+FINAL_NETLIST := $(BUILD)/6_final.v
+FINAL_SDC := $(BUILD)/6_final.sdc
+FINAL_GDS := $(BUILD)/6_final.gds
+VIEW_DIR := $(BUILD)/views
+VIEWS := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).sdc $(VIEW_DIR)/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+CONGESTION_PICTURE := $(BUILD)/reports/congestion.png
+FINAL_PICTURE := $(BUILD)/reports/final.png
+ROUTE_TIMING_DIR := build/flow-route/so-timing
+
+export VIEW_DIR
+
+.PHONY: cts repair global-route route final gds views route-pictures route-timing
+
+cts: $(CTS_DB)
+repair: $(REPAIR_DB)
+global-route: $(GLOBAL_ROUTE_DB)
+route: $(DETAIL_ROUTE_DB)
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+views: $(VIEWS)
+route-pictures: $(CONGESTION_PICTURE) $(FINAL_PICTURE)
+
+# route_stage SCRIPT, DATABASE, ENVIRONMENT
+# Scan is left free in these stages, so that hold repair also sees the shift paths.
+# A stage that runs past ROUTE_TIME_LIMIT is stopped.
+define route_stage
+	@mkdir -p $(BUILD) $(LAYOUT_LOGS)
+	@echo "layout: $(1)"
+	@{ env OUT_DB=$(2) SDC_FILE=$(FUNC_SDC) SCAN_FREE=1 $(3) timeout $(ROUTE_TIME_LIMIT) $(PNR) flow/$(1).tcl; \
+	   echo $$? > $(LAYOUT_LOGS)/$(1).status; } \
+	  2>&1 | tee $(LAYOUT_LOGS)/$(1).log | grep --line-buffered '^\[[0-9:]*\]'; \
+	  status=$$(cat $(LAYOUT_LOGS)/$(1).status); \
+	  if [ "$$status" != 0 ]; then tail -20 $(LAYOUT_LOGS)/$(1).log; rm -f $(2); exit 1; fi
+endef
+
+# Each stage is redone when the contents of its inputs or its settings change
+ROUTE_COMMON := flow/common.tcl flow/corners.tcl $(SDC_FILES)
+ROUTE_KIT := $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(THREADS) $(ROUTE_DONT_USE) \
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+CTS_SETTINGS := $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS)
+REPAIR_SETTINGS := $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_SRAM_MARGIN) $(HOLD_BUFFER_PERCENT)
+ROUTE_SETTINGS := $(ROUTING_ADJUSTMENTS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
+  $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_MAX_VIOLATIONS)
+FINISH_SETTINGS := $(FILL_CELLS) $(RCX_RULES)
+$(eval $(call content_stamp,route_cts,$(DETAIL_PLACE_DB) flow/cts.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(CTS_SETTINGS)))
+$(eval $(call content_stamp,route_repair,$(CTS_DB) flow/repair.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS)))
+$(eval $(call content_stamp,route_global_route,$(REPAIR_DB) flow/global_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS)))
+$(eval $(call content_stamp,route_detail_route,$(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(ROUTE_SETTINGS)))
+$(eval $(call content_stamp,route_finish,$(DETAIL_ROUTE_DB) flow/finish.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(FINISH_SETTINGS)))
+$(eval $(call content_stamp,route_gds,$(FINAL_DEF) flow/gds.py,$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS)))
+$(eval $(call content_stamp,route_views,$(FINAL_DB) $(FINAL_SDC) flow/views.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(TYP_LIBS) $(VIEW_CORNERS) $(RCX_RULES)))
+
+$(CTS_DB): $(STAMPS)/route_cts.sha256
+	$(call route_stage,cts,$@,IN_DB=$(DETAIL_PLACE_DB) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)")
+
+$(REPAIR_DB): $(STAMPS)/route_repair.sha256
+	$(call route_stage,repair,$@,IN_DB=$(CTS_DB))
+
+$(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DEF) &: $(STAMPS)/route_global_route.sha256
+	$(call route_stage,global_route,$(GLOBAL_ROUTE_DB),IN_DB=$(REPAIR_DB) OUT_DEF=$(GLOBAL_ROUTE_DEF))
+
+$(DETAIL_ROUTE_DB): $(STAMPS)/route_detail_route.sha256
+	$(call route_stage,detail_route,$@,IN_DB=$(GLOBAL_ROUTE_DB))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SDC) &: $(STAMPS)/route_finish.sha256
+	$(call route_stage,finish,$(FINAL_DB),IN_DB=$(DETAIL_ROUTE_DB) OUT_DEF=$(FINAL_DEF) \
+	  OUT_NETLIST=$(FINAL_NETLIST) OUT_SDC=$(FINAL_SDC))
+
+# Stream the routed DEF with the kit's cell layouts
+$(FINAL_GDS): $(STAMPS)/route_gds.sha256
+	@echo "layout: gds"
+	$(PIN) $(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --lyt $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --cells $(CELL_GDS) --top $(TOP) --out $@.part \
+	  > $(LAYOUT_LOGS)/gds.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/gds.log; exit 1; }
+	@grep '^gds:' $(LAYOUT_LOGS)/gds.log
+	mv -f $@.part $@
+
+# Write the timing views one corner at a time, then the abstract, netlist and constraints
+VIEW_LIBS_slow := $(SLOW_LIBS)
+VIEW_LIBS_typ := $(TYP_LIBS)
+VIEW_LIBS_fast := $(FAST_LIBS)
+
+$(VIEWS) &: $(STAMPS)/route_views.sha256
+	@mkdir -p $(VIEW_DIR) $(LAYOUT_LOGS)
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) libs="$(VIEW_LIBS_slow)";; typ) libs="$(VIEW_LIBS_typ)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
+	  echo "layout: views at $$corner"; \
+	  env IN_DB=$(FINAL_DB) SDC_FILE=$(FUNC_SDC) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+	    $(PNR) flow/views.tcl > $(LAYOUT_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/views_$$corner.log; exit 1; }; \
+	  grep '^\[[0-9:]*\]' $(LAYOUT_LOGS)/views_$$corner.log; \
+	done
+	cp $(FINAL_SDC) $(VIEW_DIR)/$(TOP).sdc
+	cp $(FINAL_NETLIST) $(VIEW_DIR)/$(TOP).v
+
+# Draw the congestion after global routing, and the finished layout
+$(CONGESTION_PICTURE): $(GLOBAL_ROUTE_DEF) flow/congestion_map.py
+	@mkdir -p $(@D)
+	$(PIN) $(PYTHON_EXE) flow/congestion_map.py --def $(GLOBAL_ROUTE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	  --report $(REPORTS_DIR)/global_route_congestion.rpt --out $@
+
+$(FINAL_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
+	@mkdir -p $(@D) $(LAYOUT_LOGS)
+	env DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_splash scripts/layout_picture.tcl \
+	  > $(LAYOUT_LOGS)/final_picture.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/final_picture.log; exit 1; }
+
+# Time the routed layout by the sign-off's slack and electrical checks alone
+route-timing: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(CONFIG) --only slack,electrical --out $(ROUTE_TIMING_DIR) -j $(THREADS)
