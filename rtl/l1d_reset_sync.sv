@@ -21,7 +21,14 @@ module l1d_reset_sync (
     end
   end
 
-  // Pass the pin straight through in scan so that the tester controls the reset
-  assign rst_sync_n = scan_mode ? rst_n : held_n;
+  // Pass the pin straight through in scan so that the tester controls the reset. A kit
+  // multiplexer is placed here because synthesis would build this choice of gates, which
+  // may pulse the reset when the select and an arm change together.
+  sg13g2_mux2_1 u_bypass (
+    .A0(held_n),
+    .A1(rst_n),
+    .S(scan_mode),
+    .X(rst_sync_n)
+  );
 
 endmodule
