@@ -8,6 +8,10 @@ A second review of the corrected plan found six more cases (C1 to C6). Every
 fix below is in the specification and the interface document. No requirement
 was eased by a fix.
 
+The protocol models later found four more cases, which are listed with their
+decisions and bench sub-tests in the specification's section on the protocol
+models.
+
 Bench runs are named as in sign-off (``+test=NAME``), with the sub-test that
 drives the case after a colon. The protocol models run with ``make model``.
 
@@ -146,9 +150,9 @@ drives the case after a colon. The protocol models run with ``make model``.
      - An older load waits in the skid or repeats C1 while a younger store to
        its bytes reaches the head and writes the array, so the older load
        returns the younger store's data.
-     - A store entry records the loads in flight that are older than it, and
-       the store writes the array or merges into a fill only after all of
-       them have read the arrays or been answered.
+     - A store entry marks the older loads whose data are not yet decided,
+       and it writes the array or merges into a fill only after each of them
+       has hit, been fully forwarded or been answered.
      - pipeline model, and ``+test=ordering``: skid_younger_store
    * - C2
      - serious

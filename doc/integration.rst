@@ -13,20 +13,25 @@ to keep those rules.
 Interconnect ordering
 ---------------------
 
-The block keeps its lines coherent only if the interconnect keeps three rules.
-The block's race tracker relies on each of them.
+The block keeps its lines coherent only if the interconnect keeps these
+rules. The block's race tracker relies on each of them, and the protocol
+models found each of them needed.
 
 - The interconnect must never hold any part of a fill's R burst behind a snoop
   to this block. A snoop that meets a fill between its first R beat and its
   install waits for the install, so a held burst would hang both.
-- A write whose AWVALID is up must complete ahead of any later write to the
-  same line. The block gives a snoop the data of such a write without
-  PassDirty and lets the write go on, because AXI does not allow AWVALID to
-  fall. The write must therefore reach memory first.
+- A write whose AWVALID is up must be ordered ahead of every later access to
+  the same line. No later write may overtake it, and no later read may be
+  served from memory before it has landed. The block gives a snoop the data of
+  such a write without PassDirty and lets the write go on, because AXI does not
+  allow AWVALID to fall, and after the AW transfer it answers the snoop as a
+  miss.
 - A snoop that the interconnect ordered after a fill to the same line must not
-  be sent to the block until the block has accepted that fill's first R beat.
-  Before that beat the block answers a snoop as a miss, which is correct only
-  for snoops ordered ahead of the fill.
+  have its AC transfer before the cycle after the R transfer of that fill's
+  first beat. Until then the block answers a snoop as a miss, which is correct
+  only for snoops ordered ahead of the fill. In the other direction, a fill
+  ordered after a snoop to the same line must not get its first R beat before
+  that snoop's CR transfer.
 
 The block sends a new AR for a line only after any write of the same line that
 it holds has had its B response, so the interconnect needs no further ordering

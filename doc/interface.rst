@@ -240,7 +240,10 @@ A miss joins the fill entry that is already bringing its line (same VA[31:5]
 and ASID), or allocates a new one. Its response comes after the fill's data
 have arrived, and there is no bound on that latency. A miss that has waited
 four cycles for a response slot takes one by force, and the pipe's ready may
-then be low for a cycle.
+then be low for a cycle. Every miss goes to a fill, even when older buffered
+stores cover all of its bytes, so a translation fault or a fill error reaches
+it. Without an error, the forwarded bytes take precedence over the fill's
+data.
 
 Load data
 ~~~~~~~~~
@@ -280,9 +283,10 @@ unique fill is allocated, before the store can retire. Later loads to the line
 therefore miss and join that fill.
 
 A store writes the data array or merges into a fill entry only after every
-load accepted before it has read the arrays or has been answered. This is how
-an older load is kept from seeing it, even when that load waits in the skid or
-repeats its first cycle.
+load accepted before it has had its data decided, by a hit or by forwarding of
+all its bytes, or has been answered. This is how an older load is kept from
+seeing it, even when that load waits in the skid, repeats its first cycle or
+waits on a fill.
 
 The head takes a pipe's slot by force when it has waited eight cycles for one,
 when six or more entries are full, and at once when a load is waiting for a
@@ -534,10 +538,13 @@ Duties of the interconnect
 The ordering rules above hold only if the interconnect keeps these rules:
 
 - It never holds the rest of a fill's R burst behind a snoop to this block.
-- A write whose AWVALID is up completes ahead of any later write to the same
-  line.
-- A snoop ordered after a fill to the same line is not sent to the block until
-  the block has accepted that fill's first R beat.
+- A write whose AWVALID is up is ordered ahead of every later access to the
+  same line. A later write does not overtake it, and a later read of the line
+  is not served from memory until the write has landed.
+- A snoop ordered after a fill to the same line has its AC transfer no earlier
+  than the cycle after the R transfer of that fill's first beat.
+- The first R beat of a fill ordered after a snoop to the same line is not
+  sent before that snoop's CR transfer.
 - It is reset by ``rst_n`` together with the block, and so is the MMU's
   answering logic.
 
@@ -562,8 +569,9 @@ testbench must accept both.
    * - two loads of different parities in one cycle
      - Both go on at once.
    * - store drain against loads
-     - The store waits until every older load has read the arrays or has been
-       answered. Younger loads see the store, by forwarding or from the cache.
+     - The store waits until every older load has hit, been fully forwarded
+       or been answered. Younger loads see the store, by forwarding or from
+       the cache.
        The store head takes precedence over loads on the macros.
    * - load against a store buffered through a second mapping
      - The load does not see the store until ``st_idle`` has been high.
@@ -583,7 +591,8 @@ testbench must accept both.
      - The same as during the burst. A unique fill installs M with the store
        merged, so the snoop takes the store's bytes with the line.
    * - snoop against a write-back entry whose AWVALID is low
-     - Data and PassDirty come from the entry, which is cancelled.
+     - The entry keeps AWVALID low while the snoop runs. Data and PassDirty
+       come from the entry, which is cancelled.
    * - snoop against a write-back entry whose AWVALID is up, before the AW
        transfer
      - Data come from the entry without PassDirty, and the write completes.
@@ -597,7 +606,12 @@ testbench must accept both.
        the old data. A later load misses.
    * - fill against a write-back of the same line
      - The fill sends its AR after the write's B transfer or its
-       cancellation.
+       cancellation. This holds too for a write-back that appears after the
+       fill's line compare, such as the dirty copy in the other colour
+       evicted by a third fill.
+   * - store leaving the buffer in the cycle a younger load compares its
+       address
+     - The load still sees the store, from the buffer or from the array.
    * - two fills of one physical line through aliases
      - The later fill waits until the earlier has installed, then writes back
        and invalidates that copy before its own AR.

@@ -105,7 +105,8 @@ C0     Valid and ready meet, and the request is registered at the edge.
 C1     The arbiter grants the pipe's own tag copy and both data macros of parity
        VA[3], and the addresses reach the macros. The store-buffer compare,
        youngest-match select and byte select run over the load's older entries,
-       and the forwarded bytes and their mask are registered.
+       as the buffer stood at the start of the cycle, and the forwarded bytes
+       and their mask are registered.
 C2     The macros read. Both ways' tags are compared in the tag channel and the
        hit way is registered. Both ways' data are registered in the read bank.
 C3     Way select in each read bank, the parity multiplexer at the base of the
@@ -121,9 +122,10 @@ pipe 0 goes first and pipe 1 repeats C1 a cycle later.
 At acceptance each load records which store-buffer entries are older than
 itself, the store accepted in the same cycle included. A bit clears when its
 entry drains, so a reused entry never counts as older. In the other direction
-each store entry records which loads in flight are older than the store, and
-the store may not write the data array or merge into a fill until all of them
-have read the arrays or been answered. Together these keep a load from seeing
+each store entry marks the older loads whose data are not yet decided (in the
+skid, C1 or C2, or parked on a fill). A mark clears when that load hits, is
+fully forwarded or is answered, and it stays through a replay of C1. The store
+may not write the data array or merge into a fill while any mark is set. Together these keep a load from seeing
 a younger store, whatever its pipe was delayed by. With forwarding disabled by
 the ring, a load that matches a buffered store waits until that store has
 drained.
@@ -153,13 +155,16 @@ and the head looks up again. The same rule makes a fill read its victim and
 alias state again.
 
 A fill first asks the MMU for the page and its write permission. It then
-compares its physical line with every other fill and write-back entry, and
-waits on a match until the older entry has installed, retired or been
-cancelled. Next it searches the physical tags of both colours for another copy
-of the line, which is written back if dirty and invalidated. Only then does it
-send one WRAP burst of four beats on AR, critical dword first, and a fill for a
-line still in the write-back buffer waits for that write's B response or
-cancellation. The install order is fixed. The victim's tags are invalidated,
+compares its physical line with every older fill entry and every write-back
+entry, and waits on a match until that entry has installed, retired or been
+cancelled. Comparing with older fills is enough, because the MMU answers in
+request order and the requests go out in allocation order. Next the fill
+searches the physical tags of both colours for another copy of the line, which
+is written back if dirty and invalidated. Only then does it send one WRAP burst
+of four beats on AR, critical dword first. The compare with the write-back
+entries stays live up to the AR cycle, and a match sends the fill back to
+waiting for that write's B response or cancellation, because a dirty copy in
+the other colour can become another fill's victim after the search. The install order is fixed. The victim's tags are invalidated,
 in the same cycle as a dirty victim is committed to a write-back entry, then
 the four dwords are written (two to each parity macro), and then the new tags
 are written in all three arrays in one cycle. The victim's data are read into
@@ -220,6 +225,68 @@ after a fill until the block has accepted that fill's first R beat. The second
 relies on it never holding the rest of a burst behind a snoop to this block,
 and the fourth on it completing a write whose AWVALID is up ahead of a later
 write to the line. The Balmhorn-L1D integration notes give these duties.
+
+Protocol models
+---------------
+
+The coherence protocol and the pipeline that reads and writes its state are
+model-checked, and the snoop unit, the race tracker and the fill and
+write-back buffers follow the models' decisions. Two Murphi models in ``model/`` run with
+``make model``. Their contents, sizes and run times are given in the model
+README.
+
+The message model follows the messages between this block, one other caching
+agent and the interconnect with its memory, for one physical line reachable
+through both colours, two fill entries, one write-back entry and one store at a
+time. A message that arrives in a state that does not expect it is an error.
+It checks that the line has at most one owner and one copy in this block, that
+every copy and every answered load holds the latest write, that memory holds
+the latest write when nothing is dirty, and that nothing deadlocks. It leaves
+out cycle timing, faults and bus errors, more than one store, forwarding, the
+other agent's own write-back races and the snoop codes that behave like
+ReadShared or ReadUnique here.
+
+The pipeline model advances the whole block one cycle at a time, with both
+load pipes, a two-entry store buffer, one fill entry, one write-back entry and
+the snoop stages S0 to S6, over one line and one dword, with the port
+priorities above. It checks ownership, that every load returns the youngest
+store accepted no later than itself, memory order, and progress of every load,
+store, fill and snoop. It leaves out the alias colour, the skid, more than one
+load per pipe, partial stores, the second parity, victim choice, the ring,
+resets, errors and the forced response slot.
+
+Each model has a switch that breaks one rule at a time, so that every
+property is seen to fail (``make model-faults``). Four counterexamples came from the rules as first
+written, and each decision below is part of this specification and of the
+interface document. Each one is a bench sub-test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - counterexample
+     - decision
+     - bench sub-test
+   * - A fill passes its line compare, and then the dirty copy of its line in
+       the other colour becomes another fill's victim. The search finds no
+       copy, and the AR reads stale memory.
+     - The compare with the write-back entries stays live up to the AR.
+     - ``+test=aliases``: victim_between_compare_and_ar
+   * - A store merges into its fill in the cycle a load to its dword runs its
+       C1 compare, and the load finds neither the store nor the installed
+       line.
+     - The C1 compare uses the buffer as it stood at the start of the cycle.
+     - ``+test=ordering``: load_at_store_merge
+   * - A store that counts every load in flight as older waits for ever on a
+       load that has already hit.
+     - A store marks only the older loads whose data are not yet decided.
+     - ``+test=ordering``: store_in_load_life
+   * - An AC handed over in the cycle a fill's burst starts reaches S3 before
+       the first beat is taken, so the snoop misses and two agents hold the
+       line unique.
+     - A snoop ordered after a fill has its AC transfer no earlier than the
+       cycle after that fill's first R beat transfer.
+     - interconnect model in every bench run
 
 Register ring and crossings
 ---------------------------
