@@ -422,16 +422,19 @@ group                                    pins   x (um)            pitch (um)
 =======================================  =====  ================  ==========
 ``ld0_``, ``ld1_``, ``st_``, ``mmu_``,   438    40 to 700         1.51
 ``clk``, ``rst_n``
-``axi_`` (AR, R, AW, W, B)               271    730 to 1,140      1.51
-``ace_`` (AC, CR, CD)                    115    1,180 to 1,355    1.52
+``axi_`` (AR, R, AW, W, B)               271    730 to 1,140      1.52
+``ace_`` (AC, CR, CD)                    115    1,180 to 1,355    1.54
 free for the moved ACE pins              0      1,355 to 2,090
 =======================================  =====  ================  ==========
 
-The stretch east of the ACE pins stays free, because the ECO revision moves
-them 600 um east, to about 1,780 to 1,955 um, in the same order. The ACE port
-registers sit about midway between the base and the moved pin positions, so
-that neither revision has a long path. The ring pins (7) and the scan pins (18)
-sit on Metal3 on the west edge, near the south.
+Positions are pin centres along the die's south edge, measured from its
+south-west corner, and each pin sits on a routing track. The stretch east of
+the ACE pins stays free, because the ECO revision moves them 600 um east, to
+about 1,780 to 1,955 um, in the same order. The ACE port registers are kept in
+a region from x = 1,480 to 1,655 um and up to 80 um above the core's south
+edge, midway between the base and the moved pin positions, so that neither
+revision has a long path. The ring pins (7) and the scan pins (18) sit on
+Metal3 on the west edge, from 40 to 130 um above the die's south edge.
 
 Clocking
 --------
@@ -471,8 +474,9 @@ Power
 Signals route on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power.
 The grid has Metal1 rails along the rows, TopMetal1 stripes upright and
 TopMetal2 stripes across, each 5 um wide at a 100 um pitch for each rail. The
-TopMetal2 stripes are the block's supply pins. Metal5 straps cross the SRAMs'
-upright Metal4 supply pins and join them to the grid. This is a first grid,
+TopMetal2 stripes run to the die edges and are the block's supply pins, so the
+block has no power ring. Over each SRAM, Metal5 straps 2 um wide at a 40 um
+pitch cross the macro's upright Metal4 supply pins and join them to TopMetal1. This is a first grid,
 and the power that sizes it comes from the workload run's activity. Static IR
 drop must stay within 3% on each rail (36 mV at 1.20 V), and it is measured in
 runs/.
