@@ -108,15 +108,32 @@ proc new_cell {master name x y} {
   return $inst
 }
 
-# Order flip-flops along a serpentine of horizontal bands, north to south
-proc serpentine {flops band} {
+# Order units of flip-flops along a serpentine of horizontal bands, north to south
+proc serpentine {units band} {
   set keyed {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
+  foreach unit $units {
+    lassign [[lindex $unit 0] getLocation] x y
     set row [expr {-int($y / $band)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
   }
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+# Make units of single flip-flops, and of each first stage with its second
+proc units_of {flops second_of} {
+  set seconds [dict values $second_of]
+  set units {}
+  foreach flop $flops {
+    if {$flop in $seconds} {
+      continue
+    }
+    if {[dict exists $second_of $flop]} {
+      lappend units [list $flop [dict get $second_of $flop]]
+    } else {
+      lappend units [list $flop]
+    }
+  }
+  return $units
 }
 
 # Keep a synchronizer's first stage off the end of a chain
@@ -168,32 +185,53 @@ foreach inst [concat $core_flops $ring_flops] {
 stage_note "scan stitch: [llength $core_flops] clk and [llength $ring_flops] ring_clk flip-flops,\
   [llength $first_stages] synchronizer first stages"
 
+# Pair each first stage with the flip-flop that it alone feeds
+# A pair stays together in its chain, so the first stage's output still reaches one
+# flip-flop only, and no chain ends on it.
+set second_of {}
+foreach inst $first_stages {
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    continue
+  }
+  set second [[lindex $loads 0] getInst]
+  if {[dict exists $domain_of [$second getName]]} {
+    dict set second_of $inst $second
+  }
+}
+
 # Share the flip-flops out evenly
 # The ring_clk flip-flops end the last chain, so that chain takes fewer clk ones.
 set count $::env(SCAN_CHAINS)
+set band [expr {$::env(SCAN_BAND) * $dbu}]
 set total [expr {[llength $core_flops] + [llength $ring_flops]}]
-set ordered [serpentine $core_flops [expr {$::env(SCAN_BAND) * $dbu}]]
-set tail_length [expr {$total / $count - [llength $ring_flops]}]
-if {$tail_length < 1} {
+if {$total / $count <= [llength $ring_flops]} {
   error "scan stitch: [llength $ring_flops] ring_clk flip-flops exceed a chain's share of $total"
 }
+set units [serpentine [units_of $core_flops $second_of] $band]
 set chains {}
-set start 0
 for {set chain 0} {$chain < $count} {incr chain} {
   set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
-  if {$chain == $count - 1} {
-    set length [expr {[llength $ordered] - $start}]
+  set taken {}
+  set size 0
+  while {[llength $units] && ($size < $length || $chain == $count - 1)} {
+    set units [lassign $units unit]
+    lappend taken $unit
+    incr size [llength $unit]
   }
-  set members [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
 
   # Start each chain at the end nearer its scan pins on the west edge
-  lassign [[lindex $members 0] getLocation] first_x first_y
-  lassign [[lindex $members end] getLocation] last_x last_y
+  lassign [[lindex $taken 0 0] getLocation] first_x first_y
+  lassign [[lindex $taken end 0] getLocation] last_x last_y
   if {$chain < $count - 1 && $last_x + $last_y < $first_x + $first_y} {
-    set members [lreverse $members]
+    set taken [lreverse $taken]
   }
-  lappend chains [end_clear $members $first_stages]
+  lappend chains [end_clear [concat {*}$taken] $first_stages]
 }
 
 # Stitch each chain from scan_in to scan_out
@@ -224,7 +262,7 @@ for {set chain 0} {$chain < $count} {incr chain} {
     [$latch findITerm D] connect $previous
     set previous [odb::dbNet_create $block scan_lockup_q]
     [$latch findITerm Q] connect $previous
-    set tail [end_clear [serpentine $ring_flops [expr {$::env(SCAN_BAND) * $dbu}]] $first_stages]
+    set tail [end_clear [concat {*}[serpentine [units_of $ring_flops $second_of] $band]] $first_stages]
     foreach inst $tail {
       [$inst findITerm SCD] connect $previous
       set previous [output_net $inst]
