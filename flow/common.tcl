@@ -45,6 +45,15 @@ proc save_stage {} {
   stage_note "wrote $::env(OUT_DB)"
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc report_file {name} {
   file mkdir $::env(REPORTS_DIR)
   return [file join $::env(REPORTS_DIR) $name]

@@ -93,6 +93,44 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 check_macros
 
+# Share tie cells among the SRAMs' held inputs
+# Every tied pin got a tie of its own above. Up to TIE_FANOUT neighbouring pins along an
+# SRAM's edge now share one, and placement puts it beside them. The shared nets are kept
+# from later repairs, which would give each pin its own tie again.
+set ties_before [llength [get_cells -filter "ref_name =~ sg13g2_tie*"]]
+foreach macro [list $data_even0 $data_even1 $data_odd0 $data_odd1 $vtag0 $vtag1 $ptag] {
+  set held {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend held [[[$driver getInst] getMaster] getName] [list $x $iterm [$driver getInst]]
+  }
+  dict for {master pins} $held {
+    set pins [lsort -integer -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $::env(TIE_FANOUT)} {
+      set group [lrange $pins $first [expr {$first + $::env(TIE_FANOUT) - 1}]]
+      set shared [[lindex $group 0 1] getNet]
+      foreach pin [lrange $group 1 end] {
+        lassign $pin x iterm tie
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $shared
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+      }
+      $shared setDoNotTouch 1
+    }
+  }
+}
+stage_note "floorplan: $ties_before tie cells, [llength [get_cells -filter "ref_name =~ sg13g2_tie*"]] after sharing at the SRAMs"
+
 # Read the pin order
 set ports {}
 foreach bterm [$block getBTerms] {

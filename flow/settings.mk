@@ -18,6 +18,7 @@ export MACRO_CHANNEL = 110
 export PIN_ORDER = constraints/l1d_pins.txt
 export PIN_LAYERS_SOUTH = Metal2 Metal4
 export PIN_LAYERS_WEST = Metal3
+export TIE_FANOUT = 8
 export ACE_SHIFT = 600
 export ACE_REGISTER_DEPTH = 80
 
