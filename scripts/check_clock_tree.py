@@ -10,8 +10,8 @@ after the clock's edge at its port. openroad runs
 scripts/clock_arrivals.tcl on the layout once for each mode and corner;
 this script judges what it prints.
 
-    scripts/check_clock_tree.py --def build/flow-layout/5_route.def \\
-        --spef slow=build/flow-layout/slow.spef --spef fast=build/flow-layout/fast.spef
+    scripts/check_clock_tree.py --def build/l1d/6_final.def \\
+        --spef slow=SLOW.spef --spef fast=FAST.spef
 
 Without --spef the wire parasitics are estimated from placement, and the
 verdict says so. Clocks are always propagated: on a placed layout

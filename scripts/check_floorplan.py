@@ -5,7 +5,7 @@ Holds a placed DEF and the flow's settings to the floorplan and scan
 targets: utilization, aspect ratio, macro halos, pin sides and order,
 macro orientation, scan chains and routing layers.
 
-    scripts/check_floorplan.py --def build/flow-layout/3_place.def --settings flow/settings.mk
+    scripts/check_floorplan.py --def build/l1d/3_2_scan_stitch.def --settings flow/settings.mk
 
 Exit status: 0 when every check passes, 1 when one fails, 2 when the
 check cannot run (missing or unreadable file, unknown cell).

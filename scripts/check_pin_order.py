@@ -7,7 +7,7 @@ first and last pin centre along it, in um from the die's south-west
 corner; the ports below it follow in order, each bus from bit 0 upward,
 west to east on the south edge and south to north on the west edge.
 
-    scripts/check_pin_order.py --def build/flow-layout/3_place.def
+    scripts/check_pin_order.py --def build/l1d/3_2_scan_stitch.def
 
 For the ECO revision, give the shift of the moved pins:
 
