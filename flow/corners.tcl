@@ -20,16 +20,24 @@ proc open_corners {database} {
   set_dont_use $::env(ROUTE_DONT_USE)
 }
 
-# Print setup at slow and hold at both corners, by path group
+# Print setup at slow and hold at both corners, by path group, and a summary line
 proc report_corners {stage} {
-  stage_note "$stage: setup at slow"
-  report_checks -corner slow -path_delay max -format slack_only
-  foreach corner {slow fast} {
-    stage_note "$stage: hold at $corner"
-    report_checks -corner $corner -path_delay min -format slack_only
+  set summary {}
+  foreach {corner side check} {slow max setup slow min hold fast min hold} {
+    with_output_to_variable report {report_checks -corner $corner -path_delay $side -format slack_only}
+    puts "$stage: $check at $corner"
+    puts $report
+    set worst ""
+    foreach {line group slack} [regexp -all -inline -line {^(\S.*?)\s+(-?[0-9.]+)$} $report] {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend summary "$check $worst ($corner)"
   }
-  report_tns
-  report_tns -min
+  with_output_to_variable tns {report_tns -max}
+  with_output_to_variable hold_tns {report_tns -min}
+  stage_note "$stage: [join $summary {, }], [string trim $tns], [string trim $hold_tns]"
   report_design_area
 }
 
@@ -95,7 +103,7 @@ proc report_clock_arrivals {} {
 
 # Return the early and late arrival of a clock's rising edge at a pin
 proc clock_arrival {pin clock corner} {
-  set text [with_output_to_variable report {report_arrival -scene $corner -digits 4 $pin}]
+  with_output_to_variable report {report_arrival -scene $corner -digits 4 $pin}
   if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
     return [list $early $late]
   }

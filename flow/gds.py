@@ -71,7 +71,9 @@ def main():
 
     layers = sorted((info.layer, info.datatype) for info in layout.layer_infos())
     note(f"{len(used) - 1} cells under {args.top}, layers {' '.join(f'{l}/{d}' for l, d in layers)}")
-    layout.write(args.out)
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    layout.write(args.out, save)
     note(f"wrote {args.out}")
 
 
