@@ -123,7 +123,7 @@ def run_openroad(args, modes, corners, spefs):
             except subprocess.TimeoutExpired:
                 raise CannotRun(f"openroad timed out after {args.timeout} s (mode {mode}, corner {corner})")
             lines = [line for line in result.stdout.splitlines()
-                     if re.match(r"^(BEGIN|END|PIN|UNCLOCKED|NOARRIVAL|IDLE) ", line)]
+                     if re.match(r"^(BEGIN|END|PIN|UNCLOCKED|NOARRIVAL|IDLE|ANNOTATION) ", line)]
             errors = [line for line in (result.stdout + result.stderr).splitlines()
                       if re.match(r"^(Error|ERROR|\[ERROR)", line)]
             if result.returncode != 0 or errors:
@@ -136,6 +136,7 @@ def run_openroad(args, modes, corners, spefs):
 def parse(lines):
     blocks = {}
     current = None
+    annotation = None
     for number, line in enumerate(lines, 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -144,8 +145,12 @@ def parse(lines):
         if words[0] == "BEGIN":
             fields = dict(word.split("=", 1) for word in words[1:] if "=" in word)
             key = (fields.get("mode"), fields.get("corner"))
-            current = {"fields": fields, "pins": [], "problems": [], "idle": [], "count": None}
+            current = {"fields": fields, "pins": [], "problems": [], "idle": [], "count": None,
+                       "annotation": annotation}
             blocks[key] = current
+            annotation = None
+        elif words[0] == "ANNOTATION" and current is None:
+            annotation = dict(word.split("=", 1) for word in words[1:] if "=" in word)
         elif current is None:
             raise CannotRun(f"line {number} comes before any BEGIN: {line}")
         elif words[0] == "PIN" and len(words) == 6:
@@ -181,6 +186,16 @@ def judge(blocks, modes, corners):
                                 f"{block['count']} printed")
             fields = block["fields"]
             notes.add((fields.get("clocks"), fields.get("parasitics")))
+
+            # Extracted parasitics must cover every driver
+            if fields.get("parasitics") == "spef":
+                annotation = block["annotation"]
+                if annotation is None:
+                    raise CannotRun(f"mode {mode}, corner {corner}: no annotation count for the SPEF")
+                bare = int(annotation.get("unannotated", -1)) + int(annotation.get("partial", -1))
+                if bare != 0:
+                    raise CannotRun(f"mode {mode}, corner {corner}: the SPEF leaves {annotation.get('unannotated')} "
+                                    f"drivers bare and {annotation.get('partial')} partly bare")
             for problem in block["problems"]:
                 print(f"FAIL  {mode:<5} {corner:<4} {problem}")
                 failed = True

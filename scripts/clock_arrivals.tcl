@@ -24,6 +24,44 @@ set spef [env_list CT_SPEF]
 if {$spef ne ""} {
   read_spef $spef
   set parasitics "spef"
+
+  # Count the drivers that the extraction left bare, which would time as ideal wires. A
+  # driver whose net reaches nothing else (the tree's dummy loads) has nothing to annotate.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  array set bare {unannotated 0 partial 0}
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set section unannotated
+      continue
+    }
+    if {[regexp {^Found \d+ partially} $line]} {
+      set section partial
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {$net eq ""} {
+      continue
+    }
+    set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    if {$ends > 1} {
+      incr bare($section)
+    }
+  }
+  if {$section eq ""} {
+    puts "ERROR cannot read the parasitic annotation report"
+    exit 2
+  }
+  puts "ANNOTATION unannotated=$bare(unannotated) partial=$bare(partial)"
 } else {
   set rc_script [env_list CT_RC_SCRIPT]
   if {$rc_script ne ""} {

@@ -4,7 +4,8 @@ cd "$(dirname "$0")/../../.."
 cases=tests/cases/clock_tree
 failed=0
 
-# The ring's small layout was made with the open flow's platform views
+# The ring's small layout was made with the open flow's platform views. Its two SPEF files
+# hold parasitics estimated from placement, one with the clock nets and one without.
 lefs=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef
 
 # Each row: expected exit status, options
@@ -29,8 +30,11 @@ done <<CASES
 2 --report $cases/bad_missing_corner.txt
 2 --report $cases/bad_unparsed.txt
 2 --report $cases/bad_truncated.txt
+2 --report $cases/bad_bare_spef.txt
 2 --report $cases/missing.txt
 0 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc
+0 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --spef slow=$cases/ring_cts.spef --spef fast=$cases/ring_cts.spef
+2 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --spef slow=$cases/ring_cts_no_clock.spef --spef fast=$cases/ring_cts_no_clock.spef
 2 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/missing.sdc
 CASES
 
