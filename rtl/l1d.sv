@@ -169,8 +169,6 @@ module l1d #(
   logic [7:0] store_drain;
   logic [7:0] store_head;
   logic [1:0] head_blocked;
-  logic [1:0] head_unparked;
-  logic [1:0][NUM_FILL-1:0] head_parked;
   logic [1:0] store_waited;
   logic [1:0][31:3] forward_vaddr;
   logic [1:0][7:0] forward_asid;
@@ -206,7 +204,7 @@ module l1d #(
 
   // Fill buffer
   logic [1:0] miss_request;
-  logic [1:0][31:5] miss_vaddr;
+  logic [1:0][31:3] miss_vaddr;
   logic [1:0][7:0] miss_asid;
   logic [1:0] miss_grant;
   logic [1:0] miss_refused;
@@ -524,8 +522,6 @@ module l1d #(
     .store_drain(store_drain),
     .store_head(store_head),
     .head_blocked(head_blocked[0]),
-    .head_unparked(head_unparked[0]),
-    .head_parked(head_parked[0]),
     .store_waited(store_waited[0]),
     .miss_request(miss_request[0]),
     .miss_vaddr(miss_vaddr[0]),
@@ -588,8 +584,6 @@ module l1d #(
     .store_drain(store_drain),
     .store_head(store_head),
     .head_blocked(head_blocked[1]),
-    .head_unparked(head_unparked[1]),
-    .head_parked(head_parked[1]),
     .store_waited(store_waited[1]),
     .miss_request(miss_request[1]),
     .miss_vaddr(miss_vaddr[1]),
@@ -626,7 +620,6 @@ module l1d #(
     .store_drain(store_drain),
     .store_head(store_head),
     .head_blocked(head_blocked),
-    .head_unparked(head_unparked),
     .store_waited(store_waited),
     .forward_vaddr(forward_vaddr),
     .forward_asid(forward_asid),
@@ -687,7 +680,6 @@ module l1d #(
     .store_fill_grant(store_fill_grant),
     .store_fill_refused(store_fill_refused),
     .head_clear(head_clear),
-    .head_parked(head_parked),
     .head_dword(head_dword),
     .head_data(store_data),
     .head_mask(store_mask),

@@ -52,12 +52,10 @@ module l1d_load_pipe #(
   input  logic [7:0]                store_drain,
   input  logic [7:0]                store_head,
   output logic                      head_blocked,
-  output logic                      head_unparked,
-  output logic [NUM_FILL-1:0]       head_parked,
   output logic                      store_waited,
 
   output logic                      miss_request,
-  output logic [31:5]               miss_vaddr,
+  output logic [31:3]               miss_vaddr,
   output logic [7:0]                miss_asid,
   input  logic                      miss_grant,
   input  logic                      miss_refused,
@@ -104,34 +102,38 @@ module l1d_load_pipe #(
 
   // Miss slots
   logic [SLOTS-1:0][2:0]  slot_state;
+  logic [SLOTS-1:0][2:0]  slot_state_next;
   logic [SLOTS-1:0][2:0]  slot_entry;
   logic [SLOTS-1:0][31:3] slot_vaddr;
   logic [SLOTS-1:0][7:0]  slot_asid;
   logic [SLOTS-1:0][3:0]  slot_tag;
   logic [SLOTS-1:0][7:0]  slot_older;
-  logic [2:0]  free_count;
-  logic        reserve_ok;
-  logic        answer_found;
-  logic [1:0]  answer_index;
-  logic        relook_found;
-  logic [1:0]  relook_index;
   logic        request_found;
   logic [1:0]  request_index;
+  logic        park_found;
   logic [1:0]  park_index;
+  logic [2:0]  free_next;
+  logic        reserve_ok;
   logic [2:0]  answer_wait;
   logic        answer_forced;
 
+  // Slot candidate for the next C1, chosen a cycle ahead
+  logic        next_found;
+  logic        next_is_answer;
+  logic [1:0]  next_index;
+  logic [1:0]  slot_turn;
+  logic        candidate_valid;
+  logic        candidate_answer;
+  logic [1:0]  candidate_index;
+  logic [31:3] candidate_vaddr;
+  logic [7:0]  candidate_asid;
+  logic [3:0]  candidate_tag;
+  logic [7:0]  candidate_older;
+  logic [2:0]  candidate_entry;
+
   // C1 selection
-  logic        use_answer;
-  logic        use_relook;
+  logic        use_slot;
   logic        use_head;
-  logic        c1_valid;
-  logic [31:3] c1_vaddr;
-  logic [7:0]  c1_asid;
-  logic [3:0]  c1_tag;
-  logic [7:0]  c1_older;
-  logic [1:0]  c1_slot;
-  logic        wait_store;
   logic        advance_slot;
   logic        advance_load;
 
@@ -158,15 +160,16 @@ module l1d_load_pipe #(
   logic        c3_hit;
   logic        c3_way;
   logic        c3_writable;
+  logic        c3_wait;
   logic [63:0] c3_forward_data;
   logic [7:0]  c3_forward_mask;
   logic        c3_gated_clk;
   logic        c3_capture;
 
   // Response
-  logic        covered;
   logic        respond;
   logic        park;
+  logic        c3_from_slot;
   logic [63:0] base_data;
   logic [63:0] merged_data;
   logic        answer_error;
@@ -180,7 +183,6 @@ module l1d_load_pipe #(
   logic [7:0]  entry_ready;
   logic [7:0]  entry_error;
   logic [7:0]  entry_waiting;
-  logic [7:0]  entry_parked;
 
   assign entry_ready = 8'(fill_ready);
   assign entry_error = 8'(fill_error);
@@ -188,88 +190,42 @@ module l1d_load_pipe #(
   // Take a store entry as older when it stays or arrives at this edge
   assign accept_older = (store_valid & ~store_drain) | store_allocate;
 
-  // Count free miss slots and pick the slots that act next
-  always_comb begin
-    free_count = '0;
-    answer_found = 1'b0;
-    answer_index = '0;
-    relook_found = 1'b0;
-    relook_index = '0;
-    request_found = 1'b0;
-    request_index = '0;
-    park_index = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_state[s] == SLOT_FREE) begin
-        free_count = free_count + 3'd1;
-        park_index = 2'(s);
-      end
-      if (slot_state[s] == SLOT_READY) begin
-        answer_found = 1'b1;
-        answer_index = 2'(s);
-      end
-      if (slot_state[s] == SLOT_RELOOK) begin
-        relook_found = 1'b1;
-        relook_index = 2'(s);
-      end
-      if (slot_state[s] == SLOT_REQUEST) begin
-        request_found = 1'b1;
-        request_index = 2'(s);
-      end
+  // Keep a slot for every load that may still miss. The flag is registered and assumes that the next
+  // C2 holds a load, so that the grant path starts from flip-flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve_ok <= 1'b0;
+    end else begin
+      reserve_ok <= free_next > ({2'b00, c2_op == OP_LOAD} + 3'd1);
     end
   end
 
-  // Keep a slot for every load that may still miss
-  assign reserve_ok = free_count > ({2'b00, c2_op == OP_LOAD} + {2'b00, c3_op == OP_LOAD});
-
-  // Choose the C1 operation
+  // Choose the C1 operation: a waiting relook first, an answer when the skid is idle or it has waited long enough
   assign answer_forced = answer_wait >= 3'd4;
-  assign use_answer = answer_found & (!(head_valid | relook_found) | answer_forced);
-  assign use_relook = !use_answer & relook_found;
-  assign use_head = !use_answer & !use_relook & head_valid;
-  assign c1_valid = use_answer | use_relook | use_head;
-  assign c1_slot = use_answer ? answer_index : relook_index;
+  assign use_slot = candidate_valid & (!candidate_answer | !(head_valid & reserve_ok) | answer_forced);
+  assign use_head = !use_slot & head_valid;
 
-  always_comb begin
-    c1_vaddr = head_vaddr;
-    c1_asid = head_asid;
-    c1_tag = head_tag;
-    c1_older = head_older;
-    if (!use_head) begin
-      c1_vaddr = slot_vaddr[c1_slot];
-      c1_asid = slot_asid[c1_slot];
-      c1_tag = slot_tag[c1_slot];
-      c1_older = slot_older[c1_slot];
-    end
-  end
+  assign forward_vaddr = use_slot ? candidate_vaddr : head_vaddr;
+  assign forward_asid = use_slot ? candidate_asid : head_asid;
+  assign forward_older = use_slot ? candidate_older : head_older;
 
-  assign forward_vaddr = c1_vaddr;
-  assign forward_asid = c1_asid;
-  assign forward_older = c1_older;
+  assign slot_claimed = use_slot & candidate_answer;
+  assign load_request = (use_slot & !candidate_answer) | (use_head & reserve_ok);
+  assign load_set = forward_vaddr[12:5];
+  assign load_pair = forward_vaddr[4];
+  assign load_parity = forward_vaddr[3];
 
-  // Hold the operation while forwarding is off and an older store matches
-  assign wait_store = !fwd_en & forward_match & c1_valid;
-
-  assign slot_claimed = use_answer & !wait_store;
-  assign load_request = (use_relook | (use_head & reserve_ok)) & !wait_store;
-  assign load_set = c1_vaddr[12:5];
-  assign load_pair = c1_vaddr[4];
-  assign load_parity = c1_vaddr[3];
-
-  assign advance_slot = !lookup_slot & (slot_claimed | (use_relook & load_grant));
-  assign advance_load = !lookup_slot & !slot_claimed & use_head & load_grant;
+  assign advance_slot = !lookup_slot & (slot_claimed | (use_slot & load_grant));
+  assign advance_load = !lookup_slot & use_head & load_grant;
 
   // Count the cycles that a ready answer waits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_wait <= '0;
-      store_waited <= 1'b0;
-    end else begin
-      store_waited <= wait_store;
-      if (!answer_found | (use_answer & advance_slot)) begin
-        answer_wait <= '0;
-      end else if (!answer_forced) begin
-        answer_wait <= answer_wait + 3'd1;
-      end
+    end else if (!(candidate_valid & candidate_answer) | advance_slot) begin
+      answer_wait <= '0;
+    end else if (!answer_forced) begin
+      answer_wait <= answer_wait + 3'd1;
     end
   end
 
@@ -346,14 +302,14 @@ module l1d_load_pipe #(
       answer_entry <= '0;
       answer_dword <= '0;
     end else begin
-      c2_answer <= use_answer;
-      c2_slot <= c1_slot;
-      c2_tag <= c1_tag;
-      c2_older <= c1_older & ~store_drain;
-      c2_vaddr <= c1_vaddr;
-      c2_asid <= c1_asid;
-      answer_entry <= slot_entry[c1_slot];
-      answer_dword <= c1_vaddr[4:3];
+      c2_answer <= use_slot & candidate_answer;
+      c2_slot <= candidate_index;
+      c2_tag <= use_slot ? candidate_tag : head_tag;
+      c2_older <= forward_older & ~store_drain;
+      c2_vaddr <= forward_vaddr;
+      c2_asid <= forward_asid;
+      answer_entry <= candidate_entry;
+      answer_dword <= candidate_vaddr[4:3];
       if (lookup_slot) begin
         c2_op <= OP_LOOKUP;
         c2_vaddr <= {lookup_vaddr, 2'b00};
@@ -376,7 +332,7 @@ module l1d_load_pipe #(
   end
 
   assign c2_lookup = (c2_op == OP_LOAD) | ((c2_op == OP_SLOT) & !c2_answer) | (c2_op == OP_LOOKUP);
-  assign c3_capture = c2_op != OP_NONE;
+  assign c3_capture = (c2_op == OP_LOAD) | (c2_op == OP_SLOT);
 
   l1d_clock_gate u_c3_gate (
     .clk(clk),
@@ -395,6 +351,12 @@ module l1d_load_pipe #(
       c3_hit <= 1'b0;
       c3_way <= 1'b0;
       c3_writable <= 1'b0;
+      c3_wait <= 1'b0;
+      c3_vaddr <= '0;
+      c3_asid <= '0;
+      c3_tag <= '0;
+      c3_older <= '0;
+      store_waited <= 1'b0;
     end else begin
       c3_op <= c2_op;
       c3_answer <= c2_answer;
@@ -403,29 +365,28 @@ module l1d_load_pipe #(
       c3_hit <= c2_lookup & (way_match[0] | way_match[1]);
       c3_way <= way_match[1];
       c3_writable <= way_match[1] ? vtag_data[62] : vtag_data[30];
+      c3_wait <= !fwd_en & forward_match & (c2_op != OP_LOOKUP);
+      c3_vaddr <= c2_vaddr;
+      c3_asid <= c2_asid;
+      c3_tag <= c2_tag;
+      c3_older <= c2_older & ~store_drain;
+      store_waited <= !fwd_en & forward_match & (c2_op != OP_LOOKUP) & (c2_op != OP_NONE);
     end
   end
 
   always_ff @(posedge c3_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      c3_vaddr <= '0;
-      c3_asid <= '0;
-      c3_tag <= '0;
-      c3_older <= '0;
       c3_forward_data <= '0;
       c3_forward_mask <= '0;
     end else begin
-      c3_vaddr <= c2_vaddr;
-      c3_asid <= c2_asid;
-      c3_tag <= c2_tag;
-      c3_older <= c2_older & ~store_drain;
       c3_forward_data <= forward_data;
       c3_forward_mask <= forward_mask;
     end
   end
 
   assign hit_way = c3_way;
-  assign touch_valid = (c3_op == OP_LOAD | (c3_op == OP_SLOT & !c3_answer)) & c3_hit;
+  assign c3_from_slot = c3_op == OP_SLOT;
+  assign touch_valid = ((c3_op == OP_LOAD) | (c3_from_slot & !c3_answer)) & c3_hit & !c3_wait;
   assign touch_set = c3_vaddr[12:5];
   assign touch_way = c3_way;
 
@@ -445,9 +406,12 @@ module l1d_load_pipe #(
     end
   end
 
-  assign covered = &c3_forward_mask;
-  assign respond = ((c3_op == OP_LOAD) & (c3_hit | covered)) | ((c3_op == OP_SLOT) & (c3_answer | c3_hit | covered));
-  assign park = ((c3_op == OP_LOAD) | ((c3_op == OP_SLOT) & !c3_answer)) & !c3_hit & !covered;
+  // Answer hits and fills; a miss goes to a fill even when buffered stores cover every byte, so that
+  // a translation fault or bus error still reaches the load. A load that must wait for a buffered
+  // store goes back to its miss slot and looks up again. An answer that must wait also leaves its
+  // fill entry, because that fill may be what the store is waiting for.
+  assign respond = !c3_wait & (((c3_op == OP_LOAD) & c3_hit) | (c3_from_slot & (c3_answer | c3_hit)));
+  assign park = ((c3_op == OP_LOAD) | (c3_from_slot & !c3_answer)) & (c3_wait | !c3_hit);
 
   l1d_clock_gate u_response_gate (
     .clk(clk),
@@ -476,12 +440,109 @@ module l1d_load_pipe #(
     end
   end
 
-  // Ask the fill buffer for the oldest waiting request
+  // Find the oldest request and a free slot
+  always_comb begin
+    request_found = 1'b0;
+    request_index = '0;
+    park_found = 1'b0;
+    park_index = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_state[s] == SLOT_REQUEST) begin
+        request_found = 1'b1;
+        request_index = 2'(s);
+      end
+      if (slot_state[s] == SLOT_FREE) begin
+        park_found = 1'b1;
+        park_index = 2'(s);
+      end
+    end
+  end
+
   assign miss_request = request_found;
-  assign miss_vaddr = slot_vaddr[request_index][31:5];
+  assign miss_vaddr = slot_vaddr[request_index];
   assign miss_asid = slot_asid[request_index];
 
-  // Miss slot states
+  // Next state of each miss slot
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_state_next[s] = slot_state[s];
+      case (slot_state[s])
+        SLOT_FREE: begin
+          if ((c3_op == OP_LOAD) & park & park_found & (park_index == 2'(s))) begin
+            slot_state_next[s] = c3_wait ? SLOT_RELOOK : SLOT_REQUEST;
+          end
+        end
+        SLOT_REQUEST: begin
+          if ((request_index == 2'(s)) & miss_grant) begin
+            slot_state_next[s] = SLOT_WAIT;
+          end else if ((request_index == 2'(s)) & miss_refused) begin
+            slot_state_next[s] = SLOT_RELOOK;
+          end
+        end
+        SLOT_WAIT: begin
+          if (entry_ready[slot_entry[s]] | entry_error[slot_entry[s]]) begin
+            slot_state_next[s] = SLOT_READY;
+          end
+        end
+        SLOT_READY: begin
+          if (advance_slot & candidate_answer & (candidate_index == 2'(s))) begin
+            slot_state_next[s] = SLOT_ANSWER;
+          end
+        end
+        SLOT_RELOOK: begin
+          if (advance_slot & !candidate_answer & (candidate_index == 2'(s))) begin
+            slot_state_next[s] = SLOT_PIPE;
+          end
+        end
+        SLOT_ANSWER: begin
+          if (c3_from_slot & (c3_slot == 2'(s))) begin
+            slot_state_next[s] = c3_wait ? SLOT_RELOOK : SLOT_FREE;
+          end
+        end
+        SLOT_PIPE: begin
+          if (c3_from_slot & (c3_slot == 2'(s))) begin
+            slot_state_next[s] = !park ? SLOT_FREE : (c3_wait ? SLOT_RELOOK : SLOT_REQUEST);
+          end
+        end
+        default: begin
+          slot_state_next[s] = SLOT_FREE;
+        end
+      endcase
+    end
+  end
+
+  // Pick next cycle's slot candidate from the present states, in turn from the slot after the last one
+  // taken, so that a load that keeps waiting for a store cannot starve the others
+  always_comb begin
+    next_found = 1'b0;
+    next_is_answer = 1'b0;
+    next_index = '0;
+    free_next = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state_next[s] == SLOT_FREE) begin
+        free_next = free_next + 3'd1;
+      end
+    end
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      logic [1:0] s;
+      s = slot_turn + 2'(k);
+      if ((slot_state[s] == SLOT_READY) | (slot_state[s] == SLOT_RELOOK)) begin
+        next_found = 1'b1;
+        next_is_answer = slot_state[s] == SLOT_READY;
+        next_index = s;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_turn <= '0;
+    end else if (advance_slot) begin
+      slot_turn <= candidate_index + 2'd1;
+    end
+  end
+
+  // Miss slot registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state <= '0;
@@ -491,48 +552,42 @@ module l1d_load_pipe #(
       slot_tag <= '0;
       slot_older <= '0;
     end else begin
+      slot_state <= slot_state_next;
       for (int s = 0; s < SLOTS; s++) begin
         slot_older[s] <= slot_older[s] & ~store_drain;
-        case (slot_state[s])
-          SLOT_REQUEST: begin
-            if (request_index == 2'(s) & miss_grant) begin
-              slot_state[s] <= SLOT_WAIT;
-              slot_entry[s] <= miss_entry;
-            end else if (request_index == 2'(s) & miss_refused) begin
-              slot_state[s] <= SLOT_RELOOK;
-            end
-          end
-          SLOT_WAIT: begin
-            if (entry_ready[slot_entry[s]] | entry_error[slot_entry[s]]) begin
-              slot_state[s] <= SLOT_READY;
-            end
-          end
-          SLOT_READY: begin
-            if (use_answer & advance_slot & (answer_index == 2'(s))) begin
-              slot_state[s] <= SLOT_ANSWER;
-            end
-          end
-          SLOT_RELOOK: begin
-            if (use_relook & advance_slot & (relook_index == 2'(s))) begin
-              slot_state[s] <= SLOT_PIPE;
-            end
-          end
-          SLOT_ANSWER, SLOT_PIPE: begin
-            if ((c3_op == OP_SLOT) & (c3_slot == 2'(s))) begin
-              slot_state[s] <= park ? SLOT_REQUEST : SLOT_FREE;
-            end
-          end
-          default: begin
-            if ((c3_op == OP_LOAD) & park & (park_index == 2'(s))) begin
-              slot_state[s] <= SLOT_REQUEST;
-              slot_vaddr[s] <= c3_vaddr;
-              slot_asid[s] <= c3_asid;
-              slot_tag[s] <= c3_tag;
-              slot_older[s] <= c3_older & ~store_drain;
-            end
-          end
-        endcase
+        if ((slot_state[s] == SLOT_REQUEST) & (request_index == 2'(s)) & miss_grant) begin
+          slot_entry[s] <= miss_entry;
+        end
+        if ((c3_op == OP_LOAD) & park & (slot_state[s] == SLOT_FREE) & (park_index == 2'(s))) begin
+          slot_vaddr[s] <= c3_vaddr;
+          slot_asid[s] <= c3_asid;
+          slot_tag[s] <= c3_tag;
+          slot_older[s] <= c3_older & ~store_drain;
+        end
       end
+    end
+  end
+
+  // Candidate registers; a candidate taken this cycle is dropped for one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate_answer <= 1'b0;
+      candidate_index <= '0;
+      candidate_vaddr <= '0;
+      candidate_asid <= '0;
+      candidate_tag <= '0;
+      candidate_older <= '0;
+      candidate_entry <= '0;
+    end else begin
+      candidate_valid <= next_found & !(advance_slot & (candidate_index == next_index));
+      candidate_answer <= next_is_answer;
+      candidate_index <= next_index;
+      candidate_vaddr <= slot_vaddr[next_index];
+      candidate_asid <= slot_asid[next_index];
+      candidate_tag <= slot_tag[next_index];
+      candidate_older <= slot_older[next_index] & ~store_drain;
+      candidate_entry <= slot_entry[next_index];
     end
   end
 
@@ -552,34 +607,26 @@ module l1d_load_pipe #(
 
   // Find loads of this pipe that are older than the store head
   always_comb begin
-    head_unparked = 1'b0;
-    entry_parked = '0;
+    head_blocked = 1'b0;
     if (|store_head) begin
       if (head_valid & !(|(head_older & store_head))) begin
-        head_unparked = 1'b1;
+        head_blocked = 1'b1;
       end
       if (second_valid & !(|(second_older & store_head))) begin
-        head_unparked = 1'b1;
+        head_blocked = 1'b1;
       end
       if ((c2_op == OP_LOAD) & !(|(c2_older & store_head))) begin
-        head_unparked = 1'b1;
+        head_blocked = 1'b1;
       end
       if ((c3_op == OP_LOAD) & !(|(c3_older & store_head))) begin
-        head_unparked = 1'b1;
+        head_blocked = 1'b1;
       end
       for (int s = 0; s < SLOTS; s++) begin
         if (slot_live[s] & !(|(slot_older[s] & store_head))) begin
-          if (slot_parked[s]) begin
-            entry_parked[slot_entry[s]] = 1'b1;
-          end else begin
-            head_unparked = 1'b1;
-          end
+          head_blocked = 1'b1;
         end
       end
     end
   end
-
-  assign head_parked = entry_parked[NUM_FILL-1:0];
-  assign head_blocked = head_unparked | (|entry_parked);
 
 endmodule

@@ -23,7 +23,6 @@ module l1d_store_buffer (
   output logic [7:0]           store_drain,
   output logic [7:0]           store_head,
   input  logic [1:0]           head_blocked,
-  input  logic [1:0]           head_unparked,
   input  logic [1:0]           store_waited,
 
   input  logic [1:0][31:3]     forward_vaddr,
@@ -100,15 +99,25 @@ module l1d_store_buffer (
   logic              load_waits;
   logic              blocked;
   logic [31:3]       head_vaddr;
+  logic [7:0]        head_asid;
+  logic [63:0]       head_data;
+  logic [7:0]        head_be;
+  logic              head_valid;
+  logic              head_load;
+  logic              head_from_port;
+  logic [2:0]        head_next;
+  logic              head_gated_clk;
+  logic              blocked_seen;
 
   // Forwarding
-  logic [7:0]        below_tail;
+  logic [7:0][7:0]   younger;
   logic [1:0][7:0]   entry_match;
   logic [1:0][63:0]  forward_bytes;
   logic [1:0][7:0]   forward_bytes_mask;
 
   // Errors
   logic              store_error;
+  logic              error_gated_clk;
 
   assign push = st_req_valid & st_req_ready;
   assign count_next = count + {3'd0, push} - {3'd0, retire};
@@ -179,15 +188,24 @@ module l1d_store_buffer (
   assign store_valid = entry_valid;
   assign store_allocate = entry_write;
   assign store_drain = retire ? (8'b1 << head) : 8'b0;
-  assign store_head = entry_valid[head] ? (8'b1 << head) : 8'b0;
+  assign store_head = head_valid ? (8'b1 << head) : 8'b0;
 
-  // Youngest matching store per byte, for each pipe
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      below_tail[i] = 3'(i) < tail;
+  // Row i of the age matrix marks the entries written after entry i
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      younger <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (entry_write[i]) begin
+          younger[i] <= '0;
+        end else begin
+          younger[i] <= younger[i] | entry_write;
+        end
+      end
     end
   end
 
+  // Youngest matching store per byte, for each pipe, as a one-hot select
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < 8; i++) begin
@@ -195,22 +213,19 @@ module l1d_store_buffer (
       end
       for (int b = 0; b < 8; b++) begin
         logic [7:0] candidates;
-        logic [7:0] younger;
-        logic [2:0] pick;
+        logic [7:0] youngest;
         for (int i = 0; i < 8; i++) begin
           candidates[i] = entry_match[p][i] & entry_be[i][b];
         end
-        younger = candidates & below_tail;
-        pick = '0;
         for (int i = 0; i < 8; i++) begin
-          if (|younger ? younger[i] : candidates[i]) begin
-            pick = 3'(i);
-          end
+          youngest[i] = candidates[i] & !(|(candidates & younger[i]));
         end
-        forward_bytes[p][8 * b +: 8] = entry_data[pick][8 * b +: 8];
+        forward_bytes[p][8 * b +: 8] = '0;
+        for (int i = 0; i < 8; i++) begin
+          forward_bytes[p][8 * b +: 8] = forward_bytes[p][8 * b +: 8] | ({8{youngest[i]}} & entry_data[i][8 * b +: 8]);
+        end
         forward_bytes_mask[p][b] = |candidates;
       end
-      forward_match[p] = |forward_bytes_mask[p];
     end
   end
 
@@ -218,29 +233,72 @@ module l1d_store_buffer (
     if (!rst_n) begin
       forward_data <= '0;
       forward_mask <= '0;
+      forward_match <= '0;
     end else begin
       forward_data <= forward_bytes;
       forward_mask[0] <= fwd_en ? forward_bytes_mask[0] : 8'd0;
       forward_mask[1] <= fwd_en ? forward_bytes_mask[1] : 8'd0;
+      forward_match[0] <= |forward_bytes_mask[0];
+      forward_match[1] <= |forward_bytes_mask[1];
     end
   end
 
-  // Head fields
-  assign head_vaddr = entry_vaddr[head];
+  // Keep a copy of the head entry in its own register, so that the lookup and the write start from
+  // flip-flops and not from an eight-way multiplexer
+  assign head_next = head + 3'd1;
+  assign head_from_port = push & ((count == 4'd0) | (retire & (count == 4'd1)));
+  assign head_load = head_from_port | (retire & (count > 4'd1));
+
+  l1d_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_gated_clk)
+  );
+
+  always_ff @(posedge head_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_vaddr <= '0;
+      head_asid <= '0;
+      head_data <= '0;
+      head_be <= '0;
+    end else if (head_from_port) begin
+      head_vaddr <= st_req_vaddr[31:3];
+      head_asid <= st_req_asid;
+      head_data <= st_req_data;
+      head_be <= st_req_be;
+    end else begin
+      head_vaddr <= entry_vaddr[head_next];
+      head_asid <= entry_asid[head_next];
+      head_data <= entry_data[head_next];
+      head_be <= entry_be[head_next];
+    end
+  end
+
+  assign head_valid = count != 4'd0;
   assign lookup_set = head_vaddr[12:5];
   assign lookup_vaddr = head_vaddr[31:5];
-  assign lookup_asid = entry_asid[head];
+  assign lookup_asid = head_asid;
   assign head_dword = head_vaddr[4:3];
   assign store_set = head_vaddr[12:5];
   assign store_way = head_way;
   assign store_parity = head_vaddr[3];
   assign store_pair = head_vaddr[4];
-  assign store_data = entry_data[head];
-  assign store_mask = entry_be[head];
+  assign store_data = head_data;
+  assign store_mask = head_be;
 
-  // Loads older than the head keep it from writing
-  assign blocked = |head_blocked;
-  assign head_clear = !(|head_unparked);
+  // Loads older than the head keep it from writing. For one head the flag only falls, and a new head
+  // needs several cycles before it can write, so the registered flag is safe.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocked_seen <= 1'b1;
+    end else begin
+      blocked_seen <= |head_blocked;
+    end
+  end
+
+  assign blocked = blocked_seen;
+  assign head_clear = !blocked_seen;
   assign head_set_written = tag_write_valid & (tag_write_set == head_vaddr[12:5]);
 
   assign lookup_request = head_state == HEAD_LOOKUP;
@@ -251,9 +309,9 @@ module l1d_store_buffer (
   always_comb begin
     retire = 1'b0;
     case (head_state)
-      HEAD_IDLE: retire = entry_valid[head] & (entry_be[head] == 8'd0);
+      HEAD_IDLE: retire = head_valid & (head_be == 8'd0);
       HEAD_WRITE: retire = store_grant;
-      HEAD_MERGE: retire = store_done;
+      HEAD_MERGE: retire = store_done & (store_done_code != 2'd3);
       default: retire = 1'b0;
     endcase
   end
@@ -272,7 +330,7 @@ module l1d_store_buffer (
       case (head_state)
         HEAD_IDLE: begin
           lookup_wait <= '0;
-          if (entry_valid[head] & (entry_be[head] != 8'd0) & !sweep_busy) begin
+          if (head_valid & (head_be != 8'd0) & !sweep_busy) begin
             head_state <= HEAD_LOOKUP;
           end
         end
@@ -312,7 +370,9 @@ module l1d_store_buffer (
           end
         end
         HEAD_MERGE: begin
-          if (store_done) begin
+          if (store_done & (store_done_code == 2'd3)) begin
+            head_state <= HEAD_LOOKUP;
+          end else if (store_done) begin
             head_state <= HEAD_IDLE;
           end
         end
@@ -324,23 +384,34 @@ module l1d_store_buffer (
   end
 
   // Report dropped stores first and write-back errors when the port is free
-  assign store_error = store_done & (store_done_code != 2'd0);
+  assign store_error = store_done & ((store_done_code == 2'd1) | (store_done_code == 2'd2));
   assign wb_error_taken = wb_error_valid & !store_error;
+
+  l1d_clock_gate u_error_gate (
+    .clk(clk),
+    .enable(store_error | wb_error_valid),
+    .scan_en(scan_en),
+    .gated_clk(error_gated_clk)
+  );
+
+  always_ff @(posedge error_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_err_code <= '0;
+      st_err_addr <= '0;
+    end else if (store_error) begin
+      st_err_code <= store_done_code;
+      st_err_addr <= {head_vaddr, 3'b000};
+    end else begin
+      st_err_code <= 2'd3;
+      st_err_addr <= wb_error_addr;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       st_err_valid <= 1'b0;
-      st_err_code <= '0;
-      st_err_addr <= '0;
     end else begin
       st_err_valid <= store_error | wb_error_valid;
-      if (store_error) begin
-        st_err_code <= store_done_code;
-        st_err_addr <= {head_vaddr, 3'b000};
-      end else if (wb_error_valid) begin
-        st_err_code <= 2'd3;
-        st_err_addr <= wb_error_addr;
-      end
     end
   end
 

@@ -54,27 +54,260 @@ module l1d_writeback_buffer (
   input  logic                 error_taken
 );
 
-  assign free_valid = 1'b0;
-  assign free_entry = 1'b0;
-  assign entry_valid = '0;
-  assign entry_line = '0;
-  assign entry_aw_pending = '0;
-  assign entry_aw_done = '0;
-  assign snoop_data = '0;
-  assign axi_awvalid = 1'b0;
-  assign axi_awid = '0;
-  assign axi_awaddr = '0;
+
+  localparam logic [2:0] WB_FREE = 3'd0;
+  localparam logic [2:0] WB_RESERVED = 3'd1;
+  localparam logic [2:0] WB_VALID = 3'd2;
+  localparam logic [2:0] WB_ADDRESS = 3'd3;
+  localparam logic [2:0] WB_WRITE = 3'd4;
+  localparam logic [2:0] WB_RESPONSE = 3'd5;
+  localparam logic [2:0] WB_DONE = 3'd6;
+
+  logic [1:0][2:0]      state;
+  logic [1:0][31:5]     line;
+  logic [1:0]           after;
+  logic [1:0]           frozen;
+  logic [1:0]           eligible;
+  logic [1:0][3:0][63:0] data;
+  logic [1:0]           error_pending;
+  logic [1:0][31:5]     error_line;
+  logic                 burst_busy;
+  logic                 issue;
+  logic                 issue_entry;
+  logic                 w_active;
+  logic                 w_entry;
+  logic [2:0]           w_count;
+  logic                 w_load;
+  logic                 response;
+  logic                 response_entry;
+  logic                 snoop_gated_clk;
+  logic                 w_gated_clk;
+  logic                 address_gated_clk;
+
+  // Entry status
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      frozen[e] = snoop_active & (line[e] == snoop_line);
+      entry_valid[e] = (state[e] >= WB_VALID) & (state[e] <= WB_RESPONSE);
+      entry_aw_pending[e] = state[e] == WB_ADDRESS;
+      entry_aw_done[e] = (state[e] == WB_WRITE) | (state[e] == WB_RESPONSE);
+    end
+  end
+
+  assign entry_line = line;
+  assign free_valid = (state[0] == WB_FREE) | (state[1] == WB_FREE);
+  assign free_entry = state[0] != WB_FREE;
+
+  // Issue addresses in commit order, one burst at a time
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      eligible[e] = (state[e] == WB_VALID) & !frozen[e] & !((state[1 - e] == WB_VALID) & after[e]);
+    end
+  end
+
+  assign burst_busy = axi_awvalid | w_active;
+  assign issue = !burst_busy & (|eligible);
+  assign issue_entry = !eligible[0];
+
+  // Data, written a dword pair at a time
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    for (genvar p = 0; p < 2; p++) begin : g_pair
+      logic         gated_clk;
+      logic [127:0] pair;
+
+      l1d_clock_gate u_gate (
+        .clk(clk),
+        .enable(write & (entry_select == 1'(e)) & (write_pair == 1'(p))),
+        .scan_en(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pair <= '0;
+        end else begin
+          pair <= write_data;
+        end
+      end
+
+      assign data[e][2 * p] = pair[63:0];
+      assign data[e][2 * p + 1] = pair[127:64];
+    end
+  end
+
+  // Snoop reads
+  l1d_clock_gate u_snoop_gate (
+    .clk(clk),
+    .enable(snoop_read),
+    .scan_en(scan_en),
+    .gated_clk(snoop_gated_clk)
+  );
+
+  always_ff @(posedge snoop_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_data <= '0;
+    end else begin
+      snoop_data <= data[snoop_entry][snoop_dword];
+    end
+  end
+
+  // AW channel
   assign axi_awlen = 8'd3;
   assign axi_awsize = 3'd3;
   assign axi_awburst = 2'b01;
   assign axi_awcache = 4'b1111;
   assign axi_awprot = 3'd0;
-  assign axi_wvalid = 1'b0;
-  assign axi_wdata = '0;
   assign axi_wstrb = 8'hff;
-  assign axi_wlast = 1'b0;
-  assign axi_bready = 1'b0;
-  assign error_valid = 1'b0;
-  assign error_addr = '0;
+
+  l1d_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(issue),
+    .scan_en(scan_en),
+    .gated_clk(address_gated_clk)
+  );
+
+  always_ff @(posedge address_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_awid <= '0;
+      axi_awaddr <= '0;
+    end else begin
+      axi_awid <= {2'b10, issue_entry};
+      axi_awaddr <= {line[issue_entry], 5'd0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_awvalid <= 1'b0;
+    end else if (issue) begin
+      axi_awvalid <= 1'b1;
+    end else if (axi_awready) begin
+      axi_awvalid <= 1'b0;
+    end
+  end
+
+  // W channel, dwords in address order after the AW transfer
+  assign w_load = w_active & (!axi_wvalid | axi_wready) & (w_count != 3'd4);
+
+  l1d_clock_gate u_w_gate (
+    .clk(clk),
+    .enable(w_load),
+    .scan_en(scan_en),
+    .gated_clk(w_gated_clk)
+  );
+
+  always_ff @(posedge w_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_wdata <= '0;
+    end else begin
+      axi_wdata <= data[w_entry][w_count[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_active <= 1'b0;
+      w_entry <= 1'b0;
+      w_count <= '0;
+      axi_wvalid <= 1'b0;
+      axi_wlast <= 1'b0;
+    end else begin
+      if (axi_awvalid & axi_awready) begin
+        w_active <= 1'b1;
+        w_entry <= axi_awid[0];
+        w_count <= '0;
+      end else if (w_load) begin
+        axi_wvalid <= 1'b1;
+        axi_wlast <= w_count == 3'd3;
+        w_count <= w_count + 3'd1;
+      end else if (w_active & axi_wready & axi_wvalid & (w_count == 3'd4)) begin
+        axi_wvalid <= 1'b0;
+        axi_wlast <= 1'b0;
+        w_active <= 1'b0;
+      end
+    end
+  end
+
+  // B channel
+  assign response = axi_bvalid & axi_bready;
+  assign response_entry = axi_bid[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_bready <= 1'b0;
+    end else begin
+      axi_bready <= !sweep_busy;
+    end
+  end
+
+  // Entry states
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= '0;
+      line <= '0;
+      after <= '0;
+      error_pending <= '0;
+      error_line <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (error_taken & (error_pending[0] ? (e == 0) : (e == 1))) begin
+          error_pending[e] <= 1'b0;
+        end
+        case (state[e])
+          WB_FREE: begin
+            if (reserve & (free_entry == 1'(e))) begin
+              state[e] <= WB_RESERVED;
+              line[e] <= reserve_line;
+            end
+          end
+          WB_RESERVED: begin
+            if (commit & (entry_select == 1'(e))) begin
+              state[e] <= WB_VALID;
+              after[e] <= state[1 - e] == WB_VALID;
+            end else if (release_entry & (entry_select == 1'(e))) begin
+              state[e] <= WB_FREE;
+            end
+          end
+          WB_VALID: begin
+            if (snoop_cancel & (snoop_entry == 1'(e))) begin
+              state[e] <= WB_FREE;
+            end else if (issue & (issue_entry == 1'(e))) begin
+              state[e] <= WB_ADDRESS;
+            end
+          end
+          WB_ADDRESS: begin
+            if (axi_awready) begin
+              state[e] <= WB_WRITE;
+            end
+          end
+          WB_WRITE: begin
+            if (w_active & axi_wready & axi_wvalid & (w_count == 3'd4)) begin
+              state[e] <= WB_RESPONSE;
+            end
+          end
+          WB_RESPONSE: begin
+            if (response & (response_entry == 1'(e))) begin
+              state[e] <= WB_DONE;
+              if (axi_bresp[1]) begin
+                error_pending[e] <= 1'b1;
+                error_line[e] <= line[e];
+              end
+            end
+          end
+          WB_DONE: begin
+            if (!frozen[e]) begin
+              state[e] <= WB_FREE;
+            end
+          end
+          default: begin
+            state[e] <= WB_FREE;
+          end
+        endcase
+      end
+    end
+  end
+
+  assign error_valid = |error_pending;
+  assign error_addr = {error_pending[0] ? error_line[0] : error_line[1], 5'd0};
 
 endmodule
