@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] common.tcl]
 stage_note "scan stitch: reading $::env(IN_DB)"
 open_stage
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Remove a net that drives nothing any more, with the buffers and tie behind it
