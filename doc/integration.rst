@@ -94,20 +94,31 @@ pin with its edge, layer and position.
 Hand-off views
 --------------
 
-Each view is built by ``make`` from the repository for both revisions. None is
-kept in the repository.
+Each view is built by ``make`` from the repository, for both revisions. None
+is kept in the repository. The files below are those of the base revision,
+under ``build/l1d/``.
 
-=====================  ======================================================  ==================
-view                   contents                                                status
-=====================  ======================================================  ==================
-GDS                    the merged layout with the SRAM and cell layouts        will be delivered
-LEF                    the abstract, with pins and blockages                   will be delivered
-Liberty                timing model at the slow and fast corners                will be delivered
-netlist                the routed Verilog netlist, scan chains stitched        will be delivered
-SPEF                   extracted parasitics at each corner                     will be delivered
-SDC                    the block's constraints for ``func`` and ``shift``      will be delivered
-pin-order file         every pin in order along its edge, with its layer       will be delivered
-=====================  ======================================================  ==================
+=====================  =============================  ===============  ====================================
+view                   file                           make target      contents
+=====================  =============================  ===============  ====================================
+GDS                    ``6_final.gds``                ``gds``          the layout with the SRAM and cell
+                                                                       layouts merged
+LEF                    ``views/l1d.lef``              ``views``        the abstract, with pins and
+                                                                       blockages
+Liberty                ``views/l1d_slow.lib``,        ``views``        timing model at each corner
+                       ``l1d_typ.lib``,
+                       ``l1d_fast.lib``
+netlist                ``6_final.v``                  ``final``        the routed netlist with the scan
+                                                                       chains stitched
+SPEF                   one file for each corner       ``views``        extracted parasitics
+SDC                    ``views/l1d.sdc``              ``views``        the constraints of ``func`` and
+                                                                       ``shift``
+pin-order file         ``constraints/l1d_pins.txt``   none             every pin in order along its edge,
+                                                                       with its layer
+=====================  =============================  ===============  ====================================
 
-The Liberty views are written from constraints without the driving cells of
-the ports, so that the top's own drivers are not counted twice.
+Every view is still to be delivered. The Liberty views are written from
+constraints without the driving cells of the ports, so that the top's own
+drivers are not counted twice. The pin-order file is the source that the
+floorplan places the pins from. For the ECO revision the ACE stretch moves
+600 um east.
