@@ -130,7 +130,10 @@ a younger store, whatever its pipe was delayed by. With forwarding disabled by
 the ring, a load that matches a buffered store waits until that store has
 drained.
 
-A miss allocates a fill entry, or joins the one that already brings its line.
+A miss parks in one of the pipe's four miss slots and then allocates a fill
+entry, or joins the one that already brings its line. A load enters C1 only
+when a slot is free for it and for every load ahead of it in C2 and C3, so a
+pipe never has to drop a miss.
 The answer comes from the fill entry's data, merged with the load's older
 stores still in the buffer, through the pipe's response stage in a slot that
 the pipe leaves free. A fill that has waited four cycles for a slot takes one
