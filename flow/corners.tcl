@@ -20,7 +20,8 @@ proc open_corners {database} {
   set_dont_use $::env(ROUTE_DONT_USE)
 }
 
-# Print setup at slow and hold at both corners, by path group, and a summary line
+# Print setup at slow and hold at both corners, by path group, and a summary line.
+# Return the worst setup slack at slow.
 proc report_corners {stage} {
   set summary {}
   foreach {corner side check} {slow max setup slow min hold fast min hold} {
@@ -34,11 +35,15 @@ proc report_corners {stage} {
       }
     }
     lappend summary "$check $worst ($corner)"
+    if {$check eq "setup"} {
+      set worst_setup $worst
+    }
   }
   with_output_to_variable tns {report_tns -max}
   with_output_to_variable hold_tns {report_tns -min}
   stage_note "$stage: [join $summary {, }], [string trim $tns], [string trim $hold_tns]"
   report_design_area
+  return $worst_setup
 }
 
 # Write the worst paths of each corner into the stage's reports
@@ -124,4 +129,18 @@ proc repair_hold {} {
   set_clock_uncertainty -hold [expr {0.05 + $::env(HOLD_SRAM_MARGIN) - $::env(HOLD_MARGIN)}] $sram_clocks
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   unset_clock_uncertainty -hold $sram_clocks
+}
+
+# Switch the session to scan shift and repair hold there
+# In shift, clk and ring_clk come from one tester edge, so the paths between them,
+# which the functional mode leaves to their synchronizers, get a hold check. The
+# functional constraints are dropped for the rest of the session.
+proc repair_shift_hold {} {
+  set_mode shift
+  set functional $::env(SDC_FILE)
+  set ::env(SDC_FILE) $::env(SHIFT_SDC)
+  read_constraints
+  set ::env(SDC_FILE) $functional
+  set_propagated_clock [all_clocks]
+  repair_hold
 }

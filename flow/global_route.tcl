@@ -36,6 +36,17 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+set setup [report_corners "global route"]
+report_clock_arrivals
+write_path_reports global_route
+
+# Repair hold in scan shift
+stage_note "global route: hold in scan shift"
+global_route -start_incremental
+repair_shift_hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
 
 # Repair antennas
 # Diodes go in now, while the rows have room; the detailed router mends what is left.
@@ -43,11 +54,13 @@ stage_note "global route: antennas"
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas -report_file [report_file global_route_antennas.rpt]
-
 estimate_parasitics -global_routing
-report_corners "global route"
-report_clock_arrivals
-write_path_reports global_route
+report_corners "global route: shift"
 
 save_stage
 write_def $::env(OUT_DEF)
+
+# Route in detail only what nearly meets timing
+if {$setup < $::env(ROUTE_SETUP_LIMIT)} {
+  error "global route: setup slack $setup ns at slow is below ROUTE_SETUP_LIMIT ($::env(ROUTE_SETUP_LIMIT) ns)"
+}

@@ -49,4 +49,12 @@ report_corners repair
 report_clock_arrivals
 write_path_reports repair
 
+# Repair hold in scan shift
+stage_note "repair: hold in scan shift"
+repair_shift_hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "repair: shift"
+
 save_stage
