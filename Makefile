@@ -10,22 +10,23 @@ CPUS ?= 8-11
 export TOP THREADS
 
 # Kit views
+# The sign-off reads the kit's views from the flow's platform folder. Its technology LEF
+# names the via rules unlike the kit's libs.ref, where a DEF written with the latter is
+# refused, and its standard-cell Liberty is an earlier revision.
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
-SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM)/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM)/lib/$(sram)_fast_1p32V_m55C.lib)
 SLOW_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 FAST_LIBS := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
-# The flow's platform holds the LEF views that the sign-off reads. Its technology LEF
-# names the via rules unlike the kit's, and a DEF written with the kit's is refused there.
-FLOW_HOME ?= /opt/orfs/flow
-PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef
-CELL_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef
-SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_LEF)/$(sram).lef)
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
 
 export PDK_ROOT SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEF SRAM_LEFS
 
@@ -83,8 +84,8 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 
 synth: rtl-list $(SYNTH_NETLIST)
 
-include $(wildcard mk/*.mk)
 include tools/tools.mk
+include $(wildcard mk/*.mk)
 
 # Layout through detailed placement, from mk/layout.mk
 place: $(DETAIL_PLACE_DEF)
