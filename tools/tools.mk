@@ -23,11 +23,18 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 # Placement and routing: mk/layout.mk runs each stage's script as $(PNR) SCRIPT
 PNR := $(PIN) laypnr -threads $(THREADS) -exit
 
+# Router options beyond OpenROAD's
+# The tree builder trades skew for data-path slack unless -max_skew bounds it.
+CTS_TOOL_ARGS := -max_skew 0.25
+export PNR_SETUP := tools/pnr_setup.tcl
+
 # Equivalence of the last CI netlist with the RTL
 EQCHECK_DIR := $(BUILD)/eqcheck
 EQCHECK_BUDGET_S := 1800
 
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+# The layout rules that name the netlist are read after this file.
+.SECONDEXPANSION:
+eqcheck: $$(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	@test -n "$(EQCHECK_NETLIST)" || { echo "eqcheck: no layout netlist (mk/layout.mk)"; exit 1; }
 	env EQ_LIBS="$(SLOW_LIBS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CONSTANTS="scan_en: 0" \
 	  BUDGET_WALL_S=$(EQCHECK_BUDGET_S) \
