@@ -144,3 +144,34 @@ proc repair_shift_hold {} {
   set_propagated_clock [all_clocks]
   repair_hold
 }
+
+# Buffer every port whose net reaches logic straight
+# Setup repair may take a port's buffer out again. Buffers, inverters and delay
+# cells count as repeaters; ports that reach nothing, and constant outputs from
+# tie cells, are left as they are.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    set logic [lsearch -all -inline -not -regexp $cells {^sg13g2_(buf|inv|dlygate)}]
+    if {![llength $logic] || [lsearch -glob $cells sg13g2_tie*] >= 0} {
+      continue
+    }
+    set port [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+        -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -load_pins [get_ports $port] -buffer_cell $::env(PORT_BUFFER) \
+        -buffer_name port_buffer -net_name port_net
+    }
+    incr count
+    stage_note "buffered port $port"
+  }
+  return $count
+}

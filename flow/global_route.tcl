@@ -31,9 +31,10 @@ estimate_parasitics -global_routing
 report_corners "global route: routed"
 stage_note "global route: repair"
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing

@@ -12,15 +12,17 @@ estimate_parasitics -placement
 report_corners "repair: before"
 
 # Repair slew, load and fanout
-# scan_en is free in these stages, so its tree is built here.
+# scan_en is free in these stages, so its tree is built here. The margins cover
+# long nets that read over their limits once extracted.
 stage_note "repair: slew, load and fanout"
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Repair setup at slow, then hold at both corners
 stage_note "repair: setup"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 stage_note "repair: hold"
 repair_hold
+buffer_bare_ports
 
 # Legalize
 detailed_placement
