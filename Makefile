@@ -145,10 +145,10 @@ ci:
 	$(call run_steps,CI,$(CI_STEPS))
 
 # Complete sign-off from a clean checkout: the sign-off command on the routed layout,
-# then the project's own checks of what the command does not measure
+# then the project's own checks of what the command does not measure, and the hand-off views
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
-SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree random-start xcheck
+SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree random-start xcheck views
 
 .PHONY: signoff-run signoff-floorplan signoff-clock-tree
 
