@@ -356,7 +356,9 @@ about 2,130 by 1,335 um. Snapped to the placement grid it is 4,437 sites by 353
 rows, 2,129.76 by 1,334.34 um (2,841,832 um2, 52.0% with the expected cells).
 The die adds 21 sites and 3 rows on each side, which are whole numbers of
 routing tracks too, so the die is 2,149.92 by 1,357.02 um. The outline is fixed
-from the measured area at RTL freeze.
+from the measured area at RTL freeze. The first placed trials of the full RTL
+hold more cell area than the estimate (runs/), so the outline is expected to
+grow then, with the stacks kept against the north edge.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -479,10 +481,12 @@ The grid has Metal1 rails along the rows, TopMetal1 stripes upright and
 TopMetal2 stripes across, each 5 um wide at a 100 um pitch for each rail. The
 TopMetal2 stripes run to the die edges and are the block's supply pins, so the
 block has no power ring. Over each SRAM, Metal5 straps 2 um wide at a 40 um
-pitch cross the macro's upright Metal4 supply pins and join them to TopMetal1. This is a first grid,
-and the power that sizes it comes from the workload run's activity. Static IR
-drop must stay within 3% on each rail (36 mV at 1.20 V), and it is measured in
-runs/.
+pitch cross the macro's upright Metal4 supply pins and join them to TopMetal1.
+
+Static IR drop must stay within 3% on each rail, which is 36 mV at the typical
+supply of 1.20 V. A first estimate on a placed trial, with default activity and
+no clock tree, gave about 62 mW and a worst drop near 1% on each rail, so the
+first grid is kept. The drop at the workload's activity is measured in runs/.
 
 Timing budgets
 --------------
