@@ -153,9 +153,14 @@ module l1d_array_ctrl (
   assign fill_uses_data = ((fill_op == OP_READ_DATA) | (fill_op == OP_WRITE_DATA)) ? (fill_way ? 4'b1100 : 4'b0011) : 4'b0000;
   assign fill_held = snoop_hold & (fill_op == OP_WRITE_TAG) & (fill_set[6:0] == snoop_hold_index);
 
+  // A fill read must also leave the read banks to the snoop: both read one way of both banks, and a
+  // bank selects only one way for its output.
   always_comb begin
     fill_grant = fill_request & !sweep_busy & !fill_held;
     if ((fill_uses_ptag & snoop_uses_ptag) | (fill_uses_vtag & snoop_uses_vtag) | |(fill_uses_data & snoop_uses_data)) begin
+      fill_grant = 1'b0;
+    end
+    if ((fill_op == OP_READ_DATA) & snoop_data_read) begin
       fill_grant = 1'b0;
     end
   end

@@ -165,6 +165,7 @@ module l1d_fill_buffer #(
   logic [NUM_FILL-1:0]               entry_merge;
   logic [NUM_FILL-1:0]               entry_held;
   logic [NUM_FILL-1:0]               entry_release;
+  logic [NUM_FILL-1:0]               entry_alias_waits;
   logic [NUM_FILL-1:0]               entry_merged;
   logic [4:0]                        merge_wait;
   logic [NUM_FILL-1:0]               entry_in_mmu;
@@ -495,14 +496,21 @@ module l1d_fill_buffer #(
     end
   end
 
-  // Merge the head store once every older load has been answered. A load through another mapping of
-  // the line may wait on a fill that waits for this one, so after a bounded wait the fill gives the
-  // store back (it looks up again) and installs the line clean.
+  // Merge the head store once every older load has been answered. An older load through another
+  // mapping of the line may wait on a fill that waits for this one in its line compare, so in that
+  // case alone the fill gives the store back after a bounded wait (the store looks up again) and
+  // installs the line clean.
   always_comb begin
     for (int e = 0; e < NUM_FILL; e++) begin
+      entry_alias_waits[e] = 1'b0;
+      for (int f = 0; f < NUM_FILL; f++) begin
+        if (f != e && entry_state[f] == ENTRY_COMPARE && entry_line[f] == entry_line[e]) begin
+          entry_alias_waits[e] = 1'b1;
+        end
+      end
       entry_held[e] = (entry_state[e] == ENTRY_FULL) & entry_store[e] & !entry_error[e];
       entry_merge[e] = entry_held[e] & head_clear;
-      entry_release[e] = entry_held[e] & !head_clear & (merge_wait == MERGE_PATIENCE);
+      entry_release[e] = entry_held[e] & !head_clear & entry_alias_waits[e] & (merge_wait == MERGE_PATIENCE);
     end
   end
 
@@ -511,7 +519,7 @@ module l1d_fill_buffer #(
       merge_wait <= '0;
     end else if (!(|entry_held) | (|entry_merge) | (|entry_release)) begin
       merge_wait <= '0;
-    end else begin
+    end else if (merge_wait != MERGE_PATIENCE) begin
       merge_wait <= merge_wait + 5'd1;
     end
   end

@@ -7,7 +7,6 @@ module l1d_load_pipe #(
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      sweep_busy,
-  input  logic                      fwd_en,
 
   input  logic                      req_valid,
   output logic                      req_ready,
@@ -365,12 +364,12 @@ module l1d_load_pipe #(
       c3_hit <= c2_lookup & (way_match[0] | way_match[1]);
       c3_way <= way_match[1];
       c3_writable <= way_match[1] ? vtag_data[62] : vtag_data[30];
-      c3_wait <= !fwd_en & forward_match & (c2_op != OP_LOOKUP);
+      c3_wait <= forward_match & (c2_op != OP_LOOKUP);
       c3_vaddr <= c2_vaddr;
       c3_asid <= c2_asid;
       c3_tag <= c2_tag;
       c3_older <= c2_older & ~store_drain;
-      store_waited <= !fwd_en & forward_match & (c2_op != OP_LOOKUP) & (c2_op != OP_NONE);
+      store_waited <= forward_match & (c2_op != OP_LOOKUP) & (c2_op != OP_NONE);
     end
   end
 

@@ -238,8 +238,8 @@ module l1d_store_buffer (
       forward_data <= forward_bytes;
       forward_mask[0] <= fwd_en ? forward_bytes_mask[0] : 8'd0;
       forward_mask[1] <= fwd_en ? forward_bytes_mask[1] : 8'd0;
-      forward_match[0] <= |forward_bytes_mask[0];
-      forward_match[1] <= |forward_bytes_mask[1];
+      forward_match[0] <= !fwd_en & (|forward_bytes_mask[0]);
+      forward_match[1] <= !fwd_en & (|forward_bytes_mask[1]);
     end
   end
 
