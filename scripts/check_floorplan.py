@@ -45,7 +45,7 @@ RING_PREFIX = "u_ring"
 FLOP_CELL = re.compile(r"^sg13g2_s?df")
 SCAN_FLOP_CELL = re.compile(r"^sg13g2_sdf")
 LATCH_CELL = re.compile(r"^sg13g2_dl[hl]")
-PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate|dlyb|clkbuf)")
+PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate|dlyb|clkbuf|inv|clkinv)")
 SCAN_DATA_PINS = ("SCD", "SI", "SDI")
 
 

@@ -97,7 +97,8 @@ def build(rows=115, sites=1449, lower_orient="FS", south_pins=SOUTH_PINS, west_p
     cells = [name for chain in chains for name in chain]
     cells += [f"u_hold_{number}" for number in range(extra_cells)]
     if buffered:
-        cells += ["u_scan_buffer", "u_core/decoy_buffer"]
+        cells += ["u_scan_buffer", "u_core/decoy_buffer", "u_core/shared_inverter", "u_scan_inverter",
+                  "u_core/logic_nand"]
     x = core[0] + 20 * SITE_WIDTH
     row = 0
     for name in cells:
@@ -106,9 +107,14 @@ def build(rows=115, sites=1449, lower_orient="FS", south_pins=SOUTH_PINS, west_p
             cell = "sg13g2_dlygate4sd3_1"
         if name in ("u_scan_buffer", "u_core/decoy_buffer"):
             cell = "sg13g2_buf_1"
+        if name in ("u_core/shared_inverter", "u_scan_inverter"):
+            cell = "sg13g2_inv_1"
+        if name == "u_core/logic_nand":
+            cell = "sg13g2_nand2_1"
         if name == cells[-1] and unknown_cell:
             cell = "sg13g2_not_a_cell"
-        width = {FLOP: FLOP_WIDTH, LATCH: 7.68, "sg13g2_dlygate4sd3_1": 4.32, "sg13g2_buf_1": 1.92}.get(cell, 4.0)
+        width = {FLOP: FLOP_WIDTH, LATCH: 7.68, "sg13g2_dlygate4sd3_1": 4.32, "sg13g2_buf_1": 1.92,
+                 "sg13g2_inv_1": 1.44, "sg13g2_nand2_1": 1.92}.get(cell, 4.0)
         if x + width > core[2] - 20 * SITE_WIDTH:
             row += 1
             x = core[0] + 20 * SITE_WIDTH
@@ -158,6 +164,14 @@ def build(rows=115, sites=1449, lower_orient="FS", south_pins=SOUTH_PINS, west_p
                                                            ("u_scan_buffer", "A")]))
                 nets.append(("u_core/decoy_net", [("u_core/decoy_buffer", "X")]))
                 previous = ("u_scan_buffer", "X")
+
+            # Pass a functional inverter shared with logic, then a second one, as repair leaves them
+            if buffered and index == 5 and position == 7:
+                nets.append((f"scan_net_{index}_shared", [previous, ("u_core/shared_inverter", "A"),
+                                                           ("u_core/logic_nand", "A")]))
+                nets.append(("u_core/inverted", [("u_core/shared_inverter", "Y"), ("u_scan_inverter", "A"),
+                                                 ("u_core/logic_nand", "B")]))
+                previous = ("u_scan_inverter", "Y")
             nets.append((f"scan_net_{index}_{position}", [previous, (name, pin)]))
             previous = (name, "Q")
         nets.append((f"scan_out[{index}]", [previous, ("PIN", f"scan_out[{index}]")]))
