@@ -109,6 +109,7 @@ module l1d_load_pipe #(
   logic [SLOTS-1:0][7:0]  slot_older;
   logic        request_found;
   logic [1:0]  request_index;
+  logic [1:0]  request_turn;
   logic        park_found;
   logic [1:0]  park_index;
   logic [2:0]  free_next;
@@ -439,21 +440,34 @@ module l1d_load_pipe #(
     end
   end
 
-  // Find the oldest request and a free slot
+  // Find the next request in turn, so that a miss cannot be passed for ever by younger ones, and a
+  // free slot
   always_comb begin
     request_found = 1'b0;
     request_index = '0;
     park_found = 1'b0;
     park_index = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      logic [1:0] s;
+      s = request_turn + 2'(k);
       if (slot_state[s] == SLOT_REQUEST) begin
         request_found = 1'b1;
-        request_index = 2'(s);
+        request_index = s;
       end
+    end
+    for (int s = SLOTS - 1; s >= 0; s--) begin
       if (slot_state[s] == SLOT_FREE) begin
         park_found = 1'b1;
         park_index = 2'(s);
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_turn <= '0;
+    end else if (request_found & (miss_grant | miss_refused)) begin
+      request_turn <= request_index + 2'd1;
     end
   end
 
