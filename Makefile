@@ -53,7 +53,7 @@ SYNTH_DONT_USE := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
   sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 
-.PHONY: all synth place ci-flow eqcheck early bench signoff ci ci-signoff ci-early ci-floorplan rtl-list clean FORCE
+.PHONY: all synth place ci-flow eqcheck early bench signoff ci ci-signoff ci-early ci-floorplan ci-scripts rtl-list clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -128,7 +128,7 @@ endef
 # Continuous integration
 # Mutants join CI_SIGNOFF_CHECKS once the testbench passes.
 CI_SIGNOFF_CHECKS := lock,design,bench
-CI_STEPS := ci-signoff ci-flow eqcheck ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-flow eqcheck ci-early ci-floorplan ci-scripts
 
 ci-signoff:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/ci/signoff
@@ -140,6 +140,11 @@ ci-early: $(STITCHED_DEF)
 ci-floorplan: $(STITCHED_DEF)
 	@test -n "$(STITCHED_DEF)" || { echo "ci-floorplan: no placed DEF (mk/layout.mk)"; exit 1; }
 	python3 scripts/check_floorplan.py --def $(STITCHED_DEF) --settings flow/settings.mk
+	python3 scripts/check_pin_order.py --def $(STITCHED_DEF) --settings flow/settings.mk
+
+# Run the failing cases of the project's own check scripts
+ci-scripts:
+	@status=0; for cases in tests/cases/*/run.sh; do bash $$cases || status=1; done; exit $$status
 
 ci:
 	$(call run_steps,CI,$(CI_STEPS))
