@@ -32,7 +32,6 @@ tests/cases/clock_tree/run.sh runs every case with its expected result.
 """
 
 import argparse
-import glob
 import os
 import re
 import shutil

@@ -202,7 +202,6 @@ class Def:
         self.pins = {}
         self.nets = {}
         self.scan_chains = []
-        self.blockages = []
 
     def um(self, value):
         return float(value) / self.dbu
@@ -305,8 +304,6 @@ def read_item(design, section, statement):
         parse_net(design, statement)
     elif section == "SCANCHAINS":
         parse_scan_chain(design, statement)
-    elif section == "BLOCKAGES":
-        design.blockages.append(statement[1:])
 
 
 def parse_component(design, statement):
