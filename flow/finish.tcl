@@ -40,6 +40,8 @@ foreach corner {slow fast} {
 report_corners finish
 report_clock_arrivals
 write_path_reports finish
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file final_limits.rpt]
+stage_note "finish: slew, load and fanout misses in [report_file final_limits.rpt]"
 
 # Write the constraints as sign-off reads them
 # The layout stages leave scan free, so the functional mode is read again

@@ -35,6 +35,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 buffer_bare_ports
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
@@ -46,6 +47,7 @@ write_path_reports global_route
 stage_note "global route: hold in scan shift"
 global_route -start_incremental
 repair_shift_hold
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 

@@ -24,6 +24,11 @@ stage_note "repair: hold"
 repair_hold
 buffer_bare_ports
 
+# Repair slew again behind the new cells
+# A delay cell that ends up driving a long net into an SRAM can break the
+# SRAM's slew limit.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 # Legalize
 detailed_placement
 check_placement -verbose
@@ -54,6 +59,7 @@ write_path_reports repair
 # Repair hold in scan shift
 stage_note "repair: hold in scan shift"
 repair_shift_hold
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
