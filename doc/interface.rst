@@ -325,6 +325,13 @@ otherwise as E. The interconnect must drive the same ``axi_ruser`` on all four
 beats, and the block takes it from the last. A unique fill installs M and
 ignores ``axi_ruser``.
 
+One case breaks that rule. A unique fill can merge its store only once every
+older load has been answered, and an older load through another mapping of the
+same physical line may wait on a fill that itself waits for this one. When the
+store has not merged 31 cycles after the last beat, the fill therefore hands
+the store back and installs the line as E without it. The store then looks up
+again and writes the line as a hit.
+
 The victim may be either way that is not barred by the way lock. Which of the
 two is taken is free. A dirty victim is written back, and an upgrade installs
 in the way that its line held, whatever the ring settings. When no way may be
@@ -588,8 +595,10 @@ testbench must accept both.
        installing, and then acts on what it finds. The block goes on taking
        the burst.
    * - snoop against a fill, from the last R beat until install
-     - The same as during the burst. A unique fill installs M with the store
-       merged, so the snoop takes the store's bytes with the line.
+     - The same as during the burst. A unique fill normally installs M with
+       the store merged, so the snoop takes the store's bytes with the line.
+       After the alias case of Fills and write-backs it installs E, and the
+       store comes later.
    * - snoop against a write-back entry whose AWVALID is low
      - The entry keeps AWVALID low while the snoop runs. Data and PassDirty
        come from the entry, which is cancelled.
