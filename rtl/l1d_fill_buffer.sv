@@ -166,6 +166,7 @@ module l1d_fill_buffer #(
   logic [NUM_FILL-1:0]               entry_held;
   logic [NUM_FILL-1:0]               entry_release;
   logic [NUM_FILL-1:0]               entry_alias_waits;
+  logic [NUM_FILL-1:0]               entry_granted;
   logic [NUM_FILL-1:0]               entry_merged;
   logic [4:0]                        merge_wait;
   logic [NUM_FILL-1:0]               entry_in_mmu;
@@ -297,7 +298,7 @@ module l1d_fill_buffer #(
   end
 
   // Take one miss request per cycle, in turn
-  assign requester = {store_fill_request, miss_request};
+  assign requester = {store_fill_request & !store_fill_grant & !store_fill_refused, miss_request & ~miss_grant & ~miss_refused};
 
   always_comb begin
     chosen = turn;
@@ -336,19 +337,40 @@ module l1d_fill_buffer #(
   assign refuse = chosen_valid & !joined & (|match_any);
   assign allocate = chosen_valid & !(|match_any) & free_found & !sweep_busy;
 
-  always_comb begin
-    miss_grant = '0;
-    miss_refused = '0;
-    miss_entry[0] = joined ? open_index : free_index;
-    miss_entry[1] = joined ? open_index : free_index;
-    store_fill_grant = 1'b0;
-    store_fill_refused = 1'b0;
-    if (chosen_store) begin
-      store_fill_grant = allocate;
-      store_fill_refused = refuse;
+  // Answer the requester at the next edge; it is not heard again in the cycle that it sees the answer.
+  // The entry that was granted does not install in that cycle either, because the pipe's slot starts
+  // to count as waiting on it only one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_granted <= '0;
     end else begin
-      miss_grant[chosen[0]] = joined | allocate;
-      miss_refused[chosen[0]] = refuse;
+      for (int e = 0; e < NUM_FILL; e++) begin
+        entry_granted[e] <= (joined | allocate) & ((joined ? open_index : free_index) == 3'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_grant <= '0;
+      miss_refused <= '0;
+      miss_entry <= '0;
+      store_fill_grant <= 1'b0;
+      store_fill_refused <= 1'b0;
+    end else begin
+      miss_grant <= '0;
+      miss_refused <= '0;
+      store_fill_grant <= 1'b0;
+      store_fill_refused <= 1'b0;
+      miss_entry[0] <= joined ? open_index : free_index;
+      miss_entry[1] <= joined ? open_index : free_index;
+      if (chosen_store) begin
+        store_fill_grant <= allocate;
+        store_fill_refused <= refuse;
+      end else begin
+        miss_grant[chosen[0]] <= joined | allocate;
+        miss_refused[chosen[0]] <= refuse;
+      end
     end
   end
 
@@ -599,7 +621,7 @@ module l1d_fill_buffer #(
     search_found = 1'b0;
     search_index = '0;
     for (int e = NUM_FILL - 1; e >= 0; e--) begin
-      if ((entry_state[e] == ENTRY_FULL) & !entry_store[e] & !entry_error[e] & !entry_waited[e]) begin
+      if ((entry_state[e] == ENTRY_FULL) & !entry_store[e] & !entry_error[e] & !entry_waited[e] & !entry_granted[e]) begin
         install_found = 1'b1;
         install_index = 3'(e);
       end
@@ -1026,7 +1048,7 @@ module l1d_fill_buffer #(
           ENTRY_END: begin
             entry_receiving[e] <= 1'b0;
             entry_store[e] <= 1'b0;
-            if (!entry_waited[e] & !entry_store[e]) begin
+            if (!entry_waited[e] & !entry_store[e] & !entry_granted[e]) begin
               entry_state[e] <= ENTRY_FREE;
             end
           end

@@ -110,6 +110,7 @@ module l1d_load_pipe #(
   logic        request_found;
   logic [1:0]  request_index;
   logic [1:0]  request_turn;
+  logic [1:0]  asked_index;
   logic        park_found;
   logic [1:0]  park_index;
   logic [2:0]  free_next;
@@ -463,11 +464,16 @@ module l1d_load_pipe #(
     end
   end
 
+  // The fill buffer answers at the next edge, so remember which slot asked
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_turn <= '0;
-    end else if (request_found & (miss_grant | miss_refused)) begin
-      request_turn <= request_index + 2'd1;
+      asked_index <= '0;
+    end else begin
+      asked_index <= request_index;
+      if (miss_grant | miss_refused) begin
+        request_turn <= asked_index + 2'd1;
+      end
     end
   end
 
@@ -486,9 +492,9 @@ module l1d_load_pipe #(
           end
         end
         SLOT_REQUEST: begin
-          if ((request_index == 2'(s)) & miss_grant) begin
+          if ((asked_index == 2'(s)) & miss_grant) begin
             slot_state_next[s] = SLOT_WAIT;
-          end else if ((request_index == 2'(s)) & miss_refused) begin
+          end else if ((asked_index == 2'(s)) & miss_refused) begin
             slot_state_next[s] = SLOT_RELOOK;
           end
         end
@@ -568,7 +574,7 @@ module l1d_load_pipe #(
       slot_state <= slot_state_next;
       for (int s = 0; s < SLOTS; s++) begin
         slot_older[s] <= slot_older[s] & ~store_drain;
-        if ((slot_state[s] == SLOT_REQUEST) & (request_index == 2'(s)) & miss_grant) begin
+        if ((slot_state[s] == SLOT_REQUEST) & (asked_index == 2'(s)) & miss_grant) begin
           slot_entry[s] <= miss_entry;
         end
         if ((c3_op == OP_LOAD) & park & (slot_state[s] == SLOT_FREE) & (park_index == 2'(s))) begin
