@@ -3,6 +3,7 @@
 module l1d_snoop (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 sweep_busy,
 
   input  logic                 ace_acvalid,
@@ -49,30 +50,341 @@ module l1d_snoop (
   output logic                 snoop_hit
 );
 
-  assign ace_acready = 1'b0;
-  assign ace_crvalid = 1'b0;
-  assign ace_crresp = '0;
-  assign ace_cdvalid = 1'b0;
-  assign ace_cddata = '0;
-  assign ace_cdlast = 1'b0;
-  assign tag_read = 1'b0;
-  assign tag_read_set = '0;
-  assign hold = 1'b0;
-  assign hold_index = '0;
-  assign tag_write = 1'b0;
-  assign tag_write_set = '0;
-  assign tag_write_way = 1'b0;
-  assign tag_write_invalidate = 1'b0;
-  assign data_read = 1'b0;
-  assign data_read_set = '0;
-  assign data_read_way = 1'b0;
-  assign data_read_pair = 1'b0;
-  assign snoop_active = 1'b0;
-  assign snoop_line = '0;
-  assign wb_cancel = 1'b0;
-  assign wb_entry = 1'b0;
-  assign wb_read = 1'b0;
-  assign wb_dword = '0;
-  assign snoop_hit = 1'b0;
+  typedef enum logic [2:0] {
+    IDLE,
+    LOOK0,
+    LOOK1,
+    MERGE,
+    ACT,
+    WAIT,
+    RESP
+  } stage_t;
+
+  localparam logic [3:0] READ_UNIQUE = 4'b0111;
+  localparam logic [3:0] CLEAN_INVALID = 4'b1001;
+  localparam logic [3:0] MAKE_INVALID = 4'b1101;
+
+  stage_t       stage;
+  stage_t       stage_next;
+  logic         accept;
+  logic [31:5]  line;
+  logic [1:0]   first_dword;
+  logic         invalidate;
+  logic         make_invalid;
+
+  // per-way results of the two tag reads
+  logic [1:0]   match0;
+  logic [1:0]   exclusive0;
+  logic [1:0]   dirty0;
+  logic [1:0]   match1;
+  logic [1:0]   exclusive1;
+  logic [1:0]   dirty1;
+  logic [1:0]   ptag_match;
+  logic [1:0]   ptag_exclusive;
+  logic [1:0]   ptag_dirty;
+
+  // race tracker answer, taken in S3
+  logic         fill_wait;
+  logic         wb_hit;
+  logic         wb_selected;
+  logic         wb_pass_dirty;
+
+  logic         acting;
+  logic         tag_hit;
+  logic         tag_colour;
+  logic         tag_way;
+  logic         tag_exclusive;
+  logic         tag_dirty;
+  logic         tag_transfer;
+  logic         wb_transfer;
+  logic [4:0]   response;
+
+  logic         from_tags;
+  logic         from_wb;
+  logic         cancel_pending;
+  logic [2:0]   phase;
+  logic         cr_busy;
+  logic         cd_busy;
+  logic         cr_done;
+  logic         cd_done;
+  logic         finish;
+  logic [1:0]   beat;
+
+  logic         bank_capture;
+  logic         wb_capture;
+  logic [1:0]   even_slot;
+  logic [1:0]   odd_slot;
+  logic         cd_shift;
+  logic         cd_start;
+  logic         buffer_enable;
+  logic         buffer_clk;
+  logic [3:0][63:0] buffer;
+
+  assign accept = ace_acvalid & ace_acready;
+
+  // Compare one physical-tag word with the snoop's line
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      ptag_match[w] = (ptag_data[24*w+23 -: 2] != 2'd0) & (ptag_data[24*w+21 -: 20] == line[31:12]);
+      ptag_exclusive[w] = ptag_match[w] & ptag_data[24*w+23];
+      ptag_dirty[w] = ptag_match[w] & (ptag_data[24*w+23 -: 2] == 2'd3);
+    end
+  end
+
+  // Decide in S4 from registered matches
+  assign acting = (stage == ACT) & !fill_wait;
+  assign tag_hit = (|match0) | (|match1);
+  assign tag_colour = |match1;
+  assign tag_way = tag_colour ? match1[1] : match0[1];
+  assign tag_exclusive = (|exclusive0) | (|exclusive1);
+  assign tag_dirty = (|dirty0) | (|dirty1);
+  assign tag_transfer = tag_hit & tag_dirty & !make_invalid;
+  assign wb_transfer = !tag_hit & wb_hit & !make_invalid;
+
+  always_comb begin
+    response = 5'b00000;
+    if (tag_hit) begin
+      response[4] = tag_exclusive;
+      response[3] = !invalidate;
+      response[2] = tag_transfer;
+      response[0] = tag_transfer;
+    end else if (wb_hit) begin
+      response[4] = 1'b1;
+      response[2] = wb_transfer & wb_pass_dirty;
+      response[0] = wb_transfer;
+    end
+  end
+
+  // Step the stages
+  always_comb begin
+    stage_next = stage;
+    case (stage)
+      IDLE: begin
+        if (accept) begin
+          stage_next = LOOK0;
+        end
+      end
+      LOOK0: begin
+        stage_next = LOOK1;
+      end
+      LOOK1: begin
+        stage_next = MERGE;
+      end
+      MERGE: begin
+        stage_next = ACT;
+      end
+      ACT: begin
+        stage_next = fill_wait ? WAIT : RESP;
+      end
+      WAIT: begin
+        if (!race_fill_wait) begin
+          stage_next = LOOK0;
+        end
+      end
+      RESP: begin
+        if (finish) begin
+          stage_next = IDLE;
+        end
+      end
+      default: begin
+        stage_next = IDLE;
+      end
+    endcase
+  end
+
+  assign cr_done = !cr_busy | ace_crready;
+  assign cd_done = !cd_busy | (ace_cdvalid & ace_cdready & ace_cdlast);
+  assign finish = cr_done & cd_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= IDLE;
+      ace_acready <= 1'b0;
+      snoop_active <= 1'b0;
+    end else begin
+      stage <= stage_next;
+      ace_acready <= (stage_next == IDLE) & !sweep_busy;
+      snoop_active <= stage_next != IDLE;
+    end
+  end
+
+  // Take the snoop at the AC transfer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line <= '0;
+      first_dword <= 2'd0;
+      invalidate <= 1'b0;
+      make_invalid <= 1'b0;
+    end else if (accept) begin
+      line <= ace_acaddr[31:5];
+      first_dword <= ace_acaddr[4:3];
+      invalidate <= (ace_acsnoop == READ_UNIQUE) | (ace_acsnoop == CLEAN_INVALID) | (ace_acsnoop == MAKE_INVALID);
+      make_invalid <= ace_acsnoop == MAKE_INVALID;
+    end
+  end
+
+  assign snoop_line = line;
+
+  // Register colour 0 matches in S2 and colour 1 matches in S3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match0 <= 2'b00;
+      exclusive0 <= 2'b00;
+      dirty0 <= 2'b00;
+    end else if (stage == LOOK1) begin
+      match0 <= ptag_match;
+      exclusive0 <= ptag_exclusive;
+      dirty0 <= ptag_dirty;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match1 <= 2'b00;
+      exclusive1 <= 2'b00;
+      dirty1 <= 2'b00;
+      fill_wait <= 1'b0;
+      wb_hit <= 1'b0;
+      wb_selected <= 1'b0;
+      wb_pass_dirty <= 1'b0;
+    end else if (stage == MERGE) begin
+      match1 <= ptag_match;
+      exclusive1 <= ptag_exclusive;
+      dirty1 <= ptag_dirty;
+      fill_wait <= race_fill_wait;
+      wb_hit <= race_wb_hit;
+      wb_selected <= race_wb_entry;
+      wb_pass_dirty <= race_wb_pass_dirty;
+    end
+  end
+
+  // Tag reads, hold and tag write
+  assign tag_read = (stage == LOOK0) | (stage == LOOK1);
+  assign tag_read_set = {stage == LOOK1, line[11:5]};
+  assign hold = (stage == LOOK0) | (stage == LOOK1) | (stage == MERGE) | acting;
+  assign hold_index = line[11:5];
+  assign tag_write = acting & tag_hit;
+  assign tag_write_set = {tag_colour, line[11:5]};
+  assign tag_write_way = tag_way;
+  assign tag_write_invalidate = invalidate;
+
+  // Read the dirty line in S4 (first pair) and S5 (other pair)
+  assign data_read = (acting & tag_transfer) | ((stage == RESP) & (phase == 3'd0) & from_tags);
+  assign data_read_set = {tag_colour, line[11:5]};
+  assign data_read_way = tag_way;
+  assign data_read_pair = first_dword[1] ^ (stage == RESP);
+
+  // Read a write-back entry one dword a cycle from S4, in beat order
+  assign wb_entry = wb_selected;
+  assign wb_read = (acting & wb_transfer) | ((stage == RESP) & from_wb & (phase <= 3'd2));
+  assign wb_dword = first_dword + ((stage == RESP) ? phase[1:0] + 2'd1 : 2'd0);
+
+  // Cancel an entry with its last read, or at once for MakeInvalid
+  assign wb_cancel = (acting & !tag_hit & wb_hit & wb_pass_dirty & make_invalid)
+                   | ((stage == RESP) & cancel_pending & (phase == 3'd2));
+
+  // Count the cycles after S4
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 3'd0;
+      from_tags <= 1'b0;
+      from_wb <= 1'b0;
+      cancel_pending <= 1'b0;
+      snoop_hit <= 1'b0;
+    end else begin
+      snoop_hit <= acting & (tag_hit | wb_hit);
+      if (acting) begin
+        phase <= 3'd0;
+        from_tags <= tag_transfer;
+        from_wb <= wb_transfer;
+        cancel_pending <= wb_transfer & wb_pass_dirty;
+      end else if ((stage == RESP) & (phase != 3'd7)) begin
+        phase <= phase + 3'd1;
+      end
+      if (wb_cancel) begin
+        cancel_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Snoop response
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cr_busy <= 1'b0;
+      ace_crresp <= 5'b00000;
+    end else if (acting) begin
+      cr_busy <= 1'b1;
+      ace_crresp <= response;
+    end else if (ace_crready) begin
+      cr_busy <= 1'b0;
+    end
+  end
+
+  assign ace_crvalid = cr_busy;
+
+  // Bank data arrive in S6 and S7, entry data from S5 to S8
+  assign bank_capture = (stage == RESP) & from_tags & ((phase == 3'd1) | (phase == 3'd2));
+  assign wb_capture = (stage == RESP) & from_wb & (phase <= 3'd3);
+  assign even_slot = {phase == 3'd2, 1'b0} - {1'b0, first_dword[0]};
+  assign odd_slot = even_slot + 2'd1;
+  assign cd_start = (stage == RESP) & ((from_tags & (phase == 3'd2)) | (from_wb & (phase == 3'd3)));
+  assign cd_shift = ace_cdvalid & ace_cdready;
+  assign buffer_enable = bank_capture | wb_capture | cd_shift;
+
+  l1d_clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(buffer_enable),
+    .scan_en(scan_en),
+    .gated_clk(buffer_clk)
+  );
+
+  // Hold the four dwords in beat order; beat 0 drives CD
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer <= '0;
+    end else if (cd_shift) begin
+      buffer[0] <= buffer[1];
+      buffer[1] <= buffer[2];
+      buffer[2] <= buffer[3];
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (bank_capture & (even_slot == 2'(slot))) begin
+          buffer[slot] <= bank_data[0];
+        end else if (bank_capture & (odd_slot == 2'(slot))) begin
+          buffer[slot] <= bank_data[1];
+        end else if (wb_capture & (phase[1:0] == 2'(slot))) begin
+          buffer[slot] <= wb_data;
+        end
+      end
+    end
+  end
+
+  assign ace_cddata = buffer[0];
+
+  // Snoop data beats
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cd_busy <= 1'b0;
+      ace_cdvalid <= 1'b0;
+      ace_cdlast <= 1'b0;
+      beat <= 2'd0;
+    end else begin
+      if (acting) begin
+        cd_busy <= tag_transfer | wb_transfer;
+        beat <= 2'd0;
+      end
+      if (cd_start) begin
+        ace_cdvalid <= 1'b1;
+      end
+      if (cd_shift) begin
+        beat <= beat + 2'd1;
+        ace_cdlast <= beat == 2'd2;
+        if (ace_cdlast) begin
+          ace_cdvalid <= 1'b0;
+          cd_busy <= 1'b0;
+        end
+      end
+    end
+  end
 
 endmodule
