@@ -222,6 +222,7 @@ module l1d_fill_buffer #(
   logic                  seq_dirty;
   logic                  seq_stale;
   logic [19:0]           seq_tag;
+  logic [19:0]           seq_ppn;
   logic                  seq_reserved;
   logic                  seq_wb_entry;
   logic                  seq_grant;
@@ -635,7 +636,7 @@ module l1d_fill_buffer #(
   // Compare the physical tags straight off the macro
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      ptag_match[w] = (ptag_data[24 * w + 22 +: 2] != STATE_I) & (ptag_data[24 * w + 2 +: 20] == ppn_wide[seq_entry]);
+      ptag_match[w] = (ptag_data[24 * w + 22 +: 2] != STATE_I) & (ptag_data[24 * w + 2 +: 20] == seq_ppn);
     end
   end
 
@@ -752,6 +753,7 @@ module l1d_fill_buffer #(
       seq_dirty <= 1'b0;
       seq_stale <= 1'b0;
       seq_tag <= '0;
+      seq_ppn <= '0;
       seq_reserved <= 1'b0;
       seq_wb_entry <= 1'b0;
       capture <= 1'b0;
@@ -805,6 +807,7 @@ module l1d_fill_buffer #(
           end else if (search_found) begin
             seq_state <= SEQ_READ0;
             seq_entry <= search_index;
+            seq_ppn <= ppn_wide[search_index];
             seq_install <= 1'b0;
           end
         end
@@ -835,7 +838,7 @@ module l1d_fill_buffer #(
             if (!seq_install) begin
               seq_way <= found[1] ? found_way[1] : found_way[0];
               seq_set <= {found[1], seq_index};
-              seq_tag <= ppn_wide[seq_entry];
+              seq_tag <= seq_ppn;
               seq_dirty <= found[1] ? (found_state[1] == STATE_M) : (found_state[0] == STATE_M);
               if (!(|found)) begin
                 seq_state <= SEQ_IDLE;
