@@ -800,6 +800,7 @@ module l1d #(
   l1d_snoop u_snoop (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .sweep_busy(sweep_busy),
     .ace_acvalid(ace_acvalid),
     .ace_acready(ace_acready),
