@@ -91,8 +91,6 @@ module l1d_snoop (
 
   logic         acting;
   logic         tag_hit;
-  logic         tag_colour;
-  logic         tag_way;
   logic         tag_exclusive;
   logic         tag_dirty;
   logic         tag_transfer;
@@ -109,6 +107,21 @@ module l1d_snoop (
   logic         cd_done;
   logic         finish;
   logic [1:0]   beat;
+
+  // array requests, registered the cycle before they are made
+  logic         read_tags;
+  logic         read_colour;
+  logic         holding;
+  logic         write_tags;
+  logic         read_data;
+  logic         request_colour;
+  logic         request_way;
+  logic         request_pair;
+  logic [1:0]   merge_match;
+  logic         merge_hit;
+  logic         merge_colour;
+  logic         merge_way;
+  logic         merge_dirty;
 
   logic         bank_capture;
   logic         wb_capture;
@@ -134,8 +147,6 @@ module l1d_snoop (
   // Decide in S4 from registered matches
   assign acting = (stage == ACT) & !fill_wait;
   assign tag_hit = (|match0) | (|match1);
-  assign tag_colour = |match1;
-  assign tag_way = tag_colour ? match1[1] : match0[1];
   assign tag_exclusive = (|exclusive0) | (|exclusive1);
   assign tag_dirty = (|dirty0) | (|dirty1);
   assign tag_transfer = tag_hit & tag_dirty & !make_invalid;
@@ -258,21 +269,58 @@ module l1d_snoop (
     end
   end
 
+  // Merge colour 1 with colour 0 and the tracker in S3
+  assign merge_match = ptag_match;
+  assign merge_hit = (|match0) | (|merge_match);
+  assign merge_colour = |merge_match;
+  assign merge_way = merge_colour ? merge_match[1] : match0[1];
+  assign merge_dirty = (|dirty0) | (|ptag_dirty);
+
+  // Register every array request so that arbitration starts from flip-flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_tags <= 1'b0;
+      read_colour <= 1'b0;
+      holding <= 1'b0;
+      write_tags <= 1'b0;
+      read_data <= 1'b0;
+      request_colour <= 1'b0;
+      request_way <= 1'b0;
+      request_pair <= 1'b0;
+    end else begin
+      read_tags <= (stage_next == LOOK0) | (stage_next == LOOK1);
+      read_colour <= stage_next == LOOK1;
+      holding <= (stage_next == LOOK0) | (stage_next == LOOK1) | (stage_next == MERGE) | ((stage == MERGE) & !race_fill_wait);
+      write_tags <= (stage == MERGE) & !race_fill_wait & merge_hit;
+      if (stage == MERGE) begin
+        read_data <= !race_fill_wait & merge_hit & merge_dirty & !make_invalid;
+        request_colour <= merge_colour;
+        request_way <= merge_way;
+        request_pair <= first_dword[1];
+      end else if (stage == ACT) begin
+        read_data <= acting & tag_transfer;
+        request_pair <= !first_dword[1];
+      end else begin
+        read_data <= 1'b0;
+      end
+    end
+  end
+
   // Tag reads, hold and tag write
-  assign tag_read = (stage == LOOK0) | (stage == LOOK1);
-  assign tag_read_set = {stage == LOOK1, line[11:5]};
-  assign hold = (stage == LOOK0) | (stage == LOOK1) | (stage == MERGE) | acting;
+  assign tag_read = read_tags;
+  assign tag_read_set = {read_colour, line[11:5]};
+  assign hold = holding;
   assign hold_index = line[11:5];
-  assign tag_write = acting & tag_hit;
-  assign tag_write_set = {tag_colour, line[11:5]};
-  assign tag_write_way = tag_way;
+  assign tag_write = write_tags;
+  assign tag_write_set = {request_colour, line[11:5]};
+  assign tag_write_way = request_way;
   assign tag_write_invalidate = invalidate;
 
   // Read the dirty line in S4 (first pair) and S5 (other pair)
-  assign data_read = (acting & tag_transfer) | ((stage == RESP) & (phase == 3'd0) & from_tags);
-  assign data_read_set = {tag_colour, line[11:5]};
-  assign data_read_way = tag_way;
-  assign data_read_pair = first_dword[1] ^ (stage == RESP);
+  assign data_read = read_data;
+  assign data_read_set = {request_colour, line[11:5]};
+  assign data_read_way = request_way;
+  assign data_read_pair = request_pair;
 
   // Read a write-back entry one dword a cycle from S4, in beat order
   assign wb_entry = wb_selected;
