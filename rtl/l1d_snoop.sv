@@ -270,10 +270,11 @@ module l1d_snoop (
   end
 
   // Merge colour 1 with colour 0 and the tracker in S3
+  // The way is an OR of both colours' matches, because the line is never valid in both.
   assign merge_match = ptag_match;
   assign merge_hit = (|match0) | (|merge_match);
   assign merge_colour = |merge_match;
-  assign merge_way = merge_colour ? merge_match[1] : match0[1];
+  assign merge_way = merge_match[1] | match0[1];
   assign merge_dirty = (|dirty0) | (|ptag_dirty);
 
   // Register every array request so that arbitration starts from flip-flops
@@ -293,7 +294,7 @@ module l1d_snoop (
       holding <= (stage_next == LOOK0) | (stage_next == LOOK1) | (stage_next == MERGE) | ((stage == MERGE) & !race_fill_wait);
       write_tags <= (stage == MERGE) & !race_fill_wait & merge_hit;
       if (stage == MERGE) begin
-        read_data <= !race_fill_wait & merge_hit & merge_dirty & !make_invalid;
+        read_data <= !race_fill_wait & merge_dirty & !make_invalid;
         request_colour <= merge_colour;
         request_way <= merge_way;
         request_pair <= first_dword[1];
