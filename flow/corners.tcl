@@ -41,8 +41,8 @@ proc report_corners {stage} {
   }
   with_output_to_variable tns {report_tns -max}
   with_output_to_variable hold_tns {report_tns -min}
-  stage_note "$stage: [join $summary {, }], [string trim $tns], [string trim $hold_tns]"
-  report_design_area
+  with_output_to_variable area {report_design_area}
+  stage_note "$stage: [join $summary {, }], [string trim $tns], [string trim $hold_tns]; [string trim $area]"
   return $worst_setup
 }
 
@@ -104,6 +104,23 @@ proc report_clock_arrivals {} {
       }
     }
   }
+}
+
+# Print how many gcell edges the global router left over their adjusted capacity
+proc report_congestion {stage report} {
+  set edges 0
+  set worst 0
+  if {[file exists $report]} {
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[regexp {congestion:(\d+)} $line -> over]} {
+        incr edges
+        set worst [expr {max($worst, $over)}]
+      }
+    }
+    close $file
+  }
+  stage_note "$stage: $edges gcell edges over their adjusted capacity, the worst by $worst tracks"
 }
 
 # Return the early and late arrival of a clock's rising edge at a pin

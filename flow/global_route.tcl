@@ -6,6 +6,7 @@ stage_note "global route: reading $::env(IN_DB)"
 set ::clock_tree_built 1
 open_corners $::env(IN_DB)
 set_propagated_clock [all_clocks]
+set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -25,6 +26,7 @@ if {[catch {global_route -congestion_report_file $congestion} message]} {
   stage_note "global route: overflow, see $congestion"
   error $message
 }
+report_congestion "global route" $congestion
 
 # Repair on the routed wires
 estimate_parasitics -global_routing
@@ -57,6 +59,7 @@ stage_note "global route: antennas"
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas -report_file [report_file global_route_antennas.rpt]
+report_congestion "global route" $congestion
 estimate_parasitics -global_routing
 report_corners "global route: shift"
 

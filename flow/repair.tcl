@@ -7,6 +7,7 @@ stage_note "repair: reading $::env(IN_DB)"
 set ::clock_tree_built 1
 open_corners $::env(IN_DB)
 set_propagated_clock [all_clocks]
+set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 report_corners "repair: before"

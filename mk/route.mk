@@ -19,12 +19,16 @@ export CTS_CLUSTER_DIAMETER := 250
 
 # Repair
 # Delay cells come back for hold repair. Latches, clock gates and the rest of the
-# placement's list stay out.
+# placement's list stay out. Sign-off extracts the slow corner with about 11% more
+# RC than the flow's nominal rules, which cost up to 0.7 ns on long nets into the
+# SRAMs, so setup is repaired with SETUP_MARGIN in hand and every net is held to
+# REPAIR_MAX_SLEW (ns), well inside the cells' own limits.
 export ROUTE_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
   sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_fill* sg13g2_decap* sg13g2_sdfbbp_1
-export SLEW_MARGIN := 10
+export SLEW_MARGIN := 20
 export CAP_MARGIN := 20
-export SETUP_MARGIN := 0.0
+export REPAIR_MAX_SLEW := 1.0
+export SETUP_MARGIN := 0.3
 export HOLD_MARGIN := 0.03
 export HOLD_SRAM_MARGIN := 0.1
 export HOLD_BUFFER_PERCENT := 10
@@ -100,7 +104,7 @@ ROUTE_COMMON := flow/common.tcl flow/corners.tcl $(SDC_FILES)
 ROUTE_KIT := $(ROUTE_SLOW_LIBS) $(ROUTE_FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(THREADS) $(ROUTE_DONT_USE) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 CTS_SETTINGS := $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS)
-REPAIR_SETTINGS := $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_SRAM_MARGIN) $(HOLD_BUFFER_PERCENT)
+REPAIR_SETTINGS := $(SLEW_MARGIN) $(CAP_MARGIN) $(REPAIR_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_SRAM_MARGIN) $(HOLD_BUFFER_PERCENT)
 ROUTE_SETTINGS := $(ROUTING_ADJUSTMENTS) $(ROUTE_SETUP_LIMIT) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
   $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_MAX_VIOLATIONS)
 FINISH_SETTINGS := $(FILL_CELLS) $(RCX_RULES)
