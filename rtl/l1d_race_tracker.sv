@@ -50,7 +50,7 @@ module l1d_race_tracker #(
   assign wb_entry_next = wb_match[1];
 
   // AWVALID still low: the entry gives PassDirty and is cancelled
-  assign wb_pass_dirty_next = wb_match[1] ? !wb_aw_pending[1] : !wb_aw_pending[0];
+  assign wb_pass_dirty_next = |(wb_match & ~wb_aw_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,7 +62,7 @@ module l1d_race_tracker #(
       fill_wait <= fill_wait_next;
       wb_hit <= wb_hit_next;
       wb_entry <= wb_entry_next;
-      wb_pass_dirty <= wb_hit_next & wb_pass_dirty_next;
+      wb_pass_dirty <= wb_pass_dirty_next;
     end
   end
 

@@ -169,38 +169,27 @@ module l1d_snoop (
   // Step the stages
   always_comb begin
     stage_next = stage;
-    case (stage)
-      IDLE: begin
-        if (accept) begin
-          stage_next = LOOK0;
-        end
-      end
-      LOOK0: begin
-        stage_next = LOOK1;
-      end
-      LOOK1: begin
-        stage_next = MERGE;
-      end
-      MERGE: begin
-        stage_next = ACT;
-      end
-      ACT: begin
-        stage_next = fill_wait ? WAIT : RESP;
-      end
-      WAIT: begin
-        if (!race_fill_wait) begin
-          stage_next = LOOK0;
-        end
-      end
-      RESP: begin
-        if (finish) begin
-          stage_next = IDLE;
-        end
-      end
-      default: begin
-        stage_next = IDLE;
-      end
-    endcase
+    if ((stage == IDLE) & accept) begin
+      stage_next = LOOK0;
+    end
+    if (stage == LOOK0) begin
+      stage_next = LOOK1;
+    end
+    if (stage == LOOK1) begin
+      stage_next = MERGE;
+    end
+    if (stage == MERGE) begin
+      stage_next = ACT;
+    end
+    if (stage == ACT) begin
+      stage_next = fill_wait ? WAIT : RESP;
+    end
+    if ((stage == WAIT) & !race_fill_wait) begin
+      stage_next = LOOK0;
+    end
+    if ((stage == RESP) & finish) begin
+      stage_next = IDLE;
+    end
   end
 
   assign cr_done = !cr_busy | ace_crready;
