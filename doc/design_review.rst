@@ -4,7 +4,8 @@ Balmhorn-L1D design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 recomputed its budgets, and they reported only faults that they could show.
-A second review of the corrected plan found six more cases (C1 to C6). Every
+A second review of the corrected plan found six more cases (C1 to C6), and
+one more case (L1) came up while the RTL was written. Every
 fix below is in the specification and the interface document. No requirement
 was eased by a fix.
 
@@ -198,3 +199,14 @@ drives the case after a colon. The protocol models run with ``make model``.
      - The head takes a slot by force after eight cycles of waiting, and at
        once when a load waits for a buffered store.
      - ``+test=ordering``: poll_store_fwd_on, poll_store_fwd_off
+   * - L1
+     - serious
+     - Found while the RTL was written. A load through mapping B is older
+       than a store through mapping A to the same physical line. The store's
+       unique fill may merge only after that load is answered, and the load's
+       fill waits for the unique fill in its line compare, so neither moves.
+     - When the store has not merged 31 cycles after the last beat, the fill
+       hands the store back and installs the line E without it. The store then
+       looks up again and hits.
+     - ``+test=aliases``: alias_traffic (random traffic over aliased pages, no
+       directed case yet)
