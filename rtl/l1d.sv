@@ -212,9 +212,10 @@ module l1d #(
   logic [NUM_FILL-1:0] fill_ready;
   logic [NUM_FILL-1:0] fill_error;
   logic [1:0][NUM_FILL-1:0] fill_waiting;
+  logic [1:0] answer_valid;
   logic [1:0][2:0] answer_entry;
   logic [1:0][1:0] answer_dword;
-  logic [1:0][63:0] answer_data;
+  logic [63:0] answer_data;
   logic fill_request;
   logic [1:0] fill_op;
   logic [7:0] fill_set;
@@ -476,7 +477,8 @@ module l1d #(
   );
 
   l1d_load_pipe #(
-    .NUM_FILL(NUM_FILL)
+    .NUM_FILL(NUM_FILL),
+    .PIPE(1'b0)
   ) u_load_pipe0 (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -531,13 +533,15 @@ module l1d #(
     .fill_ready(fill_ready),
     .fill_error(fill_error),
     .fill_waiting(fill_waiting[0]),
+    .answer_valid(answer_valid[0]),
     .answer_entry(answer_entry[0]),
     .answer_dword(answer_dword[0]),
-    .answer_data(answer_data[0])
+    .answer_data(answer_data)
   );
 
   l1d_load_pipe #(
-    .NUM_FILL(NUM_FILL)
+    .NUM_FILL(NUM_FILL),
+    .PIPE(1'b1)
   ) u_load_pipe1 (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -592,9 +596,10 @@ module l1d #(
     .fill_ready(fill_ready),
     .fill_error(fill_error),
     .fill_waiting(fill_waiting[1]),
+    .answer_valid(answer_valid[1]),
     .answer_entry(answer_entry[1]),
     .answer_dword(answer_dword[1]),
-    .answer_data(answer_data[1])
+    .answer_data(answer_data)
   );
 
   l1d_store_buffer u_store_buffer (
@@ -686,6 +691,7 @@ module l1d #(
     .fill_ready(fill_ready),
     .fill_error(fill_error),
     .fill_waiting(fill_waiting),
+    .answer_valid(answer_valid),
     .answer_entry(answer_entry),
     .answer_dword(answer_dword),
     .answer_data(answer_data),

@@ -31,9 +31,10 @@ module l1d_fill_buffer #(
   output logic [NUM_FILL-1:0]         fill_ready,
   output logic [NUM_FILL-1:0]         fill_error,
   input  logic [1:0][NUM_FILL-1:0]    fill_waiting,
+  input  logic [1:0]                  answer_valid,
   input  logic [1:0][2:0]             answer_entry,
   input  logic [1:0][1:0]             answer_dword,
-  output logic [1:0][63:0]            answer_data,
+  output logic [63:0]                 answer_data,
 
   output logic                        mmu_req_valid,
   input  logic                        mmu_req_ready,
@@ -197,11 +198,11 @@ module l1d_fill_buffer #(
   logic [2:0]            mmu_index;
   logic [2:0]            mmu_entry;
   logic                  mmu_sent;
-  logic                  answer_valid;
-  logic [19:0]           answer_ppn;
-  logic                  answer_writable;
-  logic                  answer_fault;
-  logic [2:0]            answer_index;
+  logic                  translation_valid;
+  logic [19:0]           translation_ppn;
+  logic                  translation_writable;
+  logic                  translation_fault;
+  logic [2:0]            translation_index;
 
   // AR and R
   logic                  address_found;
@@ -418,21 +419,21 @@ module l1d_fill_buffer #(
   // Register the answer, then match it to the oldest request sent
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      answer_valid <= 1'b0;
-      answer_ppn <= '0;
-      answer_writable <= 1'b0;
-      answer_fault <= 1'b0;
+      translation_valid <= 1'b0;
+      translation_ppn <= '0;
+      translation_writable <= 1'b0;
+      translation_fault <= 1'b0;
     end else begin
-      answer_valid <= mmu_rsp_valid;
+      translation_valid <= mmu_rsp_valid;
       if (mmu_rsp_valid) begin
-        answer_ppn <= mmu_rsp_ppn;
-        answer_writable <= mmu_rsp_writable;
-        answer_fault <= mmu_rsp_fault;
+        translation_ppn <= mmu_rsp_ppn;
+        translation_writable <= mmu_rsp_writable;
+        translation_fault <= mmu_rsp_fault;
       end
     end
   end
 
-  assign answer_index = translate_queue[0];
+  assign translation_index = translate_queue[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -440,7 +441,7 @@ module l1d_fill_buffer #(
       translate_count <= '0;
     end else begin
       for (int k = 0; k < NUM_FILL; k++) begin
-        if (answer_valid) begin
+        if (translation_valid) begin
           if (k < NUM_FILL - 1) begin
             translate_queue[k] <= translate_queue[k + 1];
           end
@@ -451,7 +452,7 @@ module l1d_fill_buffer #(
           translate_queue[k] <= mmu_entry;
         end
       end
-      translate_count <= translate_count + {2'd0, mmu_sent} - {2'd0, answer_valid};
+      translate_count <= translate_count + {2'd0, mmu_sent} - {2'd0, translation_valid};
     end
   end
 
@@ -581,7 +582,7 @@ module l1d_fill_buffer #(
   end
 
   // Report the head store's outcome
-  assign store_fault = answer_valid & entry_store[answer_index[$clog2(NUM_FILL)-1:0]] & (answer_fault | !answer_writable);
+  assign store_fault = translation_valid & entry_store[translation_index[$clog2(NUM_FILL)-1:0]] & (translation_fault | !translation_writable);
 
   always_comb begin
     store_done = 1'b0;
@@ -605,13 +606,12 @@ module l1d_fill_buffer #(
     end
   end
 
-  // Answers to the pipes
+  // Answers to the pipes, which take turns
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_data <= '0;
     end else begin
-      answer_data[0] <= data_wide[answer_entry[0]][answer_dword[0]];
-      answer_data[1] <= data_wide[answer_entry[1]][answer_dword[1]];
+      answer_data <= answer_valid[1] ? data_wide[answer_entry[1]][answer_dword[1]] : data_wide[answer_entry[0]][answer_dword[0]];
     end
   end
 
@@ -981,16 +981,16 @@ module l1d_fill_buffer #(
             end
           end
           ENTRY_TRANSLATE: begin
-            if (answer_valid & (answer_index == 3'(e)) & (translate_count != 3'd0)) begin
-              entry_ppn[e] <= answer_ppn;
-              entry_writable[e] <= answer_writable;
-              if (answer_fault) begin
+            if (translation_valid & (translation_index == 3'(e)) & (translate_count != 3'd0)) begin
+              entry_ppn[e] <= translation_ppn;
+              entry_writable[e] <= translation_writable;
+              if (translation_fault) begin
                 entry_error[e] <= 1'b1;
                 entry_store[e] <= 1'b0;
                 entry_state[e] <= ENTRY_END;
               end else begin
                 entry_state[e] <= ENTRY_COMPARE;
-                if (entry_unique[e] & !answer_writable) begin
+                if (entry_unique[e] & !translation_writable) begin
                   entry_unique[e] <= 1'b0;
                   entry_store[e] <= 1'b0;
                 end

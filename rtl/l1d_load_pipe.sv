@@ -1,7 +1,8 @@
 // Load pipe
 
 module l1d_load_pipe #(
-  parameter int NUM_FILL = 4
+  parameter int NUM_FILL = 4,
+  parameter bit PIPE = 1'b0
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -62,6 +63,7 @@ module l1d_load_pipe #(
   input  logic [NUM_FILL-1:0]       fill_ready,
   input  logic [NUM_FILL-1:0]       fill_error,
   output logic [NUM_FILL-1:0]       fill_waiting,
+  output logic                      answer_valid,
   output logic [2:0]                answer_entry,
   output logic [1:0]                answer_dword,
   input  logic [63:0]               answer_data
@@ -117,6 +119,7 @@ module l1d_load_pipe #(
   logic        reserve_ok;
   logic [2:0]  answer_wait;
   logic        answer_forced;
+  logic        answer_turn;
 
   // Slot candidate for the next C1, chosen a cycle ahead
   logic        next_found;
@@ -203,7 +206,7 @@ module l1d_load_pipe #(
 
   // Choose the C1 operation: a waiting relook first, an answer when the skid is idle or it has waited long enough
   assign answer_forced = answer_wait >= 3'd4;
-  assign use_slot = candidate_valid & (!candidate_answer | !(head_valid & reserve_ok) | answer_forced);
+  assign use_slot = candidate_valid & (!candidate_answer | (answer_turn & (!(head_valid & reserve_ok) | answer_forced)));
   assign use_head = !use_slot & head_valid;
 
   assign forward_vaddr = use_slot ? candidate_vaddr : head_vaddr;
@@ -218,6 +221,15 @@ module l1d_load_pipe #(
 
   assign advance_slot = !lookup_slot & (slot_claimed | (use_slot & load_grant));
   assign advance_load = !lookup_slot & use_head & load_grant;
+
+  // The pipes take answers in alternate cycles, so that the fill buffer needs one answer port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_turn <= PIPE;
+    end else begin
+      answer_turn <= !answer_turn;
+    end
+  end
 
   // Count the cycles that a ready answer waits
   always_ff @(posedge clk or negedge rst_n) begin
@@ -332,6 +344,7 @@ module l1d_load_pipe #(
     end
   end
 
+  assign answer_valid = (c2_op == OP_SLOT) & c2_answer;
   assign c2_lookup = (c2_op == OP_LOAD) | ((c2_op == OP_SLOT) & !c2_answer) | (c2_op == OP_LOOKUP);
   assign c3_capture = (c2_op == OP_LOAD) | (c2_op == OP_SLOT);
 
