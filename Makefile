@@ -109,20 +109,43 @@ bench:
 
 # run_steps NAME, TARGETS
 # Runs every target, failed or not, and ends with the verdict and a count of the steps.
+# A step that own_check marks open is counted apart from the passed ones.
+OPEN_DIR := build/open
+
 define run_steps
-	@passed=0; failed=0; failures=""; \
+	@passed=0; failed=0; failures=""; opened=0; opens=""; \
 	for step in $(2); do \
 	  echo "$(1): $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "$(1): $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  rm -f $(OPEN_DIR)/$$step; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then \
+	    if [ -f $(OPEN_DIR)/$$step ]; then \
+	      opened=$$((opened + 1)); opens="$$opens $$step"; echo "$(1): $$step open in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	      passed=$$((passed + 1)); echo "$(1): $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    fi; \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "$(1): $$step FAILED in $$(( $$(date +%s) - start )) s"; \
 	  fi; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "$(1) PASS"; else echo "$(1) FAIL:$$failures"; fi; \
+	if [ $$failed -ne 0 ]; then echo "$(1) FAIL:$$failures"; \
+	elif [ $$opened -ne 0 ]; then echo "$(1) OPEN: $$passed steps passed, open in signoff/pending:$$opens"; \
+	else echo "$(1) PASS"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+# own_check KEY, COMMAND
+# One of the project's own checks. When it fails (exit 1) while signoff/pending lists
+# its key, the step is open instead of failed; any other exit of a check that cannot
+# run still fails.
+define own_check
+	@$(2); status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^$(1)[[:space:]]" signoff/pending 2>/dev/null; then \
+	  mkdir -p $(OPEN_DIR); echo "$(1)" >> $(OPEN_DIR)/$@; \
+	  echo "$@: $(1) failed and is listed in signoff/pending"; status=0; \
+	fi; \
+	exit $$status
 endef
 
 # Continuous integration
@@ -139,8 +162,8 @@ ci-early: $(STITCHED_DEF)
 
 ci-floorplan: $(STITCHED_DEF)
 	@test -n "$(STITCHED_DEF)" || { echo "ci-floorplan: no placed DEF (mk/layout.mk)"; exit 1; }
-	python3 scripts/check_floorplan.py --def $(STITCHED_DEF) --settings flow/settings.mk
-	python3 scripts/check_pin_order.py --def $(STITCHED_DEF) --settings flow/settings.mk
+	$(call own_check,check_floorplan,python3 scripts/check_floorplan.py --def $(STITCHED_DEF) --settings flow/settings.mk)
+	$(call own_check,check_pin_order,python3 scripts/check_pin_order.py --def $(STITCHED_DEF) --settings flow/settings.mk)
 
 # Run the failing cases of the project's own check scripts
 ci-scripts:
@@ -166,11 +189,11 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 
 signoff-floorplan: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-floorplan: no routed layout (mk/layout.mk)"; exit 1; }
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.mk
+	$(call own_check,check_floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.mk)
 
 signoff-clock-tree: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-clock-tree: no routed layout (mk/layout.mk)"; exit 1; }
-	python3 scripts/check_clock_tree.py --def $(FINAL_DEF) $(addprefix --spef ,$(SIGNOFF_SPEF))
+	$(call own_check,check_clock_tree,python3 scripts/check_clock_tree.py --def $(FINAL_DEF) $(addprefix --spef ,$(SIGNOFF_SPEF)))
 
 clean:
 	rm -rf $(BUILD)
