@@ -82,12 +82,10 @@ module l1d_ring (
     end else if (!req_seen) begin
       sync_ack <= 1'b0;
       pending <= 1'b0;
-    end else if (pending) begin
-      if (wait_count == 2'd2) begin
-        pending <= 1'b0;
-      end else begin
-        wait_count <= wait_count + 2'd1;
-      end
+    end else if (wait_count != 2'd2) begin
+      wait_count <= wait_count + 2'd1;
+    end else begin
+      pending <= 1'b0;
     end
   end
 
