@@ -133,6 +133,8 @@ proc clock_arrival {pin clock corner} {
 }
 
 # Repair hold at both corners, with more margin at the SRAM inputs
+# The delay cells are free for this repair alone. Elsewhere the repairs would take
+# them for buffers, and their weak outputs broke the SRAMs' slew limit.
 # Their hold time is about 1.0 ns at slow and 0.4 ns at fast, and sign-off has been
 # seen to need more slack there than the repair leaves elsewhere. Extra hold
 # uncertainty on their clock pins asks HOLD_SRAM_MARGIN of them while it lasts.
@@ -144,7 +146,9 @@ proc repair_hold {} {
     }
   }
   set_clock_uncertainty -hold [expr {0.05 + $::env(HOLD_SRAM_MARGIN) - $::env(HOLD_MARGIN)}] $sram_clocks
+  unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_dont_use $::env(HOLD_CELLS)
   unset_clock_uncertainty -hold $sram_clocks
 }
 

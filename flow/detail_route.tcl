@@ -6,6 +6,7 @@ stage_note "detail route: reading $::env(IN_DB)"
 set ::clock_tree_built 1
 open_corners $::env(IN_DB)
 set_propagated_clock [all_clocks]
+set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -24,6 +25,27 @@ proc route_violations {report} {
 # Route
 set drc_report [report_file detail_route_drc.rpt]
 stage_note "detail route: routing"
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set violations [route_violations $drc_report]
+stage_note "detail route: $violations violations"
+
+# Repair slew and load on the extracted wires
+# Detours in the crowded data channels can leave an SRAM input over its slew
+# limit, which the estimates before routing did not show.
+stage_note "detail route: repairing slew and load on extracted wires"
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [report_file detail_route.spef]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set cells [llength [get_cells *]]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental
+stage_note "detail route: [expr {[llength [get_cells *]] - $cells}] cells added, routing again"
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 set violations [route_violations $drc_report]

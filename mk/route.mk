@@ -18,16 +18,20 @@ export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 250
 
 # Repair
-# Delay cells come back for hold repair. Latches, clock gates and the rest of the
-# placement's list stay out. Sign-off extracts the slow corner with about 11% more
-# RC than the flow's nominal rules, which cost up to 0.7 ns on long nets into the
-# SRAMs, so setup is repaired with SETUP_MARGIN in hand and every net is held to
-# REPAIR_MAX_SLEW (ns), well inside the cells' own limits.
+# Delay cells (HOLD_CELLS) serve hold repair alone. Latches, clock gates and the
+# rest of the placement's list stay out. Sign-off extracts the slow corner with
+# about 11% more RC than the flow's nominal rules, which cost up to 0.7 ns on long
+# nets into the SRAMs, so setup is repaired with SETUP_MARGIN in hand. Every net is
+# held to REPAIR_MAX_SLEW (ns) less SLEW_MARGIN (%), about 1 ns, well inside the
+# cells' own 2.5 ns. The margin also holds the SRAM inputs to about 0.39 ns of
+# their 0.595 ns limit, since detailed routing detours in the data channels.
+export HOLD_CELLS := sg13g2_dlygate*
 export ROUTE_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
-  sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_fill* sg13g2_decap* sg13g2_sdfbbp_1
-export SLEW_MARGIN := 20
+  sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_fill* sg13g2_decap* sg13g2_sdfbbp_1 \
+  $(HOLD_CELLS)
+export SLEW_MARGIN := 35
 export CAP_MARGIN := 20
-export REPAIR_MAX_SLEW := 1.0
+export REPAIR_MAX_SLEW := 1.5
 export SETUP_MARGIN := 0.3
 export HOLD_MARGIN := 0.03
 export HOLD_SRAM_MARGIN := 0.1
@@ -111,7 +115,7 @@ FINISH_SETTINGS := $(FILL_CELLS) $(RCX_RULES)
 $(eval $(call content_stamp,route_cts,$(DETAIL_PLACE_DB) flow/cts.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(CTS_SETTINGS)))
 $(eval $(call content_stamp,route_repair,$(CTS_DB) flow/repair.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS)))
 $(eval $(call content_stamp,route_global_route,$(REPAIR_DB) flow/global_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS)))
-$(eval $(call content_stamp,route_detail_route,$(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(ROUTE_SETTINGS)))
+$(eval $(call content_stamp,route_detail_route,$(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(RCX_RULES)))
 $(eval $(call content_stamp,route_finish,$(DETAIL_ROUTE_DB) flow/finish.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(FINISH_SETTINGS)))
 $(eval $(call content_stamp,route_gds,$(FINAL_DEF) flow/gds.py,$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS)))
 $(eval $(call content_stamp,route_views,$(FINAL_DB) $(FINAL_SDC) flow/views.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(ROUTE_TYP_LIBS) $(VIEW_CORNERS) $(RCX_RULES)))
