@@ -149,8 +149,8 @@ define own_check
 endef
 
 # Continuous integration
-# Mutants join CI_SIGNOFF_CHECKS once the testbench passes.
-CI_SIGNOFF_CHECKS := lock,design,bench
+# Coverage joins CI_SIGNOFF_CHECKS at RTL freeze.
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 CI_STEPS := ci-signoff ci-flow eqcheck ci-early ci-floorplan ci-scripts
 
 ci-signoff:
