@@ -333,11 +333,12 @@ the store back and installs the line as E without it. The store then looks up
 again and writes the line as a hit.
 
 The victim may be either way that is not barred by the way lock. Which of the
-two is taken is free. A dirty victim is written back, and an upgrade installs
-in the way that its line held, whatever the ring settings. When no way may be
-allocated (both ways locked, or allocation disabled), a shared fill answers its
-loads and installs nothing, and a unique fill merges the head store and goes to
-the write-back buffer in place of an install.
+two is taken is free. A dirty victim is written back. An upgrade is not a new
+allocation, so its fill installs M in the way that its line held, whatever the
+way lock and ``alloc_en`` say. When no way may be allocated (both ways locked,
+or allocation disabled), a shared fill answers its loads and installs nothing,
+and a unique fill that is not an upgrade merges the head store and goes to the
+write-back buffer in place of an install.
 
 The write-back buffer has two entries. An entry raises ``axi_awvalid`` once it
 holds all four dwords, and the addresses go out in the order the entries were
@@ -468,7 +469,7 @@ A changed setting acts on decisions taken after it is in force:
 - A way lock bars only new allocations. Lines already in a locked way stay
   there, hit, take stores and answer snoops, and an upgrade stays in its way.
 - With allocation disabled, fills decided afterwards install nothing, as in
-  Fills and write-backs.
+  Fills and write-backs. An upgrade still installs in its own way.
 - A load accepted around a change of ``fwd_en`` may be forwarded or may wait
   for the store to drain. Both give the same data.
 - A snoop decided around a change of ``count_en`` may or may not be counted.
