@@ -62,7 +62,8 @@ drives the case after a colon. The protocol models run with ``make model``.
      - A unique fill merges the head store and installs M. A snoop between
        the first R beat and the install waits for the install. The
        interconnect never holds a burst behind a snoop.
-     - message model (deadlock and progress), and ``+test=races``: contend_fill
+     - message and pipeline models (deadlock and progress), and
+       ``+test=races``: contend_fill
    * - R5
      - serious
      - The interconnect holds AWREADY while it snoops a line whose write-back
@@ -71,7 +72,8 @@ drives the case after a colon. The protocol models run with ``make model``.
      - A write-back is cancelled only while AWVALID is low. With AWVALID up
        the snoop gets the data without PassDirty and the write completes. A
        fill waits for B or the cancellation.
-     - message model, and ``+test=races``: awready_hold, snoop_wb_before_aw
+     - message and pipeline models, and ``+test=races``: awready_hold,
+       snoop_wb_before_aw
    * - R6
      - serious
      - The ring locks both ways or disables allocation. A store miss retries a
@@ -162,7 +164,7 @@ drives the case after a colon. The protocol models run with ``make model``.
        shared copy before the install, so it misses the store's bytes.
      - An upgrade invalidates its own copy in all three tag arrays when its
        fill is allocated, so later loads miss and join the fill.
-     - ``+test=races``: upgrade_window
+     - message model, and ``+test=races``: upgrade_window
    * - C3
      - serious
      - A snoop that meets a fill after its first R beat waits for the install
@@ -171,7 +173,7 @@ drives the case after a colon. The protocol models run with ``make model``.
      - A waiting snoop releases its sets and starts again at S1 once the fill
        has installed, moved to the write-back buffer or ended without
        installing.
-     - message model, and ``+test=races``: snoop_wait_install
+     - message and pipeline models, and ``+test=races``: snoop_wait_install
    * - C4
      - serious
      - The interconnect orders another master's ReadUnique after this block's
@@ -198,7 +200,8 @@ drives the case after a colon. The protocol models run with ``make model``.
        the core hangs.
      - The head takes a slot by force after eight cycles of waiting, and at
        once when a load waits for a buffered store.
-     - ``+test=ordering``: poll_store_fwd_on, poll_store_fwd_off
+     - pipeline model, and ``+test=ordering``: poll_store_fwd_on,
+       poll_store_fwd_off
    * - L1
      - serious
      - Found while the RTL was written. A load through mapping B is older
