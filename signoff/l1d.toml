@@ -78,3 +78,19 @@ reason = "every read is a four-beat WRAP burst of dwords, cacheable, unprivilege
 what = "constant_output"
 names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_wstrb"]
 reason = "every write-back is a four-beat INCR burst of whole dwords, cacheable, unprivileged and secure"
+
+# Inputs that the block ignores
+[[allow]]
+what = "unread_input"
+names = ["ld0_req_vaddr[0]", "ld0_req_vaddr[1]", "ld0_req_vaddr[2]", "ld1_req_vaddr[0]", "ld1_req_vaddr[1]", "ld1_req_vaddr[2]", "st_req_vaddr[0]", "st_req_vaddr[1]", "st_req_vaddr[2]"]
+reason = "a load returns the whole aligned dword and a store's bytes are chosen by st_req_be, so the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ace_acaddr[0]", "ace_acaddr[1]", "ace_acaddr[2]", "ace_acprot"]
+reason = "a snoop acts on the whole line and its data start at the dword that acaddr[4:3] names; the protection type does not change a snoop's outcome"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]", "axi_bresp[0]", "axi_bid[1]", "axi_bid[2]"]
+reason = "every read is four beats, which the fill entry counts; an error is resp[1]; a write ID is 4 plus the write-back entry, so bid[0] alone names the entry"
