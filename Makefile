@@ -12,7 +12,9 @@ export TOP THREADS
 # Kit views
 # The sign-off reads the kit's views from the flow's platform folder. Its technology LEF
 # names the via rules unlike the kit's libs.ref, where a DEF written with the latter is
-# refused, and its standard-cell Liberty is an earlier revision.
+# refused, and its standard-cell Liberty is an earlier revision. Its SRAM Liberty quotes
+# the A_DOUT capacitance limit in farads, which the router reads as picofarads, so the
+# SRAM Liberty comes from libs.ref, where the same limit is written in picofarads.
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -20,8 +22,8 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM)/lib/$(sram)_slow_1p08V_125C.lib)
-SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM)/lib/$(sram)_fast_1p32V_m55C.lib)
+SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 SLOW_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 FAST_LIBS := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
