@@ -211,5 +211,4 @@ drives the case after a colon. The protocol models run with ``make model``.
      - When the store has not merged 31 cycles after the last beat, the fill
        hands the store back and installs the line E without it. The store then
        looks up again and hits.
-     - ``+test=aliases``: alias_traffic (random traffic over aliased pages, no
-       directed case yet)
+     - ``+test=aliases``: alias_merge_handback
