@@ -33,7 +33,8 @@ export SLEW_MARGIN := 35
 export CAP_MARGIN := 20
 export REPAIR_MAX_SLEW := 1.5
 export SETUP_MARGIN := 0.3
-export HOLD_MARGIN := 0.03
+# Sign-off read 10 ps of hold at fast in shift with a margin of 0.03 ns.
+export HOLD_MARGIN := 0.05
 export HOLD_SRAM_MARGIN := 0.1
 export HOLD_BUFFER_PERCENT := 10
 

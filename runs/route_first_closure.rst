@@ -95,8 +95,19 @@ Slack is sign-off's, at its worst corner and mode.
      - slew (three A_DIN pins)
 
 Run 7 (33827cd) left no slew, load or fanout miss in the flow's own report on
-nominal wires and went to the whole sign-off; its results are in the runs
-table. Global routing left about 1,000 to 1,150 gcell edges over their adjusted
+nominal wires and went through the whole sign-off (31 minutes with ``-j 4``).
+Every layout check passed: placement, grid, antenna, parasitics, electrical,
+slack, routing, power, clocks, LVS, DRC, IR drop and macros. Setup slack was
+0.864 ns and hold slack 0.010 ns, the latter in scan shift at the fast corner
+into the physical-tag macro, so the hold margin was raised from 0.03 to
+0.05 ns for the next run. The project's clock check on the same layout read an
+insertion delay of 1.685 ns and a skew of 0.360 ns at the slow corner, with
+the SRAM clocks 0.010 ns ahead of the registers. The checks that failed were
+not the layout's: unread inputs without an entry under ``[[allow]]``, the
+``test=ring`` gate-level run (which fails on the synthesized netlist too) and
+the missing row in ``runs/signoff.csv``.
+
+Global routing left about 1,000 to 1,150 gcell edges over their adjusted
 capacity, by up to 13 tracks, each with free tracks left, mostly at the west
 data channel's mouth and in the spine between the data pairs. Power, IR drop,
 DRC and LVS were not run for runs 1 to 6.
