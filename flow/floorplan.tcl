@@ -207,11 +207,22 @@ foreach {stretch names} $stretches {
 }
 lassign $ace_stretch edge ace_from ace_to
 set shift [expr {$::env(ACE_SHIFT) / 2.0}]
-set ace_inputs [get_ports -filter "direction == input" ace_*]
 set ace_outputs [get_ports -filter "direction == output" ace_*]
-set ace_registers [get_cells -filter "is_sequential == true" -of_objects [concat \
-  [get_fanout -from $ace_inputs -endpoints_only -levels 2] \
-  [get_fanin -to $ace_outputs -startpoints_only -levels 1]]]
+set ace_registers [get_cells -filter "is_sequential == true" -of_objects \
+  [get_fanin -to $ace_outputs -startpoints_only -levels 1]]
+
+# Take the nearest registers behind each ACE input, past its buffer and enable logic
+foreach port [get_ports -filter "direction == input" ace_*] {
+  for {set levels 1} {$levels <= 8} {incr levels} {
+    set nearest [get_cells -quiet -filter "is_sequential == true" -of_objects \
+      [get_fanout -from $port -endpoints_only -levels $levels]]
+    if {[llength $nearest]} {
+      break
+    }
+  }
+  set ace_registers [concat $ace_registers $nearest]
+}
+set ace_registers [lsort -unique $ace_registers]
 set region [odb::dbRegion_create $block ace_port_registers]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round(($ace_from + $shift) * $dbu)}] [expr {round($core_south * $dbu)}] \
