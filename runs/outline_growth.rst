@@ -46,3 +46,8 @@ the arbitration logic further from the macro pins. On the first outline the same
 netlist read -3.15 ns and 5,122 tracks of overflow (seed 1). Slack is read on
 estimated wires at the slow corner before the tree; overflow is counted against the
 adjusted capacity and every edge still had free tracks. Detailed routing was not run.
+
+The outline with wide margins was committed (51d227e). Placed from the committed RTL
+(ce2b981, seed 1) and taken through the clock tree, repair and routing stages, it
+reached setup +0.32 ns at slow and hold +0.09 ns at fast on global routes, 630 gcell
+edges over the adjusted capacity, no detailed routing violation and 51.8% utilization.
