@@ -12,6 +12,9 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 repair_design
 
+# Repair setup on estimated wires
+repair_timing -setup
+
 # Legalize
 stage_note "detail place: legalizing [llength [get_cells *]] instances"
 detailed_placement
