@@ -1,15 +1,9 @@
 # Layout stages after placement
 
 # Libraries
-# The platform's SRAM views give max_capacitance as a quoted value in farads,
-# which the router reads as picofarads, a limit of nothing on every A_DOUT pin.
-# The kit's own views state 0.064 pF and are the same in every other line, so
-# the stages after placement read those.
-KIT_SRAM_LIB := $(KIT)/sg13g2_sram/lib
-ROUTE_SLOW_LIBS := $(STDCELL_SLOW_LIB) $(foreach sram,$(SRAMS),$(KIT_SRAM_LIB)/$(sram)_slow_1p08V_125C.lib)
-ROUTE_FAST_LIBS := $(STDCELL_FAST_LIB) $(foreach sram,$(SRAMS),$(KIT_SRAM_LIB)/$(sram)_fast_1p32V_m55C.lib)
-ROUTE_TYP_LIBS := $(dir $(STDCELL_SLOW_LIB))sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach sram,$(SRAMS),$(KIT_SRAM_LIB)/$(sram)_typ_1p20V_25C.lib)
+# The typical corner serves the hand-off views alone.
+TYP_LIBS := $(dir $(STDCELL_SLOW_LIB))sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(dir $(firstword $(SRAM_SLOW_LIBS)))$(sram)_typ_1p20V_25C.lib)
 
 # Clock tree
 export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -96,8 +90,7 @@ route-pictures: $(CONGESTION_PICTURE) $(FINAL_PICTURE)
 define route_stage
 	@mkdir -p $(BUILD) $(LAYOUT_LOGS)
 	@echo "layout: $(1)"
-	@{ env OUT_DB=$(2) SDC_FILE=$(FUNC_SDC) SCAN_FREE=1 SLOW_LIBS="$(ROUTE_SLOW_LIBS)" FAST_LIBS="$(ROUTE_FAST_LIBS)" \
-	   $(3) timeout $(ROUTE_TIME_LIMIT) $(PNR) flow/$(1).tcl; \
+	@{ env OUT_DB=$(2) SDC_FILE=$(FUNC_SDC) SCAN_FREE=1 $(3) timeout $(ROUTE_TIME_LIMIT) $(PNR) flow/$(1).tcl; \
 	   echo $$? > $(LAYOUT_LOGS)/$(1).status; } \
 	  2>&1 | tee $(LAYOUT_LOGS)/$(1).log | grep --line-buffered '^\[[0-9:]*\]'; \
 	  status=$$(cat $(LAYOUT_LOGS)/$(1).status); \
@@ -106,7 +99,7 @@ endef
 
 # Each stage is redone when the contents of its inputs or its settings change
 ROUTE_COMMON := flow/common.tcl flow/corners.tcl $(SDC_FILES)
-ROUTE_KIT := $(ROUTE_SLOW_LIBS) $(ROUTE_FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(THREADS) $(ROUTE_DONT_USE) \
+ROUTE_KIT := $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(THREADS) $(ROUTE_DONT_USE) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 CTS_SETTINGS := $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS)
 REPAIR_SETTINGS := $(SLEW_MARGIN) $(CAP_MARGIN) $(REPAIR_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_SRAM_MARGIN) $(HOLD_BUFFER_PERCENT)
@@ -119,7 +112,7 @@ $(eval $(call content_stamp,route_global_route,$(REPAIR_DB) flow/global_route.tc
 $(eval $(call content_stamp,route_detail_route,$(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(RCX_RULES)))
 $(eval $(call content_stamp,route_finish,$(DETAIL_ROUTE_DB) flow/finish.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(FINISH_SETTINGS)))
 $(eval $(call content_stamp,route_gds,$(FINAL_DEF) flow/gds.py,$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS)))
-$(eval $(call content_stamp,route_views,$(FINAL_DB) $(FINAL_SDC) flow/views.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(ROUTE_TYP_LIBS) $(VIEW_CORNERS) $(RCX_RULES)))
+$(eval $(call content_stamp,route_views,$(FINAL_DB) $(FINAL_SDC) flow/views.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(TYP_LIBS) $(VIEW_CORNERS) $(RCX_RULES)))
 
 $(CTS_DB): $(STAMPS)/route_cts.sha256
 	$(call route_stage,cts,$@,IN_DB=$(DETAIL_PLACE_DB) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)")
@@ -147,9 +140,9 @@ $(FINAL_GDS): $(STAMPS)/route_gds.sha256
 	mv -f $@.part $@
 
 # Write the timing views one corner at a time, then the abstract, netlist and constraints
-VIEW_LIBS_slow := $(ROUTE_SLOW_LIBS)
-VIEW_LIBS_typ := $(ROUTE_TYP_LIBS)
-VIEW_LIBS_fast := $(ROUTE_FAST_LIBS)
+VIEW_LIBS_slow := $(SLOW_LIBS)
+VIEW_LIBS_typ := $(TYP_LIBS)
+VIEW_LIBS_fast := $(FAST_LIBS)
 
 $(VIEWS) &: $(STAMPS)/route_views.sha256
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_LOGS)
