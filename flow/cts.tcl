@@ -28,6 +28,7 @@ check_placement -verbose
 # reads only once the tree exists.
 set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
