@@ -350,15 +350,15 @@ RM_IHPSG13_1P_256x48_c2_bm_bist    596.48 by 118.78    1      70,850
 total                                                  7      857,621
 =================================  ==================  =====  ============
 
-About 620,000 um2 of cells are expected after scan, the clock tree and repair.
-At 52% the core needs (857,621 + 620,000) / 0.52 = 2.84 mm2, which at 1.6:1 is
-about 2,130 by 1,335 um. Snapped to the placement grid it is 4,437 sites by 353
-rows, 2,129.76 by 1,334.34 um (2,841,832 um2, 52.0% with the expected cells).
-The die adds 21 sites and 3 rows on each side, which are whole numbers of
-routing tracks too, so the die is 2,149.92 by 1,357.02 um. The outline is fixed
-from the measured area at RTL freeze. The first placed trials of the full RTL
-hold more cell area than the estimate (runs/), so the outline is expected to
-grow then, with the stacks kept against the north edge.
+The first estimate was about 620,000 um2 of cells after scan, the clock tree
+and repair. At 52% that needs (857,621 + 620,000) / 0.52 = 2.84 mm2, about
+2,130 by 1,335 um at 1.6:1, and the first layouts used that outline. The
+routed layouts of the full RTL hold about 710,000 um2 of cells (runs/), so the
+outline was grown to (857,621 + 710,000) / 0.52 = 3.01 mm2. Snapped to the
+placement grid the core is 4,590 sites by 364 rows, 2,203.20 by 1,375.92 um
+(3,031,427 um2, aspect 1.60). The die adds 21 sites and 3 rows on each side,
+which are whole numbers of routing tracks too, so the die is 2,223.36 by
+1,398.60 um. The outline is checked again at RTL freeze.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -366,30 +366,32 @@ Macro placement
 Every macro has its pins along one long edge, so the macros stand in pairs
 that face a logic channel of 110 um. The lower macro of a pair is mirrored
 about the x axis, and the upper one is not. Two stacks stand against the north
-edge of the core, 50.40 um in from its west and east edges. The stacks take
-2 x 784.48 um of the width, which leaves a spine of 2,129.76 - 2 x 50.40 -
-2 x 784.48 = 460.00 um between them. A halo of 10 um keeps cells off every
-macro edge.
+edge of the core, 86.88 um in from its west and east edges. The stacks take
+2 x 784.48 um of the width, which leaves a spine of 2,203.20 - 2 x 86.88 -
+2 x 784.48 = 460.48 um between them. When the outline grew, the extra width
+went to the margins beside the stacks rather than to the spine, because that
+placed with better slack and less congestion (runs/). A halo of 10 um keeps
+cells off every macro edge.
 
 The table gives the lower-left corners in the die's coordinates, in um.
 
 ====================  ==========  ==========  ===========  ==========================
 macro                 x           y           orientation  pins face
 ====================  ==========  ==========  ===========  ==========================
-even data, way 0      60.48       495.44      MX           north, even data channel
-even data, way 1      60.48       796.78      R0           south, even data channel
-tag copy, pipe 0      60.48       998.12      MX           north, tag channel
-tag copy, pipe 1      60.48       1,226.90    R0           south, tag channel
-odd data, way 0       1,304.96    495.44      MX           north, odd data channel
-odd data, way 1       1,304.96    796.78      R0           south, odd data channel
-physical tags         1,304.96    1,226.90    R0           south, physical-tag channel
+even data, way 0      96.96       537.02      MX           north, even data channel
+even data, way 1      96.96       838.36      R0           south, even data channel
+tag copy, pipe 0      96.96       1,039.70    MX           north, tag channel
+tag copy, pipe 1      96.96       1,268.48    R0           south, tag channel
+odd data, way 0       1,341.92    537.02      MX           north, odd data channel
+odd data, way 1       1,341.92    838.36      R0           south, odd data channel
+physical tags         1,341.92    1,268.48    R0           south, physical-tag channel
 ====================  ==========  ==========  ===========  ==========================
 
 The west stack is built down from the north edge: the tag pair with its
 channel (2 x 118.78 + 110 = 347.56 um), one halo of 10 um between the backs of
 the two pairs, where no pins are, and the even data pair with its channel
 (2 x 191.34 + 110 = 492.68 um). That is 850.24 um, so the south band below the
-stacks is 1,334.34 - 850.24 = 484.10 um deep. The odd data pair stands level
+stacks is 1,375.92 - 850.24 = 525.68 um deep. The odd data pair stands level
 with the even one. The physical tags stand against the north edge at the spine
 end of the east stack, so their channel runs 238.78 um from the odd pair's
 back up to them and opens into the spine next to the snoop's S3 logic.
@@ -411,7 +413,7 @@ mask (about 140 wires shared by the pair) in and the way-selected read data
 each) fill about 60% of it. The tag channel carries fewer wires, and the
 physical-tag channel is more than twice as wide.
 
-The spine holds 2 x 460 / 0.48 = 1,917 upright tracks on Metal2 and Metal4.
+The spine holds 2 x 460.48 / 0.48 = 1,918 upright tracks on Metal2 and Metal4.
 The buses of the five far macros and the two read-data returns need about 700
 of them, which leaves room for the repeaters, hold cells and the parity
 multiplexer at its base.
@@ -429,7 +431,7 @@ group                                    pins   x (um)            pitch (um)
 ``clk``, ``rst_n``
 ``axi_`` (AR, R, AW, W, B)               271    730 to 1,140      1.52
 ``ace_`` (AC, CR, CD)                    115    1,180 to 1,355    1.54
-free for the moved ACE pins              0      1,355 to 2,090
+free for the moved ACE pins              0      1,355 to 2,180
 =======================================  =====  ================  ==========
 
 Positions are pin centres along the die's south edge, measured from its
