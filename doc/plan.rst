@@ -353,7 +353,8 @@ total                                                  7      857,621
 The first estimate was about 620,000 um2 of cells after scan, the clock tree
 and repair. At 52% that needs (857,621 + 620,000) / 0.52 = 2.84 mm2, about
 2,130 by 1,335 um at 1.6:1, and the first layouts used that outline. The
-routed layouts of the full RTL hold about 710,000 um2 of cells (runs/), so the
+routed layouts of the full RTL hold about 710,000 um2 of cells
+(runs/outline_growth.rst), so the
 outline was grown to (857,621 + 710,000) / 0.52 = 3.01 mm2. Snapped to the
 placement grid the core is 4,590 sites by 364 rows, 2,203.20 by 1,375.92 um
 (3,031,427 um2, aspect 1.60). The die adds 21 sites and 3 rows on each side,
@@ -370,7 +371,7 @@ edge of the core, 86.88 um in from its west and east edges. The stacks take
 2 x 784.48 um of the width, which leaves a spine of 2,203.20 - 2 x 86.88 -
 2 x 784.48 = 460.48 um between them. When the outline grew, the extra width
 went to the margins beside the stacks rather than to the spine, because that
-placed with better slack and less congestion (runs/). A halo of 10 um keeps
+placed with better slack and less congestion (runs/outline_growth.rst). A halo of 10 um keeps
 cells off every macro edge.
 
 The table gives the lower-left corners in the die's coordinates, in um.
