@@ -152,18 +152,17 @@ proc repair_hold {} {
   unset_clock_uncertainty -hold $sram_clocks
 }
 
-# Switch the session to scan shift and repair hold there
+# Switch the session to scan shift
 # In shift, clk and ring_clk come from one tester edge, so the paths between them,
 # which the functional mode leaves to their synchronizers, get a hold check. The
 # functional constraints are dropped for the rest of the session.
-proc repair_shift_hold {} {
+proc use_shift_mode {} {
   set_mode shift
   set functional $::env(SDC_FILE)
   set ::env(SDC_FILE) $::env(SHIFT_SDC)
   read_constraints
   set ::env(SDC_FILE) $functional
   set_propagated_clock [all_clocks]
-  repair_hold
 }
 
 # Buffer every port whose net reaches logic straight

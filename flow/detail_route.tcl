@@ -30,10 +30,11 @@ detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAIL_ROUTE_ITER
 set violations [route_violations $drc_report]
 stage_note "detail route: $violations violations"
 
-# Repair slew and load on the extracted wires
+# Repair slew, load and hold on the extracted wires, in both modes
 # Detours in the crowded data channels can leave an SRAM input over its slew
-# limit, which the estimates before routing did not show.
-stage_note "detail route: repairing slew and load on extracted wires"
+# limit, and the last reroutes can take back hold slack, neither of which the
+# estimates before routing showed.
+stage_note "detail route: repairing on extracted wires"
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [report_file detail_route.spef]
 write_spef $spef
@@ -43,6 +44,11 @@ foreach corner {slow fast} {
 set cells [llength [get_cells *]]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_hold
+report_corners "detail route: extracted"
+use_shift_mode
+repair_hold
+report_corners "detail route: extracted, shift"
 detailed_placement
 global_route -end_incremental
 stage_note "detail route: [expr {[llength [get_cells *]] - $cells}] cells added, routing again"

@@ -50,3 +50,7 @@ unset -nocomplain ::env(SCAN_FREE)
 read_constraints
 write_sdc $::env(OUT_SDC)
 stage_note "finish: wrote $::env(OUT_SDC)"
+
+# Report scan shift
+use_shift_mode
+report_corners "finish: shift"

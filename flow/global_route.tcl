@@ -48,8 +48,9 @@ write_path_reports global_route
 # Repair hold in scan shift
 stage_note "global route: hold in scan shift"
 global_route -start_incremental
-repair_shift_hold
+use_shift_mode
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 

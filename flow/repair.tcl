@@ -59,8 +59,9 @@ write_path_reports repair
 
 # Repair hold in scan shift
 stage_note "repair: hold in scan shift"
-repair_shift_hold
+use_shift_mode
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
