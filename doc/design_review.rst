@@ -125,8 +125,8 @@ drives the case after a colon. The protocol models run with ``make model``.
        at slow and fast
    * - R11
      - moderate
-     - The physical-tag macro is slower than the tag figure that the plan
-       used, and the snoop S3 path (read, compare, long wire, merge) keeps
+     - The physical-tag macro is slower than the virtual-tag figure used for
+       it, and the snoop S3 path (read, compare, long wire, merge) keeps
        only 0.5 to 0.7 ns. The data path slack came from the fastest table
        entry.
      - The matches are registered in S2 and S3, the merge sits beside the
