@@ -133,11 +133,11 @@ proc clock_arrival {pin clock corner} {
 }
 
 # Repair hold at both corners, with more margin at the SRAM inputs
-# The delay cells are free for this repair alone. Elsewhere the repairs would take
-# them for buffers, and their weak outputs broke the SRAMs' slew limit.
-# Their hold time is about 1.0 ns at slow and 0.4 ns at fast, and sign-off has been
-# seen to need more slack there than the repair leaves elsewhere. Extra hold
-# uncertainty on their clock pins asks HOLD_SRAM_MARGIN of them while it lasts.
+# Hold into the SRAMs (about 1.0 ns at slow, 0.4 ns at fast) needs more slack in
+# hand at sign-off than other endpoints, so the SRAM clock pins get extra hold
+# uncertainty during the repair, HOLD_SRAM_MARGIN over the SDC's 0.05 ns, which a
+# pin's own value replaces. The delay cells are free for this repair alone: other
+# repairs took them for buffers, and their weak outputs broke the SRAMs' slew limit.
 proc repair_hold {} {
   set sram_clocks {}
   foreach inst [[ord::get_db_block] getInsts] {
