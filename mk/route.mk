@@ -17,7 +17,7 @@ export CTS_CLUSTER_DIAMETER := 250
 # about 11% more RC than the flow's nominal rules, which cost up to 0.7 ns on long
 # nets into the SRAMs, so setup is repaired with SETUP_MARGIN in hand. Every net is
 # held to REPAIR_MAX_SLEW (ns) less SLEW_MARGIN (%), about 1 ns, well inside the
-# cells' own 2.5 ns. The margin also holds the SRAM inputs to about 0.39 ns of
+# cells' own 2.5 ns. The margin also holds the SRAM inputs to about 0.39 ns against
 # their 0.595 ns limit, since detailed routing detours in the data channels.
 export HOLD_CELLS := sg13g2_dlygate*
 export ROUTE_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
@@ -41,7 +41,7 @@ export ANTENNA_MARGIN := 10
 export ANTENNA_ROUNDS := 3
 export DETAIL_ROUTE_ITERATIONS := 64
 export ROUTE_MAX_VIOLATIONS := 0
-ROUTE_TIME_LIMIT := 3h
+ROUTE_TIME_LIMIT := 30m
 
 # Finish
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
