@@ -299,10 +299,16 @@ def write_inputs(netlist_path, netlist, chains, cells, sram_models, work):
             if not FILLER.match(line):
                 target.write(line)
 
-    lengths = ", ".join(str(chains[number]["length"]) for number in range(CHAINS))
+    # Give the lengths as a function, which every simulator takes
+    cases = "".join(f"      {number}: return {chains[number]['length']};\n" for number in range(CHAINS))
     (work / "scan_chains.svh").write_text(
-        f"localparam int CHAINS = {CHAINS};\n"
-        f"localparam int LENGTHS [CHAINS] = '{{{lengths}}};\n")
+        f"localparam int CHAINS = {CHAINS};\n\n"
+        "function automatic int chain_length(int chain);\n"
+        "    case (chain)\n"
+        f"{cases}"
+        "      default: return 0;\n"
+        "    endcase\n"
+        "endfunction\n")
 
     # Tie every other input low
     driven = {"clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "scan_mode"}
@@ -397,6 +403,8 @@ def main():
 
     log(f"simulation ended with status {status} after {seconds:.0f} s")
     if verdict is None or len(results) != CHAINS:
+        for line in (work / "simulation.log").read_text().splitlines()[-10:]:
+            print(f"  {line}")
         log(f"cannot run: the simulation gave no verdict for every chain (see {work / 'simulation.log'})")
         return 2
     failed = sorted(number for number, result in results.items() if result != "PASS")

@@ -10,6 +10,7 @@ module scan_shift_tb;
   localparam real PERIOD_NS = 40.0;
   localparam int MARGIN = 16;
   localparam int REPORT_EVERY = 500;
+  localparam int WINDOW_LIMIT = 4096;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -26,7 +27,7 @@ module scan_shift_tb;
   int longest;
   int window;
   int shifts;
-  bit pattern [CHAINS][];
+  bit pattern [CHAINS][WINDOW_LIMIT];
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
   int one_seen_at [CHAINS];
@@ -56,7 +57,6 @@ module scan_shift_tb;
   task automatic fill_patterns();
     logic [15:0] lfsr;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      pattern[chain] = new[window];
       lfsr = 16'hACE1 ^ (16'h1F35 * (chain + 1));
       for (int step = 0; step < window; step++) begin
         lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
@@ -74,10 +74,12 @@ module scan_shift_tb;
 
   initial begin
     longest = 0;
-    foreach (LENGTHS[chain])
-      if (LENGTHS[chain] > longest)
-        longest = LENGTHS[chain];
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (chain_length(chain) > longest)
+        longest = chain_length(chain);
     window = longest + MARGIN;
+    if (window > WINDOW_LIMIT)
+      $fatal(1, "scan: chains of %0d flip-flops exceed the pattern table", longest);
     shifts = 3 * window + longest;
     fill_patterns();
     foreach (mismatches[chain]) begin
@@ -108,13 +110,12 @@ module scan_shift_tb;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (mismatches[chain] == 0) begin
-        $display("scan: chain %0d PASS length %0d", chain, LENGTHS[chain]);
+        $display("scan: chain %0d PASS length %0d", chain, chain_length(chain));
       end else begin
         failed++;
-        $display("scan: chain %0d FAIL length %0d: %0d mismatches from shift %0d, first one out at %s (expected %0d)",
-                 chain, LENGTHS[chain], mismatches[chain], first_mismatch[chain],
-                 one_seen_at[chain] < 0 ? "no shift" : $sformatf("shift %0d", one_seen_at[chain]),
-                 LENGTHS[chain] + walking_position(chain));
+        $display("scan: chain %0d FAIL length %0d: %0d mismatches from shift %0d, first one out at shift %0d (expected %0d, -1 for none)",
+                 chain, chain_length(chain), mismatches[chain], first_mismatch[chain],
+                 one_seen_at[chain], chain_length(chain) + walking_position(chain));
       end
     end
     if (failed == 0)
@@ -129,11 +130,11 @@ module scan_shift_tb;
     logic observed;
     logic expected;
     observed = scan_out[chain];
-    if (observed === 1'b1 && one_seen_at[chain] < 0 && shift < window + LENGTHS[chain])
+    if (observed === 1'b1 && one_seen_at[chain] < 0 && shift < window + chain_length(chain))
       one_seen_at[chain] = shift;
-    if (shift < LENGTHS[chain])
+    if (shift < chain_length(chain))
       return;
-    expected = input_bit(chain, shift - LENGTHS[chain]);
+    expected = input_bit(chain, shift - chain_length(chain));
     if (observed !== expected) begin
       if (mismatches[chain] == 0) begin
         first_mismatch[chain] = shift;
