@@ -179,6 +179,8 @@ def read_chain_file(path):
         header = re.match(r"chain (\d+) (scan_in\[\d+\]) (scan_out\[\d+\]) (\d+)$", line)
         if header:
             current = int(header.group(1))
+            if header.group(2, 3) != (f"scan_in[{current}]", f"scan_out[{current}]"):
+                raise CannotRun(f"{path}:{number}: chain {current} is not between scan_in[{current}] and scan_out[{current}]")
             chains[current] = {"in": header.group(2), "out": header.group(3),
                                "length": int(header.group(4)), "elements": []}
         elif line.startswith("  ") and current is not None:
