@@ -153,7 +153,7 @@ endef
 # Continuous integration
 # Coverage joins CI_SIGNOFF_CHECKS at RTL freeze.
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants
-CI_STEPS := ci-signoff ci-flow eqcheck ci-early ci-floorplan ci-scripts
+CI_STEPS := ci-signoff ci-flow eqcheck ci-early ci-floorplan scan-shift-stitched ci-scripts
 
 ci-signoff:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/ci/signoff
@@ -178,7 +178,7 @@ ci:
 # then the project's own checks of what the command does not measure, and the hand-off views
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
-SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree random-start xcheck views
+SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree scan-shift random-start xcheck views
 
 .PHONY: signoff-run signoff-floorplan signoff-clock-tree
 
