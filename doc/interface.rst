@@ -299,8 +299,10 @@ the cycle after the last store retires or is dropped.
 Fills and write-backs
 ---------------------
 
-The block has ``NUM_FILL`` fill entries (a parameter of ``l1d``, 4 by default,
-3 to 6). Every outstanding miss holds one, and a miss waits while all are busy.
+The block has ``NUM_FILL`` fill entries. ``NUM_FILL`` is a parameter of
+``l1d`` from 3 to 6, and its default in the RTL is the value set by the sizing
+rule of the specification, so a testbench must not assume a particular count.
+Every outstanding miss holds one entry, and a miss waits while all are busy.
 A fill goes through these steps:
 
 1. It sends one MMU request with the line's VA[31:12] and ASID.
