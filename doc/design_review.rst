@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 recomputed its budgets, and they reported only faults that they could show.
 A second review of the corrected plan found six more cases (C1 to C6), and
-one more case (L1) came up while the RTL was written. Every
+two more cases (L1 and L2) came up while the RTL was written and tested. Every
 fix below is in the specification and the interface document. No requirement
 was eased by a fix.
 
@@ -212,3 +212,17 @@ drives the case after a colon. The protocol models run with ``make model``.
        hands the store back and installs the line E without it. The store then
        looks up again and hits.
      - ``+test=aliases``: alias_merge_handback
+   * - L2
+     - serious
+     - Found by random bench runs. A store's merge waits for an older load of
+       another line that is parked on its fill. The interconnect rightly holds
+       that fill's data behind a snoop it has ordered first, the block cannot
+       take that snoop while an earlier snoop waits for the merge's install,
+       and nothing moves.
+     - A store waits only for older loads that could read its bytes, not for
+       loads with another VA[11:3] or loads parked on a fill of another
+       physical line. A miss of the same page offset in another page that
+       finds every fill entry busy could still close the cycle in principle;
+       it has not been seen in any run.
+     - ``+test=random`` at the seeds that showed it (68, 82 and 96, outside
+       the sign-off runs)

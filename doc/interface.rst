@@ -283,10 +283,12 @@ unique fill is allocated, before the store can retire. Later loads to the line
 therefore miss and join that fill.
 
 A store writes the data array or merges into a fill entry only after every
-load accepted before it has had its data decided, by a hit or by forwarding of
-all its bytes, or has been answered. This is how an older load is kept from
-seeing it, even when that load waits in the skid, repeats its first cycle or
-waits on a fill.
+older load that could read its bytes has had its data decided, by a hit or by
+forwarding of all its bytes, or has been answered. An older load with another
+VA[11:3], or one parked on a fill of another physical line, can't read them,
+so the store does not wait for it. This is how an older load is kept from
+seeing the store, even when that load waits in the skid, repeats its first
+cycle or waits on a fill, without tying the store to misses of other lines.
 
 The head takes a pipe's slot by force when it has waited eight cycles for one,
 when six or more entries are full, and at once when a load is waiting for a
@@ -579,9 +581,9 @@ testbench must accept both.
    * - two loads of different parities in one cycle
      - Both go on at once.
    * - store drain against loads
-     - The store waits until every older load has hit, been fully forwarded
-       or been answered. Younger loads see the store, by forwarding or from
-       the cache.
+     - The store waits until every older load that could read its bytes has
+       hit, been fully forwarded or been answered. Younger loads see the
+       store, by forwarding or from the cache.
        The store head takes precedence over loads on the macros.
    * - load against a store buffered through a second mapping
      - The load does not see the store until ``st_idle`` has been high.

@@ -125,7 +125,11 @@ entry drains, so a reused entry never counts as older. In the other direction
 each store entry marks the older loads whose data are not yet decided (in the
 skid, C1 or C2, or parked on a fill). A mark clears when that load hits, is
 fully forwarded or is answered, and it stays through a replay of C1. The store
-may not write the data array or merge into a fill while any mark is set. Together these keep a load from seeing
+may not write the data array or merge into a fill while a marked load could
+still read its bytes. A load with another VA[11:3] never can, since VA[11:3]
+equals PA[11:3], and neither can a load parked on a fill of another physical
+line. Without that narrowing a store merge, a parked load, a fill held behind
+a snoop and a snoop waiting for the merge's install can wait on each other. Together these keep a load from seeing
 a younger store, whatever its pipe was delayed by. With forwarding disabled by
 the ring, a load that matches a buffered store waits until that store has
 drained.
@@ -573,8 +577,8 @@ total as placed                       about 32,400
 each entry costs about 1,200 cells. The requirement counts cells as placed, so
 the cells are counted at the first synthesis and at the first placement.
 ``NUM_FILL`` is then set once, to the value whose placed count, with the tree
-and hold cells estimated, comes nearest 30,000. With the estimate above that
-would be 3, and the placed count decides. The counts are in runs/.
+and hold cells estimated, comes nearest 30,000. The placed count is above
+30,000 at every value (runs/num_fill.rst), so ``NUM_FILL`` is 3.
 
 ECO revision
 ------------
