@@ -709,7 +709,8 @@ module l1d_fill_buffer #(
     end
   end
 
-  // Choose the way: an upgrade keeps its own, else a free allowed way, else the LRU way
+  // Choose the way: an upgrade (a unique fill that found its line in its own set) keeps that way,
+  // else a free allowed way, else the LRU way. A shared fill never keeps a copy that it found.
   always_comb begin
     allowed = alloc_en ? ~way_lock : 2'b00;
     pick_valid = 1'b1;
@@ -1008,7 +1009,7 @@ module l1d_fill_buffer #(
             end
             if ((seq_entry == 3'(e)) & (seq_state == SEQ_INVALIDATE) & seq_grant) begin
               entry_state[e] <= ENTRY_ADDRESS;
-              entry_upgrade[e] <= seq_set[7] == entry_vaddr[e][12];
+              entry_upgrade[e] <= entry_unique[e] & (seq_set[7] == entry_vaddr[e][12]);
               entry_upgrade_way[e] <= seq_way;
             end
           end
