@@ -224,5 +224,4 @@ drives the case after a colon. The protocol models run with ``make model``.
        physical line. A miss of the same page offset in another page that
        finds every fill entry busy could still close the cycle in principle;
        it has not been seen in any run.
-     - ``+test=random`` at the seeds that showed it (68, 82 and 96, outside
-       the sign-off runs)
+     - ``+test=races``: four_way_wait
