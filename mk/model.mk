@@ -15,7 +15,7 @@ MODEL_NAMES := l1d_messages l1d_pipeline
 MODEL_DEADLOCK_l1d_messages := stuck
 MODEL_DEADLOCK_l1d_pipeline := off
 
-MODEL_FAULTS_l1d_messages := 1 2 3 4 5 6 7 8 9 10 11
+MODEL_FAULTS_l1d_messages := 1 2 3 4 5 6 7 8 9 10 11 12
 MODEL_FAULTS_l1d_pipeline := 1 2 3 4 5 6 7 8 9
 
 .PHONY: model model-faults

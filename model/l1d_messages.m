@@ -18,6 +18,11 @@ type
   IcState    : enum { IC_IDLE, IC_SNOOP, IC_DATA, IC_FINISH };
   Request    : enum { REQ_NONE, REQ_SHARED, REQ_UNIQUE, REQ_MAKE };
 
+  -- a second line, with one older load parked on its fill and one agent request
+  LineId     : enum { LINE_MAIN, LINE_OTHER };
+  OtherFill  : enum { X_IDLE, X_ALLOCATED, X_AR, X_DATA, X_DONE };
+  OtherReq   : enum { XR_NONE, XR_SNOOP, XR_DONE };
+
   Line : record
     state : Mesi;
     data  : Data;
@@ -42,6 +47,7 @@ var
   snoop : record
             state : SnoopState;
             kind  : SnoopKind;
+            line  : LineId;
           end;
   head  : record
             valid  : boolean;
@@ -53,8 +59,8 @@ var
   -- channels between this block and the interconnect
   ar : array [FillId] of boolean;
   r  : array [FillId] of record beat : Beat; data : Data; shared : boolean; end;
-  ac : record valid : boolean; kind : SnoopKind; end;
-  cr : record valid : boolean; dt : boolean; pd : boolean; is : boolean; end;
+  ac : record valid : boolean; kind : SnoopKind; line : LineId; end;
+  cr : record valid : boolean; dt : boolean; pd : boolean; is : boolean; line : LineId; end;
   cd : record valid : boolean; data : Data; end;
   w  : record valid : boolean; data : Data; end;
   b  : boolean;
@@ -74,6 +80,15 @@ var
 
   -- ring setting for the whole run (allocation enabled and a way free)
   allocate_on_miss : boolean;
+
+  -- second line: its fill, the parked load, the agent's request and whether our read is behind it
+  xfill   : OtherFill;
+  xload   : boolean;
+  xreq    : OtherReq;
+  xbehind : boolean;
+
+  -- runs with the second line use colour 0 alone, to stay within the time limit
+  second_line : boolean;
 
 -- helpers
 
@@ -225,10 +240,11 @@ begin
   endfor;
 end;
 
-ruleset setting : boolean do
+ruleset setting : boolean; second : boolean do
 startstate
 begin
-  allocate_on_miss := setting;
+  allocate_on_miss := setting | second;
+  second_line := second;
   for c : Colour do
     tag[c].state := INV;
     undefine tag[c].data;
@@ -244,16 +260,19 @@ begin
   undefine wb.data;
   snoop.state := S_IDLE;
   undefine snoop.kind;
+  undefine snoop.line;
   head.valid := false;
   undefine head.colour;
   undefine head.data;
   undefine head.infill;
   ac.valid := false;
   undefine ac.kind;
+  undefine ac.line;
   cr.valid := false;
   undefine cr.dt;
   undefine cr.pd;
   undefine cr.is;
+  undefine cr.line;
   cd.valid := false;
   undefine cd.data;
   w.valid := false;
@@ -270,6 +289,10 @@ begin
   other.state := INV;
   undefine other.data;
   other.req := REQ_NONE;
+  xfill := X_IDLE;
+  xload := false;
+  xreq := XR_NONE;
+  xbehind := false;
 end;
 end;
 
@@ -278,7 +301,7 @@ end;
 ruleset c : Colour do
 
   rule "load miss allocates"
-    head.valid = false & tag[c].state = INV & !fill_for(c)
+    head.valid = false & tag[c].state = INV & !fill_for(c) & (c = 0 | !second_line)
   ==>
   begin
     for f : FillId do
@@ -290,7 +313,7 @@ ruleset c : Colour do
   end;
 
   rule "load miss joins fill"
-    head.valid = false & tag[c].state = INV
+    head.valid = false & tag[c].state = INV & (c = 0 | !second_line)
   ==>
   begin
     for f : FillId do
@@ -307,7 +330,7 @@ ruleset c : Colour do
 
   ruleset d : Data do
     rule "store accepted"
-      head.valid = false
+      head.valid = false & (c = 0 | !second_line)
     ==>
     begin
       head.valid := true;
@@ -452,8 +475,9 @@ ruleset f : FillId do
     undefine r[f].shared;
   end;
 
+  -- A load parked on another line's fill never reads this store, so it does not hold the merge.
   rule "fill answers loads and merges the store"
-    fill[f].state = F_FULL
+    fill[f].state = F_FULL & (FAULT != 12 | !fill[f].store | !xload)
   ==>
   begin
     fill[f].loads := false;
@@ -513,19 +537,37 @@ rule "snoop accepted"
 begin
   snoop.state := S_LOOKUP;
   snoop.kind := ac.kind;
+  snoop.line := ac.line;
   ac.valid := false;
   undefine ac.kind;
+  undefine ac.line;
 end;
 
 rule "waiting snoop restarts"
-  snoop.state = S_WAIT & !filling()
+  snoop.state = S_WAIT & (snoop.line = LINE_MAIN -> !filling()) & (snoop.line = LINE_OTHER -> xfill != X_DATA)
 ==>
 begin
   snoop.state := S_LOOKUP;
 end;
 
+rule "snoop looks up the second line"
+  snoop.state = S_LOOKUP & snoop.line = LINE_OTHER & !cr.valid & !cd.valid
+==>
+begin
+  if xfill = X_DATA then
+    snoop.state := S_WAIT;
+    return;
+  end;
+  cr.valid := true;
+  cr.dt := false;
+  cr.pd := false;
+  cr.is := false;
+  cr.line := LINE_OTHER;
+  snoop.state := S_RESP;
+end;
+
 rule "snoop looks up"
-  snoop.state = S_LOOKUP & !cr.valid & !cd.valid
+  snoop.state = S_LOOKUP & snoop.line = LINE_MAIN & !cr.valid & !cd.valid
 ==>
 var hit : boolean;
     found : Colour;
@@ -539,6 +581,7 @@ begin
   cr.dt := false;
   cr.pd := false;
   cr.is := false;
+  cr.line := LINE_MAIN;
 
   -- write-back entry before its AW handshake
   if wb.state = W_HELD | (FAULT = 8 & wb.state = W_SENT) then
@@ -598,6 +641,7 @@ rule "snoop ends"
 begin
   snoop.state := S_IDLE;
   undefine snoop.kind;
+  undefine snoop.line;
 end;
 
 -- write-back entry
@@ -678,7 +722,7 @@ end;
 
 -- No snoop goes out while a fill's first R beat is not yet accepted.
 rule "interconnect snoops for the other agent"
-  ic.state = IC_IDLE & other.req != REQ_NONE & (FAULT = 4 | !first_beat_in_flight())
+  ic.state = IC_IDLE & other.req != REQ_NONE & !ac.valid & (FAULT = 4 | !first_beat_in_flight())
 ==>
 begin
   ic.state := IC_SNOOP;
@@ -692,12 +736,26 @@ begin
   endswitch;
   ac.valid := true;
   ac.kind := ic.kind;
+  ac.line := LINE_MAIN;
 end;
 
 rule "interconnect takes CR"
   cr.valid
 ==>
 begin
+  if cr.line = LINE_OTHER then
+    if xreq != XR_SNOOP then
+      error "CR for the second line without a snoop in flight";
+    end;
+    xreq := XR_DONE;
+    xbehind := false;
+    cr.valid := false;
+    undefine cr.dt;
+    undefine cr.pd;
+    undefine cr.is;
+    undefine cr.line;
+    return;
+  end;
   if ic.state != IC_SNOOP then
     error "CR without a snoop in flight";
   end;
@@ -713,6 +771,7 @@ begin
   undefine cr.dt;
   undefine cr.pd;
   undefine cr.is;
+  undefine cr.line;
 end;
 
 rule "interconnect takes CD"
@@ -824,6 +883,50 @@ begin
   undefine other.data;
 end;
 
+-- second line
+
+rule "load of the second line misses"
+  second_line & xfill = X_IDLE & !head.valid
+==>
+begin
+  xfill := X_ALLOCATED;
+  xload := true;
+end;
+
+rule "second line's fill sends AR"
+  xfill = X_ALLOCATED
+==>
+begin
+  xfill := X_AR;
+end;
+
+-- The agent's request is ordered when its AC is offered; a read not yet served then waits for its CR.
+rule "interconnect orders the agent's request on the second line"
+  second_line & xreq = XR_NONE & !ac.valid
+==>
+begin
+  xreq := XR_SNOOP;
+  xbehind := xfill = X_AR;
+  ac.valid := true;
+  ac.kind := READ_UNIQUE;
+  ac.line := LINE_OTHER;
+end;
+
+rule "interconnect serves the second line's fill"
+  xfill = X_AR & !xbehind
+==>
+begin
+  xfill := X_DATA;
+end;
+
+rule "second line's fill answers its load and installs"
+  xfill = X_DATA
+==>
+begin
+  xfill := X_DONE;
+  xload := false;
+end;
+
 -- ownership
 
 invariant "one copy in this block"
@@ -883,3 +986,6 @@ liveness "write-backs complete"
 
 liveness "stores retire"
   !head.valid;
+
+liveness "the second line's load is answered"
+  !xload;
