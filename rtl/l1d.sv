@@ -1,7 +1,7 @@
 // Balmhorn-L1D data cache
 
 module l1d #(
-  parameter int NUM_FILL = 4
+  parameter int NUM_FILL = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -169,6 +169,8 @@ module l1d #(
   logic [7:0] store_drain;
   logic [7:0] store_head;
   logic [1:0] head_blocked;
+  logic [1:0] head_merge_blocked;
+  logic [NUM_FILL-1:0] store_lines;
   logic [1:0] store_waited;
   logic [1:0][31:3] forward_vaddr;
   logic [1:0][7:0] forward_asid;
@@ -522,7 +524,10 @@ module l1d #(
     .store_allocate(store_allocate),
     .store_drain(store_drain),
     .store_head(store_head),
+    .head_offset({lookup_vaddr[11:5], head_dword}),
+    .store_lines(store_lines),
     .head_blocked(head_blocked[0]),
+    .head_merge_blocked(head_merge_blocked[0]),
     .store_waited(store_waited[0]),
     .miss_request(miss_request[0]),
     .miss_vaddr(miss_vaddr[0]),
@@ -585,7 +590,10 @@ module l1d #(
     .store_allocate(store_allocate),
     .store_drain(store_drain),
     .store_head(store_head),
+    .head_offset({lookup_vaddr[11:5], head_dword}),
+    .store_lines(store_lines),
     .head_blocked(head_blocked[1]),
+    .head_merge_blocked(head_merge_blocked[1]),
     .store_waited(store_waited[1]),
     .miss_request(miss_request[1]),
     .miss_vaddr(miss_vaddr[1]),
@@ -623,6 +631,7 @@ module l1d #(
     .store_drain(store_drain),
     .store_head(store_head),
     .head_blocked(head_blocked),
+    .head_merge_blocked(head_merge_blocked),
     .store_waited(store_waited),
     .forward_vaddr(forward_vaddr),
     .forward_asid(forward_asid),
@@ -689,6 +698,7 @@ module l1d #(
     .store_done(store_done),
     .store_done_code(store_done_code),
     .fill_ready(fill_ready),
+    .store_lines(store_lines),
     .fill_error(fill_error),
     .fill_waiting(fill_waiting),
     .answer_valid(answer_valid),

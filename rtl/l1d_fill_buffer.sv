@@ -29,6 +29,7 @@ module l1d_fill_buffer #(
   output logic [1:0]                  store_done_code,
 
   output logic [NUM_FILL-1:0]         fill_ready,
+  output logic [NUM_FILL-1:0]         store_lines,
   output logic [NUM_FILL-1:0]         fill_error,
   input  logic [1:0][NUM_FILL-1:0]    fill_waiting,
   input  logic [1:0]                  answer_valid,
@@ -285,6 +286,19 @@ module l1d_fill_buffer #(
   end
 
   assign fill_line = entry_line;
+
+  // Entries that may hold the head store's physical line: its own unique entry, an entry of the same
+  // line, and an entry not yet translated
+  always_comb begin
+    for (int e = 0; e < NUM_FILL; e++) begin
+      store_lines[e] = 1'b0;
+      for (int f = 0; f < NUM_FILL; f++) begin
+        if (entry_store[f] & (!fill_valid[e] | !fill_valid[f] | (entry_line[e] == entry_line[f]))) begin
+          store_lines[e] = 1'b1;
+        end
+      end
+    end
+  end
   assign fill_receiving = entry_receiving;
 
   // Wait for a matching entry that is older or already past its compare

@@ -51,7 +51,10 @@ module l1d_load_pipe #(
   input  logic [7:0]                store_allocate,
   input  logic [7:0]                store_drain,
   input  logic [7:0]                store_head,
+  input  logic [11:3]               head_offset,
+  input  logic [NUM_FILL-1:0]       store_lines,
   output logic                      head_blocked,
+  output logic                      head_merge_blocked,
   output logic                      store_waited,
 
   output logic                      miss_request,
@@ -187,8 +190,10 @@ module l1d_load_pipe #(
   logic [7:0]  entry_ready;
   logic [7:0]  entry_error;
   logic [7:0]  entry_waiting;
+  logic [7:0]  entry_store_line;
 
   assign entry_ready = 8'(fill_ready);
+  assign entry_store_line = 8'(store_lines);
   assign entry_error = 8'(fill_error);
 
   // Take a store entry as older when it stays or arrives at this edge
@@ -637,25 +642,33 @@ module l1d_load_pipe #(
 
   assign fill_waiting = entry_waiting[NUM_FILL-1:0];
 
-  // Find loads of this pipe that are older than the store head
+  // Find loads of this pipe that are older than the store head and could read its bytes. A load
+  // with another page offset never can. For the merge, a load parked on a fill of another physical
+  // line never can either, and it must not hold the merge, because that fill's data may wait behind a
+  // snoop that waits for this store's install.
   always_comb begin
     head_blocked = 1'b0;
+    head_merge_blocked = 1'b0;
     if (|store_head) begin
-      if (head_valid & !(|(head_older & store_head))) begin
+      if (head_valid & !(|(head_older & store_head)) & (head_vaddr[11:3] == head_offset)) begin
         head_blocked = 1'b1;
       end
-      if (second_valid & !(|(second_older & store_head))) begin
+      if (second_valid & !(|(second_older & store_head)) & (second_vaddr[11:3] == head_offset)) begin
         head_blocked = 1'b1;
       end
-      if ((c2_op == OP_LOAD) & !(|(c2_older & store_head))) begin
+      if ((c2_op == OP_LOAD) & !(|(c2_older & store_head)) & (c2_vaddr[11:3] == head_offset)) begin
         head_blocked = 1'b1;
       end
-      if ((c3_op == OP_LOAD) & !(|(c3_older & store_head))) begin
+      if ((c3_op == OP_LOAD) & !(|(c3_older & store_head)) & (c3_vaddr[11:3] == head_offset)) begin
         head_blocked = 1'b1;
       end
+      head_merge_blocked = head_blocked;
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot_live[s] & !(|(slot_older[s] & store_head))) begin
+        if (slot_live[s] & !(|(slot_older[s] & store_head)) & (slot_vaddr[s][11:3] == head_offset)) begin
           head_blocked = 1'b1;
+          if (!slot_parked[s] | entry_store_line[slot_entry[s]]) begin
+            head_merge_blocked = 1'b1;
+          end
         end
       end
     end

@@ -23,6 +23,7 @@ module l1d_store_buffer (
   output logic [7:0]           store_drain,
   output logic [7:0]           store_head,
   input  logic [1:0]           head_blocked,
+  input  logic [1:0]           head_merge_blocked,
   input  logic [1:0]           store_waited,
 
   input  logic [1:0][31:3]     forward_vaddr,
@@ -108,6 +109,7 @@ module l1d_store_buffer (
   logic [2:0]        head_next;
   logic              head_gated_clk;
   logic              blocked_seen;
+  logic              merge_blocked_seen;
 
   // Forwarding
   logic [7:0][7:0]   younger;
@@ -292,13 +294,15 @@ module l1d_store_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blocked_seen <= 1'b1;
+      merge_blocked_seen <= 1'b1;
     end else begin
       blocked_seen <= |head_blocked;
+      merge_blocked_seen <= |head_merge_blocked;
     end
   end
 
   assign blocked = blocked_seen;
-  assign head_clear = !blocked_seen;
+  assign head_clear = !merge_blocked_seen;
   assign head_set_written = tag_write_valid & (tag_write_set == head_vaddr[12:5]);
 
   assign lookup_request = head_state == HEAD_LOOKUP;
