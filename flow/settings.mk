@@ -6,14 +6,14 @@ export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
 export PLACE_SITE = CoreSite
 
 # Floorplan
-# The core is 4,590 sites by 364 rows. Its margins (21 sites, 3 rows) are whole numbers
+# The core is 4,498 sites by 357 rows. Its margins (21 sites, 3 rows) are whole numbers
 # of tracks too, so rows and tracks stay in step from the die's corner.
-export DIE_AREA = 0 0 2223.36 1398.60
-export CORE_AREA = 10.08 11.34 2213.28 1387.26
+export DIE_AREA = 0 0 2179.20 1372.14
+export CORE_AREA = 10.08 11.34 2169.12 1360.80
 export TRACK_PITCH_X = 0.48
 export TRACK_PITCH_Y = 0.42
 export MACRO_PLACE_HALO = 10 10
-export MACRO_STACK_MARGIN = 86.88
+export MACRO_STACK_MARGIN = 64.80
 export MACRO_CHANNEL = 110
 export PIN_ORDER = constraints/l1d_pins.txt
 export PIN_LAYERS_SOUTH = Metal2 Metal4
