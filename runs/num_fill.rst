@@ -47,3 +47,10 @@ The outline is then derived again from the placed area at NUM_FILL = 3, because 
 utilization target is measured on the routed layout. Timing at NUM_FILL = 3 placed with
 +0.53 ns of setup slack at slow on estimated wires, against -0.04 ns at 4. The bench
 was not run here at NUM_FILL = 3.
+
+NUM_FILL = 3 was committed in 1464e26, and the outline was derived again from it
+(c9a77ca): a core of 4,498 sites by 357 rows, 2,159.04 by 1,349.46 um (the commit
+message says 364 rows in error). Placed by the layout flow at 1464e26 it holds 36,021
+cells and 631,193 um2 of cells, 51.1% with the macros, at +0.48 ns of setup slack at
+slow on estimated wires; a trial through the route stages at NUM_FILL = 3 read 52.3%
+on the routed layout.
