@@ -107,6 +107,14 @@ not the layout's: unread inputs without an entry under ``[[allow]]``, the
 ``test=ring`` gate-level run (which fails on the synthesized netlist too) and
 the missing row in ``runs/signoff.csv``.
 
+The repair round after the first detailed route was then extended to hold in
+both modes on the extracted wires (ba89468), since the last reroutes at global
+route had taken shift-mode hold back below zero in the flow's own estimate. The
+second whole sign-off, on that layout and the RTL of 7eca908, passed 28 checks,
+every layout check among them, with setup slack 0.684 ns and hold slack
+0.105 ns. It failed only ``gatesim`` (the same ``test=ring`` failure on both
+netlists) and ``record``.
+
 Global routing left about 1,000 to 1,150 gcell edges over their adjusted
 capacity, by up to 13 tracks, each with free tracks left, mostly at the west
 data channel's mouth and in the spine between the data pairs. Power, IR drop,
