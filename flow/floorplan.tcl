@@ -223,6 +223,9 @@ foreach port [get_ports -filter "direction == input" ace_*] {
   set ace_registers [concat $ace_registers $nearest]
 }
 set ace_registers [lsort -unique $ace_registers]
+if {![llength $ace_registers]} {
+  error "floorplan: no register found behind the ACE ports"
+}
 set region [odb::dbRegion_create $block ace_port_registers]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round(($ace_from + $shift) * $dbu)}] [expr {round($core_south * $dbu)}] \
