@@ -185,9 +185,12 @@ SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree scan-shift ran
 signoff:
 	$(call run_steps,SIGNOFF,$(SIGNOFF_STEPS))
 
+# Give SIGNOFF_RECORD=--record to write this run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@test -n "$(FINAL_GDS)" || { echo "signoff: no routed layout (mk/layout.mk)"; exit 1; }
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
 
 signoff-floorplan: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-floorplan: no routed layout (mk/layout.mk)"; exit 1; }
