@@ -183,7 +183,7 @@ SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree scan-shift ran
 .PHONY: signoff-run signoff-floorplan signoff-clock-tree
 
 signoff:
-	$(call run_steps,SIGNOFF,$(SIGNOFF_STEPS))
+	$(call run_steps,MAKE SIGNOFF,$(SIGNOFF_STEPS))
 
 # Give SIGNOFF_RECORD=--record to write this run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
