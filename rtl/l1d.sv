@@ -197,6 +197,7 @@ module l1d #(
   logic [7:0] store_mask;
   logic store_grant;
   logic store_fill_request;
+  logic store_fill_upgrade;
   logic store_fill_grant;
   logic store_fill_refused;
   logic head_clear;
@@ -660,6 +661,7 @@ module l1d #(
     .tag_write_valid(tag_write_valid),
     .tag_write_set(tag_write_set),
     .fill_request(store_fill_request),
+    .fill_upgrade(store_fill_upgrade),
     .fill_grant(store_fill_grant),
     .fill_refused(store_fill_refused),
     .head_clear(head_clear),
@@ -689,6 +691,8 @@ module l1d #(
     .store_fill_request(store_fill_request),
     .store_vaddr(lookup_vaddr),
     .store_asid(lookup_asid),
+    .store_upgrade(store_fill_upgrade),
+    .store_way(store_way),
     .store_fill_grant(store_fill_grant),
     .store_fill_refused(store_fill_refused),
     .head_clear(head_clear),

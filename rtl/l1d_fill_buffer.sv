@@ -19,6 +19,8 @@ module l1d_fill_buffer #(
   input  logic                        store_fill_request,
   input  logic [31:5]                 store_vaddr,
   input  logic [7:0]                  store_asid,
+  input  logic                        store_upgrade,
+  input  logic                        store_way,
   output logic                        store_fill_grant,
   output logic                        store_fill_refused,
   input  logic                        head_clear,
@@ -157,6 +159,7 @@ module l1d_fill_buffer #(
   logic [NUM_FILL-1:0]               entry_receiving;
   logic [NUM_FILL-1:0]               entry_upgrade;
   logic [NUM_FILL-1:0]               entry_upgrade_way;
+  logic [NUM_FILL-1:0]               entry_upgrade_asked;
   logic [NUM_FILL-1:0][NUM_FILL-1:0] entry_older;
   logic [NUM_FILL-1:0][3:0][63:0]    entry_data;
   logic [NUM_FILL-1:0]               entry_live;
@@ -723,8 +726,9 @@ module l1d_fill_buffer #(
     end
   end
 
-  // Choose the way: an upgrade (a unique fill that found its line in its own set) keeps that way,
-  // else a free allowed way, else the LRU way. A shared fill never keeps a copy that it found.
+  // Choose the way: an upgrade (the store hit its line not writable, and the search found and dropped
+  // that copy) keeps the way, else a free allowed way, else the LRU way. A shared fill, or a copy of
+  // the line under another mapping, never keeps its way.
   always_comb begin
     allowed = alloc_en ? ~way_lock : 2'b00;
     pick_valid = 1'b1;
@@ -961,6 +965,7 @@ module l1d_fill_buffer #(
       entry_receiving <= '0;
       entry_upgrade <= '0;
       entry_upgrade_way <= '0;
+      entry_upgrade_asked <= '0;
       entry_older <= '0;
       entry_merged <= '0;
     end else begin
@@ -986,6 +991,8 @@ module l1d_fill_buffer #(
               entry_beats[e] <= '0;
               entry_receiving[e] <= 1'b0;
               entry_upgrade[e] <= 1'b0;
+              entry_upgrade_asked[e] <= chosen_store & store_upgrade;
+              entry_upgrade_way[e] <= store_way;
               entry_merged[e] <= 1'b0;
               entry_older[e] <= entry_live;
             end
@@ -1023,8 +1030,8 @@ module l1d_fill_buffer #(
             end
             if ((seq_entry == 3'(e)) & (seq_state == SEQ_INVALIDATE) & seq_grant) begin
               entry_state[e] <= ENTRY_ADDRESS;
-              entry_upgrade[e] <= entry_unique[e] & (seq_set[7] == entry_vaddr[e][12]);
-              entry_upgrade_way[e] <= seq_way;
+              entry_upgrade[e] <= entry_unique[e] & entry_upgrade_asked[e] & (seq_set[7] == entry_vaddr[e][12])
+                                  & (seq_way == entry_upgrade_way[e]);
             end
           end
           ENTRY_ADDRESS: begin

@@ -56,6 +56,7 @@ module l1d_store_buffer (
   input  logic [7:0]           tag_write_set,
 
   output logic                 fill_request,
+  output logic                 fill_upgrade,
   input  logic                 fill_grant,
   input  logic                 fill_refused,
   output logic                 head_clear,
@@ -94,6 +95,7 @@ module l1d_store_buffer (
   // Head
   logic [2:0]        head_state;
   logic              head_way;
+  logic              head_upgrade;
   logic              stale;
   logic              head_set_written;
   logic [3:0]        lookup_wait;
@@ -308,7 +310,8 @@ module l1d_store_buffer (
   assign lookup_request = head_state == HEAD_LOOKUP;
   assign lookup_force = (count >= 4'd6) | (lookup_wait >= 4'd8) | load_waits;
   assign store_request = (head_state == HEAD_WRITE) & !stale & !blocked;
-  assign fill_request = head_state == HEAD_FILL;
+  assign fill_request = (head_state == HEAD_FILL) & !stale;
+  assign fill_upgrade = head_upgrade;
 
   always_comb begin
     retire = 1'b0;
@@ -320,11 +323,13 @@ module l1d_store_buffer (
     endcase
   end
 
-  // Head sequence: lookup, then write or unique fill
+  // Head sequence: lookup, then write or unique fill. A tag write to the head's set after its lookup
+  // (such as the install of the previous store's line) sends it back to look up again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_state <= HEAD_IDLE;
       head_way <= 1'b0;
+      head_upgrade <= 1'b0;
       stale <= 1'b0;
       lookup_wait <= '0;
       load_waits <= 1'b0;
@@ -350,6 +355,7 @@ module l1d_store_buffer (
         HEAD_RESULT: begin
           if (|lookup_done) begin
             head_way <= lookup_done[1] ? lookup_way[1] : lookup_way[0];
+            head_upgrade <= |(lookup_done & lookup_hit);
             if (stale) begin
               head_state <= HEAD_LOOKUP;
             end else if (|(lookup_done & lookup_hit & lookup_writable)) begin
@@ -369,7 +375,7 @@ module l1d_store_buffer (
         HEAD_FILL: begin
           if (fill_grant) begin
             head_state <= HEAD_MERGE;
-          end else if (fill_refused) begin
+          end else if (fill_refused | stale) begin
             head_state <= HEAD_LOOKUP;
           end
         end
