@@ -151,8 +151,7 @@ define own_check
 endef
 
 # Continuous integration
-# Coverage joins CI_SIGNOFF_CHECKS at RTL freeze.
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := ci-signoff ci-flow eqcheck ci-early ci-floorplan scan-shift-stitched ci-scripts
 
 ci-signoff:
