@@ -1,9 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a layout netlist with the RTL
-#
-# Usage: tools/eqcheck/run.sh NETLIST STAGES WORK_DIR
-# Settings come from the environment: TOP, RTL_FILES, EQ_LIBS, CLOCKS, SCAN_OUTPUTS,
-# CONSTANTS, THREADS and BUDGET_WALL_S.
+# Usage: tools/eqcheck/run.sh NETLIST STAGES WORK_DIR, with the settings in tools.mk
 
 set -euo pipefail
 
