@@ -375,8 +375,9 @@ def check_pins(design, report):
 
 # Scan chains
 
-def leads_to_scan(design, lef, pin_net, instance, index, depth=6):
+def leads_to_scan(design, lef, pin_net, instance, index, depth=64):
     """Tell whether a buffer's output reaches a scan input or scan_out[index] through buffers."""
+    # Allow long strings: hold repair in shift mode puts up to seven buffers between two scan flops
     if depth == 0:
         return False
     cell = design.components[instance].cell
