@@ -1,0 +1,231 @@
+Runs
+====
+
+This folder keeps the table of the runs of the ``l1d`` base revision and a short
+record of each run that decided something. Slack is setup at the slow corner
+(slow_1p08V_125C) and hold at the fast corner, in ns. "Flow" figures are the
+layout tool's own, on its nominal extraction; "sign-off" figures are from
+``signoff run`` on the routed DEF, with max and min RC. Overflow is counted by
+global routing against the capacity after the layer adjustments; every edge
+that it lists still had free tracks. Area is standard-cell plus macro area, with
+the utilization over the core in parentheses. "Working tree" means RTL that was
+not yet committed when the run was made, so those rows cannot be repeated from a
+commit; they are kept because they decided a change.
+
+Synthesis and placement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+     - Cells
+   * - First synthesis of the complete RTL (``make synth``)
+     - 5f3c0fb
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not placed
+     - 32,073 (29,548 without buffers and ties)
+   * - Channel mouths with 40% blockages, seeds 1 to 3 (channel_mouths.rst)
+     - c182c73
+     - global route
+     - -3.16, -3.91, -2.94
+     - -395, -700, -622
+     - not run
+     - 2,932, 2,774, 1,063
+     - not run
+     - 1,478k (52.0%)
+     - 36.5k
+   * - Channel mouths open, seeds 1 to 3 (channel_mouths.rst)
+     - 6bc5e53
+     - global route
+     - -2.16, -2.99, -2.34
+     - -308, -241, -411
+     - not run
+     - 2,873, 2,840, 1,217
+     - not run
+     - 1,480k (52.1%)
+     - 36.5k
+   * - Shared SRAM ties, seeds 1 and 2 (tie_sharing.rst)
+     - c5a5148
+     - global route
+     - -2.64, -2.97
+     - -460, -431
+     - not run
+     - 2,808, 3,187
+     - not run
+     - 1,471k (51.8%)
+     - 35.3k, 35.5k
+   * - Snoop unit in, first outline (outline_growth.rst)
+     - 82d190a, working tree
+     - global route
+     - -3.15
+     - -507
+     - not run
+     - 5,122
+     - not run
+     - 1,552k (54.6%)
+     - 40.1k
+   * - Larger outline, width in the margins, seeds 1 to 3 (outline_growth.rst)
+     - 82d190a, working tree
+     - global route
+     - -1.65, -2.33, -2.22
+     - -210, -309, -247
+     - not run
+     - 1,497, 2,775, 2,392
+     - not run
+     - 1,550k (51.1%)
+     - 40.0k
+   * - Setup repair before legalization, seeds 1 to 3
+     - 0963164
+     - global route
+     - -0.04, +0.57, +0.01
+     - 0
+     - not run
+     - 1,612, 1,366, 1,637
+     - not run
+     - 1,527k (50.4%)
+     - 37.8k to 38.1k
+   * - Release run, synthesis at RTL freeze (NUM_FILL = 3)
+     - d23a296 (RTL 55daae5)
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not placed
+     - 30,212 (28,076 without buffers and ties)
+   * - Release run, detailed placement with eight scan chains
+     - d23a296
+     - detailed placement
+     - +0.71
+     - 0
+     - not run
+     - 2,105 (835 edges, after placement)
+     - not run
+     - 1,486,790 (51.0%)
+     - 35,814
+
+Clock tree, routing and sign-off
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit (scripts)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow (edges)
+     - DRC
+     - Area (um2)
+     - Result
+   * - route-1 (route_first_closure.rst)
+     - cf75eae, working tree
+     - GDS, sign-off timing
+     - +0.514 sign-off
+     - 0
+     - -0.381 sign-off (shift)
+     - 1,720
+     - 0
+     - 1,577k (55%)
+     - shift hold failed on the ring crossings and scan_out[7]
+   * - route-2
+     - 780f055, working tree
+     - GDS, sign-off timing
+     - +0.150
+     - 0
+     - +0.048
+     - not counted
+     - 0
+     - (55%)
+     - capacitance on a physical-tag output, rst_n without a port buffer
+   * - route-3
+     - 4f4ded4, working tree
+     - GDS, sign-off timing
+     - +0.057
+     - 0
+     - +0.056
+     - not counted
+     - 0
+     - (55%)
+     - slew on one data-macro input
+   * - route-5
+     - 4f33548, working tree
+     - GDS, sign-off timing
+     - +0.686
+     - 0
+     - +0.057
+     - 1,069
+     - 0
+     - 1,593k (56%)
+     - slew on a data-macro input behind a delay cell
+   * - route-7, whole sign-off 1
+     - 33827cd, working tree
+     - GDS, whole sign-off
+     - +0.864
+     - 0
+     - +0.010
+     - about 1,100
+     - 0
+     - 1,568k (55.2%)
+     - FAIL: gatesim test=ring, structure unread_input, record
+   * - route-8 (larger outline)
+     - ac1efd3, working tree
+     - GDS, sign-off timing
+     - +0.713
+     - 0
+     - +0.058
+     - 639
+     - 0
+     - 1,568k (52%)
+     - slack and electrical pass
+   * - route-9
+     - ba89468, working tree
+     - GDS, sign-off timing
+     - +0.684
+     - 0
+     - +0.105
+     - 541
+     - 0
+     - 1,588k (52%)
+     - slack and electrical pass
+
+   * - Release run, whole sign-off (release.rst)
+     - d23a296 (RTL 55daae5)
+     - GDS, whole sign-off, own checks
+     - +0.782 sign-off
+     - 0
+     - +0.100 sign-off
+     - 616 edges, worst by 13 tracks
+     - 0
+     - 1,540,808 (52.9%)
+     - SIGNOFF PASS; floorplan check failed on its own chain tracer, passed after its fix (release.rst)
+
+Records
+-------
+
+- release.rst: the release run of the base revision at RTL freeze.
+- num_fill.rst: the fill entry count from the cell counts at synthesis and placement.
+- platform_views.rst: which kit views the flow reads.
+
+- channel_mouths.rst: placement blockages in the channels' mouths were tried and removed.
+- tie_sharing.rst: SRAM tie cells shared in groups of eight.
+- outline_growth.rst: the outline grows to 52% on the routed layout, and the width goes beside the stacks.
+- route_first_closure.rst: the first routed layouts against sign-off's timing checks.
+- route_adjustments.rst: smaller global-route adjustments.
