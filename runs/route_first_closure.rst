@@ -115,6 +115,11 @@ every layout check among them, with setup slack 0.684 ns and hold slack
 0.105 ns. It failed only ``gatesim`` (the same ``test=ring`` failure on both
 netlists) and ``record``.
 
+On the frozen RTL (d23a296) the same stages, run from a clean clone by
+``make signoff``, gave a layout that passed the whole sign-off: setup slack
+0.782 ns, hold slack 0.100 ns, clock insertion 1.535 ns and skew 0.164 ns by
+sign-off's own measure, and no router violation.
+
 Global routing left about 1,000 to 1,150 gcell edges over their adjusted
 capacity, by up to 13 tracks, each with free tracks left, mostly at the west
 data channel's mouth and in the spine between the data pairs. Power, IR drop,
