@@ -34,8 +34,8 @@ EQCHECK_BUDGET_S := 1800
 
 # The layout rules that name the netlist are read after this file.
 .SECONDEXPANSION:
-eqcheck: $$(EQCHECK_NETLIST) $(SYNTH_NETLIST)
-	@test -n "$(EQCHECK_NETLIST)" || { echo "eqcheck: no layout netlist (mk/layout.mk)"; exit 1; }
+equivalence: $$(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+	@test -n "$(EQCHECK_NETLIST)" || { echo "equivalence: no layout netlist (mk/layout.mk)"; exit 1; }
 	env EQ_LIBS="$(SLOW_LIBS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CONSTANTS="scan_en: 0" \
 	  BUDGET_WALL_S=$(EQCHECK_BUDGET_S) \
 	  $(PIN) tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(SYNTH_STAGES) $(EQCHECK_DIR)
