@@ -55,7 +55,7 @@ SYNTH_DONT_USE := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
   sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 
-.PHONY: all synth place ci-flow eqcheck early bench signoff ci ci-signoff ci-early ci-floorplan ci-scripts rtl-list clean FORCE
+.PHONY: all synth place ci-flow equivalence early bench signoff ci ci-signoff ci-early ci-floorplan ci-scripts rtl-list clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -152,7 +152,7 @@ endef
 
 # Continuous integration
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
-CI_STEPS := ci-signoff ci-flow eqcheck ci-early ci-floorplan scan-shift-stitched ci-scripts
+CI_STEPS := ci-signoff ci-flow equivalence ci-early ci-floorplan scan-shift-stitched ci-scripts
 
 ci-signoff:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/ci/signoff
