@@ -52,8 +52,8 @@ recorded in `runs/signoff.csv`. Later commits changed only the testbench
 (dc3e616, a check of the no-allocation write-back), the floorplan check and the
 records. `runs/README.rst` has every run and its record.
 
-What is open stands in `signoff/pending` and `tb/pending` (empty where nothing
-is open), and in this list:
+No check fails, so neither `signoff/pending` nor `tb/pending` holds a row.
+These points are still open:
 
 - Cells as placed are 39,499 against the estimate of about 30,000, because a
   fill entry costs about 2,200 cells rather than the 1,200 first estimated, and
