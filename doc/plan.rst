@@ -357,13 +357,16 @@ total                                                  7      857,621
 The first estimate was about 620,000 um2 of cells after scan, the clock tree
 and repair. At 52% that needs (857,621 + 620,000) / 0.52 = 2.84 mm2, about
 2,130 by 1,335 um at 1.6:1, and the first layouts used that outline. The
-routed layouts of the full RTL hold about 710,000 um2 of cells
-(runs/outline_growth.rst), so the
-outline was grown to (857,621 + 710,000) / 0.52 = 3.01 mm2. Snapped to the
-placement grid the core is 4,590 sites by 364 rows, 2,203.20 by 1,375.92 um
-(3,031,427 um2, aspect 1.60). The die adds 21 sites and 3 rows on each side,
-which are whole numbers of routing tracks too, so the die is 2,223.36 by
-1,398.60 um. The outline is checked again at RTL freeze.
+routed layouts of the full RTL with four fill entries held about 710,000 um2 of
+cells, and the outline was grown to 3.03 mm2 (runs/outline_growth.rst). With
+NUM_FILL set to 3 (runs/num_fill.rst) the routed cell area fell to about
+657,000 um2, so the outline was fixed at RTL freeze at
+(857,621 + 657,000) / 0.52 = 2.91 mm2. Snapped to the placement grid the core
+is 4,498 sites by 357 rows, 2,159.04 by 1,349.46 um (2,913,538 um2, aspect
+1.60). The die adds 21 sites and 3 rows on each side, which are whole numbers
+of routing tracks too, so the die is 2,179.20 by 1,372.14 um (2.990 mm2). The
+release run measured 683,187 um2 of cells on the routed layout, which gives a
+utilization of 52.9% (runs/release.rst).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -371,8 +374,8 @@ Macro placement
 Every macro has its pins along one long edge, so the macros stand in pairs
 that face a logic channel of 110 um. The lower macro of a pair is mirrored
 about the x axis, and the upper one is not. Two stacks stand against the north
-edge of the core, 86.88 um in from its west and east edges. The stacks take
-2 x 784.48 um of the width, which leaves a spine of 2,203.20 - 2 x 86.88 -
+edge of the core, 64.80 um in from its west and east edges. The stacks take
+2 x 784.48 um of the width, which leaves a spine of 2,159.04 - 2 x 64.80 -
 2 x 784.48 = 460.48 um between them. When the outline grew, the extra width
 went to the margins beside the stacks rather than to the spine, because that
 placed with better slack and less congestion (runs/outline_growth.rst). A halo of 10 um keeps
@@ -383,20 +386,20 @@ The table gives the lower-left corners in the die's coordinates, in um.
 ====================  ==========  ==========  ===========  ==========================
 macro                 x           y           orientation  pins face
 ====================  ==========  ==========  ===========  ==========================
-even data, way 0      96.96       537.02      MX           north, even data channel
-even data, way 1      96.96       838.36      R0           south, even data channel
-tag copy, pipe 0      96.96       1,039.70    MX           north, tag channel
-tag copy, pipe 1      96.96       1,268.48    R0           south, tag channel
-odd data, way 0       1,341.92    537.02      MX           north, odd data channel
-odd data, way 1       1,341.92    838.36      R0           south, odd data channel
-physical tags         1,341.92    1,268.48    R0           south, physical-tag channel
+even data, way 0      74.88       510.56      MX           north, even data channel
+even data, way 1      74.88       811.90      R0           south, even data channel
+tag copy, pipe 0      74.88       1,013.24    MX           north, tag channel
+tag copy, pipe 1      74.88       1,242.02    R0           south, tag channel
+odd data, way 0       1,319.84    510.56      MX           north, odd data channel
+odd data, way 1       1,319.84    811.90      R0           south, odd data channel
+physical tags         1,319.84    1,242.02    R0           south, physical-tag channel
 ====================  ==========  ==========  ===========  ==========================
 
 The west stack is built down from the north edge: the tag pair with its
 channel (2 x 118.78 + 110 = 347.56 um), one halo of 10 um between the backs of
 the two pairs, where no pins are, and the even data pair with its channel
 (2 x 191.34 + 110 = 492.68 um). That is 850.24 um, so the south band below the
-stacks is 1,375.92 - 850.24 = 525.68 um deep. The odd data pair stands level
+stacks is 1,349.46 - 850.24 = 499.22 um deep. The odd data pair stands level
 with the even one. The physical tags stand against the north edge at the spine
 end of the east stack, so their channel runs 238.78 um from the odd pair's
 back up to them and opens into the spine next to the snoop's S3 logic.
