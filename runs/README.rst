@@ -217,8 +217,21 @@ Clock tree, routing and sign-off
      - 1,540,808 (52.9%)
      - SIGNOFF PASS; floorplan check failed on its own chain tracer, passed after its fix (release.rst)
 
+   * - Final budgets on the release layout (final_budget_trial.rst)
+     - 7c2294a, release layout of d23a296
+     - sign-off slack only
+     - -0.057 sign-off
+     - -0.057
+     - +0.100 sign-off
+     - not rerouted
+     - not run
+     - 1,540,808 (52.9%)
+     - one AXI4 input path misses by 57 ps; sizing can recover it
+
 Records
 -------
+
+- final_budget_trial.rst: the final port budgets timed on the base layout.
 
 - release.rst: the release run of the base revision at RTL freeze.
 - num_fill.rst: the fill entry count from the cell counts at synthesis and placement.

@@ -66,8 +66,10 @@ These points are still open:
   shown (an older unjoined miss of the same page offset that finds every fill
   entry busy behind a later snoop; `doc/design_review.rst`, row L2).
 - The ECO revision (final budgets, ACE pins moved 600 um east) has not been
-  started, and neither has its sign-off configuration. Closing the final
-  budgets on the base layout before the tree is frozen has not been shown.
+  started, and neither has its sign-off configuration. Timed at the final
+  budgets with the pins unmoved, the base layout misses on one path, by 57 ps
+  (axi_rvalid into a fill-data clock gate), which sizing can recover
+  (`runs/final_budget_trial.rst`).
 - The release run compared no locked file (its clone had none beside it);
   `signoff lock` passed in the working checkout, and CI compares it.
 
