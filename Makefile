@@ -36,7 +36,7 @@ export PDK_ROOT SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEF SRAM_LEFS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_ports.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_func_common.sdc constraints/$(TOP)_ports.sdc
 CLOCKS := clk ring_clk
 RESETS := rst_n ring_rst_n
 SCAN_OUTPUTS := scan_out

@@ -46,11 +46,3 @@ set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $scan_inputs
 set_output_delay {*}$core_clock -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
-
-# Resets
-# rst_n and ring_rst_n are asynchronous. Each reaches only its two-flop reset synchronizer
-# (and, in scan_mode, the flops behind the bypass), so it is bounded to one clk period
-# and its hold check is dropped.
-set resets [get_ports {rst_n ring_rst_n}]
-set_max_delay 8.70 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets

@@ -11,6 +11,11 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Hold both resets inactive
+# The scan shift procedure keeps rst_n and ring_rst_n high for the whole shift, so no
+# reset edge reaches the registers through the scan_mode bypass.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 # Port budgets
 set core_budget [expr {0.4 * 40.0}]
 set system_budget [expr {0.4 * 40.0}]

@@ -20,7 +20,7 @@ LAYOUT_PICTURE := $(BUILD)/reports/placement.png
 
 export SCAN_CHAIN_FILE
 
-LAYOUT_COMMON := flow/common.tcl flow/settings.mk $(FUNC_SDC) constraints/$(TOP)_ports.sdc
+LAYOUT_COMMON := flow/common.tcl flow/settings.mk $(FUNC_SDC) constraints/$(TOP)_func_common.sdc constraints/$(TOP)_ports.sdc
 
 .PHONY: floorplan layout-picture
 

@@ -14,6 +14,7 @@ module scan_shift_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
+  // Both resets stay inactive for the whole shift, as the shift constraints assume
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
   logic scan_en = 1'b1;
