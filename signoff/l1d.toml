@@ -62,12 +62,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the two-flop l1d_reset_sync of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so that the tester drives every reset pin directly"
-
 # Constant AXI4 and ACE outputs
 [[allow]]
 what = "constant_output"
