@@ -1,10 +1,5 @@
 # Layout stages after placement
 
-# Libraries
-# The typical corner serves the hand-off views alone.
-TYP_LIBS := $(dir $(STDCELL_SLOW_LIB))sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach sram,$(SRAMS),$(dir $(firstword $(SRAM_SLOW_LIBS)))$(sram)_typ_1p20V_25C.lib)
-
 # Clock tree
 export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER := sg13g2_buf_16
@@ -47,8 +42,7 @@ ROUTE_TIME_LIMIT := 30m
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
-# Views
-export VIEW_CORNERS := slow typ fast
+# GDS
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 PYTHON_EXE ?= python3
@@ -64,16 +58,11 @@ FINAL_DEF := $(BUILD)/6_final.def
 FINAL_NETLIST := $(BUILD)/6_final.v
 FINAL_SDC := $(BUILD)/6_final.sdc
 FINAL_GDS := $(BUILD)/6_final.gds
-VIEW_DIR := $(BUILD)/views
-VIEWS := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).sdc $(VIEW_DIR)/$(TOP).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 CONGESTION_PICTURE := $(BUILD)/reports/congestion.png
 FINAL_PICTURE := $(BUILD)/reports/final.png
 ROUTE_TIMING_DIR := build/flow-route/so-timing
 
-export VIEW_DIR
-
-.PHONY: cts repair global-route route final gds views route-pictures route-timing
+.PHONY: cts repair global-route route final gds route-pictures route-timing
 
 cts: $(CTS_DB)
 repair: $(REPAIR_DB)
@@ -81,7 +70,6 @@ global-route: $(GLOBAL_ROUTE_DB)
 route: $(DETAIL_ROUTE_DB)
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
-views: $(VIEWS)
 route-pictures: $(CONGESTION_PICTURE) $(FINAL_PICTURE)
 
 # route_stage SCRIPT, DATABASE, ENVIRONMENT
@@ -112,7 +100,6 @@ $(eval $(call content_stamp,route_global_route,$(REPAIR_DB) flow/global_route.tc
 $(eval $(call content_stamp,route_detail_route,$(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(RCX_RULES)))
 $(eval $(call content_stamp,route_finish,$(DETAIL_ROUTE_DB) flow/finish.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(FINISH_SETTINGS)))
 $(eval $(call content_stamp,route_gds,$(FINAL_DEF) flow/gds.py,$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS)))
-$(eval $(call content_stamp,route_views,$(FINAL_DB) $(FINAL_SDC) flow/views.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(TYP_LIBS) $(VIEW_CORNERS) $(RCX_RULES)))
 
 $(CTS_DB): $(STAMPS)/route_cts.sha256
 	$(call route_stage,cts,$@,IN_DB=$(DETAIL_PLACE_DB) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)")
@@ -138,24 +125,6 @@ $(FINAL_GDS): $(STAMPS)/route_gds.sha256
 	  > $(LAYOUT_LOGS)/gds.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/gds.log; exit 1; }
 	@grep '^gds:' $(LAYOUT_LOGS)/gds.log
 	mv -f $@.part $@
-
-# Write the timing views one corner at a time, then the abstract, netlist and constraints
-VIEW_LIBS_slow := $(SLOW_LIBS)
-VIEW_LIBS_typ := $(TYP_LIBS)
-VIEW_LIBS_fast := $(FAST_LIBS)
-
-$(VIEWS) &: $(STAMPS)/route_views.sha256
-	@mkdir -p $(VIEW_DIR) $(LAYOUT_LOGS)
-	@for corner in $(VIEW_CORNERS); do \
-	  case $$corner in slow) libs="$(VIEW_LIBS_slow)";; typ) libs="$(VIEW_LIBS_typ)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
-	  echo "layout: views at $$corner"; \
-	  env IN_DB=$(FINAL_DB) SDC_FILE=$(FUNC_SDC) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
-	    $(PNR) flow/views.tcl > $(LAYOUT_LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(LAYOUT_LOGS)/views_$$corner.log; exit 1; }; \
-	  grep '^\[[0-9:]*\]' $(LAYOUT_LOGS)/views_$$corner.log; \
-	done
-	cp $(FINAL_SDC) $(VIEW_DIR)/$(TOP).sdc
-	cp $(FINAL_NETLIST) $(VIEW_DIR)/$(TOP).v
 
 # Draw the congestion after global routing, and the finished layout
 $(CONGESTION_PICTURE): $(GLOBAL_ROUTE_DEF) flow/congestion_map.py
