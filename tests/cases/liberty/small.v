@@ -1,0 +1,21 @@
+module small (clk, ld0_req_valid, ld0_rsp_valid, scan_in, scan_out);
+  input clk;
+  input ld0_req_valid;
+  input scan_in;
+  output ld0_rsp_valid;
+  output scan_out;
+  wire clock_leaf;
+  wire high;
+  wire request;
+  wire response;
+  wire shift_in;
+  wire shift_out;
+  sg13g2_tiehi tie (.L_HI(high));
+  sg13g2_buf_4 clock_buffer (.A(clk), .X(clock_leaf));
+  sg13g2_buf_1 request_buffer (.A(ld0_req_valid), .X(request));
+  sg13g2_dfrbpq_1 request_flop (.CLK(clock_leaf), .D(request), .RESET_B(high), .Q(response));
+  sg13g2_buf_1 response_buffer (.A(response), .X(ld0_rsp_valid));
+  sg13g2_buf_1 scan_buffer (.A(scan_in), .X(shift_in));
+  sg13g2_dfrbpq_1 scan_flop (.CLK(clock_leaf), .D(shift_in), .RESET_B(high), .Q(shift_out));
+  sg13g2_buf_1 scan_out_buffer (.A(shift_out), .X(scan_out));
+endmodule
