@@ -9,15 +9,19 @@ latest clock to output and the output with the earliest. Each is timed in
 sta (scripts/liberty_paths.tcl), rising and falling: setup and hold at an
 input as the data delay from the port less the clock latency at the
 register plus the register's setup or hold time, and the late and early
-clock to output at an output. The model is read at the same conditions:
-no input slew (the constraints lose their driving cells, as they do when
-the model is written), the SDC's load on each output, and no derate.
+clock to output at an output, with the SDC's derates. The model is read at
+the same conditions: no input slew (the constraints lose their driving
+cells, as they do when the model is written) and the SDC's load on each
+output. Its setup and hold arcs already hold the block's derates and its
+clock to output arcs hold none, so the latter are derated by the SDC's
+factors, as the top level derates the delays of a cell.
 
     scripts/check_liberty.py --netlist l1d.v --sdc l1d_func.sdc \\
         --model slow=l1d_slow.lib --spef slow=l1d_slow.spef --libs slow="CELLS.lib SRAM.lib"
 
-A difference (model less layout) larger than the bound, 20 ps unless
---bound-ps gives another, fails. --save keeps the timed paths and
+A difference (model less layout) larger than the bound fails. The bound
+is 50 ps unless --bound-ps gives another, half the worst hold slack that
+the base revision keeps at sign-off (0.100 ns). --save keeps the timed paths and
 --report judges paths saved before, without sta.
 
 Exit status: 0 pass, 1 a difference over the bound, 2 when the check
