@@ -42,3 +42,7 @@ equivalence: $$(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 
 # Simulation command lines of the testbench and the model
 -include tools/bench.mk
+
+# Four-state run of a routed netlist, with the cells' models and no timing blocks
+bench_gate_xcheck_command = poppy sim -f $(1) --top $(BENCH_TOP) --threads 4 --seed 1 -nospecify \
+  +test=xcheck +period_ns=$(BENCH_PERIOD_NS)
