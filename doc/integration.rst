@@ -7,8 +7,289 @@ SRAM macros. Its wide pins face the core and the interconnect on the south
 edge, and its ring and scan pins sit on the west edge near the south. The
 ports, their handshakes and every ordering rule are given in the Balmhorn-L1D
 interface document, and the floorplan, clocks and budgets in the Balmhorn-L1D
-specification. This note lists what you must do at the top level for the block
-to keep those rules.
+specification. This note gives what you need to place, supply, clock, route
+and test the block at the top level, and what you must do for it to keep
+those rules.
+
+Two revisions are delivered. The base revision is signed off at the base port
+budgets. The ECO revision is signed off at the final budgets, with the ACE
+pins moved 600 um east along the south edge in the same order, and with the
+same clock tree cell for cell. Both have the same outline, supply pins and
+clock tree, and every other pin stands in the same place.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 2,179.20 by 1,372.14 um (2.990 mm2). The abstract's
+origin is the die's south-west corner. Standard cells stand 10.08 um or more
+inside the west and east edges and 11.34 um or more inside the south and north
+edges, and only pins and supply stripes reach the edge itself.
+
+Every pin is a rectangle on a routing track at the edge, 0.20 by 0.72 um on
+the south edge and 0.72 by 0.20 um on the west edge. The positions below are
+pin centres along the edge, from the south-west corner.
+
+=========================================  =====  ======  ================  ======================  ======================
+group                                      pins   edge    layers            base (um)               ECO (um)
+=========================================  =====  ======  ================  ======================  ======================
+``ld0_``                                   116    south   Metal2, Metal4    39.84 to 213.60         same
+``ld1_``                                   116    south   Metal2, Metal4    215.04 to 388.80        same
+``st_``                                    150    south   Metal2, Metal4    390.24 to 615.36        same
+``mmu_``                                   54     south   Metal2, Metal4    616.80 to 696.96        same
+``clk``                                    1      south   Metal2            698.40                  same
+``rst_n``                                  1      south   Metal4            699.84                  same
+``axi_``                                   271    south   Metal2, Metal4    730.08 to 1,140.00      same
+``ace_``                                   115    south   Metal2, Metal4    1,179.84 to 1,355.04    1,779.84 to 1,955.04
+``ring_`` (with ``ring_clk``,              7      west    Metal3            39.90 to 62.58          same
+``ring_rst_n``)
+``scan_``                                  18     west    Metal3            66.36 to 130.20         same
+=========================================  =====  ======  ================  ======================  ======================
+
+The pin-order file of each revision lists every signal pin in order along its
+edge: ``constraints/l1d_pins.txt`` for the base and
+``constraints/l1d_eco_pins.txt`` for the ECO. A ``stretch`` line opens a run
+of pins with the edge and the first and last pin centre. The ports below it
+are spread evenly over the run in the order given, taking the edge's layers in
+turn, and a bus runs from bit 0 upward. The two files differ only in the ACE
+stretch, 1,180 to 1,355 um in the base and 1,780 to 1,955 um in the ECO. The
+abstract and the DEF of each revision give the exact shapes. If your floorplan
+must serve both revisions, leave the interconnect's ACE wiring room for both
+positions, because the stretch between them (1,355 to 1,780 um) holds no pin
+in either.
+
+Routing over the block and keep-outs
+------------------------------------
+
+Nothing may be routed over the block. It routes signals on Metal2 to Metal5,
+and its supply grid uses Metal1, TopMetal1 and TopMetal2, so the abstract
+obstructs every layer from Metal1 to TopMetal2 over the whole outline. Your
+wires must go around it.
+
+The block needs no halo of its own inside your floorplan, because its cells
+stay 10 um or more from its edge. Its pins and supply stripes do reach the
+edge, so your own shapes on Metal2 to Metal4 and TopMetal2 must keep the
+layer's spacing from the edge, apart from the wires and stripes that join the
+block. The 770 wide pins leave the south edge about 1.5 um apart on Metal2 and
+Metal4, so you should keep the band south of the edge free of macros and of
+blockages on those layers wherever the core and the interconnect wire to them.
+
+Supply
+------
+
+The block's supply pins are its TopMetal2 stripes, and it has no power ring.
+Each stripe is 5 um wide and runs the full width of the block, from the west
+edge to the east edge. Each rail has a stripe every 100 um, and the two rails
+alternate 50 um apart.
+
+=====  =======  ==============================  ==========================
+rail   stripes  first stripe (um from south)    pitch
+=====  =======  ==============================  ==========================
+VDD    14       33.84 to 38.84                  100 um, the last at 1,333.84
+VSS    13       83.84 to 88.84                  100 um, the last at 1,283.84
+=====  =======  ==============================  ==========================
+
+Because the abstract also obstructs TopMetal1 and TopMetal2, you join each
+stripe at the west or east edge, or both, with a TopMetal2 stripe of your own
+in line with it.
+
+The static IR drop limit is 3% per rail, 36 mV of the typical 1.20 V, and it
+is shared between the levels, since their drops add. The block's own drop on
+the workload is 0.152% on the worst rail (release run, sign-off's ``ir``
+check), so 2.85% (34.2 mV) remains for your grid up to the block's stripes.
+Note that sign-off feeds each stripe along its whole length. Fed at its two
+ends only, a stripe adds about 0.17% at its middle, and fed at one end about
+0.7%. These are estimates from TopMetal2's 0.0145 ohm per square and the
+workload's 33.8 mA spread evenly over the stripes of one rail. With the
+stripes fed at both ends, keep your grid's drop at the block's edges within
+about 2.68%.
+
+Clocks and port timing
+----------------------
+
+The block has two clocks: ``clk`` at 8.70 ns and ``ring_clk`` at 40 ns,
+asynchronous to each other in function. Both run at 40 ns from one tester edge
+in scan shift.
+
+Input and output delays at every port count from the mean arrival of ``clk``
+at the block's own registers, not from the ``clk`` pin (``ring_clk`` for the
+ring's ports). The budgets of the base and ECO revisions are in the
+specification's timing section: 3.5 ns on the core side and on AXI4 and ACE in
+the base, and 4.35 ns on the core side and 4.75 ns on AXI4 and ACE in the ECO,
+each on inputs and outputs.
+
+The table gives the block's insertion delay at its port registers, the
+registers that a port reaches or that drive a port (2,818 of the 5,636
+``clk`` registers and 44 of the 119 ``ring_clk`` registers). Each arrival is
+the middle of its early and late times after the clock pin, with sign-off's 5%
+derates, as the budgets count it. The mean over every register is the budgets'
+reference, and it lies within 3 ps of the port registers' mean for ``clk``
+and within 7 ps for ``ring_clk``. The clock tree
+is the same in both revisions, and so are these figures.
+
+========  ==========  ============  ===========  ===========  =====================
+corner    clock       mean (ns)     least (ns)   most (ns)    mean, all registers
+========  ==========  ============  ===========  ===========  =====================
+slow      clk         1.370         1.299        1.439        1.370
+typical   clk         0.863         0.816        0.903        0.860
+fast      clk         0.574         0.548        0.598        0.571
+slow      ring_clk    0.526         0.479        0.551        0.533
+typical   ring_clk    0.333         0.303        0.349        0.338
+fast      ring_clk    0.228         0.209        0.239        0.231
+========  ==========  ============  ===========  ===========  =====================
+
+The figures were measured by ``make handoff-check`` on the views of the
+release run's layout (commit d23a296) and on a development layout of the ECO,
+which agree to the picosecond. Measure them again on the delivered ECO views.
+
+Your tree must deliver the edge to your registers on the far side of each
+port at the block's mean, that is the insertion delay above later than at the
+block's ``clk`` pin. The block's insertion delay then comes off neither
+level's budget. If you clock those registers at the same time as the block's
+pin instead, every budget moves by the mean insertion delay (1.370 ns at slow,
+0.574 ns at fast):
+
+- Inputs gain that much setup time and lose that much hold time. Launched at
+  the block's pin time, their data reach the port registers up to 0.574 ns
+  earlier at fast than the budgets allow, which you must cover with delay.
+- Outputs lose that much setup time, so your share of an output path falls
+  from the budget to the budget less 1.370 ns at slow, 2.13 ns of the base
+  revision's 3.5 ns. They gain the same on hold.
+
+The timing models count from the ``clk`` pin and include the block's
+insertion delay, so a top level timed with them shows the effect of its own
+alignment. Each model also gives the tree's insertion delay as the
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of its clock pins, for
+your tree builder. The models' setup and hold arcs already include the block's
+5% on-chip variation, and their clock-to-output arcs include none. Apply your
+5% cell delay derate to the block as to any cell, which covers the
+clock-to-output arcs, and set no check derate on it.
+
+Hand-off views
+--------------
+
+Each revision's views are built by ``make`` from the repository, one corner
+per session, from the functional constraints without their driving cells, so
+that your own drivers are not counted twice. None is kept in the repository.
+``make handoff`` builds both revisions, ``make handoff-l1d`` the base and
+``make handoff-l1d_eco`` the ECO, into ``build/handoff/REVISION/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - routed layout
+     - ``l1d.odb``, ``l1d.def``
+     - the routed database of the layout flow, and the same layout in DEF
+   * - GDS
+     - ``l1d.gds``
+     - the layout with the SRAM and cell layouts merged
+   * - LEF
+     - ``l1d.lef``
+     - the abstract: size, pins, and the obstruction of Metal1 to TopMetal2
+   * - Liberty
+     - ``l1d_slow.lib``, ``l1d_typ.lib``, ``l1d_fast.lib``
+     - timing model of ``func`` at each corner
+   * - netlist
+     - ``l1d.v``, ``l1d_pg.v``
+     - the routed netlist with the scan chains stitched, without and with supply pins
+   * - SPEF
+     - ``l1d_slow.spef``, ``l1d_typ.spef``, ``l1d_fast.spef``
+     - extracted parasitics, with the capacitance scaled to sign-off's corners (1.12, 1 and 0.88)
+   * - SDC
+     - ``l1d_func.sdc``, ``l1d_shift.sdc``
+     - the constraints of each mode as sign-off reads them, with the revision's budgets, flattened
+   * - pin-order file
+     - ``l1d_pins.txt`` or ``l1d_eco_pins.txt``
+     - every pin in order along its edge, with its layer
+   * - manifest
+     - ``manifest.txt``
+     - every file above with its SHA-256 and the commit that the views were built from
+
+``make handoff-check`` (``handoff-check-l1d``, ``handoff-check-l1d_eco``)
+checks each revision's views against its layout. ``scripts/check_liberty.py``
+times, on the routed netlist with the view's SPEF and SDC, the worst setup and
+hold input and the latest and earliest output of every interface (load pipes,
+store, MMU, AXI4, ACE, ring and scan) at each corner, and compares them with
+the model's arcs. ``scripts/check_abstract.py`` compares every pin of the
+abstract with the routed DEF and checks the obstruction on every layer that
+the layout uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base (release layout, d23a296)
+     - ECO (development layout)
+   * - Liberty, 324 arcs at three corners
+     - pass, largest difference 38.2 ps
+     - pass, largest difference 38.2 ps
+   * - abstract against the DEF
+     - pass, 851 pins, Metal1 to TopMetal2 obstructed
+     - pass, 851 pins, ACE at 1,779.84 to 1,955.04 um
+
+All but three arcs agree within 10 ps. The three over 20 ps are the hold arcs
+of ``mmu_rsp_valid`` at slow (35.1 ps rising, 38.2 ps falling) and typical
+(22.2 ps), which the model gives larger than the layout, on the safe side. Their
+early path runs through an sg13g2_a22oi_1 whose delay depends on the state of
+its other inputs. The layout tool that writes the model takes a faster one of
+those arcs than the timer does: 20 ps less on that cell and, through its
+faster output slew, about 10 ps less on the next one. The check fails above 50 ps,
+half the worst hold slack that the base keeps at sign-off.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop in one of eight chains, from
+``scan_in[N]`` to ``scan_out[N]``. The ``ring_clk`` flip-flops end chain 7,
+behind a lockup latch (sg13g2_dllrq_1, its reset tied inactive) that holds
+the last ``clk`` flip-flop's data for half a cycle.
+
+=======  ===========  ===================================================
+chain    flip-flops   contents
+=======  ===========  ===================================================
+0 to 3   719 each     ``clk`` flip-flops
+4 to 6   718 each     ``clk`` flip-flops
+7        718          599 ``clk`` flip-flops, the lockup latch, then the 119
+                      ``ring_clk`` flip-flops, ending at the ring's reset
+                      synchronizer
+=======  ===========  ===================================================
+
+In function, ``scan_en`` and ``scan_mode`` must be held at 0. In shift both
+are 1: ``scan_en`` selects the scan data, and ``scan_mode`` bypasses the reset
+synchronizers, so that each reset pin reaches its registers directly.
+``scan_en`` has a buffer tree of its own. Both clocks must run from the same
+tester edge at 40 ns, and the tester must hold ``rst_n`` and ``ring_rst_n``
+high for the whole shift, because through the bypass a reset edge would clear
+the chains. The scan constraints (``l1d_shift.sdc``) assume exactly that. In
+shift every port has a budget of 16 ns, and in function the scan ports have
+3.48 ns.
+
+Resets
+------
+
+``rst_n`` clears all of the block's ``clk`` state, AXI4 and ACE state included.
+You must reset the interconnect's ports to this block, and the MMU's answer
+logic, with the same ``rst_n``, because the block forgets every read, write,
+snoop and translation in flight. The core's load and store ports must also
+drop what they had outstanding. ``ring_rst_n`` resets only the register ring,
+and the two resets may come in any order. The minimum length of each, and
+what each does, is given in the interface document.
+
+After ``rst_n`` is released the block sweeps its tag arrays and keeps every
+ready low until the sweep ends. Nothing needs to wait for it, since the
+readies hold the traffic back.
+
+Register ring
+-------------
+
+The ring is a shift register on ``ring_clk`` between ``ring_in`` and
+``ring_out``, driven by ``ring_shift``, ``ring_update`` and ``ring_capture``.
+Its settings reach the cache some time after an update, within the bound that
+the interface document gives. Software that relies on a new way lock or
+enable must wait that long after the update. The ring's ports are timed
+against ``ring_clk`` at 40% of its period.
 
 Interconnect ordering
 ---------------------
@@ -37,21 +318,6 @@ The block sends a new AR for a line only after any write of the same line that
 it holds has had its B response, so the interconnect needs no further ordering
 between one block's reads and writes.
 
-Resets
-------
-
-``rst_n`` clears all of the block's ``clk`` state, AXI4 and ACE state included.
-You must reset the interconnect's ports to this block, and the MMU's answer
-logic, with the same ``rst_n``, because the block forgets every read, write,
-snoop and translation in flight. The core's load and store ports must also
-drop what they had outstanding. ``ring_rst_n`` resets only the register ring,
-and the two resets may come in any order. The minimum length of each, and
-what each does, is given in the interface document.
-
-After ``rst_n`` is released the block sweeps its tag arrays and keeps every
-ready low until the sweep ends. Nothing needs to wait for it, since the
-readies hold the traffic back.
-
 Software
 --------
 
@@ -60,65 +326,3 @@ addresses. Software that reaches the same bytes through two mappings must wait
 for ``st_idle`` to be seen high between a store through one mapping and an
 access through the other. A read-only mapping is reported through
 ``mmu_rsp_writable``, and a store through it is dropped with an error report.
-
-The register ring's settings reach the cache some time after an update, within
-the bound that the interface document gives. Software that relies on a new way
-lock or enable must wait that long after the update.
-
-Port timing reference
----------------------
-
-Input and output delays at every port of the block count from the mean
-arrival of ``clk`` at the block's own registers, not from the ``clk`` pin. The
-top level must align its own clock so that its registers on the far side of
-each port see the edge at that mean. The block's insertion delay then does
-not come off the budgets at either level. The budgets of the base and ECO
-revisions are in the specification's timing section.
-
-Power
------
-
-The block's supply pins are its TopMetal2 stripes. Its static IR drop limit
-of 3% per rail is the block's own share. The top-level grid's drop adds to it,
-so the chip's total budget must leave that share to the block.
-
-Pins and revisions
-------------------
-
-Two revisions are delivered. The base revision is signed off at the base port
-budgets. The ECO revision is signed off at the final budgets, with the ACE
-pins moved 600 um east along the south edge in the same order, and with the
-same clock tree cell for cell. The pin-order file of each revision lists every
-pin with its edge, layer and position.
-
-Hand-off views
---------------
-
-Each view is built by ``make`` from the repository, for both revisions. None
-is kept in the repository. The files below are those of the base revision,
-under ``build/l1d/``.
-
-=====================  =============================  ===============  ====================================
-view                   file                           make target      contents
-=====================  =============================  ===============  ====================================
-GDS                    ``6_final.gds``                ``gds``          the layout with the SRAM and cell
-                                                                       layouts merged
-LEF                    ``views/l1d.lef``              ``views``        the abstract, with pins and
-                                                                       blockages
-Liberty                ``views/l1d_slow.lib``,        ``views``        timing model at each corner
-                       ``l1d_typ.lib``,
-                       ``l1d_fast.lib``
-netlist                ``6_final.v``                  ``final``        the routed netlist with the scan
-                                                                       chains stitched
-SPEF                   one file for each corner       ``views``        extracted parasitics
-SDC                    ``views/l1d.sdc``              ``views``        the constraints of ``func`` and
-                                                                       ``shift``
-pin-order file         ``constraints/l1d_pins.txt``   none             every pin in order along its edge,
-                                                                       with its layer
-=====================  =============================  ===============  ====================================
-
-Every view is still to be delivered. The Liberty views are written from
-constraints without the driving cells of the ports, so that the top's own
-drivers are not counted twice. The pin-order file is the source that the
-floorplan places the pins from. For the ECO revision the ACE stretch moves
-600 um east.
