@@ -1,17 +1,16 @@
 #!/usr/bin/env python3
 """Pin order check
 
-Compares the pins placed in a DEF with the team's pin-order file
-(constraints/l1d_pins.txt). Each stretch line there names an edge and the
-first and last pin centre along it, in um from the die's south-west
-corner; the ports below it follow in order, each bus from bit 0 upward,
-west to east on the south edge and south to north on the west edge.
+Compares the pins placed in a DEF with a pin-order file. Each revision
+has its own: constraints/l1d_pins.txt for the base, the default, and
+constraints/l1d_eco_pins.txt for the ECO, whose ACE pins stand 600 um
+further east. Each stretch line there names an edge and the first and
+last pin centre along it, in um from the die's south-west corner; the
+ports below it follow in order, each bus from bit 0 upward, west to east
+on the south edge and south to north on the west edge.
 
     scripts/check_pin_order.py --def build/l1d/3_2_scan_stitch.def
-
-For the ECO revision, give the shift of the moved pins:
-
-    scripts/check_pin_order.py --def ECO.def --shift ace_=600
+    scripts/check_pin_order.py --def build/l1d_eco/6_final.def --order constraints/l1d_eco_pins.txt
 
 Each pin must lie on its stretch's edge, inside the stretch, in the
 listed order and on one of the edge's layers (PIN_LAYERS_SOUTH and
@@ -98,10 +97,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("placed", nargs="?", help="placed DEF (or give --def)")
     parser.add_argument("--def", dest="def_file", help="placed DEF")
-    parser.add_argument("--order", default="constraints/l1d_pins.txt", help="pin-order file")
+    parser.add_argument("--order", default="constraints/l1d_pins.txt", help="pin-order file of the revision")
     parser.add_argument("--settings", default="flow/settings.mk", help="flow settings with the pin layers")
-    parser.add_argument("--shift", action="append", default=[], metavar="PREFIX=UM",
-                        help="move the stretches of ports with this prefix by UM along the edge")
     args = parser.parse_args()
     args.def_file = args.def_file or args.placed
     if not args.def_file:
@@ -121,10 +118,6 @@ def main():
         design = layout_db.read_def(args.def_file)
         if design.die is None:
             raise CannotRun("the DEF has no DIEAREA")
-        shifts = []
-        for item in args.shift:
-            prefix, _, value = item.partition("=")
-            shifts.append((prefix, float(value)))
     except (CannotRun, layout_db.ParseError, OSError, ValueError) as error:
         print(f"PIN ORDER CHECK CANNOT RUN: {error}")
         return 2
@@ -168,12 +161,8 @@ def main():
     for stretch in stretches:
         edge = stretch["edge"]
         axis = EDGE_AXIS[edge]
-        offset = 0.0
-        for prefix, value in shifts:
-            if stretch["ports"] and all(port.startswith(prefix) for port in stretch["ports"]):
-                offset = value
-        start = stretch["start"] + offset
-        end = stretch["end"] + offset
+        start = stretch["start"]
+        end = stretch["end"]
         expected = []
         for port in stretch["ports"]:
             expected += [(name, pin) for _, name, pin in bits.get(port, [])]

@@ -3,8 +3,9 @@
 
 Reads pins.txt, places its ports as the flow would (evenly over each
 stretch, bus bits from bit 0 upward, the edge's layers in turn) and
-writes good.def, good_shifted.def with the ACE pins 600 um east, and one
-DEF for each defect. Run it from this folder.
+writes good.def, good_shifted.def with the ACE pins 600 um east, as
+pins_eco.txt has them, and one DEF for each defect. Run it from this
+folder.
 """
 
 DBU = 1000
