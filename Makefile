@@ -152,7 +152,8 @@ endef
 
 # Continuous integration
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
-CI_STEPS := ci-signoff ci-flow equivalence ci-early ci-floorplan scan-shift-stitched ci-scripts
+CI_STEPS := ci-signoff ci-flow equivalence ci-early ci-floorplan scan-shift-stitched ci-scripts \
+  ci-eco-early ci-eco-pin-order
 
 ci-signoff:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/ci/signoff
@@ -174,10 +175,12 @@ ci:
 	$(call run_steps,CI,$(CI_STEPS))
 
 # Complete sign-off from a clean checkout: the sign-off command on the routed layout,
-# then the project's own checks of what the command does not measure, and the hand-off views
+# then the project's own checks of what the command does not measure, and the hand-off
+# views; then the same for the ECO revision (mk/eco.mk), built on the base's layout
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
-SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree scan-shift random-start xcheck views
+SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree scan-shift random-start xcheck views \
+  $(ECO_SIGNOFF_STEPS)
 
 .PHONY: signoff-run signoff-floorplan signoff-clock-tree
 
