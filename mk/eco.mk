@@ -17,10 +17,11 @@ export ECO_PIN_ORDER := constraints/$(TOP)_eco_pins.txt
 # Repair
 # Sign-off reads every via at the technology LEF's resistance and scales the
 # capacitance by corner, which put the base's worst path 0.16 ns behind the flow's
-# own extraction. The ECO extracts the same way, so it aims setup at a small
-# margin and repairs only what misses, in at most ECO_ROUNDS rounds.
+# own extraction. The ECO extracts the same way and repairs only what misses, in at
+# most ECO_ROUNDS rounds. Setup aims at 0.15 ns, which covers the new routes of the
+# changed nets and up to 25 ps between this extraction and sign-off's.
 export ECO_CORNER_CAP := slow 1.12 fast 0.88
-export ECO_SETUP_MARGIN := 0.05
+export ECO_SETUP_MARGIN := 0.15
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_ROUNDS := 3
@@ -56,9 +57,8 @@ define eco_stage
 endef
 
 # Each stage is redone when the contents of its inputs or its settings change
-ECO_SETTINGS := $(ECO_PIN_ORDER) $(ECO_CORNER_CAP) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) \
-  $(ECO_ROUNDS)
-$(eval $(call content_stamp,eco_pins,$$(FINAL_DB) flow/eco_pins.tcl $(ECO_SCRIPTS) $(ECO_PIN_ORDER) $(ECO_SDC_FILES),$$(ROUTE_KIT) $$(ROUTE_SETTINGS) $$(RCX_RULES) $(ECO_SETTINGS)))
+ECO_SETTINGS := $(ECO_CORNER_CAP) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ROUNDS)
+$(eval $(call content_stamp,eco_pins,$$(FINAL_DB) flow/eco_pins.tcl $(ECO_SCRIPTS) $(ECO_PIN_ORDER) $(ECO_SDC_FILES),$$(ROUTE_KIT) $$(ROUTE_SETTINGS) $$(RCX_RULES) $(ECO_CORNER_CAP)))
 $(eval $(call content_stamp,eco_repair,$(ECO_PINS_DB) flow/eco_repair.tcl $(ECO_SCRIPTS) $(ECO_SDC_FILES),$$(ROUTE_KIT) $$(REPAIR_SETTINGS) $$(ROUTE_SETTINGS) $$(RCX_RULES) $(ECO_SETTINGS)))
 $(eval $(call content_stamp,eco_finish,$(ECO_REPAIR_DB) flow/finish.tcl $(ECO_SCRIPTS) $(ECO_SDC_FILES),$$(ROUTE_KIT) $$(FINISH_SETTINGS)))
 $(eval $(call content_stamp,eco_gds,$(ECO_FINAL_DEF) flow/gds.py,$$(KLAYOUT_TECH) $$(TECH_LEF) $$(CELL_LEF) $$(SRAM_LEFS) $$(CELL_GDS)))
