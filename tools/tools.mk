@@ -40,6 +40,20 @@ equivalence: $$(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	  BUDGET_WALL_S=$(EQCHECK_BUDGET_S) \
 	  $(PIN) tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(SYNTH_STAGES) $(EQCHECK_DIR)
 
+# Equivalence of the ECO netlist with the frozen design, register by register
+# Give ECO_EQ_NETLIST=FILE to prove another routed netlist.
+ECO_EQ_NETLIST ?= build/$(TOP)_eco/6_final.v
+ECO_EQ_GOLDEN ?= $(SYNTH_NETLIST)
+ECO_EQ_DIR ?= build/$(TOP)_eco/equivalence
+ECO_EQ_CONE_LIMIT := 1000
+ECO_EQ_LATCHES := scan_lockup_latch/D/Q
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_EQ_GOLDEN)
+	env EQ_LIBS="$(SLOW_LIBS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CONSTANTS="scan_en: 0, scan_mode: 0" \
+	  SCAN_ONLY_LATCHES="$(ECO_EQ_LATCHES)" CONE_LIMIT=$(ECO_EQ_CONE_LIMIT) BUDGET_WALL_S=$(EQCHECK_BUDGET_S) \
+	  $(PIN) tools/eqcheck/eco_run.sh $(ECO_EQ_NETLIST) $(ECO_EQ_GOLDEN) $(ECO_EQ_DIR)
+
 # Simulation command lines of the testbench and the model
 -include tools/bench.mk
 
