@@ -598,6 +598,66 @@ ECO's sign-off configuration, ``signoff/l1d_eco.toml``, includes the same
 limits, lists the final budgets ahead of them and has a ``[frozen]`` table on
 the base database.
 
+Equivalence of the ECO revision
+-------------------------------
+
+``make eco-equivalence`` proves the ECO netlist (``build/l1d_eco/6_final.v``)
+equal to the frozen RTL in two steps, following "The PowerPC Logic
+Verification Methodology", sections "Formal Verification Using Boolean
+Comparison" and "RLM Verification". It fails on any cone that is not proved,
+and a cone that the equivalence tool leaves undecided counts as not proved.
+
+The first step compares the routed netlist with the synthesized netlist of the
+frozen RTL, state-matched and cone by cone. Every register is paired with the
+register of the same name, and the cone of each register input, each output
+and each SRAM input pin is compared on its own, with the paired registers as
+common inputs. The seven SRAM macros behind the ``l1d_sram_*`` wrappers are
+black boxes, so their input pins are compared as outputs of the cones and
+their outputs are common inputs. A cone of more than 1,000 cells is cut at
+instance pins that both netlists share. Each cut pin is compared as an output,
+and the cells behind it read it as a common input. A cut point that does not
+hold is dropped and the step is run again, so a pass never rests on an
+unproved cut point.
+
+The second step compares the unedited routed netlist with the RTL as a whole.
+It lets the values that the RTL leaves open (reads past the end of the
+three-entry fill buffer arrays) take any value, which the register pairing of
+the first step cannot do. It runs only after every cone of the first step is
+proved.
+
+Both steps hold ``scan_en`` and ``scan_mode`` at 0, as in functional mode, and
+leave ``scan_out`` out. The lockup latch in chain 7 has no partner in the
+synthesized netlist. It only feeds the scan data pin of the next flip-flop,
+which ``scan_en`` deselects, so the first step passes it through as a wire.
+Glitches on clocks and resets are not checked. The crossings between ``clk``
+and ``ring_clk`` are left to the sign-off's crossings check.
+
+The ECO netlist was not built when the proof was set up, so you see here the
+run on the base revision's routed netlist (``build/l1d/6_final.v``, RTL of
+55daae5) at commit 9e2620e. It has the same registers and structure as the
+ECO netlist. The run of ``make signoff`` on the ECO netlist replaces these
+figures.
+
+=============================  ===============================================
+item                           result
+=============================  ===============================================
+registers paired by name       5,785 of 5,785
+black boxes                    7 (four 512x64 data, two 256x64 virtual tag,
+                               one 256x48 physical tag)
+cut points                     4, in the next-state cones of
+                               ``u_fill_buffer.entry_state`` and
+                               ``entry_shared`` (largest cone 1,517 cells)
+cones proved                   19,750 of 19,750: 17,355 register inputs, 473
+                               outputs, 1,918 SRAM pins, 4 cut points
+not proved                     0
+against the RTL as a whole     proved, 2,502 points
+run time                       13 s on two cores
+=============================  ===============================================
+
+A copy of the netlist with one AND2 cell turned into an OR2
+(``tests/cases/equivalence``) fails 26 cones, the next state of
+``u_fill_buffer.seq_tag``, in the first step.
+
 Names fixed for sign-off
 ------------------------
 
