@@ -101,11 +101,40 @@ Changes and checks
 The sign-off's frozen count takes a resized cell that the legalizer moved as both;
 the disturbance check counts each instance once.
 
+On the rebuilt base
+-------------------
+
+The base was then rebuilt after e41f71a, and ``make eco`` ran unchanged on it in
+23 s. There the worst path at the final budgets was already an ACE one,
+``ace_acvalid`` to ``u_snoop.ace_acready``, at -0.08 ns; after the pin move
+``ace_cdready`` to the same register read -0.53 ns. One round resized 12 cells,
+among them ``rebuffer3328``, the ``sg13g2_buf_2`` of the AXI4 path in
+``final_budget_trial.rst``, and ``input10180``.
+
+.. list-table:: ECO layout on the rebuilt base, sign-off
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup, func, slow, typ and fast
+     - +0.230 (``st_req_valid`` to ``u_store_buffer.head_vaddr[22]``), +1.642, +2.389
+   * - hold, func and shift, slow, typ and fast
+     - +0.329, +0.188, +0.099
+   * - electrical, frozen
+     - pass; 0 cells added, 0 removed, 12 resized, 112 moved, 245 nets rerouted
+   * - disturbance
+     - 119 of 39,321 instances (0.30%): 12 resized, 107 moved
+   * - router
+     - 0 violations, 0 antenna nets
+   * - pin order, floorplan, scan shift, four-state run
+     - pass
+   * - clock tree
+     - pass; clk insertion 1.707 and 0.783 ns, skew 0.311 and 0.169 ns, as on the
+       base; 23,024 sink arrivals within 5.2 ps of the base's
+
 Not run
 -------
 
 The whole sign-off of the ECO (equivalence, gate simulation, crossings, DRC and LVS
-decks, IR drop and the rest) was not run. The base was the release layout of
-d23a296, not one rebuilt at the current head, whose constraint changes (e41f71a)
-reach synthesis and the base's repair; ``make signoff`` rebuilds the base and then
-the ECO from it.
+decks, IR drop and the rest) was not run on either layout. ``make signoff``
+rebuilds the base and then the ECO from it.
