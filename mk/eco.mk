@@ -106,8 +106,8 @@ eco-disturbance: $(ECO_FINAL_DEF) $$(FINAL_DEF)
 eco-floorplan: $(ECO_FINAL_DEF)
 	$(call own_check,eco_floorplan,python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --settings flow/settings.mk)
 
-# Time the tree on the sign-off's extraction of the ECO layout. The figures are
-# kept beside the base's in the reports, since the tree must stay as built.
+# Time the tree on the sign-off's extraction of the ECO layout, which eco-signoff-run
+# leaves, and keep each sink's arrival for a comparison with the base's.
 eco-clock-tree: $(ECO_FINAL_DEF)
 	$(call own_check,eco_clock_tree,python3 scripts/check_clock_tree.py --def $(ECO_FINAL_DEF) \
 	  $(addprefix --spef ,$(ECO_SIGNOFF_SPEF)) --mode func=$(ECO_FUNC_SDC) --mode shift=$(SHIFT_SDC) \
