@@ -19,9 +19,19 @@ without a tree the figures are those of the bare clock nets. --save
 keeps the arrivals and --report judges arrivals saved before, without
 openroad.
 
+--against compares every sink's arrival, and each clock's skew and
+insertion delay, with arrivals saved from another layout of the same
+tree. A sink that is missing or added, or that moved by more than the
+tolerance (--tolerance-ps), fails, as does a skew or insertion delay
+that moved by more than it. The ECO revision is held to the base's
+arrivals this way:
+
+    scripts/check_clock_tree.py --def build/l1d_eco/6_final.def ... \\
+        --against build/l1d/reports/clock_arrivals.txt
+
 Exit status: 0 pass, 1 fail, 2 when the check cannot run (no openroad,
-a missing file, a run that fails, a missing mode or corner, or a line
-that cannot be read).
+a missing file, a run that fails, a missing mode or corner, a line
+that cannot be read, or saved arrivals timed on other parasitics).
 
 Failing cases are kept in tests/cases/clock_tree/, for example one
 register 0.7 ns late at the fast corner, which exits 1:
@@ -46,6 +56,14 @@ MAX_INSERTION_NS = 2.7
 MODES = {"func": "constraints/l1d_func.sdc", "shift": "constraints/l1d_shift.sdc"}
 CORNERS = {"slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "_slow_1p08V_125C.lib"),
            "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "_fast_1p32V_m55C.lib")}
+
+# Allow 10 ps between a sink's arrival and the base's. The ECO leaves every clock cell and
+# clock route alone, but it reroutes signal nets beside clock wires, and their coupling moves
+# the extracted arrivals. The ECO moved them by 5.2 ps at most on the rebuilt base (registers
+# of the snoop buffer, slow corner) and by 6.7 ps on the release layout. 10 ps stays clear of
+# that and is small beside the hold uncertainty of 50 ps.
+TOLERANCE_PS = 10.0
+
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
          "RM_IHPSG13_1P_256x48_c2_bm_bist"]
 
@@ -170,19 +188,31 @@ def parse(lines):
     return blocks
 
 
+def complete_block(blocks, mode, corner, source=""):
+    block = blocks.get((mode, corner))
+    if block is None:
+        raise CannotRun(f"no arrivals{source} for mode {mode}, corner {corner}")
+    if block["count"] is None:
+        raise CannotRun(f"the arrivals{source} for mode {mode}, corner {corner} end early")
+    if block["count"] != len(block["pins"]):
+        raise CannotRun(f"mode {mode}, corner {corner}{source}: {len(block['pins'])} pins read, "
+                        f"{block['count']} printed")
+    return block
+
+
+def clock_figures(pins):
+    """Latest and earliest pin of one clock, and its skew."""
+    latest = max(pins, key=lambda pin: pin[2])
+    earliest = min(pins, key=lambda pin: pin[3])
+    return latest, earliest, latest[2] - earliest[3]
+
+
 def judge(blocks, modes, corners):
     failed = False
     notes = set()
     for mode in modes:
         for corner in corners:
-            block = blocks.get((mode, corner))
-            if block is None:
-                raise CannotRun(f"no arrivals for mode {mode}, corner {corner}")
-            if block["count"] is None:
-                raise CannotRun(f"the arrivals for mode {mode}, corner {corner} end early")
-            if block["count"] != len(block["pins"]):
-                raise CannotRun(f"mode {mode}, corner {corner}: {len(block['pins'])} pins read, "
-                                f"{block['count']} printed")
+            block = complete_block(blocks, mode, corner)
             fields = block["fields"]
             notes.add((fields.get("clocks"), fields.get("parasitics")))
 
@@ -216,9 +246,7 @@ def judge(blocks, modes, corners):
                 failed = True
             for clock in clocks:
                 pins = [pin for pin in block["pins"] if pin[0] == clock]
-                latest = max(pins, key=lambda pin: pin[2])
-                earliest = min(pins, key=lambda pin: pin[3])
-                skew = latest[2] - earliest[3]
+                latest, earliest, skew = clock_figures(pins)
                 registers = [pin[2] for pin in pins if pin[1] == "register"]
                 macro_arrivals = [pin[2] for pin in pins if pin[1] == "macro"]
                 passed = skew <= MAX_SKEW_NS and latest[2] <= MAX_INSERTION_NS
@@ -233,6 +261,76 @@ def judge(blocks, modes, corners):
                 if not passed:
                     print(f"      latest {latest[4]} {latest[2]:.3f} ns, earliest {earliest[4]} {earliest[3]:.3f} ns")
     return failed, notes
+
+
+def sinks(count):
+    return f"{count} sink{'' if count == 1 else 's'}"
+
+
+def listed(names, limit=10):
+    shown = ", ".join(names[:limit])
+    return shown + (f" and {len(names) - limit} more" if len(names) > limit else "")
+
+
+def compare(blocks, saved, modes, corners, tolerance_ps):
+    failed = False
+    for mode in modes:
+        for corner in corners:
+            block = blocks[(mode, corner)]
+            base = complete_block(saved, mode, corner, " saved")
+            for field in ("clocks", "parasitics"):
+                if block["fields"].get(field) != base["fields"].get(field):
+                    raise CannotRun(f"mode {mode}, corner {corner}: {field} {block['fields'].get(field)}, "
+                                    f"but the saved arrivals have {base['fields'].get(field)}")
+
+            # Match sinks by clock and pin
+            pins = {(pin[0], pin[4]): pin for pin in block["pins"]}
+            base_pins = {(pin[0], pin[4]): pin for pin in base["pins"]}
+            missing = sorted(f"{name} ({clock})" for clock, name in base_pins.keys() - pins.keys())
+            added = sorted(f"{name} ({clock})" for clock, name in pins.keys() - base_pins.keys())
+            if missing:
+                print(f"FAIL  {mode:<5} {corner:<4} {sinks(len(missing))} missing: {listed(missing)}")
+                failed = True
+            if added:
+                print(f"FAIL  {mode:<5} {corner:<4} {sinks(len(added))} added: {listed(added)}")
+                failed = True
+
+            # Compare each common sink's late and early arrival
+            changes = []
+            for key in pins.keys() & base_pins.keys():
+                late = (pins[key][2] - base_pins[key][2]) * 1000
+                early = (pins[key][3] - base_pins[key][3]) * 1000
+                change = max(late, early, key=abs)
+                changes.append((round(abs(change), 1), change, key[1]))
+            changes.sort(reverse=True)
+            over = [change for change in changes if change[0] > tolerance_ps]
+            for _, change, name in over[:10]:
+                print(f"FAIL  {mode:<5} {corner:<4} {name} moved {change:+.1f} ps (tolerance {tolerance_ps:g})")
+            if len(over) > 10:
+                print(f"FAIL  {mode:<5} {corner:<4} and {sinks(len(over) - 10)} more over the tolerance")
+            failed = failed or bool(over)
+            largest = f", largest {changes[0][1]:+.1f} ps at {changes[0][2]}" if changes else ""
+            print(f"{'PASS' if not over else 'FAIL'}  {mode:<5} {corner:<4} {sinks(len(changes))} compared, "
+                  f"{len(over)} over {tolerance_ps:g} ps{largest}", flush=True)
+
+            # Compare each clock's insertion delay and skew
+            for clock in sorted({pin[0] for pin in base["pins"]} | {pin[0] for pin in block["pins"]}):
+                clock_pins = [pin for pin in block["pins"] if pin[0] == clock]
+                base_clock_pins = [pin for pin in base["pins"] if pin[0] == clock]
+                if not clock_pins or not base_clock_pins:
+                    print(f"FAIL  {mode:<5} {corner:<4} {clock:<9} has sinks in only one of the layouts")
+                    failed = True
+                    continue
+                latest, _, skew = clock_figures(clock_pins)
+                base_latest, _, base_skew = clock_figures(base_clock_pins)
+                insertion_change = (latest[2] - base_latest[2]) * 1000
+                skew_change = (skew - base_skew) * 1000
+                passed = round(abs(insertion_change), 1) <= tolerance_ps and round(abs(skew_change), 1) <= tolerance_ps
+                failed = failed or not passed
+                print(f"{'PASS' if passed else 'FAIL'}  {mode:<5} {corner:<4} {clock:<9} "
+                      f"insertion {latest[2]:.3f} ns against {base_latest[2]:.3f} ({insertion_change:+.1f} ps), "
+                      f"skew {skew:.3f} ns against {base_skew:.3f} ({skew_change:+.1f} ps)", flush=True)
+    return failed
 
 
 def main():
@@ -251,6 +349,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each openroad run")
     parser.add_argument("--save", help="write the arrivals to this file")
     parser.add_argument("--report", help="judge arrivals saved before, without openroad")
+    parser.add_argument("--against", metavar="SAVED", help="compare the arrivals with these saved arrivals")
+    parser.add_argument("--tolerance-ps", type=float, default=TOLERANCE_PS,
+                        help=f"largest change of an arrival, skew or insertion delay (default {TOLERANCE_PS:g})")
     args = parser.parse_args()
     args.def_file = args.def_file or args.layout
 
@@ -258,6 +359,10 @@ def main():
     corners = args.corner or list(CORNERS)
     try:
         spefs = dict(item.split("=", 1) for item in args.spef)
+        if args.against and not os.path.isfile(args.against):
+            raise CannotRun(f"{args.against} not found")
+        if args.against and args.save and os.path.abspath(args.against) == os.path.abspath(args.save):
+            raise CannotRun("--save would overwrite the arrivals that --against reads")
         if args.report:
             if not os.path.isfile(args.report):
                 raise CannotRun(f"{args.report} not found")
@@ -273,11 +378,20 @@ def main():
             raise CannotRun("give --def or --report")
         blocks = parse(lines)
         failed, notes = judge(blocks, modes, corners)
+
+        # Hold the tree to the saved arrivals
+        if args.against:
+            print(f"comparing with {args.against}", flush=True)
+            with open(args.against) as handle:
+                saved = parse(handle.read().splitlines())
+            failed = compare(blocks, saved, modes, corners, args.tolerance_ps) or failed
     except (CannotRun, OSError, ValueError) as error:
         print(f"CLOCK TREE CHECK CANNOT RUN: {error}")
         return 2
 
     how = "; ".join(f"{clocks} clocks, parasitics from {parasitics}" for clocks, parasitics in sorted(notes))
+    if args.against:
+        how += f"; against {args.against} within {args.tolerance_ps:g} ps"
     if any(clocks != "propagated" or parasitics != "spef" for clocks, parasitics in notes):
         how += "; an estimate, not a sign-off figure"
     if failed:

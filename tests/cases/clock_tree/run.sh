@@ -8,6 +8,10 @@ failed=0
 # hold parasitics estimated from placement, one with the clock nets and one without.
 lefs=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef
 
+# Keep the ring's arrivals on its SPEF for the comparisons further down
+saved=$(mktemp -d)
+trap 'rm -rf "$saved"' EXIT
+
 # Each row: expected exit status, options
 while read -r status options; do
     [ -z "$status" ] && continue
@@ -33,9 +37,21 @@ done <<CASES
 2 --report $cases/bad_bare_spef.txt
 2 --report $cases/missing.txt
 0 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc
-0 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --spef slow=$cases/ring_cts.spef --spef fast=$cases/ring_cts.spef
+0 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --spef slow=$cases/ring_cts.spef --spef fast=$cases/ring_cts.spef --save $saved/ring_arrivals.txt
 2 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --spef slow=$cases/ring_cts_no_clock.spef --spef fast=$cases/ring_cts_no_clock.spef
 2 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/missing.sdc
+0 --report $cases/good.txt --against $cases/good.txt
+0 --report $cases/eco_within.txt --against $cases/good.txt
+1 --report $cases/eco_late_sink.txt --against $cases/good.txt
+0 --report $cases/eco_late_sink.txt --against $cases/good.txt --tolerance-ps 25
+1 --report $cases/eco_missing_sink.txt --against $cases/good.txt
+1 --report $cases/eco_added_sink.txt --against $cases/good.txt
+1 --report $cases/eco_wider_skew.txt --against $cases/good.txt
+2 --report $cases/good.txt --against $cases/missing.txt
+2 --report $cases/good.txt --against $cases/bad_missing_corner.txt
+2 --report $cases/good.txt --against $cases/bad_truncated.txt
+0 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --spef slow=$cases/ring_cts.spef --spef fast=$cases/ring_cts.spef --against $saved/ring_arrivals.txt
+2 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --against $saved/ring_arrivals.txt
 CASES
 
 if [ "$failed" -ne 0 ]; then
