@@ -198,9 +198,23 @@ signoff-floorplan: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-floorplan: no routed layout (mk/layout.mk)"; exit 1; }
 	$(call own_check,check_floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.mk)
 
-signoff-clock-tree: $(FINAL_DEF)
+# Judge the base's tree from its saved arrivals, which the ECO's tree is also held to
+CLOCK_ARRIVALS := $(BUILD)/reports/clock_arrivals.txt
+
+signoff-clock-tree: $(CLOCK_ARRIVALS)
+	$(call own_check,check_clock_tree,python3 scripts/check_clock_tree.py --report $(CLOCK_ARRIVALS))
+
+# Time the tree on the sign-off's extraction and keep the arrivals. A tree over its limits
+# (exit 1) still keeps them, since the verdict is given above; a run that cannot finish fails.
+$(CLOCK_ARRIVALS): $(FINAL_DEF) $(wildcard $(foreach spef,$(SIGNOFF_SPEF),$(lastword $(subst =, ,$(spef))))) \
+  scripts/check_clock_tree.py scripts/clock_arrivals.tcl
 	@test -n "$(FINAL_DEF)" || { echo "signoff-clock-tree: no routed layout (mk/layout.mk)"; exit 1; }
-	$(call own_check,check_clock_tree,python3 scripts/check_clock_tree.py --def $(FINAL_DEF) $(addprefix --spef ,$(SIGNOFF_SPEF)))
+	@mkdir -p $(dir $@) $(BUILD)/logs
+	@echo "signoff-clock-tree: arrivals of $(FINAL_DEF)"
+	@python3 scripts/check_clock_tree.py --def $(FINAL_DEF) $(addprefix --spef ,$(SIGNOFF_SPEF)) --save $@.part \
+	  > $(BUILD)/logs/clock_arrivals.log 2>&1; status=$$?; \
+	  if [ $$status -gt 1 ]; then tail -5 $(BUILD)/logs/clock_arrivals.log; rm -f $@.part; exit 1; fi
+	mv -f $@.part $@
 
 clean:
 	rm -rf $(BUILD)

@@ -107,11 +107,11 @@ eco-floorplan: $(ECO_FINAL_DEF)
 	$(call own_check,eco_floorplan,python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --settings flow/settings.mk)
 
 # Time the tree on the sign-off's extraction of the ECO layout, which eco-signoff-run
-# leaves, and keep each sink's arrival for a comparison with the base's.
-eco-clock-tree: $(ECO_FINAL_DEF)
+# leaves, and hold every sink's arrival, each skew and insertion delay to the base's.
+eco-clock-tree: $(ECO_FINAL_DEF) $$(CLOCK_ARRIVALS)
 	$(call own_check,eco_clock_tree,python3 scripts/check_clock_tree.py --def $(ECO_FINAL_DEF) \
 	  $(addprefix --spef ,$(ECO_SIGNOFF_SPEF)) --mode func=$(ECO_FUNC_SDC) --mode shift=$(SHIFT_SDC) \
-	  --save $(ECO_REPORTS)/clock_arrivals.txt)
+	  --save $(ECO_REPORTS)/clock_arrivals.txt --against $(CLOCK_ARRIVALS))
 
 # Shift every chain of the ECO's netlist, whose chains are the base's
 eco-scan-shift: $(ECO_FINAL_NETLIST) $$(SCAN_CHAIN_FILE) $$(SCAN_CELL_MODELS)
