@@ -228,6 +228,78 @@ Clock tree, routing and sign-off
      - 1,540,808 (52.9%)
      - one AXI4 input path misses by 57 ps; sizing can recover it
 
+ECO revision
+------------
+
+Every ECO run starts from a routed base layout and ends at GDS. Slack is
+sign-off's at the final budgets (4.35 ns core side, 4.75 ns AXI4 and ACE).
+"Changed" counts the instances added, resized or moved, fill left out, against
+the base's (``scripts/check_disturbance.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit (scripts)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow (edges)
+     - DRC
+     - Area (um2)
+     - Result
+   * - ECO on a stale base build (eco_extraction.rst, eco_repair_rounds.rst)
+     - working tree
+     - GDS, sign-off timing
+     - +0.148 sign-off
+     - 0
+     - +0.106 sign-off
+     - not counted
+     - 0
+     - 1,519,701 (50%)
+     - slack and electrical pass; the base predated the outline, layout dropped
+   * - ECO on the release layout with the base's slew margin (eco_repair_rounds.rst)
+     - working tree, release layout of d23a296
+     - GDS, sign-off timing
+     - +0.066 sign-off
+     - 0
+     - +0.053 sign-off
+     - not counted
+     - 0
+     - 1,540,849 (52.9%)
+     - pass; delay cells at SRAM inputs became buffers and halved hold
+   * - ECO, margins of 10% and 0.05 ns
+     - f641a28, release layout of d23a296
+     - GDS, sign-off timing, frozen
+     - +0.066 sign-off
+     - 0
+     - +0.100 sign-off
+     - not counted
+     - 0
+     - 1,540,826 (52.9%)
+     - pass; 114 of 39,506 instances changed (0.29%)
+   * - ECO, setup margin 0.15 ns (eco_first_layout.rst)
+     - bea22ca, release layout of d23a296
+     - GDS, sign-off timing and frozen, own checks
+     - +0.188 sign-off
+     - 0
+     - +0.100 sign-off
+     - none on the changed nets
+     - 0
+     - 1,540,846 (52.9%)
+     - pass; 120 of 39,506 instances changed (0.30%)
+   * - ECO on the rebuilt base (eco_first_layout.rst)
+     - bea22ca, base rebuilt after e41f71a
+     - GDS, sign-off timing and frozen, own checks
+     - +0.230 sign-off
+     - 0
+     - +0.099 sign-off
+     - 2 edges by 2 tracks, free tracks left
+     - 0
+     - 1,539,449 (52.8%)
+     - pass; 119 of 39,321 instances changed (0.30%)
+
 Records
 -------
 
@@ -242,3 +314,6 @@ Records
 - outline_growth.rst: the outline grows to 52% on the routed layout, and the width goes beside the stacks.
 - route_first_closure.rst: the first routed layouts against sign-off's timing checks.
 - route_adjustments.rst: smaller global-route adjustments.
+- reset_exceptions.rst: the reset exceptions kept to the functional mode, and the resets held in scan shift.
+- eco_extraction.rst, eco_repair_rounds.rst, eco_first_layout.rst: how the ECO extracts and repairs, and its first layouts.
+- cell_breakdown.rst: where the placed cells of the base come from, and the clock tree's share of cells and power.
