@@ -170,7 +170,6 @@ module l1d_fill_buffer #(
   logic [NUM_FILL-1:0]               entry_merge;
   logic [NUM_FILL-1:0]               entry_held;
   logic [NUM_FILL-1:0]               entry_release;
-  logic [NUM_FILL-1:0]               entry_alias_waits;
   logic [NUM_FILL-1:0]               entry_granted;
   logic [NUM_FILL-1:0]               entry_merged;
   logic [4:0]                        merge_wait;
@@ -537,21 +536,15 @@ module l1d_fill_buffer #(
     end
   end
 
-  // Merge the head store once every older load has been answered. An older load through another
-  // mapping of the line may wait on a fill that waits for this one in its line compare, so in that
-  // case alone the fill gives the store back after a bounded wait (the store looks up again) and
-  // installs the line clean.
+  // Merge the head store once every older load that could read its bytes has been answered. Such a
+  // load may itself wait on a fill entry, or on a fill that waits behind this one in its line compare
+  // or behind a snoop that waits for this install. The fill therefore gives the store back after a
+  // bounded wait (the store looks up again) and installs the line clean.
   always_comb begin
     for (int e = 0; e < NUM_FILL; e++) begin
-      entry_alias_waits[e] = 1'b0;
-      for (int f = 0; f < NUM_FILL; f++) begin
-        if (f != e && entry_state[f] == ENTRY_COMPARE && entry_line[f] == entry_line[e]) begin
-          entry_alias_waits[e] = 1'b1;
-        end
-      end
       entry_held[e] = (entry_state[e] == ENTRY_FULL) & entry_store[e] & !entry_error[e];
       entry_merge[e] = entry_held[e] & head_clear;
-      entry_release[e] = entry_held[e] & !head_clear & entry_alias_waits[e] & (merge_wait == MERGE_PATIENCE);
+      entry_release[e] = entry_held[e] & !head_clear & (merge_wait == MERGE_PATIENCE);
     end
   end
 
