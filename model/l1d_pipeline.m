@@ -5,25 +5,34 @@ const
   FAULT : 0;
   ENTRIES : 2;
   STORE_FORCE : 8;
+  -- cycles that a unique fill waits for its merge before it hands the store back
+  MERGE_PATIENCE : 2;
+  -- true adds loads of another page and a second fill entry, and leaves out pipe 0, evictions
+  -- and the forwarding-off setting (see README)
+  OTHER_PAGE : false;
 
 type
   Pipe       : 0..1;
   Entry      : 0..ENTRIES-1;
   Value      : 0..1;
   Mesi       : enum { INV, SHD, EXC, MOD };
-  LoadStage  : enum { L_IDLE, L_C1, L_C2, L_C3, L_MISS };
+  LoadStage  : enum { L_IDLE, L_C1, L_C2, L_C3, L_MISS, L_ENTRY, L_OTHER };
+  -- the modelled line, or a line of the same page offset in another page
+  Target     : enum { T_LINE, T_OFFSET };
+  OtherStage : enum { O_IDLE, O_AR };
   HeadStage  : enum { H_IDLE, H_C2, H_WRITE, H_FILL };
   FillStage  : enum { F_IDLE, F_SEARCH, F_AR, F_R1, F_BURST, F_FULL, F_DATA, F_TAGS };
-  SnoopStage : enum { SN_IDLE, SN_1, SN_2, SN_3, SN_4, SN_5, SN_CD, SN_WAIT };
+  SnoopStage : enum { SN_IDLE, SN_1, SN_2, SN_3, SN_4, SN_5, SN_CD, SN_WAIT, SN_OTHER };
   Source     : enum { FROM_NONE, FROM_TAGS, FROM_HELD, FROM_AWVALID };
   WbStage    : enum { W_IDLE, W_HELD, W_AWVALID, W_SENT };
   Holder     : enum { O_INV, O_SHD, O_UNQ };
 
   -- interconnect activity in one cycle
-  Bus        : enum { BUS_IDLE, BUS_READ, BUS_WRITE, BUS_EVICT };
+  Bus        : enum { BUS_IDLE, BUS_READ, BUS_WRITE, BUS_EVICT, BUS_OTHER };
 
   Load : record
     stage  : LoadStage;
+    target : Target;
     older  : array [Entry] of boolean;
     expect : Value;
     fwd    : boolean;
@@ -49,6 +58,7 @@ type
     head_wait : 0..STORE_FORCE + 1;
     head_tag  : Mesi;
     head_stale : boolean;
+    merge_wait : 0..MERGE_PATIENCE;
     fill      : record
                   stage  : FillStage;
                   unique : boolean;
@@ -63,6 +73,10 @@ type
                   data       : Value;
                 end;
     wb        : record stage : WbStage; data : Value; end;
+    -- second fill entry, for lines of other pages; held: a snoop of its line is ordered ahead of
+    -- its read and not yet answered
+    other_fill : OtherStage;
+    held      : boolean;
     other     : Holder;
     mem       : Value;
     program   : Value;
@@ -103,6 +117,14 @@ begin
   return v;
 end;
 
+-- A load parked on a fill of another physical line cannot read the store's bytes.
+function holds_merge(e : Entry) : boolean;
+begin
+  return exists p : Pipe do
+    s.sb[e].older[p] & s.ld[p].stage != L_OTHER
+  endexists;
+end;
+
 function dirty() : boolean;
 begin
   return s.ptag = MOD | s.wb.stage != W_IDLE
@@ -113,6 +135,7 @@ end;
 procedure clear_load(var l : Load);
 begin
   l.stage := L_IDLE;
+  undefine l.target;
   for e : Entry do
     l.older[e] := false;
   endfor;
@@ -144,6 +167,7 @@ begin
   s.head_wait := 0;
   undefine s.head_tag;
   s.head_stale := false;
+  s.merge_wait := 0;
   s.fill.stage := F_IDLE;
   undefine s.fill.unique;
   undefine s.fill.shared;
@@ -155,17 +179,21 @@ begin
   undefine s.snoop.data;
   s.wb.stage := W_IDLE;
   undefine s.wb.data;
+  s.other_fill := O_IDLE;
+  s.held := false;
   s.other := O_INV;
   s.mem := 0;
   s.program := 0;
   s.committed := 0;
-  s.forwarding := setting;
+  s.forwarding := setting | OTHER_PAGE;
 end;
 end;
 
-ruleset load0 : boolean; load1 : boolean; store : boolean; snoop_in : 0..2; bus : Bus do
+-- pipe 1 may also load the other page (load1 = 2), and snoop_in = 3 sends the held snoop
+ruleset load0 : boolean; load1 : 0..2; store : boolean; snoop_in : 0..3; bus : Bus do
 rule "cycle"
-  true
+  (OTHER_PAGE -> !load0 & bus != BUS_EVICT & bus != BUS_WRITE)
+  & (!OTHER_PAGE -> load1 != 2 & snoop_in != 3 & bus != BUS_OTHER)
 ==>
 var n : State;
     hold : boolean;
@@ -202,10 +230,19 @@ begin
   switch s.snoop.stage
   case SN_IDLE:
     -- No snoop is sent while a fill's first R beat waits to be accepted.
-    if snoop_in != 0 & (s.fill.stage != F_R1 | FAULT = 9) then
+    if snoop_in = 3 then
+      if s.held then
+        n.snoop.stage := SN_OTHER;
+      end;
+    elsif snoop_in != 0 & (s.fill.stage != F_R1 | FAULT = 9) then
       n.snoop.stage := SN_1;
       n.snoop.invalidate := snoop_in = 2;
     end;
+  case SN_OTHER:
+    -- misses, since the other fill has no first beat yet
+    tag_port := true;
+    n.held := false;
+    n.snoop.stage := SN_IDLE;
   case SN_1:
     tag_port := true;
     n.snoop.tag := s.ptag;
@@ -351,7 +388,8 @@ begin
       if !s.sb[head_entry].valid | s.head != H_FILL then
         error "unique fill without a head store";
       end;
-      if FAULT = 6 | !(exists p : Pipe do s.sb[head_entry].older[p] endexists) then
+      if FAULT = 6 | !holds_merge(head_entry) then
+        n.merge_wait := 0;
         n.fill.data := s.sb[head_entry].value;
         n.committed := s.sb[head_entry].value;
         n.sb[head_entry].valid := false;
@@ -364,6 +402,14 @@ begin
         n.sb_count := s.sb_count - 1;
         n.head := H_IDLE;
         n.fill.stage := F_DATA;
+      elsif s.merge_wait = MERGE_PATIENCE & FAULT != 10 then
+        -- hand the store back and install the line clean; the store looks up again
+        n.merge_wait := 0;
+        n.head := H_IDLE;
+        n.fill.unique := false;
+        n.fill.stage := F_DATA;
+      elsif s.merge_wait < MERGE_PATIENCE then
+        n.merge_wait := s.merge_wait + 1;
       end;
     end;
   case F_DATA:
@@ -428,6 +474,28 @@ begin
       undefine n.wb.data;
     end;
   else
+  endswitch;
+
+  -- other fill entry: a miss of another line from outside the pipes takes it with a snoop of that
+  -- line ordered ahead of its read; its first beat waits until that snoop is answered
+  switch s.other_fill
+  case O_IDLE:
+    if bus = BUS_OTHER & !s.held then
+      n.other_fill := O_AR;
+      n.held := true;
+    end;
+  case O_AR:
+    if bus = BUS_OTHER & !s.held then
+      for p : Pipe do
+        if s.ld[p].stage = L_OTHER then
+          clear_load(n.ld[p]);
+          for x : Entry do
+            n.sb[x].older[p] := false;
+          endfor;
+        end;
+      endfor;
+      n.other_fill := O_IDLE;
+    end;
   endswitch;
 
   -- store head
@@ -510,7 +578,14 @@ begin
   for p : Pipe do
     switch s.ld[p].stage
     case L_C1:
-      if !s.forwarding & forwards(s.ld[p].older) then
+      if s.ld[p].target = T_OFFSET then
+        -- never cached, never forwarded
+        if !vtag_port[p] & !data_port then
+          vtag_port[p] := true;
+          data_port := true;
+          n.ld[p].stage := L_C2;
+        end;
+      elsif !s.forwarding & forwards(s.ld[p].older) then
         -- waits for the matching store to drain
       elsif !vtag_port[p] & !data_port then
         vtag_port[p] := true;
@@ -535,7 +610,9 @@ begin
         n.ld[p].stage := L_C2;
       end;
     case L_C2:
-      if s.ld[p].fwd | s.ld[p].hit then
+      if s.ld[p].target = T_OFFSET then
+        n.ld[p].stage := L_ENTRY;
+      elsif s.ld[p].fwd | s.ld[p].hit then
         n.ld[p].stage := L_C3;
         for x : Entry do
           n.sb[x].older[p] := false;
@@ -566,6 +643,12 @@ begin
       if s.fill.stage = F_IDLE & n.ld[p].stage = L_MISS then
         n.ld[p].stage := L_C1;
       end;
+    case L_ENTRY:
+      -- waits for the other fill entry
+      if n.other_fill = O_IDLE then
+        n.other_fill := O_AR;
+        n.ld[p].stage := L_OTHER;
+      end;
     else
     endswitch;
   endfor;
@@ -576,7 +659,8 @@ begin
     n.sb[e].valid := true;
     n.sb[e].value := 1 - s.program;
     for p : Pipe do
-      n.sb[e].older[p] := n.ld[p].stage = L_C1 | n.ld[p].stage = L_C2 | n.ld[p].stage = L_MISS;
+      n.sb[e].older[p] := n.ld[p].stage = L_C1 | n.ld[p].stage = L_C2 | n.ld[p].stage = L_MISS
+                          | n.ld[p].stage = L_ENTRY | n.ld[p].stage = L_OTHER;
     endfor;
     n.sb_count := n.sb_count + 1;
     n.program := 1 - s.program;
@@ -584,12 +668,17 @@ begin
 
   -- loads accepted
   for p : Pipe do
-    if (p = 0 & load0 | p = 1 & load1) & s.ld[p].stage = L_IDLE then
+    if (p = 0 & load0 | p = 1 & load1 = 1) & s.ld[p].stage = L_IDLE then
       n.ld[p].stage := L_C1;
+      n.ld[p].target := T_LINE;
       n.ld[p].expect := n.program;
       for x : Entry do
         n.ld[p].older[x] := n.sb[x].valid;
       endfor;
+    end;
+    if p = 1 & load1 = 2 & s.ld[p].stage = L_IDLE then
+      n.ld[p].stage := L_C1;
+      n.ld[p].target := T_OFFSET;
     end;
   endfor;
 
@@ -628,4 +717,4 @@ liveness "snoops complete"
   s.snoop.stage = SN_IDLE;
 
 liveness "fills complete"
-  s.fill.stage = F_IDLE;
+  s.fill.stage = F_IDLE & s.other_fill = O_IDLE;
