@@ -218,10 +218,17 @@ drives the case after a colon. The protocol models run with ``make model``.
        another line that is parked on its fill. The interconnect rightly holds
        that fill's data behind a snoop it has ordered first, the block cannot
        take that snoop while an earlier snoop waits for the merge's install,
-       and nothing moves.
+       and nothing moves. The same holds for an older load of the store's
+       VA[11:3] in another page that has no fill entry yet: the store's unique
+       fill takes the last entry, the interconnect holds the first beat of the
+       other two behind snoops queued after the waiting one, and the load never
+       gets an entry (or never leaves the skid when its pipe's miss slots hold
+       loads of those fills). The bench hung in both forms, and so did the
+       pipeline model with a second fill entry.
      - A store waits only for older loads that could read its bytes, not for
        loads with another VA[11:3] or loads parked on a fill of another
-       physical line. A miss of the same page offset in another page that
-       finds every fill entry busy could still close the cycle in principle;
-       it has not been seen in any run.
-     - ``+test=races``: four_way_wait
+       physical line. A unique fill whose merge is still held 31 cycles after
+       the last beat hands the store back and installs the line E, as for L1,
+       whatever holds the merge. The store looks up again.
+     - ``+test=races``: four_way_wait, four_way_no_entry, four_way_skid, and
+       the pipeline model's second configuration (runs/four_way_wait.rst)

@@ -330,11 +330,15 @@ beats, and the block takes it from the last. A unique fill installs M and
 ignores ``axi_ruser``.
 
 One case breaks that rule. A unique fill can merge its store only once every
-older load has been answered, and an older load through another mapping of the
-same physical line may wait on a fill that itself waits for this one. When the
-store has not merged 31 cycles after the last beat, the fill therefore hands
-the store back and installs the line as E without it. The store then looks up
-again and writes the line as a hit.
+older load that could read its bytes has been answered (see Stores), and such a
+load may wait on this fill in turn. A load through another mapping of the same
+physical line may wait on a fill that itself waits for this one. A load of the
+same VA[11:3] in another page may wait for a fill entry while the other entries
+wait for data that the interconnect holds behind a snoop, and that snoop can
+wait behind a snoop of this line, which waits for the install. When the store
+has not merged 31 cycles after the last beat, the fill therefore hands the
+store back and installs the line as E without it. The store then looks up
+again, and writes the line as a hit or asks for a new unique fill.
 
 The victim may be either way that is not barred by the way lock. Which of the
 two is taken is free. A dirty victim is written back. An upgrade is not a new
@@ -602,8 +606,8 @@ testbench must accept both.
    * - snoop against a fill, from the last R beat until install
      - The same as during the burst. A unique fill normally installs M with
        the store merged, so the snoop takes the store's bytes with the line.
-       After the alias case of Fills and write-backs it installs E, and the
-       store comes later.
+       A fill that hands its store back (Fills and write-backs) installs E, and
+       the store comes later.
    * - snoop against a write-back entry whose AWVALID is low
      - The entry keeps AWVALID low while the snoop runs. Data and PassDirty
        come from the entry, which is cancelled.

@@ -129,7 +129,9 @@ may not write the data array or merge into a fill while a marked load could
 still read its bytes. A load with another VA[11:3] never can, since VA[11:3]
 equals PA[11:3], and neither can a load parked on a fill of another physical
 line. Without that narrowing a store merge, a parked load, a fill held behind
-a snoop and a snoop waiting for the merge's install can wait on each other. Together these keep a load from seeing
+a snoop and a snoop waiting for the merge's install can wait on each other. A
+marked load that has no fill entry yet still holds the merge, so the fill
+bounds that wait (next section). Together these keep a load from seeing
 a younger store, whatever its pipe was delayed by. With forwarding disabled by
 the ring, a load that matches a buffered store waits until that store has
 drained.
@@ -160,6 +162,20 @@ merged into the fill entry, the head retires and the line installs M. A tag
 write to the head's set between its lookup and its write cancels the write,
 and the head looks up again. The same rule makes a fill read its victim and
 alias state again.
+
+The merge waits for the older loads that could read the store's bytes, and two
+of them can wait on the fill in turn. A load through another mapping of the
+line waits on it in its line compare. A load of the same VA[11:3] in another
+page that has no fill entry yet, because every entry is busy or its pipe's miss
+slots are full, waits for entries whose first beat the interconnect may hold
+behind a snoop that it ordered first. That snoop waits on AC behind a snoop of
+the store's line, which waits for the install. When the merge is still held 31
+cycles after the last beat, the fill therefore hands the store back and
+installs the line E without it. The store looks up again and writes the line
+as a hit once its older loads allow, or fills again if a snoop has taken the
+line. The bound is long against the few cycles that a load in the pipe needs to
+be decided, so a handed-back store is rare. The pipeline model shows the hang
+without the bound (section Protocol models).
 
 A fill first asks the MMU for the page and its write permission. It then
 compares its physical line with every older fill entry and every write-back
@@ -262,10 +278,18 @@ store, fill and snoop. It leaves out the alias colour, the skid, more than one
 load per pipe, partial stores, the second parity, victim choice, the ring,
 resets, errors and the forced response slot.
 
+A second configuration of the pipeline model adds a line of the same VA[11:3]
+in another page, which pipe 1 can load, and a second fill entry for lines of
+other pages. The interconnect can take that entry for another line with a
+snoop of it ordered ahead of the read, and send that snoop when it chooses. To
+stay within five minutes it leaves out pipe 0, evictions and write-backs, and
+the forwarding-off setting, which the first configuration holds.
+
 Each model has a switch that breaks one rule at a time, so that every
 property is seen to fail (``make model-faults``). Four counterexamples came from the rules as first
-written, and each decision below is part of this specification and of the
-interface document. Each one is a bench sub-test.
+written, and a fifth from the second configuration after the RTL was written.
+Each decision below is part of this specification and of the interface
+document, and each one is a bench sub-test.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +318,14 @@ interface document. Each one is a bench sub-test.
      - A snoop ordered after a fill has its AC transfer no earlier than the
        cycle after that fill's first R beat transfer.
      - interconnect model in every bench run
+   * - An older load of the store's VA[11:3] in another page waits for the
+       only free fill entry, which another line's fill holds while the
+       interconnect holds its first beat behind a snoop. That snoop waits on
+       AC behind a snoop of the store's line, which waits for the install, and
+       the install waits for the merge, which waits for the load.
+     - A unique fill hands its store back when the merge is still held 31
+       cycles after the last beat, and installs the line E.
+     - ``+test=races``: four_way_no_entry, four_way_skid
 
 Register ring and crossings
 ---------------------------

@@ -232,6 +232,7 @@ Records
 -------
 
 - final_budget_trial.rst: the final port budgets timed on the base layout.
+- four_way_wait.rst: an older load with no fill entry hung the block, and the merge hand-back became general.
 
 - release.rst: the release run of the base revision at RTL freeze.
 - num_fill.rst: the fill entry count from the cell counts at synthesis and placement.
