@@ -553,7 +553,7 @@ module l1d_fill_buffer #(
       merge_wait <= '0;
     end else if (!(|entry_held) | (|entry_merge) | (|entry_release)) begin
       merge_wait <= '0;
-    end else if (merge_wait != MERGE_PATIENCE) begin
+    end else begin
       merge_wait <= merge_wait + 5'd1;
     end
   end
