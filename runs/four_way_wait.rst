@@ -53,7 +53,9 @@ Fix
 6652da5 drops the alias condition from the hand-back. A unique fill whose merge
 is still held 31 cycles after its last beat hands the store back and installs
 the line E, whatever holds the merge, and the store looks up again. The fill
-buffer loses the line compare that found a waiting alias entry. The bench's
+buffer loses the line compare that found a waiting alias entry, and a later
+commit drops the saturation of the wait counter, which can no longer be reached
+and which coverage reported as a branch never taken. The bench's
 interconnect model now expects E as well as M after a unique read. The
 reference model needed no change, because it judges data only, and the store's
 bytes still reach memory in store order.
@@ -71,7 +73,7 @@ Before and after
 
    * - run
      - before (RTL 22ede08)
-     - after (RTL 6652da5)
+     - after (RTL 6652da5, and its simplified counter)
    * - ``+test=races``, seed 1, four_way_no_entry and four_way_skid
      - hang, BENCH FAIL (20 errors)
      - BENCH PASS, 569 and 350 cycles
@@ -87,8 +89,11 @@ Before and after
    * - sign-off bench, nine runs (``--only bench -j 2``)
      - 13 of 13 items, 28 s with the build, 1.29 s of simulation (without
        the new sub-tests)
-     - 13 of 13 items, BENCH PASS on every run, 32 s with the build, 1.93 s
-       of simulation
+     - 13 of 13 items, BENCH PASS on every run, 32 to 38 s with the build,
+       1.93 to 2.14 s of simulation
+   * - sign-off coverage (``--only coverage -j 2``)
+     - not run
+     - lines 99.0% (1,545 of 1,560), branches 98.8% (662 of 670)
 
 Not checked
 -----------

@@ -48,9 +48,10 @@ or a failing test, and is recorded in `runs/`.
 
 Figures come from the release run of commit d23a296 (`make signoff
 SIGNOFF_RECORD=--record` in a clean clone), whose sign-off figures are
-recorded in `runs/signoff.csv`. Later commits changed only the testbench
+recorded in `runs/signoff.csv`. Later commits changed the testbench
 (dc3e616, a check of the no-allocation write-back), the floorplan check and the
-records. `runs/README.rst` has every run and its record.
+records, and the fill buffer's merge hand-back (6652da5 and da8c29f, `runs/four_way_wait.rst`),
+which no layout has been built from yet. `runs/README.rst` has every run and its record.
 
 No check fails, so neither `signoff/pending` nor `tb/pending` holds a row.
 These points are still open:
@@ -62,9 +63,12 @@ These points are still open:
 - Seven mutants survive (`runs/release.rst`): the LRU update and six terms
   that change only the timing of internal bookkeeping. No port test reaches
   them, and the sign-off bar is met with them.
-- The store wait of the four-way case has one residual form that no run has
-  shown (an older unjoined miss of the same page offset that finds every fill
-  entry busy behind a later snoop; `doc/design_review.rst`, row L2).
+- The four-way store wait hung the block in its last form (an older load of
+  the same page offset with no fill entry while every entry waits behind a
+  later snoop; `doc/design_review.rst`, row L2). The fill now hands a store back
+  whenever its merge is held 31 cycles, which the bench and the pipeline model
+  show to end the wait, but the changed RTL has not been synthesized, laid out
+  or signed off past the bench and coverage (`runs/four_way_wait.rst`).
 - The ECO revision (final budgets, ACE pins moved 600 um east) has not been
   started, and neither has its sign-off configuration. Timed at the final
   budgets with the pins unmoved, the base layout misses on one path, by 57 ps
