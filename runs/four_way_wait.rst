@@ -89,8 +89,8 @@ Before and after
    * - sign-off bench, nine runs (``--only bench -j 2``)
      - 13 of 13 items, 28 s with the build, 1.29 s of simulation (without
        the new sub-tests)
-     - 13 of 13 items, BENCH PASS on every run, 32 to 38 s with the build,
-       1.93 to 2.14 s of simulation
+     - 13 of 13 items, BENCH PASS on every run, 31 to 38 s with the build,
+       1.3 to 2.1 s of simulation
    * - sign-off coverage (``--only coverage -j 2``)
      - not run
      - lines 99.0% (1,545 of 1,560), branches 98.8% (662 of 670)
