@@ -27,6 +27,43 @@ start = "$base/6_final.def"
 keep = ["clock_tree", "logic", "ports", "pin_order", "outline"]
 reason = "the ECO moves the ACE pins along the south edge in their order and closes the final budgets by sizing and buffering alone, with the clock tree as built"
 
+# Supply feed
+# The top level joins each TopMetal2 stripe at the west and east edges, where the
+# stripes end. It cannot reach them over the block, whose abstract blocks both top
+# metals, so the stripes are fed at their two ends and not along their length.
+[power]
+sources.VDD = [
+  ["TopMetal2", 2.5, 36.34], ["TopMetal2", 2176.7, 36.34],
+  ["TopMetal2", 2.5, 136.34], ["TopMetal2", 2176.7, 136.34],
+  ["TopMetal2", 2.5, 236.34], ["TopMetal2", 2176.7, 236.34],
+  ["TopMetal2", 2.5, 336.34], ["TopMetal2", 2176.7, 336.34],
+  ["TopMetal2", 2.5, 436.34], ["TopMetal2", 2176.7, 436.34],
+  ["TopMetal2", 2.5, 536.34], ["TopMetal2", 2176.7, 536.34],
+  ["TopMetal2", 2.5, 636.34], ["TopMetal2", 2176.7, 636.34],
+  ["TopMetal2", 2.5, 736.34], ["TopMetal2", 2176.7, 736.34],
+  ["TopMetal2", 2.5, 836.34], ["TopMetal2", 2176.7, 836.34],
+  ["TopMetal2", 2.5, 936.34], ["TopMetal2", 2176.7, 936.34],
+  ["TopMetal2", 2.5, 1036.34], ["TopMetal2", 2176.7, 1036.34],
+  ["TopMetal2", 2.5, 1136.34], ["TopMetal2", 2176.7, 1136.34],
+  ["TopMetal2", 2.5, 1236.34], ["TopMetal2", 2176.7, 1236.34],
+  ["TopMetal2", 2.5, 1336.34], ["TopMetal2", 2176.7, 1336.34],
+]
+sources.VSS = [
+  ["TopMetal2", 2.5, 86.34], ["TopMetal2", 2176.7, 86.34],
+  ["TopMetal2", 2.5, 186.34], ["TopMetal2", 2176.7, 186.34],
+  ["TopMetal2", 2.5, 286.34], ["TopMetal2", 2176.7, 286.34],
+  ["TopMetal2", 2.5, 386.34], ["TopMetal2", 2176.7, 386.34],
+  ["TopMetal2", 2.5, 486.34], ["TopMetal2", 2176.7, 486.34],
+  ["TopMetal2", 2.5, 586.34], ["TopMetal2", 2176.7, 586.34],
+  ["TopMetal2", 2.5, 686.34], ["TopMetal2", 2176.7, 686.34],
+  ["TopMetal2", 2.5, 786.34], ["TopMetal2", 2176.7, 786.34],
+  ["TopMetal2", 2.5, 886.34], ["TopMetal2", 2176.7, 886.34],
+  ["TopMetal2", 2.5, 986.34], ["TopMetal2", 2176.7, 986.34],
+  ["TopMetal2", 2.5, 1086.34], ["TopMetal2", 2176.7, 1086.34],
+  ["TopMetal2", 2.5, 1186.34], ["TopMetal2", 2176.7, 1186.34],
+  ["TopMetal2", 2.5, 1286.34], ["TopMetal2", 2176.7, 1286.34],
+]
+
 # SRAM macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -73,12 +110,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the two-flop l1d_reset_sync of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so that the tester drives every reset pin directly"
 
 # Constant AXI4 and ACE outputs
 [[allow]]
