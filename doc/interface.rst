@@ -238,12 +238,16 @@ buffer does not add to that latency. Contention is any of the following:
 
 A miss joins the fill entry that is already bringing its line (same VA[31:5]
 and ASID), or allocates a new one. Its response comes after the fill's data
-have arrived, and there is no bound on that latency. A miss that has waited
-four cycles for a response slot takes one by force, and the pipe's ready may
-then be low for a cycle. Every miss goes to a fill, even when older buffered
-stores cover all of its bytes, so a translation fault or a fill error reaches
-it. Without an error, the forwarded bytes take precedence over the fill's
-data.
+have arrived, and there is no bound on that latency. Counted from the R
+transfer of the fill's last beat, the answer of a miss has ``ldN_rsp_valid``
+high at cycle 6 or 7 when no load waits in its pipe's skid (the pipes take
+answers in alternate cycles). A load that waits in the skid goes first, and
+the answer takes a slot from it by force only after waiting four cycles, so it
+comes at cycle 10 or 11 and the pipe's ready may be low for a cycle. These
+figures are for one answer of the pipe at a time. Every miss goes to a fill,
+even when older buffered stores cover all of its bytes, so a translation
+fault or a fill error reaches it. Without an error, the forwarded bytes take
+precedence over the fill's data.
 
 Load data
 ~~~~~~~~~
@@ -305,6 +309,13 @@ The block has ``NUM_FILL`` fill entries. ``NUM_FILL`` is a parameter of
 ``l1d`` from 3 to 6, and its default in the RTL is the value set by the sizing
 rule of the specification, so a testbench must not assume a particular count.
 Every outstanding miss holds one entry, and a miss waits while all are busy.
+Misses to ``NUM_FILL`` different lines therefore have all their ARs out at
+once, and a miss to a further line sends its AR only after one of those fills
+has ended. MMU requests go out in the order in which the fills took their
+entries. An entry that has ended takes a new miss at once, even while fills
+that took their entries earlier still wait for the MMU, and every one of them
+goes on to answer its loads.
+
 A fill goes through these steps:
 
 1. It sends one MMU request with the line's VA[31:12] and ASID.
@@ -336,13 +347,25 @@ store has not merged 31 cycles after the last beat, the fill therefore hands
 the store back and installs the line as E without it. The store then looks up
 again and writes the line as a hit.
 
-The victim may be either way that is not barred by the way lock. Which of the
-two is taken is free. A dirty victim is written back. An upgrade is not a new
-allocation, so its fill installs M in the way that its line held, whatever the
-way lock and ``alloc_en`` say. When no way may be allocated (both ways locked,
-or allocation disabled), a shared fill answers its loads and installs nothing,
-and a unique fill that is not an upgrade merges the head store and goes to the
-write-back buffer in place of an install.
+Each set (VA[12:5]) has a replacement bit that names the way that its next
+fill replaces. After ``rst_n`` every bit names way 0. A fill that installs in
+way *w*, and a load on either pipe that hits in way *w*, make the bit name the
+other way. Stores, snoops and loads answered from a fill leave it as it is.
+After its last beat a fill chooses its way among those that the way lock and
+``alloc_en`` allow:
+
+1. way 0 if it holds no valid line, or else way 1 if it holds none;
+2. otherwise the way that the replacement bit names;
+3. otherwise the other way.
+
+The order shows at the ports as a new AR when a replaced line is loaded again,
+and as hits on the lines that stayed. A dirty victim is written back, and its
+AW names it. An upgrade is not a new allocation, so its fill installs M in the
+way that its line held, whatever the way lock and ``alloc_en`` say. When no way
+may be allocated (both ways locked, or allocation disabled), a shared fill
+answers its loads and installs nothing, and a unique fill that is not an
+upgrade merges the head store and goes to the write-back buffer in place of an
+install.
 
 The write-back buffer has two entries. An entry raises ``axi_awvalid`` once it
 holds all four dwords, and the addresses go out in the order the entries were
@@ -506,7 +529,9 @@ must keep them low at the first three rising edges of ``ring_clk`` after
 ``ring_rst_n`` rises, because the ring's reset synchronizer releases after the
 second or the third of them. The ring acts on them from the fourth edge. The ``clk`` domain
 goes on with its last settings and its counter, and takes the reset settings
-at the first transfer after the release. A capture before that transfer shows
+at the first transfer after the release. A transfer that the reset cuts
+brings nothing across, so the settings in force stay as they were for as long
+as ``ring_rst_n`` is low. A capture before that transfer shows
 a counter of 0.
 
 Neither reset changes a value in the other domain in the middle of a transfer,
@@ -626,6 +651,14 @@ testbench must accept both.
    * - store leaving the buffer in the cycle a younger load compares its
        address
      - The load still sees the store, from the buffer or from the array.
+   * - store leaving the buffer in the cycle a load is accepted, and a younger
+       store to the load's dword buffered while the load waits
+     - The load sees the first store and never the younger one, whichever
+       buffer entry the younger store takes.
+   * - load hits of both pipes to one set in one cycle, or a hit to a set
+       between the last beat and the install of a fill of that set
+     - Free. The replacement bit may take the hits in either order, and the
+       fill may choose its way from the bit before or after the hit.
    * - two fills of one physical line through aliases
      - The later fill waits until the earlier has installed, then writes back
        and invalidates that copy before its own AR.

@@ -177,8 +177,14 @@ the four dwords are written (two to each parity macro), and then the new tags
 are written in all three arrays in one cycle. The victim's data are read into
 the write-back entry before they are overwritten.
 
-The victim is the way that the set's LRU bit names, unless the way lock bars
-it. The lock bars only new allocations, so an upgrade stays in its own way.
+The array controller keeps one LRU bit per set, which names the way to replace
+next. Reset sets every bit to way 0. An install in way *w*, and a load hit in
+way *w* in C3 of either pipe, make the bit name the other way. When several
+fall on one set in a cycle, the install decides, and then pipe 0. Stores and
+snoops do not touch the bit. After the last beat the fill reads the bit with
+the victim's tags and takes an allowed way that holds no valid line (way 0
+first), else the way that the bit names, else the other allowed way. The lock
+bars only new allocations, so an upgrade stays in its own way.
 When no way may be allocated, a shared fill answers its loads without
 installing, and a unique fill merges the head store and goes to the
 write-back buffer in place of an install.
