@@ -40,6 +40,7 @@
       "+test=random +seed=2",
       "+test=races",
       "+test=ordering",
+      "+test=fills",
       "+test=aliases",
       "+test=ring",
       "+test=errors",
