@@ -228,9 +228,22 @@ Clock tree, routing and sign-off
      - 1,540,808 (52.9%)
      - one AXI4 input path misses by 57 ps; sizing can recover it
 
+   * - Tests for the release run's surviving mutants (mutants.rst)
+     - dcdfa76 (RTL 55daae5)
+     - bench and mutants on the RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+     - mutants 96.7% all and 100% control; the one survivor changes no output
+
 Records
 -------
 
+- mutants.rst: tests at the ports for the seven mutants that survived the
+  release run.
 - final_budget_trial.rst: the final port budgets timed on the base layout.
 
 - release.rst: the release run of the base revision at RTL freeze.

@@ -43,14 +43,16 @@ or a failing test, and is recorded in `runs/`.
 | scan | 8 chains within 5% | 718 to 719 flip-flops, 0.1% | scan shift simulation and floorplan check |
 | DRC, LVS, antennas, router | no violation | 0 | sign-off |
 | coverage, lines and branches | at least 90% | 98.5%, 98.1% | sign-off coverage |
-| mutants, all and control | 85% and 70% | 90%, 80% | sign-off mutants |
+| mutants, all and control | 85% and 70% | 96.7%, 100% | sign-off mutants (`runs/mutants.rst`) |
 | power on the workload | (recorded) | 40.6 mW | sign-off power |
 
 Figures come from the release run of commit d23a296 (`make signoff
 SIGNOFF_RECORD=--record` in a clean clone), whose sign-off figures are
 recorded in `runs/signoff.csv`. Later commits changed only the testbench
-(dc3e616, a check of the no-allocation write-back), the floorplan check and the
-records. `runs/README.rst` has every run and its record.
+(dc3e616, a check of the no-allocation write-back, and the tests of
+`runs/mutants.rst`), the port rules that those tests check, the floorplan
+check and the records. The mutant figures are from the bench and mutant run of
+dcdfa76. `runs/README.rst` has every run and its record.
 
 No check fails, so neither `signoff/pending` nor `tb/pending` holds a row.
 These points are still open:
@@ -59,9 +61,10 @@ These points are still open:
   fill entry costs about 2,200 cells rather than the 1,200 first estimated, and
   the tree and repairs add about 4,000. NUM_FILL is already at its least
   accepted value (`runs/num_fill.rst`). The locked ceiling of 60,000 is met.
-- Seven mutants survive (`runs/release.rst`): the LRU update and six terms
-  that change only the timing of internal bookkeeping. No port test reaches
-  them, and the sign-off bar is met with them.
+- One mutant of the draw survives (`runs/mutants.rst`). It clears the error
+  flag of a free fill entry, which no output reads. Sign-off sets it aside only
+  when its proof finishes within the time limit, as in the release run and one
+  of the three runs since. The seven survivors of the release run are caught.
 - The store wait of the four-way case has one residual form that no run has
   shown (an older unjoined miss of the same page offset that finds every fill
   entry busy behind a later snoop; `doc/design_review.rst`, row L2).
