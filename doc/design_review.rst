@@ -7,7 +7,8 @@ recomputed its budgets, and they reported only faults that they could show.
 A second review of the corrected plan found six more cases (C1 to C6), and
 two more cases (L1 and L2) came up while the RTL was written and tested. Every
 fix below is in the specification and the interface document. No requirement
-was eased by a fix.
+was eased by a fix. Cases S1 to S5 came up in the closure of the base revision
+after its first release run, in its constraints, tests and records.
 
 The protocol models later found four more cases, which are listed with their
 decisions and bench sub-tests in the specification's section on the protocol
@@ -232,3 +233,58 @@ drives the case after a colon. The protocol models run with ``make model``.
        whatever holds the merge. The store looks up again.
      - ``+test=races``: four_way_wait, four_way_no_entry, four_way_skid, and
        the pipeline model's second configuration (runs/four_way_wait.rst)
+   * - S1
+     - serious
+     - The reset exceptions (``set_max_delay`` and ``set_false_path -hold``
+       from ``rst_n`` and ``ring_rst_n``) stood in the constraints of both
+       modes. Their reason, that each reset reaches only its synchronizer,
+       fails in scan shift, where ``scan_mode`` takes both resets to every
+       register, so the exceptions hid the recovery and removal checks of
+       5,748 reset pins (11,496 of the 11,590 excepted endpoints).
+     - The exceptions are read in the functional mode alone. Scan shift holds
+       both resets inactive by case analysis, as the scan shift procedure and
+       its simulation do. Excepted endpoints fell to 94.
+     - sign-off timing group (runs/reset_exceptions.rst), ``make scan-shift``
+   * - S2
+     - serious
+     - The functional constraints took the port budgets from two environment
+       variables. A sign-off, view or tool session that forgot them, or
+       inherited them from another shell, timed the wrong revision's budgets
+       without a word. The layout's scan setting came from the environment
+       too.
+     - Each revision has its own functional constraint file with its budgets
+       written in it (``constraints/l1d_func.sdc``, ``l1d_eco_func.sdc``), and
+       each sign-off configuration, flow and view names its own. The scan
+       setting of the layout stages is a Tcl variable of the layout session.
+     - sign-off ``sdc`` check of each revision, and the hand-off views'
+       Liberty check
+   * - S3
+     - moderate
+     - The victim choice was left free by the specification, so a mutant
+       that stopped pipe 1's hits from updating the LRU bit survived, as did
+       six mutants that changed only when a freed entry, an answer slot or a
+       ring setting takes effect.
+     - The specification states the replacement order that the LRU bit
+       gives, the answer slot timing, the fill entries in flight and that a
+       ring reset cutting a transfer brings nothing. Each is tested at the
+       ports.
+     - ``+test=fills``, ``+test=ordering``: drain_at_acceptance,
+       ``+test=resets``: ring_reset_cuts_transfer (runs/mutants.rst)
+   * - S4
+     - moderate
+     - The release run's clone had no locked limits beside it, so sign-off's
+       ``lock`` check was not applicable there, and the released figures were
+       never compared with the locked file.
+     - The release run is made from a clean clone placed beside a copy of the
+       locked limits, and its record says that ``lock`` was compared.
+     - release run (runs/release.rst)
+   * - S5
+     - moderate
+     - Sign-off's IR drop check fed each TopMetal2 supply stripe along its
+       whole length. The top level can join the stripes only at the block's
+       west and east edges, because the abstract blocks both top metals over
+       the block, so the drop was read about half too low.
+     - Sign-off feeds each stripe at its two ends, as the top level will. The
+       worst rail read 0.32% in place of 0.15%, well inside the 3% limit.
+     - sign-off ``ir`` check of both revisions
+
