@@ -49,7 +49,7 @@ ECO_EQ_CONE_LIMIT := 1000
 ECO_EQ_LATCHES := scan_lockup_latch/D/Q
 
 .PHONY: eco-equivalence
-eco-equivalence: $(ECO_EQ_GOLDEN)
+eco-equivalence: $(ECO_EQ_GOLDEN) $(ECO_EQ_NETLIST)
 	env EQ_LIBS="$(SLOW_LIBS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CONSTANTS="scan_en: 0, scan_mode: 0" \
 	  SCAN_ONLY_LATCHES="$(ECO_EQ_LATCHES)" CONE_LIMIT=$(ECO_EQ_CONE_LIMIT) BUDGET_WALL_S=$(EQCHECK_BUDGET_S) \
 	  $(PIN) tools/eqcheck/eco_run.sh $(ECO_EQ_NETLIST) $(ECO_EQ_GOLDEN) $(ECO_EQ_DIR)
