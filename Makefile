@@ -179,20 +179,21 @@ ci:
 # views; then the same for the ECO revision (mk/eco.mk), built on the base's layout
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
-SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree scan-shift random-start xcheck views \
-  $(ECO_SIGNOFF_STEPS)
+SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree scan-shift random-start xcheck \
+  handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco
 
 .PHONY: signoff-run signoff-floorplan signoff-clock-tree
 
 signoff:
 	$(call run_steps,MAKE SIGNOFF,$(SIGNOFF_STEPS))
 
-# Give SIGNOFF_RECORD=--record to write this run's figures to runs/signoff.csv.
-SIGNOFF_RECORD ?=
+# Options of both sign-off runs: --record writes the figures to runs/signoff.csv,
+# and --release applies the release bars.
+SIGNOFF_FLAGS ?=
 
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@test -n "$(FINAL_GDS)" || { echo "signoff: no routed layout (mk/layout.mk)"; exit 1; }
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-floorplan: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-floorplan: no routed layout (mk/layout.mk)"; exit 1; }

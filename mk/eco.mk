@@ -88,11 +88,11 @@ eco-timing: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 	signoff run $(ECO_CONFIG) --only slack,electrical --out $(ECO_TIMING_DIR) -j $(THREADS)
 
 # Sign-off steps of the ECO revision
-ECO_SIGNOFF_STEPS := eco-signoff-run eco-pin-order eco-disturbance eco-floorplan eco-clock-tree \
-  eco-scan-shift eco-xcheck
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-equivalence eco-pin-order eco-disturbance eco-floorplan \
+  eco-clock-tree eco-scan-shift eco-xcheck
 
 eco-signoff-run: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(SYNTH_NETLIST) $$(FINAL_DEF)
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 eco-pin-order: $(ECO_FINAL_DEF)
 	$(call own_check,eco_pin_order,python3 scripts/check_pin_order.py --def $(ECO_FINAL_DEF) \
