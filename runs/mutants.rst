@@ -135,5 +135,12 @@ The release run and one of the three runs here (d700caf) set it aside and
 counted 30 of 30. The other two, this one included, stopped the proof and
 counted it as a survivor.
 
-Not run: the gate-level runs of the new bench on the synthesized and final
-netlists, which belong to the whole sign-off.
+The new bench also passes on the release run's netlists (``--only gatesim`` at
+dcdfa76, with the synthesized and final netlists of d23a296, whose RTL is
+unchanged)::
+
+   PASS  gatesim      20 of 20 items passed, 149 s
+
+In the simulator of ``make random-start``, ``+test=resets`` passes from a
+random start (seed 1), and ``+test=fills`` and ``+test=ordering`` pass in four
+states. The whole sign-off was not run again.
