@@ -88,20 +88,26 @@ VDD    14       33.84 to 38.84                  100 um, the last at 1,333.84
 VSS    13       83.84 to 88.84                  100 um, the last at 1,283.84
 =====  =======  ==============================  ==========================
 
-Because the abstract also obstructs TopMetal1 and TopMetal2, you join each
-stripe at the west or east edge, or both, with a TopMetal2 stripe of your own
-in line with it.
+Because the abstract also obstructs TopMetal1 and TopMetal2, you must join
+every stripe at both short edges, west and east, with a TopMetal2 stripe of
+your own in line with it.
 
 The static IR drop limit is 3% per rail, 36 mV of the typical 1.20 V, and it
-is shared between the levels, since their drops add. The block's own drop on
-the workload is 0.152% on the worst rail (release run, sign-off's ``ir``
-check), so 2.85% (34.2 mV) remains for your grid up to the block's stripes.
-Note that sign-off feeds each stripe along its whole length. Fed at its two
-ends only, a stripe adds about 0.17% at its middle, and fed at one end about
-0.7%. These are estimates from TopMetal2's 0.0145 ohm per square and the
-workload's 33.8 mA spread evenly over the stripes of one rail. With the
-stripes fed at both ends, keep your grid's drop at the block's edges within
-about 2.68%.
+is shared between the levels, since their drops add. Sign-off's ``ir`` check
+feeds each stripe at its west and east ends only, as your grid will. On the
+workload (37.53 mW at the typical corner) the block's own drop is 0.32%
+(3.84 mV) on VDD and 0.21% (2.57 mV) on VSS. These come from sign-off's
+``power`` and ``ir`` checks on the base layout built from commit a3f9453. Your
+grid's drop up to the block's west and east edges must therefore stay within
+2.68% (32.2 mV) on VDD and 2.79% (33.4 mV) on VSS.
+
+A stripe fed at one end only carries its whole current along its full length,
+so its own drop is four times that of a stripe fed at both ends. As an
+estimate, from TopMetal2's 0.0145 ohm per square and the workload's 31.3 mA
+spread evenly over the stripes of each rail, a stripe adds about 0.15% at its
+middle when fed at both ends and about 0.6% at its far end when fed at one.
+Fed at one end, the block would then drop about 0.8% on VDD and 0.7% on VSS,
+and leave about 2.2% to your grid.
 
 Clocks and port timing
 ----------------------
@@ -118,41 +124,44 @@ the base, and 4.35 ns on the core side and 4.75 ns on AXI4 and ACE in the ECO,
 each on inputs and outputs.
 
 The table gives the block's insertion delay at its port registers, the
-registers that a port reaches or that drive a port (2,818 of the 5,636
+registers that a port reaches or that drive a port (2,819 of the 5,636
 ``clk`` registers and 44 of the 119 ``ring_clk`` registers). Each arrival is
 the middle of its early and late times after the clock pin, with sign-off's 5%
 derates, as the budgets count it. The mean over every register is the budgets'
-reference, and it lies within 3 ps of the port registers' mean for ``clk``
-and within 7 ps for ``ring_clk``. The clock tree
-is the same in both revisions, and so are these figures.
+reference. It lies 10 ps below the port registers' mean for ``clk`` at slow,
+7 ps at typical and 3 ps at fast, and within 1 ps of it for ``ring_clk``.
+The clock tree is the same in both revisions, and the least and most
+arrivals are the same in both to the picosecond.
 
-========  ==========  ============  ===========  ===========  =====================
-corner    clock       mean (ns)     least (ns)   most (ns)    mean, all registers
-========  ==========  ============  ===========  ===========  =====================
-slow      clk         1.370         1.299        1.439        1.370
-typical   clk         0.863         0.816        0.903        0.860
-fast      clk         0.574         0.548        0.598        0.571
-slow      ring_clk    0.526         0.479        0.551        0.533
-typical   ring_clk    0.333         0.303        0.349        0.338
-fast      ring_clk    0.228         0.209        0.239        0.231
-========  ==========  ============  ===========  ===========  =====================
+========  ==========  ===========  ===========  ===========  ===========  ===================
+corner    clock       mean, base   mean, ECO    least (ns)   most (ns)    mean, all registers
+                      (ns)         (ns)                                   (ns)
+========  ==========  ===========  ===========  ===========  ===========  ===================
+slow      clk         1.502        1.502        1.415        1.630        1.492
+typical   clk         0.937        0.938        0.878        1.010        0.931
+fast      clk         0.612        0.612        0.566        0.659        0.609
+slow      ring_clk    0.530        0.530        0.526        0.540        0.531
+typical   ring_clk    0.335        0.335        0.334        0.340        0.336
+fast      ring_clk    0.229        0.229        0.227        0.231        0.229
+========  ==========  ===========  ===========  ===========  ===========  ===================
 
-The figures were measured by ``make handoff-check`` on the views of the
-release run's layout (commit d23a296) and on a development layout of the ECO,
-which agree to the picosecond. Measure them again on the delivered ECO views.
+The figures were measured by the Liberty check of ``make handoff-check``
+(``scripts/check_liberty.py``) on views written by ``flow/views.tcl`` from the
+base and ECO layouts built from commit a3f9453, with the views' own SPEF at
+each corner. Measure them again if either layout is rebuilt.
 
 Your tree must deliver the edge to your registers on the far side of each
 port at the block's mean, that is the insertion delay above later than at the
 block's ``clk`` pin. The block's insertion delay then comes off neither
 level's budget. If you clock those registers at the same time as the block's
-pin instead, every budget moves by the mean insertion delay (1.370 ns at slow,
-0.574 ns at fast):
+pin instead, every budget moves by the mean insertion delay (1.492 ns at slow,
+0.609 ns at fast):
 
 - Inputs gain that much setup time and lose that much hold time. Launched at
-  the block's pin time, their data reach the port registers up to 0.574 ns
+  the block's pin time, their data reach the port registers 0.609 ns
   earlier at fast than the budgets allow, which you must cover with delay.
 - Outputs lose that much setup time, so your share of an output path falls
-  from the budget to the budget less 1.370 ns at slow, 2.13 ns of the base
+  from the budget to the budget less 1.492 ns at slow, 2.01 ns of the base
   revision's 3.5 ns. They gain the same on hold.
 
 The timing models count from the ``clk`` pin and include the block's
@@ -220,23 +229,23 @@ the layout uses.
    :header-rows: 1
 
    * - Check
-     - Base (release layout, d23a296)
-     - ECO (development layout)
-   * - Liberty, 324 arcs at three corners
-     - pass, largest difference 38.2 ps
-     - pass, largest difference 38.2 ps
+     - Base (a3f9453)
+     - ECO (a3f9453)
+   * - Liberty, 312 arcs at three corners
+     - pass, largest difference 19.9 ps
+     - pass, largest difference 19.9 ps
    * - abstract against the DEF
      - pass, 851 pins, Metal1 to TopMetal2 obstructed
      - pass, 851 pins, ACE at 1,779.84 to 1,955.04 um
 
-All but three arcs agree within 10 ps. The three over 20 ps are the hold arcs
-of ``mmu_rsp_valid`` at slow (35.1 ps rising, 38.2 ps falling) and typical
-(22.2 ps), which the model gives larger than the layout, on the safe side. Their
-early path runs through an sg13g2_a22oi_1 whose delay depends on the state of
-its other inputs. The layout tool that writes the model takes a faster one of
-those arcs than the timer does: 20 ps less on that cell and, through its
-faster output slew, about 10 ps less on the next one. The check fails above 50 ps,
-half the worst hold slack that the base keeps at sign-off.
+These checks were run on views written from the layouts built from commit
+a3f9453, the same views that gave the insertion delays above. Every arc
+agrees within 20 ps, and all but 22 (20 in the ECO) within 10 ps. Each arc
+over 10 ps is a clock-to-output arc at slow or typical that the model gives
+earlier than the layout, by at most 19.9 ps (``st_err_addr[1]`` at slow). On
+a late arc that is the unsafe side, so allow 20 ps on the block's outputs when
+you time the top level with the models. The check fails above 50 ps, half the
+worst hold slack that the base keeps at sign-off.
 
 Scan
 ----
