@@ -22,8 +22,9 @@ by instance name. Each instance's power comes from the per-instance report of
 sign-off's ``power`` check, which was run with the ``ir`` check alone on the
 same DEF (SHA-256 3ec130c9) at the typical corner, with the activity of the
 workload testbench run. That run's testbench predates the port tests merged
-since, which left the workload test unchanged. Nothing was rebuilt for this
-record.
+since, which left the workload test unchanged. The power report of the whole
+sign-off of this layout at a3f9453 (``build/signoff/l1d/power/instances.tsv``)
+gives the same tables to the last digit. Nothing was rebuilt for this record.
 
 By origin
 ---------
