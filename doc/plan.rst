@@ -625,16 +625,43 @@ ECO revision
 ------------
 
 After netlist freeze the base revision is signed off at the base budgets. The
-ECO is a script on the base routed database. It moves the ACE pins 600 um east
-in their order, applies the final budgets and repairs with sizing and buffers
-only. The clock tree is left untouched and the macros stay fixed, and at most
-4% of the instances are added, resized or moved. The result is proved equal to
-the frozen RTL, state-matched and cone by cone, with the macros as black boxes
-and cut points in large cones, as the PowerPC logic verification methodology
-describes in its section on formal verification using Boolean comparison. The
-ECO's sign-off configuration, ``signoff/l1d_eco.toml``, includes the same
-limits, lists the final budgets ahead of them and has a ``[frozen]`` table on
-the base database.
+ECO revision is a script on the base's routed database (``make eco``, stages
+in ``flow/eco_*.tcl``), and the base's RTL and scripts stay as they are. It
+makes these changes, and no others:
+
+- The 115 ACE pins move 600 um east along the south edge, in their order and
+  on their layers and tracks (``constraints/l1d_eco_pins.txt``, stretch 1,780
+  to 1,955 um), and their port buffers move with them. The port registers
+  already stand midway between both positions, in a fence placed at the
+  floorplan for that reason, so no register moves.
+- The functional constraints of the ECO (``constraints/l1d_eco_func.sdc``)
+  give the final budgets: 4.35 ns on the core side and 4.75 ns on AXI4 and
+  ACE, inputs and outputs. Ring and scan ports and the shift mode keep the
+  base's constraints.
+- Misses are repaired by sizing and buffering only. The clock tree's cells and
+  nets are ``dont_touch``, the macros stay fixed, and every unchanged cell is
+  locked through detailed placement, so only new and resized cells move.
+  Changed nets lose their wires and are routed again incrementally, and
+  antenna repair and fill follow.
+
+Repair reads its own extraction with the technology LEF's via resistance and
+sign-off's capacitance factors (1.12 at slow, 0.88 at fast), because the
+flow's nominal extraction read the worst path 0.16 ns better than sign-off
+(runs/eco_extraction.rst). It aims at 0.15 ns of setup slack. The project's
+disturbance check (``scripts/check_disturbance.py``) counts the instances
+added, resized, moved or removed against the base's routed layout, filler
+cells apart, and fails above 4% of the base's instances. Sign-off's
+``[frozen]`` table in ``signoff/l1d_eco.toml`` holds the clock tree, the logic
+(sizes, buffers, inverter pairs, cloned gates and swapped pins only), the
+ports, the pin order and the outline to the base's routed layout, and the
+project's clock tree check holds every sink's arrival within 10 ps of the
+base's. The ECO's sign-off configuration includes its own targets
+(``signoff/l1d_eco.targets.toml``, the final budgets) ahead of the locked
+limits, so that its port entries bind first.
+
+The result is proved equal to the frozen RTL, state-matched and cone by cone,
+with the macros as black boxes and cut points in large cones, as the next
+section describes.
 
 Equivalence of the ECO revision
 -------------------------------
@@ -670,11 +697,8 @@ which ``scan_en`` deselects, so the first step passes it through as a wire.
 Glitches on clocks and resets are not checked. The crossings between ``clk``
 and ``ring_clk`` are left to the sign-off's crossings check.
 
-The ECO netlist was not built when the proof was set up, so you see here the
-run on the base revision's routed netlist (``build/l1d/6_final.v``, RTL of
-55daae5) at commit 9e2620e. It has the same registers and structure as the
-ECO netlist. The run of ``make signoff`` on the ECO netlist replaces these
-figures.
+The figures below are from ``make eco-equivalence`` on the ECO's routed
+netlist of the layouts built from a3f9453 (RTL last changed at da8c29f).
 
 =============================  ===============================================
 item                           result
@@ -682,14 +706,15 @@ item                           result
 registers paired by name       5,785 of 5,785
 black boxes                    7 (four 512x64 data, two 256x64 virtual tag,
                                one 256x48 physical tag)
-cut points                     4, in the next-state cones of
+cut points                     5, in the next-state cones of
                                ``u_fill_buffer.entry_state`` and
                                ``entry_shared`` (largest cone 1,517 cells)
-cones proved                   19,750 of 19,750: 17,355 register inputs, 473
-                               outputs, 1,918 SRAM pins, 4 cut points
+cones proved                   19,751 of 19,751: 17,355 register inputs, 473
+                               outputs, 1,918 SRAM pins, 5 cut points
 not proved                     0
 against the RTL as a whole     proved, 2,502 points
-run time                       13 s on two cores
+filler cells left out          107,358
+run time                       about 15 s on two cores
 =============================  ===============================================
 
 A copy of the netlist with one AND2 cell turned into an OR2
