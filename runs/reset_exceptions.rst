@@ -51,36 +51,44 @@ same. The reset exceptions moved to the functional constraints
 ``rst_n`` and ``ring_rst_n`` at 1 by case analysis, so shift times no reset
 edge at all. The integration notes tell the tester to hold them so.
 
-The timing group of sign-off was then run on the base layout built from
-8b6d011 (``signoff run signoff/l1d.toml --only timing``, constraints of
-e41f71a)::
+The timing group of sign-off was then run on the base layout in the build
+folder (``signoff run signoff/l1d.toml --only timing``, constraints of e41f71a)::
 
    PASS  slack        36 of 36 items passed, 80 s
    PASS  exceptions   3 of 3 items passed, 171 s
    PASS  sdc          23 of 23 items passed, 172 s
    figures: period_ns=8.7 setup_slack_ns=0.46061 hold_slack_ns=0.10564 timed_endpoints=31484 exceptions=11 excepted_endpoints=94 max_delays_ns=8.7
 
+That layout turned out to be older than the RTL freeze of 55daae5, so its
+slack figures stand for nothing. The exception figures were confirmed by the
+whole sign-off of the base rebuilt with these constraints and the RTL of
+da8c29f (``runs/README.rst``), which recorded 94 excepted endpoints of 31,504
+timed, from 11 exceptions.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Before (release run, d23a296)
-     - After (e41f71a constraints)
+     - After (base rebuilt at da8c29f, whole sign-off)
    * - excepted endpoints
      - 11,590
      - 94
    * - timed endpoints
      - 37,252
-     - 31,484
+     - 31,504
    * - exceptions counted by sign-off
      - 10
      - 11 (the reset case analysis of shift is one)
-   * - hold, shift, fast
+   * - setup, shift, slow
+     - +4.486 ns
+     - +16.90 ns (no reset recovery check in shift)
+   * - hold, worst
      - +0.100 ns
-     - +0.106 ns
+     - +0.085 ns
 
 Every check of the group passed, so nothing needed repair on the base. The
-5,768 endpoints that are no longer timed are the recovery and removal checks
+endpoints that are no longer timed are the recovery and removal checks
 of shift, which now see constant resets.
 
 The crossing entry that described the reset bypass in shift then matched
