@@ -1,0 +1,38 @@
+ECO clock tree against the base
+===============================
+
+The ECO revision on the base rebuilt at da8c29f (layouts of a3f9453, ECO
+scripts of bea22ca) passed its whole sign-off, the ``frozen`` check of
+``clock_tree`` included (0 changes), and its clock skew and insertion equal the
+base's to 0.1 ps in every mode and corner. The project's own comparison of
+every sink's arrival with the base's (``make eco-clock-tree``, tolerance
+10 ps) failed at the slow corner::
+
+   FAIL  func  slow 5756 sinks compared, 24 over 10 ps, largest +12.5 ps at u_writeback_buffer.axi_wdata[63]$_DFF_PN0_/CLK
+   PASS  func  slow clk       insertion 1.862 ns against 1.862 (+0.0 ps), skew 0.418 ns against 0.418 (+0.0 ps)
+   PASS  func  fast 5756 sinks compared, 0 over 10 ps, largest +4.1 ps at u_writeback_buffer.axi_wdata[45]$_DFF_PN0_/CLK
+
+The same 24 sinks fail in shift at slow. On the layout of the first release
+run the ECO had moved no sink by more than 6.7 ps.
+
+Diagnosis
+---------
+
+The 24 sinks are the ``axi_wdata`` registers on one leaf net,
+``clknet_leaf_7__00462_``, whose wires run along the south band. A comparison
+of the two routed DEFs found none of the 1,102 clock nets changed, in
+connections or in wires, and sign-off finds no clock cell changed. Of the 267
+nets that the ECO rerouted, most are the moved ACE pins' nets, which now run
+along the same band from the pins at 1,780 to 1,955 um to the port registers.
+Their coupling to the unchanged leaf wires adds the delay, 12.5 ps at slow and
+4.1 ps at fast.
+
+Decision
+--------
+
+No fix was found that keeps the moved ACE nets off that band without
+touching the tree. The 10 ps tolerance was chosen before this run and is not
+widened. The miss stands in ``signoff/pending`` under ``eco_clock_tree`` with
+its figure and cause, so ``make signoff`` reports that step as open. Sign-off
+times every path with these arrivals, and the ECO's setup slack is +0.119 ns
+and its hold slack +0.085 ns with them.
