@@ -10,91 +10,126 @@ holds the settings and a snoop-hit counter. It is built in IHP SG13G2 for
 
 ![Routed layout](doc/l1d_layout.png)
 
-The picture is the routed layout of the release run below, drawn by
+The picture is the routed base layout of release 1.0, drawn by
 `scripts/layout_picture.tcl` (`make route-pictures`). The four data macros
 stand in the middle row and the lower row of each stack, the two virtual-tag
 copies above the west pair and the physical tags above the east pair; the
-logic fills the south band, the spine and the channels.
+logic fills the south band, the spine and the channels. The grey box near the
+south-east holds the ACE port registers, midway between the ACE pins of the
+two revisions.
 
 ## Status
 
-The base revision is signed off: its release run gave SIGNOFF PASS, and every
-check of the project's own passed (the floorplan check after a fix of its own
-chain tracer, see `runs/release.rst`). The RTL is frozen at commit 55daae5, with
-NUM_FILL = 3. From now on an RTL change needs a reason from a report, a review
-or a failing test, and is recorded in `runs/`.
+Two revisions are delivered, from one RTL (frozen at da8c29f, NUM_FILL = 3).
+The base revision is signed off at the base port budgets. The ECO revision is
+a scripted stage on the base's routed database: its ACE pins are moved 600 um
+east, its port budgets are the final ones, and it changes only sizes and
+buffers, with the clock tree frozen.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| function: load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | bench, test=workload |
-| function: load hit latency without contention | at most 4 cycles | 4 | bench, test=workload |
-| function: snoop CR latency without contention | at most 6 cycles | 5 | bench, test=workload |
-| setup slack at slow, func (8.70 ns) and shift (40 ns) | at least 0 | +0.782 ns, +4.486 ns | sign-off, max RC, 5% OCV |
-| hold slack at fast and slow, both modes | at least 0 | +0.100 ns | sign-off, min RC, 5% OCV |
-| port budgets, core side and AXI4/ACE | 3.5 ns in, 3.5 ns out | met (in slack) | sign-off sdc and slack |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.319 ns slow, 0.154 ns fast | scripts/check_clock_tree.py |
-| clock insertion delay | at most 2.7 ns | 1.714 ns slow | scripts/check_clock_tree.py |
-| SRAM clock lead on the registers | at most 0.2 ns | -0.019 ns (0.019 ns behind) | scripts/check_clock_tree.py |
-| static IR drop per rail | at most 3% | 0.152% | sign-off ir |
-| utilization, cells and macros over the core | 52% | 52.9% | scripts/check_floorplan.py |
-| aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | scripts/check_floorplan.py |
-| die | fixed at RTL freeze | 2,179.20 by 1,372.14 um (2.990 mm2) | sign-off placement |
-| standard cells as placed | about 30,000 (ceiling 60,000) | 39,499 (30,212 synthesized) | sign-off placement and size |
-| scan | 8 chains within 5% | 718 to 719 flip-flops, 0.1% | scan shift simulation and floorplan check |
-| DRC, LVS, antennas, router | no violation | 0 | sign-off |
-| coverage, lines and branches | at least 90% | 98.5%, 98.1% | sign-off coverage |
-| mutants, all and control | 85% and 70% | 96.7%, 100% | sign-off mutants (`runs/mutants.rst`) |
-| power on the workload | (recorded) | 40.6 mW | sign-off power |
+- Base: SIGNOFF PASS, and every check of the project's own passes. It is
+  signed off.
+- ECO: SIGNOFF PASS, and every check of the project's own passes but one. The
+  comparison of each clock sink's arrival with the base's finds 24 sinks of
+  one leaf 12.5 ps later at slow, over the check's 10 ps, while skew,
+  insertion and every clock cell and wire equal the base's
+  (`runs/eco_clock_tree.rst`). The miss stands in `signoff/pending`, so the
+  ECO revision is not signed off until that check passes.
 
-Figures come from the release run of commit d23a296 (`make signoff
-SIGNOFF_RECORD=--record` in a clean clone), whose sign-off figures are
-recorded in `runs/signoff.csv`. Later commits changed the testbench
-(dc3e616, a check of the no-allocation write-back), the floorplan check and the
-records, and the fill buffer's merge hand-back (6652da5 and da8c29f, `runs/four_way_wait.rst`),
-and the tests of `runs/mutants.rst`, which no layout has been built from yet.
-The mutant figures are from the bench and mutant run of dcdfa76.
+The figures below come from the whole sign-off runs and own checks of the
+layouts built from commit a3f9453 (`runs/signoff.csv`, `runs/README.rst`).
+
+| target | limit | base | ECO | source |
+|---|---|---|---|---|
+| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | bench, test=workload |
+| load hit latency without contention | at most 4 cycles | 4 | 4 | bench, test=workload |
+| snoop CR latency without contention | at most 6 cycles | 5 | 5 | bench, test=workload |
+| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO), in and out | met | met | sign-off sdc and slack |
+| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO), in and out | met | met | sign-off sdc and slack |
+| setup slack, func (8.70 ns) at slow | at least 0 | +0.672 ns | +0.119 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +16.90 ns | +16.90 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.085 ns | +0.085 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.418 ns slow, 0.196 ns fast | equal to the base's; 24 sinks of one leaf 12.5 ps later at slow (open) | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.862 ns slow | same | `scripts/check_clock_tree.py` |
+| clock tree against the base | cell for cell | | pass | sign-off frozen |
+| disturbance | at most 4% of instances | | 127 of 38,661 (0.33%) | `scripts/check_disturbance.py` |
+| equivalence with the frozen RTL | proved | sign-off equiv, rtl | proved: 19,751 of 19,751 cones, 5,785 registers paired, 7 black boxes, 5 cut points | sign-off; `make eco-equivalence` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.32% VDD, 0.21% VSS | 0.32% VDD, 0.21% VSS | sign-off ir |
+| power on the workload | (recorded) | 37.5 mW | 37.5 mW | sign-off power |
+| utilization, cells and macros over the core | 52% | 52.4% | 52.4% | `scripts/check_floorplan.py` |
+| aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | same | `scripts/check_floorplan.py` |
+| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | sign-off goals |
+| standard cells as placed | about 30,000 (ceiling 60,000) | 38,654 (30,219 synthesized) | 38,654 | sign-off size, `runs/cell_breakdown.rst` |
+| scan | 8 chains within 5% | 718 to 719 flip-flops | same chains, shifted | scan shift simulation |
+| DRC, LVS, antennas, router | no violation | 0 | 0 | sign-off |
+| coverage, lines and branches | at least 90% | 99.0%, 98.8% | same RTL and bench | sign-off coverage |
+| mutants, all and control | 85% and 70% | 100%, 100% | same RTL and bench | sign-off mutants |
+
+The ECO revision is signed off by `signoff/l1d_eco.toml`, which binds the
+final budgets ahead of the locked limits and freezes the clock tree, logic,
+ports, pin order and outline against the base's routed layout. The base
+figures and the ECO figures are in `runs/signoff.csv`, and
 `runs/README.rst` has every run and its record.
 
-No check fails, so neither `signoff/pending` nor `tb/pending` holds a row.
-These points are still open:
+### Closed since the first release run
 
-- Cells as placed are 39,499 against the estimate of about 30,000, because a
-  fill entry costs about 2,200 cells rather than the 1,200 first estimated, and
-  the tree and repairs add about 4,000. NUM_FILL is already at its least
-  accepted value (`runs/num_fill.rst`). The locked ceiling of 60,000 is met.
-- The four-way store wait hung the block in its last form (an older load of
-  the same page offset with no fill entry while every entry waits behind a
-  later snoop; `doc/design_review.rst`, row L2). The fill now hands a store back
-  whenever its merge is held 31 cycles, which the bench and the pipeline model
-  show to end the wait, but the changed RTL has not been synthesized, laid out
-  or signed off past the bench and coverage (`runs/four_way_wait.rst`).
-- One mutant of the draw survives (`runs/mutants.rst`). It clears the error
-  flag of a free fill entry, which no output reads. Sign-off sets it aside only
-  when its proof finishes within the time limit, as in the release run and one
-  of the three runs since. The seven survivors of the release run are caught.
-- The ECO revision (final budgets, ACE pins moved 600 um east) has not been
-  started, and neither has its sign-off configuration. Timed at the final
-  budgets with the pins unmoved, the base layout misses on one path, by 57 ps
-  (axi_rvalid into a fill-data clock gate), which sizing can recover
-  (`runs/final_budget_trial.rst`).
-- The release run compared no locked file (its clone had none beside it);
-  `signoff lock` passed in the working checkout, and CI compares it.
+- The four-way store wait could hang the block when an older load of the same
+  page offset found no fill entry (`doc/design_review.rst`, row L2). A merge
+  held for 31 cycles now always hands its store back; the bench's races
+  sub-tests and the pipeline model's second configuration show the hang before
+  the fix and none after (`runs/four_way_wait.rst`). The RTL freeze moved from
+  55daae5 to da8c29f for it.
+- The reset exceptions are kept to the functional mode, and scan shift holds
+  both resets inactive: excepted endpoints fell from 11,590 to 94
+  (`runs/reset_exceptions.rst`).
+- Each revision has its own constraint files, with its budgets written in
+  them; no constraint reads the environment.
+- The seven mutants that survived the first release run are caught by port
+  tests of the replacement order, fill entries, answer slots and ring reset,
+  which the specification now states (`runs/mutants.rst`).
+- The IR drop check feeds the supply stripes at their two ends, where the top
+  level joins them.
 
-The block is one level, so flat timing across a hierarchy does not apply.
+### Open
+
+- The ECO's clock sinks against the base's: 24 sinks of one leaf arrive
+  12.5 ps later at slow, over the 10 ps of the project's check, from the
+  coupling of the moved ACE nets (`runs/eco_clock_tree.rst`).
+- Cells as placed are 38,654 against the requirement's estimate of about
+  30,000, because a fill entry holds a whole line (about 2,200 cells) and
+  layout adds about 8,400 cells, two thirds of them repair buffers
+  (`runs/cell_breakdown.rst`). NUM_FILL is already at its least accepted value,
+  and the locked ceiling of 60,000 is met.
+- One mutant of the draw changes no output (it clears the error flag of a free
+  fill entry). Sign-off sets it aside when its proof ends within the time
+  limit, and otherwise counts it as a survivor; the bar is met either way
+  (`runs/mutants.rst`).
+- The ECO's equivalence proof pairs registers against the synthesized netlist
+  of the frozen RTL, cone by cone, and compares with the RTL itself as a whole
+  design, because the RTL's reads past the fill buffer's last entry and its
+  set registers stop the register pairing there (`doc/plan.rst`, "Equivalence
+  of the ECO revision").
+
+`signoff/pending` holds the one open own check, `eco_clock_tree`, and
+`tb/pending` holds no row. The block is one level, so flat timing across a
+hierarchy does not apply.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off on the placed DEF, the floorplan, pin-order and scan checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds from RTL to GDS, runs the whole sign-off and the project's own checks (floorplan and utilization, clock skew and insertion, scan shift through every chain, random-start resets, four-state outputs) and the hand-off views |
+| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
+| `make signoff` | rebuilds both revisions from RTL to GDS, runs both sign-offs and every own check (floorplan, clock tree, scan shift, random-start resets, four-state outputs; for the ECO also the equivalence proof, disturbance and the tree against the base), and builds and checks both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
-| `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make eco` | the ECO revision's layout, from the base's routed database |
+| `make handoff` | hand-off views of both revisions in `build/handoff/REVISION/` with a manifest; `make handoff-check` compares the Liberty models with the routed timing and the abstracts with the layouts |
+| `make eco-equivalence` | the ECO's proof against the frozen RTL |
 | `make bench` | every testbench run, as the sign-off runs them |
-| `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 `build/` holds every result. It may be a link to a folder outside the
-checkout; every target also works when it is an empty folder.
+checkout; every target also works when it is an empty folder. Keep the
+default thread count (`THREADS = 4`): it is part of every layout stage's
+inputs, so the layout repeats exactly, and another count rebuilds it.
 
 ## Tools
 
@@ -112,10 +147,10 @@ gives their versions and the step that each one runs.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/cases/` | the self-checking testbench with its reference model; inputs of the project's own checks |
 | `model/` | Murphi models of the coherence protocol and of the pipeline |
-| `constraints/` | SDC by mode (`func`, `shift`), port budgets, the pin-order file |
-| `flow/`, `mk/` | one Tcl script per layout stage and the make rules that run them |
-| `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `constraints/` | SDC by mode and revision, the port budgets, each revision's pin-order file |
+| `flow/`, `mk/` | one Tcl script per layout stage, the ECO's stages, and the make rules that run them |
+| `scripts/` | the project's own checks, the cell breakdown and the layout picture |
+| `signoff/` | both revisions' sign-off configurations, the ECO's targets and the locked limits |
 | `doc/` | the specification (`plan.rst`), the interface, the integration notes and the review table |
 | `runs/` | the table of runs and the records of runs that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
