@@ -239,6 +239,17 @@ Clock tree, routing and sign-off
      - not placed
      - mutants 96.7% all and 100% control; the one survivor changes no output
 
+   * - Base rebuilt at the new RTL freeze, whole sign-off (reset_exceptions.rst, four_way_wait.rst)
+     - a3f9453 (RTL da8c29f)
+     - GDS, whole sign-off, own checks
+     - +0.672 sign-off
+     - 0
+     - +0.085 sign-off
+     - not counted
+     - 0
+     - 1,525,418 (52.4%)
+     - SIGNOFF PASS, 29 passed; every own check passes; 94 excepted endpoints
+
 ECO revision
 ------------
 
@@ -311,6 +322,17 @@ the base's (``scripts/check_disturbance.py``).
      - 1,539,449 (52.8%)
      - pass; 119 of 39,321 instances changed (0.30%)
 
+   * - ECO on the base at the new RTL freeze, whole sign-off (eco_clock_tree.rst)
+     - a3f9453 (RTL da8c29f)
+     - GDS, whole sign-off, own checks
+     - +0.119 sign-off
+     - 0
+     - +0.085 sign-off
+     - not counted
+     - 0
+     - 1,525,507 (52.4%)
+     - SIGNOFF PASS, 30 passed; 127 of 38,661 instances changed (0.33%); clock tree comparison open (24 sinks +12.5 ps)
+
 Records
 -------
 
@@ -331,3 +353,4 @@ Records
 - reset_exceptions.rst: the reset exceptions kept to the functional mode, and the resets held in scan shift.
 - eco_extraction.rst, eco_repair_rounds.rst, eco_first_layout.rst: how the ECO extracts and repairs, and its first layouts.
 - cell_breakdown.rst: where the placed cells of the base come from, and the clock tree's share of cells and power.
+- eco_clock_tree.rst: the ECO's sink arrivals against the base's, and why 24 moved by 12.5 ps.

@@ -30,8 +30,9 @@ Their coupling to the unchanged leaf wires adds the delay, 12.5 ps at slow and
 Decision
 --------
 
-No fix was found that keeps the moved ACE nets off that band without
-touching the tree. The 10 ps tolerance was chosen before this run and is not
+No fix was tried before the release. Keeping the moved ACE nets off that
+band would need routing guides or blockages in the ECO's route stage, since
+the tree's own wires must stay as they are. The 10 ps tolerance was chosen before this run and is not
 widened. The miss stands in ``signoff/pending`` under ``eco_clock_tree`` with
 its figure and cause, so ``make signoff`` reports that step as open. Sign-off
 times every path with these arrivals, and the ECO's setup slack is +0.119 ns
