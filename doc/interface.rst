@@ -563,7 +563,9 @@ the following reasons:
   rises. That comes after the reset and does not add to the length you must
   hold it.
 - In scan shift both clocks run at 40 ns, and with ``scan_mode`` = 1 the reset
-  pins act on the flip-flops directly, so the same length holds.
+  pins act on the flip-flops directly, so the same length holds. A reset is
+  applied outside the shift: while the chains shift, the tester holds
+  ``rst_n`` and ``ring_rst_n`` high, which the shift constraints assume.
 
 Port timing
 -----------
