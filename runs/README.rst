@@ -333,6 +333,17 @@ the base's (``scripts/check_disturbance.py``).
      - 1,525,507 (52.4%)
      - SIGNOFF PASS, 30 passed; 127 of 38,661 instances changed (0.33%); clock tree comparison open (24 sinks +12.5 ps)
 
+   * - Release 1.0, both revisions (release_1_0.rst)
+     - e3998c9 (RTL da8c29f), clean clone, locked limits beside it
+     - GDS, both sign-offs with the release bars, own checks, hand-off views
+     - base +0.672, ECO +0.119 sign-off
+     - 0
+     - +0.085 sign-off, both
+     - not counted
+     - 0
+     - 1,525,418 and 1,525,507 (52.4%)
+     - SIGNOFF PASS at both levels; make signoff OPEN on eco-clock-tree alone
+
 Records
 -------
 
@@ -354,3 +365,4 @@ Records
 - eco_extraction.rst, eco_repair_rounds.rst, eco_first_layout.rst: how the ECO extracts and repairs, and its first layouts.
 - cell_breakdown.rst: where the placed cells of the base come from, and the clock tree's share of cells and power.
 - eco_clock_tree.rst: the ECO's sink arrivals against the base's, and why 24 moved by 12.5 ps.
+- release_1_0.rst: the release run of release 1.0, both revisions.

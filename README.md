@@ -35,8 +35,12 @@ buffers, with the clock tree frozen.
   (`runs/eco_clock_tree.rst`). The miss stands in `signoff/pending`, so the
   ECO revision is not signed off until that check passes.
 
-The figures below come from the whole sign-off runs and own checks of the
-layouts built from commit a3f9453 (`runs/signoff.csv`, `runs/README.rst`).
+Release 1.0 is commit e3998c9. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with the locked limits beside it,
+gave SIGNOFF PASS with the release bars at both levels and the verdicts above
+(`runs/release_1_0.rst`); later commits change only documents and records. The
+figures below come from that run, which rebuilt the same layouts as the
+working runs of a3f9453 that wrote `runs/signoff.csv`.
 
 | target | limit | base | ECO | source |
 |---|---|---|---|---|
