@@ -19,13 +19,16 @@ Diagnosis
 ---------
 
 The 24 sinks are the ``axi_wdata`` registers on one leaf net,
-``clknet_leaf_7__00462_``, whose wires run along the south band. A comparison
-of the two routed DEFs found none of the 1,102 clock nets changed, in
-connections or in wires, and sign-off finds no clock cell changed. Of the 267
-nets that the ECO rerouted, most are the moved ACE pins' nets, which now run
-along the same band from the pins at 1,780 to 1,955 um to the port registers.
-Their coupling to the unchanged leaf wires adds the delay, 12.5 ps at slow and
-4.1 ps at fast.
+``clknet_leaf_7__00462_``, in the south band. A comparison of the two routed
+DEFs found none of the 1,102 clock nets changed, in connections or in wires,
+and sign-off finds no clock cell changed. The extracted capacitance did
+change: sign-off's slow-corner SPEF gives the leaf's parent net
+``clknet_2_2__f__00462_`` 20.0 in place of 16.6 (in the SPEF's unit, +20%),
+and the leaf itself 7.06 in place of 6.91 (+2%). The ECO rerouted 267 nets,
+most of them the moved ACE pins' nets, which now run along the same band from
+the pins at 1,780 to 1,955 um to the port registers, so the added capacitance
+is that of new signal wires beside unchanged clock wires. It delays the leaf
+by 12.5 ps at slow and 4.1 ps at fast.
 
 Decision
 --------
