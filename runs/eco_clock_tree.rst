@@ -27,15 +27,20 @@ change: sign-off's slow-corner SPEF gives the leaf's parent net
 and the leaf itself 7.06 in place of 6.91 (+2%). The ECO rerouted 267 nets,
 most of them the moved ACE pins' nets, which now run along the same band from
 the pins at 1,780 to 1,955 um to the port registers, so the added capacitance
-is that of new signal wires beside unchanged clock wires. It delays the leaf
-by 12.5 ps at slow and 4.1 ps at fast.
+is that of new signal wires beside unchanged clock wires. Of the rerouted
+nets, three come within 1 um of the parent net's wires on the same layer in
+the ECO and none did in the base: ``net10428``, ``net10462`` and
+``net10473``, which join ``u_snoop.buffer`` registers to the moved output
+buffers of ``ace_cddata[22]``, ``[53]`` and ``[63]``. They delay the leaf by
+12.5 ps at slow and 4.1 ps at fast.
 
 Decision
 --------
 
-No fix was tried before the release. Keeping the moved ACE nets off that
-band would need routing guides or blockages in the ECO's route stage, since
-the tree's own wires must stay as they are. The 10 ps tolerance was chosen before this run and is not
+No fix was tried before the release. The next step is to keep the ECO's
+rerouted nets off the clock wires in its route stage, for example with
+temporary blockages beside the clock wires that those three nets now follow,
+since the tree's own wires must stay as they are. The 10 ps tolerance was chosen before this run and is not
 widened. The miss stands in ``signoff/pending`` under ``eco_clock_tree`` with
 its figure and cause, so ``make signoff`` reports that step as open. Sign-off
 times every path with these arrivals, and the ECO's setup slack is +0.119 ns
