@@ -68,7 +68,7 @@ working runs of a3f9453 that wrote `runs/signoff.csv`.
 | coverage, lines and branches | at least 90% | 99.0%, 98.8% | same RTL and bench | sign-off coverage |
 | mutants, all and control | 85% and 70% | 100%, 100% | same RTL and bench | sign-off mutants |
 
-The ECO revision is signed off by `signoff/l1d_eco.toml`, which binds the
+The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
 ports, pin order and outline against the base's routed layout. The base
 figures and the ECO figures are in `runs/signoff.csv`, and
