@@ -37,10 +37,36 @@ buffers of ``ace_cddata[22]``, ``[53]`` and ``[63]``. They delay the leaf by
 Decision
 --------
 
-No fix was tried before the release. The next step is to keep the ECO's
-rerouted nets off the clock wires in its route stage, for example with
-temporary blockages beside the clock wires that those three nets now follow,
-since the tree's own wires must stay as they are. The 10 ps tolerance was chosen before this run and is not
+No fix was tried before the release. After it, one was tried and dropped:
+every net that the ECO reroutes was given a non-default rule of twice the
+spacing (``create_ndr -spacing *2``, ``assign_ndr``) in its route stages, on
+the same base layout, and timed with ``signoff run signoff/l1d_eco.toml
+--only slack,electrical,frozen,routing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO of release 1.0
+     - Twice the spacing
+   * - setup, func, slow
+     - +0.119 ns
+     - +0.093 ns
+   * - hold, worst
+     - +0.085 ns
+     - +0.084 ns
+   * - sinks over 10 ps from the base, slow
+     - 24
+     - 5,637
+   * - clk insertion and skew against the base, slow
+     - +0.0 ps, +0.0 ps
+     - +14.0 ps, +28.9 ps
+
+Every sink moved, so the rule changed how the clock nets themselves were read,
+not only their neighbours; the cause was not found, and the change was not
+kept. The next step is to keep the ECO's rerouted nets off the clock wires
+that those three nets now follow, for example with temporary blockages beside
+them, since the tree's own wires must stay as they are. The 10 ps tolerance was chosen before this run and is not
 widened. The miss stands in ``signoff/pending`` under ``eco_clock_tree`` with
 its figure and cause, so ``make signoff`` reports that step as open. Sign-off
 times every path with these arrivals, and the ECO's setup slack is +0.119 ns
