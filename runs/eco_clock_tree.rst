@@ -62,9 +62,9 @@ the same base layout, and timed with ``signoff run signoff/l1d_eco.toml
      - +0.0 ps, +0.0 ps
      - +14.0 ps, +28.9 ps
 
-Every sink moved, so the rule changed how the clock nets themselves were read,
-not only their neighbours; the cause was not found, and the change was not
-kept. The next step is to keep the ECO's rerouted nets off the clock wires
+Every sink moved, which points at the clock nets' own wires or at how they
+were extracted, not at their neighbours alone. Neither was checked, and the
+change was not kept. The next step is to keep the ECO's rerouted nets off the clock wires
 that those three nets now follow, for example with temporary blockages beside
 them, since the tree's own wires must stay as they are. The 10 ps tolerance was chosen before this run and is not
 widened. The miss stands in ``signoff/pending`` under ``eco_clock_tree`` with
