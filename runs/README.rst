@@ -344,6 +344,17 @@ the base's (``scripts/check_disturbance.py``).
      - 1,525,418 and 1,525,507 (52.4%)
      - SIGNOFF PASS at both levels; make signoff OPEN on eco-clock-tree alone
 
+   * - ECO with twice the spacing on rerouted nets (eco_clock_tree.rst)
+     - 4d93a78 and a change not kept, base of release 1.0
+     - GDS, sign-off slack, electrical, frozen, routing
+     - +0.093 sign-off
+     - 0
+     - +0.084 sign-off
+     - not counted
+     - 0
+     - 1,525,508 (52.4%)
+     - pass in sign-off; 5,637 clock sinks over 10 ps from the base, dropped
+
 Records
 -------
 
