@@ -2,9 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 is commit e3998c9 (RTL frozen at da8c29f, NUM_FILL = 3). A clean
-clone of it was placed beside a copy of the locked limits, so that
-``../shared/lock`` resolved and sign-off's ``lock`` check compared the
-project's copy, and was built with::
+clone of it was placed beside a copy of the locked limits, where sign-off's
+``lock`` check looks for them, so that the check compared the project's copy.
+It was built with::
 
    make signoff SIGNOFF_FLAGS=--release CPUS=8-11
 
