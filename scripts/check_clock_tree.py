@@ -31,7 +31,9 @@ arrivals this way:
 
 Exit status: 0 pass, 1 fail, 2 when the check cannot run (no openroad,
 a missing file, a run that fails, a missing mode or corner, a line
-that cannot be read, or saved arrivals timed on other parasitics).
+that cannot be read, or saved arrivals timed on other parasitics or on
+other Liberty files: each block of arrivals carries a digest of the
+libraries' contents).
 
 Failing cases are kept in tests/cases/clock_tree/, for example one
 register 0.7 ns late at the fast corner, which exits 1:
@@ -42,6 +44,7 @@ tests/cases/clock_tree/run.sh runs every case with its expected result.
 """
 
 import argparse
+import hashlib
 import os
 import re
 import shutil
@@ -108,6 +111,16 @@ def rc_script(settings_path):
     return os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "setRC.tcl")
 
 
+def libraries_id(paths):
+    """A short digest of the Liberty files' contents, in their order, which each block of
+    arrivals carries, so that arrivals timed on other libraries are never compared."""
+    digest = hashlib.sha256()
+    for path in paths:
+        with open(path, "rb") as library:
+            digest.update(hashlib.sha256(library.read()).digest())
+    return digest.hexdigest()[:12]
+
+
 def run_openroad(args, modes, corners, spefs):
     openroad = shutil.which("openroad")
     if openroad is None:
@@ -126,6 +139,7 @@ def run_openroad(args, modes, corners, spefs):
                 if not os.path.isfile(path):
                     raise CannotRun(f"{path} not found")
             environment = dict(os.environ)
+            environment["CT_LIBS_ID"] = libraries_id(libs)
             environment.update({
                 "CT_LEFS": " ".join(lefs), "CT_LIBS": " ".join(libs), "CT_DEF": args.def_file,
                 "CT_SDC": sdc, "CT_SPEF": spefs.get(corner, ""),
@@ -278,7 +292,7 @@ def compare(blocks, saved, modes, corners, tolerance_ps):
         for corner in corners:
             block = blocks[(mode, corner)]
             base = complete_block(saved, mode, corner, " saved")
-            for field in ("clocks", "parasitics"):
+            for field in ("clocks", "parasitics", "libraries"):
                 if block["fields"].get(field) != base["fields"].get(field):
                     raise CannotRun(f"mode {mode}, corner {corner}: {field} {block['fields'].get(field)}, "
                                     f"but the saved arrivals have {base['fields'].get(field)}")

@@ -93,7 +93,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set mode [env_list CT_MODE]
 set corner [env_list CT_CORNER]
-puts "BEGIN mode=$mode corner=$corner clocks=propagated parasitics=$parasitics macros=$macros"
+puts "BEGIN mode=$mode corner=$corner clocks=propagated parasitics=$parasitics macros=$macros libraries=[env_list CT_LIBS_ID]"
 
 # Print each pin's latest rising arrival after its clock's rising edge
 set count 0

@@ -47,6 +47,7 @@ done <<CASES
 1 --report $cases/eco_missing_sink.txt --against $cases/good.txt
 1 --report $cases/eco_added_sink.txt --against $cases/good.txt
 1 --report $cases/eco_wider_skew.txt --against $cases/good.txt
+2 --report $cases/eco_other_libraries.txt --against $cases/good.txt
 2 --report $cases/good.txt --against $cases/missing.txt
 2 --report $cases/good.txt --against $cases/bad_missing_corner.txt
 2 --report $cases/good.txt --against $cases/bad_truncated.txt
