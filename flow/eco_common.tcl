@@ -235,6 +235,7 @@ proc unroute_nets {names} {
       odb::dbWire_destroy $wire
       incr count
     }
+    lappend ::eco_unrouted $name
   }
   stage_note "eco: wires of $count nets removed"
 }
@@ -311,11 +312,490 @@ proc repair_eco_hold {} {
   set_dont_use $::env(HOLD_CELLS)
 }
 
-# Route the nets without wires, and return the violations that are left
+# Wires of clock nets and the signal wires beside them
+# A signal segment is beside a clock segment where both run the same way on the
+# same layer, overlap along it by ECO_CLOCK_KEEPOUT_RUN um or more, and leave a
+# gap narrower than ECO_CLOCK_KEEPOUT_GAP um (the first two tracks on each side
+# at 1 um). Returns
+# a dict from each such signal segment ("net layer x0 y0 x1 y1") to the box of its
+# run beside the clock wire, in database units.
+proc net_segments {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set segments {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $segments
+}
+
+proc clock_wire_print {} {
+  set prints {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set wire [$net getWire]
+      dict set prints [$net getName] [expr {$wire eq "NULL" ? {} : [lsort [net_segments $net]]}]
+    }
+  }
+  return $prints
+}
+
+proc clock_neighbours {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {5 * $dbu}]
+  set run [expr {round($::env(ECO_CLOCK_KEEPOUT_RUN) * $dbu)}]
+  set reach [expr {round($::env(ECO_CLOCK_KEEPOUT_GAP) * $dbu)}]
+  set clocks {}
+  set signals {}
+  foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type in {POWER GROUND}} {
+      continue
+    }
+    if {$type eq "CLOCK"} {
+      lappend clocks $net
+    } else {
+      lappend signals $net
+    }
+  }
+  # Index each clock segment in the bins that its reach covers
+  set index {}
+  foreach net $clocks {
+    foreach segment [dict get $::clock_wires [$net getName]] {
+      lassign $segment layer x0 y0 x1 y1
+      for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
+        for {set by [expr {($y0 - $reach) / $bin}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
+          dict lappend index "$layer $bx $by" $segment
+        }
+      }
+    }
+  }
+  # Test each signal segment against the clock segments in its bins
+  set found {}
+  foreach net $signals {
+    set name [$net getName]
+    foreach segment [net_segments $net] {
+      lassign $segment layer x0 y0 x1 y1
+      set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+          if {![dict exists $index "$layer $bx $by"]} {
+            continue
+          }
+          foreach clock [dict get $index "$layer $bx $by"] {
+            lassign $clock - c0 d0 c1 d1
+            if {($c1 - $c0 >= $d1 - $d0) != $horizontal} {
+              continue
+            }
+            if {$horizontal} {
+              set from [expr {max($x0, $c0)}]
+              set to [expr {min($x1, $c1)}]
+              set gap [expr {max($d0 - $y1, $y0 - $d1)}]
+            } else {
+              set from [expr {max($y0, $d0)}]
+              set to [expr {min($y1, $d1)}]
+              set gap [expr {max($c0 - $x1, $x0 - $c1)}]
+            }
+            if {$to - $from < $run || $gap < 0 || $gap >= $reach} {
+              continue
+            }
+            set box [expr {$horizontal ? [list $from $y0 $to $y1] : [list $x0 $from $x1 $to]}]
+            dict set found [list $name {*}$segment] $box
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Index every shape that a new obstruction must keep clear of, by layer and 5 um bin:
+# the wires and vias of all nets, the supply grid, and the SRAMs on the layers of
+# their obstructions (Metal1 to Metal4)
+proc add_blocker {index_name layer x0 y0 x1 y1} {
+  upvar 1 $index_name index
+  set bin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend index "$layer $bx $by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
+proc add_via_blockers {index_name via x y} {
+  upvar 1 $index_name index
+  foreach box [$via getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    add_blocker index $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+  }
+}
+
+proc blocker_index {} {
+  set block [ord::get_db_block]
+  set index {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $itr begin $wire
+      while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          add_via_blockers index $via {*}[$shape getViaXY]
+        } else {
+          add_blocker index [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          add_via_blockers index $via {*}[$sbox getViaXY]
+        } else {
+          add_blocker index [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      foreach layer {Metal1 Metal2 Metal3 Metal4} {
+        add_blocker index $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $index
+}
+
+# Subtract boxes from a list of boxes
+proc subtract_boxes {pieces cutters} {
+  foreach cutter $cutters {
+    lassign $cutter c0 d0 c1 d1
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$c0 >= $x1 || $c1 <= $x0 || $d0 >= $y1 || $d1 <= $y0} {
+        lappend kept $piece
+        continue
+      }
+      if {$c0 > $x0} {
+        lappend kept [list $x0 $y0 $c0 $y1]
+      }
+      if {$c1 < $x1} {
+        lappend kept [list $c1 $y0 $x1 $y1]
+      }
+      set mx0 [expr {max($x0, $c0)}]
+      set mx1 [expr {min($x1, $c1)}]
+      if {$d0 > $y0} {
+        lappend kept [list $mx0 $y0 $mx1 $d0]
+      }
+      if {$d1 < $y1} {
+        lappend kept [list $mx0 $d1 $mx1 $y1]
+      }
+    }
+    set pieces $kept
+  }
+  return $pieces
+}
+
+# Obstruct the free tracks beside the clock wires near the nets about to be routed
+# Each clock segment near one of the nets (within ECO_CLOCK_KEEPOUT_MARGIN um of its
+# pins' box) gets, on its own layer and along its length, a band on each side from
+# the layer's spacing to ECO_CLOCK_KEEPOUT_GAP um. What other shapes hold, with
+# the layer's spacing around them, is cut out of the band, so no obstruction
+# touches a wire that is already there. The rest, where a wire fits, is obstructed.
+proc obstruct_beside_clock_wires {stage names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(ECO_CLOCK_KEEPOUT_GAP) * $dbu)}]
+  set margin [expr {round($::env(ECO_CLOCK_KEEPOUT_MARGIN) * $dbu)}]
+  set area_bin [expr {20 * $dbu}]
+  set bin [expr {5 * $dbu}]
+
+  # The areas that the nets may route through
+  set areas {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if {![llength $boxes]} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    for {set bx [expr {($x0 - $margin) / $area_bin}]} {$bx <= ($x1 + $margin) / $area_bin} {incr bx} {
+      for {set by [expr {($y0 - $margin) / $area_bin}]} {$by <= ($y1 + $margin) / $area_bin} {incr by} {
+        dict set areas "$bx $by" 1
+      }
+    }
+  }
+
+  set index [blocker_index]
+  set layers {}
+  set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set count 0
+  set segments 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach segment [dict get $::clock_wires [$net getName]] {
+      lassign $segment name x0 y0 x1 y1
+      set layer [$tech findLayer $name]
+      if {[$layer getRoutingLevel] < $bottom || [$layer getRoutingLevel] > $top} {
+        continue
+      }
+      set near 0
+      for {set bx [expr {$x0 / $area_bin}]} {$bx <= $x1 / $area_bin && !$near} {incr bx} {
+        for {set by [expr {$y0 / $area_bin}]} {$by <= $y1 / $area_bin} {incr by} {
+          if {[dict exists $areas "$bx $by"]} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {!$near} {
+        continue
+      }
+      incr segments
+      set space [$layer getSpacing]
+      set width [$layer getWidth]
+      if {$x1 - $x0 >= $y1 - $y0} {
+        set bands [list [list $x0 [expr {$y1 + $space}] $x1 [expr {$y1 + $reach}]] \
+          [list $x0 [expr {$y0 - $reach}] $x1 [expr {$y0 - $space}]]]
+      } else {
+        set bands [list [list [expr {$x1 + $space}] $y0 [expr {$x1 + $reach}] $y1] \
+          [list [expr {$x0 - $reach}] $y0 [expr {$x0 - $space}] $y1]]
+      }
+      foreach band $bands {
+        lassign $band b0 c0 b1 c1
+        set cutters {}
+        for {set bx [expr {($b0 - $space) / $bin}]} {$bx <= ($b1 + $space) / $bin} {incr bx} {
+          for {set by [expr {($c0 - $space) / $bin}]} {$by <= ($c1 + $space) / $bin} {incr by} {
+            if {[dict exists $index "$name $bx $by"]} {
+              foreach box [dict get $index "$name $bx $by"] {
+                lassign $box p0 q0 p1 q1
+                lappend cutters [list [expr {$p0 - $space}] [expr {$q0 - $space}] [expr {$p1 + $space}] [expr {$q1 + $space}]]
+              }
+            }
+          }
+        }
+        foreach piece [subtract_boxes [list $band] $cutters] {
+          lassign $piece p0 q0 p1 q1
+          if {min($p1 - $p0, $q1 - $q0) < $width} {
+            continue
+          }
+          lappend ::clock_keepouts [odb::dbObstruction_create $block $layer $p0 $q0 $p1 $q1]
+          incr count
+        }
+      }
+    }
+  }
+  stage_note "$stage: $count obstructions on the free tracks beside $segments clock segments near [llength $names] nets"
+}
+
+# Record the clock wires and the signal wires beside them before a change
+proc note_clock_wires {} {
+  set ::clock_wires [clock_wire_print]
+  set ::clock_neighbours_before [clock_neighbours]
+  set ::clock_keepouts {}
+  stage_note "eco: [dict size $::clock_wires] clock nets recorded, [dict size $::clock_neighbours_before]\
+    signal segments run beside their wires"
+}
+
+# Hold the clock wires where they are while the router works
+# The router moves wires already in place to make way for new ones, clock wires too.
+# Each clock net's wire is copied aside, its shapes are drawn as special wiring,
+# which the router keeps clear of and never moves, and the net is made special.
+# release_clock_wires takes the special wiring away and gives each net its own
+# wire back, shape for shape.
+proc hold_clock_wires {} {
+  set block [ord::get_db_block]
+  set ::held_wires {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set keeper [odb::dbNet_create $block "eco_held_$count"]
+    set copy [odb::dbWire_create $keeper]
+    $copy append $wire
+    $copy detach
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    lappend ::held_wires $net $copy $keeper
+    incr count
+  }
+  stage_note "eco: wires of $count clock nets held as special wiring"
+}
+
+proc release_clock_wires {} {
+  foreach {net copy keeper} $::held_wires {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $copy attach $net
+    odb::dbNet_destroy $keeper
+  }
+  stage_note "eco: wires of [expr {[llength $::held_wires] / 3}] clock nets given back"
+  set ::held_wires {}
+}
+
+# Stop where a route changed a clock wire
+proc check_clock_wires {stage} {
+  set now [clock_wire_print]
+  set changed {}
+  dict for {name segments} $::clock_wires {
+    if {![dict exists $now $name] || [dict get $now $name] ne $segments} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed]} {
+    set file [open [report_file eco_clock_wires.txt] w]
+    foreach name $changed {
+      set before [dict get $::clock_wires $name]
+      set after [expr {[dict exists $now $name] ? [dict get $now $name] : {}}]
+      foreach segment $before {
+        if {$segment ni $after} {
+          puts $file "$name removed $segment"
+        }
+      }
+      foreach segment $after {
+        if {$segment ni $before} {
+          puts $file "$name added $segment"
+        }
+      }
+    }
+    close $file
+    error "$stage: the route changed the wires of [llength $changed] clock nets, first [lindex $changed 0],\
+      see [report_file eco_clock_wires.txt]"
+  }
+}
+
+# Keep rerouted signal wires off the tracks beside the clock wires
+# A signal segment that runs beside a clock wire and did not before the change adds
+# coupling capacitance to the frozen tree. Each round obstructs the run where such a
+# segment lay, on its own layer, removes the wires of its net, obstructs the free
+# tracks beside the clock wires near it, and routes the net again, until no new segment runs beside a clock wire or ECO_CLOCK_KEEPOUT_ROUNDS
+# have run. The nets keep their global routes. The obstructions stay until the
+# route ends (drop_clock_keepouts).
+proc keep_off_clock_wires {stage} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  for {set round 1} {1} {incr round} {
+    set new {}
+    dict for {segment box} [clock_neighbours] {
+      if {![dict exists $::clock_neighbours_before $segment]} {
+        dict set new $segment $box
+      }
+    }
+    set nets [lsort -unique [lmap segment [dict keys $new] {lindex $segment 0}]]
+    if {![dict size $new]} {
+      stage_note "$stage: no rerouted signal wire runs beside a clock wire"
+      return 0
+    }
+    if {$round > $::env(ECO_CLOCK_KEEPOUT_ROUNDS)} {
+      set file [open [report_file eco_clock_neighbours.txt] w]
+      dict for {segment box} $new {
+        puts $file "$segment beside a clock wire over $box"
+      }
+      close $file
+      stage_note "$stage: [dict size $new] segments of [llength $nets] nets still run beside clock wires after\
+        $::env(ECO_CLOCK_KEEPOUT_ROUNDS) rounds, see [report_file eco_clock_neighbours.txt]"
+      return [dict size $new]
+    }
+    dict for {segment box} $new {
+      set layer [$tech findLayer [lindex $segment 1]]
+      lappend ::clock_keepouts [odb::dbObstruction_create $block $layer {*}$box]
+    }
+    unroute_nets $nets
+    set ::eco_unrouted {}
+    obstruct_beside_clock_wires $stage $nets
+    stage_note "$stage: keep-out round $round, [dict size $new] segments of [llength $nets] nets ran beside\
+      clock wires; [llength $::clock_keepouts] runs obstructed, nets routed again"
+    set drc_report [report_file eco_route_drc.rpt]
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  }
+}
+
+# Remove the keep-out obstructions before the layout is saved
+proc drop_clock_keepouts {} {
+  foreach obstruction $::clock_keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  stage_note "eco: [llength $::clock_keepouts] keep-out obstructions removed"
+  set ::clock_keepouts {}
+}
+
+# Route the nets without wires, keep them off the clock wires, and return the
+# violations that are left
 proc route_changes {stage} {
   set drc_report [report_file eco_route_drc.rpt]
+  hold_clock_wires
+  if {[info exists ::eco_unrouted] && [llength $::eco_unrouted]} {
+    obstruct_beside_clock_wires $stage [lsort -unique $::eco_unrouted]
+  }
+  set ::eco_unrouted {}
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  keep_off_clock_wires $stage
+  drop_clock_keepouts
+  release_clock_wires
+  check_clock_wires $stage
   set violations 0
   set file [open $drc_report]
   while {[gets $file line] >= 0} {

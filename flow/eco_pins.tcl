@@ -12,6 +12,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 freeze_clock_tree
+note_clock_wires
 
 # Time the base at the final budgets
 remove_fillers
@@ -55,4 +56,5 @@ unroute_nets [dict get $changes nets]
 global_route -end_incremental
 route_changes "eco pins"
 
+drop_clock_keepouts
 save_stage

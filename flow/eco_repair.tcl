@@ -12,6 +12,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 freeze_clock_tree
+note_clock_wires
 
 # Repair in rounds on the extracted wires
 # Each round reads the paths of the last route, repairs what misses and routes the
@@ -73,6 +74,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   set violations [route_changes "eco repair: antenna round $round"]
 }
 
+drop_clock_keepouts
 save_stage
 
 # Stop on a route that did not close

@@ -26,6 +26,17 @@ export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
 export ECO_ROUNDS := 3
 
+# Rerouted signal wires stay off the tracks beside the clock wires: a new run of
+# ECO_CLOCK_KEEPOUT_RUN um or more within ECO_CLOCK_KEEPOUT_GAP um of a clock wire
+# on its layer (the first two tracks on each side) is obstructed and its net routed
+# again, in up to ECO_CLOCK_KEEPOUT_ROUNDS rounds a route. Two rerouted nets on the
+# second track beside a clock wire on Metal5 (0.64 um apart, 87 um of run) made one
+# leaf 12.5 ps later (runs/eco_clock_tree.rst).
+export ECO_CLOCK_KEEPOUT_RUN := 1.0
+export ECO_CLOCK_KEEPOUT_GAP := 1.0
+export ECO_CLOCK_KEEPOUT_MARGIN := 20
+export ECO_CLOCK_KEEPOUT_ROUNDS := 4
+
 # Databases
 ECO_PINS_DB := $(ECO_BUILD)/7_1_pins.odb
 ECO_REPAIR_DB := $(ECO_BUILD)/7_2_repair.odb
@@ -39,7 +50,7 @@ ECO_SIGNOFF_SPEF := slow=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
   fast=$(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 ECO_TIMING_DIR := build/eco/so-timing
 
-.PHONY: eco eco-timing eco-signoff-run eco-pin-order eco-disturbance eco-floorplan eco-clock-tree \
+.PHONY: eco eco-timing eco-signoff-run eco-pin-order eco-disturbance eco-floorplan eco-clock-wires eco-clock-tree \
   eco-scan-shift eco-xcheck ci-eco-early ci-eco-pin-order
 
 eco: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
@@ -57,8 +68,9 @@ define eco_stage
 endef
 
 # Each stage is redone when the contents of its inputs or its settings change
-ECO_SETTINGS := $(ECO_CORNER_CAP) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ROUNDS)
-$(eval $(call content_stamp,eco_pins,$$(FINAL_DB) flow/eco_pins.tcl $(ECO_SCRIPTS) $(ECO_PIN_ORDER) $(ECO_SDC_FILES),$$(ROUTE_KIT) $$(ROUTE_SETTINGS) $$(RCX_RULES) $(ECO_CORNER_CAP)))
+ECO_SETTINGS := $(ECO_CORNER_CAP) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ROUNDS) \
+  $(ECO_CLOCK_KEEPOUT_RUN) $(ECO_CLOCK_KEEPOUT_GAP) $(ECO_CLOCK_KEEPOUT_MARGIN) $(ECO_CLOCK_KEEPOUT_ROUNDS)
+$(eval $(call content_stamp,eco_pins,$$(FINAL_DB) flow/eco_pins.tcl $(ECO_SCRIPTS) $(ECO_PIN_ORDER) $(ECO_SDC_FILES),$$(ROUTE_KIT) $$(ROUTE_SETTINGS) $$(RCX_RULES) $(ECO_CORNER_CAP) $(ECO_CLOCK_KEEPOUT_RUN) $(ECO_CLOCK_KEEPOUT_GAP) $(ECO_CLOCK_KEEPOUT_MARGIN) $(ECO_CLOCK_KEEPOUT_ROUNDS)))
 $(eval $(call content_stamp,eco_repair,$(ECO_PINS_DB) flow/eco_repair.tcl $(ECO_SCRIPTS) $(ECO_SDC_FILES),$$(ROUTE_KIT) $$(REPAIR_SETTINGS) $$(ROUTE_SETTINGS) $$(RCX_RULES) $(ECO_SETTINGS)))
 $(eval $(call content_stamp,eco_finish,$(ECO_REPAIR_DB) flow/finish.tcl $(ECO_SCRIPTS) $(ECO_SDC_FILES),$$(ROUTE_KIT) $$(FINISH_SETTINGS)))
 $(eval $(call content_stamp,eco_gds,$(ECO_FINAL_DEF) flow/gds.py,$$(KLAYOUT_TECH) $$(TECH_LEF) $$(CELL_LEF) $$(SRAM_LEFS) $$(CELL_GDS)))
@@ -89,7 +101,7 @@ eco-timing: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 
 # Sign-off steps of the ECO revision
 ECO_SIGNOFF_STEPS := eco-signoff-run eco-equivalence eco-pin-order eco-disturbance eco-floorplan \
-  eco-clock-tree eco-scan-shift eco-xcheck
+  eco-clock-wires eco-clock-tree eco-scan-shift eco-xcheck
 
 eco-signoff-run: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(SYNTH_NETLIST) $$(FINAL_DEF)
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -105,6 +117,10 @@ eco-disturbance: $(ECO_FINAL_DEF) $$(FINAL_DEF)
 # order along the edge, which the move keeps.
 eco-floorplan: $(ECO_FINAL_DEF)
 	$(call own_check,eco_floorplan,python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --settings flow/settings.mk)
+
+# Every clock net keeps the base's connections, rule and wires
+eco-clock-wires: $(ECO_FINAL_DEF) $$(FINAL_DEF)
+	$(call own_check,eco_clock_wires,python3 scripts/check_clock_wires.py --base $(FINAL_DEF) --eco $(ECO_FINAL_DEF))
 
 # Time the tree on the sign-off's extraction of the ECO layout, which eco-signoff-run
 # leaves, and hold every sink's arrival, each skew and insertion delay to the base's.
