@@ -7,13 +7,8 @@ create_clock -name clk -period 8.70 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 # Hold scan and the reset bypass off
-# The layout's repair stages set the Tcl variable scan_free to leave both free, so that
-# repair also sees the shift paths. It lives only in the layout session, never in the
-# environment, so sign-off, the views and any other session read both held.
-if {![info exists ::scan_free] || !$::scan_free} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
-}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 
 set ring_budget [expr {0.4 * 40.0}]
 set scan_budget [expr {0.4 * 8.70}]

@@ -20,7 +20,6 @@ proc read_libraries {} {
 # Read the SDC and stop on any name or exception that matches nothing. The timer only
 # warns about these, so its messages are caught and read here.
 proc read_constraints {} {
-  set ::scan_free [expr {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE) == 1}]
   utl::teeStringBegin
   read_sdc $::env(SDC_FILE)
   set messages [utl::teeStringEnd]

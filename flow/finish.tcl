@@ -43,11 +43,7 @@ write_path_reports finish
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file final_limits.rpt]
 stage_note "finish: slew, load and fanout misses in [report_file final_limits.rpt]"
 
-# Write the constraints as sign-off reads them
-# The layout stages leave scan free, so the functional mode is read again
-# with scan held off.
-unset -nocomplain ::env(SCAN_FREE)
-read_constraints
+# Write the functional constraints
 write_sdc $::env(OUT_SDC)
 stage_note "finish: wrote $::env(OUT_SDC)"
 

@@ -13,8 +13,7 @@ estimate_parasitics -placement
 report_corners "repair: before"
 
 # Repair slew, load and fanout
-# scan_en is free in these stages, so its tree is built here. The margins cover
-# long nets that read over their limits once extracted.
+# The margins cover long nets that read over their limits once extracted.
 stage_note "repair: slew, load and fanout"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 

@@ -60,7 +60,7 @@ eco: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 define eco_stage
 	@mkdir -p $(ECO_BUILD) $(ECO_LOGS)
 	@echo "eco: $(2)"
-	@{ env OUT_DB=$(3) SDC_FILE=$(ECO_FUNC_SDC) SCAN_FREE=1 REPORTS_DIR=$(ECO_REPORTS) $(4) \
+	@{ env OUT_DB=$(3) SDC_FILE=$(ECO_FUNC_SDC) REPORTS_DIR=$(ECO_REPORTS) $(4) \
 	   timeout $(ROUTE_TIME_LIMIT) $(PNR) flow/$(1).tcl; echo $$? > $(ECO_LOGS)/$(2).status; } \
 	  2>&1 | tee $(ECO_LOGS)/$(2).log | grep --line-buffered '^\[[0-9:]*\]'; \
 	  status=$$(cat $(ECO_LOGS)/$(2).status); \

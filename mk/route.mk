@@ -73,12 +73,12 @@ gds: $(FINAL_GDS)
 route-pictures: $(CONGESTION_PICTURE) $(FINAL_PICTURE)
 
 # route_stage SCRIPT, DATABASE, ENVIRONMENT
-# Scan is left free in these stages, so that hold repair also sees the shift paths.
-# A stage that runs past ROUTE_TIME_LIMIT is stopped.
+# Each stage times the functional mode, and switches to scan shift for its hold
+# repair. A stage that runs past ROUTE_TIME_LIMIT is stopped.
 define route_stage
 	@mkdir -p $(BUILD) $(LAYOUT_LOGS)
 	@echo "layout: $(1)"
-	@{ env OUT_DB=$(2) SDC_FILE=$(FUNC_SDC) SCAN_FREE=1 $(3) timeout $(ROUTE_TIME_LIMIT) $(PNR) flow/$(1).tcl; \
+	@{ env OUT_DB=$(2) SDC_FILE=$(FUNC_SDC) $(3) timeout $(ROUTE_TIME_LIMIT) $(PNR) flow/$(1).tcl; \
 	   echo $$? > $(LAYOUT_LOGS)/$(1).status; } \
 	  2>&1 | tee $(LAYOUT_LOGS)/$(1).log | grep --line-buffered '^\[[0-9:]*\]'; \
 	  status=$$(cat $(LAYOUT_LOGS)/$(1).status); \
