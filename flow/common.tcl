@@ -129,3 +129,97 @@ proc check_supplies {args} {
   }
   stage_note "every supply pin is connected, and VDD and VSS are whole"
 }
+
+# Nets that get a planned buffer tree
+# These are the nets of scan_en and of the synchronized resets: every net with at least
+# FANOUT_TREE_LOADS pins of the kinds in FANOUT_TREE_PINS.
+proc fanout_tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in $::env(FANOUT_TREE_PINS)} {
+        incr count
+      }
+    }
+    if {$count >= $::env(FANOUT_TREE_LOADS)} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Split placed points {name x y} into groups of at most size points
+# Each cut runs across the longer side of the group's box, and leaves whole groups
+# on its lower side, so every group but one is full.
+proc split_points {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set groups [expr {([llength $points] + $size - 1) / $size}]
+  set cut [expr {($groups / 2) * $size}]
+  concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_points [lrange $sorted $cut end] $size]
+}
+
+# Build a buffer tree on a net
+# Loads are grouped by place into groups of FANOUT_TREE_FANOUT, each driven by a buffer
+# at its middle, level by level, until one root buffer beside the driver drives the
+# top level. FANOUT_TREE_CELLS gives the cell of each level from the loads up, the
+# last serving every higher level, and FANOUT_TREE_ROOT the root's.
+proc build_fanout_tree {net name} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend points [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set driver [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  }
+  set cells $::env(FANOUT_TREE_CELLS)
+  set levels {}
+  set buffers {}
+  for {set level 0} {[llength $points] > 1} {incr level} {
+    set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+    set groups [split_points $points $::env(FANOUT_TREE_FANOUT)]
+    if {[llength $groups] == 1} {
+      set cell $::env(FANOUT_TREE_ROOT)
+    }
+    set next {}
+    foreach group $groups {
+      set pins [lmap point $group {lindex $point 0}]
+      if {[llength $groups] == 1} {
+        set place $driver
+      } else {
+        set place [list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}] \
+          [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]]
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $place \
+        -buffer_name ${name}_$level -net_name ${name}_net_$level]
+      set buffer_name [get_full_name $buffer]
+      lappend buffers $buffer_name
+      lappend next [list $buffer_name/A {*}$place]
+    }
+    lappend levels "[llength $groups] $cell"
+    set points $next
+  }
+  stage_note "fanout tree $name: [join $levels {, }] from the loads up"
+  return $buffers
+}

@@ -7,7 +7,6 @@ open_stage
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Buffer the ports and repair slew, load and fanout
-# scan_en reaches every scan flip-flop and clock gate, so this also builds its tree.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 repair_design

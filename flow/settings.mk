@@ -42,6 +42,15 @@ export PDN_MACRO_STRAP_WIDTH = 2.0
 export PDN_MACRO_STRAP_PITCH = 40.0
 export PDN_MACRO_STRAP_OFFSET = 10.0
 
+# Buffer trees of scan_en and the synchronized resets
+# Every cell's fanout limit of 8 sets the groups. The cells grow with the wire of
+# each level, from clusters of neighbouring registers to the whole core.
+export FANOUT_TREE_PINS = RESET_B SCE
+export FANOUT_TREE_LOADS = 100
+export FANOUT_TREE_FANOUT = 8
+export FANOUT_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export FANOUT_TREE_ROOT = sg13g2_buf_16
+
 # Placement
 # Delay cells are kept for hold repair after the clock tree.
 export PLACE_DONT_USE = sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
