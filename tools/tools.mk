@@ -24,8 +24,10 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 PNR := $(PIN) laypnr -threads $(THREADS) -exit
 
 # Router options beyond OpenROAD's
-# The tree builder trades skew for data-path slack unless -max_skew bounds it.
-CTS_TOOL_ARGS := -max_skew 0.25
+# The tree builder spends skew on data paths wherever -max_skew leaves room, and on
+# one placement that doubled the tree. -useful_skew 0 leaves it nothing to spend, so
+# the tree stays balanced (runs/clock_tree_settings.rst).
+CTS_TOOL_ARGS := -max_skew 0.25 -useful_skew 0
 export PNR_SETUP := tools/pnr_setup.tcl
 
 # Equivalence of the last CI netlist with the RTL
