@@ -1,6 +1,9 @@
 # Layout stages after placement
 
 # Clock tree
+# A leaf takes eight sinks, the cells' fanout limit. The diameter is wide on purpose:
+# the tree builder fills clusters greedily, and at 100 um its leaves averaged five
+# sinks and the tree took a third more buffers.
 export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8

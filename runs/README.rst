@@ -377,3 +377,4 @@ Records
 - cell_breakdown.rst: where the placed cells of the base come from, and the clock tree's share of cells and power.
 - eco_clock_tree.rst: the ECO's sink arrivals against the base's, and why 24 moved by 12.5 ps.
 - release_1_0.rst: the release run of release 1.0, both revisions.
+- clock_tree_settings.rst: why one placement got a tree with skew on purpose, the setting that keeps it balanced, and the leaf settings.
