@@ -2,6 +2,19 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# Read the constraints, then the wire values fitted to sign-off's extraction
+# The fitted values (RC_CALIBRATION) replace the platform's for the stages after
+# placement. Each mode switch reads the platform's script again, so they follow it.
+if {[info procs read_platform_constraints] eq ""} {
+  rename read_constraints read_platform_constraints
+}
+proc read_constraints {} {
+  read_platform_constraints
+  if {[info exists ::env(RC_CALIBRATION)] && $::env(RC_CALIBRATION) ne ""} {
+    source $::env(RC_CALIBRATION)
+  }
+}
+
 # Read both corners, the database and the constraints
 # PNR_SETUP names the router's own settings, which are kept with the tools.
 proc open_corners {database} {

@@ -10,7 +10,7 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_CONFIG := signoff/$(ECO_TOP).toml
 ECO_FUNC_SDC := constraints/$(TOP)_eco_func.sdc
 ECO_SDC_FILES := $(ECO_FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_func_common.sdc constraints/$(TOP)_ports.sdc
-ECO_SCRIPTS := flow/eco_common.tcl flow/corners.tcl flow/common.tcl
+ECO_SCRIPTS := flow/eco_common.tcl flow/corners.tcl flow/common.tcl $(RC_CALIBRATION)
 
 export ECO_PIN_ORDER := constraints/$(TOP)_eco_pins.txt
 

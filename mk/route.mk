@@ -11,20 +11,20 @@ export CTS_CLUSTER_DIAMETER := 250
 
 # Repair
 # Delay cells (HOLD_CELLS) serve hold repair alone. Latches, clock gates and the
-# rest of the placement's list stay out. Sign-off extracts the slow corner with
-# about 11% more RC than the flow's nominal rules, which cost up to 0.7 ns on long
-# nets into the SRAMs, so setup is repaired with SETUP_MARGIN in hand. Every net is
-# held to REPAIR_MAX_SLEW (ns) less SLEW_MARGIN (%), about 1 ns, well inside the
-# cells' own 2.5 ns. The margin also holds the SRAM inputs to about 0.39 ns against
-# their 0.595 ns limit, since detailed routing detours in the data channels.
+# rest of the placement's list stay out. The stages after placement estimate wires
+# with RC_CALIBRATION, fitted to sign-off's extraction, and the margins below are
+# what those estimates missed sign-off by (runs/rc_correlation.rst): SETUP_MARGIN
+# (ns) at global route, SLEW_MARGIN (%) the SRAM inputs' detour allowance, and
+# REPAIR_MAX_SLEW less SLEW_MARGIN a 2.0 ns limit for the other nets.
+export RC_CALIBRATION := flow/rc_calibration.tcl
 export HOLD_CELLS := sg13g2_dlygate*
 export ROUTE_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp \
   sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll* sg13g2_fill* sg13g2_decap* sg13g2_sdfbbp_1 \
   $(HOLD_CELLS)
-export SLEW_MARGIN := 35
+export SLEW_MARGIN := 11
 export CAP_MARGIN := 20
-export REPAIR_MAX_SLEW := 1.5
-export SETUP_MARGIN := 0.3
+export REPAIR_MAX_SLEW := 2.25
+export SETUP_MARGIN := 0.25
 # Sign-off read 10 ps of hold at fast in shift with a margin of 0.03 ns.
 export HOLD_MARGIN := 0.05
 export HOLD_SRAM_MARGIN := 0.1
@@ -65,7 +65,7 @@ CONGESTION_PICTURE := $(BUILD)/reports/congestion.png
 FINAL_PICTURE := $(BUILD)/reports/final.png
 ROUTE_TIMING_DIR := build/flow-route/so-timing
 
-.PHONY: cts repair global-route route final gds route-pictures route-timing
+.PHONY: cts repair global-route route final gds route-pictures route-timing rc-correlation
 
 cts: $(CTS_DB)
 repair: $(REPAIR_DB)
@@ -89,7 +89,7 @@ define route_stage
 endef
 
 # Each stage is redone when the contents of its inputs or its settings change
-ROUTE_COMMON := flow/common.tcl flow/corners.tcl $(SDC_FILES)
+ROUTE_COMMON := flow/common.tcl flow/corners.tcl $(RC_CALIBRATION) $(SDC_FILES)
 ROUTE_KIT := $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(THREADS) $(ROUTE_DONT_USE) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 CTS_SETTINGS := $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS)
@@ -143,3 +143,11 @@ $(FINAL_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
 # Time the routed layout by the sign-off's slack and electrical checks alone
 route-timing: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) --only slack,electrical --out $(ROUTE_TIMING_DIR) -j $(THREADS)
+
+# Compare the flow's wire estimates and extraction with sign-off's, net by net
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+RC_CORRELATION_DIR := $(BUILD)/rc_correlation
+rc-correlation: $(FINAL_DB) $(FINAL_DEF) $(FINAL_SDC)
+	$(PYTHON_EXE) scripts/rc_correlation.py --tool "$(PNR)" --layout $(FINAL_DB) --def $(FINAL_DEF) \
+	  --sdc $(FINAL_SDC) --signoff $(SIGNOFF_PARASITICS) --calibration $(RC_CALIBRATION) --fit \
+	  --out $(RC_CORRELATION_DIR)

@@ -249,6 +249,16 @@ Clock tree, routing and sign-off
      - 0
      - 1,525,418 (52.4%)
      - SIGNOFF PASS, 29 passed; every own check passes; 94 excepted endpoints
+   * - Wire RC fitted to sign-off, new repair margins (rc_correlation.rst)
+     - branch rc-study on a8e55e4
+     - final DEF, sign-off slack and electrical
+     - +0.872 sign-off
+     - 0
+     - +0.106 sign-off
+     - 652
+     - 0
+     - 1,527,379 (52%) flow
+     - pass in sign-off's slack and electrical checks; 38,415 cells against 38,661
 
 ECO revision
 ------------
@@ -372,6 +382,7 @@ Records
 - outline_growth.rst: the outline grows to 52% on the routed layout, and the width goes beside the stacks.
 - route_first_closure.rst: the first routed layouts against sign-off's timing checks.
 - route_adjustments.rst: smaller global-route adjustments.
+- rc_correlation.rst: the flow's wire RC fitted to sign-off's extraction, and the repair margins derived from what is left.
 - reset_exceptions.rst: the reset exceptions kept to the functional mode, and the resets held in scan shift.
 - eco_extraction.rst, eco_repair_rounds.rst, eco_first_layout.rst: how the ECO extracts and repairs, and its first layouts.
 - cell_breakdown.rst: where the placed cells of the base come from, and the clock tree's share of cells and power.
