@@ -32,7 +32,10 @@ foreach net [fanout_tree_nets] {
 # functional paths alone. The chains are stitched afterwards along this placement.
 # Repair waits for detailed placement, where the wires are better known.
 stage_note "global place: placing [llength [get_cells *]] instances, timed"
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
 estimate_parasitics -placement

@@ -62,4 +62,4 @@ export PORT_BUFFER = sg13g2_buf_4
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.2 Metal4 0.1 Metal5 0.05
