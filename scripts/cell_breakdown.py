@@ -38,6 +38,7 @@ ROWS = [
     ("repair_buffer", "setup, slew and capacitance repair: buffers and inverters"),
     ("repair_gate", "setup repair: gates restructured in place of synthesized ones"),
     ("clock_tree", "clock tree buffers and inverters"),
+    ("fanout_tree", "buffer trees of scan_en and the synchronized resets"),
     ("port", "port buffers"),
     ("hold", "hold repair"),
     ("tie", "ties"),
@@ -468,6 +469,8 @@ def classify(routed, synth, library, tree):
             origins[name] = "clock_tree"
         elif view["kind"] in ("register", "clock_gate", "macro"):
             origins[name] = "register"
+        elif re.fullmatch(r"(scan_en_tree|reset_tree_\d+)_\d+", name):
+            origins[name] = "fanout_tree"
         else:
             prefix = re.sub(r"\d+$", "", name)
             step = REPAIR_PREFIXES.get(prefix)
