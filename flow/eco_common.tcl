@@ -116,7 +116,8 @@ proc layout_snapshot {} {
   foreach bterm [$block getBTerms] {
     dict set ports [$bterm getName] [port_box $bterm]
   }
-  dict create cells $cells nets $nets ports $ports
+  set ::eco_snapshot [dict create cells $cells nets $nets ports $ports]
+  return $::eco_snapshot
 }
 
 # Compare the layout with a snapshot: cells added, resized, moved and removed,
@@ -420,8 +421,9 @@ proc clock_neighbours {} {
 }
 
 # Index every shape that a new obstruction must keep clear of, by layer and 5 um bin:
-# the wires and vias of all nets, the supply grid, and the SRAMs on the layers of
-# their obstructions (Metal1 to Metal4)
+# the wires and vias of all nets, the supply grid, the SRAMs on the layers of their
+# obstructions (Metal1 to Metal4), and ECO_CLOCK_KEEPOUT_PIN um around every cell pin
+# on the two lowest routing layers, where the router reaches the pins
 proc add_blocker {index_name layer x0 y0 x1 y1} {
   upvar 1 $index_name index
   set bin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -476,8 +478,27 @@ proc blocker_index {} {
       }
     }
   }
+  set tech [ord::get_db_tech]
+  set margin [expr {round($::env(ECO_CLOCK_KEEPOUT_PIN) * [$block getDbUnitsPerMicron])}]
+  set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set access [lmap layer [$tech getLayers] {
+    expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] in [list $bottom [expr {$bottom + 1}]]
+      ? [$layer getName] : [continue]}
+  }]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK" && ![string match sg13g2_fill* [$master getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set box [$iterm getBBox]
+        foreach layer $access {
+          add_blocker index $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+        }
+      }
+    }
     if {[$master getType] eq "BLOCK"} {
       set box [$inst getBBox]
       foreach layer {Metal1 Metal2 Metal3 Metal4} {
@@ -517,6 +538,34 @@ proc subtract_boxes {pieces cutters} {
     set pieces $kept
   }
   return $pieces
+}
+
+# Boxes around the pins of the named nets on the two lowest routing layers, where
+# the router reaches the pins; obstructions keep out of them
+proc pin_windows {names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set margin [expr {round($::env(ECO_CLOCK_KEEPOUT_PIN) * [$block getDbUnitsPerMicron])}]
+  set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set layers [lmap layer [$tech getLayers] {
+    expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] in [list $bottom [expr {$bottom + 1}]]
+      ? [$layer getName] : [continue]}
+  }]
+  set windows {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      foreach layer $layers {
+        lappend windows [list $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  return $windows
 }
 
 # Obstruct the free tracks beside the clock wires near the nets about to be routed
@@ -758,17 +807,55 @@ proc keep_off_clock_wires {stage} {
       return [dict size $new]
     }
     dict for {segment box} $new {
-      set layer [$tech findLayer [lindex $segment 1]]
-      lappend ::clock_keepouts [odb::dbObstruction_create $block $layer {*}$box]
+      set name [lindex $segment 1]
+      set cutters [lmap window [pin_windows [list [lindex $segment 0]]] {
+        expr {[lindex $window 0] eq $name ? [lrange $window 1 4] : [continue]}
+      }]
+      foreach piece [subtract_boxes [list $box] $cutters] {
+        lappend ::clock_keepouts [odb::dbObstruction_create $block [$tech findLayer $name] {*}$piece]
+      }
     }
     unroute_nets $nets
     set ::eco_unrouted {}
     obstruct_beside_clock_wires $stage $nets
     stage_note "$stage: keep-out round $round, [dict size $new] segments of [llength $nets] nets ran beside\
       clock wires; [llength $::clock_keepouts] runs obstructed, nets routed again"
-    set drc_report [report_file eco_route_drc.rpt]
-    detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    route_detail
+  }
+}
+
+# Route in detail, giving a resized cell its old size back where its new pins
+# cannot be reached past the held clock wires
+proc route_detail {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc [report_file eco_route_drc.rpt] \
+      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt > 5 || ![regexp {No access point for (\S+)/\S+} $log -> name]} {
+      error $message
+    }
+    set inst [$block findInst $name]
+    set cells [dict get $::eco_snapshot cells]
+    if {$inst eq "NULL" || ![dict exists $cells $name]
+        || [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      error $message
+    }
+    set master [lindex [dict get $cells $name] 0]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    stage_note "eco: $name has no way into its pins past the held clock wires, so it keeps $master"
   }
 }
 
@@ -790,8 +877,7 @@ proc route_changes {stage} {
     obstruct_beside_clock_wires $stage [lsort -unique $::eco_unrouted]
   }
   set ::eco_unrouted {}
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  route_detail
   keep_off_clock_wires $stage
   drop_clock_keepouts
   release_clock_wires
