@@ -179,10 +179,10 @@ ci:
 # views; then the same for the ECO revision (mk/eco.mk), built on the base's layout
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
-SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-clock-tree scan-shift random-start xcheck \
+SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-clock-tree scan-shift random-start xcheck \
   handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco
 
-.PHONY: signoff-run signoff-floorplan signoff-clock-tree
+.PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-clock-tree
 
 signoff:
 	$(call run_steps,MAKE SIGNOFF,$(SIGNOFF_STEPS))
@@ -198,6 +198,13 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 signoff-floorplan: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-floorplan: no routed layout (mk/layout.mk)"; exit 1; }
 	$(call own_check,check_floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.mk)
+
+# Hold the placed standard cells to the count that release 1.1 aims at
+MAX_CELLS := 35000
+
+signoff-cell-count: $(FINAL_DEF)
+	@test -n "$(FINAL_DEF)" || { echo "signoff-cell-count: no routed layout (mk/layout.mk)"; exit 1; }
+	$(call own_check,cell_count,python3 scripts/check_cell_count.py --def $(FINAL_DEF) --max $(MAX_CELLS))
 
 # Judge the base's tree from its saved arrivals, which the ECO's tree is also held to
 CLOCK_ARRIVALS := $(BUILD)/reports/clock_arrivals.txt
