@@ -353,7 +353,29 @@ the base's (``scripts/check_disturbance.py``).
      - not counted
      - 0
      - 1,525,508 (52.4%)
-     - pass in sign-off; 5,637 clock sinks over 10 ps from the base, dropped
+     - pass in sign-off; 300 clock sinks over 10 ps from the base at slow (first read as 5,637 on other libraries), 34 clock nets rerouted; dropped
+
+   * - ECO with the clock wires held and the tracks beside them kept free (eco_clock_tree.rst)
+     - c24ea4c, base of release 1.0
+     - GDS, sign-off slack, electrical, frozen, routing, own clock checks
+     - +0.126 sign-off
+     - 0
+     - +0.085 sign-off
+     - not counted
+     - 0
+     - 1,525,505 (52.4%)
+     - pass; every clock sink within 7.0 ps of the base, every clock wire equal; 126 of 38,661 instances changed (0.33%)
+
+   * - Release 1.0.1, both revisions (release_1_0_1.rst)
+     - a8e55e4 (RTL da8c29f), clean clone, locked limits beside it
+     - GDS, both sign-offs with the release bars, own checks, hand-off views
+     - base +0.672, ECO +0.126 sign-off
+     - 0
+     - +0.085 sign-off, both
+     - not counted
+     - 0
+     - 1,525,418 and 1,525,505 (52.4%)
+     - SIGNOFF PASS at both levels; make signoff PASS, 19 of 19
 
 Records
 -------
@@ -375,5 +397,6 @@ Records
 - reset_exceptions.rst: the reset exceptions kept to the functional mode, and the resets held in scan shift.
 - eco_extraction.rst, eco_repair_rounds.rst, eco_first_layout.rst: how the ECO extracts and repairs, and its first layouts.
 - cell_breakdown.rst: where the placed cells of the base come from, and the clock tree's share of cells and power.
-- eco_clock_tree.rst: the ECO's sink arrivals against the base's, and why 24 moved by 12.5 ps.
+- eco_clock_tree.rst: the ECO's sink arrivals against the base's, why 24 moved by 12.5 ps, what the twice-spacing trial moved, and the routes that keep clear of the clock wires.
 - release_1_0.rst: the release run of release 1.0, both revisions.
+- release_1_0_1.rst: the release run of release 1.0.1, both revisions signed off.

@@ -28,19 +28,17 @@ buffers, with the clock tree frozen.
 
 - Base: SIGNOFF PASS, and every check of the project's own passes. It is
   signed off.
-- ECO: SIGNOFF PASS, and every check of the project's own passes but one. The
-  comparison of each clock sink's arrival with the base's finds 24 sinks of
-  one leaf 12.5 ps later at slow, over the check's 10 ps, while skew,
-  insertion and every clock cell and wire equal the base's
-  (`runs/eco_clock_tree.rst`). The miss stands in `signoff/pending`, so the
-  ECO revision is not signed off until that check passes.
+- ECO: SIGNOFF PASS, and every check of the project's own passes, the
+  comparison of every clock sink and clock wire with the base's included. It
+  is signed off.
 
-Release 1.0 is commit e3998c9. Its release run, `make signoff
+Release 1.0.1 is commit a8e55e4. Its release run, `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone with the locked limits beside it,
-gave SIGNOFF PASS with the release bars at both levels and the verdicts above
-(`runs/release_1_0.rst`); later commits change only documents and records. The
-figures below come from that run, which rebuilt the same layouts as the
-working runs of a3f9453 that wrote `runs/signoff.csv`.
+gave SIGNOFF PASS with the release bars at both levels and 19 of 19 steps
+passed (`runs/release_1_0_1.rst`); later commits change only documents and
+records. The figures below come from that run. It rebuilt the base exactly as
+release 1.0 (e3998c9) had, so the base figures are unchanged, and it built the
+ECO with its routes kept off the clock wires.
 
 | target | limit | base | ECO | source |
 |---|---|---|---|---|
@@ -49,13 +47,13 @@ working runs of a3f9453 that wrote `runs/signoff.csv`.
 | snoop CR latency without contention | at most 6 cycles | 5 | 5 | bench, test=workload |
 | port budgets, core side | 3.5 ns (base), 4.35 ns (ECO), in and out | met | met | sign-off sdc and slack |
 | port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO), in and out | met | met | sign-off sdc and slack |
-| setup slack, func (8.70 ns) at slow | at least 0 | +0.672 ns | +0.119 ns | sign-off, max RC, 5% OCV |
+| setup slack, func (8.70 ns) at slow | at least 0 | +0.672 ns | +0.126 ns | sign-off, max RC, 5% OCV |
 | setup slack, shift (40 ns) at slow | at least 0 | +16.90 ns | +16.90 ns | sign-off |
 | hold slack, both modes, worst corner (fast) | at least 0 | +0.085 ns | +0.085 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.418 ns slow, 0.196 ns fast | equal to the base's; 24 sinks of one leaf 12.5 ps later at slow (open) | `scripts/check_clock_tree.py` |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.418 ns slow, 0.196 ns fast | equal to the base's; every sink within 10 ps of the base (largest -7.0 ps) | `scripts/check_clock_tree.py` |
 | clock insertion delay | at most 2.7 ns | 1.862 ns slow | same | `scripts/check_clock_tree.py` |
-| clock tree against the base | cell for cell | | pass | sign-off frozen |
-| disturbance | at most 4% of instances | | 127 of 38,661 (0.33%) | `scripts/check_disturbance.py` |
+| clock tree against the base | cell for cell | | pass; all 1,102 clock nets' wires equal | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances | | 126 of 38,661 (0.33%) | `scripts/check_disturbance.py` |
 | equivalence with the frozen RTL | proved | sign-off equiv, rtl | proved: 19,751 of 19,751 cones, 5,785 registers paired, 7 black boxes, 5 cut points | sign-off; `make eco-equivalence` |
 | static IR drop per rail, stripes fed at both ends | at most 3% | 0.32% VDD, 0.21% VSS | 0.32% VDD, 0.21% VSS | sign-off ir |
 | power on the workload | (recorded) | 37.5 mW | 37.5 mW | sign-off power |
@@ -74,7 +72,18 @@ ports, pin order and outline against the base's routed layout. The base
 figures and the ECO figures are in `runs/signoff.csv`, and
 `runs/README.rst` has every run and its record.
 
-### Closed since the first release run
+### Closed since release 1.0
+
+- The ECO's clock sinks against the base's: the ECO's routes now hold every
+  clock wire in place and keep new wires off the two tracks beside them, so
+  no sink moves by more than 7.0 ps (before: 24 sinks up to 12.5 ps). A new
+  check holds every clock net's wires to the base's
+  (`runs/eco_clock_tree.rst`).
+- The clock tree check records a digest of the Liberty files with the
+  arrivals, and refuses to compare arrivals timed on other libraries, which
+  had made a trial look as if every sink moved.
+
+### Closed at release 1.0
 
 - The four-way store wait could hang the block when an older load of the same
   page offset found no fill entry (`doc/design_review.rst`, row L2). A merge
@@ -95,9 +104,6 @@ figures and the ECO figures are in `runs/signoff.csv`, and
 
 ### Open
 
-- The ECO's clock sinks against the base's: 24 sinks of one leaf arrive
-  12.5 ps later at slow, over the 10 ps of the project's check, from the
-  coupling of the moved ACE nets (`runs/eco_clock_tree.rst`).
 - Cells as placed are 38,654 against the requirement's estimate of about
   30,000, because a fill entry holds a whole line (about 2,200 cells) and
   layout adds about 8,400 cells, two thirds of them repair buffers
@@ -113,16 +119,16 @@ figures and the ECO figures are in `runs/signoff.csv`, and
   set registers stop the register pairing there (`doc/plan.rst`, "Equivalence
   of the ECO revision").
 
-`signoff/pending` holds the one open own check, `eco_clock_tree`, and
-`tb/pending` holds no row. The block is one level, so flat timing across a
-hierarchy does not apply.
+`signoff/pending` is empty, and the project has no `tb/pending`, so no bench
+item is set aside. The block is one level, so flat timing across a hierarchy
+does not apply.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds both revisions from RTL to GDS, runs both sign-offs and every own check (floorplan, clock tree, scan shift, random-start resets, four-state outputs; for the ECO also the equivalence proof, disturbance and the tree against the base), and builds and checks both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds both revisions from RTL to GDS, runs both sign-offs and every own check (floorplan, clock tree, scan shift, random-start resets, four-state outputs; for the ECO also the equivalence proof, disturbance, and the tree's arrivals and wires against the base), and builds and checks both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make eco` | the ECO revision's layout, from the base's routed database |
 | `make handoff` | hand-off views of both revisions in `build/handoff/REVISION/` with a manifest; `make handoff-check` compares the Liberty models with the routed timing and the abstracts with the layouts |
