@@ -643,6 +643,12 @@ makes these changes, and no others:
   locked through detailed placement, so only new and resized cells move.
   Changed nets lose their wires and are routed again incrementally, and
   antenna repair and fill follow.
+- While the router works, every clock net's wires are held as special wiring,
+  which it never moves, and the free tracks within 1 um of the clock wires
+  near the changed nets are obstructed on each wire's layer. A new run of
+  1 um or more within 1 um of a clock wire is obstructed in turn and its net
+  routed again. New wires therefore add no coupling to the frozen tree
+  (runs/eco_clock_tree.rst).
 
 Repair reads its own extraction with the technology LEF's via resistance and
 sign-off's capacitance factors (1.12 at slow, 0.88 at fast), because the
@@ -655,7 +661,8 @@ cells apart, and fails above 4% of the base's instances. Sign-off's
 (sizes, buffers, inverter pairs, cloned gates and swapped pins only), the
 ports, the pin order and the outline to the base's routed layout, and the
 project's clock tree check holds every sink's arrival within 10 ps of the
-base's. The ECO's sign-off configuration includes its own targets
+base's, and its clock wire check (``scripts/check_clock_wires.py``) every
+clock net's connections, rule and wires to the base's. The ECO's sign-off configuration includes its own targets
 (``signoff/l1d_eco.targets.toml``, the final budgets) ahead of the locked
 limits, so that its port entries bind first.
 
