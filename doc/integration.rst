@@ -95,11 +95,11 @@ your own in line with it.
 The static IR drop limit is 3% per rail, 36 mV of the typical 1.20 V, and it
 is shared between the levels, since their drops add. Sign-off's ``ir`` check
 feeds each stripe at its west and east ends only, as your grid will. On the
-workload (37.53 mW at the typical corner) the block's own drop is 0.32%
-(3.84 mV) on VDD and 0.21% (2.57 mV) on VSS. These come from sign-off's
-``power`` and ``ir`` checks on the base layout built from commit a3f9453. Your
-grid's drop up to the block's west and east edges must therefore stay within
-2.68% (32.2 mV) on VDD and 2.79% (33.4 mV) on VSS.
+workload (37.59 mW at the typical corner) the block's own drop is 0.27%
+(3.28 mV) on VDD and 0.22% (2.64 mV) on VSS. These come from sign-off's
+``power`` and ``ir`` checks on the base layout of release 1.1. Your grid's drop
+up to the block's west and east edges must therefore stay within 2.73%
+(32.7 mV) on VDD and 2.78% (33.4 mV) on VSS.
 
 A stripe fed at one end only carries its whole current along its full length,
 so its own drop is four times that of a stripe fed at both ends. As an
@@ -124,12 +124,12 @@ the base, and 4.35 ns on the core side and 4.75 ns on AXI4 and ACE in the ECO,
 each on inputs and outputs.
 
 The table gives the block's insertion delay at its port registers, the
-registers that a port reaches or that drive a port (2,819 of the 5,636
+registers that a port reaches or that drive a port (2,820 of the 5,636
 ``clk`` registers and 44 of the 119 ``ring_clk`` registers). Each arrival is
 the middle of its early and late times after the clock pin, with sign-off's 5%
 derates, as the budgets count it. The mean over every register is the budgets'
-reference. It lies 10 ps below the port registers' mean for ``clk`` at slow,
-7 ps at typical and 3 ps at fast, and within 1 ps of it for ``ring_clk``.
+reference. It lies 8 ps below the port registers' mean for ``clk`` at slow,
+6 ps at typical and 3 ps at fast, and within 1 ps of it for ``ring_clk``.
 The clock tree is the same in both revisions, and the least and most
 arrivals are the same in both to the picosecond.
 
@@ -137,31 +137,31 @@ arrivals are the same in both to the picosecond.
 corner    clock       mean, base   mean, ECO    least (ns)   most (ns)    mean, all registers
                       (ns)         (ns)                                   (ns)
 ========  ==========  ===========  ===========  ===========  ===========  ===================
-slow      clk         1.502        1.502        1.415        1.630        1.492
-typical   clk         0.937        0.938        0.878        1.010        0.931
-fast      clk         0.612        0.612        0.566        0.659        0.609
-slow      ring_clk    0.530        0.530        0.526        0.540        0.531
-typical   ring_clk    0.335        0.335        0.334        0.340        0.336
-fast      ring_clk    0.229        0.229        0.227        0.231        0.229
+slow      clk         1.541        1.541        1.468        1.598        1.533
+typical   clk         0.981        0.981        0.934        1.027        0.975
+fast      clk         0.660        0.660        0.625        0.696        0.657
+slow      ring_clk    0.363        0.363        0.357        0.367        0.364
+typical   ring_clk    0.238        0.238        0.234        0.241        0.239
+fast      ring_clk    0.169        0.169        0.167        0.172        0.170
 ========  ==========  ===========  ===========  ===========  ===========  ===================
 
 The figures were measured by the Liberty check of ``make handoff-check``
 (``scripts/check_liberty.py``) on views written by ``flow/views.tcl`` from the
-base and ECO layouts built from commit a3f9453, with the views' own SPEF at
-each corner. Measure them again if either layout is rebuilt.
+base and ECO layouts of release 1.1, with the views' own SPEF at each
+corner. Measure them again if either layout is rebuilt.
 
 Your tree must deliver the edge to your registers on the far side of each
 port at the block's mean, that is the insertion delay above later than at the
 block's ``clk`` pin. The block's insertion delay then comes off neither
 level's budget. If you clock those registers at the same time as the block's
-pin instead, every budget moves by the mean insertion delay (1.492 ns at slow,
-0.609 ns at fast):
+pin instead, every budget moves by the mean insertion delay (1.533 ns at slow,
+0.657 ns at fast):
 
 - Inputs gain that much setup time and lose that much hold time. Launched at
-  the block's pin time, their data reach the port registers 0.609 ns
+  the block's pin time, their data reach the port registers 0.657 ns
   earlier at fast than the budgets allow, which you must cover with delay.
 - Outputs lose that much setup time, so your share of an output path falls
-  from the budget to the budget less 1.492 ns at slow, 2.01 ns of the base
+  from the budget to the budget less 1.533 ns at slow, 1.97 ns of the base
   revision's 3.5 ns. They gain the same on hold.
 
 The timing models count from the ``clk`` pin and include the block's
@@ -229,23 +229,24 @@ the layout uses.
    :header-rows: 1
 
    * - Check
-     - Base (a3f9453)
-     - ECO (a3f9453)
-   * - Liberty, 312 arcs at three corners
-     - pass, largest difference 19.9 ps
-     - pass, largest difference 19.9 ps
+     - Base (release 1.1)
+     - ECO (release 1.1)
+   * - Liberty, 324 arcs at three corners
+     - pass, largest difference 33.1 ps
+     - pass, largest difference 32.2 ps
    * - abstract against the DEF
      - pass, 851 pins, Metal1 to TopMetal2 obstructed
      - pass, 851 pins, ACE at 1,779.84 to 1,955.04 um
 
-These checks were run on views written from the layouts built from commit
-a3f9453, the same views that gave the insertion delays above. Every arc
-agrees within 20 ps, and all but 22 (20 in the ECO) within 10 ps. Each arc
-over 10 ps is a clock-to-output arc at slow or typical that the model gives
-earlier than the layout, by at most 19.9 ps (``st_err_addr[1]`` at slow). On
-a late arc that is the unsafe side, so allow 20 ps on the block's outputs when
-you time the top level with the models. The check fails above 50 ps, half the
-worst hold slack that the base keeps at sign-off.
+These checks were run on views written from the layouts of release 1.1, the
+same views that gave the insertion delays above. The clock-to-output arcs that
+differ by more than 10 ps are all ones that the model gives earlier than the
+layout, by at most 19.3 ps (``axi_awaddr[6]`` at slow). On a late arc that is
+the unsafe side, so allow 20 ps on the block's outputs when you time the top
+level with the models. The largest differences, up to 33.1 ps, are hold arcs
+of ``ld1_req_valid`` and the ring's capture, where the model asks for more hold
+than the layout needs, which is the safe side. The check fails above 50 ps,
+half the worst hold slack that the base keeps at sign-off.
 
 Scan
 ----

@@ -590,6 +590,69 @@ uncertainty, on both inputs and outputs. On an input they pay for the wire and
 the accept enable into the first register, and on an output for the clock to
 output and the wire to the pin. The measured slack of every row is in runs/.
 
+Layout repair
+-------------
+
+Every layout stage times the functional mode with scan held off, as sign-off
+does, and switches to scan shift for its hold repair. The reset deassertion is
+therefore timed from each synchronizer to every register, and the reset
+bypass, which only scan mode selects, is timed in no stage.
+
+**High-fanout nets.** ``scan_en`` reaches 5,785 scan pins (5,748 flip-flops and
+37 clock gates), the synchronized core reset 5,628 RESET_B pins and the ring
+reset 118. Each gets a buffer tree after a first placement by wire length,
+before the timed placement (``build_fanout_tree`` in ``flow/common.tcl``). Every
+cell's fanout limit of 8 sets the groups, so a tree needs ceil(n/8) leaves and
+one level more for every factor of 8:
+
+============  ======  ================================================  =====
+net           pins    buffers by level, from the loads up               cells
+============  ======  ================================================  =====
+scan_en       5,785   724 buf_2, 91 buf_4, 12 buf_8, 2 buf_8, 1 buf_16  830
+core reset    5,628   704 buf_2, 88 buf_4, 11 buf_8, 2 buf_8, 1 buf_16  806
+ring reset    118     15 buf_2, 2 buf_4, 1 buf_16                       18
+============  ======  ================================================  =====
+
+Loads are grouped by place, each cut across the longer side of the group, so
+a leaf drives eight neighbouring registers. Eight registers and their nearest
+neighbours span about 57 um (75 um at the 95th percentile), so a leaf carries
+8 x 4.8 fF of pins and about 15 fF of wire, which a buf_2 drives well inside
+the 2.0 ns slew limit below. Each level up spans about 2.8 times the wire of
+the one below, which sets buf_4 at the second level and buf_8 above it; the
+root, beside the driver, is a buf_16. The reset deassertion has the 8.70 ns
+period from its synchronizer, less 0.25 ns of uncertainty and the registers'
+recovery time (0.58 ns at slow). On the routed base of release 1.1, timed on
+sign-off's slow extraction, the five levels take 2.30 ns from the bypass
+multiplexer to the farthest RESET_B pin (0.85 ns of it in a loaded buf_2 leaf),
+and the worst recovery check keeps 4.92 ns.
+``scan_en`` is held constant in both modes, so its tree only has to meet the
+slew, load and fanout limits. The trees' cells and nets are ``dont_touch``, so
+no later repair rebuilds them.
+
+**Margins.** The stages after placement estimate wires with values fitted to
+sign-off's extraction (``flow/rc_calibration.tcl``, runs/rc_correlation.rst).
+What is left sets the margins:
+
+- Setup is repaired to 0.25 ns, the 99th percentile of the global-route slack
+  over sign-off's on the endpoints within 2 ns of failing.
+- The SRAM inputs are held to 0.53 ns, their own 0.595 ns less 11%, which
+  covers the 0.065 ns that detailed routing added at most over the global
+  route's estimate.
+- Every other net is held to 2.0 ns (2.25 ns less the same 11%), the cells'
+  2.5 ns limit over 1.25, the 99th percentile of sign-off's slew over the
+  estimate on long nets.
+
+**Clock tree.** Leaves drive 8 sinks at most, the fanout limit, within a
+diameter of 250 um, the only diameter at which the builder fills its leaves up
+to that limit (runs/clock_tree_settings.rst). The builder gets no skew to spend
+on data paths, so the tree is balanced on every placement.
+
+**Routing.** The global router keeps 0.5 of Metal2, 0.2 of Metal3, 0.1 of
+Metal4 and 0.05 of Metal5 for the detailed router, and the timed placement
+reads the routes against the same reservations. The west data channel's east
+mouth, where about 410 of the two macros' nets leave eastward, is the one place
+where global routing still ends over its capacity (runs/layout_recovery.rst).
+
 Cell estimate
 -------------
 

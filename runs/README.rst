@@ -387,6 +387,50 @@ the base's (``scripts/check_disturbance.py``).
      - 1,525,418 and 1,525,505 (52.4%)
      - SIGNOFF PASS at both levels; make signoff PASS, 19 of 19
 
+   * - Scan held off in every stage, planned trees of scan_en and the resets, no repair in timed placement (layout_recovery.rst)
+     - working trees of b4fd8b4
+     - global route
+     - +0.77 flow
+     - 0
+     - +0.02 flow
+     - 804 edges, 11 tracks
+     - not run
+     - 1,521,707 (52.2%)
+     - 37,382 cells at global route
+
+   * - Smaller layer reservations, placement reading the routes (layout_recovery.rst)
+     - working tree of 6f3c6e1
+     - GDS, sign-off slack, electrical, power
+     - +0.322 sign-off
+     - 0
+     - +0.104 sign-off
+     - 130 edges, 6 tracks
+     - 0
+     - not recorded
+     - 37,265 cells, 37.78 mW
+
+   * - Registers drawn together by the placer (layout_recovery.rst, not kept)
+     - working tree of 6f3c6e1 and a change not kept
+     - GDS, sign-off slack, electrical, power
+     - +0.736 sign-off
+     - 0
+     - +0.109 sign-off
+     - 75 edges, 5 tracks
+     - 0
+     - not recorded
+     - 37,214 cells, 38.53 mW
+
+   * - Recovered base with the ECO on it, whole sign-offs (layout_recovery.rst)
+     - working tree of de73ed2
+     - GDS, both whole sign-offs, own checks, hand-off views
+     - base +0.638, ECO +0.174 sign-off
+     - 0
+     - +0.087 sign-off, both
+     - 166 edges, 6 tracks
+     - 0
+     - 1,522,028 and 1,522,132 (52.2%)
+     - base SIGNOFF OPEN on the power goal (37.59 mW), 37,387 cells (own check open); ECO SIGNOFF PASS, 122 of 37,394 instances changed (0.33%)
+
 Records
 -------
 
@@ -411,4 +455,5 @@ Records
 - eco_clock_tree.rst: the ECO's sink arrivals against the base's, why 24 moved by 12.5 ps, what the twice-spacing trial moved, and the routes that keep clear of the clock wires.
 - release_1_0.rst: the release run of release 1.0, both revisions.
 - release_1_0_1.rst: the release run of release 1.0.1, both revisions signed off.
+- layout_recovery.rst: the cells, power and overflow that layout added over synthesis, what was recovered and what limits the rest.
 - clock_tree_settings.rst: why one placement got a tree with skew on purpose, the setting that keeps it balanced, and the leaf settings.

@@ -10,7 +10,7 @@ holds the settings and a snoop-hit counter. It is built in IHP SG13G2 for
 
 ![Routed layout](doc/l1d_layout.png)
 
-The picture is the routed base layout of release 1.0, drawn by
+The picture is the routed base layout of release 1.1, drawn by
 `scripts/layout_picture.tcl` (`make route-pictures`). The four data macros
 stand in the middle row and the lower row of each stack, the two virtual-tag
 copies above the west pair and the physical tags above the east pair; the
@@ -26,19 +26,23 @@ a scripted stage on the base's routed database: its ACE pins are moved 600 um
 east, its port budgets are the final ones, and it changes only sizes and
 buffers, with the clock tree frozen.
 
-- Base: SIGNOFF PASS, and every check of the project's own passes. It is
-  signed off.
+- Base: SIGNOFF OPEN. Every check passes but one goal of release 1.1, power on
+  the workload at most 36.0 mW (37.59 mW), which stands in `signoff/pending`.
+  Every check of the project's own passes but the cell count of release 1.1
+  (37,387 against 35,000), also listed there. Every limit of the requirements
+  is met, and release 1.0.1 (a8e55e4), which passes with the same limits and
+  without the new goals, stays buildable.
 - ECO: SIGNOFF PASS, and every check of the project's own passes, the
   comparison of every clock sink and clock wire with the base's included. It
   is signed off.
 
-Release 1.0.1 is commit a8e55e4. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone with the locked limits beside it,
-gave SIGNOFF PASS with the release bars at both levels and 19 of 19 steps
-passed (`runs/release_1_0_1.rst`); later commits change only documents and
-records. The figures below come from that run. It rebuilt the base exactly as
-release 1.0 (e3998c9) had, so the base figures are unchanged, and it built the
-ECO with its routes kept off the clock wires.
+Release 1.1 recovers what layout added over synthesis: every stage times the
+modes that sign-off times, `scan_en` and the resets get planned buffer trees,
+the flow's wire RC is fitted to sign-off's extraction with margins derived from
+what is left, and the clock tree is kept balanced (`runs/layout_recovery.rst`).
+The figures below come from the whole sign-offs and own checks of both
+revisions in the working tree at c0e4a0f; the release record gives the
+release run's.
 
 | target | limit | base | ECO | source |
 |---|---|---|---|---|
@@ -47,20 +51,21 @@ ECO with its routes kept off the clock wires.
 | snoop CR latency without contention | at most 6 cycles | 5 | 5 | bench, test=workload |
 | port budgets, core side | 3.5 ns (base), 4.35 ns (ECO), in and out | met | met | sign-off sdc and slack |
 | port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO), in and out | met | met | sign-off sdc and slack |
-| setup slack, func (8.70 ns) at slow | at least 0 | +0.672 ns | +0.126 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +16.90 ns | +16.90 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.085 ns | +0.085 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.418 ns slow, 0.196 ns fast | equal to the base's; every sink within 10 ps of the base (largest -7.0 ps) | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.862 ns slow | same | `scripts/check_clock_tree.py` |
-| clock tree against the base | cell for cell | | pass; all 1,102 clock nets' wires equal | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances | | 126 of 38,661 (0.33%) | `scripts/check_disturbance.py` |
+| setup slack, func (8.70 ns) at slow | at least 0 | +0.638 ns | +0.174 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +17.25 ns | +17.25 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.087 ns | +0.087 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.324 ns slow, 0.172 ns fast | equal to the base's; every sink within 10 ps of the base (largest -3.7 ps) | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.797 ns slow | same | `scripts/check_clock_tree.py` |
+| clock tree against the base | cell for cell | | pass; all 1,046 clock nets' wires equal | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances | | 122 of 37,394 (0.33%) | `scripts/check_disturbance.py` |
 | equivalence with the frozen RTL | proved | sign-off equiv, rtl | proved: 19,751 of 19,751 cones, 5,785 registers paired, 7 black boxes, 5 cut points | sign-off; `make eco-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.32% VDD, 0.21% VSS | 0.32% VDD, 0.21% VSS | sign-off ir |
-| power on the workload | (recorded) | 37.5 mW | 37.5 mW | sign-off power |
-| utilization, cells and macros over the core | 52% | 52.4% | 52.4% | `scripts/check_floorplan.py` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.27% VDD, 0.22% VSS | 0.27% VDD, 0.22% VSS | sign-off ir |
+| power on the workload | at most 36.0 mW (release 1.1 goal) | 37.59 mW (open) | 37.60 mW | sign-off power |
+| utilization, cells and macros over the core | 52% | 52.2% | 52.2% | `scripts/check_floorplan.py` |
 | aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | same | `scripts/check_floorplan.py` |
 | die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000) | 38,654 (30,219 synthesized) | 38,654 | sign-off size, `runs/cell_breakdown.rst` |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 37,387 (30,219 synthesized; 35,000 open) | 37,387 | sign-off size, `scripts/check_cell_count.py`, `runs/layout_recovery.rst` |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 166, by up to 6 tracks (open) | | the flow's global route |
 | scan | 8 chains within 5% | 718 to 719 flip-flops | same chains, shifted | scan shift simulation |
 | DRC, LVS, antennas, router | no violation | 0 | 0 | sign-off |
 | coverage, lines and branches | at least 90% | 99.0%, 98.8% | same RTL and bench | sign-off coverage |
@@ -72,7 +77,24 @@ ports, pin order and outline against the base's routed layout. The base
 figures and the ECO figures are in `runs/signoff.csv`, and
 `runs/README.rst` has every run and its record.
 
-### Closed since release 1.0
+### Closed in release 1.1
+
+- Every layout stage times the functional mode with scan held off and scan
+  shift with the resets held, as sign-off does; no stage repairs a path that no
+  signed-off mode has.
+- `scan_en` and the synchronized resets are planned buffer trees of fanout 8
+  (830, 806 and 18 buffers), kept out of repair (`doc/plan.rst`, "Layout
+  repair").
+- The flow's wire RC is fitted to sign-off's extraction, and the setup margin
+  (0.25 ns) and slew limits (0.53 ns at SRAM inputs, 2.0 ns elsewhere) come from
+  what is left (`runs/rc_correlation.rst`). The ECO's extraction reads the same
+  values.
+- The clock tree is balanced on every placement (`runs/clock_tree_settings.rst`);
+  it has 1,007 buffers (1,063 at release 1.0) and draws 5.58 mW.
+- Placed cells fell from 38,654 to 37,387 and global-route overflow from 678 to
+  166 edges, with setup at +0.638 ns; the ECO keeps 0.33% disturbance.
+
+### Closed in release 1.0.1
 
 - The ECO's clock sinks against the base's: the ECO's routes now hold every
   clock wire in place and keep new wires off the two tracks beside them, so
@@ -83,7 +105,7 @@ figures and the ECO figures are in `runs/signoff.csv`, and
   arrivals, and refuses to compare arrivals timed on other libraries, which
   had made a trial look as if every sink moved.
 
-### Closed at release 1.0
+### Closed in release 1.0
 
 - The four-way store wait could hang the block when an older load of the same
   page offset found no fill entry (`doc/design_review.rst`, row L2). A merge
@@ -104,11 +126,20 @@ figures and the ECO figures are in `runs/signoff.csv`, and
 
 ### Open
 
-- Cells as placed are 38,654 against the requirement's estimate of about
-  30,000, because a fill entry holds a whole line (about 2,200 cells) and
-  layout adds about 8,400 cells, two thirds of them repair buffers
-  (`runs/cell_breakdown.rst`). NUM_FILL is already at its least accepted value,
-  and the locked ceiling of 60,000 is met.
+- Release 1.1's three targets, each in `signoff/pending` or below with what
+  limits it (`runs/layout_recovery.rst`):
+  - Power: 37.59 mW against 36.0. The scan flip-flops (14.7 mW) and the SRAMs
+    (14.6 mW) are set by the RTL and the workload, and the clock tree's
+    5.6 mW is mostly the switching of its pins and wires.
+  - Cells: 37,387 against 35,000. Synthesis keeps 28,725, and the port
+    buffers, clock tree and the trees of `scan_en` and the resets are at the
+    least their limits allow; repair adds about 4,700.
+  - Global-route overflow: 166 edges, by up to 6 tracks, at the east mouth of
+    the west data channel, where about 410 of the two macros' nets leave
+    eastward. Detailed routing closes with no violation.
+- Cells as placed stay above the requirement's estimate of about 30,000,
+  because a fill entry holds a whole line (about 2,200 cells); NUM_FILL is
+  already at its least accepted value, and the locked ceiling of 60,000 is met.
 - One mutant of the draw changes no output (it clears the error flag of a free
   fill entry). Sign-off sets it aside when its proof ends within the time
   limit, and otherwise counts it as a survivor; the bar is met either way
@@ -119,8 +150,8 @@ figures and the ECO figures are in `runs/signoff.csv`, and
   set registers stop the register pairing there (`doc/plan.rst`, "Equivalence
   of the ECO revision").
 
-`signoff/pending` is empty, and the project has no `tb/pending`, so no bench
-item is set aside. The block is one level, so flat timing across a hierarchy
+`signoff/pending` holds the power goal and the cell count of release 1.1, and
+the project has no `tb/pending`, so no bench item is set aside. The block is one level, so flat timing across a hierarchy
 does not apply.
 
 ## Using the repository
@@ -128,7 +159,7 @@ does not apply.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds both revisions from RTL to GDS, runs both sign-offs and every own check (floorplan, clock tree, scan shift, random-start resets, four-state outputs; for the ECO also the equivalence proof, disturbance, and the tree's arrivals and wires against the base), and builds and checks both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds both revisions from RTL to GDS, runs both sign-offs and every own check (floorplan, cell count, clock tree, scan shift, random-start resets, four-state outputs; for the ECO also the equivalence proof, disturbance, and the tree's arrivals and wires against the base), and builds and checks both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make eco` | the ECO revision's layout, from the base's routed database |
 | `make handoff` | hand-off views of both revisions in `build/handoff/REVISION/` with a manifest; `make handoff-check` compares the Liberty models with the routed timing and the abstracts with the layouts |
