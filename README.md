@@ -41,7 +41,7 @@ modes that sign-off times, `scan_en` and the resets get planned buffer trees,
 the flow's wire RC is fitted to sign-off's extraction with margins derived from
 what is left, and the clock tree is kept balanced (`runs/layout_recovery.rst`).
 The figures below come from the whole sign-offs and own checks of both
-revisions in the working tree at c0e4a0f; the release record gives the
+revisions in the working tree at de73ed2; the release record gives the
 release run's.
 
 | target | limit | base | ECO | source |
