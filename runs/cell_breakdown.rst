@@ -6,7 +6,10 @@ cell estimate added up to about 32,400. The base layout built from commit
 a3f9453 (RTL of da8c29f, NUM_FILL = 3) holds 38,654 standard cells and the
 seven SRAM macros, and this record says where they come from. It replaces the
 breakdown of the release layout (d23a296, 39,499 cells), which the rebuild
-after the general merge hand-back left out of date.
+after the general merge hand-back left out of date. The base of release 1.1
+holds 37,387 cells; ``runs/layout_recovery.rst`` gives its breakdown by origin
+against this one, and ``runs/clock_tree_settings.rst`` confirms why the two
+trees below differ.
 
 The tables below are printed by ``scripts/cell_breakdown.py`` and copied here
 as they came out::
