@@ -431,6 +431,17 @@ the base's (``scripts/check_disturbance.py``).
      - 1,522,028 and 1,522,132 (52.2%)
      - base SIGNOFF OPEN on the power goal (37.59 mW), 37,387 cells (own check open); ECO SIGNOFF PASS, 122 of 37,394 instances changed (0.33%)
 
+   * - Release 1.1, both revisions (release_1_1.rst)
+     - 5861ab6 (RTL da8c29f), clean clone, locked limits beside it
+     - GDS, both sign-offs with the release bars, own checks, hand-off views
+     - base +0.638, ECO +0.174 sign-off
+     - 0
+     - +0.087 sign-off, both
+     - 166 edges, 6 tracks
+     - 0
+     - 1,522,028 and 1,522,132 (52.2%)
+     - base SIGNOFF FAIL on the open power goal alone (37.59 mW); ECO SIGNOFF PASS; 37,387 cells (open)
+
 Records
 -------
 
@@ -455,5 +466,6 @@ Records
 - eco_clock_tree.rst: the ECO's sink arrivals against the base's, why 24 moved by 12.5 ps, what the twice-spacing trial moved, and the routes that keep clear of the clock wires.
 - release_1_0.rst: the release run of release 1.0, both revisions.
 - release_1_0_1.rst: the release run of release 1.0.1, both revisions signed off.
+- release_1_1.rst: the release run of release 1.1, with the recovered base and its ECO.
 - layout_recovery.rst: the cells, power and overflow that layout added over synthesis, what was recovered and what limits the rest.
 - clock_tree_settings.rst: why one placement got a tree with skew on purpose, the setting that keeps it balanced, and the leaf settings.

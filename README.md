@@ -40,9 +40,12 @@ Release 1.1 recovers what layout added over synthesis: every stage times the
 modes that sign-off times, `scan_en` and the resets get planned buffer trees,
 the flow's wire RC is fitted to sign-off's extraction with margins derived from
 what is left, and the clock tree is kept balanced (`runs/layout_recovery.rst`).
-The figures below come from the whole sign-offs and own checks of both
-revisions in the working tree at de73ed2; the release record gives the
-release run's.
+Release 1.1 is commit 5861ab6. Its release run from a clean clone beside the
+locked limits rebuilt the same layouts to the byte: the ECO gave SIGNOFF PASS
+with the release bars, and the base failed them on the open power goal alone,
+since the release bars allow nothing open (`runs/release_1_1.rst`). The
+figures below come from that run; later commits change only documents and
+records.
 
 | target | limit | base | ECO | source |
 |---|---|---|---|---|
