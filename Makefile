@@ -179,10 +179,10 @@ ci:
 # views; then the same for the ECO revision (mk/eco.mk), built on the base's layout
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
-SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-clock-tree scan-shift random-start xcheck \
+SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree scan-shift random-start xcheck \
   handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco
 
-.PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-clock-tree
+.PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree
 
 signoff:
 	$(call run_steps,MAKE SIGNOFF,$(SIGNOFF_STEPS))
@@ -205,6 +205,11 @@ MAX_CELLS := 35000
 signoff-cell-count: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-cell-count: no routed layout (mk/layout.mk)"; exit 1; }
 	$(call own_check,cell_count,python3 scripts/check_cell_count.py --def $(FINAL_DEF) --max $(MAX_CELLS))
+
+# Hold global routing, as it ends before detailed routing, to no gcell edge over capacity
+signoff-route-overflow: $(GLOBAL_ROUTE_DB)
+	$(call own_check,route_overflow,python3 scripts/check_route_overflow.py \
+	  --report $(REPORTS_DIR)/global_route_congestion.rpt --max 0)
 
 # Judge the base's tree from its saved arrivals, which the ECO's tree is also held to
 CLOCK_ARRIVALS := $(BUILD)/reports/clock_arrivals.txt
