@@ -210,4 +210,5 @@ Not met
   nothing. No setting tried lowered the tree's power by more than 3%
   (``runs/clock_tree_settings.rst``), and drawing the registers together raised
   it. The goal is listed in ``signoff/pending``.
-- Overflow: 166 edges over, all at the mouth above.
+- Overflow: 166 edges over, all at the mouth above. The own check
+  ``route_overflow`` is listed in ``signoff/pending``.

@@ -82,6 +82,11 @@ Own checks
      - pass: Liberty within 32.2 ps, abstract
 
 ``make signoff`` ended with ``MAKE SIGNOFF FAIL: signoff-run``, 18 steps passed
-and 1 failed, the base sign-off above; the cell count is open. Release 1.0.1
+and 1 failed, the base sign-off above; the cell count is open.
+
+The own check of global-route overflow (``make signoff-route-overflow``) was
+added after this run, in 2889315. Run on this run's congestion report of the
+same layout, it fails with 166 edges over capacity, worst by 6 tracks, which
+``signoff/pending`` lists. Release 1.0.1
 (a8e55e4), with the same locked limits and without the two new targets, stays
 buildable and gives SIGNOFF PASS at both levels (``runs/release_1_0_1.rst``).

@@ -68,7 +68,7 @@ records.
 | aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | same | `scripts/check_floorplan.py` |
 | die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | sign-off goals |
 | standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 37,387 (30,219 synthesized; 35,000 open) | 37,387 | sign-off size, `scripts/check_cell_count.py`, `runs/layout_recovery.rst` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 166, by up to 6 tracks (open) | | the flow's global route |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 166, by up to 6 tracks (open) | | `scripts/check_route_overflow.py` |
 | scan | 8 chains within 5% | 718 to 719 flip-flops | same chains, shifted | scan shift simulation |
 | DRC, LVS, antennas, router | no violation | 0 | 0 | sign-off |
 | coverage, lines and branches | at least 90% | 99.0%, 98.8% | same RTL and bench | sign-off coverage |
@@ -139,7 +139,8 @@ figures and the ECO figures are in `runs/signoff.csv`, and
     least their limits allow; repair adds about 4,700.
   - Global-route overflow: 166 edges, by up to 6 tracks, at the east mouth of
     the west data channel, where about 410 of the two macros' nets leave
-    eastward. Detailed routing closes with no violation.
+    eastward (own check `route_overflow`). Detailed routing closes with no
+    violation.
 - Cells as placed stay above the requirement's estimate of about 30,000,
   because a fill entry holds a whole line (about 2,200 cells); NUM_FILL is
   already at its least accepted value, and the locked ceiling of 60,000 is met.
@@ -153,7 +154,7 @@ figures and the ECO figures are in `runs/signoff.csv`, and
   set registers stop the register pairing there (`doc/plan.rst`, "Equivalence
   of the ECO revision").
 
-`signoff/pending` holds the power goal and the cell count of release 1.1, and
+`signoff/pending` holds release 1.1's power goal, cell count and route overflow, and
 the project has no `tb/pending`, so no bench item is set aside. The block is one level, so flat timing across a hierarchy
 does not apply.
 
@@ -162,7 +163,7 @@ does not apply.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds both revisions from RTL to GDS, runs both sign-offs and every own check (floorplan, cell count, clock tree, scan shift, random-start resets, four-state outputs; for the ECO also the equivalence proof, disturbance, and the tree's arrivals and wires against the base), and builds and checks both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds both revisions from RTL to GDS, runs both sign-offs and every own check (floorplan, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO also the equivalence proof, disturbance, and the tree's arrivals and wires against the base), and builds and checks both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make synth`, `make place` | synthesis; layout through detailed placement |
 | `make eco` | the ECO revision's layout, from the base's routed database |
 | `make handoff` | hand-off views of both revisions in `build/handoff/REVISION/` with a manifest; `make handoff-check` compares the Liberty models with the routed timing and the abstracts with the layouts |
