@@ -153,7 +153,7 @@ synthesis buffers that the old placement repair replaced by its own.
 Routing
 -------
 
-The overflow stands at the east mouth of the west data channel, between
+Most of the overflow stands at the east mouth of the west data channel, between
 ``u_data_way0_even`` and ``u_data_way1_even``. Both macros face the channel and
 spread their pins over its 785 um length, and about 410 of their nets leave it
 by that mouth, eastward, on Metal3 and Metal5. Global routing alone on one
@@ -210,5 +210,6 @@ Not met
   nothing. No setting tried lowered the tree's power by more than 3%
   (``runs/clock_tree_settings.rst``), and drawing the registers together raised
   it. The goal is listed in ``signoff/pending``.
-- Overflow: 166 edges over, all at the mouth above. The own check
+- Overflow: 166 edges over, 141 of them at the mouth above and the rest
+  scattered in the spine, by 1 to 6 tracks. The own check
   ``route_overflow`` is listed in ``signoff/pending``.

@@ -137,8 +137,8 @@ figures and the ECO figures are in `runs/signoff.csv`, and
   - Cells: 37,387 against 35,000. Synthesis keeps 28,725, and the port
     buffers, clock tree and the trees of `scan_en` and the resets are at the
     least their limits allow; repair adds about 4,700.
-  - Global-route overflow: 166 edges, by up to 6 tracks, at the east mouth of
-    the west data channel, where about 410 of the two macros' nets leave
+  - Global-route overflow: 166 edges, by up to 6 tracks, 141 of them at the
+    east mouth of the west data channel, where about 410 of the two macros' nets leave
     eastward (own check `route_overflow`). Detailed routing closes with no
     violation.
 - Cells as placed stay above the requirement's estimate of about 30,000,
