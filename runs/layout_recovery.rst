@@ -210,6 +210,6 @@ Not met
   nothing. No setting tried lowered the tree's power by more than 3%
   (``runs/clock_tree_settings.rst``), and drawing the registers together raised
   it. The goal is listed in ``signoff/pending``.
-- Overflow: 166 edges over, 141 of them at the mouth above and the rest
-  scattered in the spine, by 1 to 6 tracks. The own check
+- Overflow: 166 edges over, 141 of them at the mouth above and 25
+  elsewhere, by 1 to 6 tracks. The own check
   ``route_overflow`` is listed in ``signoff/pending``.
