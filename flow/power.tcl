@@ -16,14 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay the core grid
 # Metal1 rails feed upright TopMetal1 stripes, which cross TopMetal2 stripes. The TopMetal2
-# stripes run out to the die's edges and are the block's supply pins.
-set width $::env(PDN_STRIPE_WIDTH)
+# stripes run out to the die's edges and are the block's supply pins. The via stack from
+# each rail up to a TopMetal1 stripe is as wide as the stripe on Metal2 to Metal5, and a
+# stack at every row closes the upright tracks under the stripe, so the TopMetal1
+# stripes are kept narrow (PDN_STRIPE_WIDTH_TM1); the TopMetal2 stripes take no track.
 set pitch $::env(PDN_STRIPE_PITCH)
 set offset $::env(PDN_STRIPE_OFFSET)
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $::env(PDN_RAIL_WIDTH) -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset
-add_pdn_stripe -grid core -layer TopMetal2 -width $width -pitch $pitch -offset $offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_STRIPE_WIDTH_TM1) -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_STRIPE_WIDTH_TM2) -pitch $pitch -offset $offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -35,7 +35,8 @@ export TIE_LOW = sg13g2_tielo
 
 # Power grid
 export PDN_RAIL_WIDTH = 0.44
-export PDN_STRIPE_WIDTH = 5.0
+export PDN_STRIPE_WIDTH_TM1 = 2.2
+export PDN_STRIPE_WIDTH_TM2 = 5.0
 export PDN_STRIPE_PITCH = 100.0
 export PDN_STRIPE_OFFSET = 25.0
 export PDN_MACRO_STRAP_WIDTH = 2.0
