@@ -93,6 +93,69 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 check_macros
 
+# Keep the spine-side mouth of each data channel for the wires that leave it
+# Every wire between a data channel and the rest of the block leaves by its mouth on
+# Metal3 and Metal5, and the mouth's last stretch carries them all. Cells there would
+# add wires of their own, and the rails' vias under each TopMetal1 stripe would take
+# tracks, so the rows are cut over the last MOUTH_DEPTH um of each data channel and a
+# placement blockage covers the same area.
+proc cut_rows_in {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x1 [expr {round($x1 * $dbu)}]
+  set x2 [expr {round($x2 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  set y2 [expr {round($y2 * $dbu)}]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] row_x row_y
+    set row_end [expr {$row_x + [$row getSiteCount] * $spacing}]
+    odb::dbRow_destroy $row
+    set left [expr {($x1 - $row_x) / $spacing}]
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orientation HORIZONTAL $left $spacing
+    }
+    set right_x [expr {$row_x + (($x2 - $row_x + $spacing - 1) / $spacing) * $spacing}]
+    set right [expr {($row_end - $right_x) / $spacing}]
+    if {$right > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_x $row_y $orientation HORIZONTAL $right $spacing
+    }
+    incr cut
+  }
+  return $cut
+}
+set channel_south [expr {$data0_y + $data_height}]
+set channel_north $data1_y
+set mouth_depth $::env(MOUTH_DEPTH)
+foreach {x1 x2} [list [expr {$west_x + $data_width - $mouth_depth}] [expr {$west_x + $data_width + $halo_x}] \
+                      [expr {$east_x - $halo_x}] [expr {$east_x + $mouth_depth}]] {
+  set rows [cut_rows_in $x1 $channel_south $x2 $channel_north]
+  create_blockage -region [list $x1 $channel_south $x2 $channel_north]
+  stage_note [format "floorplan: data channel mouth %.2f to %.2f um by %.2f to %.2f um: %d rows cut, cells blocked" \
+    $x1 $x2 $channel_south $channel_north $rows]
+}
+
+# Cap the density of the rest of each data channel during global placement
+# The read bank and the drivers of the macros' inputs belong in a data channel. Logic
+# that global placement spreads there from the spine, such as the fill buffer's address
+# registers and compares, adds wires of its own across the mouth. Global placement
+# keeps each channel's cells under CHANNEL_DENSITY percent; the caps are taken away
+# after it, since the detailed placer treats every blockage as closed.
+foreach {x1 x2} [list [expr {$west_x - $halo_x}] [expr {$west_x + $data_width - $mouth_depth}] \
+                      [expr {$east_x + $mouth_depth}] [expr {$east_x + $data_width + $halo_x}]] {
+  create_blockage -region [list $x1 $channel_south $x2 $channel_north] -max_density $::env(CHANNEL_DENSITY)
+  stage_note [format "floorplan: data channel %.2f to %.2f um, cells up to %s%% in global placement" \
+    $x1 $x2 $::env(CHANNEL_DENSITY)]
+}
+
 # Share tie cells among the SRAMs' held inputs
 # Every tied pin got a tie of its own above. Up to TIE_FANOUT neighbouring pins along an
 # SRAM's edge now share one, and placement puts it beside them. The shared nets are kept
