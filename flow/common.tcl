@@ -169,11 +169,48 @@ proc split_points {points size} {
   concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_points [lrange $sorted $cut end] $size]
 }
 
+# The macros directly above and below a point, which name the channel or band it lies in
+# Loads on two sides of a macro are joined only around it, so the leaves of a buffer
+# tree keep to one channel or band.
+proc macro_zone {x y} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$inst getName] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+          [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+      }
+    }
+  }
+  set above ""
+  set below ""
+  set above_y Inf
+  set below_y -Inf
+  foreach box $::macro_boxes {
+    lassign $box name x1 y1 x2 y2
+    if {$x < $x1 || $x > $x2} {
+      continue
+    }
+    if {$y1 >= $y && $y1 < $above_y} {
+      set above $name
+      set above_y $y1
+    }
+    if {$y2 <= $y && $y2 > $below_y} {
+      set below $name
+      set below_y $y2
+    }
+  }
+  return "$below|$above"
+}
+
 # Build a buffer tree on a net
 # Loads are grouped by place into groups of FANOUT_TREE_FANOUT, each driven by a buffer
-# at its middle, level by level, until one root buffer beside the driver drives the
-# top level. FANOUT_TREE_CELLS gives the cell of each level from the loads up, the
-# last serving every higher level, and FANOUT_TREE_ROOT the root's.
+# at its middle, level by level, until one root buffer beside the driver drives the top
+# level. The first level groups loads within one channel or band (macro_zone).
+# FANOUT_TREE_CELLS gives the cell of each level from the loads up, the last serving
+# every higher level, and FANOUT_TREE_ROOT the root's.
 proc build_fanout_tree {net name} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -198,7 +235,18 @@ proc build_fanout_tree {net name} {
   set buffers {}
   for {set level 0} {[llength $points] > 1} {incr level} {
     set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
-    set groups [split_points $points $::env(FANOUT_TREE_FANOUT)]
+    if {$level == 0} {
+      set zones {}
+      foreach point $points {
+        dict lappend zones [macro_zone {*}[lrange $point 1 2]] $point
+      }
+      set groups {}
+      foreach zone [lsort [dict keys $zones]] {
+        lappend groups {*}[split_points [dict get $zones $zone] $::env(FANOUT_TREE_FANOUT)]
+      }
+    } else {
+      set groups [split_points $points $::env(FANOUT_TREE_FANOUT)]
+    }
     if {[llength $groups] == 1} {
       set cell $::env(FANOUT_TREE_ROOT)
     }
