@@ -459,6 +459,18 @@ mask (about 140 wires shared by the pair) in and the way-selected read data
 each) fill about 60% of it. The tag channel carries fewer wires, and the
 physical-tag channel is more than twice as wide.
 
+Every wire between a data channel and the rest of the block leaves by its
+spine-side mouth, so the last 200 um of each data channel has no rows and a
+placement blockage: no cell adds wires of its own there, and no rail via under
+a TopMetal1 stripe takes a horizontal track. Global placement also holds the
+rest of each data channel to 30% density, which leaves the read bank and the
+drivers of the macros' inputs there and keeps out logic that would otherwise
+spread into the channel from the spine, such as the fill buffer's address
+registers and compares; the caps are taken away before detailed placement,
+which treats every blockage as closed. On the layouts of runs/layout_recovery.rst
+the even data channel held 1,639 cells and 665 nets crossed its edge; with the
+cut rows and the cap it holds 699 and 488 cross (runs/channel_mouth_rows.rst).
+
 The spine holds 2 x 460.48 / 0.48 = 1,918 upright tracks on Metal2 and Metal4.
 The buses of the five far macros and the two read-data returns need about 700
 of them, which leaves room for the repeaters, hold cells and the parity
@@ -526,7 +538,13 @@ Power
 
 Signals route on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power.
 The grid has Metal1 rails along the rows, TopMetal1 stripes upright and
-TopMetal2 stripes across, each 5 um wide at a 100 um pitch for each rail. The
+TopMetal2 stripes across, at a 100 um pitch for each rail. The TopMetal2
+stripes are 5 um wide. The TopMetal1 stripes are 2.2 um wide: the via stack
+from each rail up to a stripe is as wide as the stripe on Metal2 to Metal5, and
+one at every row closes the upright tracks under it, which at 5 um left a gcell
+column under a stripe 5 of its 20 upright tracks (runs/channel_mouth_rows.rst).
+2.2 um is the narrowest width at which the SRAM straps' TopVia1 to the stripes
+could still be built. The
 TopMetal2 stripes run to the die edges and are the block's supply pins, so the
 block has no power ring. Over each SRAM, Metal5 straps 2 um wide at a 40 um
 pitch cross the macro's upright Metal4 supply pins and join them to TopMetal1.
@@ -602,19 +620,22 @@ bypass, which only scan mode selects, is timed in no stage.
 37 clock gates), the synchronized core reset 5,628 RESET_B pins and the ring
 reset 118. Each gets a buffer tree after a first placement by wire length,
 before the timed placement (``build_fanout_tree`` in ``flow/common.tcl``). Every
-cell's fanout limit of 8 sets the groups, so a tree needs ceil(n/8) leaves and
-one level more for every factor of 8:
+cell's fanout limit of 8 sets the groups, so a tree needs ceil(n/8) leaves (a
+few more, since each channel and band is grouped on its own) and one level more
+for every factor of 8:
 
 ============  ======  ================================================  =====
 net           pins    buffers by level, from the loads up               cells
 ============  ======  ================================================  =====
-scan_en       5,785   724 buf_2, 91 buf_4, 12 buf_8, 2 buf_8, 1 buf_16  830
-core reset    5,628   704 buf_2, 88 buf_4, 11 buf_8, 2 buf_8, 1 buf_16  806
+scan_en       5,785   726 buf_2, 91 buf_4, 12 buf_8, 2 buf_8, 1 buf_16  832
+core reset    5,628   706 buf_2, 89 buf_4, 12 buf_8, 2 buf_8, 1 buf_16  810
 ring reset    118     15 buf_2, 2 buf_4, 1 buf_16                       18
 ============  ======  ================================================  =====
 
 Loads are grouped by place, each cut across the longer side of the group, so
-a leaf drives eight neighbouring registers. Eight registers and their nearest
+a leaf drives eight neighbouring registers. A leaf takes only loads that have
+the same macros directly above and below them, that is loads in one channel or
+band, because loads on two sides of a macro are joined only round it. Eight registers and their nearest
 neighbours span about 57 um (75 um at the 95th percentile), so a leaf carries
 8 x 4.8 fF of pins and about 15 fF of wire, which a buf_2 drives well inside
 the 2.0 ns slew limit below. Each level up spans about 2.8 times the wire of
@@ -649,9 +670,11 @@ on data paths, so the tree is balanced on every placement.
 
 **Routing.** The global router keeps 0.5 of Metal2, 0.2 of Metal3, 0.1 of
 Metal4 and 0.05 of Metal5 for the detailed router, and the timed placement
-reads the routes against the same reservations. The west data channel's east
-mouth, where about 410 of the two macros' nets leave eastward, is the one place
-where global routing still ends over its capacity (runs/layout_recovery.rst).
+reads the routes against the same reservations. With the channel mouths kept
+for their wires and the narrow TopMetal1 stripes, global routing ends with 5
+gcell edges over their adjusted capacity, by 1 or 2 tracks, all at the foot of
+the spine beside the lower data macros (runs/channel_mouth_rows.rst); the
+target of none is still open.
 
 Cell estimate
 -------------
