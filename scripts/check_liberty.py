@@ -217,15 +217,41 @@ def delay_derates(sdc):
     return derates
 
 
-def choose_ports(pins, interfaces):
-    """A few ports of each interface: worst setup and hold inputs, latest and earliest outputs."""
+def port_clocks(sdc):
+    """{port: clock ports} of the clocks that the SDC's input and output delays name."""
+    ports = r"\[get_ports\s+(?:\{([^}]*)\}|([^\]\s]+))\]"
+    clock_port = {}
+    delays = {}
+    with open(sdc) as handle:
+        for line in handle:
+            found = re.match(r"\s*create_clock\b.*-name\s+(\S+).*" + ports, line)
+            if found:
+                clock_port[found.group(1)] = (found.group(2) or found.group(3)).strip()
+                continue
+            found = re.match(r"\s*set_(?:input|output)_delay\b.*-clock\s+(?:\[get_clocks\s+\{?([^}\]\s]+)\}?\]|(\S+))"
+                             r".*" + ports + r"\s*$", line)
+            if found:
+                clock = found.group(1) or found.group(2)
+                for name in (found.group(3) or found.group(4)).split():
+                    delays.setdefault(name, set()).add(clock)
+    return {name: {clock_port.get(clock, clock) for clock in clocks} for name, clocks in delays.items()}
+
+
+def choose_ports(pins, interfaces, clocks):
+    """A few ports of each interface: worst setup and hold inputs, latest and earliest outputs.
+
+    Only arcs from a clock that the port's own input or output delay names count: an
+    output that a register of another clock drives (the last flip-flop of a scan chain
+    on the ring clock) has no path to compare in the layout's timing of that mode.
+    """
     chosen = []
     for label, pattern in interfaces:
         members = {name: pin for name, pin in pins.items() if re.search(pattern, name) and not pin["clock"]}
         picks = []
         for check, pick in (("setup", max), ("hold", max), ("late", max), ("early", min)):
             candidates = [(value, name) for name, pin in members.items()
-                          for (kind, edge, related), value in pin["arcs"].items() if kind == check]
+                          for (kind, edge, related), value in pin["arcs"].items()
+                          if kind == check and related in clocks.get(name, ())]
             if candidates:
                 value, name = pick(candidates)
                 if name not in picks:
@@ -433,6 +459,7 @@ def main():
         if not os.path.isfile(args.sdc):
             raise CannotRun(f"{args.sdc} not found")
         loads, every = output_loads(args.sdc)
+        clocks = port_clocks(args.sdc)
         clock_ports = {}
         for corner, path in model_files.items():
             print(f"reading {path}", flush=True)
@@ -442,7 +469,7 @@ def main():
                             if pin["direction"] == "output"}
             pins = model_arcs(templates, cell, corner_loads)
             models[corner] = (pins, corner_loads)
-            chosen[corner] = choose_ports(pins, interfaces)
+            chosen[corner] = choose_ports(pins, interfaces, clocks)
             clock_ports.update({name: name for name, pin in pins.items() if pin["clock"]})
 
         if args.report:
