@@ -442,6 +442,28 @@ the base's (``scripts/check_disturbance.py``).
      - 1,522,028 and 1,522,132 (52.2%)
      - base SIGNOFF FAIL on the open power goal alone (37.59 mW); ECO SIGNOFF PASS; 37,387 cells (open)
 
+   * - Data channels' mouths without rows, density cap in global placement, TopMetal1 stripes 2.2 um, tree leaves by channel, whole sign-offs (channel_mouth_rows.rst)
+     - f194f6f
+     - GDS, both whole sign-offs, own checks, hand-off views
+     - base +0.656, ECO +0.066 sign-off
+     - 0
+     - +0.101 sign-off, both
+     - 5 edges, 2 tracks
+     - 0
+     - 1,519,570 and 1,519,623 (52.2%)
+     - base SIGNOFF OPEN on the power goal (37.48 mW), 36,988 cells and 5 edges over (own checks open); ECO SIGNOFF PASS, 113 of 36,995 instances changed (0.31%); base Liberty check could not run on scan_out[7] (fixed in 4e2b701)
+
+   * - Release 1.1.1, both revisions (release_1_1_1.rst)
+     - 4e2b701 (RTL da8c29f), clean clone, locked limits beside it
+     - GDS, both sign-offs with the release bars, own checks, hand-off views
+     - base +0.656, ECO +0.066 sign-off
+     - 0
+     - +0.101 sign-off, both
+     - 5 edges, 2 tracks
+     - 0
+     - 1,519,570 and 1,519,623 (52.2%)
+     - base SIGNOFF FAIL on the open power goal alone (37.48 mW); ECO SIGNOFF PASS; 36,988 cells and 5 edges over (open)
+
 Records
 -------
 
@@ -469,3 +491,5 @@ Records
 - release_1_1.rst: the release run of release 1.1, with the recovered base and its ECO.
 - layout_recovery.rst: the cells, power and overflow that layout added over synthesis, what was recovered and what limits the rest.
 - clock_tree_settings.rst: why one placement got a tree with skew on purpose, the setting that keeps it balanced, and the leaf settings.
+- channel_mouth_rows.rst: the overflow at the even data channel's mouth read, the rows cut there, the density cap, the narrower TopMetal1 stripes, four seeds, and what was tried and dropped.
+- release_1_1_1.rst: the release run of release 1.1.1, with the data channels' mouths kept for their wires.

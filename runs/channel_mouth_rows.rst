@@ -142,3 +142,9 @@ The floorplan check (``scripts/check_floorplan.py``) holds the halos, pins,
 orientation, chains and layers, but not the cut rows or the blockages of the
 mouths: those are built by ``flow/floorplan.tcl`` and were read in its log and
 the global-route DEF, not held by a check.
+
+Placement with these changes also moved the ring's 119 registers from beside
+the ring pins on the west edge (x 10 to 122 um) to the south band near the
+snoop unit (x 28 to 1,914 um, 1,771 um on average), which made the ``ring_clk``
+tree later (0.927 ns mean at slow in the flow, against 0.487 ns). It stays
+within the tree's limits, and the cause was not traced.

@@ -10,13 +10,14 @@ holds the settings and a snoop-hit counter. It is built in IHP SG13G2 for
 
 ![Routed layout](doc/l1d_layout.png)
 
-The picture is the routed base layout of release 1.1, drawn by
+The picture is the routed base layout of release 1.1.1, drawn by
 `scripts/layout_picture.tcl` (`make route-pictures`). The four data macros
 stand in the middle row and the lower row of each stack, the two virtual-tag
 copies above the west pair and the physical tags above the east pair; the
-logic fills the south band, the spine and the channels. The grey box near the
-south-east holds the ACE port registers, midway between the ACE pins of the
-two revisions.
+logic fills the south band, the spine and the channels, and the last 200 um of
+each data channel, at the spine, is left to the wires (the hatched boxes). The
+grey box near the south-east holds the ACE port registers, midway between the
+ACE pins of the two revisions.
 
 ## Status
 
@@ -27,25 +28,28 @@ east, its port budgets are the final ones, and it changes only sizes and
 buffers, with the clock tree frozen.
 
 - Base: SIGNOFF OPEN. Every check passes but one goal of release 1.1, power on
-  the workload at most 36.0 mW (37.59 mW), which stands in `signoff/pending`.
-  Every check of the project's own passes but the cell count of release 1.1
-  (37,387 against 35,000), also listed there. Every limit of the requirements
+  the workload at most 36.0 mW (37.48 mW), which stands in `signoff/pending`.
+  Every check of the project's own passes but two targets of release 1.1, the
+  cell count (36,988 against 35,000) and global routing with no gcell edge
+  over capacity (5 edges), both listed there. Every limit of the requirements
   is met, and release 1.0.1 (a8e55e4), which passes with the same limits and
-  without the new goals, stays buildable.
+  without the new targets, stays buildable.
 - ECO: SIGNOFF PASS, and every check of the project's own passes, the
   comparison of every clock sink and clock wire with the base's included. It
   is signed off.
 
-Release 1.1 recovers what layout added over synthesis: every stage times the
+Release 1.1 recovered what layout added over synthesis: every stage times the
 modes that sign-off times, `scan_en` and the resets get planned buffer trees,
 the flow's wire RC is fitted to sign-off's extraction with margins derived from
 what is left, and the clock tree is kept balanced (`runs/layout_recovery.rst`).
-Release 1.1 is commit 5861ab6. Its release run from a clean clone beside the
-locked limits rebuilt the same layouts to the byte: the ECO gave SIGNOFF PASS
-with the release bars, and the base failed them on the open power goal alone,
-since the release bars allow nothing open (`runs/release_1_1.rst`). The
-figures below come from that run; later commits change only documents and
-records.
+Release 1.1.1 keeps the data channels' mouths for their wires and narrows the
+TopMetal1 stripes, which took global-route overflow from 166 edges to 5
+(`runs/channel_mouth_rows.rst`). Release 1.1.1 is commit 4e2b701. Its release
+run from a clean clone beside the locked limits is recorded in
+`runs/release_1_1_1.rst`: the ECO gave SIGNOFF PASS with the release bars, and
+the base failed them on the open power goal alone, since the release bars
+allow nothing open. The figures below come from that run; later commits change
+only documents and records.
 
 | target | limit | base | ECO | source |
 |---|---|---|---|---|
@@ -54,21 +58,21 @@ records.
 | snoop CR latency without contention | at most 6 cycles | 5 | 5 | bench, test=workload |
 | port budgets, core side | 3.5 ns (base), 4.35 ns (ECO), in and out | met | met | sign-off sdc and slack |
 | port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO), in and out | met | met | sign-off sdc and slack |
-| setup slack, func (8.70 ns) at slow | at least 0 | +0.638 ns | +0.174 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +17.25 ns | +17.25 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.087 ns | +0.087 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.324 ns slow, 0.172 ns fast | equal to the base's; every sink within 10 ps of the base (largest -3.7 ps) | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.797 ns slow | same | `scripts/check_clock_tree.py` |
-| clock tree against the base | cell for cell | | pass; all 1,046 clock nets' wires equal | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances | | 122 of 37,394 (0.33%) | `scripts/check_disturbance.py` |
+| setup slack, func (8.70 ns) at slow | at least 0 | +0.656 ns | +0.066 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +18.54 ns | +18.54 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.101 ns | +0.101 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.356 ns slow, 0.161 ns fast | equal to the base's; every sink within 10 ps of the base (largest -2.1 ps) | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.539 ns slow | same | `scripts/check_clock_tree.py` |
+| clock tree against the base | cell for cell | | pass; all 1,041 clock nets' wires equal | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances | | 113 of 36,995 (0.31%) | `scripts/check_disturbance.py` |
 | equivalence with the frozen RTL | proved | sign-off equiv, rtl | proved: 19,751 of 19,751 cones, 5,785 registers paired, 7 black boxes, 5 cut points | sign-off; `make eco-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.27% VDD, 0.22% VSS | 0.27% VDD, 0.22% VSS | sign-off ir |
-| power on the workload | at most 36.0 mW (release 1.1 goal) | 37.59 mW (open) | 37.60 mW | sign-off power |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.38% VDD, 0.30% VSS | 0.38% VDD, 0.30% VSS | sign-off ir |
+| power on the workload | at most 36.0 mW (release 1.1 goal) | 37.48 mW (open) | 37.48 mW | sign-off power |
 | utilization, cells and macros over the core | 52% | 52.2% | 52.2% | `scripts/check_floorplan.py` |
 | aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | same | `scripts/check_floorplan.py` |
 | die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 37,387 (30,219 synthesized; 35,000 open) | 37,387 | sign-off size, `scripts/check_cell_count.py`, `runs/layout_recovery.rst` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 166, by up to 6 tracks (open) | | `scripts/check_route_overflow.py` |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,988 (30,219 synthesized; 35,000 open) | 36,988 | sign-off size, `scripts/check_cell_count.py`, `runs/layout_recovery.rst` |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 5, by up to 2 tracks (open) | | `scripts/check_route_overflow.py`, `runs/channel_mouth_rows.rst` |
 | scan | 8 chains within 5% | 718 to 719 flip-flops | same chains, shifted | scan shift simulation |
 | DRC, LVS, antennas, router | no violation | 0 | 0 | sign-off |
 | coverage, lines and branches | at least 90% | 99.0%, 98.8% | same RTL and bench | sign-off coverage |
@@ -79,6 +83,24 @@ final budgets ahead of the locked limits and freezes the clock tree, logic,
 ports, pin order and outline against the base's routed layout. The base
 figures and the ECO figures are in `runs/signoff.csv`, and
 `runs/README.rst` has every run and its record.
+
+### Closed in release 1.1.1
+
+- Global-route overflow fell from 166 edges, by up to 6 tracks, to 5, by up
+  to 2 (`runs/channel_mouth_rows.rst`). The last 200 um of each data channel at
+  the spine has no rows, so no cell and no rail via takes the tracks of the
+  wires that leave the channel; global placement holds the rest of each data
+  channel to 30% density, which kept the fill buffer's logic out of the even
+  one (1,639 cells there before, 699 now); the TopMetal1 stripes are 2.2 um
+  wide instead of 5 um, which gives back the upright tracks that the rail vias
+  under them closed; and the first level of the `scan_en` and reset trees
+  groups loads within one channel or band. Over four placement seeds the
+  overflow was 5 to 23 edges, against 82 to 327 with the flow of release 1.1.
+- Placed cells fell to 36,988, power to 37.48 mW, and setup rose to +0.656 ns
+  on the base; the ECO keeps 0.31% disturbance and +0.066 ns of setup.
+- The Liberty check compares only the model arcs of the clock that a port's
+  own delays name, since scan chain 7 now ends on a ring_clk register whose
+  path to `scan_out[7]` the functional mode does not time for hold.
 
 ### Closed in release 1.1
 
@@ -129,18 +151,26 @@ figures and the ECO figures are in `runs/signoff.csv`, and
 
 ### Open
 
-- Release 1.1's three targets, each in `signoff/pending` or below with what
-  limits it (`runs/layout_recovery.rst`):
-  - Power: 37.59 mW against 36.0. The scan flip-flops (14.7 mW) and the SRAMs
+- Release 1.1's three targets, each in `signoff/pending` with what limits it
+  (`runs/layout_recovery.rst`, `runs/channel_mouth_rows.rst`):
+  - Power: 37.48 mW against 36.0. The scan flip-flops (14.7 mW) and the SRAMs
     (14.6 mW) are set by the RTL and the workload, and the clock tree's
-    5.6 mW is mostly the switching of its pins and wires.
-  - Cells: 37,387 against 35,000. Synthesis keeps 28,725, and the port
+    5.7 mW is mostly the switching of its pins and wires.
+  - Cells: 36,988 against 35,000. Synthesis keeps 28,698, and the port
     buffers, clock tree and the trees of `scan_en` and the resets are at the
-    least their limits allow; repair adds about 4,700.
-  - Global-route overflow: 166 edges, by up to 6 tracks, 141 of them at the
-    east mouth of the west data channel, where about 410 of the two macros' nets leave
-    eastward (own check `route_overflow`). Detailed routing closes with no
-    violation.
+    least their limits allow; repair adds about 4,600.
+  - Global-route overflow: 5 edges, by up to 2 tracks, all at the foot of the
+    spine beside the lower data macros, where the gcells that straddle a
+    macro's edge keep 6 to 12 of their 20 upright tracks (own check
+    `route_overflow`). Detailed routing closes with no violation.
+- Placement of release 1.1.1 moved the ring's 119 registers from beside the
+  ring pins on the west edge to the south band near the snoop unit, so the
+  `ring_clk` tree crosses the block: 0.90 ns mean at slow against 0.36 ns in
+  release 1.1 (`doc/integration.rst`). It is within the limits and was not
+  aimed at.
+- The floorplan check does not hold the cut rows and blockages of the data
+  channels' mouths; they are built by `flow/floorplan.tcl` and were read in
+  its log and the global-route DEF.
 - Cells as placed stay above the requirement's estimate of about 30,000,
   because a fill entry holds a whole line (about 2,200 cells); NUM_FILL is
   already at its least accepted value, and the locked ceiling of 60,000 is met.
