@@ -411,6 +411,7 @@ module l1d #(
   l1d_array_ctrl u_array_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .sweep_busy(sweep_busy),
     .load_request(load_request),
     .load_set(load_set),

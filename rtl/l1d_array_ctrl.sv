@@ -3,6 +3,7 @@
 module l1d_array_ctrl (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   output logic                  sweep_busy,
 
   input  logic [1:0]            load_request,
@@ -93,6 +94,7 @@ module l1d_array_ctrl (
 
   logic [7:0]   sweep_set;
   logic [255:0] lru;
+  logic         lru_fill;
 
   logic         snoop_uses_ptag;
   logic         snoop_uses_vtag;
@@ -394,20 +396,43 @@ module l1d_array_ctrl (
   end
 
   // One LRU bit per set names the way to replace next
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lru <= '0;
-    end else begin
-      for (int s = 0; s < 256; s++) begin
-        if (fill_grant & (fill_op == OP_WRITE_TAG) & fill_vtag[31] & (fill_set == 8'(s))) begin
-          lru[s] <= !fill_way;
-        end else if (touch_valid[0] & (touch_set[0] == 8'(s))) begin
-          lru[s] <= !touch_way[0];
-        end else if (touch_valid[1] & (touch_set[1] == 8'(s))) begin
-          lru[s] <= !touch_way[1];
+  // The bits are kept in groups of 16 sets, and each group is clocked only in a cycle that
+  // writes one of its sets.
+  assign lru_fill = fill_grant & (fill_op == OP_WRITE_TAG) & fill_vtag[31];
+
+  for (genvar g = 0; g < 16; g++) begin : g_lru
+    logic        update;
+    logic        gated_clk;
+    logic [15:0] bits;
+
+    assign update = (lru_fill & (fill_set[7:4] == 4'(g)))
+                  | (touch_valid[0] & (touch_set[0][7:4] == 4'(g)))
+                  | (touch_valid[1] & (touch_set[1][7:4] == 4'(g)));
+
+    l1d_clock_gate u_gate (
+      .clk(clk),
+      .enable(update),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bits <= '0;
+      end else begin
+        for (int s = 0; s < 16; s++) begin
+          if (lru_fill & (fill_set == 8'(16 * g + s))) begin
+            bits[s] <= !fill_way;
+          end else if (touch_valid[0] & (touch_set[0] == 8'(16 * g + s))) begin
+            bits[s] <= !touch_way[0];
+          end else if (touch_valid[1] & (touch_set[1] == 8'(16 * g + s))) begin
+            bits[s] <= !touch_way[1];
+          end
         end
       end
     end
+
+    assign lru[16 * g +: 16] = bits;
   end
 
   assign victim_lru = lru[victim_set];

@@ -213,6 +213,7 @@ module l1d_fill_buffer #(
   logic                  beat;
   logic                  address_load;
   logic                  address_gated_clk;
+  logic [63:0]           beat_data;
   logic [NUM_FILL-1:0][3:0] beat_write;
   logic                  store_fault;
 
@@ -528,6 +529,10 @@ module l1d_fill_buffer #(
   // Write each beat straight into its dword, critical dword first
   assign beat = axi_rvalid & axi_rready;
 
+  // Hold the read data at zero between beats
+  // The bus may change while axi_rvalid is low, and every dword register sees it on its data pins.
+  assign beat_data = axi_rdata & {64{axi_rvalid}};
+
   always_comb begin
     for (int e = 0; e < NUM_FILL; e++) begin
       for (int k = 0; k < 4; k++) begin
@@ -583,7 +588,7 @@ module l1d_fill_buffer #(
             end
           end
         end else begin
-          dword <= axi_rdata;
+          dword <= beat_data;
         end
       end
 
@@ -941,16 +946,67 @@ module l1d_fill_buffer #(
     end
   end
 
+  // Entry address and translation, each clocked only when it loads
+  for (genvar e = 0; e < NUM_FILL; e++) begin : g_request
+    logic        allocate_here;
+    logic        translate_here;
+    logic        allocate_gated_clk;
+    logic        translate_gated_clk;
+    logic [31:5] vaddr;
+    logic [7:0]  asid;
+    logic [1:0]  dword;
+    logic [19:0] ppn;
+
+    assign allocate_here = (entry_state[e] == ENTRY_FREE) & allocate & (free_index == 3'(e));
+    assign translate_here = (entry_state[e] == ENTRY_TRANSLATE) & translation_valid & (translation_index == 3'(e))
+                          & (translate_count != 3'd0);
+
+    l1d_clock_gate u_allocate_gate (
+      .clk(clk),
+      .enable(allocate_here),
+      .scan_en(scan_en),
+      .gated_clk(allocate_gated_clk)
+    );
+
+    l1d_clock_gate u_translate_gate (
+      .clk(clk),
+      .enable(translate_here),
+      .scan_en(scan_en),
+      .gated_clk(translate_gated_clk)
+    );
+
+    always_ff @(posedge allocate_gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        vaddr <= '0;
+        asid <= '0;
+        dword <= '0;
+      end else begin
+        vaddr <= chosen_vaddr[31:5];
+        asid <= chosen_asid;
+        dword <= chosen_vaddr[4:3];
+      end
+    end
+
+    always_ff @(posedge translate_gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ppn <= '0;
+      end else begin
+        ppn <= translation_ppn;
+      end
+    end
+
+    assign entry_vaddr[e] = vaddr;
+    assign entry_asid[e] = asid;
+    assign entry_dword[e] = dword;
+    assign entry_ppn[e] = ppn;
+  end
+
   // Entry states
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_state <= '0;
-      entry_vaddr <= '0;
-      entry_asid <= '0;
-      entry_dword <= '0;
       entry_unique <= '0;
       entry_store <= '0;
-      entry_ppn <= '0;
       entry_writable <= '0;
       entry_error <= '0;
       entry_shared <= '0;
@@ -974,9 +1030,6 @@ module l1d_fill_buffer #(
           ENTRY_FREE: begin
             if (allocate & (free_index == 3'(e))) begin
               entry_state[e] <= ENTRY_MMU;
-              entry_vaddr[e] <= chosen_vaddr[31:5];
-              entry_asid[e] <= chosen_asid;
-              entry_dword[e] <= chosen_vaddr[4:3];
               entry_unique[e] <= chosen_store;
               entry_store[e] <= chosen_store;
               entry_error[e] <= 1'b0;
@@ -997,7 +1050,6 @@ module l1d_fill_buffer #(
           end
           ENTRY_TRANSLATE: begin
             if (translation_valid & (translation_index == 3'(e)) & (translate_count != 3'd0)) begin
-              entry_ppn[e] <= translation_ppn;
               entry_writable[e] <= translation_writable;
               if (translation_fault) begin
                 entry_error[e] <= 1'b1;

@@ -112,6 +112,7 @@ module l1d_load_pipe #(
   logic [SLOTS-1:0][7:0]  slot_asid;
   logic [SLOTS-1:0][3:0]  slot_tag;
   logic [SLOTS-1:0][7:0]  slot_older;
+  logic [SLOTS-1:0]       slot_take;
   logic        request_found;
   logic [1:0]  request_index;
   logic [1:0]  request_turn;
@@ -579,14 +580,44 @@ module l1d_load_pipe #(
     end
   end
 
+  // Miss slot address, clocked only when the slot takes a load
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic        gated_clk;
+    logic [31:3] vaddr;
+    logic [7:0]  asid;
+    logic [3:0]  tag;
+
+    assign slot_take[s] = (c3_op == OP_LOAD) & park & (slot_state[s] == SLOT_FREE) & (park_index == 2'(s));
+
+    l1d_clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_take[s]),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        vaddr <= '0;
+        asid <= '0;
+        tag <= '0;
+      end else begin
+        vaddr <= c3_vaddr;
+        asid <= c3_asid;
+        tag <= c3_tag;
+      end
+    end
+
+    assign slot_vaddr[s] = vaddr;
+    assign slot_asid[s] = asid;
+    assign slot_tag[s] = tag;
+  end
+
   // Miss slot registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state <= '0;
       slot_entry <= '0;
-      slot_vaddr <= '0;
-      slot_asid <= '0;
-      slot_tag <= '0;
       slot_older <= '0;
     end else begin
       slot_state <= slot_state_next;
@@ -595,10 +626,7 @@ module l1d_load_pipe #(
         if ((slot_state[s] == SLOT_REQUEST) & (asked_index == 2'(s)) & miss_grant) begin
           slot_entry[s] <= miss_entry;
         end
-        if ((c3_op == OP_LOAD) & park & (slot_state[s] == SLOT_FREE) & (park_index == 2'(s))) begin
-          slot_vaddr[s] <= c3_vaddr;
-          slot_asid[s] <= c3_asid;
-          slot_tag[s] <= c3_tag;
+        if (slot_take[s]) begin
           slot_older[s] <= c3_older & ~store_drain;
         end
       end

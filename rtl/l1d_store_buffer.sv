@@ -114,7 +114,12 @@ module l1d_store_buffer (
   logic              merge_blocked_seen;
 
   // Forwarding
+  logic [63:0]       offered_data;
   logic [7:0][7:0]   younger;
+  logic              age_gated_clk;
+  logic              held_valid;
+  logic              forward_load;
+  logic              forward_gated_clk;
   logic [1:0][7:0]   entry_match;
   logic [1:0][63:0]  forward_bytes;
   logic [1:0][7:0]   forward_bytes_mask;
@@ -124,6 +129,11 @@ module l1d_store_buffer (
   logic              error_gated_clk;
 
   assign push = st_req_valid & st_req_ready;
+
+  // Hold the store data at zero while no store is offered
+  // The port may change its data while st_req_valid is low, and every entry register and the head
+  // register see that bus on their data pins.
+  assign offered_data = st_req_data & {64{st_req_valid}};
   assign count_next = count + {3'd0, push} - {3'd0, retire};
 
   // Write the store straight into the tail entry
@@ -155,7 +165,7 @@ module l1d_store_buffer (
       end else begin
         vaddr <= st_req_vaddr[31:3];
         asid <= st_req_asid;
-        data <= st_req_data;
+        data <= offered_data;
         be <= st_req_be;
       end
     end
@@ -195,7 +205,15 @@ module l1d_store_buffer (
   assign store_head = head_valid ? (8'b1 << head) : 8'b0;
 
   // Row i of the age matrix marks the entries written after entry i
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The matrix only changes when a store is pushed.
+  l1d_clock_gate u_age_gate (
+    .clk(clk),
+    .enable(push),
+    .scan_en(scan_en),
+    .gated_clk(age_gated_clk)
+  );
+
+  always_ff @(posedge age_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       younger <= '0;
     end else begin
@@ -233,15 +251,34 @@ module l1d_store_buffer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the forwarding registers while the buffer holds a store and for one cycle after
+  // An empty buffer forwards nothing, so by then both registers hold zero.
+  assign forward_load = (|entry_valid) | held_valid;
+
+  l1d_clock_gate u_forward_gate (
+    .clk(clk),
+    .enable(forward_load),
+    .scan_en(scan_en),
+    .gated_clk(forward_gated_clk)
+  );
+
+  always_ff @(posedge forward_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_data <= '0;
       forward_mask <= '0;
-      forward_match <= '0;
     end else begin
       forward_data <= forward_bytes;
       forward_mask[0] <= fwd_en ? forward_bytes_mask[0] : 8'd0;
       forward_mask[1] <= fwd_en ? forward_bytes_mask[1] : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      forward_match <= '0;
+    end else begin
+      held_valid <= |entry_valid;
       forward_match[0] <= !fwd_en & (|forward_bytes_mask[0]);
       forward_match[1] <= !fwd_en & (|forward_bytes_mask[1]);
     end
@@ -269,7 +306,7 @@ module l1d_store_buffer (
     end else if (head_from_port) begin
       head_vaddr <= st_req_vaddr[31:3];
       head_asid <= st_req_asid;
-      head_data <= st_req_data;
+      head_data <= offered_data;
       head_be <= st_req_be;
     end else begin
       head_vaddr <= entry_vaddr[head_next];

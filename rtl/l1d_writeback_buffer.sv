@@ -240,14 +240,58 @@ module l1d_writeback_buffer (
     end
   end
 
+  // Line addresses, clocked only when they load
+  for (genvar e = 0; e < 2; e++) begin : g_line
+    logic        line_load;
+    logic        error_load;
+    logic        line_gated_clk;
+    logic        error_gated_clk;
+    logic [31:5] address;
+    logic [31:5] error_address;
+
+    assign line_load = (state[e] == WB_FREE) & reserve & (free_entry == 1'(e));
+    assign error_load = (state[e] == WB_RESPONSE) & response & (response_entry == 1'(e)) & axi_bresp[1];
+
+    l1d_clock_gate u_line_gate (
+      .clk(clk),
+      .enable(line_load),
+      .scan_en(scan_en),
+      .gated_clk(line_gated_clk)
+    );
+
+    l1d_clock_gate u_error_gate (
+      .clk(clk),
+      .enable(error_load),
+      .scan_en(scan_en),
+      .gated_clk(error_gated_clk)
+    );
+
+    always_ff @(posedge line_gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+      end else begin
+        address <= reserve_line;
+      end
+    end
+
+    always_ff @(posedge error_gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        error_address <= '0;
+      end else begin
+        error_address <= address;
+      end
+    end
+
+    assign line[e] = address;
+    assign error_line[e] = error_address;
+  end
+
   // Entry states
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= '0;
-      line <= '0;
       after <= '0;
       error_pending <= '0;
-      error_line <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
         if (error_taken & (error_pending[0] ? (e == 0) : (e == 1))) begin
@@ -257,7 +301,6 @@ module l1d_writeback_buffer (
           WB_FREE: begin
             if (reserve & (free_entry == 1'(e))) begin
               state[e] <= WB_RESERVED;
-              line[e] <= reserve_line;
             end
           end
           WB_RESERVED: begin
@@ -290,7 +333,6 @@ module l1d_writeback_buffer (
               state[e] <= WB_DONE;
               if (axi_bresp[1]) begin
                 error_pending[e] <= 1'b1;
-                error_line[e] <= line[e];
               end
             end
           end
