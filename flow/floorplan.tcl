@@ -300,4 +300,32 @@ foreach cell $ace_registers {
 stage_note [format "floorplan: %d ACE port registers fenced at x = %.0f to %.0f um" \
   [llength $ace_registers] [expr {$ace_from + $shift}] [expr {$ace_to + $shift}]]
 
+# Fence the ring registers beside the ring pins
+# Left free, placement pulls them towards the core logic, and the ring clock's tree then
+# crosses the block from its west-edge pin.
+set ring_stretch {}
+foreach {stretch names} $stretches {
+  if {"ring_clk" in $names} {
+    set ring_stretch $stretch
+  }
+}
+lassign $ring_stretch edge ring_from ring_to
+set ring_registers [all_registers -cells -clock ring_clk]
+if {![llength $ring_registers]} {
+  error "floorplan: no register found on ring_clk"
+}
+set ring_south [expr {max($core_south, $ring_from - $::env(RING_REGISTER_REACH))}]
+set ring_north [expr {$ring_to + $::env(RING_REGISTER_REACH)}]
+set ring_east [expr {$core_west + $::env(RING_REGISTER_DEPTH)}]
+set region [odb::dbRegion_create $block ring_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_west * $dbu)}] [expr {round($ring_south * $dbu)}] \
+  [expr {round($ring_east * $dbu)}] [expr {round($ring_north * $dbu)}]
+set group [odb::dbGroup_create $region ring_registers]
+foreach cell $ring_registers {
+  $group addInst [$block findInst [get_full_name $cell]]
+}
+stage_note [format "floorplan: %d ring registers fenced at x = %.0f to %.0f um, y = %.0f to %.0f um" \
+  [llength $ring_registers] $core_west $ring_east $ring_south $ring_north]
+
 save_stage

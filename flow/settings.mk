@@ -23,6 +23,8 @@ export PIN_LAYERS_WEST = Metal3
 export TIE_FANOUT = 8
 export ACE_SHIFT = 600
 export ACE_REGISTER_DEPTH = 80
+export RING_REGISTER_DEPTH = 80
+export RING_REGISTER_REACH = 40
 
 # Scan
 export SCAN_CHAINS = 8
