@@ -137,3 +137,8 @@ reason = "a snoop acts on the whole line and its data start at the dword that ac
 what = "unread_input"
 names = ["axi_rlast", "axi_rresp[0]", "axi_bresp[0]", "axi_bid[1]", "axi_bid[2]"]
 reason = "every read is four beats, which the fill entry counts; an error is resp[1]; a write ID is 4 plus the write-back entry, so bid[0] alone names the entry"
+
+# Power on the workload, at most 36.0 mW from release 1.2
+[[goal]]
+figure = "power_mw"
+max = 36.0
