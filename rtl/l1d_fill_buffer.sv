@@ -203,6 +203,7 @@ module l1d_fill_buffer #(
   logic                  mmu_sent;
   logic                  translation_valid;
   logic [19:0]           translation_ppn;
+  logic                  translation_gated_clk;
   logic                  translation_writable;
   logic                  translation_fault;
   logic [2:0]            translation_index;
@@ -214,6 +215,7 @@ module l1d_fill_buffer #(
   logic                  address_load;
   logic                  address_gated_clk;
   logic [63:0]           beat_data;
+  logic                  answer_gated_clk;
   logic [NUM_FILL-1:0][3:0] beat_write;
   logic                  store_fault;
 
@@ -228,6 +230,11 @@ module l1d_fill_buffer #(
   logic                  seq_stale;
   logic [19:0]           seq_tag;
   logic [19:0]           seq_ppn;
+  logic                  seq_ppn_load;
+  logic                  seq_line_load;
+  logic                  way_tag_gated_clk;
+  logic                  seq_ppn_gated_clk;
+  logic                  seq_line_gated_clk;
   logic                  seq_reserved;
   logic                  seq_wb_entry;
   logic                  seq_grant;
@@ -434,19 +441,30 @@ module l1d_fill_buffer #(
   end
 
   // Register the answer, then match it to the oldest request sent
+  l1d_clock_gate u_translation_gate (
+    .clk(clk),
+    .enable(mmu_rsp_valid),
+    .scan_en(scan_en),
+    .gated_clk(translation_gated_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       translation_valid <= 1'b0;
+    end else begin
+      translation_valid <= mmu_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge translation_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       translation_ppn <= '0;
       translation_writable <= 1'b0;
       translation_fault <= 1'b0;
     end else begin
-      translation_valid <= mmu_rsp_valid;
-      if (mmu_rsp_valid) begin
-        translation_ppn <= mmu_rsp_ppn;
-        translation_writable <= mmu_rsp_writable;
-        translation_fault <= mmu_rsp_fault;
-      end
+      translation_ppn <= mmu_rsp_ppn;
+      translation_writable <= mmu_rsp_writable;
+      translation_fault <= mmu_rsp_fault;
     end
   end
 
@@ -622,7 +640,15 @@ module l1d_fill_buffer #(
   end
 
   // Answers to the pipes, which take turns
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A pipe reads answer_data only in the cycle after its answer_valid.
+  l1d_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(|answer_valid),
+    .scan_en(scan_en),
+    .gated_clk(answer_gated_clk)
+  );
+
+  always_ff @(posedge answer_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_data <= '0;
     end else begin
@@ -758,6 +784,58 @@ module l1d_fill_buffer #(
   assign wb_commit = ((seq_state == SEQ_INVALIDATE) & seq_grant & seq_dirty) | (seq_state == SEQ_MOVE1);
   assign wb_release = seq_reserved & seq_restart;
 
+  // Sequencer addresses and tags, each clocked only when it loads
+  assign seq_ppn_load = (seq_state == SEQ_IDLE) & !install_found & search_found;
+  assign seq_line_load = (seq_state == SEQ_DECIDE) & !seq_stale;
+
+  l1d_clock_gate u_way_tag_gate (
+    .clk(clk),
+    .enable(capture),
+    .scan_en(scan_en),
+    .gated_clk(way_tag_gated_clk)
+  );
+
+  l1d_clock_gate u_seq_ppn_gate (
+    .clk(clk),
+    .enable(seq_ppn_load),
+    .scan_en(scan_en),
+    .gated_clk(seq_ppn_gated_clk)
+  );
+
+  l1d_clock_gate u_seq_line_gate (
+    .clk(clk),
+    .enable(seq_line_load),
+    .scan_en(scan_en),
+    .gated_clk(seq_line_gated_clk)
+  );
+
+  always_ff @(posedge way_tag_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      way_tag <= '0;
+    end else begin
+      way_tag[0] <= ptag_data[2 +: 20];
+      way_tag[1] <= ptag_data[26 +: 20];
+    end
+  end
+
+  always_ff @(posedge seq_ppn_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_ppn <= '0;
+    end else begin
+      seq_ppn <= ppn_wide[search_index];
+    end
+  end
+
+  always_ff @(posedge seq_line_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_set <= '0;
+      seq_tag <= '0;
+    end else begin
+      seq_set <= seq_install ? victim_set : {found[1], seq_index};
+      seq_tag <= seq_install ? way_tag[pick_way] : seq_ppn;
+    end
+  end
+
   // Array sequencer: search and clean-up before AR, install after the last beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -765,12 +843,9 @@ module l1d_fill_buffer #(
       seq_entry <= '0;
       seq_install <= 1'b0;
       seq_move <= 1'b0;
-      seq_set <= '0;
       seq_way <= 1'b0;
       seq_dirty <= 1'b0;
       seq_stale <= 1'b0;
-      seq_tag <= '0;
-      seq_ppn <= '0;
       seq_reserved <= 1'b0;
       seq_wb_entry <= 1'b0;
       capture <= 1'b0;
@@ -779,7 +854,6 @@ module l1d_fill_buffer #(
       found_way <= '0;
       found_state <= '0;
       way_state <= '0;
-      way_tag <= '0;
       way_lru <= 1'b0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
@@ -800,8 +874,6 @@ module l1d_fill_buffer #(
         found_state[capture_colour] <= ptag_match[1] ? ptag_data[46 +: 2] : ptag_data[22 +: 2];
         way_state[0] <= ptag_data[22 +: 2];
         way_state[1] <= ptag_data[46 +: 2];
-        way_tag[0] <= ptag_data[2 +: 20];
-        way_tag[1] <= ptag_data[26 +: 20];
         way_lru <= victim_lru;
       end
 
@@ -824,7 +896,6 @@ module l1d_fill_buffer #(
           end else if (search_found) begin
             seq_state <= SEQ_READ0;
             seq_entry <= search_index;
-            seq_ppn <= ppn_wide[search_index];
             seq_install <= 1'b0;
           end
         end
@@ -854,8 +925,6 @@ module l1d_fill_buffer #(
             seq_way <= pick_way;
             if (!seq_install) begin
               seq_way <= found[1] ? found_way[1] : found_way[0];
-              seq_set <= {found[1], seq_index};
-              seq_tag <= seq_ppn;
               seq_dirty <= found[1] ? (found_state[1] == STATE_M) : (found_state[0] == STATE_M);
               if (!(|found)) begin
                 seq_state <= SEQ_IDLE;
@@ -865,8 +934,6 @@ module l1d_fill_buffer #(
                 seq_state <= SEQ_INVALIDATE;
               end
             end else begin
-              seq_set <= victim_set;
-              seq_tag <= way_tag[pick_way];
               seq_dirty <= way_state[pick_way] == STATE_M;
               if (!pick_valid & entry_merged[seq_entry[$clog2(NUM_FILL)-1:0]]) begin
                 seq_move <= 1'b1;

@@ -101,6 +101,8 @@ module l1d_load_pipe #(
   logic [7:0]  second_older;
   logic        push;
   logic        pop;
+  logic        second_load;
+  logic        second_gated_clk;
   logic [1:0]  skid_count;
   logic [7:0]  accept_older;
 
@@ -113,6 +115,8 @@ module l1d_load_pipe #(
   logic [SLOTS-1:0][3:0]  slot_tag;
   logic [SLOTS-1:0][7:0]  slot_older;
   logic [SLOTS-1:0]       slot_take;
+  logic                   older_load;
+  logic                   older_gated_clk;
   logic        request_found;
   logic [1:0]  request_index;
   logic [1:0]  request_turn;
@@ -138,6 +142,7 @@ module l1d_load_pipe #(
   logic [3:0]  candidate_tag;
   logic [7:0]  candidate_older;
   logic [2:0]  candidate_entry;
+  logic        candidate_gated_clk;
 
   // C1 selection
   logic        use_slot;
@@ -262,9 +267,6 @@ module l1d_load_pipe #(
       head_tag <= '0;
       head_older <= '0;
       second_valid <= 1'b0;
-      second_vaddr <= '0;
-      second_asid <= '0;
-      second_tag <= '0;
       second_older <= '0;
     end else begin
       req_ready <= !sweep_busy & (skid_count < 2'd2);
@@ -279,9 +281,6 @@ module l1d_load_pipe #(
           head_older <= second_older & ~store_drain;
           second_valid <= push;
           if (push) begin
-            second_vaddr <= req_vaddr[31:3];
-            second_asid <= req_asid;
-            second_tag <= req_tag;
             second_older <= accept_older;
           end
         end else if (push) begin
@@ -299,12 +298,31 @@ module l1d_load_pipe #(
           head_older <= accept_older;
         end else begin
           second_valid <= 1'b1;
-          second_vaddr <= req_vaddr[31:3];
-          second_asid <= req_asid;
-          second_tag <= req_tag;
           second_older <= accept_older;
         end
       end
+    end
+  end
+
+  // Second skid entry, clocked only when a load enters it
+  assign second_load = push & (pop ? second_valid : head_valid);
+
+  l1d_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(second_load),
+    .scan_en(scan_en),
+    .gated_clk(second_gated_clk)
+  );
+
+  always_ff @(posedge second_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_vaddr <= '0;
+      second_asid <= '0;
+      second_tag <= '0;
+    end else begin
+      second_vaddr <= req_vaddr[31:3];
+      second_asid <= req_asid;
+      second_tag <= req_tag;
     end
   end
 
@@ -613,23 +631,61 @@ module l1d_load_pipe #(
     assign slot_tag[s] = tag;
   end
 
+  // Ages of the miss slots, clocked only when a store leaves or a slot takes a load
+  assign older_load = (|store_drain) | (|slot_take);
+
+  l1d_clock_gate u_older_gate (
+    .clk(clk),
+    .enable(older_load),
+    .scan_en(scan_en),
+    .gated_clk(older_gated_clk)
+  );
+
+  always_ff @(posedge older_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_older <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_older[s] <= slot_take[s] ? c3_older & ~store_drain : slot_older[s] & ~store_drain;
+      end
+    end
+  end
+
   // Miss slot registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state <= '0;
       slot_entry <= '0;
-      slot_older <= '0;
     end else begin
       slot_state <= slot_state_next;
       for (int s = 0; s < SLOTS; s++) begin
-        slot_older[s] <= slot_older[s] & ~store_drain;
         if ((slot_state[s] == SLOT_REQUEST) & (asked_index == 2'(s)) & miss_grant) begin
           slot_entry[s] <= miss_entry;
         end
-        if (slot_take[s]) begin
-          slot_older[s] <= c3_older & ~store_drain;
-        end
       end
+    end
+  end
+
+  // Candidate address, clocked only while a slot is ready for C1
+  // Every use of these registers is behind candidate_valid, which follows next_found.
+  l1d_clock_gate u_candidate_gate (
+    .clk(clk),
+    .enable(next_found),
+    .scan_en(scan_en),
+    .gated_clk(candidate_gated_clk)
+  );
+
+  always_ff @(posedge candidate_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_vaddr <= '0;
+      candidate_asid <= '0;
+      candidate_tag <= '0;
+      candidate_entry <= '0;
+    end else begin
+      candidate_vaddr <= slot_vaddr[next_index];
+      candidate_asid <= slot_asid[next_index];
+      candidate_tag <= slot_tag[next_index];
+      candidate_entry <= slot_entry[next_index];
     end
   end
 
@@ -639,20 +695,12 @@ module l1d_load_pipe #(
       candidate_valid <= 1'b0;
       candidate_answer <= 1'b0;
       candidate_index <= '0;
-      candidate_vaddr <= '0;
-      candidate_asid <= '0;
-      candidate_tag <= '0;
       candidate_older <= '0;
-      candidate_entry <= '0;
     end else begin
       candidate_valid <= next_found & !(advance_slot & (candidate_index == next_index));
       candidate_answer <= next_is_answer;
       candidate_index <= next_index;
-      candidate_vaddr <= slot_vaddr[next_index];
-      candidate_asid <= slot_asid[next_index];
-      candidate_tag <= slot_tag[next_index];
       candidate_older <= slot_older[next_index] & ~store_drain;
-      candidate_entry <= slot_entry[next_index];
     end
   end
 

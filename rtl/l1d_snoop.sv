@@ -71,6 +71,7 @@ module l1d_snoop (
   logic [1:0]   first_dword;
   logic         invalidate;
   logic         make_invalid;
+  logic         request_gated_clk;
 
   // per-way results of the two tag reads
   logic [1:0]   match0;
@@ -209,13 +210,20 @@ module l1d_snoop (
   end
 
   // Take the snoop at the AC transfer
-  always_ff @(posedge clk or negedge rst_n) begin
+  l1d_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gated_clk(request_gated_clk)
+  );
+
+  always_ff @(posedge request_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       line <= '0;
       first_dword <= 2'd0;
       invalidate <= 1'b0;
       make_invalid <= 1'b0;
-    end else if (accept) begin
+    end else begin
       line <= ace_acaddr[31:5];
       first_dword <= ace_acaddr[4:3];
       invalidate <= (ace_acsnoop == READ_UNIQUE) | (ace_acsnoop == CLEAN_INVALID) | (ace_acsnoop == MAKE_INVALID);
