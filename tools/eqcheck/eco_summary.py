@@ -93,6 +93,7 @@ def main():
         boxes = re.search(r'boxes, compared at their pins alone: (\d+)', cones.get('claim', '') or
                           ' '.join(cones.get('assumes', [])))
         dropped = counted.get('instances_dropped', [0, 0])
+        sinks = counted.get('sinks_let_off', 0)
         proved = golden.get('collected', 0) - unproved if cones.get('exit_code') == 0 else 0
         rows = [
             ('registers matched by name', f'{stores[0]} of {stores[0]} (netlist {stores[1]})'),
@@ -105,12 +106,14 @@ def main():
             ('SRAM pins compared', str(golden.get('other', 0))),
             ('cones proved', f"{proved} of {golden.get('collected', 0)}"),
             ('unproved, undecided or failed', str(unproved)),
-            ('filler cells left out', f'{dropped[1]} (fillers in the netlist {stats["fillers"]})'),
+            ('filler cells left out', f'{dropped[1]} and {sinks} that only load a net '
+                                      f'(cells without outputs in the netlist {stats["fillers"]})'),
         ]
         if stores[0] != stores[1]:
             problems.append(f'registers do not pair one to one: {stores[0]} against {stores[1]}')
-        if dropped[0] or dropped[1] != stats['fillers']:
-            problems.append(f'cells left out {dropped} are not the netlist fillers ({stats["fillers"]})')
+        if dropped[0] or dropped[1] + sinks != stats['fillers']:
+            problems.append(f'cells left out {dropped} and {sinks} that only load a net are not the '
+                            f'netlist cells without outputs ({stats["fillers"]})')
         if unproved:
             problems.append(f'{unproved} cones not proved')
             for point in diagnosis.get('failing', [])[:10]:
