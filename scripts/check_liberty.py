@@ -11,10 +11,12 @@ input as the data delay from the port less the clock latency at the
 register plus the register's setup or hold time, and the late and early
 clock to output at an output, with the SDC's derates. The model is read at
 the same conditions: no input slew (the constraints lose their driving
-cells, as they do when the model is written) and the SDC's load on each
-output. Its setup and hold arcs already hold the block's derates and its
-clock to output arcs hold none, so the latter are derated by the SDC's
-factors, as the top level derates the delays of a cell.
+cells, as they do when the model is written) and, on each output, the
+SDC's load plus the pin's own capacitance, which the top level adds to
+the net and the model's load axis counts. Its setup and hold arcs already
+hold the block's derates and its clock to output arcs hold none, so the
+latter are derated by the SDC's factors, as the top level derates the
+delays of a cell.
 
     scripts/check_liberty.py --netlist l1d.v --sdc l1d_func.sdc \\
         --model slow=l1d_slow.lib --spef slow=l1d_slow.spef --libs slow="CELLS.lib SRAM.lib"
@@ -172,9 +174,11 @@ def model_arcs(templates, cell, loads):
             for timing in (group for group in member["groups"] if group["type"] == "timing"):
                 kind = timing["attributes"].get("timing_type", "combinational")
                 related = timing["attributes"].get("related_pin", "")
-                conditions = {"total_output_net_capacitance": loads.get(name, 0.0)}
                 for table in timing["groups"]:
                     edge = "rise" if "rise" in table["type"] else "fall"
+                    own = float(fields.get(f"{edge}_capacitance", fields.get("capacitance", 0.0))) \
+                        if entry["direction"] == "output" else 0.0
+                    conditions = {"total_output_net_capacitance": loads.get(name, 0.0) + own}
                     value = table_value(table, templates, conditions)
                     if kind in ("setup_rising", "hold_rising") and table["type"].endswith("_constraint"):
                         key = ("setup" if kind == "setup_rising" else "hold", edge, related)
