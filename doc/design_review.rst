@@ -8,7 +8,8 @@ A second review of the corrected plan found six more cases (C1 to C6), and
 two more cases (L1 and L2) came up while the RTL was written and tested. Every
 fix below is in the specification and the interface document. No requirement
 was eased by a fix. Cases S1 to S5 came up in the closure of the base revision
-after its first release run, in its constraints, tests and records.
+after its first release run, in its constraints, tests and records. Cases P1 and
+P2 came up in the power recovery of release 1.2.
 
 The protocol models later found four more cases, which are listed with their
 decisions and bench sub-tests in the specification's section on the protocol
@@ -287,4 +288,28 @@ drives the case after a colon. The protocol models run with ``make model``.
      - Sign-off feeds each stripe at its two ends, as the top level will. The
        worst rail read 0.32% in place of 0.15%, well inside the 3% limit.
      - sign-off ``ir`` check of both revisions
-
+   * - P1
+     - serious
+     - The block drew 37.48 mW on the workload against the goal of 36.0 mW,
+       and the records put the flip-flops' 14.7 mW down to the RTL without
+       a measurement of the 37 clock gates. Measured, the gates worked, but
+       2,340 registers that load on an enable were on the free clock
+       (10.9 mW, and 5.1 mW in the tree that drove them), and the store and
+       read data buses kept the data pins of 1,640 gated registers toggling
+       between transfers.
+     - Every group of 16 or more flip-flops that loads on one enable held in
+       under a tenth of the workload's cycles has its own gate (85 in all),
+       and both buses are held at zero between transfers. The rule and the
+       list are in the specification's section on clock gating. Power fell
+       to 25.95 mW.
+     - sign-off ``power`` and ``equiv`` of both revisions, ``+test=workload``
+       (runs/clock_gating.rst)
+   * - P2
+     - moderate
+     - Placement moved the 119 ``ring_clk`` registers from the ring pins on
+       the west edge to the south band, so the ring tree crossed the block
+       (0.90 ns at slow, against 0.36 ns before).
+     - The ring registers are fenced in a region beside the ring pins. The
+       ring tree reaches them in at most 0.49 ns at slow, with 0.10 ns of
+       skew.
+     - sign-off ``clocks``, ``make signoff-clock-tree`` (runs/clock_gating.rst)

@@ -371,10 +371,76 @@ shift both clocks run at 40 ns from the same tester edge, with ``scan_en`` and
 ``scan_mode`` held at 1 by case analysis. In functional mode both are 0.
 ``scan_en`` gets its own buffer tree.
 
-Clock gates (``l1d_clock_gate`` around sg13g2_slgcp_1, with the test enable on
-``scan_en``) gate the wide data registers that load on an enable: fill data,
-write-back data, store data, the read banks and the pipe data. The ring's
-registers on both sides of the crossing are not gated, so that the
+Clock gating
+------------
+
+Each clock gate is an ``l1d_clock_gate`` around sg13g2_slgcp_1, with its test
+enable on ``scan_en``, so every gated register shifts in scan. The rule is
+this: every group of 16 or more flip-flops that loads together on one enable
+held in under a tenth of the workload's cycles has a gate of its own. At the
+typical corner a scan flip-flop draws about 4.7 uW when it is clocked in every
+cycle and a gate about 2 uW, so a group of 16 at a duty of a tenth saves about
+65 uW. A few busier groups are gated too, where the saving is larger. The
+enable of each gate is exactly the load condition of its registers, or a
+condition that loads them only where their value is not read, as given below.
+
+The store data and the AXI read data are held at zero between transfers
+(``st_req_data`` while ``st_req_valid`` is low, ``axi_rdata`` while ``axi_rvalid``
+is low). Those buses reach 1,280 gated registers' data pins, and a gated
+flip-flop still draws about as much for a D toggle in every cycle as for a
+clock pulse. The interface lets both buses change between transfers.
+
+The table gives the gates with the enable duty that sign-off's workload run
+measured on the routed netlist of release 1.2 (runs/clock_gating.rst).
+
+=====================  ===================================  =====  ==========  ==========================================
+unit                   registers                            gates  flip-flops  enable (duty)
+=====================  ===================================  =====  ==========  ==========================================
+fill buffer            dwords of each entry                 12     768         beat to that dword or store merge (1.0-1.2%)
+fill buffer            entry address                        3      111         entry allocated (1.0-1.2%)
+fill buffer            entry translation                    3      60          MMU answer for that entry (1.0-1.2%)
+fill buffer            MMU answer                           1      22          ``mmu_rsp_valid`` (3.2%)
+fill buffer            AR address                           1      37          address load (3.1%)
+fill buffer            answer data                          1      64          either pipe's ``answer_valid`` (4.6%)
+fill buffer            way tags, sequencer PPN and tag      3      88          tag capture, search start, decision (3.1-9.4%)
+store buffer           entries                              8      872         push to that entry (0.1%)
+store buffer           head copy                            1      109         head load (1.1%)
+store buffer           age matrix                           1      64          push (1.1%)
+store buffer           forwarding data and mask             1      144         buffer not empty, or empty for one cycle (28%)
+store buffer           error                                1      34          store error (0.1%)
+load pipe (each)       second skid entry                    1      41          load into the second entry (2.6-2.7%)
+load pipe (each)       miss-slot address                    4      164         slot takes a load (0.4-0.7%)
+load pipe (each)       miss-slot ages                       1      32          store leaves or slot takes a load (3.4%)
+load pipe (each)       candidate address                    1      44          a slot ready for C1 (6.0-6.2%)
+load pipe (each)       C3 data and response                 2      141         C3 capture, response (24-26%)
+read banks             held ways                            2      256         capture (24-27%)
+array controller       LRU bits, 16 sets a gate             16     256         write to one of its sets (0-8.5%)
+snoop                  request                              1      31          AC transfer (3.5%)
+snoop                  data buffer                          1      256         buffer write (4.1%)
+write-back buffer      data pairs                           4      512         pair write (0-0.1%)
+write-back buffer      line and error addresses             4      108         reserve, write error (0-0.1%)
+write-back buffer      AW address, snoop and W registers    3      163         their loads (0-0.4%)
+=====================  ===================================  =====  ==========  ==========================================
+
+The candidate address is read only behind ``candidate_valid``, which follows
+its enable, and the answer data only in the cycle after ``answer_valid``. The
+forwarding registers hold zero whenever the buffer has been empty for a cycle.
+Every other gated register loads exactly when its ungated form did.
+
+These groups of 16 or more flip-flops stay on the free clock:
+
+============================================  ==========  =====================================================
+registers                                     flip-flops  why
+============================================  ==========  =====================================================
+each pipe's C2 and C3 address, ASID and age   90          loaded in every cycle, read whenever a load moves
+each pipe's skid head                         41          loads with most accepted loads (at least 22% of cycles)
+fill buffer MMU request                       31          loads whenever no request is pending; the port then
+                                                          shows the next entry's page
+``u_ring_sync`` counter and payload           64          clock-domain crossing, kept on the free clock
+``u_ring`` shift, counter stage and copy      101         ``ring_clk`` side of the crossing
+============================================  ==========  =====================================================
+
+The ring's registers on both sides of the crossing are not gated, so that the
 synchronizers and the payload registers run on an ungated clock.
 
 Floorplan
