@@ -464,6 +464,39 @@ the base's (``scripts/check_disturbance.py``).
      - 1,519,570 and 1,519,623 (52.2%)
      - base SIGNOFF FAIL on the open power goal alone (37.48 mW); ECO SIGNOFF PASS; 36,988 cells and 5 edges over (open)
 
+   * - Clock gates measured on the release 1.1.1 run (clock_gating.rst)
+     - 4e2b701, clean clone
+     - sign-off power and activity, read by ``scripts/gating_report.py``
+     - base +0.656 sign-off
+     - 0
+     - +0.101 sign-off
+     - 5 edges, 2 tracks
+     - 0
+     - 1,519,570 (52.2%)
+     - 37 gates, enable duty 0.00 to 0.27, every gated clock pulsing at its enable's duty; 2,340 flip-flops on the free clock drew 10.95 mW and the tree above the gates 5.07 mW
+
+   * - First gating change and the ring fence, base flow layout, sign-off power alone (clock_gating.rst)
+     - 7751b59 and 378b5b9
+     - final DEF, sign-off ``power`` (``--only power``)
+     - +0.75 flow
+     - 0
+     - +0.11 flow
+     - 16 edges, 5 tracks
+     - 0 (router)
+     - 1,517,636 (52%) flow
+     - 28.88 mW; 73 gates; 36,110 cells; ring_clk tree 0.41 ns at slow (flow)
+
+   * - Gates on every group of 16 or more flip-flops under a tenth of the cycles, both revisions, whole sign-offs (clock_gating.rst)
+     - 6e9e2c2
+     - GDS, both whole sign-offs, own checks, hand-off views
+     - base +0.748, ECO +0.130 sign-off
+     - 0
+     - base +0.095, ECO +0.046 sign-off
+     - 20 edges, 4 tracks
+     - 0
+     - 1,512,169 (51.9%)
+     - base and ECO: every check passes but ``record`` (figures of release 1.1.1); 25.95 mW in both; 85 gates; 35,673 cells and 20 edges over (own checks open); ECO 118 of 35,680 instances changed (0.33%), 0 of 5,757 sinks over 10 ps; the Liberty check failed both revisions on ``ring_out`` (59.5 ps against 50) and the ECO proof's summary on the antenna diode (fixed in 8a6152f)
+
 Records
 -------
 
@@ -493,3 +526,4 @@ Records
 - clock_tree_settings.rst: why one placement got a tree with skew on purpose, the setting that keeps it balanced, and the leaf settings.
 - channel_mouth_rows.rst: the overflow at the even data channel's mouth read, the rows cut there, the density cap, the narrower TopMetal1 stripes, four seeds, and what was tried and dropped.
 - release_1_1_1.rst: the release run of release 1.1.1, with the data channels' mouths kept for their wires.
+- clock_gating.rst: the clock gates measured on the workload, where the flip-flops' power went, and the gates added in release 1.2.
