@@ -95,20 +95,20 @@ your own in line with it.
 The static IR drop limit is 3% per rail, 36 mV of the typical 1.20 V, and it
 is shared between the levels, since their drops add. Sign-off's ``ir`` check
 feeds each stripe at its west and east ends only, as your grid will. On the
-workload (37.48 mW at the typical corner) the block's own drop is 0.38%
-(4.60 mV) on VDD and 0.30% (3.55 mV) on VSS. These come from sign-off's
-``power`` and ``ir`` checks on the base layout of release 1.1.1, whose
+workload (25.95 mW at the typical corner) the block's own drop is 0.20%
+(2.39 mV) on VDD and 0.15% (1.83 mV) on VSS. These come from sign-off's
+``power`` and ``ir`` checks on the base layout of release 1.2, whose
 TopMetal1 stripes are 2.2 um wide. Your grid's drop up to the block's west and
-east edges must therefore stay within 2.62% (31.4 mV) on VDD and 2.70%
-(32.4 mV) on VSS.
+east edges must therefore stay within 2.80% (33.6 mV) on VDD and 2.85%
+(34.2 mV) on VSS.
 
 A stripe fed at one end only carries its whole current along its full length,
 so its own drop is four times that of a stripe fed at both ends. As an
-estimate, from TopMetal2's 0.0145 ohm per square and the workload's 31.2 mA
-spread evenly over the stripes of each rail, a stripe adds about 0.15% at its
-middle when fed at both ends and about 0.6% at its far end when fed at one.
-Fed at one end, the block would then drop about 0.8% on VDD and 0.75% on VSS,
-and leave about 2.2% to your grid.
+estimate, from TopMetal2's 0.0145 ohm per square and the workload's 21.6 mA
+spread evenly over the stripes of each rail, a stripe adds about 0.1% at its
+middle when fed at both ends and about 0.4% at its far end when fed at one.
+Fed at one end, the block would then drop about 0.5% on VDD and 0.45% on VSS,
+and leave about 2.5% to your grid.
 
 Clocks and port timing
 ----------------------
@@ -125,49 +125,48 @@ the base, and 4.35 ns on the core side and 4.75 ns on AXI4 and ACE in the ECO,
 each on inputs and outputs.
 
 The table gives the block's insertion delay at its port registers, the
-registers that a port reaches or that drive a port (2,822 of the 5,636
+registers that a port reaches or that drive a port (2,767 of the 5,637
 ``clk`` registers and 44 of the 119 ``ring_clk`` registers). Each arrival is
 the middle of its early and late times after the clock pin, with sign-off's 5%
 derates, as the budgets count it. The mean over every register is the budgets'
-reference. It lies 6 ps below the port registers' mean for ``clk`` at slow,
-4 ps at typical and 2 ps at fast, and within 1 ps of it for ``ring_clk``.
-The clock tree is the same in both revisions, and the least and most
-arrivals are the same in both to the picosecond; the means differ by 1 ps at
-most. The ``ring_clk`` tree of release 1.1.1 is later than that of release 1.1
-(0.900 ns against 0.364 ns at slow): placement put the ring's 119 registers
-in the south band near the snoop unit (x about 1,770 um on average) instead of
-beside the ring pins on the west edge, so that tree now crosses the block.
-Its skew at the block's registers is 0.11 ns at slow.
+reference. It lies 7 ps below the port registers' mean for ``clk`` at slow and
+6 ps at typical and fast, and 4 to 11 ps above it for ``ring_clk``.
+The clock tree is the same in both revisions, and the arrivals are the same in
+both to the picosecond. The ``clk`` tree of release 1.2 is about 0.3 ns later
+than that of release 1.1.1 (1.521 ns against 1.227 ns at slow), because the
+85 clock gates of release 1.2 put one more stage in front of most registers.
+The ``ring_clk`` tree is earlier (0.370 ns against 0.900 ns at slow), because
+the ring's registers are now fenced beside the ring pins.
 
 ========  ==========  ===========  ===========  ===========  ===========  ===================
 corner    clock       mean, base   mean, ECO    least (ns)   most (ns)    mean, all registers
                       (ns)         (ns)                                   (ns)
 ========  ==========  ===========  ===========  ===========  ===========  ===================
-slow      clk         1.233        1.233        1.134        1.288        1.227
-typical   clk         0.786        0.786        0.720        0.831        0.782
-fast      clk         0.531        0.531        0.487        0.568        0.529
-slow      ring_clk    0.900        0.900        0.888        0.902        0.900
-typical   ring_clk    0.590        0.591        0.575        0.593        0.591
-fast      ring_clk    0.414        0.414        0.399        0.417        0.415
+slow      clk         1.528        1.528        1.413        1.673        1.521
+typical   clk         0.988        0.988        0.899        1.137        0.982
+fast      clk         0.673        0.673        0.603        0.816        0.667
+slow      ring_clk    0.359        0.359        0.330        0.384        0.370
+typical   ring_clk    0.231        0.231        0.213        0.247        0.238
+fast      ring_clk    0.163        0.163        0.150        0.173        0.167
 ========  ==========  ===========  ===========  ===========  ===========  ===================
 
 The figures were measured by the Liberty check of ``make handoff-check``
 (``scripts/check_liberty.py``) on views written by ``flow/views.tcl`` from the
-base and ECO layouts of release 1.1.1, with the views' own SPEF at each
+base and ECO layouts of release 1.2, with the views' own SPEF at each
 corner. Measure them again if either layout is rebuilt.
 
 Your tree must deliver the edge to your registers on the far side of each
 port at the block's mean, that is the insertion delay above later than at the
 block's ``clk`` pin. The block's insertion delay then comes off neither
 level's budget. If you clock those registers at the same time as the block's
-pin instead, every budget moves by the mean insertion delay (1.227 ns at slow,
-0.529 ns at fast):
+pin instead, every budget moves by the mean insertion delay (1.521 ns at slow,
+0.667 ns at fast):
 
 - Inputs gain that much setup time and lose that much hold time. Launched at
-  the block's pin time, their data reach the port registers 0.529 ns
+  the block's pin time, their data reach the port registers 0.667 ns
   earlier at fast than the budgets allow, which you must cover with delay.
 - Outputs lose that much setup time, so your share of an output path falls
-  from the budget to the budget less 1.227 ns at slow, 2.27 ns of the base
+  from the budget to the budget less 1.521 ns at slow, 1.98 ns of the base
   revision's 3.5 ns. They gain the same on hold.
 
 The timing models count from the ``clk`` pin and include the block's
@@ -235,23 +234,24 @@ the layout uses.
    :header-rows: 1
 
    * - Check
-     - Base (release 1.1.1)
-     - ECO (release 1.1.1)
-   * - Liberty, 324 arcs (base) and 320 (ECO) at three corners
-     - pass, largest difference 38.8 ps
-     - pass, largest difference 37.8 ps
+     - Base (release 1.2)
+     - ECO (release 1.2)
+   * - Liberty, 324 arcs at three corners
+     - pass, largest difference 41.3 ps
+     - pass, largest difference 41.3 ps
    * - abstract against the DEF
      - pass, 851 pins, Metal1 to TopMetal2 obstructed
      - pass, 851 pins, ACE at 1,779.84 to 1,955.04 um
 
-These checks were run on views written from the layouts of release 1.1.1, the
-same views that gave the insertion delays above. The clock-to-output arcs that
-differ by more than 10 ps are all ones that the model gives earlier than the
-layout, by at most 15.3 ps (``axi_araddr[8]`` at slow, 13.0 ps on its late
-arc). On a late arc that is the unsafe side, so allow 20 ps on the block's
-outputs when you time the top level with the models. The largest differences,
-up to 38.8 ps, are hold arcs of ``mmu_rsp_valid`` and the ring's capture, where
-the model asks for more hold than the layout needs, which is the safe side. The
+These checks were run on views written from the layouts of release 1.2, the
+same views that gave the insertion delays above. Every clock-to-output arc of
+the models lies within 2.6 ps of the layout (``axi_araddr[18]`` at typical),
+once each output table is read at your load plus the output pin's own
+capacitance, which the model gives and your timer adds to the net. On
+``ring_out`` that capacitance is 12.4 fF, because its output buffer sits just
+east of the ring's fenced registers, about 90 um from the pin. The largest
+difference, 41.3 ps, is the hold arc of ``ring_capture`` at slow, where the
+model asks for more hold than the layout needs, which is the safe side. The
 check fails above 50 ps, half the worst hold slack that the base keeps at
 sign-off. It compares only arcs from the clock that a port's own delays name:
 ``scan_out[7]``, behind the ring's registers at the end of chain 7, also has

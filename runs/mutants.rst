@@ -144,3 +144,35 @@ unchanged)::
 In the simulator of ``make random-start``, ``+test=resets`` passes from a
 random start (seed 1), and ``+test=fills`` and ``+test=ordering`` pass in four
 states. The whole sign-off was not run again.
+
+Release 1.2
+-----------
+
+The RTL of release 1.2 (6e9e2c2) changed the text of the LRU update, the miss
+slots and the fill entries, and the draw moved with it. The whole sign-off of
+6e9e2c2 caught 28 of the 30 mutants of all modules (4 set aside) and 20 of the
+20 in control logic, against bars of 26 and 14. The two survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run caught it
+   * - 4
+     - ``fill_set[7]`` stuck at 0 in the fill's set compare of LRU group 13
+       (``rtl/l1d_array_ctrl.sv``, sets 208 to 223)
+     - A fill into one of those sets leaves its LRU bit as it was, so the next
+       victim there is the other way. No run fills a set from 208 to 223 and
+       then replaces in it while both ways are valid, which is the port test
+       that would show it (the replacement order is in the specification).
+   * - 28
+     - ``u_load_pipe1.g_slot[0].vaddr`` never reset
+       (``rtl/l1d_load_pipe.sv``)
+     - The register is read only after its slot has taken a load, which
+       loads it, so no output can differ. Its proof did not end within
+       sign-off's time limit, so it counts as a survivor.
+
+The testbench is the locked copy (``tb/`` equals it, sign-off ``lock``), so the
+test for mutant 4 is listed here and not added. Both survivors stay listed as
+misses in the README.
