@@ -494,8 +494,19 @@ the base's (``scripts/check_disturbance.py``).
      - base +0.095, ECO +0.046 sign-off
      - 20 edges, 4 tracks
      - 0
-     - 1,512,169 (51.9%)
+     - 1,512,139 and 1,512,169 (51.9%)
      - base and ECO: every check passes but ``record`` (figures of release 1.1.1); 25.95 mW in both; 85 gates; 35,673 cells and 20 edges over (own checks open); ECO 118 of 35,680 instances changed (0.33%), 0 of 5,757 sinks over 10 ps; the Liberty check failed both revisions on ``ring_out`` (59.5 ps against 50) and the ECO proof's summary on the antenna diode (fixed in 8a6152f)
+
+   * - Release 1.2, both revisions (release_1_2.rst)
+     - 81570ab (RTL 6e9e2c2), clean clone, locked limits beside it
+     - GDS, both sign-offs with the release bars, own checks, hand-off views
+     - base +0.748, ECO +0.130 sign-off
+     - 0
+     - base +0.095, ECO +0.046 sign-off
+     - 20 edges, 4 tracks
+     - 0
+     - 1,512,139 and 1,512,169 (51.9%)
+     - base and ECO SIGNOFF PASS with the release bars, 25.95 mW; 35,673 cells and 20 edges over (open); DEFs equal to the working run's
 
 Records
 -------
@@ -526,4 +537,5 @@ Records
 - clock_tree_settings.rst: why one placement got a tree with skew on purpose, the setting that keeps it balanced, and the leaf settings.
 - channel_mouth_rows.rst: the overflow at the even data channel's mouth read, the rows cut there, the density cap, the narrower TopMetal1 stripes, four seeds, and what was tried and dropped.
 - release_1_1_1.rst: the release run of release 1.1.1, with the data channels' mouths kept for their wires.
+- release_1_2.rst: the release run of release 1.2, both revisions signed off with the release bars.
 - clock_gating.rst: the clock gates measured on the workload, where the flip-flops' power went, and the gates added in release 1.2.

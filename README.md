@@ -10,46 +10,46 @@ holds the settings and a snoop-hit counter. It is built in IHP SG13G2 for
 
 ![Routed layout](doc/l1d_layout.png)
 
-The picture is the routed base layout of release 1.1.1, drawn by
+The picture is the routed base layout of release 1.2, drawn by
 `scripts/layout_picture.tcl` (`make route-pictures`). The four data macros
 stand in the middle row and the lower row of each stack, the two virtual-tag
 copies above the west pair and the physical tags above the east pair; the
 logic fills the south band, the spine and the channels, and the last 200 um of
 each data channel, at the spine, is left to the wires (the hatched boxes). The
 grey box near the south-east holds the ACE port registers, midway between the
-ACE pins of the two revisions.
+ACE pins of the two revisions, and the one at the south-west corner holds the
+ring's registers beside the ring pins.
 
 ## Status
 
-Two revisions are delivered, from one RTL (frozen at da8c29f, NUM_FILL = 3).
+Two revisions are delivered, from one RTL (frozen at 6e9e2c2, NUM_FILL = 3).
 The base revision is signed off at the base port budgets. The ECO revision is
 a scripted stage on the base's routed database: its ACE pins are moved 600 um
 east, its port budgets are the final ones, and it changes only sizes and
 buffers, with the clock tree frozen.
 
-- Base: SIGNOFF OPEN. Every check passes but one goal of release 1.1, power on
-  the workload at most 36.0 mW (37.48 mW), which stands in `signoff/pending`.
-  Every check of the project's own passes but two targets of release 1.1, the
-  cell count (36,988 against 35,000) and global routing with no gcell edge
-  over capacity (5 edges), both listed there. Every limit of the requirements
-  is met, and release 1.0.1 (a8e55e4), which passes with the same limits and
-  without the new targets, stays buildable.
-- ECO: SIGNOFF PASS, and every check of the project's own passes, the
-  comparison of every clock sink and clock wire with the base's included. It
-  is signed off.
+- Base: SIGNOFF PASS with the release bars. Power on the workload is 25.95 mW
+  against the goal of at most 36.0 mW. Every check of the project's own passes
+  but two targets of release 1.1, the cell count (35,673 against 35,000) and
+  global routing with no gcell edge over capacity (20 edges), both listed in
+  `signoff/pending`.
+- ECO: SIGNOFF PASS with the release bars, with the power goal judged in this
+  revision too (25.95 mW). Every check of the project's own passes, the
+  comparison of every clock sink and clock wire with the base's and the
+  equivalence proof against the frozen RTL included.
 
-Release 1.1 recovered what layout added over synthesis: every stage times the
-modes that sign-off times, `scan_en` and the resets get planned buffer trees,
-the flow's wire RC is fitted to sign-off's extraction with margins derived from
-what is left, and the clock tree is kept balanced (`runs/layout_recovery.rst`).
-Release 1.1.1 keeps the data channels' mouths for their wires and narrows the
-TopMetal1 stripes, which took global-route overflow from 166 edges to 5
-(`runs/channel_mouth_rows.rst`). Release 1.1.1 is commit 4e2b701. Its release
+Release 1.2 measured the clock gates on the workload and found that they
+worked, but that 2,340 registers which load on an enable ran on the free
+clock, and that the store and read data kept the gated registers' data pins
+toggling between transfers. Every group of 16 or more flip-flops that loads on
+one enable held in under a tenth of the workload's cycles now has its own
+gate (85 in all), both buses are held at zero between transfers, and the
+ring's registers are fenced beside the ring pins (`runs/clock_gating.rst`,
+`doc/plan.rst`, "Clock gating"). Release 1.2 is commit 81570ab. Its release
 run from a clean clone beside the locked limits is recorded in
-`runs/release_1_1_1.rst`: the ECO gave SIGNOFF PASS with the release bars, and
-the base failed them on the open power goal alone, since the release bars
-allow nothing open. The figures below come from that run; later commits change
-only documents and records.
+`runs/release_1_2.rst`, and the figures below come from that run; later
+commits change only documents and records. Releases 1.0.1 (a8e55e4) and 1.1.1
+(4e2b701) stay buildable from their commits.
 
 | target | limit | base | ECO | source |
 |---|---|---|---|---|
@@ -58,31 +58,46 @@ only documents and records.
 | snoop CR latency without contention | at most 6 cycles | 5 | 5 | bench, test=workload |
 | port budgets, core side | 3.5 ns (base), 4.35 ns (ECO), in and out | met | met | sign-off sdc and slack |
 | port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO), in and out | met | met | sign-off sdc and slack |
-| setup slack, func (8.70 ns) at slow | at least 0 | +0.656 ns | +0.066 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +18.54 ns | +18.54 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.101 ns | +0.101 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.356 ns slow, 0.161 ns fast | equal to the base's; every sink within 10 ps of the base (largest -2.1 ps) | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.539 ns slow | same | `scripts/check_clock_tree.py` |
-| clock tree against the base | cell for cell | | pass; all 1,041 clock nets' wires equal | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances | | 113 of 36,995 (0.31%) | `scripts/check_disturbance.py` |
-| equivalence with the frozen RTL | proved | sign-off equiv, rtl | proved: 19,751 of 19,751 cones, 5,785 registers paired, 7 black boxes, 5 cut points | sign-off; `make eco-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.38% VDD, 0.30% VSS | 0.38% VDD, 0.30% VSS | sign-off ir |
-| power on the workload | at most 36.0 mW (release 1.1 goal) | 37.48 mW (open) | 37.48 mW | sign-off power |
-| utilization, cells and macros over the core | 52% | 52.2% | 52.2% | `scripts/check_floorplan.py` |
+| setup slack, func (8.70 ns) at slow | at least 0 | +0.748 ns | +0.130 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +17.17 ns | +17.18 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.095 ns | +0.046 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.431 ns slow, 0.296 ns fast | equal to the base's; every sink within 10 ps of the base (largest -5.6 ps) | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.859 ns slow (`ring_clk` 0.491 ns) | same | `scripts/check_clock_tree.py` |
+| clock tree against the base | cell for cell | | pass; all 1,265 clock nets' wires equal | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances | | 118 of 35,680 (0.33%) | `scripts/check_disturbance.py` |
+| equivalence with the frozen RTL | proved | sign-off equiv, rtl | proved: 19,899 of 19,899 cones, 5,834 registers paired, 7 black boxes, 6 cut points | sign-off; `make eco-equivalence` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.20% VDD, 0.15% VSS | 0.20% VDD, 0.15% VSS | sign-off ir |
+| power on the workload | at most 36.0 mW (goal from release 1.1) | 25.95 mW | 25.95 mW | sign-off power |
+| utilization, cells and macros over the core | 52% | 51.9% | 51.9% | `scripts/check_floorplan.py` |
 | aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | same | `scripts/check_floorplan.py` |
 | die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,988 (30,219 synthesized; 35,000 open) | 36,988 | sign-off size, `scripts/check_cell_count.py`, `runs/layout_recovery.rst` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 5, by up to 2 tracks (open) | | `scripts/check_route_overflow.py`, `runs/channel_mouth_rows.rst` |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 35,673 (28,508 synthesized; 35,000 open) | 35,673 | sign-off size, `scripts/check_cell_count.py`, `runs/clock_gating.rst` |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 20, by up to 4 tracks (open) | | `scripts/check_route_overflow.py` |
 | scan | 8 chains within 5% | 718 to 719 flip-flops | same chains, shifted | scan shift simulation |
 | DRC, LVS, antennas, router | no violation | 0 | 0 | sign-off |
-| coverage, lines and branches | at least 90% | 99.0%, 98.8% | same RTL and bench | sign-off coverage |
-| mutants, all and control | 85% and 70% | 100%, 100% | same RTL and bench | sign-off mutants |
+| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same RTL and bench | sign-off coverage |
+| mutants, all and control | 85% and 70% | 93.3% (2 survivors, listed below), 100% | same RTL and bench | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
 ports, pin order and outline against the base's routed layout. The base
 figures and the ECO figures are in `runs/signoff.csv`, and
 `runs/README.rst` has every run and its record.
+
+### Closed in release 1.2
+
+- Power on the workload fell from 37.48 mW to 25.95 mW in both revisions, so
+  the power goal is met and its pending row is gone. The flip-flops draw
+  5.87 mW (14.71 mW before) and the clock tree 3.88 mW (5.68 mW); the SRAMs'
+  14.58 mW are unchanged (`runs/clock_gating.rst`).
+- The ring's 119 registers are fenced beside the ring pins: the `ring_clk`
+  tree has 18 buffers and reaches them in at most 0.49 ns at slow, against
+  0.90 ns mean in release 1.1.1 (`doc/integration.rst`).
+- The Liberty check reads each output arc at the load plus the output pin's
+  own capacitance, as a top level does; every clock-to-output arc of the
+  models is within 2.6 ps of the layout.
+- The ECO proof's summary counts the antenna diode that the proof lets off
+  with the fillers.
 
 ### Closed in release 1.1.1
 
@@ -151,40 +166,38 @@ figures and the ECO figures are in `runs/signoff.csv`, and
 
 ### Open
 
-- Release 1.1's three targets, each in `signoff/pending` with what limits it
-  (`runs/layout_recovery.rst`, `runs/channel_mouth_rows.rst`):
-  - Power: 37.48 mW against 36.0. The scan flip-flops (14.7 mW) and the SRAMs
-    (14.6 mW) are set by the RTL and the workload, and the clock tree's
-    5.7 mW is mostly the switching of its pins and wires.
-  - Cells: 36,988 against 35,000. Synthesis keeps 28,698, and the port
-    buffers, clock tree and the trees of `scan_en` and the resets are at the
-    least their limits allow; repair adds about 4,600.
-  - Global-route overflow: 5 edges, by up to 2 tracks, all at the foot of the
-    spine beside the lower data macros, where the gcells that straddle a
-    macro's edge keep 6 to 12 of their 20 upright tracks (own check
-    `route_overflow`). Detailed routing closes with no violation.
-- Placement of release 1.1.1 moved the ring's 119 registers from beside the
-  ring pins on the west edge to the south band near the snoop unit, so the
-  `ring_clk` tree crosses the block: 0.90 ns mean at slow against 0.36 ns in
-  release 1.1 (`doc/integration.rst`). It is within the limits and was not
-  aimed at.
+- Two targets of release 1.1, each in `signoff/pending` with what limits it
+  (`runs/clock_gating.rst`):
+  - Cells: 35,673 against 35,000. Synthesis keeps 27,026 with the gates that
+    repair restructures, and the port buffers, clock tree and the trees of
+    `scan_en` and the resets are at the least their limits allow; repair adds
+    about 4,900.
+  - Global-route overflow: 20 edges, by up to 4 tracks, all upright edges at
+    the east end of the lower even data macro, at its two corners, and at the
+    foot of the spine beside the lower odd macro, where the gcells that
+    straddle a macro's edge keep 3 to 20 of their upright tracks (own check
+    `route_overflow`; 5 edges in release 1.1.1). Detailed routing closes with
+    no violation.
+- Two mutants of the release 1.2 draw survive, within the bars
+  (`runs/mutants.rst`): a fill into sets 208 to 223 that does not update their
+  LRU bit, which only a port test of replacement in those sets would show, and
+  a miss-slot address without a reset, which no output can show. The
+  testbench is the locked copy, so the first test is listed and not added.
+- The `ring_out` output buffer sits just east of the ring's fence, about 90 um
+  from its pin; the model carries that wire as the pin's capacitance.
 - The floorplan check does not hold the cut rows and blockages of the data
-  channels' mouths; they are built by `flow/floorplan.tcl` and were read in
-  its log and the global-route DEF.
+  channels' mouths, nor the ring's fence; they are built by
+  `flow/floorplan.tcl` and were read in its log and the layout picture.
 - Cells as placed stay above the requirement's estimate of about 30,000,
   because a fill entry holds a whole line (about 2,200 cells); NUM_FILL is
   already at its least accepted value, and the locked ceiling of 60,000 is met.
-- One mutant of the draw changes no output (it clears the error flag of a free
-  fill entry). Sign-off sets it aside when its proof ends within the time
-  limit, and otherwise counts it as a survivor; the bar is met either way
-  (`runs/mutants.rst`).
 - The ECO's equivalence proof pairs registers against the synthesized netlist
   of the frozen RTL, cone by cone, and compares with the RTL itself as a whole
   design, because the RTL's reads past the fill buffer's last entry and its
   set registers stop the register pairing there (`doc/plan.rst`, "Equivalence
   of the ECO revision").
 
-`signoff/pending` holds release 1.1's power goal, cell count and route overflow, and
+`signoff/pending` holds release 1.1's cell count and route overflow, and
 the project has no `tb/pending`, so no bench item is set aside. The block is one level, so flat timing across a hierarchy
 does not apply.
 
