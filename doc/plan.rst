@@ -434,7 +434,7 @@ registers                                     flip-flops  why
 ============================================  ==========  =====================================================
 each pipe's C2 and C3 address, ASID and age   90          loaded in every cycle, read whenever a load moves
 each pipe's skid head                         41          loads with most accepted loads (at least 22% of cycles)
-fill buffer MMU request                       31          loads whenever no request is pending; the port then
+fill buffer MMU request                       32          loads whenever no request is pending; the port then
                                                           shows the next entry's page
 ``u_ring_sync`` counter and payload           64          clock-domain crossing, kept on the free clock
 ``u_ring`` shift, counter stage and copy      101         ``ring_clk`` side of the crossing

@@ -297,6 +297,195 @@ Synthesis keeps 1,672 fewer cells, because an enable that a gate takes over no
 longer needs a multiplexer in front of each flip-flop. The tree has 176 more
 buffers, most of them below the new gates.
 
+Flip-flops by unit
+------------------
+
+Count and power (mW) of each unit's flip-flops behind a gate and on a free
+clock, before (release 1.1.1) and after (6e9e2c2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated before
+     - Free before
+     - Gated after
+     - Free after
+   * - ``u_array_ctrl``
+     - 0, 0.000
+     - 280, 1.321
+     - 256, 0.025
+     - 24, 0.116
+   * - ``u_fill_buffer``
+     - 805, 1.700
+     - 505, 2.385
+     - 1,150, 0.352
+     - 160, 0.766
+   * - ``u_load_pipe0``
+     - 141, 0.225
+     - 510, 2.356
+     - 422, 0.331
+     - 229, 1.078
+   * - ``u_load_pipe1``
+     - 141, 0.211
+     - 510, 2.353
+     - 422, 0.320
+     - 229, 1.074
+   * - ``u_race_tracker``
+     - 0, 0.000
+     - 4, 0.020
+     - 0, 0.000
+     - 4, 0.020
+   * - ``u_read_bank_even``
+     - 128, 0.185
+     - 0, 0.000
+     - 128, 0.190
+     - 0, 0.000
+   * - ``u_read_bank_odd``
+     - 128, 0.178
+     - 0, 0.000
+     - 128, 0.173
+     - 0, 0.000
+   * - ``u_reset_sync``
+     - 0, 0.000
+     - 2, 0.010
+     - 0, 0.000
+     - 2, 0.010
+   * - ``u_ring_sync``
+     - 0, 0.000
+     - 80, 0.380
+     - 0, 0.000
+     - 80, 0.381
+   * - ``u_snoop``
+     - 256, 0.052
+     - 78, 0.366
+     - 287, 0.066
+     - 47, 0.225
+   * - ``u_store_buffer``
+     - 1,015, 0.984
+     - 244, 1.139
+     - 1,223, 0.254
+     - 37, 0.165
+   * - ``u_writeback_buffer``
+     - 675, 0.098
+     - 127, 0.616
+     - 783, 0.099
+     - 19, 0.093
+   * - ``u_ring`` (ring_clk)
+     - 0, 0.000
+     - 119, 0.128
+     - 0, 0.000
+     - 119, 0.127
+   * - total on clk
+     - 3,289, 3.634
+     - 2,340, 10.947
+     - 4,799, 1.811
+     - 831, 3.928
+   * - all flip-flops on a clock
+     - 3,289, 3.634
+     - 2,459, 11.075
+     - 4,799, 1.811
+     - 950, 4.055
+
+Each gate of release 1.1.1
+--------------------------
+
+Enable duty (share of the workload's time that GATE is high), GCLK pulses per
+clock cycle, and flip-flops behind each gate, as ``scripts/gating_report.py``
+printed them for the release 1.1.1 run::
+
+   u_fill_buffer.g_entry[0].g_dword[0].u_gate          0.0120  0.0120    64
+   u_fill_buffer.g_entry[0].g_dword[1].u_gate          0.0125  0.0125    64
+   u_fill_buffer.g_entry[0].g_dword[2].u_gate          0.0120  0.0120    64
+   u_fill_buffer.g_entry[0].g_dword[3].u_gate          0.0123  0.0123    64
+   u_fill_buffer.g_entry[1].g_dword[0].u_gate          0.0111  0.0111    64
+   u_fill_buffer.g_entry[1].g_dword[1].u_gate          0.0108  0.0108    64
+   u_fill_buffer.g_entry[1].g_dword[2].u_gate          0.0108  0.0108    64
+   u_fill_buffer.g_entry[1].g_dword[3].u_gate          0.0108  0.0108    64
+   u_fill_buffer.g_entry[2].g_dword[0].u_gate          0.0091  0.0091    64
+   u_fill_buffer.g_entry[2].g_dword[1].u_gate          0.0092  0.0092    64
+   u_fill_buffer.g_entry[2].g_dword[2].u_gate          0.0091  0.0091    64
+   u_fill_buffer.g_entry[2].g_dword[3].u_gate          0.0092  0.0092    64
+   u_fill_buffer.u_address_gate                        0.0311  0.0311    37
+   u_load_pipe0.u_c3_gate                              0.2675  0.2675    72
+   u_load_pipe0.u_response_gate                        0.2433  0.2433    69
+   u_load_pipe1.u_c3_gate                              0.2613  0.2613    72
+   u_load_pipe1.u_response_gate                        0.2383  0.2383    69
+   u_read_bank_even.u_gate                             0.2656  0.2656   128
+   u_read_bank_odd.u_gate                              0.2478  0.2478   128
+   u_snoop.u_buffer_gate                               0.0365  0.0365   256
+   u_store_buffer.g_entry[0].u_gate                    0.0014  0.0014   109
+   u_store_buffer.g_entry[1].u_gate                    0.0014  0.0014   109
+   u_store_buffer.g_entry[2].u_gate                    0.0012  0.0012   109
+   u_store_buffer.g_entry[3].u_gate                    0.0012  0.0012   109
+   u_store_buffer.g_entry[4].u_gate                    0.0012  0.0012   109
+   u_store_buffer.g_entry[5].u_gate                    0.0012  0.0012   109
+   u_store_buffer.g_entry[6].u_gate                    0.0012  0.0012   109
+   u_store_buffer.g_entry[7].u_gate                    0.0012  0.0012   109
+   u_store_buffer.u_error_gate                         0.0003  0.0003    34
+   u_store_buffer.u_head_gate                          0.0103  0.0103   109
+   u_writeback_buffer.g_entry[0].g_pair[0].u_gate      0.0011  0.0011   128
+   u_writeback_buffer.g_entry[0].g_pair[1].u_gate      0.0011  0.0011   128
+   u_writeback_buffer.g_entry[1].g_pair[0].u_gate      0.0002  0.0002   128
+   u_writeback_buffer.g_entry[1].g_pair[1].u_gate      0.0002  0.0002   128
+   u_writeback_buffer.u_address_gate                   0.0012  0.0012    35
+   u_writeback_buffer.u_snoop_gate                     0.0000  0.0000    64
+   u_writeback_buffer.u_w_gate                         0.0050  0.0050    64
+
+Registers left on a free clock
+------------------------------
+
+After 6e9e2c2, 950 flip-flops (4.06 mW) stay on a free clock. By unit, with
+their largest groups and, in parentheses, the largest share of cycles in which
+one of a group's bits changed, which bounds the share in which it loads from
+below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops, mW
+     - Largest groups
+     - Load condition
+   * - load pipes (each)
+     - 229, 1.07
+     - C2 and C3 address 29 each (0.25), skid head 29 (0.22), slot state and entry 12 each
+     - C2 and C3 load in every cycle; the head with most accepted loads; state on each slot event
+   * - fill buffer
+     - 160, 0.77
+     - MMU request 32 (0.014), entry states 12 (0.093), translate queue 9, entry ages 9, beat counts 6
+     - the MMU request whenever none is pending (96% of cycles); the rest are state and counters
+   * - ``u_ring_sync``
+     - 80, 0.38
+     - counter and its payload 32 each (0.029, 0.007)
+     - clock-domain crossing, kept ungated by the plan
+   * - ``u_ring`` (``ring_clk``)
+     - 119, 0.13
+     - shift register 37, counter stage and copy 32 each
+     - the ring's side of the crossing, kept ungated by the plan
+   * - snoop
+     - 47, 0.23
+     - CR response 5, stage 3, phase 3
+     - handshake and state, loaded on every snoop step
+   * - store buffer
+     - 37, 0.17
+     - entry valid 8, lookup wait 4, count 4, head state 3, pointers 3 each
+     - state and counters
+   * - array controller
+     - 24, 0.12
+     - sweep set 8, capture and bank sources 4 each
+     - the sweep after reset; the bank selects with every read
+   * - write-back buffer, race tracker, reset synchronizer
+     - 25, 0.12
+     - entry states 6, W count 3, flags
+     - state, counters and synchronizers
+
+No remaining group of 16 or more flip-flops loads on one enable held in under a
+tenth of the cycles. The MMU request loads whenever no request is pending, so
+that ``mmu_req_vpn`` shows the next entry's page; a narrower enable would
+change that port between requests.
+
+
 Not measured
 ------------
 
