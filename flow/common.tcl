@@ -271,3 +271,59 @@ proc build_fanout_tree {net name} {
   stage_note "fanout tree $name: [join $levels {, }] from the loads up"
   return $buffers
 }
+
+# Boxes over the spare cells' open outputs
+# An unused spare's output is on no net, so the router would lay other wires over it
+# and a later metal-only change could not reach it. While other nets are routed, the
+# top SPARE_PIN_DEPTH um of each open output of a spare is kept clear on the first
+# layer of SPARE_PIN_LAYERS, and on the others with SPARE_PIN_MARGIN um more to each
+# side along the row. The rest of the pin stays open, since the ties of the group
+# cross it on Metal2.
+proc spare_output_boxes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($::env(SPARE_PIN_MARGIN) * $dbu)}]
+  set depth [expr {round($::env(SPARE_PIN_DEPTH) * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      foreach layer $::env(SPARE_PIN_LAYERS) {
+        set grow [expr {$layer eq [lindex $::env(SPARE_PIN_LAYERS) 0] ? 0 : $margin}]
+        lappend boxes [list $layer [expr {[$box xMin] - $grow}] [expr {[$box yMax] - $depth}] \
+          [expr {[$box xMax] + $grow}] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc reserve_spare_outputs {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set boxes [spare_output_boxes]
+  foreach box $boxes {
+    odb::dbObstruction_create $block [$tech findLayer [lindex $box 0]] {*}[lrange $box 1 4]
+  }
+  stage_note "[llength $boxes] obstructions keep the open spare outputs clear on $::env(SPARE_PIN_LAYERS)"
+}
+
+proc release_spare_outputs {} {
+  set block [ord::get_db_block]
+  set boxes [spare_output_boxes]
+  set count 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
+      odb::dbObstruction_destroy $obstruction
+      incr count
+    }
+  }
+  stage_note "$count obstructions over open spare outputs removed"
+}

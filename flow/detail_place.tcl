@@ -9,6 +9,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
+# Keep the ring output's buffer in the ring fence, beside its pin
+# The port buffer joins no group, and placement left it about 90 um from the pin,
+# outside the fence.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ring_out [$block findBTerm ring_out]
+set ring_buffer [[net_driver [$ring_out getNet]] getInst]
+set pin_box [$ring_out getBBox]
+[$block findGroup ring_registers] addInst $ring_buffer
+$ring_buffer setLocation [[$block getCoreArea] xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+stage_note "detail place: [$ring_buffer getName] fenced beside ring_out"
 repair_design
 
 # Repair setup on estimated wires
@@ -33,8 +45,6 @@ report_design_area
 report_cell_usage > [report_file detail_place_cells.rpt]
 
 # Sum up cells, utilization and slack
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set cell_area 0.0
 set macro_area 0.0

@@ -74,6 +74,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   stage_note "detail route: $violations violations after antenna round $round"
 }
 
+release_spare_outputs
 save_stage
 
 # Stop on a route that did not close

@@ -13,6 +13,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 freeze_clock_tree
 note_clock_wires
+reserve_spare_outputs
 
 # Time the base at the final budgets
 remove_fillers
@@ -57,4 +58,5 @@ global_route -end_incremental
 route_changes "eco pins"
 
 drop_clock_keepouts
+release_spare_outputs
 save_stage

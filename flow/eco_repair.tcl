@@ -13,6 +13,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 freeze_clock_tree
 note_clock_wires
+reserve_spare_outputs
 
 # Repair in rounds on the extracted wires
 # Each round reads the paths of the last route, repairs what misses and routes the
@@ -75,6 +76,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
 }
 
 drop_clock_keepouts
+release_spare_outputs
 save_stage
 
 # Stop on a route that did not close

@@ -7,10 +7,6 @@ open_stage
 check_macros
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Place by wire length alone, to find where the loads of the large nets sit
-stage_note "global place: placing [llength [get_cells *]] instances at density $::env(PLACE_DENSITY), by wire length"
-global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
-
 # Build the trees of scan_en and the synchronized resets
 # Their buffers and nets are dont_touch from here on, so no repair rebuilds them.
 # Unbuffered, these nets would read hundreds of ns late and steer timing-driven

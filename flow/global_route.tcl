@@ -16,6 +16,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+reserve_spare_outputs
+
 # Route, and stop on any overflow
 # The congestion report is written before the stage stops, so that the map can
 # still be drawn from it.

@@ -64,6 +64,23 @@ export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
 export PORT_BUFFER = sg13g2_buf_4
 
+# Spare cells
+# A group stands at each point of a square grid that has room for it, within
+# SPARE_REACH of the point, fixed before the trees of scan_en and the resets, the
+# scan chains and the clock tree are built (doc/plan.rst, "Spare cells").
+export SPARE_PITCH = 200
+export SPARE_REACH = 60
+export SPARE_GROUP = inv:sg13g2_inv_1:2 buf:sg13g2_buf_1:1 nand2:sg13g2_nand2_1:1 nor2:sg13g2_nor2_1:1 \
+  and2:sg13g2_and2_1:1 or2:sg13g2_or2_1:1 a21oi:sg13g2_a21oi_1:1 o21ai:sg13g2_o21ai_1:1 \
+  mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 flop:sg13g2_sdfrbp_1:1
+
+# The top of each open spare output stays clear on Metal2, and on Metal3 with a
+# margin along the row, until the routes around it are done, so that a metal-only
+# change can reach it.
+export SPARE_PIN_LAYERS = Metal2 Metal3
+export SPARE_PIN_DEPTH = 0.6
+export SPARE_PIN_MARGIN = 1.0
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

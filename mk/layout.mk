@@ -8,6 +8,8 @@ export REPORTS_DIR := $(BUILD)/reports
 FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
 SCAN_SWAP_DB := $(BUILD)/2_2_scan_swap.odb
 POWER_DB := $(BUILD)/2_3_power.odb
+WIRELENGTH_PLACE_DB := $(BUILD)/3_1_wirelength_place.odb
+SPARES_DB := $(BUILD)/3_1_spares.odb
 GLOBAL_PLACE_DB := $(BUILD)/3_1_global_place.odb
 STITCHED_DB := $(BUILD)/3_2_scan_stitch.odb
 STITCHED_ODB := $(STITCHED_DB)
@@ -42,7 +44,9 @@ endef
 $(eval $(call content_stamp,layout_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_ORDER) $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_scan_swap,$(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_power,$(SCAN_SWAP_DB) flow/power.tcl $(LAYOUT_COMMON),$(THREADS)))
-$(eval $(call content_stamp,layout_global_place,$(POWER_DB) flow/global_place.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_wirelength_place,$(POWER_DB) flow/wirelength_place.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_spares,$(WIRELENGTH_PLACE_DB) flow/spares.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_global_place,$(SPARES_DB) flow/global_place.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_scan_stitch,$(GLOBAL_PLACE_DB) flow/scan_stitch.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_detail_place,$(STITCHED_DB) flow/detail_place.tcl $(LAYOUT_COMMON),$(THREADS)))
 
@@ -55,8 +59,14 @@ $(SCAN_SWAP_DB): $(STAMPS)/layout_scan_swap.sha256
 $(POWER_DB): $(STAMPS)/layout_power.sha256
 	$(call run_stage,power,$@,IN_DB=$(SCAN_SWAP_DB))
 
+$(WIRELENGTH_PLACE_DB): $(STAMPS)/layout_wirelength_place.sha256
+	$(call run_stage,wirelength_place,$@,IN_DB=$(POWER_DB))
+
+$(SPARES_DB): $(STAMPS)/layout_spares.sha256
+	$(call run_stage,spares,$@,IN_DB=$(WIRELENGTH_PLACE_DB))
+
 $(GLOBAL_PLACE_DB): $(STAMPS)/layout_global_place.sha256
-	$(call run_stage,global_place,$@,IN_DB=$(POWER_DB))
+	$(call run_stage,global_place,$@,IN_DB=$(SPARES_DB))
 
 $(STITCHED_DB) $(STITCHED_DEF) $(EQCHECK_NETLIST) $(SCAN_CHAIN_FILE) &: $(STAMPS)/layout_scan_stitch.sha256
 	$(call run_stage,scan_stitch,$(STITCHED_DB),IN_DB=$(GLOBAL_PLACE_DB) OUT_DEF=$(STITCHED_DEF) OUT_NETLIST=$(EQCHECK_NETLIST))
