@@ -4,9 +4,13 @@
     scripts/cell_breakdown.py --synth build/l1d/synth/l1d.v --routed build/l1d/6_final.v \\
         --power build/signoff/l1d/power/instances.tsv --rtl rtl/l1d.sv --liberty CELLS.lib SRAM.lib ...
 
-Prints the tables of runs/cell_breakdown.rst in reStructuredText. Exit
-status 2 when an input is missing or cannot be read, or when the power
-report does not list the routed netlist's instances.
+Prints the tables of runs/cell_breakdown.rst in reStructuredText. Spare
+cells get a line of their own, apart from synthesis, tree and repair
+buffers. They are told by the spare names and cells of SPARE_GROUP and
+TIE_LOW in --settings, as scripts/check_cell_count.py tells them, so a
+misnamed spare lands with the cells of no step. Exit status 2 when an
+input is missing or cannot be read, or when the power report does not
+list the routed netlist's instances.
 """
 
 import argparse
@@ -14,6 +18,10 @@ import collections
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_cell_count  # noqa: E402
+import layout_db  # noqa: E402
 
 # Name prefixes that the router gives the cells of each step
 REPAIR_PREFIXES = {
@@ -44,6 +52,7 @@ ROWS = [
     ("tie", "ties"),
     ("register", "registers added in layout"),
     ("antenna", "antenna diodes"),
+    ("spare", "spare cells and their ties"),
     ("other", "added by no step named here"),
 ]
 
@@ -84,7 +93,7 @@ def read_liberty(paths):
                 stack.append((group, argument))
                 if group == "cell" and len(stack) == 2:
                     cell = cells.setdefault(argument, {"inputs": set(), "outputs": set(), "clocks": set(),
-                                                       "kind": "logic", "function": {}})
+                                                       "kind": "logic", "function": {}, "area": 0.0})
                 elif cell is not None and group == "memory":
                     cell["kind"] = "macro"
                 elif cell is not None and group in ("ff", "latch") and cell["kind"] == "logic":
@@ -113,6 +122,8 @@ def read_liberty(paths):
                     cell["function"][name] = value
             elif group == "cell" and attribute == "clock_gating_integrated_cell":
                 cell["kind"] = "clock_gate"
+            elif group == "cell" and attribute == "area":
+                cell["area"] = float(value)
     if not cells:
         raise CannotRun("no cell in the Liberty files")
     for cell in cells.values():
@@ -287,6 +298,10 @@ def number(value):
     return f"{value:,}"
 
 
+def square_microns(value):
+    return f"{value:,.0f}"
+
+
 def milliwatts(value):
     return f"{value * 1000:.2f}"
 
@@ -311,12 +326,18 @@ def main():
                         help="sign-off's per-instance power of the workload")
     parser.add_argument("--rtl", default="rtl/l1d.sv", help="top RTL file, for the module of each unit")
     parser.add_argument("--liberty", action="extend", nargs="+", default=[], help="cell and macro Liberty files")
+    parser.add_argument("--settings", default="flow/settings.mk", help="the flow's settings, for SPARE_GROUP")
     args = parser.parse_args()
 
     try:
         if not args.liberty:
             raise CannotRun("give the cell and macro Liberty files with --liberty")
         library = read_liberty(args.liberty)
+        print(f"reading {args.settings}", file=sys.stderr, flush=True)
+        try:
+            group = check_cell_count.spare_group(layout_db.read_settings(args.settings))
+        except (ValueError, layout_db.ParseError) as error:
+            raise CannotRun(str(error))
         modules = top_instances(args.rtl)
         synth_ports, synth = read_netlist(args.synth)
         routed_ports, routed = read_netlist(args.routed)
@@ -326,7 +347,7 @@ def main():
         units = assign_units(synth, library, synth_ports)
         print("tracing the clock tree", file=sys.stderr, flush=True)
         tree, sinks = clock_tree(routed, library, routed_ports)
-        origins, fillers = classify(routed, synth, library, tree)
+        origins, fillers = classify(routed, synth, library, tree, group)
     except CannotRun as error:
         print(f"CELL BREAKDOWN CANNOT RUN: {error}", file=sys.stderr)
         return 2
@@ -335,26 +356,34 @@ def main():
     placed = [name for name in routed if name not in fillers]
     macros = {name for name in placed if library[routed[name][0]]["kind"] == "macro"}
     standard = [name for name in placed if name not in macros]
-    print(f"{number(len(standard))} standard cells and {len(macros)} macros placed, "
-          f"{number(len(fillers))} fillers, {total_power * 1000:.2f} mW", file=sys.stderr, flush=True)
+    spares = sum(1 for name in standard if origins[name] == "spare")
+    print(f"{number(len(standard))} standard cells, {number(spares)} of them spare, and {len(macros)} macros "
+          f"placed, {number(len(fillers))} fillers, {total_power * 1000:.2f} mW", file=sys.stderr, flush=True)
+
+    def area(names):
+        return sum(library.get(routed[name][0], {}).get("area", 0.0) for name in names)
 
     # Placed cells by origin
     print(".. by origin\n")
     rows = []
     for key, label in ROWS:
         names = [name for name in standard if origins[name] == key]
-        if not names and key not in ("antenna", "tie", "hold", "port", "clock_tree"):
+        if not names and key not in ("antenna", "tie", "hold", "port", "clock_tree", "spare"):
             continue
         types = collections.Counter(routed[name][0] for name in names)
         detail = cell_list(types) if key != "synthesis" else synthesis_detail(names, routed, synth, library)
-        rows.append([label, number(len(names)), milliwatts(sum(power[name][4] for name in names)), detail])
-    rows.append(["SRAM macros", number(len(macros)), milliwatts(sum(power[name][4] for name in macros)),
+        if key == "spare":
+            detail = spare_detail(names, routed, group)
+        rows.append([label, number(len(names)), square_microns(area(names)),
+                     milliwatts(sum(power[name][4] for name in names)), detail])
+    rows.append(["SRAM macros", number(len(macros)), square_microns(area(macros)),
+                 milliwatts(sum(power[name][4] for name in macros)),
                  cell_list(collections.Counter(routed[name][0] for name in macros), 3)])
     rows.append(["total as placed", number(len(standard)) + " and " + str(len(macros)) + " macros",
-                 milliwatts(total_power), ""])
-    rows.append(["fillers, apart", number(len(fillers)), "", cell_list(collections.Counter(
-        routed[name][0] for name in fillers), 4)])
-    print(list_table(["Origin", "Cells", "Power (mW)", "Cell types"], rows))
+                 square_microns(area(standard) + area(macros)), milliwatts(total_power), ""])
+    rows.append(["fillers, apart", number(len(fillers)), square_microns(area(fillers)), "",
+                 cell_list(collections.Counter(routed[name][0] for name in fillers), 4)])
+    print(list_table(["Origin", "Cells", "Area (um2)", "Power (mW)", "Cell types"], rows))
 
     # Growth after synthesis
     print(".. growth after synthesis\n")
@@ -374,6 +403,7 @@ def main():
         ["hold repair", counts["hold"]],
         ["restructured gates, less the gates removed", counts["repair_gate"] - removed["gate"]],
         ["ties, antenna diodes and registers added in layout", counts["tie"] + counts["antenna"] + counts["register"]],
+        ["spare cells and their ties", counts["spare"]],
     ]
     if counts["other"]:
         rows.append(["added by no step named here", counts["other"]])
@@ -451,7 +481,7 @@ def read_power(path, routed):
     return power
 
 
-def classify(routed, synth, library, tree):
+def classify(routed, synth, library, tree, group):
     origins = {}
     fillers = set()
     for name, (cell, pins) in routed.items():
@@ -459,7 +489,14 @@ def classify(routed, synth, library, tree):
         if not pins:
             fillers.add(name)
             continue
-        if name in synth:
+
+        # Tell spares first: their ties, flip-flops and buffers would pass for layout's own
+        if check_cell_count.spare_of(name, cell, group):
+            origins[name] = "spare"
+        elif name.startswith("spare_"):
+            origins[name] = "other"
+            print(f"note: {name} ({cell}) is named as a spare but fits no spare of SPARE_GROUP", file=sys.stderr)
+        elif name in synth:
             origins[name] = "synthesis"
         elif view["kind"] in ("logic", "buffer") and not view["outputs"]:
             origins[name] = "antenna"
@@ -482,6 +519,13 @@ def classify(routed, synth, library, tree):
                 origins[name] = "other"
                 print(f"note: {name} ({cell}) was added by no step named here", file=sys.stderr)
     return origins, fillers
+
+
+def spare_detail(names, routed, group):
+    if not names:
+        return "none"
+    points = {check_cell_count.spare_of(name, routed[name][0], group)[:2] for name in names}
+    return f"{number(len(points))} groups: " + cell_list(collections.Counter(routed[name][0] for name in names))
 
 
 def kind_of(cell, library):

@@ -3,12 +3,30 @@
 
 Holds a placed DEF and the flow's settings to the floorplan and scan
 targets: utilization, aspect ratio, macro halos, pin sides and order,
-macro orientation, scan chains and routing layers.
+macro orientation, scan chains and routing layers, the spare cell grid,
+the cut rows of the data channels' mouths and the ring register fence.
 
     scripts/check_floorplan.py --def build/l1d/3_2_scan_stitch.def --settings flow/settings.mk
 
+The spare grid check places a grid point every SPARE_PITCH um over the
+core, and a window SPARE_REACH um around it on each side. A point whose
+window holds enough free row for one group (rows wholly inside the window,
+less macros and their halos, hard placement blockages and the ring fence,
+rounded to whole sites, in stretches that each hold the group's widest
+cell) must hold exactly one complete group of SPARE_GROUP and its ties,
+named spare_rRR_cCC_KIND_N, fixed and inside the window. No other point
+may hold spares, and no spare may touch a channel mouth or the ring
+fence. The mouth check rebuilds each data channel's mouth from the
+placed data macros, MOUTH_DEPTH and MACRO_PLACE_HALO, and the fence check
+rebuilds the ring fence from the ring pins' stretch in PIN_ORDER,
+RING_REGISTER_DEPTH and RING_REGISTER_REACH. Settings without SPARE_PITCH,
+MOUTH_DEPTH or RING_REGISTER_DEPTH (older layouts) report that check as not
+applicable, and it neither passes nor fails. Cells that global placement
+left off the rows are judged against the mouths only when fixed.
+
 Exit status: 0 when every check passes, 1 when one fails, 2 when the
-check cannot run (missing or unreadable file, unknown cell).
+check cannot run (missing or unreadable file, unknown cell, incomplete
+spare, mouth or fence settings).
 
 Failing cases, one defect each, are kept in tests/cases/floorplan/. For
 example, this one has the ACE pins west of the AXI4 pins and exits 1:
@@ -16,10 +34,16 @@ example, this one has the ACE pins west of the AXI4 pins and exits 1:
     scripts/check_floorplan.py --def tests/cases/floorplan/bad_pin_order.def \\
         --settings tests/cases/floorplan/settings.mk
 
+and this one lacks the spare group of one grid point and exits 1:
+
+    scripts/check_floorplan.py --def tests/cases/floorplan/bad_spare_missing_group.def \\
+        --settings tests/cases/floorplan/settings_spares.mk --only spare_grid,channel_mouths,ring_fence
+
 tests/cases/floorplan/run.sh runs every case with its expected result.
 """
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -27,6 +51,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_db  # noqa: E402
+import check_cell_count  # noqa: E402
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
@@ -47,15 +72,27 @@ SCAN_FLOP_CELL = re.compile(r"^sg13g2_sdf")
 LATCH_CELL = re.compile(r"^sg13g2_dl[hl]")
 PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate|dlyb|clkbuf|inv|clkinv)")
 SCAN_DATA_PINS = ("SCD", "SI", "SDI")
+CLOCK_GATE_CELL = re.compile(r"^sg13g2_s?lgcp")
+CLOCK_PINS = ("CLK", "GATE", "GATE_N")
+DATA_MACRO = "RM_IHPSG13_1P_512x64*"
+DATA_MACROS = {"even0": "*way0_even*", "even1": "*way1_even*", "odd0": "*way0_odd*"}
+RING_CLOCK = "ring_clk"
+RING_REGION = "ring_registers"
+CHECK_GROUPS = ("outline", "macros", "pins", "scan", "layers", "spare_grid", "channel_mouths", "ring_fence")
 
 
 class Report:
     def __init__(self):
         self.results = []
+        self.skipped = []
 
     def add(self, name, passed, detail):
         self.results.append((name, passed, detail))
         print(f"{'PASS' if passed else 'FAIL'}  {name:<18} {detail}", flush=True)
+
+    def skip(self, name, detail):
+        self.skipped.append(name)
+        print(f"N/A   {name:<18} {detail}", flush=True)
 
     @property
     def failures(self):
@@ -79,6 +116,116 @@ def group_index(name, groups):
 
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def contains(outer, inner, tolerance=0.0015):
+    return (inner[0] >= outer[0] - tolerance and inner[1] >= outer[1] - tolerance
+            and inner[2] <= outer[2] + tolerance and inner[3] <= outer[3] + tolerance)
+
+
+def shrink(box, margin=0.0015):
+    return (box[0] + margin, box[1] + margin, box[2] - margin, box[3] - margin)
+
+
+def plural(count, word):
+    return f"{count} {word}" + ("" if count == 1 else "s")
+
+
+def listing(problems, limit=10):
+    text = "; ".join(problems[:limit])
+    if len(problems) > limit:
+        text += f"; and {len(problems) - limit} more"
+    return text
+
+
+def needed(settings, names, reason):
+    missing = [name for name in names if not settings.get(name, "").strip()]
+    if missing:
+        raise layout_db.ParseError(f"{reason} but {', '.join(missing)} {'is' if len(missing) == 1 else 'are'} not")
+
+
+def halo_pair(settings):
+    values = [float(value) for value in settings["MACRO_PLACE_HALO"].split()]
+    return values[0], values[-1]
+
+
+# Regions, groups and placement blockages
+
+class Sections:
+    def __init__(self):
+        self.regions = {}
+        self.groups = {}
+        self.blockages = []
+
+
+def box_pairs(design, tokens):
+    points = [[design.um(value) for value in point] for point in layout_db.point_list(tokens)]
+    return [(min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
+            for a, b in zip(points[0::2], points[1::2])]
+
+
+def shape_boxes(design, statement):
+    """Bounding boxes of the RECT and POLYGON shapes of a statement."""
+    boxes = []
+    for position, token in enumerate(statement):
+        if token not in ("RECT", "POLYGON"):
+            continue
+        end = position + 1
+        while end < len(statement) and (statement[end] in ("(", ")") or re.fullmatch(r"-?\d+", statement[end])):
+            end += 1
+        points = [[design.um(value) for value in point] for point in layout_db.point_list(statement[position + 1:end])]
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        boxes.append((min(xs), min(ys), max(xs), max(ys)))
+    return boxes
+
+
+def read_sections(path, design):
+    """REGIONS, GROUPS and placement BLOCKAGES of a DEF, which layout_db leaves out."""
+    sections = Sections()
+    wanted = ("REGIONS", "GROUPS", "BLOCKAGES")
+    section = None
+    text = {name: [] for name in wanted}
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                word = line.split(None, 1)[0] if line.strip() else ""
+                if word in wanted:
+                    section = word
+                continue
+            if line.strip().startswith("END " + section):
+                section = None
+                continue
+            text[section].append(line)
+    for section in wanted:
+        for statement in layout_db.statements(layout_db.tokenize("".join(text[section]))):
+            if not statement or statement[0] != "-":
+                continue
+            head = statement[1:statement.index("+")] if "+" in statement else statement[1:]
+            if section == "REGIONS":
+                sections.regions[statement[1]] = box_pairs(design, head[1:])
+            elif section == "GROUPS":
+                region = None
+                if "REGION" in statement:
+                    region = statement[statement.index("REGION") + 1]
+                sections.groups[statement[1]] = ({name.replace("\\", "") for name in head[1:]}, region)
+            elif statement[1] == "PLACEMENT":
+                hard = "SOFT" not in statement and "PARTIAL" not in statement
+                for box in shape_boxes(design, statement):
+                    sections.blockages.append((box, hard))
+    return sections
+
+
+def hard_blockages(sections):
+    return [box for box, hard in sections.blockages if hard]
+
+
+def placed_off_rows(design, lef):
+    """Count the movable standard cells that stand off every row height."""
+    heights = {round(row[1], 3) for row in layout_db.row_boxes(design)}
+    return sum(1 for component in design.components.values()
+               if component.status == "PLACED" and lef.macros[component.cell].cell_class.startswith("CORE")
+               and round(component.y, 3) not in heights)
 
 
 # Utilization and outline
@@ -555,6 +702,358 @@ def check_scan(design, lef, report):
                f"{len(positions)} ring flops end chain {CHAIN_COUNT - 1} behind a lockup latch")
 
 
+# Spare cells
+
+def check_spare_grid(design, lef, settings, sections, report):
+    if not settings.get("SPARE_PITCH", "").strip():
+        report.skip("spare_grid", "SPARE_PITCH is not set in the settings, so no spare grid is expected")
+        return
+    needed(settings, ("SPARE_REACH", "SPARE_GROUP", "TIE_LOW", "TIE_FANOUT", "MACRO_PLACE_HALO"),
+           "SPARE_PITCH is set")
+    kinds, tie = check_cell_count.spare_group(settings)
+    for cell in [cell for cell, _ in kinds.values()] + [tie]:
+        if cell not in lef.macros:
+            raise layout_db.ParseError(f"spare cell {cell} is missing from the LEFs")
+
+    # Work in database units, as the flow does
+    def to_dbu(value):
+        return int(round(value * design.dbu))
+
+    # Size one group and its ties
+    # Every logic input and the flip-flop's D pin take a tie-low output, TIE_FANOUT pins to a tie.
+    wanted = {}
+    inputs = 0
+    width = 0
+    for kind, (cell, count) in kinds.items():
+        macro = lef.macros[cell]
+        pins = [name for name, pin in macro.pins.items()
+                if pin.direction == "INPUT" and pin.use == "SIGNAL" and (kind != "flop" or name == "D")]
+        inputs += count * len(pins)
+        width += count * to_dbu(macro.width)
+        wanted[kind] = (cell, count)
+    ties = -(-inputs // int(settings["TIE_FANOUT"]))
+    wanted["tie"] = (tie, ties)
+    width += ties * to_dbu(lef.macros[tie].width)
+    widest = max(to_dbu(lef.macros[cell].width) for cell, count in wanted.values() if count)
+    group_cells = sum(count for _, count in wanted.values())
+
+    # Collect what rows may not hold
+    halo_x, halo_y = (to_dbu(value) for value in halo_pair(settings))
+    keep_outs = []
+    for component in design.components.values():
+        macro = lef.macros[component.cell]
+        if macro.cell_class.startswith("BLOCK"):
+            box = [to_dbu(value) for value in layout_db.component_box(component, macro)]
+            keep_outs.append((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+    blocked = hard_blockages(sections) + sections.regions.get(RING_REGION, [])
+    keep_outs += [tuple(to_dbu(value) for value in box) for box in blocked]
+    rows = []
+    for statement, box in zip(design.rows, layout_db.row_boxes(design)):
+        site = design.site_sizes.get(statement[2], (0.0, 0.0))[0]
+        rows.append(tuple(to_dbu(value) for value in box) + (to_dbu(site),))
+
+    # Measure the free row in each window, in whole sites
+    # A stretch counts only if it holds the group's widest cell, since the flow skips
+    # shorter ones when it places a group.
+    def free_length(window):
+        free = 0
+        for row_x0, row_y0, row_x1, row_y1, site in rows:
+            if row_y0 < window[1] or row_y1 > window[3] or not site:
+                continue
+            pieces = [(max(window[0], row_x0), min(window[2], row_x1))]
+            for x0, y0, x1, y1 in keep_outs:
+                if y0 >= row_y1 or y1 <= row_y0:
+                    continue
+                remaining = []
+                for start, end in pieces:
+                    if x1 <= start or x0 >= end:
+                        remaining.append((start, end))
+                        continue
+                    if x0 > start:
+                        remaining.append((start, x0))
+                    if x1 < end:
+                        remaining.append((x1, end))
+                pieces = remaining
+            for start, end in pieces:
+                start = row_x0 + -(-(start - row_x0) // site) * site
+                end = row_x0 + ((end - row_x0) // site) * site
+                if end - start >= widest:
+                    free += end - start
+        return free
+
+    # Lay the grid over the core
+    if settings.get("CORE_AREA") and len(settings["CORE_AREA"].split()) == 4:
+        core = [to_dbu(float(value)) for value in settings["CORE_AREA"].split()]
+    else:
+        core = [to_dbu(value) for value in design.core]
+    pitch = to_dbu(float(settings["SPARE_PITCH"]))
+    reach = to_dbu(float(settings["SPARE_REACH"]))
+    windows = {}
+    row_index = 0
+    while core[1] + pitch // 2 + row_index * pitch < core[3]:
+        column = 0
+        while core[0] + pitch // 2 + column * pitch < core[2]:
+            x = core[0] + pitch // 2 + column * pitch
+            y = core[1] + pitch // 2 + row_index * pitch
+            window = (max(core[0], x - reach), max(core[1], y - reach),
+                      min(core[2], x + reach), min(core[3], y + reach))
+            windows[(row_index, column)] = (window, free_length(window))
+            column += 1
+        row_index += 1
+
+    # Sort the spares by grid point
+    problems = []
+    members = {}
+    spares = []
+    for component in design.components.values():
+        name = clean(component.name)
+        if not name.startswith("spare_"):
+            continue
+        spare = check_cell_count.spare_of(name, component.cell, (kinds, tie))
+        if spare is None:
+            problems.append(f"{name} ({component.cell}) fits no spare of SPARE_GROUP")
+            continue
+        row_index, column, kind, index = spare
+        if kind == "tie" and index >= ties:
+            problems.append(f"{name} is tie {index}, but a group has {ties} ties")
+            continue
+        members.setdefault((row_index, column), set()).add((kind, index))
+        spares.append((name, component, (row_index, column)))
+    if not spares:
+        problems.insert(0, "the DEF holds no spare cell")
+
+    # Give every point with room one complete group, and no other point any
+    free_points = 0
+    groups = 0
+    for point, (window, free) in sorted(windows.items()):
+        label = f"r{point[0]:02d}_c{point[1]:02d}"
+        present = members.get(point, set())
+        if free < width:
+            if present:
+                problems.append(f"{label} holds {len(present)} spares, but its window has only "
+                                f"{free / design.dbu:.2f} um of free row against {width / design.dbu:.2f} um")
+            continue
+        free_points += 1
+        if not present:
+            problems.append(f"{label} has no group ({free / design.dbu:.2f} um of free row)")
+            continue
+        missing = [f"{kind}_{index}" for kind, (_, count) in wanted.items() for index in range(count)
+                   if (kind, index) not in present]
+        if missing:
+            problems.append(f"{label} lacks {', '.join(missing)}")
+        else:
+            groups += 1
+
+    # Keep each spare fixed inside its own window and off the mouths and the fence
+    fence = [tuple(to_dbu(value) for value in box) for box in sections.regions.get(RING_REGION, [])]
+    blockages = [tuple(to_dbu(value) for value in box) for box in hard_blockages(sections)]
+    for name, component, point in spares:
+        box = tuple(to_dbu(value) for value in layout_db.component_box(component, lef.macros[component.cell]))
+        if component.status != "FIXED":
+            problems.append(f"{name} is {component.status}, not FIXED")
+        if point not in windows:
+            problems.append(f"{name} names no grid point")
+        elif not contains(windows[point][0], box, 0):
+            problems.append(f"{name} at {component.x:.2f} {component.y:.2f} um lies outside the window "
+                            f"of r{point[0]:02d}_c{point[1]:02d}")
+        if any(overlaps(box, other) for other in blockages):
+            problems.append(f"{name} stands in a hard placement blockage")
+        if any(overlaps(box, other) for other in fence):
+            problems.append(f"{name} stands in the ring fence")
+    counts = (f"{len(windows)} grid points at {pitch / design.dbu:g} um, {free_points} with free sites, "
+              f"{groups} complete groups of {group_cells} cells, {len(spares)} spare cells")
+    if problems:
+        report.add("spare_grid", False, f"{counts}; {listing(problems)}")
+    else:
+        report.add("spare_grid", True, f"{counts}, all fixed inside their windows")
+
+
+# Channel mouths
+
+def mouth_boxes(design, lef, settings):
+    """The data channels' mouths as flow/floorplan.tcl cuts them, or a reason why they cannot be found."""
+    found = {}
+    for key, pattern in DATA_MACROS.items():
+        matches = [component for component in design.components.values()
+                   if fnmatch.fnmatch(component.cell, DATA_MACRO) and fnmatch.fnmatch(clean(component.name), pattern)]
+        if len(matches) != 1:
+            return None, f"{len(matches)} macros of {DATA_MACRO} match {pattern}, not one"
+        found[key] = matches[0]
+    macro = lef.macros[found["even0"].cell]
+    depth = float(settings["MOUTH_DEPTH"])
+    halo_x = halo_pair(settings)[0]
+    west_x = found["even0"].x
+    east_x = found["odd0"].x
+    south = found["even0"].y + macro.height
+    north = found["even1"].y
+    return [("west", (west_x + macro.width - depth, south, west_x + macro.width + halo_x, north)),
+            ("east", (east_x - halo_x, south, east_x + depth, north))], None
+
+
+def check_channel_mouths(design, lef, settings, sections, report):
+    if not settings.get("MOUTH_DEPTH", "").strip():
+        report.skip("channel_mouths", "MOUTH_DEPTH is not set in the settings, so no mouth is expected")
+        return
+    needed(settings, ("MACRO_PLACE_HALO",), "MOUTH_DEPTH is set")
+    mouths, reason = mouth_boxes(design, lef, settings)
+    if mouths is None:
+        report.add("channel_mouths", False, reason)
+        return
+
+    # Judge movable cells only once they stand on the rows
+    off_rows = placed_off_rows(design, lef)
+    rows = layout_db.row_boxes(design)
+    blockages = hard_blockages(sections)
+    problems = []
+    for side, mouth in mouths:
+        inner = shrink(mouth)
+        entering = [row for row in rows if overlaps(row, inner)]
+        if entering:
+            problems.append(f"{plural(len(entering), 'row')} in the {side} mouth, first at y = {entering[0][1]:.2f} um")
+        if not any(contains(blockage, mouth) for blockage in blockages):
+            problems.append(f"no hard placement blockage covers the {side} mouth")
+
+        # Fillers and antenna diodes count too, since the routed layout has none there
+        intruders = []
+        for component in design.components.values():
+            macro = lef.macros[component.cell]
+            if not macro.cell_class.startswith("CORE") or component.status == "UNPLACED":
+                continue
+            if component.status == "PLACED" and off_rows:
+                continue
+            if overlaps(layout_db.component_box(component, macro), inner):
+                intruders.append(f"{clean(component.name)} ({component.cell})")
+        if intruders:
+            problems.append(f"{plural(len(intruders), 'cell')} in the {side} mouth: {', '.join(intruders[:5])}")
+    boxes = ", ".join(f"{side} {box[0]:.2f} to {box[2]:.2f}" for side, box in mouths)
+    detail = f"{boxes} um by {mouths[0][1][1]:.2f} to {mouths[0][1][3]:.2f} um"
+    if problems:
+        report.add("channel_mouths", False, f"{detail}: {listing(problems)}")
+        return
+    detail += ": no rows, each under a hard placement blockage, no cells"
+    if off_rows:
+        detail += f"; {off_rows} cells are off the rows (not legalized yet), so only fixed cells were judged"
+    report.add("channel_mouths", True, detail)
+
+
+# Ring fence
+
+def ring_stretch(path):
+    """(first, last) pin centre of the pin-order stretch that holds ring_clk."""
+    if not os.path.isfile(path):
+        raise layout_db.ParseError(f"pin order {path} not found")
+    stretch = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "stretch" and len(words) >= 4:
+                stretch = (float(words[2]), float(words[3]))
+            elif words[0] == RING_CLOCK:
+                if stretch is None:
+                    raise layout_db.ParseError(f"{path} lists {RING_CLOCK} ahead of any stretch")
+                return stretch
+    raise layout_db.ParseError(f"{path} does not list {RING_CLOCK}")
+
+
+def clock_registers(design, lef, port):
+    """Flip-flops and latches whose clock pin the port reaches through buffers, inverters and clock gates."""
+    pin_net = {}
+    start = None
+    for net in design.nets.values():
+        for instance, pin in net.connections:
+            pin_net[(instance, pin)] = net
+            if instance == "PIN" and clean(pin) == port:
+                start = net
+    registers = {}
+    seen = set()
+    frontier = [start] if start else []
+    while frontier:
+        net = frontier.pop()
+        if net.name in seen:
+            continue
+        seen.add(net.name)
+        for instance, pin in net.connections:
+            component = design.components.get(instance)
+            if component is None:
+                continue
+            cell = component.cell
+            macro = lef.macros[cell]
+            if FLOP_CELL.match(cell) or LATCH_CELL.match(cell):
+                if pin in CLOCK_PINS:
+                    registers[clean(instance)] = component
+                continue
+            passes = CLOCK_GATE_CELL.match(cell) and pin == "CLK"
+            passes = passes or (PASS_CELL.match(cell) and macro.pins.get(pin) is not None
+                                and macro.pins[pin].direction == "INPUT")
+            if not passes:
+                continue
+            for name, output in macro.pins.items():
+                if output.direction == "OUTPUT" and (instance, name) in pin_net:
+                    frontier.append(pin_net[(instance, name)])
+    return registers, start is not None
+
+
+def check_ring_fence(design, lef, settings, sections, report):
+    if not settings.get("RING_REGISTER_DEPTH", "").strip():
+        report.skip("ring_fence", "RING_REGISTER_DEPTH is not set in the settings, so no ring fence is expected")
+        return
+    needed(settings, ("RING_REGISTER_REACH", "PIN_ORDER", "CORE_AREA"), "RING_REGISTER_DEPTH is set")
+
+    # Rebuild the fence from the ring pins' stretch
+    first, last = ring_stretch(settings["PIN_ORDER"])
+    west, south = (float(value) for value in settings["CORE_AREA"].split()[:2])
+    reach = float(settings["RING_REGISTER_REACH"])
+    expected = (west, max(south, first - reach), west + float(settings["RING_REGISTER_DEPTH"]), last + reach)
+    text = f"x = {expected[0]:.2f} to {expected[2]:.2f} um, y = {expected[1]:.2f} to {expected[3]:.2f} um"
+    boxes = sections.regions.get(RING_REGION)
+    if not boxes:
+        report.add("ring_fence", False, f"no REGION {RING_REGION}; expected {text}")
+        return
+    problems = []
+    if len(boxes) != 1 or not (contains(boxes[0], expected) and contains(expected, boxes[0])):
+        found = "; ".join(f"x = {box[0]:.2f} to {box[2]:.2f} um, y = {box[1]:.2f} to {box[3]:.2f} um" for box in boxes)
+        problems.append(f"REGION {RING_REGION} is {found}, not {text}")
+
+    # Hold every ring_clk register to the fence
+    members = set()
+    named = [name for name, (_, region) in sections.groups.items() if region == RING_REGION]
+    if not named:
+        problems.append(f"no GROUP on REGION {RING_REGION}")
+    for name in named:
+        members |= sections.groups[name][0]
+    registers, found = clock_registers(design, lef, RING_CLOCK)
+    if not found:
+        problems.append(f"no net on the {RING_CLOCK} pin")
+    elif not registers:
+        problems.append(f"{RING_CLOCK} reaches no register")
+    outside_group = sorted(set(registers) - members)
+    if named and outside_group:
+        problems.append(f"{plural(len(outside_group), RING_CLOCK + ' register')} not in the group, "
+                        f"first {outside_group[0]}")
+    outside = []
+    for name, component in sorted(registers.items()):
+        box = layout_db.component_box(component, lef.macros[component.cell])
+        if component.status == "UNPLACED" or not any(contains(region, box) for region in boxes):
+            outside.append(f"{name} at {component.x:.2f} {component.y:.2f} um")
+    if outside:
+        problems.append(f"{plural(len(outside), RING_CLOCK + ' register')} outside the fence: {', '.join(outside[:3])}")
+
+    # Keep spares out of it
+    spares = [clean(component.name) for component in design.components.values()
+              if clean(component.name).startswith("spare_")
+              and any(overlaps(layout_db.component_box(component, lef.macros[component.cell]), shrink(region))
+                      for region in boxes)]
+    if spares:
+        problems.append(f"{plural(len(spares), 'spare cell')} in the fence: {', '.join(spares[:5])}")
+    if problems:
+        report.add("ring_fence", False, listing(problems))
+    else:
+        report.add("ring_fence", True, f"{len(registers)} {RING_CLOCK} registers in the group and inside "
+                   f"{text}; no spare cells in it")
+
+
 # Routing layers
 
 def check_layers(design, settings, flow_dir, report):
@@ -606,10 +1105,19 @@ def main():
     parser.add_argument("--settings", default="flow/settings.mk", help="the flow's settings (make syntax)")
     parser.add_argument("--flow-dir", default="flow", help="folder of the flow's Tcl scripts")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files (the kit's are read anyway)")
+    parser.add_argument("--only", help="comma-separated checks to run, of " + ", ".join(CHECK_GROUPS))
     args = parser.parse_args()
     args.def_file = args.def_file or args.placed
     if not args.def_file:
         parser.error("give the placed DEF")
+    only = list(CHECK_GROUPS)
+    if args.only:
+        only = [name.strip() for name in args.only.split(",") if name.strip()]
+        unknown = [name for name in only if name not in CHECK_GROUPS]
+        if unknown or not only:
+            parser.error(f"unknown checks {', '.join(unknown) or '(none given)'}; "
+                         f"choose from {', '.join(CHECK_GROUPS)}")
+        print(f"running only {', '.join(only)}", flush=True)
 
     report = Report()
     try:
@@ -631,21 +1139,33 @@ def main():
         print(f"{design.design}: {len(design.components)} components, {len(design.pins)} pins, "
               f"{len(design.nets)} nets", flush=True)
 
-        check_outline(design, lef, settings, report)
-        check_macros(design, lef, settings, report)
-        check_pins(design, report)
-        check_scan(design, lef, report)
-        check_layers(design, settings, args.flow_dir, report)
+        sections = read_sections(args.def_file, design)
+        checks = {
+            "outline": lambda: check_outline(design, lef, settings, report),
+            "macros": lambda: check_macros(design, lef, settings, report),
+            "pins": lambda: check_pins(design, report),
+            "scan": lambda: check_scan(design, lef, report),
+            "layers": lambda: check_layers(design, settings, args.flow_dir, report),
+            "spare_grid": lambda: check_spare_grid(design, lef, settings, sections, report),
+            "channel_mouths": lambda: check_channel_mouths(design, lef, settings, sections, report),
+            "ring_fence": lambda: check_ring_fence(design, lef, settings, sections, report),
+        }
+        for name in only:
+            checks[name]()
     except (layout_db.ParseError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {type(error).__name__}: {error}", flush=True)
         return 2
 
     failures = report.failures
+    skipped = f", {len(report.skipped)} not applicable" if report.skipped else ""
     if failures:
-        print(f"FLOORPLAN CHECK FAIL: {len(failures)} of {len(report.results)} checks failed: "
+        print(f"FLOORPLAN CHECK FAIL: {len(failures)} of {len(report.results)} checks failed{skipped}: "
               + ", ".join(name for name, _, _ in failures))
         return 1
-    print(f"FLOORPLAN CHECK PASS: {len(report.results)} checks")
+    if not report.results:
+        print(f"FLOORPLAN CHECK CANNOT RUN: no check applies{skipped}")
+        return 2
+    print(f"FLOORPLAN CHECK PASS: {len(report.results)} checks{skipped}")
     return 0
 
 

@@ -3,7 +3,10 @@
 
 Writes good.def, a placed floorplan with one facing pair of
 RM_IHPSG13_1P_256x48 macros that meets every floorplan and scan target,
-and one DEF for each defect next to it. Run it from this folder.
+and one DEF for each defect next to it. good_spares.def has the block's
+own core, macros, channel mouths and ring fence with a spare group at
+each grid point of settings_spares.mk that has room, and its defects stand
+next to it. Run it from this folder.
 """
 
 import math
@@ -211,6 +214,256 @@ def settings(rows=115, sites=1449, top_layer="Metal5"):
     ])
 
 
+# Spare cells, channel mouths and the ring fence, on the block's own floorplan
+
+CORE = (10.08, 11.34, 2169.12, 1360.80)
+CORE_SITES = 4498
+CORE_ROWS = 357
+STACK_MARGIN = 64.80
+DATA_MACRO = ("RM_IHPSG13_1P_512x64_c2_bm_bist", 784.48, 191.34)
+TAG_MACRO = ("RM_IHPSG13_1P_256x64_c2_bm_bist", 784.48, 118.78)
+PTAG_MACRO = ("RM_IHPSG13_1P_256x48_c2_bm_bist", 596.48, 118.78)
+MOUTH_DEPTH = 200.0
+RING_FENCE = (CORE[0], CORE[1], CORE[0] + 80.0, 130.0 + 40.0)
+# Blockages 5 um wide every 17 um over the window of r03_c03 leave it no stretch that
+# holds the spare flip-flop, so that point gets no group.
+COMB = [(985.0 + 17.0 * tooth, 975.0, 990.0 + 17.0 * tooth, 1150.0) for tooth in range(10)]
+SPARE_PITCH = 300.0
+SPARE_REACH = 80.0
+SPARE_GROUP = [("inv", "sg13g2_inv_1", 2, 1.44), ("buf", "sg13g2_buf_1", 1, 1.92),
+               ("nand2", "sg13g2_nand2_1", 2, 1.92), ("nor2", "sg13g2_nor2_1", 2, 1.92),
+               ("and2", "sg13g2_and2_1", 1, 2.40), ("or2", "sg13g2_or2_1", 1, 2.40),
+               ("a21oi", "sg13g2_a21oi_1", 1, 2.40), ("o21ai", "sg13g2_o21ai_1", 1, 2.40),
+               ("mux2", "sg13g2_mux2_1", 1, 4.80), ("xor2", "sg13g2_xor2_1", 1, 3.36),
+               ("flop", "sg13g2_sdfrbp_1", 1, 18.24), ("tie", "sg13g2_tielo", 4, 1.92)]
+RING_CELLS = [("u_ring.u_clock_buffer", "sg13g2_buf_8", 7.68), ("u_ring.u_clock_gate.u_cell", "sg13g2_lgcp_1", 7.2)] \
+    + [(f"u_ring.shift_reg_{bit}", FLOP, FLOP_WIDTH) for bit in range(4)] \
+    + [(f"u_ring.counter_reg_{bit}", FLOP, FLOP_WIDTH) for bit in range(2)]
+
+
+def site_span(left, right):
+    """First and end site of the core that [left, right] blocks."""
+    first = math.floor((left - CORE[0]) / SITE_WIDTH + 1e-9)
+    end = math.ceil((right - CORE[0]) / SITE_WIDTH - 1e-9)
+    return max(first, 0), min(end, CORE_SITES)
+
+
+def spare_floorplan():
+    """Macro boxes with their names and cells, and the two mouths, as the floorplan places them."""
+    west_x = CORE[0] + STACK_MARGIN
+    east_x = CORE[2] - STACK_MARGIN - DATA_MACRO[1]
+    tag1_y = round(CORE[3] - TAG_MACRO[2], 2)
+    tag0_y = round(tag1_y - CHANNEL - TAG_MACRO[2], 2)
+    data1_y = round(tag0_y - HALO - DATA_MACRO[2], 2)
+    data0_y = round(data1_y - CHANNEL - DATA_MACRO[2], 2)
+    macros = [("u_data_way0_even.u_macro", DATA_MACRO, west_x, data0_y, "FS"),
+              ("u_data_way1_even.u_macro", DATA_MACRO, west_x, data1_y, "N"),
+              ("u_vtag0.u_macro", TAG_MACRO, west_x, tag0_y, "FS"),
+              ("u_vtag1.u_macro", TAG_MACRO, west_x, tag1_y, "N"),
+              ("u_data_way0_odd.u_macro", DATA_MACRO, east_x, data0_y, "FS"),
+              ("u_data_way1_odd.u_macro", DATA_MACRO, east_x, data1_y, "N"),
+              ("u_ptag.u_macro", PTAG_MACRO, east_x, round(CORE[3] - PTAG_MACRO[2], 2), "N")]
+    south = data0_y + DATA_MACRO[2]
+    mouths = [(west_x + DATA_MACRO[1] - MOUTH_DEPTH, south, west_x + DATA_MACRO[1] + HALO, data1_y),
+              (east_x - HALO, south, east_x + MOUTH_DEPTH, data1_y)]
+    return macros, mouths
+
+
+def build_spares(drop_point=None, drop_cell=None, move_spare=None, unfixed_spare=None, spares=True,
+                 mouth_rows=False, mouth_cell=False, ring_move=None, ring_ungrouped=None):
+    macros, mouths = spare_floorplan()
+    halos = [(x - HALO, y - HALO, x + size[1] + HALO, y + size[2] + HALO) for _, size, x, y, _ in macros]
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN l1d ;",
+             f"UNITS DISTANCE MICRONS {DBU} ;", "", "DIEAREA ( 0 0 ) ( 2179200 1372140 ) ;"]
+
+    # Cut the rows at the halos and, over whole rows, at the mouths
+    free = []
+    for row in range(CORE_ROWS):
+        bottom = CORE[1] + row * ROW_HEIGHT
+        top = bottom + ROW_HEIGHT
+        cuts = [site_span(box[0], box[2]) for box in halos if bottom < box[3] and top > box[1]]
+        cut_mouths = mouths[1:] if mouth_rows else mouths
+        cuts += [site_span(box[0], box[2]) for box in cut_mouths
+                 if bottom >= box[1] - 1e-6 and top <= box[3] + 1e-6]
+        sites = [True] * CORE_SITES
+        for first, end in cuts:
+            sites[first:end] = [False] * (end - first)
+        orient = "N" if row % 2 == 0 else "FS"
+        start = None
+        part = 0
+        for index in range(CORE_SITES + 1):
+            if index < CORE_SITES and sites[index]:
+                start = index if start is None else start
+                continue
+            if start is not None:
+                lines.append(f"ROW ROW_{row}_{part} CoreSite {dbu(CORE[0] + start * SITE_WIDTH)} {dbu(bottom)} "
+                             f"{orient} DO {index - start} BY 1 STEP {dbu(SITE_WIDTH)} 0 ;")
+                part += 1
+                start = None
+
+        # Sites that spares may take: not under a halo, a mouth, the comb or the fence
+        for box in mouths + COMB + [RING_FENCE]:
+            if bottom < box[3] and top > box[1]:
+                first, end = site_span(box[0], box[2])
+                sites[first:end] = [False] * (end - first)
+        free.append(sites)
+
+    # Put the ring registers in the fence
+    components = [(name, size[0], x, y, orient, "FIXED") for name, size, x, y, orient in macros]
+    fence_sites = site_span(RING_FENCE[0], RING_FENCE[2])[1]
+    site = 0
+    row = 0
+    for name, cell, width in RING_CELLS:
+        need = round(width / SITE_WIDTH)
+        if site + need > fence_sites:
+            row += 1
+            site = 0
+        place_x = 300.0 if name == ring_move else CORE[0] + site * SITE_WIDTH
+        orient = "N" if row % 2 == 0 else "FS"
+        components.append((name, cell, place_x, CORE[1] + row * ROW_HEIGHT, orient, "PLACED"))
+        site += need + 1
+    components.append(("u_ring.sync_ack_reg", FLOP, 400.0, CORE[1], "N", "PLACED"))
+
+    # Fill each window that has room for a group, nearest rows first
+    group = [(kind, cell, index, width) for kind, cell, count, width in SPARE_GROUP for index in range(count)]
+    group_sites = sum(round(width / SITE_WIDTH) for _, _, _, width in group)
+    widest = max(round(width / SITE_WIDTH) for _, _, _, width in group)
+
+    # Count the free sites of a window in runs that hold the widest cell
+    def room(row, first, end):
+        total = 0
+        run = 0
+        for free_site in free[row][first:end] + [False]:
+            if free_site:
+                run += 1
+                continue
+            total += run if run >= widest else 0
+            run = 0
+        return total
+
+    placed = []
+    row_index = 0
+    while spares and CORE[1] + SPARE_PITCH / 2 + row_index * SPARE_PITCH < CORE[3]:
+        column = 0
+        while CORE[0] + SPARE_PITCH / 2 + column * SPARE_PITCH < CORE[2]:
+            px = CORE[0] + SPARE_PITCH / 2 + column * SPARE_PITCH
+            py = CORE[1] + SPARE_PITCH / 2 + row_index * SPARE_PITCH
+            window = (max(CORE[0], px - SPARE_REACH), max(CORE[1], py - SPARE_REACH),
+                      min(CORE[2], px + SPARE_REACH), min(CORE[3], py + SPARE_REACH))
+            first, end = site_span(window[0], window[2])
+            first += CORE[0] + first * SITE_WIDTH < window[0] - 1e-6
+            end -= CORE[0] + end * SITE_WIDTH > window[2] + 1e-6
+            rows = [row for row in range(CORE_ROWS) if CORE[1] + row * ROW_HEIGHT >= window[1] - 1e-6
+                    and CORE[1] + (row + 1) * ROW_HEIGHT <= window[3] + 1e-6]
+            if sum(room(row, first, end) for row in rows) >= group_sites:
+                queue = list(group)
+                for row in sorted(rows, key=lambda row: abs(CORE[1] + (row + 0.5) * ROW_HEIGHT - py)):
+                    site = first
+                    while queue and site < end:
+                        kind, cell, index, width = queue[0]
+                        need = round(width / SITE_WIDTH)
+                        if site + need <= end and all(free[row][site:site + need]):
+                            free[row][site:site + need] = [False] * need
+                            placed.append((f"spare_r{row_index:02d}_c{column:02d}_{kind}_{index}", cell,
+                                           CORE[0] + site * SITE_WIDTH, CORE[1] + row * ROW_HEIGHT,
+                                           "N" if row % 2 == 0 else "FS"))
+                            queue.pop(0)
+                            site += need
+                        else:
+                            site += 1
+                assert not queue, f"window r{row_index}_c{column} could not hold its group"
+            column += 1
+        row_index += 1
+
+    # Apply the spare defect
+    for name, cell, sx, sy, orient in placed:
+        point = name[:len("spare_r00_c00")]
+        if point == drop_point or name == drop_cell:
+            continue
+        status = "PLACED" if name == unfixed_spare else "FIXED"
+        if move_spare and name == move_spare[0]:
+            sx, sy = move_spare[1], move_spare[2]
+            orient = "N" if round((sy - CORE[1]) / ROW_HEIGHT) % 2 == 0 else "FS"
+        components.append((name, cell, sx, sy, orient, status))
+    if mouth_cell:
+        row = math.ceil((mouths[1][1] - CORE[1]) / ROW_HEIGHT) + 4
+        components.append(("u_snoop.stray_buffer", "sg13g2_buf_1", mouths[1][0] + 50.0, CORE[1] + row * ROW_HEIGHT,
+                           "N" if row % 2 == 0 else "FS", "PLACED"))
+    lines += ["", f"COMPONENTS {len(components)} ;"]
+    for name, cell, cx, cy, orient, status in components:
+        lines.append(f"    - {name} {cell} + {status} ( {dbu(cx)} {dbu(cy)} ) {orient} ;")
+    lines.append("END COMPONENTS")
+
+    # Clock the ring registers from ring_clk, two of them through a clock gate
+    lines += ["", "PINS 2 ;"]
+    for name, layer, shape, location in (("ring_clk", "Metal3", "( 0 -140 ) ( 840 140 )", "0 40000"),
+                                         ("clk", "Metal2", "( -140 0 ) ( 140 840 )", "600000 0")):
+        lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
+        lines.append(f"      + PORT + LAYER {layer} {shape} + PLACED ( {location} ) N ;")
+    lines.append("END PINS")
+    flops = [name for name, _, _ in RING_CELLS if name.startswith("u_ring.shift")]
+    gated = [name for name, _, _ in RING_CELLS if name.startswith("u_ring.counter")]
+    spare_flops = [name for name, cell, _, _, _, _ in components
+                   if name.startswith("spare_") and cell.startswith("sg13g2_sdf")]
+    nets = [("ring_clk", [("PIN", "ring_clk"), ("u_ring.u_clock_buffer", "A")]),
+            ("ring_clk_buffered", [("u_ring.u_clock_buffer", "X"), ("u_ring.u_clock_gate.u_cell", "CLK")]
+             + [(name, "CLK") for name in flops]),
+            ("ring_clk_gated", [("u_ring.u_clock_gate.u_cell", "GCLK")] + [(name, "CLK") for name in gated]),
+            ("clk", [("PIN", "clk"), ("u_ring.sync_ack_reg", "CLK")] + [(name, "CLK") for name in spare_flops])]
+    lines += ["", f"NETS {len(nets)} ;"]
+    for name, connections in nets:
+        text = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
+        lines.append(f"    - {name} {text} + USE {'CLOCK' if 'clk' in name else 'SIGNAL'} ;")
+    lines.append("END NETS")
+
+    # Block the mouths, cap the rest of the west channel, and fence the ring registers
+    lines += ["", f"BLOCKAGES {len(mouths) + len(COMB) + 1} ;"]
+    for box in mouths + COMB:
+        lines.append(f"    - PLACEMENT RECT ( {dbu(box[0])} {dbu(box[1])} ) ( {dbu(box[2])} {dbu(box[3])} ) ;")
+    lines.append(f"    - PLACEMENT + PARTIAL 30 RECT ( {dbu(macros[0][2] - HALO)} {dbu(mouths[0][1])} ) "
+                 f"( {dbu(mouths[0][0])} {dbu(mouths[0][3])} ) ;")
+    lines += ["END BLOCKAGES", "", "REGIONS 1 ;",
+              f"    - ring_registers ( {dbu(RING_FENCE[0])} {dbu(RING_FENCE[1])} ) "
+              f"( {dbu(RING_FENCE[2])} {dbu(RING_FENCE[3])} ) ;", "END REGIONS"]
+    members = [name for name in flops + gated if name != ring_ungrouped] + ["u_ring.u_clock_buffer"]
+    lines += ["", "GROUPS 1 ;", f"    - ring_registers {' '.join(members)}", "      + REGION ring_registers ;",
+              "END GROUPS", "", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def spare_settings(spares=True, group=True):
+    kinds = " ".join(f"{kind}:{cell}:{count}" for kind, cell, count, _ in SPARE_GROUP if kind != "tie")
+    text = [
+        "# Floorplan",
+        "export DIE_AREA = 0 0 2179.20 1372.14",
+        f"export CORE_AREA = {CORE[0]:.2f} {CORE[1]:.2f} {CORE[2]:.2f} {CORE[3]:.2f}",
+        f"export MACRO_PLACE_HALO = {HALO:g} {HALO:g}",
+        f"export MOUTH_DEPTH = {MOUTH_DEPTH:g}",
+        "export PIN_ORDER = tests/cases/floorplan/pins_spares.txt",
+        "export TIE_FANOUT = 8",
+        "export RING_REGISTER_DEPTH = 80",
+        "export RING_REGISTER_REACH = 40",
+        "",
+        "# Scan",
+        "export TIE_LOW = sg13g2_tielo",
+        "",
+    ]
+    if spares:
+        text += ["# Spare cells", f"export SPARE_PITCH = {SPARE_PITCH:g}", f"export SPARE_REACH = {SPARE_REACH:g}"]
+        text += [f"export SPARE_GROUP = {kinds}", ""] if group else [""]
+    return "\n".join(text)
+
+
+PINS_SPARES = """# Ring and scan pins, west edge
+stretch west 40 130
+ring_clk
+ring_rst_n
+ring_in
+ring_out
+scan_en
+"""
+
+
 def main():
     cases = {
         "good.def": build(),
@@ -231,6 +484,25 @@ def main():
         "bad_routing_layer.def": build(routed_layer="TopMetal1"),
         "bad_unknown_cell.def": build(unknown_cell=True),
     }
+    cases.update({
+        "good_spares.def": build_spares(),
+        "no_spares.def": build_spares(spares=False),
+        "bad_spare_missing_group.def": build_spares(drop_point="spare_r01_c03"),
+        "bad_spare_incomplete_group.def": build_spares(drop_cell="spare_r01_c03_xor2_0"),
+        "bad_spare_outside_window.def": build_spares(move_spare=("spare_r01_c03_nand2_0", 1200.0,
+                                                                  CORE[1] + 120 * ROW_HEIGHT)),
+        "bad_spare_not_fixed.def": build_spares(unfixed_spare="spare_r02_c04_mux2_0"),
+        "bad_spare_in_fence.def": build_spares(move_spare=("spare_r00_c00_inv_0", CORE[0] + 146 * SITE_WIDTH,
+                                                            CORE[1] + 24 * ROW_HEIGHT)),
+        "bad_mouth_rows.def": build_spares(mouth_rows=True),
+        "bad_mouth_cell.def": build_spares(mouth_cell=True),
+        "bad_ring_outside_fence.def": build_spares(ring_move="u_ring.shift_reg_2"),
+        "bad_ring_ungrouped.def": build_spares(ring_ungrouped="u_ring.counter_reg_1"),
+    })
+    cases["settings_spares.mk"] = spare_settings()
+    cases["settings_spares_off.mk"] = spare_settings(spares=False)
+    cases["settings_spares_no_group.mk"] = spare_settings(group=False)
+    cases["pins_spares.txt"] = PINS_SPARES
     cases["settings.mk"] = settings()
     cases["settings_aspect.mk"] = settings(rows=110, sites=1515)
     cases["settings_layers.mk"] = settings(top_layer="TopMetal1")

@@ -4,19 +4,27 @@ cd "$(dirname "$0")/../../.."
 cases=tests/cases/floorplan
 failed=0
 
-# Each row: DEF, settings, expected exit status, check that must fail
-while read -r def settings status check; do
+# Each row: DEF, settings, expected exit status, check that must fail (or na:check that
+# must be reported as not applicable), options
+while read -r def settings status check options; do
     [ -z "$def" ] && continue
-    output=$(python3 scripts/check_floorplan.py --def "$cases/$def" --settings "$cases/$settings" 2>&1)
+    # shellcheck disable=SC2086
+    output=$(python3 scripts/check_floorplan.py --def "$cases/$def" --settings "$cases/$settings" $options 2>&1)
     result=$?
+    case "$check" in
+        na:*) line="^N/A   ${check#na:} " ;;
+        -) line="" ;;
+        *) line="^FAIL  $check " ;;
+    esac
     if [ "$result" -ne "$status" ]; then
-        echo "FAIL $def: exit $result, expected $status"
+        echo "FAIL $def ($settings): exit $result, expected $status"
+        printf '%s\n' "$output" | tail -3
         failed=1
-    elif [ "$check" != "-" ] && ! printf '%s\n' "$output" | grep -q "^FAIL  $check "; then
-        echo "FAIL $def: check $check did not fail"
+    elif [ -n "$line" ] && ! printf '%s\n' "$output" | grep -q "$line"; then
+        echo "FAIL $def ($settings): check ${check#na:} did not report as expected"
         failed=1
     else
-        echo "ok   $def: exit $result${check:+, $check}"
+        echo "ok   $def ($settings): exit $result${check:+, $check}"
     fi
 done <<'CASES'
 good.def settings.mk 0 -
@@ -36,6 +44,22 @@ bad_routing_layer.def settings.mk 1 routing_layers
 good.def settings_layers.mk 1 routing_layers
 bad_unknown_cell.def settings.mk 2 -
 missing.def settings.mk 2 -
+good.def settings.mk 0 na:spare_grid
+good_spares.def settings_spares.mk 0 - --only spare_grid,channel_mouths,ring_fence
+good_spares.def settings_spares_off.mk 0 na:spare_grid --only spare_grid,channel_mouths,ring_fence
+no_spares.def settings_spares_off.mk 0 na:spare_grid --only spare_grid,channel_mouths,ring_fence
+no_spares.def settings_spares.mk 1 spare_grid --only spare_grid,channel_mouths,ring_fence
+good_spares.def settings_spares_no_group.mk 2 - --only spare_grid
+bad_spare_missing_group.def settings_spares.mk 1 spare_grid --only spare_grid,channel_mouths,ring_fence
+bad_spare_incomplete_group.def settings_spares.mk 1 spare_grid --only spare_grid,channel_mouths,ring_fence
+bad_spare_outside_window.def settings_spares.mk 1 spare_grid --only spare_grid,channel_mouths,ring_fence
+bad_spare_not_fixed.def settings_spares.mk 1 spare_grid --only spare_grid,channel_mouths,ring_fence
+bad_spare_in_fence.def settings_spares.mk 1 ring_fence --only spare_grid,channel_mouths,ring_fence
+bad_mouth_rows.def settings_spares.mk 1 channel_mouths --only spare_grid,channel_mouths,ring_fence
+bad_mouth_cell.def settings_spares.mk 1 channel_mouths --only spare_grid,channel_mouths,ring_fence
+bad_ring_outside_fence.def settings_spares.mk 1 ring_fence --only spare_grid,channel_mouths,ring_fence
+bad_ring_ungrouped.def settings_spares.mk 1 ring_fence --only spare_grid,channel_mouths,ring_fence
+good_spares.def settings_spares.mk 2 - --only spare_grid,no_such_check
 CASES
 
 if [ "$failed" -ne 0 ]; then

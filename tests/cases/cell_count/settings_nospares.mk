@@ -1,0 +1,2 @@
+# Placement
+export TIE_LOW = sg13g2_tielo
