@@ -424,8 +424,19 @@ snoop meets contention only when it must wait for a fill's install (see Requests
 that meet).
 
 A snoop hits when it finds the line valid in the cache or in a write-back entry
-before the entry's AW transfer. Each hit adds one to the snoop-hit counter
-while counting is enabled.
+before the entry's AW transfer. While counting is enabled, each hit of an
+invalidating snoop adds one to the snoop-hit counter, and a hit of a sharing
+snoop adds nothing. Note that an invalidating snoop that hits an S line answers
+5'b00000, as a miss does, and is still counted. This rule holds from release
+1.3, on the two metal levels that carry the change. The base and ECO levels
+keep the frozen RTL, which counts every hit:
+
+==================================  ==============  ===============================
+level                               RTL             hits counted
+==================================  ==============  ===============================
+``l1d``, ``l1d_eco``                frozen          every snoop hit
+``l1d_metal``, ``l1d_eco_metal``    patch in eco/   hits of invalidating snoops
+==================================  ==============  ===============================
 
 Errors
 ------
@@ -480,8 +491,8 @@ bits    field           reset value  use
 1       ``fwd_en``      1            0 disables store forwarding
 2       ``count_en``    1            0 stops the snoop-hit counter
 4:3     ``way_lock``    2'b00        bit *w* bars way *w* from new allocations
-36:5    counter         0            snoop hits, read only, saturating at
-                                     2^32-1
+36:5    counter         0            counted snoop hits (see Snoops), read
+                                     only, saturating at 2^32-1
 ======  ==============  ===========  ==========================================
 
 The reset values are those of the live settings, and the shift register resets

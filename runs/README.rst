@@ -118,6 +118,16 @@ Synthesis and placement
      - not run
      - 1,486,790 (51.0%)
      - 35,814
+   * - Patched RTL of the metal levels, ``make metal-synth`` (metal_patch.rst)
+     - working tree (RTL 26a9ced with eco/snoop_count.patch)
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not placed
+     - 28,556 (26,504 without buffers and ties), 41 more than the frozen RTL
 
 Clock tree, routing and sign-off
 --------------------------------
@@ -539,3 +549,4 @@ Records
 - release_1_1_1.rst: the release run of release 1.1.1, with the data channels' mouths kept for their wires.
 - release_1_2.rst: the release run of release 1.2, both revisions signed off with the release bars.
 - clock_gating.rst: the clock gates measured on the workload, where the flip-flops' power went, and the gates added in release 1.2.
+- metal_patch.rst: the patch of the metal-only change, the tests that tell the two RTL versions apart, and the patched synthesis.

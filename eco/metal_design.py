@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+# Design description of the patched copy
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser(
+    description="Write design.json for the patched copy of the RTL and testbench.")
+parser.add_argument("--design", required=True, help="design.json of the frozen design")
+parser.add_argument("--copy", required=True, help="folder that holds the patched copies")
+parser.add_argument("--plusargs", action="append", default=[],
+                    help="a testbench run to add, such as +test=snoop_count")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+design = json.loads(Path(args.design).read_text())
+copy = Path(args.copy)
+
+
+def copied(name):
+    path = copy / name
+    if not path.is_file():
+        print(f"metal_design: {path} is missing from the copy", file=sys.stderr)
+        sys.exit(2)
+    return str(path)
+
+
+# Name the copies in place of the frozen files
+design["files"] = [copied(name) for name in design["files"]]
+design["bench"]["files"] = [copied(name) for name in design["bench"]["files"]]
+if design.get("model"):
+    design["model"] = copied(design["model"])
+
+# Add the runs of the patched testbench
+runs = design["bench"]["plusargs"]
+for entry in args.plusargs:
+    if entry not in runs:
+        runs.append(entry)
+
+Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
+print(f"metal_design: {args.out} names {len(design['files'])} RTL and "
+      f"{len(design['bench']['files'])} testbench files under {copy}, {len(runs)} runs")
