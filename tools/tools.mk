@@ -43,18 +43,41 @@ equivalence: $$(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	  $(PIN) tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(SYNTH_STAGES) $(EQCHECK_DIR)
 
 # Equivalence of the ECO netlist with the frozen design, register by register
-# Give ECO_EQ_NETLIST=FILE to prove another routed netlist.
+# Give ECO_EQ_NETLIST=FILE to prove another routed netlist. The metal levels are proved
+# against the synthesized netlist and RTL of the patched design in the same way.
 ECO_EQ_NETLIST ?= build/$(TOP)_eco/6_final.v
 ECO_EQ_GOLDEN ?= $(SYNTH_NETLIST)
+ECO_EQ_DESIGN ?= design.json
 ECO_EQ_DIR ?= build/$(TOP)_eco/equivalence
+METAL_EQ_NETLIST ?= build/$(TOP)_metal/6_final.v
+METAL_EQ_GOLDEN ?= build/$(TOP)_metal/synth/$(TOP).v
+METAL_EQ_DESIGN ?= build/$(TOP)_metal/design.json
+METAL_EQ_DIR ?= build/$(TOP)_metal/equivalence
+ECO_METAL_EQ_NETLIST ?= build/$(TOP)_eco_metal/6_final.v
+ECO_METAL_EQ_GOLDEN ?= $(METAL_EQ_GOLDEN)
+ECO_METAL_EQ_DESIGN ?= $(METAL_EQ_DESIGN)
+ECO_METAL_EQ_DIR ?= build/$(TOP)_eco_metal/equivalence
 ECO_EQ_CONE_LIMIT := 1000
 ECO_EQ_LATCHES := scan_lockup_latch/D/Q
 
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO_EQ_GOLDEN) $(ECO_EQ_NETLIST)
-	env EQ_LIBS="$(SLOW_LIBS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CONSTANTS="scan_en: 0, scan_mode: 0" \
+# cone_proof NAME, NETLIST, GOLDEN, DESIGN, DIR
+# Spare cells are recognized by the layout's settings (SPARE_GROUP, TIE_LOW, TIE_FANOUT).
+define cone_proof
+	env EQ_LABEL=$(1) EQ_LIBS="$(SLOW_LIBS)" SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CONSTANTS="scan_en: 0, scan_mode: 0" \
 	  SCAN_ONLY_LATCHES="$(ECO_EQ_LATCHES)" CONE_LIMIT=$(ECO_EQ_CONE_LIMIT) BUDGET_WALL_S=$(EQCHECK_BUDGET_S) \
-	  $(PIN) tools/eqcheck/eco_run.sh $(ECO_EQ_NETLIST) $(ECO_EQ_GOLDEN) $(ECO_EQ_DIR)
+	  DESIGN_JSON=$(4) SPARE_GROUP="$(SPARE_GROUP)" SPARE_TIE="$(TIE_LOW)" SPARE_TIE_FANOUT="$(TIE_FANOUT)" \
+	  $(PIN) tools/eqcheck/eco_run.sh $(2) $(3) $(5)
+endef
+
+.PHONY: eco-equivalence metal-equivalence eco-metal-equivalence
+eco-equivalence: $(ECO_EQ_GOLDEN) $(ECO_EQ_NETLIST) $(ECO_EQ_DESIGN)
+	$(call cone_proof,eco-equivalence,$(ECO_EQ_NETLIST),$(ECO_EQ_GOLDEN),$(ECO_EQ_DESIGN),$(ECO_EQ_DIR))
+
+metal-equivalence: $(METAL_EQ_GOLDEN) $(METAL_EQ_NETLIST) $(METAL_EQ_DESIGN)
+	$(call cone_proof,metal-equivalence,$(METAL_EQ_NETLIST),$(METAL_EQ_GOLDEN),$(METAL_EQ_DESIGN),$(METAL_EQ_DIR))
+
+eco-metal-equivalence: $(ECO_METAL_EQ_GOLDEN) $(ECO_METAL_EQ_NETLIST) $(ECO_METAL_EQ_DESIGN)
+	$(call cone_proof,eco-metal-equivalence,$(ECO_METAL_EQ_NETLIST),$(ECO_METAL_EQ_GOLDEN),$(ECO_METAL_EQ_DESIGN),$(ECO_METAL_EQ_DIR))
 
 # Simulation command lines of the testbench and the model
 -include tools/bench.mk

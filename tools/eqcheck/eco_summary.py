@@ -99,7 +99,8 @@ def main():
             ('registers matched by name', f'{stores[0]} of {stores[0]} (netlist {stores[1]})'),
             ('black boxes (SRAM macros)', boxes.group(1) if boxes else '0'),
             ('cut points', f"{stats['cut_points']} (cones over {stats['cone_limit']} cells, "
-                           f"largest {stats['largest_cone']}; {len(left_out)} left out)"),
+                           f"largest {stats['largest_cone']}; {stats.get('cuts_refused', 0)} refused, "
+                           f"{len(left_out)} left out)"),
             ('register inputs compared', str(golden.get('sequential_inputs', 0))),
             ('outputs compared', f"{golden.get('top_outputs', 0) - stats['cut_points']} ports, "
                                  f"{stats['cut_points']} cut points"),
@@ -109,6 +110,11 @@ def main():
             ('filler cells left out', f'{dropped[1]} and {sinks} that only load a net '
                                       f'(cells without outputs in the netlist {stats["fillers"]})'),
         ]
+        if 'spare_cells' in stats:
+            rows.append(('spare cells left out', f"{stats['spares_left_out']} of {stats['spare_cells']}, "
+                                             f"{stats['spare_flops_left_out']} of them flip-flops "
+                                             f"({stats['spares_in_use']} in use, "
+                                             f"{stats['spares_outside']} outside the convention)"))
         if stores[0] != stores[1]:
             problems.append(f'registers do not pair one to one: {stores[0]} against {stores[1]}')
         if dropped[0] or dropped[1] + sinks != stats['fillers']:
