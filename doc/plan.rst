@@ -856,6 +856,29 @@ which ``scan_en`` deselects, so the first step passes it through as a wire.
 Glitches on clocks and resets are not checked. The crossings between ``clk``
 and ``ring_clk`` are left to the sign-off's crossings check.
 
+Spare cells have no partner in the synthesized netlist, so the proof first
+finds the cells that follow the spare naming (``spare_rRR_cCC_KIND_N``, of the
+kinds and cells in ``SPARE_GROUP``, and their tie cells) and follows each
+output through buffers, inverters and the lockup latch. A spare whose outputs
+reach only open nets and the scan data pins of flip-flops whose scan enable
+comes from ``scan_en`` is left out of both steps, and a left-out flip-flop's
+output is driven from its scan data input, so the chain stays whole. A tie
+cell is left out when only left-out spares read it. A spare that drives
+anything else is in use, like the AND2 of the metal-only change, and is proved
+as ordinary logic, as is a ``spare_`` cell that does not follow the naming.
+Where a spare still has every input on a tie net but drives logic, the proof
+stops with exit 1 before any comparison and names the cell and the pin that it
+reaches. The summary gives how many spares were left out and how many of them
+are flip-flops, and the log names every spare in use.
+
+``make metal-equivalence`` and ``make eco-metal-equivalence`` run the same
+proof on the routed netlists of ``l1d_metal`` and ``l1d_eco_metal``, against
+the synthesized netlist of the patched RTL that ``build/l1d_metal/design.json``
+lists. That synthesis names its gates apart from the base's, so a cut point is
+only taken where the cell of the same name in the routed netlist is fed by the
+same registers, ports and SRAM pins. On the metal levels this can leave no cut
+point, and the large cones are then proved whole.
+
 The figures below are from ``make eco-equivalence`` on the ECO's routed
 netlist of the layouts built from a3f9453 (RTL last changed at da8c29f).
 

@@ -16,9 +16,11 @@ except OSError as error:
     print(f'make_bad: {error}')
     sys.exit(2)
 
-# Take the first two-input AND by instance name, so that every run changes the same gate
+# Take the first two-input AND by instance name, so that every run changes the same gate.
+# Spare cells are left out of the proof, so a change there would go unseen.
 pattern = re.compile(r'^(\s*)sg13g2_and2_1(\s+)(\\\S+\s|[\w$]+)', re.M)
-matches = sorted(pattern.finditer(text), key=lambda match: match.group(3).strip())
+matches = sorted((match for match in pattern.finditer(text) if not match.group(3).startswith('spare_')),
+                 key=lambda match: match.group(3).strip())
 if not matches:
     print(f'make_bad: no sg13g2_and2_1 in {args.netlist}')
     sys.exit(2)
