@@ -176,11 +176,13 @@ ci:
 
 # Complete sign-off from a clean checkout: the sign-off command on the routed layout,
 # then the project's own checks of what the command does not measure, and the hand-off
-# views; then the same for the ECO revision (mk/eco.mk), built on the base's layout
+# views; then the same for the ECO revision (mk/eco.mk), built on the base's layout,
+# and for the metal-only change on each of them (mk/metal.mk)
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree scan-shift random-start xcheck \
-  handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco
+  handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco \
+  $(METAL_SIGNOFF_STEPS)
 
 .PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree
 
