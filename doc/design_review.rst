@@ -9,7 +9,8 @@ two more cases (L1 and L2) came up while the RTL was written and tested. Every
 fix below is in the specification and the interface document. No requirement
 was eased by a fix. Cases S1 to S5 came up in the closure of the base revision
 after its first release run, in its constraints, tests and records. Cases P1 and
-P2 came up in the power recovery of release 1.2.
+P2 came up in the power recovery of release 1.2. Cases M1 to M5 are the review
+of the plan for spare cells and a metal-only change, before release 1.3.
 
 The protocol models later found four more cases, which are listed with their
 decisions and bench sub-tests in the specification's section on the protocol
@@ -313,3 +314,63 @@ drives the case after a colon. The protocol models run with ``make model``.
        ring tree reaches them in at most 0.49 ns at slow, with 0.10 ns of
        skew.
      - sign-off ``clocks``, ``make signoff-clock-tree`` (runs/clock_gating.rst)
+   * - M1
+     - serious
+     - A stage that resynthesizes the patched RTL and maps the changed cone
+       onto spares, with the new term on the counter's increment, changes the
+       fan-in of all 32 counter bits (about 95 cells with the incrementer)
+       between two syntheses whose gate names differ, far beyond the few
+       XOR2s of the nearby groups.
+     - The term goes on the next state of ``snoop_hit`` in the snoop unit, so
+       one register's input changes, and the stage is a netlist edit: one
+       spare AND2 in front of that register's next state, fed from
+       ``invalidate``. The resynthesized patched netlist is only what
+       equivalence compares with.
+     - the metal stage's record of the spare and nets; sign-off ``equiv`` and
+       ``rtl`` on both metal levels; ``make metal-equivalence``,
+       ``make eco-metal-equivalence``
+   * - M2
+     - serious
+     - Spares placed after global placement land behind the ``dont_touch``
+       trees of ``rst_n`` and ``scan_en``, whose leaves have 20 and 23 free
+       slots for 45 to 190 spare flip-flops, so a ninth load breaks the
+       fanout limit of 8, and a spare flip-flop with its scan enable tied low
+       breaks its chain in shift.
+     - The groups are placed, fixed, after the wire-length placement and
+       before the reset and ``scan_en`` trees, the scan stitch and the clock
+       tree, which then include them.
+     - sign-off fanout and slack on the new base; ``make scan-shift`` through
+       every chain; the floorplan check's spare grid
+   * - M3
+     - moderate
+     - The cone-by-cone proof pairs registers one to one with the synthesized
+       netlist, and an unused spare flip-flop has no partner, so no level with
+       spares could pair every register.
+     - The proof leaves out unused spare cells only after checking that their
+       outputs reach only open nets and scan data pins, and prints how many.
+     - ``make eco-equivalence``, ``metal-equivalence`` and
+       ``eco-metal-equivalence``; ``tests/cases/equivalence``, where a spare
+       that drives a register fails
+   * - M4
+     - moderate
+     - A reach of 100 um needs about 190 groups (8.5% of the cells, past the
+       floorplan's utilization band), while about 2% gives about 45 groups on
+       a 205 um grid, twice the detour that the slack was derived for.
+     - The count and the pitch are chosen together (200 um, 63 groups, 2.6%
+       of the cells), and the plan derives the longest detour's cost at slow
+       (about 0.9 ns for 320 um out and back) and the utilization (52.4%).
+     - the floorplan check (utilization, spare grid) on the new base; the
+       metal stage's timing of the changed path at slow and fast
+   * - M5
+     - moderate
+     - The router moves wires already in place, clock trunks included (34
+       clock nets changed in an earlier trial), so a new net to a spare can
+       change more masks than needed and shift sink arrivals with no check
+       failing.
+     - Only the changed nets are routed, with every clock net and every
+       unchanged signal net held as special wiring; the stage stops if a held
+       wire changed, and the metal change check lets wires differ only on
+       nets whose connections differ and lists the masks.
+     - ``scripts/check_clock_tree.py`` (sinks within 10 ps) and
+       ``scripts/check_clock_wires.py`` on both metal levels;
+       ``scripts/check_metal_change.py``; sign-off ``frozen`` base layers

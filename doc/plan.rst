@@ -742,6 +742,69 @@ gcell edges over their adjusted capacity, by 1 or 2 tracks, all at the foot of
 the spine beside the lower data macros (runs/channel_mouth_rows.rst); the
 target of none is still open.
 
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a late change of function can be
+made in the metal and via layers alone. A group holds what small fixes need,
+in the smallest size of each cell, so that a group fits in any gap between the
+logic (51 um of row):
+
+=====================  ======================  =====
+cell                   kind                    count
+=====================  ======================  =====
+``sg13g2_inv_1``       inverter                2
+``sg13g2_buf_1``       buffer                  1
+``sg13g2_nand2_1``     NAND2                   1
+``sg13g2_nor2_1``      NOR2                    1
+``sg13g2_and2_1``      AND2                    1
+``sg13g2_or2_1``       OR2                     1
+``sg13g2_a21oi_1``     AOI21                   1
+``sg13g2_o21ai_1``     OAI21                   1
+``sg13g2_mux2_1``      MUX2                    1
+``sg13g2_xor2_1``      XOR2                    1
+``sg13g2_sdfrbp_1``    scan flip-flop          1
+``sg13g2_tielo``       tie low                 3
+=====================  ======================  =====
+
+The 23 inputs (the flip-flop's D pin among them) take the three tie cells, at
+most eight inputs to a tie. The logic cells' outputs are left open, and the
+logic cells, ties and tie nets are ``dont_touch``. The flip-flop is a register
+like the others: ``clk`` from the ungated tree, reset from the synchronized
+``rst_n`` and scan enable from ``scan_en``. Its Q is open but for the scan
+chain.
+
+Groups stand on a square grid of 200 um over the core, one at each point whose
+window of 60 um to each side holds rows enough for a group, counting only row
+stretches outside the macros and their halos, the channel mouths and the ring
+fence that are long enough for the flip-flop. Of the 77 points, 63 have room,
+so 63 groups (945 cells) are placed. That is 2.6% of the 36,700 standard cells
+as placed, and the pitch and the count are chosen together: a pitch of 100 um
+would need about 250 groups (10% of the cells), and 300 um would leave a
+change up to 420 um from the nearest group.
+
+A logic cone is at most 100 um from a grid point in x and in y, and the group
+stands within 60 um of its point, so a spare is at most 320 um from the cone
+that it joins, and a change adds up to 640 um of wire, out and back. At slow,
+an AND2 of size 1 driving 320 um (71 fF) takes 0.49 ns against 0.19 ns
+unloaded, and 320 um more on the driver of its input costs about as much. A
+change therefore fits in metal where its path has about 0.9 ns of slack, and
+the base's worst path has 0.75 ns, so a change on the few worst paths needs
+the nearest group or a faster path. The spare cells take 12,117 um2, 0.4% of
+the core, and utilization is 52.4% (floorplan band 50 to 54%).
+
+``flow/spares.tcl`` places the groups after the wire-length placement and
+before the trees of ``scan_en`` and the resets, the scan stitch and the clock
+tree, so those trees and the eight chains include the spare flip-flops and no
+leaf gets a ninth load. The groups are fixed. A later placement works around
+them. Until detailed routing is done, each open output keeps its top 0.6 um
+clear on Metal2, and Metal3 within 1 um to each side, because the router
+would otherwise run other nets over an output that no net uses, and a later
+change could not reach it (``SPARE_PIN_*`` in ``flow/settings.mk``). The ECO
+stages keep the same clearances. Instances are named
+``spare_rRR_cCC_KIND_N`` after the grid row and column, and the floorplan
+check, the cell count and the breakdown count them apart.
+
 Cell estimate
 -------------
 
@@ -903,15 +966,67 @@ A copy of the netlist with one AND2 cell turned into an OR2
 (``tests/cases/equivalence``) fails 26 cones, the next state of
 ``u_fill_buffer.seq_tag``, in the first step.
 
+Metal-only change
+-----------------
+
+The snoop-hit counter of the register ring counts only the hits of
+invalidating snoops (ReadUnique, CleanInvalid, MakeInvalid), which take a line
+away from the core, and no longer the hits of sharing snoops. In the RTL this
+is one more term in the next state of ``snoop_hit`` in ``l1d_snoop``: the
+registered ``invalidate``, which is loaded at the AC transfer and stable until
+the response. One register's input changes, and the counter is untouched. The
+frozen RTL, its testbench and its model stay as they are, and the change is a
+patch (``eco/snoop_count.patch``) that make applies to a copy.
+
+The change is made on both revisions' routed databases, which gives two more
+levels:
+
+=================  ==================  ==========================  ============
+level              start               budgets                     function
+=================  ==================  ==========================  ============
+``l1d``            (built)             base                        frozen RTL
+``l1d_eco``        ``l1d`` routed      final, ACE pins moved       frozen RTL
+``l1d_metal``      ``l1d`` routed      base                        patched RTL
+``l1d_eco_metal``  ``l1d_eco`` routed  final, ACE pins moved       patched RTL
+=================  ==================  ==========================  ============
+
+The stage (``flow/metal.tcl``, ``make metal``) edits the netlist. Two
+syntheses name their gates apart, so copying resynthesized cones would change
+far more than one input. It finds the register and follows its D pin back
+through repair buffers that carry the next state alone, since those drive the
+long wire to the register (1.4 mm here, from the snoop unit to the ring's
+counter). The unused AND2 nearest the driver, the first buffer and
+``invalidate`` together goes in front of the first buffer, fed from the
+next-state logic and from ``invalidate``, and its tie connections are cut.
+No cell is added, removed, moved or resized, fillers included. The five
+changed nets alone are routed. Every other signal net and every clock net is
+held as special wiring while the router works, the free tracks beside the
+clock wires near the changed nets are obstructed as in the ECO stages, and the
+stage stops if a held wire or a cell differs afterwards. The synthesized
+patched RTL is only the netlist that equivalence compares with.
+
+Each metal level's sign-off keeps its start's base layers, clock tree, ports,
+pin order and outline, and the top metals and their vias (``[frozen]`` in
+``signoff/l1d_metal.toml`` and ``signoff/l1d_eco_metal.toml``), and meets
+every limit of its start's budgets. The project's checks hold it to its start:
+wires may differ only on nets whose connections differ
+(``scripts/check_metal_change.py``, which also lists the masks), every clock
+wire and every clock sink within 10 ps, the cone-by-cone proof against the
+patched RTL, scan shift through every chain, and the four-state run of the
+patched testbench. The two metal levels are the ones handed to the top level.
+Their starts stay buildable as the reference of the base layers.
+
 Names fixed for sign-off
 ------------------------
 
 ========================  ====================================================
 item                      names
 ========================  ====================================================
-level and top module      ``l1d``
+top module                ``l1d``
+levels                    ``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``
 configurations            ``signoff/l1d.toml`` (base), ``signoff/l1d_eco.toml``
-                          (ECO)
+                          (ECO), ``signoff/l1d_metal.toml``,
+                          ``signoff/l1d_eco_metal.toml`` (metal levels)
 modes                     ``func``, ``shift``
 clocks                    ``clk``, ``ring_clk``
 port prefixes             ``ld0_``, ``ld1_``, ``st_``, ``mmu_`` (core side),
