@@ -176,3 +176,172 @@ slots and the fill entries, and the draw moved with it. The whole sign-off of
 The testbench is the locked copy (``tb/`` equals it, sign-off ``lock``), so the
 test for mutant 4 is listed here and not added. Both survivors stay listed as
 misses in the README.
+
+Release 1.3
+-----------
+
+The two survivors of release 1.2 are answered by a bench of its own beside the
+locked one, ``tests/extra_bench/l1d_extra_tb.sv`` (top ``l1d_extra_tb``). It
+drives the block from its ports alone, with an MMU that maps every page to the
+other page colour, an AXI4 memory that serves WRAP bursts in AR order, and no
+stores or snoops. ``signoff/l1d.toml`` names it under ``[[extra_bench]]``, so
+sign-off runs it in coverage and mutants. It does not run in the bench group,
+and it never counts at a release: there the figure stays that of the locked
+bench, which sign-off prints beside the other (93.3% below). The RTL and the
+locked bench were not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it does
+     - Checks
+   * - ``+test=replacement``
+     - Loads one line in each of the 256 sets, waits until the block is
+       quiet, and repeats with the lines 0, 1, 0, 2, 3, 2, 0, 1, 0, 2, on the
+       pipes in turn. A model of the replacement order of the interface
+       document (section Fills and write-backs) predicts a hit or a miss in
+       every set.
+     - Every set sends one AR for a predicted miss and none for a hit, and
+       every answer carries the memory's data.
+   * - ``+test=miss_slot_reset``
+     - Offers a pipe 1 miss, asserts ``rst_n`` for 160 ns (the minimum
+       length) 0 to 27 cycles after its acceptance, with the MMU answering
+       or holding its answer, and offers a miss to another line so that it
+       is taken in the first cycle the pipe is ready.
+     - The readies rise within 262 edges, the new miss sends the only MMU
+       request and the only AR, both for its own line, and returns its data.
+       A second load of that line hits.
+
+The order of the lines decides what the replacement test can see. The fourth
+pass (line 2) replaces line 1 in way 1, which must leave the bit on way 0, and
+the sixth pass (line 2 again) shows that as a hit. The seventh pass (line 0)
+installs in way 0, which must move the bit to way 1, and the ninth shows that
+as a hit. A fill that leaves the bit alone therefore costs an AR where a hit is
+due, in either direction. The locked bench could not see this.
+Its ``victim_order`` covers sets 32 to 55 only, and in ``victim_order_all_sets``
+every fill is followed either by a hit, which writes the bit whatever the fill
+left, or by the last replacement, after which no load shows which line
+stayed.
+
+Mutant 4
+~~~~~~~~
+
+``mutants.csv`` names the change as ``fill_set[7]`` stuck at 0 in one ``$eq``
+of LRU group 13, which is the compare of set 211 alone and not of all sets
+from 208 to 223. The test was run against the frozen RTL, against a copy of
+``rtl/l1d_array_ctrl.sv`` in ``build/extra_bench/`` with bit 7 held at 0 in all
+16 compares of group 13, and as sign-off's mutant 4. It fails on both changed
+designs, in exactly the sets that the change reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - ``replacement``
+     - ``miss_slot_reset``
+   * - frozen RTL
+     - pass, 2,560 loads in 25,158 cycles
+     - pass
+   * - group 13 broken (own copy)
+     - fail, sets 208 to 223 in pass 6 (1 AR each, 0 expected), then pass 7
+     - pass
+   * - mutant 4 (``+signoff_mutant=4``)
+     - fail, set 211 in passes 6 and 7
+     - not recorded (sign-off keeps the log of the failing run)
+
+From ``build/extra_bench/so/mutants/runs/4.log``::
+
+   line 3 on pipe 0: 256 ARs expected, 0 sets wrong
+   ERROR cycle 14418 [line 2 on pipe 1] set 211: 1 ARs for line 2, expected 0 (the model's ways now hold 32463 and 22442)
+   line 2 on pipe 1: 0 ARs expected, 1 sets wrong
+   ERROR cycle 17857 [line 0 on pipe 0] set 211: 0 ARs for line 0, expected 1 (the model's ways now hold 02400 and 22442)
+   BENCH FAIL: 2 errors
+
+``tests/cases/extra_bench/run.sh`` keeps the set 211 change as a case of
+``make ci-scripts``. It writes the changed copy and a design file that runs the
+replacement test, runs sign-off's bench group on them, and passes only when the
+test fails in set 211 and nowhere else. It exits 2 when the RTL line has moved
+or the bench did not run, and takes about 10 s.
+
+Mutant 28
+~~~~~~~~~
+
+No port can see mutant 28, and the extra bench does not catch it. In
+``rtl/l1d_load_pipe.sv`` a slot's ``vaddr`` is clocked only by ``slot_take``
+(line 608), which is the condition under which the slot leaves
+``SLOT_FREE`` (lines 526 to 529), so the register is loaded in the same cycle
+as the slot becomes live. Every read is behind a live slot:
+
+- ``miss_vaddr`` (line 518) picks ``slot_vaddr[request_index]``, which is the
+  slot in ``SLOT_REQUEST`` whenever ``miss_request`` is high. With no request,
+  ``request_index`` is 0 and slot 0's value reaches the fill buffer, but there
+  it only feeds ``match_any`` (``rtl/l1d_fill_buffer.sv`` lines 339 and 349),
+  whose results ``joined``, ``refuse`` and ``allocate`` (lines 362 to 364)
+  are all gated by ``chosen_valid``.
+- ``candidate_vaddr`` (line 685) is loaded only while ``next_found``, from a
+  slot in ``SLOT_READY`` or ``SLOT_RELOOK``.
+- ``head_blocked`` compares it only under ``slot_live`` (line 743).
+
+``rst_n`` clears ``slot_state`` to ``SLOT_FREE`` (line 657), so the value that
+the mutant keeps across a reset is overwritten before any read. The reset test
+shows this on a mutated copy in ``build/extra_bench/`` (the reset of slot 0's
+``vaddr`` removed in pipe 1 only). Slot 0 keeps its start value of all ones
+through the first reset, and later still holds the cut line when ``rst_n``
+rises (``00900045`` at cycle 695). In both cases the first miss after the
+reset overwrites it (cycles 562 and 957). Both runs pass on that copy, with
+``+verilator+rand+reset`` 1 and 2 and seeds 1 to 3.
+
+A proof backs this at the module level. ``abc pdr`` (SBY) proved pipe 1's load
+pipe equal to the same module with the mutant at every output, from a reset
+start with ``scan_en`` at 0, in 163 s. ``miss_vaddr`` was compared only while
+``miss_request`` is high, as the fill buffer reads it, and the clock gates were
+modelled as enables. The same miter with slot 0 loading a wrong address failed
+in 6 steps. The proof's files are not kept in the repository, and sign-off's
+own proof of the whole block still ends at its time limit, so mutant 28 stays a
+survivor.
+
+Results
+~~~~~~~
+
+``signoff run signoff/l1d.toml --only bench,coverage,mutants -j 4`` on the RTL
+of release 1.2 (unchanged since 6e9e2c2), with the extra bench::
+
+   PASS  bench        14 of 14 items passed, 70 s
+   PASS  coverage     3 of 3 items passed, 113 s
+         note: lines: 99.2% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 242 s
+         note: all: 93.3% by the design's own bench alone, which is what binds at a release
+         note: survivor 28 (all): rtl/l1d_load_pipe.sv:617: u_load_pipe1.g_slot[0].vaddr is never reset
+
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 4 set aside)
+   control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (6e9e2c2)
+     - With the extra bench
+   * - mutants caught, all
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%), and 28 of 30 by the locked bench
+   * - mutants caught, control
+     - 20 of 20
+     - 20 of 20
+   * - survivors
+     - 4, 28
+     - 28
+   * - lines and branches covered
+     - 99.2%, 98.9%
+     - 99.2%, 98.9% (the extra bench adds none)
+   * - extra bench, both runs
+     - none
+     - 0.23 s in sign-off's simulator
+
+Both runs also pass in the four-state simulator of ``make xcheck`` from X
+(seed 1), and the replacement run fails there on the group 13 copy. The
+gate-level runs were not repeated, because the extra bench does not run in
+gatesim. At a release the mutant figure stays 93.3%, with both mutants listed
+as survivors, until the locked bench takes the replacement test.

@@ -143,3 +143,11 @@ reason = "every read is four beats, which the fill entry counts; an error is res
 [[goal]]
 figure = "power_mw"
 max = 36.0
+
+# Bench beside the locked one
+# Its runs count in coverage and mutants while you work, but a release counts the locked bench alone.
+[[extra_bench]]
+top = "l1d_extra_tb"
+files = ["tests/extra_bench/l1d_extra_tb.sv"]
+plusargs = ["+test=replacement", "+test=miss_slot_reset"]
+timescale = "1ns/1ps"
