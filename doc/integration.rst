@@ -11,11 +11,13 @@ specification. This note gives what you need to place, supply, clock, route
 and test the block at the top level, and what you must do for it to keep
 those rules.
 
-Two revisions are delivered. The base revision is signed off at the base port
-budgets. The ECO revision is signed off at the final budgets, with the ACE
-pins moved 600 um east along the south edge in the same order, and with the
-same clock tree cell for cell. Both have the same outline, supply pins and
-clock tree, and every other pin stands in the same place.
+Two levels are handed to the top level, ``l1d_metal`` at the base port budgets
+and ``l1d_eco_metal`` at the final budgets, with the ACE pins moved 600 um east
+along the south edge in the same order. Both carry the metal-only change of the
+snoop-hit counter (see "Metal-only change" below) on the layouts of the base
+revision ``l1d`` and the ECO revision ``l1d_eco``, which stay buildable as the
+reference of the base layers. All four have the same outline, supply pins and
+clock tree cell for cell, and every pin but ACE stands in the same place.
 
 Outline and pins
 ----------------
@@ -95,12 +97,12 @@ your own in line with it.
 The static IR drop limit is 3% per rail, 36 mV of the typical 1.20 V, and it
 is shared between the levels, since their drops add. Sign-off's ``ir`` check
 feeds each stripe at its west and east ends only, as your grid will. On the
-workload (25.95 mW at the typical corner) the block's own drop is 0.20%
-(2.39 mV) on VDD and 0.15% (1.83 mV) on VSS. These come from sign-off's
-``power`` and ``ir`` checks on the base layout of release 1.2, whose
+workload (26.58 mW at the typical corner) the block's own drop is 0.17%
+(2.05 mV) on VDD and 0.14% (1.69 mV) on VSS. These come from sign-off's
+``power`` and ``ir`` checks on the base layout of release 1.3, whose
 TopMetal1 stripes are 2.2 um wide. Your grid's drop up to the block's west and
-east edges must therefore stay within 2.80% (33.6 mV) on VDD and 2.85%
-(34.2 mV) on VSS.
+east edges must therefore stay within 2.83% (33.9 mV) on VDD and 2.86%
+(34.3 mV) on VSS.
 
 A stripe fed at one end only carries its whole current along its full length,
 so its own drop is four times that of a stripe fed at both ends. As an
@@ -125,48 +127,47 @@ the base, and 4.35 ns on the core side and 4.75 ns on AXI4 and ACE in the ECO,
 each on inputs and outputs.
 
 The table gives the block's insertion delay at its port registers, the
-registers that a port reaches or that drive a port (2,767 of the 5,637
-``clk`` registers and 44 of the 119 ``ring_clk`` registers). Each arrival is
+registers that a port reaches or that drive a port (2,771 of the 5,700
+``clk`` registers and 45 of the 119 ``ring_clk`` registers). Each arrival is
 the middle of its early and late times after the clock pin, with sign-off's 5%
 derates, as the budgets count it. The mean over every register is the budgets'
-reference. It lies 7 ps below the port registers' mean for ``clk`` at slow and
-6 ps at typical and fast, and 4 to 11 ps above it for ``ring_clk``.
-The clock tree is the same in both revisions, and the arrivals are the same in
-both to the picosecond. The ``clk`` tree of release 1.2 is about 0.3 ns later
-than that of release 1.1.1 (1.521 ns against 1.227 ns at slow), because the
-85 clock gates of release 1.2 put one more stage in front of most registers.
-The ``ring_clk`` tree is earlier (0.370 ns against 0.900 ns at slow), because
-the ring's registers are now fenced beside the ring pins.
+reference. It lies 4 ps below the port registers' mean for ``clk`` at slow and
+1 to 2 ps at typical and fast, and equals it for ``ring_clk``.
+The clock tree is the same at all four levels, and the arrivals are the same
+to the picosecond. The ``clk`` tree of release 1.3 is about 0.24 ns earlier
+than that of release 1.2 (1.283 ns against 1.521 ns at slow), because the base
+layout was placed and its tree built again with the spare cells.
 
 ========  ==========  ===========  ===========  ===========  ===========  ===================
 corner    clock       mean, base   mean, ECO    least (ns)   most (ns)    mean, all registers
                       (ns)         (ns)                                   (ns)
 ========  ==========  ===========  ===========  ===========  ===========  ===================
-slow      clk         1.528        1.528        1.413        1.673        1.521
-typical   clk         0.988        0.988        0.899        1.137        0.982
-fast      clk         0.673        0.673        0.603        0.816        0.667
-slow      ring_clk    0.359        0.359        0.330        0.384        0.370
-typical   ring_clk    0.231        0.231        0.213        0.247        0.238
-fast      ring_clk    0.163        0.163        0.150        0.173        0.167
+slow      clk         1.287        1.286        1.194        1.342        1.283
+typical   clk         0.824        0.824        0.757        0.861        0.822
+fast      clk         0.558        0.558        0.516        0.594        0.557
+slow      ring_clk    0.340        0.340        0.335        0.343        0.340
+typical   ring_clk    0.221        0.221        0.218        0.223        0.221
+fast      ring_clk    0.157        0.157        0.155        0.158        0.157
 ========  ==========  ===========  ===========  ===========  ===========  ===================
 
 The figures were measured by the Liberty check of ``make handoff-check``
 (``scripts/check_liberty.py``) on views written by ``flow/views.tcl`` from the
-base and ECO layouts of release 1.2, with the views' own SPEF at each
-corner. Measure them again if either layout is rebuilt.
+base and ECO layouts of release 1.3, with the views' own SPEF at each
+corner. The metal levels give the same figures as their starts. Measure them
+again if a layout is rebuilt.
 
 Your tree must deliver the edge to your registers on the far side of each
 port at the block's mean, that is the insertion delay above later than at the
 block's ``clk`` pin. The block's insertion delay then comes off neither
 level's budget. If you clock those registers at the same time as the block's
-pin instead, every budget moves by the mean insertion delay (1.521 ns at slow,
-0.667 ns at fast):
+pin instead, every budget moves by the mean insertion delay (1.283 ns at slow,
+0.557 ns at fast):
 
 - Inputs gain that much setup time and lose that much hold time. Launched at
-  the block's pin time, their data reach the port registers 0.667 ns
+  the block's pin time, their data reach the port registers 0.557 ns
   earlier at fast than the budgets allow, which you must cover with delay.
 - Outputs lose that much setup time, so your share of an output path falls
-  from the budget to the budget less 1.521 ns at slow, 1.98 ns of the base
+  from the budget to the budget less 1.283 ns at slow, 2.22 ns of the base
   revision's 3.5 ns. They gain the same on hold.
 
 The timing models count from the ``clk`` pin and include the block's
@@ -184,8 +185,10 @@ Hand-off views
 Each revision's views are built by ``make`` from the repository, one corner
 per session, from the functional constraints without their driving cells, so
 that your own drivers are not counted twice. None is kept in the repository.
-``make handoff`` builds both revisions, ``make handoff-l1d`` the base and
-``make handoff-l1d_eco`` the ECO, into ``build/handoff/REVISION/``.
+``make handoff`` builds all four levels, ``make handoff-LEVEL`` one of them
+(``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``), into
+``build/handoff/LEVEL/``. A metal level takes its start's constraints and
+pin-order file.
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +224,8 @@ that your own drivers are not counted twice. None is kept in the repository.
      - ``manifest.txt``
      - every file above with its SHA-256 and the commit that the views were built from
 
-``make handoff-check`` (``handoff-check-l1d``, ``handoff-check-l1d_eco``)
-checks each revision's views against its layout. ``scripts/check_liberty.py``
+``make handoff-check`` (``handoff-check-LEVEL``) checks each level's views
+against its layout. ``scripts/check_liberty.py``
 times, on the routed netlist with the view's SPEF and SDC, the worst setup and
 hold input and the latest and earliest output of every interface (load pipes,
 store, MMU, AXI4, ACE, ring and scan) at each corner, and compares them with
@@ -234,28 +237,49 @@ the layout uses.
    :header-rows: 1
 
    * - Check
-     - Base (release 1.2)
-     - ECO (release 1.2)
-   * - Liberty, 324 arcs at three corners
-     - pass, largest difference 41.3 ps
-     - pass, largest difference 41.3 ps
+     - ``l1d``, ``l1d_metal``
+     - ``l1d_eco``, ``l1d_eco_metal``
+   * - Liberty, 312 arcs at three corners
+     - pass, largest difference 6.9 ps
+     - pass, largest difference 6.9 ps
    * - abstract against the DEF
      - pass, 851 pins, Metal1 to TopMetal2 obstructed
      - pass, 851 pins, ACE at 1,779.84 to 1,955.04 um
 
-These checks were run on views written from the layouts of release 1.2, the
-same views that gave the insertion delays above. Every clock-to-output arc of
-the models lies within 2.6 ps of the layout (``axi_araddr[18]`` at typical),
-once each output table is read at your load plus the output pin's own
-capacitance, which the model gives and your timer adds to the net. On
-``ring_out`` that capacitance is 12.4 fF, because its output buffer sits just
-east of the ring's fenced registers, about 90 um from the pin. The largest
-difference, 41.3 ps, is the hold arc of ``ring_capture`` at slow, where the
-model asks for more hold than the layout needs, which is the safe side. The
-check fails above 50 ps, half the worst hold slack that the base keeps at
-sign-off. It compares only arcs from the clock that a port's own delays name:
+These checks were run on views written from the layouts of release 1.3, the
+same views that gave the insertion delays above. Each output table is read at
+your load plus the output pin's own capacitance, which the model gives and
+your timer adds to the net. The ``ring_out`` output buffer now stands in the
+ring's fence, 11 um from its pin (about 90 um away in release 1.2). The check
+fails above 50 ps, half the worst hold slack that the base keeps at sign-off.
+It compares only arcs from the clock that a port's own delays name:
 ``scan_out[7]``, behind the ring's registers at the end of chain 7, also has
 ``ring_clk`` arcs, which the functional mode does not time against ``clk``.
+
+Metal-only change
+-----------------
+
+``l1d_metal`` and ``l1d_eco_metal`` differ from ``l1d`` and ``l1d_eco`` only in
+the metal and via layers. The snoop-hit counter of the register ring counts
+only the hits of invalidating snoops (ReadUnique, CleanInvalid, MakeInvalid),
+where ``l1d`` and ``l1d_eco`` count every snoop hit (interface document,
+register ring). One spare AND2 was wired in and five nets were routed again,
+on Metal1 to Metal5 and Via1 to Via4. What stays the same:
+
+- The outline, the abstract (``l1d.lef`` is the same file), the supply
+  stripes, every pin and the pin-order files.
+- Every cell and filler with its place, the clock tree and every clock wire,
+  and TopMetal1, TopMetal2 and their vias.
+- The constraint files. The flattened SDC of a view may name another register
+  as the reference pin at the mean arrival, within a picosecond of the start's.
+- The timing models, which are written again from each metal level's layout.
+  Their values lie within 4.5 ps of the start's, and the Liberty check holds
+  them to the layout like the others.
+
+The base layout carries 63 groups of spare cells on a 200 um grid (945 cells,
+named ``spare_rRR_cCC_KIND_N``), whose flip-flops are in the scan chains. A
+later change can use them in the metal layers alone (specification, "Spare
+cells").
 
 Scan
 ----
@@ -268,9 +292,9 @@ the last ``clk`` flip-flop's data for half a cycle.
 =======  ===========  ===================================================
 chain    flip-flops   contents
 =======  ===========  ===================================================
-0 to 3   719 each     ``clk`` flip-flops
-4 to 6   718 each     ``clk`` flip-flops
-7        718          599 ``clk`` flip-flops, the lockup latch, then the 119
+0 to 3   727 each     ``clk`` flip-flops
+4 to 6   726 each     ``clk`` flip-flops
+7        726          607 ``clk`` flip-flops, the lockup latch, then the 119
                       ``ring_clk`` flip-flops, ending at the ring's reset
                       synchronizer
 =======  ===========  ===================================================
