@@ -189,13 +189,15 @@ SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-
 signoff:
 	$(call run_steps,MAKE SIGNOFF,$(SIGNOFF_STEPS))
 
-# Options of both sign-off runs: --record writes the figures to runs/signoff.csv,
-# and --release applies the release bars.
+# Options of the whole sign-off runs: --record writes the figures to runs/signoff.csv,
+# and --release applies the release bars. SIGNOFF_JOBS sets how many of a run's
+# checks go side by side; it changes no layout stage, which THREADS does.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	@test -n "$(FINAL_GDS)" || { echo "signoff: no routed layout (mk/layout.mk)"; exit 1; }
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-floorplan: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-floorplan: no routed layout (mk/layout.mk)"; exit 1; }

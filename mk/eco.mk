@@ -105,7 +105,7 @@ ECO_SIGNOFF_STEPS := eco-signoff-run eco-equivalence eco-pin-order eco-disturban
   eco-clock-wires eco-clock-tree eco-scan-shift eco-xcheck
 
 eco-signoff-run: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(SYNTH_NETLIST) $$(FINAL_DEF)
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 eco-pin-order: $(ECO_FINAL_DEF)
 	$(call own_check,eco_pin_order,python3 scripts/check_pin_order.py --def $(ECO_FINAL_DEF) \

@@ -55,7 +55,7 @@ build/$(1)/6_final.gds: $(STAMPS)/metal_gds_$(1).sha256
 
 $(1)-signoff-run: build/$(1)/6_final.def build/$(1)/6_final.gds $(METAL_SYNTH_NETLIST) $(METAL_DESIGN) \
   $(call metal_start,$(1))/6_final.def
-	signoff run signoff/$(1).toml -j $$(THREADS) $$(SIGNOFF_FLAGS)
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS)
 
 $(1)-changes: build/$(1)/6_final.def $(call metal_start,$(1))/6_final.def
 	$$(call own_check,$(1)_changes,python3 scripts/check_metal_change.py --start $(call metal_start,$(1))/6_final.def \
