@@ -518,6 +518,28 @@ the base's (``scripts/check_disturbance.py``).
      - 1,512,139 and 1,512,169 (51.9%)
      - base and ECO SIGNOFF PASS with the release bars, 25.95 mW; 35,673 cells and 20 edges over (open); DEFs equal to the working run's
 
+   * - Spare groups in the base, ECO built again on it, whole sign-offs (spare_cells.rst)
+     - e736dde (RTL 6e9e2c2)
+     - GDS, both whole sign-offs, own checks, hand-off views
+     - base +0.870, ECO +0.048 sign-off
+     - 0
+     - base +0.100, ECO +0.062 sign-off
+     - 19 edges, 4 tracks
+     - 0
+     - 1,526,915 and 1,527,132 (52.4%) flow
+     - base and ECO: every check passes but ``record`` (figures of release 1.2, recorded again); 26.58 mW; 36,700 cells of which 945 spares; ECO 128 of 36,707 instances changed (0.35%), 0 of 5,820 sinks over 10 ps
+
+   * - Metal-only change on both starts, whole sign-offs (metal_change.rst)
+     - 207947d (patch 7d886d8) on the layouts of e736dde
+     - GDS, both whole sign-offs, own checks, hand-off views
+     - l1d_metal +0.870, l1d_eco_metal +0.043 sign-off
+     - 0
+     - l1d_metal +0.100, l1d_eco_metal +0.062 sign-off
+     - not routed globally (5 nets routed alone)
+     - 0
+     - unchanged
+     - l1d_metal: every check passes but ``record`` (no row yet, then recorded); l1d_eco_metal: SIGNOFF PASS (run with ``--record``); 26.59 mW; mutants of the patched draw 28 of 30; 5 nets rewired, no cell changed, changed path +4.02 ns setup at slow
+
 Records
 -------
 
@@ -550,3 +572,5 @@ Records
 - release_1_2.rst: the release run of release 1.2, both revisions signed off with the release bars.
 - clock_gating.rst: the clock gates measured on the workload, where the flip-flops' power went, and the gates added in release 1.2.
 - metal_patch.rst: the patch of the metal-only change, the tests that tell the two RTL versions apart, and the patched synthesis.
+- spare_cells.rst: the spare groups in the base, the attempts that failed before the route held, and the base before and after.
+- metal_change.rst: the metal-only change on both starts, the spare and nets used, the masks that changed, and the changed path's slack.

@@ -131,3 +131,47 @@ Own checks
 The proof of the metal levels takes no cut point, because the patched
 synthesis names its gates apart from the routed netlist's. The largest cone
 (1,578 cells) was proved whole.
+
+Sign-off
+--------
+
+``signoff run signoff/l1d_metal.toml`` passed every check but ``record``, which
+had no row for the new level yet; the figures were then recorded with
+``--record``. ``signoff run signoff/l1d_eco_metal.toml --record`` passed::
+
+   PASS  frozen       9 of 9 items passed, 229 s
+   PASS  mutants      2 of 2 items passed, 556 s
+   figures: ... synth_cells=28549 ... power_mw=26.589 period_ns=8.7 setup_slack_ns=0.043451 hold_slack_ns=0.062039 ...
+   SIGNOFF PASS l1d_eco_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - l1d_metal
+     - l1d_eco_metal
+   * - setup, func, slow
+     - +0.870 ns (as ``l1d``)
+     - +0.043 ns (``l1d_eco`` +0.048 ns)
+   * - hold, worst corner
+     - +0.100 ns
+     - +0.062 ns
+   * - power on the workload
+     - 26.59 mW
+     - 26.59 mW
+   * - IR drop, VDD and VSS
+     - 0.17%, 0.14%
+     - 0.17%, 0.14%
+   * - clock sinks against the start
+     - 0 of 5,820 over 10 ps, largest +0.3 ps
+     - 0 of 5,820 over 10 ps, largest +0.5 ps
+   * - coverage, lines and branches (patched bench)
+     - 99.2%, 98.9%
+     - 99.2%, 98.9%
+   * - mutants of the patched draw, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+The patched RTL's draw differs from the frozen RTL's, since the files differ.
+Its two survivors are the slot address without a reset, which no port can see,
+and entry 2's error bit kept on its next allocation (``runs/mutants.rst``).

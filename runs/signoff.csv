@@ -2,32 +2,64 @@ name,figure,value
 l1d,bench_load_bytes_per_cycle,16
 l1d,bench_load_hit_latency_cycles,4
 l1d,bench_snoop_cr_latency_cycles,5
-l1d,cell_area_um2,654518
+l1d,cell_area_um2,669294
 l1d,core_area_um2,2.91354e+06
 l1d,die_area_um2,2.99017e+06
 l1d,excepted_endpoints,94
 l1d,exceptions,11
-l1d,hold_slack_ns,0.094983
+l1d,hold_slack_ns,0.100019
 l1d,max_delays_ns,8.7
 l1d,period_ns,8.7
-l1d,power_mw,25.9538
-l1d,setup_slack_ns,0.748106
+l1d,power_mw,26.5808
+l1d,setup_slack_ns,0.869629
 l1d,synth_cells,28508
-l1d,timed_endpoints,31605
-l1d,wire_length_um,3.53878e+06
+l1d,timed_endpoints,31794
+l1d,wire_length_um,3.59004e+06
 l1d_eco,bench_load_bytes_per_cycle,16
 l1d_eco,bench_load_hit_latency_cycles,4
 l1d_eco,bench_snoop_cr_latency_cycles,5
-l1d_eco,cell_area_um2,654548
+l1d_eco,cell_area_um2,669512
 l1d_eco,core_area_um2,2.91354e+06
 l1d_eco,die_area_um2,2.99017e+06
 l1d_eco,excepted_endpoints,94
 l1d_eco,exceptions,11
-l1d_eco,hold_slack_ns,0.0461
+l1d_eco,hold_slack_ns,0.062059
 l1d_eco,max_delays_ns,8.7
 l1d_eco,period_ns,8.7
-l1d_eco,power_mw,25.9536
-l1d_eco,setup_slack_ns,0.129599
+l1d_eco,power_mw,26.5822
+l1d_eco,setup_slack_ns,0.047812
 l1d_eco,synth_cells,28508
-l1d_eco,timed_endpoints,31605
-l1d_eco,wire_length_um,3.55102e+06
+l1d_eco,timed_endpoints,31794
+l1d_eco,wire_length_um,3.60204e+06
+l1d_eco_metal,bench_load_bytes_per_cycle,16
+l1d_eco_metal,bench_load_hit_latency_cycles,4
+l1d_eco_metal,bench_snoop_cr_latency_cycles,5
+l1d_eco_metal,cell_area_um2,669512
+l1d_eco_metal,core_area_um2,2.91354e+06
+l1d_eco_metal,die_area_um2,2.99017e+06
+l1d_eco_metal,excepted_endpoints,94
+l1d_eco_metal,exceptions,11
+l1d_eco_metal,hold_slack_ns,0.062039
+l1d_eco_metal,max_delays_ns,8.7
+l1d_eco_metal,period_ns,8.7
+l1d_eco_metal,power_mw,26.589
+l1d_eco_metal,setup_slack_ns,0.043451
+l1d_eco_metal,synth_cells,28549
+l1d_eco_metal,timed_endpoints,31794
+l1d_eco_metal,wire_length_um,3.60238e+06
+l1d_metal,bench_load_bytes_per_cycle,16
+l1d_metal,bench_load_hit_latency_cycles,4
+l1d_metal,bench_snoop_cr_latency_cycles,5
+l1d_metal,cell_area_um2,669294
+l1d_metal,core_area_um2,2.91354e+06
+l1d_metal,die_area_um2,2.99017e+06
+l1d_metal,excepted_endpoints,94
+l1d_metal,exceptions,11
+l1d_metal,hold_slack_ns,0.100019
+l1d_metal,max_delays_ns,8.7
+l1d_metal,period_ns,8.7
+l1d_metal,power_mw,26.5876
+l1d_metal,setup_slack_ns,0.869644
+l1d_metal,synth_cells,28549
+l1d_metal,timed_endpoints,31794
+l1d_metal,wire_length_um,3.59039e+06

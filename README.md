@@ -10,7 +10,7 @@ holds the settings and a snoop-hit counter. It is built in IHP SG13G2 for
 
 ![Routed layout](doc/l1d_layout.png)
 
-The picture is the routed base layout of release 1.2, drawn by
+The picture is the routed base layout of release 1.3, drawn by
 `scripts/layout_picture.tcl` (`make route-pictures`). The four data macros
 stand in the middle row and the lower row of each stack, the two virtual-tag
 copies above the west pair and the physical tags above the east pair; the
@@ -18,71 +18,98 @@ logic fills the south band, the spine and the channels, and the last 200 um of
 each data channel, at the spine, is left to the wires (the hatched boxes). The
 grey box near the south-east holds the ACE port registers, midway between the
 ACE pins of the two revisions, and the one at the south-west corner holds the
-ring's registers beside the ring pins.
+ring's registers beside the ring pins. The 63 groups of spare cells are too
+small to show at this scale.
 
 ## Status
 
-Two revisions are delivered, from one RTL (frozen at 6e9e2c2, NUM_FILL = 3).
-The base revision is signed off at the base port budgets. The ECO revision is
-a scripted stage on the base's routed database: its ACE pins are moved 600 um
-east, its port budgets are the final ones, and it changes only sizes and
-buffers, with the clock tree frozen.
+Four levels are built from one RTL (frozen at 6e9e2c2, NUM_FILL = 3) and one
+patch. The base `l1d` is signed off at the base port budgets. The ECO revision
+`l1d_eco` is a scripted stage on the base's routed database: its ACE pins are
+moved 600 um east, its port budgets are the final ones, and it changes only
+sizes and buffers, with the clock tree frozen. `l1d_metal` and
+`l1d_eco_metal` are the snoop-hit counter's change (it now counts only hits of
+invalidating snoops) made in the metal and via layers alone on the routed
+databases of `l1d` and `l1d_eco`, with one spare AND2 and five nets
+(`doc/plan.rst`, "Spare cells" and "Metal-only change").
 
-- Base: SIGNOFF PASS with the release bars. Power on the workload is 25.95 mW
-  against the goal of at most 36.0 mW. Every check of the project's own passes
-  but two targets of release 1.1, the cell count (35,673 against 35,000) and
-  global routing with no gcell edge over capacity (20 edges), both listed in
-  `signoff/pending`.
-- ECO: SIGNOFF PASS with the release bars, with the power goal judged in this
-  revision too (25.95 mW). Every check of the project's own passes, the
-  comparison of every clock sink and clock wire with the base's and the
-  equivalence proof against the frozen RTL included.
+**`l1d_metal` and `l1d_eco_metal` are the two levels handed to the top level.**
+`l1d` and `l1d_eco` stay buildable as the reference of their base layers.
 
-Release 1.2 measured the clock gates on the workload and found that they
-worked, but that 2,340 registers which load on an enable ran on the free
-clock, and that the store and read data kept the gated registers' data pins
-toggling between transfers. Every group of 16 or more flip-flops that loads on
-one enable held in under a tenth of the workload's cycles now has its own
-gate (85 in all), both buses are held at zero between transfers, and the
-ring's registers are fenced beside the ring pins (`runs/clock_gating.rst`,
-`doc/plan.rst`, "Clock gating"). Release 1.2 is commit 81570ab. Its release
-run from a clean clone beside the locked limits is recorded in
-`runs/release_1_2.rst`, and the figures below come from that run; later
-commits change only documents and records. Releases 1.0.1 (a8e55e4) and 1.1.1
-(4e2b701) stay buildable from their commits.
+- Every level: SIGNOFF PASS, and every check of the project's own passes but
+  two targets of release 1.1 in `signoff/pending`, the cell count (35,755
+  cells other than the 945 spares, against 35,000) and global routing with no
+  gcell edge over capacity (19 edges).
+- `l1d_eco`: every clock sink within 10 ps of the base's (largest -2.9 ps),
+  every clock wire equal, 128 of 36,707 instances changed (0.35%), and the
+  cone-by-cone proof against the frozen RTL.
+- `l1d_metal`, `l1d_eco_metal`: no cell added, removed, moved or resized,
+  fillers included; only the five changed nets have new wires, on Metal1 to
+  Metal5 and Via1 to Via4; TopMetal1 and TopMetal2 unchanged; every clock sink
+  within 10 ps of the start's and every clock wire equal; the cone-by-cone
+  proof against the patched RTL; the changed path has +4.02 ns of setup at
+  slow and +0.56 ns of hold at fast (`runs/metal_change.rst`).
 
-| target | limit | base | ECO | source |
-|---|---|---|---|---|
-| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | bench, test=workload |
-| load hit latency without contention | at most 4 cycles | 4 | 4 | bench, test=workload |
-| snoop CR latency without contention | at most 6 cycles | 5 | 5 | bench, test=workload |
-| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO), in and out | met | met | sign-off sdc and slack |
-| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO), in and out | met | met | sign-off sdc and slack |
-| setup slack, func (8.70 ns) at slow | at least 0 | +0.748 ns | +0.130 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +17.17 ns | +17.18 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.095 ns | +0.046 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.431 ns slow, 0.296 ns fast | equal to the base's; every sink within 10 ps of the base (largest -5.6 ps) | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.859 ns slow (`ring_clk` 0.491 ns) | same | `scripts/check_clock_tree.py` |
-| clock tree against the base | cell for cell | | pass; all 1,265 clock nets' wires equal | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances | | 118 of 35,680 (0.33%) | `scripts/check_disturbance.py` |
-| equivalence with the frozen RTL | proved | sign-off equiv, rtl | proved: 19,899 of 19,899 cones, 5,834 registers paired, 7 black boxes, 6 cut points | sign-off; `make eco-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.20% VDD, 0.15% VSS | 0.20% VDD, 0.15% VSS | sign-off ir |
-| power on the workload | at most 36.0 mW (goal from release 1.1) | 25.95 mW | 25.95 mW | sign-off power |
-| utilization, cells and macros over the core | 52% | 51.9% | 51.9% | `scripts/check_floorplan.py` |
-| aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | same | `scripts/check_floorplan.py` |
-| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 35,673 (28,508 synthesized; 35,000 open) | 35,673 | sign-off size, `scripts/check_cell_count.py`, `runs/clock_gating.rst` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 20, by up to 4 tracks (open) | | `scripts/check_route_overflow.py` |
-| scan | 8 chains within 5% | 718 to 719 flip-flops | same chains, shifted | scan shift simulation |
-| DRC, LVS, antennas, router | no violation | 0 | 0 | sign-off |
-| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same RTL and bench | sign-off coverage |
-| mutants, all and control | 85% and 70% | 93.3% (2 survivors, listed below), 100% | same RTL and bench | sign-off mutants |
+Release 1.3 first lays out the base again with spare cells: one group of 15
+cells (inverters, buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, MUX2, XOR2, a
+scan flip-flop and its ties) at each of 63 points of a 200 um grid, fixed
+before the reset and `scan_en` trees, the scan stitch and the clock tree,
+which include them (`runs/spare_cells.rst`). The ECO revision was built again
+on the new base, and the metal stage then made the change on both. The
+figures below come from the working sign-off runs of the layouts of e736dde
+(RTL 6e9e2c2, patch 7d886d8); the release run is recorded in
+`runs/release_1_3.rst`. Releases 1.0.1 (a8e55e4), 1.1.1 (4e2b701) and 1.2
+(81570ab) stay buildable from their commits.
+
+| target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | source |
+|---|---|---|---|---|---|---|
+| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
+| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | bench, test=workload |
+| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | bench, test=workload |
+| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO), in and out | met | met | met | met | sign-off sdc and slack |
+| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO), in and out | met | met | met | met | sign-off sdc and slack |
+| setup slack, func (8.70 ns) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | `scripts/check_clock_tree.py` |
+| clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed | `scripts/check_disturbance.py`, sign-off frozen base_layers |
+| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers | `scripts/check_metal_change.py`, sign-off frozen layers |
+| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,898 of 19,898 cones | patched RTL: 19,893 of 19,893 cones | patched RTL: 19,893 of 19,893 cones | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.17% VDD, 0.14% VSS | 0.17%, 0.14% | 0.17%, 0.14% | 0.17%, 0.14% | sign-off ir |
+| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.58 mW | 26.58 mW | 26.59 mW | 26.59 mW | sign-off power |
+| utilization, cells and macros over the core | 52% | 52.4% | 52.4% | 52.4% | 52.4% | `scripts/check_floorplan.py` |
+| aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | `scripts/check_floorplan.py` |
+| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | sign-off goals |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,700, of which 945 spares (35,755 others; 35,000 open) | 36,700 | 36,700 | 36,700 | sign-off size, `scripts/check_cell_count.py` |
+| spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | `scripts/check_floorplan.py` |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 19, by up to 4 tracks (open) | | | | `scripts/check_route_overflow.py` |
+| scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | scan shift simulation |
+| DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | sign-off |
+| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | sign-off coverage |
+| mutants, all and control | 85% and 70% | 96.7% with the extra bench (93.3% locked bench alone), 100% | same RTL | 93.3% (2 survivors), 100% | 93.3% (2 survivors), 100% | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
-ports, pin order and outline against the base's routed layout. The base
-figures and the ECO figures are in `runs/signoff.csv`, and
-`runs/README.rst` has every run and its record.
+ports, pin order and outline against the base's routed layout. The metal
+levels' configurations freeze base layers, clock tree, ports, pin order,
+outline and the top metals against their starts. Every level's figures are in
+`runs/signoff.csv`, and `runs/README.rst` has every run and its record.
+
+### Closed in release 1.3
+
+- The base layout carries 63 groups of spare cells, and the snoop-hit
+  counter's change was made on both revisions in the metal and via layers
+  alone (two new levels). The floorplan check now holds the spare grid, the
+  channel mouths' cut rows and the ring fence; the cell count and breakdown
+  count spares apart; the cone-by-cone proof leaves out unused spares only
+  after checking their outputs, and fails where one drives logic.
+- The `ring_out` output buffer stands in the ring fence, 11 um from its pin.
+- The LRU mutant that survived release 1.2 is caught by an extra bench
+  (`tests/extra_bench`), and the slot-address mutant is shown unobservable
+  from the ports (`runs/mutants.rst`). An extra bench does not count at a
+  release.
 
 ### Closed in release 1.2
 
@@ -167,27 +194,25 @@ figures and the ECO figures are in `runs/signoff.csv`, and
 ### Open
 
 - Two targets of release 1.1, each in `signoff/pending` with what limits it
-  (`runs/clock_gating.rst`):
-  - Cells: 35,673 against 35,000. Synthesis keeps 27,026 with the gates that
-    repair restructures, and the port buffers, clock tree and the trees of
-    `scan_en` and the resets are at the least their limits allow; repair adds
-    about 4,900.
-  - Global-route overflow: 20 edges, by up to 4 tracks, all upright edges at
-    the east end of the lower even data macro, at its two corners, and at the
-    foot of the spine beside the lower odd macro, where the gcells that
-    straddle a macro's edge keep 3 to 20 of their upright tracks (own check
-    `route_overflow`; 5 edges in release 1.1.1). Detailed routing closes with
-    no violation.
-- Two mutants of the release 1.2 draw survive, within the bars
-  (`runs/mutants.rst`): a fill into sets 208 to 223 that does not update their
-  LRU bit, which only a port test of replacement in those sets would show, and
-  a miss-slot address without a reset, which no output can show. The
-  testbench is the locked copy, so the first test is listed and not added.
-- The `ring_out` output buffer sits just east of the ring's fence, about 90 um
-  from its pin; the model carries that wire as the pin's capacitance.
-- The floorplan check does not hold the cut rows and blockages of the data
-  channels' mouths, nor the ring's fence; they are built by
-  `flow/floorplan.tcl` and were read in its log and the layout picture.
+  (`runs/clock_gating.rst`, `runs/spare_cells.rst`):
+  - Cells: 35,755 other than the 945 spares, against 35,000. Synthesis keeps
+    27,026 with the gates that repair restructures, and the port buffers,
+    clock tree and the trees of `scan_en` and the resets are at the least
+    their limits allow; repair adds about 4,900.
+  - Global-route overflow: 19 edges, by up to 4 tracks, all upright edges at
+    the corners of the lower even data macro's east end and at the foot of the
+    spine beside the lower odd macro, where the gcells that straddle a macro's
+    edge keep 3 to 20 of their upright tracks (own check `route_overflow`).
+    Detailed routing closes with no violation.
+- Mutants that survive within the bars (`runs/mutants.rst`): the miss-slot
+  address without a reset, which no port can see, at every level; on the
+  locked bench alone the LRU fill compare of set 211, which the extra bench
+  catches but a release does not count; and on the metal levels' own draw a
+  fill entry's error bit left set on reallocation.
+- The metal levels' cone-by-cone proof takes no cut point, because the patched
+  synthesis names its gates apart from the routed netlist's; its largest cone
+  (1,578 cells) is proved whole.
+- The layout picture does not mark the spare groups.
 - Cells as placed stay above the requirement's estimate of about 30,000,
   because a fill entry holds a whole line (about 2,200 cells); NUM_FILL is
   already at its least accepted value, and the locked ceiling of 60,000 is met.
@@ -198,19 +223,21 @@ figures and the ECO figures are in `runs/signoff.csv`, and
   of the ECO revision").
 
 `signoff/pending` holds release 1.1's cell count and route overflow, and
-the project has no `tb/pending`, so no bench item is set aside. The block is one level, so flat timing across a hierarchy
-does not apply.
+the project has no `tb/pending`, so no bench item is set aside. The block is
+one level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds both revisions from RTL to GDS, runs both sign-offs and every own check (floorplan, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO also the equivalence proof, disturbance, and the tree's arrivals and wires against the base), and builds and checks both revisions' hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make synth`, `make place` | synthesis; layout through detailed placement |
+| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
+| `make signoff` | rebuilds all four levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), and builds and checks every level's hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
+| `make synth`, `make place` | synthesis; layout through detailed placement, spare cells included |
 | `make eco` | the ECO revision's layout, from the base's routed database |
-| `make handoff` | hand-off views of both revisions in `build/handoff/REVISION/` with a manifest; `make handoff-check` compares the Liberty models with the routed timing and the abstracts with the layouts |
-| `make eco-equivalence` | the ECO's proof against the frozen RTL |
+| `make metal-design`, `make metal-synth`, `make metal-bench` | the patched copy of the RTL and testbench (`eco/`), its synthesis, and its simulator runs |
+| `make metal` | the metal-only change on both starts (`l1d_metal`, `l1d_eco_metal`) |
+| `make handoff` | hand-off views of every level in `build/handoff/LEVEL/` with a manifest; `make handoff-check` compares the Liberty models with the routed timing and the abstracts with the layouts |
+| `make eco-equivalence`, `make metal-equivalence`, `make eco-metal-equivalence` | the cone-by-cone proofs against the frozen or the patched RTL |
 | `make bench` | every testbench run, as the sign-off runs them |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 
@@ -233,10 +260,11 @@ gives their versions and the step that each one runs.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/cases/` | the self-checking testbench with its reference model; inputs of the project's own checks |
+| `tb/`, `tests/` | the self-checking testbench with its reference model (the locked copy); an extra bench beside it (`tests/extra_bench`); inputs of the project's own checks (`tests/cases`) |
 | `model/` | Murphi models of the coherence protocol and of the pipeline |
 | `constraints/` | SDC by mode and revision, the port budgets, each revision's pin-order file |
-| `flow/`, `mk/` | one Tcl script per layout stage, the ECO's stages, and the make rules that run them |
+| `flow/`, `mk/` | one Tcl script per layout stage, the ECO's and the metal-only stages, and the make rules that run them |
+| `eco/` | the patch of the metal-only change, applied to a copy of the RTL, model and testbench |
 | `scripts/` | the project's own checks, the cell breakdown and the layout picture |
 | `signoff/` | both revisions' sign-off configurations, the ECO's targets and the locked limits |
 | `doc/` | the specification (`plan.rst`), the interface, the integration notes and the review table |
