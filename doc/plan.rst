@@ -943,24 +943,25 @@ same registers, ports and SRAM pins. On the metal levels this can leave no cut
 point, and the large cones are then proved whole.
 
 The figures below are from ``make eco-equivalence`` on the ECO's routed
-netlist of the layouts built from a3f9453 (RTL last changed at da8c29f).
+netlist of release 1.3 (layouts of e736dde, RTL frozen at 6e9e2c2), and from
+``make metal-equivalence`` on ``l1d_metal``.
 
-=============================  ===============================================
-item                           result
-=============================  ===============================================
-registers paired by name       5,785 of 5,785
-black boxes                    7 (four 512x64 data, two 256x64 virtual tag,
-                               one 256x48 physical tag)
-cut points                     5, in the next-state cones of
-                               ``u_fill_buffer.entry_state`` and
-                               ``entry_shared`` (largest cone 1,517 cells)
-cones proved                   19,751 of 19,751: 17,355 register inputs, 473
-                               outputs, 1,918 SRAM pins, 5 cut points
-not proved                     0
-against the RTL as a whole     proved, 2,502 points
-filler cells left out          107,358
-run time                       about 15 s on two cores
-=============================  ===============================================
+=============================  ==============================  ==============================
+item                           ``l1d_eco``                     ``l1d_metal``
+=============================  ==============================  ==============================
+registers paired by name       5,834 of 5,834                  5,834 of 5,834
+black boxes                    7 (four 512x64 data, two        the same
+                               256x64 virtual tag, one
+                               256x48 physical tag)
+cut points                     5 (largest cone 1,528 cells)    0 (largest cone 1,578 cells,
+                                                               proved whole)
+cones proved                   19,898 of 19,898                19,893 of 19,893
+not proved                     0                               0
+against the RTL as a whole     proved, 2,646 points            proved, 2,646 points
+spare cells left out           945 of 945 (63 flip-flops)      944 of 945, the AND2 in use
+filler cells left out          101,783                         101,784
+run time                       about 15 s on two cores         about 15 s on two cores
+=============================  ==============================  ==============================
 
 A copy of the netlist with one AND2 cell turned into an OR2
 (``tests/cases/equivalence``) fails 26 cones, the next state of
