@@ -173,5 +173,6 @@ had no row for the new level yet; the figures were then recorded with
      - 28 of 30, 20 of 20
 
 The patched RTL's draw differs from the frozen RTL's, since the files differ.
-Its two survivors are the slot address without a reset, which no port can see,
-and entry 2's error bit kept on its next allocation (``runs/mutants.rst``).
+Its two survivors are the slot address without a reset and fill entry 2's
+error bit cleared while the entry is free, where nothing reads it. No port can
+see either (``runs/mutants.rst``, "Metal level draw").

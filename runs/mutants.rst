@@ -345,3 +345,107 @@ Both runs also pass in the four-state simulator of ``make xcheck`` from X
 gate-level runs were not repeated, because the extra bench does not run in
 gatesim. At a release the mutant figure stays 93.3%, with both mutants listed
 as survivors, until the locked bench takes the replacement test.
+
+Metal level draw
+~~~~~~~~~~~~~~~~
+
+Sign-off of ``l1d_metal`` draws its mutants from that level's copy of the RTL,
+which differs from ``rtl/`` only in the snoop-hit line of ``l1d_snoop.sv``, so
+the line numbers below hold for both. It catches 28 of 30 (93.3%), 27 of them
+with the locked bench alone (90.0%), and 20 of 20 in control logic. Mutant 4
+is in this draw too, and the replacement test still catches it. Mutant 28 is
+the slot register shown above. The other survivor is mutant 16::
+
+   16,all,survived,,"...rtl/l1d_fill_buffer.sv:1098: the value after 'if (allocate & (free_index == 3'(e))) begin' stuck at 0 ..., in the logic of u_fill_buffer.entry_error (Yosys's $pmux, pin B, bit 2 of 3)"
+
+In ``mutants/rtl.json`` that ``$pmux`` is the case on ``entry_state[2]`` that
+drives ``entry_error[2]``, and bit 2 of pin B is its ``ENTRY_FREE`` arm, which
+is ``(allocate & (free_index == 2)) ? 0 : entry_error[2]``. The mutant
+therefore clears entry 2's error bit in every cycle while the entry is free,
+instead of only when a fill takes it. Nothing reads the bit while the entry is
+free. ``fill_ready``, ``fill_error`` (lines 292 and 293), ``entry_held`` (line
+568) and the install choice (line 666) read it in ``ENTRY_FULL`` or
+``ENTRY_END`` only, and line 1163 in ``ENTRY_DATA`` only. The one way out of
+``ENTRY_FREE`` is the allocation at line 1098, which writes 0 in both designs.
+No port can see mutant 16, and sign-off's own proof of the whole block ended at
+its conflict limit (``proofs/proof16.log``: "No output failed in 4 frames",
+"Reached local conflict limit (500)").
+
+A proof backs this at the module level. ``equiv_induct`` in Yosys proved
+``l1d_fill_buffer`` (``NUM_FILL`` = 3, all inputs free) equal to a copy that
+clears entry 2's error bit while it is free, in one induction step and 490 s.
+Registers and outputs were matched by name, and ``entry_error`` was compared
+only where it can be read, through an added signal that is the bit AND a state
+other than ``ENTRY_FREE``. The clock gates were modelled as enables with
+``scan_en`` at 0, and indices beyond the entries read 0 in both copies. The same
+proof on a copy in which entry 2 keeps its error bit through an allocation
+leaves exactly that signal's bit 2 unproven. ``abc pdr`` found that copy's
+counterexample in 30 steps, and gave no answer for mutant 16 within 15
+minutes. The proof's files are not kept in the repository, so mutant 16 stays
+a survivor.
+
+The extra bench now has a third run for the read error path of the interface
+document (section Errors). It does not catch mutant 16, and no test can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it does
+     - Checks
+   * - ``+test=fill_error_reuse``
+     - Runs four rounds. In each, the next AR with ``axi_arid`` 2, 0, 1 and
+       then 2 gets SLVERR on beat 0, 1, 2 and 3, while twelve misses to other
+       lines wait on both pipes, so the failed entry takes new fills straight
+       after. The fill entry is read from ``axi_arid``, and the test needs
+       no more than three entries.
+     - The load on the failed fill gets ``rsp_err`` and zero data, and every
+       other load gets the memory's data. The failed entry takes at least one
+       more fill in the round, and a reload of the failed line sends a new AR.
+
+It was run on the frozen RTL, on two copies of ``rtl/l1d_fill_buffer.sv`` in
+``build/extra_bench2/``, and on sign-off's mutated netlist of the metal level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - ``fill_error_reuse``
+     - ``replacement``, ``miss_slot_reset``
+   * - frozen RTL, four-state simulator from X (seed 1)
+     - pass, 52 loads in 1,338 cycles, 0.19 s
+     - pass
+   * - frozen RTL and metal RTL, sign-off's bench group
+     - pass
+     - pass
+   * - entry 2 keeps its error bit through an allocation
+     - fail, 14 errors, every one on fill entry 2
+     - pass
+   * - entry 2 clears its error bit while free (mutant 16 as RTL)
+     - pass
+     - pass
+   * - mutant 16 (``+signoff_mutant=16``)
+     - pass
+     - pass
+   * - mutant 4 (``+signoff_mutant=4``)
+     - pass
+     - replacement fails, 2 errors
+
+From the run on the copy that keeps the error bit::
+
+   ERROR cycle 343 [error on entry 2, beat 0] pipe 0 load of 84908880 answered with an error (fill entry 2)
+   error on entry 2, beat 0: entry 2 took 4 of 12 fills, 1 failed
+   ERROR cycle 562 [error on entry 0, beat 1] pipe 1 load of 849089e0 answered with an error (fill entry 2)
+   BENCH FAIL: 14 errors
+
+The locked bench also fails on that copy, in 7 of its 10 runs (``errors``,
+``workload``, ``random`` with both seeds, ``aliases``, ``ring`` and
+``resets``), so the new run adds no caught mutant of its own.
+``tests/cases/extra_bench/run.sh`` keeps the copy as its second case, which
+passes only when the fill error test fails with every error on fill entry 2.
+Both cases together take about 25 s.
+
+The mutants and coverage groups were not run again with the third run, and it
+runs only where the ``[[extra_bench]]`` blocks of ``signoff/`` list
+``+test=fill_error_reuse``.

@@ -148,5 +148,5 @@ max = 36.0
 [[extra_bench]]
 top = "l1d_extra_tb"
 files = ["tests/extra_bench/l1d_extra_tb.sv"]
-plusargs = ["+test=replacement", "+test=miss_slot_reset"]
+plusargs = ["+test=replacement", "+test=miss_slot_reset", "+test=fill_error_reuse"]
 timescale = "1ns/1ps"

@@ -145,17 +145,9 @@ figure = "power_mw"
 max = 36.0
 
 # Bench beside the locked one
-# Its runs count in bench and mutants while you work, but a release counts the locked bench alone.
-[[extra_bench]]
-top = "l1d_extra_tb"
-files = ["tests/extra_bench/l1d_extra_tb.sv"]
-plusargs = ["+test=replacement", "+test=miss_slot_reset"]
-timescale = "1ns/1ps"
-
-# Bench beside the locked one
 # Its runs count in coverage and mutants while you work, but a release counts the locked bench alone.
 [[extra_bench]]
 top = "l1d_extra_tb"
 files = ["tests/extra_bench/l1d_extra_tb.sv"]
-plusargs = ["+test=replacement", "+test=miss_slot_reset"]
+plusargs = ["+test=replacement", "+test=miss_slot_reset", "+test=fill_error_reuse"]
 timescale = "1ns/1ps"

@@ -1,4 +1,4 @@
-// Replacement order and miss slot reset bench
+// Replacement order, miss slot reset and fill error bench
 
 module l1d_extra_tb;
   timeunit 1ns;
@@ -58,6 +58,7 @@ module l1d_extra_tb;
   logic axi_rready;
   logic [2:0] axi_rid = '0;
   logic [63:0] axi_rdata = '0;
+  logic [1:0] axi_rresp = '0;
   logic axi_rlast = 1'b0;
   logic axi_awvalid;
   logic axi_awready = 1'b0;
@@ -142,7 +143,7 @@ module l1d_extra_tb;
     .axi_rready(axi_rready),
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
-    .axi_rresp(2'b00),
+    .axi_rresp(axi_rresp),
     .axi_rlast(axi_rlast),
     .axi_ruser(1'b0),
     .axi_awvalid(axi_awvalid),
@@ -286,6 +287,11 @@ module l1d_extra_tb;
     end
   end
 
+  // lines whose fill the AXI4 memory answers with an error, and the entry of each line's last AR
+  bit failing_lines[bit [26:0]];
+  int line_entry[bit [26:0]];
+  int error_answers = 0;
+
   // check every answer against memory
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -296,9 +302,17 @@ module l1d_extra_tb;
           fail($sformatf("pipe %0d answered tag %0d, which has no load outstanding", p, tag));
         end else begin
           logic [31:0] vaddr;
+          bit [26:0] pa_line;
           vaddr = outstanding[p][tag];
-          if (ld_rsp_err[p] !== 1'b0)
-            fail($sformatf("pipe %0d load of %h answered with an error", p, vaddr));
+          pa_line = translate(vaddr) >> 5;
+          if (failing_lines.exists(pa_line)) begin
+            error_answers++;
+            if (ld_rsp_err[p] !== 1'b1 || ld_rsp_data[p] !== 64'd0)
+              fail($sformatf("pipe %0d load of %h on a failed fill returned error %b and %h, expected an error and zero data",
+                             p, vaddr, ld_rsp_err[p], ld_rsp_data[p]));
+          end else if (ld_rsp_err[p] !== 1'b0)
+            fail($sformatf("pipe %0d load of %h answered with an error (fill entry %0d)", p, vaddr,
+                           line_entry.exists(pa_line) ? line_entry[pa_line] : -1));
           else if (ld_rsp_data[p] !== memory_dword(translate(vaddr)))
             fail($sformatf("pipe %0d load of %h returned %h, expected %h", p, vaddr, ld_rsp_data[p],
                            memory_dword(translate(vaddr))));
@@ -344,17 +358,24 @@ module l1d_extra_tb;
   typedef struct {
     logic [2:0] id;
     logic [31:0] addr;
+    int error_beat;
   } read_t;
 
   read_t reads[$];
   logic [31:0] ar_log[$];
   int ar_count[bit [26:0]];
+  int entry_reads[8] = '{default: 0};
   int beat = 0;
+
+  // The next AR of entry `armed_entry` gets SLVERR on beat `armed_beat`, and -1 then disarms it
+  int armed_entry = -1;
+  int armed_beat = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
+      axi_rresp <= 2'b00;
       axi_rlast <= 1'b0;
       beat = 0;
     end else begin
@@ -362,7 +383,15 @@ module l1d_extra_tb;
       if (axi_arvalid && axi_arready) begin
         if (axi_arlen !== 8'd3 || axi_arburst !== 2'b10 || axi_arsize !== 3'd3)
           fail($sformatf("AR for %h is not a four-beat WRAP burst of dwords", axi_araddr));
-        reads.push_back('{id: axi_arid, addr: axi_araddr});
+        entry_reads[axi_arid]++;
+        line_entry[axi_araddr[31:5]] = int'(axi_arid);
+        if (armed_entry >= 0 && axi_arid == 3'(armed_entry)) begin
+          reads.push_back('{id: axi_arid, addr: axi_araddr, error_beat: armed_beat});
+          failing_lines[axi_araddr[31:5]] = 1'b1;
+          armed_entry = -1;
+        end else begin
+          reads.push_back('{id: axi_arid, addr: axi_araddr, error_beat: -1});
+        end
         ar_log.push_back(axi_araddr);
         if (ar_count.exists(axi_araddr[31:5]))
           ar_count[axi_araddr[31:5]]++;
@@ -382,9 +411,11 @@ module l1d_extra_tb;
         axi_rvalid <= 1'b1;
         axi_rid <= reads[0].id;
         axi_rdata <= memory_dword(paddr);
+        axi_rresp <= (beat == reads[0].error_beat) ? 2'b10 : 2'b00;
         axi_rlast <= beat == 3;
       end else if (!(axi_rvalid && !axi_rready)) begin
         axi_rvalid <= 1'b0;
+        axi_rresp <= 2'b00;
         axi_rlast <= 1'b0;
       end
     end
@@ -576,6 +607,51 @@ module l1d_extra_tb;
       end
   endtask
 
+  // Fail the first fill through entry `entry` on one beat, with eleven more misses to other lines
+  // queued behind it. The misses go round every entry, so the failed entry serves good fills
+  // straight after, and only its first load may get an error.
+  task automatic error_round(int round, int entry);
+    logic [31:0] failed;
+    int earlier_reads;
+    int earlier_ars;
+    step_name = $sformatf("error on entry %0d, beat %0d", entry, round % 4);
+    failing_lines.delete();
+    error_answers = 0;
+    armed_beat = round % 4;
+    armed_entry = entry;
+    earlier_reads = entry_reads[entry];
+    for (int i = 0; i < 12; i++)
+      load_queue[i % 2].push_back(line_va(64 + 12 * round + i, 4, (round + i) % 4));
+    wait_quiet();
+    if (armed_entry >= 0)
+      fail($sformatf("no fill took entry %0d", entry));
+    if (error_answers != 1)
+      fail($sformatf("%0d loads answered from the failed fill, expected 1", error_answers));
+    if (entry_reads[entry] - earlier_reads < 2)
+      fail($sformatf("entry %0d took %0d fills, so no good fill followed the failed one", entry,
+                     entry_reads[entry] - earlier_reads));
+    $display("%s: entry %0d took %0d of 12 fills, %0d failed", step_name, entry,
+             entry_reads[entry] - earlier_reads, error_answers);
+
+    // reload the failed line, which must not have been installed
+    failed = '0;
+    foreach (failing_lines[pa_line])
+      failed = {pa_line, 5'b0};
+    failing_lines.delete();
+    earlier_ars = ar_count.exists(failed[31:5]) ? ar_count[failed[31:5]] : 0;
+    load_queue[round % 2].push_back({failed[31:12] ^ PAGE_FLIP, failed[11:0]});
+    wait_quiet();
+    if (ar_count[failed[31:5]] != earlier_ars + 1)
+      fail($sformatf("reload of the failed line %h sent %0d ARs, expected 1", failed,
+                     ar_count[failed[31:5]] - earlier_ars));
+  endtask
+
+  task automatic test_fill_error_reuse();
+    int entries[4] = '{2, 0, 1, 2};
+    foreach (entries[round])
+      error_round(round, entries[round]);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -592,6 +668,7 @@ module l1d_extra_tb;
     case (test_name)
       "replacement": test_replacement();
       "miss_slot_reset": test_miss_slot_reset();
+      "fill_error_reuse": test_fill_error_reuse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -207,8 +207,9 @@ outline and the top metals against their starts. Every level's figures are in
 - Mutants that survive within the bars (`runs/mutants.rst`): the miss-slot
   address without a reset, which no port can see, at every level; on the
   locked bench alone the LRU fill compare of set 211, which the extra bench
-  catches but a release does not count; and on the metal levels' own draw a
-  fill entry's error bit left set on reallocation.
+  catches but a release does not count; and on the metal levels' own draw
+  fill entry 2's error bit cleared while the entry is free, where nothing
+  reads it, which no port can see (a module-level proof stands beside it).
 - The metal levels' cone-by-cone proof takes no cut point, because the patched
   synthesis names its gates apart from the routed netlist's; its largest cone
   (1,578 cells) is proved whole.
