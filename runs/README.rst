@@ -540,6 +540,17 @@ the base's (``scripts/check_disturbance.py``).
      - unchanged
      - l1d_metal: every check passes but ``record`` (no row yet, then recorded); l1d_eco_metal: SIGNOFF PASS (run with ``--record``); 26.59 mW; mutants of the patched draw 28 of 30; 5 nets rewired, no cell changed, changed path +4.02 ns setup at slow
 
+   * - Release 1.3, all four levels (release_1_3.rst)
+     - ff9c882 (RTL 6e9e2c2, patch 7d886d8), clean clone, locked limits beside it
+     - GDS, four sign-offs with the release bars, own checks, hand-off views
+     - +0.870, +0.048, +0.870, +0.043 sign-off
+     - 0
+     - +0.100, +0.062, +0.100, +0.062 sign-off
+     - 19 edges, 4 tracks
+     - 0
+     - 1,526,915 and 1,527,132 (52.4%) flow
+     - SIGNOFF PASS at every level with the release bars; make signoff 37 passed, 0 failed, 2 open (cell count, overflow); DEFs equal to the working runs'; 67.8 min
+
 Records
 -------
 
@@ -574,3 +585,4 @@ Records
 - metal_patch.rst: the patch of the metal-only change, the tests that tell the two RTL versions apart, and the patched synthesis.
 - spare_cells.rst: the spare groups in the base, the attempts that failed before the route held, and the base before and after.
 - metal_change.rst: the metal-only change on both starts, the spare and nets used, the masks that changed, and the changed path's slack.
+- release_1_3.rst: the release run of release 1.3, all four levels signed off with the release bars.

@@ -36,7 +36,7 @@ databases of `l1d` and `l1d_eco`, with one spare AND2 and five nets
 **`l1d_metal` and `l1d_eco_metal` are the two levels handed to the top level.**
 `l1d` and `l1d_eco` stay buildable as the reference of their base layers.
 
-- Every level: SIGNOFF PASS, and every check of the project's own passes but
+- Every level: SIGNOFF PASS with the release bars, and every check of the project's own passes but
   two targets of release 1.1 in `signoff/pending`, the cell count (35,755
   cells other than the 945 spares, against 35,000) and global routing with no
   gcell edge over capacity (19 edges).
@@ -55,10 +55,12 @@ cells (inverters, buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, MUX2, XOR2, a
 scan flip-flop and its ties) at each of 63 points of a 200 um grid, fixed
 before the reset and `scan_en` trees, the scan stitch and the clock tree,
 which include them (`runs/spare_cells.rst`). The ECO revision was built again
-on the new base, and the metal stage then made the change on both. The
-figures below come from the working sign-off runs of the layouts of e736dde
-(RTL 6e9e2c2, patch 7d886d8); the release run is recorded in
-`runs/release_1_3.rst`. Releases 1.0.1 (a8e55e4), 1.1.1 (4e2b701) and 1.2
+on the new base, and the metal stage then made the change on both. Release 1.3 is
+commit ff9c882 (layouts of e736dde, RTL 6e9e2c2, patch 7d886d8). Its release
+run from a clean clone beside the locked limits gave SIGNOFF PASS with the
+release bars at all four levels (`runs/release_1_3.rst`), and the figures
+below come from that run; its DEFs equal the working runs' to the byte. Later
+commits add a test to the extra bench and change documents and records. Releases 1.0.1 (a8e55e4), 1.1.1 (4e2b701) and 1.2
 (81570ab) stay buildable from their commits.
 
 | target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | source |
@@ -88,7 +90,7 @@ figures below come from the working sign-off runs of the layouts of e736dde
 | scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | scan shift simulation |
 | DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | sign-off |
 | coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | sign-off coverage |
-| mutants, all and control | 85% and 70% | 96.7% with the extra bench (93.3% locked bench alone), 100% | same RTL | 93.3% (2 survivors), 100% | 93.3% (2 survivors), 100% | sign-off mutants |
+| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
@@ -210,6 +212,8 @@ outline and the top metals against their starts. Every level's figures are in
   catches but a release does not count; and on the metal levels' own draw
   fill entry 2's error bit cleared while the entry is free, where nothing
   reads it, which no port can see (a module-level proof stands beside it).
+  The patched bench of the metal levels could take the extra bench's
+  replacement test, which would count at their release; it was not added.
 - The metal levels' cone-by-cone proof takes no cut point, because the patched
   synthesis names its gates apart from the routed netlist's; its largest cone
   (1,578 cells) is proved whole.
