@@ -168,5 +168,8 @@ Later commits
 
 0303213 adds a fill error test to the extra bench and removes a second copy of
 the ``[[extra_bench]]`` block from ``signoff/l1d_metal.toml``, which ran the
-extra bench twice. Neither counts at a release. The commits after it change
-documents and records only.
+extra bench twice. Neither counts at a release. With its configuration,
+``signoff run signoff/l1d_metal.toml --only coverage,mutants`` passed: lines
+99.2% and branches 98.9%, mutants 28 of 30 with the extra bench (90.0% by the
+design's own bench, which binds at a release), survivors 16 and 28. The
+commits after it change documents and records only.
