@@ -373,3 +373,98 @@ Against the release layout
 The smaller tree accounts for 2.88 mW of the 3.10 mW that the block saves.
 The ECO revision is not broken down here. Its layout adds no cell to the
 base, resizes 20 and moves the 109 ACE port buffers with their pins.
+
+Release 1.3
+-----------
+
+The base of release 1.3 (layouts of e736dde, release commit ff9c882) carries
+63 groups of spare cells, which the breakdown now counts on a line of their
+own. The table is printed by the same command on the release run's routed
+netlist and the per-instance report of its whole sign-off
+(``build/signoff/l1d/power/instances.tsv``)::
+
+   36,700 standard cells, 945 of them spare, and 7 macros placed, 101,784 fillers, 26.58 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+     - Area (um2)
+     - Power (mW)
+     - Cell types
+   * - synthesis, kept through layout
+     - 26,857
+     - 570,254
+     - 6.63
+     - 5,749 flip-flops (all swapped for scan flip-flops), 85 clock gates, 4,127 buffers and inverters, 16,896 gates; 1,555 resized
+   * - setup, slew and capacitance repair: buffers and inverters
+     - 4,431
+     - 33,517
+     - 0.56
+     - 1,634 sg13g2_inv_1, 1,595 sg13g2_buf_1, 490 sg13g2_buf_2, 289 sg13g2_inv_2, 423 others
+   * - setup repair: gates restructured in place of synthesized ones
+     - 328
+     - 3,492
+     - 0.02
+     - 31 sg13g2_nand2_2, 30 sg13g2_a22oi_1, 26 sg13g2_nor2_2, 25 sg13g2_nand2_1, 216 others
+   * - clock tree buffers and inverters
+     - 1,160
+     - 25,630
+     - 4.18
+     - 534 sg13g2_buf_8, 498 sg13g2_buf_4, 128 sg13g2_buf_16
+   * - buffer trees of scan_en and the synchronized resets
+     - 1,692
+     - 16,872
+     - 0.00
+     - 1,476 sg13g2_buf_2, 185 sg13g2_buf_4, 28 sg13g2_buf_8, 3 sg13g2_buf_16
+   * - port buffers
+     - 778
+     - 5,721
+     - 0.27
+     - 760 sg13g2_buf_1, 16 sg13g2_buf_2, 1 sg13g2_buf_16, 1 sg13g2_buf_4
+   * - hold repair
+     - 357
+     - 2,798
+     - 0.02
+     - 332 sg13g2_buf_1, 14 sg13g2_dlygate4sd3_1, 6 sg13g2_dlygate4sd2_1, 5 sg13g2_dlygate4sd1_1
+   * - ties
+     - 151
+     - 1,096
+     - 0.00
+     - 135 sg13g2_tielo, 16 sg13g2_tiehi
+   * - registers added in layout
+     - 1
+     - 29
+     - 0.00
+     - 1 sg13g2_dllrq_1
+   * - antenna diodes
+     - 0
+     - 0
+     - 0.00
+     -
+   * - spare cells and their ties
+     - 945
+     - 12,117
+     - 0.31
+     - 63 groups: 189 sg13g2_tielo, 126 sg13g2_inv_1, 63 sg13g2_a21oi_1, 63 sg13g2_and2_1, 504 others
+   * - SRAM macros
+     - 7
+     - 857,621
+     - 14.58
+     - 4 RM_IHPSG13_1P_512x64_c2_bm_bist, 2 RM_IHPSG13_1P_256x64_c2_bm_bist, 1 RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - total as placed
+     - 36,700 and 7 macros
+     - 1,529,146
+     - 26.58
+     -
+   * - fillers, apart
+     - 101,784
+     - 1,222,242
+     -
+     - 77,402 sg13g2_fill_8, 8,838 sg13g2_fill_1, 8,298 sg13g2_fill_2, 7,246 sg13g2_fill_4
+
+The spare cells draw 0.31 mW, most of it the 63 spare flip-flops' clock pins.
+The 35,755 other cells are still over the target of 35,000
+(``signoff/pending``).
+
