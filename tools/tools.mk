@@ -7,7 +7,7 @@ PIN := taskset -c $(CPUS)
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_SETTINGS := $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(RESETS) $(THREADS)
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) design.json,$(SYNTH_SETTINGS)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(DESIGN_FILE),$(SYNTH_SETTINGS)))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	rm -rf $(SYNTH_DIR)
