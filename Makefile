@@ -1,8 +1,9 @@
 # Balmhorn-L1D build
 
 TOP := l1d
-CONFIG := signoff/$(TOP).toml
-BUILD := build/$(TOP)
+LEVEL ?= $(TOP)
+CONFIG := signoff/$(LEVEL).toml
+BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 THREADS := 4
 CPUS ?= 8-11
@@ -33,6 +34,7 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM)/lef/$(sram).lef)
 export PDK_ROOT SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEF SRAM_LEFS
 
 # Design
+DESIGN_FILE := design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
@@ -40,6 +42,23 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_func_common.sdc constra
 CLOCKS := clk ring_clk
 RESETS := rst_n ring_rst_n
 SCAN_OUTPUTS := scan_out
+
+# The 130 MHz speed grade builds its own patched copy at its own clock (mk/speed.mk)
+SPEED_LEVEL := $(TOP)_130
+SPEED_COPY := build/$(SPEED_LEVEL)/design
+ifeq ($(LEVEL),$(SPEED_LEVEL))
+DESIGN_FILE := build/$(SPEED_LEVEL)/design.json
+RTL_FILES := $(addprefix $(SPEED_COPY)/,$(RTL_FILES))
+FUNC_SDC := constraints/$(LEVEL)_func.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_ports.sdc
+endif
+
+# Folders of the simulations outside the layout: build/ for the base design, and the
+# level's own build folder for any other
+WORK := build$(if $(filter-out $(TOP),$(LEVEL)),/$(LEVEL))
+
+# Keys of the own checks in signoff/pending, which name any level but the base
+CHECK_PREFIX := $(if $(filter-out $(TOP),$(LEVEL)),$(LEVEL)_)
 
 export RTL_FILES FUNC_SDC SHIFT_SDC CLOCKS RESETS
 
@@ -76,7 +95,7 @@ FORCE:
 
 # Check that design.json names every RTL file
 rtl-list:
-	@missing="$(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))"; \
+	@missing="$(filter-out $(patsubst $(SPEED_COPY)/%,%,$(RTL_FILES)),$(wildcard rtl/*.sv))"; \
 	if [ -n "$$missing" ]; then echo "design.json lacks: $$missing"; exit 1; fi
 
 # Synthesis
@@ -178,13 +197,13 @@ ci:
 # then the project's own checks of what the command does not measure, and the hand-off
 # views; then the same for the ECO revision (mk/eco.mk), built on the base's layout,
 # and for the metal-only change on each of them (mk/metal.mk)
-SIGNOFF_DIR := build/signoff/$(TOP)
+SIGNOFF_DIR := build/signoff/$(LEVEL)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree scan-shift random-start xcheck \
   handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco \
-  $(METAL_SIGNOFF_STEPS)
+  $(METAL_SIGNOFF_STEPS) release-digests $(SPEED_SIGNOFF_STEPS)
 
-.PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree
+.PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree release-digests
 
 signoff:
 	$(call run_steps,MAKE SIGNOFF,$(SIGNOFF_STEPS))
@@ -201,25 +220,31 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 
 signoff-floorplan: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-floorplan: no routed layout (mk/layout.mk)"; exit 1; }
-	$(call own_check,check_floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.mk)
+	$(call own_check,$(CHECK_PREFIX)check_floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF) \
+	  $(addprefix --settings ,$(LAYOUT_SETTINGS)))
+
+# Hold the four levels of release 1.3 to its synthesized netlists and routed DEFs
+release-digests:
+	$(call own_check,release_1_3_digests,python3 scripts/check_digests.py --digests runs/release_1_3.sha256)
 
 # Hold the placed standard cells to the count that release 1.1 aims at
 MAX_CELLS := 35000
 
 signoff-cell-count: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-cell-count: no routed layout (mk/layout.mk)"; exit 1; }
-	$(call own_check,cell_count,python3 scripts/check_cell_count.py --def $(FINAL_DEF) --max $(MAX_CELLS))
+	$(call own_check,$(CHECK_PREFIX)cell_count,python3 scripts/check_cell_count.py --def $(FINAL_DEF) --max $(MAX_CELLS))
 
 # Hold global routing, as it ends before detailed routing, to no gcell edge over capacity
 signoff-route-overflow: $(GLOBAL_ROUTE_DB)
-	$(call own_check,route_overflow,python3 scripts/check_route_overflow.py \
+	$(call own_check,$(CHECK_PREFIX)route_overflow,python3 scripts/check_route_overflow.py \
 	  --report $(REPORTS_DIR)/global_route_congestion.rpt --max 0)
 
 # Judge the base's tree from its saved arrivals, which the ECO's tree is also held to
 CLOCK_ARRIVALS := $(BUILD)/reports/clock_arrivals.txt
+CLOCK_LEAD_OPTIONS := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(addprefix --settings ,$(LAYOUT_SETTINGS)))
 
 signoff-clock-tree: $(CLOCK_ARRIVALS)
-	$(call own_check,check_clock_tree,python3 scripts/check_clock_tree.py --report $(CLOCK_ARRIVALS))
+	$(call own_check,$(CHECK_PREFIX)check_clock_tree,python3 scripts/check_clock_tree.py --report $(CLOCK_ARRIVALS) $(CLOCK_LEAD_OPTIONS))
 
 # Time the tree on the sign-off's extraction and keep the arrivals. A tree over its limits
 # (exit 1) still keeps them, since the verdict is given above; a run that cannot finish fails.
@@ -228,7 +253,8 @@ $(CLOCK_ARRIVALS): $(FINAL_DEF) $(wildcard $(foreach spef,$(SIGNOFF_SPEF),$(last
 	@test -n "$(FINAL_DEF)" || { echo "signoff-clock-tree: no routed layout (mk/layout.mk)"; exit 1; }
 	@mkdir -p $(dir $@) $(BUILD)/logs
 	@echo "signoff-clock-tree: arrivals of $(FINAL_DEF)"
-	@python3 scripts/check_clock_tree.py --def $(FINAL_DEF) $(addprefix --spef ,$(SIGNOFF_SPEF)) --save $@.part \
+	@python3 scripts/check_clock_tree.py --def $(FINAL_DEF) $(addprefix --spef ,$(SIGNOFF_SPEF)) \
+	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) $(CLOCK_LEAD_OPTIONS) --save $@.part \
 	  > $(BUILD)/logs/clock_arrivals.log 2>&1; status=$$?; \
 	  if [ $$status -gt 1 ]; then tail -5 $(BUILD)/logs/clock_arrivals.log; rm -f $@.part; exit 1; fi
 	mv -f $@.part $@

@@ -12,6 +12,10 @@ parser.add_argument("--design", required=True, help="design.json of the frozen d
 parser.add_argument("--copy", required=True, help="folder that holds the patched copies")
 parser.add_argument("--plusargs", action="append", default=[],
                     help="a testbench run to add, such as +test=snoop_count")
+parser.add_argument("--clock", action="append", default=[],
+                    help="a clock's period and target in ns, such as clk=7.69")
+parser.add_argument("--sdc", action="append", default=[],
+                    help="the functional constraints of a faster level, in place of the frozen design's")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -32,6 +36,19 @@ design["files"] = [copied(name) for name in design["files"]]
 design["bench"]["files"] = [copied(name) for name in design["bench"]["files"]]
 if design.get("model"):
     design["model"] = copied(design["model"])
+
+# Set the clocks of a faster level
+for entry in args.clock:
+    port, _, period = entry.partition("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if not clocks or not period:
+        print(f"metal_design: no clock {entry!r} in {args.design}", file=sys.stderr)
+        sys.exit(2)
+    clocks[0]["period_ns"] = float(period)
+    clocks[0]["target_ns"] = float(period)
+
+if args.sdc:
+    design["flow"]["sdc"] = args.sdc
 
 # Add the runs of the patched testbench
 runs = design["bench"]["plusargs"]

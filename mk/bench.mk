@@ -1,9 +1,13 @@
 # Testbench runs outside sign-off
 
-BENCH_DIR := build/bench
+BENCH_DIR := $(WORK)/bench
 BENCH_TOP := l1d_tb
 BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_PERIOD_NS := 8.70
+ifeq ($(LEVEL),$(SPEED_LEVEL))
+BENCH_SOURCES := $(addprefix $(SPEED_COPY)/,$(BENCH_SOURCES))
+BENCH_PERIOD_NS := 7.69
+endif
 RANDOM_START_SEEDS := 1 2 3
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
@@ -12,7 +16,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 .PHONY: random-start xcheck
 
 # List the sources once for every simulation outside sign-off
-$(BENCH_DIR)/files.f: design.json FORCE
+$(BENCH_DIR)/files.f: $(DESIGN_FILE) FORCE
 	mkdir -p $(BENCH_DIR)
 	{ echo "-D FUNCTIONAL"; \
 	  for file in $(SRAM_MODELS); do echo $$file; done; \

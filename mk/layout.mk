@@ -1,12 +1,19 @@
 # Layout stages through detailed placement
 
 include flow/settings.mk
+LAYOUT_SETTINGS := flow/settings.mk
+ifeq ($(LEVEL),$(SPEED_LEVEL))
+include flow/settings_130.mk
+LAYOUT_SETTINGS += flow/settings_130.mk
+endif
 
 LAYOUT_LOGS := $(BUILD)/logs
 export REPORTS_DIR := $(BUILD)/reports
 
 FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
 SCAN_SWAP_DB := $(BUILD)/2_2_scan_swap.odb
+READ_STRIP_DB := $(BUILD)/2_1_read_strip.odb
+SCAN_SWAP_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(READ_STRIP_DB),$(FLOORPLAN_DB))
 POWER_DB := $(BUILD)/2_3_power.odb
 WIRELENGTH_PLACE_DB := $(BUILD)/3_1_wirelength_place.odb
 SPARES_DB := $(BUILD)/3_1_spares.odb
@@ -22,7 +29,7 @@ LAYOUT_PICTURE := $(BUILD)/reports/placement.png
 
 export SCAN_CHAIN_FILE
 
-LAYOUT_COMMON := flow/common.tcl flow/settings.mk $(FUNC_SDC) constraints/$(TOP)_func_common.sdc constraints/$(TOP)_ports.sdc
+LAYOUT_COMMON := flow/common.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC) $(filter constraints/$(TOP)_func_common.sdc,$(SDC_FILES)) constraints/$(TOP)_ports.sdc
 
 .PHONY: floorplan layout-picture
 
@@ -42,7 +49,7 @@ endef
 
 # Each stage is redone when the contents of its inputs change
 $(eval $(call content_stamp,layout_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_ORDER) $(LAYOUT_COMMON),$(THREADS)))
-$(eval $(call content_stamp,layout_scan_swap,$(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_scan_swap,$(SCAN_SWAP_INPUT) flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_power,$(SCAN_SWAP_DB) flow/power.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_wirelength_place,$(POWER_DB) flow/wirelength_place.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_spares,$(WIRELENGTH_PLACE_DB) flow/spares.tcl $(LAYOUT_COMMON),$(THREADS)))
@@ -54,7 +61,15 @@ $(FLOORPLAN_DB): $(STAMPS)/layout_floorplan.sha256
 	$(call run_stage,floorplan,$@,NETLIST=$(SYNTH_NETLIST))
 
 $(SCAN_SWAP_DB): $(STAMPS)/layout_scan_swap.sha256
-	$(call run_stage,scan_swap,$@,IN_DB=$(FLOORPLAN_DB))
+	$(call run_stage,scan_swap,$@,IN_DB=$(SCAN_SWAP_INPUT))
+
+# Read-bank strips of the speed grade, between the floorplan and the scan swap
+ifeq ($(LEVEL),$(SPEED_LEVEL))
+$(eval $(call content_stamp,layout_read_strip,$(FLOORPLAN_DB) flow/read_strip.tcl $(LAYOUT_COMMON),$(THREADS)))
+
+$(READ_STRIP_DB): $(STAMPS)/layout_read_strip.sha256
+	$(call run_stage,read_strip,$@,IN_DB=$(FLOORPLAN_DB))
+endif
 
 $(POWER_DB): $(STAMPS)/layout_power.sha256
 	$(call run_stage,power,$@,IN_DB=$(SCAN_SWAP_DB))

@@ -52,6 +52,8 @@ PYTHON_EXE ?= python3
 
 # Databases
 CTS_DB := $(BUILD)/4_1_cts.odb
+CLOCK_LEAD_DB := $(BUILD)/4_1_clock_lead.odb
+REPAIR_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(CLOCK_LEAD_DB),$(CTS_DB))
 REPAIR_DB := $(BUILD)/4_2_repair.odb
 GLOBAL_ROUTE_DB := $(BUILD)/5_1_global_route.odb
 GLOBAL_ROUTE_DEF := $(BUILD)/5_1_global_route.def
@@ -65,7 +67,7 @@ CONGESTION_PICTURE := $(BUILD)/reports/congestion.png
 FINAL_PICTURE := $(BUILD)/reports/final.png
 ROUTE_TIMING_DIR := build/flow-route/so-timing
 
-.PHONY: cts repair global-route route final gds route-pictures route-timing rc-correlation
+.PHONY: cts repair global-route route final gds route-pictures route-timing rc-correlation timing-classes
 
 cts: $(CTS_DB)
 repair: $(REPAIR_DB)
@@ -98,7 +100,7 @@ ROUTE_SETTINGS := $(ROUTING_ADJUSTMENTS) $(ROUTE_SETUP_LIMIT) $(ANTENNA_CELL) $(
   $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_MAX_VIOLATIONS)
 FINISH_SETTINGS := $(FILL_CELLS) $(RCX_RULES)
 $(eval $(call content_stamp,route_cts,$(DETAIL_PLACE_DB) flow/cts.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(CTS_SETTINGS)))
-$(eval $(call content_stamp,route_repair,$(CTS_DB) flow/repair.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS)))
+$(eval $(call content_stamp,route_repair,$(REPAIR_INPUT) flow/repair.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS)))
 $(eval $(call content_stamp,route_global_route,$(REPAIR_DB) flow/global_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call content_stamp,route_detail_route,$(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(RCX_RULES)))
 $(eval $(call content_stamp,route_finish,$(DETAIL_ROUTE_DB) flow/finish.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(FINISH_SETTINGS)))
@@ -108,7 +110,16 @@ $(CTS_DB): $(STAMPS)/route_cts.sha256
 	$(call route_stage,cts,$@,IN_DB=$(DETAIL_PLACE_DB) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)")
 
 $(REPAIR_DB): $(STAMPS)/route_repair.sha256
-	$(call route_stage,repair,$@,IN_DB=$(CTS_DB))
+	$(call route_stage,repair,$@,IN_DB=$(REPAIR_INPUT))
+
+# Clock lead of the speed grade's SRAMs, between the tree and the repair
+ifeq ($(LEVEL),$(SPEED_LEVEL))
+$(eval $(call content_stamp,route_clock_lead,$(CTS_DB) flow/clock_lead.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(CTS_SETTINGS) \
+  $(MACRO_CLOCK_LEAD) $(READ_STRIP_MACROS) $(READ_STRIP_REGISTERS)))
+
+$(CLOCK_LEAD_DB): $(STAMPS)/route_clock_lead.sha256
+	$(call route_stage,clock_lead,$@,IN_DB=$(CTS_DB))
+endif
 
 $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DEF) &: $(STAMPS)/route_global_route.sha256
 	$(call route_stage,global_route,$(GLOBAL_ROUTE_DB),IN_DB=$(REPAIR_DB) OUT_DEF=$(GLOBAL_ROUTE_DEF))
@@ -151,3 +162,19 @@ rc-correlation: $(FINAL_DB) $(FINAL_DEF) $(FINAL_SDC)
 	$(PYTHON_EXE) scripts/rc_correlation.py --tool "$(PNR)" --layout $(FINAL_DB) --def $(FINAL_DEF) \
 	  --sdc $(FINAL_SDC) --signoff $(SIGNOFF_PARASITICS) --calibration $(RC_CALIBRATION) --fit \
 	  --out $(RC_CORRELATION_DIR)
+
+# Slack of each class of path on the routed layout, with sign-off's extraction
+TIMING_CLASSES := $(BUILD)/reports/timing_classes
+timing-classes: $(FINAL_DEF) scripts/timing_classes.tcl
+	@mkdir -p $(dir $(TIMING_CLASSES))
+	@for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIBS)"; check=max; spef=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef;; \
+	    fast) libs="$(FAST_LIBS)"; check=min; spef=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef;; \
+	  esac; \
+	  test -f $$spef || { echo "timing-classes: no extraction $$spef (run the sign-off first)"; exit 2; }; \
+	  env TC_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" TC_LIBS="$$libs" TC_DEF=$(FINAL_DEF) TC_SPEF=$$spef \
+	    TC_SDC=$(FUNC_SDC) TC_CHECK=$$check TC_CORNER=$$corner $(PIN) openroad -no_splash -exit scripts/timing_classes.tcl \
+	    > $(TIMING_CLASSES).$$corner 2>&1 || { tail -5 $(TIMING_CLASSES).$$corner; exit 1; }; \
+	  grep '^class' $(TIMING_CLASSES).$$corner; \
+	done

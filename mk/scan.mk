@@ -2,7 +2,7 @@
 
 include tools/scan.mk
 
-SCAN_SIM_DIR := build/scan-sim
+SCAN_SIM_DIR := $(WORK)/scan-sim
 SCAN_CELL_MODELS := $(SCAN_SIM_DIR)/cells.v
 SCAN_SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
@@ -21,7 +21,7 @@ $(SCAN_CELL_MODELS): $(STDCELL_SLOW_LIB)
 
 # Shift every chain of the routed netlist
 scan-shift: $(FINAL_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_CELL_MODELS)
-	$(call own_check,scan_shift,$(SCAN_SHIFT) --netlist $(FINAL_NETLIST) --work $(SCAN_SIM_DIR)/final)
+	$(call own_check,$(CHECK_PREFIX)scan_shift,$(SCAN_SHIFT) --netlist $(FINAL_NETLIST) --work $(SCAN_SIM_DIR)/final)
 
 # Shift every chain of the netlist written after the stitch
 scan-shift-stitched: $(EQCHECK_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_CELL_MODELS)

@@ -1,0 +1,81 @@
+# 130 MHz speed grade
+
+# The level is laid out from synthesis at 7.69 ns, from its own copy of the RTL,
+# reference model, testbench and pipeline model, to which both patches in eco/ are
+# applied in turn. Its rules are the base's, run by a second make with LEVEL set
+# (flow/settings_130.mk holds its settings); the targets below call that make.
+SPEED_BUILD := build/$(SPEED_LEVEL)
+SPEED_STAMPS := $(SPEED_BUILD)/stamps
+SPEED_DESIGN := $(SPEED_BUILD)/design.json
+SPEED_PATCHES := eco/snoop_count.patch eco/snoop_split.patch
+SPEED_PLUSARGS := +test=snoop_count +test=snoop_hold
+SPEED_PERIOD := 7.69
+SPEED_SOURCES := $(METAL_RTL_SOURCES) $(METAL_BENCH_SOURCES) model/l1d_pipeline.m model/l1d_messages.m
+SPEED_CONFIG := signoff/$(SPEED_LEVEL).toml
+SPEED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(SPEED_LEVEL)
+
+.PHONY: speed-design speed-model speed-bench-cross ci-speed-signoff
+
+# Keep the level's stamps in its own folder
+speed_stamp = $(subst $(STAMPS)/,$(SPEED_STAMPS)/,$(call content_stamp,$(1),$(2),$(3)))
+
+# Patched copy
+$(eval $(call speed_stamp,speed_design,design.json $(SPEED_SOURCES) $(SPEED_PATCHES) eco/metal_design.py,\
+  $(SPEED_PLUSARGS) $(SPEED_PERIOD)))
+
+$(SPEED_DESIGN) $(addprefix $(SPEED_COPY)/,$(SPEED_SOURCES)) &: $(SPEED_STAMPS)/speed_design.sha256
+	rm -rf $(SPEED_COPY)
+	mkdir -p $(SPEED_COPY)
+	cp --parents $(SPEED_SOURCES) $(SPEED_COPY)
+	for patch in $(SPEED_PATCHES); do \
+	  echo "speed-design: $$patch"; \
+	  patch -d $(SPEED_COPY) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/metal_design.py --design design.json --copy $(SPEED_COPY) \
+	  $(addprefix --plusargs ,$(SPEED_PLUSARGS)) --clock clk=$(SPEED_PERIOD) \
+	  --sdc constraints/$(SPEED_LEVEL)_func.sdc --out $(SPEED_DESIGN)
+
+speed-design: $(SPEED_DESIGN)
+
+# Check the copy's pipeline model, with the split stages
+speed-model: $(SPEED_DESIGN)
+	$(MAKE) --no-print-directory -f mk/model.mk model MODEL_DIR=$(abspath $(SPEED_COPY))/model \
+	  MODEL_BUILD=$(abspath $(SPEED_BUILD))/model
+
+# Steps of the level, each run by the level's make
+# A step that its make marks open keeps the mark under this make's name for it.
+SPEED_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree \
+  scan-shift gate-xcheck pin-order
+
+$(addprefix $(SPEED_LEVEL)-,$(SPEED_STEPS) synth place route final gds layout-picture route-pictures): $(SPEED_LEVEL)-%: FORCE
+	@rm -f $(OPEN_DIR)/$*
+	@$(SPEED_MAKE) $*
+	@if [ -f $(OPEN_DIR)/$* ]; then mkdir -p $(OPEN_DIR); mv -f $(OPEN_DIR)/$* $(OPEN_DIR)/$@; fi
+
+SPEED_SIGNOFF_STEPS := $(addprefix $(SPEED_LEVEL)-,$(SPEED_STEPS)) handoff-$(SPEED_LEVEL) handoff-check-$(SPEED_LEVEL)
+
+# Continuous integration: the sign-off's source checks and testbench on the level's copy
+ci-speed-signoff: $(SPEED_DESIGN)
+	signoff run $(SPEED_CONFIG) --only lock,design,bench -j $(THREADS) --out build/ci/speed-signoff
+
+# Own checks of the level, run by its make
+.PHONY: pin-order gate-xcheck
+
+# The level takes the ECO revision's pin-order file
+pin-order: $(FINAL_DEF)
+	$(call own_check,$(LEVEL)_pin_order,python3 scripts/check_pin_order.py --def $(FINAL_DEF) \
+	  --order $(PIN_ORDER) --settings flow/settings.mk)
+
+# Run the four-state traffic of the level's testbench on its routed netlist
+gate-xcheck: $(FINAL_NETLIST) $(DESIGN_FILE)
+	@mkdir -p $(BENCH_DIR)/gate_xcheck
+	@{ echo "-D FUNCTIONAL"; \
+	  for file in $(SRAM_MODELS); do echo $$file; done; \
+	  for file in $(CELL_MODELS); do echo "-v $$file"; done; \
+	  echo $(FINAL_NETLIST); \
+	  for file in $(BENCH_SOURCES); do echo $$file; done; \
+	} > $(BENCH_DIR)/gate_xcheck/files.f
+	@echo "gate-xcheck: four-state run of test=xcheck on $(FINAL_NETLIST)"
+	$(call own_check,$(LEVEL)_xcheck,{ $(call bench_gate_xcheck_command,$(BENCH_DIR)/gate_xcheck/files.f) \
+	  > $(BENCH_DIR)/gate_xcheck/xcheck.log 2>&1; if $(call bench_passed,$(BENCH_DIR)/gate_xcheck/xcheck.log); \
+	  then echo "gate-xcheck: passed"; else tail -20 $(BENCH_DIR)/gate_xcheck/xcheck.log; echo "gate-xcheck: failed"; false; fi; })

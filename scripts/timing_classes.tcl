@@ -1,0 +1,118 @@
+# Slack by class of path
+
+# Take inputs from the TC_ variables
+proc env_list {name} {
+  if {![info exists ::env($name)]} {
+    puts "ERROR missing environment variable $name"
+    exit 2
+  }
+  return $::env($name)
+}
+
+# Read the layout, one corner's libraries and its extraction
+foreach lef [env_list TC_LEFS] {
+  read_lef $lef
+}
+foreach lib [env_list TC_LIBS] {
+  read_liberty $lib
+}
+read_def [env_list TC_DEF]
+read_spef [env_list TC_SPEF]
+
+# Count port budgets from the built tree's mean arrival, as sign-off does
+set ::clock_tree_built 1
+foreach sdc [env_list TC_SDC] {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+set check [env_list TC_CHECK]
+set corner [env_list TC_CORNER]
+
+# Collect the pins of each class
+# A class names where its paths start and end. A path that fits several classes is
+# counted in each.
+proc cells_matching {patterns} {
+  set cells {}
+  foreach pattern $patterns {
+    set cells [concat $cells [get_cells -quiet $pattern]]
+  }
+  return $cells
+}
+
+proc data_pins {patterns} {
+  set pins {}
+  foreach cell [cells_matching $patterns] {
+    set pins [concat $pins [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 0"]]
+  }
+  return $pins
+}
+
+proc clock_pins {patterns} {
+  set pins {}
+  foreach cell [cells_matching $patterns] {
+    set pins [concat $pins [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]]
+  }
+  return $pins
+}
+
+set data_macros {u_data_way0_even.u_macro u_data_way0_odd.u_macro u_data_way1_even.u_macro u_data_way1_odd.u_macro}
+set colour0 {u_snoop.match0* u_snoop.exclusive0* u_snoop.dirty0*}
+set snoop_compare {u_snoop.match1* u_snoop.exclusive1* u_snoop.dirty1* u_snoop.read_data* u_snoop.write_tags*
+  u_snoop.request_* u_snoop.fill_wait* u_snoop.wb_* u_snoop.holding* u_snoop.raw1_* u_snoop.tags1_*}
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+set classes [list \
+  "data macro read" [clock_pins $data_macros] {} \
+  "virtual-tag compare" [clock_pins {u_vtag0.u_macro u_vtag1.u_macro}] {} \
+  "snoop physical-tag read and compare" [clock_pins u_ptag.u_macro] [data_pins $snoop_compare] \
+  "S2 colour-0 compare" [clock_pins u_ptag.u_macro] [data_pins $colour0] \
+  "fill physical-tag search" [clock_pins u_ptag.u_macro] [data_pins u_fill_buffer.*] \
+  "forwarding" [clock_pins u_store_buffer.*] [data_pins {u_load_pipe0.* u_load_pipe1.*}] \
+  "C3" [clock_pins {u_read_bank_even.* u_read_bank_odd.* u_load_pipe0.c2_* u_load_pipe1.c2_* u_array_ctrl.*}] \
+    [data_pins {u_load_pipe0.rsp_* u_load_pipe1.rsp_* u_load_pipe0.c3_* u_load_pipe1.c3_*}] \
+  "input ports" $inputs {} \
+  "output ports" {} $outputs \
+  "gating enables" {} [get_pins -quiet -hierarchical */GATE] \
+  "data macro inputs" {} [data_pins [concat $data_macros u_vtag0.u_macro u_vtag1.u_macro u_ptag.u_macro]] \
+  "all" {} {} \
+]
+
+# Report each class's worst path and its misses
+puts "classes: $check at $corner, [env_list TC_DEF]"
+set reports {}
+foreach {name from to} $classes {
+  set options [list -path_delay $check -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $from]} {
+    lappend options -from $from
+  }
+  if {[llength $to]} {
+    lappend options -to $to
+  }
+  if {$name ne "all" && ![llength $from] && ![llength $to]} {
+    puts [format "class  %-38s  no pins" $name]
+    continue
+  }
+  set worst [find_timing_paths {*}$options]
+  if {![llength $worst]} {
+    puts [format "class  %-38s  no path" $name]
+    continue
+  }
+  # Take the names out before the next search, which frees these paths
+  set path [lindex $worst 0]
+  set slack [get_property $path slack]
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set options [lreplace $options 3 3 100000]
+  set misses [llength [find_timing_paths {*}$options -slack_max 0]]
+  puts [format "class  %-38s  worst %8.3f ns  misses %5d  %s -> %s" $name $slack $misses \
+    [get_full_name $start] [get_full_name $end]]
+  lappend reports $name $start $end
+}
+
+# Print the worst path of each class in full
+foreach {name start end} $reports {
+  puts "\npath  $name"
+  report_checks -path_delay $check -from $start -to $end -fields {capacitance slew fanout} -digits 3 \
+    -format full_clock_expanded
+}
