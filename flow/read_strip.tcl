@@ -141,14 +141,54 @@ foreach macro_name $::env(READ_STRIP_MACROS) bus $::env(READ_STRIP_REGISTERS) {
   }
   cut_blockages $x0 $y0 $x1 $y1
 
-  # Close the strip to every other cell
-  set name read_strip_[string map {. _} $macro_name]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $name]
+  # Put each register in front of its pin
+  # Pins stand 11.24 um apart and a scan flip-flop is 16.8 um wide, so the bits take
+  # the strip's rows in turn. Left to placement, the registers drifted up to 80 um
+  # towards the spine and crowded the mouth's corner.
+  set bit 0
   foreach inst $registers {
-    $group addInst $inst
+    set master [$inst getMaster]
+    set pin_box [[$macro findITerm "A_DOUT\[$bit\]"] getBBox]
+    set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x [expr {$sample_x + (($centre - [$master getWidth] / 2 - $sample_x) / $site_width) * $site_width}]
+    set x [expr {max($x0, min($x, $x1 - [$master getWidth]))}]
+    set y [expr {$y0 + ($bit % $strip_rows) * $row_height}]
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $y} {
+        $inst setOrient [$row getOrient]
+        break
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr bit
+  }
+
+  # Close the strip to every other cell
+  # The registers stand there already, fixed, and hard blockages over the gaps
+  # between them keep out every cell that a later stage adds or legalizes. The
+  # placer refuses a fixed cell under a blockage, so the blockages leave them out.
+  for {set y $y0} {$y < $y1} {incr y $row_height} {
+    set spans {}
+    foreach inst $registers {
+      set box [$inst getBBox]
+      if {[$box yMin] == $y} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    set start $x0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span from to
+      if {$from > $start} {
+        create_blockage -region [lmap value [list $start $y $from [expr {$y + $row_height}]] \
+          {expr {double($value) / $dbu}}]
+      }
+      set start $to
+    }
+    if {$start < $x1} {
+      create_blockage -region [lmap value [list $start $y $x1 [expr {$y + $row_height}]] \
+        {expr {double($value) / $dbu}}]
+    }
   }
   stage_note [format "read strip: %s, %d registers in rows %.2f to %.2f um, x %.2f to %.2f um, %d rows put back" \
     $macro_name [llength $registers] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] \

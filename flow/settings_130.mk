@@ -14,7 +14,7 @@ export ACE_SHIFT = 0
 export READ_STRIP_ROWS = 2
 export READ_STRIP_MACROS = u_data_way0_even.u_macro u_data_way1_even.u_macro u_data_way0_odd.u_macro u_data_way1_odd.u_macro
 export READ_STRIP_REGISTERS = u_read_bank_even.way0_held u_read_bank_even.way1_held u_read_bank_odd.way0_held u_read_bank_odd.way1_held
-export READ_STRIP_REACH = 60
+export READ_STRIP_REACH = 20
 
 # Clock tree
 # Every SRAM's clock leads the registers that capture its read data by MACRO_CLOCK_LEAD

@@ -67,9 +67,8 @@ if {$clock_net eq "NULL" || $scan_net eq "NULL" || $reset_net eq ""} {
 stage_note "spares: flip-flops on [$clock_net getName], [$reset_net getName] ($reset_pins resets) and [$scan_net getName]"
 
 # Collect what rows may not hold
-# Macros with their halos, hard placement blockages (the channel mouths), the ring
-# fence and any read-bank strip. Density caps and the ACE region take other cells
-# too, so spares may stand there.
+# Macros with their halos, hard placement blockages (the channel mouths) and the ring
+# fence. Density caps and the ACE region take other cells too, so spares may stand there.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo_x [expr {round($halo_x * $dbu)}]
 set halo_y [expr {round($halo_y * $dbu)}]
@@ -93,13 +92,6 @@ if {$fence eq "NULL"} {
 }
 foreach box [$fence getBoundaries] {
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach region [$block getRegions] {
-  if {[string match read_strip_* [$region getName]]} {
-    foreach box [$region getBoundaries] {
-      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
 }
 
 # Return the free stretches {x0 x1} of a row within x0..x1

@@ -12,8 +12,8 @@ export REPORTS_DIR := $(BUILD)/reports
 
 FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
 SCAN_SWAP_DB := $(BUILD)/2_2_scan_swap.odb
-READ_STRIP_DB := $(BUILD)/2_1_read_strip.odb
-SCAN_SWAP_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(READ_STRIP_DB),$(FLOORPLAN_DB))
+READ_STRIP_DB := $(BUILD)/2_2_read_strip.odb
+POWER_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(READ_STRIP_DB),$(SCAN_SWAP_DB))
 POWER_DB := $(BUILD)/2_3_power.odb
 WIRELENGTH_PLACE_DB := $(BUILD)/3_1_wirelength_place.odb
 SPARES_DB := $(BUILD)/3_1_spares.odb
@@ -49,8 +49,8 @@ endef
 
 # Each stage is redone when the contents of its inputs change
 $(eval $(call content_stamp,layout_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_ORDER) $(LAYOUT_COMMON),$(THREADS)))
-$(eval $(call content_stamp,layout_scan_swap,$(SCAN_SWAP_INPUT) flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS)))
-$(eval $(call content_stamp,layout_power,$(SCAN_SWAP_DB) flow/power.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_scan_swap,$(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_power,$(POWER_INPUT) flow/power.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_wirelength_place,$(POWER_DB) flow/wirelength_place.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_spares,$(WIRELENGTH_PLACE_DB) flow/spares.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_global_place,$(SPARES_DB) flow/global_place.tcl $(LAYOUT_COMMON),$(THREADS)))
@@ -61,18 +61,18 @@ $(FLOORPLAN_DB): $(STAMPS)/layout_floorplan.sha256
 	$(call run_stage,floorplan,$@,NETLIST=$(SYNTH_NETLIST))
 
 $(SCAN_SWAP_DB): $(STAMPS)/layout_scan_swap.sha256
-	$(call run_stage,scan_swap,$@,IN_DB=$(SCAN_SWAP_INPUT))
+	$(call run_stage,scan_swap,$@,IN_DB=$(FLOORPLAN_DB))
 
-# Read-bank strips of the speed grade, between the floorplan and the scan swap
+# Read-bank strips of the speed grade, between the scan swap and the power grid
 ifeq ($(LEVEL),$(SPEED_LEVEL))
-$(eval $(call content_stamp,layout_read_strip,$(FLOORPLAN_DB) flow/read_strip.tcl $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_read_strip,$(SCAN_SWAP_DB) flow/read_strip.tcl $(LAYOUT_COMMON),$(THREADS)))
 
 $(READ_STRIP_DB): $(STAMPS)/layout_read_strip.sha256
-	$(call run_stage,read_strip,$@,IN_DB=$(FLOORPLAN_DB))
+	$(call run_stage,read_strip,$@,IN_DB=$(SCAN_SWAP_DB))
 endif
 
 $(POWER_DB): $(STAMPS)/layout_power.sha256
-	$(call run_stage,power,$@,IN_DB=$(SCAN_SWAP_DB))
+	$(call run_stage,power,$@,IN_DB=$(POWER_INPUT))
 
 $(WIRELENGTH_PLACE_DB): $(STAMPS)/layout_wirelength_place.sha256
 	$(call run_stage,wirelength_place,$@,IN_DB=$(POWER_DB))

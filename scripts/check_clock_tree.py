@@ -29,9 +29,23 @@ arrivals this way:
     scripts/check_clock_tree.py --def build/l1d_eco/6_final.def ... \\
         --against build/l1d/reports/clock_arrivals.txt
 
+When the --settings files name READ_STRIP_MACROS and READ_STRIP_REGISTERS,
+each data macro's clock lead is measured too: the mean arrival at its 64
+read-bank registers less the arrival at its A_CLK pin, both late, from the
+same rising edge and without derate, so the common path drops out. It is
+reported in every mode and corner and must lie within CLOCK_LEAD_MIN and
+CLOCK_LEAD_MAX in mode func at the slow corner. openroad then also prints
+the undrated arrivals of those pins (NODERATE lines), which --save keeps, so
+that --report judges the lead as well. --settings may be given more than
+once, later files over earlier ones:
+
+    scripts/check_clock_tree.py --report build/l1d_130/reports/clock_arrivals.txt \\
+        --settings flow/settings.mk --settings flow/settings_130.mk
+
 Exit status: 0 pass, 1 fail, 2 when the check cannot run (no openroad,
 a missing file, a run that fails, a missing mode or corner, a line
-that cannot be read, or saved arrivals timed on other parasitics or on
+that cannot be read, a read-bank macro or register without an undrated
+arrival, or saved arrivals timed on other parasitics or on
 other Liberty files: each block of arrivals carries a digest of the
 libraries' contents).
 
@@ -53,6 +67,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_db  # noqa: E402
+import check_floorplan  # noqa: E402
 
 MAX_SKEW_NS = 0.6
 MAX_INSERTION_NS = 2.7
@@ -66,6 +81,11 @@ CORNERS = {"slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "_slow_1p08V_125C.lib"
 # of the snoop buffer, slow corner) and by 6.7 ps on the release layout. 10 ps stays clear of
 # that and is small beside the hold uncertainty of 50 ps.
 TOLERANCE_PS = 10.0
+
+LEAD_MODE = "func"
+LEAD_CORNER = "slow"
+MACRO_CLOCK_PIN = "A_CLK"
+READ_BITS = 64
 
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
          "RM_IHPSG13_1P_256x48_c2_bm_bist"]
@@ -100,12 +120,12 @@ def corner_libs(corner):
     return libs + [kit_path("sg13g2_sram", "lib", sram + sram_suffix) for sram in SRAMS]
 
 
-def rc_script(settings_path):
+def rc_script(settings_paths):
     """The flow's wire RC script, from the environment or the settings."""
     if os.environ.get("RC_SCRIPT"):
         return os.environ["RC_SCRIPT"]
-    if os.path.isfile(settings_path):
-        value = layout_db.read_settings(settings_path).get("RC_SCRIPT", "")
+    if all(os.path.isfile(path) for path in settings_paths):
+        value = check_floorplan.read_settings_files(settings_paths).get("RC_SCRIPT", "")
         if value:
             return value
     return os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "setRC.tcl")
@@ -121,12 +141,28 @@ def libraries_id(paths):
     return digest.hexdigest()[:12]
 
 
-def run_openroad(args, modes, corners, spefs):
+def lead_settings(settings):
+    """Macros, register buses and limits of the read-bank lead, or None when the settings name none."""
+    if not settings.get("READ_STRIP_MACROS", "").strip():
+        return None
+    missing = [name for name in ("READ_STRIP_REGISTERS", "CLOCK_LEAD_MIN", "CLOCK_LEAD_MAX")
+               if not settings.get(name, "").strip()]
+    if missing:
+        raise CannotRun(f"READ_STRIP_MACROS is set but {', '.join(missing)} {'is' if len(missing) == 1 else 'are'} not")
+    macros = settings["READ_STRIP_MACROS"].split()
+    buses = settings["READ_STRIP_REGISTERS"].split()
+    if len(macros) != len(buses):
+        raise CannotRun(f"READ_STRIP_MACROS names {len(macros)} macros, but READ_STRIP_REGISTERS {len(buses)} buses")
+    return {"pairs": list(zip(macros, buses)), "min": float(settings["CLOCK_LEAD_MIN"]),
+            "max": float(settings["CLOCK_LEAD_MAX"])}
+
+
+def run_openroad(args, modes, corners, spefs, lead):
     openroad = shutil.which("openroad")
     if openroad is None:
         raise CannotRun("openroad is not on PATH")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_arrivals.tcl")
-    rc = rc_script(args.settings)
+    rc = rc_script(args.settings or ["flow/settings.mk"])
     lefs = args.lef or default_lefs()
     for path in lefs + [args.def_file, script, rc] + list(modes.values()):
         if not os.path.isfile(path):
@@ -145,6 +181,8 @@ def run_openroad(args, modes, corners, spefs):
                 "CT_SDC": sdc, "CT_SPEF": spefs.get(corner, ""),
                 "CT_RC_SCRIPT": rc,
                 "CT_MODE": mode, "CT_CORNER": corner,
+                "CT_LEAD_MACROS": " ".join(macro for macro, _ in lead["pairs"]) if lead else "",
+                "CT_LEAD_REGISTERS": " ".join(bus for _, bus in lead["pairs"]) if lead else "",
             })
             print(f"running openroad: mode {mode}, corner {corner}", flush=True)
             try:
@@ -154,7 +192,7 @@ def run_openroad(args, modes, corners, spefs):
             except subprocess.TimeoutExpired:
                 raise CannotRun(f"openroad timed out after {args.timeout} s (mode {mode}, corner {corner})")
             lines = [line for line in result.stdout.splitlines()
-                     if re.match(r"^(BEGIN|END|PIN|UNCLOCKED|NOARRIVAL|IDLE|ANNOTATION) ", line)]
+                     if re.match(r"^(BEGIN|END|PIN|NODERATE|UNCLOCKED|NOARRIVAL|IDLE|ANNOTATION) ", line)]
             errors = [line for line in (result.stdout + result.stderr).splitlines()
                       if re.match(r"^(Error|ERROR|\[ERROR)", line)]
             if result.returncode != 0 or errors:
@@ -176,7 +214,7 @@ def parse(lines):
         if words[0] == "BEGIN":
             fields = dict(word.split("=", 1) for word in words[1:] if "=" in word)
             key = (fields.get("mode"), fields.get("corner"))
-            current = {"fields": fields, "pins": [], "problems": [], "idle": [], "count": None,
+            current = {"fields": fields, "pins": [], "undrated": [], "problems": [], "idle": [], "count": None,
                        "annotation": annotation}
             blocks[key] = current
             annotation = None
@@ -187,6 +225,11 @@ def parse(lines):
         elif words[0] == "PIN" and len(words) == 6:
             try:
                 current["pins"].append((words[1], words[2], float(words[3]), float(words[4]), words[5]))
+            except ValueError:
+                raise CannotRun(f"line {number}: cannot read '{line}'")
+        elif words[0] == "NODERATE" and len(words) == 5:
+            try:
+                current["undrated"].append((words[1], words[2], float(words[3]), words[4]))
             except ValueError:
                 raise CannotRun(f"line {number}: cannot read '{line}'")
         elif words[0] == "IDLE" and len(words) == 3 and words[1] == "macro":
@@ -221,9 +264,56 @@ def clock_figures(pins):
     return latest, earliest, latest[2] - earliest[3]
 
 
-def judge(blocks, modes, corners):
+def read_bank_lead(block, macro, bus):
+    """A macro's lead over its read-bank registers from the undrated arrivals, or why there is none."""
+    clock_pins = [entry for entry in block["undrated"]
+                  if entry[1] == "macro" and entry[3] == f"{macro}/{MACRO_CLOCK_PIN}"]
+    if not clock_pins:
+        return None, f"no undrated arrival at {macro}/{MACRO_CLOCK_PIN}"
+    clock, _, clock_arrival, _ = clock_pins[0]
+
+    # Take the registers of each read bit on the macro's own clock
+    pattern = re.compile(re.escape(bus) + r"\[(\d+)\](\$\S*)?/\S+$")
+    bits = {}
+    for entry in block["undrated"]:
+        match = pattern.match(entry[3]) if entry[1] == "register" and entry[0] == clock else None
+        if match and int(match.group(1)) < READ_BITS:
+            bits.setdefault(int(match.group(1)), []).append(entry[2])
+    missing = [bit for bit in range(READ_BITS) if bit not in bits]
+    if missing:
+        return None, (f"no undrated {clock} arrival at {len(missing)} of the {READ_BITS} registers of {bus}, "
+                      f"first {bus}[{missing[0]}]")
+    arrivals = [value for values in bits.values() for value in values]
+    mean = sum(arrivals) / len(arrivals)
+    return (clock, len(arrivals), mean, clock_arrival, mean - clock_arrival), None
+
+
+def judge_leads(block, mode, corner, lead):
+    """Print each data macro's lead, and judge it in the lead's own mode and corner."""
+    failed = False
+    missing = []
+    judged = mode == LEAD_MODE and corner == LEAD_CORNER
+    for macro, bus in lead["pairs"]:
+        figures, problem = read_bank_lead(block, macro, bus)
+        if figures is None:
+            print(f"n/a   {mode:<5} {corner:<4} lead      {macro}: {problem}")
+            missing.append(f"mode {mode}, corner {corner}: {problem}")
+            continue
+        clock, count, mean, clock_arrival, value = figures
+        passed = lead["min"] <= round(value, 4) <= lead["max"]
+        verdict = ("PASS" if passed else "FAIL") if judged else "note"
+        failed = failed or (judged and not passed)
+        limits = f"limits {lead['min']:g} to {lead['max']:g} ns" if judged else f"judged at {LEAD_MODE} {LEAD_CORNER}"
+        print(f"{verdict}  {mode:<5} {corner:<4} lead      {macro}: {count} {bus} registers at {mean:.3f} ns, "
+              f"{MACRO_CLOCK_PIN} at {clock_arrival:.3f} ns, lead {value:.3f} ns ({clock}, no derate; {limits})",
+              flush=True)
+    return failed, missing
+
+
+def judge(blocks, modes, corners, read_bank=None):
     failed = False
     notes = set()
+    missing = []
     for mode in modes:
         for corner in corners:
             block = complete_block(blocks, mode, corner)
@@ -274,6 +364,15 @@ def judge(blocks, modes, corners):
                       f"skew {skew:.3f} ns (limit {MAX_SKEW_NS}){lead}", flush=True)
                 if not passed:
                     print(f"      latest {latest[4]} {latest[2]:.3f} ns, earliest {earliest[4]} {earliest[3]:.3f} ns")
+
+            if read_bank:
+                lead_failed, lead_missing = judge_leads(block, mode, corner, read_bank)
+                failed = failed or lead_failed
+                missing += lead_missing
+
+    # A lead that cannot be measured is no pass
+    if missing:
+        raise CannotRun(f"{len(missing)} read-bank leads cannot be measured, first {missing[0]}")
     return failed, notes
 
 
@@ -354,7 +453,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF files (default: the platform's technology LEF, then CELL_LEF and SRAM_LEFS "
                              "from the environment, else the kit's)")
-    parser.add_argument("--settings", default="flow/settings.mk", help="flow settings, for RC_SCRIPT")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings, for RC_SCRIPT and the read-bank lead, more than once for a level's "
+                             "own settings over the base's (default flow/settings.mk, for RC_SCRIPT alone)")
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE", help="extracted parasitics")
     parser.add_argument("--mode", action="append", default=[], metavar="MODE=SDC",
                         help="modes and their SDC (default: func and shift from constraints/)")
@@ -377,6 +478,18 @@ def main():
             raise CannotRun(f"{args.against} not found")
         if args.against and args.save and os.path.abspath(args.against) == os.path.abspath(args.save):
             raise CannotRun("--save would overwrite the arrivals that --against reads")
+
+        # Read the lead's macros and limits only from settings that were given
+        lead = None
+        if args.settings:
+            print(f"reading {', '.join(args.settings)}", flush=True)
+            try:
+                lead = lead_settings(check_floorplan.read_settings_files(args.settings))
+            except layout_db.ParseError as error:
+                raise CannotRun(str(error))
+        if lead and (LEAD_MODE not in modes or LEAD_CORNER not in corners):
+            raise CannotRun(f"the read-bank lead is judged in mode {LEAD_MODE} at corner {LEAD_CORNER}, "
+                            "which this run leaves out")
         if args.report:
             if not os.path.isfile(args.report):
                 raise CannotRun(f"{args.report} not found")
@@ -384,14 +497,14 @@ def main():
             with open(args.report) as handle:
                 lines = handle.read().splitlines()
         elif args.def_file:
-            lines = run_openroad(args, modes, corners, spefs)
+            lines = run_openroad(args, modes, corners, spefs, lead)
             if args.save:
                 with open(args.save, "w") as handle:
                     handle.write("\n".join(lines) + "\n")
         else:
             raise CannotRun("give --def or --report")
         blocks = parse(lines)
-        failed, notes = judge(blocks, modes, corners)
+        failed, notes = judge(blocks, modes, corners, lead)
 
         # Hold the tree to the saved arrivals
         if args.against:
@@ -404,6 +517,8 @@ def main():
         return 2
 
     how = "; ".join(f"{clocks} clocks, parasitics from {parasitics}" for clocks, parasitics in sorted(notes))
+    if lead:
+        how += f"; read-bank leads of {len(lead['pairs'])} macros judged in {LEAD_MODE} at {LEAD_CORNER}"
     if args.against:
         how += f"; against {args.against} within {args.tolerance_ps:g} ps"
     if any(clocks != "propagated" or parasitics != "spef" for clocks, parasitics in notes):

@@ -4,15 +4,16 @@
 Holds a placed DEF and the flow's settings to the floorplan and scan
 targets: utilization, aspect ratio, macro halos, pin sides and order,
 macro orientation, scan chains and routing layers, the spare cell grid,
-the cut rows of the data channels' mouths and the ring register fence.
+the cut rows of the data channels' mouths, the read-bank strips and the
+ring register fence.
 
     scripts/check_floorplan.py --def build/l1d/3_2_scan_stitch.def --settings flow/settings.mk
 
 The spare grid check places a grid point every SPARE_PITCH um over the
 core, and a window SPARE_REACH um around it on each side. A point whose
 window holds enough free row for one group (rows wholly inside the window,
-less macros and their halos, hard placement blockages and the ring fence,
-rounded to whole sites, in stretches that each hold the group's widest
+less macros and their halos, hard placement blockages, the ring fence
+and the read-bank strips, rounded to whole sites, in stretches that each hold the group's widest
 cell) must hold exactly one complete group of SPARE_GROUP and its ties,
 named spare_rRR_cCC_KIND_N, fixed and inside the window. No other point
 may hold spares, and no spare may touch a channel mouth or the ring
@@ -20,13 +21,27 @@ fence. The mouth check rebuilds each data channel's mouth from the
 placed data macros, MOUTH_DEPTH and MACRO_PLACE_HALO, and the fence check
 rebuilds the ring fence from the ring pins' stretch in PIN_ORDER,
 RING_REGISTER_DEPTH and RING_REGISTER_REACH. Settings without SPARE_PITCH,
-MOUTH_DEPTH or RING_REGISTER_DEPTH (older layouts) report that check as not
-applicable, and it neither passes nor fails. Cells that global placement
-left off the rows are judged against the mouths only when fixed.
+MOUTH_DEPTH, READ_STRIP_ROWS or RING_REGISTER_DEPTH (older layouts) report
+that check as not applicable, and it neither passes nor fails. Cells that
+global placement left off the rows are judged against the mouths, and as
+strangers in a strip, only when fixed.
+
+The strip check rebuilds each strip of READ_STRIP_MACROS from the macro's
+pin edge, MACRO_PLACE_HALO and READ_STRIP_ROWS, over the macro's width. It
+must hold the macro's registers of READ_STRIP_REGISTERS, one for each
+A_DOUT pin and each within READ_STRIP_REACH of it, rows over its whole
+width (through the mouth too), and no other cell but fillers. The mouth
+check then allows the strips' rows, registers and fillers inside a mouth.
+
+--settings may be given more than once. The files are read in turn, as
+make includes them, so a level's own settings go last:
+
+    scripts/check_floorplan.py --def build/l1d_130/3_3_detail_place.def \\
+        --settings flow/settings.mk --settings flow/settings_130.mk
 
 Exit status: 0 when every check passes, 1 when one fails, 2 when the
 check cannot run (missing or unreadable file, unknown cell, incomplete
-spare, mouth or fence settings).
+spare, mouth, strip or fence settings).
 
 Failing cases, one defect each, are kept in tests/cases/floorplan/. For
 example, this one has the ACE pins west of the AXI4 pins and exits 1:
@@ -45,9 +60,11 @@ tests/cases/floorplan/run.sh runs every case with its expected result.
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_db  # noqa: E402
@@ -74,11 +91,15 @@ PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate|dlyb|clkbuf|inv|clkinv)")
 SCAN_DATA_PINS = ("SCD", "SI", "SDI")
 CLOCK_GATE_CELL = re.compile(r"^sg13g2_s?lgcp")
 CLOCK_PINS = ("CLK", "GATE", "GATE_N")
+FILL_CELL = re.compile(r"^sg13g2_(fill|decap)_")
 DATA_MACRO = "RM_IHPSG13_1P_512x64*"
 DATA_MACROS = {"even0": "*way0_even*", "even1": "*way1_even*", "odd0": "*way0_odd*"}
 RING_CLOCK = "ring_clk"
 RING_REGION = "ring_registers"
-CHECK_GROUPS = ("outline", "macros", "pins", "scan", "layers", "spare_grid", "channel_mouths", "ring_fence")
+STRIP_REGION = "read_strip_"
+READ_PIN = re.compile(r"^A_DOUT\[(\d+)\]$")
+CHECK_GROUPS = ("outline", "macros", "pins", "scan", "layers", "spare_grid", "channel_mouths", "read_strip",
+                "ring_fence")
 
 
 class Report:
@@ -147,6 +168,51 @@ def needed(settings, names, reason):
 def halo_pair(settings):
     values = [float(value) for value in settings["MACRO_PLACE_HALO"].split()]
     return values[0], values[-1]
+
+
+def read_settings_files(paths):
+    """Settings of one or more make files, later files over earlier ones."""
+    if len(paths) == 1:
+        return layout_db.read_settings(paths[0])
+
+    # Read the files as one text, since layout_db reads a single file and a later file's
+    # ?=, += and references must see the earlier files' values, as make's includes do
+    texts = []
+    for path in paths:
+        if not os.path.isfile(path):
+            raise layout_db.ParseError(f"settings file {path} not found")
+        with open(path) as handle:
+            texts.append(handle.read())
+    with tempfile.TemporaryDirectory() as folder:
+        joined = os.path.join(folder, "settings.mk")
+        with open(joined, "w") as handle:
+            handle.write("\n\n".join(texts) + "\n")
+        return layout_db.read_settings(joined)
+
+
+def box_distance(first, second):
+    """Manhattan distance between two boxes, 0 when they touch."""
+    dx = max(0.0, second[0] - first[2], first[0] - second[2])
+    dy = max(0.0, second[1] - first[3], first[1] - second[3])
+    return dx + dy
+
+
+def pieces_outside(box, cutters):
+    """What is left of a box once every cutter is taken out of it."""
+    pieces = [box]
+    for cutter in cutters:
+        remaining = []
+        for piece in pieces:
+            if not overlaps(piece, cutter):
+                remaining.append(piece)
+                continue
+            x0, y0 = max(piece[0], cutter[0]), max(piece[1], cutter[1])
+            x1, y1 = min(piece[2], cutter[2]), min(piece[3], cutter[3])
+            remaining += [part for part in ((piece[0], piece[1], piece[2], y0), (piece[0], y1, piece[2], piece[3]),
+                                            (piece[0], y0, x0, y1), (x1, y0, piece[2], y1))
+                          if part[2] - part[0] > 0.002 and part[3] - part[1] > 0.002]
+        pieces = remaining
+    return pieces
 
 
 # Regions, groups and placement blockages
@@ -746,6 +812,7 @@ def check_spare_grid(design, lef, settings, sections, report):
             box = [to_dbu(value) for value in layout_db.component_box(component, macro)]
             keep_outs.append((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
     blocked = hard_blockages(sections) + sections.regions.get(RING_REGION, [])
+    blocked += [box for name, boxes in sections.regions.items() if name.startswith(STRIP_REGION) for box in boxes]
     keep_outs += [tuple(to_dbu(value) for value in box) for box in blocked]
     rows = []
     for statement, box in zip(design.rows, layout_db.row_boxes(design)):
@@ -900,18 +967,43 @@ def check_channel_mouths(design, lef, settings, sections, report):
         report.add("channel_mouths", False, reason)
         return
 
+    # Let the read-bank strips through, with their registers and fillers
+    strip_boxes = []
+    strip_cells = set()
+    if settings.get("READ_STRIP_ROWS", "").strip():
+        strips = find_strips(design, lef, settings)[0]
+        strip_boxes = [strip.box for strip in strips if strip.box]
+        strip_cells = {id(component) for strip in strips for found in strip.registers.values()
+                       for component in found}
+
     # Judge movable cells only once they stand on the rows
     off_rows = placed_off_rows(design, lef)
     rows = layout_db.row_boxes(design)
     blockages = hard_blockages(sections)
     problems = []
+    strip_rows = 0
     for side, mouth in mouths:
         inner = shrink(mouth)
-        entering = [row for row in rows if overlaps(row, inner)]
+        entering = []
+        for row in rows:
+            if not overlaps(row, inner):
+                continue
+            part = (max(row[0], mouth[0]), row[1], min(row[2], mouth[2]), row[3])
+            if any(contains(box, part) for box in strip_boxes):
+                strip_rows += 1
+            else:
+                entering.append(row)
         if entering:
             problems.append(f"{plural(len(entering), 'row')} in the {side} mouth, first at y = {entering[0][1]:.2f} um")
-        if not any(contains(blockage, mouth) for blockage in blockages):
+        if not strip_boxes and not any(contains(blockage, mouth) for blockage in blockages):
             problems.append(f"no hard placement blockage covers the {side} mouth")
+
+        # Off the strips the mouth must stay under hard blockages, which flow/read_strip.tcl cuts in pieces
+        bare = pieces_outside(mouth, blockages + strip_boxes) if strip_boxes else []
+        if bare:
+            problems.append(f"no hard placement blockage covers {plural(len(bare), 'part')} of the {side} mouth "
+                            f"off the strips, first x = {bare[0][0]:.2f} to {bare[0][2]:.2f} um, "
+                            f"y = {bare[0][1]:.2f} to {bare[0][3]:.2f} um")
 
         # Fillers and antenna diodes count too, since the routed layout has none there
         intruders = []
@@ -921,8 +1013,13 @@ def check_channel_mouths(design, lef, settings, sections, report):
                 continue
             if component.status == "PLACED" and off_rows:
                 continue
-            if overlaps(layout_db.component_box(component, macro), inner):
-                intruders.append(f"{clean(component.name)} ({component.cell})")
+            box = layout_db.component_box(component, macro)
+            if not overlaps(box, inner):
+                continue
+            if (id(component) in strip_cells or FILL_CELL.match(component.cell)) \
+                    and any(contains(strip_box, box) for strip_box in strip_boxes):
+                continue
+            intruders.append(f"{clean(component.name)} ({component.cell})")
         if intruders:
             problems.append(f"{plural(len(intruders), 'cell')} in the {side} mouth: {', '.join(intruders[:5])}")
     boxes = ", ".join(f"{side} {box[0]:.2f} to {box[2]:.2f}" for side, box in mouths)
@@ -930,10 +1027,194 @@ def check_channel_mouths(design, lef, settings, sections, report):
     if problems:
         report.add("channel_mouths", False, f"{detail}: {listing(problems)}")
         return
-    detail += ": no rows, each under a hard placement blockage, no cells"
+    if strip_boxes:
+        rows_text = f"no rows but the strips' {strip_rows}" if strip_rows else "no rows"
+        detail += (f": {rows_text}, under hard placement blockages off the strips, no cells but the strips' "
+                   "registers and fillers")
+    else:
+        detail += ": no rows, each under a hard placement blockage, no cells"
     if off_rows:
         detail += f"; {off_rows} cells are off the rows (not legalized yet), so only fixed cells were judged"
     report.add("channel_mouths", True, detail)
+
+
+# Read-bank strips
+
+class Strip:
+    def __init__(self, macro_name, bus):
+        self.macro_name = macro_name
+        self.bus = bus
+        self.box = None
+        self.sites = None
+        self.pins = {}
+        self.registers = {}
+        self.strays = []
+        self.problem = None
+
+
+def find_strips(design, lef, settings):
+    """Each macro's strip as flow/read_strip.tcl builds it, with its read pins and registers."""
+    needed(settings, ("READ_STRIP_MACROS", "READ_STRIP_REGISTERS", "READ_STRIP_REACH", "MACRO_PLACE_HALO"),
+           "READ_STRIP_ROWS is set")
+    macro_names = settings["READ_STRIP_MACROS"].split()
+    buses = settings["READ_STRIP_REGISTERS"].split()
+    if len(macro_names) != len(buses):
+        raise layout_db.ParseError(f"READ_STRIP_MACROS names {len(macro_names)} macros, "
+                                   f"but READ_STRIP_REGISTERS {len(buses)} register buses")
+    rows = int(settings["READ_STRIP_ROWS"])
+    halo_y = halo_pair(settings)[1]
+    site_width, row_height = design.site_sizes.get(design.rows[0][2], (0.0, 0.0))
+    if not row_height:
+        raise layout_db.ParseError(f"no size for site {design.rows[0][2]} in the LEFs")
+    core = design.core
+    by_name = {clean(component.name): component for component in design.components.values()}
+
+    # Match registers by bus and bit, e.g. u_read_bank_even.way0_held[52]$_DFF_PN0_
+    strips = [Strip(macro_name, bus) for macro_name, bus in zip(macro_names, buses)]
+    patterns = [(re.compile(re.escape(strip.bus) + r"\[(\d+)\](\$\S*)?$"), strip) for strip in strips]
+    for name, component in by_name.items():
+        for pattern, strip in patterns:
+            match = pattern.match(name)
+            if match:
+                strip.registers.setdefault(int(match.group(1)), []).append(component)
+
+    for strip in strips:
+        component = by_name.get(strip.macro_name)
+        if component is None or not lef.macros[component.cell].cell_class.startswith("BLOCK"):
+            strip.problem = f"no macro {strip.macro_name} in the DEF"
+            continue
+        macro = lef.macros[component.cell]
+        box = layout_db.component_box(component, macro)
+
+        # Start at the first whole row beyond the halo on the pin side
+        side = macro_pin_side(component, macro, box)
+        if side == "north":
+            bottom = core[1] + math.ceil((box[3] + halo_y - core[1]) / row_height - 1e-6) * row_height
+        elif side == "south":
+            bottom = core[1] + (math.floor((box[1] - halo_y - core[1]) / row_height + 1e-6) - rows) * row_height
+        else:
+            strip.problem = f"{strip.macro_name} has its pins on the {side or 'no'} edge, not north or south"
+            continue
+        strip.box = (box[0], round(bottom, 3), box[2], round(bottom + rows * row_height, 3))
+        first = math.ceil((box[0] - core[0]) / site_width - 1e-6)
+        end = math.floor((box[2] - core[0]) / site_width + 1e-6)
+        strip.sites = (round(core[0] + first * site_width, 3), round(core[0] + end * site_width, 3))
+
+        # Place each read pin
+        for pin_name, pin in macro.pins.items():
+            match = READ_PIN.match(pin_name)
+            if not match or not pin.rects:
+                continue
+            corners = [layout_db.place_point(component, macro, x, y)
+                       for _, x1, y1, x2, y2 in pin.rects for x, y in ((x1, y1), (x2, y2))]
+            strip.pins[int(match.group(1))] = (min(x for x, _ in corners), min(y for _, y in corners),
+                                               max(x for x, _ in corners), max(y for _, y in corners))
+        if not strip.pins:
+            strip.problem = f"{strip.macro_name} ({component.cell}) has no A_DOUT pins"
+    return strips, row_height
+
+
+def row_gaps(rows, strip, row_height, count):
+    """Stretches of the strip's rows, inside its whole sites, that no row covers."""
+    gaps = []
+    for index in range(count):
+        y = strip.box[1] + index * row_height
+        spans = sorted((row[0], row[2]) for row in rows if abs(row[1] - y) < 0.002)
+        start = strip.sites[0]
+        for left, right in spans + [(strip.sites[1], strip.sites[1])]:
+            if left > start + 0.002:
+                gaps.append(f"no row over x = {start:.2f} to {min(left, strip.sites[1]):.2f} um at y = {y:.2f} um")
+            start = max(start, right)
+            if start >= strip.sites[1] - 0.002:
+                break
+    return gaps
+
+
+def check_read_strip(design, lef, settings, report):
+    if not settings.get("READ_STRIP_ROWS", "").strip():
+        report.skip("read_strip", "READ_STRIP_ROWS is not set in the settings, so no read-bank strip is expected")
+        return
+    strips, row_height = find_strips(design, lef, settings)
+    count = int(settings["READ_STRIP_ROWS"])
+    reach = float(settings["READ_STRIP_REACH"])
+    rows = layout_db.row_boxes(design)
+    off_rows = placed_off_rows(design, lef)
+    owners = {id(component): strip for strip in strips for found in strip.registers.values() for component in found}
+
+    for strip in strips:
+        if strip.problem:
+            report.add("read_strip", False, strip.problem)
+            continue
+        problems = []
+
+        # Find one register for each read pin
+        bits = sorted(strip.pins)
+        missing = [bit for bit in bits if bit not in strip.registers]
+        doubled = [bit for bit in bits if len(strip.registers.get(bit, [])) > 1]
+        unmatched = [bit for bit in strip.registers if bit not in strip.pins]
+        if missing:
+            problems.append(f"{plural(len(missing), 'register')} missing: "
+                            + ", ".join(f"{strip.bus}[{bit}]" for bit in missing[:5]))
+        if doubled:
+            problems.append(f"{plural(len(doubled), 'bit')} with more than one register, first {strip.bus}[{doubled[0]}]")
+        if unmatched:
+            problems.append(f"registers {strip.bus}[{min(unmatched)}] and up have no A_DOUT pin")
+
+        # Hold every register inside the strip and near its own pin
+        outside = []
+        far = []
+        worst = (-1.0, None)
+        for bit, found in sorted(strip.registers.items()):
+            for component in found:
+                name = clean(component.name)
+                box = layout_db.component_box(component, lef.macros[component.cell])
+                if component.status == "UNPLACED" or not contains(strip.box, box):
+                    outside.append(f"{name} at {component.x:.2f} {component.y:.2f} um")
+                if component.status == "UNPLACED" or bit not in strip.pins:
+                    continue
+                distance = box_distance(box, strip.pins[bit])
+                if distance > worst[0]:
+                    worst = (distance, name)
+                if distance > reach + 0.001:
+                    far.append(f"{name} {distance:.1f} um from A_DOUT[{bit}]")
+        if outside:
+            problems.append(f"{plural(len(outside), 'register')} outside the strip: {', '.join(outside[:3])}")
+        if far:
+            problems.append(f"{plural(len(far), 'register')} beyond {reach:g} um: {', '.join(far[:3])}")
+
+        # Keep every other cell but fillers out
+        strangers = []
+        inner = shrink(strip.box)
+        for component in design.components.values():
+            macro = lef.macros[component.cell]
+            if not macro.cell_class.startswith("CORE") or component.status == "UNPLACED":
+                continue
+            if owners.get(id(component)) is strip or FILL_CELL.match(component.cell):
+                continue
+            if component.status == "PLACED" and off_rows:
+                continue
+            if overlaps(layout_db.component_box(component, macro), inner):
+                strangers.append(f"{clean(component.name)} ({component.cell})")
+        if strangers:
+            problems.append(f"{plural(len(strangers), 'other cell')} in the strip: {', '.join(strangers[:3])}")
+
+        # Lay rows over the strip's whole width, the mouth included
+        gaps = row_gaps(rows, strip, row_height, count)
+        if gaps:
+            problems.append(listing(gaps, 2))
+
+        where = (f"y = {strip.box[1]:.2f} to {strip.box[3]:.2f} um, x = {strip.sites[0]:.2f} to "
+                 f"{strip.sites[1]:.2f} um")
+        placed = sum(len(found) for bit, found in strip.registers.items() if bit in strip.pins)
+        counts = f"{strip.macro_name}: {placed} of {len(bits)} registers of {strip.bus}"
+        reach_text = f"worst reach {worst[0]:.1f} um ({worst[1]}; limit {reach:g} um)" if worst[1] else "no reach"
+        if problems:
+            report.add("read_strip", False, f"{counts}, {reach_text}; strip {where}: {listing(problems)}")
+            continue
+        detail = f"{counts} in {count} rows at {where}, {reach_text}, no other cells"
+        if off_rows:
+            detail += f" ({off_rows} cells off the rows, so only fixed ones were judged)"
+        report.add("read_strip", True, detail)
 
 
 # Ring fence
@@ -1102,12 +1383,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("placed", nargs="?", help="placed DEF (or give --def)")
     parser.add_argument("--def", dest="def_file", help="placed DEF")
-    parser.add_argument("--settings", default="flow/settings.mk", help="the flow's settings (make syntax)")
+    parser.add_argument("--settings", action="append",
+                        help="the flow's settings (make syntax), more than once for a level's own settings "
+                             "over the base's (default flow/settings.mk)")
     parser.add_argument("--flow-dir", default="flow", help="folder of the flow's Tcl scripts")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files (the kit's are read anyway)")
     parser.add_argument("--only", help="comma-separated checks to run, of " + ", ".join(CHECK_GROUPS))
     args = parser.parse_args()
     args.def_file = args.def_file or args.placed
+    args.settings = args.settings or ["flow/settings.mk"]
     if not args.def_file:
         parser.error("give the placed DEF")
     only = list(CHECK_GROUPS)
@@ -1124,8 +1408,8 @@ def main():
         lef_files = layout_db.kit_lef_files() + args.lef
         print(f"reading {len(lef_files)} LEF files", flush=True)
         lef = layout_db.read_lefs(lef_files)
-        print(f"reading {args.settings}", flush=True)
-        settings = layout_db.read_settings(args.settings)
+        print(f"reading {', '.join(args.settings)}", flush=True)
+        settings = read_settings_files(args.settings)
         print(f"reading {args.def_file}", flush=True)
         design = layout_db.read_def(args.def_file)
         design.site_sizes = layout_db.read_sites(lef_files)
@@ -1148,6 +1432,7 @@ def main():
             "layers": lambda: check_layers(design, settings, args.flow_dir, report),
             "spare_grid": lambda: check_spare_grid(design, lef, settings, sections, report),
             "channel_mouths": lambda: check_channel_mouths(design, lef, settings, sections, report),
+            "read_strip": lambda: check_read_strip(design, lef, settings, report),
             "ring_fence": lambda: check_ring_fence(design, lef, settings, sections, report),
         }
         for name in only:
@@ -1160,7 +1445,7 @@ def main():
     skipped = f", {len(report.skipped)} not applicable" if report.skipped else ""
     if failures:
         print(f"FLOORPLAN CHECK FAIL: {len(failures)} of {len(report.results)} checks failed{skipped}: "
-              + ", ".join(name for name, _, _ in failures))
+              + ", ".join(dict.fromkeys(name for name, _, _ in failures)))
         return 1
     if not report.results:
         print(f"FLOORPLAN CHECK CANNOT RUN: no check applies{skipped}")

@@ -123,4 +123,33 @@ foreach sink $sinks {
     incr count
   }
 }
+
+# Print the undrated arrivals of the read-bank registers and their macros' clock pins
+# The lead is set on undrated figures, so the derates are dropped for these last queries.
+set lead_macros [env_list CT_LEAD_MACROS]
+set lead_buses [env_list CT_LEAD_REGISTERS]
+if {$lead_macros ne ""} {
+  unset_timing_derate
+  foreach sink $sinks {
+    lassign $sink kind pin
+    set name [get_full_name $pin]
+    set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+    set wanted [expr {$kind eq "macro" && [lsearch -exact $lead_macros $instance] >= 0}]
+    foreach bus $lead_buses {
+      if {$kind eq "register" && [string first "$bus\[" $instance] == 0} {
+        set wanted 1
+      }
+    }
+    if {!$wanted} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      set edge [expr {[lindex [$clock waveform] 0] * 1e9}]
+      set late [get_property $pin arrival_max_rise]
+      if {$late ne ""} {
+        puts [format "NODERATE %s %s %.4f %s" [get_name $clock] $kind [expr {$late - $edge}] $name]
+      }
+    }
+  }
+}
 puts "END mode=$mode corner=$corner pins=$count"

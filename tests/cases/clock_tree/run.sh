@@ -8,6 +8,8 @@ failed=0
 # hold parasitics estimated from placement, one with the clock nets and one without.
 lefs=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef
 
+# The read-bank lead's arrivals and settings are written by generate.py in this folder.
+
 # Keep the ring's arrivals on its SPEF for the comparisons further down
 saved=$(mktemp -d)
 trap 'rm -rf "$saved"' EXIT
@@ -53,6 +55,18 @@ done <<CASES
 2 --report $cases/good.txt --against $cases/bad_truncated.txt
 0 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --spef slow=$cases/ring_cts.spef --spef fast=$cases/ring_cts.spef --against $saved/ring_arrivals.txt
 2 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --against $saved/ring_arrivals.txt
+0 --report $cases/lead_good.txt --settings $cases/settings_lead.mk
+0 --report $cases/lead_good.txt --settings flow/settings.mk --settings flow/settings_130.mk
+1 --report $cases/lead_small.txt --settings $cases/settings_lead.mk
+1 --report $cases/lead_large.txt --settings $cases/settings_lead.mk
+2 --report $cases/lead_missing_macro.txt --settings $cases/settings_lead.mk
+2 --report $cases/lead_missing_register.txt --settings $cases/settings_lead.mk
+2 --report $cases/good.txt --settings $cases/settings_lead.mk
+2 --report $cases/lead_good.txt --settings $cases/settings_lead.mk --corner fast
+0 --report $cases/lead_small.txt
+0 --report $cases/lead_large.txt --settings flow/settings.mk
+2 --report $cases/lead_good.txt --settings $cases/missing.mk
+0 --report $cases/lead_good.txt --against $cases/lead_good.txt --settings $cases/settings_lead.mk
 CASES
 
 if [ "$failed" -ne 0 ]; then

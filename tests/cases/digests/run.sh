@@ -19,4 +19,5 @@ bad_missing.sha256 2
 bad_unparsed.sha256 2
 bad_empty.sha256 2
 CASES
+if [ $failed -eq 0 ]; then echo "DIGEST CASES PASS"; else echo "DIGEST CASES FAIL"; fi
 exit $failed

@@ -6,10 +6,17 @@ RM_IHPSG13_1P_256x48 macros that meets every floorplan and scan target,
 and one DEF for each defect next to it. good_spares.def has the block's
 own core, macros, channel mouths and ring fence with a spare group at
 each grid point of settings_spares.mk that has room, and its defects stand
-next to it. Run it from this folder.
+next to it. good_strip.def adds the read-bank strips of settings_strip.mk
+along the four data macros, read with settings_spares.mk first. Run it
+from this folder.
 """
 
 import math
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
+import layout_db  # noqa: E402
 
 DBU = 1000
 SITE_WIDTH = 0.48
@@ -241,6 +248,15 @@ RING_CELLS = [("u_ring.u_clock_buffer", "sg13g2_buf_8", 7.68), ("u_ring.u_clock_
     + [(f"u_ring.counter_reg_{bit}", FLOP, FLOP_WIDTH) for bit in range(2)]
 
 
+STRIP_ROWS = 2
+STRIP_REACH = 60.0
+STRIP_PAIRS = [("u_data_way0_even.u_macro", "u_read_bank_even.way0_held"),
+               ("u_data_way1_even.u_macro", "u_read_bank_even.way1_held"),
+               ("u_data_way0_odd.u_macro", "u_read_bank_odd.way0_held"),
+               ("u_data_way1_odd.u_macro", "u_read_bank_odd.way1_held")]
+STRIP_FILLER = ("FILLER_strip_0", "sg13g2_fill_2", 0.96)
+
+
 def site_span(left, right):
     """First and end site of the core that [left, right] blocks."""
     first = math.floor((left - CORE[0]) / SITE_WIDTH + 1e-9)
@@ -269,10 +285,60 @@ def spare_floorplan():
     return macros, mouths
 
 
+def read_pins():
+    """Centre x of each A_DOUT pin of the data macro, from the kit's LEF."""
+    lef = layout_db.read_lefs(layout_db.kit_lef_files())
+    pins = lef.macros[DATA_MACRO[0]].pins
+    return [(pins[f"A_DOUT[{bit}]"].rects[0][1] + pins[f"A_DOUT[{bit}]"].rects[0][3]) / 2 for bit in range(64)]
+
+
+def strip_layout(macros):
+    """First row, first and end site of each data macro's strip, beyond its halo on the pin side."""
+    strips = {}
+    for name, size, x, y, orient in macros:
+        if name not in dict(STRIP_PAIRS):
+            continue
+        if orient == "FS":
+            row = math.ceil((y + size[2] + HALO - CORE[1]) / ROW_HEIGHT - 1e-6)
+        else:
+            row = math.floor((y - HALO - CORE[1]) / ROW_HEIGHT + 1e-6) - STRIP_ROWS
+        first = math.ceil((x - CORE[0]) / SITE_WIDTH - 1e-9)
+        end = math.floor((x + size[1] - CORE[0]) / SITE_WIDTH + 1e-9)
+        strips[name] = (row, first, end, x)
+    return strips
+
+
+def strip_box(strip):
+    row, first, end, _ = strip
+    return (CORE[0] + first * SITE_WIDTH, CORE[1] + row * ROW_HEIGHT,
+            CORE[0] + end * SITE_WIDTH, CORE[1] + (row + STRIP_ROWS) * ROW_HEIGHT)
+
+
+def cut_out(box, cutters):
+    """Pieces of a box left once the cutters are taken out, as flow/read_strip.tcl cuts blockages."""
+    pieces = [box]
+    for cutter in cutters:
+        remaining = []
+        for piece in pieces:
+            if cutter[0] >= piece[2] or cutter[2] <= piece[0] or cutter[1] >= piece[3] or cutter[3] <= piece[1]:
+                remaining.append(piece)
+                continue
+            x0, y0 = max(piece[0], cutter[0]), max(piece[1], cutter[1])
+            x1, y1 = min(piece[2], cutter[2]), min(piece[3], cutter[3])
+            remaining += [part for part in ((piece[0], piece[1], piece[2], y0), (piece[0], y1, piece[2], piece[3]),
+                                            (piece[0], y0, x0, y1), (x1, y0, piece[2], y1))
+                          if part[2] > part[0] and part[3] > part[1]]
+        pieces = remaining
+    return pieces
+
+
 def build_spares(drop_point=None, drop_cell=None, move_spare=None, unfixed_spare=None, spares=True,
-                 mouth_rows=False, mouth_cell=False, ring_move=None, ring_ungrouped=None):
+                 mouth_rows=False, mouth_cell=False, ring_move=None, ring_ungrouped=None,
+                 strips=False, strip_rows=True, strip_drop=None, strip_move=None, strip_swap=None,
+                 strip_stranger=None):
     macros, mouths = spare_floorplan()
     halos = [(x - HALO, y - HALO, x + size[1] + HALO, y + size[2] + HALO) for _, size, x, y, _ in macros]
+    layout = strip_layout(macros) if strips else {}
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN l1d ;",
              f"UNITS DISTANCE MICRONS {DBU} ;", "", "DIEAREA ( 0 0 ) ( 2179200 1372140 ) ;"]
 
@@ -288,6 +354,13 @@ def build_spares(drop_point=None, drop_cell=None, move_spare=None, unfixed_spare
         sites = [True] * CORE_SITES
         for first, end in cuts:
             sites[first:end] = [False] * (end - first)
+
+        # Put the strips' rows back through the mouths
+        owned = [(first, end) for strip_row, first, end, _ in layout.values()
+                 if strip_row <= row < strip_row + STRIP_ROWS]
+        if strip_rows:
+            for first, end in owned:
+                sites[first:end] = [True] * (end - first)
         orient = "N" if row % 2 == 0 else "FS"
         start = None
         part = 0
@@ -306,6 +379,8 @@ def build_spares(drop_point=None, drop_cell=None, move_spare=None, unfixed_spare
             if bottom < box[3] and top > box[1]:
                 first, end = site_span(box[0], box[2])
                 sites[first:end] = [False] * (end - first)
+        for first, end in owned:
+            sites[first:end] = [False] * (end - first)
         free.append(sites)
 
     # Put the ring registers in the fence
@@ -389,6 +464,49 @@ def build_spares(drop_point=None, drop_cell=None, move_spare=None, unfixed_spare
         row = math.ceil((mouths[1][1] - CORE[1]) / ROW_HEIGHT) + 4
         components.append(("u_snoop.stray_buffer", "sg13g2_buf_1", mouths[1][0] + 50.0, CORE[1] + row * ROW_HEIGHT,
                            "N" if row % 2 == 0 else "FS", "PLACED"))
+
+    # Put each read pin's register in its macro's strip, even bits in the first row
+    registers = {}
+    flop_sites = round(FLOP_WIDTH / SITE_WIDTH)
+    if strips:
+        pin_x = read_pins()
+        for macro_name, bus in STRIP_PAIRS:
+            row, first, end, macro_x = layout[macro_name]
+            for bit in range(64):
+                site = round((macro_x + pin_x[bit] - FLOP_WIDTH / 2 - CORE[0]) / SITE_WIDTH)
+                site = min(max(site, first), end - flop_sites)
+                registers[(bus, bit)] = [row + bit % 2, site]
+    if strip_swap:
+        first, second = strip_swap
+        registers[first], registers[second] = registers[second], registers[first]
+
+    # Move a register beyond its strip, away from the macro, onto sites that nothing holds
+    if strip_move:
+        macro_name = [name for name, bus in STRIP_PAIRS if bus == strip_move[0]][0]
+        row, first, end, _ = layout[macro_name]
+        orient = [orient for name, _, _, _, orient in macros if name == macro_name][0]
+        place = registers[strip_move]
+        place[0] = row + STRIP_ROWS if orient == "FS" else row - 1
+        while not all(free[place[0]][place[1]:place[1] + flop_sites]):
+            place[1] += 1
+    for (bus, bit), (row, site) in sorted(registers.items()):
+        if (bus, bit) == strip_drop:
+            continue
+        components.append((f"{bus}\\[{bit}\\]$_DFF_PN0_", FLOP, CORE[0] + site * SITE_WIDTH,
+                           CORE[1] + row * ROW_HEIGHT, "N" if row % 2 == 0 else "FS", "PLACED"))
+
+    # Fill a gap of the first strip inside the west mouth, and put a stranger in it if asked
+    if strips:
+        bus = STRIP_PAIRS[0][1]
+        row, site = registers[(bus, 60)]
+        name, cell, width = STRIP_FILLER
+        components.append((name, cell, CORE[0] + (site + flop_sites + 1) * SITE_WIDTH, CORE[1] + row * ROW_HEIGHT,
+                           "N" if row % 2 == 0 else "FS", "PLACED"))
+    if strip_stranger:
+        bus = STRIP_PAIRS[0][1]
+        row, site = registers[(bus, strip_stranger)]
+        components.append(("u_snoop.strip_buffer", "sg13g2_buf_1", CORE[0] + (site + flop_sites + 4) * SITE_WIDTH,
+                           CORE[1] + row * ROW_HEIGHT, "N" if row % 2 == 0 else "FS", "PLACED"))
     lines += ["", f"COMPONENTS {len(components)} ;"]
     for name, cell, cx, cy, orient, status in components:
         lines.append(f"    - {name} {cell} + {status} ( {dbu(cx)} {dbu(cy)} ) {orient} ;")
@@ -417,17 +535,31 @@ def build_spares(drop_point=None, drop_cell=None, move_spare=None, unfixed_spare
     lines.append("END NETS")
 
     # Block the mouths, cap the rest of the west channel, and fence the ring registers
-    lines += ["", f"BLOCKAGES {len(mouths) + len(COMB) + 1} ;"]
-    for box in mouths + COMB:
+    # The strips are cut out of the mouths' blockages.
+    strip_boxes = {name: strip_box(strip) for name, strip in layout.items()}
+    blocked = [piece for mouth in mouths for piece in cut_out(mouth, strip_boxes.values())]
+    lines += ["", f"BLOCKAGES {len(blocked) + len(COMB) + 1} ;"]
+    for box in blocked + COMB:
         lines.append(f"    - PLACEMENT RECT ( {dbu(box[0])} {dbu(box[1])} ) ( {dbu(box[2])} {dbu(box[3])} ) ;")
     lines.append(f"    - PLACEMENT + PARTIAL 30 RECT ( {dbu(macros[0][2] - HALO)} {dbu(mouths[0][1])} ) "
                  f"( {dbu(mouths[0][0])} {dbu(mouths[0][3])} ) ;")
-    lines += ["END BLOCKAGES", "", "REGIONS 1 ;",
+    lines += ["END BLOCKAGES", "", f"REGIONS {1 + len(strip_boxes)} ;",
               f"    - ring_registers ( {dbu(RING_FENCE[0])} {dbu(RING_FENCE[1])} ) "
-              f"( {dbu(RING_FENCE[2])} {dbu(RING_FENCE[3])} ) ;", "END REGIONS"]
+              f"( {dbu(RING_FENCE[2])} {dbu(RING_FENCE[3])} ) ;"]
+    for name, box in strip_boxes.items():
+        lines.append(f"    - read_strip_{name.replace('.', '_')} ( {dbu(box[0])} {dbu(box[1])} ) "
+                     f"( {dbu(box[2])} {dbu(box[3])} ) + TYPE FENCE ;")
+    lines.append("END REGIONS")
     members = [name for name in flops + gated if name != ring_ungrouped] + ["u_ring.u_clock_buffer"]
-    lines += ["", "GROUPS 1 ;", f"    - ring_registers {' '.join(members)}", "      + REGION ring_registers ;",
-              "END GROUPS", "", "END DESIGN", ""]
+    lines += ["", f"GROUPS {1 + len(strip_boxes)} ;", f"    - ring_registers {' '.join(members)}",
+              "      + REGION ring_registers ;"]
+    for macro_name, bus in STRIP_PAIRS:
+        if macro_name not in layout:
+            continue
+        region = f"read_strip_{macro_name.replace('.', '_')}"
+        names = [f"{bus}\\[{bit}\\]$_DFF_PN0_" for bit in range(64) if (bus, bit) != strip_drop]
+        lines += [f"    - {region} {' '.join(names)}", f"      + REGION {region} ;"]
+    lines += ["END GROUPS", "", "END DESIGN", ""]
     return "\n".join(lines)
 
 
@@ -453,6 +585,19 @@ def spare_settings(spares=True, group=True):
         text += [f"export SPARE_GROUP = {kinds}", ""] if group else [""]
     return "\n".join(text)
 
+
+STRIP_SETTINGS = "\n".join([
+    "# Read-bank strip",
+    f"export READ_STRIP_ROWS = {STRIP_ROWS}",
+    f"export READ_STRIP_MACROS = {' '.join(macro for macro, _ in STRIP_PAIRS)}",
+    f"export READ_STRIP_REGISTERS = {' '.join(bus for _, bus in STRIP_PAIRS)}",
+    f"export READ_STRIP_REACH = {STRIP_REACH:g}",
+    "",
+])
+
+STRIP_OFF_SETTINGS = """# Read-bank strip
+export READ_STRIP_ROWS =
+"""
 
 PINS_SPARES = """# Ring and scan pins, west edge
 stretch west 40 130
@@ -499,6 +644,18 @@ def main():
         "bad_ring_outside_fence.def": build_spares(ring_move="u_ring.shift_reg_2"),
         "bad_ring_ungrouped.def": build_spares(ring_ungrouped="u_ring.counter_reg_1"),
     })
+    cases.update({
+        "good_strip.def": build_spares(strips=True),
+        "bad_strip_missing.def": build_spares(strips=True, strip_drop=("u_read_bank_odd.way1_held", 17)),
+        "bad_strip_outside.def": build_spares(strips=True, strip_move=("u_read_bank_even.way1_held", 10)),
+        "bad_strip_reach.def": build_spares(strips=True, strip_swap=(("u_read_bank_odd.way0_held", 2),
+                                                                     ("u_read_bank_odd.way0_held", 62))),
+        "bad_strip_stranger.def": build_spares(strips=True, strip_stranger=4),
+        "bad_strip_mouth_cell.def": build_spares(strips=True, strip_stranger=56),
+        "bad_strip_rows.def": build_spares(strips=True, strip_rows=False),
+    })
+    cases["settings_strip.mk"] = STRIP_SETTINGS
+    cases["settings_strip_off.mk"] = STRIP_OFF_SETTINGS
     cases["settings_spares.mk"] = spare_settings()
     cases["settings_spares_off.mk"] = spare_settings(spares=False)
     cases["settings_spares_no_group.mk"] = spare_settings(group=False)

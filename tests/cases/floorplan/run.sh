@@ -4,12 +4,16 @@ cd "$(dirname "$0")/../../.."
 cases=tests/cases/floorplan
 failed=0
 
-# Each row: DEF, settings, expected exit status, check that must fail (or na:check that
-# must be reported as not applicable), options
+# Each row: DEF, settings (several joined by commas, read in turn), expected exit status,
+# check that must fail (or na:check that must be reported as not applicable), options
 while read -r def settings status check options; do
     [ -z "$def" ] && continue
+    settings_options=""
+    for file in $(printf '%s' "$settings" | tr ',' ' '); do
+        settings_options="$settings_options --settings $cases/$file"
+    done
     # shellcheck disable=SC2086
-    output=$(python3 scripts/check_floorplan.py --def "$cases/$def" --settings "$cases/$settings" $options 2>&1)
+    output=$(python3 scripts/check_floorplan.py --def "$cases/$def" $settings_options $options 2>&1)
     result=$?
     case "$check" in
         na:*) line="^N/A   ${check#na:} " ;;
@@ -60,6 +64,18 @@ bad_mouth_cell.def settings_spares.mk 1 channel_mouths --only spare_grid,channel
 bad_ring_outside_fence.def settings_spares.mk 1 ring_fence --only spare_grid,channel_mouths,ring_fence
 bad_ring_ungrouped.def settings_spares.mk 1 ring_fence --only spare_grid,channel_mouths,ring_fence
 good_spares.def settings_spares.mk 2 - --only spare_grid,no_such_check
+good_spares.def settings_spares.mk 0 na:read_strip --only spare_grid,channel_mouths,read_strip,ring_fence
+good_strip.def settings_spares.mk,settings_strip.mk 0 - --only spare_grid,channel_mouths,read_strip,ring_fence
+good_strip.def settings_spares.mk,settings_strip.mk,settings_strip_off.mk 0 na:read_strip --only read_strip,ring_fence
+good_strip.def settings_spares.mk 1 channel_mouths --only spare_grid,channel_mouths,ring_fence
+good_spares.def settings_spares.mk,settings_strip.mk 1 read_strip --only spare_grid,channel_mouths,read_strip,ring_fence
+good_strip.def settings_strip.mk 2 - --only read_strip
+bad_strip_missing.def settings_spares.mk,settings_strip.mk 1 read_strip --only spare_grid,channel_mouths,read_strip,ring_fence
+bad_strip_outside.def settings_spares.mk,settings_strip.mk 1 read_strip --only spare_grid,channel_mouths,read_strip,ring_fence
+bad_strip_reach.def settings_spares.mk,settings_strip.mk 1 read_strip --only spare_grid,channel_mouths,read_strip,ring_fence
+bad_strip_stranger.def settings_spares.mk,settings_strip.mk 1 read_strip --only spare_grid,channel_mouths,read_strip,ring_fence
+bad_strip_mouth_cell.def settings_spares.mk,settings_strip.mk 1 channel_mouths --only spare_grid,channel_mouths,read_strip,ring_fence
+bad_strip_rows.def settings_spares.mk,settings_strip.mk 1 read_strip --only spare_grid,channel_mouths,read_strip,ring_fence
 CASES
 
 if [ "$failed" -ne 0 ]; then

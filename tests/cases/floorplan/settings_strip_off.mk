@@ -1,0 +1,2 @@
+# Read-bank strip
+export READ_STRIP_ROWS =
