@@ -172,7 +172,7 @@ endef
 # Continuous integration
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := ci-signoff ci-flow equivalence ci-early ci-floorplan scan-shift-stitched ci-scripts \
-  ci-eco-early ci-eco-pin-order ci-metal-signoff
+  ci-eco-early ci-eco-pin-order ci-metal-signoff ci-speed-signoff
 
 ci-signoff:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/ci/signoff

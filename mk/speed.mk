@@ -10,11 +10,11 @@ SPEED_DESIGN := $(SPEED_BUILD)/design.json
 SPEED_PATCHES := eco/snoop_count.patch eco/snoop_split.patch
 SPEED_PLUSARGS := +test=snoop_count +test=snoop_hold
 SPEED_PERIOD := 7.69
-SPEED_SOURCES := $(METAL_RTL_SOURCES) $(METAL_BENCH_SOURCES) model/l1d_pipeline.m model/l1d_messages.m
+SPEED_SOURCES := $(METAL_RTL_SOURCES) $(METAL_BENCH_SOURCES) model/l1d_pipeline.m model/l1d_messages.m model/README.rst
 SPEED_CONFIG := signoff/$(SPEED_LEVEL).toml
 SPEED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(SPEED_LEVEL)
 
-.PHONY: speed-design speed-model speed-bench-cross ci-speed-signoff
+.PHONY: speed-design speed-model speed-model-faults speed-bench-cross ci-speed-signoff
 
 # Keep the level's stamps in its own folder
 speed_stamp = $(subst $(STAMPS)/,$(SPEED_STAMPS)/,$(call content_stamp,$(1),$(2),$(3)))
@@ -38,9 +38,15 @@ $(SPEED_DESIGN) $(addprefix $(SPEED_COPY)/,$(SPEED_SOURCES)) &: $(SPEED_STAMPS)/
 speed-design: $(SPEED_DESIGN)
 
 # Check the copy's pipeline model, with the split stages
+# Faults 11 and 12 of the split model shorten the snoop's hold by S3 and by S4.
+SPEED_MODEL = $(MAKE) --no-print-directory -f mk/model.mk MODEL_DIR=$(abspath $(SPEED_COPY))/model \
+  MODEL_BUILD=$(abspath $(SPEED_BUILD))/model MODEL_FAULTS_l1d_pipeline="1 2 3 4 5 6 7 8 9 11 12"
+
 speed-model: $(SPEED_DESIGN)
-	$(MAKE) --no-print-directory -f mk/model.mk model MODEL_DIR=$(abspath $(SPEED_COPY))/model \
-	  MODEL_BUILD=$(abspath $(SPEED_BUILD))/model
+	$(SPEED_MODEL) model
+
+speed-model-faults: $(SPEED_DESIGN)
+	$(SPEED_MODEL) model-faults
 
 # Steps of the level, each run by the level's make
 # A step that its make marks open keeps the mark under this make's name for it.
@@ -79,3 +85,26 @@ gate-xcheck: $(FINAL_NETLIST) $(DESIGN_FILE)
 	$(call own_check,$(LEVEL)_xcheck,{ $(call bench_gate_xcheck_command,$(BENCH_DIR)/gate_xcheck/files.f) \
 	  > $(BENCH_DIR)/gate_xcheck/xcheck.log 2>&1; if $(call bench_passed,$(BENCH_DIR)/gate_xcheck/xcheck.log); \
 	  then echo "gate-xcheck: passed"; else tail -20 $(BENCH_DIR)/gate_xcheck/xcheck.log; echo "gate-xcheck: failed"; false; fi; })
+
+# The patched testbench must tell the split apart: run on the copy with the counter
+# change alone, it must fail, and on CR timing. A run that passes, or fails on
+# anything else, fails the target.
+SPEED_CROSS_DIR := $(SPEED_BUILD)/bench-cross
+
+speed-bench-cross: $(SPEED_DESIGN) $(METAL_DESIGN)
+	$(call metal_file_list,$(SPEED_CROSS_DIR)/unsplit.f,$(METAL_RTL_FILES) $(addprefix $(SPEED_COPY)/,$(METAL_BENCH_SOURCES)))
+	@failed=0; \
+	for plusargs in +test=workload +test=snoop_hold; do \
+	  log=$(SPEED_CROSS_DIR)/unsplit_$$(echo $$plusargs | tr -d '+' | tr '=' '-').log; \
+	  $(call metal_run,speed-bench-cross unsplit,$(SPEED_CROSS_DIR)/unsplit.f,$(BENCH_TOP),$$plusargs,$$log); \
+	  if [ $$status -eq 0 ]; then \
+	    echo "speed-bench-cross: $$plusargs passed on the unsplit RTL, so it cannot see the split"; failed=$$((failed + 1)); \
+	  elif grep -q "^ERROR.* CR [0-9]* cycles after the AC transfer" $$log; then \
+	    grep -m 1 "^ERROR.* CR [0-9]* cycles after the AC transfer" $$log; \
+	    echo "speed-bench-cross: $$plusargs failed on the unsplit RTL, on CR timing"; \
+	  else \
+	    tail -5 $$log; echo "speed-bench-cross: $$plusargs failed on the unsplit RTL, but not on CR timing"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$((2 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
