@@ -6,10 +6,32 @@ stage_note "clock lead: reading $::env(IN_DB)"
 set ::clock_tree_built 1
 open_corners $::env(IN_DB)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
 set block [ord::get_db_block]
 set target $::env(MACRO_CLOCK_LEAD)
+
+# Time the tree on global routes
+# Estimates from placement put the long clock wires of a retapped buffer up to
+# 0.14 ns off the extracted figure, and global routes about 0.02 ns. Each try is
+# routed again incrementally, with the global route stage's layers and adjustments.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+reserve_spare_outputs
+stage_note "clock lead: routing"
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Route the nets that a try changed and time them again
+proc start_try {} {
+  global_route -start_incremental
+}
+
+proc end_try {} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
 
 # Return the middle of a pin's early and late arrival at slow
 proc arrival {pin} {
@@ -157,14 +179,17 @@ foreach inst [$block getInsts] {
     error "clock lead: no register captures the read data of $macro"
   }
   set before [lead_of $macro $registers]
+  start_try
   set buffer [own_buffer $macro]
+  end_try
   set start_net [[input_of $buffer] getNet]
   set start_master [$buffer getMaster]
   lassign [$buffer getLocation] start_x start_y
   set best [list $before $start_net $start_master $start_x $start_y]
   foreach net [nets_above $buffer 5] {
+    start_try
     hang_buffer $buffer $start_net
-    estimate_parasitics -placement
+    end_try
     set loads_before [load_arrivals $net $buffer]
     set places [list [list $start_x $start_y]]
     set driver [driver_of $net]
@@ -173,10 +198,11 @@ foreach inst [$block getInsts] {
     }
     foreach place $places {
       foreach master $sizes {
+        start_try
         hang_buffer $buffer $net
         $buffer swapMaster $master
         $buffer setLocation {*}$place
-        estimate_parasitics -placement
+        end_try
         set lead [lead_of $macro $registers]
         set moved 0.0
         foreach old $loads_before new [load_arrivals $net $buffer] {
@@ -189,9 +215,11 @@ foreach inst [$block getInsts] {
     }
   }
   lassign $best lead net master x y
+  start_try
   hang_buffer $buffer $net
   $buffer swapMaster $master
   $buffer setLocation $x $y
+  end_try
   stage_note [format "clock lead: %-26s leads %3d registers by %.3f ns (was %.3f), %s on %s" \
     $macro [llength $registers] $lead $before [$master getName] [$net getName]]
 }
@@ -217,6 +245,7 @@ dict for {bank macros} $banks {
   if {$gate eq "NULL"} {
     error "clock lead: no clock gate $bank.u_gate.u_cell"
   }
+  start_try
   set gated [[$gate findITerm GCLK] getNet]
   set name clock_lead_$bank
   set delay [odb::dbInst_create $block [lindex $sizes 0] $name]
@@ -229,10 +258,12 @@ dict for {bank macros} $banks {
   [$gate findITerm GCLK] connect $delay_net
   [input_of $delay] connect $delay_net
   [output_of $delay] connect $gated
+  end_try
   set best ""
   foreach master $sizes {
+    start_try
     $delay swapMaster $master
-    estimate_parasitics -placement
+    end_try
     set leads {}
     foreach macro $macros {
       lappend leads [lead_of $macro [capture_clock_pins $macro]]
@@ -243,15 +274,17 @@ dict for {bank macros} $banks {
     }
   }
   lassign $best lead master leads
+  start_try
   $delay swapMaster $master
+  end_try
   stage_note [format "clock lead: %s delayed by a %s, leads %s ns (mean was %.3f)" \
     $bank [$master getName] [join [lmap value $leads {format %.3f $value}] { and }] $mean]
 }
 
 # Legalize any new buffer and report
+release_spare_outputs
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
 report_clock_arrivals
 report_corners "clock lead"
 write_path_reports clock_lead

@@ -18,8 +18,10 @@ export READ_STRIP_REACH = 20
 
 # Clock tree
 # Every SRAM's clock leads the registers that capture its read data by MACRO_CLOCK_LEAD
-# ns at the slow corner; the data macros must stay within CLOCK_LEAD_MIN and
-# CLOCK_LEAD_MAX of their read-bank registers.
-export MACRO_CLOCK_LEAD = 0.20
+# ns at the slow corner on global routes; the data macros must stay within
+# CLOCK_LEAD_MIN and CLOCK_LEAD_MAX of their read-bank registers once extracted.
+# Extraction put the leads about 0.02 ns above the global routes' figure, so the
+# target sits below the middle of the band.
+export MACRO_CLOCK_LEAD = 0.18
 export CLOCK_LEAD_MIN = 0.15
 export CLOCK_LEAD_MAX = 0.25

@@ -115,7 +115,7 @@ $(REPAIR_DB): $(STAMPS)/route_repair.sha256
 # Clock lead of the speed grade's SRAMs, between the tree and the repair
 ifeq ($(LEVEL),$(SPEED_LEVEL))
 $(eval $(call content_stamp,route_clock_lead,$(CTS_DB) flow/clock_lead.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(CTS_SETTINGS) \
-  $(MACRO_CLOCK_LEAD) $(READ_STRIP_MACROS) $(READ_STRIP_REGISTERS)))
+  $(ROUTE_SETTINGS) $(MACRO_CLOCK_LEAD) $(READ_STRIP_MACROS) $(READ_STRIP_REGISTERS)))
 
 $(CLOCK_LEAD_DB): $(STAMPS)/route_clock_lead.sha256
 	$(call route_stage,clock_lead,$@,IN_DB=$(CTS_DB))
