@@ -10,7 +10,9 @@ fix below is in the specification and the interface document. No requirement
 was eased by a fix. Cases S1 to S5 came up in the closure of the base revision
 after its first release run, in its constraints, tests and records. Cases P1 and
 P2 came up in the power recovery of release 1.2. Cases M1 to M5 are the review
-of the plan for spare cells and a metal-only change, before release 1.3.
+of the plan for spare cells and a metal-only change, before release 1.3, and
+cases G1 to G4 the review of the plan for the 130 MHz speed grade, before
+release 1.4.
 
 The protocol models later found four more cases, which are listed with their
 decisions and bench sub-tests in the specification's section on the protocol
@@ -374,3 +376,62 @@ drives the case after a colon. The protocol models run with ``make model``.
      - ``scripts/check_clock_tree.py`` (sinks within 10 ps) and
        ``scripts/check_clock_wires.py`` on both metal levels;
        ``scripts/check_metal_change.py``; sign-off ``frozen`` base layers
+   * - G1
+     - serious
+     - Putting the snoop split behind a top-level parameter that only the
+       130 MHz level's synthesis sets fails: sign-off's testbench and RTL
+       checks run the default, so equivalence compares a netlist with CR in
+       S6 against RTL with CR in S5. The edit would also change the frozen
+       RTL of the four 115 MHz levels, and the counter patch would no longer
+       apply beside the rewritten stage logic.
+     - The frozen RTL, testbench, models and the four levels' design files
+       stay as they are. The split is a second patch
+       (``eco/snoop_split.patch``), applied after the counter patch to the
+       copy that ``l1d_130`` alone builds from and that its design file
+       names. Its testbench expects CR 6 cycles after the AC transfer. The
+       four levels' synthesized netlists and routed DEFs are compared with
+       release 1.3's digests.
+     - sign-off of ``l1d_130`` (bench, coverage, mutants, equiv, rtl) on the
+       copy; ``make speed-bench-cross`` (the patched testbench fails on the
+       unsplit copy, on CR timing); ``make release-digests``
+       (``runs/release_1_3.sha256``)
+   * - G2
+     - serious
+     - On each data macro 12 to 17 DOUT pins lie beside the channel mouth,
+       which has no rows, so their read-bank registers stood up to 189 um
+       away (about 45 fF). With such a load and a register 0.1 ns early of
+       the mean, the data read keeps about +0.14 ns, not +0.31 ns.
+     - A strip of two rows along each data macro's pin edge, through the
+       mouth, closed to every other cell; each register fixed in front of its
+       pin. Each data macro's clock leads its read-bank registers by 0.15 to
+       0.25 ns, reported by the clock-tree check. The specification gives the
+       data-read row per class of bit.
+     - placed and routed timing at slow of the read-bank endpoints by class
+       (``make timing-classes``); ``scripts/check_floorplan.py`` (read_strip,
+       failing cases in ``tests/cases/floorplan``);
+       ``scripts/check_clock_tree.py`` (per-macro lead, failing cases in
+       ``tests/cases/clock_tree``); global-route overflow with the strips
+   * - G3
+     - moderate
+     - The plan said that a fill writing the tags while a snoop is in the new
+       stage is seen by the snoop's compare. No fill can write the snoop's
+       sets then. Following the sentence invites a shorter hold, and a fill
+       could then evict the line between the snoop's read and its write, so
+       the snoop invalidates the new line and sends overwritten data.
+     - The stages are written out (S3 raw colour-1 tags, S4 compare and
+       tracker, S5 tag writes, S6 CR, S7 first CD beat), the hold covers S1
+       to S5, and the sentence is gone. The pipeline model ran with S0 to S7
+       before the RTL changed.
+     - ``make speed-model`` (no counterexample) and
+       ``make speed-model-faults`` (faults 11 and 12 shorten the hold by S3
+       and by S4, and each is caught); ``+test=snoop_hold`` in the patched
+       testbench (a fill, a store and an install to the snoop's set in every
+       cycle from S1 to S5, and on either side)
+   * - G4
+     - minor
+     - Release 1.3 already used most of the die's room, and a utilization of
+       52% leaves nothing for the faster repair and the new stage.
+     - The band of 50 to 54% is stated: at most 715,690 um2 of standard
+       cells, about 4.8% more than release 1.3's. Power is derived (about
+       30 mW at 130 MHz) against the 36.0 mW goal.
+     - the floorplan check's utilization on the routed layout; sign-off power

@@ -1017,6 +1017,153 @@ patched RTL, scan shift through every chain, and the four-state run of the
 patched testbench. The two metal levels are the ones handed to the top level.
 Their starts stay buildable as the reference of the base layers.
 
+Speed grade 130 MHz
+-------------------
+
+A faster part of the controller runs its cores and interconnect at 130 MHz
+(7.69 ns) and takes the same block in the same cluster slot. Its level,
+``l1d_130``, has the function of ``l1d_metal`` and ``l1d_eco_metal`` (the
+frozen RTL with the snoop-hit counter change), the same die and macro places,
+the ACE pins where the ECO revision moved them and the same pin-order file. It
+is laid out from synthesis at 7.69 ns, so its placement, clock tree and repair
+are its own. Make builds it with ``LEVEL=l1d_130`` from its own copy of the
+RTL, reference model, testbench and pipeline model, to which
+``eco/snoop_count.patch`` and then ``eco/snoop_split.patch`` are applied; the
+frozen files and the four 115 MHz levels' inputs stay as they are.
+
+**Floor.** The data macro read sets the clock. At the slow corner the macro
+gives 6.50 ns from clock to output at its characterized load, 6.83 ns with the
+5% derate. With 0.40 ns of register setup, 0.25 ns of uncertainty and 0.10 ns
+of clock on-chip variation, less a 0.20 ns lead of the macro clock, a read
+needs 7.38 ns with no wire. At 7.69 ns that leaves 0.31 ns for the wire from
+the DOUT pins to the read-bank registers, and at 7.50 ns (133 MHz) only
+0.12 ns. The load path can take no extra stage, because a load hit already
+returns in the bound of 4 cycles.
+
+**Budgets at 7.69 ns.** The top level runs its paths at the same clock, so
+each interface keeps its share of the period from the final budgets:
+
+=====================================  =========================  ==========  ===============
+ports                                  share of the period        budget      left at 7.69 ns
+=====================================  =========================  ==========  ===============
+core side (``ld``, ``st``, ``mmu``)    50% (4.35 of 8.70 ns)      3.85 ns     3.59 ns
+AXI4 and ACE                           54.6% (4.75 of 8.70 ns)    4.20 ns     3.24 ns
+ring (40% of 40 ns)                    as at 115 MHz              16 ns       23.75 ns
+scan in ``func`` (40% of 7.69 ns)      as at 115 MHz              3.08 ns     4.36 ns
+every port in ``shift`` (40% of 40)    as at 115 MHz              16 ns       23.75 ns
+=====================================  =========================  ==========  ===============
+
+Crossings between ``clk`` and ``ring_clk`` and the reset inputs are bounded
+at 7.69 ns (``constraints/l1d_130_func.sdc``). Uncertainty, derates, skew
+(0.6 ns), insertion delay (2.7 ns), IR drop (3% per rail), the signal layers
+and the spare grid are as at 115 MHz.
+
+The ECO revision's routed layout of release 1.3 was timed at 7.69 ns with
+these budgets before this level was laid out (``runs/speed_grade_trial.rst``).
+Each main path, the slack that the trial measured on it and the answer:
+
+===================================  ================  ==========================================
+path                                 trial slack (ns)  answer
+===================================  ================  ==========================================
+data macro read to read-bank         -0.048            each read-bank register in front of its
+register                                               pin, in a strip through the mouth; the
+                                                       macro clock leads by 0.15 to 0.25 ns
+virtual-tag read, compare, hit       +0.004            macro clock lead
+register
+snoop S3: physical-tag read,         -0.140            split into S3 (raw colour-1 tags
+compare, race-tracker merge                            registered) and S4 (compare, tracker)
+S2 colour-0 compare                  -0.041            macro clock lead
+fill's physical-tag search           -0.065            macro clock lead
+C3 way select, merge, response       -0.004            sizing of two weak drivers (repair)
+C1 forwarding compare and select     +0.697            none needed
+AXI4 and ACE input to first          -0.412            port registers beside the moved pins,
+register                                               fenced there
+core-side input to first register    -0.378            placement at 7.69 ns
+clock-gate enables from inputs       -0.300            placement and sizing at 7.69 ns
+hold, every class at fast            +0.062            as at 115 MHz
+===================================  ================  ==========================================
+
+**Data read, by class of bit.** The 64 DOUT pins stand 11.24 um apart along
+each data macro's edge that faces its channel. On the east pair 17 of them
+lie beside the last 200 um of the channel, the mouth, which has no rows, and
+on the west pair 12. In release 1.3 the registers of those bits stood up to
+189 um away. The SRAM's Liberty gives the clock to output at the slow corner
+for a clock slew of 0.06 ns:
+
+==============================  ========================  =================  ==============
+bit                             register                  load on DOUT       clock to DOUT,
+                                                                             derated
+==============================  ========================  =================  ==============
+in the channel                  in the strip, at the pin  about 8 fF         6.78 ns
+beside the mouth, release 1.3   up to 189 um away         about 45 fF        6.87 ns
+beside the mouth, ``l1d_130``   in the strip, at the pin  about 8 fF         6.78 ns
+==============================  ========================  =================  ==============
+
+A load over about 51 fF (the pin's 64 fF less repair's 20% margin) also takes
+a buffer of about 0.3 ns, as in the trial. This level therefore keeps a strip
+of two rows along each data macro's pin edge, just outside its halo, over the
+macro's whole width and through the mouth, where the two rows are put back
+(``flow/read_strip.tcl``, after the scan swap). Bit j's register stands in
+front of pin j, the bits taking the two rows in turn, since a scan flip-flop
+(16.8 um) is wider than the pin pitch. The registers are fixed, and hard
+blockages over the gaps between them keep every other cell out, because the
+tree and repair buffers that later stages add join no region. The rest of the
+mouth keeps no rows. The floorplan check holds every register in its strip
+within ``READ_STRIP_REACH`` (20 um) of its pin and no other cell but fillers in
+a strip.
+
+**Clock lead.** The tree builder balances the macro clock pins with the
+registers, and the trial's macros arrived 0.10 ns late to 0.01 ns early of the
+registers that capture their read data. After the tree, ``flow/clock_lead.tcl``
+gives each SRAM a clock buffer of its own and tries each buffer size, on its
+leaf's input net and the four nets above it, beside the macro and beside the
+tap's driver. It keeps the try whose lead over the capture registers comes
+nearest 0.18 ns and that delays no other load of the tap by more than 10 ps.
+Each try is timed on global routes, which came within about 0.02 ns of the
+extraction, where placement estimates were up to 0.14 ns off.
+A data macro's capture registers are its read bank's 64 registers, and the tag
+macros' are every register that their read data reach. Where a read bank's
+macros still fall short, a buffer behind the bank's clock gate delays its
+registers. The project's clock-tree check reports each data macro's lead
+beside the skew and insertion delay and holds it to 0.15 to 0.25 ns at slow.
+With the registers within about 0.3 ns of each other and the macros 0.2 ns
+ahead of their capture registers, which stand near the registers' mean, the
+skew over every clock pin is about 0.3 + 0.2 ns plus the derates' share,
+within 0.6 ns.
+
+**The snoop split.** The physical-tag read, its compare and the race
+tracker's answer no longer fit one cycle, so this level's lookup takes one
+more stage (S0 is the AC transfer):
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+S1     physical tags of colour 0 read
+S2     colour 1 read, colour 0 per-way matches registered
+S3     colour 1's raw tags registered (``u_snoop.colour1_tags``, 44
+       flip-flops behind their own clock gate)
+S4     colour 1 compared, race tracker consulted, matches registered
+S5     all three tag arrays written, dirty line's first two dwords read
+S6     CR registered, last two dwords read
+S7     first CD beat
+=====  ==============================================================
+
+From S1 to S5 the array controller holds every other tag or state write to the
+snoop's two sets, so no fill, store or install changes the line between the
+snoop's reads and its write. The compare works on the tags read in S1 and S2.
+Without contention CR comes 6 cycles after the AC transfer (the bound) and the
+first CD beat 9 cycles after it, each one cycle later than in the other
+levels. The pipeline model runs with the stages S0 to S7, and two more faults
+shorten the hold by S3 and by S4 (``make speed-model``,
+``make speed-model-faults``).
+
+**Utilization and power.** The floorplan band is 50 to 54%. With 857,621 um2
+of macros in a core of 2,913,538 um2, the standard cells may take at most
+715,690 um2, about 4.8% more than release 1.3's, for the repair at 7.69 ns and
+the new stage. Power on the workload is mostly switching and scales with the
+clock: release 1.3's 26.59 mW times 130/115 gives about 30.1 mW, against the
+goal of 36.0 mW.
+
 Names fixed for sign-off
 ------------------------
 
@@ -1024,10 +1171,13 @@ Names fixed for sign-off
 item                      names
 ========================  ====================================================
 top module                ``l1d``
-levels                    ``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``
+levels                    ``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``,
+                          ``l1d_130``
 configurations            ``signoff/l1d.toml`` (base), ``signoff/l1d_eco.toml``
                           (ECO), ``signoff/l1d_metal.toml``,
-                          ``signoff/l1d_eco_metal.toml`` (metal levels)
+                          ``signoff/l1d_eco_metal.toml`` (metal levels),
+                          ``signoff/l1d_130.toml`` (130 MHz, locked limits
+                          ``signoff/l1d_130.limits.toml``)
 modes                     ``func``, ``shift``
 clocks                    ``clk``, ``ring_clk``
 port prefixes             ``ld0_``, ``ld1_``, ``st_``, ``mmu_`` (core side),
