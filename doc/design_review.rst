@@ -404,8 +404,9 @@ drives the case after a colon. The protocol models run with ``make model``.
      - A strip of two rows along each data macro's pin edge, through the
        mouth, closed to every other cell; each register fixed in front of its
        pin. Each data macro's clock leads its read-bank registers by 0.15 to
-       0.25 ns, reported by the clock-tree check. The specification gives the
-       data-read row per class of bit.
+       0.25 ns, set after the tree and set again by a scripted ECO on the
+       routed layout (``flow/lead_eco.tcl``), and reported by the clock-tree
+       check. The specification gives the data-read row per class of bit.
      - placed and routed timing at slow of the read-bank endpoints by class
        (``make timing-classes``); ``scripts/check_floorplan.py`` (read_strip,
        failing cases in ``tests/cases/floorplan``);

@@ -1118,14 +1118,26 @@ registers that capture their read data. After the tree, ``flow/clock_lead.tcl``
 gives each SRAM a clock buffer of its own and tries each buffer size, on its
 leaf's input net and the four nets above it, beside the macro and beside the
 tap's driver. It keeps the try whose lead over the capture registers comes
-nearest 0.18 ns and that delays no other load of the tap by more than 10 ps.
-Each try is timed on global routes, which came within about 0.02 ns of the
-extraction, where placement estimates were up to 0.14 ns off.
+nearest 0.20 ns, the middle of the band, and that delays no other load of the
+tap by more than 10 ps. Each try is timed on incremental global routes, where
+placement estimates were up to 0.14 ns off the extraction; passes that legalize,
+route afresh and tune again each macro more than 0.015 ns off follow.
 A data macro's capture registers are its read bank's 64 registers, and the tag
-macros' are every register that their read data reach. Where a read bank's
-macros still fall short, a buffer behind the bank's clock gate delays its
-registers. The project's clock-tree check reports each data macro's lead
-beside the skew and insertion delay and holds it to 0.15 to 0.25 ns at slow.
+macros' are every register that their read data reach.
+The repair, global routing and detailed routing after it moved the data
+macros' leads by up to 0.05 ns from the stage's figure, half the band, so a
+scripted ECO on the routed database, ``flow/lead_eco.tcl``, sets them last. It
+times the layout on the extraction that sign-off makes (via resistance from the
+technology LEF, capacitance scaled by 1.12 at slow) and, for each read bank,
+chooses each macro's own buffer size and a buffer in series behind it, or
+none, and a buffer behind the bank's clock gate only where the macros' own
+buffers cannot bring both within 0.02 ns of 0.20 ns, since that delays all 128
+registers of the bank and widens the skew. Changed cells stay where they stand
+or take the nearest free site, and only their nets are routed again; rounds go
+on until every data macro's lead is within 0.02 ns of 0.20 ns, at most three.
+The project's clock-tree check reports each data macro's lead beside the skew
+and insertion delay and holds it to 0.15 to 0.25 ns at slow, on sign-off's
+extraction.
 With the registers within about 0.3 ns of each other and the macros 0.2 ns
 ahead of their capture registers, which stand near the registers' mean, the
 skew over every clock pin is about 0.3 + 0.2 ns plus the derates' share,

@@ -20,8 +20,15 @@ export READ_STRIP_REACH = 20
 # Every SRAM's clock leads the registers that capture its read data by MACRO_CLOCK_LEAD
 # ns at the slow corner on global routes; the data macros must stay within
 # CLOCK_LEAD_MIN and CLOCK_LEAD_MAX of their read-bank registers once extracted.
-# Extraction put the leads about 0.02 ns above the global routes' figure, so the
-# target sits below the middle of the band.
-export MACRO_CLOCK_LEAD = 0.18
+# The clock lead stage tunes again a macro more than LEAD_TOLERANCE off the target.
+# The later stages' routes moved the leads by up to 0.05 ns, so the lead ECO on the
+# routed layout (flow/lead_eco.tcl) sizes the data macros' clock buffers, adds one
+# in series or delays a read bank's clock until every lead is within LEAD_GUARD of
+# the target on the extraction, in at most LEAD_ECO_ROUNDS rounds.
+export MACRO_CLOCK_LEAD = 0.20
+export LEAD_TOLERANCE = 0.015
+export LEAD_GUARD = 0.02
+export LEAD_ECO_ROUNDS = 3
+export LEAD_ECO_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_LEAD_MIN = 0.15
 export CLOCK_LEAD_MAX = 0.25

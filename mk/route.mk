@@ -58,6 +58,8 @@ REPAIR_DB := $(BUILD)/4_2_repair.odb
 GLOBAL_ROUTE_DB := $(BUILD)/5_1_global_route.odb
 GLOBAL_ROUTE_DEF := $(BUILD)/5_1_global_route.def
 DETAIL_ROUTE_DB := $(BUILD)/5_2_detail_route.odb
+LEAD_ECO_DB := $(BUILD)/5_3_lead_eco.odb
+FINISH_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(LEAD_ECO_DB),$(DETAIL_ROUTE_DB))
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_DEF := $(BUILD)/6_final.def
 FINAL_NETLIST := $(BUILD)/6_final.v
@@ -103,7 +105,7 @@ $(eval $(call content_stamp,route_cts,$(DETAIL_PLACE_DB) flow/cts.tcl $(ROUTE_CO
 $(eval $(call content_stamp,route_repair,$(REPAIR_INPUT) flow/repair.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS)))
 $(eval $(call content_stamp,route_global_route,$(REPAIR_DB) flow/global_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS)))
 $(eval $(call content_stamp,route_detail_route,$(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(RCX_RULES)))
-$(eval $(call content_stamp,route_finish,$(DETAIL_ROUTE_DB) flow/finish.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(FINISH_SETTINGS)))
+$(eval $(call content_stamp,route_finish,$(FINISH_INPUT) flow/finish.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(FINISH_SETTINGS)))
 $(eval $(call content_stamp,route_gds,$(FINAL_DEF) flow/gds.py,$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS)))
 
 $(CTS_DB): $(STAMPS)/route_cts.sha256
@@ -114,11 +116,19 @@ $(REPAIR_DB): $(STAMPS)/route_repair.sha256
 
 # Clock lead of the speed grade's SRAMs, between the tree and the repair
 ifeq ($(LEVEL),$(SPEED_LEVEL))
-$(eval $(call content_stamp,route_clock_lead,$(CTS_DB) flow/clock_lead.tcl $(ROUTE_COMMON),$(ROUTE_KIT) $(CTS_SETTINGS) \
-  $(ROUTE_SETTINGS) $(MACRO_CLOCK_LEAD) $(READ_STRIP_MACROS) $(READ_STRIP_REGISTERS)))
+$(eval $(call content_stamp,route_clock_lead,$(CTS_DB) flow/clock_lead.tcl flow/lead.tcl $(ROUTE_COMMON),$(ROUTE_KIT) \
+  $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(MACRO_CLOCK_LEAD) $(LEAD_TOLERANCE) $(READ_STRIP_MACROS) $(READ_STRIP_REGISTERS)))
 
 $(CLOCK_LEAD_DB): $(STAMPS)/route_clock_lead.sha256
 	$(call route_stage,clock_lead,$@,IN_DB=$(CTS_DB))
+
+# The data macros' leads, set on the routed layout's extraction
+$(eval $(call content_stamp,route_lead_eco,$(DETAIL_ROUTE_DB) flow/lead_eco.tcl flow/lead.tcl flow/eco_common.tcl $(ROUTE_COMMON),\
+  $(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(RCX_RULES) $(ECO_CORNER_CAP) $(MACRO_CLOCK_LEAD) $(LEAD_GUARD) \
+  $(LEAD_ECO_ROUNDS) $(LEAD_ECO_BUFFERS) $(READ_STRIP_MACROS) $(READ_STRIP_REGISTERS)))
+
+$(LEAD_ECO_DB): $(STAMPS)/route_lead_eco.sha256
+	$(call route_stage,lead_eco,$@,IN_DB=$(DETAIL_ROUTE_DB))
 endif
 
 $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DEF) &: $(STAMPS)/route_global_route.sha256
@@ -128,7 +138,7 @@ $(DETAIL_ROUTE_DB): $(STAMPS)/route_detail_route.sha256
 	$(call route_stage,detail_route,$@,IN_DB=$(GLOBAL_ROUTE_DB))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SDC) &: $(STAMPS)/route_finish.sha256
-	$(call route_stage,finish,$(FINAL_DB),IN_DB=$(DETAIL_ROUTE_DB) OUT_DEF=$(FINAL_DEF) \
+	$(call route_stage,finish,$(FINAL_DB),IN_DB=$(FINISH_INPUT) OUT_DEF=$(FINAL_DEF) \
 	  OUT_NETLIST=$(FINAL_NETLIST) OUT_SDC=$(FINAL_SDC))
 
 # Stream the routed DEF with the kit's cell layouts
