@@ -58,7 +58,8 @@ $(addprefix $(SPEED_LEVEL)-,$(SPEED_STEPS) synth place route final gds layout-pi
 	@$(SPEED_MAKE) $*
 	@if [ -f $(OPEN_DIR)/$* ]; then mkdir -p $(OPEN_DIR); mv -f $(OPEN_DIR)/$* $(OPEN_DIR)/$@; fi
 
-SPEED_SIGNOFF_STEPS := $(addprefix $(SPEED_LEVEL)-,$(SPEED_STEPS)) handoff-$(SPEED_LEVEL) handoff-check-$(SPEED_LEVEL)
+SPEED_SIGNOFF_STEPS := $(addprefix $(SPEED_LEVEL)-,$(SPEED_STEPS)) speed-bench-cross \
+  handoff-$(SPEED_LEVEL) handoff-check-$(SPEED_LEVEL)
 
 # Continuous integration: the sign-off's source checks and testbench on the level's copy
 ci-speed-signoff: $(SPEED_DESIGN)
