@@ -29,6 +29,9 @@ set check [env_list TC_CHECK]
 set corner [env_list TC_CORNER]
 
 # Collect the pins of each class
+# The two classes marked split exist only in the 130 MHz level's copy, where the
+# snoop registers colour 1's raw tags (u_snoop.colour1_tags) and compares them in
+# the next cycle; elsewhere they have no pins.
 # A class names where its paths start and end. A path that fits several classes is
 # counted in each.
 proc cells_matching {patterns} {
@@ -66,6 +69,8 @@ set classes [list \
   "data macro read" [clock_pins $data_macros] {} \
   "virtual-tag compare" [clock_pins {u_vtag0.u_macro u_vtag1.u_macro}] {} \
   "snoop physical-tag read and compare" [clock_pins u_ptag.u_macro] [data_pins $snoop_compare] \
+  "S3 colour-1 raw tags (split)" [clock_pins u_ptag.u_macro] [data_pins u_snoop.colour1_tags*] \
+  "S4 colour-1 compare (split)" [clock_pins u_snoop.colour1_tags*] [data_pins $snoop_compare] \
   "S2 colour-0 compare" [clock_pins u_ptag.u_macro] [data_pins $colour0] \
   "fill physical-tag search" [clock_pins u_ptag.u_macro] [data_pins u_fill_buffer.*] \
   "forwarding" [clock_pins u_store_buffer.*] [data_pins {u_load_pipe0.* u_load_pipe1.*}] \
