@@ -15,6 +15,22 @@ l1d,setup_slack_ns,0.869629
 l1d,synth_cells,28508
 l1d,timed_endpoints,31794
 l1d,wire_length_um,3.59004e+06
+l1d_130,bench_load_bytes_per_cycle,16
+l1d_130,bench_load_hit_latency_cycles,4
+l1d_130,bench_snoop_cr_latency_cycles,6
+l1d_130,cell_area_um2,679335
+l1d_130,core_area_um2,2.91354e+06
+l1d_130,die_area_um2,2.99017e+06
+l1d_130,excepted_endpoints,94
+l1d_130,exceptions,11
+l1d_130,hold_slack_ns,0.094339
+l1d_130,max_delays_ns,7.69
+l1d_130,period_ns,7.69
+l1d_130,power_mw,30.2709
+l1d_130,setup_slack_ns,0.164929
+l1d_130,synth_cells,28566
+l1d_130,timed_endpoints,32016
+l1d_130,wire_length_um,3.62905e+06
 l1d_eco,bench_load_bytes_per_cycle,16
 l1d_eco,bench_load_hit_latency_cycles,4
 l1d_eco,bench_snoop_cr_latency_cycles,5
