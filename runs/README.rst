@@ -550,6 +550,56 @@ the base's (``scripts/check_disturbance.py``).
      - 0
      - 1,526,915 and 1,527,132 (52.4%) flow
      - SIGNOFF PASS at every level with the release bars; make signoff 37 passed, 0 failed, 2 open (cell count, overflow); DEFs equal to the working runs'; 67.8 min
+   * - 130 MHz trial: ECO layout of release 1.3 at 7.69 ns (speed_grade_trial.rst)
+     - a4b6cb7, layout of release 1.3's ``l1d_eco``
+     - sign-off slack on a private configuration
+     - -0.412 sign-off
+     - -19.07 (187 endpoints)
+     - +0.062 sign-off
+     - not run
+     - not run
+     - as release 1.3
+     - S3 snoop path -0.140 with the macro clock 0.10 late, so the split is taken; ports and gating enables miss from the registers' places
+   * - ``l1d_130``, lead timed on global routes, aim 0.18 (speed_grade_layout.rst)
+     - 4f3dd3b
+     - GDS, sign-off until ``drc`` (stopped)
+     - +0.279 sign-off
+     - 0
+     - +0.076 sign-off
+     - 11 edges, 2 tracks
+     - not run
+     - 1,537,928 (52.8%) sign-off
+     - 37,435 cells; 30.25 mW; mutants 90.0% (86.7% own bench); clock check failed: even macros' leads 0.129, 0.134 (band 0.15 to 0.25)
+   * - ``l1d_130``, lead passes and a second tuning after repair
+     - working tree, not kept
+     - GDS
+     - flow only
+     - flow only
+     - flow only
+     - not read
+     - 0 (router)
+     - flow only
+     - leads 0.266, 0.279, 0.210, 0.254 on the ECO's extraction: the passes did not settle
+   * - ``l1d_130`` with the lead ECO (speed_grade_layout.rst)
+     - 3e38c83
+     - GDS, whole sign-off, own checks, hand-off views
+     - +0.165 sign-off
+     - 0
+     - +0.094 sign-off
+     - 12 edges, 1 track
+     - 0
+     - 1,536,956 (52.8%) flow
+     - every check passes but ``record`` (no row yet); leads 0.199 to 0.207, skew 0.522; 37,516 cells; 30.27 mW; cell count and overflow open
+   * - ``l1d_130`` figures recorded (``--record --only bench,size,placement,routing,power,slack,constrained,exceptions``)
+     - 3e38c83
+     - the recorded checks
+     - +0.165 sign-off
+     - 0
+     - +0.094 sign-off
+     - as above
+     - as above
+     - as above
+     - the level's rows in ``signoff.csv``
 
 Records
 -------
@@ -586,3 +636,7 @@ Records
 - spare_cells.rst: the spare groups in the base, the attempts that failed before the route held, and the base before and after.
 - metal_change.rst: the metal-only change on both starts, the spare and nets used, the masks that changed, and the changed path's slack.
 - release_1_3.rst: the release run of release 1.3, all four levels signed off with the release bars.
+- release_1_3.sha256: the SHA-256 of release 1.3's synthesized netlists and routed DEFs, which ``scripts/check_digests.py`` holds the four levels to.
+- speed_grade_trial.rst: the ECO layout of release 1.3 timed at 7.69 ns, by class of path.
+- snoop_split.rst: the 130 MHz level's pipeline model with the split stages, its faults, the patch, and its testbench on the copy without the split.
+- speed_grade_layout.rst: the layout of ``l1d_130``, its timing by class before and after, cells, utilization, overflow and power, and the four attempts at the clock lead.

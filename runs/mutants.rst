@@ -449,3 +449,35 @@ Both cases together take about 25 s.
 The mutants and coverage groups were not run again with the third run, and it
 runs only where the ``[[extra_bench]]`` blocks of ``signoff/`` list
 ``+test=fill_error_reuse``.
+
+130 MHz level draw
+~~~~~~~~~~~~~~~~~~
+
+Sign-off of ``l1d_130`` draws its mutants from that level's copy
+(``build/l1d_130/design``, both patches applied), so its draw differs from the
+other levels'. The whole sign-off of the layout of commit 3e38c83
+(``runs/speed_grade_layout.rst``) gave::
+
+   PASS  mutants      2 of 2 items passed, 524 s
+   all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside)
+   control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: survivor 9 (all): .../l1d_130/design/rtl/l1d_read_bank.sv:26: u_read_bank_even.way1_held is never reset
+         note: survivor 16 (all): .../l1d_130/design/rtl/l1d_fill_buffer.sv:1098: the value after 'if (allocate & (free_index == 3'(e))) begin' stuck at 0 ...
+         note: survivor 28 (all): .../l1d_130/design/rtl/l1d_load_pipe.sv:617: u_load_pipe1.g_slot[0].vaddr is never reset
+
+Mutants 16 and 28 are those shown above. The extra bench catches one more
+than the patched bench, which a release does not count.
+
+Mutant 9 is new to this draw. It leaves ``way1_held`` of the even read bank
+without its reset, so after ``rst_n`` the register holds whatever it held
+before until the bank's first capture. Each read bank loads both of its
+registers together, behind a clock gate that ``bank_capture`` opens in the
+cycle after the array controller reads the bank (``l1d_array_ctrl.sv``, lines
+371 to 385), and each reader of ``bank_data`` takes it only in the cycle after
+a read of its own: a load in C3 (``l1d_load_pipe.sv`` line 438), the fill
+buffer's write-back copy in its second read stage (``l1d_fill_buffer.sv`` line
+783) and the snoop's CD buffer on ``bank_capture`` (``l1d_snoop.sv`` lines 396
+to 400). By that reading of the RTL no reader sees the register before a
+capture has loaded it, and no port can see mutant 9. No proof was run for it,
+so it stays a survivor; the bars are met without it (86.7% against 85%).
