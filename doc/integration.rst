@@ -19,6 +19,11 @@ revision ``l1d`` and the ECO revision ``l1d_eco``, which stay buildable as the
 reference of the base layers. All four have the same outline, supply pins and
 clock tree cell for cell, and every pin but ACE stands in the same place.
 
+A third level, ``l1d_130``, is the 130 MHz speed grade for the faster part of
+the controller: the same function with one more snoop stage, laid out afresh
+at 7.69 ns in the same outline with the ECO revision's pins. "130 MHz speed
+grade" below gives what its views change and what they keep.
+
 Outline and pins
 ----------------
 
@@ -185,9 +190,10 @@ Hand-off views
 Each revision's views are built by ``make`` from the repository, one corner
 per session, from the functional constraints without their driving cells, so
 that your own drivers are not counted twice. None is kept in the repository.
-``make handoff`` builds all four levels, ``make handoff-LEVEL`` one of them
-(``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``), into
+``make handoff`` builds all five levels, ``make handoff-LEVEL`` one of them
+(``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``, ``l1d_130``), into
 ``build/handoff/LEVEL/``. A metal level takes its start's constraints and
+pin-order file, and ``l1d_130`` its own constraints and the ECO revision's
 pin-order file.
 
 .. list-table::
@@ -255,6 +261,45 @@ fails above 50 ps, half the worst hold slack that the base keeps at sign-off.
 It compares only arcs from the clock that a port's own delays name:
 ``scan_out[7]``, behind the ring's registers at the end of chain 7, also has
 ``ring_clk`` arcs, which the functional mode does not time against ``clk``.
+
+130 MHz speed grade
+-------------------
+
+``l1d_130`` serves a part whose cores and interconnect run at 130 MHz
+(7.69 ns). It takes the same cluster slot as ``l1d_eco_metal``, and has its
+function, the snoop-hit counter's change included, with one difference at the
+ACE port: the snoop's lookup takes one more stage, so without contention CR
+comes 6 cycles after the AC transfer and the first CD beat 9 cycles after it,
+one cycle later than in the other levels (interface document, snoop channel).
+The interconnect's ordering rules below are unchanged.
+
+What its views keep:
+
+- The outline, the supply stripes, and every pin with its layer and shape:
+  the DEF's pins equal ``l1d_eco``'s, and the pin-order file is
+  ``l1d_eco_pins.txt``. The abstract's shapes and obstructions equal
+  ``l1d_eco``'s; only its antenna figures, the metal and gate areas behind
+  each pin, are the level's own.
+- The second clock, the scan chains' ports and modes and the resets.
+
+What they change:
+
+- The SDC (``l1d_func.sdc`` of the view, from ``constraints/l1d_130_func.sdc``):
+  ``clk`` at 7.69 ns, and port budgets of 3.85 ns on the core side and
+  4.20 ns on AXI4 and ACE, in and out, counted from the mean arrival of
+  ``clk`` at the block's registers as before. ``ring_clk``, scan shift and the
+  exceptions are as in the other levels.
+- The Liberty models, written from this layout at 7.69 ns. The Liberty check
+  holds their 324 arcs at three corners within 8.5 ps of the layout (bound
+  50 ps).
+- The insertion delay. The mean ``clk`` arrival at the block's registers is
+  1.782 ns at slow, 1.159 ns at typical and 0.801 ns at fast (``ring_clk``
+  0.419 ns at slow), from sign-off's figures on the layout of commit 3e38c83,
+  and the tree's skew over every clock pin is 0.522 ns at slow. The four data
+  macros' clocks run 0.20 ns ahead of the registers that capture their read
+  data, by design (specification, "Speed grade 130 MHz").
+- Power on the workload: 30.27 mW at the typical corner, and a static drop of
+  0.20% on VDD and 0.18% on VSS with the stripes fed at both ends.
 
 Metal-only change
 -----------------

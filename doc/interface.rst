@@ -419,7 +419,11 @@ rises no earlier than the cycle after ``ace_crvalid``. A cancelled write-back en
 releases any fill that was waiting for it.
 
 Without contention ``ace_crvalid`` is high at cycle 5 of the AC transfer.
-The specification's limit, which the testbench measures, is six cycles. A
+The specification's limit, which the testbench measures, is six cycles. The
+130 MHz level ``l1d_130`` registers the snoop's second tag read before its
+compare, so there ``ace_crvalid`` is high at cycle 6 and, for a line with
+data, ``ace_cdvalid`` at cycle 9, one cycle later than in the other levels;
+the table above and every other rule hold for it unchanged. A
 snoop meets contention only when it must wait for a fill's install (see Requests
 that meet).
 

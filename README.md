@@ -6,7 +6,8 @@ lines, looked up with virtual tags that are kept in two copies, one for each
 of the two load pipes. A physical-tag array answers ACE snoops, fills and
 write-backs use a 64-bit AXI4 master, and a register ring on its own clock
 holds the settings and a snoop-hit counter. It is built in IHP SG13G2 for
-115 MHz (8.70 ns) as one flat hard block with seven SRAM macros.
+115 MHz (8.70 ns) as one flat hard block with seven SRAM macros, and as a
+130 MHz (7.69 ns) speed grade of the same function in the same outline.
 
 ![Routed layout](doc/l1d_layout.png)
 
@@ -21,25 +22,41 @@ ACE pins of the two revisions, and the one at the south-west corner holds the
 ring's registers beside the ring pins. The 63 groups of spare cells are too
 small to show at this scale.
 
+![Routed layout of the 130 MHz level](doc/l1d_130_layout.png)
+
+The second picture is the routed layout of `l1d_130`, drawn by the same
+script (`make LEVEL=l1d_130 route-pictures`) from the layout of commit 3e38c83. The macros and
+the south band stand as in the base; the read-bank registers of each data
+macro run in two rows along its pin edge and through the channel mouth, where
+no other cell stands, and the ACE port registers stand beside the moved ACE
+pins.
+
 ## Status
 
-Four levels are built from one RTL (frozen at 6e9e2c2, NUM_FILL = 3) and one
-patch. The base `l1d` is signed off at the base port budgets. The ECO revision
+Five levels are built from one RTL (frozen at 6e9e2c2, NUM_FILL = 3) and two
+patches. The base `l1d` is signed off at the base port budgets. The ECO revision
 `l1d_eco` is a scripted stage on the base's routed database: its ACE pins are
 moved 600 um east, its port budgets are the final ones, and it changes only
 sizes and buffers, with the clock tree frozen. `l1d_metal` and
 `l1d_eco_metal` are the snoop-hit counter's change (it now counts only hits of
 invalidating snoops) made in the metal and via layers alone on the routed
 databases of `l1d` and `l1d_eco`, with one spare AND2 and five nets
-(`doc/plan.rst`, "Spare cells" and "Metal-only change").
+(`doc/plan.rst`, "Spare cells" and "Metal-only change"). `l1d_130` is the
+130 MHz speed grade of the same function: the counter's change and a second
+patch that gives the snoop's lookup one more stage (`eco/snoop_split.patch`, CR
+6 cycles after the AC transfer), laid out from synthesis at 7.69 ns in the
+same die, with the macros in their places and the ECO revision's pins and
+pin-order file (`doc/plan.rst`, "Speed grade 130 MHz").
 
-**`l1d_metal` and `l1d_eco_metal` are the two levels handed to the top level.**
-`l1d` and `l1d_eco` stay buildable as the reference of their base layers.
+**Handed to the top level: `l1d_metal` and `l1d_eco_metal` for the 115 MHz
+part, and `l1d_130` for the 130 MHz part.** `l1d` and `l1d_eco` stay buildable
+as the reference of their base layers.
 
-- Every level: SIGNOFF PASS with the release bars, and every check of the project's own passes but
-  two targets of release 1.1 in `signoff/pending`, the cell count (35,755
-  cells other than the 945 spares, against 35,000) and global routing with no
-  gcell edge over capacity (19 edges).
+- Every level: SIGNOFF PASS with the release bars, and every check of the
+  project's own passes but two targets of release 1.1 in `signoff/pending`,
+  the cell count (35,755 cells other than the 945 spares at the four 115 MHz
+  levels, 36,571 at `l1d_130`, against 35,000) and global routing with no
+  gcell edge over capacity (19 edges, and 12 at `l1d_130`).
 - `l1d_eco`: every clock sink within 10 ps of the base's (largest -2.9 ps),
   every clock wire equal, 128 of 36,707 instances changed (0.35%), and the
   cone-by-cone proof against the frozen RTL.
@@ -49,48 +66,52 @@ databases of `l1d` and `l1d_eco`, with one spare AND2 and five nets
   within 10 ps of the start's and every clock wire equal; the cone-by-cone
   proof against the patched RTL; the changed path has +4.02 ns of setup at
   slow and +0.56 ns of hold at fast (`runs/metal_change.rst`).
+- `l1d_130`: each data macro's read-bank registers in a two-row strip in
+  front of its pins (worst reach 16.3 um), each data macro's clock 0.199 to
+  0.207 ns ahead of its read-bank registers at slow, set last by a scripted
+  ECO on the routed layout; skew 0.522 ns; the patched bench fails on the copy
+  without the split, on CR timing; pins and pin order equal to `l1d_eco`'s
+  (`runs/snoop_split.rst`, `runs/speed_grade_layout.rst`).
 
-Release 1.3 first lays out the base again with spare cells: one group of 15
-cells (inverters, buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, MUX2, XOR2, a
-scan flip-flop and its ties) at each of 63 points of a 200 um grid, fixed
-before the reset and `scan_en` trees, the scan stitch and the clock tree,
-which include them (`runs/spare_cells.rst`). The ECO revision was built again
-on the new base, and the metal stage then made the change on both. Release 1.3 is
-commit ff9c882 (layouts of e736dde, RTL 6e9e2c2, patch 7d886d8). Its release
-run from a clean clone beside the locked limits gave SIGNOFF PASS with the
-release bars at all four levels (`runs/release_1_3.rst`), and the figures
-below come from that run; its DEFs equal the working runs' to the byte. Later
-commits add a test to the extra bench and change documents and records. Releases 1.0.1 (a8e55e4), 1.1.1 (4e2b701) and 1.2
-(81570ab) stay buildable from their commits.
+Release 1.4 adds `l1d_130`; the four levels of release 1.3 are built from the
+same files as in release 1.3, and their synthesized netlists and routed DEFs
+are held to release 1.3's SHA-256 (`runs/release_1_3.sha256`,
+`scripts/check_digests.py`). The `l1d_130` column below comes from the working
+run of commit 3e38c83 (`runs/speed_grade_layout.rst`), and the other columns
+from the release run of release 1.3 (commit ff9c882, layouts of e736dde, RTL
+6e9e2c2, patch 7d886d8; `runs/release_1_3.rst`), whose DEFs the layouts at
+this commit equal to the byte. Releases 1.0.1 (a8e55e4), 1.1.1 (4e2b701), 1.2
+(81570ab) and 1.3 (ff9c882) stay buildable from their commits.
 
-| target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | source |
-|---|---|---|---|---|---|---|
-| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
-| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | bench, test=workload |
-| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | bench, test=workload |
-| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO), in and out | met | met | met | met | sign-off sdc and slack |
-| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO), in and out | met | met | met | met | sign-off sdc and slack |
-| setup slack, func (8.70 ns) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | `scripts/check_clock_tree.py` |
-| clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed | `scripts/check_disturbance.py`, sign-off frozen base_layers |
-| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers | `scripts/check_metal_change.py`, sign-off frozen layers |
-| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,898 of 19,898 cones | patched RTL: 19,893 of 19,893 cones | patched RTL: 19,893 of 19,893 cones | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.17% VDD, 0.14% VSS | 0.17%, 0.14% | 0.17%, 0.14% | 0.17%, 0.14% | sign-off ir |
-| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.58 mW | 26.58 mW | 26.59 mW | 26.59 mW | sign-off power |
-| utilization, cells and macros over the core | 52% | 52.4% | 52.4% | 52.4% | 52.4% | `scripts/check_floorplan.py` |
-| aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | `scripts/check_floorplan.py` |
-| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,700, of which 945 spares (35,755 others; 35,000 open) | 36,700 | 36,700 | 36,700 | sign-off size, `scripts/check_cell_count.py` |
-| spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | `scripts/check_floorplan.py` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 19, by up to 4 tracks (open) | | | | `scripts/check_route_overflow.py` |
-| scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | scan shift simulation |
-| DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | sign-off |
-| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | sign-off coverage |
-| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | sign-off mutants |
+| target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | source |
+|---|---|---|---|---|---|---|---|
+| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
+| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | bench, test=workload |
+| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | 6 | bench, test=workload |
+| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO), 3.85 ns (`l1d_130`), in and out | met | met | met | met | met | sign-off sdc and slack |
+| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO), 4.20 ns (`l1d_130`), in and out | met | met | met | met | met | sign-off sdc and slack |
+| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | +0.165 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | +17.09 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | +0.094 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.522 ns slow | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | 1.978 ns slow (`ring_clk` 0.448 ns) | `scripts/check_clock_tree.py` |
+| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`) | | | | | 0.199 to 0.207 ns | `scripts/check_clock_tree.py` |
+| clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal |  | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
+| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  | `scripts/check_metal_change.py`, sign-off frozen layers |
+| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,898 of 19,898 cones | patched RTL: 19,893 of 19,893 cones | patched RTL: 19,893 of 19,893 cones | patched copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.17% VDD, 0.14% VSS | 0.17%, 0.14% | 0.17%, 0.14% | 0.17%, 0.14% | 0.20%, 0.18% | sign-off ir |
+| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.58 mW | 26.58 mW | 26.59 mW | 26.59 mW | 30.27 mW | sign-off power |
+| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130`) | 52.4% | 52.4% | 52.4% | 52.4% | 52.8% | `scripts/check_floorplan.py` |
+| aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | same | `scripts/check_floorplan.py` |
+| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | same | sign-off goals |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,700, of which 945 spares (35,755 others; 35,000 open) | 36,700 | 36,700 | 36,700 | 37,516, of which 945 spares (36,571 others; 35,000 open) | sign-off size, `scripts/check_cell_count.py` |
+| spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | 63 groups, 945 cells | `scripts/check_floorplan.py` |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 19, by up to 4 tracks (open) | | | | 12, by 1 track (open; at most 19 for this level) | `scripts/check_route_overflow.py` |
+| scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | 732 flip-flops each | scan shift simulation |
+| DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | sign-off |
+| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | 99.3%, 99.0% (patched bench) | sign-off coverage |
+| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | 86.7% (90.0% with the extra bench), 100% | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
@@ -98,6 +119,21 @@ ports, pin order and outline against the base's routed layout. The metal
 levels' configurations freeze base layers, clock tree, ports, pin order,
 outline and the top metals against their starts. Every level's figures are in
 `runs/signoff.csv`, and `runs/README.rst` has every run and its record.
+
+### Closed in release 1.4
+
+- The 130 MHz speed grade `l1d_130` (7.69 ns): the trial of the ECO layout at
+  7.69 ns (`runs/speed_grade_trial.rst`) found the snoop's S3 path 0.14 ns
+  short, so the snoop's lookup takes one more stage in a second patch, with
+  the pipeline model run on the new stages before the RTL changed
+  (`runs/snoop_split.rst`). The level's layout holds each data macro's
+  read-bank registers in a strip in front of its pins and leads each data
+  macro's clock by 0.20 ns, and its own checks (floorplan with the strips,
+  clock tree with the leads, pin order against `l1d_eco`'s, scan shift,
+  four-state run, Liberty and abstract of its views) pass
+  (`runs/speed_grade_layout.rst`).
+- The four levels of release 1.3 build to the byte from the same files
+  (`make release-digests`, `runs/release_1_3.sha256`).
 
 ### Closed in release 1.3
 
@@ -196,15 +232,18 @@ outline and the top metals against their starts. Every level's figures are in
 ### Open
 
 - Two targets of release 1.1, each in `signoff/pending` with what limits it
-  (`runs/clock_gating.rst`, `runs/spare_cells.rst`):
-  - Cells: 35,755 other than the 945 spares, against 35,000. Synthesis keeps
-    27,026 with the gates that repair restructures, and the port buffers,
-    clock tree and the trees of `scan_en` and the resets are at the least
-    their limits allow; repair adds about 4,900.
+  (`runs/clock_gating.rst`, `runs/spare_cells.rst`,
+  `runs/speed_grade_layout.rst`):
+  - Cells: 35,755 other than the 945 spares, against 35,000, and 36,571 at
+    `l1d_130`. Synthesis keeps 27,026 with the gates that repair restructures,
+    and the port buffers, clock tree and the trees of `scan_en` and the resets
+    are at the least their limits allow; repair adds about 4,900, and at
+    7.69 ns about 1,000 more, most of them setup and hold buffers.
   - Global-route overflow: 19 edges, by up to 4 tracks, all upright edges at
     the corners of the lower even data macro's east end and at the foot of the
     spine beside the lower odd macro, where the gcells that straddle a macro's
-    edge keep 3 to 20 of their upright tracks (own check `route_overflow`).
+    edge keep 3 to 20 of their upright tracks (own check `route_overflow`);
+    12 edges by 1 track at the same corners in `l1d_130`.
     Detailed routing closes with no violation.
 - Mutants that survive within the bars (`runs/mutants.rst`): the miss-slot
   address without a reset, which no port can see, at every level; on the
@@ -214,6 +253,15 @@ outline and the top metals against their starts. Every level's figures are in
   reads it, which no port can see (a module-level proof stands beside it).
   The patched bench of the metal levels could take the extra bench's
   replacement test, which would count at their release; it was not added.
+- `l1d_130`: the mutant that leaves the even read bank's way-1 register
+  without a reset survives its draw; every reader of a read bank takes its
+  data only in the cycle after a capture, which loads both registers, so no
+  port can see it (`runs/mutants.rst`). The hold of the snoop's sets is
+  tested from S1 to S5, but a hold that ended at S4 passes both the model
+  and the bench, because a snoop that hits writes the tags itself in S5
+  (`runs/snoop_split.rst`). The data macros' clock lead is set by the
+  lead ECO on one layout only; if a later layout needs a bank buffer on both
+  banks, the skew (0.522 ns, limit 0.6) may run short.
 - The metal levels' cone-by-cone proof takes no cut point, because the patched
   synthesis names its gates apart from the routed netlist's; its largest cone
   (1,578 cells) is proved whole.
@@ -227,16 +275,17 @@ outline and the top metals against their starts. Every level's figures are in
   set registers stop the register pairing there (`doc/plan.rst`, "Equivalence
   of the ECO revision").
 
-`signoff/pending` holds release 1.1's cell count and route overflow, and
+`signoff/pending` holds release 1.1's cell count and route overflow, for
+the 115 MHz levels and for `l1d_130`, and
 the project has no `tb/pending`, so no bench item is set aside. The block is
 one level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
 | command | what it does |
-|---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds all four levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), and builds and checks every level's hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
+|---|---|---|
+| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal` and of `l1d_130`, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
+| `make signoff` | rebuilds all five levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, and builds and checks every level's hand-off views, and holds the four levels of release 1.3 to its digests; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
 | `make synth`, `make place` | synthesis; layout through detailed placement, spare cells included |
 | `make eco` | the ECO revision's layout, from the base's routed database |
 | `make metal-design`, `make metal-synth`, `make metal-bench` | the patched copy of the RTL and testbench (`eco/`), its synthesis, and its simulator runs |
@@ -245,6 +294,9 @@ one level, so flat timing across a hierarchy does not apply.
 | `make eco-equivalence`, `make metal-equivalence`, `make eco-metal-equivalence` | the cone-by-cone proofs against the frozen or the patched RTL |
 | `make bench` | every testbench run, as the sign-off runs them |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make speed-design`, `make speed-model`, `make speed-model-faults`, `make speed-bench-cross` | the 130 MHz level's patched copy, its models with the split stages and their faults, and its patched bench on the copy without the split (`eco/README.rst`) |
+| `make LEVEL=l1d_130 gds`, `make l1d_130-STEP` | the 130 MHz level's layout; any of its sign-off steps (`l1d_130-signoff-run`, `-signoff-clock-tree`, `-pin-order`, ...) |
+| `make release-digests` | the four levels of release 1.3 against its SHA-256 |
 
 `build/` holds every result. It may be a link to a folder outside the
 checkout; every target also works when it is an empty folder. Keep the
@@ -263,15 +315,15 @@ gives their versions and the step that each one runs.
 ## Contents
 
 | folder | contents |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | the self-checking testbench with its reference model (the locked copy); an extra bench beside it (`tests/extra_bench`); inputs of the project's own checks (`tests/cases`) |
 | `model/` | Murphi models of the coherence protocol and of the pipeline |
 | `constraints/` | SDC by mode and revision, the port budgets, each revision's pin-order file |
 | `flow/`, `mk/` | one Tcl script per layout stage, the ECO's and the metal-only stages, and the make rules that run them |
-| `eco/` | the patch of the metal-only change, applied to a copy of the RTL, model and testbench |
+| `eco/` | the patches of the metal-only change and of the 130 MHz level's snoop split, applied to a copy of the RTL, model and testbench |
 | `scripts/` | the project's own checks, the cell breakdown and the layout picture |
-| `signoff/` | both revisions' sign-off configurations, the ECO's targets and the locked limits |
+| `signoff/` | the five levels' sign-off configurations, the ECO's targets, the locked limits and the pending items |
 | `doc/` | the specification (`plan.rst`), the interface, the integration notes and the review table |
 | `runs/` | the table of runs and the records of runs that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
