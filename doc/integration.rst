@@ -294,7 +294,7 @@ What they change:
   50 ps).
 - The insertion delay. The mean ``clk`` arrival at the block's registers is
   1.782 ns at slow, 1.159 ns at typical and 0.801 ns at fast (``ring_clk``
-  0.419 ns at slow), from sign-off's figures on the layout of commit 3e38c83,
+  0.419 ns at slow), from sign-off's figures on the layout of release 1.4,
   and the tree's skew over every clock pin is 0.522 ns at slow. The four data
   macros' clocks run 0.20 ns ahead of the registers that capture their read
   data, by design (specification, "Speed grade 130 MHz").

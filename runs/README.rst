@@ -600,6 +600,16 @@ the base's (``scripts/check_disturbance.py``).
      - as above
      - as above
      - the level's rows in ``signoff.csv``
+   * - Release 1.4, all five levels (release_1_4.rst)
+     - 0d7a21d (RTL 6e9e2c2, both patches), clean clone, locked limits beside it
+     - GDS, five sign-offs with the release bars, own checks, hand-off views
+     - +0.870, +0.048, +0.870, +0.043, +0.165 sign-off
+     - 0
+     - +0.100, +0.062, +0.100, +0.062, +0.094 sign-off
+     - 19 edges, 4 tracks; 12 edges, 1 track (``l1d_130``)
+     - 0
+     - 52.4% and 52.8% (``l1d_130``) sign-off
+     - SIGNOFF PASS at every level with the release bars; make signoff 47 passed, 0 failed, 4 open (cell count, overflow, at both speeds); digests of release 1.3 equal; DEFs equal to the working runs'; 93 min
 
 Records
 -------
@@ -639,4 +649,5 @@ Records
 - release_1_3.sha256: the SHA-256 of release 1.3's synthesized netlists and routed DEFs, which ``scripts/check_digests.py`` holds the four levels to.
 - speed_grade_trial.rst: the ECO layout of release 1.3 timed at 7.69 ns, by class of path.
 - snoop_split.rst: the 130 MHz level's pipeline model with the split stages, its faults, the patch, and its testbench on the copy without the split.
+- release_1_4.rst: the release run of release 1.4, all five levels signed off with the release bars, and each level's worst setup and hold path.
 - speed_grade_layout.rst: the layout of ``l1d_130``, its timing by class before and after, cells, utilization, overflow and power, and the four attempts at the clock lead.

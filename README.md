@@ -25,7 +25,8 @@ small to show at this scale.
 ![Routed layout of the 130 MHz level](doc/l1d_130_layout.png)
 
 The second picture is the routed layout of `l1d_130`, drawn by the same
-script (`make LEVEL=l1d_130 route-pictures`) from the layout of commit 3e38c83. The macros and
+script (`make LEVEL=l1d_130 route-pictures`) from the layout of commit 3e38c83, which
+release 1.4 rebuilt to the byte. The macros and
 the south band stand as in the base; the read-bank registers of each data
 macro run in two rows along its pin edge and through the channel mouth, where
 no other cell stands, and the ACE port registers stand beside the moved ACE
@@ -73,15 +74,17 @@ as the reference of their base layers.
   without the split, on CR timing; pins and pin order equal to `l1d_eco`'s
   (`runs/snoop_split.rst`, `runs/speed_grade_layout.rst`).
 
-Release 1.4 adds `l1d_130`; the four levels of release 1.3 are built from the
-same files as in release 1.3, and their synthesized netlists and routed DEFs
-are held to release 1.3's SHA-256 (`runs/release_1_3.sha256`,
-`scripts/check_digests.py`). The `l1d_130` column below comes from the working
-run of commit 3e38c83 (`runs/speed_grade_layout.rst`), and the other columns
-from the release run of release 1.3 (commit ff9c882, layouts of e736dde, RTL
-6e9e2c2, patch 7d886d8; `runs/release_1_3.rst`), whose DEFs the layouts at
-this commit equal to the byte. Releases 1.0.1 (a8e55e4), 1.1.1 (4e2b701), 1.2
-(81570ab) and 1.3 (ff9c882) stay buildable from their commits.
+Release 1.4 is commit 0d7a21d. It adds `l1d_130`; the four levels of release
+1.3 are built from the same files as in release 1.3, and their synthesized
+netlists and routed DEFs equal release 1.3's to the byte
+(`runs/release_1_3.sha256`, `scripts/check_digests.py`). Its release run from
+a clean clone beside the locked limits gave SIGNOFF PASS with the release bars
+at all five levels, in 93 minutes, and the figures below come from that run
+(`runs/release_1_4.rst`, which also has each level's worst setup and hold
+path); its DEFs equal the working runs' to the byte. Later commits add a
+script for the records and change documents and records only. Releases 1.0.1
+(a8e55e4), 1.1.1 (4e2b701), 1.2 (81570ab) and 1.3 (ff9c882) stay buildable
+from their commits.
 
 | target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | source |
 |---|---|---|---|---|---|---|---|
