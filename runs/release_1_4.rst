@@ -394,4 +394,8 @@ Setup at slow, then hold at fast, both in ``func``::
 CI
 --
 
-@CI@
+CI (``bash .ci/run``, empty HOME, clean clone of 3a011ad, which adds only the
+record script, its cases and documents to the release commit) passed 11 of 11
+steps in 8.8 minutes, ``ci-speed-signoff`` (lock, design and bench of
+``l1d_130``) among them in 35 s. A clean clone of the release commit 0d7a21d
+passed the same 11 steps in 10 minutes while the release run was going.
