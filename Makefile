@@ -53,6 +53,18 @@ FUNC_SDC := constraints/$(LEVEL)_func.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_ports.sdc
 endif
 
+# The dual-core derivative builds from the counter-patched copy that the metal levels
+# are judged against (mk/patch.mk), at the final port budgets, in its own outline
+# (mk/dual.mk)
+DUAL_LEVEL := $(TOP)_dual
+DUAL_COPY := build/$(TOP)_metal/design
+ifeq ($(LEVEL),$(DUAL_LEVEL))
+DESIGN_FILE := build/$(TOP)_metal/design.json
+RTL_FILES := $(addprefix $(DUAL_COPY)/,$(RTL_FILES))
+FUNC_SDC := constraints/$(LEVEL)_func.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_func_common.sdc constraints/$(TOP)_ports.sdc
+endif
+
 # Folders of the simulations outside the layout: build/ for the base design, and the
 # level's own build folder for any other
 WORK := build$(if $(filter-out $(TOP),$(LEVEL)),/$(LEVEL))
@@ -95,7 +107,7 @@ FORCE:
 
 # Check that design.json names every RTL file
 rtl-list:
-	@missing="$(filter-out $(patsubst $(SPEED_COPY)/%,%,$(RTL_FILES)),$(wildcard rtl/*.sv))"; \
+	@missing="$(filter-out $(patsubst $(DUAL_COPY)/%,%,$(patsubst $(SPEED_COPY)/%,%,$(RTL_FILES))),$(wildcard rtl/*.sv))"; \
 	if [ -n "$$missing" ]; then echo "design.json lacks: $$missing"; exit 1; fi
 
 # Synthesis
@@ -172,7 +184,7 @@ endef
 # Continuous integration
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := ci-signoff ci-flow equivalence ci-early ci-floorplan scan-shift-stitched ci-scripts \
-  ci-eco-early ci-eco-pin-order ci-metal-signoff ci-speed-signoff
+  ci-eco-early ci-eco-pin-order ci-metal-signoff ci-speed-signoff ci-dual-signoff
 
 ci-signoff:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/ci/signoff
@@ -201,7 +213,7 @@ SIGNOFF_DIR := build/signoff/$(LEVEL)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree scan-shift random-start xcheck \
   handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco \
-  $(METAL_SIGNOFF_STEPS) release-digests $(SPEED_SIGNOFF_STEPS)
+  $(METAL_SIGNOFF_STEPS) release-digests $(SPEED_SIGNOFF_STEPS) $(DUAL_SIGNOFF_STEPS)
 
 .PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree release-digests
 
@@ -241,7 +253,7 @@ signoff-route-overflow: $(GLOBAL_ROUTE_DB)
 
 # Judge the base's tree from its saved arrivals, which the ECO's tree is also held to
 CLOCK_ARRIVALS := $(BUILD)/reports/clock_arrivals.txt
-CLOCK_LEAD_OPTIONS := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(addprefix --settings ,$(LAYOUT_SETTINGS)))
+CLOCK_LEAD_OPTIONS := $(if $(filter $(SPEED_LEVEL) $(DUAL_LEVEL),$(LEVEL)),$(addprefix --settings ,$(LAYOUT_SETTINGS)))
 
 signoff-clock-tree: $(CLOCK_ARRIVALS)
 	$(call own_check,$(CHECK_PREFIX)check_clock_tree,python3 scripts/check_clock_tree.py --report $(CLOCK_ARRIVALS) $(CLOCK_LEAD_OPTIONS))

@@ -8,6 +8,9 @@ ifeq ($(LEVEL),$(SPEED_LEVEL))
 BENCH_SOURCES := $(addprefix $(SPEED_COPY)/,$(BENCH_SOURCES))
 BENCH_PERIOD_NS := 7.69
 endif
+ifeq ($(LEVEL),$(DUAL_LEVEL))
+BENCH_SOURCES := $(addprefix $(DUAL_COPY)/,$(BENCH_SOURCES))
+endif
 RANDOM_START_SEEDS := 1 2 3
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)

@@ -3,9 +3,10 @@
 # Revisions
 # Each revision's routed layout stands in build/REVISION/ under the same file names,
 # and its functional constraints and pin-order file are named after it.
-# A metal level keeps its start's constraints and pin order, and the speed grade
-# takes its own constraints and the ECO revision's pin order.
-HANDOFF_REVISIONS := l1d l1d_eco l1d_metal l1d_eco_metal $(SPEED_LEVEL)
+# A metal level keeps its start's constraints and pin order, the speed grade
+# takes its own constraints and the ECO revision's pin order, and the dual-core
+# derivative has its own of both.
+HANDOFF_REVISIONS := l1d l1d_eco l1d_metal l1d_eco_metal $(SPEED_LEVEL) $(DUAL_LEVEL)
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff-work
 HANDOFF_SDC := $(wildcard constraints/*.sdc)

@@ -6,6 +6,12 @@ ifeq ($(LEVEL),$(SPEED_LEVEL))
 include flow/settings_130.mk
 LAYOUT_SETTINGS += flow/settings_130.mk
 endif
+FLOORPLAN_SCRIPT := floorplan
+ifeq ($(LEVEL),$(DUAL_LEVEL))
+include flow/settings_dual.mk
+LAYOUT_SETTINGS += flow/settings_dual.mk
+FLOORPLAN_SCRIPT := floorplan_dual
+endif
 
 LAYOUT_LOGS := $(BUILD)/logs
 export REPORTS_DIR := $(BUILD)/reports
@@ -48,7 +54,7 @@ define run_stage
 endef
 
 # Each stage is redone when the contents of its inputs change
-$(eval $(call content_stamp,layout_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_ORDER) $(LAYOUT_COMMON),$(THREADS)))
+$(eval $(call content_stamp,layout_floorplan,$(SYNTH_NETLIST) flow/$(FLOORPLAN_SCRIPT).tcl $(PIN_ORDER) $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_scan_swap,$(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_power,$(POWER_INPUT) flow/power.tcl $(LAYOUT_COMMON),$(THREADS)))
 $(eval $(call content_stamp,layout_wirelength_place,$(POWER_DB) flow/wirelength_place.tcl $(LAYOUT_COMMON),$(THREADS)))
@@ -58,7 +64,7 @@ $(eval $(call content_stamp,layout_scan_stitch,$(GLOBAL_PLACE_DB) flow/scan_stit
 $(eval $(call content_stamp,layout_detail_place,$(STITCHED_DB) flow/detail_place.tcl $(LAYOUT_COMMON),$(THREADS)))
 
 $(FLOORPLAN_DB): $(STAMPS)/layout_floorplan.sha256
-	$(call run_stage,floorplan,$@,NETLIST=$(SYNTH_NETLIST))
+	$(call run_stage,$(FLOORPLAN_SCRIPT),$@,NETLIST=$(SYNTH_NETLIST))
 
 $(SCAN_SWAP_DB): $(STAMPS)/layout_scan_swap.sha256
 	$(call run_stage,scan_swap,$@,IN_DB=$(FLOORPLAN_DB))

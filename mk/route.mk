@@ -59,7 +59,8 @@ GLOBAL_ROUTE_DB := $(BUILD)/5_1_global_route.odb
 GLOBAL_ROUTE_DEF := $(BUILD)/5_1_global_route.def
 DETAIL_ROUTE_DB := $(BUILD)/5_2_detail_route.odb
 LEAD_ECO_DB := $(BUILD)/5_3_lead_eco.odb
-FINISH_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(LEAD_ECO_DB),$(DETAIL_ROUTE_DB))
+ROUTE_ECO_DB := $(BUILD)/5_3_route_eco.odb
+FINISH_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(LEAD_ECO_DB),$(if $(filter $(DUAL_LEVEL),$(LEVEL)),$(ROUTE_ECO_DB),$(DETAIL_ROUTE_DB)))
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_DEF := $(BUILD)/6_final.def
 FINAL_NETLIST := $(BUILD)/6_final.v
@@ -69,7 +70,7 @@ CONGESTION_PICTURE := $(BUILD)/reports/congestion.png
 FINAL_PICTURE := $(BUILD)/reports/final.png
 ROUTE_TIMING_DIR := build/flow-route/so-timing
 
-.PHONY: cts repair global-route route final gds route-pictures route-timing rc-correlation timing-classes
+.PHONY: cts repair global-route route final gds route-pictures route-timing rc-correlation timing-classes placed-classes
 
 cts: $(CTS_DB)
 repair: $(REPAIR_DB)
@@ -131,6 +132,18 @@ $(LEAD_ECO_DB): $(STAMPS)/route_lead_eco.sha256
 	$(call route_stage,lead_eco,$@,IN_DB=$(DETAIL_ROUTE_DB))
 endif
 
+# Last violations of the dual-core derivative, repaired on the routed layout's extraction
+# in rounds by the ECO revision's stage, with the clock tree held as built
+ifeq ($(LEVEL),$(DUAL_LEVEL))
+$(eval $(call content_stamp,route_eco,$(DETAIL_ROUTE_DB) flow/eco_repair.tcl $(ECO_SCRIPTS) $(ROUTE_COMMON),\
+  $(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(RCX_RULES) $(ECO_CORNER_CAP) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) \
+  $(ECO_CAP_MARGIN) $(ECO_ROUNDS) $(ECO_CLOCK_KEEPOUT_RUN) $(ECO_CLOCK_KEEPOUT_GAP) $(ECO_CLOCK_KEEPOUT_MARGIN) \
+  $(ECO_CLOCK_KEEPOUT_PIN) $(ECO_CLOCK_KEEPOUT_ROUNDS)))
+
+$(ROUTE_ECO_DB): $(STAMPS)/route_eco.sha256
+	$(call route_stage,eco_repair,$@,IN_DB=$(DETAIL_ROUTE_DB))
+endif
+
 $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DEF) &: $(STAMPS)/route_global_route.sha256
 	$(call route_stage,global_route,$(GLOBAL_ROUTE_DB),IN_DB=$(REPAIR_DB) OUT_DEF=$(GLOBAL_ROUTE_DEF))
 
@@ -187,4 +200,21 @@ timing-classes: $(FINAL_DEF) scripts/timing_classes.tcl
 	    TC_SDC=$(FUNC_SDC) TC_CHECK=$$check TC_CORNER=$$corner $(PIN) openroad -no_splash -exit scripts/timing_classes.tcl \
 	    > $(TIMING_CLASSES).$$corner 2>&1 || { tail -5 $(TIMING_CLASSES).$$corner; exit 1; }; \
 	  grep '^class' $(TIMING_CLASSES).$$corner; \
+	done
+
+# Slack of each class of path before detailed routing, at slow, with wires estimated
+# from placement on the repaired layout and from a fresh global route on the routed one
+PLACED_CLASSES := $(BUILD)/reports/classes
+placed-classes: $(REPAIR_DB) $(GLOBAL_ROUTE_DB) scripts/timing_classes.tcl
+	@mkdir -p $(dir $(PLACED_CLASSES))
+	@for wires in placement global_route; do \
+	  case $$wires in \
+	    placement) database=$(REPAIR_DB);; \
+	    global_route) database=$(GLOBAL_ROUTE_DB);; \
+	  esac; \
+	  env TC_DB=$$database TC_WIRES=$$wires TC_LIBS="$(SLOW_LIBS)" TC_SDC=$(FUNC_SDC) TC_CHECK=max TC_CORNER=slow \
+	    TC_RC="$(RC_SCRIPT) $(RC_CALIBRATION)" TC_LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
+	    TC_ADJUSTMENTS="$(ROUTING_ADJUSTMENTS)" $(PNR) scripts/timing_classes.tcl \
+	    > $(PLACED_CLASSES).$$wires 2>&1 || { tail -5 $(PLACED_CLASSES).$$wires; exit 1; }; \
+	  grep '^class' $(PLACED_CLASSES).$$wires; \
 	done

@@ -10,14 +10,23 @@ proc env_list {name} {
 }
 
 # Read the layout, one corner's libraries and its extraction
-foreach lef [env_list TC_LEFS] {
-  read_lef $lef
+if {![info exists ::env(TC_DB)]} {
+  foreach lef [env_list TC_LEFS] {
+    read_lef $lef
+  }
 }
 foreach lib [env_list TC_LIBS] {
   read_liberty $lib
 }
-read_def [env_list TC_DEF]
-read_spef [env_list TC_SPEF]
+
+# Take a routed layout with its extraction, or a layout database with wires estimated
+# from placement or from a fresh global route (TC_WIRES)
+if {[info exists ::env(TC_DB)]} {
+  read_db $::env(TC_DB)
+} else {
+  read_def [env_list TC_DEF]
+  read_spef [env_list TC_SPEF]
+}
 
 # Count port budgets from the built tree's mean arrival, as sign-off does
 set ::clock_tree_built 1
@@ -25,6 +34,21 @@ foreach sdc [env_list TC_SDC] {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+if {[info exists ::env(TC_DB)]} {
+  foreach script [env_list TC_RC] {
+    source $script
+  }
+  if {[env_list TC_WIRES] eq "global_route"} {
+    set_routing_layers -signal [env_list TC_LAYERS] -clock [env_list TC_LAYERS]
+    foreach {layer adjustment} [env_list TC_ADJUSTMENTS] {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
 set check [env_list TC_CHECK]
 set corner [env_list TC_CORNER]
 
@@ -65,6 +89,10 @@ set snoop_compare {u_snoop.match1* u_snoop.exclusive1* u_snoop.dirty1* u_snoop.r
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
+set core_inputs [get_ports -quiet -filter "direction == input" {ld0_* ld1_* st_* mmu_*}]
+set core_outputs [get_ports -quiet -filter "direction == output" {ld0_* ld1_* st_* mmu_*}]
+set all_macros [concat $data_macros u_vtag0.u_macro u_vtag1.u_macro u_ptag.u_macro]
+
 set classes [list \
   "data macro read" [clock_pins $data_macros] {} \
   "virtual-tag compare" [clock_pins {u_vtag0.u_macro u_vtag1.u_macro}] {} \
@@ -76,6 +104,16 @@ set classes [list \
   "forwarding" [clock_pins u_store_buffer.*] [data_pins {u_load_pipe0.* u_load_pipe1.*}] \
   "C3" [clock_pins {u_read_bank_even.* u_read_bank_odd.* u_load_pipe0.c2_* u_load_pipe1.c2_* u_array_ctrl.*}] \
     [data_pins {u_load_pipe0.rsp_* u_load_pipe1.rsp_* u_load_pipe0.c3_* u_load_pipe1.c3_*}] \
+  "C1 load pipes to the tag and data macros" [clock_pins {u_load_pipe0.* u_load_pipe1.*}] [data_pins $all_macros] \
+  "install, fill buffer to the macros" [clock_pins u_fill_buffer.*] [data_pins $all_macros] \
+  "core-side inputs" $core_inputs {} \
+  "core-side outputs" {} $core_outputs \
+  "st_req_valid" [get_ports -quiet st_req_valid] {} \
+  "MMU inputs" [get_ports -quiet -filter "direction == input" mmu_*] {} \
+  "MMU outputs" {} [get_ports -quiet -filter "direction == output" mmu_*] \
+  "AXI4 inputs to gating enables" [get_ports -quiet -filter "direction == input" axi_*] [get_pins -quiet -hierarchical */GATE] \
+  "AXI4 and ACE inputs" [get_ports -quiet -filter "direction == input" {axi_* ace_*}] {} \
+  "AXI4 and ACE outputs" {} [get_ports -quiet -filter "direction == output" {axi_* ace_*}] \
   "input ports" $inputs {} \
   "output ports" {} $outputs \
   "gating enables" {} [get_pins -quiet -hierarchical */GATE] \
@@ -84,7 +122,7 @@ set classes [list \
 ]
 
 # Report each class's worst path and its misses
-puts "classes: $check at $corner, [env_list TC_DEF]"
+puts "classes: $check at $corner, [expr {[info exists ::env(TC_DB)] ? "$::env(TC_DB), wires by $::env(TC_WIRES)" : $::env(TC_DEF)}]"
 set reports {}
 foreach {name from to} $classes {
   set options [list -path_delay $check -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
