@@ -235,9 +235,10 @@ signoff-floorplan: $(FINAL_DEF)
 	$(call own_check,$(CHECK_PREFIX)check_floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF) \
 	  $(addprefix --settings ,$(LAYOUT_SETTINGS)))
 
-# Hold the four levels of release 1.3 to its synthesized netlists and routed DEFs
+# Hold the levels of releases 1.3 and 1.4 to their synthesized netlists and routed DEFs
 release-digests:
 	$(call own_check,release_1_3_digests,python3 scripts/check_digests.py --digests runs/release_1_3.sha256)
+	$(call own_check,release_1_4_digests,python3 scripts/check_digests.py --digests runs/release_1_4.sha256)
 
 # Hold the placed standard cells to the count that release 1.1 aims at
 MAX_CELLS := 35000
