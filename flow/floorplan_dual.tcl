@@ -313,4 +313,36 @@ fence ring_registers $ring_box $ring_registers
 stage_note [format "floorplan: %d ring registers fenced at x = %.0f to %.0f um, y = %.0f to %.0f um" \
   [llength $ring_registers] {*}[lmap index {0 2 1 3} {lindex $ring_box $index}]]
 
+# Fence the first registers behind a port group by its pins
+# The fence runs along the edge over the pins' extent and ALONG um either side, and
+# DEPTH um into the core.
+foreach entry $::env(PORT_FENCES) {
+  lassign [split $entry =] name spec
+  lassign [split $spec @:] pattern ports along depth
+  set cells [get_cells -quiet -filter "is_sequential == true" $pattern]
+  set pins [get_ports -quiet $ports]
+  if {![llength $cells] || ![llength $pins]} {
+    error "floorplan: fence $name finds [llength $cells] registers and [llength $pins] ports"
+  }
+  set xs {}
+  set ys {}
+  foreach port $pins {
+    set box [[$block findBTerm [get_full_name $port]] getBBox]
+    lappend xs [um [$box xCenter]]
+    lappend ys [um [$box yCenter]]
+  }
+  if {[tcl::mathfunc::max {*}$ys] < $core_south} {
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $along}] $core_south \
+      [expr {[tcl::mathfunc::max {*}$xs] + $along}] [expr {$core_south + $depth}]]
+  } elseif {[tcl::mathfunc::max {*}$xs] < $core_west} {
+    set box [list $core_west [expr {[tcl::mathfunc::min {*}$ys] - $along}] \
+      [expr {$core_west + $depth}] [expr {[tcl::mathfunc::max {*}$ys] + $along}]]
+  } else {
+    error "floorplan: the ports of fence $name are neither on the south nor on the west edge"
+  }
+  fence $name $box $cells
+  stage_note [format "floorplan: %d registers of %s fenced by %s, x = %.0f to %.0f um, y = %.0f to %.0f um" \
+    [llength $cells] $name $ports {*}[lmap index {0 2 1 3} {lindex $box $index}]]
+}
+
 save_stage

@@ -22,3 +22,11 @@ export DATA_CHANNELS = odd even
 
 # The ACE port registers stand by the ACE pins, which have one position.
 export ACE_SHIFT = 0
+
+# First registers behind the ports
+# A fence holds a group of registers by its pins: NAME=REGISTERS@PORTS:ALONG:DEPTH,
+# over the pins' extent and ALONG um either side, DEPTH um into the core. None is
+# set. The store buffer and the skid entries stand by the west-edge pins unfenced,
+# and fencing the fill entries by the R pins raised the global-route overflow from
+# 1 to 18 gcell edges (runs/dual_floorplan_trial.rst).
+export PORT_FENCES =
