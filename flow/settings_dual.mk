@@ -30,3 +30,6 @@ export ACE_SHIFT = 0
 # and fencing the fill entries by the R pins raised the global-route overflow from
 # 1 to 18 gcell edges (runs/dual_floorplan_trial.rst).
 export PORT_FENCES =
+
+# Clock tree
+export SRAM_LEAD_MAX = 0.2

@@ -42,10 +42,19 @@ once, later files over earlier ones:
     scripts/check_clock_tree.py --report build/l1d_130/reports/clock_arrivals.txt \\
         --settings flow/settings.mk --settings flow/settings_130.mk
 
+When the --settings files set SRAM_LEAD_MAX (flow/settings_dual.mk), each
+SRAM clock pin is held to at most that many ns ahead of the mean arrival
+of the registers on its clock, both late, with the macro pins left out of
+the mean. This is judged in every mode and corner, since a larger lead
+costs setup on the paths into the macros at the slow corner and hold on
+their read data at the fast one. Without the setting the lead over all
+macros is printed for each clock but not judged.
+
 Exit status: 0 pass, 1 fail, 2 when the check cannot run (no openroad,
 a missing file, a run that fails, a missing mode or corner, a line
 that cannot be read, a read-bank macro or register without an undrated
-arrival, or saved arrivals timed on other parasitics or on
+arrival, SRAM_LEAD_MAX with no SRAM clock pin beside registers on its
+clock, or saved arrivals timed on other parasitics or on
 other Liberty files: each block of arrivals carries a digest of the
 libraries' contents).
 
@@ -155,6 +164,40 @@ def lead_settings(settings):
         raise CannotRun(f"READ_STRIP_MACROS names {len(macros)} macros, but READ_STRIP_REGISTERS {len(buses)} buses")
     return {"pairs": list(zip(macros, buses)), "min": float(settings["CLOCK_LEAD_MIN"]),
             "max": float(settings["CLOCK_LEAD_MAX"])}
+
+
+def sram_lead_limit(settings):
+    """SRAM_LEAD_MAX in ns, or None when the settings leave the SRAM lead unjudged."""
+    value = settings.get("SRAM_LEAD_MAX", "").strip()
+    if not value:
+        return None
+    try:
+        return float(value)
+    except ValueError:
+        raise CannotRun(f"SRAM_LEAD_MAX = '{value}' is not a number")
+
+
+def judge_sram_leads(pins, mode, corner, clock, limit):
+    """Hold each SRAM clock pin of one clock to at most limit ns ahead of the clock's mean register.
+    Return whether one failed and how many were judged."""
+    macro_names = {pin[4] for pin in pins if pin[1] == "macro"}
+
+    # Leave out the macro pins that openroad lists among the registers too
+    registers = [pin[2] for pin in pins if pin[1] == "register" and pin[4] not in macro_names]
+    if not registers or not macro_names:
+        return False, 0
+    mean = sum(registers) / len(registers)
+    failed = False
+    judged = 0
+    for pin in sorted((pin for pin in pins if pin[1] == "macro"), key=lambda pin: pin[4]):
+        lead = mean - pin[2]
+        passed = round(lead, 4) <= limit
+        failed = failed or not passed
+        judged += 1
+        print(f"{'PASS' if passed else 'FAIL'}  {mode:<5} {corner:<4} SRAM lead {pin[4]} at {pin[2]:.3f} ns, "
+              f"{len(registers)} {clock} registers at {mean:.3f} ns mean, lead {lead:.3f} ns (limit {limit:g})",
+              flush=True)
+    return failed, judged
 
 
 def run_openroad(args, modes, corners, spefs, lead):
@@ -310,10 +353,11 @@ def judge_leads(block, mode, corner, lead):
     return failed, missing
 
 
-def judge(blocks, modes, corners, read_bank=None):
+def judge(blocks, modes, corners, read_bank=None, sram_lead_max=None):
     failed = False
     notes = set()
     missing = []
+    sram_pins = 0
     for mode in modes:
         for corner in corners:
             block = complete_block(blocks, mode, corner)
@@ -364,6 +408,10 @@ def judge(blocks, modes, corners, read_bank=None):
                       f"skew {skew:.3f} ns (limit {MAX_SKEW_NS}){lead}", flush=True)
                 if not passed:
                     print(f"      latest {latest[4]} {latest[2]:.3f} ns, earliest {earliest[4]} {earliest[3]:.3f} ns")
+                if sram_lead_max is not None:
+                    lead_failed, judged = judge_sram_leads(pins, mode, corner, clock, sram_lead_max)
+                    failed = failed or lead_failed
+                    sram_pins += judged
 
             if read_bank:
                 lead_failed, lead_missing = judge_leads(block, mode, corner, read_bank)
@@ -373,6 +421,8 @@ def judge(blocks, modes, corners, read_bank=None):
     # A lead that cannot be measured is no pass
     if missing:
         raise CannotRun(f"{len(missing)} read-bank leads cannot be measured, first {missing[0]}")
+    if sram_lead_max is not None and not sram_pins:
+        raise CannotRun("SRAM_LEAD_MAX is set, but no SRAM clock pin shares a clock with registers")
     return failed, notes
 
 
@@ -481,12 +531,15 @@ def main():
 
         # Read the lead's macros and limits only from settings that were given
         lead = None
+        sram_lead_max = None
         if args.settings:
             print(f"reading {', '.join(args.settings)}", flush=True)
             try:
-                lead = lead_settings(check_floorplan.read_settings_files(args.settings))
+                settings = check_floorplan.read_settings_files(args.settings)
             except layout_db.ParseError as error:
                 raise CannotRun(str(error))
+            lead = lead_settings(settings)
+            sram_lead_max = sram_lead_limit(settings)
         if lead and (LEAD_MODE not in modes or LEAD_CORNER not in corners):
             raise CannotRun(f"the read-bank lead is judged in mode {LEAD_MODE} at corner {LEAD_CORNER}, "
                             "which this run leaves out")
@@ -504,7 +557,7 @@ def main():
         else:
             raise CannotRun("give --def or --report")
         blocks = parse(lines)
-        failed, notes = judge(blocks, modes, corners, lead)
+        failed, notes = judge(blocks, modes, corners, lead, sram_lead_max)
 
         # Hold the tree to the saved arrivals
         if args.against:
@@ -519,6 +572,8 @@ def main():
     how = "; ".join(f"{clocks} clocks, parasitics from {parasitics}" for clocks, parasitics in sorted(notes))
     if lead:
         how += f"; read-bank leads of {len(lead['pairs'])} macros judged in {LEAD_MODE} at {LEAD_CORNER}"
+    if sram_lead_max is not None:
+        how += f"; SRAM leads within {sram_lead_max:g} ns in every mode and corner"
     if args.against:
         how += f"; against {args.against} within {args.tolerance_ps:g} ps"
     if any(clocks != "propagated" or parasitics != "spef" for clocks, parasitics in notes):

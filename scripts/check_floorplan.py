@@ -20,11 +20,11 @@ may hold spares, and no spare may touch a channel mouth or the ring
 fence. The mouth check rebuilds each data channel's mouth from the
 placed data macros, MOUTH_DEPTH and MACRO_PLACE_HALO, and the fence check
 rebuilds the ring fence from the ring pins' stretch in PIN_ORDER,
-RING_REGISTER_DEPTH and RING_REGISTER_REACH. Settings without SPARE_PITCH,
-MOUTH_DEPTH, READ_STRIP_ROWS or RING_REGISTER_DEPTH (older layouts) report
-that check as not applicable, and it neither passes nor fails. Cells that
-global placement left off the rows are judged against the mouths, and as
-strangers in a strip, only when fixed.
+RING_REGISTER_DEPTH and RING_REGISTER_REACH, within the core. Settings
+without SPARE_PITCH, MOUTH_DEPTH, READ_STRIP_ROWS or RING_REGISTER_DEPTH
+(older layouts) report that check as not applicable, and it neither passes
+nor fails. Cells that global placement left off the rows are judged
+against the mouths, and as strangers in a strip, only when fixed.
 
 The strip check rebuilds each strip of READ_STRIP_MACROS from the macro's
 pin edge, MACRO_PLACE_HALO and READ_STRIP_ROWS, over the macro's width. It
@@ -39,9 +39,22 @@ make includes them, so a level's own settings go last:
     scripts/check_floorplan.py --def build/l1d_130/3_3_detail_place.def \\
         --settings flow/settings.mk --settings flow/settings_130.mk
 
+Settings that name a MACRO_COLUMN (the dual-core derivative, with
+flow/settings_dual.mk read last) select the macro column outline. Its
+macros must then stand in their groups' order from the core's south edge
+to its north edge, each flush with the core's east edge, the lower macro
+of a group mirrored (FS) with its pins north and the upper one (N) with
+its pins south. Each group's channel, between the pair or above a group
+of one, must be MACRO_CHANNEL um high, and the gap above a pair at least
+a halo. The mouths are those of DATA_CHANNELS, rebuilt from the placed
+macros of each group, and the core-side pins belong on the west edge, on
+Metal3 or Metal5. The aspect target becomes 1.14 +/- 0.03, the die may
+not exceed 2,990,170 um2 (the base's), and the utilization band is the
+base's, 50 to 54%. Pin order is left to check_pin_order.py.
+
 Exit status: 0 when every check passes, 1 when one fails, 2 when the
 check cannot run (missing or unreadable file, unknown cell, incomplete
-spare, mouth, strip or fence settings).
+spare, mouth, strip, fence or column settings).
 
 Failing cases, one defect each, are kept in tests/cases/floorplan/. For
 example, this one has the ACE pins west of the AXI4 pins and exits 1:
@@ -100,6 +113,16 @@ STRIP_REGION = "read_strip_"
 READ_PIN = re.compile(r"^A_DOUT\[(\d+)\]$")
 CHECK_GROUPS = ("outline", "macros", "pins", "scan", "layers", "spare_grid", "channel_mouths", "read_strip",
                 "ring_fence")
+
+# Macro column outline of the dual-core derivative
+# The die may be no larger than the base's, since the cells and macros are the same.
+COLUMN_ASPECT = 1.14
+COLUMN_ASPECT_TOLERANCE = 0.03
+COLUMN_DIE_AREA_MAX = 2990170.0
+COLUMN_TOLERANCE = 0.01
+COLUMN_SOUTH_GROUPS = [["axi_"], ["ace_"]]
+COLUMN_WEST_GROUPS = [["ld0_"], ["ld1_"], ["st_"], ["mmu_"], ["=clk", "=rst_n"], ["ring_"], ["scan_"]]
+COLUMN_WEST_LAYERS = {"Metal3", "Metal5"}
 
 
 class Report:
@@ -188,6 +211,34 @@ def read_settings_files(paths):
         with open(joined, "w") as handle:
             handle.write("\n\n".join(texts) + "\n")
         return layout_db.read_settings(joined)
+
+
+def macro_column(settings):
+    """Groups of MACRO_COLUMN from south to north as (name, [lower, upper]), or None without one."""
+    if not settings.get("MACRO_COLUMN", "").strip():
+        return None
+    needed(settings, ("MACRO_CHANNEL", "MACRO_PLACE_HALO", "CORE_AREA"), "MACRO_COLUMN is set")
+    groups = []
+    for entry in settings["MACRO_COLUMN"].split():
+        group, _, names = entry.partition("=")
+        names = [name for name in names.split(",") if name]
+        if not group or len(names) not in (1, 2):
+            raise layout_db.ParseError(f"MACRO_COLUMN entry '{entry}' is neither GROUP=MACRO nor GROUP=LOWER,UPPER")
+        groups.append((group, names))
+    names = [name for _, members in groups for name in members]
+    if len({group for group, _ in groups}) != len(groups) or len(set(names)) != len(names):
+        raise layout_db.ParseError("MACRO_COLUMN names a group or a macro twice")
+    unknown = [group for group in settings.get("DATA_CHANNELS", "").split() if group not in dict(groups)]
+    if unknown:
+        raise layout_db.ParseError(f"DATA_CHANNELS names {', '.join(unknown)}, which MACRO_COLUMN does not")
+    return groups
+
+
+def core_setting(settings):
+    values = settings["CORE_AREA"].split()
+    if len(values) != 4:
+        raise layout_db.ParseError(f"CORE_AREA = '{settings['CORE_AREA']}' is not four numbers")
+    return tuple(float(value) for value in values)
 
 
 def box_distance(first, second):
@@ -296,7 +347,7 @@ def placed_off_rows(design, lef):
 
 # Utilization and outline
 
-def check_outline(design, lef, settings, report):
+def check_outline(design, lef, settings, column, report):
     core = design.core
     if core is None:
         report.add("outline", False, "the DEF has no placement rows")
@@ -333,8 +384,17 @@ def check_outline(design, lef, settings, report):
                f"core {core_area:.0f} um2; target {UTILIZATION} +/- {UTILIZATION_TOLERANCE})")
 
     aspect = width / height
-    report.add("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
-               f"{aspect:.3f} ({width:.1f} x {height:.1f} um; target {ASPECT} +/- {ASPECT_TOLERANCE})")
+    target, tolerance = (COLUMN_ASPECT, COLUMN_ASPECT_TOLERANCE) if column else (ASPECT, ASPECT_TOLERANCE)
+    report.add("aspect", abs(aspect - target) <= tolerance,
+               f"{aspect:.3f} ({width:.1f} x {height:.1f} um; target {target} +/- {tolerance})")
+
+    # Keep the column outline's die within the base's area
+    if column:
+        die_width = design.die[2] - design.die[0]
+        die_height = design.die[3] - design.die[1]
+        die_area = die_width * die_height
+        report.add("die_size", die_area <= COLUMN_DIE_AREA_MAX,
+                   f"{die_area:.0f} um2 ({die_width:.2f} x {die_height:.2f} um; limit {COLUMN_DIE_AREA_MAX:.0f} um2)")
 
 
 # Macro halos and orientation
@@ -365,7 +425,7 @@ def macro_pin_side(component, macro, box):
     return side if sides[side] else None
 
 
-def check_macros(design, lef, settings, report):
+def check_macros(design, lef, settings, column, report):
     macros = [component for component in design.components.values()
               if lef.macros[component.cell].cell_class.startswith("BLOCK")]
     if not macros:
@@ -453,6 +513,9 @@ def check_macros(design, lef, settings, report):
         detail = (f"{halo_text} clear of rows; {off_row} of {cells} cells are off the rows "
                   "(not legalized yet), so cells were not judged")
     report.add("macro_halo", not problems, "; ".join(problems) if problems else detail)
+    if column:
+        check_column(design, lef, settings, column, boxes, report)
+        return
 
     # Face each pin edge to a logic channel
     problems = []
@@ -512,6 +575,93 @@ def check_macros(design, lef, settings, report):
     report.add("macro_orientation", not problems, detail)
 
 
+# Macro column
+
+def column_channels(column, boxes, core):
+    """Each group's channel as (group, south, north, west end), from the placed macros, south to north.
+    A group of one faces north up to the next group's back, or to the core's edge."""
+    channels = []
+    for index, (group, names) in enumerate(column):
+        if any(name not in boxes for name in names):
+            continue
+        lower = boxes[names[0]]
+        if len(names) == 2:
+            north = boxes[names[1]][1]
+        elif index + 1 < len(column) and column[index + 1][1][0] in boxes:
+            north = boxes[column[index + 1][1][0]][1]
+        else:
+            north = core[3]
+        channels.append((group, lower[3], north, max(boxes[name][0] for name in names)))
+    return channels
+
+
+def check_column(design, lef, settings, column, boxes, report):
+    core = core_setting(settings)
+    channel = float(settings["MACRO_CHANNEL"])
+    halo_y = halo_pair(settings)[1]
+    macros = {clean(component.name): component for component in design.components.values()
+              if lef.macros[component.cell].cell_class.startswith("BLOCK")}
+    boxes = {clean(name): box for name, box in boxes.items()}
+
+    # Find every macro of the column, and no other
+    listed = [name for _, names in column for name in names]
+    missing = [name for name in listed if name not in macros]
+    problems = [f"{name} of MACRO_COLUMN is not in the DEF" for name in missing]
+    problems += [f"{name} stands outside MACRO_COLUMN" for name in sorted(set(macros) - set(listed))]
+
+    # Stand each macro against the east edge, the lower one of a group mirrored to face north
+    for group, names in column:
+        for position, name in enumerate(names):
+            if name not in macros:
+                continue
+            component = macros[name]
+            box = boxes[name]
+            orient, facing = ("FS", "north") if position == 0 else ("N", "south")
+            if component.orient != orient:
+                problems.append(f"{name} ({group}) is {component.orient}, not {orient}")
+            side = macro_pin_side(component, lef.macros[component.cell], box)
+            if side != facing:
+                problems.append(f"{name} ({group}) has its pins on the {side or 'no'} edge, not the {facing}")
+            if abs(box[2] - core[2]) > COLUMN_TOLERANCE:
+                problems.append(f"{name} ({group}) ends at x = {box[2]:.2f} um, not on the core's east edge "
+                                f"at {core[2]:.2f} um")
+
+    # Stack the groups in order from the core's south edge to its north edge
+    channels = column_channels(column, boxes, core)
+    gaps = []
+    if not missing:
+        first = boxes[column[0][1][0]]
+        last = boxes[column[-1][1][-1]]
+        if abs(first[1] - core[1]) > COLUMN_TOLERANCE:
+            problems.append(f"{column[0][1][0]} starts at y = {first[1]:.2f} um, not on the core's south edge "
+                            f"at {core[1]:.2f} um")
+        if len(column[-1][1]) == 2 and abs(last[3] - core[3]) > COLUMN_TOLERANCE:
+            problems.append(f"{column[-1][1][-1]} ends at y = {last[3]:.2f} um, not on the core's north edge "
+                            f"at {core[3]:.2f} um")
+        for group, south, north, _ in channels:
+            if abs(north - south - channel) > COLUMN_TOLERANCE:
+                problems.append(f"the {group} channel is {north - south:.2f} um high "
+                                f"(y = {south:.2f} to {north:.2f} um), not {channel:g} um")
+        for (group, names), (_, following) in zip(column, column[1:]):
+            if len(names) == 1:
+                continue
+            gap = boxes[following[0]][1] - boxes[names[1]][3]
+            gaps.append(gap)
+            if gap < 0:
+                problems.append(f"{following[0]} starts {-gap:.2f} um below the top of the {group} group")
+            elif gap < halo_y - COLUMN_TOLERANCE:
+                problems.append(f"the {group} group stands {gap:.2f} um below the next, less than the "
+                                f"{halo_y:g} um halo")
+    if problems:
+        report.add("macro_column", False, listing(problems))
+        return
+    order = ", ".join(f"{group} {south:.2f} to {north:.2f}" for group, south, north, _ in channels)
+    gap_text = ", ".join(f"{gap:.2f}" for gap in gaps)
+    report.add("macro_column", True,
+               f"{len(listed)} macros in {len(column)} groups on the east edge at x = {core[2]:.2f} um, "
+               f"from y = {core[1]:.2f} to {core[3]:.2f} um; channels {order} um; gaps {gap_text or 'none'} um")
+
+
 # Pins
 
 def pin_side(pin, die):
@@ -521,7 +671,9 @@ def pin_side(pin, die):
     return side if distances[side] <= 1.0 else None
 
 
-def check_pins(design, report):
+def check_pins(design, column, report):
+    south_groups, west_groups = (COLUMN_SOUTH_GROUPS, COLUMN_WEST_GROUPS) if column else (SOUTH_GROUPS, WEST_GROUPS)
+    west_layers = COLUMN_WEST_LAYERS if column else WEST_LAYERS
     signal_pins = [pin for pin in design.pins.values()
                    if pin.use not in ("POWER", "GROUND") and not pin.special]
     if not signal_pins:
@@ -540,11 +692,11 @@ def check_pins(design, report):
         name = clean(pin.name)
         side = pin_side(pin, design.die)
         layers = {shape[0] for shape in pin.shapes}
-        south_index = group_index(name, SOUTH_GROUPS)
+        south_index = group_index(name, south_groups)
         if south_index is not None:
             wanted, allowed = "south", SOUTH_LAYERS
-        elif group_index(name, WEST_GROUPS) is not None:
-            wanted, allowed = "west", WEST_LAYERS
+        elif group_index(name, west_groups) is not None:
+            wanted, allowed = "west", west_layers
         else:
             problems.append(f"{name} belongs to no pin group")
             continue
@@ -563,8 +715,11 @@ def check_pins(design, report):
         detail += f"; and {len(problems) - 10} more"
     report.add("pin_sides", not problems, detail)
     detail = "; ".join(layer_problems[:10]) if layer_problems else \
-        "south pins on Metal2 and Metal4, west pins on Metal3"
+        f"south pins on Metal2 and Metal4, west pins on {' and '.join(sorted(west_layers))}"
     report.add("pin_layers", not layer_problems, detail)
+    if column:
+        report.skip("pin_order", "the column outline's pin order is held to PIN_ORDER by check_pin_order.py")
+        return
 
     # Order the south edge, west to east
     south.sort()
@@ -957,12 +1112,39 @@ def mouth_boxes(design, lef, settings):
             ("east", (east_x - halo_x, south, east_x + depth, north))], None
 
 
-def check_channel_mouths(design, lef, settings, sections, report):
+def column_mouth_boxes(design, lef, settings, column):
+    """The mouths of the column's DATA_CHANNELS as flow/floorplan_dual.tcl cuts them, from the placed macros."""
+    boxes = {clean(component.name): layout_db.component_box(component, lef.macros[component.cell])
+             for component in design.components.values()
+             if lef.macros[component.cell].cell_class.startswith("BLOCK")}
+    channels = {group: (south, north, west) for group, south, north, west in
+                column_channels(column, boxes, core_setting(settings))}
+    depth = float(settings["MOUTH_DEPTH"])
+    halo_x = halo_pair(settings)[0]
+    mouths = []
+    for group in settings.get("DATA_CHANNELS", "").split():
+        if group not in channels:
+            return None, f"a macro of the {group} group is not in the DEF"
+        south, north, west = channels[group]
+        if north <= south:
+            return None, (f"the {group} channel runs from y = {south:.2f} to {north:.2f} um, "
+                          "so its macros are out of order")
+        mouths.append((group, (west - halo_x, south, west + depth, north)))
+    return mouths, None
+
+
+def check_channel_mouths(design, lef, settings, sections, column, report):
     if not settings.get("MOUTH_DEPTH", "").strip():
         report.skip("channel_mouths", "MOUTH_DEPTH is not set in the settings, so no mouth is expected")
         return
     needed(settings, ("MACRO_PLACE_HALO",), "MOUTH_DEPTH is set")
-    mouths, reason = mouth_boxes(design, lef, settings)
+    if column and not settings.get("DATA_CHANNELS", "").strip():
+        report.skip("channel_mouths", "DATA_CHANNELS names no channel of the column, so no mouth is expected")
+        return
+    if column:
+        mouths, reason = column_mouth_boxes(design, lef, settings, column)
+    else:
+        mouths, reason = mouth_boxes(design, lef, settings)
     if mouths is None:
         report.add("channel_mouths", False, reason)
         return
@@ -1022,8 +1204,12 @@ def check_channel_mouths(design, lef, settings, sections, report):
             intruders.append(f"{clean(component.name)} ({component.cell})")
         if intruders:
             problems.append(f"{plural(len(intruders), 'cell')} in the {side} mouth: {', '.join(intruders[:5])}")
-    boxes = ", ".join(f"{side} {box[0]:.2f} to {box[2]:.2f}" for side, box in mouths)
-    detail = f"{boxes} um by {mouths[0][1][1]:.2f} to {mouths[0][1][3]:.2f} um"
+    if column:
+        detail = "; ".join(f"{side} x = {box[0]:.2f} to {box[2]:.2f} um, y = {box[1]:.2f} to {box[3]:.2f} um"
+                           for side, box in mouths)
+    else:
+        boxes = ", ".join(f"{side} {box[0]:.2f} to {box[2]:.2f}" for side, box in mouths)
+        detail = f"{boxes} um by {mouths[0][1][1]:.2f} to {mouths[0][1][3]:.2f} um"
     if problems:
         report.add("channel_mouths", False, f"{detail}: {listing(problems)}")
         return
@@ -1286,7 +1472,9 @@ def check_ring_fence(design, lef, settings, sections, report):
     first, last = ring_stretch(settings["PIN_ORDER"])
     west, south = (float(value) for value in settings["CORE_AREA"].split()[:2])
     reach = float(settings["RING_REGISTER_REACH"])
-    expected = (west, max(south, first - reach), west + float(settings["RING_REGISTER_DEPTH"]), last + reach)
+    north = float(settings["CORE_AREA"].split()[3])
+    expected = (west, max(south, first - reach), west + float(settings["RING_REGISTER_DEPTH"]),
+                min(north, last + reach))
     text = f"x = {expected[0]:.2f} to {expected[2]:.2f} um, y = {expected[1]:.2f} to {expected[3]:.2f} um"
     boxes = sections.regions.get(RING_REGION)
     if not boxes:
@@ -1424,14 +1612,18 @@ def main():
               f"{len(design.nets)} nets", flush=True)
 
         sections = read_sections(args.def_file, design)
+        column = macro_column(settings)
+        if column:
+            print(f"macro column of {plural(len(column), 'group')}, south to north: "
+                  + ", ".join(group for group, _ in column), flush=True)
         checks = {
-            "outline": lambda: check_outline(design, lef, settings, report),
-            "macros": lambda: check_macros(design, lef, settings, report),
-            "pins": lambda: check_pins(design, report),
+            "outline": lambda: check_outline(design, lef, settings, column, report),
+            "macros": lambda: check_macros(design, lef, settings, column, report),
+            "pins": lambda: check_pins(design, column, report),
             "scan": lambda: check_scan(design, lef, report),
             "layers": lambda: check_layers(design, settings, args.flow_dir, report),
             "spare_grid": lambda: check_spare_grid(design, lef, settings, sections, report),
-            "channel_mouths": lambda: check_channel_mouths(design, lef, settings, sections, report),
+            "channel_mouths": lambda: check_channel_mouths(design, lef, settings, sections, column, report),
             "read_strip": lambda: check_read_strip(design, lef, settings, report),
             "ring_fence": lambda: check_ring_fence(design, lef, settings, sections, report),
         }

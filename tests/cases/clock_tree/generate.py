@@ -5,6 +5,8 @@ Writes lead_good.txt, arrivals of the block's seven SRAM clock pins, the
 four read banks and a few other registers in both modes and corners, with
 the undrated arrivals that the lead is measured on, and one file for each
 defect next to it. settings_lead.mk names the macros, buses and limits.
+sram_lead_good.txt and sram_lead_large.txt hold every SRAM clock pin
+against the mean register of clk, with the limit in settings_sram_lead.mk.
 Run it from this folder.
 """
 
@@ -73,6 +75,45 @@ def arrivals(title, **defect):
     return "\n".join(lines) + "\n"
 
 
+# Every SRAM clock pin against the mean register of its clock
+SRAM_MACROS = [macro for macro, _ in PAIRS] + TAGS
+SRAM_LEADS = {macro: 0.10 + 0.015 * index for index, macro in enumerate(SRAM_MACROS)}
+SRAM_LEAD_MAX = 0.2
+REGISTER_MEAN = 1.50
+
+
+def sram_block(mode, corner, leads):
+    """One mode and corner: 200 clk registers around 1.50 ns late at slow, each SRAM its lead ahead,
+    and a ring clock with registers alone."""
+    scale = 1.0 if corner == "slow" else FAST_SCALE
+    sinks = [("clk", "register", f"u_core.state_reg[{bit}]$_DFF_PN0_/CLK",
+              REGISTER_MEAN + 0.05 * ((bit % 11) - 5) / 5) for bit in range(200)]
+    sinks += [("clk", "macro", f"{macro}/A_CLK", REGISTER_MEAN - leads[macro]) for macro in SRAM_MACROS]
+    sinks += [("ring_clk", "register", f"u_ring.shift_reg[{bit}]$_DFF_PN0_/CLK", 0.50 + 0.002 * bit)
+              for bit in range(8)]
+    lines = ["ANNOTATION unannotated=0 partial=0",
+             f"BEGIN mode={mode} corner={corner} clocks=propagated parasitics=spef "
+             f"macros={len(SRAM_MACROS)} libraries={LIBRARIES}"]
+    pins = 0
+    for clock, kind, name, arrival in sinks:
+        late = arrival * scale
+        for listed in (["register", "macro"] if kind == "macro" else ["register"]):
+            lines.append(f"PIN {clock} {listed} {late:.4f} {late * DERATE_EARLY:.4f} {name}")
+            pins += 1
+        if kind == "macro":
+            lines.append(f"IDLE macro {name.replace('A_CLK', 'A_BIST_CLK')}")
+    lines.append(f"END mode={mode} corner={corner} pins={pins}")
+    return lines
+
+
+def sram_arrivals(title, leads=None):
+    lines = [f"# {title}"]
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            lines += sram_block(mode, corner, {**SRAM_LEADS, **(leads or {})})
+    return "\n".join(lines) + "\n"
+
+
 def main():
     cases = {
         "lead_good.txt": arrivals("Read-bank leads of 0.18 to 0.21 ns at slow"),
@@ -84,6 +125,10 @@ def main():
                                            drop_macro="u_data_way0_odd.u_macro"),
         "lead_missing_register.txt": arrivals("One read-bank register has no undrated arrival",
                                               drop_register="u_read_bank_even.way1_held[40]$_DFF_PN0_/CLK"),
+        "sram_lead_good.txt": sram_arrivals("SRAM clock pins 0.10 to 0.19 ns ahead of the clk registers at slow"),
+        "sram_lead_large.txt": sram_arrivals("The physical tags' clock pin 0.25 ns ahead of the clk registers at slow",
+                                             leads={"u_ptag.u_macro": 0.25}),
+        "settings_sram_lead.mk": "\n".join(["# Clock tree", f"export SRAM_LEAD_MAX = {SRAM_LEAD_MAX}", ""]),
         "settings_lead.mk": "\n".join([
             "# Read-bank strip",
             f"export READ_STRIP_MACROS = {' '.join(macro for macro, _ in PAIRS)}",

@@ -8,7 +8,8 @@ failed=0
 # hold parasitics estimated from placement, one with the clock nets and one without.
 lefs=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef
 
-# The read-bank lead's arrivals and settings are written by generate.py in this folder.
+# The read-bank lead's and the SRAM lead's arrivals and settings are written by generate.py
+# in this folder.
 
 # Keep the ring's arrivals on its SPEF for the comparisons further down
 saved=$(mktemp -d)
@@ -67,6 +68,12 @@ done <<CASES
 0 --report $cases/lead_large.txt --settings flow/settings.mk
 2 --report $cases/lead_good.txt --settings $cases/missing.mk
 0 --report $cases/lead_good.txt --against $cases/lead_good.txt --settings $cases/settings_lead.mk
+0 --report $cases/sram_lead_good.txt --settings $cases/settings_sram_lead.mk
+1 --report $cases/sram_lead_large.txt --settings $cases/settings_sram_lead.mk
+1 --report $cases/sram_lead_large.txt --settings flow/settings.mk --settings flow/settings_dual.mk
+0 --report $cases/sram_lead_large.txt
+0 --report $cases/sram_lead_large.txt --settings flow/settings.mk
+2 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --settings $cases/settings_sram_lead.mk
 CASES
 
 if [ "$failed" -ne 0 ]; then

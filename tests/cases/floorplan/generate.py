@@ -7,7 +7,9 @@ and one DEF for each defect next to it. good_spares.def has the block's
 own core, macros, channel mouths and ring fence with a spare group at
 each grid point of settings_spares.mk that has room, and its defects stand
 next to it. good_strip.def adds the read-bank strips of settings_strip.mk
-along the four data macros, read with settings_spares.mk first. Run it
+along the four data macros, read with settings_spares.mk first.
+good_column.def has the dual-core derivative's macro column, mouths, pins
+and ring fence for settings_column.mk, with its defects next to it. Run it
 from this folder.
 """
 
@@ -609,6 +611,203 @@ scan_en
 """
 
 
+# The dual-core derivative's macro column against the east edge
+
+COLUMN_CORE = (10.08, 11.34, 1830.24, 1610.28)
+COLUMN_SITES = 3792
+COLUMN_ROWS = 423
+COLUMN_GROUPS = [("ptag", [("u_ptag.u_macro", PTAG_MACRO)]),
+                 ("odd", [("u_data_way0_odd.u_macro", DATA_MACRO), ("u_data_way1_odd.u_macro", DATA_MACRO)]),
+                 ("tag", [("u_vtag0.u_macro", TAG_MACRO), ("u_vtag1.u_macro", TAG_MACRO)]),
+                 ("even", [("u_data_way0_even.u_macro", DATA_MACRO), ("u_data_way1_even.u_macro", DATA_MACRO)])]
+COLUMN_CHANNELS = ["odd", "even"]
+COLUMN_RING_PINS = (1500.0, 1590.0)
+COLUMN_WEST_PINS = ["clk", "rst_n", "ld0_req_valid", "ld1_req_valid", "st_req_valid", "mmu_req_valid"]
+COLUMN_RING_PIN_NAMES = ["ring_clk", "ring_in", "ring_out", "scan_en", "scan_in[0]", "scan_out[0]"]
+COLUMN_SOUTH_PINS = ["axi_arvalid", "axi_rvalid", "axi_awvalid", "ace_acvalid", "ace_crvalid", "ace_cdvalid"]
+
+
+def column_core(rows):
+    return (COLUMN_CORE[0], COLUMN_CORE[1], COLUMN_CORE[2], round(COLUMN_CORE[1] + rows * ROW_HEIGHT, 2))
+
+
+def column_floorplan(core):
+    """Macros and data-channel mouths as flow/floorplan_dual.tcl places and cuts them."""
+    height = sum(size[2] for _, members in COLUMN_GROUPS for _, size in members) + CHANNEL * len(COLUMN_GROUPS)
+    gaps = sum(1 for _, members in COLUMN_GROUPS[:-1] if len(members) == 2)
+    gap = (core[3] - core[1] - height) / gaps
+    macros = []
+    mouths = []
+    y = core[1]
+    for group, members in COLUMN_GROUPS:
+        (lower, size), upper = members[0], members[1:]
+        macros.append((lower, size, round(core[2] - size[1], 2), round(y, 2), "FS"))
+        south = y + size[2]
+        west = core[2] - size[1]
+        y = south + CHANNEL
+        if upper:
+            name, size = upper[0]
+            macros.append((name, size, round(core[2] - size[1], 2), round(y, 2), "N"))
+            west = max(west, core[2] - size[1])
+            y += size[2] + gap
+        if group in COLUMN_CHANNELS:
+            mouths.append((round(west - HALO, 2), round(south, 2), round(west + MOUTH_DEPTH, 2),
+                           round(south + CHANNEL, 2)))
+    return macros, mouths
+
+
+def build_column(rows=COLUMN_ROWS, swap=None, move=None, turn=None, mouth_cell=False, mouth_rows=True,
+                 mouth_blockage=True, south_pin=None):
+    core = column_core(rows)
+    die = (0.0, 0.0, round(core[2] + COLUMN_CORE[0], 2), round(core[3] + COLUMN_CORE[1], 2))
+    macros, mouths = column_floorplan(core)
+    if swap:
+        names = [macro[0] for macro in macros]
+        first, second = names.index(swap[0]), names.index(swap[1])
+        macros[first], macros[second] = (swap[1],) + macros[first][1:], (swap[0],) + macros[second][1:]
+    if move:
+        macros = [(name, size, x - move[1], y, orient) if name == move[0] else (name, size, x, y, orient)
+                  for name, size, x, y, orient in macros]
+    if turn:
+        macros = [(name, size, x, y, turn[1] if name == turn[0] else orient) for name, size, x, y, orient in macros]
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN l1d ;",
+             f"UNITS DISTANCE MICRONS {DBU} ;", "", f"DIEAREA ( 0 0 ) ( {dbu(die[2])} {dbu(die[3])} ) ;"]
+
+    def span(left, right):
+        first = math.floor((left - core[0]) / SITE_WIDTH + 1e-9)
+        end = math.ceil((right - core[0]) / SITE_WIDTH - 1e-9)
+        return max(first, 0), min(end, COLUMN_SITES)
+
+    # Cut the rows at the halos and, over whole rows, at the mouths
+    halos = [(x - HALO, y - HALO, x + size[1] + HALO, y + size[2] + HALO) for _, size, x, y, _ in macros]
+    cut_mouths = mouths if mouth_rows else mouths[:-1]
+    for row in range(rows):
+        bottom = core[1] + row * ROW_HEIGHT
+        top = bottom + ROW_HEIGHT
+        cuts = [span(box[0], box[2]) for box in halos if bottom < box[3] and top > box[1]]
+        cuts += [span(box[0], box[2]) for box in cut_mouths if bottom >= box[1] - 1e-6 and top <= box[3] + 1e-6]
+        start = 0
+        part = 0
+        orient = "N" if row % 2 == 0 else "FS"
+        for first, end in sorted(cuts) + [(COLUMN_SITES, COLUMN_SITES)]:
+            if first > start:
+                lines.append(f"ROW ROW_{row}_{part} CoreSite {dbu(core[0] + start * SITE_WIDTH)} {dbu(bottom)} "
+                             f"{orient} DO {first - start} BY 1 STEP {dbu(SITE_WIDTH)} 0 ;")
+                part += 1
+            start = max(start, end)
+
+    # Put the ring registers in their fence, at the north end of the west edge
+    components = [(name, size[0], x, y, orient, "FIXED") for name, size, x, y, orient in macros]
+    fence_row = math.ceil((COLUMN_RING_PINS[0] - 40.0 - core[1]) / ROW_HEIGHT)
+    x = core[0]
+    row = fence_row
+    for name, cell, width in RING_CELLS:
+        if x + width > core[0] + 80.0:
+            row += 1
+            x = core[0]
+        components.append((name, cell, x, core[1] + row * ROW_HEIGHT, "N" if row % 2 == 0 else "FS", "PLACED"))
+        x += width + SITE_WIDTH
+
+    # Stand a few registers in the logic region
+    for index in range(12):
+        row = 100 + 2 * (index // 4)
+        components.append((f"u_fill.entry_reg_{index}", FLOP, core[0] + 200.0 + (index % 4) * 20.16,
+                           core[1] + row * ROW_HEIGHT, "N", "PLACED"))
+    if mouth_cell:
+        mouth = mouths[0]
+        row = math.ceil((mouth[1] - core[1]) / ROW_HEIGHT) + 10
+        components.append(("u_read_bank_odd.stray_buffer", "sg13g2_buf_1", mouth[0] + 60.0,
+                           core[1] + row * ROW_HEIGHT, "N" if row % 2 == 0 else "FS", "PLACED"))
+    lines += ["", f"COMPONENTS {len(components)} ;"]
+    for name, cell, cx, cy, orient, status in components:
+        lines.append(f"    - {name} {cell} + {status} ( {dbu(cx)} {dbu(cy)} ) {orient} ;")
+    lines.append("END COMPONENTS")
+
+    # Put the core side and the ring and scan pins on the west edge, AXI4 and ACE on the south
+    pins = []
+    for number, name in enumerate(COLUMN_WEST_PINS):
+        edge = "south" if name == south_pin else "west"
+        pins.append((name, "Metal3" if number % 2 == 0 else "Metal5", edge, 591.0 + 100.0 * number))
+    step = (COLUMN_RING_PINS[1] - COLUMN_RING_PINS[0]) / (len(COLUMN_RING_PIN_NAMES) - 1)
+    for number, name in enumerate(COLUMN_RING_PIN_NAMES):
+        pins.append((name, "Metal3" if number % 2 == 0 else "Metal5", "west", COLUMN_RING_PINS[0] + number * step))
+    for number, name in enumerate(COLUMN_SOUTH_PINS):
+        pins.append((name, "Metal2" if number % 2 == 0 else "Metal4", "south", 420.0 + 100.0 * number))
+    lines += ["", f"PINS {len(pins)} ;"]
+    for name, layer, edge, along in pins:
+        direction = "OUTPUT" if name in ("ring_out", "scan_out[0]") else "INPUT"
+        shape, location = (("( -140 0 ) ( 140 840 )", f"{dbu(along)} 0") if edge == "south"
+                           else ("( 0 -140 ) ( 840 140 )", f"0 {dbu(along)}"))
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"      + PORT + LAYER {layer} {shape} + PLACED ( {location} ) N ;")
+    lines.append("END PINS")
+
+    # Clock the ring registers from ring_clk, two of them through a clock gate
+    flops = [name for name, _, _ in RING_CELLS if name.startswith("u_ring.shift")]
+    gated = [name for name, _, _ in RING_CELLS if name.startswith("u_ring.counter")]
+    nets = [("ring_clk", [("PIN", "ring_clk"), ("u_ring.u_clock_buffer", "A")]),
+            ("ring_clk_buffered", [("u_ring.u_clock_buffer", "X"), ("u_ring.u_clock_gate.u_cell", "CLK")]
+             + [(name, "CLK") for name in flops]),
+            ("ring_clk_gated", [("u_ring.u_clock_gate.u_cell", "GCLK")] + [(name, "CLK") for name in gated]),
+            ("clk", [("PIN", "clk")] + [(f"u_fill.entry_reg_{index}", "CLK") for index in range(12)])]
+    lines += ["", f"NETS {len(nets)} ;"]
+    for name, connections in nets:
+        text = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
+        lines.append(f"    - {name} {text} + USE CLOCK ;")
+    lines.append("END NETS")
+
+    # Block the mouths and fence the ring registers
+    blocked = mouths if mouth_blockage else mouths[:-1]
+    lines += ["", f"BLOCKAGES {len(blocked)} ;"]
+    for box in blocked:
+        lines.append(f"    - PLACEMENT RECT ( {dbu(box[0])} {dbu(box[1])} ) ( {dbu(box[2])} {dbu(box[3])} ) ;")
+    fence = (core[0], COLUMN_RING_PINS[0] - 40.0, core[0] + 80.0, min(core[3], COLUMN_RING_PINS[1] + 40.0))
+    members = [name for name, _, _ in RING_CELLS]
+    lines += ["END BLOCKAGES", "", "REGIONS 1 ;",
+              f"    - ring_registers ( {dbu(fence[0])} {dbu(fence[1])} ) ( {dbu(fence[2])} {dbu(fence[3])} ) ;",
+              "END REGIONS", "", "GROUPS 1 ;", f"    - ring_registers {' '.join(members)}",
+              "      + REGION ring_registers ;", "END GROUPS", "", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def column_settings(rows=COLUMN_ROWS, outline_only=False):
+    core = column_core(rows)
+    text = ["# Floorplan",
+            f"export DIE_AREA = 0 0 {core[2] + COLUMN_CORE[0]:.2f} {core[3] + COLUMN_CORE[1]:.2f}",
+            f"export CORE_AREA = {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f}", ""]
+    if outline_only:
+        return "\n".join(text)
+    groups = " ".join(f"{group}={','.join(name for name, _ in members)}" for group, members in COLUMN_GROUPS)
+    text[-1:] = [f"export MACRO_PLACE_HALO = {HALO:g} {HALO:g}",
+                 f"export MACRO_CHANNEL = {CHANNEL:g}",
+                 f"export MOUTH_DEPTH = {MOUTH_DEPTH:g}",
+                 "export PIN_ORDER = tests/cases/floorplan/pins_column.txt",
+                 "export RING_REGISTER_DEPTH = 80",
+                 "export RING_REGISTER_REACH = 40",
+                 "",
+                 "# Macro column",
+                 f"export MACRO_COLUMN = {groups}",
+                 f"export DATA_CHANNELS = {' '.join(COLUMN_CHANNELS)}",
+                 ""]
+    return "\n".join(text)
+
+
+PINS_COLUMN = f"""# Ring and scan pins, at the north end of the west edge
+stretch west {COLUMN_RING_PINS[0]:g} {COLUMN_RING_PINS[1]:g}
+{chr(10).join(COLUMN_RING_PIN_NAMES)}
+"""
+
+COLUMN_UNKNOWN_CHANNEL = """# Macro column
+export DATA_CHANNELS = odd spine
+"""
+
+# Read over settings.mk, this holds good.def's wide outline to the column's aspect ratio
+COLUMN_ONLY = f"""# Macro column
+export MACRO_CHANNEL = {CHANNEL:g}
+export MACRO_COLUMN = pair=u_sram_lower,u_sram_upper
+"""
+
+
 def main():
     cases = {
         "good.def": build(),
@@ -653,6 +852,22 @@ def main():
         "bad_strip_stranger.def": build_spares(strips=True, strip_stranger=4),
         "bad_strip_mouth_cell.def": build_spares(strips=True, strip_stranger=56),
         "bad_strip_rows.def": build_spares(strips=True, strip_rows=False),
+    })
+    cases.update({
+        "good_column.def": build_column(),
+        "bad_column_swap.def": build_column(swap=("u_data_way0_odd.u_macro", "u_data_way0_even.u_macro")),
+        "bad_column_off_edge.def": build_column(move=("u_vtag1.u_macro", 20.0)),
+        "bad_column_orientation.def": build_column(turn=("u_ptag.u_macro", "N")),
+        "bad_column_mouth_cell.def": build_column(mouth_cell=True),
+        "bad_column_mouth_rows.def": build_column(mouth_rows=False),
+        "bad_column_mouth_blockage.def": build_column(mouth_blockage=False),
+        "bad_column_pin_side.def": build_column(south_pin="st_req_valid"),
+        "bad_column_die.def": build_column(rows=COLUMN_ROWS + 1),
+        "settings_column.mk": column_settings(),
+        "settings_column_tall.mk": column_settings(rows=COLUMN_ROWS + 1, outline_only=True),
+        "settings_column_unknown_channel.mk": COLUMN_UNKNOWN_CHANNEL,
+        "settings_column_only.mk": COLUMN_ONLY,
+        "pins_column.txt": PINS_COLUMN,
     })
     cases["settings_strip.mk"] = STRIP_SETTINGS
     cases["settings_strip_off.mk"] = STRIP_OFF_SETTINGS

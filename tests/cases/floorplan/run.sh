@@ -6,6 +6,7 @@ failed=0
 
 # Each row: DEF, settings (several joined by commas, read in turn), expected exit status,
 # check that must fail (or na:check that must be reported as not applicable), options
+# The macro column's DEFs hold a few cells only, so their utilization lies below the band.
 while read -r def settings status check options; do
     [ -z "$def" ] && continue
     settings_options=""
@@ -76,6 +77,18 @@ bad_strip_reach.def settings_spares.mk,settings_strip.mk 1 read_strip --only spa
 bad_strip_stranger.def settings_spares.mk,settings_strip.mk 1 read_strip --only spare_grid,channel_mouths,read_strip,ring_fence
 bad_strip_mouth_cell.def settings_spares.mk,settings_strip.mk 1 channel_mouths --only spare_grid,channel_mouths,read_strip,ring_fence
 bad_strip_rows.def settings_spares.mk,settings_strip.mk 1 read_strip --only spare_grid,channel_mouths,read_strip,ring_fence
+good_column.def settings_column.mk 0 na:pin_order --only macros,pins,channel_mouths,ring_fence
+good_column.def settings_column.mk 1 utilization --only outline
+bad_column_die.def settings_column.mk,settings_column_tall.mk 1 die_size --only outline
+good.def settings.mk,settings_column_only.mk 1 aspect --only outline
+bad_column_swap.def settings_column.mk 1 macro_column --only macros,pins,channel_mouths,ring_fence
+bad_column_off_edge.def settings_column.mk 1 macro_column --only macros,pins,channel_mouths,ring_fence
+bad_column_orientation.def settings_column.mk 1 macro_column --only macros,pins,channel_mouths,ring_fence
+bad_column_mouth_cell.def settings_column.mk 1 channel_mouths --only macros,pins,channel_mouths,ring_fence
+bad_column_mouth_rows.def settings_column.mk 1 channel_mouths --only macros,pins,channel_mouths,ring_fence
+bad_column_mouth_blockage.def settings_column.mk 1 channel_mouths --only macros,pins,channel_mouths,ring_fence
+bad_column_pin_side.def settings_column.mk 1 pin_sides --only macros,pins,channel_mouths,ring_fence
+good_column.def settings_column.mk,settings_column_unknown_channel.mk 2 - --only macros
 CASES
 
 if [ "$failed" -ne 0 ]; then

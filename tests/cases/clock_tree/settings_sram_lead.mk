@@ -1,0 +1,2 @@
+# Clock tree
+export SRAM_LEAD_MAX = 0.2

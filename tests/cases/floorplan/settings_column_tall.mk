@@ -1,0 +1,3 @@
+# Floorplan
+export DIE_AREA = 0 0 1840.32 1625.40
+export CORE_AREA = 10.08 11.34 1830.24 1614.06

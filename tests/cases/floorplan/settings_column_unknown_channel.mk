@@ -1,0 +1,2 @@
+# Macro column
+export DATA_CHANNELS = odd spine
