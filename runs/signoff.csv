@@ -31,6 +31,22 @@ l1d_130,setup_slack_ns,0.164929
 l1d_130,synth_cells,28566
 l1d_130,timed_endpoints,32016
 l1d_130,wire_length_um,3.62905e+06
+l1d_dual,bench_load_bytes_per_cycle,16
+l1d_dual,bench_load_hit_latency_cycles,4
+l1d_dual,bench_snoop_cr_latency_cycles,5
+l1d_dual,cell_area_um2,665239
+l1d_dual,core_area_um2,2.91033e+06
+l1d_dual,die_area_um2,2.9843e+06
+l1d_dual,excepted_endpoints,94
+l1d_dual,exceptions,11
+l1d_dual,hold_slack_ns,0.086731
+l1d_dual,max_delays_ns,8.7
+l1d_dual,period_ns,8.7
+l1d_dual,power_mw,26.324
+l1d_dual,setup_slack_ns,0.664693
+l1d_dual,synth_cells,28481
+l1d_dual,timed_endpoints,31767
+l1d_dual,wire_length_um,3.39306e+06
 l1d_eco,bench_load_bytes_per_cycle,16
 l1d_eco,bench_load_hit_latency_cycles,4
 l1d_eco,bench_snoop_cr_latency_cycles,5
