@@ -12,7 +12,8 @@ after its first release run, in its constraints, tests and records. Cases P1 and
 P2 came up in the power recovery of release 1.2. Cases M1 to M5 are the review
 of the plan for spare cells and a metal-only change, before release 1.3, and
 cases G1 to G4 the review of the plan for the 130 MHz speed grade, before
-release 1.4.
+release 1.4. Cases D1 to D5 are the review of the plan for the dual-core
+derivative, before release 1.5.
 
 The protocol models later found four more cases, which are listed with their
 decisions and bench sub-tests in the specification's section on the protocol
@@ -436,3 +437,62 @@ drives the case after a colon. The protocol models run with ``make model``.
        cells, about 4.8% more than release 1.3's. Power is derived (about
        30 mW at 130 MHz) against the 36.0 mW goal.
      - the floorplan check's utilization on the routed layout; sign-off power
+   * - D1
+     - serious
+     - The core-side inputs have no port registers of their own: they go
+       straight into the load pipes' skid entries and the store buffer's
+       entries and head. With the store buffer 0.5 mm in from the pins,
+       ``st_req_valid`` to the store head (+0.23 ns on the ECO layout at the
+       final budgets) takes about 120 fF more of Metal3, about 0.15 ns at
+       slow, and keeps no margin.
+     - Every first register behind a port stands by its pin: the skid entries
+       and the whole store buffer by the west-edge pins, only the C1 and C2
+       logic towards the tag channel's mouth. C1 is counted from the pins
+       (about 2.2 mm). The port row gives 4.10 ns on the core side and
+       3.70 ns on AXI4 and ACE. The MMU port's registers stay in the fill
+       buffer, about 1.6 mm from their pins, with about 2.9 ns of room.
+     - placed timing at slow by class on the floorplan trial, with the
+       core-side input and MMU classes (``runs/dual_floorplan_trial.rst``);
+       where the units stand (``scripts/unit_places.py``); sign-off port
+       budgets and slack of ``l1d_dual``
+   * - D2
+     - moderate
+     - Placing the fill buffer between the odd and tag mouths moves the fill
+       entries, the first registers behind ``axi_rdata`` with ``axi_rvalid``
+       on their gate enables, from about 0.4 to 1.05 mm from the R pins. That
+       class missed by 57 ps before sizing at the final budgets, and 160 fF
+       more costs about 0.2 ns.
+     - The fill entries stay by the R pins, and a short install row is
+       answered by buffering and sizing or by the column order under trial.
+       The trial fenced them by the R pins and found the overflow grew from
+       1 to 18 gcell edges while the gate-enable class lost 0.15 ns, so the
+       layout leaves them unfenced, about 0.6 mm north of the R pins, where
+       the class keeps +0.77 ns at global route.
+     - placed timing at slow of the AXI4 gate-enable class and the install
+       class on the trial, with and without the fence; sign-off slack
+   * - D3
+     - minor
+     - The C3 row gave 2.5 mm, but the way multiplexers stand at the DOUT
+       pins, so the hit way goes out along the channel and the data come
+       back: about 3.4 mm. The base's C1 row was quoted as 1.2 mm against
+       1.7 mm in the specification.
+     - C3 is stated as about 3.4 mm, under the base's 4.3 mm and within the
+       4.5 ns row; the base's C1 figure is 1.7 mm.
+     - placed timing at slow of the C3 class on the trial
+   * - D4
+     - minor
+     - A core of 1,600 by 1,820 um rounds up to 424 rows, and with the base's
+       margins the die is 2,991,256 um2, over the 2,990,170 um2 limit.
+     - The core is 3,792 sites by 423 rows (1,820.16 by 1,598.94 um), the die
+       1,840.32 by 1,621.62 um (2,984,300 um2). The column (1,561.7 um of
+       macros and channels) fits with 18.62 um between the groups.
+     - sign-off die-area goal; the floorplan check's column, utilization
+       band and aspect
+   * - D5
+     - minor
+     - In the other column order the tag channel's centre is near
+       y = 1,408 um, and a 654 um pin span centred there passes the core's
+       top and the ring and scan pins.
+     - For that trial the core-side pins end just south of the ring and scan
+       pins, and the record gives their offset from the tag channel.
+     - ``runs/dual_floorplan_trial.rst`` (offset 268.75 um)

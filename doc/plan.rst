@@ -1176,6 +1176,155 @@ the new stage. Power on the workload is mostly switching and scales with the
 clock: release 1.3's 26.59 mW times 130/115 gives about 30.1 mW, against the
 goal of 36.0 mW.
 
+Dual-core derivative
+--------------------
+
+A dual-core version of the controller puts each core's cache in a slot of its
+own, with the core to the west, the interconnect's crossbar to the south and
+the die edge to the east. Its level, ``l1d_dual``, has the function of
+``l1d_metal`` and ``l1d_eco_metal`` (the frozen RTL with the snoop-hit counter
+change), the seven macros, the clocks, modes and scan of ``l1d``, and the
+final port budgets of the quad-core part (4.35 ns on the core side, 4.75 ns on
+AXI4 and ACE, in and out), since the core and the crossbar are the same. It is
+laid out from synthesis in its own outline, with one pin position and no ECO
+revision. Make builds it with ``LEVEL=l1d_dual`` from the counter-patched copy
+that the metal levels are judged against (``build/l1d_metal/design.json``),
+with ``flow/settings_dual.mk`` over the base's settings, its floorplan script
+``flow/floorplan_dual.tcl``, ``constraints/l1d_dual_func.sdc`` and
+``constraints/l1d_dual_pins.txt``. The five other levels' inputs stay as they
+are.
+
+**Outline.** The slot wants a rectangle of about 1.14:1 at 52% utilization
+(band 50 to 54%), no larger than the base's die. The cells and macros are the
+base's, so the area is too. On the site grid the core is 3,792 sites by 423
+rows, 1,820.16 by 1,598.94 um (2,910,327 um2, aspect 1.138). With the base's
+margins of 21 sites and 3 rows the die is 1,840.32 by 1,621.62 um
+(2,984,300 um2). One more row would give 2,991,256 um2, over the limit of
+2,990,170 um2.
+
+**Macro column.** The seven macros stand in one column against the core's
+east edge, so every channel runs east to west and opens west into the logic.
+From south to north: the physical tags alone, mirrored so that their pins face
+north into their own channel, which runs up to the back of the odd pair; then
+the odd data pair, the virtual-tag copies and the even data pair, each pair
+facing a channel of 110 um. The macros and channels take
+118.78 + 110 + 492.68 + 347.56 + 492.68 = 1,561.70 um of the core's
+1,598.94 um, and the 37.24 um left goes to the two gaps above the odd and the
+tag pairs, 18.62 um each, which the halos leave without rows. The end macros
+stand on the core's south and north edges. The order is ``MACRO_COLUMN`` in
+the settings, and the script finds each macro by name.
+
+====================  ==========  ==========  ===========  ===========================
+macro                 x           y           orientation  pins face
+====================  ==========  ==========  ===========  ===========================
+physical tags         1,233.76    11.34       MX           north, physical-tag channel
+odd data, way 0       1,045.76    240.12      MX           north, odd data channel
+odd data, way 1       1,045.76    541.46      R0           south, odd data channel
+tag copy, pipe 0      1,045.76    751.42      MX           north, tag channel
+tag copy, pipe 1      1,045.76    980.20      R0           south, tag channel
+even data, way 0      1,045.76    1,117.60    MX           north, even data channel
+even data, way 1      1,045.76    1,418.94    R0           south, even data channel
+====================  ==========  ==========  ===========  ===========================
+
+Lower-left corners are in the die's coordinates, in um. The channels' centres
+are at y = 185.12 (physical tags), 486.46 (odd), 925.20 (tags) and
+1,363.94 um (even), and their mouths at x = 1,045.76 um, at 1,233.76 um for
+the physical tags. West of the column the logic region is 1,035.68 um wide.
+The last 200 um of each data channel at its mouth has no rows and a placement
+blockage, and global placement holds the rest of it to 30% density, as in the
+base. Buses enter the channels straight from the west on Metal3 and Metal5;
+the north to south runs between the mouths use Metal2 and Metal4.
+
+**Pins.** Positions are pin centres from the die's south-west corner, each on
+a routing track, in the order of ``constraints/l1d_dual_pins.txt``.
+
+============================================  =====  ======  ==================  ==============
+group                                         pins   edge    span (um)           layers
+============================================  =====  ======  ==================  ==============
+``clk``, ``rst_n``                            2      west    591 to 595          Metal3, Metal5
+``ld0_``, ``ld1_``, ``st_``, ``mmu_``         436    west    599 to 1,251.5      Metal3, Metal5
+``axi_`` (AR, R, AW, W, B)                    271    south   420 to 825          Metal2, Metal4
+``ace_`` (AC, CR, CD)                         115    south   830 to 1,001        Metal2, Metal4
+``ring_``, ``scan_``                          25     west    1,500 to 1,590      Metal3, Metal5
+============================================  =====  ======  ==================  ==============
+
+The core-side pins, south to north ``ld0_``, ``ld1_``, ``st_``, ``mmu_``, stand
+1.5 um apart and are centred on the tag channel (y = 925.2 um), which the load
+pipes' C1 paths reach. ``clk`` and ``rst_n`` stand just south of them. The
+AXI4 and ACE pins end just west of the column. The ring's 119 registers are
+fenced beside the ring pins (x = 10 to 90 um, y = 1,460 to 1,610 um), and the
+ACE port registers above the ACE pins, 80 um deep.
+
+**Where the units stand.** The core-side inputs go straight into the load
+pipes' skid entries and the store buffer's entries and head, with no port
+register of their own, so those registers stand by the west-edge pins
+(design review D1). On the routed layout the store buffer's 1,260 flip-flops
+lie at x = 82 to 377 um and the skid entries at 17 to 271 um, while the pipes'
+C1 and C2 registers lie between the pins and the tag channel's mouth (centroid
+x = 455 um). The write-back buffer stands by the AXI4 pins (y = 72 to 389 um),
+the snoop unit and the race tracker by the ACE pins beside the physical-tag
+mouth, and each read bank in its data channel. The MMU port's registers sit in
+the fill buffer, about 0.65 mm from the ``mmu_`` pins on average. The fill
+entries, the first registers behind ``axi_rdata`` with ``axi_rvalid`` on their
+gate enables, are left to placement, which put them between the R pins and the
+odd and tag mouths (centroid 0.63 mm north of the R pins). Fencing them by the
+R pins, as review D2 first proposed, raised the global-route overflow from one
+gcell edge to 18, and their gate-enable class keeps +0.77 ns at global route
+without it (``runs/dual_floorplan_trial.rst``). ``PORT_FENCES`` in the
+settings can fence such a group.
+
+**Paths against the base.** The lengths are Manhattan wire lengths along the
+expected route. The measured slack is the worst path of each class at the slow
+corner on sign-off's extraction of the routed layout
+(``scripts/timing_classes.tcl``).
+
+===================================  ========================  ==========================  =============
+path                                 base                      this outline                slack (ns)
+===================================  ========================  ==========================  =============
+C1 address and enables, skid entry   up the spine and along    from the skid entries by    +2.157
+to its tag copy and both data        a channel, about 1.7 mm   the pins about 1.0 mm to
+macros of a parity                                             the tag mouth, 0.43 mm to
+                                                               the data mouths and up to
+                                                               0.78 mm along a channel,
+                                                               about 2.2 mm
+data macro read to read-bank         register at the pin       the same, read banks in     +0.812
+register                                                       their channels
+C3 way select, parity multiplexer,   about 4.3 mm, 4.5 ns row  hit way out to the way      +2.010
+merge, response registers                                      multiplexers at the DOUT
+                                                               pins and the data back
+                                                               (2 x 1.21 mm), then about
+                                                               1.0 mm west, about 3.4 mm
+fill data and new tags to the        south band to the         fill buffer to the even     +0.904
+macros (install)                     channels                  pair about 1.3 mm north
+                                                               and along the channel
+snoop S3, physical-tag read,         about 0.7 ns, the         local at the physical-tag   +0.665
+compare, race-tracker merge          tightest                  mouth
+core-side input to first register    4.10 ns for wire and      the same, first registers   +0.894
+(``st_req_valid``)                   enable                    by their pins
+AXI4 input to gate enable            3.70 ns for wire and      the same                    +0.950
+(``axi_rvalid``)                     enable
+MMU port, ``mmu_req_ready`` to the   about 1.6 mm, 2.9 ns of   the same                    +1.486
+translate queue                      room
+===================================  ========================  ==========================  =============
+
+**Clock and power.** The ``clk`` pin is on the west edge, and its trunk runs
+to the centre of the registers. The SRAM clock pins stay at most 0.2 ns ahead
+of the registers, which the project's clock-tree check holds for every SRAM
+(``SRAM_LEAD_MAX``), and the base's hold cells on the macros' inputs stay.
+The grid is the base's: Metal1 rails, TopMetal1 stripes upright, TopMetal2
+stripes across as the supply pins, fed at both ends, and Metal5 straps across
+the column's upright Metal4 supply pins. The spare cells stand on the base's
+200 um grid over the standard-cell area, 54 groups of 15.
+
+**Layout.** The stages are the base's, with the ECO revision's repair
+(``flow/eco_repair.tcl``) run last on the routed database
+(``5_3_route_eco.odb``), in rounds on the extraction until setup and hold are
+met, before the fill and the GDS. The project's checks of the level are the
+floorplan check with the column, the clock-tree check with the SRAM leads,
+the pin order against ``constraints/l1d_dual_pins.txt``, scan shift, the
+four-state run, the cell count, the global-route overflow, and the Liberty and
+abstract checks of its views.
+
 Names fixed for sign-off
 ------------------------
 
@@ -1184,12 +1333,14 @@ item                      names
 ========================  ====================================================
 top module                ``l1d``
 levels                    ``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``,
-                          ``l1d_130``
+                          ``l1d_130``, ``l1d_dual``
 configurations            ``signoff/l1d.toml`` (base), ``signoff/l1d_eco.toml``
                           (ECO), ``signoff/l1d_metal.toml``,
                           ``signoff/l1d_eco_metal.toml`` (metal levels),
                           ``signoff/l1d_130.toml`` (130 MHz, locked limits
-                          ``signoff/l1d_130.limits.toml``)
+                          ``signoff/l1d_130.limits.toml``),
+                          ``signoff/l1d_dual.toml`` (dual-core derivative,
+                          locked limits ``signoff/l1d_dual.limits.toml``)
 modes                     ``func``, ``shift``
 clocks                    ``clk``, ``ring_clk``
 port prefixes             ``ld0_``, ``ld1_``, ``st_``, ``mmu_`` (core side),
