@@ -477,7 +477,108 @@ cycle after the array controller reads the bank (``l1d_array_ctrl.sv``, lines
 371 to 385), and each reader of ``bank_data`` takes it only in the cycle after
 a read of its own: a load in C3 (``l1d_load_pipe.sv`` line 438), the fill
 buffer's write-back copy in its second read stage (``l1d_fill_buffer.sv`` line
-783) and the snoop's CD buffer on ``bank_capture`` (``l1d_snoop.sv`` lines 396
-to 400). By that reading of the RTL no reader sees the register before a
-capture has loaded it, and no port can see mutant 9. No proof was run for it,
-so it stays a survivor; the bars are met without it (86.7% against 85%).
+783) and the snoop's CD buffer on ``bank_capture`` (``l1d_snoop.sv`` lines 435
+to 438 of the level's copy, 396 to 400 in ``rtl/``). By that reading of the RTL no reader sees the register before a
+capture has loaded it, and no port can see mutant 9. The proof below backs
+that reading. Sign-off still counts mutant 9 as a survivor, and the bars are
+met without it (86.7% against 85%).
+
+Mutant 9 proof
+~~~~~~~~~~~~~~
+
+The read bank drives ``read_data`` straight from ``way1_held`` whenever
+``way_select`` is high, so the module alone is not equal to the mutant. The
+proof therefore has two parts, both run by SBY with ``abc pdr`` from a reset in
+the first cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Task
+     - What it checks
+     - Result
+   * - ``bank_any``
+     - The original and the mutant ``l1d_read_bank`` with shared inputs give
+       the same ``read_data`` in every cycle out of reset.
+     - fails at step 1, in 1 s
+   * - ``bank``
+     - The same miter, compared only once ``capture`` (or ``scan_en``) has
+       been high since the last reset.
+     - proved, in 1 s
+   * - ``readers``
+     - In the original block, no register takes the even bank's
+       ``bank_data`` before the array controller's ``bank_capture[0]`` has
+       been high since the last reset.
+     - proved, in 26 s
+
+The ``bank_any`` counterexample is the expected one. ``rst_n`` is low in step
+0, and in step 1 ``way_select`` is 1 with no capture, so the original reads 0
+and the mutant reads its start value (``0x2000000000000`` in the trace).
+
+A Yosys cone search on the flattened block (clock gates turned into enables)
+shows that ``u_read_bank_even.way1_held`` reaches no port and no macro pin
+without a register in between. The first registers it reaches are
+``ld0_rsp_data``, ``ld1_rsp_data``, the snoop's ``buffer`` and the four
+``pair`` registers of the write-back buffer. ``readers`` asserts, for each of
+them, that the even bank is loaded whenever the register can take it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - Takes the even bank when
+   * - load pipe 0 and 1
+     - ``respond & !c3_answer & !c3_vaddr[3]``
+   * - fill buffer, through ``wb_write_data``
+     - ``wb_write`` outside ``SEQ_MOVE0`` and ``SEQ_MOVE1``
+   * - snoop
+     - its ``bank_capture & !cd_shift``
+
+These conditions ignore the forwarded byte mask and the write-back entry
+select, so they are wider than the real ones. The model keeps the array
+controller, both load pipes, the fill, store, write-back and snoop units and
+the race tracker. The SRAM macros, the reset synchronizer and the ring are cut
+points whose outputs are free in every cycle, so ``core_rst_n`` can fall at
+any time, and unconnected inputs and don't-care values are free too. The clock
+gates are modelled as enables with ``scan_en`` and ``scan_mode`` at 0.
+
+The first ``readers`` run failed at step 261, because the check read bit 3 of
+a 32-bit copy of ``c3_vaddr``, which is declared ``[31:3]``. With that fixed it
+passed.
+
+Bad case. The same script, on a copy in which the mutant's ``way1_held`` loads
+on every clock and the array controller never captures the even bank
+(``bank_capture <= bank_read & 2'b10``), gives two counterexamples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Result on the bad copy
+   * - ``bank``
+     - fails at step 3, in 1 s
+   * - ``readers``
+     - ``snoop_after_capture`` fails at step 265, in 153 s
+
+A run of the bad copy with ``abc --keep-going pdr`` also failed the load pipe 0
+check at step 261 and the load pipe 1 check at step 263. It gave no answer on
+the fill buffer check within its 20 minute limit, so that check has not been
+seen to fail, and a wrong condition for it would go unnoticed.
+
+What it covers. Together the parts show that, in functional mode, mutant 9
+cannot change what the block's registers take from the even bank, and hence
+any port. They do not prove the whole block equal to the mutant. The reader
+conditions and the cone search were read from the RTL and are not proved
+themselves, and scan shift is not covered.
+
+Rerun the proof from the repository root after ``make speed-design``::
+
+   tests/proofs/read_bank_reset/run.sh [RTL_DIR]
+   tests/proofs/read_bank_reset/run.sh --bad [RTL_DIR]
+
+``RTL_DIR`` defaults to ``build/l1d_130/design/rtl``. The script writes to
+``build/proofs/read_bank_reset`` and prints one verdict line. It exits 0 on a
+proof, 1 on a counterexample and 2 when it cannot run or decide, and every task
+has a limit of 1,200 s. The proof takes about 30 s and the bad case about
+2.5 minutes.
