@@ -24,6 +24,13 @@ the controller: the same function with one more snoop stage, laid out afresh
 at 7.69 ns in the same outline with the ECO revision's pins. "130 MHz speed
 grade" below gives what its views change and what they keep.
 
+A fourth level, ``l1d_dual``, serves the dual-core controller, where each
+core's cache has a slot of its own between the core to the west and the
+crossbar to the south. It has the function of ``l1d_metal`` and
+``l1d_eco_metal`` at the final budgets, in its own outline with its own pins.
+"Dual-core derivative" below gives its outline, pins and what its views
+change.
+
 Outline and pins
 ----------------
 
@@ -190,11 +197,12 @@ Hand-off views
 Each revision's views are built by ``make`` from the repository, one corner
 per session, from the functional constraints without their driving cells, so
 that your own drivers are not counted twice. None is kept in the repository.
-``make handoff`` builds all five levels, ``make handoff-LEVEL`` one of them
-(``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``, ``l1d_130``), into
-``build/handoff/LEVEL/``. A metal level takes its start's constraints and
-pin-order file, and ``l1d_130`` its own constraints and the ECO revision's
-pin-order file.
+``make handoff`` builds all six levels, ``make handoff-LEVEL`` one of them
+(``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``, ``l1d_130``,
+``l1d_dual``), into ``build/handoff/LEVEL/``. A metal level takes its start's
+constraints and pin-order file, ``l1d_130`` its own constraints and the ECO
+revision's pin-order file, and ``l1d_dual`` its own constraints and pin-order
+file (``l1d_dual_pins.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +308,74 @@ What they change:
   data, by design (specification, "Speed grade 130 MHz").
 - Power on the workload: 30.27 mW at the typical corner, and a static drop of
   0.20% on VDD and 0.18% on VSS with the stripes fed at both ends.
+
+Dual-core derivative
+--------------------
+
+``l1d_dual`` takes a slot with the core to its west, the crossbar to its
+south and the die edge to its east. Its function, clocks, modes, scan chains'
+ports and resets are those of ``l1d_eco_metal``, the counter change included,
+and its port budgets are the final ones (4.35 ns on the core side, 4.75 ns on
+AXI4 and ACE, in and out, counted from the mean arrival of ``clk`` at the
+block's registers).
+
+The block is a rectangle of 1,840.32 by 1,621.62 um (2.984 mm2), with the
+same margins as the other levels. The seven macros stand in one column against
+the east edge, so the east edge has no pin, and the core side of the block
+faces west.
+
+=========================================  =====  ======  ================  ======================
+group                                      pins   edge    layers            span (um)
+=========================================  =====  ======  ================  ======================
+``clk``                                    1      west    Metal3            590.94
+``rst_n``                                  1      west    Metal5            595.14
+``ld0_``                                   116    west    Metal3, Metal5    598.92 to 771.54
+``ld1_``                                   116    west    Metal3, Metal5    772.80 to 945.42
+``st_``                                    150    west    Metal3, Metal5    947.10 to 1,170.54
+``mmu_``                                   54     west    Metal3, Metal5    1,171.80 to 1,251.60
+``ring_`` (with ``ring_clk``,              7      west    Metal3, Metal5    1,499.82 to 1,522.50
+``ring_rst_n``)
+``scan_``                                  18     west    Metal3, Metal5    1,526.28 to 1,590.12
+``axi_``                                   271    south   Metal2, Metal4    420.00 to 825.12
+``ace_``                                   115    south   Metal2, Metal4    829.92 to 1,000.80
+=========================================  =====  ======  ================  ======================
+
+West-edge pins are 0.72 by 0.20 um on Metal3 and Metal5 in turn, about 1.5 um
+apart, and south-edge pins 0.20 by 0.72 um on Metal2 and Metal4. The pin-order
+file is ``constraints/l1d_dual_pins.txt``, in the format described above. The
+core-side pins are centred on the virtual-tag channel, so the core's load,
+store and MMU wiring meets the block at y = 599 to 1,252 um. The south edge
+east of x = 1,001 um and the whole east edge carry no pin.
+
+What its views keep against ``l1d_eco_metal``:
+
+- The function, the counter change included, and the interface document's
+  timing: a load hit in 4 cycles, CR 5 cycles after the AC transfer.
+- The port names, the clocks and the SDC's modes, budgets and exceptions
+  (``l1d_func.sdc`` of the view, from ``constraints/l1d_dual_func.sdc``,
+  which sets the same budgets as ``constraints/l1d_eco_func.sdc``).
+- The supply scheme: TopMetal2 stripes across the block at a 100 um pitch,
+  5 um wide, which you join at the west and east edges, VDD at y = 36.34 to
+  1,536.34 um and VSS at 86.34 to 1,586.34 um (16 each).
+
+What they change:
+
+- The outline, every pin position and edge, and the abstract.
+- The Liberty models, written from this layout. The Liberty check holds their
+  324 arcs at three corners within 41.7 ps of the layout (bound 50 ps). The
+  largest differences are the ring inputs' hold arcs, where the model asks
+  for 27 to 42 ps more hold than the layout needs, which errs on the safe
+  side.
+- The insertion delay. The mean ``clk`` arrival at the block's registers is
+  1.596 ns at slow, 1.030 ns at typical and 0.702 ns at fast (``ring_clk``
+  0.433 ns at slow), from sign-off's figures on this layout, and the tree's
+  skew over every clock pin is 0.346 ns at slow. Every SRAM's clock is at
+  most 0.112 ns ahead of the registers' mean.
+- Power on the workload: 26.32 mW, and a static drop of 0.19% with the
+  stripes fed at both ends.
+- The scan chains hold the same flip-flops in another order, 725 or 726 in
+  each chain, and the spare cells stand in 54 groups (810 cells) on the same
+  200 um grid.
 
 Metal-only change
 -----------------
