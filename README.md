@@ -7,7 +7,9 @@ of the two load pipes. A physical-tag array answers ACE snoops, fills and
 write-backs use a 64-bit AXI4 master, and a register ring on its own clock
 holds the settings and a snoop-hit counter. It is built in IHP SG13G2 for
 115 MHz (8.70 ns) as one flat hard block with seven SRAM macros, and as a
-130 MHz (7.69 ns) speed grade of the same function in the same outline.
+130 MHz (7.69 ns) speed grade of the same function in the same outline, and
+in a second outline for the dual-core controller, where each core's cache has
+a slot of its own.
 
 ![Routed layout](doc/l1d_layout.png)
 
@@ -32,9 +34,21 @@ macro run in two rows along its pin edge and through the channel mouth, where
 no other cell stands, and the ACE port registers stand beside the moved ACE
 pins.
 
+![Routed layout of the dual-core level](doc/l1d_dual_layout.png)
+
+The third picture is the routed layout of `l1d_dual`, drawn by the same script
+(`make LEVEL=l1d_dual route-pictures`) from the layout of commit 4ab8bf4. The
+seven macros stand in one column against the east edge, south to north the
+physical tags, the odd data pair, the two virtual-tag copies and the even data
+pair, each pair facing a channel that opens west into the logic; the hatched
+boxes are the data channels' mouths. The core-side pins are on the west edge,
+centred on the tag channel, and AXI4 and ACE on the south edge, with the ACE
+port registers in the grey box above the ACE pins and the ring's registers in
+the one at the north-west corner.
+
 ## Status
 
-Five levels are built from one RTL (frozen at 6e9e2c2, NUM_FILL = 3) and two
+Six levels are built from one RTL (frozen at 6e9e2c2, NUM_FILL = 3) and two
 patches. The base `l1d` is signed off at the base port budgets. The ECO revision
 `l1d_eco` is a scripted stage on the base's routed database: its ACE pins are
 moved 600 um east, its port budgets are the final ones, and it changes only
@@ -47,17 +61,23 @@ databases of `l1d` and `l1d_eco`, with one spare AND2 and five nets
 patch that gives the snoop's lookup one more stage (`eco/snoop_split.patch`, CR
 6 cycles after the AC transfer), laid out from synthesis at 7.69 ns in the
 same die, with the macros in their places and the ECO revision's pins and
-pin-order file (`doc/plan.rst`, "Speed grade 130 MHz").
+pin-order file (`doc/plan.rst`, "Speed grade 130 MHz"). `l1d_dual` is the
+dual-core controller's level: the function of the metal levels at the final
+budgets, laid out from synthesis in an outline of 1,840.32 by 1,621.62 um with
+the macros in one column on the east edge, the core side on the west edge and
+AXI4 and ACE on the south edge (`doc/plan.rst`, "Dual-core derivative").
 
 **Handed to the top level: `l1d_metal` and `l1d_eco_metal` for the 115 MHz
-part, and `l1d_130` for the 130 MHz part.** `l1d` and `l1d_eco` stay buildable
+quad-core part, `l1d_130` for the 130 MHz part, and `l1d_dual` for the
+dual-core controller.** `l1d` and `l1d_eco` stay buildable
 as the reference of their base layers.
 
 - Every level: SIGNOFF PASS with the release bars, and every check of the
   project's own passes but two targets of release 1.1 in `signoff/pending`,
   the cell count (35,755 cells other than the 945 spares at the four 115 MHz
   levels, 36,571 at `l1d_130`, against 35,000) and global routing with no
-  gcell edge over capacity (19 edges, and 12 at `l1d_130`).
+  gcell edge over capacity (19 edges, 12 at `l1d_130` and 1 at `l1d_dual`),
+  and 35,484 cells other than the 810 spares at `l1d_dual`.
 - `l1d_eco`: every clock sink within 10 ps of the base's (largest -2.9 ps),
   every clock wire equal, 128 of 36,707 instances changed (0.35%), and the
   cone-by-cone proof against the frozen RTL.
@@ -73,6 +93,19 @@ as the reference of their base layers.
   ECO on the routed layout; skew 0.522 ns; the patched bench fails on the copy
   without the split, on CR timing; pins and pin order equal to `l1d_eco`'s
   (`runs/snoop_split.rst`, `runs/speed_grade_layout.rst`).
+- `l1d_dual`: the column order of the plan, kept over the other order for its
+  global-route overflow (`runs/dual_floorplan_trial.rst`); every first
+  register behind a core-side port by its pin; the floorplan check with the
+  column and the clock-tree check with every SRAM's lead (0.025 to 0.112 ns,
+  limit 0.2 ns) pass; pins and pin order against its own file
+  (`runs/dual_layout.rst`).
+
+Release 1.5 adds `l1d_dual`. The five levels of release 1.4 are built from
+the same files as in release 1.4, and their synthesized netlists and routed
+DEFs equal release 1.4's (`runs/release_1_4.sha256`). The `l1d_dual` column
+below comes from the working sign-off run on the layout of commit 4ab8bf4,
+which later commits rebuild to the byte (`runs/dual_layout.rst`); the other
+columns come from the release run of release 1.4.
 
 Release 1.4 is commit 0d7a21d. It adds `l1d_130`; the four levels of release
 1.3 are built from the same files as in release 1.3, and their synthesized
@@ -86,35 +119,35 @@ script for the records and change documents and records only. Releases 1.0.1
 (a8e55e4), 1.1.1 (4e2b701), 1.2 (81570ab) and 1.3 (ff9c882) stay buildable
 from their commits.
 
-| target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | source |
-|---|---|---|---|---|---|---|---|
-| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
-| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | bench, test=workload |
-| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | 6 | bench, test=workload |
-| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO), 3.85 ns (`l1d_130`), in and out | met | met | met | met | met | sign-off sdc and slack |
-| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO), 4.20 ns (`l1d_130`), in and out | met | met | met | met | met | sign-off sdc and slack |
-| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | +0.165 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | +17.09 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | +0.094 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.522 ns slow | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | 1.978 ns slow (`ring_clk` 0.448 ns) | `scripts/check_clock_tree.py` |
-| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`) | | | | | 0.199 to 0.207 ns | `scripts/check_clock_tree.py` |
-| clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal |  | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
-| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  | `scripts/check_metal_change.py`, sign-off frozen layers |
-| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,898 of 19,898 cones | patched RTL: 19,893 of 19,893 cones | patched RTL: 19,893 of 19,893 cones | patched copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.17% VDD, 0.14% VSS | 0.17%, 0.14% | 0.17%, 0.14% | 0.17%, 0.14% | 0.20%, 0.18% | sign-off ir |
-| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.58 mW | 26.58 mW | 26.59 mW | 26.59 mW | 30.27 mW | sign-off power |
-| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130`) | 52.4% | 52.4% | 52.4% | 52.4% | 52.8% | `scripts/check_floorplan.py` |
-| aspect ratio | about 1.6:1 | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | same | `scripts/check_floorplan.py` |
-| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | same | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,700, of which 945 spares (35,755 others; 35,000 open) | 36,700 | 36,700 | 36,700 | 37,516, of which 945 spares (36,571 others; 35,000 open) | sign-off size, `scripts/check_cell_count.py` |
-| spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | 63 groups, 945 cells | `scripts/check_floorplan.py` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 19, by up to 4 tracks (open) | | | | 12, by 1 track (open; at most 19 for this level) | `scripts/check_route_overflow.py` |
-| scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | 732 flip-flops each | scan shift simulation |
-| DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | sign-off |
-| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | 99.3%, 99.0% (patched bench) | sign-off coverage |
-| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | 86.7% (90.0% with the extra bench), 100% | sign-off mutants |
+| target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | `l1d_dual` | source |
+|---|---|---|---|---|---|---|---|---|
+| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
+| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | bench, test=workload |
+| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | 6 | 5 | bench, test=workload |
+| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO, `l1d_dual`), 3.85 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.35 ns) | sign-off sdc and slack |
+| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO, `l1d_dual`), 4.20 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.75 ns) | sign-off sdc and slack |
+| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | +0.165 ns | +0.665 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | +17.09 ns | +17.36 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | +0.094 ns | +0.087 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers, checked for `l1d_dual`: 0.112 ns at most) | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.522 ns slow | 0.346 ns slow, 0.201 ns fast | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | 1.978 ns slow (`ring_clk` 0.448 ns) | 1.755 ns slow (`ring_clk` 0.472 ns) | `scripts/check_clock_tree.py` |
+| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`) | | | | | 0.199 to 0.207 ns |  | `scripts/check_clock_tree.py` |
+| clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal |  |  | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed |  |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
+| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | `scripts/check_metal_change.py`, sign-off frozen layers |
+| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,898 of 19,898 cones | patched RTL: 19,893 of 19,893 cones | patched RTL: 19,893 of 19,893 cones | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.17% VDD, 0.14% VSS | 0.17%, 0.14% | 0.17%, 0.14% | 0.17%, 0.14% | 0.20%, 0.18% | 0.19%, 0.16% | sign-off ir |
+| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.58 mW | 26.58 mW | 26.59 mW | 26.59 mW | 30.27 mW | 26.32 mW | sign-off power |
+| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.4% | 52.4% | 52.4% | 52.4% | 52.8% | 52.3% | `scripts/check_floorplan.py` |
+| aspect ratio | about 1.6:1 (about 1.14:1 for `l1d_dual`) | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | same | 1.138 (core 1,820.2 by 1,598.9 um) | `scripts/check_floorplan.py` |
+| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | same | 1,840.32 by 1,621.62 um (2,984,300 um2) | sign-off goals |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,700, of which 945 spares (35,755 others; 35,000 open) | 36,700 | 36,700 | 36,700 | 37,516, of which 945 spares (36,571 others; 35,000 open) | 36,294, of which 810 spares (35,484 others; 35,000 open) | sign-off size, `scripts/check_cell_count.py` |
+| spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | 63 groups, 945 cells | 54 groups, 810 cells, 200 um | `scripts/check_floorplan.py` |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 19, by up to 4 tracks (open) | | | | 12, by 1 track (open; at most 19 for this level) | 1, by 1 track (open) | `scripts/check_route_overflow.py` |
+| scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | 732 flip-flops each | 725 to 726 flip-flops | scan shift simulation |
+| DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
+| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | 99.3%, 99.0% (patched bench) | 99.2%, 98.9% (patched bench) | sign-off coverage |
+| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | 86.7% (90.0% with the extra bench), 100% | 90.0% at the release (93.3% with the extra bench), 100% | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
@@ -122,6 +155,25 @@ ports, pin order and outline against the base's routed layout. The metal
 levels' configurations freeze base layers, clock tree, ports, pin order,
 outline and the top metals against their starts. Every level's figures are in
 `runs/signoff.csv`, and `runs/README.rst` has every run and its record.
+
+### Closed in release 1.5
+
+- The dual-core derivative `l1d_dual`: its floorplan trial compared the two
+  column orders of the plan by timing per class at placement and global
+  route and by overflow per gcell edge, and kept the order with the tag
+  copies in the middle (`runs/dual_floorplan_trial.rst`). Its layout is
+  built with the base's rules from its own settings, floorplan script and
+  pin-order file, with the last violations left to a scripted ECO stage on
+  the routed database (none were left), and its own checks pass but the two
+  in `signoff/pending` (`runs/dual_layout.rst`).
+- The project's floorplan check holds the column outline, and the clock-tree
+  check holds every SRAM's clock to at most 0.2 ns ahead of its registers
+  where the settings ask for it.
+- The five levels of release 1.4 build to the byte from the same files
+  (`make release-digests`, `runs/release_1_4.sha256`).
+- Survivor 9 of `l1d_130` has a module-level proof that no reader takes the
+  even read bank's data before its first capture (`runs/mutants.rst`,
+  `tests/proofs/read_bank_reset`); sign-off still counts it as a survivor.
 
 ### Closed in release 1.4
 
@@ -248,6 +300,17 @@ outline and the top metals against their starts. Every level's figures are in
     edge keep 3 to 20 of their upright tracks (own check `route_overflow`);
     12 edges by 1 track at the same corners in `l1d_130`.
     Detailed routing closes with no violation.
+- `l1d_dual`, in `signoff/pending` with what limits it (`runs/dual_layout.rst`):
+  35,484 cells other than the 810 spares, against 35,000, with the same
+  causes as the base (two placement densities gave more); and one gcell edge
+  over capacity by one track at the odd channel's north-west corner, where
+  the other column order left three and two cuts of the mouths' rows one or
+  two. Its fill entries stand about 0.6 mm from the R pins, not by them as
+  the plan first asked, because fencing them there raised the overflow to 18
+  edges and cost their gate-enable class 0.15 ns; the class keeps +0.95 ns on
+  the routed layout. Its Liberty models' ring hold arcs stand 27 to 42 ps
+  above the layout's (bound 50 ps, on the safe side), against 8.5 ps at most
+  for `l1d_130`, and the cause was not traced.
 - Mutants that survive within the bars (`runs/mutants.rst`): the miss-slot
   address without a reset, which no port can see, at every level; on the
   locked bench alone the LRU fill compare of set 211, which the extra bench
@@ -259,7 +322,10 @@ outline and the top metals against their starts. Every level's figures are in
 - `l1d_130`: the mutant that leaves the even read bank's way-1 register
   without a reset survives its draw; every reader of a read bank takes its
   data only in the cycle after a capture, which loads both registers, so no
-  port can see it (`runs/mutants.rst`). The hold of the snoop's sets is
+  port can see it. A module-level proof backs this in functional mode, with
+  the readers' conditions read from the RTL; the fill buffer's condition has
+  not been seen to fail on a bad copy, and scan shift is not covered
+  (`runs/mutants.rst`). The hold of the snoop's sets is
   tested from S1 to S5, but a hold that ended at S4 passes both the model
   and the bench, because a snoop that hits writes the tags itself in S5
   (`runs/snoop_split.rst`). The data macros' clock lead is set by the
@@ -279,7 +345,7 @@ outline and the top metals against their starts. Every level's figures are in
   of the ECO revision").
 
 `signoff/pending` holds release 1.1's cell count and route overflow, for
-the 115 MHz levels and for `l1d_130`, and
+the 115 MHz levels, for `l1d_130` and for `l1d_dual`, and
 the project has no `tb/pending`, so no bench item is set aside. The block is
 one level, so flat timing across a hierarchy does not apply.
 
@@ -287,8 +353,8 @@ one level, so flat timing across a hierarchy does not apply.
 
 | command | what it does |
 |---|---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal` and of `l1d_130`, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds all five levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, and builds and checks every level's hand-off views, and holds the four levels of release 1.3 to its digests; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
+| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, of `l1d_130` and of `l1d_dual`, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
+| `make signoff` | rebuilds all six levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, and builds and checks every level's hand-off views, and holds the levels of releases 1.3 and 1.4 to their digests; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
 | `make synth`, `make place` | synthesis; layout through detailed placement, spare cells included |
 | `make eco` | the ECO revision's layout, from the base's routed database |
 | `make metal-design`, `make metal-synth`, `make metal-bench` | the patched copy of the RTL and testbench (`eco/`), its synthesis, and its simulator runs |
@@ -299,7 +365,10 @@ one level, so flat timing across a hierarchy does not apply.
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make speed-design`, `make speed-model`, `make speed-model-faults`, `make speed-bench-cross` | the 130 MHz level's patched copy, its models with the split stages and their faults, and its patched bench on the copy without the split (`eco/README.rst`) |
 | `make LEVEL=l1d_130 gds`, `make l1d_130-STEP` | the 130 MHz level's layout; any of its sign-off steps (`l1d_130-signoff-run`, `-signoff-clock-tree`, `-pin-order`, ...) |
-| `make release-digests` | the four levels of release 1.3 against its SHA-256 |
+| `make LEVEL=l1d_dual gds`, `make l1d_dual-STEP` | the dual-core level's layout; any of its sign-off steps (`l1d_dual-signoff-run`, `-signoff-floorplan`, `-pin-order`, `-placed-classes`, ...) |
+| `make LEVEL=... placed-classes` | slack of each class of path at slow on the repaired and the global-routed layout, with estimated wires |
+| `tests/proofs/read_bank_reset/run.sh` | the module-level proof of `l1d_130`'s survivor 9 (SymbiYosys; `--bad` runs the copy that must fail) |
+| `make release-digests` | the levels of releases 1.3 and 1.4 against their SHA-256 |
 
 `build/` holds every result. It may be a link to a folder outside the
 checkout; every target also works when it is an empty folder. Keep the
@@ -326,7 +395,7 @@ gives their versions and the step that each one runs.
 | `flow/`, `mk/` | one Tcl script per layout stage, the ECO's and the metal-only stages, and the make rules that run them |
 | `eco/` | the patches of the metal-only change and of the 130 MHz level's snoop split, applied to a copy of the RTL, model and testbench |
 | `scripts/` | the project's own checks, the cell breakdown and the layout picture |
-| `signoff/` | the five levels' sign-off configurations, the ECO's targets, the locked limits and the pending items |
+| `signoff/` | the six levels' sign-off configurations, the ECO's targets, the locked limits and the pending items |
 | `doc/` | the specification (`plan.rst`), the interface, the integration notes and the review table |
 | `runs/` | the table of runs and the records of runs that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
