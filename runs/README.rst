@@ -610,6 +610,56 @@ the base's (``scripts/check_disturbance.py``).
      - 0
      - 52.4% and 52.8% (``l1d_130``) sign-off
      - SIGNOFF PASS at every level with the release bars; make signoff 47 passed, 0 failed, 4 open (cell count, overflow, at both speeds); digests of release 1.3 equal; DEFs equal to the working runs'; 93 min
+   * - ``l1d_dual`` floorplan trial, tag copies in the middle (dual_floorplan_trial.rst)
+     - 4ab8bf4
+     - global route, timing by class
+     - +0.540 flow (GR wires)
+     - 0
+     - +0.06 flow
+     - 1 edge, 1 track
+     - not run
+     - 1,520,996 (52%) flow
+     - kept: every class met; overflow 0 edges at the first route
+   * - ``l1d_dual`` floorplan trial, tag copies at the north end
+     - 4ab8bf4, ``runs/dual_trial_pins.txt``
+     - global route, timing by class
+     - +0.715 flow (GR wires)
+     - 0
+     - +0.09 flow
+     - 3 edges, 1 track
+     - not run
+     - 1,522,495 (52%) flow
+     - every class met; C3 and install 0.4 to 0.9 ns better; overflow 5 edges at the first route
+   * - ``l1d_dual``, fill entries fenced by the R pins, 400 and 600 um
+     - working tree of fe63ed1
+     - global route, timing by class
+     - +0.513, +0.724 flow (GR wires)
+     - 0
+     - flow only
+     - 18 edges, 2 tracks; 141 edges, 9 tracks
+     - not run
+     - flow only
+     - not kept
+   * - ``l1d_dual`` layout (dual_layout.rst)
+     - 4ab8bf4 (DEF equal at fe63ed1 and 9b6ca3f)
+     - GDS, whole sign-off, own checks, hand-off views
+     - +0.665 sign-off
+     - 0
+     - +0.087 sign-off
+     - 1 edge, 1 track
+     - 0
+     - 665,239 um2 of cells (52.3%) sign-off
+     - every check passes but ``record`` (no row yet, then recorded at 759dcd3); 36,294 cells, 810 spares; 26.32 mW; cell count and overflow open
+   * - ``l1d_dual``, mouths cut 15 and 30 um further west; densities 0.65 and 0.70
+     - working tree, not kept
+     - global route
+     - +0.68, +0.65; +0.71, +0.46 flow
+     - 0
+     - flow only
+     - 1 edge (even corner), 2 edges; none, 4 edges
+     - not run
+     - flow only
+     - densities gave 35,522 and 35,329 cells at GR against 35,301; no cause found for the density run without overflow, so none is kept
 
 Records
 -------
@@ -651,3 +701,6 @@ Records
 - snoop_split.rst: the 130 MHz level's pipeline model with the split stages, its faults, the patch, and its testbench on the copy without the split.
 - release_1_4.rst: the release run of release 1.4, all five levels signed off with the release bars, and each level's worst setup and hold path.
 - speed_grade_layout.rst: the layout of ``l1d_130``, its timing by class before and after, cells, utilization, overflow and power, and the four attempts at the clock lead.
+- dual_floorplan_trial.rst: the two column orders of ``l1d_dual`` timed by class at placement and global route, their overflow and pictures, and the fill entries fenced by the R pins.
+- dual_layout.rst: the layout of ``l1d_dual``, its sign-off and own checks, its cell breakdown with two placement densities, and three attempts at the overflow.
+- release_1_4.sha256: the SHA-256 of release 1.4's synthesized netlists and routed DEFs, which ``scripts/check_digests.py`` holds the five levels to.
