@@ -369,8 +369,8 @@ What they change:
 - The insertion delay. The mean ``clk`` arrival at the block's registers is
   1.596 ns at slow, 1.030 ns at typical and 0.702 ns at fast (``ring_clk``
   0.433 ns at slow), from sign-off's figures on this layout, and the tree's
-  skew over every clock pin is 0.346 ns at slow. Every SRAM's clock is at
-  most 0.112 ns ahead of the registers' mean.
+  skew over every clock pin is 0.311 ns at slow. Every SRAM's clock is at
+  most 0.101 ns ahead of the registers' mean.
 - Power on the workload: 26.32 mW, and a static drop of 0.19% with the
   stripes fed at both ends.
 - The scan chains hold the same flip-flops in another order, 725 or 726 in

@@ -61,8 +61,8 @@ floorplan                   column in order on the east edge, gaps 18.62 um, mou
                             cut and empty, 54 spare groups, ring fence, utilization
                             52.3%, aspect 1.138, die 2,984,300 um2
 pin order                   849 pins on their stretches, in order, on their layers      pass
-clock tree                  skew 0.346 ns and insertion 1.755 ns at slow, SRAM leads    pass
-                            0.025 to 0.112 ns at slow (limit 0.2 ns)
+clock tree                  skew 0.311 ns and insertion 1.732 ns at slow, SRAM leads    pass
+                            0.017 to 0.101 ns at slow (limit 0.2 ns)
 scan shift                  8 chains of 725 or 726 flip-flops                           pass
 four-state run              ``+test=xcheck`` on the routed netlist                      pass
 cell count                  35,484 other than the 810 spares, against 35,000            open

@@ -96,7 +96,7 @@ as the reference of their base layers.
 - `l1d_dual`: the column order of the plan, kept over the other order for its
   global-route overflow (`runs/dual_floorplan_trial.rst`); every first
   register behind a core-side port by its pin; the floorplan check with the
-  column and the clock-tree check with every SRAM's lead (0.025 to 0.112 ns,
+  column and the clock-tree check with every SRAM's lead (0.017 to 0.101 ns,
   limit 0.2 ns) pass; pins and pin order against its own file
   (`runs/dual_layout.rst`).
 
@@ -129,8 +129,8 @@ from their commits.
 | setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | +0.165 ns | +0.665 ns | sign-off, max RC, 5% OCV |
 | setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | +17.09 ns | +17.36 ns | sign-off |
 | hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | +0.094 ns | +0.087 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers, checked for `l1d_dual`: 0.112 ns at most) | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.522 ns slow | 0.346 ns slow, 0.201 ns fast | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | 1.978 ns slow (`ring_clk` 0.448 ns) | 1.755 ns slow (`ring_clk` 0.472 ns) | `scripts/check_clock_tree.py` |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers, checked for `l1d_dual`: 0.101 ns at most) | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.522 ns slow | 0.311 ns slow, 0.176 ns fast | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | 1.978 ns slow (`ring_clk` 0.448 ns) | 1.732 ns slow (`ring_clk` 0.466 ns) | `scripts/check_clock_tree.py` |
 | data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`) | | | | | 0.199 to 0.207 ns |  | `scripts/check_clock_tree.py` |
 | clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal |  |  | sign-off frozen; `scripts/check_clock_wires.py` |
 | disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed |  |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
