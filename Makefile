@@ -211,9 +211,10 @@ ci:
 # and for the metal-only change on each of them (mk/metal.mk)
 SIGNOFF_DIR := build/signoff/$(LEVEL)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+# The digests come last, because release 1.4's hold the 130 MHz level's files too.
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree scan-shift random-start xcheck \
   handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco \
-  $(METAL_SIGNOFF_STEPS) release-digests $(SPEED_SIGNOFF_STEPS) $(DUAL_SIGNOFF_STEPS)
+  $(METAL_SIGNOFF_STEPS) $(SPEED_SIGNOFF_STEPS) $(DUAL_SIGNOFF_STEPS) release-digests
 
 .PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree release-digests
 
