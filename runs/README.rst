@@ -660,6 +660,16 @@ the base's (``scripts/check_disturbance.py``).
      - not run
      - flow only
      - densities gave 35,522 and 35,329 cells at GR against 35,301; no cause found for the density run without overflow, so none is kept
+   * - Release 1.5, all six levels (release_1_5.rst)
+     - 25eddff (RTL 6e9e2c2, both patches), clean clone, locked limits beside it
+     - GDS, six sign-offs with the release bars, own checks, hand-off views
+     - +0.870, +0.048, +0.870, +0.043, +0.165, +0.665 sign-off
+     - 0
+     - +0.100, +0.062, +0.100, +0.062, +0.094, +0.087 sign-off
+     - 19 edges, 4 tracks; 12 edges, 1 track (``l1d_130``); 1 edge, 1 track (``l1d_dual``)
+     - 0
+     - 52.4%, 52.8% (``l1d_130``), 52.3% (``l1d_dual``) sign-off
+     - SIGNOFF PASS at every level with the release bars; make signoff 55 passed, 0 failed, 6 open (cell count, overflow, at three levels); digests of releases 1.3 and 1.4 equal; DEFs equal to the working runs'; 113 min (a first run of 59029dd stopped: its digest step ran before ``l1d_130`` was built)
 
 Records
 -------
@@ -704,3 +714,4 @@ Records
 - dual_floorplan_trial.rst: the two column orders of ``l1d_dual`` timed by class at placement and global route, their overflow and pictures, and the fill entries fenced by the R pins.
 - dual_layout.rst: the layout of ``l1d_dual``, its sign-off and own checks, its cell breakdown with two placement densities, and three attempts at the overflow.
 - release_1_4.sha256: the SHA-256 of release 1.4's synthesized netlists and routed DEFs, which ``scripts/check_digests.py`` holds the five levels to.
+- release_1_5.rst: the release run of release 1.5, all six levels signed off with the release bars, and each level's worst setup and hold path.

@@ -100,24 +100,26 @@ as the reference of their base layers.
   limit 0.2 ns) pass; pins and pin order against its own file
   (`runs/dual_layout.rst`).
 
-Release 1.5 adds `l1d_dual`. The five levels of release 1.4 are built from
-the same files as in release 1.4, and their synthesized netlists and routed
-DEFs equal release 1.4's (`runs/release_1_4.sha256`). The `l1d_dual` column
-below comes from the working sign-off run on the layout of commit 4ab8bf4,
-which later commits rebuild to the byte (`runs/dual_layout.rst`); the other
-columns come from the release run of release 1.4.
+Release 1.5 is commit 25eddff. It adds `l1d_dual`; the five levels of release
+1.4 are built from the same files as in release 1.4, and their synthesized
+netlists and routed DEFs equal release 1.4's to the byte
+(`runs/release_1_4.sha256`). Its release run from a clean clone beside the
+locked limits gave SIGNOFF PASS with the release bars at all six levels, in
+113 minutes, and `make signoff` passed 55 steps with none failed and six open
+in `signoff/pending`. The figures below come from that run
+(`runs/release_1_5.rst`, which also has each level's worst setup and hold
+path); its DEFs equal the working runs' to the byte. Later commits change
+records and documents only.
 
 Release 1.4 is commit 0d7a21d. It adds `l1d_130`; the four levels of release
 1.3 are built from the same files as in release 1.3, and their synthesized
 netlists and routed DEFs equal release 1.3's to the byte
 (`runs/release_1_3.sha256`, `scripts/check_digests.py`). Its release run from
 a clean clone beside the locked limits gave SIGNOFF PASS with the release bars
-at all five levels, in 93 minutes, and the figures below come from that run
-(`runs/release_1_4.rst`, which also has each level's worst setup and hold
-path); its DEFs equal the working runs' to the byte. Later commits add a
-script for the records and change documents and records only. Releases 1.0.1
-(a8e55e4), 1.1.1 (4e2b701), 1.2 (81570ab) and 1.3 (ff9c882) stay buildable
-from their commits.
+at all five levels, in 93 minutes (`runs/release_1_4.rst`). Releases 1.0.1
+(a8e55e4), 1.1.1 (4e2b701), 1.2 (81570ab), 1.3 (ff9c882) and 1.4 (0d7a21d)
+stay buildable from their commits; release 1.5's record gives what was run on
+each.
 
 | target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | `l1d_dual` | source |
 |---|---|---|---|---|---|---|---|---|
@@ -380,7 +382,8 @@ inputs, so the layout repeats exactly, and another count rebuilds it.
 The project needs the `signoff` command (sign-off is only its SIGNOFF PASS),
 OpenROAD for pictures, KLayout for the GDS merge, Verilator, Yosys and
 Python 3, with the IHP SG13G2 kit in `$PDK_ROOT` and the flow's platform in
-`$FLOW_HOME`. Synthesis, place and route, simulation and equivalence run on
+`$FLOW_HOME`. The module-level proof in `tests/proofs` needs SymbiYosys with
+the ABC engine, outside CI. Synthesis, place and route, simulation and equivalence run on
 four further tools, which are named only in `tools/`: `tools/README.rst`
 gives their versions and the step that each one runs.
 
