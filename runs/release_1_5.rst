@@ -238,3 +238,13 @@ level              slack (ns)   worst path
                                 -0.0912    0.7175   library hold time
                                            0.7175   data required time
                                            0.0867   slack (MET)
+
+CI
+--
+
+CI (``bash .ci/run``, empty HOME, clean clone) passed 12 of 12 steps at
+216be16, which adds only records and documents to the release commit, in
+549 s of steps, ``ci-dual-signoff`` (lock, design and bench of ``l1d_dual``)
+among them in 35 s. A clean clone of the release commit 25eddff passed the
+same 12 steps, on other cores at the same time. Its first attempt stopped at
+``apt-get update``, whose lock the other run held, and passed when run again.
