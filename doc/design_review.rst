@@ -13,7 +13,8 @@ P2 came up in the power recovery of release 1.2. Cases M1 to M5 are the review
 of the plan for spare cells and a metal-only change, before release 1.3, and
 cases G1 to G4 the review of the plan for the 130 MHz speed grade, before
 release 1.4. Cases D1 to D5 are the review of the plan for the dual-core
-derivative, before release 1.5.
+derivative, before release 1.5, and cases F1 to F6 the review of the plan for
+the ReadOnce change, before release 1.6.
 
 The protocol models later found four more cases, which are listed with their
 decisions and bench sub-tests in the specification's section on the protocol
@@ -496,3 +497,76 @@ drives the case after a colon. The protocol models run with ``make model``.
      - For that trial the core-side pins end just south of the ring and scan
        pins, and the record gives their offset from the tag channel.
      - ``runs/dual_floorplan_trial.rst`` (offset 268.75 um)
+   * - F1
+     - serious
+     - The plan took the edit as the difference between the synthesized
+       netlists of the counter-patched and the ReadOnce-patched RTL. Their
+       gate and net names do not exist in the routed database of
+       ``l1d_eco_metal``, and copying whole cones would duplicate the
+       physical-tag compare onto the macro's output nets.
+     - A table of changed registers with the term at each D pin, derived
+       from the patch (``eco/readonce_edits.tsv``). The readers of
+       ``make_invalid`` take one shared qualifier on its output instead of a
+       copy of each cone. PassDirty's term includes ``tag_hit``, so a
+       write-back entry with AWVALID low still passes dirty.
+     - ``make readonce-edit-table`` (the proof of the unedited netlist fails
+       at exactly the 14 registers of the table); ``make
+       readonce-equivalence`` and sign-off's equiv and rtl after the edit
+   * - F2
+     - serious
+     - A new ReadOnce register on an ungated leaf samples AC every cycle. A
+       ReadShared hits an E line while the interconnect holds a ReadOnce on
+       AC with ``ace_acready`` low, the register reads ReadOnce, the tag write
+       is skipped and the line stays E while the requester installs it
+       shared. Adding the enable as a multiplexer puts ``ace_acvalid`` on a
+       1.5 to 1.9 mm path in the ACE input class, whose worst path keeps
+       +0.044 ns.
+     - No new register. The unused code 01 of ``invalidate`` and
+       ``make_invalid``, loaded on the request clock gate's clock at the AC
+       transfer, takes ReadOnce, their D stays a decode by the ACE port
+       registers, and the readers of ``make_invalid`` are qualified by
+       ``invalidate``.
+     - ``+test=readonce``: ``readshared_readonce_waiting`` (the line ends S);
+       fault 12 of the pipeline model; the ACE input class in the level's
+       sign-off
+   * - F3
+     - moderate
+     - A new clock sink forces its leaf net to be rerouted, which the ECO
+       route rejects (clock nets held as special wiring), and leaves carry
+       6.9 of 8 sinks on average, as do the reset and scan-enable trees.
+     - With no new register no sink is added, and the clock, reset and
+       scan-enable trees and the chains keep every sink and wire.
+     - the clock wire check and the 10 ps sink check against the start;
+       sign-off ``[frozen]`` clock_tree
+   * - F4
+     - moderate
+     - The count of upgrades before the change would come from a failing
+       run, because the ReadOnce bench expects 5'b11001 and a kept M line on
+       the counter-patched copy, and putting the workload into the
+       counter-patched bench would change the bench of three released
+       levels.
+     - The workload is in the ReadOnce patch. The count before the change
+       comes from the same stimulus on the counter copy's RTL, outside
+       sign-off, with the model's ReadOnce rows set to the sharing behavior
+       (``+readonce_shares``).
+     - ``make readonce-upgrades`` prints both counts; release 1.5's digests
+       hold the six released levels
+   * - F5
+     - minor
+     - The section used the 130 MHz level's stages (tag write in S5, hold S1
+       to S5) and asked for a longer hold. At 115 MHz the tag write is in
+       S4, the hold S1 to S4 and the data reads in S4 and S5, and a longer
+       hold would put a second register on the race-tracker merge path into
+       the edit.
+     - The 115 MHz stages are stated, with no longer hold. The one-instant
+       rule of the CD beats stays as a bench assertion.
+     - ``+test=readonce``: ``readonce_store_waiting`` (stores waiting from S1
+       to S6, the four CD beats equal one snapshot); fault 11 of the
+       pipeline model
+   * - F6
+     - minor
+     - Stitching a new register into the nearest chain can give 728 against
+       726 flip-flops, past the plan's balance of one flip-flop, which the
+       5% check does not catch.
+     - Moot with no new register. The chains stay as built.
+     - the scan shift check's chain lengths on the level

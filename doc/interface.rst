@@ -435,12 +435,51 @@ snoop adds nothing. Note that an invalidating snoop that hits an S line answers
 1.3, on the two metal levels that carry the change. The base and ECO levels
 keep the frozen RTL, which counts every hit:
 
-==================================  ==============  ===============================
-level                               RTL             hits counted
-==================================  ==============  ===============================
-``l1d``, ``l1d_eco``                frozen          every snoop hit
-``l1d_metal``, ``l1d_eco_metal``    patch in eco/   hits of invalidating snoops
-==================================  ==============  ===============================
+==================================  ===================  ===============================
+level                               RTL                  hits counted
+==================================  ===================  ===============================
+``l1d``, ``l1d_eco``                frozen               every snoop hit
+``l1d_metal``, ``l1d_eco_metal``    counter patch        hits of invalidating snoops
+``l1d_eco_readonce``                counter and          hits of invalidating snoops
+                                    ReadOnce patches
+==================================  ===================  ===============================
+
+ReadOnce keeps the line
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 the level ``l1d_eco_readonce`` treats ReadOnce
+(``ace_acsnoop`` 4'b0000) as a type of its own. A ReadOnce that hits a line in
+the cache writes none of the three tag arrays, so the line keeps its state and
+its data, and the core's next store to an E or M line writes it at once, with
+no fill. In that level these rows take the place of the sharing rows above for
+ReadOnce. Every other type, and ReadOnce on other levels, keeps the table
+above.
+
+==============================  =========  ===========  ===============
+state of the line               crresp     snoop data   after
+==============================  =========  ===========  ===============
+not present                     5'b00000   none         not present
+S                               5'b01000   none         S
+E                               5'b11000   none         E
+M                               5'b11001   four beats   M
+write-back, AWVALID low         5'b10101   four beats   entry cancelled
+write-back, AWVALID high        5'b10001   four beats   write completes
+write-back, after AW transfer   5'b00000   none         write completes
+==============================  =========  ===========  ===============
+
+A kept M line passes no dirty duty: the block still writes it back when it is
+evicted. Its four CD beats are the line as it stood at one instant. The
+snoop reads the line's two pairs of dwords at cycles 4 and 5 of the AC
+transfer, and no store, fill or load writes the line between those reads. A
+store that is waiting to write the line writes it after cycle 5, and its bytes
+are not in the snoop data. From cycle 1 to cycle 4 the block still holds every
+other tag or state write to the snoop's sets, as for every snoop.
+
+The snoop type is taken at the AC transfer alone. A different type that the
+interconnect presents on ``ace_acsnoop`` while ``ace_acready`` is low never
+reaches the snoop in flight. ``ace_crvalid`` is high at cycle 5 of the AC
+transfer without contention, as for every type, and the snoop-hit counter does
+not count ReadOnce, which is a sharing snoop.
 
 Errors
 ------
@@ -637,6 +676,13 @@ testbench must accept both.
      - Free. If the store's write is before the snoop, the snoop finds M and
        its data carry the store's bytes. Otherwise the store sees the tag write
        and looks up again, and it upgrades or fills. The store is never lost.
+   * - ReadOnce against the store head (``l1d_eco_readonce``)
+     - Free. If the store's write is before cycle 1 of the AC transfer, the
+       snoop data carry the store's bytes. Otherwise the store writes after
+       cycle 4, or after cycle 5 when the line is M, and the data are the
+       line without its bytes. Either way the
+       store is not looked up again, and it needs no fill when the line was E
+       or M.
    * - snoop against a fill, before the first R beat
      - The snoop misses, and the fill goes on with the data the interconnect
        ordered after the snoop.
