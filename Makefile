@@ -184,7 +184,8 @@ endef
 # Continuous integration
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := ci-signoff ci-flow equivalence ci-early ci-floorplan scan-shift-stitched ci-scripts \
-  ci-eco-early ci-eco-pin-order ci-metal-signoff ci-speed-signoff ci-dual-signoff
+  ci-eco-early ci-eco-pin-order ci-metal-signoff ci-speed-signoff ci-dual-signoff \
+  ci-readonce-signoff
 
 ci-signoff:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/ci/signoff
@@ -208,14 +209,16 @@ ci:
 # Complete sign-off from a clean checkout: the sign-off command on the routed layout,
 # then the project's own checks of what the command does not measure, and the hand-off
 # views; then the same for the ECO revision (mk/eco.mk), built on the base's layout,
-# and for the metal-only change on each of them (mk/metal.mk)
+# for the metal-only change on each of them (mk/metal.mk), for the 130 MHz and dual-core
+# levels, and for the ReadOnce level on the metal ECO revision (mk/readonce.mk)
 SIGNOFF_DIR := build/signoff/$(LEVEL)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 # The digests come last, because release 1.4's and 1.5's hold the 130 MHz and dual-core
 # levels' files too.
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree scan-shift random-start xcheck \
   handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco \
-  $(METAL_SIGNOFF_STEPS) $(SPEED_SIGNOFF_STEPS) $(DUAL_SIGNOFF_STEPS) release-digests
+  $(METAL_SIGNOFF_STEPS) $(SPEED_SIGNOFF_STEPS) $(DUAL_SIGNOFF_STEPS) $(READONCE_SIGNOFF_STEPS) \
+  release-digests
 
 .PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree release-digests
 

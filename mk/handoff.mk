@@ -3,16 +3,17 @@
 # Revisions
 # Each revision's routed layout stands in build/REVISION/ under the same file names,
 # and its functional constraints and pin-order file are named after it.
-# A metal level keeps its start's constraints and pin order, the speed grade
-# takes its own constraints and the ECO revision's pin order, and the dual-core
-# derivative has its own of both.
-HANDOFF_REVISIONS := l1d l1d_eco l1d_metal l1d_eco_metal $(SPEED_LEVEL) $(DUAL_LEVEL)
+# A metal level and the ReadOnce level keep their start's constraints and pin order,
+# the speed grade takes its own constraints and the ECO revision's pin order, and the
+# dual-core derivative has its own of both.
+HANDOFF_REVISIONS := l1d l1d_eco l1d_metal l1d_eco_metal $(SPEED_LEVEL) $(DUAL_LEVEL) $(TOP)_eco_readonce
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff-work
 HANDOFF_SDC := $(wildcard constraints/*.sdc)
 handoff_source = build/$(1)
-handoff_func_sdc = constraints/$(patsubst %_metal,%,$(1))_func.sdc
-handoff_pins = constraints/$(if $(filter $(SPEED_LEVEL),$(1)),$(TOP)_eco,$(patsubst %_metal,%,$(1)))_pins.txt
+handoff_start = $(patsubst %_readonce,%,$(patsubst %_metal,%,$(1)))
+handoff_func_sdc = constraints/$(call handoff_start,$(1))_func.sdc
+handoff_pins = constraints/$(if $(filter $(SPEED_LEVEL),$(1)),$(TOP)_eco,$(call handoff_start,$(1)))_pins.txt
 
 # Corners
 # The typical corner serves the hand-off views alone. Sign-off extracts the slow corner
