@@ -144,6 +144,19 @@ $(READONCE_LEVEL)-xcheck: $(READONCE_FINAL_NETLIST) $(READONCE_DESIGN)
 	  > $(READONCE_BUILD)/bench/xcheck/xcheck.log 2>&1; if $(call bench_passed,$(READONCE_BUILD)/bench/xcheck/xcheck.log); \
 	  then echo "$@: passed"; else tail -20 $(READONCE_BUILD)/bench/xcheck/xcheck.log; echo "$@: failed"; false; fi; })
 
+# Routed picture with the new cells marked
+READONCE_PICTURE := $(READONCE_REPORTS)/layout.png
+
+.PHONY: readonce-picture
+readonce-picture: $(READONCE_PICTURE)
+
+$(READONCE_PICTURE): $(READONCE_FINAL_DEF) scripts/layout_picture.tcl
+	@mkdir -p $(dir $@)
+	env DEF=$< PICTURE=$@ MARK_CELLS='readonce_*' MARK_MARGIN=30 QT_QPA_PLATFORM=offscreen $(PIN) \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(READONCE_LOGS)/layout_picture.log 2>&1 \
+	  || { tail -20 $(READONCE_LOGS)/layout_picture.log; exit 1; }
+	@grep '^layout picture' $(READONCE_LOGS)/layout_picture.log
+
 READONCE_SIGNOFF_STEPS := $(READONCE_LEVEL)-signoff-run readonce-equivalence readonce-edit-table \
   $(READONCE_LEVEL)-disturbance $(READONCE_LEVEL)-clock-wires $(READONCE_LEVEL)-clock-tree \
   $(READONCE_LEVEL)-scan-shift $(READONCE_LEVEL)-xcheck $(READONCE_LEVEL)-pin-order readonce-bench-cross \
