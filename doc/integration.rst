@@ -31,6 +31,12 @@ crossbar to the south. It has the function of ``l1d_metal`` and
 "Dual-core derivative" below gives its outline, pins and what its views
 change.
 
+A fifth level, ``l1d_eco_readonce``, is the next full mask set of the 115 MHz
+quad-core part. It is ``l1d_eco_metal`` with one change of function at the ACE
+port, a ReadOnce snoop that keeps the line it hits, made on all layers of that
+level's routed database with the same pins, budgets and clock tree. "ReadOnce
+keeps the line" below gives what changes and how you pick it.
+
 Outline and pins
 ----------------
 
@@ -197,10 +203,11 @@ Hand-off views
 Each revision's views are built by ``make`` from the repository, one corner
 per session, from the functional constraints without their driving cells, so
 that your own drivers are not counted twice. None is kept in the repository.
-``make handoff`` builds all six levels, ``make handoff-LEVEL`` one of them
+``make handoff`` builds all seven levels, ``make handoff-LEVEL`` one of them
 (``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``, ``l1d_130``,
-``l1d_dual``), into ``build/handoff/LEVEL/``. A metal level takes its start's
-constraints and pin-order file, ``l1d_130`` its own constraints and the ECO
+``l1d_dual``, ``l1d_eco_readonce``), into ``build/handoff/LEVEL/``. A metal
+level and ``l1d_eco_readonce`` take their start's constraints and pin-order
+file, ``l1d_130`` its own constraints and the ECO
 revision's pin-order file, and ``l1d_dual`` its own constraints and pin-order
 file (``l1d_dual_pins.txt``).
 
@@ -401,6 +408,41 @@ The base layout carries 63 groups of spare cells on a 200 um grid (945 cells,
 named ``spare_rRR_cCC_KIND_N``), whose flip-flops are in the scan chains. A
 later change can use them in the metal layers alone (specification, "Spare
 cells").
+
+ReadOnce keeps the line
+-----------------------
+
+``l1d_eco_readonce`` is the next full mask set of the 115 MHz quad-core part.
+It takes the slot, the pins and the budgets of ``l1d_eco_metal``, and changes
+one rule at the ACE port: a ReadOnce snoop (``ace_acsnoop`` 4'b0000) that hits
+a line keeps it. S answers 5'b01000 as before, E answers 5'b11000 and stays E,
+and M answers 5'b11001 with four CD beats, without PassDirty, and stays M. The
+interconnect must therefore take the data of a 5'b11001 answer for its reader
+without writing memory, since the block still owes the write-back. Every other
+row of the snoop table, and ReadOnce on a write-back entry or a line that is
+not present, is unchanged (interface document, "ReadOnce keeps the line").
+Your I/O-coherent masters gain, because the core's next store to a buffer that
+they read needs no upgrade.
+
+All masks change: the level is an ECO on all layers of ``l1d_eco_metal``'s
+routed database, with new logic cells beside the snoop unit's registers and
+their nets routed on Metal1 to Metal5. What stays the same:
+
+- The outline, the supply stripes on TopMetal1 and TopMetal2 and their vias,
+  every pin with its layer and shape, and the pin-order file
+  (``l1d_eco_pins.txt``).
+- The clock tree cell for cell and every clock wire, the second clock, the
+  scan chains with their lengths, the resets and the register ring with its
+  snoop-hit counter, which does not count ReadOnce.
+- The constraint files and the port budgets (final: 4.35 ns on the core side,
+  4.75 ns on AXI4 and ACE). The timing models and SPEF are written again from
+  this level's layout.
+
+To pick the revision, take the views of ``build/handoff/l1d_eco_readonce/``
+in place of ``l1d_eco_metal``'s. The cell name (``l1d``), the abstract's pins
+and the pin-order file are the same, so nothing else at the top level changes.
+``l1d_metal`` keeps the base budgets and the sharing ReadOnce, and
+``l1d_130`` and ``l1d_dual`` are unchanged.
 
 Scan
 ----

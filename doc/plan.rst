@@ -1325,6 +1325,164 @@ the pin order against ``constraints/l1d_dual_pins.txt``, scan shift, the
 four-state run, the cell count, the global-route overflow, and the Liberty and
 abstract checks of its views.
 
+ReadOnce keeps the line
+-----------------------
+
+The interconnect issues ACE ReadOnce snoops for the reads of its I/O-coherent
+masters, which read buffers that the cores have written. Up to release 1.5 a
+ReadOnce that hits an E or M line leaves it S, so the core's next store to
+that buffer needs an upgrade, a unique fill over AXI4 for data that the core
+already owns. ACE lets a snooped cache keep its line unique after ReadOnce.
+From release 1.6 the level ``l1d_eco_readonce`` keeps it: a ReadOnce that hits
+writes no tag array, E answers 5'b11000 and stays E, and M answers 5'b11001
+with four CD beats, no PassDirty, and stays M, since the block keeps the duty
+to write it back. The rows are in the interface document (Snoops, "ReadOnce
+keeps the line"). Every other snoop type, and ReadOnce on a write-back entry
+or a line that is not present, answers as before.
+
+The level is the next full mask set of the quad-core part. It is made on all
+layers from the routed database of ``l1d_eco_metal`` (final budgets, ACE pins
+moved, counter change), by an ECO stage, and keeps that level's clock tree,
+ports, pin order, outline and power grid. The base revision ``l1d_metal``
+keeps its function.
+
+Encoding
+~~~~~~~~
+
+No register is added. The snoop unit's request registers ``invalidate`` and
+``make_invalid`` are loaded on the request clock gate's clock at the AC
+transfer, from a decode beside the ACE port registers, and held until the
+next transfer. So the snoop type is taken at the AC transfer alone, and a type
+that the interconnect holds on ``ace_acsnoop`` while ``ace_acready`` is low
+never reaches the snoop in flight (review F2). ReadOnce takes their unused
+code:
+
+==========  ==============  =============================================
+invalidate  make_invalid    snoop
+==========  ==============  =============================================
+0           0               sharing, other than ReadOnce
+0           1               ReadOnce (from release 1.6, ``readonce``)
+1           0               ReadUnique, CleanInvalid
+1           1               MakeInvalid (``discard``)
+==========  ==============  =============================================
+
+Every former reader of ``make_invalid`` means MakeInvalid, so it now reads
+``discard``, which is ``make_invalid`` qualified by ``invalidate``. The tag
+write and PassDirty are qualified by ``readonce``:
+
+=================================  =====================================  ==========================================
+term                               before                                 after
+=================================  =====================================  ==========================================
+data from the line (tag_transfer)  tag_hit & tag_dirty & !make_invalid    tag_hit & tag_dirty & !discard
+data from a write-back entry       !tag_hit & wb_hit & !make_invalid      !tag_hit & wb_hit & !discard
+first data read, in S3             !race_fill_wait & merge_dirty &        !race_fill_wait & merge_dirty & !discard
+                                   !make_invalid
+write-back cancel at once          ... & make_invalid                     ... & discard
+tag write, loaded in S3            (stage == MERGE) & !race_fill_wait &   the same & !readonce
+                                   merge_hit
+PassDirty of a tag hit             tag_transfer                           tag_transfer & !readonce
+``make_invalid``'s next state      acsnoop == MakeInvalid                 acsnoop == MakeInvalid or ReadOnce
+=================================  =====================================  ==========================================
+
+The snoop-hit counter of the counter change counts ``invalidate`` hits, so a
+ReadOnce hit is not counted, as before. CR stays at cycle 5 of the AC transfer.
+
+Stages at 115 MHz
+~~~~~~~~~~~~~~~~~
+
+The snoop stages are the ones above: tag reads in S1 and S2, the tracker in
+S3, the tag write in S4 (none for a ReadOnce hit), CR in S5, and the dirty
+line's two pairs of dwords read in S4 and S5. In both read cycles the array
+controller gives the snoop both data macros of its way, since snoops have the
+highest priority on every macro port, and from S1 to S4 it holds every other
+tag or state write to the snoop's sets. A store to the line writes its data
+and its state in one cycle, so it cannot write in S1 to S4 (held) or in S4 and
+S5 (no macro port), and a fill or load writes no data of a line that the
+snoop has found valid. The four CD beats of a kept M line are therefore the
+line at one instant with the hold as it stands. A longer hold, which the
+130 MHz stage numbers would suggest, is not needed at 115 MHz, and it would
+put a second register on the race-tracker merge path into the edit (review
+F5). The testbench asserts the rule with stores waiting on the line from S1 to
+S6.
+
+The edit
+~~~~~~~~
+
+Two syntheses name their gates and nets apart, so the edit is not the
+difference of the counter and ReadOnce netlists, and copying their cones would
+duplicate the physical-tag compare onto the macro's outputs (review F1). The
+stage ``flow/readonce.tcl`` instead reads a table of the registers whose next
+state changes (``eco/readonce_edits.tsv``) and builds each term from register
+outputs and port nets by query:
+
+================================  ======  =========================================  ==========================================
+register                          pin     edit                                       new cells
+================================  ======  =========================================  ==========================================
+``u_snoop.make_invalid``          D       decode of MakeInvalid or ReadOnce from     ``readonce_decode_ones`` (NAND3),
+                                          the ``ace_acsnoop`` port nets, in place    ``readonce_decode_zeros`` (OR3),
+                                          of the old decode, which is removed        ``readonce_decode`` (AOI21)
+``u_snoop.write_tags``            D       old next state AND NOT ``readonce``        ``readonce_write_tags_next`` (NOR2B)
+``u_snoop.ace_crresp[2]``         D       old next state AND NOT (acting AND         ``readonce_tag_hit`` (OR4),
+                                          ``tag_hit`` AND ``readonce``)              ``readonce_acting`` (NOR3),
+                                                                                     ``readonce_hit`` (AND4),
+                                                                                     ``readonce_pass_dirty_next`` (NOR2B)
+``u_snoop.ace_crresp[0]``,        D       their cones read ``discard`` in place of   ``readonce_discard`` (AND2), shared
+``read_data``, ``from_tags``,             ``make_invalid``
+``from_wb``, ``cancel_pending``,
+``cd_busy``
+``u_writeback_buffer.state[0]``,  D       the same, through the write-back cancel    the same
+``[1]``, ``[3]``, ``[4]``
+``u_writeback_buffer.``           GATE    the same, through the entry read           the same
+``u_snoop_gate.u_cell``
+================================  ======  =========================================  ==========================================
+
+``readonce`` itself is ``readonce_code`` (NOR2B of ``invalidate`` and
+``make_invalid``). The PassDirty register loads only in S4 and holds otherwise,
+so its term names the stage: ``acting`` is ``stage`` = 3'd4 with
+``fill_wait`` low, and ``tag_hit`` is the OR of the four match registers. The
+decode of ``make_invalid`` is built from the port nets beside the register,
+because an OR behind the old decode would add a gate to the ACE input class,
+whose worst path keeps only tens of picoseconds. Every former load of
+``make_invalid`` but its scan successor moves to ``readonce_discard``, so the
+readers' cones stay as routed and only their input changes. Before the edit
+the cone-by-cone proof between the routed netlist of ``l1d_eco_metal`` and the
+ReadOnce synthesis fails at exactly the 14 registers and clock gate of the
+table (``make readonce-edit-table``), and after it the proof passes.
+
+The stage, in order:
+
+#. Read the start, freeze the clock tree (every clock net and every cell on
+   one dont_touch) and record the clock wires and the wires of paths with
+   under 0.15 ns of setup.
+#. Make the edit and place the ten new cells on free sites within about
+   25 um of their registers (``readonce_pass_dirty_next`` 90 um, next to the
+   PassDirty register's repair buffer), with every other cell locked and
+   fill cells taken out only around them.
+#. Route only the changed nets and the nets that pass over the new cells'
+   pins, with every other signal wire and every clock wire held as special
+   wiring, the free tracks beside clock wires and near-critical wires
+   obstructed, and no signal metal inside a clock net's spacing rule.
+#. Repair by the ECO revision's rules (sizing and buffers only, on the
+   sign-off's extraction), fill, connect the supplies and write the database,
+   DEF, netlist and GDS.
+
+Spare groups stay whole and unused as the reserve of the next metal change,
+and no register is added, so the clock, reset and scan-enable trees and the
+scan chains keep every sink and wire (review F3 and F6).
+
+Expected disturbance and timing. The ten new cells, the one old decode gate
+that goes, and a buffer or two of the repair change about a dozen of the
+36,707 instances (0.03%), against the 4% bound, and the nets over the new
+cells' pins are routed again with the changed ones. The new paths start at
+registers loaded at the AC transfer or in S2 and S3, and end at registers
+loaded in S3 or S4, so each has most of a cycle. The tightest is the tag
+write's S3 path from the physical-tag compare, which keeps about 0.8 ns at
+slow behind ``readonce_write_tags_next``. The new decode shortens the ACE path
+to ``make_invalid``, and no changed net may run beside a wire of a path with
+under 0.15 ns, so the ACE input class and the start's worst paths keep their
+slack at the final budgets. ``runs/readonce_change.rst`` has the measured
+figures.
+
 Names fixed for sign-off
 ------------------------
 
@@ -1333,14 +1491,16 @@ item                      names
 ========================  ====================================================
 top module                ``l1d``
 levels                    ``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``,
-                          ``l1d_130``, ``l1d_dual``
+                          ``l1d_130``, ``l1d_dual``, ``l1d_eco_readonce``
 configurations            ``signoff/l1d.toml`` (base), ``signoff/l1d_eco.toml``
                           (ECO), ``signoff/l1d_metal.toml``,
                           ``signoff/l1d_eco_metal.toml`` (metal levels),
                           ``signoff/l1d_130.toml`` (130 MHz, locked limits
                           ``signoff/l1d_130.limits.toml``),
                           ``signoff/l1d_dual.toml`` (dual-core derivative,
-                          locked limits ``signoff/l1d_dual.limits.toml``)
+                          locked limits ``signoff/l1d_dual.limits.toml``),
+                          ``signoff/l1d_eco_readonce.toml`` (ReadOnce
+                          change, with ``signoff/l1d.limits.toml``)
 modes                     ``func``, ``shift``
 clocks                    ``clk``, ``ring_clk``
 port prefixes             ``ld0_``, ``ld1_``, ``st_``, ``mmu_`` (core side),
@@ -1348,5 +1508,6 @@ port prefixes             ``ld0_``, ``ld1_``, ``st_``, ``mmu_`` (core side),
 sizing parameter          ``NUM_FILL``
 workload figures          ``FIGURE load_bytes_per_cycle``,
                           ``FIGURE load_hit_latency_cycles``,
-                          ``FIGURE snoop_cr_latency_cycles``
+                          ``FIGURE snoop_cr_latency_cycles``,
+                          ``FIGURE readonce_upgrades`` (``l1d_eco_readonce``)
 ========================  ====================================================
