@@ -670,6 +670,16 @@ the base's (``scripts/check_disturbance.py``).
      - 0
      - 52.4%, 52.8% (``l1d_130``), 52.3% (``l1d_dual``) sign-off
      - SIGNOFF PASS at every level with the release bars; make signoff 55 passed, 0 failed, 6 open (cell count, overflow, at three levels); digests of releases 1.3 and 1.4 equal; DEFs equal to the working runs'; 113 min (a first run of 59029dd stopped: its digest step ran before ``l1d_130`` was built)
+   * - ``l1d_eco_readonce``, ECO stage on ``l1d_eco_metal`` (readonce_change.rst)
+     - 40109ea (patch 44e0fbd) on the layout of release 1.5's ``l1d_eco_metal``
+     - GDS, whole sign-off, own checks, hand-off views
+     - +0.054 sign-off (start +0.043)
+     - 0
+     - +0.062 sign-off (start +0.062)
+     - not routed globally (changed nets routed alone)
+     - 0
+     - 669,619 um2 of cells (52.4%) sign-off
+     - every check passes but ``record`` (no row yet, then recorded); 11 cells added, 1 removed (12 of 36,707, 0.03%), 53 nets rerouted; every clock wire equal, sinks within 2.1 ps; 26.30 mW; mutants 93.3% with the level's bench
 
 Records
 -------
@@ -715,3 +725,5 @@ Records
 - dual_layout.rst: the layout of ``l1d_dual``, its sign-off and own checks, its cell breakdown with two placement densities, and three attempts at the overflow.
 - release_1_4.sha256: the SHA-256 of release 1.4's synthesized netlists and routed DEFs, which ``scripts/check_digests.py`` holds the five levels to.
 - release_1_5.rst: the release run of release 1.5, all six levels signed off with the release bars, and each level's worst setup and hold path.
+- release_1_5.sha256: the SHA-256 of release 1.5's synthesized netlists and routed DEFs, which ``scripts/check_digests.py`` holds the six levels to.
+- readonce_change.rst: the ReadOnce change of ``l1d_eco_readonce``: its models and their faults, the bench and its failing copies, the upgrade counts, the edit table and both proofs, the stage's figures, timing by class before and after, and the level's sign-off.

@@ -79,6 +79,23 @@ l1d_eco_metal,setup_slack_ns,0.043451
 l1d_eco_metal,synth_cells,28549
 l1d_eco_metal,timed_endpoints,31794
 l1d_eco_metal,wire_length_um,3.60238e+06
+l1d_eco_readonce,bench_load_bytes_per_cycle,16
+l1d_eco_readonce,bench_load_hit_latency_cycles,4
+l1d_eco_readonce,bench_readonce_upgrades,0
+l1d_eco_readonce,bench_snoop_cr_latency_cycles,5
+l1d_eco_readonce,cell_area_um2,669619
+l1d_eco_readonce,core_area_um2,2.91354e+06
+l1d_eco_readonce,die_area_um2,2.99017e+06
+l1d_eco_readonce,excepted_endpoints,94
+l1d_eco_readonce,exceptions,11
+l1d_eco_readonce,hold_slack_ns,0.061979
+l1d_eco_readonce,max_delays_ns,8.7
+l1d_eco_readonce,period_ns,8.7
+l1d_eco_readonce,power_mw,26.3017
+l1d_eco_readonce,setup_slack_ns,0.053744
+l1d_eco_readonce,synth_cells,28594
+l1d_eco_readonce,timed_endpoints,31794
+l1d_eco_readonce,wire_length_um,3.60487e+06
 l1d_metal,bench_load_bytes_per_cycle,16
 l1d_metal,bench_load_hit_latency_cycles,4
 l1d_metal,bench_snoop_cr_latency_cycles,5
