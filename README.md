@@ -9,7 +9,9 @@ holds the settings and a snoop-hit counter. It is built in IHP SG13G2 for
 115 MHz (8.70 ns) as one flat hard block with seven SRAM macros, and as a
 130 MHz (7.69 ns) speed grade of the same function in the same outline, and
 in a second outline for the dual-core controller, where each core's cache has
-a slot of its own.
+a slot of its own. The next full mask set of the quad-core part keeps a line
+that an ACE ReadOnce snoop hits, so the core's next store to it needs no
+upgrade.
 
 ![Routed layout](doc/l1d_layout.png)
 
@@ -46,9 +48,20 @@ centred on the tag channel, and AXI4 and ACE on the south edge, with the ACE
 port registers in the grey box above the ACE pins and the ring's registers in
 the one at the north-west corner.
 
+![Routed layout of the ReadOnce level](doc/l1d_eco_readonce_layout.png)
+
+The fourth picture is the routed layout of `l1d_eco_readonce`, drawn by the
+same script with the new cells marked (`make readonce-picture`) from the
+layout of commit 40109ea. The ten new cells are too small to see at this
+scale, so each stands in a grey box 30 um wider on every side: the decode of
+`make_invalid` by the ACE port registers near the south edge, and the
+qualifier and the tag-write and PassDirty terms by the snoop unit's registers
+at the mouth of the physical-tag channel. The fences are left out of this
+picture.
+
 ## Status
 
-Six levels are built from one RTL (frozen at 6e9e2c2, NUM_FILL = 3) and two
+Seven levels are built from one RTL (frozen at 6e9e2c2, NUM_FILL = 3) and three
 patches. The base `l1d` is signed off at the base port budgets. The ECO revision
 `l1d_eco` is a scripted stage on the base's routed database: its ACE pins are
 moved 600 um east, its port budgets are the final ones, and it changes only
@@ -66,14 +79,22 @@ dual-core controller's level: the function of the metal levels at the final
 budgets, laid out from synthesis in an outline of 1,840.32 by 1,621.62 um with
 the macros in one column on the east edge, the core side on the west edge and
 AXI4 and ACE on the south edge (`doc/plan.rst`, "Dual-core derivative").
+`l1d_eco_readonce` is a change of function made on all layers of
+`l1d_eco_metal`'s routed database: a ReadOnce snoop that hits a line keeps it
+(E stays E, M answers with data and stays M), in the unused code of the
+snoop's two request registers, with ten new cells beside their registers and
+no register added (`eco/readonce.patch`, `doc/plan.rst`, "ReadOnce keeps the
+line").
 
 **Handed to the top level: `l1d_metal` and `l1d_eco_metal` for the 115 MHz
-quad-core part, `l1d_130` for the 130 MHz part, and `l1d_dual` for the
-dual-core controller.** `l1d` and `l1d_eco` stay buildable
+quad-core part, `l1d_eco_readonce` for that part's next full mask set (in
+place of `l1d_eco_metal`), `l1d_130` for the 130 MHz part, and `l1d_dual` for
+the dual-core controller.** `l1d` and `l1d_eco` stay buildable
 as the reference of their base layers.
 
-- Every level: SIGNOFF PASS with the release bars, and every check of the
-  project's own passes but two targets of release 1.1 in `signoff/pending`,
+- Every level of release 1.5: SIGNOFF PASS with the release bars, and every
+  check of the project's own passes but two targets of release 1.1 in
+  `signoff/pending`,
   the cell count (35,755 cells other than the 945 spares at the four 115 MHz
   levels, 36,571 at `l1d_130`, against 35,000) and global routing with no
   gcell edge over capacity (19 edges, 12 at `l1d_130` and 1 at `l1d_dual`),
@@ -99,6 +120,14 @@ as the reference of their base layers.
   column and the clock-tree check with every SRAM's lead (0.017 to 0.101 ns,
   limit 0.2 ns) pass; pins and pin order against its own file
   (`runs/dual_layout.rst`).
+- `l1d_eco_readonce`: 11 cells added and 1 removed of 36,707 (0.03%), 53
+  nets rerouted, every clock cell and wire equal and every clock sink within
+  2.1 ps of `l1d_eco_metal`'s, the scan chains as built; before the edit the
+  proof fails at exactly the 14 registers of the edit table, and after it
+  the cone-by-cone proof against the ReadOnce RTL passes; the patched bench
+  fails on the counter copy and on a copy with unqualified readers; the
+  workload needs 0 upgrades against 256 with sharing ReadOnce
+  (`runs/readonce_change.rst`).
 
 Release 1.5 is commit 25eddff. It adds `l1d_dual`; the five levels of release
 1.4 are built from the same files as in release 1.4, and their synthesized
@@ -108,8 +137,9 @@ locked limits gave SIGNOFF PASS with the release bars at all six levels, in
 113 minutes, and `make signoff` passed 55 steps with none failed and six open
 in `signoff/pending`. The figures below come from that run
 (`runs/release_1_5.rst`, which also has each level's worst setup and hold
-path); its DEFs equal the working runs' to the byte. Later commits change
-records and documents only.
+path); its DEFs equal the working runs' to the byte. The `l1d_eco_readonce`
+column comes from the working sign-off of commit 40109ea
+(`runs/readonce_change.rst`); that level is not yet part of a release run.
 
 Release 1.4 is commit 0d7a21d. It adds `l1d_130`; the four levels of release
 1.3 are built from the same files as in release 1.3, and their synthesized
@@ -121,42 +151,59 @@ at all five levels, in 93 minutes (`runs/release_1_4.rst`). Releases 1.0.1
 stay buildable from their commits; release 1.5's record gives what was run on
 each.
 
-| target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | `l1d_dual` | source |
-|---|---|---|---|---|---|---|---|---|
-| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
-| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | bench, test=workload |
-| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | 6 | 5 | bench, test=workload |
-| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO, `l1d_dual`), 3.85 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.35 ns) | sign-off sdc and slack |
-| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO, `l1d_dual`), 4.20 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.75 ns) | sign-off sdc and slack |
-| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | +0.165 ns | +0.665 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | +17.09 ns | +17.36 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | +0.094 ns | +0.087 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers, checked for `l1d_dual`: 0.101 ns at most) | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.522 ns slow | 0.311 ns slow, 0.176 ns fast | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | 1.978 ns slow (`ring_clk` 0.448 ns) | 1.732 ns slow (`ring_clk` 0.466 ns) | `scripts/check_clock_tree.py` |
-| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`) | | | | | 0.199 to 0.207 ns |  | `scripts/check_clock_tree.py` |
-| clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal |  |  | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed |  |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
-| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | `scripts/check_metal_change.py`, sign-off frozen layers |
-| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,898 of 19,898 cones | patched RTL: 19,893 of 19,893 cones | patched RTL: 19,893 of 19,893 cones | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.17% VDD, 0.14% VSS | 0.17%, 0.14% | 0.17%, 0.14% | 0.17%, 0.14% | 0.20%, 0.18% | 0.19%, 0.16% | sign-off ir |
-| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.58 mW | 26.58 mW | 26.59 mW | 26.59 mW | 30.27 mW | 26.32 mW | sign-off power |
-| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.4% | 52.4% | 52.4% | 52.4% | 52.8% | 52.3% | `scripts/check_floorplan.py` |
-| aspect ratio | about 1.6:1 (about 1.14:1 for `l1d_dual`) | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | same | 1.138 (core 1,820.2 by 1,598.9 um) | `scripts/check_floorplan.py` |
-| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | same | 1,840.32 by 1,621.62 um (2,984,300 um2) | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,700, of which 945 spares (35,755 others; 35,000 open) | 36,700 | 36,700 | 36,700 | 37,516, of which 945 spares (36,571 others; 35,000 open) | 36,294, of which 810 spares (35,484 others; 35,000 open) | sign-off size, `scripts/check_cell_count.py` |
-| spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | 63 groups, 945 cells | 54 groups, 810 cells, 200 um | `scripts/check_floorplan.py` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 19, by up to 4 tracks (open) | | | | 12, by 1 track (open; at most 19 for this level) | 1, by 1 track (open) | `scripts/check_route_overflow.py` |
-| scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | 732 flip-flops each | 725 to 726 flip-flops | scan shift simulation |
-| DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
-| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | 99.3%, 99.0% (patched bench) | 99.2%, 98.9% (patched bench) | sign-off coverage |
-| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | 86.7% (90.0% with the extra bench), 100% | 90.0% at the release (93.3% with the extra bench), 100% | sign-off mutants |
+| target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | `l1d_dual` | `l1d_eco_readonce` | source |
+|---|---|---|---|---|---|---|---|---|---|
+| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
+| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | bench, test=workload |
+| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | 6 | 5 | 5 | bench, test=workload |
+| ReadOnce upgrades on its workload | fewer than with sharing ReadOnce (256 on the counter copy) | | | | | | | 0 | bench, test=readonce; `make readonce-upgrades` |
+| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO, `l1d_dual`), 3.85 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.35 ns) | met (4.35 ns) | sign-off sdc and slack |
+| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO, `l1d_dual`), 4.20 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.75 ns) | met (4.75 ns) | sign-off sdc and slack |
+| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | +0.165 ns | +0.665 ns | +0.054 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | +17.09 ns | +17.36 ns | +17.11 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | +0.094 ns | +0.087 ns | +0.062 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers, checked for `l1d_dual`: 0.101 ns at most) | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.522 ns slow | 0.311 ns slow, 0.176 ns fast | every sink within 10 ps of `l1d_eco_metal` (largest -2.1 ps) | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | 1.978 ns slow (`ring_clk` 0.448 ns) | 1.732 ns slow (`ring_clk` 0.466 ns) | same as `l1d_eco_metal` | `scripts/check_clock_tree.py` |
+| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`) | | | | | 0.199 to 0.207 ns |  |  | `scripts/check_clock_tree.py` |
+| clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal |  |  | 1,247 equal | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed |  |  | 12 of 36,707 (0.03%) | `scripts/check_disturbance.py`, sign-off frozen base_layers |
+| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | 53 nets on Metal1 to Metal5 and Via1 to Via4; top metals unchanged | `scripts/check_metal_change.py`, sign-off frozen layers |
+| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,898 of 19,898 cones | patched RTL: 19,893 of 19,893 cones | patched RTL: 19,893 of 19,893 cones | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | ReadOnce RTL: 19,893 of 19,893 cones; before the edit, fails at exactly the 14 registers of the edit table | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.17% VDD, 0.14% VSS | 0.17%, 0.14% | 0.17%, 0.14% | 0.17%, 0.14% | 0.20%, 0.18% | 0.19%, 0.16% | 0.17%, 0.14% | sign-off ir |
+| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.58 mW | 26.58 mW | 26.59 mW | 26.59 mW | 30.27 mW | 26.32 mW | 26.30 mW | sign-off power |
+| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.4% | 52.4% | 52.4% | 52.4% | 52.8% | 52.3% | 52.4% | `scripts/check_floorplan.py` |
+| aspect ratio | about 1.6:1 (about 1.14:1 for `l1d_dual`) | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | same | 1.138 (core 1,820.2 by 1,598.9 um) | same | `scripts/check_floorplan.py` |
+| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | same | 1,840.32 by 1,621.62 um (2,984,300 um2) | same | sign-off goals |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,700, of which 945 spares (35,755 others; 35,000 open) | 36,700 | 36,700 | 36,700 | 37,516, of which 945 spares (36,571 others; 35,000 open) | 36,294, of which 810 spares (35,484 others; 35,000 open) | 36,710, of which 945 spares (35,765 others) | sign-off size, `scripts/check_cell_count.py` |
+| spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | 63 groups, 945 cells | 54 groups, 810 cells, 200 um | none used by the change | `scripts/check_floorplan.py` |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 19, by up to 4 tracks (open) | | | | 12, by 1 track (open; at most 19 for this level) | 1, by 1 track (open) |  | `scripts/check_route_overflow.py` |
+| scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | 732 flip-flops each | 725 to 726 flip-flops | same chains, shifted | scan shift simulation |
+| DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
+| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | 99.3%, 99.0% (patched bench) | 99.2%, 98.9% (patched bench) | 99.2%, 98.9% (patched bench) | sign-off coverage |
+| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | 86.7% (90.0% with the extra bench), 100% | 90.0% at the release (93.3% with the extra bench), 100% | 93.3% at the release, 100% | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
 ports, pin order and outline against the base's routed layout. The metal
 levels' configurations freeze base layers, clock tree, ports, pin order,
-outline and the top metals against their starts. Every level's figures are in
+outline and the top metals against their starts, and the ReadOnce level's
+freezes the clock tree, ports, pin order, outline and the top metals against
+`l1d_eco_metal`'s routed layout. Every level's figures are in
 `runs/signoff.csv`, and `runs/README.rst` has every run and its record.
+
+### Closed in release 1.6
+
+- The ReadOnce change `l1d_eco_readonce`: the specification's rows and the
+  review's cases F1 to F6, both protocol models with ReadOnce and five new
+  faults, the patched bench with its cross runs and the upgrade counts, the
+  edit table held to the failing points of the proof before the edit, and
+  the ECO stage on `l1d_eco_metal`'s routed database
+  (`runs/readonce_change.rst`).
+- The LRU fill-compare mutant is caught by the ReadOnce level's own bench,
+  which holds the extra bench's replacement test, so it counts at that
+  level's release.
+- The six levels of release 1.5 are held to its digests
+  (`runs/release_1_5.sha256`).
 
 ### Closed in release 1.5
 
@@ -320,7 +367,21 @@ outline and the top metals against their starts. Every level's figures are in
   fill entry 2's error bit cleared while the entry is free, where nothing
   reads it, which no port can see (a module-level proof stands beside it).
   The patched bench of the metal levels could take the extra bench's
-  replacement test, which would count at their release; it was not added.
+  replacement test, which would count at their release; it was not added
+  there, only to the ReadOnce level's bench. At `l1d_eco_readonce` mutants 16
+  and 28 survive, the same two as above.
+- `l1d_eco_readonce`: 35,765 cells other than the 945 spares, against
+  release 1.1's 35,000, as at `l1d_eco_metal` plus ten; no own cell-count
+  check runs at the ECO levels. After four keep-out rounds one to three
+  segments of the changed nets still run beside a clock wire; the sink check
+  measures them (largest 2.1 ps, limit 10 ps). The message model lets only
+  the other agent issue ReadOnce, and only while it holds no copy, and leaves
+  out the exact crresp bits, the counter and the registers' encoding; the
+  pipeline model still claims the tag ports in S4 for a sharing or
+  invalidating miss, which the RTL does not. The bench reaches the model's
+  counterexample (a ReadOnce reader after a write-back of the kept line) only
+  in its directed rounds, and takes CR before the write-back lands, since an
+  entry keeps AWVALID low until the CR transfer.
 - `l1d_130`: the mutant that leaves the even read bank's way-1 register
   without a reset survives its draw; every reader of a read bank takes its
   data only in the cycle after a capture, which loads both registers, so no
@@ -355,8 +416,8 @@ one level, so flat timing across a hierarchy does not apply.
 
 | command | what it does |
 |---|---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, of `l1d_130` and of `l1d_dual`, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds all six levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, and builds and checks every level's hand-off views, and holds the levels of releases 1.3 and 1.4 to their digests; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
+| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, of `l1d_130`, of `l1d_dual` and of `l1d_eco_readonce`, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
+| `make signoff` | rebuilds all seven levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, for `l1d_eco_readonce` the edit table, the proof, the disturbance, the clock wires and sinks against the start, the pin order, the patched bench's cross runs and the upgrade counts, and builds and checks every level's hand-off views, and holds the levels of releases 1.3, 1.4 and 1.5 to their digests; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
 | `make synth`, `make place` | synthesis; layout through detailed placement, spare cells included |
 | `make eco` | the ECO revision's layout, from the base's routed database |
 | `make metal-design`, `make metal-synth`, `make metal-bench` | the patched copy of the RTL and testbench (`eco/`), its synthesis, and its simulator runs |
@@ -370,7 +431,10 @@ one level, so flat timing across a hierarchy does not apply.
 | `make LEVEL=l1d_dual gds`, `make l1d_dual-STEP` | the dual-core level's layout; any of its sign-off steps (`l1d_dual-signoff-run`, `-signoff-floorplan`, `-pin-order`, `-placed-classes`, ...) |
 | `make LEVEL=... placed-classes` | slack of each class of path at slow on the repaired and the global-routed layout, with estimated wires |
 | `tests/proofs/read_bank_reset/run.sh` | the module-level proof of `l1d_130`'s survivor 9 (SymbiYosys; `--bad` runs the copy that must fail) |
-| `make release-digests` | the levels of releases 1.3 and 1.4 against their SHA-256 |
+| `make readonce-design`, `make readonce-synth`, `make readonce-model`, `make readonce-model-faults` | the ReadOnce copy (`eco/readonce.patch` after the counter patch), its synthesis, and its protocol models and their faults |
+| `make readonce`, `make l1d_eco_readonce-STEP`, `make readonce-picture` | the ReadOnce stage on `l1d_eco_metal`'s routed database; any of its sign-off steps (`-signoff-run`, `-disturbance`, `-clock-wires`, `-clock-tree`, ...); its picture with the new cells marked |
+| `make readonce-equivalence`, `make readonce-edit-table`, `make readonce-bench-cross`, `make readonce-upgrades` | the proof after the edit; the proof before it against the edit table; the patched bench on the counter and unqualified copies; the upgrade counts of the workload |
+| `make release-digests` | the levels of releases 1.3, 1.4 and 1.5 against their SHA-256 |
 
 `build/` holds every result. It may be a link to a folder outside the
 checkout; every target also works when it is an empty folder. Keep the
@@ -396,9 +460,9 @@ gives their versions and the step that each one runs.
 | `model/` | Murphi models of the coherence protocol and of the pipeline |
 | `constraints/` | SDC by mode and revision, the port budgets, each revision's pin-order file |
 | `flow/`, `mk/` | one Tcl script per layout stage, the ECO's and the metal-only stages, and the make rules that run them |
-| `eco/` | the patches of the metal-only change and of the 130 MHz level's snoop split, applied to a copy of the RTL, model and testbench |
+| `eco/` | the patches of the metal-only change, of the 130 MHz level's snoop split and of the ReadOnce change, applied to a copy of the RTL, model and testbench, and the ReadOnce edit table |
 | `scripts/` | the project's own checks, the cell breakdown and the layout picture |
-| `signoff/` | the six levels' sign-off configurations, the ECO's targets, the locked limits and the pending items |
+| `signoff/` | the seven levels' sign-off configurations, the ECO's targets, the locked limits and the pending items |
 | `doc/` | the specification (`plan.rst`), the interface, the integration notes and the review table |
 | `runs/` | the table of runs and the records of runs that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
