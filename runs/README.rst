@@ -680,6 +680,16 @@ the base's (``scripts/check_disturbance.py``).
      - 0
      - 669,619 um2 of cells (52.4%) sign-off
      - every check passes but ``record`` (no row yet, then recorded); 11 cells added, 1 removed (12 of 36,707, 0.03%), 53 nets rerouted; every clock wire equal, sinks within 2.1 ps; 26.30 mW; mutants 93.3% with the level's bench
+   * - Release 1.6, all seven levels (release_1_6.rst)
+     - b845b63 (RTL 6e9e2c2, three patches), clean clone, locked limits beside it
+     - GDS, seven sign-offs with the release bars, own checks, hand-off views
+     - +0.870, +0.048, +0.870, +0.044, +0.165, +0.665, +0.054 sign-off
+     - 0
+     - +0.100, +0.062, +0.100, +0.062, +0.094, +0.087, +0.062 sign-off
+     - 19 edges, 4 tracks; 12 edges, 1 track (``l1d_130``); 1 edge, 1 track (``l1d_dual``)
+     - 0
+     - 52.4%, 52.8% (``l1d_130``), 52.3% (``l1d_dual``) sign-off
+     - SIGNOFF PASS at every level with the release bars; make signoff 68 passed, 0 failed, 6 open (cell count, overflow, at three levels); digests of releases 1.3, 1.4 and 1.5 equal; DEFs equal to the working runs'; 117 min
 
 Records
 -------
@@ -726,4 +736,5 @@ Records
 - release_1_4.sha256: the SHA-256 of release 1.4's synthesized netlists and routed DEFs, which ``scripts/check_digests.py`` holds the five levels to.
 - release_1_5.rst: the release run of release 1.5, all six levels signed off with the release bars, and each level's worst setup and hold path.
 - release_1_5.sha256: the SHA-256 of release 1.5's synthesized netlists and routed DEFs, which ``scripts/check_digests.py`` holds the six levels to.
+- release_1_6.rst: the release run of release 1.6, all seven levels signed off with the release bars, and each level's worst setup and hold path.
 - readonce_change.rst: the ReadOnce change of ``l1d_eco_readonce``: its models and their faults, the bench and its failing copies, the upgrade counts, the edit table and both proofs, the stage's figures, timing by class before and after, and the level's sign-off.

@@ -129,17 +129,21 @@ as the reference of their base layers.
   workload needs 0 upgrades against 256 with sharing ReadOnce
   (`runs/readonce_change.rst`).
 
-Release 1.5 is commit 25eddff. It adds `l1d_dual`; the five levels of release
-1.4 are built from the same files as in release 1.4, and their synthesized
-netlists and routed DEFs equal release 1.4's to the byte
-(`runs/release_1_4.sha256`). Its release run from a clean clone beside the
-locked limits gave SIGNOFF PASS with the release bars at all six levels, in
-113 minutes, and `make signoff` passed 55 steps with none failed and six open
+Release 1.6 is commit b845b63. It adds `l1d_eco_readonce`; the six levels of
+release 1.5 are built from the same files as in release 1.5, and their
+synthesized netlists and routed DEFs equal release 1.5's to the byte
+(`runs/release_1_5.sha256`). Its release run from a clean clone beside the
+locked limits gave SIGNOFF PASS with the release bars at all seven levels, in
+117 minutes, and `make signoff` passed 68 steps with none failed and six open
 in `signoff/pending`. The figures below come from that run
-(`runs/release_1_5.rst`, which also has each level's worst setup and hold
-path); its DEFs equal the working runs' to the byte. The `l1d_eco_readonce`
-column comes from the working sign-off of commit 40109ea
-(`runs/readonce_change.rst`); that level is not yet part of a release run.
+(`runs/release_1_6.rst`, which also has each level's worst setup and hold
+path); its DEFs equal the working runs' to the byte, so the six earlier
+levels' figures are release 1.5's and the `l1d_eco_readonce` column equals
+its working sign-off at 40109ea (`runs/readonce_change.rst`). Later commits
+change records and documents only.
+
+Release 1.5 is commit 25eddff. It added `l1d_dual`, and its release run gave
+SIGNOFF PASS at all six levels in 113 minutes (`runs/release_1_5.rst`).
 
 Release 1.4 is commit 0d7a21d. It adds `l1d_130`; the four levels of release
 1.3 are built from the same files as in release 1.3, and their synthesized
