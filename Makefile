@@ -213,8 +213,8 @@ ci:
 # levels, and for the ReadOnce level on the metal ECO revision (mk/readonce.mk)
 SIGNOFF_DIR := build/signoff/$(LEVEL)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
-# The digests come last, because release 1.4's and 1.5's hold the 130 MHz and dual-core
-# levels' files too.
+# The digests come last, because releases 1.4 to 1.6 hold the 130 MHz, dual-core and
+# ReadOnce levels' files too.
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree scan-shift random-start xcheck \
   handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco \
   $(METAL_SIGNOFF_STEPS) $(SPEED_SIGNOFF_STEPS) $(DUAL_SIGNOFF_STEPS) $(READONCE_SIGNOFF_STEPS) \
@@ -240,11 +240,12 @@ signoff-floorplan: $(FINAL_DEF)
 	$(call own_check,$(CHECK_PREFIX)check_floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF) \
 	  $(addprefix --settings ,$(LAYOUT_SETTINGS)))
 
-# Hold the levels of releases 1.3, 1.4 and 1.5 to their synthesized netlists and routed DEFs
+# Hold the levels of releases 1.3 to 1.6 to their synthesized netlists and routed DEFs
 release-digests:
 	$(call own_check,release_1_3_digests,python3 scripts/check_digests.py --digests runs/release_1_3.sha256)
 	$(call own_check,release_1_4_digests,python3 scripts/check_digests.py --digests runs/release_1_4.sha256)
 	$(call own_check,release_1_5_digests,python3 scripts/check_digests.py --digests runs/release_1_5.sha256)
+	$(call own_check,release_1_6_digests,python3 scripts/check_digests.py --digests runs/release_1_6.sha256)
 
 # Hold the placed standard cells to the count that release 1.1 aims at
 MAX_CELLS := 35000
