@@ -14,7 +14,10 @@ of the plan for spare cells and a metal-only change, before release 1.3, and
 cases G1 to G4 the review of the plan for the 130 MHz speed grade, before
 release 1.4. Cases D1 to D5 are the review of the plan for the dual-core
 derivative, before release 1.5, and cases F1 to F6 the review of the plan for
-the ReadOnce change, before release 1.6.
+the ReadOnce change, before release 1.6. The review of the plan for the 32 KB
+derivative, before release 1.7, numbered its cases G1 to G5 again; they are
+named "32 KB review G1" and so on wherever they could be taken for the speed
+grade's.
 
 The protocol models later found four more cases, which are listed with their
 decisions and bench sub-tests in the specification's section on the protocol
@@ -570,3 +573,93 @@ drives the case after a colon. The protocol models run with ``make model``.
        5% check does not catch.
      - Moot with no new register. The chains stay as built.
      - the scan shift check's chain lengths on the level
+
+Derivative with other memories: 32 KB per core
+----------------------------------------------
+
+Cases G1 to G5 of this section are the review of the plan for the 32 KB
+derivative ``l1d_32k``, before release 1.7, and are cited as the 32 KB
+review's, apart from the speed grade's G1 to G4 above. The reviewer had the
+requirements, the plan, the specification's pipeline and budget tables, the
+RTL of the snoop, fill buffer, array controller, load pipe, race tracker and
+read bank, the three patches, the floorplan and power scripts, the run
+records and the kit's SRAM views. The macro areas, the data-read arithmetic,
+the snoop's two reads over four colours, the fill's colour search and stale
+rule, the install order, victim choice and way lock, the race tracker, the
+reset sweep against the ring bound and the power estimate held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - The virtual-tag row of the first plan took +1.79 ns from the
+       specification's budget table rather than a measured class. The class
+       measured +0.89 ns on ``l1d_dual`` and about +1.0 ns on the ECO layout.
+       A 512x64 tag copy reads 1.26 ns later than a 256x64 (6.48 against
+       5.22 ns at 0.107 ns and 10 fF, 1.33 ns derated), which leaves the class
+       between about -0.4 and +0.1 ns, under the flow's 0.25 ns margin, and
+       the load path has no stage to spare.
+     - Every tag array is two banks of the base's macros selected by VA[13]:
+       four 256x64 for the two copies and two 256x48 for the physical tags. A
+       load reads the bank of its VA[13], both banks are compared side by
+       side, and the registered VA[13] picks the hit bits after the compare.
+       Ten macros of 1,570,207 um2, with the outline, size and die limit
+       derived again before the limits were locked.
+     - trial synthesis and placement; the virtual-tag class at slow at
+       placement and global route (``make LEVEL=l1d_32k placed-classes``);
+       the bench's cross run on a copy whose loads take the other bank's hit
+       (``tests/cases/size_32k/other_bank.patch``)
+   * - G2
+     - moderate
+     - The C3 row said "within the row" with nothing measured behind it. The
+       class keeps +1.006 ns over about 4.3 mm on the ECO layout. With the
+       macros placed by the flow's rules the worst route, from pipe 0's hit
+       way to the far end of the odd channel, back to the parity multiplexer
+       and on to ``ld0_``, grows to about 5.4 mm, and at the base layout's
+       delay per length C3 ends near -0.6 ns.
+     - C3 is budgeted from the measured class. The floorplan kept must hold
+       it at placement with the flow's 0.25 ns margin, with the parity
+       multiplexer and merge at the spine's foot between the read banks and
+       buffering on Metal5, or else the other arrangement is taken.
+     - the C3 class at placement and global route in the floorplan trial
+       (``make LEVEL=l1d_32k placed-classes``); sign-off slack of the level
+   * - G3
+     - moderate
+     - The size estimate was short. The array controller's 256 LRU bits take
+       about 3,000 of its 3,640 cells, so 256 more bits add about 3,000 cells
+       against the plan's 1,300 for everything, and the larger spare grid
+       adds about 400. At 52% and 1.6:1 the die then comes to 4.38 to
+       4.39 mm2 against a limit of 4.40 mm2.
+     - About 39,500 cells other than spares and about 1,400 spares, about
+       41,000 and 750,000 um2 as placed. The ceiling is 82,000 cells, and the
+       die limit of 4,650,000 um2 comes from the ten macros and that
+       estimate, with room for about 6% more cells at 52%.
+     - the trial synthesis's count per unit and the cell breakdown; sign-off
+       size; the floorplan check's utilization on the placed die
+   * - G4
+     - minor
+     - The hold-cell count took the second physical-tag bank as a 64-bit
+       macro, 136 inputs against 104.
+     - With ten macros the address, data and mask inputs are 1,304 (552 on
+       the data macros, 544 on the virtual tags, 208 on the physical tags),
+       380 more than the base's 924.
+     - the hold-cell count in the cell breakdown of the level
+   * - G5
+     - minor
+     - The stack height left out the 10 um halo between the pairs, the spine
+       left out the flow's stack margin of 64.8 um (898 um, not about
+       1,000), C1 to the far end of the odd channel is about 3.0 mm rather
+       than 2.1, and only the 1024x64 needs a new wrapper.
+     - The dimensions are derived from the flow's margins for the ten-macro
+       floorplan: stacks of 1,140.48 um with the halo, a south band of about
+       530 um, a spine of about 970 um, C1 up to about 3.0 mm within its
+       +4.10 ns. One new wrapper, ``l1d_sram_1024x64``.
+     - ``scripts/check_floorplan.py`` against the plan's figures; the C1
+       class at placement

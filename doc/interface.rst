@@ -743,3 +743,117 @@ testbench must accept both.
      - The capture wins, and the update is lost.
    * - store error and write-back error in one cycle
      - Free, and both are reported.
+
+32 KB per core
+--------------
+
+From release 1.7 the level ``l1d_32k`` holds 32 KB in two ways of 512 sets,
+with 32-byte lines. Its ports, handshakes, ring, errors, snoop table with the
+ReadOnce rows, counter rule and latencies are those of ``l1d_eco_readonce``.
+This section gives what differs, and it takes the place of the rules above
+wherever they name the set, the virtual tag or two colours.
+
+Address fields
+~~~~~~~~~~~~~~
+
+====================  ==============  ============================================
+field                 bits            use
+====================  ==============  ============================================
+set                   VA[13:5]        512 sets, each with a replacement bit
+page colour           VA[13:12]       four colours (0 to 3) of the set index
+                                      VA[11:5]
+virtual tag           VA[31:14]       a load hits when its pipe's copy holds the
+                                      line valid with the same VA[31:14] and ASID
+tag bank              VA[13]          bank 0 for colours 0 and 1, bank 1 for
+                                      colours 2 and 3
+tag word              VA[12:5]        word of the bank
+====================  ==============  ============================================
+
+A physical line can be reached through any of the four sets whose VA[11:5]
+equals its PA[11:5], one in each colour. The block holds it in at most one of
+them, the colour of the address through which it was last filled. A load or
+store through another colour misses, and its fill writes back the line if it
+is dirty and invalidates it before its AR, as for two colours.
+
+Bank selects are not visible at the ports, but each one decides which words
+a request can see, so your testbench must reach both banks of every tag
+array. A load, or the store head's lookup, reads only the bank VA[13] of the
+tag copy that it uses, and its hit comes from that bank alone, never from the
+word of the same VA[12:5] in the other bank. A fill installs in the bank
+VA[13] of both virtual-tag copies and the physical tags. A snoop and a fill's
+colour search read both physical-tag banks twice, colours 0 and 2 first and
+colours 1 and 3 second, and write the bank and word of the colour found.
+
+Loads, snoops and fills
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A load that hits without contention has ``ldN_rsp_valid`` high at cycle 4 of
+its transfer, whatever its bank. A snoop, a fill or the store head that uses
+either bank of the pipe's copy in the load's first cycle after acceptance is
+contention, as in section Loads.
+
+A snoop searches all four colours of its line. Without contention
+``ace_crvalid`` is high at cycle 5 of the AC transfer, and the CD beats
+follow as in ``l1d_eco_readonce``. From cycle 1 to cycle 4 of the AC transfer
+the block holds every other tag or state write to the four sets of the line,
+in both banks. A ReadOnce hit on an M line reads
+its data at cycles 4 and 5, and the four CD beats are the line at one
+instant, as in section ReadOnce keeps the line.
+
+A fill goes through the steps of section Fills and write-backs, with step 3
+searching all four colours. Every copy found is invalidated, and a dirty one
+is written back (AW, W and B) before the fill's AR. A snoop or a store that
+writes the tags of any of the four sets during the search makes the fill
+search again, so the AR can come later, but never before the copy is gone.
+
+The replacement bits of all 512 sets follow the rules of section Fills and
+write-backs, and every one names way 0 after ``rst_n``. The way lock and
+``alloc_en`` act in every set.
+
+Reset sweep
+~~~~~~~~~~~
+
+After ``rst_n`` is released the sweep writes both banks of a tag word in one
+cycle, so all 512 sets are invalid after 256 cycles. ``ldN_req_ready``,
+``st_req_ready``, ``ace_acready``, ``axi_rready`` and ``axi_bready`` stay low
+until the sweep ends and are high by the 262nd rising edge of ``clk`` after
+``rst_n`` rises, as in section Resets. The minimum reset lengths and their
+reasons are unchanged.
+
+Requests that meet in ``l1d_32k``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every row of section Requests that meet holds in this level, with "the other
+colour" read as any other colour. These rows add the cases that the banks and
+the four colours bring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - two loads of one parity in one cycle, in different banks
+     - Pipe 0 goes first and pipe 1 follows one cycle later, because the
+       data macros are shared by parity.
+   * - two loads of different parities in one cycle, in any banks
+     - Both go on at once, since each pipe reads its own copy.
+   * - a load and a snoop, fill or store head in the other bank of the
+       load's copy, in the load's first cycle after acceptance
+     - Free. The load may go on at once or repeat that cycle.
+   * - a snoop against a store write, a fill's tag write or an install in
+       any of the four sets of its set index, whatever line they hold
+     - The write waits until after cycle 4 of the AC transfer. The snoop
+       finds its line in at most one colour.
+   * - a snoop against a fill's colour search
+     - The snoop takes the physical tags first. A fill that read a set which
+       the snoop then writes searches again, and it sends its AR only after
+       every other copy is gone.
+   * - two fills of one physical line through aliases, in up to four colours
+     - Each later fill waits until the one before it has installed, then
+       writes back and invalidates that copy before its own AR. At most one
+       copy is ever valid.
+   * - load hits of both pipes to one set, or a hit between a fill's last
+       beat and its install, in any of the 512 sets
+     - Free, as for 256 sets. The replacement bit may take them in either
+       order.

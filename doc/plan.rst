@@ -1483,6 +1483,397 @@ under 0.15 ns, so the ACE input class and the start's worst paths keep their
 slack at the final budgets. ``runs/readonce_change.rst`` has the measured
 figures.
 
+Derivative with other memories: 32 KB per core
+----------------------------------------------
+
+A larger part of the quad-core controller gives each core 32 KB of data
+cache, for control loops with larger working sets. Its cores, interconnect
+and clocks are those of the 115 MHz part, and each cache again sits in a
+corner of its cluster, with the die edge and the next core's cache on its
+other sides, in a larger slot. The level ``l1d_32k`` has the function of
+``l1d_eco_readonce`` (the frozen RTL with the snoop-hit counter change and
+ReadOnce keeping the line), its ports, clocks, modes, scan and ring, and the
+final port budgets (4.35 ns on the core side, 4.75 ns on AXI4 and ACE, in
+and out). It doubles the number of sets. It is laid out from synthesis in its
+own outline, with one pin position and no ECO revision.
+
+Make builds it with ``LEVEL=l1d_32k`` from its own copy of the RTL,
+reference model, testbench and both protocol models, to which
+``eco/snoop_count.patch``, ``eco/readonce.patch`` and then
+``eco/size_32k.patch`` are applied. The last patch adds the wrapper
+``l1d_sram_1024x64`` and the bank selects in the users of the tag wrappers.
+The seven levels of release 1.6 build from release 1.6's files, and their
+synthesized netlists and routed DEFs are compared with committed digests of
+release 1.6's.
+
+Organisation
+~~~~~~~~~~~~
+
+The cache holds two ways of 512 sets with 32-byte lines. Every field of
+section Address and array organisation keeps its bits, apart from these:
+
+================  ==============  ================================================
+field             bits            use
+================  ==============  ================================================
+set               VA[13:5]        512 sets
+page colour       VA[13:12]       four colours of one set index VA[11:5]
+virtual tag       VA[31:14]       18 bits, matched with the 8-bit ASID (26 bits)
+data word         {set, VA[4]}    1,024 words in each data macro
+tag bank          VA[13]          bank 0 or bank 1 of every tag array
+tag word          VA[12:5]        256 words in each bank
+================  ==============  ================================================
+
+Because VA[13:12] lie above the 4 KB page offset, a physical line can sit in
+any of the four colours whose set index VA[11:5] equals its PA[11:5]. The
+block keeps it in at most one of them. Bank 0 of every tag array holds the
+sets of colours 0 and 1, and bank 1 those of colours 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 28 24
+
+   * - array
+     - kit cell
+     - instances
+     - word layout
+   * - data, one macro per way and parity
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - ``u_data_way0_even``, ``u_data_way1_even``, ``u_data_way0_odd``,
+       ``u_data_way1_odd``
+     - one dword
+   * - virtual tags, two banks for each load pipe's copy
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ``u_vtag0_bank0``, ``u_vtag0_bank1`` (pipe 0), ``u_vtag1_bank0``,
+       ``u_vtag1_bank1`` (pipe 1)
+     - per way 32 bits: valid, writable, ASID, VA tag (18 bits), 4 spare
+   * - physical tags, two banks
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - ``u_ptag_bank0``, ``u_ptag_bank1``
+     - per way 24 bits: MESI, PA tag, 2 spare, as before
+
+Each macro sits in its wrapper as ``u_macro``: ``l1d_sram_1024x64`` for the
+data and the base's ``l1d_sram_256x64`` and ``l1d_sram_256x48`` for the tag
+banks. BIST ports are tied inactive and A_DLY is tied to 1, as in the base.
+
+The tag arrays are banked in the base's macros on purpose. A 512x64 tag copy
+would read 1.26 ns later than a 256x64 bank, which would take the
+virtual-tag compare below zero with no stage to add, and a single 512-word
+physical-tag macro would need four reads per snoop, which puts CR at cycle 7,
+over the bound of six (32 KB review G1).
+
+Macro reads
+~~~~~~~~~~~
+
+The figures below were read from the kit's Liberty at the slow corner
+(``*_slow_1p08V_125C.lib``), in the ``cell_rise`` table of the A_DOUT arc
+against the rising edge of A_CLK (template ``SIG2SRAM_delay_template``,
+indexed by the A_CLK transition and the DOUT load), by linear interpolation
+between its index points. Rise is the later of the two edges in every table.
+The condition is that of the data-read table in section Speed grade 130 MHz,
+a clock slew of 0.06 ns and about 8 fF of DOUT load, which is a register in
+front of its pin. The derate is 5%.
+
+=================================  =============  =================  ==========
+macro                              whole table    0.06 ns, 8 fF      derated
+=================================  =============  =================  ==========
+RM_IHPSG13_1P_1024x64_c2_bm_bist   7.27 to 7.58   7.32               7.69
+RM_IHPSG13_1P_256x64_c2_bm_bist    5.15 to 5.46   5.20               5.46
+RM_IHPSG13_1P_256x48_c2_bm_bist    5.26 to 5.57   5.31               5.57
+=================================  =============  =================  ==========
+
+The data macro reads 0.87 ns later than the 512x64 at the same point (6.45 ns,
+6.78 ns derated), and the tag banks read as the base's tag macros do. At a
+clock slew of 0.107 ns and 10 fF the three figures are 7.35, 5.22 and
+5.32 ns. Hold on the 1024x64's address, data and mask pins is the 512x64's.
+
+Load, store and fill lookups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The load pipeline keeps the stages C0 to C4. In C1 the arbiter grants the
+bank VA[13] of the pipe's own tag copy, and only that bank is enabled, along
+with both data macros of parity VA[3] at word {VA[13:5], VA[4]}. In C2 both
+banks' outputs are compared with VA[31:14] and the ASID side by side, by the
+DOUT pins in the tag channel. The bank that was not read shows its last
+word, so its compare is thrown away. The hit bits of the bank that the
+registered VA[13] names are taken after the compare, and the hit way is
+registered. The bank select is therefore a two-input multiplexer on each
+way's hit bit rather than on the tag words, and the compare starts at the DOUT pins as in
+the base (32 KB review G1). C3 and C4 are as before.
+
+The store head looks up its tags in a C1 slot of either pipe in the same way.
+A store hit writes the data macro of its parity and way and the state in bank
+VA[13] of the physical tags, in one cycle, as before.
+
+A fill reads its victim's tags in bank VA[13] of the physical tags at word
+VA[12:5] with the set's LRU bit. Its install writes the four dwords and then
+the new tags in bank VA[13], word VA[12:5], of both virtual-tag copies and the
+physical tags, all three in one cycle. The install order, the victim choice,
+the way lock and the write-back of a dirty victim are those of the base.
+
+Colour search of fills and snoops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fills and snoops find a physical line with two reads of both physical-tag
+banks at the line's set index, so four colours take no more cycles than two
+did:
+
+======  =============================  =======================
+read    word in both banks             colours
+======  =============================  =======================
+first   {0, PA[11:5]}                  0 (bank 0), 2 (bank 1)
+second  {1, PA[11:5]}                  1 (bank 0), 3 (bank 1)
+======  =============================  =======================
+
+A fill searches all four colours this way before it sends its AR. A copy in
+any colour, its own included, is written back if dirty and invalidated first,
+so a line never sits in two colours. The fill's found registers stand by the
+physical-tag channel's mouth. A tag write of a snoop or a store to any of the
+four sets between the fill's first read and its decision makes the fill
+search again, as the base's stale rule does for two sets. The rule compares
+set bits 6:0 and ignores the colour, so it covers both banks.
+
+A snoop runs through these stages, where S0 is the AC transfer:
+
+=====  ===========================================================================
+stage  work
+=====  ===========================================================================
+S1     both physical-tag banks read at word {0, PA[11:5]} (colours 0 and 2)
+S2     both banks read at word {1, PA[11:5]} (colours 1 and 3), the per-way
+       matches of colours 0 and 2 registered
+S3     the matches of colours 1 and 3 registered, race tracker consulted beside
+       the mouth of the physical-tag channel
+S4     the colour found written in all three tag arrays (bank and word of that
+       colour, none for a ReadOnce hit), dirty line's first two dwords read
+S5     CR registered, last two dwords read
+S6     first CD beat
+=====  ===========================================================================
+
+The snoop takes both physical-tag banks in S1 and S2, since snoops have the
+highest priority on every macro port. From S1 to S4 the array controller
+holds every other tag or state write to the snoop's four sets, that is, every
+set whose bits 6:0 equal PA[11:5], in both banks. A snoop that must wait for
+an install releases its sets and starts again at S1, as before. CR comes at
+cycle 5 of the AC transfer without contention, and the ReadOnce rule of the
+CD beats (section ReadOnce keeps the line, Stages at 115 MHz) holds unchanged,
+because the data reads stay in S4 and S5.
+
+Reset sweep and LRU bits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` is released the sweep steps a word counter over the 256 tag
+words and writes that word invalid in both banks of all three arrays in one
+cycle. All 512 sets are therefore cleared in 256 cycles, and every ready,
+``ace_acready`` included, rises when the sweep ends, at the same cycle as in the base.
+The reset lengths and the ring bounds are unchanged.
+
+The array controller keeps one LRU bit for each of the 512 sets, with the
+base's rules, all set to way 0 by reset. The bits stand in 32 groups of 16
+sets, each behind its own clock gate that opens on a write to one of its
+sets, as the 256 bits do in the base. The way lock bars new allocations in
+every set.
+
+Expected size
+~~~~~~~~~~~~~
+
+The estimate starts from ``l1d_eco_readonce`` as placed and adds what the
+larger arrays need:
+
+==========================================================  ============
+item                                                        cells
+==========================================================  ============
+``l1d_eco_readonce``, spares excluded                       35,765
+256 more LRU bits with their gates and read multiplexers    about 3,000
+wider set index and compares, second banks, bank selects    about 400
+hold cells on 380 more macro inputs (1,304 against 924)     380
+spare groups on the base's grid rule, in the larger die     about 1,400
+total as placed                                             about 41,000
+==========================================================  ============
+
+The LRU figure scales from the base, where the array controller's 256 bits
+take about 3,000 of its 3,640 synthesized cells (32 KB review G3). The macro
+inputs are 552 on the data macros, 544 on the virtual-tag banks and 208 on
+the physical-tag banks (32 KB review G4). At ``l1d_eco_readonce``'s average
+of 18.2 um2 a cell (about 669,000 um2 for 36,710 cells) the block takes
+about 750,000 um2 of standard cells. ``NUM_FILL`` stays 3. The locked ceiling
+of 82,000 cells is twice the estimate, and no cell is added to reach a size.
+The trial synthesis's counts replace the estimate in this table:
+
+==========================================  ===============  ==================
+figure                                      estimate         measured
+==========================================  ===============  ==================
+synthesized cells                           about 33,600     trial synthesis
+``l1d_array_ctrl``, synthesized             about 6,700      trial synthesis
+cells as placed, spares excluded            about 39,500     trial synthesis
+standard-cell area as placed (um2)          about 750,000    trial synthesis
+==========================================  ===============  ==================
+
+The synthesized estimate adds the LRU and index figures to the base's 30,219
+synthesized cells, and the array controller's adds them to its 3,640.
+
+Outline
+~~~~~~~
+
+Item 9 of the requirements holds as written: a rectangle of about 1.6:1 at
+52% utilization (band 50 to 54%), the wide interfaces on one long edge in the
+base's order and ring and scan on a short edge. The ten macros take
+1,570,207 um2 (1,055,785 of data, 372,722 of virtual tags and 141,700 of
+physical tags). With about 750,000 um2 of cells the core needs
+(1,570,207 + 750,000) / 0.52 = 4.462 mm2, or about 2,672 by 1,670 um at 1.6:1.
+On the site grid of 0.48 by 3.78 um that is 5,564 sites by 442 rows, a core of
+2,670.72 by 1,670.76 um (4,462,132 um2, aspect 1.60). With the base's margins
+of 21 sites and 3 rows on each side the die is 2,690.88 by 1,693.44 um
+(4,556,844 um2), under the locked limit of 4,650,000 um2. The limit holds a
+core of about 4.553 mm2 at the same aspect, which fits 52% with about
+797,000 um2 of cells, 6% more than the estimate. The same core stays in the
+band with 661,000 to 839,000 um2 of cells. The outline is set on this grid
+from the trial synthesis's measured area before the layout, by the same
+arithmetic.
+
+Floorplan
+~~~~~~~~~
+
+The three tag pairs stand in one row against the north edge. Each pair's two
+banks face their own channel of 110 um, bank 0 below and mirrored about the
+x axis, bank 1 above. Pipe 0's copy is at the west, the physical tags in the
+middle and pipe 1's copy at the east, so every tag write of a fill lands in
+one row and each compare sits in its own channel. Below the outer pairs, one
+halo apart, stand the even data pair at the west and the odd data pair at the
+east, way 0 below and mirrored, each facing its channel. The outer stacks
+stand 64.80 um in from the core's west and east edges, as in the base.
+
+Each outer stack is 2 x 118.78 + 110 + 10 + 2 x 336.46 + 110 = 1,140.48 um
+high, so the south band below it is 1,670.76 - 1,140.48 = 530.28 um deep. The
+spine between the stacks is 2,670.72 - 2 x 64.80 - 2 x 784.48 = 972.16 um
+wide. The physical-tag pair stands in its middle, with strips of
+(972.16 - 596.48) / 2 = 187.84 um on either side into which the tag channels
+open. For the outline above, the lower-left corners in the die's
+coordinates are these:
+
+==========================================  ==========  ==========  ===========  =======================
+macro                                       x (um)      y (um)      orientation  pins face
+==========================================  ==========  ==========  ===========  =======================
+``u_vtag0_bank1``                           74.88       1,563.32    R0           south, pipe 0 tags
+``u_vtag0_bank0``                           74.88       1,334.54    MX           north, pipe 0 tags
+``u_ptag_bank1``                            1,047.20    1,563.32    R0           south, physical tags
+``u_ptag_bank0``                            1,047.20    1,334.54    MX           north, physical tags
+``u_vtag1_bank1``                           1,831.52    1,563.32    R0           south, pipe 1 tags
+``u_vtag1_bank0``                           1,831.52    1,334.54    MX           north, pipe 1 tags
+``u_data_way1_even``                        74.88       988.08      R0           south, even data
+``u_data_way0_even``                        74.88       541.62      MX           north, even data
+``u_data_way1_odd``                         1,831.52    988.08      R0           south, odd data
+``u_data_way0_odd``                         1,831.52    541.62      MX           north, odd data
+==========================================  ==========  ==========  ===========  =======================
+
+The floorplan script finds each macro by name. The last 200 um of each data
+channel at its mouth has no rows and a placement blockage, global placement
+holds the rest of it to 30% density, and each data macro keeps a read-bank
+strip of two rows along its pin edge, as in section Speed grade 130 MHz.
+
+The wide pins sit on the south edge on Metal2 and Metal4, about 1.5 um apart,
+west to east ``ld0_``, ``ld1_``, ``st_``, ``mmu_``, ``clk`` and ``rst_n``,
+``axi_`` (AR, R, AW, W, B) and ``ace_`` (AC, CR, CD). The ACE pins sit below
+the east part of the spine, where the top level of this part takes them. The
+ring and scan pins sit on Metal3 on the west edge near the south, with the
+ring's registers fenced beside them. The spans are in
+``constraints/l1d_32k_pins.txt``, and the pin-order check holds the layout to
+that file.
+
+The first floorplan is a trial. At placement and global route it is compared
+with one other arrangement, the data pairs against the north edge and the tag
+row below them, nearer the south band, by the timing of each path class at
+slow and the global-route overflow per gcell edge. The record gives the
+reason for the arrangement kept.
+
+Paths at 8.70 ns
+~~~~~~~~~~~~~~~~
+
+The table takes the measured classes of the built levels at slow with OCV.
+The fixed part of a macro read is 0.40 ns of setup, 0.25 ns of uncertainty
+and 0.10 ns of clock OCV, less the 0.20 ns lead, 0.55 ns in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - path
+     - built levels
+     - this level
+     - answer
+   * - data macro read to read-bank register
+     - 0.36 ns of room for the wire on ``l1d_130`` at 7.69 ns (6.78 ns
+       derated plus 0.55 ns), where the class held +0.383 ns
+     - 8.70 less 7.69 derated less 0.55 leaves 0.46 ns for the wire
+     - every read-bank register in its strip in front of its DOUT pin, the
+       bits beside the mouth included, with each data macro's clock leading
+       its registers by 0.15 to 0.25 ns, as on ``l1d_130``
+   * - virtual-tag read, 26-bit compare, bank select, hit register
+     - +0.889 ns on ``l1d_dual``, about +1.0 ns on the ECO layout
+     - the same read, one multiplexer level on the hit bits after the compare
+     - compare by the DOUT pins of both banks in the tag channel
+   * - snoop S3: physical-tag read, compare, race-tracker merge
+     - +0.861 ns on ``l1d_eco_readonce``
+     - four per-way matches per read and a wider merge, about +0.7 ns
+     - both banks face one channel and the merge sits at its mouth. If placed
+       timing misses, the split of ``l1d_130`` (CR at cycle 6)
+   * - fill's physical-tag search to its found registers
+     - +0.942 ns on ``l1d_eco_readonce``
+     - the banks about 300 um further from the south band
+     - found registers by the physical-tag mouth
+   * - C1 address and enables to the far tag bank
+     - +4.10 ns planned with about 1.7 mm of wire, +2.157 ns measured on
+       ``l1d_dual`` with about 2.2 mm
+     - up to about 3.0 mm, to the far end of the odd channel (32 KB review G5)
+     - buffering on Metal5 along the channels
+   * - C3 way select, parity multiplexer, merge, to the response registers
+     - +1.006 ns over about 4.3 mm on the ECO layout
+     - up to about 5.4 mm: pipe 0's hit way to the far end of the odd channel,
+       the data back and on to ``ld0_`` (32 KB review G2)
+     - the parity multiplexer and merge at the spine's foot between the read
+       banks, buffering on Metal5. The trial must hold the class at
+       placement with the flow's 0.25 ns margin, else the other arrangement
+   * - input to first register, register to output
+     - 3.70 ns for wire and enable on AXI4 and ACE, 4.10 ns on the core side
+     - the same, every first register by its pin
+     - as in the base
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+The tree is built for 8.70 ns from the ``clk`` pin on the south edge to the
+centre of the registers. Skew stays within 0.6 ns and insertion delay within
+2.7 ns over every clock pin, the ten SRAM clock pins included. Each data
+macro leads its read-bank registers by 0.15 to 0.25 ns, and every other macro
+stays at most 0.2 ns ahead of the registers, both measured per macro by the
+project's clock-tree check. Hold on the 1,304 macro inputs is repaired as in
+the base. The last violations are repaired on the routed database by the ECO
+revision's repair stage, as for ``l1d_dual``.
+
+The power grid follows the base's rules (Metal1 rails, TopMetal1 stripes
+upright, TopMetal2 stripes across as the supply pins, fed at both ends, and
+Metal5 straps over the SRAMs' Metal4 supply pins), sized for this die, with
+static IR drop within 3% per rail. Power on the workload is expected near
+32 mW and must stay within the goal of 36.0 mW. Spare groups stand on the
+base's grid of about 200 um over the standard-cell area.
+
+Verification
+~~~~~~~~~~~~
+
+The pipeline model runs with four colours and two banks before any RTL
+changes, and each counterexample it finds becomes a bench test. The bench of
+this level reaches all 512 sets, all four colours and both banks of every tag
+array. It drives lines that alias across colours 0 to 3, snoops and fills
+that find the line in each colour and bank, and the reset sweep over all
+sets, within the twelve runs of the ReadOnce level. Its cross runs fail on a
+copy whose snoop searches two colours, on a copy that drops VA[13] from the
+set, on a copy whose loads take the other bank's hit, and on the 16 KB
+ReadOnce copy. The bounds hold as in the base: a load hit in 4 cycles, CR
+within 6 cycles and 16 bytes per cycle.
+
+``l1d_32k`` has the configuration ``signoff/l1d_32k.toml`` with the locked
+limits ``signoff/l1d_32k.limits.toml``, and the clocks, modes and port
+prefixes of ``l1d``. Release 1.7 signs off eight levels, the seven of release
+1.6 rebuilt unchanged and ``l1d_32k``.
+
 Names fixed for sign-off
 ------------------------
 
@@ -1491,7 +1882,8 @@ item                      names
 ========================  ====================================================
 top module                ``l1d``
 levels                    ``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``,
-                          ``l1d_130``, ``l1d_dual``, ``l1d_eco_readonce``
+                          ``l1d_130``, ``l1d_dual``, ``l1d_eco_readonce``,
+                          ``l1d_32k``
 configurations            ``signoff/l1d.toml`` (base), ``signoff/l1d_eco.toml``
                           (ECO), ``signoff/l1d_metal.toml``,
                           ``signoff/l1d_eco_metal.toml`` (metal levels),
@@ -1500,7 +1892,9 @@ configurations            ``signoff/l1d.toml`` (base), ``signoff/l1d_eco.toml``
                           ``signoff/l1d_dual.toml`` (dual-core derivative,
                           locked limits ``signoff/l1d_dual.limits.toml``),
                           ``signoff/l1d_eco_readonce.toml`` (ReadOnce
-                          change, with ``signoff/l1d.limits.toml``)
+                          change, with ``signoff/l1d.limits.toml``),
+                          ``signoff/l1d_32k.toml`` (32 KB derivative,
+                          locked limits ``signoff/l1d_32k.limits.toml``)
 modes                     ``func``, ``shift``
 clocks                    ``clk``, ``ring_clk``
 port prefixes             ``ld0_``, ``ld1_``, ``st_``, ``mmu_`` (core side),
@@ -1509,5 +1903,6 @@ sizing parameter          ``NUM_FILL``
 workload figures          ``FIGURE load_bytes_per_cycle``,
                           ``FIGURE load_hit_latency_cycles``,
                           ``FIGURE snoop_cr_latency_cycles``,
-                          ``FIGURE readonce_upgrades`` (``l1d_eco_readonce``)
+                          ``FIGURE readonce_upgrades`` (``l1d_eco_readonce``,
+                          ``l1d_32k``)
 ========================  ====================================================
