@@ -22,9 +22,11 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
-# The 32 KB derivative's copy of the design (mk/size.mk)
+# The 32 KB derivative has 1024x64 data macros (mk/size.mk)
 SIZE_LEVEL := $(TOP)_32k
-SIZE_COPY := build/$(SIZE_LEVEL)/design
+ifeq ($(LEVEL),$(SIZE_LEVEL))
+SRAMS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+endif
 STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
@@ -40,6 +42,7 @@ export PDK_ROOT SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEF SRAM_LEFS
 # Design
 DESIGN_FILE := design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FROZEN_RTL_FILES := $(RTL_FILES)
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_func_common.sdc constraints/$(TOP)_ports.sdc
@@ -65,6 +68,16 @@ DUAL_COPY := build/$(TOP)_metal/design
 ifeq ($(LEVEL),$(DUAL_LEVEL))
 DESIGN_FILE := build/$(TOP)_metal/design.json
 RTL_FILES := $(addprefix $(DUAL_COPY)/,$(RTL_FILES))
+FUNC_SDC := constraints/$(LEVEL)_func.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_func_common.sdc constraints/$(TOP)_ports.sdc
+endif
+
+# The 32 KB derivative builds from its own copy, to which the counter, ReadOnce and size
+# patches are applied, at the final port budgets, in its own outline (mk/size.mk)
+SIZE_COPY := build/$(SIZE_LEVEL)/design
+ifeq ($(LEVEL),$(SIZE_LEVEL))
+DESIGN_FILE := build/$(SIZE_LEVEL)/design.json
+RTL_FILES := $(addprefix $(SIZE_COPY)/,$(subst rtl/l1d_sram_512x64.sv,rtl/l1d_sram_1024x64.sv,$(RTL_FILES)))
 FUNC_SDC := constraints/$(LEVEL)_func.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_func_common.sdc constraints/$(TOP)_ports.sdc
 endif
@@ -111,7 +124,7 @@ FORCE:
 
 # Check that design.json names every RTL file
 rtl-list:
-	@missing="$(filter-out $(patsubst $(DUAL_COPY)/%,%,$(patsubst $(SPEED_COPY)/%,%,$(RTL_FILES))),$(wildcard rtl/*.sv))"; \
+	@missing="$(filter-out $(FROZEN_RTL_FILES),$(wildcard rtl/*.sv))"; \
 	if [ -n "$$missing" ]; then echo "design.json lacks: $$missing"; exit 1; fi
 
 # Synthesis
@@ -189,7 +202,7 @@ endef
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := ci-signoff ci-flow equivalence ci-early ci-floorplan scan-shift-stitched ci-scripts \
   ci-eco-early ci-eco-pin-order ci-metal-signoff ci-speed-signoff ci-dual-signoff \
-  ci-readonce-signoff
+  ci-readonce-signoff ci-size-signoff ci-size-early
 
 ci-signoff:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/ci/signoff
@@ -214,7 +227,8 @@ ci:
 # then the project's own checks of what the command does not measure, and the hand-off
 # views; then the same for the ECO revision (mk/eco.mk), built on the base's layout,
 # for the metal-only change on each of them (mk/metal.mk), for the 130 MHz and dual-core
-# levels, and for the ReadOnce level on the metal ECO revision (mk/readonce.mk)
+# levels, for the ReadOnce level on the metal ECO revision (mk/readonce.mk) and for the
+# 32 KB derivative (mk/size.mk)
 SIGNOFF_DIR := build/signoff/$(LEVEL)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 # The digests come last, because releases 1.4 to 1.6 hold the 130 MHz, dual-core and
@@ -222,7 +236,7 @@ SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNO
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree scan-shift random-start xcheck \
   handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco \
   $(METAL_SIGNOFF_STEPS) $(SPEED_SIGNOFF_STEPS) $(DUAL_SIGNOFF_STEPS) $(READONCE_SIGNOFF_STEPS) \
-  release-digests
+  $(SIZE_SIGNOFF_STEPS) release-digests
 
 .PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree release-digests
 
@@ -251,8 +265,10 @@ release-digests:
 	$(call own_check,release_1_5_digests,python3 scripts/check_digests.py --digests runs/release_1_5.sha256)
 	$(call own_check,release_1_6_digests,python3 scripts/check_digests.py --digests runs/release_1_6.sha256)
 
-# Hold the placed standard cells to the count that release 1.1 aims at
-MAX_CELLS := 35000
+# Hold the placed standard cells to the count that release 1.1 aims at, and the 32 KB
+# derivative to its estimate as corrected by the trial synthesis (doc/plan.rst, "Derivative
+# with other memories: 32 KB per core")
+MAX_CELLS := $(if $(filter $(SIZE_LEVEL),$(LEVEL)),41500,35000)
 
 signoff-cell-count: $(FINAL_DEF)
 	@test -n "$(FINAL_DEF)" || { echo "signoff-cell-count: no routed layout (mk/layout.mk)"; exit 1; }
@@ -265,7 +281,7 @@ signoff-route-overflow: $(GLOBAL_ROUTE_DB)
 
 # Judge the base's tree from its saved arrivals, which the ECO's tree is also held to
 CLOCK_ARRIVALS := $(BUILD)/reports/clock_arrivals.txt
-CLOCK_LEAD_OPTIONS := $(if $(filter $(SPEED_LEVEL) $(DUAL_LEVEL),$(LEVEL)),$(addprefix --settings ,$(LAYOUT_SETTINGS)))
+CLOCK_LEAD_OPTIONS := $(if $(filter $(SPEED_LEVEL) $(DUAL_LEVEL) $(SIZE_LEVEL),$(LEVEL)),$(addprefix --settings ,$(LAYOUT_SETTINGS)))
 
 signoff-clock-tree: $(CLOCK_ARRIVALS)
 	$(call own_check,$(CHECK_PREFIX)check_clock_tree,python3 scripts/check_clock_tree.py --report $(CLOCK_ARRIVALS) $(CLOCK_LEAD_OPTIONS))

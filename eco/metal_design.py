@@ -16,6 +16,11 @@ parser.add_argument("--clock", action="append", default=[],
                     help="a clock's period and target in ns, such as clk=7.69")
 parser.add_argument("--sdc", action="append", default=[],
                     help="the functional constraints of a faster level, in place of the frozen design's")
+parser.add_argument("--replace", action="append", default=[],
+                    help="an RTL file that the copy holds under another name, such as "
+                         "rtl/l1d_sram_512x64.sv=rtl/l1d_sram_1024x64.sv")
+parser.add_argument("--macro", action="append", default=[],
+                    help="an SRAM macro of the copy; given once or more, these replace the frozen design's")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -32,7 +37,12 @@ def copied(name):
 
 
 # Name the copies in place of the frozen files
-design["files"] = [copied(name) for name in design["files"]]
+replaced = dict(entry.split("=", 1) for entry in args.replace)
+unknown = [name for name in replaced if name not in design["files"]]
+if unknown:
+    print(f"metal_design: {', '.join(unknown)} is no RTL file of {args.design}", file=sys.stderr)
+    sys.exit(2)
+design["files"] = [copied(replaced.get(name, name)) for name in design["files"]]
 design["bench"]["files"] = [copied(name) for name in design["bench"]["files"]]
 if design.get("model"):
     design["model"] = copied(design["model"])
@@ -49,6 +59,9 @@ for entry in args.clock:
 
 if args.sdc:
     design["flow"]["sdc"] = args.sdc
+
+if args.macro:
+    design["macros"] = args.macro
 
 # Add the runs of the patched testbench
 runs = design["bench"]["plusargs"]

@@ -11,6 +11,9 @@ endif
 ifeq ($(LEVEL),$(DUAL_LEVEL))
 BENCH_SOURCES := $(addprefix $(DUAL_COPY)/,$(BENCH_SOURCES))
 endif
+ifeq ($(LEVEL),$(SIZE_LEVEL))
+BENCH_SOURCES := $(addprefix $(SIZE_COPY)/,$(BENCH_SOURCES))
+endif
 RANDOM_START_SEEDS := 1 2 3
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)

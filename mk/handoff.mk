@@ -5,8 +5,8 @@
 # and its functional constraints and pin-order file are named after it.
 # A metal level and the ReadOnce level keep their start's constraints and pin order,
 # the speed grade takes its own constraints and the ECO revision's pin order, and the
-# dual-core derivative has its own of both.
-HANDOFF_REVISIONS := l1d l1d_eco l1d_metal l1d_eco_metal $(SPEED_LEVEL) $(DUAL_LEVEL) $(TOP)_eco_readonce
+# dual-core and 32 KB derivatives have their own of both.
+HANDOFF_REVISIONS := l1d l1d_eco l1d_metal l1d_eco_metal $(SPEED_LEVEL) $(DUAL_LEVEL) $(TOP)_eco_readonce $(SIZE_LEVEL)
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff-work
 HANDOFF_SDC := $(wildcard constraints/*.sdc)
@@ -24,6 +24,8 @@ TYP_LIBS := $(dir $(STDCELL_SLOW_LIB))sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typ = $(TYP_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
+# view_libs CORNER, REVISION: the 32 KB derivative's data macros are the 1024x64
+view_libs = $(if $(filter $(SIZE_LEVEL),$(2)),$(subst _512x64_,_1024x64_,$(VIEW_LIBS_$(1))),$(VIEW_LIBS_$(1)))
 VIEW_CAP_SCALE_slow := 1.12
 VIEW_CAP_SCALE_typ := 1
 VIEW_CAP_SCALE_fast := 0.88
@@ -53,9 +55,9 @@ $(HANDOFF_DIR)/$(1)/manifest.txt: $(STAMPS)/handoff_$(1).sha256
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	@first=1; for corner in $(VIEW_CORNERS); do \
 	  case $$$$corner in \
-	    slow) libs="$$(VIEW_LIBS_slow)"; scale=$(VIEW_CAP_SCALE_slow);; \
-	    typ) libs="$$(VIEW_LIBS_typ)"; scale=$(VIEW_CAP_SCALE_typ);; \
-	    fast) libs="$$(VIEW_LIBS_fast)"; scale=$(VIEW_CAP_SCALE_fast);; \
+	    slow) libs="$$(call view_libs,slow,$(1))"; scale=$(VIEW_CAP_SCALE_slow);; \
+	    typ) libs="$$(call view_libs,typ,$(1))"; scale=$(VIEW_CAP_SCALE_typ);; \
+	    fast) libs="$$(call view_libs,fast,$(1))"; scale=$(VIEW_CAP_SCALE_fast);; \
 	  esac; \
 	  echo "handoff $(1): views at $$$$corner"; \
 	  env IN_DB=$(call handoff_source,$(1))/6_final.odb SDC_FILE=$(call handoff_func_sdc,$(1)) \
@@ -84,7 +86,7 @@ handoff-check-$(1): $(HANDOFF_DIR)/$(1)/manifest.txt
 	$$(call own_check,check_liberty_$(1),$$(PIN) python3 scripts/check_liberty.py \
 	  --netlist $(HANDOFF_DIR)/$(1)/$(TOP).v --sdc $(HANDOFF_DIR)/$(1)/$(TOP)_func.sdc \
 	  $$(foreach corner,$(VIEW_CORNERS),--model $$(corner)=$(HANDOFF_DIR)/$(1)/$(TOP)_$$(corner).lib \
-	    --spef $$(corner)=$(HANDOFF_DIR)/$(1)/$(TOP)_$$(corner).spef --libs $$(corner)="$$(VIEW_LIBS_$$(corner))") \
+	    --spef $$(corner)=$(HANDOFF_DIR)/$(1)/$(TOP)_$$(corner).spef --libs $$(corner)="$$(call view_libs,$$(corner),$(1))") \
 	  --save $(HANDOFF_WORK)/$(1)/liberty_paths.txt)
 	$$(call own_check,check_abstract_$(1),python3 scripts/check_abstract.py \
 	  --lef $(HANDOFF_DIR)/$(1)/$(TOP).lef --def $(HANDOFF_DIR)/$(1)/$(TOP).def --tech-lef $(TECH_LEF))
