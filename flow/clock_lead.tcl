@@ -32,14 +32,38 @@ foreach inst [$block getInsts] {
     lappend macros [$inst getName]
   }
 }
-foreach macro $macros {
-  tune_lead "clock lead" $macro $target
+
+# Give the tag macros a target of their own where TAG_CLOCK_LEAD is set
+# Their lead is held against the mean of every register on the clock, which stands
+# earlier than the registers that capture their read data, so they aim short of the
+# data macros' target.
+set groups [list $macros $target]
+if {[info exists ::env(TAG_CLOCK_LEAD)] && $::env(TAG_CLOCK_LEAD) ne ""} {
+  set data_macros {}
+  set tag_macros {}
+  foreach macro $macros {
+    if {$macro in $::env(READ_STRIP_MACROS)} {
+      lappend data_macros $macro
+    } else {
+      lappend tag_macros $macro
+    }
+  }
+  set groups [list $data_macros $target $tag_macros $::env(TAG_CLOCK_LEAD)]
 }
-tune_leads_again "clock lead" $macros $target 2
+foreach {group group_target} $groups {
+  foreach macro $group {
+    tune_lead "clock lead" $macro $group_target
+  }
+}
+foreach {group group_target} $groups {
+  tune_leads_again "clock lead" $group $group_target 2
+}
 
 # Delay a read bank's clock where its macros still fall short, and tune again
 if {[delay_short_banks "clock lead" $target]} {
-  tune_leads_again "clock lead" $macros $target 2
+  foreach {group group_target} $groups {
+    tune_leads_again "clock lead" $group $group_target 2
+  }
 }
 
 # Report, on the legal placement that the last pass left

@@ -12,6 +12,11 @@ include flow/settings_dual.mk
 LAYOUT_SETTINGS += flow/settings_dual.mk
 FLOORPLAN_SCRIPT := floorplan_dual
 endif
+ifeq ($(LEVEL),$(SIZE_LEVEL))
+include flow/settings_32k.mk
+LAYOUT_SETTINGS += flow/settings_32k.mk
+FLOORPLAN_SCRIPT := floorplan_32k
+endif
 
 LAYOUT_LOGS := $(BUILD)/logs
 export REPORTS_DIR := $(BUILD)/reports
@@ -19,7 +24,8 @@ export REPORTS_DIR := $(BUILD)/reports
 FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
 SCAN_SWAP_DB := $(BUILD)/2_2_scan_swap.odb
 READ_STRIP_DB := $(BUILD)/2_2_read_strip.odb
-POWER_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(READ_STRIP_DB),$(SCAN_SWAP_DB))
+READ_STRIP_LEVELS := $(SPEED_LEVEL) $(SIZE_LEVEL)
+POWER_INPUT := $(if $(filter $(READ_STRIP_LEVELS),$(LEVEL)),$(READ_STRIP_DB),$(SCAN_SWAP_DB))
 POWER_DB := $(BUILD)/2_3_power.odb
 WIRELENGTH_PLACE_DB := $(BUILD)/3_1_wirelength_place.odb
 SPARES_DB := $(BUILD)/3_1_spares.odb
@@ -69,8 +75,9 @@ $(FLOORPLAN_DB): $(STAMPS)/layout_floorplan.sha256
 $(SCAN_SWAP_DB): $(STAMPS)/layout_scan_swap.sha256
 	$(call run_stage,scan_swap,$@,IN_DB=$(FLOORPLAN_DB))
 
-# Read-bank strips of the speed grade, between the scan swap and the power grid
-ifeq ($(LEVEL),$(SPEED_LEVEL))
+# Read-bank strips of the speed grade and the 32 KB derivative, between the scan swap
+# and the power grid
+ifneq ($(filter $(READ_STRIP_LEVELS),$(LEVEL)),)
 $(eval $(call content_stamp,layout_read_strip,$(SCAN_SWAP_DB) flow/read_strip.tcl $(LAYOUT_COMMON),$(THREADS)))
 
 $(READ_STRIP_DB): $(STAMPS)/layout_read_strip.sha256

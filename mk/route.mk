@@ -53,14 +53,16 @@ PYTHON_EXE ?= python3
 # Databases
 CTS_DB := $(BUILD)/4_1_cts.odb
 CLOCK_LEAD_DB := $(BUILD)/4_1_clock_lead.odb
-REPAIR_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(CLOCK_LEAD_DB),$(CTS_DB))
+LEAD_LEVELS := $(SPEED_LEVEL) $(SIZE_LEVEL)
+REPAIR_INPUT := $(if $(filter $(LEAD_LEVELS),$(LEVEL)),$(CLOCK_LEAD_DB),$(CTS_DB))
 REPAIR_DB := $(BUILD)/4_2_repair.odb
 GLOBAL_ROUTE_DB := $(BUILD)/5_1_global_route.odb
 GLOBAL_ROUTE_DEF := $(BUILD)/5_1_global_route.def
 DETAIL_ROUTE_DB := $(BUILD)/5_2_detail_route.odb
 LEAD_ECO_DB := $(BUILD)/5_3_lead_eco.odb
 ROUTE_ECO_DB := $(BUILD)/5_3_route_eco.odb
-FINISH_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(LEAD_ECO_DB),$(if $(filter $(DUAL_LEVEL),$(LEVEL)),$(ROUTE_ECO_DB),$(DETAIL_ROUTE_DB)))
+ROUTE_ECO_INPUT := $(if $(filter $(SIZE_LEVEL),$(LEVEL)),$(LEAD_ECO_DB),$(DETAIL_ROUTE_DB))
+FINISH_INPUT := $(if $(filter $(SPEED_LEVEL),$(LEVEL)),$(LEAD_ECO_DB),$(if $(filter $(DUAL_LEVEL) $(SIZE_LEVEL),$(LEVEL)),$(ROUTE_ECO_DB),$(DETAIL_ROUTE_DB)))
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_DEF := $(BUILD)/6_final.def
 FINAL_NETLIST := $(BUILD)/6_final.v
@@ -115,10 +117,11 @@ $(CTS_DB): $(STAMPS)/route_cts.sha256
 $(REPAIR_DB): $(STAMPS)/route_repair.sha256
 	$(call route_stage,repair,$@,IN_DB=$(REPAIR_INPUT))
 
-# Clock lead of the speed grade's SRAMs, between the tree and the repair
-ifeq ($(LEVEL),$(SPEED_LEVEL))
+# Clock lead of the SRAMs of the speed grade and the 32 KB derivative, between the tree
+# and the repair
+ifneq ($(filter $(LEAD_LEVELS),$(LEVEL)),)
 $(eval $(call content_stamp,route_clock_lead,$(CTS_DB) flow/clock_lead.tcl flow/lead.tcl $(ROUTE_COMMON),$(ROUTE_KIT) \
-  $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(MACRO_CLOCK_LEAD) $(LEAD_TOLERANCE) $(READ_STRIP_MACROS) $(READ_STRIP_REGISTERS)))
+  $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(MACRO_CLOCK_LEAD) $(TAG_CLOCK_LEAD) $(LEAD_TOLERANCE) $(READ_STRIP_MACROS) $(READ_STRIP_REGISTERS)))
 
 $(CLOCK_LEAD_DB): $(STAMPS)/route_clock_lead.sha256
 	$(call route_stage,clock_lead,$@,IN_DB=$(CTS_DB))
@@ -132,16 +135,17 @@ $(LEAD_ECO_DB): $(STAMPS)/route_lead_eco.sha256
 	$(call route_stage,lead_eco,$@,IN_DB=$(DETAIL_ROUTE_DB))
 endif
 
-# Last violations of the dual-core derivative, repaired on the routed layout's extraction
-# in rounds by the ECO revision's stage, with the clock tree held as built
-ifeq ($(LEVEL),$(DUAL_LEVEL))
-$(eval $(call content_stamp,route_eco,$(DETAIL_ROUTE_DB) flow/eco_repair.tcl $(ECO_SCRIPTS) $(ROUTE_COMMON),\
+# Last violations of the dual-core and 32 KB derivatives, repaired on the routed layout's
+# extraction in rounds by the ECO revision's stage, with the clock tree held as built.
+# The 32 KB derivative's stage follows its lead ECO.
+ifneq ($(filter $(DUAL_LEVEL) $(SIZE_LEVEL),$(LEVEL)),)
+$(eval $(call content_stamp,route_eco,$(ROUTE_ECO_INPUT) flow/eco_repair.tcl $(ECO_SCRIPTS) $(ROUTE_COMMON),\
   $(ROUTE_KIT) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) $(RCX_RULES) $(ECO_CORNER_CAP) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) \
   $(ECO_CAP_MARGIN) $(ECO_ROUNDS) $(ECO_CLOCK_KEEPOUT_RUN) $(ECO_CLOCK_KEEPOUT_GAP) $(ECO_CLOCK_KEEPOUT_MARGIN) \
   $(ECO_CLOCK_KEEPOUT_PIN) $(ECO_CLOCK_KEEPOUT_ROUNDS)))
 
 $(ROUTE_ECO_DB): $(STAMPS)/route_eco.sha256
-	$(call route_stage,eco_repair,$@,IN_DB=$(DETAIL_ROUTE_DB))
+	$(call route_stage,eco_repair,$@,IN_DB=$(ROUTE_ECO_INPUT))
 endif
 
 $(GLOBAL_ROUTE_DB) $(GLOBAL_ROUTE_DEF) &: $(STAMPS)/route_global_route.sha256

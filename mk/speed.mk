@@ -72,7 +72,7 @@ ci-speed-signoff: $(SPEED_DESIGN)
 # its own, with its own pin layers
 pin-order: $(FINAL_DEF)
 	$(call own_check,$(LEVEL)_pin_order,python3 scripts/check_pin_order.py --def $(FINAL_DEF) \
-	  --order $(PIN_ORDER) --settings $(if $(filter $(DUAL_LEVEL),$(LEVEL)),flow/settings_dual.mk,flow/settings.mk))
+	  --order $(PIN_ORDER) --settings $(if $(filter $(DUAL_LEVEL),$(LEVEL)),flow/settings_dual.mk,$(if $(filter $(SIZE_LEVEL),$(LEVEL)),flow/settings_32k.mk,flow/settings.mk)))
 
 # Run the four-state traffic of the level's testbench on its routed netlist
 gate-xcheck: $(FINAL_NETLIST) $(DESIGN_FILE)

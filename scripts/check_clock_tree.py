@@ -48,7 +48,9 @@ of the registers on its clock, both late, with the macro pins left out of
 the mean. This is judged in every mode and corner, since a larger lead
 costs setup on the paths into the macros at the slow corner and hold on
 their read data at the fast one. Without the setting the lead over all
-macros is printed for each clock but not judged.
+macros is printed for each clock but not judged. Where the settings name
+read-bank macros too (flow/settings_32k.mk), those macros are held to
+their read-bank band alone, and SRAM_LEAD_MAX to every other macro.
 
 Exit status: 0 pass, 1 fail, 2 when the check cannot run (no openroad,
 a missing file, a run that fails, a missing mode or corner, a line
@@ -177,9 +179,9 @@ def sram_lead_limit(settings):
         raise CannotRun(f"SRAM_LEAD_MAX = '{value}' is not a number")
 
 
-def judge_sram_leads(pins, mode, corner, clock, limit):
-    """Hold each SRAM clock pin of one clock to at most limit ns ahead of the clock's mean register.
-    Return whether one failed and how many were judged."""
+def judge_sram_leads(pins, mode, corner, clock, limit, read_bank_macros=()):
+    """Hold each SRAM clock pin of one clock, but those of the read-bank macros, to at most limit ns
+    ahead of the clock's mean register. Return whether one failed and how many were judged."""
     macro_names = {pin[4] for pin in pins if pin[1] == "macro"}
 
     # Leave out the macro pins that openroad lists among the registers too
@@ -190,6 +192,8 @@ def judge_sram_leads(pins, mode, corner, clock, limit):
     failed = False
     judged = 0
     for pin in sorted((pin for pin in pins if pin[1] == "macro"), key=lambda pin: pin[4]):
+        if pin[4].rsplit("/", 1)[0] in read_bank_macros:
+            continue
         lead = mean - pin[2]
         passed = round(lead, 4) <= limit
         failed = failed or not passed
@@ -409,7 +413,9 @@ def judge(blocks, modes, corners, read_bank=None, sram_lead_max=None):
                 if not passed:
                     print(f"      latest {latest[4]} {latest[2]:.3f} ns, earliest {earliest[4]} {earliest[3]:.3f} ns")
                 if sram_lead_max is not None:
-                    lead_failed, judged = judge_sram_leads(pins, mode, corner, clock, sram_lead_max)
+                    read_bank_macros = {macro for macro, _ in read_bank["pairs"]} if read_bank else set()
+                    lead_failed, judged = judge_sram_leads(pins, mode, corner, clock, sram_lead_max,
+                                                           read_bank_macros)
                     failed = failed or lead_failed
                     sram_pins += judged
 

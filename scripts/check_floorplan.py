@@ -52,9 +52,22 @@ Metal3 or Metal5. The aspect target becomes 1.14 +/- 0.03, the die may
 not exceed 2,990,170 um2 (the base's), and the utilization band is the
 base's, 50 to 54%. Pin order is left to check_pin_order.py.
 
+Settings that name a MACRO_ORDER (the 32 KB derivative, with
+flow/settings_32k.mk read last) select the macro rows. The three pairs of
+MACRO_TAG_PAIRS stand in one row and the two of MACRO_DATA_PAIRS in
+another, both listed west to east, lower macro first. MACRO_ORDER names
+the row against the core's north edge (tags_north or data_north); the
+other row's outer pairs stand one halo from it, back to back. The west
+pairs start and the east pairs end MACRO_STACK_MARGIN inside the core,
+the middle tag pair is centred on the spine between them within a track
+(TRACK_PITCH_X), and every channel is MACRO_CHANNEL um high. The
+mouths are the base's, at the spine ends of the data channels, the pins
+and their order are the base's, and the die may not exceed the
+specification's 4,650,000 um2.
+
 Exit status: 0 when every check passes, 1 when one fails, 2 when the
 check cannot run (missing or unreadable file, unknown cell, incomplete
-spare, mouth, strip, fence or column settings).
+spare, mouth, strip, fence, column or row settings).
 
 Failing cases, one defect each, are kept in tests/cases/floorplan/. For
 example, this one has the ACE pins west of the AXI4 pins and exits 1:
@@ -105,7 +118,7 @@ SCAN_DATA_PINS = ("SCD", "SI", "SDI")
 CLOCK_GATE_CELL = re.compile(r"^sg13g2_s?lgcp")
 CLOCK_PINS = ("CLK", "GATE", "GATE_N")
 FILL_CELL = re.compile(r"^sg13g2_(fill|decap)_")
-DATA_MACRO = "RM_IHPSG13_1P_512x64*"
+DATA_MACRO_CELLS = ("RM_IHPSG13_1P_512x64*", "RM_IHPSG13_1P_1024x64*")
 DATA_MACROS = {"even0": "*way0_even*", "even1": "*way1_even*", "odd0": "*way0_odd*"}
 RING_CLOCK = "ring_clk"
 RING_REGION = "ring_registers"
@@ -123,6 +136,11 @@ COLUMN_TOLERANCE = 0.01
 COLUMN_SOUTH_GROUPS = [["axi_"], ["ace_"]]
 COLUMN_WEST_GROUPS = [["ld0_"], ["ld1_"], ["st_"], ["mmu_"], ["=clk", "=rst_n"], ["ring_"], ["scan_"]]
 COLUMN_WEST_LAYERS = {"Metal3", "Metal5"}
+
+# Macro rows of the 32 KB derivative, with the specification's die limit
+ROWS_DIE_AREA_MAX = 4650000.0
+ROWS_ORDERS = ("tags_north", "data_north")
+ROWS_TOLERANCE = 0.01
 
 
 class Report:
@@ -232,6 +250,38 @@ def macro_column(settings):
     if unknown:
         raise layout_db.ParseError(f"DATA_CHANNELS names {', '.join(unknown)}, which MACRO_COLUMN does not")
     return groups
+
+
+def pair_list(settings, name, count):
+    """Pairs of a setting, west to east, as (pair, [lower, upper])."""
+    pairs = []
+    for entry in settings[name].split():
+        pair, _, names = entry.partition("=")
+        names = [member for member in names.split(",") if member]
+        if not pair or len(names) != 2:
+            raise layout_db.ParseError(f"{name} entry '{entry}' is not PAIR=LOWER,UPPER")
+        pairs.append((pair, names))
+    if len(pairs) != count:
+        raise layout_db.ParseError(f"{name} names {len(pairs)} pairs, not {count}")
+    return pairs
+
+
+def macro_rows(settings):
+    """Order and pairs of the macro rows, or None without MACRO_ORDER."""
+    order = settings.get("MACRO_ORDER", "").strip()
+    if not order:
+        return None
+    if order not in ROWS_ORDERS:
+        raise layout_db.ParseError(f"MACRO_ORDER = '{order}' is none of {', '.join(ROWS_ORDERS)}")
+    needed(settings, ("MACRO_TAG_PAIRS", "MACRO_DATA_PAIRS", "MACRO_CHANNEL", "MACRO_PLACE_HALO",
+                      "MACRO_STACK_MARGIN", "CORE_AREA"), "MACRO_ORDER is set")
+    rows = {"order": order, "tags": pair_list(settings, "MACRO_TAG_PAIRS", 3),
+            "data": pair_list(settings, "MACRO_DATA_PAIRS", 2)}
+    names = [name for row in ("tags", "data") for _, members in rows[row] for name in members]
+    pairs = [pair for row in ("tags", "data") for pair, _ in rows[row]]
+    if len(set(names)) != len(names) or len(set(pairs)) != len(pairs):
+        raise layout_db.ParseError("MACRO_TAG_PAIRS and MACRO_DATA_PAIRS name a pair or a macro twice")
+    return rows
 
 
 def core_setting(settings):
@@ -347,7 +397,7 @@ def placed_off_rows(design, lef):
 
 # Utilization and outline
 
-def check_outline(design, lef, settings, column, report):
+def check_outline(design, lef, settings, column, rows, report):
     core = design.core
     if core is None:
         report.add("outline", False, "the DEF has no placement rows")
@@ -388,13 +438,14 @@ def check_outline(design, lef, settings, column, report):
     report.add("aspect", abs(aspect - target) <= tolerance,
                f"{aspect:.3f} ({width:.1f} x {height:.1f} um; target {target} +/- {tolerance})")
 
-    # Keep the column outline's die within the base's area
-    if column:
+    # Keep the column outline's die within the base's area, and the rows' within the specification's
+    if column or rows:
+        limit = COLUMN_DIE_AREA_MAX if column else ROWS_DIE_AREA_MAX
         die_width = design.die[2] - design.die[0]
         die_height = design.die[3] - design.die[1]
         die_area = die_width * die_height
-        report.add("die_size", die_area <= COLUMN_DIE_AREA_MAX,
-                   f"{die_area:.0f} um2 ({die_width:.2f} x {die_height:.2f} um; limit {COLUMN_DIE_AREA_MAX:.0f} um2)")
+        report.add("die_size", die_area <= limit,
+                   f"{die_area:.0f} um2 ({die_width:.2f} x {die_height:.2f} um; limit {limit:.0f} um2)")
 
 
 # Macro halos and orientation
@@ -425,7 +476,7 @@ def macro_pin_side(component, macro, box):
     return side if sides[side] else None
 
 
-def check_macros(design, lef, settings, column, report):
+def check_macros(design, lef, settings, column, rows, report):
     macros = [component for component in design.components.values()
               if lef.macros[component.cell].cell_class.startswith("BLOCK")]
     if not macros:
@@ -573,6 +624,8 @@ def check_macros(design, lef, settings, column, report):
     detail = "; ".join(problems) if problems else \
         f"{pairs} facing pairs, every pin edge on a channel of {MIN_CHANNEL_UM:g} um or more"
     report.add("macro_orientation", not problems, detail)
+    if rows:
+        check_rows(design, lef, settings, rows, boxes, report)
 
 
 # Macro column
@@ -660,6 +713,88 @@ def check_column(design, lef, settings, column, boxes, report):
     report.add("macro_column", True,
                f"{len(listed)} macros in {len(column)} groups on the east edge at x = {core[2]:.2f} um, "
                f"from y = {core[1]:.2f} to {core[3]:.2f} um; channels {order} um; gaps {gap_text or 'none'} um")
+
+
+# Macro rows
+
+def check_rows(design, lef, settings, rows, boxes, report):
+    core = core_setting(settings)
+    channel = float(settings["MACRO_CHANNEL"])
+    halo_y = halo_pair(settings)[1]
+    margin = float(settings["MACRO_STACK_MARGIN"])
+    pitch = float(settings.get("TRACK_PITCH_X", "0") or 0)
+    macros = {clean(component.name): component for component in design.components.values()
+              if lef.macros[component.cell].cell_class.startswith("BLOCK")}
+    boxes = {clean(name): box for name, box in boxes.items()}
+
+    # Find every macro of the pairs, and no other
+    listed = [name for row in ("tags", "data") for _, names in rows[row] for name in names]
+    missing = [name for name in listed if name not in macros]
+    problems = [f"{name} of MACRO_TAG_PAIRS or MACRO_DATA_PAIRS is not in the DEF" for name in missing]
+    problems += [f"{name} stands in no pair" for name in sorted(set(macros) - set(listed))]
+    if missing:
+        report.add("macro_rows", False, listing(problems))
+        return
+
+    # Face each pair's macros to their channel, the lower one mirrored
+    pairs = {}
+    for row in ("tags", "data"):
+        for pair, (lower, upper) in rows[row]:
+            for name, orient, facing in ((lower, "FS", "north"), (upper, "N", "south")):
+                side = macro_pin_side(macros[name], lef.macros[macros[name].cell], boxes[name])
+                if macros[name].orient != orient:
+                    problems.append(f"{name} ({pair}) is {macros[name].orient}, not {orient}")
+                if side != facing:
+                    problems.append(f"{name} ({pair}) has its pins on the {side or 'no'} edge, not the {facing}")
+            low, high = boxes[lower], boxes[upper]
+            if abs(low[0] - high[0]) > ROWS_TOLERANCE:
+                problems.append(f"the {pair} pair's macros start at x = {low[0]:.2f} and {high[0]:.2f} um")
+            if abs(high[1] - low[3] - channel) > ROWS_TOLERANCE:
+                problems.append(f"the {pair} channel is {high[1] - low[3]:.2f} um high "
+                                f"(y = {low[3]:.2f} to {high[1]:.2f} um), not {channel:g} um")
+            pairs[pair] = (min(low[0], high[0]), low[1], max(low[2], high[2]), high[3], low[3], high[1])
+
+    # Stand the outer pairs MACRO_STACK_MARGIN inside the core's west and east edges
+    (west_tag, _), (middle_tag, _), (east_tag, _) = rows["tags"]
+    (west_data, _), (east_data, _) = rows["data"]
+    for pair in (west_tag, west_data):
+        if abs(pairs[pair][0] - core[0] - margin) > ROWS_TOLERANCE:
+            problems.append(f"the {pair} pair starts at x = {pairs[pair][0]:.2f} um, not {core[0] + margin:.2f} um")
+    for pair in (east_tag, east_data):
+        if abs(core[2] - pairs[pair][2] - margin) > ROWS_TOLERANCE:
+            problems.append(f"the {pair} pair ends at x = {pairs[pair][2]:.2f} um, not {core[2] - margin:.2f} um")
+
+    # Put the north row against the core's edge and the other one a halo below its outer pairs
+    north, south = ("tags", "data") if rows["order"] == "tags_north" else ("data", "tags")
+    for pair, _ in rows[north]:
+        if abs(pairs[pair][3] - core[3]) > ROWS_TOLERANCE:
+            problems.append(f"the {pair} pair ends at y = {pairs[pair][3]:.2f} um, not on the core's north edge "
+                            f"at {core[3]:.2f} um")
+    for upper, lower in ((west_tag, west_data), (east_tag, east_data)):
+        above, below = (upper, lower) if north == "tags" else (lower, upper)
+        gap = pairs[above][1] - pairs[below][3]
+        if abs(gap - halo_y) > ROWS_TOLERANCE:
+            problems.append(f"the {below} pair stands {gap:.2f} um below the {above} pair, not one {halo_y:g} um halo")
+    if north == "data" and abs(pairs[middle_tag][3] - pairs[west_tag][3]) > ROWS_TOLERANCE:
+        problems.append(f"the {middle_tag} pair ends at y = {pairs[middle_tag][3]:.2f} um, out of the tag row "
+                        f"at {pairs[west_tag][3]:.2f} um")
+
+    # Centre the middle tag pair on the spine
+    spine_west = max(pairs[west_tag][2], pairs[west_data][2])
+    spine_east = min(pairs[east_tag][0], pairs[east_data][0])
+    strips = (pairs[middle_tag][0] - spine_west, spine_east - pairs[middle_tag][2])
+    if abs(strips[0] - strips[1]) > pitch + ROWS_TOLERANCE:
+        problems.append(f"the {middle_tag} pair leaves {strips[0]:.2f} um west and {strips[1]:.2f} um east "
+                        "of it in the spine, not the same within a track")
+    if problems:
+        report.add("macro_rows", False, listing(problems))
+        return
+    stack_south = min(pairs[pair][1] for pair in pairs)
+    channels = ", ".join(f"{pair} {pairs[pair][4]:.2f} to {pairs[pair][5]:.2f}" for pair in pairs)
+    report.add("macro_rows", True,
+               f"{len(listed)} macros, {rows['order']}: stacks {core[3] - stack_south:.2f} um high, south band "
+               f"{stack_south - core[1]:.2f} um, spine {spine_east - spine_west:.2f} um, strips beside "
+               f"{middle_tag} {strips[0]:.2f} and {strips[1]:.2f} um; channels {channels} um")
 
 
 # Pins
@@ -1097,9 +1232,10 @@ def mouth_boxes(design, lef, settings):
     found = {}
     for key, pattern in DATA_MACROS.items():
         matches = [component for component in design.components.values()
-                   if fnmatch.fnmatch(component.cell, DATA_MACRO) and fnmatch.fnmatch(clean(component.name), pattern)]
+                   if any(fnmatch.fnmatch(component.cell, cell) for cell in DATA_MACRO_CELLS)
+                   and fnmatch.fnmatch(clean(component.name), pattern)]
         if len(matches) != 1:
-            return None, f"{len(matches)} macros of {DATA_MACRO} match {pattern}, not one"
+            return None, f"{len(matches)} data macros ({', '.join(DATA_MACRO_CELLS)}) match {pattern}, not one"
         found[key] = matches[0]
     macro = lef.macros[found["even0"].cell]
     depth = float(settings["MOUTH_DEPTH"])
@@ -1616,9 +1752,13 @@ def main():
         if column:
             print(f"macro column of {plural(len(column), 'group')}, south to north: "
                   + ", ".join(group for group, _ in column), flush=True)
+        rows = None if column else macro_rows(settings)
+        if rows:
+            print(f"macro rows, {rows['order']}: tags " + ", ".join(pair for pair, _ in rows["tags"])
+                  + ", data " + ", ".join(pair for pair, _ in rows["data"]), flush=True)
         checks = {
-            "outline": lambda: check_outline(design, lef, settings, column, report),
-            "macros": lambda: check_macros(design, lef, settings, column, report),
+            "outline": lambda: check_outline(design, lef, settings, column, rows, report),
+            "macros": lambda: check_macros(design, lef, settings, column, rows, report),
             "pins": lambda: check_pins(design, column, report),
             "scan": lambda: check_scan(design, lef, report),
             "layers": lambda: check_layers(design, settings, args.flow_dir, report),

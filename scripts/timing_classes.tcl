@@ -91,16 +91,19 @@ set outputs [all_outputs]
 
 set core_inputs [get_ports -quiet -filter "direction == input" {ld0_* ld1_* st_* mmu_*}]
 set core_outputs [get_ports -quiet -filter "direction == output" {ld0_* ld1_* st_* mmu_*}]
-set all_macros [concat $data_macros u_vtag0.u_macro u_vtag1.u_macro u_ptag.u_macro]
+# The 32 KB derivative has two banks of each tag array (u_vtag0_bank0 and so on)
+set tag_macros {u_vtag0*.u_macro u_vtag1*.u_macro}
+set ptag_macros {u_ptag*.u_macro}
+set all_macros [concat $data_macros $tag_macros $ptag_macros]
 
 set classes [list \
   "data macro read" [clock_pins $data_macros] {} \
-  "virtual-tag compare" [clock_pins {u_vtag0.u_macro u_vtag1.u_macro}] {} \
-  "snoop physical-tag read and compare" [clock_pins u_ptag.u_macro] [data_pins $snoop_compare] \
-  "S3 colour-1 raw tags (split)" [clock_pins u_ptag.u_macro] [data_pins u_snoop.colour1_tags*] \
+  "virtual-tag compare" [clock_pins $tag_macros] {} \
+  "snoop physical-tag read and compare" [clock_pins $ptag_macros] [data_pins $snoop_compare] \
+  "S3 colour-1 raw tags (split)" [clock_pins $ptag_macros] [data_pins u_snoop.colour1_tags*] \
   "S4 colour-1 compare (split)" [clock_pins u_snoop.colour1_tags*] [data_pins $snoop_compare] \
-  "S2 colour-0 compare" [clock_pins u_ptag.u_macro] [data_pins $colour0] \
-  "fill physical-tag search" [clock_pins u_ptag.u_macro] [data_pins u_fill_buffer.*] \
+  "S2 colour-0 compare" [clock_pins $ptag_macros] [data_pins $colour0] \
+  "fill physical-tag search" [clock_pins $ptag_macros] [data_pins u_fill_buffer.*] \
   "forwarding" [clock_pins u_store_buffer.*] [data_pins {u_load_pipe0.* u_load_pipe1.*}] \
   "C3" [clock_pins {u_read_bank_even.* u_read_bank_odd.* u_load_pipe0.c2_* u_load_pipe1.c2_* u_array_ctrl.*}] \
     [data_pins {u_load_pipe0.rsp_* u_load_pipe1.rsp_* u_load_pipe0.c3_* u_load_pipe1.c3_*}] \
@@ -117,7 +120,7 @@ set classes [list \
   "input ports" $inputs {} \
   "output ports" {} $outputs \
   "gating enables" {} [get_pins -quiet -hierarchical */GATE] \
-  "data macro inputs" {} [data_pins [concat $data_macros u_vtag0.u_macro u_vtag1.u_macro u_ptag.u_macro]] \
+  "data macro inputs" {} [data_pins $all_macros] \
   "all" {} {} \
 ]
 

@@ -7,7 +7,9 @@ the undrated arrivals that the lead is measured on, and one file for each
 defect next to it. settings_lead.mk names the macros, buses and limits.
 sram_lead_good.txt and sram_lead_large.txt hold every SRAM clock pin
 against the mean register of clk, with the limit in settings_sram_lead.mk.
-Run it from this folder.
+lead_tag_early.txt has the read-bank leads of lead_good.txt and the
+physical tags' clock pin 0.23 ns ahead of the mean register, for both
+settings together. Run it from this folder.
 """
 
 DERATE_LATE = 1.05
@@ -24,7 +26,7 @@ LEAD_MIN = 0.15
 LEAD_MAX = 0.25
 
 
-def block(mode, corner, leads, drop_macro=None, drop_register=None):
+def block(mode, corner, leads, drop_macro=None, drop_register=None, tag_arrivals=None):
     """One mode and corner: PIN lines with derates, NODERATE lines without."""
     scale = 1.0 if corner == "slow" else FAST_SCALE
     sinks = []
@@ -40,7 +42,7 @@ def block(mode, corner, leads, drop_macro=None, drop_register=None):
             spread = 0.03 * ((bit % 8) - 3.5) / 3.5
             sinks.append(("register", f"{bus}[{bit}]$_DFF_PN0_/CLK", clock_arrival + lead + spread))
     for index, macro in enumerate(TAGS):
-        sinks.append(("macro", f"{macro}/A_CLK", 1.32 + 0.01 * index))
+        sinks.append(("macro", f"{macro}/A_CLK", (tag_arrivals or {}).get(macro, 1.32 + 0.01 * index)))
     for bit in range(16):
         sinks.append(("register", f"u_fill.line_addr[{bit}]$_DFFE_PN0P_/CLK", 1.40 + 0.005 * bit))
     sinks = [(kind, name, arrival * scale) for kind, name, arrival in sinks]
@@ -125,6 +127,8 @@ def main():
                                            drop_macro="u_data_way0_odd.u_macro"),
         "lead_missing_register.txt": arrivals("One read-bank register has no undrated arrival",
                                               drop_register="u_read_bank_even.way1_held[40]$_DFF_PN0_/CLK"),
+        "lead_tag_early.txt": arrivals("The physical tags' clock pin 0.23 ns ahead of the clk registers at slow",
+                                       tag_arrivals={"u_ptag.u_macro": 1.29}),
         "sram_lead_good.txt": sram_arrivals("SRAM clock pins 0.10 to 0.19 ns ahead of the clk registers at slow"),
         "sram_lead_large.txt": sram_arrivals("The physical tags' clock pin 0.25 ns ahead of the clk registers at slow",
                                              leads={"u_ptag.u_macro": 0.25}),

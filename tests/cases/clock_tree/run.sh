@@ -73,6 +73,10 @@ done <<CASES
 1 --report $cases/sram_lead_large.txt --settings flow/settings.mk --settings flow/settings_dual.mk
 0 --report $cases/sram_lead_large.txt
 0 --report $cases/sram_lead_large.txt --settings flow/settings.mk
+0 --report $cases/lead_good.txt --settings $cases/settings_lead.mk --settings $cases/settings_sram_lead.mk
+1 --report $cases/lead_tag_early.txt --settings $cases/settings_lead.mk --settings $cases/settings_sram_lead.mk
+1 --report $cases/lead_tag_early.txt --settings flow/settings.mk --settings flow/settings_32k.mk
+1 --report $cases/lead_large.txt --settings flow/settings.mk --settings flow/settings_32k.mk
 2 --def $cases/ring_cts.def --lef $lefs/sg13g2_tech.lef --lef $lefs/sg13g2_stdcell.lef --mode func=$cases/ring.sdc --mode shift=$cases/ring.sdc --settings $cases/settings_sram_lead.mk
 CASES
 

@@ -9,7 +9,11 @@ each grid point of settings_spares.mk that has room, and its defects stand
 next to it. good_strip.def adds the read-bank strips of settings_strip.mk
 along the four data macros, read with settings_spares.mk first.
 good_column.def has the dual-core derivative's macro column, mouths, pins
-and ring fence for settings_column.mk, with its defects next to it. Run it
+and ring fence for settings_column.mk, with its defects next to it.
+good_rows.def has the 32 KB derivative's tag row against the north edge
+with the data pairs below, its mouths, pins and ring fence for
+settings_rows.mk, good_rows_data_north.def the other order for
+settings_rows_data_north.mk, and their defects stand next to them. Run it
 from this folder.
 """
 
@@ -808,6 +812,202 @@ export MACRO_COLUMN = pair=u_sram_lower,u_sram_upper
 """
 
 
+# The 32 KB derivative's tag row and data pairs
+
+ROWS_CORE = (10.08, 11.34, 2681.76, 1682.10)
+ROWS_SITES = 5566
+ROWS_ROWS = 442
+ROWS_DATA_MACRO = ("RM_IHPSG13_1P_1024x64_c2_bm_bist", 784.48, 336.46)
+ROWS_TAG_PAIRS = [("vtag0", ["u_vtag0_bank0.u_macro", "u_vtag0_bank1.u_macro"], TAG_MACRO),
+                  ("ptag", ["u_ptag_bank0.u_macro", "u_ptag_bank1.u_macro"], PTAG_MACRO),
+                  ("vtag1", ["u_vtag1_bank0.u_macro", "u_vtag1_bank1.u_macro"], TAG_MACRO)]
+ROWS_DATA_PAIRS = [("even", ["u_data_way0_even.u_macro", "u_data_way1_even.u_macro"], ROWS_DATA_MACRO),
+                   ("odd", ["u_data_way0_odd.u_macro", "u_data_way1_odd.u_macro"], ROWS_DATA_MACRO)]
+ROWS_RING_PINS = (40.0, 130.0)
+ROWS_RING_PIN_NAMES = ["ring_clk", "ring_in", "ring_out", "scan_en", "scan_in[0]", "scan_out[0]"]
+ROWS_SOUTH_PINS = ["ld0_req_valid", "ld1_req_valid", "st_req_valid", "mmu_req_valid", "clk", "rst_n",
+                   "axi_arvalid", "axi_rvalid", "ace_acvalid", "ace_crvalid"]
+
+
+def rows_core(rows):
+    return (ROWS_CORE[0], ROWS_CORE[1], ROWS_CORE[2], round(ROWS_CORE[1] + rows * ROW_HEIGHT, 2))
+
+
+def rows_floorplan(core, order):
+    """Macros and data-channel mouths as flow/floorplan_32k.tcl places and cuts them."""
+    tag_row = 2 * TAG_MACRO[2] + CHANNEL
+    data_row = 2 * ROWS_DATA_MACRO[2] + CHANNEL
+    tag_top, data_top = ((core[3], core[3] - tag_row - HALO) if order == "tags_north"
+                         else (core[3] - data_row - HALO, core[3]))
+    west_x = core[0] + STACK_MARGIN
+    spine_west = west_x + ROWS_DATA_MACRO[1]
+    spine_east = core[2] - STACK_MARGIN - ROWS_DATA_MACRO[1]
+    middle_x = round((spine_west + spine_east - PTAG_MACRO[1]) / 2 / SITE_WIDTH) * SITE_WIDTH
+    macros = []
+    mouths = []
+    for pairs, top in ((ROWS_TAG_PAIRS, tag_top), (ROWS_DATA_PAIRS, data_top)):
+        for index, (pair, (lower, upper), size) in enumerate(pairs):
+            if index == 0:
+                x = west_x
+            elif index == len(pairs) - 1:
+                x = core[2] - STACK_MARGIN - size[1]
+            else:
+                x = middle_x
+            upper_y = top - size[2]
+            lower_y = upper_y - CHANNEL - size[2]
+            macros.append((lower, size, round(x, 2), round(lower_y, 2), "FS"))
+            macros.append((upper, size, round(x, 2), round(upper_y, 2), "N"))
+            south = lower_y + size[2]
+            if pair == "even":
+                mouths.append((round(x + size[1] - MOUTH_DEPTH, 2), round(south, 2), round(x + size[1] + HALO, 2),
+                               round(upper_y, 2)))
+            elif pair == "odd":
+                mouths.append((round(x - HALO, 2), round(south, 2), round(x + MOUTH_DEPTH, 2), round(upper_y, 2)))
+    return macros, mouths
+
+
+def build_rows(rows=ROWS_ROWS, order="tags_north", swap=None, move=None, mouth_cell=False):
+    core = rows_core(rows)
+    die = (0.0, 0.0, round(core[2] + ROWS_CORE[0], 2), round(core[3] + ROWS_CORE[1], 2))
+    macros, mouths = rows_floorplan(core, order)
+    if swap:
+        names = [macro[0] for macro in macros]
+        first, second = names.index(swap[0]), names.index(swap[1])
+        macros[first], macros[second] = (swap[1],) + macros[first][1:], (swap[0],) + macros[second][1:]
+    if move:
+        macros = [(name, size, x + move[1], y + move[2], orient) if name in move[0] else (name, size, x, y, orient)
+                  for name, size, x, y, orient in macros]
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN l1d ;",
+             f"UNITS DISTANCE MICRONS {DBU} ;", "", f"DIEAREA ( 0 0 ) ( {dbu(die[2])} {dbu(die[3])} ) ;"]
+
+    def span(left, right):
+        first = math.floor((left - core[0]) / SITE_WIDTH + 1e-9)
+        end = math.ceil((right - core[0]) / SITE_WIDTH - 1e-9)
+        return max(first, 0), min(end, ROWS_SITES)
+
+    # Cut the rows at the halos and, over whole rows, at the mouths
+    halos = [(x - HALO, y - HALO, x + size[1] + HALO, y + size[2] + HALO) for _, size, x, y, _ in macros]
+    for row in range(rows):
+        bottom = core[1] + row * ROW_HEIGHT
+        top = bottom + ROW_HEIGHT
+        cuts = [span(box[0], box[2]) for box in halos if bottom < box[3] and top > box[1]]
+        cuts += [span(box[0], box[2]) for box in mouths if bottom >= box[1] - 1e-6 and top <= box[3] + 1e-6]
+        start = 0
+        part = 0
+        orient = "N" if row % 2 == 0 else "FS"
+        for first, end in sorted(cuts) + [(ROWS_SITES, ROWS_SITES)]:
+            if first > start:
+                lines.append(f"ROW ROW_{row}_{part} CoreSite {dbu(core[0] + start * SITE_WIDTH)} {dbu(bottom)} "
+                             f"{orient} DO {first - start} BY 1 STEP {dbu(SITE_WIDTH)} 0 ;")
+                part += 1
+            start = max(start, end)
+
+    # Put the ring registers in their fence, at the south end of the west edge
+    components = [(name, size[0], x, y, orient, "FIXED") for name, size, x, y, orient in macros]
+    x = core[0]
+    row = 0
+    for name, cell, width in RING_CELLS:
+        if x + width > core[0] + 80.0:
+            row += 1
+            x = core[0]
+        components.append((name, cell, x, core[1] + row * ROW_HEIGHT, "N" if row % 2 == 0 else "FS", "PLACED"))
+        x += width + SITE_WIDTH
+
+    # Stand a few registers in the south band
+    for index in range(12):
+        row = 40 + 2 * (index // 4)
+        components.append((f"u_fill.entry_reg_{index}", FLOP, core[0] + 1200.0 + (index % 4) * 20.16,
+                           core[1] + row * ROW_HEIGHT, "N", "PLACED"))
+    if mouth_cell:
+        mouth = mouths[0]
+        row = math.ceil((mouth[1] - core[1]) / ROW_HEIGHT) + 10
+        components.append(("u_read_bank_even.stray_buffer", "sg13g2_buf_1", mouth[0] + 60.0,
+                           core[1] + row * ROW_HEIGHT, "N" if row % 2 == 0 else "FS", "PLACED"))
+    lines += ["", f"COMPONENTS {len(components)} ;"]
+    for name, cell, cx, cy, orient, status in components:
+        lines.append(f"    - {name} {cell} + {status} ( {dbu(cx)} {dbu(cy)} ) {orient} ;")
+    lines.append("END COMPONENTS")
+
+    # Put the wide pins on the south edge and the ring and scan pins on the west
+    pins = []
+    for number, name in enumerate(ROWS_SOUTH_PINS):
+        pins.append((name, "Metal2" if number % 2 == 0 else "Metal4", "south", 522.5 + 130.0 * number))
+    step = (ROWS_RING_PINS[1] - ROWS_RING_PINS[0]) / (len(ROWS_RING_PIN_NAMES) - 1)
+    for number, name in enumerate(ROWS_RING_PIN_NAMES):
+        pins.append((name, "Metal3", "west", ROWS_RING_PINS[0] + number * step))
+    lines += ["", f"PINS {len(pins)} ;"]
+    for name, layer, edge, along in pins:
+        direction = "OUTPUT" if name in ("ring_out", "scan_out[0]") else "INPUT"
+        shape, location = (("( -140 0 ) ( 140 840 )", f"{dbu(along)} 0") if edge == "south"
+                           else ("( 0 -140 ) ( 840 140 )", f"0 {dbu(along)}"))
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"      + PORT + LAYER {layer} {shape} + PLACED ( {location} ) N ;")
+    lines.append("END PINS")
+
+    # Clock the ring registers from ring_clk, two of them through a clock gate
+    flops = [name for name, _, _ in RING_CELLS if name.startswith("u_ring.shift")]
+    gated = [name for name, _, _ in RING_CELLS if name.startswith("u_ring.counter")]
+    nets = [("ring_clk", [("PIN", "ring_clk"), ("u_ring.u_clock_buffer", "A")]),
+            ("ring_clk_buffered", [("u_ring.u_clock_buffer", "X"), ("u_ring.u_clock_gate.u_cell", "CLK")]
+             + [(name, "CLK") for name in flops]),
+            ("ring_clk_gated", [("u_ring.u_clock_gate.u_cell", "GCLK")] + [(name, "CLK") for name in gated]),
+            ("clk", [("PIN", "clk")] + [(f"u_fill.entry_reg_{index}", "CLK") for index in range(12)])]
+    lines += ["", f"NETS {len(nets)} ;"]
+    for name, connections in nets:
+        text = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
+        lines.append(f"    - {name} {text} + USE CLOCK ;")
+    lines.append("END NETS")
+
+    # Block the mouths and fence the ring registers
+    lines += ["", f"BLOCKAGES {len(mouths)} ;"]
+    for box in mouths:
+        lines.append(f"    - PLACEMENT RECT ( {dbu(box[0])} {dbu(box[1])} ) ( {dbu(box[2])} {dbu(box[3])} ) ;")
+    fence = (core[0], core[1], core[0] + 80.0, ROWS_RING_PINS[1] + 40.0)
+    members = [name for name, _, _ in RING_CELLS]
+    lines += ["END BLOCKAGES", "", "REGIONS 1 ;",
+              f"    - ring_registers ( {dbu(fence[0])} {dbu(fence[1])} ) ( {dbu(fence[2])} {dbu(fence[3])} ) ;",
+              "END REGIONS", "", "GROUPS 1 ;", f"    - ring_registers {' '.join(members)}",
+              "      + REGION ring_registers ;", "END GROUPS", "", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def rows_settings(rows=ROWS_ROWS, order="tags_north", outline_only=False):
+    core = rows_core(rows)
+    text = ["# Floorplan",
+            f"export DIE_AREA = 0 0 {core[2] + ROWS_CORE[0]:.2f} {core[3] + ROWS_CORE[1]:.2f}",
+            f"export CORE_AREA = {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f}", ""]
+    if outline_only:
+        return "\n".join(text)
+
+    def pairs(listed):
+        return " ".join(f"{pair}={','.join(names)}" for pair, names, _ in listed)
+    text[-1:] = [f"export MACRO_PLACE_HALO = {HALO:g} {HALO:g}",
+                 f"export MACRO_STACK_MARGIN = {STACK_MARGIN:.2f}",
+                 f"export MACRO_CHANNEL = {CHANNEL:g}",
+                 f"export MOUTH_DEPTH = {MOUTH_DEPTH:g}",
+                 f"export TRACK_PITCH_X = {SITE_WIDTH:g}",
+                 "export PIN_ORDER = tests/cases/floorplan/pins_rows.txt",
+                 "export RING_REGISTER_DEPTH = 80",
+                 "export RING_REGISTER_REACH = 40",
+                 "",
+                 "# Macro rows",
+                 f"export MACRO_ORDER = {order}",
+                 f"export MACRO_TAG_PAIRS = {pairs(ROWS_TAG_PAIRS)}",
+                 f"export MACRO_DATA_PAIRS = {pairs(ROWS_DATA_PAIRS)}",
+                 ""]
+    return "\n".join(text)
+
+
+PINS_ROWS = f"""# Ring and scan pins, at the south end of the west edge
+stretch west {ROWS_RING_PINS[0]:g} {ROWS_RING_PINS[1]:g}
+{chr(10).join(ROWS_RING_PIN_NAMES)}
+"""
+
+ROWS_UNKNOWN_ORDER = """# Macro rows
+export MACRO_ORDER = tags_west
+"""
+
+
 def main():
     cases = {
         "good.def": build(),
@@ -868,6 +1068,22 @@ def main():
         "settings_column_unknown_channel.mk": COLUMN_UNKNOWN_CHANNEL,
         "settings_column_only.mk": COLUMN_ONLY,
         "pins_column.txt": PINS_COLUMN,
+    })
+    east_tag = [name for pair, names, _ in ROWS_TAG_PAIRS if pair == "vtag1" for name in names]
+    west_data = [name for pair, names, _ in ROWS_DATA_PAIRS if pair == "even" for name in names]
+    cases.update({
+        "good_rows.def": build_rows(),
+        "good_rows_data_north.def": build_rows(order="data_north"),
+        "bad_rows_swap.def": build_rows(swap=("u_vtag0_bank0.u_macro", "u_ptag_bank0.u_macro")),
+        "bad_rows_margin.def": build_rows(move=(west_data, 20.16, 0.0)),
+        "bad_rows_channel.def": build_rows(move=(east_tag[:1], 0.0, -10.0)),
+        "bad_rows_mouth_cell.def": build_rows(mouth_cell=True),
+        "bad_rows_die.def": build_rows(rows=ROWS_ROWS + 30),
+        "settings_rows.mk": rows_settings(),
+        "settings_rows_data_north.mk": rows_settings(order="data_north"),
+        "settings_rows_tall.mk": rows_settings(rows=ROWS_ROWS + 30, outline_only=True),
+        "settings_rows_unknown_order.mk": ROWS_UNKNOWN_ORDER,
+        "pins_rows.txt": PINS_ROWS,
     })
     cases["settings_strip.mk"] = STRIP_SETTINGS
     cases["settings_strip_off.mk"] = STRIP_OFF_SETTINGS

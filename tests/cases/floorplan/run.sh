@@ -89,6 +89,17 @@ bad_column_mouth_rows.def settings_column.mk 1 channel_mouths --only macros,pins
 bad_column_mouth_blockage.def settings_column.mk 1 channel_mouths --only macros,pins,channel_mouths,ring_fence
 bad_column_pin_side.def settings_column.mk 1 pin_sides --only macros,pins,channel_mouths,ring_fence
 good_column.def settings_column.mk,settings_column_unknown_channel.mk 2 - --only macros
+good_rows.def settings_rows.mk 0 - --only macros,pins,channel_mouths,ring_fence
+good_rows_data_north.def settings_rows.mk,settings_rows_data_north.mk 0 - --only macros,pins,channel_mouths,ring_fence
+good_rows.def settings_rows.mk 1 utilization --only outline
+good_rows.def settings_rows.mk,settings_rows_data_north.mk 1 macro_rows --only macros,pins,channel_mouths,ring_fence
+good_rows_data_north.def settings_rows.mk 1 macro_rows --only macros,pins,channel_mouths,ring_fence
+bad_rows_swap.def settings_rows.mk 1 macro_rows --only macros,pins,channel_mouths,ring_fence
+bad_rows_margin.def settings_rows.mk 1 macro_rows --only macros,pins,channel_mouths,ring_fence
+bad_rows_channel.def settings_rows.mk 1 macro_rows --only macros,pins,channel_mouths,ring_fence
+bad_rows_mouth_cell.def settings_rows.mk 1 channel_mouths --only macros,pins,channel_mouths,ring_fence
+bad_rows_die.def settings_rows.mk,settings_rows_tall.mk 1 die_size --only outline
+good_rows.def settings_rows.mk,settings_rows_unknown_order.mk 2 - --only macros
 CASES
 
 if [ "$failed" -ne 0 ]; then

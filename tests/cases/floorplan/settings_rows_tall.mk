@@ -1,0 +1,3 @@
+# Floorplan
+export DIE_AREA = 0 0 2691.84 1806.84
+export CORE_AREA = 10.08 11.34 2681.76 1795.50

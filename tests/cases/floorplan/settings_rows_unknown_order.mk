@@ -1,0 +1,2 @@
+# Macro rows
+export MACRO_ORDER = tags_west
