@@ -1696,19 +1696,25 @@ the physical-tag banks (32 KB review G4). At ``l1d_eco_readonce``'s average
 of 18.2 um2 a cell (about 669,000 um2 for 36,710 cells) the block takes
 about 750,000 um2 of standard cells. ``NUM_FILL`` stays 3. The locked ceiling
 of 82,000 cells is twice the estimate, and no cell is added to reach a size.
-The trial synthesis's counts replace the estimate in this table:
+The trial synthesis (``runs/size_trial_synthesis.rst``) corrected the
+estimate:
 
 ==========================================  ===============  ==================
 figure                                      estimate         measured
 ==========================================  ===============  ==================
-synthesized cells                           about 33,600     trial synthesis
-``l1d_array_ctrl``, synthesized             about 6,700      trial synthesis
-cells as placed, spares excluded            about 39,500     trial synthesis
-standard-cell area as placed (um2)          about 750,000    trial synthesis
+synthesized cells                           about 33,600     32,907
+``l1d_array_ctrl``, synthesized             about 6,700      8,010
+cells as placed, spares excluded            about 39,500     about 41,500
+standard-cell area as placed (um2)          about 750,000    about 731,700
 ==========================================  ===============  ==================
 
-The synthesized estimate adds the LRU and index figures to the base's 30,219
-synthesized cells, and the array controller's adds them to its 3,640.
+The first estimate added synthesized cells to a placed count and so left out
+what layout adds to them. The corrected figures grow the synthesized cells
+and area as the ReadOnce level's and the dual-core level's layouts grew
+theirs (1.2505 times the cells, 1.338 times the area) and add the 380 hold
+cells. The cell-count check holds the level to 41,500 cells other than
+spares. The routed layout has 41,240 and 731,090 um2
+(``runs/size_layout.rst``).
 
 Outline
 ~~~~~~~
@@ -1717,17 +1723,16 @@ Item 9 of the requirements holds as written: a rectangle of about 1.6:1 at
 52% utilization (band 50 to 54%), the wide interfaces on one long edge in the
 base's order and ring and scan on a short edge. The ten macros take
 1,570,207 um2 (1,055,785 of data, 372,722 of virtual tags and 141,700 of
-physical tags). With about 750,000 um2 of cells the core needs
-(1,570,207 + 750,000) / 0.52 = 4.462 mm2, or about 2,672 by 1,670 um at 1.6:1.
-On the site grid of 0.48 by 3.78 um that is 5,564 sites by 442 rows, a core of
-2,670.72 by 1,670.76 um (4,462,132 um2, aspect 1.60). With the base's margins
-of 21 sites and 3 rows on each side the die is 2,690.88 by 1,693.44 um
-(4,556,844 um2), under the locked limit of 4,650,000 um2. The limit holds a
-core of about 4.553 mm2 at the same aspect, which fits 52% with about
-797,000 um2 of cells, 6% more than the estimate. The same core stays in the
-band with 661,000 to 839,000 um2 of cells. The outline is set on this grid
-from the trial synthesis's measured area before the layout, by the same
-arithmetic.
+physical tags). With the corrected 731,700 um2 of cells the core needs
+(1,570,207 + 731,700) / 0.52 = 4.427 mm2, or about 2,661 by 1,663 um at
+1.6:1. On the site grid of 0.48 by 3.78 um that is 5,545 sites by 440 rows, a
+core of 2,661.60 by 1,663.20 um (4,426,773 um2, aspect 1.600). With the
+base's margins of 21 sites and 3 rows on each side the die is 2,681.76 by
+1,685.88 um (4,521,126 um2), under the locked limit of 4,650,000 um2. The
+limit holds a core of about 4.553 mm2 at the same aspect, which fits 52% with
+about 797,000 um2 of cells, 9% more than the corrected estimate. The outline
+was set on this grid from the trial synthesis before the layout, in
+``flow/settings_32k.mk``, and the routed layout measures 52.0%.
 
 Floorplan
 ~~~~~~~~~
@@ -1742,26 +1747,27 @@ east, way 0 below and mirrored, each facing its channel. The outer stacks
 stand 64.80 um in from the core's west and east edges, as in the base.
 
 Each outer stack is 2 x 118.78 + 110 + 10 + 2 x 336.46 + 110 = 1,140.48 um
-high, so the south band below it is 1,670.76 - 1,140.48 = 530.28 um deep. The
-spine between the stacks is 2,670.72 - 2 x 64.80 - 2 x 784.48 = 972.16 um
-wide. The physical-tag pair stands in its middle, with strips of
-(972.16 - 596.48) / 2 = 187.84 um on either side into which the tag channels
-open. For the outline above, the lower-left corners in the die's
-coordinates are these:
+high, so the south band below it is 1,663.20 - 1,140.48 = 522.72 um deep. The
+spine between the stacks is 2,661.60 - 2 x 64.80 - 2 x 784.48 = 963.04 um
+wide. The physical-tag pair stands in its middle, with strips of about
+(963.04 - 596.48) / 2 = 183.28 um on either side into which the tag channels
+open (183.20 and 183.36 um on the site grid). For the outline above, the
+lower-left corners in the die's coordinates are these, as the floorplan
+stage placed them:
 
 ==========================================  ==========  ==========  ===========  =======================
 macro                                       x (um)      y (um)      orientation  pins face
 ==========================================  ==========  ==========  ===========  =======================
-``u_vtag0_bank1``                           74.88       1,563.32    R0           south, pipe 0 tags
-``u_vtag0_bank0``                           74.88       1,334.54    MX           north, pipe 0 tags
-``u_ptag_bank1``                            1,047.20    1,563.32    R0           south, physical tags
-``u_ptag_bank0``                            1,047.20    1,334.54    MX           north, physical tags
-``u_vtag1_bank1``                           1,831.52    1,563.32    R0           south, pipe 1 tags
-``u_vtag1_bank0``                           1,831.52    1,334.54    MX           north, pipe 1 tags
-``u_data_way1_even``                        74.88       988.08      R0           south, even data
-``u_data_way0_even``                        74.88       541.62      MX           north, even data
-``u_data_way1_odd``                         1,831.52    988.08      R0           south, odd data
-``u_data_way0_odd``                         1,831.52    541.62      MX           north, odd data
+``u_vtag0_bank1``                           74.88       1,555.76    R0           south, pipe 0 tags
+``u_vtag0_bank0``                           74.88       1,326.98    MX           north, pipe 0 tags
+``u_ptag_bank1``                            1,042.56    1,555.76    R0           south, physical tags
+``u_ptag_bank0``                            1,042.56    1,326.98    MX           north, physical tags
+``u_vtag1_bank1``                           1,822.40    1,555.76    R0           south, pipe 1 tags
+``u_vtag1_bank0``                           1,822.40    1,326.98    MX           north, pipe 1 tags
+``u_data_way1_even``                        74.88       980.52      R0           south, even data
+``u_data_way0_even``                        74.88       534.06      MX           north, even data
+``u_data_way1_odd``                         1,822.40    980.52      R0           south, odd data
+``u_data_way0_odd``                         1,822.40    534.06      MX           north, odd data
 ==========================================  ==========  ==========  ===========  =======================
 
 The floorplan script finds each macro by name. The last 200 um of each data
