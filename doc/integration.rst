@@ -3,7 +3,7 @@ Balmhorn-L1D integration notes
 
 Balmhorn-L1D (``l1d``) is the level-one data cache of one core, and the
 controller has one instance per core. Each instance is a hard block with seven
-SRAM macros. Its wide pins face the core and the interconnect on the south
+SRAM macros, ten in the 32 KB derivative. Its wide pins face the core and the interconnect on the south
 edge, and its ring and scan pins sit on the west edge near the south. The
 ports, their handshakes and every ordering rule are given in the Balmhorn-L1D
 interface document, and the floorplan, clocks and budgets in the Balmhorn-L1D
@@ -36,6 +36,12 @@ quad-core part. It is ``l1d_eco_metal`` with one change of function at the ACE
 port, a ReadOnce snoop that keeps the line it hits, made on all layers of that
 level's routed database with the same pins, budgets and clock tree. "ReadOnce
 keeps the line" below gives what changes and how you pick it.
+
+A sixth level, ``l1d_32k``, serves a larger quad-core part with 32 KB of data
+cache for each core: the function of ``l1d_eco_readonce`` with twice the sets,
+ten SRAM macros, laid out from synthesis in its own outline with its own pins
+at the final budgets. "32 KB derivative" below gives its outline, pins,
+supply and views.
 
 Outline and pins
 ----------------
@@ -203,13 +209,13 @@ Hand-off views
 Each revision's views are built by ``make`` from the repository, one corner
 per session, from the functional constraints without their driving cells, so
 that your own drivers are not counted twice. None is kept in the repository.
-``make handoff`` builds all seven levels, ``make handoff-LEVEL`` one of them
+``make handoff`` builds all eight levels, ``make handoff-LEVEL`` one of them
 (``l1d``, ``l1d_eco``, ``l1d_metal``, ``l1d_eco_metal``, ``l1d_130``,
-``l1d_dual``, ``l1d_eco_readonce``), into ``build/handoff/LEVEL/``. A metal
+``l1d_dual``, ``l1d_eco_readonce``, ``l1d_32k``), into ``build/handoff/LEVEL/``. A metal
 level and ``l1d_eco_readonce`` take their start's constraints and pin-order
 file, ``l1d_130`` its own constraints and the ECO
-revision's pin-order file, and ``l1d_dual`` its own constraints and pin-order
-file (``l1d_dual_pins.txt``).
+revision's pin-order file, and ``l1d_dual`` and ``l1d_32k`` their own
+constraints and pin-order files (``l1d_dual_pins.txt``, ``l1d_32k_pins.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -443,6 +449,100 @@ in place of ``l1d_eco_metal``'s. The cell name (``l1d``), the abstract's pins
 and the pin-order file are the same, so nothing else at the top level changes.
 ``l1d_metal`` keeps the base budgets and the sharing ReadOnce, and
 ``l1d_130`` and ``l1d_dual`` are unchanged.
+
+32 KB derivative
+----------------
+
+``l1d_32k`` serves the 32 KB part of the quad-core controller, whose cores,
+interconnect and clocks are those of the 115 MHz part. Each cache again takes
+a corner of its cluster, in a larger slot. The level has the function and the
+ports of ``l1d_eco_readonce``, the counter change and ReadOnce keeping the
+line included, and twice the sets. It is laid out from synthesis in its own
+outline, with one pin position and no ECO revision.
+
+The block is a rectangle of 2,681.76 by 1,685.88 um (4.521 mm2), with the
+same margins as the other levels. Its abstract obstructs every layer from
+Metal1 to TopMetal2 over the whole outline, as theirs do, and you must route
+around it. The wide pins are 0.20 by 0.72 um on the south edge, about 1.5 um
+apart on Metal2 and Metal4 in turn, and the ring and scan pins are 0.72 by
+0.20 um on Metal3 on the west edge near the south, in the order of the base.
+
+=========================================  =====  ======  ================  ======================
+group                                      pins   edge    layers            span (um)
+=========================================  =====  ======  ================  ======================
+``ld0_``                                   116    south   Metal2, Metal4    513.60 to 685.92
+``ld1_``                                   116    south   Metal2, Metal4    687.36 to 860.16
+``st_``                                    150    south   Metal2, Metal4    861.60 to 1,084.80
+``mmu_``                                   54     south   Metal2, Metal4    1,086.72 to 1,165.92
+``clk``                                    1      south   Metal2            1,167.36
+``rst_n``                                  1      south   Metal4            1,168.80
+``axi_``                                   271    south   Metal2, Metal4    1,199.04 to 1,607.04
+``ace_``                                   115    south   Metal2, Metal4    1,636.80 to 1,808.16
+``ring_`` (with ``ring_clk``,              7      west    Metal3            39.90 to 62.58
+``ring_rst_n``)
+``scan_``                                  18     west    Metal3            66.36 to 130.20
+=========================================  =====  ======  ================  ======================
+
+The pin-order file is ``constraints/l1d_32k_pins.txt``, in the format
+described under "Outline and pins". The ACE pins sit below the east part of
+the spine between the macro stacks, where the top level of this part takes
+them, and they have no second position to leave room for. The south edge
+east of x = 1,809 um and the north and east edges carry no pin.
+
+The supply pins are TopMetal2 stripes, 5 um wide, across the whole width of
+the block. Each rail has a stripe every 100 um, and the two rails alternate
+50 um apart. You must join every stripe at its west and east ends with a
+TopMetal2 stripe of your own in line with it. Sign-off's ``ir`` check feeds
+each stripe at x = 2.5 and 2,679.26 um, as your grid will (the ``[power]``
+table of ``signoff/l1d_32k.toml``).
+
+=====  =======  ===============================
+rail   stripes  stripe centres (um from south)
+=====  =======  ===============================
+VDD    17       36.34 to 1,636.34
+VSS    16       86.34 to 1,586.34
+=====  =======  ===============================
+
+The clocks and modes are those of ``l1d``, and the port budgets are the final
+ones at 8.70 ns: 4.35 ns on the core side and 4.75 ns on AXI4 and ACE, in and
+out, counted from the mean arrival of ``clk`` at the block's registers
+(``constraints/l1d_32k_func.sdc``). Align your tree with that mean as
+described under "Clocks and port timing". The insertion delay of this layout,
+the Liberty check's figures, power on the workload and the block's own static
+drop, with the share of the 3% per rail that it leaves to your grid, are
+recorded with the layout in ``runs/size_layout.rst``.
+
+``make handoff-l1d_32k`` builds the views into ``build/handoff/l1d_32k/``,
+and ``make handoff`` builds them with the other levels. They have the file
+names of the table under "Hand-off views": the routed layout, GDS, LEF,
+Liberty at slow, typ and fast, the netlists without and with supply pins,
+SPEF at each corner, the SDC of both modes, the pin-order file
+``l1d_32k_pins.txt`` and the manifest. The models take the 1024x64 data
+macros from the kit's Liberty. ``make handoff-check-l1d_32k`` checks the
+views against the layout, and its abstract check gave the spans above.
+
+The cell name stays ``l1d`` at every level, so a top level takes the views of
+exactly one. The 32 KB part takes those of ``l1d_32k``, and the 16 KB parts
+keep their levels: ``l1d_metal``, ``l1d_eco_metal`` or ``l1d_eco_readonce``
+for the 115 MHz quad-core part, ``l1d_130`` for the 130 MHz part and
+``l1d_dual`` for the dual-core part. No other level's outline or pins match
+this one, and its slot must be planned for it.
+
+Nothing differs at the ports from ``l1d_eco_readonce``. The handshakes, the
+snoop table, the register ring and the latencies are the same (a load hit in
+4 cycles and CR 5 cycles after the AC transfer, without contention), and the
+rules under "Interconnect ordering" hold unchanged. The minimum reset lengths
+are unchanged. After ``rst_n`` the sweep writes both banks of a tag word in
+one cycle, so it still takes 256 cycles, and the readies that it holds low
+are high by the 262nd rising edge of ``clk`` as in the 16 KB parts.
+
+Inside, the cache holds 512 sets in four page colours (VA[13:12]), where the
+16 KB parts hold 256 sets in two. A physical line can be reached through one
+set in each colour, but the block keeps every line in one colour, that of
+the address of its last fill, and an access through another colour misses
+and moves the line. Software that relied on two colours therefore sees no
+difference, and the rule on ``st_idle`` under "Software" holds as before. The
+interface document gives the details in its section "32 KB per core".
 
 Scan
 ----

@@ -691,6 +691,57 @@ the base's (``scripts/check_disturbance.py``).
      - 52.4%, 52.8% (``l1d_130``), 52.3% (``l1d_dual``) sign-off
      - SIGNOFF PASS at every level with the release bars; make signoff 68 passed, 0 failed, 6 open (cell count, overflow, at three levels); digests of releases 1.3, 1.4 and 1.5 equal; DEFs equal to the working runs'; 117 min
 
+   * - ``l1d_32k`` trial synthesis (size_trial_synthesis.rst)
+     - 2a19fac
+     - synthesis
+     - +0.11 estimate
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,114,579 (544,372 of cells)
+     - 32,907 cells; outline of 5,545 sites by 440 rows set from it
+   * - ``l1d_32k`` floorplan trial, tag row north (size_floorplan_trial.rst)
+     - abe2111, netlist of 2a19fac
+     - global route, timing by class
+     - +0.487 flow (GR wires)
+     - 0
+     - +0.09 flow
+     - 1 edge, 1 track
+     - not run
+     - 2,298,915 (52%) flow
+     - kept: every class met, C3 +1.581
+   * - ``l1d_32k`` floorplan trial, data pairs north
+     - abe2111, ``MACRO_ORDER=data_north``
+     - global route, timing by class
+     - +0.170 flow (GR wires)
+     - 0
+     - +0.05 flow
+     - 683 edges, 8 tracks
+     - not run
+     - 2,295,317 (52%) flow
+     - every class met; the strips beside the physical tags overflow; insertion 2.782 ns
+   * - ``l1d_32k`` layout (size_layout.rst)
+     - abe2111, netlist of 2a19fac
+     - GDS, whole sign-off, own checks, hand-off views
+     - +0.479 sign-off
+     - 0
+     - +0.089 sign-off
+     - 1 edge, 1 track
+     - 0
+     - 731,090 um2 of cells (52.0%) sign-off
+     - every check passes but ``record`` (no row yet, then recorded); 42,410 cells, 1,170 spares; 33.01 mW; overflow open
+   * - ``l1d_32k``, density 0.55; core-side pins from x = 400 and 300 um
+     - working tree of abe2111, not kept
+     - global route, timing by class
+     - +0.459; +0.439, +0.523 flow (GR wires)
+     - 0
+     - flow only
+     - 1 edge, 1 track each, in the same cluster
+     - not run
+     - flow only
+     - none removed the edge (size_layout.rst)
+
 Records
 -------
 
@@ -738,3 +789,7 @@ Records
 - release_1_5.sha256: the SHA-256 of release 1.5's synthesized netlists and routed DEFs, which ``scripts/check_digests.py`` holds the six levels to.
 - release_1_6.rst: the release run of release 1.6, all seven levels signed off with the release bars, and each level's worst setup and hold path.
 - readonce_change.rst: the ReadOnce change of ``l1d_eco_readonce``: its models and their faults, the bench and its failing copies, the upgrade counts, the edit table and both proofs, the stage's figures, timing by class before and after, and the level's sign-off.
+- release_1_6.sha256: the SHA-256 of release 1.6's synthesized netlists and routed DEFs, which ``scripts/check_digests.py`` holds the seven levels to.
+- size_trial_synthesis.rst: the trial synthesis of ``l1d_32k``, its cells by unit, the corrected estimate and the outline set from it.
+- size_floorplan_trial.rst: the tag row north and the data pairs north of ``l1d_32k`` timed by class at placement and global route, their overflow, trees and pictures, and the order kept.
+- size_layout.rst: the layout of ``l1d_32k``, the tag banks' clock lead, its sign-off and own checks, timing by class, its cell breakdown, and three attempts at the overflow.

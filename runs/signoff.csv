@@ -31,6 +31,23 @@ l1d_130,setup_slack_ns,0.164929
 l1d_130,synth_cells,28566
 l1d_130,timed_endpoints,32016
 l1d_130,wire_length_um,3.62905e+06
+l1d_32k,bench_load_bytes_per_cycle,16
+l1d_32k,bench_load_hit_latency_cycles,4
+l1d_32k,bench_readonce_upgrades,0
+l1d_32k,bench_snoop_cr_latency_cycles,5
+l1d_32k,cell_area_um2,731091
+l1d_32k,core_area_um2,4.42677e+06
+l1d_32k,die_area_um2,4.52113e+06
+l1d_32k,excepted_endpoints,94
+l1d_32k,exceptions,11
+l1d_32k,hold_slack_ns,0.08873
+l1d_32k,max_delays_ns,8.7
+l1d_32k,period_ns,8.7
+l1d_32k,power_mw,33.0101
+l1d_32k,setup_slack_ns,0.478722
+l1d_32k,synth_cells,32897
+l1d_32k,timed_endpoints,33991
+l1d_32k,wire_length_um,3.98632e+06
 l1d_dual,bench_load_bytes_per_cycle,16
 l1d_dual,bench_load_hit_latency_cycles,4
 l1d_dual,bench_snoop_cr_latency_cycles,5
