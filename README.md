@@ -11,7 +11,8 @@ holds the settings and a snoop-hit counter. It is built in IHP SG13G2 for
 in a second outline for the dual-core controller, where each core's cache has
 a slot of its own. The next full mask set of the quad-core part keeps a line
 that an ACE ReadOnce snoop hits, so the core's next store to it needs no
-upgrade.
+upgrade. A larger quad-core part gives each core 32 KB in two ways of 512
+sets, with ten SRAM macros in an outline of its own.
 
 ![Routed layout](doc/l1d_layout.png)
 
@@ -59,9 +60,22 @@ qualifier and the tag-write and PassDirty terms by the snoop unit's registers
 at the mouth of the physical-tag channel. The fences are left out of this
 picture.
 
+![Routed layout of the 32 KB level](doc/l1d_32k_layout.png)
+
+The fifth picture is the routed layout of `l1d_32k`, drawn by the same script
+(`make LEVEL=l1d_32k route-pictures`) from the layout of commit abe2111 with
+the netlist of 2a19fac. The three tag pairs stand in one row against the north
+edge (pipe 0's copy, the physical tags, pipe 1's copy, each pair's two banks
+facing their own channel), and the even and odd data pairs of 1024x64 macros
+stand below the outer tag pairs; the logic fills the spine between them and
+the south band, and the hatched boxes are the data channels' mouths, through
+which only the read-bank strips pass. The wide pins are on the south edge,
+with the ACE port registers in the grey box above the ACE pins, and the ring's
+registers in the one at the south-west corner.
+
 ## Status
 
-Seven levels are built from one RTL (frozen at 6e9e2c2, NUM_FILL = 3) and three
+Eight levels are built from one RTL (frozen at 6e9e2c2, NUM_FILL = 3) and four
 patches. The base `l1d` is signed off at the base port budgets. The ECO revision
 `l1d_eco` is a scripted stage on the base's routed database: its ACE pins are
 moved 600 um east, its port budgets are the final ones, and it changes only
@@ -84,12 +98,17 @@ AXI4 and ACE on the south edge (`doc/plan.rst`, "Dual-core derivative").
 (E stays E, M answers with data and stays M), in the unused code of the
 snoop's two request registers, with ten new cells beside their registers and
 no register added (`eco/readonce.patch`, `doc/plan.rst`, "ReadOnce keeps the
-line").
+line"). `l1d_32k` is the 32 KB derivative: the function of `l1d_eco_readonce`
+with 512 sets in four page colours, every tag array in two banks of the base's
+macros and four 1024x64 data macros (`eco/size_32k.patch`), laid out from
+synthesis at the final budgets in an outline of 2,681.76 by 1,685.88 um with
+the tag row against the north edge (`doc/plan.rst`, "Derivative with other
+memories: 32 KB per core").
 
 **Handed to the top level: `l1d_metal` and `l1d_eco_metal` for the 115 MHz
 quad-core part, `l1d_eco_readonce` for that part's next full mask set (in
-place of `l1d_eco_metal`), `l1d_130` for the 130 MHz part, and `l1d_dual` for
-the dual-core controller.** `l1d` and `l1d_eco` stay buildable
+place of `l1d_eco_metal`), `l1d_130` for the 130 MHz part, `l1d_dual` for
+the dual-core controller, and `l1d_32k` for the 32 KB part.** `l1d` and `l1d_eco` stay buildable
 as the reference of their base layers.
 
 - Every level of release 1.5: SIGNOFF PASS with the release bars, and every
@@ -128,6 +147,16 @@ as the reference of their base layers.
   fails on the counter copy and on a copy with unqualified readers; the
   workload needs 0 upgrades against 256 with sharing ReadOnce
   (`runs/readonce_change.rst`).
+- `l1d_32k`: both protocol models with four colours and two banks, every new
+  fault caught; the bench reaches all 512 sets, four colours and both banks of
+  every tag array and fails on copies whose snoop searches two colours, that
+  drop VA[13], whose loads take the other bank's hit, and on the 16 KB RTL;
+  the tag row north kept over the data pairs north for its overflow
+  (`runs/size_floorplan_trial.rst`); the outline set from the trial synthesis
+  at 52.0% (`runs/size_trial_synthesis.rst`); each data macro leads its read
+  bank by 0.193 to 0.204 ns and every tag bank stays 0.079 ns or less ahead of
+  the registers; its working sign-off passed every check but `record`, which
+  was then recorded (`runs/size_layout.rst`). It is not yet part of a release.
 
 Release 1.6 is commit b845b63. It adds `l1d_eco_readonce`; the six levels of
 release 1.5 are built from the same files as in release 1.5, and their
@@ -139,8 +168,10 @@ in `signoff/pending`. The figures below come from that run
 (`runs/release_1_6.rst`, which also has each level's worst setup and hold
 path); its DEFs equal the working runs' to the byte, so the six earlier
 levels' figures are release 1.5's and the `l1d_eco_readonce` column equals
-its working sign-off at 40109ea (`runs/readonce_change.rst`). Later commits
-change records and documents only.
+its working sign-off at 40109ea (`runs/readonce_change.rst`). The `l1d_32k`
+column comes from that level's working sign-off on the layout of abe2111 with
+the netlist of 2a19fac (`runs/size_layout.rst`); release 1.7, which adds it,
+has not yet been run.
 
 Release 1.5 is commit 25eddff. It added `l1d_dual`, and its release run gave
 SIGNOFF PASS at all six levels in 113 minutes (`runs/release_1_5.rst`).
@@ -155,36 +186,36 @@ at all five levels, in 93 minutes (`runs/release_1_4.rst`). Releases 1.0.1
 stay buildable from their commits; release 1.5's record gives what was run on
 each.
 
-| target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | `l1d_dual` | `l1d_eco_readonce` | source |
-|---|---|---|---|---|---|---|---|---|---|
-| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
-| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | bench, test=workload |
-| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | 6 | 5 | 5 | bench, test=workload |
-| ReadOnce upgrades on its workload | fewer than with sharing ReadOnce (256 on the counter copy) | | | | | | | 0 | bench, test=readonce; `make readonce-upgrades` |
-| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO, `l1d_dual`), 3.85 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.35 ns) | met (4.35 ns) | sign-off sdc and slack |
-| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO, `l1d_dual`), 4.20 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.75 ns) | met (4.75 ns) | sign-off sdc and slack |
-| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | +0.165 ns | +0.665 ns | +0.054 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | +17.09 ns | +17.36 ns | +17.11 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | +0.094 ns | +0.087 ns | +0.062 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers, checked for `l1d_dual`: 0.101 ns at most) | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.522 ns slow | 0.311 ns slow, 0.176 ns fast | every sink within 10 ps of `l1d_eco_metal` (largest -2.1 ps) | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | 1.978 ns slow (`ring_clk` 0.448 ns) | 1.732 ns slow (`ring_clk` 0.466 ns) | same as `l1d_eco_metal` | `scripts/check_clock_tree.py` |
-| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`) | | | | | 0.199 to 0.207 ns |  |  | `scripts/check_clock_tree.py` |
-| clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal |  |  | 1,247 equal | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed |  |  | 12 of 36,707 (0.03%) | `scripts/check_disturbance.py`, sign-off frozen base_layers |
-| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | 53 nets on Metal1 to Metal5 and Via1 to Via4; top metals unchanged | `scripts/check_metal_change.py`, sign-off frozen layers |
-| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,898 of 19,898 cones | patched RTL: 19,893 of 19,893 cones | patched RTL: 19,893 of 19,893 cones | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | ReadOnce RTL: 19,893 of 19,893 cones; before the edit, fails at exactly the 14 registers of the edit table | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.17% VDD, 0.14% VSS | 0.17%, 0.14% | 0.17%, 0.14% | 0.17%, 0.14% | 0.20%, 0.18% | 0.19%, 0.16% | 0.17%, 0.14% | sign-off ir |
-| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.58 mW | 26.58 mW | 26.59 mW | 26.59 mW | 30.27 mW | 26.32 mW | 26.30 mW | sign-off power |
-| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.4% | 52.4% | 52.4% | 52.4% | 52.8% | 52.3% | 52.4% | `scripts/check_floorplan.py` |
-| aspect ratio | about 1.6:1 (about 1.14:1 for `l1d_dual`) | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | same | 1.138 (core 1,820.2 by 1,598.9 um) | same | `scripts/check_floorplan.py` |
-| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | same | 1,840.32 by 1,621.62 um (2,984,300 um2) | same | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,700, of which 945 spares (35,755 others; 35,000 open) | 36,700 | 36,700 | 36,700 | 37,516, of which 945 spares (36,571 others; 35,000 open) | 36,294, of which 810 spares (35,484 others; 35,000 open) | 36,710, of which 945 spares (35,765 others) | sign-off size, `scripts/check_cell_count.py` |
-| spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | 63 groups, 945 cells | 54 groups, 810 cells, 200 um | none used by the change | `scripts/check_floorplan.py` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 19, by up to 4 tracks (open) | | | | 12, by 1 track (open; at most 19 for this level) | 1, by 1 track (open) |  | `scripts/check_route_overflow.py` |
-| scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | 732 flip-flops each | 725 to 726 flip-flops | same chains, shifted | scan shift simulation |
-| DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
-| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | 99.3%, 99.0% (patched bench) | 99.2%, 98.9% (patched bench) | 99.2%, 98.9% (patched bench) | sign-off coverage |
-| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | 86.7% (90.0% with the extra bench), 100% | 90.0% at the release (93.3% with the extra bench), 100% | 93.3% at the release, 100% | sign-off mutants |
+| target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | `l1d_dual` | `l1d_eco_readonce` | `l1d_32k` | source |
+|---|---|---|---|---|---|---|---|---|---|---|
+| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
+| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | bench, test=workload |
+| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | 6 | 5 | 5 | 5 | bench, test=workload |
+| ReadOnce upgrades on its workload | fewer than with sharing ReadOnce (256 on the counter copy) | | | | | | | 0 | 0 | bench, test=readonce; `make readonce-upgrades` |
+| port budgets, core side | 3.5 ns (base), 4.35 ns (ECO, `l1d_dual`), 3.85 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.35 ns) | met (4.35 ns) | met (4.35 ns) | sign-off sdc and slack |
+| port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO, `l1d_dual`), 4.20 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.75 ns) | met (4.75 ns) | met (4.75 ns) | sign-off sdc and slack |
+| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | +0.165 ns | +0.665 ns | +0.054 ns | +0.479 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | +17.09 ns | +17.36 ns | +17.11 ns | +17.14 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | +0.094 ns | +0.087 ns | +0.062 ns | +0.089 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers, checked for `l1d_dual`: 0.101 ns at most) | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.522 ns slow | 0.311 ns slow, 0.176 ns fast | every sink within 10 ps of `l1d_eco_metal` (largest -2.1 ps) | 0.478 ns slow, 0.226 ns fast; tag banks at most 0.079 ns ahead | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | 1.978 ns slow (`ring_clk` 0.448 ns) | 1.732 ns slow (`ring_clk` 0.466 ns) | same as `l1d_eco_metal` | 1.993 ns slow (`ring_clk` 0.436 ns) | `scripts/check_clock_tree.py` |
+| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`) | | | | | 0.199 to 0.207 ns |  |  | 0.193 to 0.204 ns | `scripts/check_clock_tree.py` |
+| clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal |  |  | 1,247 equal |  | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed |  |  | 12 of 36,707 (0.03%) |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
+| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | 53 nets on Metal1 to Metal5 and Via1 to Via4; top metals unchanged |  | `scripts/check_metal_change.py`, sign-off frozen layers |
+| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,898 of 19,898 cones | patched RTL: 19,893 of 19,893 cones | patched RTL: 19,893 of 19,893 cones | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | ReadOnce RTL: 19,893 of 19,893 cones; before the edit, fails at exactly the 14 registers of the edit table | own copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.17% VDD, 0.14% VSS | 0.17%, 0.14% | 0.17%, 0.14% | 0.17%, 0.14% | 0.20%, 0.18% | 0.19%, 0.16% | 0.17%, 0.14% | 0.23%, 0.20% | sign-off ir |
+| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.58 mW | 26.58 mW | 26.59 mW | 26.59 mW | 30.27 mW | 26.32 mW | 26.30 mW | 33.01 mW | sign-off power |
+| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.4% | 52.4% | 52.4% | 52.4% | 52.8% | 52.3% | 52.4% | 52.0% | `scripts/check_floorplan.py` |
+| aspect ratio | about 1.6:1 (about 1.14:1 for `l1d_dual`) | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | same | 1.138 (core 1,820.2 by 1,598.9 um) | same | 1.600 (core 2,661.6 by 1,663.2 um) | `scripts/check_floorplan.py` |
+| die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | same | 1,840.32 by 1,621.62 um (2,984,300 um2) | same | 2,681.76 by 1,685.88 um (4,521,126 um2; at most 4,650,000) | sign-off goals |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,700, of which 945 spares (35,755 others; 35,000 open) | 36,700 | 36,700 | 36,700 | 37,516, of which 945 spares (36,571 others; 35,000 open) | 36,294, of which 810 spares (35,484 others; 35,000 open) | 36,710, of which 945 spares (35,765 others) | 42,410, of which 1,170 spares (41,240 others; at most 41,500) | sign-off size, `scripts/check_cell_count.py` |
+| spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | 63 groups, 945 cells | 54 groups, 810 cells, 200 um | none used by the change | 78 groups, 1,170 cells, 200 um | `scripts/check_floorplan.py` |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 19, by up to 4 tracks (open) | | | | 12, by 1 track (open; at most 19 for this level) | 1, by 1 track (open) |  | 1, by 1 track (open) | `scripts/check_route_overflow.py` |
+| scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | 732 flip-flops each | 725 to 726 flip-flops | same chains, shifted | 763 to 764 flip-flops | scan shift simulation |
+| DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
+| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | 99.3%, 99.0% (patched bench) | 99.2%, 98.9% (patched bench) | 99.2%, 98.9% (patched bench) | 99.3%, 98.9% (level's bench) | sign-off coverage |
+| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | 86.7% (90.0% with the extra bench), 100% | 90.0% at the release (93.3% with the extra bench), 100% | 93.3% at the release, 100% | 96.7%, 95.0% (level's bench, working run) | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
@@ -194,6 +225,20 @@ outline and the top metals against their starts, and the ReadOnce level's
 freezes the clock tree, ports, pin order, outline and the top metals against
 `l1d_eco_metal`'s routed layout. Every level's figures are in
 `runs/signoff.csv`, and `runs/README.rst` has every run and its record.
+
+### Done for release 1.7, before its release run
+
+- The 32 KB derivative `l1d_32k`: the specification's section and the
+  review's cases G1 to G5, both protocol models with four colours and two
+  banks and ten new faults, the size patch with its bench and cross runs, the
+  trial synthesis that set the outline, the floorplan trial, the layout with
+  the lead and repair ECOs, and its own checks (`runs/size_trial_synthesis.rst`,
+  `runs/size_floorplan_trial.rst`, `runs/size_layout.rst`).
+- The tag banks of that level aim their clock lead at 0.10 ns
+  (`TAG_CLOCK_LEAD`), so that they stay within 0.2 ns of the registers while
+  the data macros lead their read banks by 0.15 to 0.25 ns.
+- The seven levels of release 1.6 are held to its digests
+  (`runs/release_1_6.sha256`).
 
 ### Closed in release 1.6
 
@@ -386,6 +431,17 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   counterexample (a ReadOnce reader after a write-back of the kept line) only
   in its directed rounds, and takes CR before the write-back lands, since an
   entry keeps AWVALID low until the CR transfer.
+- `l1d_32k`, not yet through a release run: one gcell edge over capacity
+  by one track in the store buffer's cluster above the `st_` and `mmu_` pins,
+  which a lower placement density and two wider core-side stretches moved
+  without removing (`signoff/pending`, `runs/size_layout.rst`). The pipeline
+  model keeps pipe 0 and the store in colour 0 and lets pipe 1 use colours 1
+  to 3 only while no store is buffered, and the message model keeps stores in
+  colour 0, so that each runs within five minutes. The working run's mutant
+  check left survivor 97 (a miss that can never join a fill in flight); the
+  bench now fails a hand-made copy with it, and the release run shows
+  whether the sign-off counts it. Its cell-count limit of 41,500 is the
+  plan's estimate corrected by the trial synthesis, not release 1.1's 35,000.
 - `l1d_130`: the mutant that leaves the even read bank's way-1 register
   without a reset survives its draw; every reader of a read bank takes its
   data only in the cycle after a capture, which loads both registers, so no
@@ -412,7 +468,8 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   of the ECO revision").
 
 `signoff/pending` holds release 1.1's cell count and route overflow, for
-the 115 MHz levels, for `l1d_130` and for `l1d_dual`, and
+the 115 MHz levels, for `l1d_130` and for `l1d_dual`, and the route overflow
+of `l1d_32k`, and
 the project has no `tb/pending`, so no bench item is set aside. The block is
 one level, so flat timing across a hierarchy does not apply.
 
