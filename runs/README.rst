@@ -793,3 +793,4 @@ Records
 - size_trial_synthesis.rst: the trial synthesis of ``l1d_32k``, its cells by unit, the corrected estimate and the outline set from it.
 - size_floorplan_trial.rst: the tag row north and the data pairs north of ``l1d_32k`` timed by class at placement and global route, their overflow, trees and pictures, and the order kept.
 - size_layout.rst: the layout of ``l1d_32k``, the tag banks' clock lead, its sign-off and own checks, timing by class, its cell breakdown, and three attempts at the overflow.
+- size_change.rst: the protocol models of ``l1d_32k`` with four colours and two banks and their new faults, the bench's new cases and its cross runs, and the test for survivor 97.
