@@ -742,6 +742,17 @@ the base's (``scripts/check_disturbance.py``).
      - flow only
      - none removed the edge (size_layout.rst)
 
+   * - Release 1.7, all eight levels (release_1_7.rst)
+     - 07c226f (RTL 6e9e2c2, four patches), clean clone, locked limits beside it
+     - GDS, eight sign-offs with the release bars, own checks, hand-off views
+     - +0.870, +0.048, +0.870, +0.044, +0.165, +0.665, +0.054, +0.479 sign-off
+     - 0
+     - +0.100, +0.062, +0.100, +0.062, +0.094, +0.087, +0.062, +0.089 sign-off
+     - 19 edges, 4 tracks; 12 edges, 1 track (``l1d_130``); 1 edge, 1 track (``l1d_dual``, ``l1d_32k``)
+     - 0
+     - 52.4%, 52.8% (``l1d_130``), 52.3% (``l1d_dual``), 52.0% (``l1d_32k``) sign-off
+     - SIGNOFF PASS at every level with the release bars; make signoff 78 passed, 0 failed, 7 open (cell count, overflow, at three levels; overflow at ``l1d_32k``); digests of releases 1.3 to 1.6 equal; DEFs equal to the working runs'; 130 min
+
 Records
 -------
 
@@ -794,3 +805,4 @@ Records
 - size_floorplan_trial.rst: the tag row north and the data pairs north of ``l1d_32k`` timed by class at placement and global route, their overflow, trees and pictures, and the order kept.
 - size_layout.rst: the layout of ``l1d_32k``, the tag banks' clock lead, its sign-off and own checks, timing by class, its cell breakdown, and three attempts at the overflow.
 - size_change.rst: the protocol models of ``l1d_32k`` with four colours and two banks and their new faults, the bench's new cases and its cross runs, and the test for survivor 97.
+- release_1_7.rst: the release run of release 1.7, all eight levels signed off with the release bars, and each level's worst setup and hold path.

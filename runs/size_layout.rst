@@ -85,7 +85,8 @@ fails. The interface's rule that an error fails every load on its fill
 sends loads after a failing fill's AR and before its first beat and expects
 ``rsp_err`` on each. It failed on a hand-made copy with the mutant (first
 error at cycle 2237) and passes on the level's RTL in both simulators. The
-release run's mutant check shows whether the sign-off counts it as caught.
+release run's mutant check counted it caught: 20 of 20 control mutants and
+29 of 30 of all (``runs/release_1_7.rst``).
 
 Project checks
 --------------

@@ -111,13 +111,13 @@ place of `l1d_eco_metal`), `l1d_130` for the 130 MHz part, `l1d_dual` for
 the dual-core controller, and `l1d_32k` for the 32 KB part.** `l1d` and `l1d_eco` stay buildable
 as the reference of their base layers.
 
-- Every level of release 1.5: SIGNOFF PASS with the release bars, and every
+- Every level of release 1.7: SIGNOFF PASS with the release bars, and every
   check of the project's own passes but two targets of release 1.1 in
   `signoff/pending`,
   the cell count (35,755 cells other than the 945 spares at the four 115 MHz
   levels, 36,571 at `l1d_130`, against 35,000) and global routing with no
-  gcell edge over capacity (19 edges, 12 at `l1d_130` and 1 at `l1d_dual`),
-  and 35,484 cells other than the 810 spares at `l1d_dual`.
+  gcell edge over capacity (19 edges, 12 at `l1d_130`, 1 at `l1d_dual` and
+  1 at `l1d_32k`), and 35,484 cells other than the 810 spares at `l1d_dual`.
 - `l1d_eco`: every clock sink within 10 ps of the base's (largest -2.9 ps),
   every clock wire equal, 128 of 36,707 instances changed (0.35%), and the
   cone-by-cone proof against the frozen RTL.
@@ -156,22 +156,25 @@ as the reference of their base layers.
   at 52.0% (`runs/size_trial_synthesis.rst`); each data macro leads its read
   bank by 0.193 to 0.204 ns and every tag bank stays 0.079 ns or less ahead of
   the registers; its working sign-off passed every check but `record`, which
-  was then recorded (`runs/size_layout.rst`). It is not yet part of a release.
+  was then recorded (`runs/size_layout.rst`).
 
-Release 1.6 is commit b845b63. It adds `l1d_eco_readonce`; the six levels of
-release 1.5 are built from the same files as in release 1.5, and their
-synthesized netlists and routed DEFs equal release 1.5's to the byte
-(`runs/release_1_5.sha256`). Its release run from a clean clone beside the
-locked limits gave SIGNOFF PASS with the release bars at all seven levels, in
-117 minutes, and `make signoff` passed 68 steps with none failed and six open
-in `signoff/pending`. The figures below come from that run
-(`runs/release_1_6.rst`, which also has each level's worst setup and hold
-path); its DEFs equal the working runs' to the byte, so the six earlier
-levels' figures are release 1.5's and the `l1d_eco_readonce` column equals
-its working sign-off at 40109ea (`runs/readonce_change.rst`). The `l1d_32k`
-column comes from that level's working sign-off on the layout of abe2111 with
-the netlist of 2a19fac (`runs/size_layout.rst`); release 1.7, which adds it,
-has not yet been run.
+Release 1.7 is commit 07c226f. It adds `l1d_32k`; the seven levels of
+release 1.6 are built from the same files as in release 1.6, and their
+synthesized netlists and routed DEFs equal release 1.6's to the byte
+(`runs/release_1_6.sha256`). Its release run from a clean clone beside the
+locked limits gave SIGNOFF PASS with the release bars at all eight levels, in
+130 minutes, and `make signoff` passed 78 steps with none failed and seven
+open in `signoff/pending`. The figures below come from that run
+(`runs/release_1_7.rst`, which also has each level's worst setup and hold
+path); its DEFs equal the working runs' to the byte, so the seven earlier
+levels' figures are release 1.6's and the `l1d_32k` column equals its working
+sign-off on the layout of abe2111 with the netlist of 2a19fac
+(`runs/size_layout.rst`), but for its mutants, which are the release run's.
+Later commits change records and documents only.
+
+Release 1.6 is commit b845b63. It added `l1d_eco_readonce`, and its release
+run gave SIGNOFF PASS at all seven levels in 117 minutes
+(`runs/release_1_6.rst`).
 
 Release 1.5 is commit 25eddff. It added `l1d_dual`, and its release run gave
 SIGNOFF PASS at all six levels in 113 minutes (`runs/release_1_5.rst`).
@@ -215,7 +218,7 @@ each.
 | scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | 732 flip-flops each | 725 to 726 flip-flops | same chains, shifted | 763 to 764 flip-flops | scan shift simulation |
 | DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
 | coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | 99.3%, 99.0% (patched bench) | 99.2%, 98.9% (patched bench) | 99.2%, 98.9% (patched bench) | 99.3%, 98.9% (level's bench) | sign-off coverage |
-| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | 86.7% (90.0% with the extra bench), 100% | 90.0% at the release (93.3% with the extra bench), 100% | 93.3% at the release, 100% | 96.7%, 95.0% (level's bench, working run) | sign-off mutants |
+| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | 86.7% (90.0% with the extra bench), 100% | 90.0% at the release (93.3% with the extra bench), 100% | 93.3% at the release, 100% | 96.7% at the release, 100% | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
@@ -226,7 +229,7 @@ freezes the clock tree, ports, pin order, outline and the top metals against
 `l1d_eco_metal`'s routed layout. Every level's figures are in
 `runs/signoff.csv`, and `runs/README.rst` has every run and its record.
 
-### Done for release 1.7, before its release run
+### Closed in release 1.7
 
 - The 32 KB derivative `l1d_32k`: the specification's section and the
   review's cases G1 to G5, both protocol models with four colours and two
@@ -239,6 +242,10 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   the data macros lead their read banks by 0.15 to 0.25 ns.
 - The seven levels of release 1.6 are held to its digests
   (`runs/release_1_6.sha256`).
+- The working run's survivor 97 of `l1d_32k` (a miss that can never join a
+  fill in flight) is caught by a sub-test of its errors run, which sends
+  loads between a failing fill's AR and its first beat
+  (`runs/size_change.rst`).
 
 ### Closed in release 1.6
 
@@ -431,17 +438,15 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   counterexample (a ReadOnce reader after a write-back of the kept line) only
   in its directed rounds, and takes CR before the write-back lands, since an
   entry keeps AWVALID low until the CR transfer.
-- `l1d_32k`, not yet through a release run: one gcell edge over capacity
+- `l1d_32k`: one gcell edge over capacity
   by one track in the store buffer's cluster above the `st_` and `mmu_` pins,
   which a lower placement density and two wider core-side stretches moved
   without removing (`signoff/pending`, `runs/size_layout.rst`). The pipeline
   model keeps pipe 0 and the store in colour 0 and lets pipe 1 use colours 1
   to 3 only while no store is buffered, and the message model keeps stores in
-  colour 0, so that each runs within five minutes. The working run's mutant
-  check left survivor 97 (a miss that can never join a fill in flight); the
-  bench now fails a hand-made copy with it, and the release run shows
-  whether the sign-off counts it. Its cell-count limit of 41,500 is the
-  plan's estimate corrected by the trial synthesis, not release 1.1's 35,000.
+  colour 0, so that each runs within five minutes. Its cell-count limit of
+  41,500 is the plan's estimate corrected by the trial synthesis, not
+  release 1.1's 35,000. At `l1d_32k` mutant 28 survives, the same as above.
 - `l1d_130`: the mutant that leaves the even read bank's way-1 register
   without a reset survives its draw; every reader of a read bank takes its
   data only in the cycle after a capture, which loads both registers, so no
@@ -477,8 +482,8 @@ one level, so flat timing across a hierarchy does not apply.
 
 | command | what it does |
 |---|---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, of `l1d_130`, of `l1d_dual` and of `l1d_eco_readonce`, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds all seven levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, for `l1d_eco_readonce` the edit table, the proof, the disturbance, the clock wires and sinks against the start, the pin order, the patched bench's cross runs and the upgrade counts, and builds and checks every level's hand-off views, and holds the levels of releases 1.3, 1.4 and 1.5 to their digests; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
+| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, of `l1d_130`, of `l1d_dual`, of `l1d_eco_readonce` and of `l1d_32k`, the early sign-off of `l1d_32k`'s netlist, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
+| `make signoff` | rebuilds all eight levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, for `l1d_eco_readonce` the edit table, the proof, the disturbance, the clock wires and sinks against the start, the pin order, the patched bench's cross runs and the upgrade counts, for `l1d_32k` the pin order, the clock leads of every macro and the bench's cross runs, and builds and checks every level's hand-off views, and holds the levels of releases 1.3 to 1.6 to their digests; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
 | `make synth`, `make place` | synthesis; layout through detailed placement, spare cells included |
 | `make eco` | the ECO revision's layout, from the base's routed database |
 | `make metal-design`, `make metal-synth`, `make metal-bench` | the patched copy of the RTL and testbench (`eco/`), its synthesis, and its simulator runs |
@@ -490,12 +495,14 @@ one level, so flat timing across a hierarchy does not apply.
 | `make speed-design`, `make speed-model`, `make speed-model-faults`, `make speed-bench-cross` | the 130 MHz level's patched copy, its models with the split stages and their faults, and its patched bench on the copy without the split (`eco/README.rst`) |
 | `make LEVEL=l1d_130 gds`, `make l1d_130-STEP` | the 130 MHz level's layout; any of its sign-off steps (`l1d_130-signoff-run`, `-signoff-clock-tree`, `-pin-order`, ...) |
 | `make LEVEL=l1d_dual gds`, `make l1d_dual-STEP` | the dual-core level's layout; any of its sign-off steps (`l1d_dual-signoff-run`, `-signoff-floorplan`, `-pin-order`, `-placed-classes`, ...) |
+| `make size-design`, `make size-model`, `make size-model-faults`, `make size-bench-cross` | the 32 KB copy (`eco/size_32k.patch` after the counter and ReadOnce patches), its protocol models and their faults, and its bench on the three faulty copies and the 16 KB RTL |
+| `make LEVEL=l1d_32k gds`, `make l1d_32k-STEP` | the 32 KB level's layout (`MACRO_ORDER=data_north` with its own `BUILD` for the trial's other order); any of its sign-off steps (`l1d_32k-signoff-run`, `-signoff-clock-tree`, `-pin-order`, `-placed-classes`, ...) |
 | `make LEVEL=... placed-classes` | slack of each class of path at slow on the repaired and the global-routed layout, with estimated wires |
 | `tests/proofs/read_bank_reset/run.sh` | the module-level proof of `l1d_130`'s survivor 9 (SymbiYosys; `--bad` runs the copy that must fail) |
 | `make readonce-design`, `make readonce-synth`, `make readonce-model`, `make readonce-model-faults` | the ReadOnce copy (`eco/readonce.patch` after the counter patch), its synthesis, and its protocol models and their faults |
 | `make readonce`, `make l1d_eco_readonce-STEP`, `make readonce-picture` | the ReadOnce stage on `l1d_eco_metal`'s routed database; any of its sign-off steps (`-signoff-run`, `-disturbance`, `-clock-wires`, `-clock-tree`, ...); its picture with the new cells marked |
 | `make readonce-equivalence`, `make readonce-edit-table`, `make readonce-bench-cross`, `make readonce-upgrades` | the proof after the edit; the proof before it against the edit table; the patched bench on the counter and unqualified copies; the upgrade counts of the workload |
-| `make release-digests` | the levels of releases 1.3, 1.4 and 1.5 against their SHA-256 |
+| `make release-digests` | the levels of releases 1.3 to 1.6 against their SHA-256 |
 
 `build/` holds every result. It may be a link to a folder outside the
 checkout; every target also works when it is an empty folder. Keep the
