@@ -1159,7 +1159,7 @@ module l1d_fill_buffer #(
                 entry_error[e] <= 1'b1;
               end
               if (entry_beats[e] == 2'd3) begin
-                entry_shared[e] <= axi_ruser[0];
+                entry_shared[e] <= axi_ruser[0] & !entry_unique[e];
                 entry_state[e] <= (entry_error[e] | axi_rresp[1]) ? ENTRY_END : ENTRY_FULL;
               end
             end

@@ -205,13 +205,13 @@ module l1d_load_pipe #(
   // Take a store entry as older when it stays or arrives at this edge
   assign accept_older = (store_valid & ~store_drain) | store_allocate;
 
-  // Keep a slot for every load that may still miss. The flag is registered and assumes that the next
-  // C2 holds a load, so that the grant path starts from flip-flops.
+  // Keep a slot for every load that may still miss: the one leaving C2, the one entering C2 and the
+  // next candidate. The flag is registered so that the grant path starts from flip-flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve_ok <= 1'b0;
     end else begin
-      reserve_ok <= free_next > ({2'b00, c2_op == OP_LOAD} + 3'd1);
+      reserve_ok <= free_next > ({2'b00, c2_op == OP_LOAD} + {2'b00, advance_load});
     end
   end
 

@@ -24,11 +24,7 @@ module l1d_ring (
   logic        fwd_en;
   logic        count_en;
   logic [1:0]  way_lock;
-  logic        pending;
-  logic [1:0]  wait_count;
   logic        load_counter;
-  logic        commit_counter;
-  logic [31:0] counter_stage;
   logic [31:0] counter_copy;
 
   l1d_reset_sync u_reset_sync (
@@ -67,48 +63,28 @@ module l1d_ring (
     end
   end
 
-  // Acknowledge a request and wait for the counter to settle
+  // Acknowledge a request and take the counter with it. The clk side loads its payload only at the
+  // edge that raises the request and never clears it, so the payload is stable whenever the
+  // request is seen, a clk reset included.
   always_ff @(posedge ring_clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       sync_ack <= 1'b0;
-      pending <= 1'b0;
-      wait_count <= '0;
     end else if (!sync_ack) begin
       if (req_seen) begin
         sync_ack <= 1'b1;
-        pending <= 1'b1;
-        wait_count <= '0;
       end
     end else if (!req_seen) begin
       sync_ack <= 1'b0;
-      pending <= 1'b0;
-    end else if (wait_count != 2'd2) begin
-      wait_count <= wait_count + 2'd1;
-    end else begin
-      pending <= 1'b0;
     end
   end
 
-  // The request must still be seen two edges after the counter was staged. A clk reset that
-  // clears the payload during the staging edge drops the request too, and the staged value
-  // is then thrown away instead of reaching the ring.
   assign load_counter = !sync_ack && req_seen;
-  assign commit_counter = sync_ack && pending && req_seen && wait_count == 2'd2;
-
-  // Stage and commit the counter
-  always_ff @(posedge ring_clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
-      counter_stage <= '0;
-    end else if (load_counter) begin
-      counter_stage <= counter_payload;
-    end
-  end
 
   always_ff @(posedge ring_clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       counter_copy <= '0;
-    end else if (commit_counter) begin
-      counter_copy <= counter_stage;
+    end else if (load_counter) begin
+      counter_copy <= counter_payload;
     end
   end
 

@@ -17,6 +17,7 @@ module l1d_ring_sync (
   localparam logic [4:0] FIELD_RESET = 5'b00111;
 
   logic        ack_seen;
+  logic        running;
   logic        staged;
   logic [1:0]  confirm_count;
   logic        start;
@@ -41,6 +42,15 @@ module l1d_ring_sync (
     end
   end
 
+  // Start requests from the second edge after reset, so that the payload never loads in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
   // Request, stage the fields and confirm the acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,7 +58,7 @@ module l1d_ring_sync (
       staged <= 1'b0;
       confirm_count <= '0;
     end else if (!sync_req) begin
-      if (!ack_seen) begin
+      if (start) begin
         sync_req <= 1'b1;
       end
     end else if (!staged) begin
@@ -67,15 +77,14 @@ module l1d_ring_sync (
   // The acknowledge must still be seen two edges after the fields were staged. A ring reset
   // that clears the payload during the staging edge drops the acknowledge too, and the staged
   // fields are then thrown away instead of reaching the core.
-  assign start = !sync_req && !ack_seen;
+  assign start = running && !sync_req && !ack_seen;
   assign load_fields = sync_req && !staged && ack_seen;
   assign commit_fields = staged && ack_seen && confirm_count == 2'd2;
 
-  // Hold the counter for the ring side while requesting
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter_payload <= '0;
-    end else if (start) begin
+  // Hold the counter for the ring side while requesting. The payload has no reset, because a reset
+  // that cleared it could change it under a request that the ring side still sees.
+  always_ff @(posedge clk) begin
+    if (start) begin
       counter_payload <= counter;
     end
   end

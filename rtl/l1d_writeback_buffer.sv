@@ -70,6 +70,9 @@ module l1d_writeback_buffer (
   logic [1:0]           eligible;
   logic [1:0][3:0][63:0] data;
   logic [1:0]           error_pending;
+  logic [1:0]           error_kept;
+  logic                 error_older;
+  logic                 error_entry;
   logic [1:0][31:5]     error_line;
   logic                 burst_busy;
   logic                 issue;
@@ -78,6 +81,7 @@ module l1d_writeback_buffer (
   logic                 w_entry;
   logic [2:0]           w_count;
   logic                 w_load;
+  logic                 w_last_done;
   logic                 response;
   logic                 response_entry;
   logic                 snoop_gated_clk;
@@ -186,8 +190,9 @@ module l1d_writeback_buffer (
     end
   end
 
-  // W channel, dwords in address order after the AW transfer
+  // W channel, dwords in address order from the issue, without waiting for AWREADY
   assign w_load = w_active & (!axi_wvalid | axi_wready) & (w_count != 3'd4);
+  assign w_last_done = w_active & axi_wready & axi_wvalid & (w_count == 3'd4);
 
   l1d_clock_gate u_w_gate (
     .clk(clk),
@@ -212,15 +217,15 @@ module l1d_writeback_buffer (
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
     end else begin
-      if (axi_awvalid & axi_awready) begin
+      if (issue) begin
         w_active <= 1'b1;
-        w_entry <= axi_awid[0];
+        w_entry <= issue_entry;
         w_count <= '0;
       end else if (w_load) begin
         axi_wvalid <= 1'b1;
         axi_wlast <= w_count == 3'd3;
         w_count <= w_count + 3'd1;
-      end else if (w_active & axi_wready & axi_wvalid & (w_count == 3'd4)) begin
+      end else if (w_last_done) begin
         axi_wvalid <= 1'b0;
         axi_wlast <= 1'b0;
         w_active <= 1'b0;
@@ -286,15 +291,23 @@ module l1d_writeback_buffer (
     assign error_line[e] = error_address;
   end
 
+  // Pending errors that stay past this edge
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      error_kept[e] = error_pending[e] & !(error_taken & (error_entry == 1'(e)));
+    end
+  end
+
   // Entry states
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= '0;
       after <= '0;
       error_pending <= '0;
+      error_older <= 1'b0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (error_taken & (error_pending[0] ? (e == 0) : (e == 1))) begin
+        if (error_taken & (error_entry == 1'(e))) begin
           error_pending[e] <= 1'b0;
         end
         case (state[e])
@@ -320,11 +333,11 @@ module l1d_writeback_buffer (
           end
           WB_ADDRESS: begin
             if (axi_awready) begin
-              state[e] <= WB_WRITE;
+              state[e] <= (w_last_done | !w_active) ? WB_RESPONSE : WB_WRITE;
             end
           end
           WB_WRITE: begin
-            if (w_active & axi_wready & axi_wvalid & (w_count == 3'd4)) begin
+            if (w_last_done) begin
               state[e] <= WB_RESPONSE;
             end
           end
@@ -333,6 +346,7 @@ module l1d_writeback_buffer (
               state[e] <= WB_DONE;
               if (axi_bresp[1]) begin
                 error_pending[e] <= 1'b1;
+                error_older <= error_kept[1 - e] ? 1'(1 - e) : 1'(e);
               end
             end
           end
@@ -349,7 +363,10 @@ module l1d_writeback_buffer (
     end
   end
 
+  // Report errors in the order of their B transfers. The older one is remembered because a
+  // store report can hold the port while a second write-back error arrives.
+  assign error_entry = (&error_pending) ? error_older : error_pending[1];
   assign error_valid = |error_pending;
-  assign error_addr = {error_pending[0] ? error_line[0] : error_line[1], 5'd0};
+  assign error_addr = {error_line[error_entry], 5'd0};
 
 endmodule
