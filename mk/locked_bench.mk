@@ -1,0 +1,64 @@
+# Locked testbench with W beats before AW
+
+# The locked testbench fails a W beat that comes before its AW transfer, which AXI4
+# allows and the write-back buffer does. A copy of the level's testbench gets
+# tests/locked_bench/w_before_aw.patch, which joins such beats to the next AW transfer
+# in order, and runs on the level's RTL with every other check unchanged. The level's
+# design file is the one that its sign-off configuration names.
+LOCKED_BENCH_DESIGN := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' $(CONFIG) 2>/dev/null)
+# Give LOCKED_BENCH_PATCH= to run the copy unpatched.
+LOCKED_BENCH_PATCH := tests/locked_bench/w_before_aw.patch
+LOCKED_BENCH_DIR := $(WORK)/locked_bench
+
+.PHONY: bench-w-first
+
+# design_list KEYS
+# Prints the list that KEYS name in the level's design file, one entry a line.
+design_list = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))$(1)))' $(LOCKED_BENCH_DESIGN)
+
+# Copy, patch and run the level's testbench
+bench-w-first: $(LOCKED_BENCH_DESIGN) $(LOCKED_BENCH_PATCH)
+	@test -n "$(LOCKED_BENCH_DESIGN)" || { echo "bench-w-first: $(CONFIG) names no design file"; exit 1; }
+	$(if $(value locked_bench_command),,@echo "bench-w-first: no simulator command line"; exit 1)
+	rm -rf $(LOCKED_BENCH_DIR)
+	mkdir -p $(LOCKED_BENCH_DIR)/tb
+
+# Copy and patch the testbench
+	cp $$($(call design_list,["bench"]["files"])) $(LOCKED_BENCH_DIR)/tb/
+	$(if $(LOCKED_BENCH_PATCH),patch -d $(LOCKED_BENCH_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  < $(LOCKED_BENCH_PATCH),@echo "bench-w-first: testbench left unpatched")
+
+# List the sources and the runs
+	@{ echo "-D FUNCTIONAL"; \
+	  for file in $(SRAM_MODELS); do echo $$file; done; \
+	  for file in $(CELL_MODELS); do echo "-v $$file"; done; \
+	  $(call design_list,["files"]); \
+	  for file in $$($(call design_list,["bench"]["files"])); do echo $(LOCKED_BENCH_DIR)/tb/$$(basename $$file); done; \
+	} > $(LOCKED_BENCH_DIR)/files.f
+	@$(call design_list,["bench"]["plusargs"]) > $(LOCKED_BENCH_DIR)/runs.txt
+
+# Run each entry of the plusargs at the level's clock period
+	@top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(LOCKED_BENCH_DESIGN)); \
+	period=$$(python3 -c 'import json, sys; print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"][0])' \
+	  $(LOCKED_BENCH_DESIGN)); \
+	runs=$$(wc -l < $(LOCKED_BENCH_DIR)/runs.txt); \
+	echo "bench-w-first: $(LEVEL), $$runs runs of $$top at $$period ns from $(LOCKED_BENCH_DESIGN)"; \
+	failed=0; count=0; begin=$$(date +%s); \
+	while read -r plusargs; do \
+	  count=$$((count + 1)); start=$$(date +%s); \
+	  log=$(LOCKED_BENCH_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
+	  echo "bench-w-first: run $$count of $$runs, $$plusargs"; \
+	  $(call locked_bench_command,$(LOCKED_BENCH_DIR)/files.f,$$top,$$plusargs,$$period) < /dev/null > $$log 2>&1; \
+	  if $(call bench_passed,$$log); then \
+	    echo "bench-w-first: $$plusargs passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    grep -m 3 "^ERROR" $$log || tail -5 $$log; \
+	    echo "bench-w-first: $$plusargs FAILED in $$(( $$(date +%s) - start )) s ($$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(LOCKED_BENCH_DIR)/runs.txt; \
+	echo "bench-w-first: $(LEVEL), $$((runs - failed)) passed, $$failed failed in $$(( $$(date +%s) - begin )) s"; \
+	test $$failed -eq 0 -a $$runs -gt 0
+
+# Simulator command line
+-include tools/locked_bench.mk
