@@ -421,9 +421,10 @@ proc clock_neighbours {} {
 }
 
 # Index every shape that a new obstruction must keep clear of, by layer and 5 um bin:
-# the wires and vias of all nets, the supply grid, the SRAMs on the layers of their
-# obstructions (Metal1 to Metal4), and ECO_CLOCK_KEEPOUT_PIN um around every cell pin
-# on the two lowest routing layers, where the router reaches the pins
+# the wires and vias of all nets, the ports' pin shapes, the supply grid, the SRAMs on
+# the layers of their obstructions (Metal1 to Metal4), and ECO_CLOCK_KEEPOUT_PIN um
+# around every cell pin on the two lowest routing layers, where the router reaches the
+# pins
 proc add_blocker {index_name layer x0 y0 x1 y1} {
   upvar 1 $index_name index
   set bin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -503,6 +504,15 @@ proc blocker_index {} {
       set box [$inst getBBox]
       foreach layer {Metal1 Metal2 Metal3 Metal4} {
         add_blocker index $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+
+  # Add the ports' pin shapes, which a net's wire does not hold
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        add_blocker index [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
   }
