@@ -231,12 +231,10 @@ ci:
 # 32 KB derivative (mk/size.mk)
 SIGNOFF_DIR := build/signoff/$(LEVEL)
 SIGNOFF_SPEF := slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
-# The digests come last, because releases 1.4 to 1.6 hold the 130 MHz, dual-core and
-# ReadOnce levels' files too.
 SIGNOFF_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree scan-shift random-start xcheck \
   handoff-$(TOP) handoff-check-$(TOP) $(ECO_SIGNOFF_STEPS) handoff-$(TOP)_eco handoff-check-$(TOP)_eco \
   $(METAL_SIGNOFF_STEPS) $(SPEED_SIGNOFF_STEPS) $(DUAL_SIGNOFF_STEPS) $(READONCE_SIGNOFF_STEPS) \
-  $(SIZE_SIGNOFF_STEPS) release-digests
+  $(SIZE_SIGNOFF_STEPS)
 
 .PHONY: signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree release-digests
 
@@ -258,7 +256,9 @@ signoff-floorplan: $(FINAL_DEF)
 	$(call own_check,$(CHECK_PREFIX)check_floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF) \
 	  $(addprefix --settings ,$(LAYOUT_SETTINGS)))
 
-# Hold the levels of releases 1.3 to 1.6 to their synthesized netlists and routed DEFs
+# Hold the levels of releases 1.3 to 1.6 to their synthesized netlists and routed DEFs.
+# Those releases build from the RTL of commit ee99c02 and earlier, so run this target in a
+# checkout of that commit, after make signoff there; the present RTL builds other files.
 release-digests:
 	$(call own_check,release_1_3_digests,python3 scripts/check_digests.py --digests runs/release_1_3.sha256)
 	$(call own_check,release_1_4_digests,python3 scripts/check_digests.py --digests runs/release_1_4.sha256)
