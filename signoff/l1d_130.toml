@@ -139,5 +139,14 @@ max = 36.0
 [[extra_bench]]
 top = "l1d_extra_tb"
 files = ["tests/extra_bench/l1d_extra_tb.sv"]
-plusargs = ["+test=replacement", "+test=miss_slot_reset", "+test=fill_error_reuse"]
+plusargs = [
+  "+test=replacement",
+  "+test=miss_slot_reset",
+  "+test=fill_error_reuse",
+  "+test=wvalid_first",
+  "+test=handback_exclusive",
+  "+test=four_miss_slots",
+  "+test=ring_counter",
+  "+test=writeback_error_order",
+]
 timescale = "1ns/1ps"

@@ -150,5 +150,13 @@ max = 36.0
 [[extra_bench]]
 top = "l1d_extra_tb"
 files = ["tests/extra_bench/l1d_extra_tb.sv"]
-plusargs = ["+test=miss_slot_reset", "+test=fill_error_reuse"]
+plusargs = [
+  "+test=miss_slot_reset",
+  "+test=fill_error_reuse",
+  "+test=wvalid_first",
+  "+test=handback_exclusive",
+  "+test=four_miss_slots",
+  "+test=ring_counter +ring_period_ns=53",
+  "+test=writeback_error_order",
+]
 timescale = "1ns/1ps"
