@@ -17,7 +17,7 @@ derivative, before release 1.5, and cases F1 to F6 the review of the plan for
 the ReadOnce change, before release 1.6. The review of the plan for the 32 KB
 derivative, before release 1.7, numbered its cases G1 to G5 again; they are
 named "32 KB review G1" and so on wherever they could be taken for the speed
-grade's.
+grade's. Cases H1 to H5 are faults found at the ports after release 1.7.
 
 The protocol models later found four more cases, which are listed with their
 decisions and bench sub-tests in the specification's section on the protocol
@@ -663,3 +663,71 @@ reset sweep against the ring bound and the power estimate held.
        +4.10 ns. One new wrapper, ``l1d_sram_1024x64``.
      - ``scripts/check_floorplan.py`` against the plan's figures; the C1
        class at placement
+
+Port rules after release 1.7
+----------------------------
+
+Cases H1 to H5 are faults found at the ports after release 1.7, each against a
+rule of the interface document or of the AMBA AXI specification. Each was
+present at every level built from the RTL of release 1.7, and H4 showed at the
+clock ratios of ``l1d_130``. The fixes are in the RTL of every level, and each
+case has a test in the extra bench that fails on the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - A fill evicts a dirty victim while the slave asserts AWREADY only in a
+       cycle with WVALID high, which AMBA AXI, A3.3.1 allows. W started only
+       at the AW transfer, so AWVALID stayed high with WVALID low for good,
+       and every later fill with a dirty victim, the snoops waiting for its
+       install and the store buffer stopped.
+     - The W burst starts with AWVALID, and the next write waits for both the
+       AW and the last W transfer. The interface document's write-back rule
+       says so, and the snoop rows for a write whose AWVALID is up hold
+       whether or not its W beats have gone.
+     - ``+test=wvalid_first`` (extra bench); the locked bench with its slave's
+       W pairing mended (``make bench-w-first``)
+   * - H2
+     - moderate
+     - A store's unique fill gets IsShared on its R beats and hands its store
+       back. The fill took IsShared and installed S, so a ReadShared answered
+       5'b01000 and the store asked for a second unique fill.
+     - A unique fill ignores ``axi_ruser``, as the interface document says,
+       and the hand-back installs E.
+     - ``+test=handback_exclusive``
+   * - H3
+     - serious
+     - Three misses parked on pipe 0 with their data held, then a hit on
+       pipe 0. The slot reservation assumed a load entering C2 in every
+       cycle, so the hit waited for a fill and a fourth miss never parked,
+       against the four slots and the four-cycle hit latency.
+     - The reservation counts the load that enters C2 at the edge.
+     - ``+test=four_miss_slots``
+   * - H4
+     - moderate
+     - With ``clk`` at 7.69 ns and ``ring_clk`` at 40 ns, or at 8.70 and
+       53 ns, captures 16 ring periods after a snoop hit read the counter
+       without it. The ring side kept a staged counter only if it still saw
+       the request two edges later, while the ``clk`` side dropped it three of
+       its own edges after taking the settings.
+     - The ring side takes the counter at the edge where it sees the request,
+       from a payload register that has no reset and loads only at the edge
+       that raises it. The interface document gives the range of
+       ``ring_clk`` periods (15 ns and up) over which the bounds hold.
+     - ``+test=ring_counter`` at 7.69/40 ns (``l1d_130``) and 8.70/53 ns
+       (every other level); the same test from 15 to 80 ns at both clocks
+   * - H5
+     - minor
+     - Two write-back errors pending at once, after a store report held the
+       port, were reported entry 0 first instead of in the order of their B
+       transfers.
+     - The older pending error is remembered and reported first.
+     - ``+test=writeback_error_order``

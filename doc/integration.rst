@@ -619,6 +619,13 @@ models found each of them needed.
   only for snoops ordered ahead of the fill. In the other direction, a fill
   ordered after a snoop to the same line must not get its first R beat before
   that snoop's CR transfer.
+- The interconnect must complete the block's writes (AW, W and B) without
+  waiting for a snoop response of this block. A snoop can wait for an install,
+  an install with a dirty victim for a free write-back entry, and that entry
+  for its B response, so a B held behind the snoop response would hang both.
+- The block takes no part in DVM, so the interconnect must not send it DVM
+  messages (``ace_acsnoop`` 4'b1110 and 4'b1111). The block would answer them
+  as snoops of the line that the payload names.
 
 The block sends a new AR for a line only after any write of the same line that
 it holds has had its B response, so the interconnect needs no further ordering

@@ -237,14 +237,39 @@ buffer does not add to that latency. Contention is any of the following:
 - Forwarding is disabled and the load matches a buffered store.
 
 A miss joins the fill entry that is already bringing its line (same VA[31:5]
-and ASID), or allocates a new one. Its response comes after the fill's data
-have arrived, and there is no bound on that latency. Counted from the R
-transfer of the fill's last beat, the answer of a miss has ``ldN_rsp_valid``
-high at cycle 6 or 7 when no load waits in its pipe's skid (the pipes take
-answers in alternate cycles). A load that waits in the skid goes first, and
-the answer takes a slot from it by force only after waiting four cycles, so it
-comes at cycle 10 or 11 and the pipe's ready may be low for a cycle. These
-figures are for one answer of the pipe at a time. Every miss goes to a fill,
+and ASID), or allocates a new one. An entry takes joins until the R transfer
+of its last beat, and an entry that holds a store until the store merges. A
+later miss of the line is refused and looks up again until the install, and it
+is then answered as a hit. The fill buffer takes one miss request per cycle,
+in turn from pipe 0, pipe 1 and the store head, and a request that waits for a
+free entry keeps the turn. A miss that could join an entry therefore waits
+while a request ahead of it waits for an entry.
+
+A miss's response comes after the fill's data have arrived, and there is no
+bound on that latency. Counted from the R transfer of the fill's last beat,
+the answer has ``ldN_rsp_valid`` high at these cycles when no other load is on
+the pipe and no other request waits in the fill buffer:
+
+============================  =======================  ========================
+load accepted, in cycles      shared fill              a store's unique fill
+from the last beat
+============================  =======================  ========================
+5 or more before              6 or 7                   6 or 7
+4 before                      7 or 8                   7 or 8
+3 before                      16 to 19                 8 or 9
+2 before to 8 after           16 to 19                 12 to 14
+9 after                       16 to 19                 free
+10 or more after              a hit, at cycle 4 to 6   free
+                              of its transfer
+============================  =======================  ========================
+
+"Free" means that the load is answered either from the fill or as a hit after
+the install. The pipes take answers in alternate cycles, so a load of the
+second row comes at cycle 8 when the other pipe's load of the same fill was
+answered at cycle 7. A load that waits in the skid goes first,
+and an answer takes a slot from it by force only after waiting four cycles,
+so the answer then comes at cycle 10 or 11 and the pipe's ready may be low for
+a cycle. These figures are for one answer of the pipe at a time. Every miss goes to a fill,
 even when older buffered stores cover all of its bytes, so a translation
 fault or a fill error reaches it. Without an error, the forwarded bytes take
 precedence over the fill's data.
@@ -273,7 +298,8 @@ low while the buffer is full. It may also be low at other times. A store with
 ``st_req_be`` = 0 is accepted and takes an entry until it reaches the head.
 It then retires with no lookup, fill or error report.
 
-The buffer drains in order. The head store looks up its tags in a free slot of
+The buffer drains in order. The head keeps its entry until it retires, also
+while it waits for its fill. The head store looks up its tags in a free slot of
 either pipe. When the line is valid and writable, the store writes its bytes
 and sets the line to M in one cycle. Otherwise the head asks for a fill with
 unique intent, through the MMU with ``mmu_req_write`` = 1 and on AR with
@@ -295,8 +321,8 @@ seeing the store, even when that load waits in the skid, repeats its first
 cycle or waits on a fill, without tying the store to misses of other lines.
 
 The head takes a pipe's slot by force when it has waited eight cycles for one,
-when six or more entries are full, and at once when a load is waiting for a
-buffered store. The pipe that loses the slot holds its load for a cycle.
+when six or more entries are full, and, when a load waits for a buffered
+store, from cycle 5 of that load's transfer. The pipe that loses the slot holds its load for a cycle.
 
 ``st_idle`` is high exactly while the store buffer is empty and no store waits
 in a fill entry to merge. It is low from cycle 1 of a store's transfer until
@@ -347,9 +373,13 @@ physical line may wait on a fill that itself waits for this one. A load of the
 same VA[11:3] in another page may wait for a fill entry while the other entries
 wait for data that the interconnect holds behind a snoop, and that snoop can
 wait behind a snoop of this line, which waits for the install. When the store
-has not merged 31 cycles after the last beat, the fill therefore hands the
-store back and installs the line as E without it. The store then looks up
-again, and writes the line as a hit or asks for a new unique fill.
+has not merged by the 32nd rising edge of ``clk`` after the last beat, the
+fill therefore hands the store back at that edge and installs the line as E
+without it. The install starts one cycle later and writes the tags 6 or 7
+cycles after that, so a snoop of the line whose AC transfer comes up to 38
+cycles after the last beat waits for the install, and one from cycle 39 on
+finds the line installed. The store then looks up again, and writes the line
+as a hit or asks for a new unique fill.
 
 Each set (VA[12:5]) has a replacement bit that names the way that its next
 fill replaces. After ``rst_n`` every bit names way 0. A fill that installs in
@@ -369,13 +399,18 @@ way that its line held, whatever the way lock and ``alloc_en`` say. When no way
 may be allocated (both ways locked, or allocation disabled), a shared fill
 answers its loads and installs nothing, and a unique fill that is not an
 upgrade merges the head store and goes to the write-back buffer in place of an
-install.
+install. A fill that hands its store back when no way may be allocated
+installs nothing, unless it is an upgrade, which installs E in its own way.
 
 The write-back buffer has two entries. An entry raises ``axi_awvalid`` once it
 holds all four dwords, and the addresses go out in the order the entries were
-filled. W beats start only after the AW transfer, carry the dwords in address
-order with ``axi_wlast`` on the fourth, and follow the order of the AW
-transfers. ``axi_awid`` is 4 plus the entry index.
+filled. The W beats do not wait for the AW transfer. ``axi_wvalid`` rises in
+the cycle after ``axi_awvalid``, and the slave may take W beats before, with or
+after the AW transfer. The beats carry the dwords in address order with
+``axi_wlast`` on the fourth. One write is in progress at a time, and the next
+entry raises ``axi_awvalid`` only after the AW transfer and the last W transfer
+of the one before, so the W bursts follow the order of the AW transfers.
+``axi_awid`` is 4 plus the entry index.
 
 Outside reset and the tag sweep, ``axi_rready`` and ``axi_bready`` are always
 high.
@@ -389,8 +424,9 @@ have both ended. The block uses ``ace_acaddr[31:5]``
 as the line and ``ace_acaddr[4:3]`` as the first dword of the snoop data.
 
 The snoop types 4'b0111 (ReadUnique), 4'b1001 (CleanInvalid) and 4'b1101
-(MakeInvalid) are invalidating and leave the line invalid. Every other type is
-sharing and leaves a valid line as S. A snoop searches both page colours of
+(MakeInvalid) are invalidating and leave the line invalid. Every other type but
+the DVM messages, which the block must not be sent (Duties of the
+interconnect), is sharing and leaves a valid line as S. A snoop searches both page colours of
 its set, and the block never holds more than one copy of a physical line.
 
 ==============================  =================  =========  ===========  ===============
@@ -420,12 +456,16 @@ releases any fill that was waiting for it.
 
 Without contention ``ace_crvalid`` is high at cycle 5 of the AC transfer.
 The specification's limit, which the testbench measures, is six cycles. The
-130 MHz level ``l1d_130`` registers the snoop's second tag read before its
-compare, so there ``ace_crvalid`` is high at cycle 6 and, for a line with
-data, ``ace_cdvalid`` at cycle 9, one cycle later than in the other levels;
-the table above and every other rule hold for it unchanged. A
+first CD beat has ``ace_cdvalid`` high at cycle 8 for data from the cache, at
+cycle 9 for 5'b10001 data from a write-back entry, and at cycle 8 or 9 for
+5'b10101 data from a write-back entry. The 130 MHz level ``l1d_130``
+registers the snoop's second tag read before its compare, so there
+``ace_crvalid`` is high at cycle 6 and each first CD beat comes one cycle
+later than in the other levels (cycle 9, 10, and 9 or 10); the table above
+and every other rule hold for it unchanged. A
 snoop meets contention only when it must wait for a fill's install (see Requests
-that meet).
+that meet). After a hand-back the install writes the tags 7 or 8 cycles after
+the hand-back edge (Fills and write-backs).
 
 A snoop hits when it finds the line valid in the cache or in a write-back entry
 before the entry's AW transfer. While counting is enabled, each hit of an
@@ -492,8 +532,11 @@ load fill: ``mmu_rsp_fault``          ``rsp_err`` with zero data for every load 
 load fill: a beat with ``rresp[1]``   ``rsp_err`` with zero data for every load on
                                       the fill, and nothing installed
 store: ``mmu_rsp_fault``              ``st_err_code`` 1 at the store's virtual address
+                                      with bits 2:0 zero
 store: page not writable              ``st_err_code`` 1 at the store's virtual address
+                                      with bits 2:0 zero
 store fill: a beat with ``rresp[1]``  ``st_err_code`` 2 at the store's virtual address
+                                      with bits 2:0 zero
 write-back: ``bresp[1]``              ``st_err_code`` 3 at the line's physical address
 ====================================  ===============================================
 
@@ -503,7 +546,8 @@ last beat, so an error on any beat fails every load on it. A dropped store
 leaves the buffer and is not retried, and the line that it addressed keeps its
 data. A unique fill whose
 page is not writable drops its store and goes on as a shared read
-(``axi_aruser`` = 0) for its loads. When a unique fill faults or ends in error,
+(``axi_aruser`` = 0), with or without loads, and installs as a shared fill
+does. When a unique fill faults or ends in error,
 the loads that joined it get ``rsp_err`` as well.
 
 ``st_err_valid`` is high for one cycle per report, with the code and address
@@ -547,7 +591,15 @@ written by an update are in force in the ``clk`` domain at most 16
 ``ring_clk`` periods after the update's edge, and a snoop hit is included in
 the value loaded by a capture at most 16 ``ring_clk`` periods after the hit.
 All settings change together, at one ``clk`` edge, and never as a mix of old
-and new bits.
+and new bits. Each side waits for the other at every step, so no ratio of the
+two clocks loses a transfer. The two bounds hold for every ``ring_clk`` period
+of 15 ns or more, with ``clk`` at 8.70 ns and at 7.69 ns alike. The ring's
+ports and registers are timed at 40 ns, which is therefore the shortest period
+that you may use, and with a period above 40 ns each reset must be held for
+four ``ring_clk`` periods (section Resets). ``ring_clk`` may be
+stopped. The ``clk`` domain then keeps the settings in force, which are the
+reset settings when the ring clock never ran, and the ring's copy of the
+counter is not updated.
 
 A changed setting acts on decisions taken after it is in force:
 
@@ -587,19 +639,24 @@ must keep them low at the first three rising edges of ``ring_clk`` after
 ``ring_rst_n`` rises, because the ring's reset synchronizer releases after the
 second or the third of them. The ring acts on them from the fourth edge. The ``clk`` domain
 goes on with its last settings and its counter, and takes the reset settings
-at the first transfer after the release. A transfer that the reset cuts
-brings nothing across, so the settings in force stay as they were for as long
-as ``ring_rst_n`` is low. A capture before that transfer shows
-a counter of 0.
+at the first transfer after the release, at most 16 ``ring_clk`` periods
+after ``ring_rst_n`` rises. A transfer that the reset cuts brings nothing
+across, so the settings in force stay as they were for as long as
+``ring_rst_n`` is low. A capture shows a counter of 0 until the first
+transfer after the release has brought the counter across, at most 16
+``ring_clk`` periods after ``ring_rst_n`` rises.
 
-Neither reset changes a value in the other domain in the middle of a transfer,
-because the registers that hold a payload for the other side are loaded
-synchronously and are not cleared by the other side's reset. A transfer cut by
-a reset is repeated, so the receiving side gets either the old or the new
-value as a whole.
+Neither reset changes a value in the other domain in the middle of a transfer.
+The counter's payload register has no reset and loads only at the ``clk`` edge
+that raises the request, so the ring side always takes a whole value. The
+``clk`` side keeps staged settings only when the acknowledge is still up two
+edges after staging, so a ring reset that clears the settings payload under it
+brings nothing across. A transfer cut by a reset is repeated, so the receiving
+side gets either the old or the new value as a whole.
 
-Both resets must be held low for at least 160 ns, alone or together. That is
-four ``ring_clk`` periods and more than 18 ``clk`` periods. It is enough for
+Both resets must be held low for at least 160 ns, alone or together, and for
+at least four ``ring_clk`` periods when ``ring_clk`` runs slower than 40 ns.
+At 40 ns that is four ``ring_clk`` periods and more than 18 ``clk`` periods. It is enough for
 the following reasons:
 
 - The assertion clears every flip-flop of its domain at once, whatever the
@@ -642,6 +699,11 @@ The ordering rules above hold only if the interconnect keeps these rules:
   than the cycle after the R transfer of that fill's first beat.
 - The first R beat of a fill ordered after a snoop to the same line is not
   sent before that snoop's CR transfer.
+- It completes the block's writes (AW, W and B) without waiting for a snoop
+  response of this block, because a snoop can wait for an install that needs
+  a free write-back entry.
+- The block takes no part in DVM, so the interconnect must not send it DVM
+  messages (``ace_acsnoop`` 4'b1110 and 4'b1111).
 - It is reset by ``rst_n`` together with the block, and so is the MMU's
   answering logic.
 
@@ -701,7 +763,8 @@ testbench must accept both.
        come from the entry, which is cancelled.
    * - snoop against a write-back entry whose AWVALID is up, before the AW
        transfer
-     - Data come from the entry without PassDirty, and the write completes.
+     - Data come from the entry without PassDirty, whether or not its W beats
+       have gone out, and the write completes.
    * - snoop against a write-back entry after the AW transfer
      - The snoop misses, and the interconnect orders the write first.
    * - snoop against a fill's victim

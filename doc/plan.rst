@@ -345,13 +345,18 @@ bit layout is in the interface document.
 
 One four-phase request and acknowledge handshake, started from the ``clk``
 side and synchronized by ``l1d_sync`` on both sides, carries the settings into
-the ``clk`` domain and the counter into the ring domain. Both payloads are held
-stable while the request is up. Each side stages the other's payload and keeps
-it only if the handshake is still up two edges later, and the registers that
-hold a payload for the other side are loaded synchronously and are not cleared
-by the other side's reset. A reset on either side therefore never leaves a mix
-of old and new bits, and it returns the handshake to idle so that the transfer
-is repeated. Every path between ``clk`` and ``ring_clk`` goes through these
+the ``clk`` domain and the counter into the ring domain. The ring side takes
+the counter and raises the acknowledge at the edge where it first sees the
+request, and the ``clk`` side takes the settings, and drops the request, only
+after it has seen the acknowledge, so each side waits for the other and no
+ratio of the two clocks loses a transfer. The counter's payload register has
+no reset and loads only at the edge that raises the request, which comes from
+the second edge after ``rst_n``, so no reset changes it under a request that
+the ring side still sees. The ``clk`` side stages the settings and keeps them
+only if the acknowledge is still up two edges later, because a ring reset
+clears the settings payload together with the acknowledge. A reset on either
+side therefore never leaves a mix of old and new bits, and it returns the
+handshake to idle so that the transfer is repeated. Every path between ``clk`` and ``ring_clk`` goes through these
 synchronizers and is bounded at 8.70 ns with ``set_max_delay``, so that a
 payload settles well before the far side samples it.
 
@@ -437,7 +442,7 @@ each pipe's skid head                         41          loads with most accept
 fill buffer MMU request                       32          loads whenever no request is pending; the port then
                                                           shows the next entry's page
 ``u_ring_sync`` counter and payload           64          clock-domain crossing, kept on the free clock
-``u_ring`` shift, counter stage and copy      101         ``ring_clk`` side of the crossing
+``u_ring`` shift and counter copy             69          ``ring_clk`` side of the crossing
 ============================================  ==========  =====================================================
 
 The ring's registers on both sides of the crossing are not gated, so that the
