@@ -4,8 +4,8 @@
 # allows and the write-back buffer does. A copy of the level's testbench gets
 # tests/locked_bench/w_before_aw.patch, which joins such beats to the next AW transfer
 # in order, and runs on the level's RTL with every other check unchanged. The level's
-# design file is the one that its sign-off configuration names.
-LOCKED_BENCH_DESIGN := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' $(CONFIG) 2>/dev/null)
+# design file is the one that its sign-off configuration gives in [vars].
+LOCKED_BENCH_DESIGN := $(shell sed -n 's/^design = "\([^$$"]*\)"$$/\1/p' $(CONFIG) 2>/dev/null)
 # Give LOCKED_BENCH_PATCH= to run the copy unpatched.
 LOCKED_BENCH_PATCH := tests/locked_bench/w_before_aw.patch
 LOCKED_BENCH_DIR := $(WORK)/locked_bench
@@ -59,6 +59,31 @@ bench-w-first: $(LOCKED_BENCH_DESIGN) $(LOCKED_BENCH_PATCH)
 	done < $(LOCKED_BENCH_DIR)/runs.txt; \
 	echo "bench-w-first: $(LEVEL), $$((runs - failed)) passed, $$failed failed in $$(( $$(date +%s) - begin )) s"; \
 	test $$failed -eq 0 -a $$runs -gt 0
+
+
+# Stand-in sign-off of the checks that the locked testbench's runs feed. The design file
+# is the level's own with the bench files replaced by patched copies; the sign-off's
+# verdict stays with the level's own configuration and signoff/pending.
+STANDIN_DIR := $(WORK)/standin
+STANDIN_DESIGN := $(STANDIN_DIR)/design.json
+STANDIN_CHECKS ?= bench,coverage,power,ir,goals
+
+.PHONY: standin-design standin-signoff
+
+standin-design: $(LOCKED_BENCH_DESIGN) $(LOCKED_BENCH_PATCH)
+	@test -n "$(LOCKED_BENCH_DESIGN)" || { echo "standin-design: $(CONFIG) names no design file"; exit 1; }
+	rm -rf $(STANDIN_DIR)
+	mkdir -p $(STANDIN_DIR)/tb
+	cp $$($(call design_list,["bench"]["files"])) $(STANDIN_DIR)/tb/
+	patch -d $(STANDIN_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(LOCKED_BENCH_PATCH)
+	python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); \
+	  design["bench"]["files"] = [os.path.join(sys.argv[2], "tb", os.path.basename(f)) for f in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(LOCKED_BENCH_DESIGN) $(STANDIN_DIR) $(STANDIN_DESIGN)
+	@echo "standin-design: $(STANDIN_DESIGN) names the patched testbench"
+
+standin-signoff: standin-design
+	signoff run $(CONFIG) -D design=$(STANDIN_DESIGN) --only $(STANDIN_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff-standin
 
 # Simulator command line
 -include tools/locked_bench.mk

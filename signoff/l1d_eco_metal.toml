@@ -1,6 +1,6 @@
 include = ["signoff/l1d_eco.targets.toml", "signoff/l1d.limits.toml"]
 name = "l1d_eco_metal"
-design = "build/l1d_metal/design.json"
+design = "$design"
 
 # The synthesized netlist is that of the patched RTL, which equivalence compares with.
 [files]
@@ -9,6 +9,8 @@ def = "$metal/6_final.def"
 gds = "$metal/6_final.gds"
 
 [vars]
+# The locked testbench's stand-in run names its own design file (make standin-signoff)
+design = "build/l1d_metal/design.json"
 eco = "build/l1d_eco"
 metal = "build/l1d_eco_metal"
 
