@@ -67,6 +67,7 @@ bench-w-first: $(LOCKED_BENCH_DESIGN) $(LOCKED_BENCH_PATCH)
 STANDIN_DIR := $(WORK)/standin
 STANDIN_DESIGN := $(STANDIN_DIR)/design.json
 STANDIN_CHECKS ?= bench,coverage,power,ir,goals
+STANDIN_OUT ?= $(BUILD)/signoff-standin
 
 .PHONY: standin-design standin-signoff
 
@@ -83,7 +84,7 @@ standin-design: $(LOCKED_BENCH_DESIGN) $(LOCKED_BENCH_PATCH)
 
 standin-signoff: standin-design
 	signoff run $(CONFIG) -D design=$(STANDIN_DESIGN) --only $(STANDIN_CHECKS) -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff-standin
+	  --out $(STANDIN_OUT)
 
 # Simulator command line
 -include tools/locked_bench.mk

@@ -65,6 +65,12 @@ sources.VSS = [
   ["TopMetal2", 2.5, 1586.34], ["TopMetal2", 2679.26, 1586.34],
 ]
 
+# DRC
+# The kit's extra rules are left out, as a release leaves them out over 10,000 cells,
+# because with them the check takes about an hour on this die.
+[decks]
+extra_rules = false
+
 # SRAM macros
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -66,6 +66,12 @@ sources.VSS = [
   ["TopMetal2", 2.5, 1286.34], ["TopMetal2", 2176.7, 1286.34],
 ]
 
+# DRC
+# The kit's extra rules are left out, as a release leaves them out over 10,000 cells,
+# because with them the check takes about an hour on this die.
+[decks]
+extra_rules = false
+
 # SRAM macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
