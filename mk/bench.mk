@@ -32,14 +32,19 @@ $(BENCH_DIR)/files.f: $(DESIGN_FILE) FORCE
 # A run passes on BENCH PASS with no failure line in its log
 bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-# Run the reset test from random start states of the block
-random-start: $(BENCH_DIR)/files.f
-	@for seed in $(RANDOM_START_SEEDS); do \
+# Run the reset test from random start states of the block, every seed on the sources of
+# the list $(1) with its logs beside it; a seed that fails fails the own check random_start,
+# which signoff/pending may list
+random_start_seeds = ( failed=0; for seed in $(RANDOM_START_SEEDS); do \
 	  echo "random-start: seed $$seed"; \
-	  $(call bench_random_start_command,$$seed) > $(BENCH_DIR)/random_start_$$seed.log 2>&1; \
-	  if $(call bench_passed,$(BENCH_DIR)/random_start_$$seed.log); then echo "random-start: seed $$seed passed"; \
-	  else tail -20 $(BENCH_DIR)/random_start_$$seed.log; echo "random-start: seed $$seed failed"; exit 1; fi; \
-	done
+	  log=$(dir $(1))random_start_$$seed.log; \
+	  $(call bench_random_start_command,$$seed,$(1)) > $$log 2>&1; \
+	  if $(call bench_passed,$$log); then echo "random-start: seed $$seed passed"; \
+	  else grep -m 3 "^ERROR" $$log || tail -5 $$log; echo "random-start: seed $$seed failed ($$log)"; failed=$$((failed + 1)); fi; \
+	done; echo "random-start: $$failed of $(words $(RANDOM_START_SEEDS)) seeds failed"; test $$failed -eq 0 )
+
+random-start: $(BENCH_DIR)/files.f
+	$(call own_check,random_start,$(call random_start_seeds,$(BENCH_DIR)/files.f))
 
 # Run short traffic in four states and fail on an unknown control output
 xcheck: $(BENCH_DIR)/files.f

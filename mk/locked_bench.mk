@@ -86,5 +86,25 @@ standin-signoff: standin-design
 	signoff run $(CONFIG) -D design=$(STANDIN_DESIGN) --only $(STANDIN_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out $(STANDIN_OUT)
 
+# Stand-in of the own check random_start: the same seeds on the patched copy of the
+# testbench, with every other source of the level's list
+W_FIRST_DIR := $(WORK)/random_start_w_first
+
+.PHONY: random-start-w-first
+
+$(W_FIRST_DIR)/files.f: $(BENCH_DIR)/files.f $(LOCKED_BENCH_PATCH)
+	rm -rf $(W_FIRST_DIR)
+	mkdir -p $(W_FIRST_DIR)/tb
+	cp $(BENCH_SOURCES) $(W_FIRST_DIR)/tb/
+	patch -d $(W_FIRST_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(LOCKED_BENCH_PATCH)
+	python3 -c 'import os, sys; bench = set(sys.argv[3:]); lines = open(sys.argv[1]).read().splitlines(); \
+	  assert bench <= set(lines), "bench sources missing from the list"; \
+	  lines = [os.path.join(sys.argv[2], "tb", os.path.basename(line)) if line in bench else line for line in lines]; \
+	  open(sys.argv[2] + "/files.f", "w").write("\n".join(lines) + "\n")' $< $(W_FIRST_DIR) $(BENCH_SOURCES)
+	@echo "random-start-w-first: $@ lists the patched testbench"
+
+random-start-w-first: $(W_FIRST_DIR)/files.f
+	@$(call random_start_seeds,$(W_FIRST_DIR)/files.f)
+
 # Simulator command line
 -include tools/locked_bench.mk
