@@ -630,7 +630,10 @@ after ``rst_n`` rises. Every valid output is low over the same time, and
 ``st_idle`` is high. The first transfer of the ring handshake after the release
 brings the live settings across within the update bound of the ring
 (640 ns), well before the sweep ends (2,227 ns). A capture within the capture
-bound after the release may still show the old counter.
+bound after the release may still show the old counter. While ``rst_n`` is
+low no transfer starts and the ring's copy keeps the counter from before the
+assertion; it takes the cleared counter only with the first transfer after the
+release.
 
 ``ring_rst_n`` alone clears the shift register and the ring's copy of the
 counter to 0, and the live settings to their reset values. The ring ignores

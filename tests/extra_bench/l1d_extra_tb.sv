@@ -1514,6 +1514,67 @@ module l1d_extra_tb;
       counter_round(round, 14.0 + 0.5 * real'(round % 17));
     $display("%0d captures at 16 periods or more, %0d without their hit; %0d earlier, %0d with it",
              late_captures, late_missing, early_captures, early_with_hit);
+    for (int round = 0; round < reset_rounds; round++)
+      counter_reset_round(round);
+  endtask
+
+  // A reset of the clk domain with a hit counted. While rst_n is low the ring's copy keeps the
+  // counter from before the assertion, so a capture then shows the hit, and a capture 16 ring
+  // periods or more after the release shows the cleared counter (interface document, Resets).
+  // Each round asserts rst_n 23 ns later in the free-running ring handshake than the round
+  // before, so that the rounds cover a whole handshake period and some cut a transfer.
+  int reset_rounds = 16;
+
+  task automatic counter_reset_round(int round);
+    logic [31:0] vaddr;
+    logic [4:0] resp;
+    bit [4:0] fields;
+    bit [31:0] counter;
+    bit unused;
+    vaddr = set_va(70 + 11 * round, 2, round % 4);
+    step_name = $sformatf("capture in a core reset, round %0d", round);
+    load_queue[round % 2].push_back(vaddr);
+    wait_quiet();
+    snoop_line(pa_line(vaddr), READ_UNIQUE, cycle + 2, resp);
+    if (resp !== 5'b10000)
+      fail($sformatf("ReadUnique of an E line answered %b, expected 5'b10000", resp));
+    counter_expected++;
+
+    // let the hit reach the ring's copy, then assert rst_n away from a clk edge
+    repeat (20)
+      @(posedge ring_clk);
+    #(23.0 * real'(round));
+    @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      load_queue[p].delete();
+      outstanding[p].delete();
+    end
+    translations.delete();
+    reads.delete();
+    repeat (6)
+      @(posedge ring_clk);
+    ring_step(1'b0, 1'b1, 1'b0, unused);
+    repeat (2)
+      @(posedge ring_clk);
+    rst_n = 1'b1;
+    ring_unload(fields, counter);
+    if (fields !== 5'b00111 || counter != 32'(counter_expected))
+      fail($sformatf("capture while rst_n is low: settings %b, counter %0d, expected 5'b00111 and the counter before the reset, %0d",
+                     fields, counter, counter_expected));
+    wait_ready("core reset with a hit counted");
+
+    step_name = $sformatf("capture after a core reset, round %0d", round);
+    counter_expected = 0;
+    repeat (16)
+      @(posedge ring_clk);
+    ring_step(1'b0, 1'b1, 1'b0, unused);
+    ring_unload(fields, counter);
+    if (fields !== 5'b00111 || counter != 0)
+      fail($sformatf("capture 16 ring periods after a core reset: settings %b, counter %0d, expected 5'b00111 and 0",
+                     fields, counter));
+    $display("%s: rst_n asserted %0.0f ns into the round's step", step_name, 23.0 * real'(round));
   endtask
 
   // Both write-back entries hold a write with AW and W done, and a store that faults is at the
