@@ -158,5 +158,6 @@ plusargs = [
   "+test=four_miss_slots",
   "+test=ring_counter",
   "+test=writeback_error_order",
+  "+test=miss_join",
 ]
 timescale = "1ns/1ps"

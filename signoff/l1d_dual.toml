@@ -163,5 +163,6 @@ plusargs = [
   "+test=four_miss_slots",
   "+test=ring_counter +ring_period_ns=53",
   "+test=writeback_error_order",
+  "+test=miss_join",
 ]
 timescale = "1ns/1ps"

@@ -1394,6 +1394,71 @@ module l1d_extra_tb;
     wait_quiet();
   endtask
 
+  // A load of a line whose fill is in flight joins the fill's entry (interface document, Loads):
+  // with R held, pipe 0 misses a line and pipe 1 loads another dword of it at least 5 cycles
+  // before the last beat. Both answers must have ldN_rsp_valid high 6 or 7 cycles after the
+  // R transfer of the last beat; a load that did not join would be answered as a hit after the
+  // install, 16 to 19 cycles after it.
+  task automatic joined_round(int round);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] vaddr[2];
+    longint last_beat;
+    longint start;
+    bit sent;
+    step_name = $sformatf("joined miss, round %0d", round);
+    first = set_va(430 + 5 * round, 3, round % 4);
+    second = other_dword(first);
+    vaddr = '{first, second};
+    foreach (vaddr[i]) begin
+      latency_of.delete(vaddr[i]);
+      accepted_at.delete(vaddr[i]);
+    end
+    held_lines[pa_line(first)] = 1'b1;
+    load_queue[0].push_back(first);
+    wait_ar(pa_line(first), 0, 100, sent);
+    if (!sent)
+      fail($sformatf("the miss to %h sent no AR", first));
+    repeat (10 + 3 * round)
+      @(posedge clk);
+    load_queue[1].push_back(second);
+    start = cycle;
+    while (!accepted_at.exists(second) && cycle - start < 40)
+      @(posedge clk);
+    if (!accepted_at.exists(second))
+      fail($sformatf("pipe 1 load of %h, whose fill is in flight, was not taken in 40 cycles", second));
+    repeat (10)
+      @(posedge clk);
+    end_fill(first, last_beat);
+    start = cycle;
+    while (!(latency_of.exists(first) && latency_of.exists(second)) && cycle - start < 60)
+      @(posedge clk);
+    foreach (vaddr[i]) begin
+      longint answer;
+      if (!latency_of.exists(vaddr[i])) begin
+        fail($sformatf("pipe %0d load of %h: no answer 60 cycles after its fill's last beat", i, vaddr[i]));
+        continue;
+      end
+      answer = accepted_at[vaddr[i]] + longint'(latency_of[vaddr[i]]) - last_beat;
+      if (i == 1 && last_beat - accepted_at[vaddr[i]] < 5)
+        fail($sformatf("pipe 1 load of %h accepted %0d cycles before the last beat, expected 5 or more",
+                       vaddr[i], last_beat - accepted_at[vaddr[i]]));
+      if (answer != 6 && answer != 7)
+        fail($sformatf("pipe %0d load of %h, accepted %0d cycles before its fill's last beat, answered %0d cycles after it, expected 6 or 7",
+                       i, vaddr[i], last_beat - accepted_at[vaddr[i]], answer));
+      else
+        $display("%s: pipe %0d answered %0d cycles after the last beat, accepted %0d before it",
+                 step_name, i, answer, last_beat - accepted_at[vaddr[i]]);
+    end
+    held_lines.delete();
+    wait_quiet();
+  endtask
+
+  task automatic test_miss_join();
+    for (int round = 0; round < 4; round++)
+      joined_round(round);
+  endtask
+
   task automatic test_four_miss_slots();
     count_fill_entries();
     for (int round = 0; round < 3; round++)
@@ -1726,6 +1791,7 @@ module l1d_extra_tb;
       "four_miss_slots": test_four_miss_slots();
       "ring_counter": test_ring_counter();
       "writeback_error_order": test_writeback_error_order();
+      "miss_join": test_miss_join();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
