@@ -752,6 +752,16 @@ the base's (``scripts/check_disturbance.py``).
      - 0
      - 52.4%, 52.8% (``l1d_130``), 52.3% (``l1d_dual``), 52.0% (``l1d_32k``) sign-off
      - SIGNOFF PASS at every level with the release bars; make signoff 78 passed, 0 failed, 7 open (cell count, overflow, at three levels; overflow at ``l1d_32k``); digests of releases 1.3 to 1.6 equal; DEFs equal to the working runs'; 130 min
+   * - All eight levels from the mended RTL (port_mends.rst)
+     - af5b5f0 (RTL 693bab5, four patches)
+     - GDS, eight whole sign-offs, own checks, hand-off views
+     - +0.666, +0.064, +0.666, +0.064, +0.335, +0.730, +0.064, +0.494 sign-off
+     - 0
+     - +0.097, +0.086, +0.097, +0.086, +0.083, +0.094, +0.087, +0.074 sign-off
+     - 24 edges, 4 tracks; 10 edges, 3 tracks (``l1d_130``); 8 edges, 1 track (``l1d_dual``); 1 edge, 1 track (``l1d_32k``)
+     - 0
+     - 52.3%, 52.9% (``l1d_130``), 52.5% (``l1d_dual``), 51.8% (``l1d_32k``) sign-off
+     - SIGNOFF OPEN at every level on the locked testbench's W pairing (signoff/pending); make signoff 73 passed, 8 open, 4 failed (``l1d_dual`` and ``l1d_32k`` on pending rows that 68fe7c7 narrows, then OPEN; the ReadOnce proof as a whole, no answer; ``l1d_32k``'s second virtual-tag banks 0.213 and 0.252 ns ahead); 2 h 19 min; the stand-in runs pass every check that the testbench feeds
 
 Records
 -------
@@ -806,3 +816,4 @@ Records
 - size_layout.rst: the layout of ``l1d_32k``, the tag banks' clock lead, its sign-off and own checks, timing by class, its cell breakdown, and three attempts at the overflow.
 - size_change.rst: the protocol models of ``l1d_32k`` with four colours and two banks and their new faults, the bench's new cases and its cross runs, and the test for survivor 97.
 - release_1_7.rst: the release run of release 1.7, all eight levels signed off with the release bars, and each level's worst setup and hold path.
+- port_mends.rst: the five port faults mended after release 1.7, their tests, the ring's clock range, the locked testbench's W pairing and its stand-in, the layouts of every level from the mended RTL and their sign-off.

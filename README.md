@@ -16,7 +16,7 @@ sets, with ten SRAM macros in an outline of its own.
 
 ![Routed layout](doc/l1d_layout.png)
 
-The picture is the routed base layout of release 1.3, drawn by
+The picture is the routed base layout built at commit dfbcbab, drawn by
 `scripts/layout_picture.tcl` (`make route-pictures`). The four data macros
 stand in the middle row and the lower row of each stack, the two virtual-tag
 copies above the west pair and the physical tags above the east pair; the
@@ -30,8 +30,7 @@ small to show at this scale.
 ![Routed layout of the 130 MHz level](doc/l1d_130_layout.png)
 
 The second picture is the routed layout of `l1d_130`, drawn by the same
-script (`make LEVEL=l1d_130 route-pictures`) from the layout of commit 3e38c83, which
-release 1.4 rebuilt to the byte. The macros and
+script (`make LEVEL=l1d_130 route-pictures`) from the layout built at commit dfbcbab. The macros and
 the south band stand as in the base; the read-bank registers of each data
 macro run in two rows along its pin edge and through the channel mouth, where
 no other cell stands, and the ACE port registers stand beside the moved ACE
@@ -40,7 +39,7 @@ pins.
 ![Routed layout of the dual-core level](doc/l1d_dual_layout.png)
 
 The third picture is the routed layout of `l1d_dual`, drawn by the same script
-(`make LEVEL=l1d_dual route-pictures`) from the layout of commit 4ab8bf4. The
+(`make LEVEL=l1d_dual route-pictures`) from the layout built at commit dfbcbab. The
 seven macros stand in one column against the east edge, south to north the
 physical tags, the odd data pair, the two virtual-tag copies and the even data
 pair, each pair facing a channel that opens west into the logic; the hatched
@@ -53,7 +52,7 @@ the one at the north-west corner.
 
 The fourth picture is the routed layout of `l1d_eco_readonce`, drawn by the
 same script with the new cells marked (`make readonce-picture`) from the
-layout of commit 40109ea. The ten new cells are too small to see at this
+layout built at commit dfbcbab. The ten new cells are too small to see at this
 scale, so each stands in a grey box 30 um wider on every side: the decode of
 `make_invalid` by the ACE port registers near the south edge, and the
 qualifier and the tag-write and PassDirty terms by the snoop unit's registers
@@ -63,8 +62,7 @@ picture.
 ![Routed layout of the 32 KB level](doc/l1d_32k_layout.png)
 
 The fifth picture is the routed layout of `l1d_32k`, drawn by the same script
-(`make LEVEL=l1d_32k route-pictures`) from the layout of commit abe2111 with
-the netlist of 2a19fac. The three tag pairs stand in one row against the north
+(`make LEVEL=l1d_32k route-pictures`) from the layout built at commit dfbcbab. The three tag pairs stand in one row against the north
 edge (pipe 0's copy, the physical tags, pipe 1's copy, each pair's two banks
 facing their own channel), and the even and odd data pairs of 1024x64 macros
 stand below the outer tag pairs; the logic fills the spine between them and
@@ -75,8 +73,8 @@ registers in the one at the south-west corner.
 
 ## Status
 
-Eight levels are built from one RTL (frozen at 6e9e2c2, NUM_FILL = 3) and four
-patches. The base `l1d` is signed off at the base port budgets. The ECO revision
+Eight levels are built from one RTL (frozen at 693bab5, NUM_FILL = 3) and four
+patches. The base `l1d` is held to the base port budgets. The ECO revision
 `l1d_eco` is a scripted stage on the base's routed database: its ACE pins are
 moved 600 um east, its port budgets are the final ones, and it changes only
 sizes and buffers, with the clock tree frozen. `l1d_metal` and
@@ -109,68 +107,94 @@ memories: 32 KB per core").
 quad-core part, `l1d_eco_readonce` for that part's next full mask set (in
 place of `l1d_eco_metal`), `l1d_130` for the 130 MHz part, `l1d_dual` for
 the dual-core controller, and `l1d_32k` for the 32 KB part.** `l1d` and `l1d_eco` stay buildable
-as the reference of their base layers.
+as the reference of their base layers. The layouts of release 1.7 are the
+last signed-off ones; those of the present RTL are not signed off (below).
 
-- Every level of release 1.7: SIGNOFF PASS with the release bars, and every
-  check of the project's own passes but two targets of release 1.1 in
-  `signoff/pending`,
-  the cell count (35,755 cells other than the 945 spares at the four 115 MHz
-  levels, 36,571 at `l1d_130`, against 35,000) and global routing with no
-  gcell edge over capacity (19 edges, 12 at `l1d_130`, 1 at `l1d_dual` and
-  1 at `l1d_32k`), and 35,484 cells other than the 810 spares at `l1d_dual`.
-- `l1d_eco`: every clock sink within 10 ps of the base's (largest -2.9 ps),
-  every clock wire equal, 128 of 36,707 instances changed (0.35%), and the
-  cone-by-cone proof against the frozen RTL.
+Every level is laid out again from the RTL of 693bab5, which mends five
+faults at the ports (Closed after release 1.7), and none of them is signed
+off:
+
+- Every level: SIGNOFF OPEN. Every check of the sign-off command passes but
+  the bench, gate simulations, coverage, mutants, power, IR drop and the
+  bench and power goals, which stand in `signoff/pending` because the locked
+  testbench fails on a W beat before its AW transfer (Open); power and IR
+  drop pass at `l1d_dual`, and with the goals at `l1d_32k`, where the
+  workload passes. The project's own checks pass but release 1.1's cell count and
+  global-route overflow (35,753 cells other than the 945 spares at the four
+  115 MHz levels, 36,728 at `l1d_130` and 36,109 at `l1d_dual`, against
+  35,000; 24 gcell edges over capacity, 10 at `l1d_130`, 8 at `l1d_dual` and
+  1 at `l1d_32k`) and the random-start resets, which run the locked testbench
+  too, all in `signoff/pending`, and two that fail and are not listed there:
+  the proof of `l1d_eco_readonce` against the ReadOnce RTL as a whole ended
+  with no answer, and the two banks of `l1d_32k`'s second virtual-tag copy
+  take their clock 0.213 and 0.252 ns ahead of the registers' mean, over
+  0.2 ns (Open). Where the table gives a
+  figure of those checks, it comes from `make standin-signoff`, which runs
+  them on a copy of the testbench with its W pairing mended, and is marked
+  "stand-in": there every such check passes at every level, but a stand-in
+  signs nothing off.
+- `l1d_eco`: every clock sink within 10 ps of the base's (largest -4.9 ps),
+  every clock wire equal, 120 of 36,705 instances changed (0.33%), and the
+  cone-by-cone proof against the frozen RTL (19,798 of 19,798 cones) and the
+  proof against it as a whole.
 - `l1d_metal`, `l1d_eco_metal`: no cell added, removed, moved or resized,
-  fillers included; only the five changed nets have new wires, on Metal1 to
-  Metal5 and Via1 to Via4; TopMetal1 and TopMetal2 unchanged; every clock sink
-  within 10 ps of the start's and every clock wire equal; the cone-by-cone
-  proof against the patched RTL; the changed path has +4.02 ns of setup at
-  slow and +0.56 ns of hold at fast (`runs/metal_change.rst`).
+  fillers included; only the five changed nets are reconnected and have new
+  wires, on Metal1 to Metal5 and Via1 to Via4; TopMetal1 and TopMetal2
+  unchanged; every clock sink within 10 ps of the start's (largest +0.5 ps)
+  and every clock wire equal; the cone-by-cone proof against the patched RTL
+  (19,794 of 19,794 cones) and the proof against it as a whole.
 - `l1d_130`: each data macro's read-bank registers in a two-row strip in
-  front of its pins (worst reach 16.3 um), each data macro's clock 0.199 to
-  0.207 ns ahead of its read-bank registers at slow, set last by a scripted
-  ECO on the routed layout; skew 0.522 ns; the patched bench fails on the copy
-  without the split, on CR timing; pins and pin order equal to `l1d_eco`'s
-  (`runs/snoop_split.rst`, `runs/speed_grade_layout.rst`).
-- `l1d_dual`: the column order of the plan, kept over the other order for its
-  global-route overflow (`runs/dual_floorplan_trial.rst`); every first
-  register behind a core-side port by its pin; the floorplan check with the
-  column and the clock-tree check with every SRAM's lead (0.017 to 0.101 ns,
-  limit 0.2 ns) pass; pins and pin order against its own file
-  (`runs/dual_layout.rst`).
-- `l1d_eco_readonce`: 11 cells added and 1 removed of 36,707 (0.03%), 53
-  nets rerouted, every clock cell and wire equal and every clock sink within
-  2.1 ps of `l1d_eco_metal`'s, the scan chains as built; before the edit the
-  proof fails at exactly the 14 registers of the edit table, and after it
-  the cone-by-cone proof against the ReadOnce RTL passes; the patched bench
-  fails on the counter copy and on a copy with unqualified readers; the
-  workload needs 0 upgrades against 256 with sharing ReadOnce
-  (`runs/readonce_change.rst`).
+  front of its pins (worst reach 16.3 um, limit 20), each data macro's clock
+  0.187 to 0.214 ns ahead of its read-bank registers at slow, set last by a
+  scripted ECO on the routed layout; skew 0.555 ns (limit 0.6); the patched
+  bench fails on the copy without the split, on CR timing; pins and pin order
+  equal to `l1d_eco`'s (`runs/snoop_split.rst`,
+  `runs/speed_grade_layout.rst`).
+- `l1d_dual`: the column order of the plan (`runs/dual_floorplan_trial.rst`);
+  every first register behind a core-side port by its pin; the floorplan
+  check with the column and the clock-tree check with every SRAM's lead
+  (0.000 to 0.062 ns, limit 0.2 ns) pass; pins and pin order against its own
+  file (`runs/dual_layout.rst`). Its sign-off measured power on the workload
+  (26.88 mW) and IR drop, because the workload passes on the routed netlist
+  there: the rows of `signoff/pending` for power and IR drop name the levels
+  where it fails.
+- `l1d_eco_readonce`: 20 of 36,705 instances changed (0.05%), every clock
+  cell and wire equal and every clock sink within 2.7 ps of `l1d_eco_metal`'s,
+  the scan chains as built; before the edit the proof fails at exactly the 14
+  registers of the edit table, and after it every one of 19,794 cones is
+  proved against the ReadOnce RTL, but the proof against that RTL as a whole
+  ended with no answer (Open); the patched bench fails on the counter copy
+  and on a copy with unqualified readers; the workload needs 0 upgrades
+  against 256 with sharing ReadOnce (`runs/readonce_change.rst`).
 - `l1d_32k`: both protocol models with four colours and two banks, every new
   fault caught; the bench reaches all 512 sets, four colours and both banks of
   every tag array and fails on copies whose snoop searches two colours, that
-  drop VA[13], whose loads take the other bank's hit, and on the 16 KB RTL;
-  the tag row north kept over the data pairs north for its overflow
-  (`runs/size_floorplan_trial.rst`); the outline set from the trial synthesis
-  at 52.0% (`runs/size_trial_synthesis.rst`); each data macro leads its read
-  bank by 0.193 to 0.204 ns and every tag bank stays 0.079 ns or less ahead of
-  the registers; its working sign-off passed every check but `record`, which
-  was then recorded (`runs/size_layout.rst`).
+  drop VA[13], whose loads take the other bank's hit, and on the 16 KB RTL
+  (`make size-bench-cross`); the tag row north (`runs/size_floorplan_trial.rst`);
+  the outline set from the trial synthesis (`runs/size_trial_synthesis.rst`);
+  each data macro leads its read bank by 0.191 to 0.208 ns, the physical-tag
+  and first virtual-tag banks stay 0.149 ns or less ahead of the registers'
+  mean, and the second virtual-tag copy's banks 0.213 and 0.252 ns (Open).
+  The locked workload passes here in the RTL and on the routed netlist, so its
+  sign-off measures the bench figures, power and IR drop itself.
 
-Release 1.7 is commit 07c226f. It adds `l1d_32k`; the seven levels of
-release 1.6 are built from the same files as in release 1.6, and their
-synthesized netlists and routed DEFs equal release 1.6's to the byte
-(`runs/release_1_6.sha256`). Its release run from a clean clone beside the
-locked limits gave SIGNOFF PASS with the release bars at all eight levels, in
-130 minutes, and `make signoff` passed 78 steps with none failed and seven
-open in `signoff/pending`. The figures below come from that run
-(`runs/release_1_7.rst`, which also has each level's worst setup and hold
-path); its DEFs equal the working runs' to the byte, so the seven earlier
-levels' figures are release 1.6's and the `l1d_32k` column equals its working
-sign-off on the layout of abe2111 with the netlist of 2a19fac
-(`runs/size_layout.rst`), but for its mutants, which are the release run's.
-Later commits change records and documents only.
+The figures below come from `make signoff SIGNOFF_FLAGS=--record` at commit
+af5b5f0, the whole sign-off of all eight levels and every own check
+(`runs/port_mends.rst`, "Sign-off"), and the rows marked "stand-in" from
+`make standin-signoff` at every level at the same commit. `l1d_dual` and
+`l1d_32k` come from their sign-offs run again at 68fe7c7, which names the
+levels in the pending rows of power, IR drop and the goals. 7430f19 then adds
+`miss_join` to the extra bench of every level, which feeds only coverage and
+mutants, open at every level; the coverage and mutant figures are the
+stand-in's at that commit.
+No release has been run on the present RTL, since no level can be signed off
+while the locked testbench fails.
+
+Release 1.7 is commit 07c226f, the last release. It added `l1d_32k`, and its
+release run from a clean clone beside the locked limits gave SIGNOFF PASS
+with the release bars at all eight levels in 130 minutes
+(`runs/release_1_7.rst`). Its levels carry the five faults that 693bab5
+mends.
 
 Release 1.6 is commit b845b63. It added `l1d_eco_readonce`, and its release
 run gave SIGNOFF PASS at all seven levels in 117 minutes
@@ -191,34 +215,34 @@ each.
 
 | target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | `l1d_dual` | `l1d_eco_readonce` | `l1d_32k` | source |
 |---|---|---|---|---|---|---|---|---|---|---|
-| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
-| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | bench, test=workload |
-| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | 6 | 5 | 5 | 5 | bench, test=workload |
-| ReadOnce upgrades on its workload | fewer than with sharing ReadOnce (256 on the counter copy) | | | | | | | 0 | 0 | bench, test=readonce; `make readonce-upgrades` |
+| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 | bench, test=workload |
+| load hit latency without contention | at most 4 cycles | 4 (stand-in) | 4 (stand-in) | 4 (stand-in) | 4 (stand-in) | 4 (stand-in) | 4 (stand-in) | 4 (stand-in) | 4 | bench, test=workload |
+| snoop CR latency without contention | at most 6 cycles | 5 (stand-in) | 5 (stand-in) | 5 (stand-in) | 5 (stand-in) | 6 (stand-in) | 5 (stand-in) | 5 (stand-in) | 5 | bench, test=workload |
+| ReadOnce upgrades on its workload | fewer than with sharing ReadOnce (256 on the counter copy) | | | | | | | 0 | 0 (stand-in) | bench, test=readonce; `make readonce-upgrades` |
 | port budgets, core side | 3.5 ns (base), 4.35 ns (ECO, `l1d_dual`), 3.85 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.35 ns) | met (4.35 ns) | met (4.35 ns) | sign-off sdc and slack |
 | port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO, `l1d_dual`), 4.20 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.75 ns) | met (4.75 ns) | met (4.75 ns) | sign-off sdc and slack |
-| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.870 ns | +0.048 ns | +0.870 ns | +0.043 ns | +0.165 ns | +0.665 ns | +0.054 ns | +0.479 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +17.11 ns | +17.11 ns | +17.11 ns | +17.11 ns | +17.09 ns | +17.36 ns | +17.11 ns | +17.14 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.100 ns | +0.062 ns | +0.100 ns | +0.062 ns | +0.094 ns | +0.087 ns | +0.062 ns | +0.089 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers, checked for `l1d_dual`: 0.101 ns at most) | 0.328 ns slow, 0.146 ns fast | every sink within 10 ps of `l1d` (largest -2.9 ps) | every sink within 10 ps of `l1d` (largest +0.3 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.522 ns slow | 0.311 ns slow, 0.176 ns fast | every sink within 10 ps of `l1d_eco_metal` (largest -2.1 ps) | 0.478 ns slow, 0.226 ns fast; tag banks at most 0.079 ns ahead | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.610 ns slow (`ring_clk` 0.442 ns) | same | same | same | 1.978 ns slow (`ring_clk` 0.448 ns) | 1.732 ns slow (`ring_clk` 0.466 ns) | same as `l1d_eco_metal` | 1.993 ns slow (`ring_clk` 0.436 ns) | `scripts/check_clock_tree.py` |
-| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`) | | | | | 0.199 to 0.207 ns |  |  | 0.193 to 0.204 ns | `scripts/check_clock_tree.py` |
-| clock wires against the start | equal | | 1,247 clock nets equal | 1,247 equal | 1,247 equal |  |  | 1,247 equal |  | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances | | 128 of 36,707 (0.35%) | no cell changed | no cell changed |  |  | 12 of 36,707 (0.03%) |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
-| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | 53 nets on Metal1 to Metal5 and Via1 to Via4; top metals unchanged |  | `scripts/check_metal_change.py`, sign-off frozen layers |
-| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,898 of 19,898 cones | patched RTL: 19,893 of 19,893 cones | patched RTL: 19,893 of 19,893 cones | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | ReadOnce RTL: 19,893 of 19,893 cones; before the edit, fails at exactly the 14 registers of the edit table | own copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.17% VDD, 0.14% VSS | 0.17%, 0.14% | 0.17%, 0.14% | 0.17%, 0.14% | 0.20%, 0.18% | 0.19%, 0.16% | 0.17%, 0.14% | 0.23%, 0.20% | sign-off ir |
-| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.58 mW | 26.58 mW | 26.59 mW | 26.59 mW | 30.27 mW | 26.32 mW | 26.30 mW | 33.01 mW | sign-off power |
-| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.4% | 52.4% | 52.4% | 52.4% | 52.8% | 52.3% | 52.4% | 52.0% | `scripts/check_floorplan.py` |
+| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.666 ns | +0.064 ns | +0.666 ns | +0.064 ns | +0.335 ns | +0.730 ns | +0.064 ns | +0.494 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +16.86 ns | +16.87 ns | +16.86 ns | +16.87 ns | +17.24 ns | +16.85 ns | +16.87 ns | +17.19 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.097 ns | +0.086 ns | +0.097 ns | +0.086 ns | +0.083 ns | +0.094 ns | +0.087 ns | +0.074 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers' mean, checked for `l1d_dual` and `l1d_32k`) | 0.414 ns slow, 0.235 ns fast | every sink within 10 ps of `l1d` (largest -4.9 ps) | every sink within 10 ps of `l1d` (largest +0.5 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.555 ns slow, 0.247 ns fast | 0.309 ns slow, 0.152 ns fast; SRAMs at most 0.062 ns ahead | every sink within 10 ps of `l1d_eco_metal` (largest -2.7 ps) | 0.461 ns slow, 0.209 ns fast; the two banks of `u_vtag1` 0.213 and 0.252 ns ahead at slow, over 0.2 ns (Open) | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.964 ns slow (`ring_clk` 0.436 ns) | same | same | same | 1.935 ns slow (`ring_clk` 0.447 ns) | 1.694 ns slow (`ring_clk` 0.420 ns) | same as `l1d_eco_metal` | 1.923 ns slow (`ring_clk` 0.427 ns) | `scripts/check_clock_tree.py` |
+| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`, `l1d_32k`) | | | | | 0.187 to 0.214 ns |  |  | 0.191 to 0.208 ns | `scripts/check_clock_tree.py` |
+| clock wires against the start | equal | | 1,219 clock nets equal | 1,219 equal | 1,219 equal |  |  | 1,219 equal |  | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances | | 120 of 36,705 (0.33%) | no cell changed | no cell changed |  |  | 20 of 36,705 (0.05%) |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
+| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | 40 nets changed by the stage; top metals unchanged |  | `scripts/check_metal_change.py`, sign-off frozen layers |
+| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,798 of 19,798 cones, and as a whole | patched RTL: 19,794 of 19,794 cones, and as a whole | patched RTL: 19,794 of 19,794 cones, and as a whole | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | ReadOnce RTL: 19,794 of 19,794 cones; as a whole, no answer (Open); before the edit, fails at exactly the 14 registers of the edit table | own copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence`, `readonce-equivalence` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.24% VDD, 0.21% VSS (stand-in) | 0.24%, 0.21% (stand-in) | 0.24%, 0.21% (stand-in) | 0.24%, 0.21% (stand-in) | 0.25%, 0.23% (stand-in) | 0.17%, 0.12% | 0.24%, 0.22% (stand-in) | 0.28%, 0.23% | sign-off ir |
+| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.44 mW (stand-in) | 26.44 mW (stand-in) | 26.44 mW (stand-in) | 26.44 mW (stand-in) | 30.17 mW (stand-in) | 26.88 mW | 27.14 mW (stand-in) | 32.63 mW | sign-off power |
+| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.3% | 52.3% | 52.3% | 52.3% | 52.9% | 52.5% | 52.3% | 51.8% | `scripts/check_floorplan.py` |
 | aspect ratio | about 1.6:1 (about 1.14:1 for `l1d_dual`) | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | same | 1.138 (core 1,820.2 by 1,598.9 um) | same | 1.600 (core 2,661.6 by 1,663.2 um) | `scripts/check_floorplan.py` |
 | die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | same | 1,840.32 by 1,621.62 um (2,984,300 um2) | same | 2,681.76 by 1,685.88 um (4,521,126 um2; at most 4,650,000) | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,700, of which 945 spares (35,755 others; 35,000 open) | 36,700 | 36,700 | 36,700 | 37,516, of which 945 spares (36,571 others; 35,000 open) | 36,294, of which 810 spares (35,484 others; 35,000 open) | 36,710, of which 945 spares (35,765 others) | 42,410, of which 1,170 spares (41,240 others; at most 41,500) | sign-off size, `scripts/check_cell_count.py` |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,698, of which 945 spares (35,753 others; 35,000 open) | 36,698 | 36,698 | 36,698 | 37,673, of which 945 spares (36,728 others; 35,000 open) | 36,919, of which 810 spares (36,109 others; 35,000 open) | 36,711, of which 945 spares (35,766 others) | 41,285, of which 1,170 spares (40,115 others; at most 41,500) | sign-off size, `scripts/check_cell_count.py` |
 | spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | 63 groups, 945 cells | 54 groups, 810 cells, 200 um | none used by the change | 78 groups, 1,170 cells, 200 um | `scripts/check_floorplan.py` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 19, by up to 4 tracks (open) | | | | 12, by 1 track (open; at most 19 for this level) | 1, by 1 track (open) |  | 1, by 1 track (open) | `scripts/check_route_overflow.py` |
-| scan | 8 chains within 5% | 726 to 727 flip-flops | same chains, shifted | same, shifted | same, shifted | 732 flip-flops each | 725 to 726 flip-flops | same chains, shifted | 763 to 764 flip-flops | scan shift simulation |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 24, by up to 4 tracks (open) | | | | 10, by up to 3 tracks (open; at most 19 for this level) | 8, by 1 track (open) |  | 1, by 1 track (open) | `scripts/check_route_overflow.py` |
+| scan | 8 chains within 5% | 722 to 723 flip-flops | same chains, shifted | same, shifted | same, shifted | 727 to 728 flip-flops | 721 to 722 flip-flops | same chains, shifted | 759 flip-flops each | scan shift simulation |
 | DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
-| coverage, lines and branches | at least 90% | 99.2%, 98.9% | same | 99.2%, 98.9% (patched bench) | same | 99.3%, 99.0% (patched bench) | 99.2%, 98.9% (patched bench) | 99.2%, 98.9% (patched bench) | 99.3%, 98.9% (level's bench) | sign-off coverage |
-| mutants, all and control | 85% and 70% | 93.3% at the release (96.7% with the extra bench), 100% | 93.3%, 100% | 90.0% at the release (93.3% with the extra bench), 100% | 90.0% (93.3%), 100% | 86.7% (90.0% with the extra bench), 100% | 90.0% at the release (93.3% with the extra bench), 100% | 93.3% at the release, 100% | 96.7% at the release, 100% | sign-off mutants |
+| coverage, lines and branches | at least 90% | 99.2%, 99.0% (stand-in) | same (stand-in) | 99.2%, 99.0% (stand-in) | same (stand-in) | 99.3%, 98.9% (stand-in) | 99.2%, 99.0% (stand-in) | 99.2%, 99.0% (stand-in) | 99.3%, 98.9% (stand-in) | sign-off coverage |
+| mutants, all and control | 85% and 70% | 96.7%, 100% (stand-in) | 96.7%, 100% (stand-in) | 93.3%, 100% (stand-in) | 93.3%, 100% (stand-in) | 96.7%, 100% (stand-in) | 93.3%, 100% (stand-in) | 93.3%, 100% (stand-in) | 96.7%, 100% (stand-in) | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
@@ -228,6 +252,39 @@ outline and the top metals against their starts, and the ReadOnce level's
 freezes the clock tree, ports, pin order, outline and the top metals against
 `l1d_eco_metal`'s routed layout. Every level's figures are in
 `runs/signoff.csv`, and `runs/README.rst` has every run and its record.
+
+### Closed after release 1.7
+
+- Five faults at the ports, each against a rule of the interface document or
+  of AMBA AXI (review cases H1 to H5): the W burst no longer waits for the AW
+  transfer, a unique fill that hands its store back installs E whatever
+  IsShared says, a pipe parks four misses, the ring's counter crosses at any
+  ratio of the two clocks, and write-back errors are reported in B order. Each
+  has a test in the extra bench that fails on the RTL of ee99c02 and passes on
+  693bab5, at every level, and every level is laid out again
+  (`runs/port_mends.rst`). Every ECO, metal and ReadOnce stage and patch runs
+  on the new layouts as before, so none is retired; the digests of releases
+  1.3 to 1.6 hold the RTL before the mends, and `make release-digests` runs in
+  a checkout of ee99c02.
+- The interface document gives the new W rule, the range of `ring_clk`
+  periods over which the ring's bounds hold (15 ns and up, timed at 40 ns),
+  when a miss joins a fill and when a later one is answered, the install after
+  a hand-back, the first CD beat from a write-back entry, the interconnect's
+  duties on write responses and DVM, and the ring's behaviour after
+  `ring_rst_n` and with `ring_clk` stopped.
+- The ECO stages keep their obstructions off the ports' pin shapes, which the
+  metal stage met on the new base at the `clk` pin.
+- Two mutants of the stand-in's draw survived every run on the mended RTL,
+  and each has a test in the extra bench that catches it at every level:
+  `ring_counter` now ends with 16 core resets that capture while `rst_n` is
+  low (the `clk` side's start of requests in reset, `u_ring_sync.running`
+  stuck at 1), and `miss_join` times the answer of a load that joins a fill
+  in flight (`entry_open` stuck at 0, which drew at `l1d_130`). The interface
+  document states that the ring's copy keeps the counter while `rst_n` is
+  low.
+- The own check `random_start` runs every seed and stands in
+  `signoff/pending` with the locked testbench's other runs;
+  `make random-start-w-first` runs its seeds on the patched copy.
 
 ### Closed in release 1.7
 
@@ -391,46 +448,63 @@ freezes the clock tree, ports, pin order, outline and the top metals against
 
 ### Open
 
+- The locked testbench (`tb/l1d_tb.sv`, a locked copy that the project does
+  not edit) pairs each W beat with an AW transfer that it has already seen and
+  fails on "W beat before its AW transfer", while its slave's random WREADY
+  takes W beats before AW. AMBA AXI, A3.3.1 allows that order, and the
+  write-back buffer now uses it (interface document, Fills and write-backs),
+  so most of its runs fail at every level: the sign-off's bench, gate
+  simulations, coverage, mutants, power, IR drop and the bench and power
+  goals, and the own check `random_start`, stand in `signoff/pending`, and no
+  level can be signed off until the locked copy joins such beats to the next
+  AW transfer. `tests/locked_bench/w_before_aw.patch` is that change on a
+  copy; `make bench-w-first`, `make random-start-w-first` and
+  `make standin-signoff` run on it, and their figures are marked as the
+  stand-in's wherever they are quoted (`runs/port_mends.rst`).
 - Two targets of release 1.1, each in `signoff/pending` with what limits it
   (`runs/clock_gating.rst`, `runs/spare_cells.rst`,
   `runs/speed_grade_layout.rst`):
-  - Cells: 35,755 other than the 945 spares, against 35,000, and 36,571 at
-    `l1d_130`. Synthesis keeps 27,026 with the gates that repair restructures,
-    and the port buffers, clock tree and the trees of `scan_en` and the resets
-    are at the least their limits allow; repair adds about 4,900, and at
-    7.69 ns about 1,000 more, most of them setup and hold buffers.
-  - Global-route overflow: 19 edges, by up to 4 tracks, all upright edges at
-    the corners of the lower even data macro's east end and at the foot of the
-    spine beside the lower odd macro, where the gcells that straddle a macro's
-    edge keep 3 to 20 of their upright tracks (own check `route_overflow`);
-    12 edges by 1 track at the same corners in `l1d_130`.
-    Detailed routing closes with no violation.
+  - Cells: 35,753 other than the 945 spares, against 35,000, and 36,728 at
+    `l1d_130`. The port buffers, clock tree and the trees of `scan_en` and the
+    resets are at the least their limits allow, and setup, slew and hold
+    repair add the rest, more of it at 7.69 ns.
+  - Global-route overflow: 24 edges, by up to 4 tracks, all upright edges at
+    the lower even data macro's east end, below it and at its pin edge, and
+    two below the lower odd macro's west end, where the gcells that straddle a
+    macro's edge keep few of their upright tracks (own check
+    `route_overflow`); 10 edges, by up to 3 tracks, at the corners of both
+    lower data macros beside the spine in `l1d_130`. Detailed routing closes
+    with no violation.
 - `l1d_dual`, in `signoff/pending` with what limits it (`runs/dual_layout.rst`):
-  35,484 cells other than the 810 spares, against 35,000, with the same
-  causes as the base (two placement densities gave more); and one gcell edge
-  over capacity by one track at the odd channel's north-west corner, where
-  the other column order left three and two cuts of the mouths' rows one or
-  two. Its fill entries stand about 0.6 mm from the R pins, not by them as
-  the plan first asked, because fencing them there raised the overflow to 18
-  edges and cost their gate-enable class 0.15 ns; the class keeps +0.95 ns on
-  the routed layout. Its Liberty models' ring hold arcs stand 27 to 42 ps
-  above the layout's (bound 50 ps, on the safe side), against 8.5 ps at most
-  for `l1d_130`, and the cause was not traced.
-- Mutants that survive within the bars (`runs/mutants.rst`): the miss-slot
-  address without a reset, which no port can see, at every level; on the
-  locked bench alone the LRU fill compare of set 211, which the extra bench
-  catches but a release does not count; and on the metal levels' own draw
-  fill entry 2's error bit cleared while the entry is free, where nothing
-  reads it, which no port can see (a module-level proof stands beside it).
-  The patched bench of the metal levels could take the extra bench's
-  replacement test, which would count at their release; it was not added
-  there, only to the ReadOnce level's bench. At `l1d_eco_readonce` mutants 16
-  and 28 survive, the same two as above.
-- `l1d_eco_readonce`: 35,765 cells other than the 945 spares, against
-  release 1.1's 35,000, as at `l1d_eco_metal` plus ten; no own cell-count
-  check runs at the ECO levels. After four keep-out rounds one to three
-  segments of the changed nets still run beside a clock wire; the sink check
-  measures them (largest 2.1 ps, limit 10 ps). The message model lets only
+  36,109 cells other than the 810 spares, against 35,000, with the same
+  causes as the base (two placement densities gave more at release 1.7); and
+  8 gcell edges over capacity by one track each at the lower corner of
+  `u_data_way1_odd`, where the odd channel's wires turn north along the
+  column (one edge there at release 1.7, where the other column order had
+  left three). Its fill entries stand about 0.6 mm from the R pins, not by
+  them as the plan first asked, because fencing them there raised the
+  overflow to 18 edges and cost their gate-enable class 0.15 ns at release
+  1.7. Its Liberty models stand up to 41.0 ps off the layout's timing (bound
+  50 ps), against 4.3 ps for `l1d_130` and 30.0 to 31.5 ps at the other
+  levels, and the cause was not traced.
+- Mutants that survive within the bars, in the stand-in's draws at 7430f19
+  (`runs/mutants.rst`, `runs/port_mends.rst`): the miss-slot address without
+  a reset, which no port can see, at every level; and at the levels with the
+  metal change's function (`l1d_metal`, `l1d_eco_metal`, `l1d_dual`,
+  `l1d_eco_readonce`) fill entry 2's error bit cleared while the entry is
+  free, where nothing reads it, which no port can see (a module-level proof
+  stands beside it). No draw has been run with the locked testbench alone,
+  which is what a release counts.
+- `l1d_eco_readonce`: the proof of the edited netlist against the ReadOnce
+  RTL as a whole (`make readonce-equivalence`) ended with no answer after
+  every one of its 19,794 cones was proved: the tool found no relation
+  between the registers in its search and asks for the resets to be named,
+  which would prove less than the other levels' whole proofs, so the step
+  stays failed; at release 1.7 it proved 2,646 points. 35,766 cells other
+  than the 945 spares, against release 1.1's 35,000, as at `l1d_eco_metal`
+  plus 13; no own cell-count check runs at the ECO levels. After four
+  keep-out rounds three segments of the changed nets still run beside a
+  clock wire; the sink check measures them (largest 2.7 ps, limit 10 ps). The message model lets only
   the other agent issue ReadOnce, and only while it holds no copy, and leaves
   out the exact crresp bits, the counter and the registers' encoding; the
   pipeline model still claims the tag ports in S4 for a sharing or
@@ -438,17 +512,23 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   counterexample (a ReadOnce reader after a write-back of the kept line) only
   in its directed rounds, and takes CR before the write-back lands, since an
   entry keeps AWVALID low until the CR transfer.
-- `l1d_32k`: one gcell edge over capacity
-  by one track in the store buffer's cluster above the `st_` and `mmu_` pins,
-  which a lower placement density and two wider core-side stretches moved
-  without removing (`signoff/pending`, `runs/size_layout.rst`). The pipeline
+- `l1d_32k`: the two banks of `u_vtag1` take their clock 0.213 and 0.252 ns
+  ahead of the registers' mean at slow, over the plan's 0.2 ns (own check
+  `l1d_32k-signoff-clock-tree`, failed and not listed). The clock lead stage
+  aims each tag bank 0.10 ns ahead of the registers that capture its read
+  data (`TAG_CLOCK_LEAD`), not of the mean that the check measures, and on
+  this layout that left the second copy's banks over the bound; aiming the
+  tag banks at the mean itself is the likely remedy and was not tried.
+  Setup and hold are met there. One gcell edge over capacity by one track,
+  in the spine between the data pairs at the height of the read-bank strips
+  (`signoff/pending`, `runs/size_layout.rst`). The pipeline
   model keeps pipe 0 and the store in colour 0 and lets pipe 1 use colours 1
   to 3 only while no store is buffered, and the message model keeps stores in
   colour 0, so that each runs within five minutes. Its cell-count limit of
   41,500 is the plan's estimate corrected by the trial synthesis, not
-  release 1.1's 35,000. At `l1d_32k` mutant 28 survives, the same as above.
+  release 1.1's 35,000.
 - `l1d_130`: the mutant that leaves the even read bank's way-1 register
-  without a reset survives its draw; every reader of a read bank takes its
+  without a reset survived release 1.7's draw; every reader of a read bank takes its
   data only in the cycle after a capture, which loads both registers, so no
   port can see it. A module-level proof backs this in functional mode, with
   the readers' conditions read from the RTL; the fill buffer's condition has
@@ -458,7 +538,7 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   and the bench, because a snoop that hits writes the tags itself in S5
   (`runs/snoop_split.rst`). The data macros' clock lead is set by the
   lead ECO on one layout only; if a later layout needs a bank buffer on both
-  banks, the skew (0.522 ns, limit 0.6) may run short.
+  banks, the skew (0.555 ns, limit 0.6) may run short.
 - The metal levels' cone-by-cone proof takes no cut point, because the patched
   synthesis names its gates apart from the routed netlist's; its largest cone
   (1,578 cells) is proved whole.
@@ -473,9 +553,9 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   of the ECO revision").
 
 `signoff/pending` holds release 1.1's cell count and route overflow, for
-the 115 MHz levels, for `l1d_130` and for `l1d_dual`, and the route overflow
-of `l1d_32k`, and
-the project has no `tb/pending`, so no bench item is set aside. The block is
+the 115 MHz levels, for `l1d_130` and for `l1d_dual`, the route overflow
+of `l1d_32k`, the own check `random_start`, and at every level the checks
+that the locked testbench's runs feed; the project has no `tb/pending`. The block is
 one level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
@@ -483,7 +563,7 @@ one level, so flat timing across a hierarchy does not apply.
 | command | what it does |
 |---|---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, of `l1d_130`, of `l1d_dual`, of `l1d_eco_readonce` and of `l1d_32k`, the early sign-off of `l1d_32k`'s netlist, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds all eight levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, for `l1d_eco_readonce` the edit table, the proof, the disturbance, the clock wires and sinks against the start, the pin order, the patched bench's cross runs and the upgrade counts, for `l1d_32k` the pin order, the clock leads of every macro and the bench's cross runs, and builds and checks every level's hand-off views, and holds the levels of releases 1.3 to 1.6 to their digests; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
+| `make signoff` | rebuilds all eight levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets and their stand-in on the patched testbench, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, for `l1d_eco_readonce` the edit table, the proof, the disturbance, the clock wires and sinks against the start, the pin order, the patched bench's cross runs and the upgrade counts, for `l1d_32k` the pin order, the clock leads of every macro and the bench's cross runs, and builds and checks every level's hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
 | `make synth`, `make place` | synthesis; layout through detailed placement, spare cells included |
 | `make eco` | the ECO revision's layout, from the base's routed database |
 | `make metal-design`, `make metal-synth`, `make metal-bench` | the patched copy of the RTL and testbench (`eco/`), its synthesis, and its simulator runs |
@@ -502,7 +582,10 @@ one level, so flat timing across a hierarchy does not apply.
 | `make readonce-design`, `make readonce-synth`, `make readonce-model`, `make readonce-model-faults` | the ReadOnce copy (`eco/readonce.patch` after the counter patch), its synthesis, and its protocol models and their faults |
 | `make readonce`, `make l1d_eco_readonce-STEP`, `make readonce-picture` | the ReadOnce stage on `l1d_eco_metal`'s routed database; any of its sign-off steps (`-signoff-run`, `-disturbance`, `-clock-wires`, `-clock-tree`, ...); its picture with the new cells marked |
 | `make readonce-equivalence`, `make readonce-edit-table`, `make readonce-bench-cross`, `make readonce-upgrades` | the proof after the edit; the proof before it against the edit table; the patched bench on the counter and unqualified copies; the upgrade counts of the workload |
-| `make release-digests` | the levels of releases 1.3 to 1.6 against their SHA-256 |
+| `make release-digests` | the levels of releases 1.3 to 1.6 against their SHA-256, in a checkout of ee99c02 or earlier after `make signoff` there (the RTL since then builds other files) |
+| `make bench-w-first`, `make LEVEL=... bench-w-first` | every run of the level's locked testbench, on a copy whose AXI slave joins W beats that come before their AW transfer to the next one |
+| `make random-start-w-first` | the seeds of `make random-start` on that copy |
+| `make standin-signoff`, `make LEVEL=... standin-signoff` | the sign-off's bench, coverage, power, IR drop and goals with that copy in the level's design file; its verdict fails on the pending rows of the locked testbench, under which nothing fails there, so read its figures |
 
 `build/` holds every result. It may be a link to a folder outside the
 checkout; every target also works when it is an empty folder. Keep the
@@ -524,7 +607,7 @@ gives their versions and the step that each one runs.
 | folder | contents |
 |---|---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | the self-checking testbench with its reference model (the locked copy); an extra bench beside it (`tests/extra_bench`); inputs of the project's own checks (`tests/cases`) |
+| `tb/`, `tests/` | the self-checking testbench with its reference model (the locked copy); an extra bench beside it (`tests/extra_bench`); the patch of the locked testbench's W pairing (`tests/locked_bench`); inputs of the project's own checks (`tests/cases`) |
 | `model/` | Murphi models of the coherence protocol and of the pipeline |
 | `constraints/` | SDC by mode and revision, the port budgets, each revision's pin-order file |
 | `flow/`, `mk/` | one Tcl script per layout stage, the ECO's and the metal-only stages, and the make rules that run them |
