@@ -250,18 +250,20 @@ bound on that latency. Counted from the R transfer of the fill's last beat,
 the answer has ``ldN_rsp_valid`` high at these cycles when no other load is on
 the pipe and no other request waits in the fill buffer:
 
-============================  =======================  ========================
-load accepted, in cycles      shared fill              a store's unique fill
-from the last beat
-============================  =======================  ========================
-5 or more before              6 or 7                   6 or 7
-4 before                      7 or 8                   7 or 8
-3 before                      16 to 19                 8 or 9
-2 before to 8 after           16 to 19                 12 to 14
-9 after                       16 to 19                 free
-10 or more after              a hit, at cycle 4 to 6   free
-                              of its transfer
-============================  =======================  ========================
++----------------------------+-------------------------+------------------------+
+| load accepted, in cycles   | shared fill             | a store's unique fill  |
+| from the last beat         |                         |                        |
++============================+=========================+========================+
+| 5 or more before           | 6 or 7                  | 6 or 7                 |
++----------------------------+-------------------------+------------------------+
+| 4 before                   | 7 or 8                  | 7 or 8                 |
++----------------------------+-------------------------+------------------------+
+| 3 before                   | 16 to 19, or cycle 4 of | 8 or 9                 |
++----------------------------+ its transfer if that is +------------------------+
+| 2 before to 8 after        | later                   | 12 to 14               |
++----------------------------+                         +------------------------+
+| 9 or more after            |                         | free                   |
++----------------------------+-------------------------+------------------------+
 
 "Free" means that the load is answered either from the fill or as a hit after
 the install. The pipes take answers in alternate cycles, so a load of the
@@ -322,7 +324,7 @@ cycle or waits on a fill, without tying the store to misses of other lines.
 
 The head takes a pipe's slot by force when it has waited eight cycles for one,
 when six or more entries are full, and, when a load waits for a buffered
-store, from cycle 5 of that load's transfer. The pipe that loses the slot holds its load for a cycle.
+store, from cycle 4 of that load's transfer. The pipe that loses the slot holds its load for a cycle.
 
 ``st_idle`` is high exactly while the store buffer is empty and no store waits
 in a fill entry to merge. It is low from cycle 1 of a store's transfer until
