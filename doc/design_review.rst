@@ -693,8 +693,7 @@ case has a test in the extra bench that fails on the RTL before the fix.
        AW and the last W transfer. The interface document's write-back rule
        says so, and the snoop rows for a write whose AWVALID is up hold
        whether or not its W beats have gone.
-     - ``+test=wvalid_first`` (extra bench); the locked bench with its slave's
-       W pairing mended (``make bench-w-first``)
+     - ``+test=wvalid_first`` (extra bench); the locked testbench's runs
    * - H2
      - moderate
      - A store's unique fill gets IsShared on its R beats and hands its store

@@ -1,8 +1,4 @@
 include = "signoff/l1d.limits.toml"
-design = "$design"
-
-[vars]
-# The locked testbench's stand-in run names its own design file (make standin-signoff)
 design = "design.json"
 
 [files]

@@ -1,9 +1,5 @@
 include = "signoff/l1d_130.limits.toml"
 name = "l1d_130"
-design = "$design"
-
-[vars]
-# The locked testbench's stand-in run names its own design file (make standin-signoff)
 design = "build/l1d_130/design.json"
 
 # The level is synthesized at 7.69 ns from its own copy of the RTL, with the snoop-hit

@@ -1,9 +1,5 @@
 include = "signoff/l1d_32k.limits.toml"
 name = "l1d_32k"
-design = "$design"
-
-[vars]
-# The locked testbench's stand-in run names its own design file (make standin-signoff)
 design = "build/l1d_32k/design.json"
 
 # The level is synthesized at the final port budgets from its own copy of the RTL, with

@@ -1,9 +1,5 @@
 include = "signoff/l1d_dual.limits.toml"
 name = "l1d_dual"
-design = "$design"
-
-[vars]
-# The locked testbench's stand-in run names its own design file (make standin-signoff)
 design = "build/l1d_metal/design.json"
 
 # The level is synthesized at the final port budgets from the counter-patched copy of

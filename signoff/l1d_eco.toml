@@ -1,6 +1,6 @@
 include = ["signoff/l1d_eco.targets.toml", "signoff/l1d.limits.toml"]
 name = "l1d_eco"
-design = "$design"
+design = "design.json"
 
 # The RTL is unchanged, so the synthesized netlist is the base revision's.
 [files]
@@ -9,8 +9,6 @@ def = "$eco/6_final.def"
 gds = "$eco/6_final.gds"
 
 [vars]
-# The locked testbench's stand-in run names its own design file (make standin-signoff)
-design = "design.json"
 base = "build/l1d"
 eco = "build/l1d_eco"
 

@@ -1,6 +1,6 @@
 include = ["signoff/l1d_eco.targets.toml", "signoff/l1d.limits.toml"]
 name = "l1d_eco_metal"
-design = "$design"
+design = "build/l1d_metal/design.json"
 
 # The synthesized netlist is that of the patched RTL, which equivalence compares with.
 [files]
@@ -9,8 +9,6 @@ def = "$metal/6_final.def"
 gds = "$metal/6_final.gds"
 
 [vars]
-# The locked testbench's stand-in run names its own design file (make standin-signoff)
-design = "build/l1d_metal/design.json"
 eco = "build/l1d_eco"
 metal = "build/l1d_eco_metal"
 
