@@ -252,6 +252,8 @@ module l1d_fill_buffer #(
   logic                  read_stage2;
   logic                  pair_stage1;
   logic                  pair_stage2;
+  logic [NUM_FILL-1:0]   install_ready;
+  logic [NUM_FILL-1:0]   search_ready;
   logic                  install_found;
   logic [2:0]            install_index;
   logic                  search_found;
@@ -656,18 +658,28 @@ module l1d_fill_buffer #(
     end
   end
 
-  // Pick the next entry for the array sequencer, installs first
+  // Find the entries that may take the array sequencer
+  always_comb begin
+    for (int e = 0; e < NUM_FILL; e++) begin
+      install_ready[e] = (entry_state[e] == ENTRY_FULL) & !entry_store[e] & !entry_error[e] & !entry_waited[e] & !entry_granted[e];
+      search_ready[e] = (entry_state[e] == ENTRY_COMPARE) & !entry_blocked[e];
+    end
+  end
+
+  // Pick the oldest of them, installs first
+  // Entries are taken in allocation order, so that each one waits for at most the entries older
+  // than itself. An order by entry number lets the low entries pass a high one for ever.
   always_comb begin
     install_found = 1'b0;
     install_index = '0;
     search_found = 1'b0;
     search_index = '0;
     for (int e = NUM_FILL - 1; e >= 0; e--) begin
-      if ((entry_state[e] == ENTRY_FULL) & !entry_store[e] & !entry_error[e] & !entry_waited[e] & !entry_granted[e]) begin
+      if (install_ready[e] & !(|(entry_older[e] & install_ready))) begin
         install_found = 1'b1;
         install_index = 3'(e);
       end
-      if ((entry_state[e] == ENTRY_COMPARE) & !entry_blocked[e]) begin
+      if (search_ready[e] & !(|(entry_older[e] & search_ready))) begin
         search_found = 1'b1;
         search_index = 3'(e);
       end

@@ -1,5 +1,10 @@
 // Directed port tests of l1d
 
+// Fill entries of the block under test, 3 to 6
+`ifndef FILL_ENTRIES
+`define FILL_ENTRIES 3
+`endif
+
 module l1d_extra_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -116,7 +121,9 @@ module l1d_extra_tb;
   logic ring_out;
   logic [7:0] scan_out;
 
-  l1d dut (
+  l1d #(
+    .NUM_FILL(`FILL_ENTRIES)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .ld0_req_valid(ld_req_valid[0]),
@@ -317,6 +324,8 @@ module l1d_extra_tb;
   longint accepted_at[logic [31:0]];
   int latency_of[logic [31:0]];
   int answered = 0;
+  int accepted = 0;
+  int longest_wait = 0;
 
   function automatic int free_tag(int pipe);
     for (int t = 0; t < 16; t++)
@@ -335,6 +344,7 @@ module l1d_extra_tb;
         if (ld_req_valid[p] && ld_req_ready[p]) begin
           outstanding[p][int'(ld_req_tag[p])] = '{ld_req_vaddr[p], cycle};
           accepted_at[ld_req_vaddr[p]] = cycle;
+          accepted++;
           void'(load_queue[p].pop_front());
           offering = 1'b0;
         end
@@ -373,6 +383,8 @@ module l1d_extra_tb;
           vaddr = outstanding[p][tag].vaddr;
           line = pa_line(vaddr);
           latency_of[vaddr] = int'(cycle - outstanding[p][tag].accepted);
+          if (latency_of[vaddr] > longest_wait)
+            longest_wait = latency_of[vaddr];
           if (failing_lines.exists(line)) begin
             error_answers++;
             if (ld_rsp_err[p] !== 1'b1 || ld_rsp_data[p] !== 64'd0)
@@ -506,6 +518,7 @@ module l1d_extra_tb;
   bit held_lines[bit [26:0]];
   bit shared_answers = 1'b0;
   int entry_reads[8] = '{default: 0};
+  longint entry_last_ar[8] = '{default: -1};
   int serving = -1;
 
   // The next AR of entry `armed_entry` gets SLVERR on beat `armed_beat`, and -1 then disarms it
@@ -534,7 +547,11 @@ module l1d_extra_tb;
         line = axi_araddr[31:5];
         if (axi_arlen !== 8'd3 || axi_arburst !== 2'b10 || axi_arsize !== 3'd3)
           fail($sformatf("AR for %h is not a four-beat WRAP burst of dwords", axi_araddr));
+        if (int'(axi_arid) >= `FILL_ENTRIES)
+          fail($sformatf("AR for %h with ID %0d, and the block has %0d fill entries", axi_araddr,
+                         axi_arid, `FILL_ENTRIES));
         entry_reads[axi_arid]++;
+        entry_last_ar[axi_arid] = cycle;
         line_entry[line] = int'(axi_arid);
         error_beat = -1;
         if (armed_entry >= 0 && axi_arid == 3'(armed_entry)) begin
@@ -1768,6 +1785,132 @@ module l1d_extra_tb;
       error_order_round(offset + 4, offset, 1'b0);
   endtask
 
+  // Every fill entry goes on to answer its loads (interface document, Fills and write-backs).
+  // Both pipes offer a load in every cycle to 128 lines, eight pages with VA[12] = 0 at sixteen
+  // line offsets, so eight lines meet in each of 16 sets and keep evicting each other, and every
+  // entry stays busy. The MMU answers in the cycle after each request and R follows AR at once.
+  // Each pipe draws its own repeatable sequence from +seed.
+  int unsigned order_seed = 1;
+  int order_cycles = 20000;
+  longint unsigned order_state[2];
+
+  // Bound on the wait of an accepted load, in cycles
+  // The array sequencer spends 13 cycles on each fill here (a search of 5 and an install of 8),
+  // so the fills end about every 13 cycles, whatever NUM_FILL is. A load may wait in the skid
+  // behind one other load, then for an entry behind the other seven miss slots of the two pipes,
+  // then at the sequencer behind at most five older fills. That is about 15 fills of 13 cycles,
+  // and its own fill adds about 30 (MMU, search, AR, four beats and the answer), so about 230
+  // cycles in all. A miss that finds its line's fill past the last beat is refused and asks again
+  // behind the other slots, which adds about 100 cycles each time, and the bound allows three such
+  // refusals. An entry that the younger ones keep passing leaves its loads waiting for thousands.
+  localparam int ORDER_BOUND = 600;
+
+  // Step the pipe's xorshift generator
+  function automatic int unsigned order_draw(int pipe);
+    order_state[pipe] ^= order_state[pipe] >> 12;
+    order_state[pipe] ^= order_state[pipe] << 25;
+    order_state[pipe] ^= order_state[pipe] >> 27;
+    return int'((order_state[pipe] * 64'h2545_f491_4f6c_dd1d) >> 32);
+  endfunction
+
+  // Draw one of the 128 lines and a dword of it
+  function automatic logic [31:0] order_va(int pipe);
+    int unsigned draw;
+    logic [19:0] vpn;
+    draw = order_draw(pipe);
+    vpn = 20'h2_4c00 + 20'(draw % 8) * 20'h0_1046;
+    return {vpn, 7'(8 * (draw / 8 % 16) + 5), 2'(draw / 128), 3'b000};
+  endfunction
+
+  // Name the entries that have sent no AR within the bound
+  function automatic string idle_entries();
+    string names;
+    names = "";
+    for (int id = 0; id < `FILL_ENTRIES; id++)
+      if (cycle - entry_last_ar[id] > ORDER_BOUND) begin
+        string last;
+        last = entry_last_ar[id] < 0 ? "none yet" : $sformatf("last at cycle %0d", entry_last_ar[id]);
+        names = {names, names == "" ? "" : ", ", $sformatf("%0d (%s)", id, last)};
+      end
+    if (names == "")
+      return "every entry sent an AR within the bound";
+    return {"no AR within the bound from entry ", names};
+  endfunction
+
+  // a load past the bound
+  typedef struct {
+    int pipe;
+    int tag;
+    longint accepted;
+    logic [31:0] vaddr;
+  } late_load_t;
+
+  task automatic test_fill_order();
+    late_load_t late[$];
+    bit seen[2][longint];
+    longint start;
+    void'($value$plusargs("seed=%d", order_seed));
+    void'($value$plusargs("order_cycles=%d", order_cycles));
+    for (int p = 0; p < 2; p++)
+      order_state[p] = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(2 * order_seed + p) * 64'hbf58_476d_1ce4_e5b9);
+    mmu_delay = 0;
+    step_name = "fill order";
+
+    $display("%s: %0d fill entries, seed %0d, %0d cycles, bound %0d cycles", step_name,
+             `FILL_ENTRIES, order_seed, order_cycles, ORDER_BOUND);
+
+    start = cycle;
+    while (cycle - start < order_cycles || !quiet()) begin
+      @(posedge clk);
+      if (cycle - start == order_cycles + 20000)
+        fail_hung($sformatf("no quiet 20000 cycles after the last load: %0d and %0d loads outstanding",
+                            outstanding[0].size(), outstanding[1].size()));
+
+      // keep both pipes offering
+      if (cycle - start < order_cycles)
+        for (int p = 0; p < 2; p++)
+          while (load_queue[p].size() < 4)
+            load_queue[p].push_back(order_va(p));
+
+      // report each load that passes the bound once
+      // Only keys that exist are read: a read of a missing key would add it.
+      for (int p = 0; p < 2; p++)
+        foreach (outstanding[p][tag])
+          if (cycle - outstanding[p][tag].accepted > ORDER_BOUND && !seen[p].exists(outstanding[p][tag].accepted)) begin
+            seen[p][outstanding[p][tag].accepted] = 1'b1;
+            late.push_back('{p, tag, outstanding[p][tag].accepted, outstanding[p][tag].vaddr});
+            fail($sformatf("pipe %0d load of %h (tag %0d), accepted at cycle %0d, not answered in %0d cycles (%s)",
+                           p, outstanding[p][tag].vaddr, tag, outstanding[p][tag].accepted,
+                           ORDER_BOUND, idle_entries()));
+          end
+
+      // note when a late load is answered at last
+      foreach (late[i]) begin
+        bit answered_now;
+        answered_now = 1'b1;
+        if (outstanding[late[i].pipe].exists(late[i].tag))
+          answered_now = outstanding[late[i].pipe][late[i].tag].accepted != late[i].accepted;
+        if (answered_now) begin
+          $display("%s: pipe %0d load of %h answered %0d cycles after its acceptance", step_name,
+                   late[i].pipe, late[i].vaddr, cycle - late[i].accepted);
+          late.delete(i);
+          break;
+        end
+      end
+
+      if ((cycle - start) % 2000 == 0)
+        $display("%s: cycle %0d, %0d loads accepted, %0d answered, %0d ARs, longest wait %0d cycles",
+                 step_name, cycle - start, accepted, answered, ar_log.size(), longest_wait);
+    end
+
+    if (answered != accepted)
+      fail($sformatf("%0d loads accepted and %0d answered", accepted, answered));
+    $display("%s: %0d loads accepted, %0d answered, %0d ARs, longest wait %0d cycles, bound %0d",
+             step_name, accepted, answered, ar_log.size(), longest_wait, ORDER_BOUND);
+    for (int id = 0; id < `FILL_ENTRIES; id++)
+      $display("%s: entry %0d sent %0d ARs", step_name, id, entry_reads[id]);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1792,6 +1935,7 @@ module l1d_extra_tb;
       "ring_counter": test_ring_counter();
       "writeback_error_order": test_writeback_error_order();
       "miss_join": test_miss_join();
+      "fill_order": test_fill_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -28,7 +28,7 @@ cases = [
 ]
 
 config = pathlib.Path("signoff/l1d.toml").read_text()
-benches = [b for b in tomllib.loads(config).get("extra_bench", []) if b["top"] == "l1d_extra_tb"]
+benches = [b for b in tomllib.loads(config).get("extra_bench", []) if b["top"] == "l1d_extra_tb" and not b.get("defines")]
 if len(benches) != 1:
     sys.exit("extra bench case: signoff/l1d.toml has no extra bench l1d_extra_tb")
 if config.count('design = "design.json"') != 1:
