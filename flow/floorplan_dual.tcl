@@ -159,6 +159,19 @@ foreach group $::env(DATA_CHANNELS) {
     $group $mouth_east $east $::env(CHANNEL_DENSITY)]
 }
 
+# Cap the tag channel in global placement
+# The load pipes' tag logic belongs beside the tag macros' pins, but logic drawn in
+# from the west can fill the channel's mouth at twice the density of the rest, and
+# then the wires that enter the channel find no horizontal tracks there. The cap is
+# taken away after global placement, as the data channels' caps are.
+foreach group $::env(CAPPED_CHANNELS) {
+  lassign [dict get $channels $group] west south east north
+  set cap_west [expr {$west - $halo_x}]
+  create_blockage -region [list $cap_west $south $east $north] -max_density $::env(CHANNEL_DENSITY)
+  stage_note [format "floorplan: %s channel %.2f to %.2f um, cells up to %s%% in global placement" \
+    $group $cap_west $east $::env(CHANNEL_DENSITY)]
+}
+
 # Share tie cells among the SRAMs' held inputs
 # Up to TIE_FANOUT neighbouring tied pins along an SRAM's edge share one tie, which
 # placement puts beside them. The shared nets are kept from repair, which would give

@@ -34,7 +34,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
-# Take away the density caps over the data channels
+# Take away the density caps over the channels
 # The detailed placer would treat them as closed; the channel mouths stay blocked.
 set caps 0
 foreach blockage [[ord::get_db_block] getBlockages] {

@@ -19,6 +19,7 @@ export MACRO_COLUMN = ptag=u_ptag.u_macro \
   tag=u_vtag0.u_macro,u_vtag1.u_macro \
   even=u_data_way0_even.u_macro,u_data_way1_even.u_macro
 export DATA_CHANNELS = odd even
+export CAPPED_CHANNELS = tag
 
 # The ACE port registers stand by the ACE pins, which have one position.
 export ACE_SHIFT = 0
