@@ -358,6 +358,11 @@ A fill goes through these steps:
 6. It installs the line. The victim's tags are invalidated, the four dwords are
    written and the new tags are written in all three tag arrays in one cycle.
 
+One sequencer does steps 3 and 6 for every fill, one fill at a time. An
+install goes ahead of a search, and among fills that wait for the same step
+the one that took its entry first goes first, so a fill waits for at most the
+fills that took their entries before it.
+
 A fill never sends its AR while a write of the same line is in the write-back
 buffer. It waits for that write's B response or its cancellation. ``axi_arid``
 is the fill entry index, so every read in flight has its own ID. R beats of
