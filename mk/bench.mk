@@ -19,7 +19,7 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: random-start xcheck
+.PHONY: random-start xcheck fill-order
 
 # List the sources once for every simulation outside sign-off
 $(BENCH_DIR)/files.f: $(DESIGN_FILE) FORCE
@@ -52,3 +52,24 @@ xcheck: $(BENCH_DIR)/files.f
 	@$(bench_xcheck_command) > $(BENCH_DIR)/xcheck.log 2>&1; \
 	if $(call bench_passed,$(BENCH_DIR)/xcheck.log); then echo "xcheck: passed"; \
 	else tail -20 $(BENCH_DIR)/xcheck.log; echo "xcheck: failed"; exit 1; fi
+
+# Run the extra bench's fill order test at five and six fill entries
+# No level builds these counts, which the plan accepts, so the sign-off's extra bench runs
+# the test only at the level's own count.
+FILL_ORDER_ENTRIES := 5 6
+FILL_ORDER_SEEDS := 1 2 3
+EXTRA_BENCH := tests/extra_bench/l1d_extra_tb.sv
+
+$(BENCH_DIR)/extra_files.f: $(BENCH_DIR)/files.f $(EXTRA_BENCH)
+	{ grep -v -x $(foreach file,$(BENCH_SOURCES),-e $(file)) $<; echo $(EXTRA_BENCH); } > $@
+
+fill-order: $(BENCH_DIR)/extra_files.f
+	$(call own_check,$(CHECK_PREFIX)fill_order,( failed=0; \
+	  for entries in $(FILL_ORDER_ENTRIES); do for seed in $(FILL_ORDER_SEEDS); do \
+	    log=$(BENCH_DIR)/fill_order_$${entries}_$$seed.log; \
+	    $(call bench_fill_order_command,$<,$$entries,$$seed) > $$log 2>&1; \
+	    if $(call bench_passed,$$log); then \
+	      echo "fill-order: $$entries entries, seed $$seed passed: $$(grep -m 1 'loads accepted, .* bound' $$log)"; \
+	    else grep -m 3 "^ERROR" $$log || tail -5 $$log; \
+	      echo "fill-order: $$entries entries, seed $$seed failed ($$log)"; failed=$$((failed + 1)); fi; \
+	  done; done; echo "fill-order: $$failed runs failed"; test $$failed -eq 0 ))

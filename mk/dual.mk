@@ -12,7 +12,7 @@ DUAL_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LEVEL=
 # Steps of the level, each run by the level's make
 # A step that its make marks open keeps the mark under this make's name for it.
 DUAL_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree \
-  scan-shift gate-xcheck pin-order
+  scan-shift gate-xcheck pin-order fill-order
 
 $(addprefix $(DUAL_LEVEL)-,$(DUAL_STEPS) synth place route final gds layout-picture route-pictures placed-classes \
   timing-classes scan-shift-bad): $(DUAL_LEVEL)-%: FORCE

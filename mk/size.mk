@@ -62,7 +62,7 @@ size-model-faults: $(SIZE_DESIGN)
 # Steps of the level, each run by the level's make
 # A step that its make marks open keeps the mark under this make's name for it.
 SIZE_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree \
-  scan-shift gate-xcheck pin-order
+  scan-shift gate-xcheck pin-order fill-order
 
 $(addprefix $(SIZE_LEVEL)-,$(SIZE_STEPS) synth place ci-flow global-route route final gds layout-picture \
   route-pictures placed-classes timing-classes scan-shift-bad): $(SIZE_LEVEL)-%: FORCE

@@ -51,7 +51,7 @@ speed-model-faults: $(SPEED_DESIGN)
 # Steps of the level, each run by the level's make
 # A step that its make marks open keeps the mark under this make's name for it.
 SPEED_STEPS := signoff-run signoff-floorplan signoff-cell-count signoff-route-overflow signoff-clock-tree \
-  scan-shift gate-xcheck pin-order
+  scan-shift gate-xcheck pin-order fill-order
 
 $(addprefix $(SPEED_LEVEL)-,$(SPEED_STEPS) synth place route final gds layout-picture route-pictures): $(SPEED_LEVEL)-%: FORCE
 	@rm -f $(OPEN_DIR)/$*

@@ -164,11 +164,3 @@ plusargs = [
   "+test=fill_order",
 ]
 timescale = "1ns/1ps"
-
-# The fill test again with six fill entries, the most that the plan accepts
-[[extra_bench]]
-top = "l1d_extra_tb"
-files = ["tests/extra_bench/l1d_extra_tb.sv"]
-defines = ["FILL_ENTRIES=6"]
-plusargs = ["+test=fill_order +seed=1"]
-timescale = "1ns/1ps"

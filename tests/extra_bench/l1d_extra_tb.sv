@@ -1,10 +1,5 @@
 // Directed port tests of l1d
 
-// Fill entries of the block under test, 3 to 6
-`ifndef FILL_ENTRIES
-`define FILL_ENTRIES 3
-`endif
-
 module l1d_extra_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -121,9 +116,21 @@ module l1d_extra_tb;
   logic ring_out;
   logic [7:0] scan_out;
 
+  // Set NUM_FILL only when FILL_ENTRIES is given
+  // The sign-off's mutants replace l1d with a netlist that has no parameters, so the bench
+  // must also build without one.
+`ifdef FILL_ENTRIES
+  localparam int FILL_COUNT = `FILL_ENTRIES;
+
   l1d #(
-    .NUM_FILL(`FILL_ENTRIES)
+    .NUM_FILL(FILL_COUNT)
   ) dut (
+`else
+  // the RTL's default
+  localparam int FILL_COUNT = 3;
+
+  l1d dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ld0_req_valid(ld_req_valid[0]),
@@ -547,9 +554,9 @@ module l1d_extra_tb;
         line = axi_araddr[31:5];
         if (axi_arlen !== 8'd3 || axi_arburst !== 2'b10 || axi_arsize !== 3'd3)
           fail($sformatf("AR for %h is not a four-beat WRAP burst of dwords", axi_araddr));
-        if (int'(axi_arid) >= `FILL_ENTRIES)
+        if (int'(axi_arid) >= FILL_COUNT)
           fail($sformatf("AR for %h with ID %0d, and the block has %0d fill entries", axi_araddr,
-                         axi_arid, `FILL_ENTRIES));
+                         axi_arid, FILL_COUNT));
         entry_reads[axi_arid]++;
         entry_last_ar[axi_arid] = cycle;
         line_entry[line] = int'(axi_arid);
@@ -1826,7 +1833,7 @@ module l1d_extra_tb;
   function automatic string idle_entries();
     string names;
     names = "";
-    for (int id = 0; id < `FILL_ENTRIES; id++)
+    for (int id = 0; id < FILL_COUNT; id++)
       if (cycle - entry_last_ar[id] > ORDER_BOUND) begin
         string last;
         last = entry_last_ar[id] < 0 ? "none yet" : $sformatf("last at cycle %0d", entry_last_ar[id]);
@@ -1857,7 +1864,7 @@ module l1d_extra_tb;
     step_name = "fill order";
 
     $display("%s: %0d fill entries, seed %0d, %0d cycles, bound %0d cycles", step_name,
-             `FILL_ENTRIES, order_seed, order_cycles, ORDER_BOUND);
+             FILL_COUNT, order_seed, order_cycles, ORDER_BOUND);
 
     start = cycle;
     while (cycle - start < order_cycles || !quiet()) begin
@@ -1907,7 +1914,7 @@ module l1d_extra_tb;
       fail($sformatf("%0d loads accepted and %0d answered", accepted, answered));
     $display("%s: %0d loads accepted, %0d answered, %0d ARs, longest wait %0d cycles, bound %0d",
              step_name, accepted, answered, ar_log.size(), longest_wait, ORDER_BOUND);
-    for (int id = 0; id < `FILL_ENTRIES; id++)
+    for (int id = 0; id < FILL_COUNT; id++)
       $display("%s: entry %0d sent %0d ARs", step_name, id, entry_reads[id]);
   endtask
 
