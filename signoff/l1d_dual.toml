@@ -94,17 +94,19 @@ scheme = "synchroniser"
 from = ["u_ring_sync.sync_req", "u_ring.sync_ack"]
 reason = "four-phase request and acknowledge, each through a two-flop l1d_sync"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_sync.counter_payload", "u_ring.field_payload"]
-reason = "payloads are held stable while the request or acknowledge is up, and loaded only after the synchronized handshake"
-
+# The scan output goes first, since the last ring_clk flip-flop of chain 7 may be a payload
+# register, which the entry below would take as well.
 [[crossing]]
 scheme = "other"
 from = ["u_ring.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the last ring_clk flip-flop of chain 7 drives scan_out[7], which the tester reads only in scan shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_sync.counter_payload", "u_ring.field_payload"]
+reason = "payloads are held stable while the request or acknowledge is up, and loaded only after the synchronized handshake"
 
 # Resets
 [[crossing]]
