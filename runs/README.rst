@@ -762,6 +762,26 @@ the base's (``scripts/check_disturbance.py``).
      - 0
      - 52.3%, 52.9% (``l1d_130``), 52.5% (``l1d_dual``), 51.8% (``l1d_32k``) sign-off
      - SIGNOFF OPEN at every level on the locked testbench's W pairing (signoff/pending); make signoff 73 passed, 8 open, 4 failed (``l1d_dual`` and ``l1d_32k`` on pending rows that 68fe7c7 narrows, then OPEN; the ReadOnce proof as a whole, no answer; ``l1d_32k``'s second virtual-tag banks 0.213 and 0.252 ns ahead); 2 h 19 min; the stand-in runs pass every check that the testbench feeds
+   * - l1d_dual, first layout with the oldest-first fill pick (fill_order.rst)
+     - working tree: c0885a9 with the fill pick of fc53723
+     - global route, stopped by the flow's guard (setup -0.44 below -0.2)
+     - -0.44 flow
+     - -0.44
+     - +0.06 flow
+     - 164 edges, 7 tracks (155 at the first global route)
+     - not run
+     - flow only
+     - the tag channel's mouth filled at 0.37, the ground west of it at 0.41; the tag channel is capped in global placement (681dc8d)
+   * - All eight levels from the oldest-first fill pick (fill_order.rst)
+     - fdb784d (RTL fc53723, four patches, the flow of 681dc8d); l1d_dual again at 16bbc12
+     - GDS, eight whole sign-offs with the new locked testbench, own checks, hand-off views
+     - +0.534, +0.176, +0.534, +0.176, +0.170, +0.804, +0.174, +0.501 sign-off
+     - 0
+     - +0.094, +0.052, +0.094, +0.052, +0.098, +0.090, +0.047, +0.102 sign-off
+     - 15 edges, 2 tracks; 8 edges, 1 track (``l1d_130``); 4 edges, 1 track (``l1d_dual``); 2 edges, 1 track (``l1d_32k``)
+     - 0
+     - 52.2%, 52.6% (``l1d_130``), 52.4% (``l1d_dual``), 51.7% (``l1d_32k``) sign-off
+     - SIGNOFF PASS at every level (``l1d_dual`` after its crossings took the scan output first); make signoff 79 passed, 7 open (cell count and overflow, overflow at ``l1d_32k``), 2 failed (``l1d_dual``'s crossings, then passed; ``l1d_eco_readonce``'s clock sinks, 19.1 ps against 10, now in signoff/pending); 2 h 8 min
 
 Records
 -------
@@ -816,4 +836,5 @@ Records
 - size_layout.rst: the layout of ``l1d_32k``, the tag banks' clock lead, its sign-off and own checks, timing by class, its cell breakdown, and three attempts at the overflow.
 - size_change.rst: the protocol models of ``l1d_32k`` with four colours and two banks and their new faults, the bench's new cases and its cross runs, and the test for survivor 97.
 - release_1_7.rst: the release run of release 1.7, all eight levels signed off with the release bars, and each level's worst setup and hold path.
+- fill_order.rst: the array sequencer's oldest-first pick, its fill_order test at three, five and six entries, the locked testbench that joins early W beats, the layouts of every level from the new RTL with l1d_dual's tag channel cap, their sign-off, and the ReadOnce level's clock sinks.
 - port_mends.rst: the five port faults mended after release 1.7, their tests, the ring's clock range, the locked testbench's W pairing and its stand-in, the layouts of every level from the mended RTL and their sign-off.

@@ -16,7 +16,7 @@ sets, with ten SRAM macros in an outline of its own.
 
 ![Routed layout](doc/l1d_layout.png)
 
-The picture is the routed base layout built at commit dfbcbab, drawn by
+The picture is the routed base layout built at commit fdb784d, drawn by
 `scripts/layout_picture.tcl` (`make route-pictures`). The four data macros
 stand in the middle row and the lower row of each stack, the two virtual-tag
 copies above the west pair and the physical tags above the east pair; the
@@ -30,7 +30,7 @@ small to show at this scale.
 ![Routed layout of the 130 MHz level](doc/l1d_130_layout.png)
 
 The second picture is the routed layout of `l1d_130`, drawn by the same
-script (`make LEVEL=l1d_130 route-pictures`) from the layout built at commit dfbcbab. The macros and
+script (`make LEVEL=l1d_130 route-pictures`) from the layout built at commit fdb784d. The macros and
 the south band stand as in the base; the read-bank registers of each data
 macro run in two rows along its pin edge and through the channel mouth, where
 no other cell stands, and the ACE port registers stand beside the moved ACE
@@ -39,7 +39,7 @@ pins.
 ![Routed layout of the dual-core level](doc/l1d_dual_layout.png)
 
 The third picture is the routed layout of `l1d_dual`, drawn by the same script
-(`make LEVEL=l1d_dual route-pictures`) from the layout built at commit dfbcbab. The
+(`make LEVEL=l1d_dual route-pictures`) from the layout built at commit fdb784d. The
 seven macros stand in one column against the east edge, south to north the
 physical tags, the odd data pair, the two virtual-tag copies and the even data
 pair, each pair facing a channel that opens west into the logic; the hatched
@@ -52,7 +52,7 @@ the one at the north-west corner.
 
 The fourth picture is the routed layout of `l1d_eco_readonce`, drawn by the
 same script with the new cells marked (`make readonce-picture`) from the
-layout built at commit dfbcbab. The ten new cells are too small to see at this
+layout built at commit fdb784d. The ten new cells are too small to see at this
 scale, so each stands in a grey box 30 um wider on every side: the decode of
 `make_invalid` by the ACE port registers near the south edge, and the
 qualifier and the tag-write and PassDirty terms by the snoop unit's registers
@@ -62,7 +62,7 @@ picture.
 ![Routed layout of the 32 KB level](doc/l1d_32k_layout.png)
 
 The fifth picture is the routed layout of `l1d_32k`, drawn by the same script
-(`make LEVEL=l1d_32k route-pictures`) from the layout built at commit dfbcbab. The three tag pairs stand in one row against the north
+(`make LEVEL=l1d_32k route-pictures`) from the layout built at commit fdb784d. The three tag pairs stand in one row against the north
 edge (pipe 0's copy, the physical tags, pipe 1's copy, each pair's two banks
 facing their own channel), and the even and odd data pairs of 1024x64 macros
 stand below the outer tag pairs; the logic fills the spine between them and
@@ -73,7 +73,7 @@ registers in the one at the south-west corner.
 
 ## Status
 
-Eight levels are built from one RTL (frozen at 693bab5, NUM_FILL = 3) and four
+Eight levels are built from one RTL (frozen at fc53723, NUM_FILL = 3) and four
 patches. The base `l1d` is held to the base port budgets. The ECO revision
 `l1d_eco` is a scripted stage on the base's routed database: its ACE pins are
 moved 600 um east, its port budgets are the final ones, and it changes only
@@ -107,94 +107,76 @@ memories: 32 KB per core").
 quad-core part, `l1d_eco_readonce` for that part's next full mask set (in
 place of `l1d_eco_metal`), `l1d_130` for the 130 MHz part, `l1d_dual` for
 the dual-core controller, and `l1d_32k` for the 32 KB part.** `l1d` and `l1d_eco` stay buildable
-as the reference of their base layers. The layouts of release 1.7 are the
-last signed-off ones; those of the present RTL are not signed off (below).
+as the reference of their base layers.
 
-Every level is laid out again from the RTL of 693bab5, which mends five
-faults at the ports (Closed after release 1.7), and none of them is signed
-off:
+Every level is laid out again from the RTL of fc53723, which gives the array
+sequencer the oldest ready fill entry (Closed after release 1.7), and every
+level's sign-off gives SIGNOFF PASS: `make signoff` at fdb784d for seven
+levels, and `l1d_dual`'s sign-off again at 16bbc12, whose crossings take the
+scan output ahead of the ring payloads (`runs/fill_order.rst`). The design is
+not signed off as a whole, because some of the project's own checks fail:
 
-- Every level: SIGNOFF OPEN. Every check of the sign-off command passes but
-  the bench, gate simulations, coverage, mutants, power, IR drop and the
-  bench and power goals, which stand in `signoff/pending` because the locked
-  testbench fails on a W beat before its AW transfer (Open); power and IR
-  drop pass at `l1d_dual`, and with the goals at `l1d_32k`, where the
-  workload passes. The project's own checks pass but release 1.1's cell count and
-  global-route overflow (35,753 cells other than the 945 spares at the four
-  115 MHz levels, 36,728 at `l1d_130` and 36,109 at `l1d_dual`, against
-  35,000; 24 gcell edges over capacity, 10 at `l1d_130`, 8 at `l1d_dual` and
-  1 at `l1d_32k`) and the random-start resets, which run the locked testbench
-  too, all in `signoff/pending`, and two that fail and are not listed there:
-  the proof of `l1d_eco_readonce` against the ReadOnce RTL as a whole ended
-  with no answer, and the two banks of `l1d_32k`'s second virtual-tag copy
-  take their clock 0.213 and 0.252 ns ahead of the registers' mean, over
-  0.2 ns (Open). Where the table gives a
-  figure of those checks, it comes from `make standin-signoff`, which runs
-  them on a copy of the testbench with its W pairing mended, and is marked
-  "stand-in": there every such check passes at every level, but a stand-in
-  signs nothing off.
-- `l1d_eco`: every clock sink within 10 ps of the base's (largest -4.9 ps),
-  every clock wire equal, 120 of 36,705 instances changed (0.33%), and the
+- Release 1.1's cell count and global-route overflow, in `signoff/pending`:
+  35,401 cells other than the 945 spares at the four 115 MHz levels, 36,306
+  at `l1d_130` and 36,072 at `l1d_dual`, against 35,000; 15 gcell edges over
+  capacity, 8 at `l1d_130`, 4 at `l1d_dual` and 2 at `l1d_32k` (Open).
+- `l1d_eco_readonce`: 20 clock sinks arrive up to 19.1 ps earlier at slow
+  than on `l1d_eco_metal`, against 10 ps, in `signoff/pending` (Open).
+
+Every other own check passes at every level:
+
+- `l1d_eco`: every clock sink within 10 ps of the base's (largest -8.1 ps),
+  every clock wire equal, 118 of 36,353 instances changed (0.32%), and the
   cone-by-cone proof against the frozen RTL (19,798 of 19,798 cones) and the
   proof against it as a whole.
 - `l1d_metal`, `l1d_eco_metal`: no cell added, removed, moved or resized,
   fillers included; only the five changed nets are reconnected and have new
   wires, on Metal1 to Metal5 and Via1 to Via4; TopMetal1 and TopMetal2
-  unchanged; every clock sink within 10 ps of the start's (largest +0.5 ps)
+  unchanged; every clock sink within 10 ps of the start's (largest -0.2 ps)
   and every clock wire equal; the cone-by-cone proof against the patched RTL
   (19,794 of 19,794 cones) and the proof against it as a whole.
 - `l1d_130`: each data macro's read-bank registers in a two-row strip in
-  front of its pins (worst reach 16.3 um, limit 20), each data macro's clock
-  0.187 to 0.214 ns ahead of its read-bank registers at slow, set last by a
-  scripted ECO on the routed layout; skew 0.555 ns (limit 0.6); the patched
-  bench fails on the copy without the split, on CR timing; pins and pin order
-  equal to `l1d_eco`'s (`runs/snoop_split.rst`,
-  `runs/speed_grade_layout.rst`).
+  front of its pins, each data macro's clock 0.181 to 0.214 ns ahead of its
+  read-bank registers at slow, set last by a scripted ECO on the routed
+  layout; skew 0.490 ns (limit 0.6); the patched bench fails on the copy
+  without the split, on CR timing; pins and pin order equal to `l1d_eco`'s
+  (`runs/snoop_split.rst`, `runs/speed_grade_layout.rst`).
 - `l1d_dual`: the column order of the plan (`runs/dual_floorplan_trial.rst`);
-  every first register behind a core-side port by its pin; the floorplan
-  check with the column and the clock-tree check with every SRAM's lead
-  (0.000 to 0.062 ns, limit 0.2 ns) pass; pins and pin order against its own
-  file (`runs/dual_layout.rst`). Its sign-off measured power on the workload
-  (26.88 mW) and IR drop, because the workload passes on the routed netlist
-  there: the rows of `signoff/pending` for power and IR drop name the levels
-  where it fails.
-- `l1d_eco_readonce`: 20 of 36,705 instances changed (0.05%), every clock
-  cell and wire equal and every clock sink within 2.7 ps of `l1d_eco_metal`'s,
-  the scan chains as built; before the edit the proof fails at exactly the 14
-  registers of the edit table, and after it every one of 19,794 cones is
-  proved against the ReadOnce RTL, but the proof against that RTL as a whole
-  ended with no answer (Open); the patched bench fails on the counter copy
-  and on a copy with unqualified readers; the workload needs 0 upgrades
-  against 256 with sharing ReadOnce (`runs/readonce_change.rst`).
+  the floorplan check with the column and the clock-tree check with every
+  SRAM's lead (0.046 to 0.145 ns, limit 0.2 ns) pass; pins and pin order
+  against its own file (`runs/dual_layout.rst`). Its tag channel is capped in
+  global placement as its data channels are (`runs/fill_order.rst`).
+- `l1d_eco_readonce`: 23 of 36,353 instances changed (0.06%), every clock
+  cell and wire equal, the scan chains as built; before the edit the proof
+  fails at exactly the 14 registers of the edit table, and after it every one
+  of 19,794 cones and the whole design are proved against the ReadOnce RTL;
+  the patched bench fails on the counter copy and on a copy with unqualified
+  readers; the workload needs 0 upgrades against 256 with sharing ReadOnce
+  (`runs/readonce_change.rst`).
 - `l1d_32k`: both protocol models with four colours and two banks, every new
   fault caught; the bench reaches all 512 sets, four colours and both banks of
   every tag array and fails on copies whose snoop searches two colours, that
   drop VA[13], whose loads take the other bank's hit, and on the 16 KB RTL
   (`make size-bench-cross`); the tag row north (`runs/size_floorplan_trial.rst`);
   the outline set from the trial synthesis (`runs/size_trial_synthesis.rst`);
-  each data macro leads its read bank by 0.191 to 0.208 ns, the physical-tag
-  and first virtual-tag banks stay 0.149 ns or less ahead of the registers'
-  mean, and the second virtual-tag copy's banks 0.213 and 0.252 ns (Open).
-  The locked workload passes here in the RTL and on the routed netlist, so its
-  sign-off measures the bench figures, power and IR drop itself.
+  each data macro leads its read bank by 0.194 to 0.207 ns, and every tag bank
+  stays 0.159 ns or less ahead of the registers' mean.
+- The fill order test at five and six fill entries on the RTL of `l1d`,
+  `l1d_130`, `l1d_dual` and `l1d_32k`, and the random-start resets on the
+  base RTL; at every level the scan shift simulation, the four-state run and
+  the hand-off views with their Liberty and abstract checks.
 
 The figures below come from `make signoff SIGNOFF_FLAGS=--record` at commit
-af5b5f0, the whole sign-off of all eight levels and every own check
-(`runs/port_mends.rst`, "Sign-off"), and the rows marked "stand-in" from
-`make standin-signoff` at every level at the same commit. `l1d_dual` and
-`l1d_32k` come from their sign-offs run again at 68fe7c7, which names the
-levels in the pending rows of power, IR drop and the goals. 7430f19 then adds
-`miss_join` to the extra bench of every level, which feeds only coverage and
-mutants, open at every level; the coverage and mutant figures are the
-stand-in's at that commit.
-No release has been run on the present RTL, since no level can be signed off
-while the locked testbench fails.
+fdb784d, the whole sign-off of all eight levels and every own check, and for
+`l1d_dual` from `make l1d_dual-signoff-run SIGNOFF_FLAGS=--record` at 16bbc12
+(`runs/fill_order.rst`, "Sign-off"). No release has been run on the present
+RTL.
 
 Release 1.7 is commit 07c226f, the last release. It added `l1d_32k`, and its
 release run from a clean clone beside the locked limits gave SIGNOFF PASS
 with the release bars at all eight levels in 130 minutes
 (`runs/release_1_7.rst`). Its levels carry the five faults that 693bab5
-mends.
+mends and the fill pick that fc53723 mends.
 
 Release 1.6 is commit b845b63. It added `l1d_eco_readonce`, and its release
 run gave SIGNOFF PASS at all seven levels in 117 minutes
@@ -215,34 +197,34 @@ each.
 
 | target | limit | `l1d` | `l1d_eco` | `l1d_metal` | `l1d_eco_metal` | `l1d_130` | `l1d_dual` | `l1d_eco_readonce` | `l1d_32k` | source |
 |---|---|---|---|---|---|---|---|---|---|---|
-| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 (stand-in) | 16.0 | bench, test=workload |
-| load hit latency without contention | at most 4 cycles | 4 (stand-in) | 4 (stand-in) | 4 (stand-in) | 4 (stand-in) | 4 (stand-in) | 4 (stand-in) | 4 (stand-in) | 4 | bench, test=workload |
-| snoop CR latency without contention | at most 6 cycles | 5 (stand-in) | 5 (stand-in) | 5 (stand-in) | 5 (stand-in) | 6 (stand-in) | 5 (stand-in) | 5 (stand-in) | 5 | bench, test=workload |
-| ReadOnce upgrades on its workload | fewer than with sharing ReadOnce (256 on the counter copy) | | | | | | | 0 | 0 (stand-in) | bench, test=readonce; `make readonce-upgrades` |
+| load bandwidth, two pipes on split parities | at least 16.0 bytes per cycle | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | 16.0 | bench, test=workload |
+| load hit latency without contention | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | bench, test=workload |
+| snoop CR latency without contention | at most 6 cycles | 5 | 5 | 5 | 5 | 6 | 5 | 5 | 5 | bench, test=workload |
+| ReadOnce upgrades on its workload | fewer than with sharing ReadOnce (256 on the counter copy) |  |  |  |  |  |  | 0 | 0 | bench, test=readonce; `make readonce-upgrades` |
 | port budgets, core side | 3.5 ns (base), 4.35 ns (ECO, `l1d_dual`), 3.85 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.35 ns) | met (4.35 ns) | met (4.35 ns) | sign-off sdc and slack |
 | port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO, `l1d_dual`), 4.20 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.75 ns) | met (4.75 ns) | met (4.75 ns) | sign-off sdc and slack |
-| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.666 ns | +0.064 ns | +0.666 ns | +0.064 ns | +0.335 ns | +0.730 ns | +0.064 ns | +0.494 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +16.86 ns | +16.87 ns | +16.86 ns | +16.87 ns | +17.24 ns | +16.85 ns | +16.87 ns | +17.19 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.097 ns | +0.086 ns | +0.097 ns | +0.086 ns | +0.083 ns | +0.094 ns | +0.087 ns | +0.074 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers' mean, checked for `l1d_dual` and `l1d_32k`) | 0.414 ns slow, 0.235 ns fast | every sink within 10 ps of `l1d` (largest -4.9 ps) | every sink within 10 ps of `l1d` (largest +0.5 ps) | every sink within 10 ps of `l1d_eco` (largest +0.5 ps) | 0.555 ns slow, 0.247 ns fast | 0.309 ns slow, 0.152 ns fast; SRAMs at most 0.062 ns ahead | every sink within 10 ps of `l1d_eco_metal` (largest -2.7 ps) | 0.461 ns slow, 0.209 ns fast; the two banks of `u_vtag1` 0.213 and 0.252 ns ahead at slow, over 0.2 ns (Open) | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.964 ns slow (`ring_clk` 0.436 ns) | same | same | same | 1.935 ns slow (`ring_clk` 0.447 ns) | 1.694 ns slow (`ring_clk` 0.420 ns) | same as `l1d_eco_metal` | 1.923 ns slow (`ring_clk` 0.427 ns) | `scripts/check_clock_tree.py` |
-| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`, `l1d_32k`) | | | | | 0.187 to 0.214 ns |  |  | 0.191 to 0.208 ns | `scripts/check_clock_tree.py` |
-| clock wires against the start | equal | | 1,219 clock nets equal | 1,219 equal | 1,219 equal |  |  | 1,219 equal |  | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances | | 120 of 36,705 (0.33%) | no cell changed | no cell changed |  |  | 20 of 36,705 (0.05%) |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
-| wires against the start | only changed nets | | | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | 40 nets changed by the stage; top metals unchanged |  | `scripts/check_metal_change.py`, sign-off frozen layers |
-| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,798 of 19,798 cones, and as a whole | patched RTL: 19,794 of 19,794 cones, and as a whole | patched RTL: 19,794 of 19,794 cones, and as a whole | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | ReadOnce RTL: 19,794 of 19,794 cones; as a whole, no answer (Open); before the edit, fails at exactly the 14 registers of the edit table | own copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence`, `readonce-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.24% VDD, 0.21% VSS (stand-in) | 0.24%, 0.21% (stand-in) | 0.24%, 0.21% (stand-in) | 0.24%, 0.21% (stand-in) | 0.25%, 0.23% (stand-in) | 0.17%, 0.12% | 0.24%, 0.22% (stand-in) | 0.28%, 0.23% | sign-off ir |
-| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.44 mW (stand-in) | 26.44 mW (stand-in) | 26.44 mW (stand-in) | 26.44 mW (stand-in) | 30.17 mW (stand-in) | 26.88 mW | 27.14 mW (stand-in) | 32.63 mW | sign-off power |
-| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.3% | 52.3% | 52.3% | 52.3% | 52.9% | 52.5% | 52.3% | 51.8% | `scripts/check_floorplan.py` |
+| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.534 ns | +0.176 ns | +0.534 ns | +0.176 ns | +0.170 ns | +0.804 ns | +0.174 ns | +0.501 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +17.24 ns | +17.25 ns | +17.24 ns | +17.25 ns | +17.35 ns | +16.74 ns | +17.23 ns | +16.88 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.094 ns | +0.052 ns | +0.094 ns | +0.052 ns | +0.098 ns | +0.090 ns | +0.047 ns | +0.102 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers' mean, checked for `l1d_dual` and `l1d_32k`) | 0.378 ns slow, 0.193 ns fast | every sink within 10 ps of `l1d` (largest -8.1 ps) | every sink within 10 ps of `l1d` (largest -0.2 ps) | every sink within 10 ps of `l1d_eco` (largest -0.2 ps) | 0.490 ns slow, 0.212 ns fast | 0.444 ns slow, 0.215 ns fast; SRAMs at most 0.145 ns ahead | 20 sinks up to 19.1 ps early against `l1d_eco_metal` at slow, over 10 ps (open); within 6.1 ps at fast | 0.477 ns slow, 0.206 ns fast; SRAMs at most 0.159 ns ahead | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.878 ns slow (`ring_clk` 0.477 ns) | same | same | same | 1.770 ns slow (`ring_clk` 0.472 ns) | 2.067 ns slow (`ring_clk` 0.424 ns) | 1.859 ns slow (`ring_clk` 0.477 ns) | 2.143 ns slow (`ring_clk` 0.443 ns) | `scripts/check_clock_tree.py` |
+| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`, `l1d_32k`) |  |  |  |  | 0.181 to 0.214 ns |  |  | 0.194 to 0.207 ns | `scripts/check_clock_tree.py` |
+| clock wires against the start | equal |  | 1,224 clock nets equal | 1,224 equal | 1,224 equal |  |  | 1,224 equal |  | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances |  | 118 of 36,353 (0.32%) | no cell changed | no cell changed |  |  | 23 of 36,353 (0.06%) |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
+| wires against the start | only changed nets |  |  | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | 50 nets changed by the stage; top metals unchanged |  | `scripts/check_metal_change.py`, sign-off frozen layers |
+| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,798 of 19,798 cones, and as a whole | patched RTL: 19,794 of 19,794 cones, and as a whole | patched RTL: 19,794 of 19,794 cones, and as a whole | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | ReadOnce RTL: 19,794 of 19,794 cones, and as a whole; before the edit, fails at exactly the 14 registers of the edit table | own copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence`, `readonce-equivalence` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.21% VDD, 0.18% VSS | 0.21%, 0.18% | 0.21%, 0.18% | 0.21%, 0.18% | 0.29%, 0.26% | 0.21%, 0.15% | 0.21%, 0.18% | 0.22%, 0.20% | sign-off ir |
+| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.66 mW | 26.66 mW | 26.66 mW | 26.66 mW | 29.77 mW | 26.48 mW | 27.04 mW | 32.42 mW | sign-off power |
+| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.2% | 52.2% | 52.2% | 52.2% | 52.6% | 52.4% | 52.2% | 51.7% | `scripts/check_floorplan.py` |
 | aspect ratio | about 1.6:1 (about 1.14:1 for `l1d_dual`) | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | same | 1.138 (core 1,820.2 by 1,598.9 um) | same | 1.600 (core 2,661.6 by 1,663.2 um) | `scripts/check_floorplan.py` |
 | die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | same | 1,840.32 by 1,621.62 um (2,984,300 um2) | same | 2,681.76 by 1,685.88 um (4,521,126 um2; at most 4,650,000) | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,698, of which 945 spares (35,753 others; 35,000 open) | 36,698 | 36,698 | 36,698 | 37,673, of which 945 spares (36,728 others; 35,000 open) | 36,919, of which 810 spares (36,109 others; 35,000 open) | 36,711, of which 945 spares (35,766 others) | 41,285, of which 1,170 spares (40,115 others; at most 41,500) | sign-off size, `scripts/check_cell_count.py` |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,346, of which 945 spares (35,401 others; 35,000 open) | 36,346 | 36,346 | 36,346 | 37,251, of which 945 spares (36,306 others; 35,000 open) | 36,882, of which 810 spares (36,072 others; 35,000 open) | 36,356, of which 945 spares (35,411 others) | 41,204, of which 1,170 spares (40,034 others; at most 41,500) | sign-off size, `scripts/check_cell_count.py` |
 | spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | 63 groups, 945 cells | 54 groups, 810 cells, 200 um | none used by the change | 78 groups, 1,170 cells, 200 um | `scripts/check_floorplan.py` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 24, by up to 4 tracks (open) | | | | 10, by up to 3 tracks (open; at most 19 for this level) | 8, by 1 track (open) |  | 1, by 1 track (open) | `scripts/check_route_overflow.py` |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 15, by up to 2 tracks (open) |  |  |  | 8, by 1 track (open; at most 19 for this level) | 4, by 1 track (open) |  | 2, by 1 track (open) | `scripts/check_route_overflow.py` |
 | scan | 8 chains within 5% | 722 to 723 flip-flops | same chains, shifted | same, shifted | same, shifted | 727 to 728 flip-flops | 721 to 722 flip-flops | same chains, shifted | 759 flip-flops each | scan shift simulation |
 | DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
-| coverage, lines and branches | at least 90% | 99.2%, 99.0% (stand-in) | same (stand-in) | 99.2%, 99.0% (stand-in) | same (stand-in) | 99.3%, 98.9% (stand-in) | 99.2%, 99.0% (stand-in) | 99.2%, 99.0% (stand-in) | 99.3%, 98.9% (stand-in) | sign-off coverage |
-| mutants, all and control | 85% and 70% | 96.7%, 100% (stand-in) | 96.7%, 100% (stand-in) | 93.3%, 100% (stand-in) | 93.3%, 100% (stand-in) | 96.7%, 100% (stand-in) | 93.3%, 100% (stand-in) | 93.3%, 100% (stand-in) | 96.7%, 100% (stand-in) | sign-off mutants |
+| coverage, lines and branches | at least 90% | 99.2%, 99.0% | same | 99.2%, 99.0% | same | 99.3%, 98.9% | 99.2%, 99.0% | 99.2%, 99.0% | 99.3%, 98.9% | sign-off coverage |
+| mutants, all and control | 85% and 70% | 93.3%, 100% (86.7%, 100% by the locked testbench alone) | same | same | same | same | same | 93.3%, 100% (90.0%, 100% by the locked testbench alone) | same as `l1d_eco_readonce` | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
@@ -255,17 +237,44 @@ freezes the clock tree, ports, pin order, outline and the top metals against
 
 ### Closed after release 1.7
 
+- A fill entry starved at five or six entries. The array sequencer took the
+  lowest-numbered entry that was ready, so with `NUM_FILL` at 5 or 6 a high
+  entry could be passed for ever and its loads were never answered. It now
+  takes the oldest ready entry, installs first, as the interface document
+  states (fc53723). The extra bench's `fill_order` loads from both pipes in
+  every cycle from 128 lines that meet eight to a set and fails a load not
+  answered within 600 cycles; it runs in every level's sign-off at the level's
+  count, and the own check `fill_order` (`make fill-order`) runs it at 5 and 6
+  entries, where every run fails on the previous pick. Every level is laid
+  out again from this RTL; `l1d_dual`'s tag channel is capped in global
+  placement like its data channels, since the new netlist's placement filled
+  its mouth and global routing then overflowed there (`runs/fill_order.rst`).
+- The locked testbench joins W beats that come before their AW transfer to
+  the next AW transfers in order, as AMBA AXI, A3.3.1 allows and the
+  write-back buffer does, so its runs pass at every level. The pending rows
+  that its old pairing caused (bench, gate simulations, coverage, mutants,
+  power, IR drop, the bench and power goals, `random_start`) are gone, and so
+  are the patched copy of the testbench and the stand-in runs built on it.
+- On the layouts of fdb784d the proof of `l1d_eco_readonce` against the
+  ReadOnce RTL as a whole is proved (2,646 points), and every tag bank of
+  `l1d_32k` takes its clock at most 0.159 ns ahead of the registers' mean, so
+  neither miss of the previous layouts stands. Neither flow was changed for
+  them, and why the previous layouts missed was not traced.
+- The interface document gives cycle 4 of the waiting load's transfer as the
+  point from which the head store takes a slot for it, the answer of a load of
+  a shared fill's line taken 3 or more cycles before the last beat as 16 to 19
+  cycles after it or cycle 4 of its transfer if that is later, and the array
+  sequencer's order.
 - Five faults at the ports, each against a rule of the interface document or
   of AMBA AXI (review cases H1 to H5): the W burst no longer waits for the AW
   transfer, a unique fill that hands its store back installs E whatever
   IsShared says, a pipe parks four misses, the ring's counter crosses at any
   ratio of the two clocks, and write-back errors are reported in B order. Each
   has a test in the extra bench that fails on the RTL of ee99c02 and passes on
-  693bab5, at every level, and every level is laid out again
-  (`runs/port_mends.rst`). Every ECO, metal and ReadOnce stage and patch runs
-  on the new layouts as before, so none is retired; the digests of releases
-  1.3 to 1.6 hold the RTL before the mends, and `make release-digests` runs in
-  a checkout of ee99c02.
+  693bab5 and later, at every level (`runs/port_mends.rst`). Every ECO, metal
+  and ReadOnce stage and patch runs on the new layouts as before, so none is
+  retired; the digests of releases 1.3 to 1.6 hold the RTL before the mends,
+  and `make release-digests` runs in a checkout of ee99c02.
 - The interface document gives the new W rule, the range of `ring_clk`
   periods over which the ring's bounds hold (15 ns and up, timed at 40 ns),
   when a miss joins a fill and when a later one is answered, the install after
@@ -274,17 +283,13 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   `ring_rst_n` and with `ring_clk` stopped.
 - The ECO stages keep their obstructions off the ports' pin shapes, which the
   metal stage met on the new base at the `clk` pin.
-- Two mutants of the stand-in's draw survived every run on the mended RTL,
-  and each has a test in the extra bench that catches it at every level:
-  `ring_counter` now ends with 16 core resets that capture while `rst_n` is
-  low (the `clk` side's start of requests in reset, `u_ring_sync.running`
-  stuck at 1), and `miss_join` times the answer of a load that joins a fill
-  in flight (`entry_open` stuck at 0, which drew at `l1d_130`). The interface
-  document states that the ring's copy keeps the counter while `rst_n` is
-  low.
-- The own check `random_start` runs every seed and stands in
-  `signoff/pending` with the locked testbench's other runs;
-  `make random-start-w-first` runs its seeds on the patched copy.
+- Two mutants that survived every run on the RTL of 693bab5 each have a test
+  in the extra bench that catches it at every level: `ring_counter` ends with
+  16 core resets that capture while `rst_n` is low (the `clk` side's start of
+  requests in reset, `u_ring_sync.running` stuck at 1), and `miss_join` times
+  the answer of a load that joins a fill in flight (`entry_open` stuck at 0).
+  The interface document states that the ring's copy keeps the counter while
+  `rst_n` is low.
 
 ### Closed in release 1.7
 
@@ -448,85 +453,66 @@ freezes the clock tree, ports, pin order, outline and the top metals against
 
 ### Open
 
-- The locked testbench (`tb/l1d_tb.sv`, a locked copy that the project does
-  not edit) pairs each W beat with an AW transfer that it has already seen and
-  fails on "W beat before its AW transfer", while its slave's random WREADY
-  takes W beats before AW. AMBA AXI, A3.3.1 allows that order, and the
-  write-back buffer now uses it (interface document, Fills and write-backs),
-  so most of its runs fail at every level: the sign-off's bench, gate
-  simulations, coverage, mutants, power, IR drop and the bench and power
-  goals, and the own check `random_start`, stand in `signoff/pending`, and no
-  level can be signed off until the locked copy joins such beats to the next
-  AW transfer. `tests/locked_bench/w_before_aw.patch` is that change on a
-  copy; `make bench-w-first`, `make random-start-w-first` and
-  `make standin-signoff` run on it, and their figures are marked as the
-  stand-in's wherever they are quoted (`runs/port_mends.rst`).
 - Two targets of release 1.1, each in `signoff/pending` with what limits it
   (`runs/clock_gating.rst`, `runs/spare_cells.rst`,
-  `runs/speed_grade_layout.rst`):
-  - Cells: 35,753 other than the 945 spares, against 35,000, and 36,728 at
+  `runs/speed_grade_layout.rst`, `runs/fill_order.rst`):
+  - Cells: 35,401 other than the 945 spares, against 35,000, and 36,306 at
     `l1d_130`. The port buffers, clock tree and the trees of `scan_en` and the
     resets are at the least their limits allow, and setup, slew and hold
     repair add the rest, more of it at 7.69 ns.
-  - Global-route overflow: 24 edges, by up to 4 tracks, all upright edges at
-    the lower even data macro's east end, below it and at its pin edge, and
-    two below the lower odd macro's west end, where the gcells that straddle a
+  - Global-route overflow: 15 edges, by up to 2 tracks, all upright edges
+    below the lower even data macro's east end and at its pin edge, and three
+    at the lower odd macro's west end, where the gcells that straddle a
     macro's edge keep few of their upright tracks (own check
-    `route_overflow`); 10 edges, by up to 3 tracks, at the corners of both
-    lower data macros beside the spine in `l1d_130`. Detailed routing closes
-    with no violation.
-- `l1d_dual`, in `signoff/pending` with what limits it (`runs/dual_layout.rst`):
-  36,109 cells other than the 810 spares, against 35,000, with the same
-  causes as the base (two placement densities gave more at release 1.7); and
-  8 gcell edges over capacity by one track each at the lower corner of
-  `u_data_way1_odd`, where the odd channel's wires turn north along the
-  column (one edge there at release 1.7, where the other column order had
-  left three). Its fill entries stand about 0.6 mm from the R pins, not by
-  them as the plan first asked, because fencing them there raised the
-  overflow to 18 edges and cost their gate-enable class 0.15 ns at release
-  1.7. Its Liberty models stand up to 41.0 ps off the layout's timing (bound
-  50 ps), against 4.3 ps for `l1d_130` and 30.0 to 31.5 ps at the other
-  levels, and the cause was not traced.
-- Mutants that survive within the bars, in the stand-in's draws at 7430f19
-  (`runs/mutants.rst`, `runs/port_mends.rst`): the miss-slot address without
-  a reset, which no port can see, at every level; and at the levels with the
-  metal change's function (`l1d_metal`, `l1d_eco_metal`, `l1d_dual`,
-  `l1d_eco_readonce`) fill entry 2's error bit cleared while the entry is
-  free, where nothing reads it, which no port can see (a module-level proof
-  stands beside it). No draw has been run with the locked testbench alone,
-  which is what a release counts.
-- `l1d_eco_readonce`: the proof of the edited netlist against the ReadOnce
-  RTL as a whole (`make readonce-equivalence`) ended with no answer after
-  every one of its 19,794 cones was proved: the tool found no relation
-  between the registers in its search and asks for the resets to be named,
-  which would prove less than the other levels' whole proofs, so the step
-  stays failed; at release 1.7 it proved 2,646 points. 35,766 cells other
-  than the 945 spares, against release 1.1's 35,000, as at `l1d_eco_metal`
-  plus 13; no own cell-count check runs at the ECO levels. After four
-  keep-out rounds three segments of the changed nets still run beside a
-  clock wire; the sink check measures them (largest 2.7 ps, limit 10 ps). The message model lets only
-  the other agent issue ReadOnce, and only while it holds no copy, and leaves
-  out the exact crresp bits, the counter and the registers' encoding; the
-  pipeline model still claims the tag ports in S4 for a sharing or
-  invalidating miss, which the RTL does not. The bench reaches the model's
-  counterexample (a ReadOnce reader after a write-back of the kept line) only
-  in its directed rounds, and takes CR before the write-back lands, since an
-  entry keeps AWVALID low until the CR transfer.
-- `l1d_32k`: the two banks of `u_vtag1` take their clock 0.213 and 0.252 ns
-  ahead of the registers' mean at slow, over the plan's 0.2 ns (own check
-  `l1d_32k-signoff-clock-tree`, failed and not listed). The clock lead stage
-  aims each tag bank 0.10 ns ahead of the registers that capture its read
-  data (`TAG_CLOCK_LEAD`), not of the mean that the check measures, and on
-  this layout that left the second copy's banks over the bound; aiming the
-  tag banks at the mean itself is the likely remedy and was not tried.
-  Setup and hold are met there. One gcell edge over capacity by one track,
-  in the spine between the data pairs at the height of the read-bank strips
-  (`signoff/pending`, `runs/size_layout.rst`). The pipeline
-  model keeps pipe 0 and the store in colour 0 and lets pipe 1 use colours 1
-  to 3 only while no store is buffered, and the message model keeps stores in
-  colour 0, so that each runs within five minutes. Its cell-count limit of
-  41,500 is the plan's estimate corrected by the trial synthesis, not
-  release 1.1's 35,000.
+    `route_overflow`); 8 edges, by 1 track, at the corners of both lower data
+    macros beside the spine in `l1d_130`. Detailed routing closes with no
+    violation.
+- `l1d_dual`, in `signoff/pending` with what limits it (`runs/dual_layout.rst`,
+  `runs/fill_order.rst`): 36,072 cells other than the 810 spares, against
+  35,000, with the same causes as the base (two placement densities gave more
+  at release 1.7); and 4 gcell edges over capacity by one track each at the
+  west corners of the tag channel's mouth, which the channel's cap in global
+  placement brought down from 155. Its fill entries stand about 0.6 mm from
+  the R pins, not by them as the plan first asked, because fencing them there
+  raised the overflow to 18 edges and cost their gate-enable class 0.15 ns at
+  release 1.7. Its Liberty models stand up to 39.6 ps off the layout's timing
+  (bound 50 ps), against 7.8 ps at the base levels, 11.8 ps at `l1d_32k`,
+  22.8 ps at `l1d_130` and 31.6 ps at `l1d_eco_readonce`, and the cause was
+  not traced.
+- `l1d_eco_readonce`: 20 clock sinks, the registers behind
+  `u_fill_buffer.g_request[0]`'s translation gate, arrive up to 19.1 ps
+  earlier at slow than on `l1d_eco_metal`, against 10 ps, while every clock
+  cell and wire is equal (`signoff/pending`). The edit gives a net one
+  track from the gate's output a new reader, and its reroute leaves that
+  track, which takes 2.2 fF from the gate's load. Leaving a net's own runs
+  beside clock wires open to the router gave the same route and was not
+  kept; routing only the new branch of a changed net was not tried. 35,411
+  cells other than the 945 spares, against release 1.1's 35,000, as at
+  `l1d_eco_metal` plus 10; no own cell-count check runs at the ECO levels.
+  The message model lets only the other agent issue ReadOnce, and only while
+  it holds no copy, and leaves out the exact crresp bits, the counter and the
+  registers' encoding; the pipeline model still claims the tag ports in S4
+  for a sharing or invalidating miss, which the RTL does not. The bench
+  reaches the model's counterexample (a ReadOnce reader after a write-back of
+  the kept line) only in its directed rounds, and takes CR before the
+  write-back lands, since an entry keeps AWVALID low until the CR transfer.
+- Mutants that survive within the bars in the draws of fdb784d, at every
+  level (`runs/mutants.rst`, `runs/fill_order.rst`): the miss-slot address
+  without a reset, which no port can see, and fill entry 2's error bit
+  cleared while the entry is free, where nothing reads it, which no port can
+  see (a module-level proof stands beside it). The locked testbench alone
+  catches 86.7% of all mutants (90.0% at `l1d_eco_readonce` and `l1d_32k`),
+  against the release bar of 85%.
+- The sign-off's coverage and mutants run `fill_order` at three entries only,
+  because its mutants replace `l1d` with a netlist that has no parameters; the
+  own check `fill_order` runs it at five and six.
+- `l1d_32k`: 2 gcell edges over capacity by one track at the lower even data
+  macro's south-east corner (`signoff/pending`, `runs/size_layout.rst`). The
+  pipeline model keeps pipe 0 and the store in colour 0 and lets pipe 1 use
+  colours 1 to 3 only while no store is buffered, and the message model keeps
+  stores in colour 0, so that each runs within five minutes. Its cell-count
+  limit of 41,500 is the plan's estimate corrected by the trial synthesis,
+  not release 1.1's 35,000.
 - `l1d_130`: the mutant that leaves the even read bank's way-1 register
   without a reset survived release 1.7's draw; every reader of a read bank takes its
   data only in the cycle after a capture, which loads both registers, so no
@@ -538,10 +524,10 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   and the bench, because a snoop that hits writes the tags itself in S5
   (`runs/snoop_split.rst`). The data macros' clock lead is set by the
   lead ECO on one layout only; if a later layout needs a bank buffer on both
-  banks, the skew (0.555 ns, limit 0.6) may run short.
+  banks, the skew (0.490 ns, limit 0.6) may run short.
 - The metal levels' cone-by-cone proof takes no cut point, because the patched
   synthesis names its gates apart from the routed netlist's; its largest cone
-  (1,578 cells) is proved whole.
+  (1,577 cells) is proved whole.
 - The layout picture does not mark the spare groups.
 - Cells as placed stay above the requirement's estimate of about 30,000,
   because a fill entry holds a whole line (about 2,200 cells); NUM_FILL is
@@ -554,16 +540,16 @@ freezes the clock tree, ports, pin order, outline and the top metals against
 
 `signoff/pending` holds release 1.1's cell count and route overflow, for
 the 115 MHz levels, for `l1d_130` and for `l1d_dual`, the route overflow
-of `l1d_32k`, the own check `random_start`, and at every level the checks
-that the locked testbench's runs feed; the project has no `tb/pending`. The block is
-one level, so flat timing across a hierarchy does not apply.
+of `l1d_32k`, and the clock sinks of `l1d_eco_readonce`; the project has no
+`tb/pending`. The block is one level, so flat timing across a hierarchy does
+not apply.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, of `l1d_130`, of `l1d_dual`, of `l1d_eco_readonce` and of `l1d_32k`, the early sign-off of `l1d_32k`'s netlist, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds all eight levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets and their stand-in on the patched testbench, four-state outputs; for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, for `l1d_eco_readonce` the edit table, the proof, the disturbance, the clock wires and sinks against the start, the pin order, the patched bench's cross runs and the upgrade counts, for `l1d_32k` the pin order, the clock leads of every macro and the bench's cross runs, and builds and checks every level's hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
+| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, of `l1d_130`, of `l1d_dual`, of `l1d_eco_readonce` and of `l1d_32k`, the early sign-off of `l1d_32k`'s netlist, the fill order test at five and six fill entries, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
+| `make signoff` | rebuilds all eight levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs, the fill order test at five and six fill entries (also at `l1d_130`, `l1d_dual` and `l1d_32k`); for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, for `l1d_eco_readonce` the edit table, the proof, the disturbance, the clock wires and sinks against the start, the pin order, the patched bench's cross runs and the upgrade counts, for `l1d_32k` the pin order, the clock leads of every macro and the bench's cross runs, and builds and checks every level's hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
 | `make synth`, `make place` | synthesis; layout through detailed placement, spare cells included |
 | `make eco` | the ECO revision's layout, from the base's routed database |
 | `make metal-design`, `make metal-synth`, `make metal-bench` | the patched copy of the RTL and testbench (`eco/`), its synthesis, and its simulator runs |
@@ -571,6 +557,7 @@ one level, so flat timing across a hierarchy does not apply.
 | `make handoff` | hand-off views of every level in `build/handoff/LEVEL/` with a manifest; `make handoff-check` compares the Liberty models with the routed timing and the abstracts with the layouts |
 | `make eco-equivalence`, `make metal-equivalence`, `make eco-metal-equivalence` | the cone-by-cone proofs against the frozen or the patched RTL |
 | `make bench` | every testbench run, as the sign-off runs them |
+| `make fill-order`, `make l1d_130-fill-order` (also `l1d_dual-`, `l1d_32k-`) | the extra bench's fill order test at five and six fill entries, seeds 1 to 3, on the level's RTL |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make speed-design`, `make speed-model`, `make speed-model-faults`, `make speed-bench-cross` | the 130 MHz level's patched copy, its models with the split stages and their faults, and its patched bench on the copy without the split (`eco/README.rst`) |
 | `make LEVEL=l1d_130 gds`, `make l1d_130-STEP` | the 130 MHz level's layout; any of its sign-off steps (`l1d_130-signoff-run`, `-signoff-clock-tree`, `-pin-order`, ...) |
@@ -583,9 +570,6 @@ one level, so flat timing across a hierarchy does not apply.
 | `make readonce`, `make l1d_eco_readonce-STEP`, `make readonce-picture` | the ReadOnce stage on `l1d_eco_metal`'s routed database; any of its sign-off steps (`-signoff-run`, `-disturbance`, `-clock-wires`, `-clock-tree`, ...); its picture with the new cells marked |
 | `make readonce-equivalence`, `make readonce-edit-table`, `make readonce-bench-cross`, `make readonce-upgrades` | the proof after the edit; the proof before it against the edit table; the patched bench on the counter and unqualified copies; the upgrade counts of the workload |
 | `make release-digests` | the levels of releases 1.3 to 1.6 against their SHA-256, in a checkout of ee99c02 or earlier after `make signoff` there (the RTL since then builds other files) |
-| `make bench-w-first`, `make LEVEL=... bench-w-first` | every run of the level's locked testbench, on a copy whose AXI slave joins W beats that come before their AW transfer to the next one |
-| `make random-start-w-first` | the seeds of `make random-start` on that copy |
-| `make standin-signoff`, `make LEVEL=... standin-signoff` | the sign-off's bench, coverage, power, IR drop and goals with that copy in the level's design file; its verdict fails on the pending rows of the locked testbench, under which nothing fails there, so read its figures |
 
 `build/` holds every result. It may be a link to a folder outside the
 checkout; every target also works when it is an empty folder. Keep the
@@ -607,13 +591,13 @@ gives their versions and the step that each one runs.
 | folder | contents |
 |---|---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | the self-checking testbench with its reference model (the locked copy); an extra bench beside it (`tests/extra_bench`); the patch of the locked testbench's W pairing (`tests/locked_bench`); inputs of the project's own checks (`tests/cases`) |
+| `tb/`, `tests/` | the self-checking testbench with its reference model (the locked copy); an extra bench beside it (`tests/extra_bench`); inputs of the project's own checks (`tests/cases`) |
 | `model/` | Murphi models of the coherence protocol and of the pipeline |
 | `constraints/` | SDC by mode and revision, the port budgets, each revision's pin-order file |
 | `flow/`, `mk/` | one Tcl script per layout stage, the ECO's and the metal-only stages, and the make rules that run them |
 | `eco/` | the patches of the metal-only change, of the 130 MHz level's snoop split and of the ReadOnce change, applied to a copy of the RTL, model and testbench, and the ReadOnce edit table |
 | `scripts/` | the project's own checks, the cell breakdown and the layout picture |
-| `signoff/` | the seven levels' sign-off configurations, the ECO's targets, the locked limits and the pending items |
+| `signoff/` | the eight levels' sign-off configurations, the ECO's targets, the locked limits and the pending items |
 | `doc/` | the specification (`plan.rst`), the interface, the integration notes and the review table |
 | `runs/` | the table of runs and the records of runs that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
