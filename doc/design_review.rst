@@ -17,7 +17,7 @@ derivative, before release 1.5, and cases F1 to F6 the review of the plan for
 the ReadOnce change, before release 1.6. The review of the plan for the 32 KB
 derivative, before release 1.7, numbered its cases G1 to G5 again; they are
 named "32 KB review G1" and so on wherever they could be taken for the speed
-grade's. Cases H1 to H5 are faults found at the ports after release 1.7.
+grade's. Cases H1 to H6 are faults found at the ports after release 1.7.
 
 The protocol models later found four more cases, which are listed with their
 decisions and bench sub-tests in the specification's section on the protocol
@@ -667,10 +667,10 @@ reset sweep against the ring bound and the power estimate held.
 Port rules after release 1.7
 ----------------------------
 
-Cases H1 to H5 are faults found at the ports after release 1.7, each against a
+Cases H1 to H6 are faults found at the ports after release 1.7, each against a
 rule of the interface document or of the AMBA AXI specification. Each was
-present at every level built from the RTL of release 1.7, and H4 showed at the
-clock ratios of ``l1d_130``. The fixes are in the RTL of every level, and each
+present at every level built from the RTL of release 1.7, H4 showed at the
+clock ratios of ``l1d_130``, and H6 only with five or six fill entries. The fixes are in the RTL of every level, and each
 case has a test in the extra bench that fails on the RTL before the fix.
 
 .. list-table::
@@ -730,3 +730,13 @@ case has a test in the extra bench that fails on the RTL before the fix.
        transfers.
      - The older pending error is remembered and reported first.
      - ``+test=writeback_error_order``
+   * - H6
+     - serious
+     - With ``NUM_FILL`` at 5 or 6, both pipes missing on lines that meet in
+       one set, a fill entry waiting for the array sequencer was passed by
+       every lower-numbered entry that reached it later, and its loads were
+       never answered. No delivered level has 5 or 6 entries.
+     - The sequencer takes the oldest entry that is ready, by allocation
+       order, for searches and installs alike.
+     - ``+test=fill_order`` (extra bench, at the level's count); ``make
+       fill-order`` at 5 and 6 entries
