@@ -532,6 +532,12 @@ module l1d_extra_tb;
   int armed_entry = -1;
   int armed_beat = 0;
 
+  // A nonzero ar_period asserts ARREADY in one cycle of every ar_period and holds it low in the
+  // others, as an interconnect that gives the core a fixed slot does. AMBA AXI A3.2.1 leaves the
+  // slave free to wait this long.
+  int ar_period = 0;
+  int ar_phase = 0;
+
   function automatic int first_free_read();
     foreach (reads[i])
       if (!held_lines.exists(reads[i].addr[31:5]))
@@ -546,8 +552,14 @@ module l1d_extra_tb;
       axi_rresp <= 2'b00;
       axi_rlast <= 1'b0;
       serving = -1;
+      ar_phase = 0;
     end else begin
-      axi_arready <= 1'b1;
+      if (ar_period == 0) begin
+        axi_arready <= 1'b1;
+      end else begin
+        axi_arready <= ar_phase == ar_period - 1;
+        ar_phase = (ar_phase + 1) % ar_period;
+      end
       if (axi_arvalid && axi_arready) begin
         bit [26:0] line;
         int error_beat;
@@ -1810,7 +1822,7 @@ module l1d_extra_tb;
   // cycles in all. A miss that finds its line's fill past the last beat is refused and asks again
   // behind the other slots, which adds about 100 cycles each time, and the bound allows three such
   // refusals. An entry that the younger ones keep passing leaves its loads waiting for thousands.
-  localparam int ORDER_BOUND = 600;
+  int order_bound = 600;
 
   // Step the pipe's xorshift generator
   function automatic int unsigned order_draw(int pipe);
@@ -1834,7 +1846,7 @@ module l1d_extra_tb;
     string names;
     names = "";
     for (int id = 0; id < FILL_COUNT; id++)
-      if (cycle - entry_last_ar[id] > ORDER_BOUND) begin
+      if (cycle - entry_last_ar[id] > order_bound) begin
         string last;
         last = entry_last_ar[id] < 0 ? "none yet" : $sformatf("last at cycle %0d", entry_last_ar[id]);
         names = {names, names == "" ? "" : ", ", $sformatf("%0d (%s)", id, last)};
@@ -1852,7 +1864,8 @@ module l1d_extra_tb;
     logic [31:0] vaddr;
   } late_load_t;
 
-  task automatic test_fill_order();
+  // Offer loads to the 128 lines for order_cycles and check each one's wait against order_bound
+  task automatic run_order_loads();
     late_load_t late[$];
     bit seen[2][longint];
     longint start;
@@ -1861,10 +1874,10 @@ module l1d_extra_tb;
     for (int p = 0; p < 2; p++)
       order_state[p] = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(2 * order_seed + p) * 64'hbf58_476d_1ce4_e5b9);
     mmu_delay = 0;
-    step_name = "fill order";
 
-    $display("%s: %0d fill entries, seed %0d, %0d cycles, bound %0d cycles", step_name,
-             FILL_COUNT, order_seed, order_cycles, ORDER_BOUND);
+    $display("%s: %0d fill entries, seed %0d, %0d cycles, bound %0d cycles, ARREADY %s", step_name,
+             FILL_COUNT, order_seed, order_cycles, order_bound,
+             ar_period == 0 ? "always high" : $sformatf("in one cycle of %0d", ar_period));
 
     start = cycle;
     while (cycle - start < order_cycles || !quiet()) begin
@@ -1883,12 +1896,12 @@ module l1d_extra_tb;
       // Only keys that exist are read: a read of a missing key would add it.
       for (int p = 0; p < 2; p++)
         foreach (outstanding[p][tag])
-          if (cycle - outstanding[p][tag].accepted > ORDER_BOUND && !seen[p].exists(outstanding[p][tag].accepted)) begin
+          if (cycle - outstanding[p][tag].accepted > order_bound && !seen[p].exists(outstanding[p][tag].accepted)) begin
             seen[p][outstanding[p][tag].accepted] = 1'b1;
             late.push_back('{p, tag, outstanding[p][tag].accepted, outstanding[p][tag].vaddr});
             fail($sformatf("pipe %0d load of %h (tag %0d), accepted at cycle %0d, not answered in %0d cycles (%s)",
                            p, outstanding[p][tag].vaddr, tag, outstanding[p][tag].accepted,
-                           ORDER_BOUND, idle_entries()));
+                           order_bound, idle_entries()));
           end
 
       // note when a late load is answered at last
@@ -1913,9 +1926,34 @@ module l1d_extra_tb;
     if (answered != accepted)
       fail($sformatf("%0d loads accepted and %0d answered", accepted, answered));
     $display("%s: %0d loads accepted, %0d answered, %0d ARs, longest wait %0d cycles, bound %0d",
-             step_name, accepted, answered, ar_log.size(), longest_wait, ORDER_BOUND);
+             step_name, accepted, answered, ar_log.size(), longest_wait, order_bound);
     for (int id = 0; id < FILL_COUNT; id++)
       $display("%s: entry %0d sent %0d ARs", step_name, id, entry_reads[id]);
+  endtask
+
+  task automatic test_fill_order();
+    step_name = "fill order";
+    run_order_loads();
+  endtask
+
+  // Every fill entry sends its AR after a bounded number of other ARs, whatever the slave's rate
+  // (interface document, Fills and write-backs; AMBA AXI A3.2.1). The loads are those of the fill
+  // order test, and ARREADY is high in one cycle of every ar_period (144 unless +ar_period= says
+  // otherwise). Each fill then ends one AR period after the one before it, and an entry back in its
+  // AR step long before the next ARREADY must not pass an older one that waits there.
+  // Bound, in AR periods: a load may wait for an entry behind the other seven miss slots of the two
+  // pipes and the store port, then behind at most five older entries at AR, then for its own AR,
+  // and a refused miss asks again behind the others; AR_RATE_BOUND periods allow for all of these.
+  localparam int AR_RATE_BOUND = 24;
+
+  task automatic test_ar_rate();
+    ar_period = 144;
+    void'($value$plusargs("ar_period=%d", ar_period));
+    order_cycles = 60 * ar_period;
+    order_bound = AR_RATE_BOUND * ar_period;
+    step_name = "AR rate";
+    run_order_loads();
+    ar_period = 0;
   endtask
 
   initial begin
@@ -1943,6 +1981,7 @@ module l1d_extra_tb;
       "writeback_error_order": test_writeback_error_order();
       "miss_join": test_miss_join();
       "fill_order": test_fill_order();
+      "ar_rate": test_ar_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
