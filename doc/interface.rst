@@ -364,9 +364,12 @@ the one that took its entry first goes first, so a fill waits for at most the
 fills that took their entries before it.
 
 A fill never sends its AR while a write of the same line is in the write-back
-buffer. It waits for that write's B response or its cancellation. ``axi_arid``
-is the fill entry index, so every read in flight has its own ID. R beats of
-different IDs may interleave.
+buffer. It waits for that write's B response or its cancellation. Among the
+fills that may send their AR, the one that took its entry first goes first, so
+once a fill may send its AR it waits for at most one AR of each fill that took
+its entry before it, however seldom the interconnect asserts ``axi_arready``.
+``axi_arid`` is the fill entry index, so every read in flight has its own ID.
+R beats of different IDs may interleave.
 
 A shared fill (loads only) installs the line as S when ``axi_ruser`` is 1, and
 otherwise as E. The interconnect must drive the same ``axi_ruser`` on all four

@@ -175,6 +175,7 @@ module l1d_fill_buffer #(
   logic [4:0]                        merge_wait;
   logic [NUM_FILL-1:0]               entry_in_mmu;
   logic [NUM_FILL-1:0]               wb_conflict;
+  logic [NUM_FILL-1:0]               address_ready;
 
   // Miss requests
   logic [2:0]            requester;
@@ -493,12 +494,21 @@ module l1d_fill_buffer #(
     end
   end
 
-  // Issue AR for the lowest entry whose line is not being written back
+  // Issue AR for the oldest entry whose line is not being written back
+  // Each entry waits for at most the entries older than itself, however seldom the slave takes an AR
+  // (see the array sequencer's pick below).
+  always_comb begin
+    address_ready = '0;
+    for (int e = 0; e < NUM_FILL; e++) begin
+      address_ready[e] = (entry_state[e] == ENTRY_ADDRESS) & !wb_conflict[e];
+    end
+  end
+
   always_comb begin
     address_found = 1'b0;
     address_index = '0;
     for (int e = NUM_FILL - 1; e >= 0; e--) begin
-      if (entry_state[e] == ENTRY_ADDRESS && !wb_conflict[e]) begin
+      if (address_ready[e] & !(|(entry_older[e] & address_ready))) begin
         address_found = 1'b1;
         address_index = 3'(e);
       end
