@@ -53,10 +53,10 @@ xcheck: $(BENCH_DIR)/files.f
 	if $(call bench_passed,$(BENCH_DIR)/xcheck.log); then echo "xcheck: passed"; \
 	else tail -20 $(BENCH_DIR)/xcheck.log; echo "xcheck: failed"; exit 1; fi
 
-# Run the extra bench's fill order test at five and six fill entries
-# No level builds these counts, which the plan accepts, so the sign-off's extra bench runs
-# the test only at the level's own count.
-FILL_ORDER_ENTRIES := 5 6
+# Run the extra bench's fill order tests at fill entry counts that no level builds
+# The sign-off's extra bench runs them only at the level's own count. fill_order runs at five and
+# six entries, ar_rate (the same loads with ARREADY in one cycle of 144) at four, five and six.
+FILL_ORDER_RUNS := fill_order:5 fill_order:6 ar_rate:4 ar_rate:5 ar_rate:6
 FILL_ORDER_SEEDS := 1 2 3
 EXTRA_BENCH := tests/extra_bench/l1d_extra_tb.sv
 
@@ -65,11 +65,12 @@ $(BENCH_DIR)/extra_files.f: $(BENCH_DIR)/files.f $(EXTRA_BENCH)
 
 fill-order: $(BENCH_DIR)/extra_files.f
 	$(call own_check,$(CHECK_PREFIX)fill_order,( failed=0; \
-	  for entries in $(FILL_ORDER_ENTRIES); do for seed in $(FILL_ORDER_SEEDS); do \
-	    log=$(BENCH_DIR)/fill_order_$${entries}_$$seed.log; \
-	    $(call bench_fill_order_command,$<,$$entries,$$seed) > $$log 2>&1; \
+	  for run in $(FILL_ORDER_RUNS); do name=$${run%:*}; entries=$${run#*:}; \
+	  for seed in $(FILL_ORDER_SEEDS); do \
+	    log=$(BENCH_DIR)/$${name}_$${entries}_$$seed.log; \
+	    $(call bench_fill_order_command,$<,$$entries,$$seed,$$name) > $$log 2>&1; \
 	    if $(call bench_passed,$$log); then \
-	      echo "fill-order: $$entries entries, seed $$seed passed: $$(grep -m 1 'loads accepted, .* bound' $$log)"; \
+	      echo "fill-order: $$name, $$entries entries, seed $$seed passed: $$(grep -m 1 'loads accepted, .* bound' $$log)"; \
 	    else grep -m 3 "^ERROR" $$log || tail -5 $$log; \
-	      echo "fill-order: $$entries entries, seed $$seed failed ($$log)"; failed=$$((failed + 1)); fi; \
+	      echo "fill-order: $$name, $$entries entries, seed $$seed failed ($$log)"; failed=$$((failed + 1)); fi; \
 	  done; done; echo "fill-order: $$failed runs failed"; test $$failed -eq 0 ))

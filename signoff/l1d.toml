@@ -153,5 +153,6 @@ plusargs = [
   "+test=writeback_error_order",
   "+test=miss_join",
   "+test=fill_order",
+  "+test=ar_rate",
 ]
 timescale = "1ns/1ps"
