@@ -788,12 +788,20 @@ proc check_clock_wires {stage} {
 # A signal segment that runs beside a clock wire and did not before the change adds
 # coupling capacitance to the frozen tree. Each round obstructs the run where such a
 # segment lay, on its own layer, removes the wires of its net, obstructs the free
-# tracks beside the clock wires near it, and routes the net again, until no new segment runs beside a clock wire or ECO_CLOCK_KEEPOUT_ROUNDS
-# have run. The nets keep their global routes. The obstructions stay until the
-# route ends (drop_clock_keepouts).
+# tracks beside the clock wires near it, and routes the net again, until no new
+# segment runs beside a clock wire or ECO_CLOCK_KEEPOUT_ROUNDS have run. The nets keep
+# their global routes. The obstructions stay until the route ends
+# (drop_clock_keepouts). Each round draws the runs of all rounds so far again, outside
+# the pin windows of every net that a round has routed again, since a run beside a
+# clock cell's output can pass the pins of other nets on that cell. A round whose route
+# leaves violations (a pin walled in by the keep-outs and the held wires) is taken
+# back: its obstructions are removed, the route is repaired without them, and the
+# rounds end there.
 proc keep_off_clock_wires {stage} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
+  set runs {}
+  set rerouted {}
+  set ::clock_run_keepouts {}
+  set ended ""
   for {set round 1} {1} {incr round} {
     set new {}
     dict for {segment box} [clock_neighbours] {
@@ -806,32 +814,80 @@ proc keep_off_clock_wires {stage} {
       stage_note "$stage: no rerouted signal wire runs beside a clock wire"
       return 0
     }
-    if {$round > $::env(ECO_CLOCK_KEEPOUT_ROUNDS)} {
+    if {$ended eq "" && $round > $::env(ECO_CLOCK_KEEPOUT_ROUNDS)} {
+      set ended "after $::env(ECO_CLOCK_KEEPOUT_ROUNDS) rounds"
+    }
+    if {$ended ne ""} {
       set file [open [report_file eco_clock_neighbours.txt] w]
       dict for {segment box} $new {
         puts $file "$segment beside a clock wire over $box"
       }
       close $file
-      stage_note "$stage: [dict size $new] segments of [llength $nets] nets still run beside clock wires after\
-        $::env(ECO_CLOCK_KEEPOUT_ROUNDS) rounds, see [report_file eco_clock_neighbours.txt]"
+      stage_note "$stage: [dict size $new] segments of [llength $nets] nets still run beside clock wires\
+        $ended, see [report_file eco_clock_neighbours.txt]"
       return [dict size $new]
     }
+    set runs_before $runs
+    set keepouts_before [llength $::clock_keepouts]
     dict for {segment box} $new {
-      set name [lindex $segment 1]
-      set cutters [lmap window [pin_windows [list [lindex $segment 0]]] {
-        expr {[lindex $window 0] eq $name ? [lrange $window 1 4] : [continue]}
-      }]
-      foreach piece [subtract_boxes [list $box] $cutters] {
-        lappend ::clock_keepouts [odb::dbObstruction_create $block [$tech findLayer $name] {*}$piece]
-      }
+      lappend runs [list [lindex $segment 1] {*}$box]
     }
+    set rerouted [lsort -unique [concat $rerouted $nets]]
+    draw_runs $runs $rerouted
     unroute_nets $nets
     set ::eco_unrouted {}
     obstruct_beside_clock_wires $stage $nets
     stage_note "$stage: keep-out round $round, [dict size $new] segments of [llength $nets] nets ran beside\
-      clock wires; [llength $::clock_keepouts] runs obstructed, nets routed again"
+      clock wires; [expr {[llength $::clock_keepouts] + [llength $::clock_run_keepouts]}] runs obstructed,\
+      nets routed again"
     route_detail
+    set left [route_violations]
+    if {$left} {
+      foreach obstruction [lrange $::clock_keepouts $keepouts_before end] {
+        odb::dbObstruction_destroy $obstruction
+      }
+      set ::clock_keepouts [lrange $::clock_keepouts 0 [expr {$keepouts_before - 1}]]
+      draw_runs $runs_before $rerouted
+      stage_note "$stage: keep-out round $round left $left violations; its obstructions are taken back and\
+        the route is repaired without them"
+      route_detail
+      set ended "after round $round was taken back"
+    }
   }
+}
+
+# Obstruct the runs (layer and box) outside the pin windows of the named nets, in place
+# of the runs drawn before
+proc draw_runs {runs names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  foreach obstruction $::clock_run_keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::clock_run_keepouts {}
+  set windows [pin_windows $names]
+  foreach run $runs {
+    set name [lindex $run 0]
+    set cutters [lmap window $windows {
+      expr {[lindex $window 0] eq $name ? [lrange $window 1 4] : [continue]}
+    }]
+    foreach piece [subtract_boxes [list [lrange $run 1 4]] $cutters] {
+      lappend ::clock_run_keepouts [odb::dbObstruction_create $block [$tech findLayer $name] {*}$piece]
+    }
+  }
+}
+
+# Count the violations of the last detailed route
+proc route_violations {} {
+  set violations 0
+  set file [open [report_file eco_route_drc.rpt]]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $file
+  return $violations
 }
 
 # Route in detail, giving a resized cell its old size back where its new pins
@@ -871,17 +927,20 @@ proc route_detail {} {
 
 # Remove the keep-out obstructions before the layout is saved
 proc drop_clock_keepouts {} {
-  foreach obstruction $::clock_keepouts {
+  if {![info exists ::clock_run_keepouts]} {
+    set ::clock_run_keepouts {}
+  }
+  foreach obstruction [concat $::clock_keepouts $::clock_run_keepouts] {
     odb::dbObstruction_destroy $obstruction
   }
-  stage_note "eco: [llength $::clock_keepouts] keep-out obstructions removed"
+  stage_note "eco: [expr {[llength $::clock_keepouts] + [llength $::clock_run_keepouts]}] keep-out obstructions removed"
   set ::clock_keepouts {}
+  set ::clock_run_keepouts {}
 }
 
 # Route the nets without wires, keep them off the clock wires, and return the
 # violations that are left
 proc route_changes {stage} {
-  set drc_report [report_file eco_route_drc.rpt]
   hold_clock_wires
   if {[info exists ::eco_unrouted] && [llength $::eco_unrouted]} {
     obstruct_beside_clock_wires $stage [lsort -unique $::eco_unrouted]
@@ -892,14 +951,7 @@ proc route_changes {stage} {
   drop_clock_keepouts
   release_clock_wires
   check_clock_wires $stage
-  set violations 0
-  set file [open $drc_report]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $file
+  set violations [route_violations]
   stage_note "$stage: routed, $violations violations"
   return $violations
 }
