@@ -17,7 +17,7 @@ derivative, before release 1.5, and cases F1 to F6 the review of the plan for
 the ReadOnce change, before release 1.6. The review of the plan for the 32 KB
 derivative, before release 1.7, numbered its cases G1 to G5 again; they are
 named "32 KB review G1" and so on wherever they could be taken for the speed
-grade's. Cases H1 to H6 are faults found at the ports after release 1.7.
+grade's. Cases H1 to H7 are faults found at the ports after release 1.7.
 
 The protocol models later found four more cases, which are listed with their
 decisions and bench sub-tests in the specification's section on the protocol
@@ -667,11 +667,13 @@ reset sweep against the ring bound and the power estimate held.
 Port rules after release 1.7
 ----------------------------
 
-Cases H1 to H6 are faults found at the ports after release 1.7, each against a
+Cases H1 to H7 are faults found at the ports after release 1.7, each against a
 rule of the interface document or of the AMBA AXI specification. Each was
 present at every level built from the RTL of release 1.7, H4 showed at the
-clock ratios of ``l1d_130``, and H6 only with five or six fill entries. The fixes are in the RTL of every level, and each
-case has a test in the extra bench that fails on the RTL before the fix.
+clock ratios of ``l1d_130``, H6 only with five or six fill entries, and H7 only
+while the slave takes at most one AR in every 30 cycles. The fixes are in the RTL of
+every level, and each case has a test in the extra bench that fails on the RTL
+before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -740,3 +742,14 @@ case has a test in the extra bench that fails on the RTL before the fix.
        order, for searches and installs alike.
      - ``+test=fill_order`` (extra bench, at the level's count); ``make
        fill-order`` at 5 and 6 entries
+   * - H7
+     - serious
+     - Both pipes missing on lines that meet in one set while the slave
+       asserts ARREADY in one cycle of every 144, which AMBA AXI, A3.2.1
+       allows. Entries 0 and 1 came back to their AR step before each
+       ARREADY and took every AR, so entry 2 never sent its AR and its loads
+       were never answered, at every ``NUM_FILL`` from 3 to 6.
+     - The AR goes to the oldest entry that may send one, by allocation
+       order, as at the MMU and the array sequencer.
+     - ``+test=ar_rate`` (extra bench, at the level's count); ``make
+       fill-order`` at 4, 5 and 6 entries
