@@ -782,6 +782,26 @@ the base's (``scripts/check_disturbance.py``).
      - 0
      - 52.2%, 52.6% (``l1d_130``), 52.4% (``l1d_dual``), 51.7% (``l1d_32k``) sign-off
      - SIGNOFF PASS at every level (``l1d_dual`` after its crossings took the scan output first); make signoff 79 passed, 7 open (cell count and overflow, overflow at ``l1d_32k``), 2 failed (``l1d_dual``'s crossings, then passed; ``l1d_eco_readonce``'s clock sinks, 19.1 ps against 10, now in signoff/pending); 2 h 8 min
+   * - ReadOnce stage on the layouts of the oldest-first AR pick (ar_order.rst)
+     - working tree: c475fdc (RTL 72be174)
+     - ReadOnce edit route, stopped at extraction
+     - not timed
+     - not timed
+     - not timed
+     - as the base
+     - 3 shorts: the third keep-out round walled in three pins (DRT-9911)
+     - flow only
+     - a keep-out round whose route leaves violations is taken back (d520a9d)
+   * - All eight levels from the oldest-first AR pick (ar_order.rst)
+     - d520a9d (RTL 72be174, four patches)
+     - GDS, eight whole sign-offs, own checks, hand-off views
+     - +0.860, +0.089, +0.860, +0.089, +0.278, +0.584, +0.088, +0.444 sign-off
+     - 0
+     - +0.096, +0.083, +0.096, +0.083, +0.091, +0.099, +0.083, +0.104 sign-off
+     - 16 edges, 4 tracks; 16 edges, 2 tracks (``l1d_130``); 18 edges, 3 tracks (``l1d_dual``); 1 edge, 1 track (``l1d_32k``)
+     - 0
+     - 52.5%, 52.5% (``l1d_130``), 52.4% (``l1d_dual``), 51.7% (``l1d_32k``) sign-off
+     - SIGNOFF PASS at every level; make signoff 81 passed, 7 open (cell count and overflow, overflow at ``l1d_32k``), 0 failed; the ReadOnce level's clock sinks within 1.7 ps; 2 h 20 min
 
 Records
 -------
@@ -837,4 +857,5 @@ Records
 - size_change.rst: the protocol models of ``l1d_32k`` with four colours and two banks and their new faults, the bench's new cases and its cross runs, and the test for survivor 97.
 - release_1_7.rst: the release run of release 1.7, all eight levels signed off with the release bars, and each level's worst setup and hold path.
 - fill_order.rst: the array sequencer's oldest-first pick, its fill_order test at three, five and six entries, the locked testbench that joins early W beats, the layouts of every level from the new RTL with l1d_dual's tag channel cap, their sign-off, and the ReadOnce level's clock sinks.
+- ar_order.rst: the AR pick by age, its ar_rate test at three to six entries and AR periods of 26 to 160 cycles, the ECO routes' take-back of a keep-out round, the layouts of every level from the new RTL and their sign-off.
 - port_mends.rst: the five port faults mended after release 1.7, their tests, the ring's clock range, the locked testbench's W pairing and its stand-in, the layouts of every level from the mended RTL and their sign-off.

@@ -16,7 +16,7 @@ sets, with ten SRAM macros in an outline of its own.
 
 ![Routed layout](doc/l1d_layout.png)
 
-The picture is the routed base layout built at commit fdb784d, drawn by
+The picture is the routed base layout built at commit d520a9d, drawn by
 `scripts/layout_picture.tcl` (`make route-pictures`). The four data macros
 stand in the middle row and the lower row of each stack, the two virtual-tag
 copies above the west pair and the physical tags above the east pair; the
@@ -30,7 +30,7 @@ small to show at this scale.
 ![Routed layout of the 130 MHz level](doc/l1d_130_layout.png)
 
 The second picture is the routed layout of `l1d_130`, drawn by the same
-script (`make LEVEL=l1d_130 route-pictures`) from the layout built at commit fdb784d. The macros and
+script (`make LEVEL=l1d_130 route-pictures`) from the layout built at commit d520a9d. The macros and
 the south band stand as in the base; the read-bank registers of each data
 macro run in two rows along its pin edge and through the channel mouth, where
 no other cell stands, and the ACE port registers stand beside the moved ACE
@@ -39,7 +39,7 @@ pins.
 ![Routed layout of the dual-core level](doc/l1d_dual_layout.png)
 
 The third picture is the routed layout of `l1d_dual`, drawn by the same script
-(`make LEVEL=l1d_dual route-pictures`) from the layout built at commit fdb784d. The
+(`make LEVEL=l1d_dual route-pictures`) from the layout built at commit d520a9d. The
 seven macros stand in one column against the east edge, south to north the
 physical tags, the odd data pair, the two virtual-tag copies and the even data
 pair, each pair facing a channel that opens west into the logic; the hatched
@@ -52,7 +52,7 @@ the one at the north-west corner.
 
 The fourth picture is the routed layout of `l1d_eco_readonce`, drawn by the
 same script with the new cells marked (`make readonce-picture`) from the
-layout built at commit fdb784d. The ten new cells are too small to see at this
+layout built at commit d520a9d. The ten new cells are too small to see at this
 scale, so each stands in a grey box 30 um wider on every side: the decode of
 `make_invalid` by the ACE port registers near the south edge, and the
 qualifier and the tag-write and PassDirty terms by the snoop unit's registers
@@ -62,7 +62,7 @@ picture.
 ![Routed layout of the 32 KB level](doc/l1d_32k_layout.png)
 
 The fifth picture is the routed layout of `l1d_32k`, drawn by the same script
-(`make LEVEL=l1d_32k route-pictures`) from the layout built at commit fdb784d. The three tag pairs stand in one row against the north
+(`make LEVEL=l1d_32k route-pictures`) from the layout built at commit d520a9d. The three tag pairs stand in one row against the north
 edge (pipe 0's copy, the physical tags, pipe 1's copy, each pair's two banks
 facing their own channel), and the even and odd data pairs of 1024x64 macros
 stand below the outer tag pairs; the logic fills the spine between them and
@@ -73,7 +73,7 @@ registers in the one at the south-west corner.
 
 ## Status
 
-Eight levels are built from one RTL (frozen at fc53723, NUM_FILL = 3) and four
+Eight levels are built from one RTL (frozen at 72be174, NUM_FILL = 3) and four
 patches. The base `l1d` is held to the base port budgets. The ECO revision
 `l1d_eco` is a scripted stage on the base's routed database: its ACE pins are
 moved 600 um east, its port budgets are the final ones, and it changes only
@@ -109,45 +109,44 @@ place of `l1d_eco_metal`), `l1d_130` for the 130 MHz part, `l1d_dual` for
 the dual-core controller, and `l1d_32k` for the 32 KB part.** `l1d` and `l1d_eco` stay buildable
 as the reference of their base layers.
 
-Every level is laid out again from the RTL of fc53723, which gives the array
-sequencer the oldest ready fill entry (Closed after release 1.7), and every
-level's sign-off gives SIGNOFF PASS: `make signoff` at fdb784d for seven
-levels, and `l1d_dual`'s sign-off again at 16bbc12, whose crossings take the
-scan output ahead of the ring payloads (`runs/fill_order.rst`). The design is
-not signed off as a whole, because some of the project's own checks fail:
+Every level is laid out again from the RTL of 72be174, which sends each AR for
+the oldest fill entry that may send one (Closed after release 1.7), and
+`make signoff` at d520a9d gives SIGNOFF PASS at every level
+(`runs/ar_order.rst`). The design is not signed off as a whole, because some of
+the project's own checks fail:
 
 - Release 1.1's cell count and global-route overflow, in `signoff/pending`:
-  35,401 cells other than the 945 spares at the four 115 MHz levels, 36,306
-  at `l1d_130` and 36,072 at `l1d_dual`, against 35,000; 15 gcell edges over
-  capacity, 8 at `l1d_130`, 4 at `l1d_dual` and 2 at `l1d_32k` (Open).
-- `l1d_eco_readonce`: 20 clock sinks arrive up to 19.1 ps earlier at slow
-  than on `l1d_eco_metal`, against 10 ps, in `signoff/pending` (Open).
+  35,985 cells other than the 945 spares at the four 115 MHz levels (35,995 at
+  `l1d_eco_readonce`), 36,318 at `l1d_130` and 35,778 at `l1d_dual`, against
+  35,000; 16 gcell edges over capacity, 16 at `l1d_130`, 18 at `l1d_dual` and
+  1 at `l1d_32k` (Open).
 
 Every other own check passes at every level:
 
-- `l1d_eco`: every clock sink within 10 ps of the base's (largest -8.1 ps),
-  every clock wire equal, 118 of 36,353 instances changed (0.32%), and the
-  cone-by-cone proof against the frozen RTL (19,798 of 19,798 cones) and the
+- `l1d_eco`: every clock sink within 10 ps of the base's (largest -6.0 ps),
+  every clock wire equal, 118 of 36,937 instances changed (0.32%), and the
+  cone-by-cone proof against the frozen RTL (19,800 of 19,800 cones) and the
   proof against it as a whole.
 - `l1d_metal`, `l1d_eco_metal`: no cell added, removed, moved or resized,
   fillers included; only the five changed nets are reconnected and have new
   wires, on Metal1 to Metal5 and Via1 to Via4; TopMetal1 and TopMetal2
-  unchanged; every clock sink within 10 ps of the start's (largest -0.2 ps)
+  unchanged; every clock sink within 10 ps of the start's (largest +0.2 ps)
   and every clock wire equal; the cone-by-cone proof against the patched RTL
   (19,794 of 19,794 cones) and the proof against it as a whole.
 - `l1d_130`: each data macro's read-bank registers in a two-row strip in
-  front of its pins, each data macro's clock 0.181 to 0.214 ns ahead of its
+  front of its pins, each data macro's clock 0.197 to 0.200 ns ahead of its
   read-bank registers at slow, set last by a scripted ECO on the routed
-  layout; skew 0.490 ns (limit 0.6); the patched bench fails on the copy
+  layout; skew 0.453 ns (limit 0.6); the patched bench fails on the copy
   without the split, on CR timing; pins and pin order equal to `l1d_eco`'s
   (`runs/snoop_split.rst`, `runs/speed_grade_layout.rst`).
 - `l1d_dual`: the column order of the plan (`runs/dual_floorplan_trial.rst`);
   the floorplan check with the column and the clock-tree check with every
-  SRAM's lead (0.046 to 0.145 ns, limit 0.2 ns) pass; pins and pin order
+  SRAM's lead (at most 0.123 ns, limit 0.2 ns) pass; pins and pin order
   against its own file (`runs/dual_layout.rst`). Its tag channel is capped in
   global placement as its data channels are (`runs/fill_order.rst`).
-- `l1d_eco_readonce`: 23 of 36,353 instances changed (0.06%), every clock
-  cell and wire equal, the scan chains as built; before the edit the proof
+- `l1d_eco_readonce`: 14 of 36,937 instances changed (0.04%), every clock
+  cell and wire equal, every clock sink within 10 ps of `l1d_eco_metal`'s
+  (largest -1.7 ps), the scan chains as built; before the edit the proof
   fails at exactly the 14 registers of the edit table, and after it every one
   of 19,794 cones and the whole design are proved against the ReadOnce RTL;
   the patched bench fails on the counter copy and on a copy with unqualified
@@ -159,24 +158,23 @@ Every other own check passes at every level:
   drop VA[13], whose loads take the other bank's hit, and on the 16 KB RTL
   (`make size-bench-cross`); the tag row north (`runs/size_floorplan_trial.rst`);
   the outline set from the trial synthesis (`runs/size_trial_synthesis.rst`);
-  each data macro leads its read bank by 0.194 to 0.207 ns, and every tag bank
-  stays 0.159 ns or less ahead of the registers' mean.
-- The fill order test at five and six fill entries on the RTL of `l1d`,
-  `l1d_130`, `l1d_dual` and `l1d_32k`, and the random-start resets on the
+  each data macro leads its read bank by 0.182 to 0.204 ns, and every tag bank
+  stays 0.188 ns or less ahead of the registers' mean.
+- The fill order tests (`fill_order` at five and six fill entries, `ar_rate`
+  at four, five and six) on the RTL of `l1d`, `l1d_130`, `l1d_dual` and
+  `l1d_32k`, and the random-start resets on the
   base RTL; at every level the scan shift simulation, the four-state run and
   the hand-off views with their Liberty and abstract checks.
 
 The figures below come from `make signoff SIGNOFF_FLAGS=--record` at commit
-fdb784d, the whole sign-off of all eight levels and every own check, and for
-`l1d_dual` from `make l1d_dual-signoff-run SIGNOFF_FLAGS=--record` at 16bbc12
-(`runs/fill_order.rst`, "Sign-off"). No release has been run on the present
-RTL.
+d520a9d, the whole sign-off of all eight levels and every own check
+(`runs/ar_order.rst`, "Sign-off"). No release has been run on the present RTL.
 
 Release 1.7 is commit 07c226f, the last release. It added `l1d_32k`, and its
 release run from a clean clone beside the locked limits gave SIGNOFF PASS
 with the release bars at all eight levels in 130 minutes
 (`runs/release_1_7.rst`). Its levels carry the five faults that 693bab5
-mends and the fill pick that fc53723 mends.
+mends and the fill picks that fc53723 and 72be174 mend.
 
 Release 1.6 is commit b845b63. It added `l1d_eco_readonce`, and its release
 run gave SIGNOFF PASS at all seven levels in 117 minutes
@@ -203,28 +201,28 @@ each.
 | ReadOnce upgrades on its workload | fewer than with sharing ReadOnce (256 on the counter copy) |  |  |  |  |  |  | 0 | 0 | bench, test=readonce; `make readonce-upgrades` |
 | port budgets, core side | 3.5 ns (base), 4.35 ns (ECO, `l1d_dual`), 3.85 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.35 ns) | met (4.35 ns) | met (4.35 ns) | sign-off sdc and slack |
 | port budgets, AXI4 and ACE | 3.5 ns (base), 4.75 ns (ECO, `l1d_dual`), 4.20 ns (`l1d_130`), in and out | met | met | met | met | met | met (4.75 ns) | met (4.75 ns) | met (4.75 ns) | sign-off sdc and slack |
-| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.534 ns | +0.176 ns | +0.534 ns | +0.176 ns | +0.170 ns | +0.804 ns | +0.174 ns | +0.501 ns | sign-off, max RC, 5% OCV |
-| setup slack, shift (40 ns) at slow | at least 0 | +17.24 ns | +17.25 ns | +17.24 ns | +17.25 ns | +17.35 ns | +16.74 ns | +17.23 ns | +16.88 ns | sign-off |
-| hold slack, both modes, worst corner (fast) | at least 0 | +0.094 ns | +0.052 ns | +0.094 ns | +0.052 ns | +0.098 ns | +0.090 ns | +0.047 ns | +0.102 ns | sign-off, min RC, 5% OCV |
-| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers' mean, checked for `l1d_dual` and `l1d_32k`) | 0.378 ns slow, 0.193 ns fast | every sink within 10 ps of `l1d` (largest -8.1 ps) | every sink within 10 ps of `l1d` (largest -0.2 ps) | every sink within 10 ps of `l1d_eco` (largest -0.2 ps) | 0.490 ns slow, 0.212 ns fast | 0.444 ns slow, 0.215 ns fast; SRAMs at most 0.145 ns ahead | 20 sinks up to 19.1 ps early against `l1d_eco_metal` at slow, over 10 ps (open); within 6.1 ps at fast | 0.477 ns slow, 0.206 ns fast; SRAMs at most 0.159 ns ahead | `scripts/check_clock_tree.py` |
-| clock insertion delay | at most 2.7 ns | 1.878 ns slow (`ring_clk` 0.477 ns) | same | same | same | 1.770 ns slow (`ring_clk` 0.472 ns) | 2.067 ns slow (`ring_clk` 0.424 ns) | 1.859 ns slow (`ring_clk` 0.477 ns) | 2.143 ns slow (`ring_clk` 0.443 ns) | `scripts/check_clock_tree.py` |
-| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`, `l1d_32k`) |  |  |  |  | 0.181 to 0.214 ns |  |  | 0.194 to 0.207 ns | `scripts/check_clock_tree.py` |
-| clock wires against the start | equal |  | 1,224 clock nets equal | 1,224 equal | 1,224 equal |  |  | 1,224 equal |  | sign-off frozen; `scripts/check_clock_wires.py` |
-| disturbance | at most 4% of instances |  | 118 of 36,353 (0.32%) | no cell changed | no cell changed |  |  | 23 of 36,353 (0.06%) |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
-| wires against the start | only changed nets |  |  | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | 50 nets changed by the stage; top metals unchanged |  | `scripts/check_metal_change.py`, sign-off frozen layers |
-| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,798 of 19,798 cones, and as a whole | patched RTL: 19,794 of 19,794 cones, and as a whole | patched RTL: 19,794 of 19,794 cones, and as a whole | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | ReadOnce RTL: 19,794 of 19,794 cones, and as a whole; before the edit, fails at exactly the 14 registers of the edit table | own copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence`, `readonce-equivalence` |
-| static IR drop per rail, stripes fed at both ends | at most 3% | 0.21% VDD, 0.18% VSS | 0.21%, 0.18% | 0.21%, 0.18% | 0.21%, 0.18% | 0.29%, 0.26% | 0.21%, 0.15% | 0.21%, 0.18% | 0.22%, 0.20% | sign-off ir |
-| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.66 mW | 26.66 mW | 26.66 mW | 26.66 mW | 29.77 mW | 26.48 mW | 27.04 mW | 32.42 mW | sign-off power |
-| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.2% | 52.2% | 52.2% | 52.2% | 52.6% | 52.4% | 52.2% | 51.7% | `scripts/check_floorplan.py` |
+| setup slack, func (8.70 ns; 7.69 ns for `l1d_130`) at slow | at least 0 | +0.860 ns | +0.089 ns | +0.860 ns | +0.089 ns | +0.278 ns | +0.584 ns | +0.088 ns | +0.444 ns | sign-off, max RC, 5% OCV |
+| setup slack, shift (40 ns) at slow | at least 0 | +17.20 ns | +17.19 ns | +17.20 ns | +17.19 ns | +17.33 ns | +16.99 ns | +17.19 ns | +17.10 ns | sign-off |
+| hold slack, both modes, worst corner (fast) | at least 0 | +0.096 ns | +0.083 ns | +0.096 ns | +0.083 ns | +0.091 ns | +0.099 ns | +0.083 ns | +0.104 ns | sign-off, min RC, 5% OCV |
+| clock skew over every clock pin, SRAMs included | at most 0.6 ns (SRAM clocks at most 0.2 ns ahead of the registers' mean, checked for `l1d_dual` and `l1d_32k`) | 0.367 ns slow, 0.229 ns fast | every sink within 10 ps of `l1d` (largest -6.0 ps) | every sink within 10 ps of `l1d` (largest +0.2 ps) | every sink within 10 ps of `l1d_eco` (largest +0.1 ps) | 0.453 ns slow, 0.217 ns fast | 0.378 ns slow, 0.216 ns fast; SRAMs at most 0.123 ns ahead | every sink within 10 ps of `l1d_eco_metal` (largest -1.7 ps) | 0.431 ns slow, 0.203 ns fast; SRAMs at most 0.188 ns ahead | `scripts/check_clock_tree.py` |
+| clock insertion delay | at most 2.7 ns | 1.828 ns slow (`ring_clk` 0.441 ns) | same | same | same | 1.670 ns slow (`ring_clk` 0.428 ns) | 2.009 ns slow (`ring_clk` 0.416 ns) | 1.827 ns slow (`ring_clk` 0.441 ns) | 1.963 ns slow (`ring_clk` 0.421 ns) | `scripts/check_clock_tree.py` |
+| data macros' clock lead over their read-bank registers | 0.15 to 0.25 ns (`l1d_130`, `l1d_32k`) |  |  |  |  | 0.197 to 0.200 ns |  |  | 0.182 to 0.204 ns | `scripts/check_clock_tree.py` |
+| clock wires against the start | equal |  | 1,219 clock nets equal | 1,219 equal | 1,219 equal |  |  | 1,219 equal |  | sign-off frozen; `scripts/check_clock_wires.py` |
+| disturbance | at most 4% of instances |  | 118 of 36,937 (0.32%) | no cell changed | no cell changed |  |  | 14 of 36,937 (0.04%) |  | `scripts/check_disturbance.py`, sign-off frozen base_layers |
+| wires against the start | only changed nets |  |  | 5 nets, Metal1 to Metal5 and Via1 to Via4 | 5 nets, the same layers |  |  | 61 nets changed by the stage (30 reconnected); top metals unchanged |  | `scripts/check_metal_change.py`, sign-off frozen layers |
+| equivalence | proved, every cone decided | sign-off equiv, rtl | frozen RTL: 19,800 of 19,800 cones, and as a whole | patched RTL: 19,794 of 19,794 cones, and as a whole | patched RTL: 19,794 of 19,794 cones, and as a whole | patched copy: sign-off equiv, rtl | patched copy: sign-off equiv, rtl | ReadOnce RTL: 19,794 of 19,794 cones, and as a whole; before the edit, fails at exactly the 14 registers of the edit table | own copy: sign-off equiv, rtl | sign-off; `make eco-equivalence`, `metal-equivalence`, `eco-metal-equivalence`, `readonce-equivalence` |
+| static IR drop per rail, stripes fed at both ends | at most 3% | 0.27% VDD, 0.23% VSS | 0.27%, 0.23% | 0.27%, 0.23% | 0.27%, 0.23% | 0.30%, 0.23% | 0.15%, 0.12% | 0.27%, 0.23% | 0.26%, 0.20% | sign-off ir |
+| power on the workload | at most 36.0 mW (goal from release 1.1) | 26.78 mW | 26.78 mW | 26.78 mW | 26.78 mW | 29.54 mW | 26.38 mW | 27.16 mW | 32.25 mW | sign-off power |
+| utilization, cells and macros over the core | 52% (50 to 54% for `l1d_130` and `l1d_dual`) | 52.5% | 52.5% | 52.5% | 52.5% | 52.5% | 52.4% | 52.5% | 51.7% | `scripts/check_floorplan.py` |
 | aspect ratio | about 1.6:1 (about 1.14:1 for `l1d_dual`) | 1.600 (core 2,159.0 by 1,349.5 um) | same | same | same | same | 1.138 (core 1,820.2 by 1,598.9 um) | same | 1.600 (core 2,661.6 by 1,663.2 um) | `scripts/check_floorplan.py` |
 | die | fixed at RTL freeze, at most 2,990,170 um2 | 2,179.20 by 1,372.14 um (2,990,167 um2) | same | same | same | same | 1,840.32 by 1,621.62 um (2,984,300 um2) | same | 2,681.76 by 1,685.88 um (4,521,126 um2; at most 4,650,000) | sign-off goals |
-| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,346, of which 945 spares (35,401 others; 35,000 open) | 36,346 | 36,346 | 36,346 | 37,251, of which 945 spares (36,306 others; 35,000 open) | 36,882, of which 810 spares (36,072 others; 35,000 open) | 36,356, of which 945 spares (35,411 others) | 41,204, of which 1,170 spares (40,034 others; at most 41,500) | sign-off size, `scripts/check_cell_count.py` |
+| standard cells as placed | about 30,000 (ceiling 60,000); at most 35,000 (release 1.1) | 36,930, of which 945 spares (35,985 others; 35,000 open) | 36,930 | 36,930 | 36,930 | 37,263, of which 945 spares (36,318 others; 35,000 open) | 36,588, of which 810 spares (35,778 others; 35,000 open) | 36,940, of which 945 spares (35,995 others) | 41,060, of which 1,170 spares (39,890 others; at most 41,500) | sign-off size, `scripts/check_cell_count.py` |
 | spare cells | about 2 to 3% of placed cells, pitch near 200 um | 63 groups, 945 cells (2.6%), 200 um | same | 1 AND2 used | 1 AND2 used | 63 groups, 945 cells | 54 groups, 810 cells, 200 um | none used by the change | 78 groups, 1,170 cells, 200 um | `scripts/check_floorplan.py` |
-| gcell edges over capacity before detailed routing | none (release 1.1) | 15, by up to 2 tracks (open) |  |  |  | 8, by 1 track (open; at most 19 for this level) | 4, by 1 track (open) |  | 2, by 1 track (open) | `scripts/check_route_overflow.py` |
+| gcell edges over capacity before detailed routing | none (release 1.1) | 16, by up to 4 tracks (open) |  |  |  | 16, by up to 2 tracks (open) | 18, by up to 3 tracks (open) |  | 1, by 1 track (open) | `scripts/check_route_overflow.py` |
 | scan | 8 chains within 5% | 722 to 723 flip-flops | same chains, shifted | same, shifted | same, shifted | 727 to 728 flip-flops | 721 to 722 flip-flops | same chains, shifted | 759 flip-flops each | scan shift simulation |
 | DRC, LVS, antennas, router | no violation | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
 | coverage, lines and branches | at least 90% | 99.2%, 99.0% | same | 99.2%, 99.0% | same | 99.3%, 98.9% | 99.2%, 99.0% | 99.2%, 99.0% | 99.3%, 98.9% | sign-off coverage |
-| mutants, all and control | 85% and 70% | 93.3%, 100% (86.7%, 100% by the locked testbench alone) | same | same | same | same | same | 93.3%, 100% (90.0%, 100% by the locked testbench alone) | same as `l1d_eco_readonce` | sign-off mutants |
+| mutants, all and control | 85% and 70% | 93.3%, 100% (86.7%, 100% by the locked testbench alone) | same | 96.7%, 100% (90.0%, 100% by the locked testbench alone) | same as `l1d_metal` | 93.3%, 100% (86.7%, 95.0% by the locked testbench alone) | 93.3%, 100% (86.7%, 100% by the locked testbench alone) | 93.3%, 100% (90.0%, 100% by the locked testbench alone) | same as `l1d_eco_readonce` | sign-off mutants |
 
 The ECO revision's sign-off configuration is `signoff/l1d_eco.toml`, which binds the
 final budgets ahead of the locked limits and freezes the clock tree, logic,
@@ -237,6 +235,26 @@ freezes the clock tree, ports, pin order, outline and the top metals against
 
 ### Closed after release 1.7
 
+- A fill entry never sent its AR while the slave took one AR in every 30 or
+  more cycles, which AMBA AXI, A3.2.1 allows (review case H7). The AR went to
+  the lowest-numbered entry in its AR step, and entries that came back to that
+  step before the next ARREADY passed a higher one for ever, at every
+  `NUM_FILL`. It now goes to the oldest entry that may send one, by the same
+  order as the MMU request and the array sequencer, as the interface document
+  states (72be174). The extra bench's `ar_rate` offers the loads of
+  `fill_order` with ARREADY in one cycle of every 144 and fails a load not
+  answered within 24 AR periods; it fails on the previous pick at 3 to 6
+  entries and runs in every level's sign-off at the level's count, and the own
+  check `fill_order` runs it at 4, 5 and 6 entries. Every level is laid out
+  again from this RTL (`runs/ar_order.rst`).
+- The ECO stages' routes take back a keep-out round whose route leaves
+  violations and repair it without that round's obstructions, and keep every
+  rerouted net's pins clear of the runs that earlier rounds obstruct (d520a9d):
+  on the new layouts the ReadOnce stage's third round had walled in three pins
+  and stopped the stage. On these layouts the ReadOnce level's clock sinks
+  are within 1.7 ps of `l1d_eco_metal`'s, so the 19.1 ps miss of the layouts
+  of fdb784d (a rerouted net leaving the track beside a gated clock) does not
+  stand; no remedy aimed at that miss was kept (`runs/ar_order.rst`).
 - A fill entry starved at five or six entries. The array sequencer took the
   lowest-numbered entry that was ready, so with `NUM_FILL` at 5 or 6 a high
   entry could be passed for ever and its loads were never answered. It now
@@ -255,11 +273,11 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   that its old pairing caused (bench, gate simulations, coverage, mutants,
   power, IR drop, the bench and power goals, `random_start`) are gone, and so
   are the patched copy of the testbench and the stand-in runs built on it.
-- On the layouts of fdb784d the proof of `l1d_eco_readonce` against the
-  ReadOnce RTL as a whole is proved (2,646 points), and every tag bank of
-  `l1d_32k` takes its clock at most 0.159 ns ahead of the registers' mean, so
-  neither miss of the previous layouts stands. Neither flow was changed for
-  them, and why the previous layouts missed was not traced.
+- The proof of `l1d_eco_readonce` against the ReadOnce RTL as a whole is
+  proved (2,646 points), and every tag bank of `l1d_32k` takes its clock at
+  most 0.188 ns ahead of the registers' mean, on the layouts of fdb784d and
+  of d520a9d, so neither miss of the layouts of af5b5f0 stands. Neither flow
+  was changed for them, and why those layouts missed was not traced.
 - The interface document gives cycle 4 of the waiting load's transfer as the
   point from which the head store takes a slot for it, the answer of a load of
   a shared fill's line taken 3 or more cycles before the last beat as 16 to 19
@@ -455,40 +473,32 @@ freezes the clock tree, ports, pin order, outline and the top metals against
 
 - Two targets of release 1.1, each in `signoff/pending` with what limits it
   (`runs/clock_gating.rst`, `runs/spare_cells.rst`,
-  `runs/speed_grade_layout.rst`, `runs/fill_order.rst`):
-  - Cells: 35,401 other than the 945 spares, against 35,000, and 36,306 at
+  `runs/speed_grade_layout.rst`, `runs/ar_order.rst`):
+  - Cells: 35,985 other than the 945 spares, against 35,000, and 36,318 at
     `l1d_130`. The port buffers, clock tree and the trees of `scan_en` and the
     resets are at the least their limits allow, and setup, slew and hold
     repair add the rest, more of it at 7.69 ns.
-  - Global-route overflow: 15 edges, by up to 2 tracks, all upright edges
-    below the lower even data macro's east end and at its pin edge, and three
-    at the lower odd macro's west end, where the gcells that straddle a
-    macro's edge keep few of their upright tracks (own check
-    `route_overflow`); 8 edges, by 1 track, at the corners of both lower data
-    macros beside the spine in `l1d_130`. Detailed routing closes with no
-    violation.
+  - Global-route overflow: 16 edges, by up to 4 tracks, upright edges at the
+    lower even data macro's pin edge and below both lower data macros' ends
+    beside the spine, where the gcells that straddle a macro's edge keep few
+    of their upright tracks (own check `route_overflow`); 16 edges, by up to
+    2 tracks, at the same macro ends in `l1d_130`, and one in its south band.
+    Detailed routing closes with no violation.
 - `l1d_dual`, in `signoff/pending` with what limits it (`runs/dual_layout.rst`,
-  `runs/fill_order.rst`): 36,072 cells other than the 810 spares, against
+  `runs/ar_order.rst`): 35,778 cells other than the 810 spares, against
   35,000, with the same causes as the base (two placement densities gave more
-  at release 1.7); and 4 gcell edges over capacity by one track each at the
-  west corners of the tag channel's mouth, which the channel's cap in global
-  placement brought down from 155. Its fill entries stand about 0.6 mm from
+  at release 1.7); and 18 gcell edges over capacity by up to 3 tracks west of
+  the odd data channel's mouth. Its fill entries stand about 0.6 mm from
   the R pins, not by them as the plan first asked, because fencing them there
   raised the overflow to 18 edges and cost their gate-enable class 0.15 ns at
-  release 1.7. Its Liberty models stand up to 39.6 ps off the layout's timing
-  (bound 50 ps), against 7.8 ps at the base levels, 11.8 ps at `l1d_32k`,
-  22.8 ps at `l1d_130` and 31.6 ps at `l1d_eco_readonce`, and the cause was
-  not traced.
-- `l1d_eco_readonce`: 20 clock sinks, the registers behind
-  `u_fill_buffer.g_request[0]`'s translation gate, arrive up to 19.1 ps
-  earlier at slow than on `l1d_eco_metal`, against 10 ps, while every clock
-  cell and wire is equal (`signoff/pending`). The edit gives a net one
-  track from the gate's output a new reader, and its reroute leaves that
-  track, which takes 2.2 fF from the gate's load. Leaving a net's own runs
-  beside clock wires open to the router gave the same route and was not
-  kept; routing only the new branch of a changed net was not tried. 35,411
-  cells other than the 945 spares, against release 1.1's 35,000, as at
-  `l1d_eco_metal` plus 10; no own cell-count check runs at the ECO levels.
+  release 1.7. Its Liberty models stand up to 33.8 ps off the layout's timing
+  (bound 50 ps), against 6.6 ps at the base, ECO, metal and ReadOnce levels,
+  4.7 ps at `l1d_32k` and 8.1 ps at `l1d_130`, and the cause was not traced.
+- `l1d_eco_readonce`: 35,995 cells other than the 945 spares, against release
+  1.1's 35,000, as at `l1d_eco_metal` plus 10; no own cell-count check runs
+  at the ECO levels. Its edit route ends with 11 segments of 5 rerouted nets
+  beside clock wires, after its third keep-out round was taken back; the
+  clock-sink check bounds their effect (largest -1.7 ps).
   The message model lets only the other agent issue ReadOnce, and only while
   it holds no copy, and leaves out the exact crresp bits, the counter and the
   registers' encoding; the pipeline model still claims the tag ports in S4
@@ -496,18 +506,20 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   reaches the model's counterexample (a ReadOnce reader after a write-back of
   the kept line) only in its directed rounds, and takes CR before the
   write-back lands, since an entry keeps AWVALID low until the CR transfer.
-- Mutants that survive within the bars in the draws of fdb784d, at every
-  level (`runs/mutants.rst`, `runs/fill_order.rst`): the miss-slot address
-  without a reset, which no port can see, and fill entry 2's error bit
+- Mutants that survive within the bars in the draws of d520a9d
+  (`runs/mutants.rst`, `runs/ar_order.rst`): the miss-slot address without a
+  reset, which no port can see, at every level, and fill entry 2's error bit
   cleared while the entry is free, where nothing reads it, which no port can
-  see (a module-level proof stands beside it). The locked testbench alone
-  catches 86.7% of all mutants (90.0% at `l1d_eco_readonce` and `l1d_32k`),
-  against the release bar of 85%.
-- The sign-off's coverage and mutants run `fill_order` at three entries only,
-  because its mutants replace `l1d` with a netlist that has no parameters; the
-  own check `fill_order` runs it at five and six.
-- `l1d_32k`: 2 gcell edges over capacity by one track at the lower even data
-  macro's south-east corner (`signoff/pending`, `runs/size_layout.rst`). The
+  see (a module-level proof stands beside it), at every level but the metal
+  levels, where the sign-off's mutants proved it equivalent. The locked testbench alone catches
+  86.7% of all mutants (90.0% at the metal levels, `l1d_eco_readonce` and
+  `l1d_32k`), against the release bar of 85%, and 95.0% of the control
+  mutants at `l1d_130` (100% elsewhere), against 70%.
+- The sign-off's coverage and mutants run `fill_order` and `ar_rate` at three
+  entries only, because its mutants replace `l1d` with a netlist that has no
+  parameters; the own check `fill_order` runs them at four to six.
+- `l1d_32k`: 1 gcell edge over capacity by one track at x 1,433 um, y 439 um
+  (`signoff/pending`, `runs/size_layout.rst`). The
   pipeline model keeps pipe 0 and the store in colour 0 and lets pipe 1 use
   colours 1 to 3 only while no store is buffered, and the message model keeps
   stores in colour 0, so that each runs within five minutes. Its cell-count
@@ -524,7 +536,7 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   and the bench, because a snoop that hits writes the tags itself in S5
   (`runs/snoop_split.rst`). The data macros' clock lead is set by the
   lead ECO on one layout only; if a later layout needs a bank buffer on both
-  banks, the skew (0.490 ns, limit 0.6) may run short.
+  banks, the skew (0.453 ns, limit 0.6) may run short.
 - The metal levels' cone-by-cone proof takes no cut point, because the patched
   synthesis names its gates apart from the routed netlist's; its largest cone
   (1,577 cells) is proved whole.
@@ -539,17 +551,16 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   of the ECO revision").
 
 `signoff/pending` holds release 1.1's cell count and route overflow, for
-the 115 MHz levels, for `l1d_130` and for `l1d_dual`, the route overflow
-of `l1d_32k`, and the clock sinks of `l1d_eco_readonce`; the project has no
-`tb/pending`. The block is one level, so flat timing across a hierarchy does
+the 115 MHz levels, for `l1d_130` and for `l1d_dual`, and the route overflow
+of `l1d_32k`; the project has no `tb/pending`. The block is one level, so flat timing across a hierarchy does
 not apply.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, of `l1d_130`, of `l1d_dual`, of `l1d_eco_readonce` and of `l1d_32k`, the early sign-off of `l1d_32k`'s netlist, the fill order test at five and six fill entries, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
-| `make signoff` | rebuilds all eight levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs, the fill order test at five and six fill entries (also at `l1d_130`, `l1d_dual` and `l1d_32k`); for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, for `l1d_eco_readonce` the edit table, the proof, the disturbance, the clock wires and sinks against the start, the pin order, the patched bench's cross runs and the upgrade counts, for `l1d_32k` the pin order, the clock leads of every macro and the bench's cross runs, and builds and checks every level's hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
+| `make ci` | the test command: lock, design, bench, mutants and coverage in sign-off, the flow through global placement with its checks, the equivalence proof of that netlist, the early sign-off of both revisions, the floorplan, pin-order (both revisions) and scan checks, lock, design and bench of `l1d_metal`, of `l1d_130`, of `l1d_dual`, of `l1d_eco_readonce` and of `l1d_32k`, the early sign-off of `l1d_32k`'s netlist, the fill order tests at four to six fill entries, and the failing cases of the project's own checks (`.ci/run` installs what it needs and calls this) |
+| `make signoff` | rebuilds all eight levels from RTL to GDS, runs their sign-offs and every own check (floorplan with the spare grid, cell count, route overflow, clock tree, scan shift, random-start resets, four-state outputs, the fill order tests at four to six fill entries (also at `l1d_130`, `l1d_dual` and `l1d_32k`); for the ECO and metal levels also the equivalence proof and the clock tree's arrivals and wires against the start; for the ECO the disturbance, for the metal levels the wires against the start), for `l1d_130` also the pin order, the clock lead and the patched bench's cross run, for `l1d_dual` the pin order and the SRAM clock leads, for `l1d_eco_readonce` the edit table, the proof, the disturbance, the clock wires and sinks against the start, the pin order, the patched bench's cross runs and the upgrade counts, for `l1d_32k` the pin order, the clock leads of every macro and the bench's cross runs, and builds and checks every level's hand-off views; `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_JOBS=N` runs N checks side by side |
 | `make synth`, `make place` | synthesis; layout through detailed placement, spare cells included |
 | `make eco` | the ECO revision's layout, from the base's routed database |
 | `make metal-design`, `make metal-synth`, `make metal-bench` | the patched copy of the RTL and testbench (`eco/`), its synthesis, and its simulator runs |
@@ -557,7 +568,7 @@ not apply.
 | `make handoff` | hand-off views of every level in `build/handoff/LEVEL/` with a manifest; `make handoff-check` compares the Liberty models with the routed timing and the abstracts with the layouts |
 | `make eco-equivalence`, `make metal-equivalence`, `make eco-metal-equivalence` | the cone-by-cone proofs against the frozen or the patched RTL |
 | `make bench` | every testbench run, as the sign-off runs them |
-| `make fill-order`, `make l1d_130-fill-order` (also `l1d_dual-`, `l1d_32k-`) | the extra bench's fill order test at five and six fill entries, seeds 1 to 3, on the level's RTL |
+| `make fill-order`, `make l1d_130-fill-order` (also `l1d_dual-`, `l1d_32k-`) | the extra bench's `fill_order` at five and six fill entries and `ar_rate` at four, five and six, seeds 1 to 3, on the level's RTL |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make speed-design`, `make speed-model`, `make speed-model-faults`, `make speed-bench-cross` | the 130 MHz level's patched copy, its models with the split stages and their faults, and its patched bench on the copy without the split (`eco/README.rst`) |
 | `make LEVEL=l1d_130 gds`, `make l1d_130-STEP` | the 130 MHz level's layout; any of its sign-off steps (`l1d_130-signoff-run`, `-signoff-clock-tree`, `-pin-order`, ...) |
