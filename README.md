@@ -246,7 +246,8 @@ freezes the clock tree, ports, pin order, outline and the top metals against
   answered within 24 AR periods; it fails on the previous pick at 3 to 6
   entries and runs in every level's sign-off at the level's count, and the own
   check `fill_order` runs it at 4, 5 and 6 entries. Every level is laid out
-  again from this RTL (`runs/ar_order.rst`).
+  again from this RTL, and every ECO, metal and ReadOnce stage and patch runs
+  on the new layouts, so none is retired (`runs/ar_order.rst`).
 - The ECO stages' routes take back a keep-out round whose route leaves
   violations and repair it without that round's obstructions, and keep every
   rerouted net's pins clear of the runs that earlier rounds obstruct (d520a9d):
